@@ -1,0 +1,109 @@
+Design review
+=============
+
+The plan was reviewed before design work started, by reading it against the requirements and working concrete cases through it. Each row gives the failing case, its severity, the fix now in the design and the test or run that must show the fix. Rows R15 to R19 come from a second reading of the plan. Later rows review the changes that the specification made to the plan. A covering test marked *not built* or *not run* does not exist yet and stands in the known issues of the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Six source groups with 1:4 input gearing need six CLKDIVF dividers. The device has four, two per side, and the right side holds four groups.
+     - serious
+     - Each group is received with IDDRX1F on its own forwarded clock as a 240 MHz primary clock, with a small deserializer per lane. Only the output gearing uses a CLKDIVF.
+     - Full place and route with all 22 lanes on their pins. Input timing budget of the lanes.
+   * - R2
+     - Frames written at the slot named by their own bunch ID always pass the bunch-ID check, so a late bunch-counter reset moves the latency by two crossings without an error, and a source that mislabels by one crossing mixes crossings silently.
+     - serious
+     - Frames are captured by arrival against the local crossing grid and read at a fixed tick. The bunch ID is checked against the local count minus the source's arrival offset. Mismatches are flagged and counted, and a late bunch-counter reset is counted and ignored.
+     - Testbench case ``errors`` (slipped source, late bunch-counter reset).
+   * - R3
+     - A core reset or a crossing-clock stop after 16 accepts erases the derandomizer, and a one-sided FIFO reset ships stale frames.
+     - serious
+     - Frames are committed whole into the memory domain, a reset of either side keeps committed frames and restores pointers by handshake, and an accept whose record is lost yields an empty frame. The throttle comes from an always-on domain.
+     - Not built (frame path).
+   * - R4
+     - Settings reach the core through a synchronizer, so a prescaler reset or threshold lands a crossing late in one write in three, and a channel rewritten word by word fires with no enabled condition.
+     - serious
+     - Shadow registers are applied together at the first crossing of the next orbit, with any prescaler reset. A channel has its own enable, off at reset, and a channel with no enabled condition never fires.
+     - Testbench case ``commit_midrun``, compared with the model crossing by crossing.
+   * - R5
+     - A dual-clock block RAM read on the slot being written returns a frame that mixes two crossings with a good CRC.
+     - serious
+     - The source domain hands frames to the core through two holding registers that stay stable for two crossings. Every dual-clock memory keeps its read slot a whole crossing from its write slot.
+     - Testbench with arrival phases across the window (``phase`` in the cases).
+   * - R6
+     - A full-width 40-to-1 selector for 80 conditions costs about 29,000 LUTs and a readback multiplexer 4,000 more.
+     - serious
+     - The crossbar is sliced over the three ticks of a crossing. Readback comes from a block-RAM copy of the shadow registers.
+     - Synthesis report per unit against the estimates.
+   * - R7
+     - Merging three 120 MHz stages into one 40 MHz stage gains only about 3%, while grade 7 is 16% slower.
+     - serious
+     - The grade-7 decision path runs at 80 MHz with two 8-bit slices.
+     - Not run (grade-7 place and route).
+   * - R8
+     - A 240 MHz edge clock divided by two starts on either edge after a relock, so a source can miss a fixed read tick after some relocks.
+     - serious
+     - Input gearing uses no CLKDIVF. The output gearing phase is set with ALIGNWD at every lock. The arrival phase is measured and a per-source boundary keeps the arrival in the middle of its window.
+     - Testbench relock cases with random divider phases, latency identical every time.
+   * - R9
+     - Rate counters swept one per tick hold up to 37 crossings of counts at a window boundary, which land in the next window.
+     - minor
+     - All counts are copied to a snapshot at the window boundary.
+     - Model unit test. RTL not built.
+   * - R10
+     - The installed cell models lack several primitives, so the netlist smoke test cannot elaborate or runs with undriven outputs.
+     - minor
+     - Primitive models are written in the project, and the netlist test fails on any unresolved black box.
+     - Not built (netlist smoke test).
+   * - R11
+     - The register bus clock reaches its primary clock through fabric, so hold at the bus inputs depends on the host's output hold time.
+     - minor
+     - The bus inputs are captured on the falling edge of ``bus_clk``, and the budget states the host figures as assumed.
+     - Register bus timing budget.
+   * - R12
+     - The injection and spy memories hold more words than a 16-bit address reaches.
+     - minor
+     - Indirect window with an address register.
+     - Not built (injection and spy).
+   * - R13
+     - Which frames share a packet after the timeout depends on clock phase.
+     - minor
+     - The testbench compares the frame stream, not packet boundaries.
+     - Not built (Ethernet checker).
+   * - R14
+     - Decisions went valid at core relock while a link was still relocking.
+     - minor
+     - Valid needs every enabled source locked or timed out and marked dead.
+     - Testbench case ``core_reset``.
+   * - R15
+     - Counting the clock-crossing slots gives 33 ticks of latency, not 30, because each dual-clock memory costs a whole crossing.
+     - serious
+     - The alignment memory absorbs the arrival ring and the checks run during its one crossing of wait. Grade 8 runs the decision path on the core clock, so its input needs no second crossing. The budget is 3 + 4 + 3 + 15 + 3 + 2 ticks.
+     - Latency check in every testbench case.
+   * - R16
+     - A dead pile-up link makes an inverted veto condition true, so a channel with that veto accepts every muon crossing.
+     - serious
+     - Condition validity is applied after the invert bit, so an enabled invalid condition blocks the channel.
+     - Model unit test. Testbench case ``errors``.
+   * - R17
+     - Shadow writes made while a commit is pending are applied half-done, and a write on the copy edge can be torn.
+     - serious
+     - Shadow writes are refused with an error while a commit is pending, and the pending state is readable.
+     - Control unit testbench. Testbench case ``commit_midrun``.
+   * - R18
+     - Frames still in the derandomizer are lost when the crossing clock stops, because the core that drains it is reset.
+     - serious
+     - The derandomizer is the dual-clock FIFO into the memory domain. Each frame is committed as it is written, and its pointers and the count of owed accepts survive a core reset.
+     - Not built (frame path).
+   * - R19
+     - While the crossing PLL relocks no word leaves the unit, so the supervisor keeps the last word with valid high.
+     - serious
+     - A stopped decision clock means invalid. The output clock stops while the PLL is unlocked, and the supervisor discards its last word after two crossings without a clock edge.
+     - Testbench supervisor model on clock-stop cases.

@@ -1,0 +1,850 @@
+Level-0 decision unit specification
+====================================
+
+The unit receives the trigger candidates of six source boards on 22 LVDS lanes, decides every 40 MHz bunch crossing and sends a 16-bit decision to the readout supervisor ten crossings after the crossing's first input bit. For every crossing that the supervisor accepts, a 64-byte frame leaves over Gigabit Ethernet, sixteen frames to a UDP packet, through an SDRAM buffer. The device is an LFE5U-85F in CABGA756, first at speed grade 8 and then at grade 7 with the same pins, rates, latency and unit counts.
+
+The reference for the trigger functions is the thesis *Conception de l'unité de décision de niveau 0 du détecteur LHCb*. Our copy ends in section 3.2.1, so it gives the role of the unit (chapter 3, section 3.1), the 16-bit decision word at 40 MHz, the fixed latency and the sixteen consecutive accepts (section 2.2.4), and the input budget of section 3.2.1. Everything below that the thesis does not fix is decided here, and this document is then the reference.
+
+We use these terms throughout.
+
+- A *tick* is one period of the 120 MHz core clock, 8.333 ns. A crossing has three ticks, numbered by their *phase* 0, 1 and 2. Phase 0 starts on the rising edge of the crossing clock.
+- The *local bunch count* BC(n) of local crossing n runs from 0 to 3,563 and wraps. An *orbit* is one wrap.
+- A *decision crossing* is the local crossing whose data a decision is about (see Arrival alignment).
+
+Source links
+------------
+
+Sources and lanes
+~~~~~~~~~~~~~~~~~
+
+======  ================  =====  ===========  ================
+Index   Source            Lanes  Frame bits   Forwarded clock
+======  ================  =====  ===========  ================
+0       Calorimeter       8      96           ``calo_clk``
+1       Muon quadrant 0   3      36           ``muon0_clk``
+2       Muon quadrant 1   3      36           ``muon1_clk``
+3       Muon quadrant 2   3      36           ``muon2_clk``
+4       Muon quadrant 3   3      36           ``muon3_clk``
+5       Pile-up           2      24           ``pileup_clk``
+======  ================  =====  ===========  ================
+
+Every lane carries 12 bits per crossing at 480 Mb/s, most significant bit first, on both edges of the source's 240 MHz forwarded clock. The forwarded clock is centred, so its edges fall in the middle of the bits, and its duty cycle must stay between 49% and 51% at the source's pins (see the input and output timing budget). A frame may start on either edge. A source's frame F has 12 x L bits for L lanes. Lane k carries F[12k+11:12k], and all lanes of a source start their word on the same forwarded-clock edge.
+
+Frame layout
+~~~~~~~~~~~~
+
+Lane 0 of every source carries the bunch ID and the CRC.
+
+=========  =================================  ===========================================
+Lane       Bits [11:8]                        Bits [7:0]
+=========  =================================  ===========================================
+0          bunch ID [3:0]                     CRC [7:0]
+=========  =================================  ===========================================
+
+The other lanes carry the payload.
+
+===========  ====  ============================================================
+Source       Lane  Contents, bit 11 to bit 0
+===========  ====  ============================================================
+Calorimeter  1     electron region [3:0], electron E\ :sub:`T` [7:0]
+Calorimeter  2     photon region [3:0], photon E\ :sub:`T` [7:0]
+Calorimeter  3     hadron region [3:0], hadron E\ :sub:`T` [7:0]
+Calorimeter  4     local pi0 region [3:0], local pi0 E\ :sub:`T` [7:0]
+Calorimeter  5     global pi0 region [3:0], global pi0 E\ :sub:`T` [7:0]
+Calorimeter  6     sum E\ :sub:`T` [11:0]
+Calorimeter  7     sum E\ :sub:`T` [13:12], SPD multiplicity [9:0]
+Muon         1     candidate 0 position [3:0], candidate 0 p\ :sub:`T` [7:0]
+Muon         2     candidate 1 position [3:0], candidate 1 p\ :sub:`T` [7:0]
+Pile-up      1     second peak height [3:0], multiplicity [7:0]
+===========  ====  ============================================================
+
+The CRC is CRC-8 with generator x\ :sup:`8` + x\ :sup:`2` + x + 1 (0x07), initial value 0xFF, no reflection and no final inversion. It covers F[12L-1:8] fed most significant bit first, that is the payload lanes from the highest and then the bunch ID. The initial value of 0xFF keeps an all-zero frame from passing, because a stuck link would otherwise lock.
+
+The bunch ID carries the four low bits of the source's own bunch count for the crossing.
+
+Word alignment and lock
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The deserializer of each source has a bit slip of 0 to 11, shared by the lanes of the source. Each slip step moves the word boundary one bit later. The core checks the CRC of every captured frame and steps the slip as follows.
+
+==========  =====================================================================  ====================================
+State       Action per captured frame                                              Exit
+==========  =====================================================================  ====================================
+Hunt        Bad CRC or missing frame: one slip step, then ignore 4 crossings       good CRC: Verify
+Verify      Count consecutive good frames                                          32 good: Locked. Bad: slip, Hunt
+Locked      Bad CRC marks the crossing invalid and is counted                      4 consecutive bad: Hunt (lock loss)
+==========  =====================================================================  ====================================
+
+The good frame that ends Hunt is the first of the 32. CRC errors are counted only in Locked, and bunch-ID errors only for frames with a good CRC from a Locked source. A missing frame is taken as all zeros. The lock state that the valid rules test is the state before the frame is checked, and it travels with the frame.
+
+Loss of the forwarded clock sends the source to Hunt at once and is counted. A source that is not enabled stays in Hunt and its counters do not move. A full hunt over the 12 slip values takes at most 60 crossings, and lock follows after 32 more.
+
+Arrival alignment
+-----------------
+
+The source domain writes each complete frame into one of two holding registers in turn and then toggles a flag. The core synchronizes the flag and sees a *frame event* in one tick. The phase of that tick is the source's *arrival phase*, which is readable with the set of phases seen since the last clear.
+
+Each source has a boundary phase b (register ``SRC_CONFIG.boundary``). At tick phase b of local crossing n the core captures the holding register of the last frame event seen in the three ticks before it, and that frame belongs to *capture crossing* n. A window with no frame event is a missing frame, which marks the source invalid for crossing n and is counted. We set b two phases after the measured arrival phase, so the arrival sits in the middle of its window and may drift one tick either way. The reset value of b is 2.
+
+A frame event is seen 7 ticks after the frame's first bit reaches the pins (3 ticks of serial arrival and 4 of input register, deserializer, holding register and synchronizer), to within a fraction of a tick. A source is at its *nominal arrival phase* when the first bit of the frame for crossing n reaches the pins at T(n) - 7 ticks, where T(n) is the start of local crossing n. Its events then fall at phase 0, in the middle of the window of the reset boundary. In general, with boundary b, frames whose first bit arrives within 1.5 ticks of T(n) + (b - 9) ticks are captured in crossing n. A frame that drifts out of its window lands in the neighbouring crossing, where the bunch-ID check flags it. Nothing is realigned automatically.
+
+The captured frame is written into the source's alignment memory at capture crossing n and read at local crossing n + 1 + D, where D is the source's alignment delay of 0 to 255 crossings. The crossing of waiting covers the CRC, bunch-ID and lock checks. At local crossing m the decision path therefore reads, from each source, the frame of capture crossing m - 1 - D. The decision crossing is d = m - 1, and its decision carries bunch ID (BC(d) - ``LABEL_OFFSET``) mod 3,564. With all delays and offsets at zero, this is the bunch count at capture.
+
+No read point depends on a fill level or on the order in which clocks started, so a given arrival phase always gives the same latency.
+
+Bunch counter and checks
+------------------------
+
+After a core reset the bunch counter runs from 0 without reference, and decisions are invalid. The bunch-counter reset (``bcr_in``) and the accept (``accept_in``) are driven synchronous to the crossing clock, each high for exactly one crossing, and are sampled at tick phase 1.
+
+- The first bunch-counter reset after a core reset sets the count of the crossing in which it is sampled to ``BCR_PRESET`` and marks the counter *adopted*. The orbit count is then 0.
+- A later bunch-counter reset is checked. One that is sampled in a crossing whose count equals ``BCR_PRESET`` is correct. Any other is counted in ``BCR_ERRORS``, sets ``STATUS.bcr_error`` and is ignored.
+- Writing ``CONTROL.bcr_rearm`` makes the next bunch-counter reset adopted as if it were the first.
+
+A frame of source s captured in crossing n passes the bunch-ID check when its bunch ID equals the four low bits of (BC(n) - ``SRC_CONFIG.arrival_offset``) mod 3,564.
+
+Source validity
+~~~~~~~~~~~~~~~
+
+A source is valid for capture crossing n when all of these hold: it is enabled, its lock state is Locked, its forwarded clock is present, the frame is not missing, the CRC is good and the bunch ID passes. Each failure is counted in its own 16-bit saturating counter (see the register map). Validity travels with the frame through the alignment memory.
+
+An enabled source that is not Locked at the orbit boundary where the orbit count reaches ``DEAD_TIMEOUT`` is marked *dead*. An orbit boundary is any crossing with BC = 0, including one set by an adopted bunch-counter reset. A dead source is still invalid, but no longer holds decisions invalid. It leaves the dead state when it locks.
+
+Decision valid
+~~~~~~~~~~~~~~
+
+The valid bit masks only the decision, forced and timing bits of the output word. Channels fire, prescalers advance and counters and frames see the unmasked results whether or not the word is valid.
+
+The valid bit of a decision is set when the bunch counter is adopted, the decision path holds a real crossing captured after the last core reset, and every enabled source is either Locked or dead. While valid is low, the decision, forced and timing bits are sent as 0.
+
+Preparation and fields
+----------------------
+
+Muon sort
+~~~~~~~~~
+
+The eight muon candidates are numbered i = 2q + c for quadrant q and candidate c. They are sorted by p\ :sub:`T`, highest first. Equal p\ :sub:`T` values keep the lower candidate number first, so the sort is stable. A candidate from an invalid quadrant still takes part with its received value, but every field that depends on the sort is invalid unless all four quadrants are valid.
+
+Field list
+~~~~~~~~~~
+
+The decision path uses 40 fields of 16 bits. Narrower quantities are zero-extended. Fields 0 to 23 are base fields and fields 24 to 39 are compound fields.
+
+=====  ==========================  =====  ===========================================================
+Field  Name                        Bits   Value and validity
+=====  ==========================  =====  ===========================================================
+0      ``calo_electron_et``        8      calorimeter
+1      ``calo_photon_et``          8      calorimeter
+2      ``calo_hadron_et``          8      calorimeter
+3      ``calo_pi0_local_et``       8      calorimeter
+4      ``calo_pi0_global_et``      8      calorimeter
+5      ``calo_sum_et``             14     calorimeter
+6      ``calo_spd_mult``           10     calorimeter
+7-14   ``muon_pt1`` to ``_pt8``    8      sorted p\ :sub:`T`, highest first, all four quadrants
+15     ``muon_pt_sum12``           9      ``muon_pt1`` + ``muon_pt2``, all four quadrants
+16-19  ``muon_q0_max_pt`` to q3    8      larger p\ :sub:`T` of the quadrant's two candidates, that quadrant only
+20     ``muon_count``              4      number of candidates with p\ :sub:`T` above 0, all four quadrants
+21     ``muon_pt1_position``       6      quadrant [5:4] and position [3:0] of ``muon_pt1``, all four quadrants
+22     ``pileup_mult``             8      pile-up
+23     ``pileup_peak2``            4      pile-up
+24-39  ``compound_0`` to ``_15``    16     compound generator output (see below)
+=====  ==========================  =====  ===========================================================
+
+Compound fields
+~~~~~~~~~~~~~~~
+
+Each of the 16 generators reads two base fields A and B (selects 0 to 23) and applies one operation. A select of 24 or more reads as an invalid field of value 0. The output is valid when both selected fields are valid, except for pass-through, which is valid when A is valid whatever B selects.
+
+====  ====================  ============================================
+Code  Operation             Result
+====  ====================  ============================================
+0     pass                  A
+1     sum                   min(A + B, 65,535)
+2     difference            max(A - B, 0)
+3     absolute difference   \|A - B\|
+4     minimum               min(A, B)
+5     maximum               max(A, B)
+6, 7  reserved              0, with the validity of the sum
+====  ====================  ============================================
+
+Elementary conditions
+---------------------
+
+Each of the 80 conditions selects one of the 40 fields and compares it with its own 16-bit threshold T.
+
+====  ===========  ========
+Code  Comparison   True when
+====  ===========  ========
+0     greater      F > T
+1     less         F < T
+2     equal        F = T
+3     not equal    F ≠ T
+====  ===========  ========
+
+A select of 40 or more makes the condition invalid. A condition on an invalid field is false and invalid. The result is exactly that of a full 16-bit comparison. Grade 8 computes it over the three ticks of a crossing from three 6-bit slices, most significant first (the top slice carries two leading zeros), and grade 7 from two 8-bit slices over the two ticks of its 80 MHz crossing.
+
+Channels and decision
+---------------------
+
+Channel matrix
+~~~~~~~~~~~~~~
+
+Each of the 32 channels has an enable bit and, for every condition i, an enable bit E[i] and an invert bit V[i]. Channel c fires when
+
+- the channel is enabled, and
+- at least one E[i] is set, and
+- for every i with E[i] set, condition i is valid and (condition i XOR V[i]) is true.
+
+An invalid condition therefore blocks every channel that uses it, whether or not it is inverted, so a dead link can never turn a veto into an accept. Channel enables reset to off.
+
+Prescalers
+~~~~~~~~~~
+
+Each channel has a 32-bit ratio R and a 32-bit accumulator A. When the channel fires, the 33-bit sum A + R + 1 is formed, the channel passes when that sum reaches 2\ :sup:`32`, and A takes the low 32 bits of the sum. A channel therefore passes a fraction (R + 1) / 2\ :sup:`32` of its firings, and R = 0xFFFFFFFF passes all of them. The accumulators reset to 0 at a core reset and at a commit that asks for a prescaler reset. The sequence is fully deterministic.
+
+Decision word
+~~~~~~~~~~~~~
+
+Each channel has a forced flag and a timing flag. With P the set of channels that passed:
+
+====  ==========  =====================================================================
+Bits  Name        Value
+====  ==========  =====================================================================
+0     decision    P is not empty
+1     forced      P is not empty and every channel in P has its forced flag
+2     timing      some channel in P has its timing flag
+3     valid       see Decision valid
+15:4  bunch ID    (BC(d) - ``LABEL_OFFSET``) mod 3,564
+====  ==========  =====================================================================
+
+Output lanes
+~~~~~~~~~~~~
+
+The word goes out on two LVDS lanes at 480 Mb/s with a 240 MHz forwarded clock (``dec_clk``), most significant bit first, both lanes starting together at a crossing boundary of the output grid. Lane 0 carries word [11:0]. Lane 1 carries CRC [7:0] in bits 11 to 4 and word [15:12] in bits 3 to 0, where the CRC is the link CRC above taken over the 16-bit word, most significant bit first. The forwarded clock is edge aligned. It rises at the start of bits 11, 9, 7, 5, 3 and 1 and falls at the start of the others, so the receiver delays it by a quarter period. The first bit of the decision for decision crossing d leaves at T(d + 7) + 2 ticks. When the core is in reset the lanes send all zeros, so a receiver sees a CRC error and treats the crossing as invalid, and the clock stops while the crossing PLL is unlocked.
+
+Latency
+-------
+
+The latency runs from the first bit of a crossing's frame at the input pins to the first bit of its decision at the output pins, with alignment delays at zero. It is exactly 30 ticks (250 ns, ten crossings) for a source whose frame events fall in the middle tick of its capture window. A source earlier or later within its window sees the same output time, so its latency differs from 30 ticks by its own offset, which is under 1.5 ticks. The output time depends only on the local crossing grid, so the latency is the same after every reset, relock and reload.
+
+========================================================  =============  =============
+Stage                                                     Grade 8 ticks  Grade 7 ticks
+========================================================  =============  =============
+Serial arrival of 12 bits                                  3              3
+Input register, deserializer, holding register, capture    4              4
+Alignment memory wait with CRC, bunch-ID and lock checks   3              3
+Decision path (5 crossings)                                15             15
+Output buffer (1 crossing)                                 3              3
+Output gearing and serializer to first bit                 2              2
+Total                                                      30             30
+========================================================  =============  =============
+
+The decision path holds five whole crossings in both images. Grade 8 runs it at 120 MHz with 13 ticks of stages and 2 ticks of padding. Grade 7 runs it at 80 MHz, two ticks per crossing, in the same five crossings. The alignment memory and the output buffer are the only places where the decision path meets the core, and each keeps its read slot a whole crossing from its write slot. The added conditions and channels of a later release must fit in the same five crossings.
+
+Configuration
+-------------
+
+All settings except ``CONTROL``, ``COMMIT`` and the memory windows are written into shadow registers. A register without a stated reset value resets to 0, so an unused condition compares field 0 with "greater than 0". A commit request (``COMMIT.request``) makes them active together, optionally with a prescaler reset (``COMMIT.prescaler_reset``).
+
+- From the request until the settings are applied, ``COMMIT.pending`` reads 1 and every write to a shadow register is refused with an error response and changes nothing. The shadow is therefore stable while the core copies it.
+- The core applies the settings at the first crossing of the next orbit after it sees the request. New source settings apply from capture crossing BC = 0, and new decision settings and the prescaler reset from decision crossing BC = 0. Every earlier crossing uses the old settings.
+- The orbit number of the last applied commit is readable (``COMMIT_ORBIT``).
+- The core sees a request within 1 us of the end of the bus write. A request written within 1 us of the end of an orbit can apply at either of the two following boundaries, and ``COMMIT_ORBIT`` tells which.
+- Before the first commit after a core reset every setting is at its reset value, which has every channel disabled.
+
+A readback copy of every shadow register is kept in block RAM, so reading a shadow register returns what was last written to it, not what is active.
+
+32-bit values are read and written through a low and a high address. Writing the high half stores it in a holding register, and writing the low half writes all 32 bits at once. Reading the low half returns it and latches the high half for the next read of the high address.
+
+Rate counters
+-------------
+
+There are 112 rate counters: one per condition (true and valid) and one per channel (passed, after its prescaler). Counting windows last ``RATE_WINDOW`` orbits. An adoption of the bunch counter restarts them, and the first window opens at the next orbit boundary, so every window holds whole orbits. ``RATE_WINDOW_NUMBER`` counts the windows closed since the adoption, from 1. At every window boundary all counts are copied to a snapshot at once, so the count of a condition that is true on every crossing is exactly 3,564 times the window length. A read returns the last complete window, whose number is in ``RATE_WINDOW_NUMBER``.
+
+Injection and spy
+-----------------
+
+Each source has an injection memory and a spy memory of 2,048 crossings, reached through the indirect window (``MEM_*`` registers).
+
+- With ``SRC_CONFIG.inject`` set (applied at a commit), the source's frames are replaced by the injection memory at address BC mod 2,048. Memory word j of a crossing holds F[16j+15:16j]. Injected frames bypass the CRC and bunch-ID checks, are valid, and are marked injected.
+- Writing ``MEM_CONTROL.spy_arm`` makes every spy memory capture the frames read by the decision path for 2,048 consecutive crossings starting with the next BC = 0, with their validity and injected flags. ``MEM_CONTROL.spy_done`` then reads 1.
+
+
+Memory window
+~~~~~~~~~~~~~
+
+``MEM_SELECT`` picks one of the twelve memories, and ``MEM_ADDRESS`` a crossing (bits 10:0) and a word of it (bits 14:12). Word w of a crossing holds frame bits F[16w+15:16w], so the calorimeter uses words 0 to 5, a muon quadrant words 0 to 2 and the pile-up words 0 and 1, and bits above the frame read 0. Word 7 of a spy crossing holds the valid flag in bit 0 and the injected flag in bit 1. Other words read 0 and ignore writes. After every ``MEM_DATA`` access that ends without an error the word steps by one. After word 7 it returns to 0 and the crossing steps, wrapping from 2,047 to 0. ``MEM_SELECT`` and ``MEM_ADDRESS`` are core registers and return to 0 at a core reset.
+
+The window refuses an access that would meet the core's own use of a memory, rather than return a mixture of old and new data. A ``MEM_DATA`` access ends with ``bus_err`` and changes nothing when it is
+
+- a write to a spy memory,
+- a read of a spy memory while a capture is armed or running, from the ``spy_arm`` write until ``spy_done`` reads 1,
+- a read or write of the injection memory of a source whose active ``SRC_CONFIG.inject`` is set,
+- an access with source 6 or 7 selected.
+
+``MEM_CONTROL`` bit 0 reads 1 while a capture is armed or running, and a ``spy_arm`` written in that time ends with ``bus_err`` and leaves the capture alone. A core reset cancels a capture. The spy memories then keep the crossings already written, and ``spy_done`` reads 0 until the next capture ends. Both kinds of memory keep their contents through a core reset.
+
+A commit that changes ``SRC_CONFIG.inject`` and an injection-memory access can meet in one crossing. Their order is then free, and the access is either served whole or refused with ``bus_err``.
+
+Frames and readout
+------------------
+
+Accepts
+~~~~~~~
+
+An accept sampled in local crossing a is for decision crossing a - ``ACCEPT_LATENCY``. The latency may be set from 12 to 240 crossings. A ring of 256 crossing records keeps what a frame needs. Every accept yields exactly one frame, in order. When the record is missing, because the core was reset in between, the frame is sent with its empty flag set and counted in ``FRAMES_EMPTY``.
+
+Frame layout
+~~~~~~~~~~~~
+
+A frame is 32 words of 16 bits, each sent most significant byte first.
+
+======  ==================================================================================
+Word    Contents
+======  ==================================================================================
+0       bits 15:12 = 0xA, bit 11 = empty, bits 10:0 = 0
+1       labelled bunch ID [11:0] in bits 11:0, as in the decision word
+2, 3    orbit number of the decision crossing, [31:16], [15:0]
+4       decision word
+5       injected flags [5:0] in bits 13:8, source valid flags [5:0] in bits 5:0
+6, 7    event sequence number [31:16], [15:0], counting accepts from 0 since power-up. It and ``FRAMES_EMPTY`` survive a core reset
+8-12    condition bits [79:64], [63:48], [47:32], [31:16], [15:0]
+13-17   condition valid bits, same order
+18, 19  channels fired [31:16], [15:0]
+20, 21  channels passed after prescaler [31:16], [15:0]
+22-28   fields 0 to 6
+29      field 21 (``muon_pt1_position``)
+30      field 7 in bits 15:8, field 8 in bits 7:0
+31      field 22 in bits 15:8, field 23 in bits 3:0
+======  ==================================================================================
+
+An empty frame has every word 0 except words 0, 6 and 7.
+
+Packets
+~~~~~~~
+
+Frames leave in order, sixteen to a UDP packet over IPv4. A packet that has waited ``ETH_TIMEOUT`` microseconds since its first frame leaves with fewer. A received PAUSE frame stops transmission for its quanta.
+
+===========================  =======  ==========================================================
+Part                         Bytes    Contents
+===========================  =======  ==========================================================
+Ethernet header              14       destination MAC, source MAC, EtherType 0x0800
+IPv4 header                  20       no options, DF set, TTL 64, protocol 17, header checksum
+UDP header                   8        ports from registers, checksum 0
+Packet header                16       0x4C30, version 1 (1 byte), frame count (1 byte), packet sequence [31:0], first event sequence [31:0], 4 bytes of 0
+Frames                       64 x n   n from 1 to 16
+Frame check sequence         4
+===========================  =======  ==========================================================
+
+A full packet is 1,086 bytes, or 1,106 bytes on the wire with preamble and gap. At the peak accept rate of 1 MHz that is 62,500 packets per second and 553 Mb/s.
+
+Derandomizer, SDRAM buffer and throttle
+---------------------------------------
+
+Frames pass from the frame builder in the core to the Ethernet port through three buffers, each counted in whole 64-byte frames.
+
+- The derandomizer takes up to one frame per crossing. It is the dual-clock FIFO from the core into the memory domain.
+- The SDRAM buffer holds 2\ :sup:`20` frames, 1.05 s of accepts at 1 MHz, while the link is paused or slow.
+- The packet FIFO holds 64 frames, four full packets. It is the dual-clock FIFO from the memory domain into the Ethernet transmit domain.
+
+A frame is committed to a buffer once all 32 of its words are written, and it is released only once it is whole in the next buffer. The packet FIFO releases a frame once the packet that carries it has been sent. A reset on one side of a buffer therefore never splits or repeats a frame.
+
+Rates
+~~~~~
+
+A frame is one 16-beat SDRAM access of 23 cycles with the page closed after it (see the I/O timing budget, section SDRAM). The SDRAM therefore moves 120 MHz / 23 = 5.22 million frames per second, or 5.16 million after refresh, in writes and reads together. The link carries 16 frames in 1,106 bytes on the wire, which is 1.81 million frames per second at 1 Gb/s.
+
+=====================================================================  =================
+Flow                                                                   Frames per second
+=====================================================================  =================
+Accepts within a burst, one per crossing                               40 million
+Accepts, average at the peak rate                                      1 million
+SDRAM in normal running, 1 million written and 1 million read          2.0 million
+SDRAM draining after a pause, 1 million written and 1.81 million read  2.81 million
+SDRAM capacity                                                         5.16 million
+=====================================================================  =================
+
+The two SDRAM loads are the 1.02 Gb/s and 1.44 Gb/s of the I/O timing budget. Writes from the derandomizer go ahead of reads for the packet FIFO, and refresh ahead of both. While the SDRAM buffer has space the derandomizer drains at up to 5.16 million frames per second, five times the average accept rate. After a pause the SDRAM buffer drains at 0.81 million frames per second while accepts still arrive at 1 MHz, so a full buffer is empty again after 1.3 s.
+
+Derandomizer
+~~~~~~~~~~~~
+
+The readout supervisor sends up to 16 consecutive accepts and 1 MHz on average (the thesis, section 2.2.4). A burst of 16 lasts 400 ns, during which the derandomizer drains about two frames, so in normal running its level never exceeds 16. The watermark ``THROTTLE_HIGH`` is set above that, at 32 frames, and is reached only when the SDRAM path stops taking frames.
+
+Once the level reaches the watermark, the space above it must hold every accept that can still arrive. We take the supervisor's reaction time as 2.0 µs (80 crossings) from the rise of ``throttle_out`` at our pin to its last accept, with an accept in every one of those crossings. No supervisor figure was available, so the reaction time is assumed and must be confirmed.
+
+==========================================================================  ======
+Item                                                                        Frames
+==========================================================================  ======
+Highest level in normal running, one burst                                  16
+``THROTTLE_HIGH``, reset value                                              32
+Throttle raised inside the unit, within 2 crossings                         2
+Supervisor reaction, 2.0 µs at one accept per crossing (assumed)            80
+Highest level with the drain stopped                                        114
+Depth                                                                       128
+==========================================================================  ======
+
+The derandomizer holds 128 frames. A frame of 512 bits is written in the three ticks of one crossing, so the write port is at least 171 bits wide. Six 36-bit block RAMs give 216 bits per tick and hold the 128 frames in 384 of their 512 rows. ``THROTTLE_LOW`` resets to 16, so the throttle falls once a whole burst fits below the watermark again.
+
+A supervisor that ignores the throttle until the derandomizer is full loses no accept from the count. Each further accept is counted as owed, takes its event sequence number in order, and gets its frame as soon as there is space, with the empty flag set if its record has left the crossing ring. The same count carries the accepts sampled during a core reset.
+
+SDRAM buffer
+~~~~~~~~~~~~
+
+=====================  ========================================================================
+Item                   Value
+=====================  ========================================================================
+Part                   16M x 32 bits (64 MiB), 4 banks of 8,192 rows of 512 columns
+Mode                   CAS latency 3, sequential bursts of 8
+Frame                  two bursts of 8 in one row (16 beats), the second with auto-precharge
+Capacity               2\ :sup:`20` frames, 1.05 s of accepts at 1 MHz
+Frame f                bank f[1:0], row f[19:7], first column 16 x f[6:2]
+=====================  ========================================================================
+
+The write and read pointers count frames modulo 2\ :sup:`21`, and the level is their difference. When the level reaches 2\ :sup:`20` the memory domain stops taking frames from the derandomizer. The SDRAM watermarks are fixed in the design. The throttle rises at 1,047,552 frames (2\ :sup:`20` - 1,024) and falls at 983,040 (2\ :sup:`20` - 65,536). The 1,024 frames above the watermark cover the 82 frames of the reaction time and the 128 that the derandomizer can still pass on.
+
+Throttle
+~~~~~~~~
+
+``throttle_out`` is driven from the memory domain, which runs from the local oscillator and is always on. It is high while any of these holds.
+
+====================================================================  ===========================================
+Cause                                                                 Ends
+====================================================================  ===========================================
+Configuration, memory domain in reset, SDRAM not yet initialized      when the SDRAM is initialized
+Core in reset, which covers a stopped crossing clock and the relock   when the core leaves reset
+Derandomizer level at or above ``THROTTLE_HIGH``                      at or below ``THROTTLE_LOW``
+SDRAM level at or above 1,047,552 frames                              at or below 983,040 frames
+====================================================================  ===========================================
+
+It rises within 2 crossings of its cause. The throttle is advisory. An accept that arrives while it is high is honoured and yields a frame like any other, and decisions do not depend on it. ``STATUS.throttle`` shows its level.
+
+Pause
+~~~~~
+
+A received PAUSE frame stops transmission at the end of the packet being sent, for its quanta of 512 ns each, while frames keep flowing into the SDRAM buffer. A PAUSE frame received during a pause restarts the time with its own quanta, and quanta 0 ends the pause. The longest pause, 65,535 quanta or 33.6 ms, fills 33,554 frames at 1 MHz, 3.2 % of the buffer, so a single PAUSE frame never raises the throttle. At 1 MHz the SDRAM watermark is reached only after about one second of repeated pauses, or of a link that is down or disabled (``ETH_CONTROL.enable`` clear).
+
+Register bus
+------------
+
+The control computer reaches the unit over a 16-bit multiplexed bus on bank 4, clocked by ``bus_clk`` at 33 MHz. The host launches its signals on the rising edge of ``bus_clk`` and samples ``bus_rdy``, ``bus_err`` and read data on the next rising edge. The unit samples its inputs on the falling edge, because ``bus_clk`` reaches its primary clock through fabric routing and rising-edge capture would fail hold (see the input and output timing budget).
+
+1. The host drives the word address on ``bus_ad`` with ``bus_ale`` high and ``bus_cs_n`` low for one cycle.
+2. It then keeps ``bus_cs_n`` low with ``bus_ale`` low. For a write it drives ``bus_we_n`` low and the data on ``bus_ad``. For a read it drives ``bus_we_n`` high and releases ``bus_ad``.
+3. The unit ends the transfer by asserting ``bus_rdy`` for one cycle, with ``bus_err`` in the same cycle and, for a read, the data on ``bus_ad``.
+4. The host raises ``bus_cs_n`` for at least one cycle before the next transfer.
+
+Every transfer ends within 64 bus cycles. A transfer to a register whose domain is in reset, a write to a shadow register while a commit is pending, a write to a read-only register and any access to an unmapped address end with ``bus_err`` and change nothing. A read that ends with an error returns 0xDEAD.
+
+Register map
+~~~~~~~~~~~~
+
+Addresses are word addresses. S marks shadow registers, which take effect at a commit. Counters are 16 bits, saturate, and clear on ``CONTROL.clear_counters``.
+
+==============  =======================  ====  ===================================================================
+Address         Name                     Type  Contents
+==============  =======================  ====  ===================================================================
+0x0000          ``ID``                   R     0x4C30
+0x0001          ``VERSION``              R     0x0100 for this release
+0x0002          ``CONTROL``              W     bit 0 core_reset (self-clearing pulse), bit 1 bcr_rearm, bit 2 clear_counters, bit 3 clear_status
+0x0003          ``STATUS``               R     bit 0 crossing PLL locked, bit 1 core out of reset, bit 2 counter adopted, bit 3 decision valid, bit 4 bcr_error (sticky), bit 5 throttle, bit 6 commit pending, bits 13:8 source locked
+0x0004          ``COMMIT``               RW    write: bit 0 request, bit 1 prescaler_reset. read: bit 0 pending
+0x0005, 0x0006  ``COMMIT_ORBIT``         R     orbit of the last applied commit, low and high
+0x0007          ``BCR_ERRORS``           R     counter
+0x0008          ``BCR_PRESET``           S     bunch count given to the crossing of an adopted bunch-counter reset, 0 to 3,563
+0x0009, 0x000A  ``ORBIT``                R     current orbit number, low and high
+0x000B          ``LABEL_OFFSET``         S     0 to 3,563
+0x000C          ``SOURCE_ENABLE``        S     bits 5:0, one per source, reset 0
+0x000D          ``DEAD_TIMEOUT``         S     orbits, reset 16
+0x000E          ``ACCEPT_LATENCY``       S     12 to 240, reset 20
+0x000F          ``RATE_WINDOW``          S     orbits, 1 to 65,535, reset 1
+0x0010          ``RATE_WINDOW_NUMBER``   R     number of the last complete window
+0x0011          ``FRAMES_EMPTY``         R     counter
+0x0012          ``DERANDOMIZER_LEVEL``   R     frames waiting in the derandomizer
+0x0013          ``THROTTLE_HIGH``        S     derandomizer watermark in frames
+0x0014          ``THROTTLE_LOW``         S     derandomizer release level in frames
+0x0100 + 16s    ``SRC_CONFIG``           S     bits 1:0 boundary, bits 7:4 arrival_offset, bit 8 inject
+0x0101 + 16s    ``SRC_DELAY``            S     alignment delay, 0 to 255
+0x0102 + 16s    ``SRC_STATUS``           R     bit 0 locked, bit 1 clock present, bit 2 dead, bits 5:4 arrival phase, bits 10:8 phases seen (clear_status clears), bits 15:12 slip
+0x0103 + 16s    ``SRC_CRC_ERRORS``       R     counter
+0x0104 + 16s    ``SRC_BCID_ERRORS``      R     counter
+0x0105 + 16s    ``SRC_LOCK_LOSSES``      R     counter
+0x0106 + 16s    ``SRC_CLOCK_LOSSES``     R     counter
+0x0107 + 16s    ``SRC_MISSING``          R     counter
+0x0108 + 16s    ``SRC_LAST_BCID``        R     bunch ID of the last captured frame
+0x1000 + g      ``COMPOUND``             S     generator g: bits 5:0 select A, bits 11:6 select B, bits 14:12 operation
+0x1100 + 2c     ``COND_SELECT``          S     condition c: bits 5:0 field, bits 9:8 comparison
+0x1101 + 2c     ``COND_THRESHOLD``       S     condition c: threshold
+0x1200 + 16k    ``CHAN_CONTROL``         S     channel k: bit 0 enable, bit 1 forced, bit 2 timing
+0x1201 + 16k    ``CHAN_ENABLE``          S     five words, word j holds condition enables 16j+15 to 16j
+0x1206 + 16k    ``CHAN_INVERT``          S     five words, same layout
+0x120C + 16k    ``CHAN_RATIO``           S     prescaler ratio, low and high
+0x2000 + 2i     ``RATE``                 R     rate counter i (conditions 0 to 79, then channels 0 to 31), low and high
+0x3000          ``MEM_CONTROL``          RW    bit 0 spy_arm (write), bit 1 spy_done (read)
+0x3001          ``MEM_SELECT``           RW    bits 2:0 source, bit 4 spy (1) or injection (0)
+0x3002          ``MEM_ADDRESS``          RW    bits 10:0 crossing, bits 14:12 word within the crossing
+0x3003          ``MEM_DATA``             RW    data, the address increments after each access
+0x4000-0x4002   ``ETH_DEST_MAC``         S     most significant word first
+0x4003-0x4005   ``ETH_SOURCE_MAC``       S
+0x4006, 0x4007  ``ETH_DEST_IP``          S     high, low
+0x4008, 0x4009  ``ETH_SOURCE_IP``        S     high, low
+0x400A          ``ETH_DEST_PORT``        S
+0x400B          ``ETH_SOURCE_PORT``      S
+0x400C          ``ETH_TIMEOUT``          S     microseconds
+0x400D          ``ETH_CONTROL``          S     bit 0 enable
+==============  =======================  ====  ===================================================================
+
+Here s is the source index 0 to 5, g the generator 0 to 15, c the condition 0 to 79, k the channel 0 to 31 and i the counter 0 to 111. Unused addresses inside each block are unmapped.
+
+Clocks and resets
+-----------------
+
+Clock domains
+~~~~~~~~~~~~~
+
+The crossing PLL makes the core, sample and output clocks from the 40 MHz crossing clock, and on grade 7 also the 80 MHz decision clock. The crossing clock itself clocks only a divider that the monitor watches. The 25 MHz local oscillator runs the clock-loss monitor and, through two more PLLs, the memory and Ethernet transmit domains, so stored frames keep draining while the crossing clock is stopped. The forwarded clocks of the sources, the PHY receive clock and the bus clock come from outside.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 13 28 42
+
+   * - Domain
+     - Clock
+     - Source
+     - Contents
+   * - Core
+     - 120 MHz
+     - Crossing PLL (CLKOP), rising edges on the crossing-clock edges
+     - Capture and checks, alignment memories, bunch counter, active settings, decision path on grade 8, output buffer, crossing ring, frame builder, derandomizer write side, rate counters, injection and spy memories, the core side of the register access
+   * - Decision, grade 7 only
+     - 80 MHz
+     - Crossing PLL
+     - Decision path, two ticks per crossing
+   * - Sample
+     - 120 MHz, +270°
+     - Crossing PLL (CLKOS2)
+     - Tick phase recovery only
+   * - Output
+     - 240 MHz and 120 MHz
+     - Crossing PLL (CLKOS) through ECLKSYNCB, and its CLKDIVF /2 clock
+     - ODDRX2F of the decision lanes and ``dec_clk``
+   * - Source s, six domains
+     - 240 MHz
+     - Forwarded clock of the source
+     - IDDRX1F, deserializer, holding registers
+   * - Monitor
+     - 25 MHz
+     - ``osc_25m``
+     - Crossing-clock loss monitor, watch of ``rgmii_rxc``, PHY reset timer
+   * - Memory
+     - 120 MHz
+     - Third PLL, from the oscillator
+     - Derandomizer read side, SDRAM controller and buffer pointers, packet FIFO write side, throttle
+   * - Ethernet transmit
+     - 125 MHz
+     - Second PLL, from the oscillator
+     - Packet FIFO read side, packet builder, MAC, RGMII transmit, pause timer
+   * - Ethernet receive
+     - 125 MHz
+     - ``rgmii_rxc``
+     - PAUSE decoding
+   * - Register bus
+     - 33 MHz
+     - ``bus_clk`` through fabric routing, always on
+     - Bus interface, ``CONTROL``, ``STATUS``, ``COMMIT``, shadow registers and their readback copy
+
+Resets
+~~~~~~
+
+Each domain has its own reset, asserted asynchronously and released through a two-flop synchronizer on the domain clock. No port accepts a transfer while the logic behind it is in reset. The table gives what a reset of one domain alone does, what its ports do meanwhile and what the first access after the release sees.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 27 27
+
+   * - Domain and causes
+     - What the reset does
+     - Ports while in reset
+     - After the release
+   * - Core. Configuration, crossing PLL out of lock (the monitor's PLL reset included), ``CONTROL.core_reset``, a crossing-clock edge seen off tick phase 0.
+     - Clears the bunch counter (not adopted), the orbit count, the lock states (Hunt) and slips, the arrival phases, the fill of the alignment memories, the prescaler accumulators, rate counters, core counters and sticky flags, the crossing ring, the spy capture state, ``COMMIT_ORBIT``, ``MEM_SELECT`` and ``MEM_ADDRESS``. Holds every source domain in reset. Keeps the injection and spy memory contents, the accept sampler, the event sequence number, the count of owed accepts and the derandomizer write side.
+     - Core registers end with ``bus_err``. The decision lanes send zero words while the PLL is locked. No frame is captured and ``bcr_in`` is ignored. Accepts are counted as owed while the PLL is locked. ``throttle_out`` is high.
+     - The reset ends after tick phase 2, so the first crossing starts at phase 0 with count 0, not adopted. The first bunch-counter reset is adopted. Owed accepts and accepts for crossings before the reset give empty frames. A bus access is served once the bus side has seen the release, at most 3 bus cycles later, and one started earlier ends with ``bus_err``.
+   * - Decision (grade 7). Same as the core.
+     - Shares the core reset and is released in the same crossing.
+     - As the core.
+     - As the core.
+   * - Output. Configuration, crossing PLL out of lock.
+     - Stops the output gearing. The next lock realigns it with ALIGNWD.
+     - ``dec_clk`` and the lanes are still.
+     - The first word starts on a crossing boundary of the output grid. It is a zero word, because the core leaves reset later.
+   * - Sample. Configuration, crossing PLL out of lock.
+     - Restarts tick phase recovery.
+     - None.
+     - The core stays in reset until the phase is known.
+   * - Source s. Configuration, loss of its forwarded clock, core reset.
+     - Clears the deserializer and its word counter. The core ignores the source while its clock is absent.
+     - No frame reaches the core. The source is invalid and its loss and missing frames are counted.
+     - The first whole word gives the first frame event. The source hunts and locks within 92 crossings.
+   * - Monitor. Configuration only.
+     - Starts with every monitored clock absent.
+     - ``phy_reset_n`` is low.
+     - Clocks are qualified as below.
+   * - Memory. Configuration, memory PLL out of lock.
+     - Restarts the SDRAM controller and empties the SDRAM buffer, whose frames are lost. The receiver sees the gap in event sequence numbers. Keeps the derandomizer contents and read side and the frames in the packet FIFO.
+     - SDRAM outputs in their reset states (``sdram_cke`` low, commands and masks high, ``sdram_dq`` released). The derandomizer is not drained. ``throttle_out`` is high.
+     - The SDRAM is initialized (see Level-0 decision unit interface, section SDRAM) with ``throttle_out`` high, and then the oldest frame of the derandomizer is the first one written.
+   * - Ethernet transmit. Configuration, second PLL out of lock.
+     - Ends the packet on the wire early, returns the packet FIFO read side to the start of that packet and clears the pause timer.
+     - ``rgmii_txc`` is still, ``rgmii_tx_ctl`` and ``rgmii_txd`` are low, and the packet FIFO is not read.
+     - The cut packet is sent again whole with its own packet sequence number. The receiver drops the cut copy by its frame check sequence.
+   * - Ethernet receive. Configuration, ``phy_reset_n`` low, ``rgmii_rxc`` absent.
+     - Clears the PAUSE decoder, and a PAUSE frame being received is dropped.
+     - Received frames are ignored.
+     - Decoding starts with the next frame that begins after the release.
+   * - Register bus. Configuration, ``bus_reset_n`` low.
+     - Ends a transfer without a response and clears the 32-bit write holding register and read latch. Shadow registers, their readback copy, a pending commit and the handshakes with the core keep their state.
+     - ``bus_rdy`` and ``bus_err`` are low, ``bus_ad`` is released, and no transfer is answered.
+     - A transfer whose address cycle is the first cycle after the release is served normally. A core access left in flight completes in the core first, within the 64-cycle bound.
+
+The active settings return to their reset values only at configuration and at a core reset commanded through ``CONTROL.core_reset``. A core reset that the unit starts by itself keeps them, so after a relock the decisions resume with the settings of the last commit and without reconfiguration. A commit that is pending when the core is reset stays pending and is applied at the first crossing after the reset ends.
+
+Phase of the divided clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A divider can start in more than one phase after a lock. Every phase that a port or a crossing depends on is fixed again at each lock, as below. We assume that the PLL starts its output dividers together, so that CLKOS and CLKOS2 keep their programmed phase to CLKOP at every lock. This was not found in the material we had and must be confirmed. The testbench's PLL model keeps it and draws the feedback divider state, and with it the tick phase, at random at each lock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Clock
+     - Phase at lock
+     - How it is fixed
+   * - Core, 120 MHz
+     - Rising edges on the crossing-clock edges, and any of the three can start a crossing
+     - The tick phase is recovered from the crossing clock, sampled on the sample clock. The core reset is held until the phase is known and for 16 ticks after, and is released at the end of tick phase 2.
+   * - Sample, 120 MHz
+     - 6.25 ns after the core clock
+     - PLL phase setting (270°).
+   * - Output edge clock, 240 MHz
+     - Edges on the core-clock edges
+     - PLL phase setting.
+   * - Output CLKDIVF, 120 MHz
+     - Starts on either of two edge-clock edges
+     - ALIGNWD is pulsed at each lock until the divided clock rises with the core clock, before the core reset is released. The first bit of every word then leaves at T(n) + 2 ticks.
+   * - Decision, 80 MHz (grade 7)
+     - Edges 0, 4.17 or 8.33 ns after the crossing edge, depending on the tick phase
+     - Its two ticks are numbered from the crossing clock at each lock. It meets the core only at memories whose read slot is a whole crossing from the write slot, so the offset never moves a decision.
+   * - ``sdram_clk``, 120 MHz
+     - Half a memory cycle after the commands
+     - ODDRX1F with D0 = 0 and D1 = 1 on the memory clock.
+   * - ``rgmii_txc``, 125 MHz
+     - 1.8 ns after the transmit data
+     - Phase setting of the second PLL.
+
+Crossing-clock loss and relock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The monitor declares the crossing clock lost when it has seen no edge for 0.5 µs. It then resets the crossing PLL, which holds the core in reset and stops the core, decision and output clocks. ``dec_clk`` stops with them, which the supervisor takes as invalid, and ``throttle_out`` rises. The memory and Ethernet domains keep running. The monitor watches ``rgmii_rxc`` in the same way and holds the Ethernet receive domain in reset while it is absent.
+
+Each forwarded clock is watched through a divided copy that runs without reset in its source domain. It is declared lost within 1 µs of its last edge and present again within 1 µs of its return. A source whose clock stops is reset alone, so only the conditions built on it lose validity.
+
+When the crossing clock returns, the steps below run in order and end when the valid bit rises. The figures are those of the I/O timing budget (section Relock after a crossing-clock loss).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Worst case
+   * - Return qualified, 256 crossing-clock periods without a gap
+     - 0.006 ms
+   * - PLL reset held for its minimum pulse width (assumed)
+     - 1.000 ms
+   * - PLL lock (assumed)
+     - 15.000 ms
+   * - Lock synchronized, tick phase recovered, output gearing aligned, core reset released
+     - 0.001 ms
+   * - Bunch counter adopted at the first bunch-counter reset, sent once per orbit
+     - 0.089 ms
+   * - Every enabled source locked, or marked dead after ``DEAD_TIMEOUT`` at its reset value of 16 orbits
+     - 1.426 ms
+   * - Total
+     - 17.52 ms
+
+Decisions resume 2.48 ms inside the 20 ms that the experiment allows, with the settings of the last commit. ``DEAD_TIMEOUT`` must not exceed 40 orbits. The PLL lock time is 86 % of the total, and a confirmed figure above 17.4 ms would break the 20 ms.
+
+Clock crossings
+---------------
+
+No timed path joins two clock domains, because nextpnr does not time paths between clocks. A signal crosses in one of four forms.
+
+- A two-flop synchronizer carries a single-bit flag or the release of a reset.
+- A toggle handshake carries data that the sender holds stable from its toggle until the receiver answers.
+- A dual-clock block-RAM FIFO moves whole frames, with Gray-coded frame pointers through two-flop synchronizers.
+- A quasi-static value changes only at a known event and is stable whenever the other side samples it.
+
+Every net that crosses gets a maximum routed delay, checked on the routed design. Unless the table says otherwise the bound is one period of the faster clock of the two, and the bits of a Gray pointer also differ in delay by less than that.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 30 28 14
+
+   * - From
+     - To
+     - Signals
+     - Kind
+     - Bound
+   * - Source s
+     - Core
+     - Frame of 12 x L bits, frame toggle
+     - Two alternating holding registers and a toggle. A register is stable for 6 ticks and is captured 2 to 5.5 ticks after it is written.
+     - 4.2 ns
+   * - Core
+     - Source s
+     - Slip step, reset request
+     - Toggle, and a reset with synchronized release. The core ignores 4 crossings after each step.
+     - 4.2 ns
+   * - Source s
+     - Core
+     - Clock presence
+     - Divided copy without reset, two-flop synchronizer
+     - 4.2 ns
+   * - Crossing clock pin
+     - Sample
+     - Crossing-clock level
+     - Sampled 6.25 ns after the rising edge, at least 2.08 ns from any crossing-clock edge
+     - pin to register within ±1.5 ns of the sample clock insertion delay
+   * - Sample
+     - Core
+     - Crossing marker
+     - Fixed launch and capture edges 6.25 ns apart, on one PLL
+     - 2 ns
+   * - Core
+     - Output
+     - Lane bits of each word
+     - Buffer indexed by crossing, read slot one crossing from the write slot
+     - 8.3 ns
+   * - Core
+     - Decision (grade 7)
+     - Frames with their validity
+     - Alignment memories, read slot a whole crossing from the write slot
+     - 8.3 ns
+   * - Decision (grade 7)
+     - Core
+     - Decision word and crossing record
+     - Output buffer indexed by crossing
+     - 8.3 ns
+   * - Register bus
+     - Core
+     - Register access (address, data, request)
+     - Toggle handshake. The toggles have no reset, and the core takes a request that arrives during its reset as refused.
+     - 8.3 ns
+   * - Core
+     - Register bus
+     - Read data, error, acknowledge
+     - Toggle handshake
+     - 8.3 ns
+   * - Register bus
+     - Core
+     - Shadow registers, prescaler-reset flag
+     - Quasi-static, frozen from the commit request until ``pending`` falls. The core samples them at least 3 ticks after its synchronizer took the request.
+     - 8.3 ns
+   * - Register bus
+     - Core
+     - ``CONTROL`` pulses
+     - Toggles without reset, and ``core_reset`` as an asynchronous request with synchronized release
+     - 8.3 ns
+   * - Core
+     - Register bus
+     - ``STATUS`` flags, core in reset, PLL locked
+     - Two-flop synchronizer per bit
+     - 8.3 ns
+   * - Core
+     - Memory
+     - Frames
+     - Derandomizer, a dual-clock FIFO with Gray pointers in frames
+     - 8.3 ns
+   * - Memory
+     - Core
+     - Derandomizer read pointer
+     - Gray pointer, two-flop synchronizer
+     - 8.3 ns
+   * - Core
+     - Memory
+     - Core in reset
+     - Two-flop synchronizer, raises the throttle
+     - 8.3 ns
+   * - Core
+     - Memory, Ethernet transmit
+     - Active ``THROTTLE_*`` and ``ETH_*`` settings
+     - Quasi-static, changing only at a commit or a commanded core reset, and taken after a change toggle
+     - 8 ns
+   * - Memory
+     - Register bus
+     - Throttle level for ``STATUS``
+     - Two-flop synchronizer
+     - 8.3 ns
+   * - Memory
+     - Ethernet transmit
+     - Frames
+     - Packet FIFO, a dual-clock FIFO with Gray pointers in frames
+     - 8 ns
+   * - Ethernet transmit
+     - Memory
+     - Packet FIFO read pointer
+     - Gray pointer, two-flop synchronizer
+     - 8 ns
+   * - Ethernet receive
+     - Ethernet transmit
+     - PAUSE quanta
+     - Toggle handshake
+     - 8 ns
+   * - Monitor
+     - Crossing PLL, Ethernet receive
+     - PLL reset, receive reset
+     - Asynchronous assertion, release synchronized in the destination
+     - none (reset)
+   * - Crossing clock, Ethernet receive
+     - Monitor
+     - Clock activity
+     - Divided copy without reset, two-flop synchronizer
+     - 8 ns
+
+Test-case files
+---------------
+
+The model and the testbench share one description of each test. A case is a JSON file in ``tests/cases/`` with the register settings and a scenario. The model's generator (``python3 -m model.generate CASE.json OUTDIR``) turns it into the text files below, which the testbench reads. Crossing numbers, times and counts are decimal, and addresses, data, words and frames are lowercase hexadecimal without a prefix. Lines that start with ``#`` are comments, and a line that does not parse fails the test.
+
+Crossing k of a case is local crossing K0 + k, where K0 is 16 crossings after the testbench first reads ``STATUS`` bits 1:0 set (PLL locked, core out of reset), and at least 40. T(n) is the start of local crossing n.
+
+``setup.txt``
+   Key and value lines: ``crossings N``, ``seed S``, ``bcr_preset P``, ``compare_from k``, ``phase s PS`` (arrival offset of source s from its nominal phase in picoseconds, signed, whole-crossing shifts included) and ``drift s PPM`` (optional slow drift, positive is later, counted from crossing 0).
+
+``stimulus.txt``
+   ``k bcr accept f0 f1 f2 f3 f4 f5`` for every crossing k from 0. Field f\ :sub:`s` is the whole frame that source s sends for crossing k, with its bunch ID and CRC and with any error already applied (24, 9, 9, 9, 9 and 6 digits). The first bit of frame k of source s reaches the pins at T(K0 + k) - 7 ticks plus the source's phase. Sources send zeros outside the stimulus. The ``bcr`` and ``accept`` flags drive ``bcr_in`` and ``accept_in`` for the whole of local crossing K0 + k.
+
+``bus.txt``
+   Register operations in order, each started once the testbench reaches crossing k and the previous one has ended:
+
+   - ``k W aaaa dddd`` write, which must end without ``bus_err``
+   - ``k WE aaaa dddd`` write, which must end with ``bus_err``
+   - ``k R aaaa dddd mmmm`` read, which must end without ``bus_err`` and match ``dddd`` in the bits of ``mmmm``
+   - ``k RE aaaa`` read, which must end with ``bus_err`` and return ``dead``
+   - ``k WAITCORE`` poll ``STATUS`` until bits 1:0 are set
+   - ``k WAITLOCK mmmm`` poll ``STATUS`` until bits 1:0 are set, bit 6 is clear and bits 13:8 cover the mask
+   - ``k CORE_RESET`` write 0001 to ``CONTROL``
+   - ``k CLOCK_STOP NS`` hold the crossing clock low for NS nanoseconds, restarting on the crossing grid
+   - ``k SOURCE_CLOCK_STOP s NS`` hold source s's clock and lanes low for NS nanoseconds
+
+   A poll read that ends with ``bus_err`` counts as not ready. A poll still open at the end of the stimulus fails.
+
+``expected.txt``
+   ``k flag word fired passed`` gives the decision word and the channels fired and passed for the decision crossing that captures crossing k. With flag 1 the word must match exactly, its CRC must be good and its first bit must leave at T(K0 + k + 7) + 2 ticks, within 500 ps. The latency from the first bit of calorimeter frame k is then 250,000 ps minus the calorimeter's phase. With flag 0 the word is not compared.
+
+``frames.txt``
+   ``sequence accept mask w0 ... w31`` gives one frame per accept in stream order, with the accept crossing and a mask of the words to compare (bit i for word i).
+
+``rates.txt``
+   ``number closed c0 ... c111`` gives the 112 counts of a rate window, its ``RATE_WINDOW_NUMBER`` and the crossing that closed it.
