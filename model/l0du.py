@@ -1,0 +1,645 @@
+"""Decision path and crossing-level model of the level-0 decision unit."""
+
+from .link import (ORBIT_LENGTH, SOURCE_LANES, LOCKED, COUNTER_MAX, SourceLink,
+                   check_frame, crc8, frame_bunch_id, frame_payload)
+from . import settings as reg
+from .settings import Settings, CONDITIONS, CHANNELS, COMPOUNDS, SOURCES, RATE_COUNTERS
+from .readout import Frame, frame_words
+
+BASE_FIELDS = 24
+FIELDS = 40
+INJECTION_DEPTH = 2048
+COMMIT_LEAD = 40
+
+
+# PREPARATION
+
+def muon_sort(candidates):
+    """Candidate indices 2q + c by pT, highest first, lower index first on ties."""
+    return sorted(range(8), key=lambda i: (-candidates[i][0], i))
+
+
+def _valid_list(source_valid):
+    if isinstance(source_valid, int):
+        return [bool(source_valid >> s & 1) for s in range(SOURCES)]
+    return [bool(v) for v in source_valid]
+
+
+def base_fields(calo_payload, muon_payloads, pileup_payload, source_valid):
+    calo_valid, *muon_valid, pileup_valid = _valid_list(source_valid)
+    lane = [0] + [(calo_payload >> 12 * (k - 1)) & 0xFFF for k in range(1, 8)]
+    values = [lane[1] & 0xFF, lane[2] & 0xFF, lane[3] & 0xFF, lane[4] & 0xFF, lane[5] & 0xFF,
+              (lane[7] >> 10) << 12 | lane[6], lane[7] & 0x3FF]
+
+    candidates = []
+    for payload in muon_payloads:
+        for c in range(2):
+            word = (payload >> 12 * c) & 0xFFF
+            candidates.append((word & 0xFF, word >> 8))
+    order = muon_sort(candidates)
+    sorted_pt = [candidates[i][0] for i in order]
+    values += sorted_pt
+    values.append(sorted_pt[0] + sorted_pt[1])
+    values += [max(candidates[2 * q][0], candidates[2 * q + 1][0]) for q in range(4)]
+    values.append(sum(1 for pt, _ in candidates if pt > 0))
+    values.append((order[0] >> 1) << 4 | candidates[order[0]][1])
+    values += [pileup_payload & 0xFF, (pileup_payload >> 8) & 0xF]
+
+    all_muons = all(muon_valid)
+    valid = ([calo_valid] * 7 + [all_muons] * 9 + list(muon_valid)
+             + [all_muons, all_muons, pileup_valid, pileup_valid])
+    return values, valid
+
+
+# COMPOUND FIELDS
+
+def compound(op, a, b):
+    if op == 0:
+        return a
+    if op == 1:
+        return min(a + b, 0xFFFF)
+    if op == 2:
+        return max(a - b, 0)
+    if op == 3:
+        return abs(a - b)
+    if op == 4:
+        return min(a, b)
+    if op == 5:
+        return max(a, b)
+    return 0
+
+
+def compound_fields(compounds, values, valid):
+    """Append the 16 compound fields to base values and validity."""
+    values = list(values)
+    valid = list(valid)
+    def select(field):
+        return (values[field], valid[field]) if field < BASE_FIELDS else (0, False)
+
+    for g in range(COMPOUNDS):
+        setting = compounds[g]
+        a_value, a_valid = select(setting.a)
+        b_value, b_valid = select(setting.b)
+        values.append(compound(setting.op, a_value, b_value))
+        valid.append(a_valid if setting.op == 0 else a_valid and b_valid)
+    return values, valid
+
+
+# CONDITIONS
+
+def compare(comparison, value, threshold):
+    if comparison == 0:
+        return value > threshold
+    if comparison == 1:
+        return value < threshold
+    if comparison == 2:
+        return value == threshold
+    return value != threshold
+
+
+def evaluate_conditions(conditions, values, valid):
+    """Condition and condition-valid masks, condition i in bit i."""
+    true_mask = valid_mask = 0
+    for c in range(CONDITIONS):
+        setting = conditions[c]
+        field = setting.field
+        if field < FIELDS and valid[field]:
+            valid_mask |= 1 << c
+            if compare(setting.comparison, values[field], setting.threshold):
+                true_mask |= 1 << c
+    return true_mask, valid_mask
+
+
+def channel_fires(channel, true_mask, valid_mask):
+    used = channel.conditions
+    if not channel.enable or not used:
+        return False
+    if used & ~valid_mask:
+        return False
+    return ((true_mask ^ channel.invert) & used) == used
+
+
+# PRESCALER
+
+class Prescaler:
+    """Fractional prescaler passing (ratio + 1) / 2**32 of the firings."""
+
+    def __init__(self, ratio=0xFFFFFFFF):
+        self.ratio = ratio
+        self.accumulator = 0
+
+    def fire(self):
+        total = self.accumulator + self.ratio + 1
+        self.accumulator = total & 0xFFFFFFFF
+        return total >= 1 << 32
+
+    def reset(self):
+        self.accumulator = 0
+
+
+# DECISION WORD
+
+def decision_word(passed, forced_mask, timing_mask, valid, bunch_id):
+    word = (bunch_id & 0xFFF) << 4 | int(bool(valid)) << 3
+    if valid and passed:
+        word |= 1
+        if passed & ~forced_mask == 0:
+            word |= 2
+        if passed & timing_mask:
+            word |= 4
+    return word
+
+
+def decision_word_crc(word):
+    return crc8(word & 0xFFFF, 16)
+
+
+def output_lanes(word):
+    """Lane 0 carries word[11:0]; lane 1 carries CRC[7:0] then word[15:12]."""
+    return word & 0xFFF, decision_word_crc(word) << 4 | (word >> 12) & 0xF
+
+
+class Decision:
+    """Everything the decision path produced for one decision crossing."""
+
+    __slots__ = ("crossing", "bunch_count", "orbit", "bunch_id", "values", "field_valid",
+                 "conditions", "condition_valid", "fired", "passed", "word", "valid",
+                 "source_valid", "injected")
+
+    def condition(self, c):
+        return bool(self.conditions >> c & 1)
+
+    def lanes(self):
+        return output_lanes(self.word)
+
+
+# CROSSING-LEVEL UNIT
+
+class CrossingResult:
+    __slots__ = ("crossing", "in_reset", "bunch_count", "orbit", "adopted", "boundary",
+                 "commit_applied", "capture_valid", "decision", "frames", "window")
+
+    def __init__(self, crossing):
+        self.crossing = crossing
+        self.in_reset = False
+        self.bunch_count = None
+        self.orbit = None
+        self.adopted = False
+        self.boundary = False
+        self.commit_applied = False
+        self.capture_valid = 0
+        self.decision = None
+        self.frames = []
+        self.window = None
+
+    def _decision(self, name):
+        return getattr(self.decision, name) if self.decision is not None else None
+
+    word = property(lambda self: self._decision("word"))
+    valid = property(lambda self: self._decision("valid"))
+    conditions = property(lambda self: self._decision("conditions"))
+    condition_valid = property(lambda self: self._decision("condition_valid"))
+    fired = property(lambda self: self._decision("fired"))
+    passed = property(lambda self: self._decision("passed"))
+
+
+class _Capture:
+    __slots__ = ("crossing", "payloads", "valid", "injected", "lock_ok")
+
+
+class DecisionUnit:
+    """Model of the unit, one evaluate() call per local crossing."""
+
+    def __init__(self, settings=None, ready=False):
+        """settings are loaded as shadow and active; ready starts adopted with BC 0 and enabled sources locked."""
+        self.shadow_registers = Settings().registers()
+        self.holding = 0
+        self.links = [SourceLink() for _ in range(SOURCES)]
+        self.crossing = 0
+        self.event_sequence = 0
+        self.frames = []
+        self.frames_empty = 0
+        self.rate_windows = []
+        self.injection = [[0] * INJECTION_DEPTH for _ in range(SOURCES)]
+        self.memory_select = 0
+        self.memory_address = 0
+        self.latched_high = 0
+        self.reset_request = False
+        self.in_reset = False
+        self.last_valid = False
+        self._reset_core()
+        if settings is not None:
+            self.shadow_registers = settings.registers()
+            self.active = settings.copy()
+            self._load_prescaler_ratios()
+        if ready:
+            self.adopted = True
+            for s in range(SOURCES):
+                if self.active.source_enable >> s & 1:
+                    self.links[s].force_locked()
+
+    @property
+    def shadow(self):
+        return Settings.from_registers(self.shadow_registers)
+
+    # RESET
+
+    def _reset_core(self):
+        self.active = Settings()
+        self.pending = None
+        self.commit_orbit = 0
+        self.commit_wait = 0
+        self.bunch_count = None
+        self.orbit = 0
+        self.adopted = False
+        self.rearm = False
+        self.bcr_errors = 0
+        self.bcr_error = False
+        for link in self.links:
+            link.reset()
+        self.prescalers = [Prescaler(0) for _ in range(CHANNELS)]
+        self.memory = [None] * 512
+        self.records = [None] * 256
+        self.epoch = self.crossing
+        self.rate_counts = [0] * RATE_COUNTERS
+        self.rate_snapshot = [0] * RATE_COUNTERS
+        self.window_open = False
+        self.window_orbits = 0
+        self.window_opened = 0
+        self.window_number = 0
+        self.last_valid = False
+
+    def _load_prescaler_ratios(self):
+        for k in range(CHANNELS):
+            self.prescalers[k].ratio = self.active.channels[k].ratio
+
+    # COMMIT
+
+    def commit(self, prescaler_reset=False):
+        """Commit request written now; applies at the first BC 0 at least 40 crossings (1 us) later."""
+        self.commit_wait = COMMIT_LEAD
+        if self.pending is None:
+            self.pending = bool(prescaler_reset)
+        else:
+            self.pending = self.pending or bool(prescaler_reset)
+
+    def _apply_commit(self):
+        self.active = self.shadow
+        self._load_prescaler_ratios()
+        if self.pending:
+            for prescaler in self.prescalers:
+                prescaler.reset()
+        self.pending = None
+        self.commit_orbit = self.orbit
+
+    # DECISION PATH
+
+    def decide(self, payloads, source_valid, bunch_count=0, injected=0, valid=True, orbit=0):
+        """Decide one crossing from six payloads with the active settings; advances the prescalers."""
+        active = self.active
+        valid_mask = source_valid if isinstance(source_valid, int) else sum(
+            1 << s for s, v in enumerate(source_valid) if v)
+        values, field_valid = base_fields(payloads[0], payloads[1:5], payloads[5], valid_mask)
+        values, field_valid = compound_fields(active.compounds, values, field_valid)
+        true_mask, condition_valid = evaluate_conditions(active.conditions, values, field_valid)
+
+        fired = passed = forced_mask = timing_mask = 0
+        for k in range(CHANNELS):
+            channel = active.channels[k]
+            if channel.forced:
+                forced_mask |= 1 << k
+            if channel.timing:
+                timing_mask |= 1 << k
+            if channel_fires(channel, true_mask, condition_valid):
+                fired |= 1 << k
+                if self.prescalers[k].fire():
+                    passed |= 1 << k
+
+        decision = Decision()
+        decision.crossing = self.crossing
+        decision.bunch_count = bunch_count
+        decision.orbit = orbit
+        decision.bunch_id = (bunch_count - active.label_offset) % ORBIT_LENGTH
+        decision.values = values
+        decision.field_valid = field_valid
+        decision.conditions = true_mask
+        decision.condition_valid = condition_valid
+        decision.fired = fired
+        decision.passed = passed
+        decision.valid = bool(valid)
+        decision.word = decision_word(passed, forced_mask, timing_mask, valid, decision.bunch_id)
+        decision.source_valid = valid_mask
+        decision.injected = injected
+        return decision
+
+    # CROSSING
+
+    def evaluate(self, frames=None, bcr=False, accept=False, clock_present=None, reset=False):
+        """One local crossing: frames captured (None = missing), bcr and accept sampled, reset held."""
+        n = self.crossing
+        result = CrossingResult(n)
+
+        if reset or self.reset_request:
+            self.reset_request = False
+            if not self.in_reset:
+                self._reset_core()
+                self.in_reset = True
+            result.in_reset = True
+            if accept:
+                result.frames.append(self._emit_frame(n, None))
+            self.crossing += 1
+            return result
+        if self.in_reset:
+            self.in_reset = False
+            self.epoch = n
+
+        # bunch counter
+        if self.bunch_count is None:
+            self.bunch_count = 0
+        else:
+            self.bunch_count = (self.bunch_count + 1) % ORBIT_LENGTH
+            if self.bunch_count == 0:
+                self.orbit = (self.orbit + 1) & 0xFFFFFFFF
+        if bcr:
+            if not self.adopted or self.rearm:
+                self.bunch_count = self.active.bcr_preset
+                self.orbit = 0
+                self.adopted = True
+                self.rearm = False
+                self.window_open = False
+                self.window_number = 0
+                self.rate_counts = [0] * RATE_COUNTERS
+            elif self.bunch_count != self.active.bcr_preset:
+                self.bcr_errors = min(self.bcr_errors + 1, COUNTER_MAX)
+                self.bcr_error = True
+        bc = self.bunch_count
+        boundary = bc == 0
+        result.boundary = boundary
+        if boundary and self.pending is not None and self.commit_wait <= 0:
+            self._apply_commit()
+            result.commit_applied = True
+        if self.commit_wait > 0:
+            self.commit_wait -= 1
+        if boundary:
+            for s in range(SOURCES):
+                link = self.links[s]
+                if self.active.source_enable >> s & 1 and not link.locked:
+                    link.unlocked_orbits += 1
+                    if link.unlocked_orbits >= self.active.dead_timeout:
+                        link.dead = True
+
+        # capture
+        capture = _Capture()
+        capture.crossing = n
+        capture.payloads = [0] * SOURCES
+        capture.valid = capture.injected = capture.lock_ok = 0
+        active = self.active
+        for s in range(SOURCES):
+            config = active.sources[s]
+            enabled = bool(active.source_enable >> s & 1)
+            clock = clock_present[s] if clock_present is not None else True
+            frame = frames[s] if frames is not None and clock else None
+            present = frame is not None
+            crc_good = present and check_frame(s, frame)
+            link = self.links[s]
+            before = link.receive(enabled, clock, present, crc_good)
+            if config.inject:
+                capture.payloads[s] = frame_payload(s, self.injection[s][bc % INJECTION_DEPTH])
+                capture.injected |= 1 << s
+                valid = enabled
+            else:
+                bcid_good = False
+                if present:
+                    link.last_bcid = frame_bunch_id(frame)
+                    expected = ((bc - config.arrival_offset) % ORBIT_LENGTH) & 0xF
+                    bcid_good = link.last_bcid == expected
+                    capture.payloads[s] = frame_payload(s, frame)
+                    if enabled and before == LOCKED and crc_good and not bcid_good:
+                        link.count("bcid_errors")
+                valid = enabled and before == LOCKED and crc_good and bcid_good
+            if valid:
+                capture.valid |= 1 << s
+            if not enabled or before == LOCKED or link.dead:
+                capture.lock_ok |= 1 << s
+        self.memory[n & 511] = capture
+        result.capture_valid = capture.valid
+
+        # alignment memory read
+        payloads = [0] * SOURCES
+        source_valid = injected = 0
+        real = lock_ok = True
+        for s in range(SOURCES):
+            read = n - active.sources[s].delay
+            entry = self.memory[read & 511]
+            if read < self.epoch or entry is None or entry.crossing != read:
+                real = False
+                continue
+            payloads[s] = entry.payloads[s]
+            source_valid |= entry.valid & (1 << s)
+            injected |= entry.injected & (1 << s)
+            lock_ok = lock_ok and bool(entry.lock_ok >> s & 1)
+        decision_valid = self.adopted and real and lock_ok
+        decision = self.decide(payloads, source_valid, bc, injected, decision_valid, self.orbit)
+        self.last_valid = decision_valid
+        self.records[n & 255] = decision
+
+        # rate counters
+        if self.adopted:
+            if boundary:
+                if self.window_open:
+                    self.window_orbits += 1
+                    if self.window_orbits >= active.rate_window:
+                        result.window = self._close_window(n)
+                else:
+                    self.window_open = True
+                    self.window_orbits = 0
+                    self.window_opened = n
+                    self.rate_counts = [0] * RATE_COUNTERS
+            if self.window_open:
+                counts = self.rate_counts
+                bits = decision.conditions
+                while bits:
+                    low = bits & -bits
+                    counts[low.bit_length() - 1] += 1
+                    bits ^= low
+                bits = decision.passed
+                while bits:
+                    low = bits & -bits
+                    counts[CONDITIONS + low.bit_length() - 1] += 1
+                    bits ^= low
+
+        # accept
+        if accept:
+            target = n - active.accept_latency
+            record = self.records[target & 255] if target >= self.epoch else None
+            if record is not None and record.crossing != target:
+                record = None
+            result.frames.append(self._emit_frame(n, record))
+
+        result.bunch_count = bc
+        result.orbit = self.orbit
+        result.adopted = self.adopted
+        result.decision = decision
+        self.crossing += 1
+        return result
+
+    def _close_window(self, crossing):
+        self.window_number = (self.window_number + 1) & 0xFFFF
+        self.rate_snapshot = self.rate_counts
+        self.rate_counts = [0] * RATE_COUNTERS
+        self.window_orbits = 0
+        window = {"number": self.window_number, "opened": self.window_opened,
+                  "closed": crossing, "counts": list(self.rate_snapshot)}
+        self.window_opened = crossing
+        self.rate_windows.append(window)
+        return window
+
+    def _emit_frame(self, crossing, record):
+        sequence = self.event_sequence
+        self.event_sequence = (self.event_sequence + 1) & 0xFFFFFFFF
+        if record is None:
+            self.frames_empty = min(self.frames_empty + 1, COUNTER_MAX)
+        frame = Frame(sequence, crossing, record, frame_words(sequence, record))
+        self.frames.append(frame)
+        return frame
+
+    # REGISTER BUS
+
+    def _clear_counters(self):
+        for link in self.links:
+            link.clear_counters()
+        self.bcr_errors = 0
+        self.frames_empty = 0
+
+    def write(self, address, data):
+        """Register write; returns False where the unit answers with an error."""
+        data &= 0xFFFF
+        if address == reg.CONTROL:
+            if data & reg.CONTROL_CORE_RESET:
+                self.reset_request = True
+            if data & reg.CONTROL_BCR_REARM:
+                self.rearm = True
+            if data & reg.CONTROL_CLEAR_COUNTERS:
+                self._clear_counters()
+            if data & reg.CONTROL_CLEAR_STATUS:
+                self.bcr_error = False
+            return True
+        if address == reg.COMMIT:
+            if self.in_reset:
+                return False
+            if data & reg.COMMIT_REQUEST:
+                self.commit(bool(data & reg.COMMIT_PRESCALER_RESET))
+            return True
+        if address in self.shadow_registers:
+            if self.pending is not None:
+                return False
+            if reg.is_high_half(address):
+                self.holding = data
+                return True
+            if reg.is_low_half(address):
+                high = [h for l, h in reg.pairs() if l == address][0]
+                self.shadow_registers[high] = self.holding
+            self.shadow_registers[address] = data
+            return True
+        if address == reg.MEM_CONTROL:
+            return True
+        if address == reg.MEM_SELECT:
+            self.memory_select = data & 0x17
+            return True
+        if address == reg.MEM_ADDRESS:
+            self.memory_address = data & 0x77FF
+            return True
+        if address == reg.MEM_DATA:
+            source = self.memory_select & 0x7
+            if source >= SOURCES or self.memory_select & 0x10:
+                return False
+            row, word = self.memory_address & 0x7FF, self.memory_address >> 12 & 0x7
+            frame = self.injection[source][row]
+            frame &= ~(0xFFFF << 16 * word)
+            self.injection[source][row] = frame | data << 16 * word
+            self._step_memory_address(source)
+            return True
+        return False
+
+    def _step_memory_address(self, source):
+        row, word = self.memory_address & 0x7FF, self.memory_address >> 12 & 0x7
+        words = (12 * SOURCE_LANES[source] + 15) // 16
+        word += 1
+        if word >= words:
+            word, row = 0, (row + 1) % INJECTION_DEPTH
+        self.memory_address = word << 12 | row
+
+    def read(self, address):
+        """Register read as (data, ok); a refused read returns 0xDEAD."""
+        value = self._read(address)
+        if value is None:
+            return 0xDEAD, False
+        return value & 0xFFFF, True
+
+    def _read(self, address):
+        if address == reg.ID:
+            return reg.ID_VALUE
+        if address == reg.VERSION:
+            return reg.VERSION_VALUE
+        if address == reg.STATUS:
+            locked = sum(1 << s for s in range(SOURCES) if self.links[s].locked)
+            return (1 | int(not self.in_reset) << 1 | int(self.adopted) << 2
+                    | int(self.last_valid) << 3 | int(self.bcr_error) << 4
+                    | int(self.pending is not None) << 6 | locked << 8)
+        if address == reg.COMMIT:
+            return int(self.pending is not None)
+        if address in self.shadow_registers:
+            return self.shadow_registers[address]
+        if self.in_reset:
+            return None
+        if address == reg.COMMIT_ORBIT:
+            self.latched_high = self.commit_orbit >> 16
+            return self.commit_orbit & 0xFFFF
+        if address == reg.ORBIT:
+            self.latched_high = self.orbit >> 16
+            return self.orbit & 0xFFFF
+        if address in (reg.COMMIT_ORBIT + 1, reg.ORBIT + 1):
+            return self.latched_high
+        if address == reg.BCR_ERRORS:
+            return self.bcr_errors
+        if address == reg.RATE_WINDOW_NUMBER:
+            return self.window_number
+        if address == reg.FRAMES_EMPTY:
+            return self.frames_empty
+        if address == reg.DERANDOMIZER_LEVEL:
+            return 0
+        if reg.SRC_BASE <= address < reg.SRC_BASE + 16 * SOURCES:
+            s, offset = divmod(address - reg.SRC_BASE, 16)
+            link = self.links[s]
+            names = {reg.SRC_CRC_ERRORS: "crc_errors", reg.SRC_BCID_ERRORS: "bcid_errors",
+                     reg.SRC_LOCK_LOSSES: "lock_losses", reg.SRC_CLOCK_LOSSES: "clock_losses",
+                     reg.SRC_MISSING: "missing"}
+            if offset in names:
+                return link.counters[names[offset]]
+            if offset == reg.SRC_STATUS:
+                return (int(link.locked) | int(link.clock_present) << 1 | int(link.dead) << 2
+                        | 1 << 8 | link.slip << 12)
+            if offset == reg.SRC_LAST_BCID:
+                return link.last_bcid
+            return None
+        if reg.RATE_BASE <= address < reg.RATE_BASE + 2 * RATE_COUNTERS:
+            index, high = divmod(address - reg.RATE_BASE, 2)
+            if high:
+                return self.latched_high
+            self.latched_high = self.rate_snapshot[index] >> 16
+            return self.rate_snapshot[index] & 0xFFFF
+        if address == reg.MEM_CONTROL:
+            return 0
+        if address == reg.MEM_SELECT:
+            return self.memory_select
+        if address == reg.MEM_ADDRESS:
+            return self.memory_address
+        if address == reg.MEM_DATA:
+            source = self.memory_select & 0x7
+            if source >= SOURCES or self.memory_select & 0x10:
+                return None
+            row, word = self.memory_address & 0x7FF, self.memory_address >> 12 & 0x7
+            value = (self.injection[source][row] >> 16 * word) & 0xFFFF
+            self._step_memory_address(source)
+            return value
+        return None

@@ -1,0 +1,303 @@
+import copy
+import sys
+
+import model
+import oracle
+
+
+MUTANTS = {}
+
+
+def mutant(*targets):
+    def register(function):
+        MUTANTS[function.__name__] = (function, targets)
+        return function
+    return register
+
+
+def replace_everywhere(original, replacement):
+    # The model may bind a helper under several module names, so swap every binding
+    count = 0
+    for name, module in list(sys.modules.items()):
+        if module is None or not (name == "model" or name.startswith("model.")):
+            continue
+        for attribute, value in list(vars(module).items()):
+            if value is original:
+                setattr(module, attribute, replacement)
+                count += 1
+    assert count, f"no binding of {original!r} found"
+
+
+def apply(name):
+    function, _ = MUTANTS[name]
+    function()
+
+
+# link CRC
+
+@mutant("test_crc.py")
+def crc_zero_init():
+    replace_everywhere(model.crc8, lambda value, nbits: oracle.crc8_serial(value, nbits, init=0x00))
+
+
+@mutant("test_frames.py")
+def frame_check_zero_init():
+    def check_frame(source, frame):
+        nbits = oracle.frame_bits(source)
+        return oracle.crc8_serial(frame >> 8, nbits - 8, init=0x00) == frame & 0xFF
+    replace_everywhere(model.check_frame, check_frame)
+
+
+@mutant("test_frames.py")
+def frame_crc_skips_bunch_id():
+    def make_frame(source, payload, bunch_id):
+        nbits = oracle.frame_bits(source)
+        return (payload << 12) | ((bunch_id & 0xF) << 8) | oracle.crc8_serial(payload, nbits - 12)
+    replace_everywhere(model.make_frame, make_frame)
+
+
+# output lanes
+
+@mutant("test_output_lanes.py", "test_decision_word.py")
+def lane_nibble_swapped():
+    def output_lanes(word):
+        return word & 0xFFF, ((word >> 12) << 8) | oracle.crc8_serial(word, 16)
+    replace_everywhere(model.output_lanes, output_lanes)
+
+
+# preparation
+
+@mutant("test_muon_sort.py")
+def unstable_sort():
+    def muon_sort(candidates):
+        return sorted(range(len(candidates)), key=lambda i: (-candidates[i][0], -i))
+    replace_everywhere(model.muon_sort, muon_sort)
+
+
+@mutant("test_base_fields.py")
+def sorted_fields_need_one_quadrant():
+    original = model.base_fields
+
+    def base_fields(calo_payload, muon_payloads, pileup_payload, source_valid):
+        values, valid = original(calo_payload, muon_payloads, pileup_payload, source_valid)
+        valid = list(valid)
+        any_quadrant = any(source_valid[1:5])
+        for field in list(range(7, 16)) + [20, 21]:
+            valid[field] = any_quadrant
+        return values, valid
+    replace_everywhere(original, base_fields)
+
+
+@mutant("test_compound.py")
+def sum_without_saturation():
+    original = model.compound
+    replace_everywhere(original, lambda op, a, b: a + b if op == 1 else original(op, a, b))
+
+
+@mutant("test_compound.py")
+def difference_wraps():
+    original = model.compound
+    replace_everywhere(original, lambda op, a, b: (a - b) & 0xFFFF if op == 2 else original(op, a, b))
+
+
+@mutant("test_compound_fields.py")
+def pass_through_needs_b():
+    original = model.compound_fields
+
+    def compound_fields(compounds, values, valid):
+        out_values, out_valid = original(compounds, values, valid)
+        out_valid = list(out_valid)
+        for g, setting in enumerate(compounds):
+            if setting.op == 0 and not (setting.b < 24 and valid[setting.b]):
+                out_valid[24 + g] = False
+        return out_values, out_valid
+    replace_everywhere(original, compound_fields)
+
+
+# conditions and channels
+
+def conditions_with(compare, select):
+    def evaluate_conditions(conditions, values, valid):
+        bits = valid_bits = 0
+        for c, setting in enumerate(conditions):
+            field = select(setting.field)
+            if field is None or not valid[field]:
+                continue
+            valid_bits |= 1 << c
+            if compare(setting.comparison, values[field], setting.threshold):
+                bits |= 1 << c
+        return bits, valid_bits
+    return evaluate_conditions
+
+
+def plain_select(field):
+    return field if field < 40 else None
+
+
+@mutant("test_conditions.py")
+def less_or_equal():
+    def compare(comparison, value, threshold):
+        return value <= threshold if comparison == 1 else oracle.compare(comparison, value, threshold)
+    replace_everywhere(model.evaluate_conditions, conditions_with(compare, plain_select))
+
+
+@mutant("test_conditions.py")
+def select_wraps_past_forty():
+    replace_everywhere(model.evaluate_conditions, conditions_with(oracle.compare, lambda field: field % 40))
+
+
+@mutant("test_channels.py")
+def validity_before_inversion():
+    # An invalid condition turns into a valid false one, which an inverted enable then accepts
+    original = model.evaluate_conditions
+
+    def evaluate_conditions(conditions, values, valid):
+        bits, _ = original(conditions, values, valid)
+        return bits, (1 << len(conditions)) - 1
+    replace_everywhere(original, evaluate_conditions)
+
+
+# decision word
+
+@mutant("test_decision_word.py")
+def forced_by_any_channel():
+    original = model.decision_word
+
+    def decision_word(passed, forced_mask, timing_mask, valid, bunch_id):
+        word = original(passed, forced_mask, timing_mask, valid, bunch_id)
+        if valid and passed & forced_mask:
+            word |= 0x2
+        return word
+    replace_everywhere(original, decision_word)
+
+
+@mutant("test_decision_word.py")
+def label_offset_added():
+    original = model.DecisionUnit.decide
+
+    def decide(self, payloads, source_valid, bunch_count=0, **kwargs):
+        shifted = (bunch_count + 2 * self.active.label_offset) % oracle.ORBIT
+        return original(self, payloads, source_valid, bunch_count=shifted, **kwargs)
+    model.DecisionUnit.decide = decide
+
+
+@mutant("test_prescaler.py")
+def prescaler_off_by_one():
+    class Prescaler:
+        def __init__(self, ratio=0xFFFFFFFF):
+            self.ratio = ratio
+            self.accumulator = 0
+
+        def fire(self):
+            total = self.accumulator + self.ratio
+            self.accumulator = total & 0xFFFFFFFF
+            return total >= 1 << 32
+
+        def reset(self):
+            self.accumulator = 0
+    replace_everywhere(model.Prescaler, Prescaler)
+
+
+# registers and commit
+
+@mutant("test_settings.py")
+def ratio_low_half_first():
+    original = model.Settings.register_writes
+
+    def register_writes(self, *args, **kwargs):
+        writes = list(original(self, *args, **kwargs))
+        for n in range(len(writes) - 1):
+            (first, _), (second, _) = writes[n], writes[n + 1]
+            if 0x1200 <= first < 0x1400 and first & 0xF == 0xD and second == first - 1:
+                writes[n], writes[n + 1] = writes[n + 1], writes[n]
+        return writes
+    model.Settings.register_writes = register_writes
+
+
+@mutant("test_commit.py")
+def commit_one_crossing_early():
+    # Look one crossing ahead on a copy and make the new settings active a crossing before the unit would
+    original = model.DecisionUnit.evaluate
+
+    def evaluate(self, *args, **kwargs):
+        last = self.__dict__.get("mutant_bunch_count")
+        if last == oracle.ORBIT - 2:
+            ahead = copy.deepcopy(self)
+            ahead.__dict__["mutant_bunch_count"] = None
+            original(ahead)
+            if original(ahead).commit_applied:
+                self.active = self.shadow.copy()
+        result = original(self, *args, **kwargs)
+        self.__dict__["mutant_bunch_count"] = result.bunch_count
+        return result
+    model.DecisionUnit.evaluate = evaluate
+
+
+@mutant("test_commit.py")
+def commit_lead_one_short():
+    original_write, original_evaluate = model.DecisionUnit.write, model.DecisionUnit.evaluate
+
+    def write(self, address, data):
+        accepted = original_write(self, address, data)
+        if accepted and address == 0x0004 and data & 1:
+            self.__dict__["mutant_request"] = self.crossing
+        return accepted
+
+    def evaluate(self, *args, **kwargs):
+        request = self.__dict__.get("mutant_request")
+        last = self.__dict__.get("mutant_bunch_count")
+        if request is not None and last == oracle.ORBIT - 1 and self.crossing - request >= oracle.COMMIT_LEAD - 1:
+            self.active = self.shadow.copy()
+            self.__dict__["mutant_request"] = None
+        result = original_evaluate(self, *args, **kwargs)
+        if result.commit_applied:
+            self.__dict__["mutant_request"] = None
+        self.__dict__["mutant_bunch_count"] = result.bunch_count
+        return result
+    model.DecisionUnit.write = write
+    model.DecisionUnit.evaluate = evaluate
+
+
+# rate counters
+
+@mutant("test_rates.py")
+def rate_window_one_crossing_early():
+    # Move the last crossing of each closed window into the next one
+    original = model.DecisionUnit.evaluate
+
+    def evaluate(self, *args, **kwargs):
+        result = original(self, *args, **kwargs)
+        previous = self.__dict__.get("mutant_increments")
+        if result.window is not None and previous is not None:
+            for i, step in enumerate(previous):
+                self.rate_snapshot[i] -= step
+                self.rate_counts[i] += step
+        decision = result.decision
+        if decision is None:
+            self.__dict__["mutant_increments"] = None
+        else:
+            counted = decision.conditions & decision.condition_valid
+            self.__dict__["mutant_increments"] = [(counted >> i) & 1 for i in range(80)] + \
+                [(decision.passed >> k) & 1 for k in range(32)]
+        return result
+    model.DecisionUnit.evaluate = evaluate
+
+
+# readout
+
+@mutant("test_readout.py")
+def frame_halves_swapped():
+    original = model.frame_words
+
+    def frame_words(sequence, decision):
+        words = list(original(sequence, decision))
+        words[2], words[3] = words[3], words[2]
+        words[6], words[7] = words[7], words[6]
+        return words
+    replace_everywhere(original, frame_words)
+
+
+@mutant("test_packets.py")
+def packet_without_fcs():
+    original = model.build_packet
+    replace_everywhere(original, lambda *args, **kwargs: original(*args, **kwargs)[:-4])
