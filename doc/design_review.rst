@@ -107,3 +107,68 @@ The plan was reviewed before design work started, by reading it against the requ
      - serious
      - A stopped decision clock means invalid. The output clock stops while the PLL is unlocked, and the supervisor discards its last word after two crossings without a clock edge.
      - Testbench supervisor model on clock-stop cases.
+   * - R20
+     - With the boundary at 2 the capture tick is one tick before the decision path's first tick, so checks done after capture leave no time, and a 256-entry ring read with D = 255 meets its own write.
+     - serious
+     - The checks run on the holding register before capture. The frame is written at the capture tick into a 512-entry memory. On grade 8 that memory has one clock.
+     - Testbench latency check. Grade-7 crossing not built.
+   * - R21
+     - The latency is 32 - b ticks, so a source at arrival phase 1 or 2 gives 31 or 32 ticks, not 30.
+     - serious
+     - Sources must arrive within one tick of the nominal phase, set at the source board, so b stays at 2. Other boundaries are a commissioning aid with a stated latency.
+     - Testbench latency check at nominal and offset phases.
+   * - R22
+     - After a relock every setting returned to its reset value, so the unit sent valid words with every channel off until software committed again.
+     - serious
+     - After every core reset the core reloads the shadow registers at the first orbit boundary, and decisions stay invalid until then.
+     - Testbench case ``core_reset``.
+   * - R23
+     - The dead timeout was tested only at one orbit count, so a link lost later was never marked dead and decisions stayed invalid.
+     - serious
+     - Each source counts orbit boundaries spent enabled and not Locked and is marked dead at ``DEAD_TIMEOUT``.
+     - Model. RTL receive path unit test.
+   * - R24
+     - The output gearing's divided clock can come up 180 degrees from the core clock after a relock, which moves the first output bit by two bits.
+     - serious
+     - The output serializer is realigned against the core crossing grid at every lock (see the decision output design).
+     - Testbench first-bit time after relocks with random divider phases.
+   * - R25
+     - A commit pending when the core is reset could stay pending for ever and block every shadow write, and ``COMMIT`` was accepted while the core was in reset.
+     - serious
+     - The reload after a core reset completes a pending commit, and a write to ``COMMIT`` while the core is in reset ends with an error.
+     - Control unit testbench.
+   * - R26
+     - A commit that changes the boundary, alignment delay or accept latency remaps crossings near the orbit boundary, so some crossings have two frames or none.
+     - minor
+     - The crossings and frames after such a commit are declared undefined for 256 crossings and accepts, and the model does not compare them.
+     - Model generator rule.
+   * - R27
+     - The grade-7 decision path meets the core at the settings copy and the frame records as well, and nothing fixes which 80 MHz tick starts a crossing.
+     - minor
+     - To be designed with the grade-7 image.
+     - Not built (grade 7).
+   * - R28
+     - The crossing-clock phase recovery depends on the pad-to-flop delay against the PLL feedback, which nextpnr does not time.
+     - minor
+     - The routed delay from the crossing-clock pin to its sample flop must be inside the window stated in the clock crossings table.
+     - Routed delay check in the place-and-route record.
+   * - R29
+     - The relock budget assumes a PLL reset and an oscillator monitor that the RTL does not have, and a crossing clock that stops with LOCK still high goes unnoticed.
+     - minor
+     - The core is reset when no crossing marker arrives for two crossings. The oscillator monitor and the PLL reset are listed as not built.
+     - Testbench clock-stop case.
+   * - R30
+     - Events fall on whole ticks, so the capture margin is one tick either way, not one and a half.
+     - minor
+     - The specification states one tick.
+     - Testbench phase sweep.
+   * - R31
+     - With the accept latency at 240 a crossing record lives only 22 crossings after its accept, so a slow frame builder reads an overwritten record during a burst.
+     - minor
+     - The record is copied when the accept arrives.
+     - Not built (frame path).
+   * - R32
+     - Accepts during a relock are lost, and a boundary of 3 never captures.
+     - minor
+     - The throttle is high while the PLL is unlocked or the core is in reset. A boundary of 3 acts as 2.
+     - Receive path unit test. Frame path not built.

@@ -84,11 +84,11 @@ Arrival alignment
 
 The source domain writes each complete frame into one of two holding registers in turn and then toggles a flag. The core synchronizes the flag and sees a *frame event* in one tick. The phase of that tick is the source's *arrival phase*, which is readable with the set of phases seen since the last clear.
 
-Each source has a boundary phase b (register ``SRC_CONFIG.boundary``). At tick phase b of local crossing n the core captures the holding register of the last frame event seen in the three ticks before it, and that frame belongs to *capture crossing* n. A window with no frame event is a missing frame, which marks the source invalid for crossing n and is counted. We set b two phases after the measured arrival phase, so the arrival sits in the middle of its window and may drift one tick either way. The reset value of b is 2.
+Each source has a boundary phase b (register ``SRC_CONFIG.boundary``). At tick phase b of local crossing n the core captures the holding register of the last frame event seen in the three ticks before it, and that frame belongs to *capture crossing* n. A window with no frame event is a missing frame, which marks the source invalid for crossing n and is counted. We set b two phases after the measured arrival phase, so the arrival sits in the middle of its window and may drift one tick either way. The reset value of b is 2, and the value 3 acts as 2.
 
-A frame event is seen 7 ticks after the frame's first bit reaches the pins (3 ticks of serial arrival and 4 of input register, deserializer, holding register and synchronizer), to within a fraction of a tick. A source is at its *nominal arrival phase* when the first bit of the frame for crossing n reaches the pins at T(n) - 7 ticks, where T(n) is the start of local crossing n. Its events then fall at phase 0, in the middle of the window of the reset boundary. In general, with boundary b, frames whose first bit arrives within 1.5 ticks of T(n) + (b - 9) ticks are captured in crossing n. A frame that drifts out of its window lands in the neighbouring crossing, where the bunch-ID check flags it. Nothing is realigned automatically.
+A frame event is seen 7 ticks after the frame's first bit reaches the pins (3 ticks of serial arrival and 4 of input register, deserializer, holding register and synchronizer), to within a fraction of a tick. A source is at its *nominal arrival phase* when the first bit of the frame for crossing n reaches the pins at T(n) - 7 ticks, where T(n) is the start of local crossing n. Its events then fall at phase 0, in the middle of the window of the reset boundary. In general, with boundary b, frames whose first bit arrives within 1 tick of T(n) + (b - 9) ticks are captured in crossing n. Events are seen on whole ticks, so the margin is one tick either way and not one and a half. A source must arrive within one tick of its nominal phase, which is set at the source board, and b then stays at 2. Other values of b are a commissioning aid, and they change the latency to 32 - b ticks. A frame that drifts out of its window lands in the neighbouring crossing, where the bunch-ID check flags it. Nothing is realigned automatically.
 
-The captured frame is written into the source's alignment memory at capture crossing n and read at local crossing n + 1 + D, where D is the source's alignment delay of 0 to 255 crossings. The crossing of waiting covers the CRC, bunch-ID and lock checks. At local crossing m the decision path therefore reads, from each source, the frame of capture crossing m - 1 - D. The decision crossing is d = m - 1, and its decision carries bunch ID (BC(d) - ``LABEL_OFFSET``) mod 3,564. With all delays and offsets at zero, this is the bunch count at capture.
+The CRC, bunch-ID and lock checks run on the holding register before the capture tick, because it is stable for two crossings. The captured frame and its validity are written into the source's alignment memory at the capture tick of crossing n and read for local crossing n + 1 + D, where D is the source's alignment delay of 0 to 255 crossings. The memory holds 512 crossings, so its read address never meets its write address. On grade 8 the memory has one clock. At local crossing m the decision path therefore reads, from each source, the frame of capture crossing m - 1 - D. The decision crossing is d = m - 1, and its decision carries bunch ID (BC(d) - ``LABEL_OFFSET``) mod 3,564. With all delays and offsets at zero, this is the bunch count at capture.
 
 No read point depends on a fill level or on the order in which clocks started, so a given arrival phase always gives the same latency.
 
@@ -108,7 +108,7 @@ Source validity
 
 A source is valid for capture crossing n when all of these hold: it is enabled, its lock state is Locked, its forwarded clock is present, the frame is not missing, the CRC is good and the bunch ID passes. Each failure is counted in its own 16-bit saturating counter (see the register map). Validity travels with the frame through the alignment memory.
 
-An enabled source that is not Locked at the orbit boundary where the orbit count reaches ``DEAD_TIMEOUT`` is marked *dead*. An orbit boundary is any crossing with BC = 0, including one set by an adopted bunch-counter reset. A dead source is still invalid, but no longer holds decisions invalid. It leaves the dead state when it locks.
+Each source counts the orbit boundaries it passes while it is enabled and not Locked. The count restarts when the source locks or the core is reset. An enabled source whose count reaches ``DEAD_TIMEOUT`` is marked *dead*, so a link that is lost at any time is marked dead within ``DEAD_TIMEOUT`` orbits. An orbit boundary is any crossing with BC = 0, including one set by an adopted bunch-counter reset. A dead source is still invalid, but no longer holds decisions invalid. It leaves the dead state when it locks.
 
 Decision valid
 ~~~~~~~~~~~~~~
@@ -225,21 +225,21 @@ The word goes out on two LVDS lanes at 480 Mb/s with a 240 MHz forwarded clock (
 Latency
 -------
 
-The latency runs from the first bit of a crossing's frame at the input pins to the first bit of its decision at the output pins, with alignment delays at zero. It is exactly 30 ticks (250 ns, ten crossings) for a source whose frame events fall in the middle tick of its capture window. A source earlier or later within its window sees the same output time, so its latency differs from 30 ticks by its own offset, which is under 1.5 ticks. The output time depends only on the local crossing grid, so the latency is the same after every reset, relock and reload.
+The latency runs from the first bit of a crossing's frame at the input pins to the first bit of its decision at the output pins, with alignment delays at zero. It is exactly 30 ticks (250 ns, ten crossings) for a source at its nominal arrival phase with the boundary at 2. A source earlier or later within its window sees the same output time, so its latency differs from 30 ticks by its own offset, which is under one tick. The output time depends only on the local crossing grid, so the latency is the same after every reset, relock and reload.
 
 ========================================================  =============  =============
 Stage                                                     Grade 8 ticks  Grade 7 ticks
 ========================================================  =============  =============
 Serial arrival of 12 bits                                  3              3
-Input register, deserializer, holding register, capture    4              4
-Alignment memory wait with CRC, bunch-ID and lock checks   3              3
+Input register, deserializer, holding register, event      4              4
+Capture window, checks and alignment memory                3              3
 Decision path (5 crossings)                                15             15
 Output buffer (1 crossing)                                 3              3
 Output gearing and serializer to first bit                 2              2
 Total                                                      30             30
 ========================================================  =============  =============
 
-The decision path holds five whole crossings in both images. Grade 8 runs it at 120 MHz with 13 ticks of stages and 2 ticks of padding. Grade 7 runs it at 80 MHz, two ticks per crossing, in the same five crossings. The alignment memory and the output buffer are the only places where the decision path meets the core, and each keeps its read slot a whole crossing from its write slot. The added conditions and channels of a later release must fit in the same five crossings.
+The decision path holds five whole crossings in both images. Grade 8 runs it at 120 MHz with 13 ticks of stages and 2 ticks of padding. Grade 7 runs it at 80 MHz, two ticks per crossing, in the same five crossings. On grade 8 the whole path runs on the core clock. On grade 7 the alignment memory, the output buffer and the settings copy are where the 80 MHz path meets the core, and every dual-clock memory keeps its read slot a whole crossing from its write slot. The added conditions and channels of a later release must fit in the same five crossings.
 
 Configuration
 -------------
@@ -250,7 +250,9 @@ All settings except ``CONTROL``, ``COMMIT`` and the memory windows are written i
 - The core applies the settings at the first crossing of the next orbit after it sees the request. New source settings apply from capture crossing BC = 0, and new decision settings and the prescaler reset from decision crossing BC = 0. Every earlier crossing uses the old settings.
 - The orbit number of the last applied commit is readable (``COMMIT_ORBIT``).
 - The core sees a request within 1 us of the end of the bus write. A request written within 1 us of the end of an orbit can apply at either of the two following boundaries, and ``COMMIT_ORBIT`` tells which.
-- Before the first commit after a core reset every setting is at its reset value, which has every channel disabled.
+- After every core reset, the core reloads all settings from the shadow registers at the first orbit boundary after it leaves reset, with a prescaler reset, and decisions stay invalid until then. A commit that was pending is completed by that reload. The shadow registers themselves reset only with the register bus. A relock therefore resumes with the settings of the last commit and without reconfiguration.
+- A write to ``COMMIT`` while the core is in reset ends with an error.
+- A commit that changes ``SRC_CONFIG.boundary``, ``SRC_DELAY`` or ``ACCEPT_LATENCY`` remaps crossings near the boundary. Decisions for the 256 crossings after it and frames for its first 256 accepts are not defined.
 
 A readback copy of every shadow register is kept in block RAM, so reading a shadow register returns what was last written to it, not what is active.
 
@@ -607,7 +609,7 @@ Each domain has its own reset, asserted asynchronously and released through a tw
      - ``bus_rdy`` and ``bus_err`` are low, ``bus_ad`` is released, and no transfer is answered.
      - A transfer whose address cycle is the first cycle after the release is served normally. A core access left in flight completes in the core first, within the 64-cycle bound.
 
-The active settings return to their reset values only at configuration and at a core reset commanded through ``CONTROL.core_reset``. A core reset that the unit starts by itself keeps them, so after a relock the decisions resume with the settings of the last commit and without reconfiguration. A commit that is pending when the core is reset stays pending and is applied at the first crossing after the reset ends.
+After any core reset, commanded or not, the active settings are reloaded from the shadow registers as the Configuration section describes, so after a relock the decisions resume with the settings of the last commit and without reconfiguration.
 
 Phase of the divided clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,0 +1,531 @@
+"""Testbench stimulus and expected results for one case (python3 -m model.generate CASE.json OUTDIR).
+
+Decisions, frames and rate windows are compared only from the first orbit boundary at which a
+prescaler-reset commit issued after the adopted bunch-counter reset has applied, and a core reset
+or clock stop stops the comparison until that whole bring-up has been repeated.
+"""
+
+import json
+import os
+import random
+import sys
+import time
+
+from .link import ORBIT_LENGTH, SOURCE_LANES, make_frame, corrupt_crc
+from .settings import (Settings, SOURCES, CONTROL, COMMIT, STATUS, BCR_ERRORS, COMMIT_ORBIT,
+                       FRAMES_EMPTY, SRC_BASE, SRC_CRC_ERRORS, SRC_BCID_ERRORS, SRC_LOCK_LOSSES,
+                       SRC_CLOCK_LOSSES, SRC_MISSING, CONTROL_CORE_RESET, CONTROL_CLEAR_COUNTERS,
+                       CONTROL_CLEAR_STATUS, COMMIT_REQUEST, COMMIT_PRESCALER_RESET)
+from .l0du import DecisionUnit
+
+COMMIT_SEEN = 40                     # crossings from the end of the bus write to the core
+LOCK_BUDGET = 200                    # full hunt, verify and polling after the first commit
+RELOCK_CERTAIN = 30                  # verify frames that keep a lost source out of lock
+RELOCK_BOUND = 100                   # hunt over every slip, verify and margin
+SOURCE_CHANGE_GUARD = 300
+READ_GUARD = 200
+FULL_MASK = 0xFFFFFFFF
+SEQUENCE_MASK = 0x000000C0           # frame words 6 and 7
+HEX_DIGITS = [3 * lanes for lanes in SOURCE_LANES]
+CROSSING_PS = 25000
+
+
+class CaseError(ValueError):
+    pass
+
+
+def _number(value):
+    return int(value, 0) if isinstance(value, str) else int(value)
+
+
+# PAYLOADS
+
+class PayloadSource:
+    def __init__(self, rng, options):
+        self.rng = rng
+        self.et_max = options.get("et_max", 255)
+        self.sum_et_max = options.get("sum_et_max", 0x3FFF)
+        self.spd_max = options.get("spd_max", 0x3FF)
+        self.muon_pt_max = options.get("muon_pt_max", 255)
+        self.muon_zero = options.get("muon_zero", 0.3)
+        self.pileup_max = options.get("pileup_max", 255)
+
+    def calo(self):
+        rng = self.rng
+        payload = 0
+        for k in range(5):
+            payload |= (rng.getrandbits(4) << 8 | rng.randint(0, self.et_max)) << 12 * k
+        sum_et = rng.randint(0, self.sum_et_max)
+        spd = rng.randint(0, self.spd_max)
+        payload |= (sum_et & 0xFFF) << 60
+        payload |= ((sum_et >> 12) << 10 | spd) << 72
+        return payload
+
+    def muon(self):
+        payload = 0
+        for c in range(2):
+            pt = 0 if self.rng.random() < self.muon_zero else self.rng.randint(1, self.muon_pt_max)
+            payload |= (self.rng.getrandbits(4) << 8 | pt) << 12 * c
+        return payload
+
+    def pileup(self):
+        return self.rng.getrandbits(4) << 8 | self.rng.randint(0, self.pileup_max)
+
+    def crossing(self):
+        return [self.calo(), self.muon(), self.muon(), self.muon(), self.muon(), self.pileup()]
+
+
+# CASE SCHEDULE
+
+class Case:
+    def __init__(self, case):
+        self.case = case
+        self.length = _number(case["crossings"])
+        self.slot = _number(case.get("bus_slot", 12))
+        self.reset_wait = _number(case.get("reset_wait", 400))
+        self.relock_wait = _number(case.get("relock_wait", 2000))
+        self.rng = random.Random(_number(case.get("seed", 1)))
+        self.settings = Settings(case.get("settings", {}))
+        self.shift = [0] * SOURCES
+        for s, value in case.get("capture_shift", {}).items():
+            self.shift[int(s)] = _number(value)
+        self.phase = [0.0] * SOURCES
+        for s, value in case.get("phases", {}).items():
+            self.phase[int(s)] = float(value)
+
+        self.ops = []                              # (crossing, operation fields)
+        self.bcr = bytearray(self.length)
+        self.accept = bytearray(self.length)
+        self.known = bytearray(b"\x01") * self.length
+        self.core_known = bytearray(b"\x01") * self.length
+        self.stop = bytearray(self.length)
+        self.corrupt = [set() for _ in range(SOURCES)]
+        self.slipped = [set() for _ in range(SOURCES)]
+        self.compare_regions = []
+        self.bcr_reference = None
+        self.preset = self.settings.bcr_preset
+        self.shadow = Settings()
+        self.accept_forbidden = []
+        self.last_source_error = [-1] * SOURCES
+        self.last_event = 0
+
+    # scheduling
+
+    def unknown(self, start, end, core=False):
+        start, end = max(start, 0), min(end, self.length)
+        if start < end:
+            self.known[start:end] = bytes(end - start)
+            if core:
+                self.core_known[start:end] = bytes(end - start)
+
+    def op(self, k, *fields):
+        if k >= self.length:
+            raise CaseError("bus operation at %d beyond the case length" % k)
+        self.ops.append((k, fields))
+
+    def bunch_count(self, k):
+        return (self.preset + k - self.bcr_reference) % ORBIT_LENGTH
+
+    def next_boundary(self, k):
+        return k + (ORBIT_LENGTH - self.bunch_count(k)) % ORBIT_LENGTH
+
+    def write_burst(self, k, writes):
+        for address, data in writes:
+            self.op(k, "WRITE", address, data)
+            k += self.slot
+        return k
+
+    def commit_at(self, k, prescaler_reset):
+        """Schedule a commit write at k and return the crossing it applies at."""
+        boundary = self.next_boundary(k)
+        if boundary <= k + self.slot + COMMIT_SEEN:
+            raise CaseError("commit at %d is within %d crossings of the orbit boundary at %d, "
+                            "so the boundary it applies at is not determined"
+                            % (k, self.slot + COMMIT_SEEN, boundary))
+        value = COMMIT_REQUEST | (COMMIT_PRESCALER_RESET if prescaler_reset else 0)
+        self.op(k, "WRITE", COMMIT, value)
+        return boundary
+
+    # bring-up
+
+    def bring_up(self, start, bcr_at, after_reset):
+        base = Settings()
+        writes = self.settings.register_writes(base=base, also=self.shadow if after_reset else None)
+        k = self.write_burst(start, writes)
+        self.shadow = self.settings.copy()
+        first_commit = k
+        self.op(k, "WRITE", COMMIT, COMMIT_REQUEST)
+        self.op(k + self.slot, "WAITLOCK", self.settings.source_enable)
+        earliest = first_commit + self.slot + COMMIT_SEEN + ORBIT_LENGTH + LOCK_BUDGET
+
+        if self.bcr_reference is None:
+            bcr_at = earliest if bcr_at is None else _number(bcr_at)
+            self.bcr_reference = bcr_at
+        else:
+            # The sources keep counting through a core reset, so a later adoption must land
+            # where their count equals the preset then in force.
+            preset = self.settings.bcr_preset
+            if bcr_at is None:
+                bcr_at = earliest + (preset - self.bunch_count(earliest)) % ORBIT_LENGTH
+            bcr_at = _number(bcr_at)
+            if self.bunch_count(bcr_at) != preset:
+                raise CaseError("bunch-counter reset at %d is not where the sources count %d"
+                                % (bcr_at, preset))
+        if bcr_at < earliest:
+            raise CaseError("bunch-counter reset at %d comes before lock is certain (%d)"
+                            % (bcr_at, earliest))
+        if bcr_at >= self.length:
+            raise CaseError("bunch-counter reset at %d beyond the case length" % bcr_at)
+        self.bcr[bcr_at] = 1
+
+        clear = bcr_at + self.slot
+        self.op(clear, "WRITE", CONTROL, CONTROL_CLEAR_COUNTERS | CONTROL_CLEAR_STATUS)
+        self.last_clear = clear
+        # Channels can fire before adoption whenever the free-running count happens to pass
+        # the bunch-ID check, so a second commit resets the prescalers at a known boundary.
+        k = clear + self.slot
+        if self.next_boundary(k) <= k + self.slot + COMMIT_SEEN:
+            k = self.next_boundary(k) + 1
+        compare_from = self.commit_at(k, True)
+        self.unknown(start, compare_from, core=True)
+        self.compare_regions.append([compare_from, self.length])
+        return compare_from
+
+    # events
+
+    def build(self):
+        case = self.case
+        self.compare_from = self.bring_up(0, case.get("bcr_at"), False)
+        busy_until = self.compare_from
+        events = []
+        for event in case.get("events", []):
+            if "after" in event:
+                event = dict(event, at=self.compare_from + _number(event["after"]))
+            events.append(event)
+        events.sort(key=lambda e: _number(e["at"]))
+
+        for event in events:
+            kind = event["type"]
+            k = _number(event["at"])
+            if k >= self.length:
+                raise CaseError("event at %d beyond the case length" % k)
+            self.last_event = max(self.last_event, k)
+            if kind in ("commit", "core_reset", "clock_stop") and k < busy_until:
+                raise CaseError("%s at %d overlaps the bus sequence running until %d"
+                                % (kind, k, busy_until))
+
+            if kind == "commit":
+                if not self.core_known[k]:
+                    raise CaseError("commit at %d before the bunch count is known" % k)
+                target = self.shadow.copy().update(event.get("settings", {}))
+                writes = target.register_writes(base=self.shadow)
+                commit = self.write_burst(k, writes)
+                applied = self.commit_at(commit, bool(event.get("prescaler_reset", False)))
+                if self._source_settings_changed(self.shadow, target):
+                    self.unknown(applied - 2, applied + SOURCE_CHANGE_GUARD + 256)
+                self.shadow = target
+                self.settings = target.copy()
+                busy_until = applied + 1
+                self.last_event = max(self.last_event, applied)
+
+            elif kind == "crc_error":
+                s = _number(event["source"])
+                for j in range(k, k + _number(event.get("count", 1))):
+                    self.corrupt[s].add(j)
+                    self.last_source_error[s] = max(self.last_source_error[s], j)
+
+            elif kind == "bcid_slip":
+                s = _number(event["source"])
+                end = min(k + _number(event.get("crossings", self.length)), self.length)
+                self.slipped[s].update(range(k, end))
+                self.last_source_error[s] = max(self.last_source_error[s], end - 1)
+                self.last_event = max(self.last_event, end - 1)
+
+            elif kind == "bcr":
+                if not self.core_known[k]:
+                    raise CaseError("extra bunch-counter reset at %d before adoption is certain" % k)
+                self.bcr[k] = 1
+
+            elif kind in ("core_reset", "clock_stop"):
+                self._end_compare(k)
+                if kind == "core_reset":
+                    self.op(k, "WRITE", CONTROL, CONTROL_CORE_RESET)
+                    ready = k + self.slot + self.reset_wait
+                else:
+                    stopped = _number(event["crossings"])
+                    self.op(k, "CLOCK_STOP", stopped)
+                    self.stop[k:k + stopped] = b"\x01" * len(self.stop[k:k + stopped])
+                    ready = k + stopped + self.relock_wait
+                self.op(k + self.slot if kind == "core_reset" else k + stopped, "WAITCORE")
+                self.accept_forbidden.append((k, ready))
+                self.unknown(k, ready, core=True)
+                busy_until = self.bring_up(ready, event.get("bcr_at"), True)
+                self.last_event = max(self.last_event, busy_until)
+
+            else:
+                raise CaseError("unknown event type %r" % kind)
+
+        for s in range(SOURCES):
+            self._lock_losses(s)
+        self._accepts()
+
+    def _end_compare(self, k):
+        if self.compare_regions:
+            self.compare_regions[-1][1] = min(self.compare_regions[-1][1], k)
+
+    @staticmethod
+    def _source_settings_changed(old, new):
+        if old.source_enable != new.source_enable:
+            return True
+        return any((a.boundary, a.arrival_offset, a.inject, a.delay)
+                   != (b.boundary, b.arrival_offset, b.inject, b.delay)
+                   for a, b in zip(old.sources, new.sources))
+
+    def _lock_losses(self, s):
+        """Flag the uncertain edges of every lock loss that a run of bad frames causes."""
+        bad = sorted(self.corrupt[s])
+        offset = self.shift[s] + self.settings.sources[s].delay
+        i = 0
+        while i < len(bad):
+            j = i
+            while j + 1 < len(bad) and bad[j + 1] - bad[j] < RELOCK_BOUND + 50:
+                j += 1
+            cluster = bad[i:j + 1]
+            run = 1
+            for a, b in zip(cluster, cluster[1:]):
+                run = run + 1 if b == a + 1 else 1
+                if run == 4:
+                    loss = b + offset
+                    self.unknown(loss - 1, loss + 3)
+                    self.unknown(loss + RELOCK_CERTAIN, cluster[-1] + offset + RELOCK_BOUND + 1)
+                    break
+            i = j + 1
+
+    def _accepts(self):
+        spec = self.case.get("accepts", {})
+        latency_margin = 256
+        for k in spec.get("list", []):
+            self.accept[_number(k)] = 1
+        for k in spec.get("after", []):
+            self.accept[self.compare_from + _number(k)] = 1
+        rate = float(spec.get("rate", 0.0))
+        bursts = _number(spec.get("bursts", 0))
+        for start, end in self.compare_regions:
+            lo, hi = start + latency_margin, end - 64
+            if hi <= lo:
+                continue
+            for k in range(lo, hi):
+                if self.rng.random() < rate:
+                    self.accept[k] = 1
+            for _ in range(bursts):
+                first = self.rng.randrange(lo, max(lo + 1, hi - 16))
+                self.accept[first:first + 16] = b"\x01" * 16
+        for start, end in self.accept_forbidden:
+            if any(self.accept[start:end]):
+                raise CaseError("accept between %d and %d, while the core may be in reset"
+                                % (start, end))
+
+
+# STIMULUS
+
+def source_frames(case, payloads):
+    """Frames each source sends for its own crossings, with the case's errors applied."""
+    frames = []
+    for k in range(case.length):
+        count = case.bunch_count(k)
+        row = []
+        for s in range(SOURCES):
+            bunch_id = count + (1 if k in case.slipped[s] else 0)
+            frame = make_frame(s, payloads[k][s], bunch_id)
+            if k in case.corrupt[s]:
+                frame = corrupt_crc(frame)
+            row.append(frame)
+        frames.append(row)
+    return frames
+
+
+def run_model(case, frames):
+    unit = DecisionUnit()
+    ops = {}
+    for index, (k, fields) in enumerate(case.ops):
+        ops.setdefault(k, []).append(index)
+    reads = {}
+    decisions = [None] * case.length
+
+    for k in range(case.length):
+        for index in ops.get(k, ()):
+            fields = case.ops[index][1]
+            if fields[0] == "WRITE":
+                if not unit.write(fields[1], fields[2]):
+                    raise CaseError("write %04x at %d refused by the model" % (fields[1], k))
+            elif fields[0] == "READ":
+                reads[index] = unit.read(fields[1])
+        captured = []
+        for s in range(SOURCES):
+            j = k - case.shift[s]
+            captured.append(frames[j][s] if 0 <= j < case.length else None)
+        result = unit.evaluate(captured, bcr=bool(case.bcr[k]), accept=bool(case.accept[k]),
+                               reset=bool(case.stop[k]))
+        decisions[k] = result.decision
+    return unit, decisions, reads
+
+
+def schedule_reads(case):
+    """Counter reads at the end of the run, when every event has long settled."""
+    if not case.case.get("reads", True) or not case.compare_regions:
+        return
+    if case.compare_regions[-1][1] < case.length:
+        return
+    enabled = case.settings.source_enable
+    checks = [(BCR_ERRORS, 0xFFFF), (STATUS, 0x0010)]
+    for s in range(SOURCES):
+        if not enabled >> s & 1:
+            continue
+        base = SRC_BASE + 16 * s
+        checks += [(base + SRC_CRC_ERRORS, 0xFFFF), (base + SRC_LOCK_LOSSES, 0xFFFF),
+                   (base + SRC_CLOCK_LOSSES, 0xFFFF), (base + SRC_MISSING, 0xFFFF)]
+        checks.append((base + SRC_BCID_ERRORS, 0xFFFF))
+    checks += [(COMMIT_ORBIT, 0xFFFF), (COMMIT_ORBIT + 1, 0xFFFF), (FRAMES_EMPTY, 0xFFFF)]
+    start = case.length - (len(checks) + 2) * case.slot
+    settle = start - READ_GUARD
+    if settle < case.compare_regions[-1][0] or case.last_event >= settle:
+        raise CaseError("no quiet stretch of %d crossings before the counter reads at %d"
+                        % (READ_GUARD, start))
+    for s in range(SOURCES):
+        if case.last_source_error[s] >= settle:
+            raise CaseError("source %d still has errors when the counters are read" % s)
+    if any(case.shift[s] and enabled >> s & 1
+           and case.shift[s] % 16 != case.settings.sources[s].arrival_offset for s in range(SOURCES)):
+        checks = [c for c in checks if (c[0] - SRC_BASE) % 16 != SRC_BCID_ERRORS]
+    if any(case.accept[i] and not case.core_known[i] for i in range(case.last_clear, case.length)):
+        checks = [c for c in checks if c[0] != FRAMES_EMPTY]
+    k = start
+    for address, mask in checks:
+        case.op(k, "READ", address, mask)
+        k += case.slot
+
+
+# OUTPUT
+
+def phase_ps(ticks, shift):
+    return round(shift * CROSSING_PS + ticks * CROSSING_PS / 3)
+
+
+def bus_line(fields, read):
+    name = fields[0]
+    if name == "WRITE" and fields[1] == CONTROL and fields[2] == CONTROL_CORE_RESET:
+        return "CORE_RESET"
+    if name == "WRITE":
+        return "W %04x %04x" % (fields[1], fields[2])
+    if name == "READ" and not read[1]:
+        return "RE %04x" % fields[1]
+    if name == "READ":
+        return "R %04x %04x %04x" % (fields[1], read[0], fields[2])
+    if name == "WAITLOCK":
+        return "WAITLOCK %04x" % fields[1]
+    if name == "CLOCK_STOP":
+        return "CLOCK_STOP %d" % (fields[1] * CROSSING_PS // 1000)
+    return name
+
+
+def write_outputs(case, outdir, frames, unit, decisions, reads):
+    os.makedirs(outdir, exist_ok=True)
+
+    with open(os.path.join(outdir, "setup.txt"), "w") as out:
+        out.write("crossings %d\n" % case.length)
+        out.write("seed %d\n" % _number(case.case.get("seed", 1)))
+        out.write("bcr_preset %d\n" % case.preset)
+        out.write("compare_from %d\n" % case.compare_from)
+        for s in range(SOURCES):
+            out.write("phase %d %d\n" % (s, phase_ps(case.phase[s], case.shift[s])))
+
+    with open(os.path.join(outdir, "stimulus.txt"), "w") as out:
+        lines = []
+        for k in range(case.length):
+            fields = ["%0*x" % (HEX_DIGITS[s], frames[k][s]) for s in range(SOURCES)]
+            lines.append("%d %d %d %s\n" % (k, case.bcr[k], case.accept[k], " ".join(fields)))
+        out.writelines(lines)
+
+    with open(os.path.join(outdir, "bus.txt"), "w") as out:
+        for index, (k, fields) in enumerate(case.ops):
+            out.write("%d %s\n" % (k, bus_line(fields, reads.get(index))))
+
+    compared = 0
+    with open(os.path.join(outdir, "expected.txt"), "w") as out:
+        lines = []
+        for d in range(case.length):
+            decision = decisions[d]
+            flag = case.known[d] if decision is not None else 0
+            compared += flag
+            if decision is None:
+                lines.append("%d 0 0000 00000000 00000000\n" % d)
+            else:
+                lines.append("%d %d %04x %08x %08x\n" % (d, flag, decision.word,
+                                                         decision.fired, decision.passed))
+        out.writelines(lines)
+
+    full_frames = 0
+    with open(os.path.join(outdir, "frames.txt"), "w") as out:
+        for frame in unit.frames:
+            a = frame.accept_crossing
+            d = frame.decision.crossing if frame.decision is not None else None
+            known = case.core_known[a] and d is not None and case.known[d] and case.core_known[d]
+            mask = FULL_MASK if known else SEQUENCE_MASK
+            full_frames += known
+            out.write("%d %d %08x %s\n" % (frame.sequence, a, mask,
+                                           " ".join("%04x" % w for w in frame.words)))
+
+    full_windows = 0
+    with open(os.path.join(outdir, "rates.txt"), "w") as out:
+        for window in unit.rate_windows:
+            if not all(case.known[window["opened"]:window["closed"]]):
+                continue
+            full_windows += 1
+            out.write("%d %d %s\n" % (window["number"], window["closed"],
+                                      " ".join(str(c) for c in window["counts"])))
+
+    return {"crossings": case.length, "compared": compared, "frames": len(unit.frames),
+            "frames_compared": full_frames, "windows": full_windows,
+            "reads": sum(1 for _, f in case.ops if f[0] == "READ")}
+
+
+def generate(case_path, outdir):
+    with open(case_path) as handle:
+        data = json.load(handle)
+    case = Case(data)
+    case.build()
+    schedule_reads(case)
+    case.ops.sort(key=lambda item: item[0])
+    _check_bus(case)
+
+    payloads = PayloadSource(case.rng, data.get("payload", {}))
+    frames = source_frames(case, [payloads.crossing() for _ in range(case.length)])
+    unit, decisions, reads = run_model(case, frames)
+    return write_outputs(case, outdir, frames, unit, decisions, reads)
+
+
+def _check_bus(case):
+    previous = None
+    for k, fields in case.ops:
+        if previous is not None and k < previous + case.slot:
+            raise CaseError("bus operations at %d and %d are closer than one slot" % (previous, k))
+        previous = k
+
+
+def main(argv):
+    if len(argv) != 3:
+        print("usage: python3 -m model.generate CASE.json OUTDIR", file=sys.stderr)
+        return 2
+    started = time.perf_counter()
+    try:
+        summary = generate(argv[1], argv[2])
+    except CaseError as error:
+        print("%s: %s" % (argv[1], error), file=sys.stderr)
+        return 1
+    summary["seconds"] = round(time.perf_counter() - started, 2)
+    print(" ".join("%s=%s" % item for item in summary.items()))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv))

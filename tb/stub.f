@@ -1,0 +1,1 @@
+tb/stub_top.v

@@ -1,0 +1,405 @@
+`timescale 1ps/1ps
+
+module tb_bus_host (
+  input  wire        bus_clk,
+  output reg         bus_reset_n,
+  output reg         bus_cs_n,
+  output reg         bus_ale,
+  output reg         bus_we_n,
+  inout  wire [15:0] bus_ad,
+  input  wire        bus_rdy,
+  input  wire        bus_err,
+  input  wire        start,
+  input  wire [31:0] crossings
+);
+  `include "tb_grid.svh"
+  `include "tb_parse.svh"
+
+  localparam longint DRIVE_PS = 2000;
+  localparam integer MAX_CYCLES = 64;
+  localparam longint POLL_PS = 1000000;
+  localparam integer K0_MIN = 40;
+  localparam integer K0_MARGIN = 16;
+
+  localparam [15:0] ADDR_CONTROL = 16'h0002;
+  localparam [15:0] ADDR_STATUS = 16'h0003;
+
+  reg [15:0] ad_out;
+  reg ad_drive;
+  assign bus_ad = ad_drive ? ad_out : 16'hzzzz;
+
+  // RESULTS
+  integer passed;
+  integer failed;
+  integer operations;
+  integer skipped;
+  integer late_starts;
+  integer malformed;
+  longint latest_start_ps;
+  integer errors_unexpected;
+  integer timeouts;
+  integer protocol_errors;
+  integer report_budget;
+  integer lock_timeout_us;
+  integer k0_min;
+
+  reg k0_valid;
+  longint k0;
+  reg done;
+  reg unit_ready;
+  reg bus_ready;
+  reg in_transfer;
+
+  longint xing_stop_from;
+  longint xing_stop_until;
+  reg [6*64-1:0] source_stop_from;
+  reg [6*64-1:0] source_stop_until;
+
+  task automatic fail(input string message);
+    failed = failed + 1;
+    if (report_budget > 0) begin
+      report_budget = report_budget - 1;
+      $display("[%0t] FAIL bus: %s", $time, message);
+    end
+  endtask
+
+  task automatic pass();
+    passed = passed + 1;
+  endtask
+
+  // ONE TRANSFER
+  task automatic transfer(input bit write, input logic [15:0] address, input logic [15:0] data_in,
+                          output logic [15:0] data_out, output bit error, output bit timed_out);
+    integer cycles;
+    in_transfer = 1;
+    @(posedge bus_clk);
+    #(DRIVE_PS);
+    bus_cs_n = 0;
+    bus_ale = 1;
+    bus_we_n = 1;
+    ad_out = address;
+    ad_drive = 1;
+
+    @(posedge bus_clk);
+    #(DRIVE_PS);
+    bus_ale = 0;
+    if (write) begin
+      bus_we_n = 0;
+      ad_out = data_in;
+    end else begin
+      ad_drive = 0;
+    end
+
+    error = 0;
+    data_out = 16'hxxxx;
+    timed_out = 1;
+    cycles = 2;
+    while (timed_out && cycles <= MAX_CYCLES) begin
+      @(negedge bus_clk);
+      if (bus_rdy === 1'b1) begin
+        timed_out = 0;
+        error = (bus_err !== 1'b0);
+        data_out = bus_ad;
+      end else begin
+        cycles = cycles + 1;
+      end
+    end
+
+    @(posedge bus_clk);
+    #(DRIVE_PS);
+    bus_cs_n = 1;
+    bus_we_n = 1;
+    ad_drive = 0;
+    @(negedge bus_clk);
+    if (!timed_out && bus_rdy !== 1'b0) begin
+      protocol_errors = protocol_errors + 1;
+      fail($sformatf("bus_rdy held longer than one cycle at %h", address));
+    end
+    in_transfer = 0;
+    if (timed_out)
+      timeouts = timeouts + 1;
+  endtask
+
+  always @(negedge bus_clk)
+    if (bus_ready && !in_transfer && bus_rdy === 1'b1) begin
+      protocol_errors = protocol_errors + 1;
+      fail("bus_rdy asserted outside a transfer");
+    end
+
+  // STATUS POLL
+  task automatic read_status(output logic [15:0] status, output bit ok);
+    bit error;
+    bit timed_out;
+    transfer(0, ADDR_STATUS, 16'h0000, status, error, timed_out);
+    ok = !error && !timed_out && (^status !== 1'bx);
+    if (ok && status[1:0] == 2'b11)
+      unit_ready = 1;
+  endtask
+
+  task automatic wait_unit_ready();
+    logic [15:0] status;
+    bit ok;
+    longint deadline;
+    deadline = lock_timeout_us;
+    deadline = now_ps() + deadline * 1000000;
+    ok = 0;
+    while (!unit_ready && now_ps() < deadline) begin
+      read_status(status, ok);
+      if (!unit_ready)
+        wait_until(now_ps() + POLL_PS);
+    end
+    if (unit_ready) begin
+      pass();
+      $display("[%0t] crossing PLL locked and core out of reset by crossing %0d", $time, crossing_at(now_ps()));
+    end else begin
+      fail($sformatf("STATUS did not show PLL locked and core out of reset within %0d us", lock_timeout_us));
+    end
+  endtask
+
+  // WAITCORE and WAITLOCK
+  task automatic poll_status(input string name, input bit lock, input logic [5:0] mask, input longint k,
+                             input longint deadline);
+    logic [15:0] status;
+    bit ok;
+    bit ready;
+    integer polls;
+    ready = 0;
+    polls = 0;
+    status = 16'hxxxx;
+    while (!ready && now_ps() < deadline) begin
+      read_status(status, ok);
+      polls = polls + 1;
+      ready = ok && status[1:0] == 2'b11;
+      if (lock)
+        ready = ready && !status[6] && (status[13:8] & mask) == mask;
+      if (!ready)
+        wait_until(now_ps() + POLL_PS);
+    end
+    if (ready) begin
+      pass();
+      $display("[%0t] %s from k=%0d done at crossing %0d after %0d polls (STATUS %h)", $time, name, k,
+               crossing_at(now_ps()) - k0, polls, status);
+    end else begin
+      fail($sformatf("k=%0d %s still open at the end of the stimulus after %0d polls, last STATUS %h",
+                     k, name, polls, status));
+    end
+  endtask
+
+  // OPERATIONS
+  task automatic run_operation(input longint k);
+    logic [127:0] value;
+    bit good;
+    logic [15:0] address;
+    logic [15:0] data;
+    logic [15:0] mask;
+    logic [15:0] read_data;
+    bit error;
+    bit timed_out;
+    longint duration;
+    longint source;
+    longint start;
+    string kind;
+
+    kind = tokens[1];
+    good = 1;
+    value = 0;
+    address = 0;
+    data = 0;
+    mask = 0;
+    duration = 0;
+    source = 0;
+    if (kind == "W" || kind == "WE" || kind == "R" || kind == "RE") begin
+      good = token_count == (kind == "R" ? 5 : kind == "RE" ? 3 : 4);
+      if (good) begin
+        parse_field(tokens[2], 4, value, good);
+        address = value[15:0];
+      end
+      if (good && kind != "RE") begin
+        parse_field(tokens[3], 4, value, good);
+        data = value[15:0];
+      end
+      if (good && kind == "R") begin
+        parse_field(tokens[4], 4, value, good);
+        mask = value[15:0];
+      end
+    end else if (kind == "WAITCORE" || kind == "CORE_RESET") begin
+      good = token_count == 2;
+    end else if (kind == "WAITLOCK") begin
+      // The mask is a set of sources, so a bit above 5 could never be covered
+      good = token_count == 3;
+      if (good)
+        parse_field(tokens[2], 4, value, good);
+      good = good && value[15:6] == 0;
+      mask = value[15:0];
+    end else if (kind == "CLOCK_STOP") begin
+      good = token_count == 3;
+      if (good)
+        parse_number(tokens[2], duration, good);
+    end else if (kind == "SOURCE_CLOCK_STOP") begin
+      good = token_count == 4;
+      if (good)
+        parse_number(tokens[2], source, good);
+      good = good && source < 6;
+      if (good)
+        parse_number(tokens[3], duration, good);
+    end else begin
+      good = 0;
+    end
+
+    if (!good) begin
+      malformed = malformed + 1;
+      fail($sformatf("bus.txt: cannot parse operation at k=%0d (%s)", k, kind));
+      return;
+    end
+
+    // Clock stops are armed before the crossing starts, so its own edge is already held
+    start = crossing_time(k0 + k);
+    if (start < now_ps())
+      start = now_ps();
+    if (kind == "CLOCK_STOP") begin
+      xing_stop_from = start;
+      xing_stop_until = start + duration * 1000;
+    end else if (kind == "SOURCE_CLOCK_STOP") begin
+      source_stop_from[64 * source +: 64] = start;
+      source_stop_until[64 * source +: 64] = start + duration * 1000;
+    end
+
+    wait_until(crossing_time(k0 + k));
+    operations = operations + 1;
+    if (now_ps() - crossing_time(k0 + k) > latest_start_ps)
+      latest_start_ps = now_ps() - crossing_time(k0 + k);
+    if (now_ps() - crossing_time(k0 + k) >= CROSSING_PS)
+      late_starts = late_starts + 1;
+
+    if (kind == "W" || kind == "WE" || kind == "CORE_RESET") begin
+      if (kind == "CORE_RESET") begin
+        address = ADDR_CONTROL;
+        data = 16'h0001;
+      end
+      transfer(1, address, data, read_data, error, timed_out);
+      if (timed_out)
+        fail($sformatf("k=%0d write %h: no bus_rdy within %0d cycles", k, address, MAX_CYCLES));
+      else if (error && kind != "WE") begin
+        errors_unexpected = errors_unexpected + 1;
+        fail($sformatf("k=%0d write %h=%h: unexpected bus_err", k, address, data));
+      end else if (!error && kind == "WE")
+        fail($sformatf("k=%0d write %h=%h: bus_err expected, none seen", k, address, data));
+      else
+        pass();
+    end else if (kind == "R" || kind == "RE") begin
+      transfer(0, address, 16'h0000, read_data, error, timed_out);
+      if (timed_out)
+        fail($sformatf("k=%0d read %h: no bus_rdy within %0d cycles", k, address, MAX_CYCLES));
+      else if (kind == "R" && error) begin
+        errors_unexpected = errors_unexpected + 1;
+        fail($sformatf("k=%0d read %h: unexpected bus_err", k, address));
+      end else if (kind == "R" && (read_data & mask) !== (data & mask))
+        fail($sformatf("k=%0d read %h: got %h, expected %h under mask %h", k, address, read_data, data, mask));
+      else if (kind == "RE" && !error)
+        fail($sformatf("k=%0d read %h: bus_err expected, none seen (data %h)", k, address, read_data));
+      else if (kind == "RE" && read_data !== 16'hDEAD)
+        fail($sformatf("k=%0d read %h: error read returned %h instead of dead", k, address, read_data));
+      else
+        pass();
+      if (address == ADDR_STATUS && !error && !timed_out && read_data[1:0] === 2'b11)
+        unit_ready = 1;
+    end else if (kind == "WAITCORE") begin
+      poll_status(kind, 0, 6'h00, k, crossing_time(k0 + crossings));
+    end else if (kind == "WAITLOCK") begin
+      poll_status(kind, 1, mask[5:0], k, crossing_time(k0 + crossings));
+    end else if (kind == "CLOCK_STOP") begin
+      // Output checks on the decision lanes pause until STATUS shows the PLL locked again
+      unit_ready = 0;
+      $display("[%0t] crossing clock held low for %0d ns from crossing %0d", $time, duration, k);
+      pass();
+    end else begin
+      $display("[%0t] source %0d held low for %0d ns from crossing %0d", $time, source, duration, k);
+      pass();
+    end
+  endtask
+
+  // MAIN SEQUENCE
+  initial begin : host_main
+    string case_dir;
+    integer fd;
+    bit found;
+    bit ok;
+    longint k;
+
+    passed = 0;
+    failed = 0;
+    operations = 0;
+    skipped = 0;
+    late_starts = 0;
+    malformed = 0;
+    latest_start_ps = 0;
+    errors_unexpected = 0;
+    timeouts = 0;
+    protocol_errors = 0;
+    report_budget = 20;
+    k0_valid = 0;
+    k0 = 0;
+    done = 0;
+    unit_ready = 0;
+    bus_ready = 0;
+    in_transfer = 0;
+    xing_stop_from = 0;
+    xing_stop_until = 0;
+    source_stop_from = 0;
+    source_stop_until = 0;
+    bus_reset_n = 0;
+    bus_cs_n = 1;
+    bus_ale = 0;
+    bus_we_n = 1;
+    ad_out = 0;
+    ad_drive = 0;
+    if (!$value$plusargs("lock_timeout_us=%d", lock_timeout_us))
+      lock_timeout_us = 500;
+    if (!$value$plusargs("k0_min=%d", k0_min) || k0_min < K0_MIN)
+      k0_min = K0_MIN;
+
+    wait (start === 1'b1);
+    repeat (16) @(posedge bus_clk);
+    #(DRIVE_PS);
+    bus_reset_n = 1;
+    repeat (8) @(posedge bus_clk);
+    bus_ready = 1;
+
+    // K0 after lock
+    wait_unit_ready();
+    k = crossing_at(now_ps()) + K0_MARGIN;
+    if (k < k0_min)
+      k = k0_min;
+    k0 = k;
+    k0_valid = 1;
+    $display("[%0t] K0 = %0d (stimulus crossing 0 starts at %0d ps)", $time, k0, crossing_time(k0));
+
+    if (!$value$plusargs("case=%s", case_dir))
+      case_dir = "";
+    fd = $fopen({case_dir, "/bus.txt"}, "r");
+    if (fd == 0) begin
+      fail({"cannot open ", case_dir, "/bus.txt"});
+    end else begin
+      read_record(fd, found);
+      while (found) begin
+        ok = token_count >= 2;
+        if (ok)
+          parse_number(tokens[0], k, ok);
+        if (!ok) begin
+          malformed = malformed + 1;
+          fail($sformatf("bus.txt: bad record after %0d operations", operations));
+        end
+        else if (k >= crossings) begin
+          skipped = skipped + 1;
+          if (skipped <= 5)
+            $display("[%0t] bus operation at k=%0d lies beyond the %0d crossings run, not executed", $time, k, crossings);
+        end
+        else
+          run_operation(k);
+        read_record(fd, found);
+      end
+      $fclose(fd);
+    end
+    done = 1;
+  end
+endmodule

@@ -1,0 +1,570 @@
+`timescale 1ps/1ps
+
+module tb_l0du;
+  `include "tb_grid.svh"
+  `include "tb_parse.svh"
+
+  localparam integer FEED_LEAD = 8;
+  localparam integer TIMING_RING = 16;
+  localparam longint TIMING_DELAY_PS = 500;
+  localparam longint END_MARGIN_PS = 20 * CROSSING_PS;
+  localparam longint BUS_GRACE_PS = 50000000;
+
+  // CASE SETUP
+  string case_dir;
+  integer setup_crossings;
+  integer crossings;
+  integer max_crossings;
+  integer seed;
+  integer timeout_us;
+  longint phase_ps [0:5];
+  longint drift_ppm [0:5];
+  longint bcr_preset;
+  longint compare_from;
+  reg setup_done;
+  integer passed;
+  integer failed;
+  integer report_budget;
+  integer stimulus_records;
+  integer unknown_events;
+  integer malformed;
+  reg finishing;
+
+  // DUT PINS
+  reg         xing_clk_p;
+  wire        dec_clk_p;
+  wire [1:0]  dec_lane_p;
+  wire        calo_clk_p;
+  wire [7:0]  calo_lane_p;
+  wire        muon0_clk_p;
+  wire [2:0]  muon0_lane_p;
+  wire        muon1_clk_p;
+  wire [2:0]  muon1_lane_p;
+  wire        muon2_clk_p;
+  wire [2:0]  muon2_lane_p;
+  wire        muon3_clk_p;
+  wire [2:0]  muon3_lane_p;
+  wire        pileup_clk_p;
+  wire [1:0]  pileup_lane_p;
+  reg         osc_25m;
+  reg         bcr_in;
+  reg         accept_in;
+  wire        throttle_out;
+  wire        sdram_clk;
+  wire        sdram_cke;
+  wire        sdram_cs_n;
+  wire        sdram_ras_n;
+  wire        sdram_cas_n;
+  wire        sdram_we_n;
+  wire [1:0]  sdram_ba;
+  wire [12:0] sdram_a;
+  wire [3:0]  sdram_dqm;
+  wire [31:0] sdram_dq;
+  wire        rgmii_txc;
+  wire        rgmii_tx_ctl;
+  wire [3:0]  rgmii_txd;
+  reg         rgmii_rxc;
+  wire        rgmii_rx_ctl = 1'b0;
+  wire [3:0]  rgmii_rxd = 4'h0;
+  wire        phy_mdc;
+  wire        phy_mdio;
+  wire        phy_reset_n;
+  reg         bus_clk;
+  wire        bus_reset_n;
+  wire        bus_cs_n;
+  wire        bus_ale;
+  wire        bus_we_n;
+  wire [15:0] bus_ad;
+  wire        bus_rdy;
+  wire        bus_err;
+
+  // No SDRAM or PHY model: idle data lines read as zero, MDIO as one
+  genvar g;
+  generate
+    for (g = 0; g < 32; g = g + 1) begin : sdram_pull
+      pulldown (sdram_dq[g]);
+    end
+  endgenerate
+  pullup (phy_mdio);
+
+  l0du_top dut (
+    .xing_clk_p    (xing_clk_p),
+    .dec_clk_p     (dec_clk_p),
+    .dec_lane_p    (dec_lane_p),
+    .calo_clk_p    (calo_clk_p),
+    .calo_lane_p   (calo_lane_p),
+    .muon0_clk_p   (muon0_clk_p),
+    .muon0_lane_p  (muon0_lane_p),
+    .muon1_clk_p   (muon1_clk_p),
+    .muon1_lane_p  (muon1_lane_p),
+    .pileup_clk_p  (pileup_clk_p),
+    .pileup_lane_p (pileup_lane_p),
+    .muon2_clk_p   (muon2_clk_p),
+    .muon2_lane_p  (muon2_lane_p),
+    .muon3_clk_p   (muon3_clk_p),
+    .muon3_lane_p  (muon3_lane_p),
+    .osc_25m       (osc_25m),
+    .bcr_in        (bcr_in),
+    .accept_in     (accept_in),
+    .throttle_out  (throttle_out),
+    .sdram_clk     (sdram_clk),
+    .sdram_cke     (sdram_cke),
+    .sdram_cs_n    (sdram_cs_n),
+    .sdram_ras_n   (sdram_ras_n),
+    .sdram_cas_n   (sdram_cas_n),
+    .sdram_we_n    (sdram_we_n),
+    .sdram_ba      (sdram_ba),
+    .sdram_a       (sdram_a),
+    .sdram_dqm     (sdram_dqm),
+    .sdram_dq      (sdram_dq),
+    .rgmii_txc     (rgmii_txc),
+    .rgmii_tx_ctl  (rgmii_tx_ctl),
+    .rgmii_txd     (rgmii_txd),
+    .rgmii_rxc     (rgmii_rxc),
+    .rgmii_rx_ctl  (rgmii_rx_ctl),
+    .rgmii_rxd     (rgmii_rxd),
+    .phy_mdc       (phy_mdc),
+    .phy_mdio      (phy_mdio),
+    .phy_reset_n   (phy_reset_n),
+    .bus_clk       (bus_clk),
+    .bus_reset_n   (bus_reset_n),
+    .bus_cs_n      (bus_cs_n),
+    .bus_ale       (bus_ale),
+    .bus_we_n      (bus_we_n),
+    .bus_ad        (bus_ad),
+    .bus_rdy       (bus_rdy),
+    .bus_err       (bus_err)
+  );
+
+  // CONTROL COMPUTER
+  tb_bus_host host (
+    .bus_clk     (bus_clk),
+    .bus_reset_n (bus_reset_n),
+    .bus_cs_n    (bus_cs_n),
+    .bus_ale     (bus_ale),
+    .bus_we_n    (bus_we_n),
+    .bus_ad      (bus_ad),
+    .bus_rdy     (bus_rdy),
+    .bus_err     (bus_err),
+    .start       (setup_done),
+    .crossings   (crossings)
+  );
+
+  wire        k0_valid = host.k0_valid;
+  wire [63:0] k0 = host.k0;
+
+  // SOURCE BOARDS
+  reg [127:0] feed [0:5];
+  wire [95:0] calo_sent;
+  wire [95:0] unused_sent [1:5];
+
+  tb_source #(.INDEX(0), .LANES(8)) calo (
+    .start (setup_done), .phase_ps (phase_ps[0]), .drift_ppm (drift_ppm[0]),
+    .k0_valid (k0_valid), .k0 (k0), .crossings (crossings), .feed (feed[0]),
+    .stop_from (host.source_stop_from[0 +: 64]), .stop_until (host.source_stop_until[0 +: 64]),
+    .clk_p (calo_clk_p), .lane_p (calo_lane_p), .sent (calo_sent)
+  );
+
+  tb_source #(.INDEX(1), .LANES(3)) muon0 (
+    .start (setup_done), .phase_ps (phase_ps[1]), .drift_ppm (drift_ppm[1]),
+    .k0_valid (k0_valid), .k0 (k0), .crossings (crossings), .feed (feed[1]),
+    .stop_from (host.source_stop_from[64 +: 64]), .stop_until (host.source_stop_until[64 +: 64]),
+    .clk_p (muon0_clk_p), .lane_p (muon0_lane_p), .sent (unused_sent[1])
+  );
+
+  tb_source #(.INDEX(2), .LANES(3)) muon1 (
+    .start (setup_done), .phase_ps (phase_ps[2]), .drift_ppm (drift_ppm[2]),
+    .k0_valid (k0_valid), .k0 (k0), .crossings (crossings), .feed (feed[2]),
+    .stop_from (host.source_stop_from[128 +: 64]), .stop_until (host.source_stop_until[128 +: 64]),
+    .clk_p (muon1_clk_p), .lane_p (muon1_lane_p), .sent (unused_sent[2])
+  );
+
+  tb_source #(.INDEX(3), .LANES(3)) muon2 (
+    .start (setup_done), .phase_ps (phase_ps[3]), .drift_ppm (drift_ppm[3]),
+    .k0_valid (k0_valid), .k0 (k0), .crossings (crossings), .feed (feed[3]),
+    .stop_from (host.source_stop_from[192 +: 64]), .stop_until (host.source_stop_until[192 +: 64]),
+    .clk_p (muon2_clk_p), .lane_p (muon2_lane_p), .sent (unused_sent[3])
+  );
+
+  tb_source #(.INDEX(4), .LANES(3)) muon3 (
+    .start (setup_done), .phase_ps (phase_ps[4]), .drift_ppm (drift_ppm[4]),
+    .k0_valid (k0_valid), .k0 (k0), .crossings (crossings), .feed (feed[4]),
+    .stop_from (host.source_stop_from[256 +: 64]), .stop_until (host.source_stop_until[256 +: 64]),
+    .clk_p (muon3_clk_p), .lane_p (muon3_lane_p), .sent (unused_sent[4])
+  );
+
+  tb_source #(.INDEX(5), .LANES(2)) pileup (
+    .start (setup_done), .phase_ps (phase_ps[5]), .drift_ppm (drift_ppm[5]),
+    .k0_valid (k0_valid), .k0 (k0), .crossings (crossings), .feed (feed[5]),
+    .stop_from (host.source_stop_from[320 +: 64]), .stop_until (host.source_stop_until[320 +: 64]),
+    .clk_p (pileup_clk_p), .lane_p (pileup_lane_p), .sent (unused_sent[5])
+  );
+
+  // READOUT SUPERVISOR
+  tb_supervisor receiver (
+    .dec_clk_p  (dec_clk_p),
+    .dec_lane_p (dec_lane_p),
+    .k0_valid   (k0_valid),
+    .k0         (k0),
+    .crossings  (crossings),
+    .calo_sent  (calo_sent)
+  );
+
+  task automatic fail(input string message);
+    failed = failed + 1;
+    if (report_budget > 0) begin
+      report_budget = report_budget - 1;
+      $display("[%0t] FAIL: %s", $time, message);
+    end
+  endtask
+
+  // SETUP FILE
+  task automatic read_setup(output bit ok);
+    integer fd;
+    bit found;
+    bit good;
+    bit seen_crossings;
+    longint value;
+    longint source;
+    string key;
+    ok = 0;
+    seen_crossings = 0;
+    fd = $fopen({case_dir, "/setup.txt"}, "r");
+    if (fd == 0) begin
+      fail({"cannot open ", case_dir, "/setup.txt"});
+      return;
+    end
+    ok = 1;
+    read_record(fd, found);
+    while (found) begin
+      key = "";
+      if (token_count > 0)
+        key = tokens[0];
+      good = 0;
+      if ((key == "crossings" || key == "seed" || key == "bcr_preset" || key == "compare_from") &&
+          token_count == 2) begin
+        parse_number(tokens[1], value, good);
+        if (good && key == "crossings") begin
+          setup_crossings = value;
+          seen_crossings = 1;
+        end else if (good && key == "seed") begin
+          seed = value;
+        end else if (good && key == "bcr_preset") begin
+          bcr_preset = value;
+        end else if (good) begin
+          compare_from = value;
+        end
+      end else if ((key == "phase" || key == "drift") && token_count == 3) begin
+        parse_number(tokens[1], source, good);
+        good = good && source < 6;
+        if (good)
+          parse_signed(tokens[2], value, good);
+        if (good && key == "phase")
+          phase_ps[source] = value;
+        else if (good)
+          drift_ppm[source] = value;
+      end
+      if (!good) begin
+        malformed = malformed + 1;
+        ok = 0;
+        fail($sformatf("setup.txt: cannot parse record starting with '%s'", key));
+      end
+      read_record(fd, found);
+    end
+    $fclose(fd);
+    if (!seen_crossings || setup_crossings <= 0) begin
+      fail("setup.txt: no crossing count");
+      ok = 0;
+    end
+  endtask
+
+  // STIMULUS FEED
+  reg timing_bcr [0:TIMING_RING-1];
+  reg timing_accept [0:TIMING_RING-1];
+  integer timing_k [0:TIMING_RING-1];
+
+  initial begin : stimulus_feed
+    integer fd;
+    integer s;
+    integer k;
+    integer digits;
+    bit found;
+    bit good;
+    bit ok;
+    longint value;
+    logic [127:0] frame [0:5];
+    logic [127:0] field;
+    integer width [0:5];
+
+    width[0] = 24;
+    width[1] = 9;
+    width[2] = 9;
+    width[3] = 9;
+    width[4] = 9;
+    width[5] = 6;
+    for (s = 0; s < 6; s = s + 1)
+      feed[s] = {32'hffffffff, 96'd0};
+    for (k = 0; k < TIMING_RING; k = k + 1)
+      timing_k[k] = -1;
+    stimulus_records = 0;
+
+    wait (setup_done === 1'b1);
+    wait (k0_valid === 1'b1);
+    fd = $fopen({case_dir, "/stimulus.txt"}, "r");
+    if (fd == 0) begin
+      fail({"cannot open ", case_dir, "/stimulus.txt"});
+    end else begin
+      found = 1;
+      for (k = 0; found && k < crossings; k = k + 1) begin
+        read_record(fd, found);
+        good = found && token_count == 9;
+        if (good) begin
+          parse_number(tokens[0], value, good);
+          good = good && value == k;
+        end
+        if (good)
+          good = (tokens[1] == "0" || tokens[1] == "1") && (tokens[2] == "0" || tokens[2] == "1");
+        for (s = 0; good && s < 6; s = s + 1) begin
+          parse_hex(tokens[3 + s], field, digits, ok);
+          good = ok && digits == width[s];
+          frame[s] = field;
+        end
+        if (!found) begin
+          malformed = malformed + 1;
+          fail($sformatf("stimulus.txt: ends after %0d of %0d crossings", k, crossings));
+        end else if (!good) begin
+          malformed = malformed + 1;
+          fail($sformatf("stimulus.txt: bad record for k=%0d", k));
+          found = 0;
+        end else begin
+          stimulus_records = stimulus_records + 1;
+          wait_until(crossing_time(k0 + k - FEED_LEAD));
+          for (s = 0; s < 6; s = s + 1)
+            feed[s] = {k[31:0], frame[s][95:0]};
+          timing_bcr[k % TIMING_RING] = tokens[1] == "1";
+          timing_accept[k % TIMING_RING] = tokens[2] == "1";
+          timing_k[k % TIMING_RING] = k;
+        end
+      end
+      if (found && crossings == setup_crossings) begin
+        read_record(fd, found);
+        if (found)
+          fail($sformatf("stimulus.txt: records beyond the %0d crossings of setup.txt", crossings));
+      end
+      $fclose(fd);
+    end
+  end
+
+  // TIMING LINES
+  initial begin : timing_lines
+    integer k;
+    bcr_in = 0;
+    accept_in = 0;
+    wait (k0_valid === 1'b1);
+    for (k = 0; k < crossings; k = k + 1) begin
+      wait_until(crossing_time(k0 + k) + TIMING_DELAY_PS);
+      if (timing_k[k % TIMING_RING] == k) begin
+        bcr_in = timing_bcr[k % TIMING_RING];
+        accept_in = timing_accept[k % TIMING_RING];
+      end else begin
+        bcr_in = 0;
+        accept_in = 0;
+      end
+    end
+    wait_until(crossing_time(k0 + crossings) + TIMING_DELAY_PS);
+    bcr_in = 0;
+    accept_in = 0;
+  end
+
+  // CROSSING CLOCK
+  initial begin : crossing_clock
+    longint m;
+    xing_clk_p = 0;
+    for (m = 0; ; m = m + 1) begin
+      wait_until(crossing_time(m));
+      if (!(now_ps() >= host.xing_stop_from && now_ps() < host.xing_stop_until))
+        xing_clk_p = 1;
+      wait_until(crossing_time(m) + CROSSING_PS / 2);
+      xing_clk_p = 0;
+    end
+  end
+
+  // OTHER CLOCKS
+  initial begin : other_clocks
+    integer state;
+    longint start;
+    wait (setup_done === 1'b1);
+    state = seed;
+    start = $unsigned($random(state)) % 30303;
+    fork
+      begin
+        bus_clk = 0;
+        #(start);
+        forever begin
+          bus_clk = 1;
+          #15151;
+          bus_clk = 0;
+          #15152;
+        end
+      end
+      begin
+        osc_25m = 0;
+        #(start % 40000);
+        forever #20000 osc_25m = ~osc_25m;
+      end
+      begin
+        rgmii_rxc = 0;
+        forever #4000 rgmii_rxc = ~rgmii_rxc;
+      end
+    join
+  end
+
+  // FOUR-STATE CHECK
+  reg bus_armed;
+  initial begin
+    bus_armed = 0;
+    unknown_events = 0;
+    wait (host.bus_ready === 1'b1);
+    bus_armed = 1;
+  end
+
+  task automatic check_unknown();
+    if (bus_armed && ^{bus_rdy, bus_err} === 1'bx)
+      note_unknown("bus_rdy/bus_err", {bus_rdy, bus_err});
+    if (host.unit_ready && ^throttle_out === 1'bx)
+      note_unknown("throttle_out", throttle_out);
+    if (host.unit_ready && ^{dec_clk_p, dec_lane_p} === 1'bx)
+      note_unknown("dec_clk_p/dec_lane_p", {dec_clk_p, dec_lane_p});
+  endtask
+
+  task automatic note_unknown(input string name, input logic [2:0] value);
+    unknown_events = unknown_events + 1;
+    if (unknown_events <= 10)
+      $display("[%0t] unknown level on %s: %b", $time, name, value);
+  endtask
+
+  always @(bus_rdy or bus_err or throttle_out or dec_clk_p or dec_lane_p)
+    #1 check_unknown();
+
+  always @(negedge bus_clk)
+    check_unknown();
+
+  // END OF TEST
+  task automatic finish_test(input string reason);
+    integer total_passed;
+    integer total_failed;
+    integer late_frames;
+    if (finishing)
+      return;
+    finishing = 1;
+    late_frames = calo.late_frames + muon0.late_frames + muon1.late_frames + muon2.late_frames +
+                  muon3.late_frames + pileup.late_frames;
+    $display("");
+    $display("---- end of test: %s at %0t ps ----", reason, $time);
+    $display("case                      %s", case_dir);
+    $display("K0                        %0d", k0);
+    $display("stimulus crossings sent   %0d of %0d", stimulus_records, crossings);
+    receiver.report();
+    $display("bus operations            %0d (%0d not executed)", host.operations, host.skipped);
+    $display("  started after their crossing %0d, latest by %0d ps", host.late_starts, host.latest_start_ps);
+    $display("  bus errors unexpected   %0d", host.errors_unexpected);
+    $display("  bus timeouts            %0d", host.timeouts);
+    $display("  protocol errors         %0d", host.protocol_errors);
+    $display("unknown levels on outputs %0d", unknown_events);
+    $display("source frames fed late    %0d", late_frames);
+
+    if (receiver.words_compared == 0)
+      fail("no decision words compared");
+    else
+      passed = passed + 1;
+    if (unknown_events > 0)
+      fail("unknown levels on control outputs");
+    else
+      passed = passed + 1;
+    if (!host.done)
+      fail("bus operations still pending at end of test");
+    if (host.skipped > 0 && crossings == setup_crossings)
+      fail("bus operations scheduled after the last crossing");
+    if (!receiver.done)
+      fail("expected.txt not fully checked");
+    if (stimulus_records == crossings && late_frames > 0)
+      fail("source frames not fed before they were due");
+
+    total_passed = passed + host.passed + receiver.passed;
+    total_failed = failed + host.failed + receiver.failed;
+    $display("%0d passed, %0d failed", total_passed, total_failed);
+    if (total_failed > 0)
+      $fatal(1);
+    $finish;
+  endtask
+
+  // MAIN
+  initial begin : main
+    bit ok;
+    longint end_time;
+    integer s;
+
+    passed = 0;
+    failed = 0;
+    malformed = 0;
+    report_budget = 20;
+    setup_done = 0;
+    finishing = 0;
+    crossings = 0;
+    setup_crossings = 0;
+    seed = 1;
+    bcr_preset = 0;
+    compare_from = 0;
+    for (s = 0; s < 6; s = s + 1) begin
+      phase_ps[s] = 0;
+      drift_ppm[s] = 0;
+    end
+
+    if (!$value$plusargs("case=%s", case_dir)) begin
+      fail("no +case=DIRECTORY given");
+      finish_test("no case");
+    end
+    read_setup(ok);
+    if (!ok)
+      finish_test("unusable setup.txt");
+    passed = passed + 1;
+    if ($value$plusargs("seed=%d", s))
+      seed = s;
+    crossings = setup_crossings;
+    if ($value$plusargs("max_crossings=%d", max_crossings) && max_crossings < crossings)
+      crossings = max_crossings;
+    $display("case %s: %0d crossings (%0d run), seed %0d, bcr_preset %0d, compared from %0d", case_dir,
+             setup_crossings, crossings, seed, bcr_preset, compare_from);
+    for (s = 0; s < 6; s = s + 1)
+      if (phase_ps[s] != 0 || drift_ppm[s] != 0)
+        $display("source %0d: phase %0d ps, drift %0d ppm", s, phase_ps[s], drift_ppm[s]);
+    setup_done = 1;
+
+    wait (k0_valid === 1'b1);
+    end_time = crossing_time(k0 + crossings + 7) + END_MARGIN_PS;
+    wait_until(end_time);
+    while (!(receiver.done && host.done) && now_ps() < end_time + BUS_GRACE_PS)
+      #(CROSSING_PS);
+    finish_test("stimulus complete");
+  end
+
+  // A malformed case file ends the run once the first records of every file have been read.
+  initial begin : malformed_files
+    wait (k0_valid === 1'b1);
+    while (malformed + host.malformed + receiver.malformed == 0)
+      #(CROSSING_PS);
+    wait_until(crossing_time(k0 + 2 * FEED_LEAD));
+    wait_until(now_ps() + FEED_LEAD * CROSSING_PS);
+    finish_test("malformed case files");
+  end
+
+  initial begin : watchdog
+    longint limit;
+    if ($value$plusargs("timeout_us=%d", timeout_us)) begin
+      limit = timeout_us;
+      wait_until(limit * 1000000);
+      fail($sformatf("simulation time limit of %0d us reached", timeout_us));
+      finish_test("timeout");
+    end
+  end
+endmodule

@@ -1,0 +1,81 @@
+# Reference model
+
+The package `model` is the bit-exact Python model of the level-0 decision unit. It is built from the *Level-0 decision unit specification* and uses only the standard library. `model.generate` turns a case description in `tests/cases/` into the files of the specification's section "Test-case files", which the top-level testbench plays and checks.
+
+## Model
+
+The model steps one local crossing n per call of `DecisionUnit.evaluate`. In that call the unit samples `bcr_in` and `accept_in`, captures the frame of every source for capture crossing n and decides decision crossing n. A call therefore stands for the work of several pipelined crossings in the hardware, and the testbench places the word on the output grid.
+
+| Name | Use |
+|---|---|
+| `crc8(value, nbits)` | link CRC, polynomial 0x07, initial value 0xFF, most significant bit first |
+| `make_frame(source, payload, bunch_id)`, `check_frame(source, frame)` | source frame F with payload F[12L-1:12] |
+| `muon_sort`, `base_fields`, `compound`, `evaluate_conditions` | stages of the decision path |
+| `Prescaler(ratio)` | `fire()` returns pass, `reset()` clears the accumulator |
+| `decision_word_crc(word)`, `output_lanes(word)` | output lane contents |
+| `Settings(dict)`, `Settings.from_registers(regs)` | settings from a case dict or from register contents |
+| `Settings.register_writes(base)` | bus writes that load the settings, high half of a 32-bit value first |
+| `DecisionUnit(settings, ready)` | whole unit; `ready=True` starts adopted at BC 0 with the enabled sources locked |
+| `DecisionUnit.write`, `read`, `commit` | register bus and a commit request seen by the core |
+| `DecisionUnit.decide(payloads, source_valid, bunch_count)` | decision path alone, with the active settings |
+| `DecisionUnit.frames`, `rate_windows` | frame stream and closed rate windows |
+| `packetize(frames, ethernet)` | UDP packets of a frame stream (not compared) |
+
+The specification leaves a few points open. The model takes these readings.
+
+- Registers without a stated reset value reset to 0. Every condition then compares field 0 with "greater than 0".
+- A compound select of 24 or more reads as an invalid field of value 0. Pass-through is valid when A is valid, whatever B selects.
+- Channels fire and prescalers advance on every crossing, also while the decision valid bit is low. Only the decision, forced and timing bits are masked. Rate counters and frames carry the unmasked conditions, fired and passed bits.
+- The lock state that the valid bit tests travels with the frame through the alignment memory. A frame counts as Locked when its source was Locked before the frame was checked.
+- In Hunt, the good frame that leads to Verify is the first of the 32. A bunch-ID error is counted only for a frame with a good CRC from a Locked source. CRC errors are counted only in Locked.
+- Frame word 1 holds the labelled bunch ID, (BC(d) - `LABEL_OFFSET`) mod 3,564, as in the decision word. Words 2 and 3 hold the orbit count of decision crossing d.
+- An orbit boundary is any crossing with BC 0, including one set by an adopted bunch-counter reset with `BCR_PRESET` = 0. Commits, windows and the dead timeout act on it.
+- An adoption restarts the rate windows. The first window opens at the next orbit boundary, so every window holds whole orbits. `RATE_WINDOW_NUMBER` counts the windows closed since the adoption, starting at 1.
+- A source is marked dead at the orbit boundary where the orbit count reaches `DEAD_TIMEOUT`, if it is enabled and not Locked then.
+- The injection memory is read at address BC mod 2,048. Memory word j of a crossing holds F[16j+15:16j], and the address steps through the words of a crossing before moving to the next crossing.
+- `FRAMES_EMPTY` and the event sequence number survive a core reset. An accept sampled while the core is in reset yields an empty frame.
+- A packet header is 0x4C30, version (1 byte), frame count (1 byte), packet sequence, first event sequence and 4 zero bytes. The IPv4 identification is 0.
+
+## Cases
+
+A case is a JSON object. Crossing numbers are the case crossings k of the generated files. Events give either `at` (absolute) or `after` (counted from the first compared crossing).
+
+| Key | Meaning |
+|---|---|
+| `seed`, `crossings` | random seed and run length |
+| `settings` | settings dict (below), loaded during the bring-up |
+| `bcr_at` | crossing of the adopting bunch-counter reset, by default the first one after lock is certain |
+| `payload` | `et_max`, `sum_et_max`, `spd_max`, `muon_pt_max`, `muon_zero` (share of zero pT), `pileup_max` |
+| `accepts` | `rate` per crossing, `bursts` of 16 per compared stretch, explicit `list` (absolute) and `after` (relative) |
+| `phases` | arrival offset of a source in ticks |
+| `capture_shift` | source moved by whole crossings, +1 later; with `phases` it gives the source's `phase` line in picoseconds |
+| `bus_slot` | crossings given to one bus transfer, 12 by default |
+| `reset_wait`, `relock_wait` | crossings after a core reset or a clock restart before settings are written again |
+| `reads` | false to leave out the counter reads at the end |
+
+The settings dict uses the register names in lower case: `bcr_preset`, `label_offset`, `source_enable` (mask or list), `dead_timeout`, `accept_latency`, `rate_window`, `throttle_high`, `throttle_low`, `sources` (`boundary`, `arrival_offset`, `inject`, `delay`), `compounds` (`a`, `b`, `op`), `conditions` (`field`, `comparison`, `threshold`), `channels` (`enable`, `forced`, `timing`, `conditions` and `invert` as lists of condition numbers, `ratio`) and `ethernet` (`dest_mac`, `source_mac`, `dest_ip`, `source_ip`, `dest_port`, `source_port`, `timeout`, `enable`). Blocks are lists or dicts keyed by number. Fields, comparisons and operations may be given by name, and numbers as strings such as `"0xffffffff"`.
+
+| Event `type` | Parameters | Effect |
+|---|---|---|
+| `commit` | `settings`, `prescaler_reset` | writes the changed registers from k, then the commit request |
+| `crc_error` | `source`, `count` | CRC of that many consecutive frames inverted in bit 0 |
+| `bcid_slip` | `source`, `crossings` | bunch ID one higher from k on |
+| `bcr` | | extra bunch-counter reset at k |
+| `core_reset` | `bcr_at` | `CORE_RESET` at k, then a new bring-up |
+| `clock_stop` | `crossings`, `bcr_at` | crossing clock stopped for that many crossings, then a new bring-up |
+
+## Bring-up and comparison
+
+A bring-up writes every register that differs from its reset value (after a core reset, also those that differ from the shadow before it) and requests a commit. The commit applies at an orbit boundary of the still unadopted counter, so the testbench waits for lock with `WAITLOCK`, and the case then gives the bunch-counter reset. Two slots later the counters and status are cleared, and a commit with prescaler reset follows. That commit applies at a known boundary, and every decision from that crossing on is compared. The prescaler reset is needed because channels can fire before adoption, whenever a free-running count happens to pass the bunch-ID check.
+
+A commit in mid-run applies at the first BC 0 crossing after its request. The generator refuses a case in which an orbit boundary lies within one bus slot plus 40 crossings (1 us) after the request, because the hardware may then take either boundary. A commit that changes source settings leaves the next 556 crossings uncompared.
+
+A core reset or clock stop ends the comparison at its crossing. The testbench waits with `WAITCORE`, and the bring-up is repeated. The new bunch-counter reset must fall where the sources count `BCR_PRESET`, because the sources keep their orbit through the reset. Accepts are refused from the event until settings are written again.
+
+A run of four or more bad frames on a source loses its lock. The decisions around the fourth bad frame (one crossing before to three after) and from 30 crossings after it until 100 crossings after the last bad frame of the run are not compared. In between, the source is certainly still in Verify or Hunt and the valid bit is compared as 0.
+
+## Generated files
+
+The generator writes `setup.txt`, `stimulus.txt`, `bus.txt`, `expected.txt`, `frames.txt` and `rates.txt` in the format of the specification's section "Test-case files". It spaces bus operations one `bus_slot` apart and gives every wait time to finish before the next line. A read that the model refuses becomes `RE`.
+
+A frame whose decision crossing is not compared gets mask 000000c0, which compares only its event sequence number, and so does an accept sampled between a core reset and the next compared crossing, because the moment the core leaves reset is not fixed. `rates.txt` lists only windows whose every crossing is compared.
