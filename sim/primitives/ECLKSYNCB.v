@@ -1,0 +1,16 @@
+// Simulation model of the ECP5 edge clock synchronizer.
+`timescale 1ps/1ps
+module ECLKSYNCB (
+    input  wire ECLKI,
+    input  wire STOP,
+    output wire ECLKO
+);
+    // STOP is taken on the falling edge, so ECLKO starts and stops only while low.
+    reg stopped = 1'b0;
+
+    always @(negedge ECLKI)
+        stopped <= STOP;
+
+    assign ECLKO = ECLKI & ~stopped;
+
+endmodule
