@@ -77,7 +77,7 @@ Locked      Bad CRC marks the crossing invalid and is counted                   
 
 The good frame that ends Hunt is the first of the 32. CRC errors are counted only in Locked, and bunch-ID errors only for frames with a good CRC from a Locked source. A missing frame is taken as all zeros. The lock state that the valid rules test is the state before the frame is checked, and it travels with the frame.
 
-Loss of the forwarded clock sends the source to Hunt at once and is counted. A source that is not enabled stays in Hunt and its counters do not move. A full hunt over the 12 slip values takes at most 60 crossings, and lock follows after 32 more.
+Loss of the forwarded clock sends the source to Hunt at once and is counted. A source that is not enabled stays in Hunt and its counters do not move. A full hunt over the 12 slip values takes at most 60 crossings, and lock follows after 31 more good frames.
 
 Arrival alignment
 -----------------
@@ -108,7 +108,7 @@ Source validity
 
 A source is valid for capture crossing n when all of these hold: it is enabled, its lock state is Locked, its forwarded clock is present, the frame is not missing, the CRC is good and the bunch ID passes. Each failure is counted in its own 16-bit saturating counter (see the register map). Validity travels with the frame through the alignment memory.
 
-Each source counts the orbit boundaries it passes while it is enabled and not Locked. The count restarts when the source locks or the core is reset. An enabled source whose count reaches ``DEAD_TIMEOUT`` is marked *dead*, so a link that is lost at any time is marked dead within ``DEAD_TIMEOUT`` orbits. An orbit boundary is any crossing with BC = 0, including one set by an adopted bunch-counter reset. A dead source is still invalid, but no longer holds decisions invalid. It leaves the dead state when it locks.
+Once the bunch counter is adopted, each source counts the orbit boundaries it passes while it is enabled and not Locked. The count restarts when the source locks, when it is disabled and when the core is reset. An enabled source whose count reaches ``DEAD_TIMEOUT`` is marked *dead*, so a link that is lost at any time is marked dead within ``DEAD_TIMEOUT`` orbits. An orbit boundary is any crossing with BC = 0, including one set by an adopted bunch-counter reset. A dead source is still invalid, but no longer holds decisions invalid. It leaves the dead state when it locks.
 
 Decision valid
 ~~~~~~~~~~~~~~

@@ -380,13 +380,14 @@ class DecisionUnit:
             result.commit_applied = True
         if self.commit_wait > 0:
             self.commit_wait -= 1
-        if boundary:
-            for s in range(SOURCES):
-                link = self.links[s]
-                if self.active.source_enable >> s & 1 and not link.locked:
-                    link.unlocked_orbits += 1
-                    if link.unlocked_orbits >= self.active.dead_timeout:
-                        link.dead = True
+        for s in range(SOURCES):
+            link = self.links[s]
+            if not self.active.source_enable >> s & 1:
+                link.unlocked_orbits = 0
+            elif boundary and self.adopted and not link.locked:
+                link.unlocked_orbits += 1
+                if link.unlocked_orbits >= self.active.dead_timeout:
+                    link.dead = True
 
         # capture
         capture = _Capture()

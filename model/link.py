@@ -166,6 +166,7 @@ class SourceLink:
                 self.unlocked_orbits = 0
         else:
             self.slip = (self.slip + 1) % SLIP_VALUES
+            self.ignore = HUNT_IGNORE
             self.state = HUNT
         return before
 

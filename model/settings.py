@@ -172,8 +172,8 @@ class Settings:
         self.dead_timeout = 16
         self.accept_latency = 20
         self.rate_window = 1
-        self.throttle_high = 0
-        self.throttle_low = 0
+        self.throttle_high = 32
+        self.throttle_low = 16
         self.sources = [SourceConfig() for _ in range(SOURCES)]
         self.compounds = [Compound() for _ in range(COMPOUNDS)]
         self.conditions = [Condition() for _ in range(CONDITIONS)]

@@ -1,0 +1,256 @@
+// Core side of one source: frame events, capture window, checks, lock and counters.
+module link_checker #(
+    parameter LANES = 8
+) (
+    input  wire                  clk_core,
+    input  wire                  reset_core,
+    input  wire [1:0]            tick_phase,
+    input  wire [11:0]           bunch_count,
+    input  wire                  bunch_count_adopted,
+    input  wire                  orbit_start,
+
+    input  wire                  enable,
+    input  wire [1:0]            boundary,
+    input  wire [3:0]            arrival_offset,
+    input  wire [15:0]           dead_timeout,
+    input  wire                  clear_counters,
+    input  wire                  clear_status,
+
+    // source domain
+    input  wire [12*LANES-1:0]   holding_zero,      // CRC residue, frame above its CRC
+    input  wire [12*LANES-1:0]   holding_one,
+    input  wire                  frame_toggle,
+    input  wire                  presence_toggle,
+    output reg                   source_reset_request = 1'b1,
+    output reg                   slip_request = 1'b0,
+
+    // capture
+    output wire                  capture,           // tick phase 2, frame of this crossing
+    output wire [12*LANES-13:0]  capture_payload,
+    output wire                  capture_valid,
+    output wire                  capture_ready,     // not enabled, Locked or dead
+    output wire [7*16-1:0]       status
+);
+
+    localparam FRAME_BITS = 12 * LANES;
+
+    // FRAME EVENTS
+    wire toggle_sync;
+    reg  toggle_seen = 1'b0;
+
+    synchronizer frame_synchronizer (
+        .clk      (clk_core),
+        .async_in (frame_toggle),
+        .sync_out (toggle_sync)
+    );
+
+    wire frame_event = toggle_sync ^ toggle_seen;
+
+    // ARRIVAL REGISTER
+    // Holding-register crossing: the register named by the toggle was written two to four
+    // ticks before this copy and is not written again for at least two ticks after it.
+    reg [FRAME_BITS-1:8] arrival_frame = {(FRAME_BITS-8){1'b0}};
+    reg [7:0]            arrival_residue = 8'd0;
+    reg [2:0]            event_history = 3'd0;
+    reg [1:0]            arrival_phase = 2'd0;
+    reg [2:0]            phases_seen = 3'd0;
+
+    always @(posedge clk_core) begin
+        toggle_seen <= toggle_sync;
+        if (frame_event)
+            {arrival_residue, arrival_frame} <= toggle_sync ? holding_one : holding_zero;
+
+        if (reset_core) begin
+            event_history <= 3'd0;
+            arrival_phase <= 2'd0;
+            phases_seen <= 3'd0;
+        end else begin
+            event_history <= {event_history[1:0], frame_event};
+            if (frame_event)
+                arrival_phase <= tick_phase;
+            phases_seen <= (clear_status ? 3'd0 : phases_seen)
+                         | ({2'd0, frame_event} << tick_phase);
+        end
+    end
+
+    // CAPTURE
+    // At the boundary tick the frame of the window is taken, and it is checked and handed on
+    // at tick phase 2 of the same crossing, when the expected bunch ID is a register. With a
+    // boundary of 2 the two ticks are the same and the arrival register is used directly.
+    // A boundary of 3 acts as 2.
+    wire [1:0] capture_phase = (boundary == 2'd3) ? 2'd2 : boundary;
+    wire       capture_tick = tick_phase == capture_phase;
+    wire       late_boundary = capture_phase == 2'd2;
+
+    reg [FRAME_BITS-1:8] held_frame = {(FRAME_BITS-8){1'b0}};
+    reg [7:0]            held_residue = 8'd0;
+    reg                  held_present = 1'b0;
+
+    always @(posedge clk_core)
+        if (capture_tick) begin
+            held_frame <= arrival_frame;
+            held_residue <= arrival_residue;
+            held_present <= |event_history;
+        end
+
+    wire [FRAME_BITS-1:8] frame = late_boundary ? arrival_frame : held_frame;
+    wire                  frame_present = late_boundary ? |event_history : held_present;
+    wire                  crc_good = (late_boundary ? arrival_residue : held_residue) == 8'd0;
+    wire                  frame_good = frame_present && crc_good;
+
+    // EXPECTED BUNCH ID
+    // Only the low four bits are compared, and 3564 is 12 modulo 16.
+    reg         [3:0]  bunch_expected = 4'd0;
+    wire signed [12:0] bunch_difference = {1'b0, bunch_count} - {9'd0, arrival_offset};
+
+    always @(posedge clk_core)
+        bunch_expected <= bunch_difference[3:0] + (bunch_difference < 0 ? 4'd12 : 4'd0);
+
+    wire bunch_good = frame[11:8] == bunch_expected;
+
+    // CLOCK PRESENCE
+    wire clock_present;
+    reg  clock_present_last = 1'b0;
+
+    clock_monitor clock_watch (
+        .clk_core        (clk_core),
+        .reset_core      (reset_core),
+        .presence_toggle (presence_toggle),
+        .present         (clock_present)
+    );
+
+    always @(posedge clk_core) begin
+        clock_present_last <= clock_present;
+        source_reset_request <= reset_core || !clock_present;
+    end
+
+    // CHECK RESULTS A TICK LATER
+    // The lock machine and the counters work on registered results, in the tick after the
+    // capture, to keep them off the capture path. The next capture is three ticks away.
+    reg       checked = 1'b0;
+    reg       checked_present = 1'b0;
+    reg       checked_crc_good = 1'b0;
+    reg       checked_bunch_good = 1'b0;
+    reg [3:0] checked_bunch = 4'd0;
+
+    always @(posedge clk_core) begin
+        checked <= capture;
+        checked_present <= frame_present;
+        checked_crc_good <= crc_good;
+        checked_bunch_good <= bunch_good;
+        checked_bunch <= frame[11:8];
+    end
+
+    wire checked_good = checked_present && checked_crc_good;
+
+    // LOCK
+    wire active = enable && clock_present;
+    wire locked;
+    wire slip_step;
+    wire lock_loss;
+
+    link_lock lock_control (
+        .clk_core   (clk_core),
+        .reset_core (reset_core),
+        .active     (active),
+        .capture    (checked),
+        .frame_good (checked_good),
+        .locked     (locked),
+        .slip_step  (slip_step),
+        .lock_loss  (lock_loss)
+    );
+
+    reg [3:0] slip = 4'd0;
+
+    always @(posedge clk_core) begin
+        if (slip_step)
+            slip_request <= !slip_request;
+        if (reset_core || !clock_present)
+            slip <= 4'd0;
+        else if (slip_step)
+            slip <= (slip == 4'd11) ? 4'd0 : slip + 4'd1;
+    end
+
+    assign capture = tick_phase == 2'd2 && !reset_core;
+    assign capture_valid = active && locked && frame_good && bunch_good;
+    assign capture_payload = frame_present ? frame[FRAME_BITS-1:12] : {(FRAME_BITS-12){1'b0}};
+
+    // DEAD SOURCE
+    reg        dead = 1'b0;
+    reg [15:0] unlocked_orbits = 16'd0;
+
+    always @(posedge clk_core) begin
+        if (reset_core || !enable || !bunch_count_adopted || locked)
+            unlocked_orbits <= 16'd0;
+        else if (orbit_start && unlocked_orbits != 16'hFFFF)
+            unlocked_orbits <= unlocked_orbits + 16'd1;
+        dead <= !reset_core && enable && bunch_count_adopted && !locked
+             && unlocked_orbits >= dead_timeout;
+    end
+
+    assign capture_ready = !enable || locked || dead;
+
+    // COUNTERS
+    // Errors of the frame itself count while Locked, missing frames whenever the clock runs.
+    wire counted = checked && enable && clock_present;
+    wire clear = reset_core || clear_counters;
+
+    wire [15:0] crc_errors;
+    wire [15:0] bunch_errors;
+    wire [15:0] lock_losses;
+    wire [15:0] clock_losses;
+    wire [15:0] missing_frames;
+    reg  [3:0]  last_bunch = 4'd0;
+
+    saturating_counter crc_count (
+        .clk       (clk_core),
+        .clear     (clear),
+        .increment (counted && locked && checked_present && !checked_crc_good),
+        .count     (crc_errors)
+    );
+
+    saturating_counter bunch_count_errors (
+        .clk       (clk_core),
+        .clear     (clear),
+        .increment (counted && locked && checked_good && !checked_bunch_good),
+        .count     (bunch_errors)
+    );
+
+    saturating_counter lock_loss_count (
+        .clk       (clk_core),
+        .clear     (clear),
+        .increment (lock_loss),
+        .count     (lock_losses)
+    );
+
+    saturating_counter clock_loss_count (
+        .clk       (clk_core),
+        .clear     (clear),
+        .increment (enable && clock_present_last && !clock_present),
+        .count     (clock_losses)
+    );
+
+    saturating_counter missing_count (
+        .clk       (clk_core),
+        .clear     (clear),
+        .increment (counted && !checked_present),
+        .count     (missing_frames)
+    );
+
+    always @(posedge clk_core)
+        if (reset_core)
+            last_bunch <= 4'd0;
+        else if (checked && checked_present)
+            last_bunch <= checked_bunch;
+
+    // STATUS WORDS
+    assign status[0*16 +: 16] = {slip, 1'b0, phases_seen, 2'b00, arrival_phase,
+                                 1'b0, dead, clock_present, locked};
+    assign status[1*16 +: 16] = crc_errors;
+    assign status[2*16 +: 16] = bunch_errors;
+    assign status[3*16 +: 16] = lock_losses;
+    assign status[4*16 +: 16] = clock_losses;
+    assign status[5*16 +: 16] = missing_frames;
+    assign status[6*16 +: 16] = {12'd0, last_bunch};
+
+endmodule

@@ -1,0 +1,161 @@
+// Link receivers of the six sources, from the input registers to the decision path.
+module receive_path (
+    // SOURCE SIDE
+    input  wire [5:0]          src_clk,
+    input  wire [21:0]         lane_rise,
+    input  wire [21:0]         lane_fall,
+
+    // CORE
+    input  wire                clk_core,
+    input  wire                reset_core,
+    input  wire [1:0]          tick_phase,
+    input  wire [11:0]         bunch_count,
+    input  wire                bunch_count_adopted,
+    input  wire                orbit_start,
+
+    // SETTINGS
+    input  wire [5:0]          shadow_source_enable,
+    input  wire [11:0]         shadow_boundary,
+    input  wire [23:0]         shadow_arrival_offset,
+    input  wire [47:0]         shadow_delay,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [5:0]          shadow_inject,          // injection memory not built, unused
+    /* verilator lint_on UNUSEDSIGNAL */
+    input  wire [15:0]         shadow_dead_timeout,
+    input  wire                commit_apply,
+    input  wire                clear_counters,
+    input  wire                clear_status,
+
+    // DECISION PATH
+    output wire [83:0]         calo_payload,
+    output wire [95:0]         muon_payload,
+    output wire [11:0]         pileup_payload,
+    output wire [5:0]          source_valid,
+    output wire [5:0]          source_injected,
+    output wire                all_sources_ready,
+
+    // STATUS
+    output wire [6*7*16-1:0]   source_status
+);
+
+    // ACTIVE SETTINGS
+    reg [5:0]  source_enable = 6'd0;
+    reg [11:0] boundary = {6{2'd2}};
+    reg [23:0] arrival_offset = 24'd0;
+    reg [47:0] delay = 48'd0;
+    reg [15:0] dead_timeout = 16'd16;
+
+    always @(posedge clk_core) begin
+        if (reset_core) begin
+            source_enable <= 6'd0;
+            boundary <= {6{2'd2}};
+            arrival_offset <= 24'd0;
+            delay <= 48'd0;
+            dead_timeout <= 16'd16;
+        end else if (commit_apply) begin
+            source_enable <= shadow_source_enable;
+            boundary <= shadow_boundary;
+            arrival_offset <= shadow_arrival_offset;
+            delay <= shadow_delay;
+            dead_timeout <= shadow_dead_timeout;
+        end
+    end
+
+    // LOCAL CROSSING NUMBER
+    reg [7:0] crossing_index = 8'd0;
+
+    always @(posedge clk_core)
+        if (reset_core)
+            crossing_index <= 8'd0;
+        else if (tick_phase == 2'd2)
+            crossing_index <= crossing_index + 8'd1;
+
+    // SOURCES
+    // Source 0 is the calorimeter, 1 to 4 the muon quadrants and 5 the pile-up.
+    wire [191:0] payload_all;
+    wire [5:0]   ready;
+
+    genvar s;
+    generate
+        for (s = 0; s < 6; s = s + 1) begin : source
+            localparam LANES = (s == 0) ? 8 : (s == 5) ? 2 : 3;
+            localparam FIRST_LANE = (s == 0) ? 0 : (s == 5) ? 20 : 8 + 3 * (s - 1);
+            localparam PAYLOAD_BITS = 12 * (LANES - 1);
+            localparam PAYLOAD_FIRST = (s == 0) ? 0 : (s == 5) ? 180 : 84 + 24 * (s - 1);
+
+            wire [12*LANES-1:0] holding_zero;
+            wire [12*LANES-1:0] holding_one;
+            wire                frame_toggle;
+            wire                presence_toggle;
+            wire                source_reset_request;
+            wire                slip_request;
+
+            wire                    capture;
+            wire [PAYLOAD_BITS-1:0] capture_payload;
+            wire                    capture_valid;
+            wire                    capture_ready;
+
+            source_deserializer #(.LANES(LANES)) deserializer (
+                .src_clk         (src_clk[s]),
+                .reset_request   (source_reset_request),
+                .lane_rise       (lane_rise[FIRST_LANE +: LANES]),
+                .lane_fall       (lane_fall[FIRST_LANE +: LANES]),
+                .slip_request    (slip_request),
+                .holding_zero    (holding_zero),
+                .holding_one     (holding_one),
+                .frame_toggle    (frame_toggle),
+                .presence_toggle (presence_toggle)
+            );
+
+            link_checker #(.LANES(LANES)) link (
+                .clk_core             (clk_core),
+                .reset_core           (reset_core),
+                .tick_phase           (tick_phase),
+                .bunch_count          (bunch_count),
+                .bunch_count_adopted  (bunch_count_adopted),
+                .orbit_start          (orbit_start),
+                .enable               (source_enable[s]),
+                .boundary             (boundary[2*s +: 2]),
+                .arrival_offset       (arrival_offset[4*s +: 4]),
+                .dead_timeout         (dead_timeout),
+                .clear_counters       (clear_counters),
+                .clear_status         (clear_status),
+                .holding_zero         (holding_zero),
+                .holding_one          (holding_one),
+                .frame_toggle         (frame_toggle),
+                .presence_toggle      (presence_toggle),
+                .source_reset_request (source_reset_request),
+                .slip_request         (slip_request),
+                .capture              (capture),
+                .capture_payload      (capture_payload),
+                .capture_valid        (capture_valid),
+                .capture_ready        (capture_ready),
+                .status               (source_status[7*16*s +: 7*16])
+            );
+
+            alignment_memory #(.WIDTH(PAYLOAD_BITS)) memory (
+                .clk_core        (clk_core),
+                .reset_core      (reset_core),
+                .tick_phase      (tick_phase),
+                .crossing_index  (crossing_index),
+                .delay           (delay[8*s +: 8]),
+                .capture         (capture),
+                .capture_payload (capture_payload),
+                .capture_valid   (capture_valid),
+                .capture_ready   (capture_ready),
+                .payload         (payload_all[PAYLOAD_FIRST +: PAYLOAD_BITS]),
+                .valid           (source_valid[s]),
+                .ready           (ready[s])
+            );
+        end
+    endgenerate
+
+    assign calo_payload = payload_all[83:0];
+    assign muon_payload = payload_all[179:84];
+    assign pileup_payload = payload_all[191:180];
+    assign source_injected = 6'd0;
+
+    // Readiness travels with the frames, so it belongs to the same capture crossings.
+    assign all_sources_ready = &ready;
+
+endmodule
