@@ -1,0 +1,134 @@
+// Local bunch and orbit counter with bunch-counter reset checks.
+module bunch_counter (
+    input  wire        clk_core,
+    input  wire        reset_core,
+    input  wire [1:0]  tick_phase,
+
+    input  wire        bcr_in,
+    input  wire        accept_in,
+
+    input  wire [11:0] shadow_bcr_preset,
+    input  wire        commit_apply,
+    input  wire        bcr_rearm,
+    input  wire        clear_counters,
+    input  wire        clear_status,
+
+    output reg  [11:0] bunch_count = 12'd0,
+    output reg  [31:0] orbit = 32'd0,
+    output reg         bunch_count_adopted = 1'b0,
+    output reg         orbit_start = 1'b0,
+    output wire        orbit_start_next,     // next tick is phase 0 of BC = 0
+    output reg         accept_pulse = 1'b0,  // tick phase 2 of the accepted crossing
+    output reg  [15:0] bcr_errors = 16'd0,
+    output reg         bcr_error = 1'b0
+);
+
+    localparam [11:0] LAST_BUNCH = 12'd3563;
+
+    // TIMING LINE INPUT REGISTERS
+    // Both lines change with the crossing clock, which is phase locked to
+    // clk_core, so they need no synchronizer. These flops take the pin every
+    // tick and only the value taken at the start of phase 1 is used, a third
+    // of a crossing away from either edge of the line.
+    reg bcr_sample = 1'b0;
+    reg accept_sample = 1'b0;
+
+    always @(posedge clk_core) begin
+        bcr_sample <= bcr_in;
+        accept_sample <= accept_in;
+    end
+
+    // Accepts are passed on in reset too, so the frame path can count them
+    always @(posedge clk_core)
+        accept_pulse <= (tick_phase == 2'd1) && accept_sample;
+
+    // ACTIVE PRESET
+    reg [11:0] bcr_preset = 12'd0;
+
+    always @(posedge clk_core) begin
+        if (reset_core)
+            bcr_preset <= 12'd0;
+        else if (commit_apply)
+            bcr_preset <= shadow_bcr_preset;
+    end
+
+    // CHECK AND ADOPT
+    reg running = 1'b0;        // a phase 0 has passed since reset
+    reg adopt_pending = 1'b0;  // current crossing is re-counted from the preset
+    reg rearmed = 1'b0;
+
+    wire bcr_seen = running && (tick_phase == 2'd1) && bcr_sample;
+    wire adopt = bcr_seen && (!bunch_count_adopted || rearmed);
+    wire bcr_wrong = bcr_seen && !adopt && (bunch_count != bcr_preset);
+
+    always @(posedge clk_core) begin
+        if (reset_core) begin
+            adopt_pending <= 1'b0;
+            rearmed <= 1'b0;
+        end else begin
+            if (adopt)
+                adopt_pending <= 1'b1;
+            else if (tick_phase == 2'd2)
+                adopt_pending <= 1'b0;
+
+            if (adopt)
+                rearmed <= 1'b0;
+            else if (bcr_rearm)
+                rearmed <= 1'b1;
+        end
+    end
+
+    // ADVANCE AT PHASE 0
+    // A preset above the last bunch wraps like the last bunch.
+    wire [11:0] base = adopt_pending ? bcr_preset : bunch_count;
+    wire wrap = (base >= LAST_BUNCH) || !running;
+    wire advance = (tick_phase == 2'd2);
+
+    assign orbit_start_next = advance && wrap;
+
+    always @(posedge clk_core) begin
+        if (reset_core) begin
+            running <= 1'b0;
+            bunch_count <= 12'd0;
+            orbit <= 32'd0;
+            bunch_count_adopted <= 1'b0;
+            orbit_start <= 1'b0;
+        end else begin
+            orbit_start <= orbit_start_next;
+
+            if (advance) begin
+                running <= 1'b1;
+                bunch_count <= wrap ? 12'd0 : base + 12'd1;
+
+                if (!running)
+                    orbit <= 32'd0;
+                else if (adopt_pending)
+                    orbit <= wrap ? 32'd1 : 32'd0;
+                else if (wrap)
+                    orbit <= orbit + 32'd1;
+
+                if (adopt_pending)
+                    bunch_count_adopted <= 1'b1;
+            end
+        end
+    end
+
+    // ERROR COUNT AND FLAG
+    always @(posedge clk_core) begin
+        if (reset_core) begin
+            bcr_errors <= 16'd0;
+            bcr_error <= 1'b0;
+        end else begin
+            if (clear_counters)
+                bcr_errors <= {15'd0, bcr_wrong};
+            else if (bcr_wrong && (bcr_errors != 16'hFFFF))
+                bcr_errors <= bcr_errors + 16'd1;
+
+            if (clear_status)
+                bcr_error <= bcr_wrong;
+            else if (bcr_wrong)
+                bcr_error <= 1'b1;
+        end
+    end
+
+endmodule

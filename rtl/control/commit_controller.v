@@ -1,0 +1,81 @@
+// Commit handshake between the shadow registers and the core.
+module commit_controller (
+    // BUS SIDE
+    input  wire        bus_clk,
+    input  wire        commit_request,         // ignored while pending
+    input  wire        commit_request_prescaler_reset,
+    output wire        commit_pending,
+
+    // CORE SIDE
+    input  wire        clk_core,
+    input  wire        reset_core,
+    input  wire        orbit_start_next,
+    input  wire [31:0] orbit,
+    output reg         commit_apply = 1'b0,
+    output reg         commit_prescaler_reset = 1'b0,
+    output reg  [31:0] commit_orbit = 32'd0
+);
+
+    // Neither toggle is reset. A bus reset therefore keeps a pending commit
+    // alive, and a core reset only postpones it: the core applies it at the
+    // first orbit boundary after it leaves reset, which is its first crossing.
+
+    // QUASI-STATIC CROSSING
+    // The shadow vectors and prescaler_flag reach the core without
+    // synchronizers. They are frozen from the bus edge that flips
+    // request_toggle until acknowledge_sync has followed, because shadow
+    // writes and new requests are refused while commit_pending is high. The
+    // core samples them only on the edge that ends the commit_apply tick. That
+    // edge comes at least three core clocks after the first synchronizer flop
+    // took the new request_toggle, and acknowledge_toggle moves on that same
+    // edge, so the sample always falls inside the frozen interval.
+
+    reg  request_toggle = 1'b0;
+    reg  prescaler_flag = 1'b0;
+    wire acknowledge_sync;
+    wire request_sync;
+    reg  acknowledge_toggle = 1'b0;
+
+    // BUS SIDE
+    assign commit_pending = request_toggle ^ acknowledge_sync;
+
+    always @(posedge bus_clk) begin
+        if (commit_request && !commit_pending) begin
+            request_toggle <= ~request_toggle;
+            prescaler_flag <= commit_request_prescaler_reset;
+        end
+    end
+
+    synchronizer acknowledge_synchronizer (
+        .clk      (bus_clk),
+        .async_in (acknowledge_toggle),
+        .sync_out (acknowledge_sync)
+    );
+
+    // CORE SIDE
+    synchronizer request_synchronizer (
+        .clk      (clk_core),
+        .async_in (request_toggle),
+        .sync_out (request_sync)
+    );
+
+    wire waiting = request_sync ^ acknowledge_toggle;
+
+    always @(posedge clk_core) begin
+        if (reset_core) begin
+            commit_apply <= 1'b0;
+            commit_prescaler_reset <= 1'b0;
+            commit_orbit <= 32'd0;
+        end else begin
+            commit_apply <= waiting && orbit_start_next;
+            commit_prescaler_reset <= waiting && orbit_start_next && prescaler_flag;
+
+            // Orbit already holds the new orbit during the apply tick
+            if (commit_apply) begin
+                commit_orbit <= orbit;
+                acknowledge_toggle <= request_sync;
+            end
+        end
+    end
+
+endmodule
