@@ -24,6 +24,8 @@ RELOCK_CERTAIN = 30                  # verify frames that keep a lost source out
 RELOCK_BOUND = 100                   # hunt over every slip, verify and margin
 SOURCE_CHANGE_GUARD = 300
 READ_GUARD = 200
+READ_SLOT = 24
+OUTPUT_CROSSINGS = 7
 FULL_MASK = 0xFFFFFFFF
 SEQUENCE_MASK = 0x000000C0           # frame words 6 and 7
 HEX_DIGITS = [3 * lanes for lanes in SOURCE_LANES]
@@ -247,7 +249,9 @@ class Case:
                 self.bcr[k] = 1
 
             elif kind in ("core_reset", "clock_stop"):
-                self._end_compare(k)
+                # A decision leaves 7 crossings after its own, so the last ones before the
+                # event are cut off on the output lanes.
+                self._end_compare(k - OUTPUT_CROSSINGS - 2)
                 if kind == "core_reset":
                     self.op(k, "WRITE", CONTROL, CONTROL_CORE_RESET)
                     ready = k + self.slot + self.reset_wait
@@ -258,6 +262,7 @@ class Case:
                     ready = k + stopped + self.relock_wait
                 self.op(k + self.slot if kind == "core_reset" else k + stopped, "WAITCORE")
                 self.accept_forbidden.append((k, ready))
+                self.unknown(k - OUTPUT_CROSSINGS - 2, k)
                 self.unknown(k, ready, core=True)
                 busy_until = self.bring_up(ready, event.get("bcr_at"), True)
                 self.last_event = max(self.last_event, busy_until)
@@ -386,7 +391,9 @@ def schedule_reads(case):
                    (base + SRC_CLOCK_LOSSES, 0xFFFF), (base + SRC_MISSING, 0xFFFF)]
         checks.append((base + SRC_BCID_ERRORS, 0xFFFF))
     checks += [(COMMIT_ORBIT, 0xFFFF), (COMMIT_ORBIT + 1, 0xFFFF), (FRAMES_EMPTY, 0xFFFF)]
-    start = case.length - (len(checks) + 2) * case.slot
+    # A core read takes up to 20 crossings, so the reads get a slot of their own.
+    read_slot = max(case.slot, READ_SLOT)
+    start = case.length - (len(checks) + 2) * read_slot
     settle = start - READ_GUARD
     if settle < case.compare_regions[-1][0] or case.last_event >= settle:
         raise CaseError("no quiet stretch of %d crossings before the counter reads at %d"
@@ -402,7 +409,7 @@ def schedule_reads(case):
     k = start
     for address, mask in checks:
         case.op(k, "READ", address, mask)
-        k += case.slot
+        k += read_slot
 
 
 # OUTPUT

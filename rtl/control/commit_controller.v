@@ -17,8 +17,9 @@ module commit_controller (
 );
 
     // Neither toggle is reset. A bus reset therefore keeps a pending commit
-    // alive, and a core reset only postpones it: the core applies it at the
-    // first orbit boundary after it leaves reset, which is its first crossing.
+    // alive, and a core reset only postpones it: the core applies it with the
+    // reload at the first orbit boundary after it leaves reset, which is its
+    // first crossing.
 
     // QUASI-STATIC CROSSING
     // The shadow vectors and prescaler_flag reach the core without
@@ -61,19 +62,27 @@ module commit_controller (
 
     wire waiting = request_sync ^ acknowledge_toggle;
 
+    // RELOAD AFTER RESET
+    // Every core reset owes one apply of the whole shadow with a prescaler reset, so a
+    // relock resumes with the last committed settings and without software.
+    reg reload_owed = 1'b1;
+
     always @(posedge clk_core) begin
         if (reset_core) begin
             commit_apply <= 1'b0;
             commit_prescaler_reset <= 1'b0;
             commit_orbit <= 32'd0;
+            reload_owed <= 1'b1;
         end else begin
-            commit_apply <= waiting && orbit_start_next;
-            commit_prescaler_reset <= waiting && orbit_start_next && prescaler_flag;
+            commit_apply <= (waiting || reload_owed) && orbit_start_next;
+            commit_prescaler_reset <= orbit_start_next
+                                   && (reload_owed || (waiting && prescaler_flag));
 
             // Orbit already holds the new orbit during the apply tick
             if (commit_apply) begin
                 commit_orbit <= orbit;
                 acknowledge_toggle <= request_sync;
+                reload_owed <= 1'b0;
             end
         end
     end

@@ -83,13 +83,17 @@ module register_bus #(
     reg        sampled_we_n = 1'b1;
     reg [15:0] sampled_ad = 16'd0;
 
-    always @(posedge bus_clk) begin
+    // The pins are taken on the falling edge because bus_clk reaches its global buffer
+    // through fabric routing, and a rising-edge capture would miss hold at the host.
+    always @(negedge bus_clk) begin
         pin_reset_n <= bus_reset_n;
         pin_cs_n <= bus_cs_n;
         pin_ale <= bus_ale;
         pin_we_n <= bus_we_n;
         pin_ad <= bus_ad_in;
+    end
 
+    always @(posedge bus_clk) begin
         sampled_reset_n <= pin_reset_n;
         sampled_cs_n <= pin_cs_n;
         sampled_ale <= pin_ale;

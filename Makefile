@@ -1,0 +1,104 @@
+PYTHON   ?= python3
+BUILD    ?= build
+GRADE    ?= 8
+SEED     ?= 1
+SEEDS    ?= 1 2 3 4
+TOP      := l0du_top
+RTL_LIST := rtl/files.f
+LPF      := constraints/l0du.lpf
+RTL_SRC  := $(shell cat $(RTL_LIST))
+ECP5_LIB := $(shell yosys-config --datdir)/ecp5
+
+export TMPDIR := /tmp
+
+.PHONY: all test lint constraints-check flow-test model-test unit-test synth pack pnr pnr-report \
+        release netlist-smoke mutation-test ooc clean FORCE
+all: test
+
+# CI ENTRY
+test:
+	bash scripts/ci_checks.sh
+
+# STATIC CHECKS
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY \
+	    -Wno-TIMESCALEMOD -Wno-PROCASSINIT -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC -Wno-SYNCASYNCNET \
+	    --top-module $(TOP) $(RTL_SRC) $(ECP5_LIB)/cells_bb.v
+
+constraints-check:
+	$(PYTHON) scripts/check_constraints.py $(TOP:%=rtl/%.v) $(LPF)
+
+flow-test:
+	$(PYTHON) -m pytest -q tests/flow
+
+model-test:
+	$(PYTHON) -m pytest -q tests/model
+
+# UNIT TESTBENCHES
+unit-test:
+	sh tests/unit/control/run.sh
+	sh tests/unit/receive/run.sh
+	sh tests/unit/output/run.sh
+	$(MAKE) -C tests/unit/decision
+
+# SYNTHESIS
+SYNTH_DIR := $(BUILD)/synth
+
+$(SYNTH_DIR)/inputs.stamp: FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(RTL_LIST) $(RTL_SRC) flow/synth.ys
+
+$(SYNTH_DIR)/$(TOP).json: $(SYNTH_DIR)/inputs.stamp
+	mkdir -p $(SYNTH_DIR)
+	sed -e 's#{{RTL}}#$(RTL_SRC)#' -e 's#{{OUT}}#$(SYNTH_DIR)#g' flow/synth.ys > $(SYNTH_DIR)/run.ys
+	yosys -q -l $(SYNTH_DIR)/yosys.log -s $(SYNTH_DIR)/run.ys
+	$(PYTHON) scripts/synth_report.py $(SYNTH_DIR)
+
+synth: $(SYNTH_DIR)/$(TOP).json
+
+# PACKING
+pack: $(SYNTH_DIR)/$(TOP).json constraints-check
+	nextpnr-ecp5 --85k --package CABGA756 --speed $(GRADE) --json $< --lpf $(LPF) --pack-only \
+	    -l $(SYNTH_DIR)/pack.log
+
+# NETLIST SMOKE TEST
+netlist-smoke: $(SYNTH_DIR)/$(TOP).json
+	sh flow/netlist_smoke.sh $(SYNTH_DIR)
+
+# PLACE AND ROUTE
+PNR_DIR = $(BUILD)/pnr/grade$(GRADE)_seed$(SEED)
+
+pnr: $(SYNTH_DIR)/$(TOP).json constraints-check
+	mkdir -p $(PNR_DIR)
+	nextpnr-ecp5 --85k --package CABGA756 --speed $(GRADE) --json $< --lpf $(LPF) --seed $(SEED) \
+	    --placer static --router router2 --threads 2 \
+	    --textcfg $(PNR_DIR)/$(TOP).config --report $(PNR_DIR)/report.json \
+	    --write $(PNR_DIR)/routed.json -l $(PNR_DIR)/nextpnr.log
+	$(PYTHON) scripts/pnr_report.py $(PNR_DIR)
+	$(PYTHON) scripts/placement_png.py $(PNR_DIR)/routed.json $(PNR_DIR)/placement.png
+	ecppack --compress $(PNR_DIR)/$(TOP).config $(PNR_DIR)/$(TOP).bit
+
+# RELEASE RUNS
+# Every seed is placed and routed side by side, and the summary fails unless the committed
+# seed and at least one other meet every clock.
+release: $(SYNTH_DIR)/$(TOP).json
+	$(MAKE) -k -j4 $(foreach seed,$(SEEDS),release-seed-$(seed)) ; \
+	$(PYTHON) scripts/release_summary.py $(BUILD)/pnr $(GRADE) $(SEED) $(SEEDS)
+
+release-seed-%:
+	-$(MAKE) pnr SEED=$*
+
+# PLANTED FAULTS
+mutation-test:
+	$(PYTHON) scripts/plant_faults.py run
+
+# OUT-OF-CONTEXT TIMING
+ooc:
+	$(MAKE) -C flow/ooc
+	sh flow/ooc_receive/run.sh 1 2 3 4
+
+clean:
+	rm -rf $(BUILD)/*
+
+FORCE:
+
+include mk/primitives.mk mk/tb.mk

@@ -1,0 +1,146 @@
+// Crossing PLL, tick phase recovery and core reset.
+module crossing_clock (
+    input  wire       xing_clk,          // 40 MHz crossing clock from the pin
+    input  wire       core_reset_request, // asynchronous, from the register bus
+    output wire       clk_core,          // 120 MHz, rising edges on the crossing clock edges
+    output wire       clk_edge,          // 240 MHz for the output gearing
+    output wire       pll_locked,
+    output reg        reset_core,
+    output reg  [1:0] tick_phase,
+    output reg        phase_error        // crossing marker seen off phase 0
+);
+
+    wire clk_sample;
+    wire lock;
+
+    // CROSSING PLL
+    // VCO at 480 MHz. CLKOS2 is the core clock delayed by three VCO periods (6.25 ns, 270 degrees)
+    // so that it samples the crossing clock 6.25 ns after its rising edge and 2.08 ns before it.
+    EHXPLLL #(
+        .CLKI_DIV      (1),
+        .CLKFB_DIV     (3),
+        .CLKOP_DIV     (4),
+        .CLKOS_DIV     (2),
+        .CLKOS2_DIV    (4),
+        .CLKOP_ENABLE  ("ENABLED"),
+        .CLKOS_ENABLE  ("ENABLED"),
+        .CLKOS2_ENABLE ("ENABLED"),
+        .CLKOS3_ENABLE ("DISABLED"),
+        .CLKOP_CPHASE  (3),
+        .CLKOS_CPHASE  (1),
+        .CLKOS2_CPHASE (6),
+        .CLKOP_FPHASE  (0),
+        .CLKOS_FPHASE  (0),
+        .CLKOS2_FPHASE (0),
+        .FEEDBK_PATH   ("CLKOP")
+    ) pll (
+        .CLKI         (xing_clk),
+        .CLKFB        (clk_core),
+        .PHASESEL1    (1'b0),
+        .PHASESEL0    (1'b0),
+        .PHASEDIR     (1'b0),
+        .PHASESTEP    (1'b0),
+        .PHASELOADREG (1'b0),
+        .STDBY        (1'b0),
+        .PLLWAKESYNC  (1'b0),
+        .RST          (1'b0),
+        .ENCLKOP      (1'b1),
+        .ENCLKOS      (1'b1),
+        .ENCLKOS2     (1'b1),
+        .ENCLKOS3     (1'b0),
+        .CLKOP        (clk_core),
+        .CLKOS        (clk_edge),
+        .CLKOS2       (clk_sample),
+        .CLKOS3       (),
+        .LOCK         (lock),
+        .INTLOCK      (),
+        .REFCLK       (),
+        .CLKINTFB     ()
+    );
+
+    assign pll_locked = lock;
+
+    // LOCK RESET FOR THE PHASE LOGIC
+    reg [1:0] lock_sync;
+
+    always @(posedge clk_core or negedge lock)
+        if (!lock) lock_sync <= 2'b00;
+        else       lock_sync <= {lock_sync[0], 1'b1};
+
+    wire reset_phase = !lock_sync[1];
+
+    // CROSSING EDGE SAMPLING
+    // Three CDC steps with fixed launch and capture edges: sample clock at +6.25 ns, core falling
+    // edge at +4.17 ns of the next period (6.25 ns later), then the core rising edge. Each has at
+    // least 4 ns of slack at 120 MHz, so the recovered phase never moves with routing.
+    reg sample_now;
+    reg sample_last;
+    reg sample_rise;
+
+    always @(posedge clk_sample) begin
+        sample_now  <= xing_clk;
+        sample_last <= sample_now;
+        sample_rise <= sample_now & ~sample_last;
+    end
+
+    reg marker_fall;
+    reg marker;
+
+    always @(negedge clk_core)
+        marker_fall <= sample_rise;
+
+    always @(posedge clk_core)
+        marker <= marker_fall;
+
+    // TICK PHASE
+    // The marker is high during phase 0, so the next tick is phase 1. A crossing clock that stops
+    // while the PLL still reports lock is caught by the marker gap, which drops the phase.
+    reg       phase_valid;
+    reg [2:0] marker_gap;
+
+    always @(posedge clk_core) begin
+        if (reset_phase) begin
+            tick_phase  <= 2'd0;
+            phase_valid <= 1'b0;
+            phase_error <= 1'b0;
+            marker_gap  <= 3'd0;
+        end else if (marker) begin
+            tick_phase  <= 2'd1;
+            phase_valid <= 1'b1;
+            phase_error <= phase_valid && tick_phase != 2'd0;
+            marker_gap  <= 3'd0;
+        end else begin
+            tick_phase  <= (tick_phase == 2'd2) ? 2'd0 : tick_phase + 2'd1;
+            phase_error <= 1'b0;
+            if (marker_gap == 3'd6)
+                phase_valid <= 1'b0;
+            else
+                marker_gap <= marker_gap + 3'd1;
+        end
+    end
+
+    // CORE RESET
+    // Held until the phase is known and for a full crossing after it, released on phase 0.
+    reg [2:0] request_sync;
+    wire      reset_source = reset_phase | core_reset_request;
+
+    always @(posedge clk_core or posedge reset_source)
+        if (reset_source) request_sync <= 3'b111;
+        else              request_sync <= {request_sync[1:0], 1'b0};
+
+    reg [3:0] settle;
+
+    always @(posedge clk_core or posedge reset_source)
+        if (reset_source) begin
+            settle     <= 4'd0;
+            reset_core <= 1'b1;
+        end else if (request_sync[2] || !phase_valid || phase_error) begin
+            settle     <= 4'd0;
+            reset_core <= 1'b1;
+        end else if (settle != 4'd15) begin
+            settle     <= settle + 4'd1;
+        end else if (tick_phase == 2'd2) begin
+            reset_core <= 1'b0;
+        end
+
+endmodule

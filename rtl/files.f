@@ -1,0 +1,35 @@
+rtl/clocking/crossing_clock.v
+rtl/control/bunch_counter.v
+rtl/control/commit_controller.v
+rtl/control/control_block.v
+rtl/control/core_register_port.v
+rtl/control/pulse_crossing.v
+rtl/control/register_bus.v
+rtl/control/shadow_registers.v
+rtl/control/synchronizer.v
+rtl/decision/channel_matrix.v
+rtl/decision/compound_fields.v
+rtl/decision/compound_generator.v
+rtl/decision/condition_array.v
+rtl/decision/condition_unit.v
+rtl/decision/crossing_delay.v
+rtl/decision/decision_logic.v
+rtl/decision/decision_path.v
+rtl/decision/field_preparation.v
+rtl/decision/muon_sort.v
+rtl/decision/prescaler_bank.v
+rtl/decision/slice_layout.v
+rtl/output/decision_output.v
+rtl/output/output_serializer.v
+rtl/output/serializer_aligner.v
+rtl/receive/alignment_memory.v
+rtl/receive/clock_monitor.v
+rtl/receive/frame_crc.v
+rtl/receive/link_checker.v
+rtl/receive/link_lock.v
+rtl/receive/receive_path.v
+rtl/receive/reset_synchronizer.v
+rtl/receive/saturating_counter.v
+rtl/receive/source_deserializer.v
+rtl/l0du_core.v
+rtl/l0du_top.v

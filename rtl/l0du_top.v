@@ -1,0 +1,176 @@
+// Level-0 decision unit, device top level.
+module l0du_top (
+    // CROSSING CLOCK AND DECISION OUTPUT (bank 7)
+    input  wire        xing_clk_p,
+    output wire        dec_clk_p,
+    output wire [1:0]  dec_lane_p,
+
+    // CALORIMETER AND MUON QUADRANT 0 (bank 6)
+    input  wire        calo_clk_p,
+    input  wire [7:0]  calo_lane_p,
+    input  wire        muon0_clk_p,
+    input  wire [2:0]  muon0_lane_p,
+
+    // MUON QUADRANT 1 AND PILE-UP (bank 2)
+    input  wire        muon1_clk_p,
+    input  wire [2:0]  muon1_lane_p,
+    input  wire        pileup_clk_p,
+    input  wire [1:0]  pileup_lane_p,
+
+    // MUON QUADRANTS 2 AND 3 (bank 3)
+    input  wire        muon2_clk_p,
+    input  wire [2:0]  muon2_lane_p,
+    input  wire        muon3_clk_p,
+    input  wire [2:0]  muon3_lane_p,
+
+    // LOCAL OSCILLATOR AND TIMING LINES (banks 0 and 1)
+    input  wire        osc_25m,
+    input  wire        bcr_in,
+    input  wire        accept_in,
+    output wire        throttle_out,
+
+    // SDRAM (banks 0 and 1)
+    output wire        sdram_clk,
+    output wire        sdram_cke,
+    output wire        sdram_cs_n,
+    output wire        sdram_ras_n,
+    output wire        sdram_cas_n,
+    output wire        sdram_we_n,
+    output wire [1:0]  sdram_ba,
+    output wire [12:0] sdram_a,
+    output wire [3:0]  sdram_dqm,
+    inout  wire [31:0] sdram_dq,
+
+    // RGMII PHY (banks 0 and 1)
+    output wire        rgmii_txc,
+    output wire        rgmii_tx_ctl,
+    output wire [3:0]  rgmii_txd,
+    input  wire        rgmii_rxc,
+    input  wire        rgmii_rx_ctl,
+    input  wire [3:0]  rgmii_rxd,
+    output wire        phy_mdc,
+    inout  wire        phy_mdio,
+    output wire        phy_reset_n,
+
+    // REGISTER BUS (bank 4)
+    input  wire        bus_clk,
+    input  wire        bus_reset_n,
+    input  wire        bus_cs_n,
+    input  wire        bus_ale,
+    input  wire        bus_we_n,
+    inout  wire [15:0] bus_ad,
+    output wire        bus_rdy,
+    output wire        bus_err
+);
+
+    // SOURCE LANES
+    // Every lane passes its input delay into a 1:2 input register on its own forwarded clock.
+    wire [21:0] lane_pin = {pileup_lane_p, muon3_lane_p, muon2_lane_p, muon1_lane_p,
+                            muon0_lane_p, calo_lane_p};
+    wire [5:0]  src_clk  = {pileup_clk_p, muon3_clk_p, muon2_clk_p, muon1_clk_p,
+                            muon0_clk_p, calo_clk_p};
+    wire [21:0] lane_rise;
+    wire [21:0] lane_fall;
+
+    genvar lane;
+    generate
+        for (lane = 0; lane < 22; lane = lane + 1) begin : lanes
+            localparam SOURCE = lane < 8 ? 0 : lane < 11 ? 1 : lane < 14 ? 2 :
+                                lane < 17 ? 3 : lane < 20 ? 4 : 5;
+            wire delayed;
+
+            DELAYF #(
+                .DEL_MODE  ("USER_DEFINED"),
+                .DEL_VALUE (0)
+            ) input_delay (
+                .A         (lane_pin[lane]),
+                .LOADN     (1'b1),
+                .MOVE      (1'b0),
+                .DIRECTION (1'b0),
+                .Z         (delayed),
+                .CFLAG     ()
+            );
+
+            IDDRX1F input_register (
+                .D    (delayed),
+                .SCLK (src_clk[SOURCE]),
+                .RST  (1'b0),
+                .Q0   (lane_rise[lane]),
+                .Q1   (lane_fall[lane])
+            );
+        end
+    endgenerate
+
+    // CROSSING CLOCK
+    wire       clk_core;
+    wire       clk_edge;
+    wire       pll_locked;
+    wire       reset_core;
+    wire [1:0] tick_phase;
+    wire       core_reset_request;
+
+    crossing_clock crossing (
+        .xing_clk           (xing_clk_p),
+        .core_reset_request (core_reset_request),
+        .clk_core           (clk_core),
+        .clk_edge           (clk_edge),
+        .pll_locked         (pll_locked),
+        .reset_core         (reset_core),
+        .tick_phase         (tick_phase),
+        .phase_error        ()
+    );
+
+    // CORE
+    wire [15:0] bus_ad_out;
+    wire        bus_ad_oe;
+
+    l0du_core core (
+        .clk_core           (clk_core),
+        .clk_edge           (clk_edge),
+        .reset_core         (reset_core),
+        .pll_locked         (pll_locked),
+        .tick_phase         (tick_phase),
+        .core_reset_request (core_reset_request),
+        .src_clk            (src_clk),
+        .lane_rise          (lane_rise),
+        .lane_fall          (lane_fall),
+        .dec_lane           (dec_lane_p),
+        .dec_clk            (dec_clk_p),
+        .bcr_in             (bcr_in),
+        .accept_in          (accept_in),
+        .throttle_out       (throttle_out),
+        .bus_clk            (bus_clk),
+        .bus_reset_n        (bus_reset_n),
+        .bus_cs_n           (bus_cs_n),
+        .bus_ale            (bus_ale),
+        .bus_we_n           (bus_we_n),
+        .bus_ad_in          (bus_ad),
+        .bus_ad_out         (bus_ad_out),
+        .bus_ad_oe          (bus_ad_oe),
+        .bus_rdy            (bus_rdy),
+        .bus_err            (bus_err)
+    );
+
+    assign bus_ad = bus_ad_oe ? bus_ad_out : 16'bz;
+
+    // SDRAM, IDLE UNTIL THE FRAME PATH IS BUILT
+    assign sdram_clk   = 1'b0;
+    assign sdram_cke   = 1'b0;
+    assign sdram_cs_n  = 1'b1;
+    assign sdram_ras_n = 1'b1;
+    assign sdram_cas_n = 1'b1;
+    assign sdram_we_n  = 1'b1;
+    assign sdram_ba    = 2'b00;
+    assign sdram_a     = 13'd0;
+    assign sdram_dqm   = 4'hF;
+    assign sdram_dq    = 32'bz;
+
+    // ETHERNET PHY, HELD IN RESET UNTIL THE MAC IS BUILT
+    assign rgmii_txc    = 1'b0;
+    assign rgmii_tx_ctl = 1'b0;
+    assign rgmii_txd    = 4'd0;
+    assign phy_mdc      = 1'b0;
+    assign phy_mdio     = 1'bz;
+    assign phy_reset_n  = 1'b0;
+
+endmodule
