@@ -32,7 +32,7 @@ CONSTRAINT_OPERATORS = [
     ("lvcmos_to_lvds", r"IO_TYPE=LVCMOS33\b", "IO_TYPE=LVDS"),
 ]
 
-RTL_CHECK = "make tb-verilator CASE=smoke"
+RTL_CHECK = "make tb-verilator CASE=smoke && make tb-verilator CASE=errors"
 CONSTRAINT_CHECK = "make constraints-check"
 
 
@@ -71,7 +71,7 @@ def draw(count, seed, kind):
     rng = random.Random(seed)
     if kind == "rtl":
         files = [name for name in (ROOT / "rtl" / "files.f").read_text().split()
-                 if "/decision/" in name or "/receive/" in name or "/control/" in name]
+                 if "/receive/" in name or "/control/" in name]
         operators, check = RTL_OPERATORS, RTL_CHECK
     else:
         files = ["constraints/l0du.lpf"]
