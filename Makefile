@@ -65,12 +65,15 @@ netlist-smoke: $(SYNTH_DIR)/$(TOP).json
 	sh flow/netlist_smoke.sh $(SYNTH_DIR)
 
 # PLACE AND ROUTE
-PNR_DIR = $(BUILD)/pnr/grade$(GRADE)_seed$(SEED)
+PLACER  ?= static
+ROUTER  ?= router2
+PNR_TAG ?=
+PNR_DIR = $(BUILD)/pnr/grade$(GRADE)_seed$(SEED)$(PNR_TAG)
 
 pnr: $(SYNTH_DIR)/$(TOP).json constraints-check
 	mkdir -p $(PNR_DIR)
 	nextpnr-ecp5 --85k --package CABGA756 --speed $(GRADE) --json $< --lpf $(LPF) --seed $(SEED) \
-	    --placer static --router router2 --threads 2 \
+	    --placer $(PLACER) --router $(ROUTER) --threads 2 \
 	    --textcfg $(PNR_DIR)/$(TOP).config --report $(PNR_DIR)/report.json \
 	    --write $(PNR_DIR)/routed.json -l $(PNR_DIR)/nextpnr.log
 	$(PYTHON) scripts/pnr_report.py $(PNR_DIR)

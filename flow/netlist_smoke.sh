@@ -11,6 +11,10 @@ yosys -q -p "read_json $synth/l0du_top.json; write_verilog -noattr $synth/netlis
 awk '/^module DP16KD\(/ { skip = 1 } !skip { print } skip && /^endmodule/ { skip = 0 }' \
     "$ecp5/cells_sim.v" > "$synth/cells.v"
 
+# The bus tristate stays a generic buffer in the netlist, which nextpnr turns into the pad.
+awk '/^module \\\$_TBUF_ / { keep = 1 } keep { print } keep && /^endmodule/ { keep = 0 }' \
+    "$(yosys-config --datdir)/simcells.v" >> "$synth/cells.v"
+
 # BLACK BOXES
 # Every cell type that the netlist instantiates must have a model, or the run fails here.
 for cell in $(grep -oE '^ *[A-Za-z_][A-Za-z0-9_]* +[\\A-Za-z_]' "$synth/netlist.v" | awk '{ print $1 }' | sort -u); do

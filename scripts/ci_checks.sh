@@ -1,54 +1,67 @@
 #!/usr/bin/env bash
-# Runs every CI check, keeps going after a failure and prints one summary line.
+# Runs every CI check in four parallel groups and prints one summary line.
 set -u
 cd "$(dirname "$0")/.."
-mkdir -p build/ci
-passed=0
-failed=0
-failures=""
+results=build/ci
+rm -rf "$results"
+mkdir -p "$results"
 
 run() {
     local name=$1
     shift
-    local log=build/ci/$name.log
     local start=$SECONDS
-    if "$@" > "$log" 2>&1; then
-        passed=$((passed + 1))
-        echo "PASS  $name ($((SECONDS - start)) s)"
+    if "$@" > "$results/$name.log" 2>&1; then
+        echo "PASS $name $((SECONDS - start))" > "$results/$name.result"
     else
-        failed=$((failed + 1))
-        failures="$failures $name"
-        echo "FAIL  $name ($((SECONDS - start)) s), last lines of $log:"
-        tail -n 25 "$log" | sed 's/^/      /'
+        echo "FAIL $name $((SECONDS - start))" > "$results/$name.result"
     fi
 }
 
-# STATIC CHECKS
-run lint              make lint
-run constraints       make constraints-check
-run flow-tests        make flow-test
+# The testbench build and the case files are shared, so the top-level cases run one after another.
+testbench_group() {
+    run testbench-selftest make tb-selftest
+    for case in smoke errors commit_midrun core_reset relock; do
+        run "testbench-$case" make tb-verilator CASE=$case
+    done
+    run testbench-icarus make tb-icarus CASE=netlist_smoke
+}
 
-# MODELS
-run model-tests       make model-test
-run primitive-models  make -j6 prim-test
+implementation_group() {
+    run synthesis make synth
+    run packing make pack
+    run netlist-smoke make netlist-smoke
+}
 
-# UNIT TESTBENCHES
-run unit-tests        make unit-test
+model_group() {
+    run lint make lint
+    run constraints make constraints-check
+    run flow-tests make flow-test
+    run model-tests make model-test
+    run primitive-models make -j4 prim-test
+    run unit-tests make unit-test
+}
 
-# TOP-LEVEL TESTBENCH
-run testbench-selftest make tb-selftest
-run testbench-smoke   make tb-verilator CASE=smoke
-run testbench-icarus  make tb-icarus CASE=smoke
+fault_group() {
+    run planted-faults make mutation-test
+}
 
-# SYNTHESIS AND PACKING
-run synthesis         make synth
-run packing           make pack
-run netlist-smoke     make netlist-smoke
+testbench_group &
+implementation_group &
+model_group &
+fault_group &
+wait
 
-# PLANTED FAULTS
-run planted-faults    make mutation-test
-
-echo
-[ -n "$failures" ] && echo "failed:$failures"
+passed=0
+failed=0
+for result in "$results"/*.result; do
+    read -r verdict name seconds < "$result"
+    printf '%-4s  %-22s %5d s\n' "$verdict" "$name" "$seconds"
+    if [ "$verdict" = PASS ]; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+        tail -n 25 "$results/$name.log" | sed 's/^/      /'
+    fi
+done
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+[ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]
