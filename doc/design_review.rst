@@ -21,7 +21,7 @@ The plan was reviewed before design work started, by reading it against the requ
      - Frames written at the slot named by their own bunch ID always pass the bunch-ID check, so a late bunch-counter reset moves the latency by two crossings without an error, and a source that mislabels by one crossing mixes crossings silently.
      - serious
      - Frames are captured by arrival against the local crossing grid and read at a fixed tick. The bunch ID is checked against the local count minus the source's arrival offset. Mismatches are flagged and counted, and a late bunch-counter reset is counted and ignored.
-     - Testbench case ``errors`` (slipped source, late bunch-counter reset).
+     - Testbench case ``errors`` (slipped source, late bunch-counter reset), passing on the RTL.
    * - R3
      - A core reset or a crossing-clock stop after 16 accepts erases the derandomizer, and a one-sided FIFO reset ships stale frames.
      - serious
@@ -31,12 +31,12 @@ The plan was reviewed before design work started, by reading it against the requ
      - Settings reach the core through a synchronizer, so a prescaler reset or threshold lands a crossing late in one write in three, and a channel rewritten word by word fires with no enabled condition.
      - serious
      - Shadow registers are applied together at the first crossing of the next orbit, with any prescaler reset. A channel has its own enable, off at reset, and a channel with no enabled condition never fires.
-     - Testbench case ``commit_midrun``, compared with the model crossing by crossing.
+     - Testbench case ``commit_midrun``, compared with the model crossing by crossing, passing on the RTL.
    * - R5
      - A dual-clock block RAM read on the slot being written returns a frame that mixes two crossings with a good CRC.
      - serious
      - The source domain hands frames to the core through two holding registers that stay stable for two crossings. Every dual-clock memory keeps its read slot a whole crossing from its write slot.
-     - Testbench with arrival phases across the window (``phase`` in the cases).
+     - Testbench cases with arrival offsets of -0.6 to +0.5 ticks (``smoke``) and receive path unit test across the window. A sweep across the window edges in the top-level testbench is not run.
    * - R6
      - A full-width 40-to-1 selector for 80 conditions costs about 29,000 LUTs and a readback multiplexer 4,000 more.
      - serious
@@ -51,7 +51,7 @@ The plan was reviewed before design work started, by reading it against the requ
      - A 240 MHz edge clock divided by two starts on either edge after a relock, so a source can miss a fixed read tick after some relocks.
      - serious
      - Input gearing uses no CLKDIVF. The output gearing phase is set with ALIGNWD at every lock. The arrival phase is measured and a per-source boundary keeps the arrival in the middle of its window.
-     - Testbench relock cases with random divider phases, latency identical every time.
+     - Testbench case ``relock`` (two crossing-clock stops) and output unit test with random divider phases. Latency 249,999 ps every time.
    * - R9
      - Rate counters swept one per tick hold up to 37 crossings of counts at a window boundary, which land in the next window.
      - minor
@@ -61,7 +61,7 @@ The plan was reviewed before design work started, by reading it against the requ
      - The installed cell models lack several primitives, so the netlist smoke test cannot elaborate or runs with undriven outputs.
      - minor
      - Primitive models are written in the project, and the netlist test fails on any unresolved black box.
-     - Not built (netlist smoke test).
+     - Netlist smoke test, passing with 720 decisions compared. It fails on any cell without a model.
    * - R11
      - The register bus clock reaches its primary clock through fabric, so hold at the bus inputs depends on the host's output hold time.
      - minor
@@ -81,17 +81,17 @@ The plan was reviewed before design work started, by reading it against the requ
      - Decisions went valid at core relock while a link was still relocking.
      - minor
      - Valid needs every enabled source locked or timed out and marked dead.
-     - Testbench case ``core_reset``.
+     - Testbench cases ``core_reset`` and ``relock``.
    * - R15
      - Counting the clock-crossing slots gives 33 ticks of latency, not 30, because each dual-clock memory costs a whole crossing.
      - serious
      - The alignment memory absorbs the arrival ring and the checks run during its one crossing of wait. Grade 8 runs the decision path on the core clock, so its input needs no second crossing. The budget is 3 + 4 + 3 + 15 + 3 + 2 ticks.
-     - Latency check in every testbench case.
+     - Latency check in every testbench case: 250,000 ps at nominal phase.
    * - R16
      - A dead pile-up link makes an inverted veto condition true, so a channel with that veto accepts every muon crossing.
      - serious
      - Condition validity is applied after the invert bit, so an enabled invalid condition blocks the channel.
-     - Model unit test. Testbench case ``errors``.
+     - Model unit test. Testbench case ``errors``, passing on the RTL.
    * - R17
      - Shadow writes made while a commit is pending are applied half-done, and a write on the copy edge can be torn.
      - serious
@@ -106,12 +106,12 @@ The plan was reviewed before design work started, by reading it against the requ
      - While the crossing PLL relocks no word leaves the unit, so the supervisor keeps the last word with valid high.
      - serious
      - A stopped decision clock means invalid. The output clock stops while the PLL is unlocked, and the supervisor discards its last word after two crossings without a clock edge.
-     - Testbench supervisor model on clock-stop cases.
+     - Testbench supervisor model, exercised by case ``relock``.
    * - R20
      - With the boundary at 2 the capture tick is one tick before the decision path's first tick, so checks done after capture leave no time, and a 256-entry ring read with D = 255 meets its own write.
      - serious
      - The checks run on the holding register before capture. The frame is written at the capture tick into a 512-entry memory. On grade 8 that memory has one clock.
-     - Testbench latency check. Grade-7 crossing not built.
+     - Testbench latency check. The memory holds 256 crossings and never reads and writes on the same edge. Grade-7 crossing not built.
    * - R21
      - The latency is 32 - b ticks, so a source at arrival phase 1 or 2 gives 31 or 32 ticks, not 30.
      - serious
@@ -121,22 +121,22 @@ The plan was reviewed before design work started, by reading it against the requ
      - After a relock every setting returned to its reset value, so the unit sent valid words with every channel off until software committed again.
      - serious
      - After every core reset the core reloads the shadow registers at the first orbit boundary, and decisions stay invalid until then.
-     - Testbench case ``core_reset``.
+     - Testbench cases ``core_reset`` and ``relock``.
    * - R23
      - The dead timeout was tested only at one orbit count, so a link lost later was never marked dead and decisions stayed invalid.
      - serious
      - Each source counts orbit boundaries spent enabled and not Locked and is marked dead at ``DEAD_TIMEOUT``.
-     - Model. RTL receive path unit test.
+     - Model and receive path unit test (dead scenario).
    * - R24
      - The output gearing's divided clock can come up 180 degrees from the core clock after a relock, which moves the first output bit by two bits.
      - serious
      - The output serializer is realigned against the core crossing grid at every lock (see the decision output design).
-     - Testbench first-bit time after relocks with random divider phases.
+     - Output unit test over three locks per run, and case ``relock``.
    * - R25
      - A commit pending when the core is reset could stay pending for ever and block every shadow write, and ``COMMIT`` was accepted while the core was in reset.
      - serious
      - The reload after a core reset completes a pending commit, and a write to ``COMMIT`` while the core is in reset ends with an error.
-     - Control unit testbench.
+     - Control unit testbench (core reset while pending).
    * - R26
      - A commit that changes the boundary, alignment delay or accept latency remaps crossings near the orbit boundary, so some crossings have two frames or none.
      - minor
@@ -151,7 +151,7 @@ The plan was reviewed before design work started, by reading it against the requ
      - The crossing-clock phase recovery depends on the pad-to-flop delay against the PLL feedback, which nextpnr does not time.
      - minor
      - The routed delay from the crossing-clock pin to its sample flop must be inside the window stated in the clock crossings table.
-     - Routed delay check in the place-and-route record.
+     - Not checked: needs a routed image.
    * - R29
      - The relock budget assumes a PLL reset and an oscillator monitor that the RTL does not have, and a crossing clock that stops with LOCK still high goes unnoticed.
      - minor
@@ -171,4 +171,4 @@ The plan was reviewed before design work started, by reading it against the requ
      - Accepts during a relock are lost, and a boundary of 3 never captures.
      - minor
      - The throttle is high while the PLL is unlocked or the core is in reset. A boundary of 3 acts as 2.
-     - Receive path unit test. Frame path not built.
+     - Receive path (boundary 3 acts as 2). Throttle is high during core reset. Frame path not built.

@@ -203,12 +203,12 @@ module l0du_core #(
     // DECISION CROSSING LABEL
     // The decision path reads decision crossing d during local crossing d + 1, so its commit
     // pulse and the label come one crossing after the capture-side commit at BC = 0.
-    reg [2:0]  commit_delay;
-    reg [2:0]  prescaler_delay;
-    reg [11:0] label_offset;
-    reg        reloaded;
-    reg [1:0]  crossings_since_reset;
-    reg [12:0] tag;
+    reg [2:0]  commit_delay = 3'd0;
+    reg [2:0]  prescaler_delay = 3'd0;
+    reg [11:0] label_offset = 12'd0;
+    reg        reloaded = 1'b0;
+    reg [1:0]  crossings_since_reset = 2'd0;
+    reg [12:0] tag = 13'd0;
 
     wire [12:0] label_difference = {1'b0, bunch_count} - {1'b0, label_offset};
     wire [11:0] label = label_difference[12] ? label_difference[11:0] + ORBIT_LENGTH[11:0]

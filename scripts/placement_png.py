@@ -28,6 +28,20 @@ def unit_colour(name):
     return OTHER
 
 
+def placed_cells(path):
+    # A routed JSON from nextpnr, or the "cell bel" lines written by flow/dump_placement.py
+    if path.endswith(".json"):
+        module = next(iter(json.load(open(path))["modules"].values()))
+        for name, cell in module["cells"].items():
+            bel = cell.get("attributes", {}).get("NEXTPNR_BEL")
+            if bel:
+                yield name, bel
+        return
+    for line in open(path):
+        name, bel = line.split()
+        yield name, bel
+
+
 def write_png(path, width, height, pixels):
     raw = b"".join(b"\x00" + bytes(row) for row in pixels)
 
@@ -44,15 +58,10 @@ def write_png(path, width, height, pixels):
 
 def main():
     if len(sys.argv) != 3:
-        sys.exit("usage: placement_png.py ROUTED_JSON OUT_PNG")
-    design = json.load(open(sys.argv[1]))
-    module = next(iter(design["modules"].values()))
+        sys.exit("usage: placement_png.py ROUTED_JSON|PLACEMENT_TXT OUT_PNG")
     tiles = {}
     placed = 0
-    for name, cell in module["cells"].items():
-        bel = cell.get("attributes", {}).get("NEXTPNR_BEL")
-        if not bel:
-            continue
+    for name, bel in placed_cells(sys.argv[1]):
         match = re.match(r"X(\d+)/Y(\d+)/", bel)
         if not match:
             continue

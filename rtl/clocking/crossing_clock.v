@@ -5,9 +5,9 @@ module crossing_clock (
     output wire       clk_core,          // 120 MHz, rising edges on the crossing clock edges
     output wire       clk_edge,          // 240 MHz for the output gearing
     output wire       pll_locked,
-    output reg        reset_core,
-    output reg  [1:0] tick_phase,
-    output reg        phase_error        // crossing marker seen off phase 0
+    output reg        reset_core = 1'b1,
+    output reg  [1:0] tick_phase = 2'd0,
+    output reg        phase_error = 1'b0 // crossing marker seen off phase 0
 );
 
     wire clk_sample;
@@ -61,7 +61,7 @@ module crossing_clock (
     assign pll_locked = lock;
 
     // LOCK RESET FOR THE PHASE LOGIC
-    reg [1:0] lock_sync;
+    reg [1:0] lock_sync = 2'b00;
 
     always @(posedge clk_core or negedge lock)
         if (!lock) lock_sync <= 2'b00;
@@ -73,9 +73,9 @@ module crossing_clock (
     // Three CDC steps with fixed launch and capture edges: sample clock at +6.25 ns, core falling
     // edge at +4.17 ns of the next period (6.25 ns later), then the core rising edge. Each has at
     // least 4 ns of slack at 120 MHz, so the recovered phase never moves with routing.
-    reg sample_now;
-    reg sample_last;
-    reg sample_rise;
+    reg sample_now = 1'b0;
+    reg sample_last = 1'b0;
+    reg sample_rise = 1'b0;
 
     always @(posedge clk_sample) begin
         sample_now  <= xing_clk;
@@ -83,8 +83,8 @@ module crossing_clock (
         sample_rise <= sample_now & ~sample_last;
     end
 
-    reg marker_fall;
-    reg marker;
+    reg marker_fall = 1'b0;
+    reg marker = 1'b0;
 
     always @(negedge clk_core)
         marker_fall <= sample_rise;
@@ -95,8 +95,8 @@ module crossing_clock (
     // TICK PHASE
     // The marker is high during phase 0, so the next tick is phase 1. A crossing clock that stops
     // while the PLL still reports lock is caught by the marker gap, which drops the phase.
-    reg       phase_valid;
-    reg [2:0] marker_gap;
+    reg       phase_valid = 1'b0;
+    reg [2:0] marker_gap = 3'd0;
 
     always @(posedge clk_core) begin
         if (reset_phase) begin
@@ -121,14 +121,14 @@ module crossing_clock (
 
     // CORE RESET
     // Held until the phase is known and for a full crossing after it, released on phase 0.
-    reg [2:0] request_sync;
+    reg [2:0] request_sync = 3'b111;
     wire      reset_source = reset_phase | core_reset_request;
 
     always @(posedge clk_core or posedge reset_source)
         if (reset_source) request_sync <= 3'b111;
         else              request_sync <= {request_sync[1:0], 1'b0};
 
-    reg [3:0] settle;
+    reg [3:0] settle = 4'd0;
 
     always @(posedge clk_core or posedge reset_source)
         if (reset_source) begin

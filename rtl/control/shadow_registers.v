@@ -23,8 +23,8 @@ module shadow_registers #(
     output reg  [15:0]                shadow_dead_timeout = 16'd16,
     output reg  [7:0]                 shadow_accept_latency = 8'd20,
     output reg  [15:0]                shadow_rate_window = 16'd1,
-    output reg  [15:0]                shadow_throttle_high = 16'd0,
-    output reg  [15:0]                shadow_throttle_low = 16'd0,
+    output reg  [15:0]                shadow_throttle_high = 16'd32,
+    output reg  [15:0]                shadow_throttle_low = 16'd16,
 
     // SOURCES
     output wire [11:0]                shadow_boundary,
@@ -331,6 +331,8 @@ module shadow_registers #(
         readback[11'h7ED] = 16'd16;
         readback[11'h7EE] = 16'd20;
         readback[11'h7EF] = 16'd1;
+        readback[11'h7F3] = 16'd32;
+        readback[11'h7F4] = 16'd16;
         for (entry = 0; entry < SOURCES; entry = entry + 1)
             readback[1920 + 16 * entry] = 16'd2;
     end

@@ -443,6 +443,8 @@ module control_block_tb;
                 model[index] = 16'd0;
             model[16'h000D] = 16'd16;
             model[16'h000E] = 16'd20;
+            model[16'h0013] = 16'd32;
+            model[16'h0014] = 16'd16;
             model[16'h000F] = 16'd1;
             for (index = 0; index < SOURCES; index = index + 1)
                 model[16'h0100 + 16 * index] = 16'd2;
