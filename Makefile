@@ -11,7 +11,7 @@ ECP5_LIB := $(shell yosys-config --datdir)/ecp5
 
 export TMPDIR := /tmp
 
-.PHONY: all test lint constraints-check flow-test model-test unit-test synth pack pnr pnr-report \
+.PHONY: all test lint constraints-check flow-test model-test unit-test unit-test-decision synth pack pnr pnr-report \
         release netlist-smoke mutation-test ooc clean FORCE
 all: test
 
@@ -39,6 +39,9 @@ unit-test:
 	sh tests/unit/control/run.sh
 	sh tests/unit/receive/run.sh
 	sh tests/unit/output/run.sh
+
+# Icarus takes about seven minutes to elaborate the decision path, so this stays outside CI.
+unit-test-decision:
 	$(MAKE) -C tests/unit/decision
 
 # SYNTHESIS

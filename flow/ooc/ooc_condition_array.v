@@ -1,0 +1,46 @@
+module ooc_condition_array (
+    input  wire clk,
+    input  wire serial,
+    output wire folded
+);
+
+    localparam CONDITIONS = 80;
+    localparam SLICES     = 3;
+    localparam INPUTS     = 40*16 + 40 + CONDITIONS*(6 + 2 + 16) + 1;
+
+    // PHASE
+    reg [SLICES-1:0] tick_ring = 1;
+
+    always @(posedge clk)
+        tick_ring <= {tick_ring[SLICES-2:0], tick_ring[SLICES-1]};
+
+    // INPUTS
+    wire [INPUTS-1:0] in;
+
+    ooc_shift_in #(.WIDTH(INPUTS)) loader (.clk(clk), .serial(serial), .parallel(in));
+
+    // UNIT
+    wire [CONDITIONS-1:0] value, valid;
+
+    condition_array #(
+        .CONDITIONS      (CONDITIONS),
+        .SLICES          (SLICES),
+        .SLICE_EDGE      (6)
+    ) unit (
+        .clk             (clk),
+        .reset           (in[INPUTS-1]),
+        .tick_ring       (tick_ring),
+        .field_value     (in[0 +: 640]),
+        .field_valid     (in[640 +: 40]),
+        .select          (in[680 +: CONDITIONS*6]),
+        .compare         (in[680 + CONDITIONS*6 +: CONDITIONS*2]),
+        .threshold       (in[680 + CONDITIONS*8 +: CONDITIONS*16]),
+        .settings_early (in[INPUTS-2]),
+        .condition_value (value),
+        .condition_valid (valid)
+    );
+
+    // OUTPUTS
+    ooc_fold_out #(.WIDTH(2*CONDITIONS)) fold (.clk(clk), .parallel({valid, value}), .folded(folded));
+
+endmodule

@@ -1,0 +1,138 @@
+// Channel matrix: a programmable AND over the conditions for every channel.
+module channel_matrix #(
+    parameter CONDITIONS = 80,
+    parameter CHANNELS   = 32,
+    parameter STAGES     = 3,            // 3 adds an input register, 2 splits the AND, 1 does it all in one tick
+    parameter GROUP      = 16            // conditions per partial AND
+) (
+    input  wire                              clk,
+    input  wire                              reset,
+    input  wire [CONDITIONS-1:0]             condition_value,  // held for the crossing
+    input  wire [CONDITIONS-1:0]             condition_valid,
+    input  wire [CHANNELS-1:0]               enable,           // staged settings
+    input  wire [CHANNELS*CONDITIONS-1:0]    condition_enable,
+    input  wire [CHANNELS*CONDITIONS-1:0]    condition_invert,
+    input  wire                              settings_early,   // one tick ahead of the load
+    output reg  [CHANNELS-1:0]               fired
+);
+
+    localparam GROUPS  = (CONDITIONS + GROUP - 1) / GROUP;
+    localparam INPUT   = STAGES >= 3 ? 1 : 0;
+    localparam PARTIAL = STAGES >= 2 ? 1 : 0;
+
+    genvar k, g;
+
+    // INPUT REGISTER
+    // The conditions come from all over the crossbar, so they get a tick of
+    // their own to reach the matrix.
+    reg [CONDITIONS-1:0] value, valid;
+
+    generate
+        if (INPUT) begin : input_register
+            always @(posedge clk) begin
+                value <= condition_value;
+                valid <= condition_valid;
+            end
+        end else begin : input_direct
+            always @(*) begin
+                value = condition_value;
+                valid = condition_valid;
+            end
+        end
+    endgenerate
+
+    // ACTIVE SETTINGS
+    // The enable and invert bits load when the commit crossing reaches the
+    // terms, the channel enable and the any-condition flag one stage later.
+    // The staged enables only change on commit_apply, many ticks before any
+    // stage loads them, so their OR is registered on the way.
+    wire [CHANNELS*CONDITIONS-1:0] active_enable, active_invert;
+    wire [CHANNELS-1:0]            active_channel, active_any;
+
+    generate
+        for (k = 0; k < CHANNELS; k = k + 1) begin : channel_settings
+            reg                      reset_local;
+            reg [INPUT+PARTIAL:0]    load;
+            reg [CONDITIONS-1:0]     enable_bits, invert_bits;
+            reg                      channel_bit, any_bit, staged_any;
+            wire                     load_terms = load[INPUT];
+            wire                     load_final = load[INPUT+PARTIAL];
+
+            integer                  d;
+
+            (* keep *) always @(posedge clk) begin
+                reset_local <= reset;
+                load[0]     <= settings_early;
+                for (d = 1; d <= INPUT + PARTIAL; d = d + 1)
+                    load[d] <= load[d-1];
+            end
+
+            always @(posedge clk)
+                staged_any <= |condition_enable[k*CONDITIONS +: CONDITIONS];
+
+            always @(posedge clk)
+                if (reset_local) begin
+                    enable_bits <= {CONDITIONS{1'b0}};
+                    invert_bits <= {CONDITIONS{1'b0}};
+                end else if (load_terms) begin
+                    enable_bits <= condition_enable[k*CONDITIONS +: CONDITIONS];
+                    invert_bits <= condition_invert[k*CONDITIONS +: CONDITIONS];
+                end
+
+            always @(posedge clk)
+                if (reset_local) begin
+                    channel_bit <= 1'b0;
+                    any_bit     <= 1'b0;
+                end else if (load_final) begin
+                    channel_bit <= enable[k];
+                    any_bit     <= staged_any;
+                end
+
+            assign active_enable[k*CONDITIONS +: CONDITIONS] = enable_bits;
+            assign active_invert[k*CONDITIONS +: CONDITIONS] = invert_bits;
+            assign active_channel[k] = channel_bit;
+            assign active_any[k]     = any_bit;
+        end
+    endgenerate
+
+    // CONDITION TERMS
+    // An enabled condition must be valid and true after the invert.
+    wire [CHANNELS*GROUPS-1:0] partial_next;
+
+    generate
+        for (k = 0; k < CHANNELS; k = k + 1) begin : channel
+            wire [GROUPS*GROUP-1:0] term;
+            for (g = 0; g < GROUPS*GROUP; g = g + 1) begin : condition
+                if (g < CONDITIONS) begin : used
+                    assign term[g] = ~active_enable[k*CONDITIONS + g]
+                        | (valid[g] & (value[g] ^ active_invert[k*CONDITIONS + g]));
+                end else begin : padding
+                    assign term[g] = 1'b1;
+                end
+            end
+            for (g = 0; g < GROUPS; g = g + 1) begin : group
+                assign partial_next[k*GROUPS + g] = &term[g*GROUP +: GROUP];
+            end
+        end
+    endgenerate
+
+    // PARTIAL AND FINAL AND
+    reg [CHANNELS*GROUPS-1:0] partial;
+
+    generate
+        if (PARTIAL) begin : partial_register
+            always @(posedge clk)
+                partial <= partial_next;
+        end else begin : partial_direct
+            always @(*)
+                partial = partial_next;
+        end
+    endgenerate
+
+    integer n;
+
+    always @(posedge clk)
+        for (n = 0; n < CHANNELS; n = n + 1)
+            fired[n] <= active_channel[n] & active_any[n] & (&partial[n*GROUPS +: GROUPS]);
+
+endmodule

@@ -1,0 +1,316 @@
+// Decision path from the aligned source payloads to the decision bits, five crossings deep.
+module decision_path #(
+    parameter CONDITIONS = 80,
+    parameter CHANNELS   = 32,
+    parameter SLICES     = 3,
+    parameter CROSSINGS  = 5
+) (
+    input  wire                           clk,
+    input  wire                           reset,
+    input  wire [1:0]                     tick_phase,
+
+    // SOURCE PAYLOADS
+    input  wire [83:0]                    calo_payload,
+    input  wire [95:0]                    muon_payload,
+    input  wire [11:0]                    pileup_payload,
+    input  wire [5:0]                     source_valid,
+    input  wire [15:0]                    tag_in,
+
+    // COMMIT
+    input  wire                           commit_apply,
+    input  wire                           prescaler_reset,
+
+    // SHADOW SETTINGS
+    input  wire [16*15-1:0]               compound_config,
+    input  wire [CONDITIONS*6-1:0]        condition_select,
+    input  wire [CONDITIONS*2-1:0]        condition_compare,
+    input  wire [CONDITIONS*16-1:0]       condition_threshold,
+    input  wire [CHANNELS*3-1:0]          channel_control,
+    input  wire [CHANNELS*CONDITIONS-1:0] channel_enable,
+    input  wire [CHANNELS*CONDITIONS-1:0] channel_invert,
+    input  wire [CHANNELS*32-1:0]         channel_ratio,
+
+    // RESULTS
+    output wire [2:0]                     decision_bits,
+    output wire [CONDITIONS-1:0]          condition_value,
+    output wire [CONDITIONS-1:0]          condition_valid,
+    output wire [CHANNELS-1:0]            channel_fired,
+    output wire [CHANNELS-1:0]            channel_passed,
+    output wire [24*16-1:0]               base_fields,
+    output wire [15:0]                    tag_out
+);
+
+    // STAGE EDGES
+    // Edge e is the clock edge e ticks after the input crossing starts.
+    localparam PREP_STAGES     = (SLICES >= 3) ? 3 : 2;
+    localparam COMPOUND_STAGES = (SLICES >= 3) ? 2 : 1;
+    localparam MATRIX_STAGES   = (SLICES >= 3) ? 3 : 1;
+
+    localparam BASE_EDGE      = PREP_STAGES;
+    localparam SLICE_EDGE     = BASE_EDGE + COMPOUND_STAGES + 1;
+    localparam CONDITION_EDGE = SLICE_EDGE + SLICES + 1;
+    localparam FIRED_EDGE     = CONDITION_EDGE + MATRIX_STAGES;
+    localparam PASSED_EDGE    = FIRED_EDGE + 1;
+    localparam DECISION_EDGE  = PASSED_EDGE + 1;
+    localparam OUTPUT_EDGE    = CROSSINGS * SLICES;
+
+    generate
+        if (DECISION_EDGE > OUTPUT_EDGE) begin : latency_check
+            decision_path_exceeds_crossings overrun ();
+        end
+    endgenerate
+
+    // TICK PHASE
+    reg [SLICES-1:0] tick_ring;          // one-hot phase of the current tick
+    integer n, s;
+
+    always @(posedge clk)
+        for (n = 0; n < SLICES; n = n + 1)
+            tick_ring[n] <= {30'd0, tick_phase} == (n + SLICES - 1) % SLICES;
+
+    // COMMIT TIMING
+    // commit_at[e] is high in tick e of the commit crossing. A stage whose first
+    // register is at edge e gets commit_at[e-2] and loads on a local copy of it.
+    reg [OUTPUT_EDGE:1] commit_flag;
+    wire [OUTPUT_EDGE:0] commit_at = {commit_flag, commit_apply};
+
+    always @(posedge clk)
+        if (reset)
+            commit_flag <= {OUTPUT_EDGE{1'b0}};
+        else
+            commit_flag <= {commit_flag[OUTPUT_EDGE-1:1], commit_apply};
+
+    // STAGED SETTINGS
+    // The shadow inputs are quasi-static: they never change within two ticks of
+    // commit_apply, and this copy samples them at most one tick after it, so the
+    // path from the shadow inputs into it is a false path. Each stage then loads
+    // from this copy when the commit crossing reaches it.
+    localparam CAPTURE_LATE = BASE_EDGE >= 3;
+
+    wire [16*15-1:0]               staged_compound;
+    wire [CONDITIONS*6-1:0]        staged_select;
+    wire [CONDITIONS*2-1:0]        staged_compare;
+    wire [CONDITIONS*16-1:0]       staged_threshold;
+    wire [CHANNELS-1:0]            staged_channel_on, staged_forced, staged_timing;
+    wire [CHANNELS*CONDITIONS-1:0] staged_enable;
+    wire [CHANNELS*CONDITIONS-1:0] staged_invert;
+    wire [CHANNELS*32-1:0]         staged_ratio;
+    reg                            staged_clear;
+
+    genvar g, i, k;
+
+    // One capture strobe per generator, condition and channel keeps the load
+    // enables local. With three ticks per crossing they sample one tick late.
+    generate
+        for (g = 0; g < 16; g = g + 1) begin : compound_capture
+            reg        capture;
+            reg [14:0] setting;
+            if (CAPTURE_LATE) begin : late
+                (* keep *) always @(posedge clk) capture <= commit_apply;
+            end else begin : direct
+                always @(*) capture = commit_apply;
+            end
+            always @(posedge clk)
+                if (capture)
+                    setting <= compound_config[15*g +: 15];
+            assign staged_compound[15*g +: 15] = setting;
+        end
+
+        for (i = 0; i < CONDITIONS; i = i + 1) begin : condition_capture
+            reg        capture;
+            reg [5:0]  select;
+            reg [1:0]  compare;
+            reg [15:0] threshold;
+            if (CAPTURE_LATE) begin : late
+                (* keep *) always @(posedge clk) capture <= commit_apply;
+            end else begin : direct
+                always @(*) capture = commit_apply;
+            end
+            always @(posedge clk)
+                if (capture) begin
+                    select    <= condition_select[6*i +: 6];
+                    compare   <= condition_compare[2*i +: 2];
+                    threshold <= condition_threshold[16*i +: 16];
+                end
+            assign staged_select[6*i +: 6]      = select;
+            assign staged_compare[2*i +: 2]     = compare;
+            assign staged_threshold[16*i +: 16] = threshold;
+        end
+
+        for (k = 0; k < CHANNELS; k = k + 1) begin : channel_capture
+            reg                  capture;
+            reg [2:0]            control;
+            reg [CONDITIONS-1:0] enable, invert;
+            reg [31:0]           ratio;
+            if (CAPTURE_LATE) begin : late
+                (* keep *) always @(posedge clk) capture <= commit_apply;
+            end else begin : direct
+                always @(*) capture = commit_apply;
+            end
+            always @(posedge clk)
+                if (capture) begin
+                    control <= channel_control[3*k +: 3];
+                    enable  <= channel_enable[k*CONDITIONS +: CONDITIONS];
+                    invert  <= channel_invert[k*CONDITIONS +: CONDITIONS];
+                    ratio   <= channel_ratio[32*k +: 32];
+                end
+            assign staged_channel_on[k]                   = control[0];
+            assign staged_forced[k]                       = control[1];
+            assign staged_timing[k]                       = control[2];
+            assign staged_enable[k*CONDITIONS +: CONDITIONS] = enable;
+            assign staged_invert[k*CONDITIONS +: CONDITIONS] = invert;
+            assign staged_ratio[32*k +: 32]               = ratio;
+        end
+    endgenerate
+
+    always @(posedge clk)
+        if (commit_apply)
+            staged_clear <= prescaler_reset;
+
+    // PREPARATION
+    wire [24*16-1:0] base_value;
+    wire [23:0]      base_valid;
+
+    field_preparation #(
+        .STAGES         (PREP_STAGES)
+    ) preparation (
+        .clk            (clk),
+        .calo_payload   (calo_payload),
+        .muon_payload   (muon_payload),
+        .pileup_payload (pileup_payload),
+        .source_valid   (source_valid),
+        .base_value     (base_value),
+        .base_valid     (base_valid)
+    );
+
+    // COMPOUND FIELDS
+    wire [16*16-1:0] compound_value;
+    wire [15:0]      compound_valid;
+
+    compound_fields #(
+        .STAGES         (COMPOUND_STAGES)
+    ) compound (
+        .clk            (clk),
+        .reset          (reset),
+        .base_value     (base_value),
+        .base_valid     (base_valid),
+        .settings       (staged_compound),
+        .settings_early (commit_at[BASE_EDGE-2]),
+        .compound_value (compound_value),
+        .compound_valid (compound_valid)
+    );
+
+    // Base fields wait for the compound result, which is not registered.
+    reg [COMPOUND_STAGES*408-1:0] base_late;
+    wire [407:0]                  base_aligned = base_late[(COMPOUND_STAGES-1)*408 +: 408];
+
+    always @(posedge clk) begin
+        base_late[407:0] <= {base_valid, base_value};
+        for (s = 1; s < COMPOUND_STAGES; s = s + 1)
+            base_late[s*408 +: 408] <= base_late[(s-1)*408 +: 408];
+    end
+
+    // CONDITIONS
+    wire [CONDITIONS-1:0] value_now, valid_now;
+
+    condition_array #(
+        .CONDITIONS      (CONDITIONS),
+        .FIELDS          (40),
+        .SLICES          (SLICES),
+        .SLICE_EDGE      (SLICE_EDGE)
+    ) conditions (
+        .clk             (clk),
+        .reset           (reset),
+        .tick_ring       (tick_ring),
+        .field_value     ({compound_value, base_aligned[383:0]}),
+        .field_valid     ({compound_valid, base_aligned[407:384]}),
+        .select          (staged_select),
+        .compare         (staged_compare),
+        .threshold       (staged_threshold),
+        .settings_early  (commit_at[SLICE_EDGE-2]),
+        .condition_value (value_now),
+        .condition_valid (valid_now)
+    );
+
+    // CHANNELS
+    wire [CHANNELS-1:0] fired_now, passed_now;
+    wire [2:0]          decision_now;
+
+    channel_matrix #(
+        .CONDITIONS       (CONDITIONS),
+        .CHANNELS         (CHANNELS),
+        .STAGES           (MATRIX_STAGES)
+    ) matrix (
+        .clk              (clk),
+        .reset            (reset),
+        .condition_value  (value_now),
+        .condition_valid  (valid_now),
+        .enable           (staged_channel_on),
+        .condition_enable (staged_enable),
+        .condition_invert (staged_invert),
+        .settings_early   (commit_at[CONDITION_EDGE-2]),
+        .fired            (fired_now)
+    );
+
+    prescaler_bank #(
+        .CHANNELS      (CHANNELS),
+        .SLICES        (SLICES),
+        .FIRED_EDGE    (FIRED_EDGE)
+    ) prescalers (
+        .clk           (clk),
+        .reset         (reset),
+        .tick_ring     (tick_ring),
+        .fired         (fired_now),
+        .ratio         (staged_ratio),
+        .clear         (staged_clear),
+        .settings_early (commit_at[FIRED_EDGE-2]),
+        .passed        (passed_now)
+    );
+
+    decision_logic #(
+        .CHANNELS      (CHANNELS)
+    ) decision (
+        .clk           (clk),
+        .reset         (reset),
+        .passed        (passed_now),
+        .forced        (staged_forced),
+        .timing        (staged_timing),
+        .settings_early (commit_at[PASSED_EDGE-2]),
+        .decision_bits (decision_now)
+    );
+
+    // OUTPUT ALIGNMENT
+    // Data held from edge e reaches the output edge through registers that load
+    // at crossing starts, one per crossing still to go.
+    crossing_delay #(.WIDTH(3), .SLICES(SLICES),
+        .DEPTH(DECISION_EDGE >= OUTPUT_EDGE ? 0 : (OUTPUT_EDGE - DECISION_EDGE - 1) / SLICES + 1)
+    ) decision_out (
+        .clk (clk), .tick_ring (tick_ring), .data_in (decision_now), .data_out (decision_bits));
+
+    crossing_delay #(.WIDTH(2*CONDITIONS), .SLICES(SLICES),
+        .DEPTH((OUTPUT_EDGE - CONDITION_EDGE - 1) / SLICES + 1)
+    ) condition_out (
+        .clk (clk), .tick_ring (tick_ring),
+        .data_in ({valid_now, value_now}), .data_out ({condition_valid, condition_value}));
+
+    crossing_delay #(.WIDTH(CHANNELS), .SLICES(SLICES),
+        .DEPTH((OUTPUT_EDGE - FIRED_EDGE - 1) / SLICES + 1)
+    ) fired_out (
+        .clk (clk), .tick_ring (tick_ring), .data_in (fired_now), .data_out (channel_fired));
+
+    crossing_delay #(.WIDTH(CHANNELS), .SLICES(SLICES),
+        .DEPTH((OUTPUT_EDGE - PASSED_EDGE - 1) / SLICES + 1)
+    ) passed_out (
+        .clk (clk), .tick_ring (tick_ring), .data_in (passed_now), .data_out (channel_passed));
+
+    crossing_delay #(.WIDTH(24*16), .SLICES(SLICES),
+        .DEPTH((OUTPUT_EDGE - BASE_EDGE - 1) / SLICES + 1)
+    ) base_out (
+        .clk (clk), .tick_ring (tick_ring), .data_in (base_value), .data_out (base_fields));
+
+    crossing_delay #(.WIDTH(16), .SLICES(SLICES),
+        .DEPTH((OUTPUT_EDGE - 1) / SLICES + 1)
+    ) tag_delay (
+        .clk (clk), .tick_ring (tick_ring), .data_in (tag_in), .data_out (tag_out));
+
+endmodule

@@ -1,0 +1,62 @@
+// Fractional prescalers, one accumulator per channel.
+module prescaler_bank #(
+    parameter CHANNELS    = 32,
+    parameter SLICES      = 3,
+    parameter FIRED_EDGE  = 12           // edge that loads the fired bits
+) (
+    input  wire                  clk,
+    input  wire                  reset,
+    input  wire [SLICES-1:0]     tick_ring,
+    input  wire [CHANNELS-1:0]   fired,          // held for the crossing
+    input  wire [CHANNELS*32-1:0] ratio,         // staged settings
+    input  wire                  clear,          // staged prescaler reset
+    input  wire                  settings_early, // one tick ahead of the ratio load
+    output reg  [CHANNELS-1:0]   passed
+);
+
+    genvar k;
+
+    // UPDATE STROBE
+    // Accumulators move once per crossing, in the first tick of the fired bits.
+    reg update;
+
+    always @(posedge clk)
+        update <= tick_ring[(FIRED_EDGE + SLICES - 1) % SLICES];
+
+    // ACCUMULATORS
+    // A prescaler reset clears the accumulators in the tick before the commit
+    // crossing updates them, which keeps the clear off the adder inputs.
+    generate
+        for (k = 0; k < CHANNELS; k = k + 1) begin : channel
+            reg         reset_local, load_ratio, restart;
+            reg  [31:0] active_ratio;
+            reg  [31:0] accumulator;
+            wire [33:0] sum = {1'b0, accumulator, 1'b1} + {1'b0, active_ratio, 1'b1};
+
+            (* keep *) always @(posedge clk) begin
+                reset_local <= reset;
+                load_ratio  <= settings_early;
+                restart     <= reset | (settings_early & clear);
+            end
+
+            always @(posedge clk)
+                if (reset_local)
+                    active_ratio <= 32'd0;
+                else if (load_ratio)
+                    active_ratio <= ratio[32*k +: 32];
+
+            always @(posedge clk)
+                if (restart)
+                    accumulator <= 32'd0;
+                else if (update && fired[k])
+                    accumulator <= sum[32:1];
+
+            always @(posedge clk)
+                if (reset_local)
+                    passed[k] <= 1'b0;
+                else if (update)
+                    passed[k] <= fired[k] & sum[33];
+        end
+    endgenerate
+
+endmodule

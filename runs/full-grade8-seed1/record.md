@@ -46,6 +46,12 @@ Router2 overused wires by iteration:
 | this revision, seed 1 | router2 | 71,016 | 1,633 at iteration 21 | 13,789 at iteration 46 |
 | this revision, seed 2 | router2 | 69,138 | 1,064 at iteration 26 | 8,999 at iteration 56 |
 
+## Placement
+
+![placement of seed 1](placement.png)
+
+The picture is drawn by `scripts/placement_png.py` from the placement of seed 1, one pixel block per tile: red the condition array, orange the rest of the decision path, green the register block, blue the receive path, purple the output lanes. The condition array fills the upper left half of the fabric and the rest of the decision path the remainder. The shadow registers (green) are scattered through the decision path, next to their staged copies. The receive path sits along the bottom edge, away from its pins on the left and right sides, which matches the drop of the source clocks.
+
 ## Cause
 
 The earlier revision of the decision path did not route at all, and the current one comes within about a thousand wires before the router's overuse rises again. The placement estimate puts the core clock at 69 MHz, so the image would miss 120 MHz by about 6 ns per tick even if it routed. The same receive path meets 160 MHz and 240 MHz alone (`runs/ooc-receive`), but in the whole image its source clocks drop to between 98 and 218 MHz, because its logic is pulled away from its pins.
