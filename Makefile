@@ -23,7 +23,7 @@ test:
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY \
 	    -Wno-TIMESCALEMOD -Wno-PROCASSINIT -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC -Wno-SYNCASYNCNET \
-	    --top-module $(TOP) $(RTL_SRC) $(ECP5_LIB)/cells_bb.v
+	    --top-module $(TOP) flow/lint.vlt $(RTL_SRC) $(ECP5_LIB)/cells_bb.v
 
 constraints-check:
 	$(PYTHON) scripts/check_constraints.py $(TOP:%=rtl/%.v) $(LPF)

@@ -101,3 +101,4 @@ Each item gives its reason. Nothing here is waived.
 13. **Lane termination** has no on-die support in this nextpnr, so the board needs external 100 ohm termination on every LVDS input.
 14. **The top-level testbench does not sweep the arrival phase across the window edges.** The cases use offsets of -0.6 to +0.5 ticks, and the receive path unit test covers the window edges.
 15. **Repeated code.** The DP16KD and PDPW16KD simulation models share about 70 lines, and the model's field code and the independent oracle of its unit tests have the same shape by design.
+16. **The forwarded decision clock is not gated.** The specification says it stops while the crossing PLL is unlocked, and the testbench's PLL model stops its outputs then, but the RTL drives the clock cell with a fixed pattern. Silicon whose PLL keeps running while unlocked would send a running clock with all-zero lanes, which the supervisor still sees as invalid through the lane CRC.
