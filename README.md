@@ -76,8 +76,8 @@ Implementation at grade 8:
 
 | Figure | Value | Source |
 |---|---|---|
-| LUT4 equivalents, whole image | 38,637 (34,999 LUT4 and 1,819 CCU2C) | `make synth` |
-| Flip-flops | 38,467, of which 8,852 are shadow registers | `make synth` |
+| LUT4 equivalents, whole image | 38,640 (35,002 LUT4 and 1,819 CCU2C) | `make synth` |
+| Flip-flops | 38,656, of which 8,852 are shadow registers | `make synth` |
 | Block RAMs | 10 of 208 | `make synth` |
 | Receive path out of context | core 171 to 184 MHz against 160, sources 251 MHz and up against 240, four seeds | `runs/ooc-receive` |
 | Whole image | placed but not routed, see the known issues | `runs/full-grade8-seed1` |

@@ -4,7 +4,7 @@ We placed and routed the whole image on the LFE5U-85F grade 8 in CABGA756 with t
 
 ## Figures
 
-Synthesis (`make synth`, yosys `synth_ecp5 -nowidelut`, flattened):
+Synthesis of the netlist that was placed (`make synth`, yosys `synth_ecp5 -nowidelut`, flattened). Two later edits of the condition array and the compound generators moved the totals by a few LUTs and about 200 flip-flops, and the README gives those.
 
 | Figure | Value |
 |---|---|
