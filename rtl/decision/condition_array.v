@@ -58,10 +58,15 @@ module condition_array #(
             end
     end
 
+    // The slice offset is picked from constants, because a product here is mapped to a DSP block.
     always @(*) begin : gather
-        integer g;
-        for (g = 0; g < FIELDS; g = g + 1)
-            bus_next[g*BUS +: BUS] = field_slices[g*SLICES*BUS + slice_low*BUS +: BUS];
+        integer g, n;
+        for (g = 0; g < FIELDS; g = g + 1) begin
+            bus_next[g*BUS +: BUS] = field_slices[g*SLICES*BUS +: BUS];
+            for (n = 1; n < SLICES; n = n + 1)
+                if (slice_low == n)
+                    bus_next[g*BUS +: BUS] = field_slices[g*SLICES*BUS + n*BUS +: BUS];
+        end
     end
 
     wire [COPIES*FIELDS*BUS-1:0] slice_bus;
