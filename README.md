@@ -80,6 +80,7 @@ Implementation at grade 8:
 | Flip-flops | 38,656, of which 8,852 are shadow registers | `make synth` |
 | Block RAMs | 10 of 208 | `make synth` |
 | Receive path out of context | core 171 to 184 MHz against 160, sources 251 MHz and up against 240, four seeds | `runs/ooc-receive` |
+| Decision path out of context | 152 and 162 MHz against 160 on a working revision | `runs/ooc-decision` |
 | Whole image | placed but not routed, see the known issues | `runs/full-grade8-seed1` |
 
 ## Known issues
@@ -87,7 +88,7 @@ Implementation at grade 8:
 Each item gives its reason. Nothing here is waived.
 
 1. **The whole image does not route yet.** Two runs of `make pnr` (seeds 1 and 2, static placer, router2) were stopped after about 80 minutes of routing with 7,900 and 11,600 wires still overused, and the overuse was rising again. The placer's own timing estimate was 69 MHz for the core clock against 120 MHz, and 98 to 218 MHz for the source clocks against 240 MHz. No Fmax, slack or hold figure of the routed image exists. The likely causes, not yet confirmed from a report, are the 240 slice nets of the condition crossbar that each reach 80 conditions, and the 8,400 shadow bits that run from the register block to the staged copies in the decision path. See `runs/full-grade8-seed1/record.md`.
-2. **Out-of-context timing of the decision path is not recorded.** The compound generators met 160 MHz on three seeds and the channel matrix on two of three, in runs of an earlier revision. The condition array and the whole decision path are not recorded against 160 MHz.
+2. **The decision path does not yet meet 160 MHz out of context on every seed, and the committed revision was not timed.** On working revisions, the condition array, compound generators and channel matrix each met 160 MHz alone on three seeds, and the whole decision path reached 152 and 162 MHz on two seeds of a later revision (`runs/ooc-decision`).
 3. **Not built:** injection and spy memories, rate counters, crossing ring and frame builder, derandomizer, SDRAM controller, Ethernet MAC and PHY interface, the clock-loss monitor on the oscillator with the PLL reset, and the two oscillator PLLs. Their ports are at the top level and idle (SDRAM deselected, PHY held in reset). The throttle follows the core reset only. The model covers frames, packets and rate counters.
 4. **Grade 7 is not built or run,** and the 80 MHz decision clock with its tick phase is not designed.
 5. **Release runs not done:** four seeds, 90% line coverage, and the stated rates in full-length Verilator runs.
