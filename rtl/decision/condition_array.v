@@ -60,12 +60,12 @@ module condition_array #(
 
     // The slice offset is picked from constants, because a product here is mapped to a DSP block.
     always @(*) begin : gather
-        integer g, n;
+        integer g, position;
         for (g = 0; g < FIELDS; g = g + 1) begin
             bus_next[g*BUS +: BUS] = field_slices[g*SLICES*BUS +: BUS];
-            for (n = 1; n < SLICES; n = n + 1)
-                if (slice_low == n)
-                    bus_next[g*BUS +: BUS] = field_slices[g*SLICES*BUS + n*BUS +: BUS];
+            for (position = 1; position < SLICES; position = position + 1)
+                if (slice_low == position)
+                    bus_next[g*BUS +: BUS] = field_slices[g*SLICES*BUS + position*BUS +: BUS];
         end
     end
 
