@@ -58,7 +58,6 @@ module tb_source #(
   endfunction
 
   // SERIAL FRAMES
-  // The forwarded clock is centred, so each edge follows its bit by half a bit time.
   initial begin : transmit
     longint m;
     longint k;
@@ -93,11 +92,32 @@ module tb_source #(
         t = first + (bit_index * CROSSING_PS) / 12;
         wait_until(t);
         stopped = ($time >= stop_from && $time < stop_until);
-        clk_p <= #(CROSSING_PS / 24) (!stopped && (bit_index % 2 == 0));
         for (lane = 0; lane < LANES; lane = lane + 1)
           lane_p[lane] = !stopped && frame[12 * lane + 11 - bit_index];
         if (bit_index == 0 && k >= 0)
           sent = {k[31:0], t};
+      end
+      m = m + 1;
+    end
+  end
+  // FORWARDED CLOCK
+  // The clock is centred, so each edge follows its bit by half a bit time. It runs in its own
+  // process because an intra-assignment delay in the frame loop would hold that loop.
+  initial begin : forward_clock
+    longint m;
+    longint first;
+    integer bit_index;
+
+    wait (start === 1'b1);
+    m = 0;
+    while (crossing_time(m) - FRAME_LEAD_PS + offset_ps(m) < now_ps() + 1000)
+      m = m + 1;
+
+    forever begin
+      first = crossing_time(m) - FRAME_LEAD_PS + offset_ps(m);
+      for (bit_index = 0; bit_index < 12; bit_index = bit_index + 1) begin
+        wait_until(first + (bit_index * CROSSING_PS) / 12 + CROSSING_PS / 24);
+        clk_p = !($time >= stop_from && $time < stop_until) && (bit_index % 2 == 0);
       end
       m = m + 1;
     end
