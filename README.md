@@ -103,3 +103,5 @@ Each item gives its reason. Nothing here is waived.
 14. **The top-level testbench does not sweep the arrival phase across the window edges.** The cases use offsets of -0.6 to +0.5 ticks, and the receive path unit test covers the window edges.
 15. **Repeated code.** The DP16KD and PDPW16KD simulation models share about 70 lines, and the model's field code and the independent oracle of its unit tests have the same shape by design.
 16. **The forwarded decision clock is not gated.** The specification says it stops while the crossing PLL is unlocked, and the testbench's PLL model stops its outputs then, but the RTL drives the clock cell with a fixed pattern. Silicon whose PLL keeps running while unlocked would send a running clock with all-zero lanes, which the supervisor still sees as invalid through the lane CRC.
+17. **Commits must be more than five crossings apart,** because the decision path switches each stage when the commit crossing reaches it. One commit per orbit, as the specification allows, meets this.
+18. **The main synthesis does not use the multiplexer cover of the out-of-context flow** (`muxcover` with `flow/ooc/mux_map.v` before `abc9`, see `flow/ooc/Makefile`). With it a 40-to-1 selector bit costs 23 LUT4 instead of 35, so the crossbar in the main image is about 5,800 LUT4 larger than it needs to be.
