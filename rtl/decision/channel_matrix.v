@@ -3,7 +3,8 @@ module channel_matrix #(
     parameter CONDITIONS = 80,
     parameter CHANNELS   = 32,
     parameter STAGES     = 3,            // 3 adds an input register, 2 splits the AND, 1 does it all in one tick
-    parameter GROUP      = 16            // conditions per partial AND
+    parameter GROUP      = 16,           // conditions per partial AND
+    parameter COPIES     = 4             // input register copies, each feeding a block of channels
 ) (
     input  wire                              clk,
     input  wire                              reset,
@@ -22,22 +23,29 @@ module channel_matrix #(
 
     genvar k, g;
 
-    // INPUT REGISTER
+    // INPUT REGISTERS
     // The conditions come from all over the crossbar, so they get a tick of
-    // their own to reach the matrix.
-    reg [CONDITIONS-1:0] value, valid;
+    // their own to reach the matrix, in one copy per block of channels.
+    localparam BLOCK = (CHANNELS + COPIES - 1) / COPIES;
+
+    wire [COPIES*CONDITIONS-1:0] value_copies, valid_copies;
 
     generate
-        if (INPUT) begin : input_register
-            always @(posedge clk) begin
-                value <= condition_value;
-                valid <= condition_valid;
+        for (k = 0; k < COPIES; k = k + 1) begin : input_copy
+            reg [CONDITIONS-1:0] value, valid;
+            if (INPUT) begin : input_register
+                (* keep *) always @(posedge clk) begin
+                    value <= condition_value;
+                    valid <= condition_valid;
+                end
+            end else begin : input_direct
+                always @(*) begin
+                    value = condition_value;
+                    valid = condition_valid;
+                end
             end
-        end else begin : input_direct
-            always @(*) begin
-                value = condition_value;
-                valid = condition_valid;
-            end
+            assign value_copies[k*CONDITIONS +: CONDITIONS] = value;
+            assign valid_copies[k*CONDITIONS +: CONDITIONS] = valid;
         end
     endgenerate
 
@@ -101,6 +109,8 @@ module channel_matrix #(
 
     generate
         for (k = 0; k < CHANNELS; k = k + 1) begin : channel
+            wire [CONDITIONS-1:0]   value = value_copies[(k/BLOCK)*CONDITIONS +: CONDITIONS];
+            wire [CONDITIONS-1:0]   valid = valid_copies[(k/BLOCK)*CONDITIONS +: CONDITIONS];
             wire [GROUPS*GROUP-1:0] term;
             for (g = 0; g < GROUPS*GROUP; g = g + 1) begin : condition
                 if (g < CONDITIONS) begin : used

@@ -28,8 +28,9 @@ module compound_generator #(
     wire [2:0] op = setting[14:12];
 
     reg [5:0] select_a, select_b;
-    reg       subtract;                  // X adder forms a - b, else a + b
-    reg [1:0] low_pick, high_pick;       // 0 zero, 1 a, 2 b, 3 all ones
+    reg       subtract;                  // x adder forms a - b, else a + b
+    reg       low_a, low_b;              // result part when x[16] ^ flip is set
+    reg       high_a, high_b, high_ones; // and when it is clear
     reg       pass;
     reg       x_used, r_used, flip;
 
@@ -38,8 +39,11 @@ module compound_generator #(
             select_a  <= 6'd0;
             select_b  <= 6'd0;
             subtract  <= 1'b1;
-            low_pick  <= 2'd1;
-            high_pick <= 2'd1;
+            low_a     <= 1'b1;
+            low_b     <= 1'b0;
+            high_a    <= 1'b1;
+            high_b    <= 1'b0;
+            high_ones <= 1'b0;
             pass      <= 1'b1;
             x_used    <= 1'b0;
             r_used    <= 1'b0;
@@ -49,9 +53,11 @@ module compound_generator #(
                 select_a  <= setting[5:0];
                 select_b  <= setting[11:6];
                 subtract  <= op != 3'd1;
-                low_pick  <= op == 3'd0 || op == 3'd5 ? 2'd1 : op == 3'd4 ? 2'd2 : 2'd0;
-                high_pick <= op == 3'd0 || op == 3'd4 ? 2'd1 : op == 3'd5 ? 2'd2
-                           : op == 3'd1 ? 2'd3 : 2'd0;
+                low_a     <= op == 3'd0 || op == 3'd5;
+                low_b     <= op == 3'd4;
+                high_a    <= op == 3'd0 || op == 3'd4;
+                high_b    <= op == 3'd5;
+                high_ones <= op == 3'd1;
                 pass      <= op == 3'd0;
             end
             if (load_late) begin
@@ -79,11 +85,15 @@ module compound_generator #(
         b         <= b_next;
         b_steered <= subtract ? ~b_next : b_next;
         carry_in  <= subtract;
-        low_part  <= low_pick == 2'd1 ? a_next : low_pick == 2'd2 ? b_next : 16'd0;
-        high_part <= high_pick == 2'd1 ? a_next : high_pick == 2'd2 ? b_next
-                   : high_pick == 2'd3 ? 16'hffff : 16'd0;
+        low_part  <= ({16{low_a}} & a_next) | ({16{low_b}} & b_next);
         valid_out <= pass ? a_valid : a_valid & b_valid;
     end
+
+    always @(posedge clk)
+        if (high_ones)
+            high_part <= 16'hffff;
+        else
+            high_part <= ({16{high_a}} & a_next) | ({16{high_b}} & b_next);
 
     // ARITHMETIC AND RESULT
     // x is a + b or a - b, r is b - a. x[16] is the carry of the sum or the

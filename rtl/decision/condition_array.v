@@ -46,6 +46,7 @@ module condition_array #(
     // SLICE BUS
     // One slice selection feeds several register copies of the bus, each close
     // to its block of conditions. keep stops synthesis from merging the copies.
+    (* fsm_encoding = "none" *)
     reg [1:0]            slice_low;      // slice position counted from the least significant
     reg [FIELDS*BUS-1:0] bus_next;
 
@@ -64,7 +65,7 @@ module condition_array #(
         for (g = 0; g < FIELDS; g = g + 1) begin
             bus_next[g*BUS +: BUS] = field_slices[g*SLICES*BUS +: BUS];
             for (position = 1; position < SLICES; position = position + 1)
-                if (slice_low == position)
+                if ({30'd0, slice_low} == position)
                     bus_next[g*BUS +: BUS] = field_slices[g*SLICES*BUS + position*BUS +: BUS];
         end
     end

@@ -1,17 +1,18 @@
 // Unpacking of the source payloads into the 24 base fields.
 module field_preparation #(
-    parameter STAGES = 3                 // 3 or 2 ticks, set by the muon sort
+    parameter STAGES = 3,                // 3 or 2 ticks, set by the muon sort
+    parameter COPIES = 1                 // copies of the output registers
 ) (
-    input  wire           clk,
-    input  wire [83:0]    calo_payload,
-    input  wire [95:0]    muon_payload,
-    input  wire [11:0]    pileup_payload,
-    input  wire [5:0]     source_valid,
-    output wire [24*16-1:0] base_value,  // field f at [16f+15:16f]
-    output wire [23:0]    base_valid
+    input  wire                  clk,
+    input  wire [83:0]           calo_payload,
+    input  wire [95:0]           muon_payload,
+    input  wire [11:0]           pileup_payload,
+    input  wire [5:0]            source_valid,
+    output wire [COPIES*384-1:0] base_value,  // copy c, field f at [384c + 16f +: 16]
+    output wire [COPIES*24-1:0]  base_valid
 );
 
-    genvar q, s;
+    genvar q, s, k;
 
     // MUON CANDIDATES
     wire [63:0] pt;
@@ -24,12 +25,13 @@ module field_preparation #(
         end
     endgenerate
 
-    wire [63:0] sorted_pt;
-    wire [5:0]  top_position;
-    wire [8:0]  top_pair_sum;
+    wire [COPIES*64-1:0] sorted_pt;
+    wire [COPIES*6-1:0]  top_position;
+    wire [COPIES*9-1:0]  top_pair_sum;
 
     muon_sort #(
-        .STAGES       (STAGES)
+        .STAGES       (STAGES),
+        .COPIES       (COPIES)
     ) sort (
         .clk          (clk),
         .pt           (pt),
@@ -76,48 +78,49 @@ module field_preparation #(
     end
 
     // ALIGNMENT WITH THE SORT
-    wire [383:0] late_value;
-    wire [23:0]  late_valid;
+    reg [383:0] value_middle;
+    reg [23:0]  valid_middle;
 
     generate
-        if (STAGES >= 3) begin : two_more
-            reg [383:0] value_middle, value_hold;
-            reg [23:0]  valid_middle, valid_hold;
+        if (STAGES >= 3) begin : middle_register
             always @(posedge clk) begin
                 value_middle <= early_value;
                 valid_middle <= early_valid;
-                value_hold   <= value_middle;
-                valid_hold   <= valid_middle;
             end
-            assign late_value = value_hold;
-            assign late_valid = valid_hold;
-        end else begin : one_more
-            reg [383:0] value_hold;
-            reg [23:0]  valid_hold;
-            always @(posedge clk) begin
-                value_hold <= early_value;
-                valid_hold <= early_valid;
+        end else begin : middle_direct
+            always @(*) begin
+                value_middle = early_value;
+                valid_middle = early_valid;
             end
-            assign late_value = value_hold;
-            assign late_valid = valid_hold;
         end
     endgenerate
 
     // BASE FIELDS
+    // The last registers are copied, each copy feeding part of the selectors.
     generate
-        for (s = 0; s < 24; s = s + 1) begin : field
-            if (s >= 7 && s <= 14) begin : sorted
-                assign base_value[16*s +: 16] = {8'd0, sorted_pt[8*(s-7) +: 8]};
-            end else if (s == 15) begin : pair_sum
-                assign base_value[16*s +: 16] = {7'd0, top_pair_sum};
-            end else if (s == 21) begin : top
-                assign base_value[16*s +: 16] = {10'd0, top_position};
-            end else begin : direct
-                assign base_value[16*s +: 16] = late_value[16*s +: 16];
+        for (k = 0; k < COPIES; k = k + 1) begin : copy
+            reg [383:0] value_hold;
+            reg [23:0]  valid_hold;
+
+            (* keep *) always @(posedge clk) begin
+                value_hold <= value_middle;
+                valid_hold <= valid_middle;
             end
+
+            for (s = 0; s < 24; s = s + 1) begin : field
+                if (s >= 7 && s <= 14) begin : sorted
+                    assign base_value[384*k + 16*s +: 16] = {8'd0, sorted_pt[64*k + 8*(s-7) +: 8]};
+                end else if (s == 15) begin : pair_sum
+                    assign base_value[384*k + 16*s +: 16] = {7'd0, top_pair_sum[9*k +: 9]};
+                end else if (s == 21) begin : top
+                    assign base_value[384*k + 16*s +: 16] = {10'd0, top_position[6*k +: 6]};
+                end else begin : direct
+                    assign base_value[384*k + 16*s +: 16] = value_hold[16*s +: 16];
+                end
+            end
+
+            assign base_valid[24*k +: 24] = valid_hold;
         end
     endgenerate
-
-    assign base_valid = late_valid;
 
 endmodule

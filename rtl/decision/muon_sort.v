@@ -1,13 +1,14 @@
 // Stable sort of the eight muon candidates by transverse momentum.
 module muon_sort #(
-    parameter STAGES = 3                 // 3, or 2 with rank and selection merged
+    parameter STAGES = 3,                // 3, or 2 with rank and selection merged
+    parameter COPIES = 1                 // copies of the output registers
 ) (
-    input  wire        clk,
-    input  wire [63:0] pt,               // candidate i = 2q + c at [8i+7:8i]
-    input  wire [31:0] position,         // candidate i at [4i+3:4i]
-    output reg  [63:0] sorted_pt,        // rank r at [8r+7:8r], highest first
-    output reg  [5:0]  top_position,     // quadrant and position of rank 0
-    output reg  [8:0]  top_pair_sum      // ranks 0 and 1 added
+    input  wire                 clk,
+    input  wire [63:0]          pt,            // candidate i = 2q + c at [8i+7:8i]
+    input  wire [31:0]          position,      // candidate i at [4i+3:4i]
+    output wire [COPIES*64-1:0] sorted_pt,     // rank r at [8r+7:8r], highest first
+    output wire [COPIES*6-1:0]  top_position,  // quadrant and position of rank 0
+    output wire [COPIES*9-1:0]  top_pair_sum   // ranks 0 and 1 added
 );
 
     genvar i, j, r;
@@ -89,10 +90,25 @@ module muon_sort #(
                 pick_position = pick_position | {n[2:1], position_rank[4*n +: 4]};
     end
 
-    always @(posedge clk) begin
-        sorted_pt    <= pick;
-        top_position <= pick_position;
-        top_pair_sum <= pick[7:0] + pick[15:8];
-    end
+    wire [8:0] pair_sum = {1'b0, pick[7:0]} + {1'b0, pick[15:8]};
+    genvar c;
+
+    generate
+        for (c = 0; c < COPIES; c = c + 1) begin : copy
+            reg [63:0] sorted_hold;
+            reg [5:0]  position_hold;
+            reg [8:0]  sum_hold;
+
+            (* keep *) always @(posedge clk) begin
+                sorted_hold   <= pick;
+                position_hold <= pick_position;
+                sum_hold      <= pair_sum;
+            end
+
+            assign sorted_pt[64*c +: 64]  = sorted_hold;
+            assign top_position[6*c +: 6] = position_hold;
+            assign top_pair_sum[9*c +: 9] = sum_hold;
+        end
+    endgenerate
 
 endmodule
