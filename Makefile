@@ -48,11 +48,11 @@ unit-test-decision:
 SYNTH_DIR := $(BUILD)/synth
 
 $(SYNTH_DIR)/inputs.stamp: FORCE
-	@$(PYTHON) scripts/stamp.py $@ $(RTL_LIST) $(RTL_SRC) flow/synth.ys
+	@$(PYTHON) scripts/stamp.py $@ $(RTL_LIST) $(RTL_SRC) flow/synth.ys flow/mux_map.v
 
 $(SYNTH_DIR)/$(TOP).json: $(SYNTH_DIR)/inputs.stamp
 	mkdir -p $(SYNTH_DIR)
-	sed -e 's#{{RTL}}#$(RTL_SRC)#' -e 's#{{OUT}}#$(SYNTH_DIR)#g' flow/synth.ys > $(SYNTH_DIR)/run.ys
+	sed -e 's#{{RTL}}#$(RTL_SRC)#' -e 's#{{OUT}}#$(SYNTH_DIR)#g' -e 's#{{FLOW}}#flow#' flow/synth.ys > $(SYNTH_DIR)/run.ys
 	yosys -q -l $(SYNTH_DIR)/yosys.log -s $(SYNTH_DIR)/run.ys
 	$(PYTHON) scripts/synth_report.py $(SYNTH_DIR)
 

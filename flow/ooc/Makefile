@@ -13,7 +13,7 @@ export TMPDIR := /tmp
 ifeq ($(MAP),cover)
 SYNTH = synth_ecp5 -nowidelut -top ooc_$(1) -run begin:map_luts; \
         muxcover -mux4 -mux8; \
-        techmap -map $(ROOT)/flow/ooc/mux_map.v; \
+        techmap -map $(ROOT)/flow/mux_map.v; \
         techmap -map +/lattice/latches_map.v; \
         abc9 -W 300; \
         clean; \
@@ -31,7 +31,7 @@ RUN := $(OUT)/$(MAP)-$(PLACER)
 all: $(foreach u,$(UNITS),$(foreach s,$(SEEDS),$(RUN)/$(u)/seed$(s).log))
 	python3 $(ROOT)/flow/ooc/summarize.py $(RUN) | tee $(RUN)/summary.txt
 
-$(RUN)/%/synth.json: $(RTL) $(HARNESS) $(ROOT)/flow/ooc/ooc_%.v $(ROOT)/flow/ooc/mux_map.v
+$(RUN)/%/synth.json: $(RTL) $(HARNESS) $(ROOT)/flow/ooc/ooc_%.v $(ROOT)/flow/mux_map.v
 	mkdir -p $(@D)
 	yosys -q -l $(@D)/synth.log -p "read_verilog $(RTL) $(HARNESS) $(ROOT)/flow/ooc/ooc_$*.v; \
 		$(call SYNTH,$*); stat; write_json $@"
@@ -53,6 +53,6 @@ MODULES := field_preparation compound_fields condition_array channel_matrix pres
 counts: $(foreach m,$(MODULES),$(OUT)/counts-$(MAP)/$(m).log)
 	python3 $(ROOT)/flow/ooc/summarize.py --counts $(OUT)/counts-$(MAP) | tee $(OUT)/counts-$(MAP)/summary.txt
 
-$(OUT)/counts-$(MAP)/%.log: $(RTL) $(ROOT)/flow/ooc/mux_map.v
+$(OUT)/counts-$(MAP)/%.log: $(RTL) $(ROOT)/flow/mux_map.v
 	mkdir -p $(@D)
 	yosys -q -l $@ -p "read_verilog $(RTL); $(subst ooc_$*,$*,$(call SYNTH,$*)); tee -o $(@D)/$*.stat stat"
