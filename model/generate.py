@@ -19,6 +19,7 @@ from .settings import (Settings, SOURCES, CONTROL, COMMIT, STATUS, BCR_ERRORS, C
 from .l0du import DecisionUnit
 
 COMMIT_SEEN = 40                     # crossings from the end of the bus write to the core
+COMMIT_QUIET = 12                    # crossings after an apply before the next bus operation
 LOCK_BUDGET = 200                    # full hunt, verify and polling after the first commit
 RELOCK_CERTAIN = 30                  # verify frames that keep a lost source out of lock
 RELOCK_BOUND = 100                   # hunt over every slip, verify and margin
@@ -198,7 +199,7 @@ class Case:
     def build(self):
         case = self.case
         self.compare_from = self.bring_up(0, case.get("bcr_at"), False)
-        busy_until = self.compare_from
+        busy_until = self.compare_from + COMMIT_QUIET
         events = []
         for event in case.get("events", []):
             if "after" in event:
@@ -227,7 +228,7 @@ class Case:
                     self.unknown(applied - 2, applied + SOURCE_CHANGE_GUARD + 256)
                 self.shadow = target
                 self.settings = target.copy()
-                busy_until = applied + 1
+                busy_until = applied + COMMIT_QUIET
                 self.last_event = max(self.last_event, applied)
 
             elif kind == "crc_error":
@@ -264,7 +265,7 @@ class Case:
                 self.accept_forbidden.append((k, ready))
                 self.unknown(k - OUTPUT_CROSSINGS - 2, k)
                 self.unknown(k, ready, core=True)
-                busy_until = self.bring_up(ready, event.get("bcr_at"), True)
+                busy_until = self.bring_up(ready, event.get("bcr_at"), True) + COMMIT_QUIET
                 self.last_event = max(self.last_event, busy_until)
 
             else:

@@ -10,6 +10,7 @@ BASE_FIELDS = 24
 FIELDS = 40
 INJECTION_DEPTH = 2048
 COMMIT_LEAD = 40
+COMMIT_SETTLE = 9                    # crossings after an apply until pending falls on the bus
 
 
 # PREPARATION
@@ -249,6 +250,7 @@ class DecisionUnit:
         self.pending = None
         self.commit_orbit = 0
         self.commit_wait = 0
+        self.settle = 0
         self.bunch_count = None
         self.orbit = 0
         self.adopted = False
@@ -283,6 +285,10 @@ class DecisionUnit:
         else:
             self.pending = self.pending or bool(prescaler_reset)
 
+    @property
+    def commit_pending(self):
+        return self.pending is not None or self.settle > 0
+
     def _apply_commit(self):
         self.active = self.shadow
         self._load_prescaler_ratios()
@@ -290,6 +296,7 @@ class DecisionUnit:
             for prescaler in self.prescalers:
                 prescaler.reset()
         self.pending = None
+        self.settle = COMMIT_SETTLE
         self.commit_orbit = self.orbit
 
     # DECISION PATH
@@ -380,6 +387,8 @@ class DecisionUnit:
             result.commit_applied = True
         if self.commit_wait > 0:
             self.commit_wait -= 1
+        if self.settle > 0 and not result.commit_applied:
+            self.settle -= 1
         for s in range(SOURCES):
             link = self.links[s]
             if not self.active.source_enable >> s & 1:
@@ -529,10 +538,12 @@ class DecisionUnit:
             if self.in_reset:
                 return False
             if data & reg.COMMIT_REQUEST:
+                if self.commit_pending:
+                    return False
                 self.commit(bool(data & reg.COMMIT_PRESCALER_RESET))
             return True
         if address in self.shadow_registers:
-            if self.pending is not None:
+            if self.commit_pending:
                 return False
             if reg.is_high_half(address):
                 self.holding = data
@@ -586,9 +597,9 @@ class DecisionUnit:
             locked = sum(1 << s for s in range(SOURCES) if self.links[s].locked)
             return (1 | int(not self.in_reset) << 1 | int(self.adopted) << 2
                     | int(self.last_valid) << 3 | int(self.bcr_error) << 4
-                    | int(self.pending is not None) << 6 | locked << 8)
+                    | int(self.commit_pending) << 6 | locked << 8)
         if address == reg.COMMIT:
-            return int(self.pending is not None)
+            return int(self.commit_pending)
         if address in self.shadow_registers:
             return self.shadow_registers[address]
         if self.in_reset:

@@ -40,6 +40,7 @@ module l0du_core #(
 
     localparam DECISION_CROSSINGS = 5;
     localparam ORBIT_LENGTH       = 3564;
+    localparam COMMIT_SETTLE      = 24;   // ticks the shadow stays frozen after an apply
 
     // CONTROL
     wire [11:0]                    bunch_count;
@@ -92,8 +93,9 @@ module l0du_core #(
     endgenerate
 
     control_block #(
-        .CONDITIONS (CONDITIONS),
-        .CHANNELS   (CHANNELS)
+        .CONDITIONS    (CONDITIONS),
+        .CHANNELS      (CHANNELS),
+        .COMMIT_SETTLE (COMMIT_SETTLE)
     ) control (
         .bus_clk                     (bus_clk),
         .bus_reset_n                 (bus_reset_n),
@@ -252,11 +254,13 @@ module l0du_core #(
     wire [CHANNELS-1:0]   channel_fired;
     wire [CHANNELS-1:0]   channel_passed;
 
+    // The apply reaches the decision path three ticks after the commit controller.
     decision_path #(
         .CONDITIONS (CONDITIONS),
         .CHANNELS   (CHANNELS),
         .SLICES     (3),
-        .CROSSINGS  (DECISION_CROSSINGS)
+        .CROSSINGS  (DECISION_CROSSINGS),
+        .SETTLE     (COMMIT_SETTLE - 3)
     ) decision (
         .clk                 (clk_core),
         .reset               (reset_core),

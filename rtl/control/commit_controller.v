@@ -1,5 +1,7 @@
 // Commit handshake between the shadow registers and the core.
-module commit_controller (
+module commit_controller #(
+    parameter SETTLE = 24                      // ticks from the apply to the last stage load
+) (
     // BUS SIDE
     input  wire        bus_clk,
     input  wire        commit_request,         // ignored while pending
@@ -25,11 +27,13 @@ module commit_controller (
     // The shadow vectors and prescaler_flag reach the core without
     // synchronizers. They are frozen from the bus edge that flips
     // request_toggle until acknowledge_sync has followed, because shadow
-    // writes and new requests are refused while commit_pending is high. The
-    // core samples them only on the edge that ends the commit_apply tick. That
-    // edge comes at least three core clocks after the first synchronizer flop
-    // took the new request_toggle, and acknowledge_toggle moves on that same
-    // edge, so the sample always falls inside the frozen interval.
+    // writes and new requests are refused while commit_pending is high. Each
+    // decision stage loads them when the commit crossing reaches it, between
+    // the edge that ends the commit_apply tick and SETTLE ticks later. The
+    // first of those edges comes at least three core clocks after the first
+    // synchronizer flop took the new request_toggle, and acknowledge_toggle
+    // moves only SETTLE ticks after the apply, so every load falls inside the
+    // frozen interval.
 
     reg  request_toggle = 1'b0;
     reg  prescaler_flag = 1'b0;
@@ -66,6 +70,8 @@ module commit_controller (
     // Every core reset owes one apply of the whole shadow with a prescaler reset, so a
     // relock resumes with the last committed settings and without software.
     reg reload_owed = 1'b1;
+    reg [5:0] settle = 6'd0;                   // ticks until the acknowledge
+    reg       acknowledge_next = 1'b0;         // request state taken at the apply
 
     always @(posedge clk_core) begin
         if (reset_core) begin
@@ -73,16 +79,24 @@ module commit_controller (
             commit_prescaler_reset <= 1'b0;
             commit_orbit <= 32'd0;
             reload_owed <= 1'b1;
+            settle <= 6'd0;
         end else begin
             commit_apply <= (waiting || reload_owed) && orbit_start_next;
             commit_prescaler_reset <= orbit_start_next
                                    && (reload_owed || (waiting && prescaler_flag));
 
+            // A request that arrives after the apply waits for the next boundary
+            if (settle == 6'd1)
+                acknowledge_toggle <= acknowledge_next;
+            if (settle != 6'd0)
+                settle <= settle - 6'd1;
+
             // Orbit already holds the new orbit during the apply tick
             if (commit_apply) begin
                 commit_orbit <= orbit;
-                acknowledge_toggle <= request_sync;
                 reload_owed <= 1'b0;
+                acknowledge_next <= request_sync;
+                settle <= SETTLE[5:0];
             end
         end
     end

@@ -3,7 +3,8 @@ module control_block #(
     parameter CONDITIONS        = 80,
     parameter CHANNELS          = 32,
     parameter CORE_STATUS_WORDS = 45,  // 3 global words and 7 per source
-    parameter WINDOW_LATENCY    = 2
+    parameter WINDOW_LATENCY    = 2,
+    parameter COMMIT_SETTLE     = 24   // ticks from an apply to the end of the freeze
 ) (
     // REGISTER BUS PINS
     input  wire                           bus_clk,
@@ -244,7 +245,9 @@ module control_block #(
     );
 
     // COMMIT
-    commit_controller commit (
+    commit_controller #(
+        .SETTLE (COMMIT_SETTLE)
+    ) commit (
         .bus_clk                        (bus_clk),
         .commit_request                 (commit_request),
         .commit_request_prescaler_reset (commit_request_prescaler_reset),

@@ -3,7 +3,8 @@ module decision_path #(
     parameter CONDITIONS = 80,
     parameter CHANNELS   = 32,
     parameter SLICES     = 3,
-    parameter CROSSINGS  = 5
+    parameter CROSSINGS  = 5,
+    parameter SETTLE     = 24            // ticks the shadow inputs stay frozen after commit_apply
 ) (
     input  wire                           clk,
     input  wire                           reset,
@@ -80,86 +81,26 @@ module decision_path #(
         else
             commit_flag <= {commit_flag[OUTPUT_EDGE-1:1], commit_apply};
 
-    // STAGED SETTINGS
-    // The shadow inputs are quasi-static: they never change within two ticks of
-    // commit_apply, and this copy samples them at most one tick after it, so the
-    // path from the shadow inputs into it is a false path. Each stage then loads
-    // from this copy when the commit crossing reaches it.
-    localparam CAPTURE_LATE = BASE_EDGE >= 3;
-
-    wire [16*15-1:0]               staged_compound;
-    wire [CONDITIONS*6-1:0]        staged_select;
-    wire [CONDITIONS*2-1:0]        staged_compare;
-    wire [CONDITIONS*16-1:0]       staged_threshold;
-    wire [CHANNELS-1:0]            staged_channel_on, staged_forced, staged_timing;
-    wire [CHANNELS*CONDITIONS-1:0] staged_enable;
-    wire [CHANNELS*CONDITIONS-1:0] staged_invert;
-    wire [CHANNELS*32-1:0]         staged_ratio;
-    reg                            staged_clear;
-
-    genvar g, i, k;
-
-    // One capture strobe per generator, condition and channel keeps the load
-    // enables local. With three ticks per crossing they sample one tick late.
+    // SETTINGS
+    // The shadow inputs come from the bus clock without synchronizers. Each stage
+    // loads them when the commit crossing reaches it, no later than edge
+    // OUTPUT_EDGE + 1, and the commit handshake keeps them frozen for SETTLE
+    // ticks after commit_apply.
     generate
-        for (g = 0; g < 16; g = g + 1) begin : compound_capture
-            reg        capture;
-            reg [14:0] setting;
-            if (CAPTURE_LATE) begin : late
-                (* keep *) always @(posedge clk) capture <= commit_apply;
-            end else begin : direct
-                always @(*) capture = commit_apply;
-            end
-            always @(posedge clk)
-                if (capture)
-                    setting <= compound_config[15*g +: 15];
-            assign staged_compound[15*g +: 15] = setting;
+        if (SETTLE <= OUTPUT_EDGE + 1) begin : settle_check
+            decision_settings_outlive_freeze overrun ();
         end
+    endgenerate
 
-        for (i = 0; i < CONDITIONS; i = i + 1) begin : condition_capture
-            reg        capture;
-            reg [5:0]  select;
-            reg [1:0]  compare;
-            reg [15:0] threshold;
-            if (CAPTURE_LATE) begin : late
-                (* keep *) always @(posedge clk) capture <= commit_apply;
-            end else begin : direct
-                always @(*) capture = commit_apply;
-            end
-            always @(posedge clk)
-                if (capture) begin
-                    select    <= condition_select[6*i +: 6];
-                    compare   <= condition_compare[2*i +: 2];
-                    threshold <= condition_threshold[16*i +: 16];
-                end
-            assign staged_select[6*i +: 6]      = select;
-            assign staged_compare[2*i +: 2]     = compare;
-            assign staged_threshold[16*i +: 16] = threshold;
-        end
+    wire [CHANNELS-1:0] channel_on, channel_forced, channel_timing;
+    reg                 staged_clear;
+    genvar k;
 
-        for (k = 0; k < CHANNELS; k = k + 1) begin : channel_capture
-            reg                  capture;
-            reg [2:0]            control;
-            reg [CONDITIONS-1:0] enable, invert;
-            reg [31:0]           ratio;
-            if (CAPTURE_LATE) begin : late
-                (* keep *) always @(posedge clk) capture <= commit_apply;
-            end else begin : direct
-                always @(*) capture = commit_apply;
-            end
-            always @(posedge clk)
-                if (capture) begin
-                    control <= channel_control[3*k +: 3];
-                    enable  <= channel_enable[k*CONDITIONS +: CONDITIONS];
-                    invert  <= channel_invert[k*CONDITIONS +: CONDITIONS];
-                    ratio   <= channel_ratio[32*k +: 32];
-                end
-            assign staged_channel_on[k]                   = control[0];
-            assign staged_forced[k]                       = control[1];
-            assign staged_timing[k]                       = control[2];
-            assign staged_enable[k*CONDITIONS +: CONDITIONS] = enable;
-            assign staged_invert[k*CONDITIONS +: CONDITIONS] = invert;
-            assign staged_ratio[32*k +: 32]               = ratio;
+    generate
+        for (k = 0; k < CHANNELS; k = k + 1) begin : channel_flags
+            assign channel_on[k]     = channel_control[3*k];
+            assign channel_forced[k] = channel_control[3*k + 1];
+            assign channel_timing[k] = channel_control[3*k + 2];
         end
     endgenerate
 
@@ -168,11 +109,12 @@ module decision_path #(
             staged_clear <= prescaler_reset;
 
     // PREPARATION
-    wire [24*16-1:0] base_value;
-    wire [23:0]      base_valid;
+    wire [383:0] base_value;
+    wire [23:0]  base_valid;
 
     field_preparation #(
-        .STAGES         (PREP_STAGES)
+        .STAGES         (PREP_STAGES),
+        .COPIES         (1)
     ) preparation (
         .clk            (clk),
         .calo_payload   (calo_payload),
@@ -188,19 +130,20 @@ module decision_path #(
     wire [15:0]      compound_valid;
 
     compound_fields #(
-        .STAGES         (COMPOUND_STAGES)
+        .STAGES         (COMPOUND_STAGES),
+        .COPIES         (1)
     ) compound (
         .clk            (clk),
         .reset          (reset),
         .base_value     (base_value),
         .base_valid     (base_valid),
-        .settings       (staged_compound),
+        .settings       (compound_config),
         .settings_early (commit_at[BASE_EDGE-2]),
         .compound_value (compound_value),
         .compound_valid (compound_valid)
     );
 
-    // Base fields wait for the compound result, which is not registered.
+    // Base fields wait for the compound results.
     reg [COMPOUND_STAGES*408-1:0] base_late;
     wire [407:0]                  base_aligned = base_late[(COMPOUND_STAGES-1)*408 +: 408];
 
@@ -224,9 +167,9 @@ module decision_path #(
         .tick_ring       (tick_ring),
         .field_value     ({compound_value, base_aligned[383:0]}),
         .field_valid     ({compound_valid, base_aligned[407:384]}),
-        .select          (staged_select),
-        .compare         (staged_compare),
-        .threshold       (staged_threshold),
+        .select          (condition_select),
+        .compare         (condition_compare),
+        .threshold       (condition_threshold),
         .settings_early  (commit_at[SLICE_EDGE-2]),
         .condition_value (value_now),
         .condition_valid (valid_now)
@@ -245,9 +188,9 @@ module decision_path #(
         .reset            (reset),
         .condition_value  (value_now),
         .condition_valid  (valid_now),
-        .enable           (staged_channel_on),
-        .condition_enable (staged_enable),
-        .condition_invert (staged_invert),
+        .enable           (channel_on),
+        .condition_enable (channel_enable),
+        .condition_invert (channel_invert),
         .settings_early   (commit_at[CONDITION_EDGE-2]),
         .fired            (fired_now)
     );
@@ -261,7 +204,7 @@ module decision_path #(
         .reset         (reset),
         .tick_ring     (tick_ring),
         .fired         (fired_now),
-        .ratio         (staged_ratio),
+        .ratio         (channel_ratio),
         .clear         (staged_clear),
         .settings_early (commit_at[FIRED_EDGE-2]),
         .passed        (passed_now)
@@ -273,8 +216,8 @@ module decision_path #(
         .clk           (clk),
         .reset         (reset),
         .passed        (passed_now),
-        .forced        (staged_forced),
-        .timing        (staged_timing),
+        .forced        (channel_forced),
+        .timing        (channel_timing),
         .settings_early (commit_at[PASSED_EDGE-2]),
         .decision_bits (decision_now)
     );

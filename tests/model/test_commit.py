@@ -71,6 +71,10 @@ def test_pending_and_refused_writes():
     assert dut.write(THRESHOLD_0, 0x0456) is False
     assert rig.read_ok(dut, THRESHOLD_0) == 0x0123
     stream.run_to(ORBIT + 1, calo=CALO)
+    assert rig.read_ok(dut, COMMIT) & 1 == 1
+    assert dut.write(THRESHOLD_0, 0x0456) is False
+    assert dut.write(COMMIT, 1) is False
+    stream.run_to(ORBIT + 10, calo=CALO)
     assert rig.read_ok(dut, COMMIT) & 1 == 0
     rig.write_ok(dut, THRESHOLD_0, 0x0456)
     assert rig.read_ok(dut, THRESHOLD_0) == 0x0456
