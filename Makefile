@@ -71,14 +71,15 @@ netlist-smoke: $(SYNTH_DIR)/$(TOP).json
 PLACER  ?= static
 ROUTER  ?= router2
 PNR_TAG ?=
+PNR_EXTRA ?=
 PNR_DIR = $(BUILD)/pnr/grade$(GRADE)_seed$(SEED)$(PNR_TAG)
 
 pnr: $(SYNTH_DIR)/$(TOP).json constraints-check
 	mkdir -p $(PNR_DIR)
 	nextpnr-ecp5 --85k --package CABGA756 --speed $(GRADE) --json $< --lpf $(LPF) --seed $(SEED) \
-	    --placer $(PLACER) --router $(ROUTER) --threads 2 \
+	    --placer $(PLACER) --router $(ROUTER) --threads 2 --pre-place flow/receive_regions.py \
 	    --textcfg $(PNR_DIR)/$(TOP).config --report $(PNR_DIR)/report.json \
-	    --write $(PNR_DIR)/routed.json -l $(PNR_DIR)/nextpnr.log
+	    --write $(PNR_DIR)/routed.json -l $(PNR_DIR)/nextpnr.log $(PNR_EXTRA)
 	$(PYTHON) scripts/pnr_report.py $(PNR_DIR)
 	$(PYTHON) scripts/placement_png.py $(PNR_DIR)/routed.json $(PNR_DIR)/placement.png
 	ecppack --compress $(PNR_DIR)/$(TOP).config $(PNR_DIR)/$(TOP).bit
