@@ -77,12 +77,12 @@ PNR_DIR = $(BUILD)/pnr/grade$(GRADE)_seed$(SEED)$(PNR_TAG)
 pnr: $(SYNTH_DIR)/$(TOP).json constraints-check
 	mkdir -p $(PNR_DIR)
 	nextpnr-ecp5 --85k --package CABGA756 --speed $(GRADE) --json $< --lpf $(LPF) --seed $(SEED) \
-	    --placer $(PLACER) --router $(ROUTER) --threads 2 --pre-place flow/receive_regions.py \
+	    --placer $(PLACER) --router $(ROUTER) --threads 2 --pre-place flow/receive_regions.py --timing-allow-fail \
 	    --textcfg $(PNR_DIR)/$(TOP).config --report $(PNR_DIR)/report.json \
 	    --write $(PNR_DIR)/routed.json -l $(PNR_DIR)/nextpnr.log $(PNR_EXTRA)
-	$(PYTHON) scripts/pnr_report.py $(PNR_DIR)
 	$(PYTHON) scripts/placement_png.py $(PNR_DIR)/routed.json $(PNR_DIR)/placement.png
 	ecppack --compress $(PNR_DIR)/$(TOP).config $(PNR_DIR)/$(TOP).bit
+	$(PYTHON) scripts/pnr_report.py $(PNR_DIR)
 
 # RELEASE RUNS
 # Every seed is placed and routed side by side, and the summary fails unless the committed

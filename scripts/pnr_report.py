@@ -70,14 +70,18 @@ def main():
                    f"slack {slack:6.2f} ns  {verdict}")
 
     # HOLD
-    hold = re.findall(r"(\d+) Hold/min time violations", log[log.rfind("Routing complete"):])
+    # nextpnr prints its count of hold violations only when there are some, so a zero needs
+    # the timing report of the routed design to be present.
+    routed = log[log.rfind("Routing complete"):]
+    if "Max frequency for clock" not in routed:
+        fail("no timing report after routing")
+    hold = re.findall(r"(\d+) Hold/min time violations", routed)
     hold_count = sum(int(value) for value in hold)
     out.append("")
-    out.append(f"Hold and minimum-delay violations reported by nextpnr: {hold_count}")
+    out.append(f"Hold and minimum-delay violations in the routed timing report: {hold_count}")
     met &= hold_count == 0
 
     # CLOCK CROSSINGS
-    routed = log[log.rfind("Routing complete"):]
     crossings = re.findall(r"Info: Max delay (.+?)\s+->\s+(.+?)\s*:\s*([\d.]+) ns", routed)
     out.append("")
     out.append("Routed delay of paths between clocks (not timed by nextpnr)")
