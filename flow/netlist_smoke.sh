@@ -17,11 +17,12 @@ awk '/^module \\\$_TBUF_ / { keep = 1 } keep { print } keep && /^endmodule/ { ke
 
 # BLACK BOXES
 # Every cell type that the netlist instantiates must have a model, or the run fails here.
+# The installed model includes its slice multiplexers from the .vh files beside it.
 for cell in $(grep -oE '^ *[A-Za-z_][A-Za-z0-9_]* +[\\A-Za-z_]' "$synth/netlist.v" | awk '{ print $1 }' | sort -u); do
     case $cell in
         module|input|output|inout|wire|reg|assign|endmodule) continue ;;
     esac
-    if ! grep -qE "^ *module +\\\\?$cell\\b" "$synth/cells.v" sim/primitives/*.v "$synth/netlist.v"; then
+    if ! grep -qE "^ *module +\\\\?$cell\\b" "$synth/cells.v" "$ecp5"/*.vh sim/primitives/*.v "$synth/netlist.v"; then
         echo "netlist_smoke: no model for cell $cell"
         exit 1
     fi
