@@ -79,8 +79,10 @@ pnr: $(SYNTH_DIR)/$(TOP).json constraints-check
 	nextpnr-ecp5 --85k --package CABGA756 --speed $(GRADE) --json $< --lpf $(LPF) --seed $(SEED) \
 	    --placer $(PLACER) --router $(ROUTER) --threads 2 --pre-place flow/receive_regions.py --timing-allow-fail \
 	    --textcfg $(PNR_DIR)/$(TOP).config --report $(PNR_DIR)/report.json \
-	    --write $(PNR_DIR)/routed.json -l $(PNR_DIR)/nextpnr.log $(PNR_EXTRA)
+	    --write $(PNR_DIR)/routed.json --sdf $(PNR_DIR)/$(TOP).sdf -l $(PNR_DIR)/nextpnr.log $(PNR_EXTRA)
 	$(PYTHON) scripts/placement_png.py $(PNR_DIR)/routed.json $(PNR_DIR)/placement.png
+	$(PYTHON) scripts/timing_paths.py $(PNR_DIR)/$(TOP).sdf $(PNR_DIR)/routed.json --clock clk_core \
+	    --period 8.333 > $(PNR_DIR)/core_paths.txt
 	ecppack --compress $(PNR_DIR)/$(TOP).config $(PNR_DIR)/$(TOP).bit
 	$(PYTHON) scripts/pnr_report.py $(PNR_DIR)
 
