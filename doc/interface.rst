@@ -394,7 +394,7 @@ The addresses and bit layouts are those of the register map in the specification
    * - ``COMMIT``
      - bus
      - RW
-     - A write with bit 0 set requests a commit, and bit 1 asks for a prescaler reset with it. A request while ``pending`` reads 1 ends with ``bus_err`` and is dropped. A write with bit 0 clear does nothing. ``pending`` is 1 from the end of the requesting write until 8 crossings after the settings are applied, when the last decision stage has loaded them, which takes at most one orbit and 1.2 µs (about 90 µs) while the core runs. A request written while the core is in reset is accepted and applied at the first crossing after the reset ends.
+     - A write with bit 0 set requests a commit, and bit 1 asks for a prescaler reset with it. A request while ``pending`` reads 1 ends with ``bus_err`` and is dropped. A write with bit 0 clear does nothing. ``pending`` is 1 from the end of the requesting write until 9.5 to 11 crossings after the settings are applied, when the last decision stage has loaded them, which takes at most one orbit and 1.3 µs (about 90 µs) while the core runs. A request written while the core is in reset is accepted and applied at the first crossing after the reset ends.
    * - ``COMMIT_ORBIT``
      - core
      - R, 32-bit

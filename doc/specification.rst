@@ -239,14 +239,14 @@ Output gearing and serializer to first bit                 2              2
 Total                                                      30             30
 ========================================================  =============  =============
 
-The decision path holds five whole crossings in both images. Grade 8 runs it at 120 MHz with 13 ticks of stages and 2 ticks of padding. Grade 7 runs it at 80 MHz, two ticks per crossing, in the same five crossings. On grade 8 the whole path runs on the core clock. On grade 7 the alignment memory, the output buffer and the settings copy are where the 80 MHz path meets the core, and every dual-clock memory keeps its read slot a whole crossing from its write slot. The added conditions and channels of a later release must fit in the same five crossings.
+The decision path holds five whole crossings in both images. Grade 8 runs it at 120 MHz with 13 ticks of stages and 2 ticks of padding. Grade 7 runs it at 80 MHz, two ticks per crossing, in the same five crossings. On grade 8 the whole path runs on the core clock. On grade 7 the alignment memory, the output buffer and the commit apply are where the 80 MHz path meets the core, the stages load the shadow registers directly as on grade 8, and every dual-clock memory keeps its read slot a whole crossing from its write slot. The added conditions and channels of a later release must fit in the same five crossings.
 
 Configuration
 -------------
 
 All settings except ``CONTROL``, ``COMMIT`` and the memory windows are written into shadow registers. A register without a stated reset value resets to 0, so an unused condition compares field 0 with "greater than 0". A commit request (``COMMIT.request``) makes them active together, optionally with a prescaler reset (``COMMIT.prescaler_reset``).
 
-- From the request until the settings are applied, ``COMMIT.pending`` reads 1 and every write to a shadow register or to ``COMMIT.request`` is refused with an error response and changes nothing. The shadow is therefore stable while the core copies it. Each decision stage copies its settings when the commit crossing reaches it, so the core holds ``pending`` for 24 ticks (8 crossings) after the apply, and the bus sees it fall within 3 bus cycles after that. Bus software must allow about 12 crossings (300 ns) from the apply before the next shadow write.
+- From the request until every stage has loaded the settings, ``COMMIT.pending`` reads 1 and every write to a shadow register or to ``COMMIT.request`` is refused with an error response and changes nothing. The shadow is therefore stable while the core copies it. Each decision stage copies its settings when the commit crossing reaches it, so the core releases ``pending`` 25 ticks after the apply, and the bus sees it fall between 9.5 and 11 crossings after the apply. An access in that interval can find ``pending`` either way, so software waits for it to read 0. The testbench cases keep every bus access 12 crossings (300 ns) clear of an apply.
 - The core applies the settings at the first crossing of the next orbit after it sees the request. New source settings apply from capture crossing BC = 0, and new decision settings and the prescaler reset from decision crossing BC = 0. Every earlier crossing uses the old settings.
 - The orbit number of the last applied commit is readable (``COMMIT_ORBIT``).
 - The core sees a request within 1 us of the end of the bus write. A request written within 1 us of the end of an orbit can apply at either of the two following boundaries, and ``COMMIT_ORBIT`` tells which.
@@ -751,7 +751,7 @@ Every net that crosses gets a maximum routed delay, checked on the routed design
    * - Register bus
      - Core
      - Shadow registers, prescaler-reset flag
-     - Quasi-static, frozen from the commit request until ``pending`` falls. The core samples them at least 3 ticks after its synchronizer took the request and at most 19 ticks after the apply, and releases ``pending`` 24 ticks after the apply.
+     - Quasi-static, frozen from the commit request until ``pending`` falls. The core samples them at least 3 ticks after its synchronizer took the request and at most 19 ticks after the apply, and releases ``pending`` 25 ticks after the apply.
      - 8.3 ns
    * - Register bus
      - Core

@@ -10,7 +10,7 @@ BASE_FIELDS = 24
 FIELDS = 40
 INJECTION_DEPTH = 2048
 COMMIT_LEAD = 40
-COMMIT_SETTLE = 9                    # crossings after an apply until pending falls on the bus
+COMMIT_SETTLE = 11                   # crossings after an apply until pending has fallen on the bus
 
 
 # PREPARATION

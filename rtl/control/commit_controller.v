@@ -64,14 +64,16 @@ module commit_controller #(
         .sync_out (request_sync)
     );
 
-    wire waiting = request_sync ^ acknowledge_toggle;
-
     // RELOAD AFTER RESET
     // Every core reset owes one apply of the whole shadow with a prescaler reset, so a
     // relock resumes with the last committed settings and without software.
     reg reload_owed = 1'b1;
     reg [5:0] settle = 6'd0;                   // ticks until the acknowledge
-    reg       acknowledge_next = 1'b0;         // request state taken at the apply
+    reg       served = 1'b0;                   // request state taken at the apply
+
+    // The core compares with served, not with the late acknowledge, so an orbit
+    // start inside the settle window cannot apply the same request twice.
+    wire waiting = request_sync ^ served;
 
     always @(posedge clk_core) begin
         if (reset_core) begin
@@ -80,6 +82,10 @@ module commit_controller #(
             commit_orbit <= 32'd0;
             reload_owed <= 1'b1;
             settle <= 6'd0;
+
+            // The reload redoes any loads that the reset cut short
+            if (settle != 6'd0)
+                acknowledge_toggle <= served;
         end else begin
             commit_apply <= (waiting || reload_owed) && orbit_start_next;
             commit_prescaler_reset <= orbit_start_next
@@ -87,7 +93,7 @@ module commit_controller #(
 
             // A request that arrives after the apply waits for the next boundary
             if (settle == 6'd1)
-                acknowledge_toggle <= acknowledge_next;
+                acknowledge_toggle <= served;
             if (settle != 6'd0)
                 settle <= settle - 6'd1;
 
@@ -95,7 +101,7 @@ module commit_controller #(
             if (commit_apply) begin
                 commit_orbit <= orbit;
                 reload_owed <= 1'b0;
-                acknowledge_next <= request_sync;
+                served <= request_sync;
                 settle <= SETTLE[5:0];
             end
         end

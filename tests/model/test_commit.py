@@ -74,7 +74,9 @@ def test_pending_and_refused_writes():
     assert rig.read_ok(dut, COMMIT) & 1 == 1
     assert dut.write(THRESHOLD_0, 0x0456) is False
     assert dut.write(COMMIT, 1) is False
-    stream.run_to(ORBIT + 10, calo=CALO)
+    stream.run_to(ORBIT + 9, calo=CALO)
+    assert rig.read_ok(dut, COMMIT) & 1 == 1
+    stream.run_to(ORBIT + 12, calo=CALO)
     assert rig.read_ok(dut, COMMIT) & 1 == 0
     rig.write_ok(dut, THRESHOLD_0, 0x0456)
     assert rig.read_ok(dut, THRESHOLD_0) == 0x0456

@@ -198,6 +198,8 @@ def main():
     parser.add_argument('--slices', type=int, default=3)
     parser.add_argument('--seed', type=int, default=1)
     parser.add_argument('--out', required=True)
+    parser.add_argument('--settle', type=int, default=24,
+                        help='ticks the shadow stays frozen after commit_apply')
     args = parser.parse_args()
     rng = random.Random(args.seed)
     n, conditions, channels, ticks_per = args.crossings, args.conditions, args.channels, args.slices
@@ -216,20 +218,24 @@ def main():
             del commits[c]
     commits.setdefault(core_reset + 3, True)
 
-    # Shadow version per tick, never changing within two ticks of a commit
+    # Shadow version per tick, frozen from two ticks before a commit until the settle time after it
     ticks = n * ticks_per
     commit_ticks = [c * ticks_per for c in commits]
+
+    def frozen(t):
+        return any(ct - 2 <= t <= ct + args.settle for ct in commit_ticks)
+
     shadow = []
     current = rng.randrange(len(versions))
     for t in range(ticks):
-        near = any(abs(t - ct) <= 2 for ct in commit_ticks)
-        if not near and rng.random() < 0.05:
+        if not frozen(t) and rng.random() < 0.05:
             current = rng.randrange(len(versions))
         shadow.append(current)
     for ct in commit_ticks:
-        # one change just outside the quiet window, to check the staged copy
-        if ct + 3 < ticks and all(abs(ct + 3 - x) > 2 for x in commit_ticks):
-            shadow[ct + 3] = (shadow[ct] + 1) % len(versions)
+        # one change just after the freeze, which no stage may load
+        late = ct + args.settle + 1
+        if late < ticks and not frozen(late):
+            shadow[late] = (shadow[ct] + 1) % len(versions)
 
     inputs, expected, checked = [], [], []
     active = zero_settings(conditions, channels)
