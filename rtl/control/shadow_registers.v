@@ -209,20 +209,76 @@ module shadow_registers #(
         end
     endgenerate
 
+    // LOCAL WRITE PORTS
+    // The condition and channel registers sit beside their decision stages all
+    // over the die, so each row of conditions and each channel takes the write
+    // one bus cycle late from a register copy of its own. keep stops synthesis
+    // from merging the copies. The readback copy is written on time.
+    wire [CONDITION_ROWS-1:0]    row_store;
+    wire [4*CONDITION_ROWS-1:0]  row_word;
+    wire [16*CONDITION_ROWS-1:0] row_data;
+    wire [CHANNELS-1:0]          channel_store;
+    wire [4*CHANNELS-1:0]        channel_port_word;
+    wire [32*CHANNELS-1:0]       channel_data;
+
+    generate
+        for (index = 0; index < CONDITION_ROWS; index = index + 1) begin : row_port
+            reg        store = 1'b0;
+            reg [3:0]  word = 4'd0;
+            reg [15:0] data = 16'd0;
+
+            (* keep *) always @(posedge bus_clk) begin
+                store <= condition_row_hit[index];
+                word <= address[3:0];
+                data <= write_data[15:0];
+            end
+
+            assign row_store[index] = store;
+            assign row_word[4*index +: 4] = word;
+            assign row_data[16*index +: 16] = data;
+        end
+
+        for (index = 0; index < CHANNELS; index = index + 1) begin : channel_port
+            reg        store = 1'b0;
+            reg [3:0]  word = 4'd0;
+            reg [31:0] data = 32'd0;
+
+            (* keep *) always @(posedge bus_clk) begin
+                store <= channel_hit[index];
+                word <= address[3:0];
+                data <= write_data;
+            end
+
+            assign channel_store[index] = store;
+            assign channel_port_word[4*index +: 4] = word;
+            assign channel_data[32*index +: 32] = data;
+        end
+    endgenerate
+
     // CONDITIONS
     generate
         for (index = 0; index < CONDITIONS; index = index + 1) begin : condition
+            localparam ROW = index / 8;
+            localparam SELECT_INDEX = 2 * (index % 8);
+            localparam THRESHOLD_INDEX = SELECT_INDEX + 1;
+            localparam [3:0] SELECT_WORD = SELECT_INDEX[3:0];
+            localparam [3:0] THRESHOLD_WORD = THRESHOLD_INDEX[3:0];
+
             reg [5:0]  select = 6'd0;
             reg [1:0]  compare = 2'd0;
             reg [15:0] threshold = 16'd0;
 
+            wire        store = row_store[ROW];
+            wire [3:0]  port_word = row_word[4*ROW +: 4];
+            wire [15:0] data = row_data[16*ROW +: 16];
+
             always @(posedge bus_clk) begin
-                if (condition_row_hit[index / 8] && word_hit[2 * (index % 8)]) begin
-                    select <= write_data[5:0];
-                    compare <= write_data[9:8];
+                if (store && port_word == SELECT_WORD) begin
+                    select <= data[5:0];
+                    compare <= data[9:8];
                 end
-                if (condition_row_hit[index / 8] && word_hit[2 * (index % 8) + 1])
-                    threshold <= write_data[15:0];
+                if (store && port_word == THRESHOLD_WORD)
+                    threshold <= data;
             end
 
             assign condition_select[6*index +: 6] = select;
@@ -238,11 +294,15 @@ module shadow_registers #(
             reg [2:0]  control = 3'd0;
             reg [31:0] ratio = 32'd0;
 
+            wire        store = channel_store[index];
+            wire [3:0]  port_word = channel_port_word[4*index +: 4];
+            wire [31:0] data = channel_data[32*index +: 32];
+
             always @(posedge bus_clk) begin
-                if (channel_hit[index] && word_hit[0])
-                    control <= write_data[2:0];
-                if (channel_hit[index] && word_hit[RATIO_BASE])
-                    ratio <= write_data;
+                if (store && port_word == 4'd0)
+                    control <= data[2:0];
+                if (store && port_word == RATIO_LOW_WORD)
+                    ratio <= data;
             end
 
             assign channel_control[3*index +: 3] = control;
@@ -250,15 +310,19 @@ module shadow_registers #(
 
             for (word = 0; word < ENABLE_WORDS; word = word + 1) begin : mask
                 localparam WIDTH = (CONDITIONS - 16 * word < 16) ? CONDITIONS - 16 * word : 16;
+                localparam ENABLE_INDEX = ENABLE_BASE + word;
+                localparam INVERT_INDEX = INVERT_BASE + word;
+                localparam [3:0] ENABLE_WORD = ENABLE_INDEX[3:0];
+                localparam [3:0] INVERT_WORD = INVERT_INDEX[3:0];
 
                 reg [WIDTH-1:0] enable = {WIDTH{1'b0}};
                 reg [WIDTH-1:0] invert = {WIDTH{1'b0}};
 
                 always @(posedge bus_clk) begin
-                    if (channel_hit[index] && word_hit[ENABLE_BASE + word])
-                        enable <= write_data[WIDTH-1:0];
-                    if (channel_hit[index] && word_hit[INVERT_BASE + word])
-                        invert <= write_data[WIDTH-1:0];
+                    if (store && port_word == ENABLE_WORD)
+                        enable <= data[WIDTH-1:0];
+                    if (store && port_word == INVERT_WORD)
+                        invert <= data[WIDTH-1:0];
                 end
 
                 assign channel_enable[CONDITIONS*index + 16*word +: WIDTH] = enable;
