@@ -9,10 +9,10 @@ module ooc_condition_array (
     localparam INPUTS     = 40*16 + 40 + CONDITIONS*(6 + 2 + 16) + 1;
 
     // PHASE
-    reg [SLICES-1:0] tick_ring = 1;
+    reg [1:0] tick_phase = 2'd0;
 
     always @(posedge clk)
-        tick_ring <= {tick_ring[SLICES-2:0], tick_ring[SLICES-1]};
+        tick_phase <= (tick_phase == SLICES - 1) ? 2'd0 : tick_phase + 2'd1;
 
     // INPUTS
     wire [INPUTS-1:0] in;
@@ -25,11 +25,12 @@ module ooc_condition_array (
     condition_array #(
         .CONDITIONS      (CONDITIONS),
         .SLICES          (SLICES),
-        .SLICE_EDGE      (6)
+        .SLICE_EDGE      (6),
+        .COPIES          (8)
     ) unit (
         .clk             (clk),
         .reset           (in[INPUTS-1]),
-        .tick_ring       (tick_ring),
+        .tick_phase      (tick_phase),
         .field_value     (in[0 +: 640]),
         .field_valid     (in[640 +: 40]),
         .select          (in[680 +: CONDITIONS*6]),

@@ -10,7 +10,7 @@ module channel_matrix #(
     input  wire                              reset,
     input  wire [CONDITIONS-1:0]             condition_value,  // held for the crossing
     input  wire [CONDITIONS-1:0]             condition_valid,
-    input  wire [CHANNELS-1:0]               enable,           // staged settings
+    input  wire [CHANNELS-1:0]               enable,           // shadow settings
     input  wire [CHANNELS*CONDITIONS-1:0]    condition_enable,
     input  wire [CHANNELS*CONDITIONS-1:0]    condition_invert,
     input  wire                              settings_early,   // one tick ahead of the load
@@ -52,8 +52,8 @@ module channel_matrix #(
     // ACTIVE SETTINGS
     // The enable and invert bits load when the commit crossing reaches the
     // terms, the channel enable and the any-condition flag one stage later.
-    // The staged enables only change on commit_apply, many ticks before any
-    // stage loads them, so their OR is registered on the way.
+    // The shadow enables stay frozen from before commit_apply until after the
+    // last load, so their OR is registered on the way.
     wire [CHANNELS*CONDITIONS-1:0] active_enable, active_invert;
     wire [CHANNELS-1:0]            active_channel, active_any;
 

@@ -6,7 +6,7 @@ module compound_generator #(
     input  wire           reset,
     input  wire [383:0]   base_value,
     input  wire [23:0]    base_valid,
-    input  wire [14:0]    setting,         // staged: op, select B, select A
+    input  wire [14:0]    setting,         // shadow: op, select B, select A
     input  wire           settings_early,  // one tick ahead of the select load
     output reg  [15:0]    result,
     output reg            result_valid

@@ -8,10 +8,10 @@ module condition_array #(
 ) (
     input  wire                     clk,
     input  wire                     reset,
-    input  wire [SLICES-1:0]        tick_ring,
+    input  wire [1:0]               tick_phase,
     input  wire [FIELDS*16-1:0]     field_value,  // held for the crossing
     input  wire [FIELDS-1:0]        field_valid,
-    input  wire [CONDITIONS*6-1:0]  select,       // staged settings
+    input  wire [CONDITIONS*6-1:0]  select,       // shadow settings
     input  wire [CONDITIONS*2-1:0]  compare,
     input  wire [CONDITIONS*16-1:0] threshold,
     input  wire                     settings_early,
@@ -24,7 +24,6 @@ module condition_array #(
     localparam BLOCK = (CONDITIONS + COPIES - 1) / COPIES;
 
     genvar c, f, i;
-    integer n;
 
     // FIELD SLICES
     wire [FIELDS*SLICES*BUS-1:0] field_slices;
@@ -44,37 +43,47 @@ module condition_array #(
     endgenerate
 
     // SLICE BUS
-    // One slice selection feeds several register copies of the bus, each close
-    // to its block of conditions. keep stops synthesis from merging the copies.
-    (* fsm_encoding = "none" *)
-    reg [1:0]            slice_low;      // slice position counted from the least significant
-    reg [FIELDS*BUS-1:0] bus_next;
-
-    always @(posedge clk) begin : index
-        integer low;
-        for (n = 0; n < SLICES; n = n + 1)
-            if (tick_ring[(SLICE_EDGE + n + SLICES - 2) % SLICES]) begin
-                low = SLICES - 1 - n;
-                slice_low <= low[1:0];
-            end
-    end
-
-    // The slice offset is picked from constants, because a product here is mapped to a DSP block.
-    always @(*) begin : gather
-        integer g, position;
-        for (g = 0; g < FIELDS; g = g + 1) begin
-            bus_next[g*BUS +: BUS] = field_slices[g*SLICES*BUS +: BUS];
-            for (position = 1; position < SLICES; position = position + 1)
-                if ({30'd0, slice_low} == position)
-                    bus_next[g*BUS +: BUS] = field_slices[g*SLICES*BUS + position*BUS +: BUS];
-        end
-    end
-
+    // Every copy of the bus picks its own slices with its own slice counter, so
+    // the only long wires are the field registers that reach all copies. keep
+    // stops synthesis from merging the copies.
     wire [COPIES*FIELDS*BUS-1:0] slice_bus;
+    wire [COPIES*SLICES-1:0]     block_ring;
 
     generate
         for (c = 0; c < COPIES; c = c + 1) begin : copy
+            (* fsm_encoding = "none" *)
+            reg [1:0]            slice_low;  // slice position counted from the least significant
+            reg [SLICES-1:0]     ring;       // one-hot phase of the current tick
+            reg [FIELDS*BUS-1:0] bus_next;
             reg [FIELDS*BUS-1:0] bus;
+
+            (* keep *) always @(posedge clk) begin : phase
+                integer n;
+                for (n = 0; n < SLICES; n = n + 1)
+                    ring[n] <= {30'd0, tick_phase} == (n + SLICES - 1) % SLICES;
+            end
+
+            assign block_ring[c*SLICES +: SLICES] = ring;
+
+            (* keep *) always @(posedge clk) begin : index
+                integer low, n;
+                for (n = 0; n < SLICES; n = n + 1)
+                    if (ring[(SLICE_EDGE + n + SLICES - 2) % SLICES]) begin
+                        low = SLICES - 1 - n;
+                        slice_low <= low[1:0];
+                    end
+            end
+
+            // The slice offset is picked from constants, because a product here is mapped to a DSP block.
+            always @(*) begin : gather
+                integer g, position;
+                for (g = 0; g < FIELDS; g = g + 1) begin
+                    bus_next[g*BUS +: BUS] = field_slices[g*SLICES*BUS +: BUS];
+                    for (position = 1; position < SLICES; position = position + 1)
+                        if ({30'd0, slice_low} == position)
+                            bus_next[g*BUS +: BUS] = field_slices[g*SLICES*BUS + position*BUS +: BUS];
+                end
+            end
 
             (* keep *) always @(posedge clk)
                 bus <= bus_next;
@@ -95,7 +104,7 @@ module condition_array #(
             ) unit (
                 .clk           (clk),
                 .reset         (reset),
-                .tick_ring     (tick_ring),
+                .tick_ring     (block_ring[(i/BLOCK)*SLICES +: SLICES]),
                 .slice_bus     (slice_bus[(i/BLOCK)*FIELDS*BUS +: FIELDS*BUS]),
                 .select        (select[6*i +: 6]),
                 .compare       (compare[2*i +: 2]),

@@ -10,7 +10,7 @@ module condition_unit #(
     input  wire                  reset,
     input  wire [SLICES-1:0]     tick_ring,      // one-hot phase of the current tick
     input  wire [FIELDS*BUS-1:0] slice_bus,      // field f at [f*BUS +: BUS]
-    input  wire [5:0]            select,         // staged settings
+    input  wire [5:0]            select,         // shadow settings
     input  wire [1:0]            compare,
     input  wire [15:0]           threshold,
     input  wire                  settings_early, // one tick ahead of the select load

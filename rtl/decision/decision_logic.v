@@ -5,7 +5,7 @@ module decision_logic #(
     input  wire                clk,
     input  wire                reset,
     input  wire [CHANNELS-1:0] passed,         // held for the crossing
-    input  wire [CHANNELS-1:0] forced,         // staged settings
+    input  wire [CHANNELS-1:0] forced,         // shadow settings
     input  wire [CHANNELS-1:0] timing,
     input  wire                settings_early, // one tick ahead of the flag load
     output reg  [2:0]          decision_bits   // timing, forced, decision

@@ -109,20 +109,26 @@ module decision_path #(
             staged_clear <= prescaler_reset;
 
     // PREPARATION
-    wire [383:0] base_value;
-    wire [23:0]  base_valid;
+    // Four copies of the base fields each feed four compound generators, and copy 0
+    // also feeds the crossbar and the frame record.
+    localparam BASE_COPIES = 4;
+
+    wire [BASE_COPIES*384-1:0] base_copies;
+    wire [BASE_COPIES*24-1:0]  valid_copies;
+    wire [383:0]               base_value = base_copies[383:0];
+    wire [23:0]                base_valid = valid_copies[23:0];
 
     field_preparation #(
         .STAGES         (PREP_STAGES),
-        .COPIES         (1)
+        .COPIES         (BASE_COPIES)
     ) preparation (
         .clk            (clk),
         .calo_payload   (calo_payload),
         .muon_payload   (muon_payload),
         .pileup_payload (pileup_payload),
         .source_valid   (source_valid),
-        .base_value     (base_value),
-        .base_valid     (base_valid)
+        .base_value     (base_copies),
+        .base_valid     (valid_copies)
     );
 
     // COMPOUND FIELDS
@@ -131,12 +137,12 @@ module decision_path #(
 
     compound_fields #(
         .STAGES         (COMPOUND_STAGES),
-        .COPIES         (1)
+        .COPIES         (BASE_COPIES)
     ) compound (
         .clk            (clk),
         .reset          (reset),
-        .base_value     (base_value),
-        .base_valid     (base_valid),
+        .base_value     (base_copies),
+        .base_valid     (valid_copies),
         .settings       (compound_config),
         .settings_early (commit_at[BASE_EDGE-2]),
         .compound_value (compound_value),
@@ -160,11 +166,12 @@ module decision_path #(
         .CONDITIONS      (CONDITIONS),
         .FIELDS          (40),
         .SLICES          (SLICES),
-        .SLICE_EDGE      (SLICE_EDGE)
+        .SLICE_EDGE      (SLICE_EDGE),
+        .COPIES          (8)
     ) conditions (
         .clk             (clk),
         .reset           (reset),
-        .tick_ring       (tick_ring),
+        .tick_phase      (tick_phase),
         .field_value     ({compound_value, base_aligned[383:0]}),
         .field_valid     ({compound_valid, base_aligned[407:384]}),
         .select          (condition_select),

@@ -8,7 +8,7 @@ module prescaler_bank #(
     input  wire                  reset,
     input  wire [SLICES-1:0]     tick_ring,
     input  wire [CHANNELS-1:0]   fired,          // held for the crossing
-    input  wire [CHANNELS*32-1:0] ratio,         // staged settings
+    input  wire [CHANNELS*32-1:0] ratio,         // shadow settings
     input  wire                  clear,          // staged prescaler reset
     input  wire                  settings_early, // one tick ahead of the ratio load
     output reg  [CHANNELS-1:0]   passed

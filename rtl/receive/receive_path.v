@@ -95,6 +95,12 @@ module receive_path (
             wire                    capture_valid;
             wire                    capture_ready;
 
+            // A local reset copy keeps the core reset net off the link logic paths.
+            (* keep *) reg reset_link = 1'b1;
+
+            always @(posedge clk_core)
+                reset_link <= reset_core;
+
             source_deserializer #(.LANES(LANES)) deserializer (
                 .src_clk         (src_clk[s]),
                 .reset_request   (source_reset_request),
@@ -109,7 +115,7 @@ module receive_path (
 
             link_checker #(.LANES(LANES)) link (
                 .clk_core             (clk_core),
-                .reset_core           (reset_core),
+                .reset_core           (reset_link),
                 .tick_phase           (tick_phase),
                 .bunch_count          (bunch_count),
                 .bunch_count_adopted  (bunch_count_adopted),
@@ -135,7 +141,7 @@ module receive_path (
 
             alignment_memory #(.WIDTH(PAYLOAD_BITS)) memory (
                 .clk_core        (clk_core),
-                .reset_core      (reset_core),
+                .reset_core      (reset_link),
                 .tick_phase      (tick_phase),
                 .crossing_index  (crossing_index),
                 .delay           (delay[8*s +: 8]),
