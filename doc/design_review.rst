@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work started, by reading it against the requirements and working concrete cases through it. Each row gives the failing case, its severity, the fix now in the design and the test or run that must show the fix. Rows R15 to R19 come from a second reading of the plan. Later rows review the changes that the specification made to the plan. A covering test marked *not built* or *not run* does not exist yet and stands in the known issues of the README.
+The plan was reviewed before design work started, by reading it against the requirements and working concrete cases through it. Each row gives the failing case, its severity, the fix now in the design and the test or run that must show the fix. Rows R15 to R19 come from a second reading of the plan. Later rows review the changes that the specification made to the plan, and rows R33 to R36 the change that removed the staged settings copy from the decision path. A covering test marked *not built* or *not run* does not exist yet and stands in the known issues of the README.
 
 .. list-table::
    :header-rows: 1
@@ -172,3 +172,23 @@ The plan was reviewed before design work started, by reading it against the requ
      - minor
      - The throttle is high while the PLL is unlocked or the core is in reset. A boundary of 3 acts as 2.
      - Receive path (boundary 3 acts as 2). Throttle is high during core reset. Frame path not built.
+   * - R33
+     - Loading the decision stages straight from the shadow keeps the acknowledge back for 25 ticks after an apply. An adopting bunch-counter reset can start a new orbit inside that window (preset 3563 with the reset arriving at local count 2), and the core then applies the same request again with a second prescaler reset, so every decision after it differs from the model.
+     - serious
+     - The core keeps its own copy of the request taken at the apply and compares with it. Only the acknowledge that the bus sees is delayed.
+     - Control unit testbench case with an adopting reset inside the window, expecting one apply.
+   * - R34
+     - The bus sees ``pending`` fall between 9.5 and 10.7 crossings after the apply, while the documents said 8 and the model 9, so a write 9.2 crossings after the apply is accepted by the model and refused by the unit.
+     - minor
+     - The documents give the 9.5 to 11 crossing interval, in which either outcome is allowed. The model keeps ``pending`` for 11 crossings, and the case generator keeps bus accesses 12 crossings clear of an apply.
+     - Model unit test reading ``pending`` 9 and 12 crossings after an apply. Control unit testbench case at 9 and 12 crossings.
+   * - R35
+     - A core reset within 25 ticks of an apply left ``pending`` high through the whole reset, or through a whole relock after a clock stop, and every shadow write in that time was refused.
+     - minor
+     - A reset inside the window hands the acknowledge over at once. The reload after the reset redoes the loads that the reset cut short.
+     - Control unit testbench case with a core reset two crossings after an apply.
+   * - R36
+     - The grade-7 text still named a settings copy between the 80 MHz path and the core, and the settle check in the decision path counts core ticks against decision ticks.
+     - minor
+     - The specification now says that the grade-7 stages load the shadow directly. The check is to be restated in nanoseconds with the 80 MHz path, and the current 24 ticks leave 87 ns of margin there.
+     - Not built (grade 7).

@@ -12,6 +12,9 @@ module control_block_tb;
     localparam RATIO_BASE   = 2 + 2 * ENABLE_WORDS;
     localparam RATES        = CONDITIONS + CHANNELS;
     localparam LAST_BUNCH   = 3563;
+    localparam real BUS_PERIOD = 30.3;
+    localparam real CROSSING   = 25.0;
+    localparam real CORE_PERIOD = CROSSING / 3;
 
     // CLOCKS
     reg bus_clk = 1'b0;
@@ -245,8 +248,15 @@ module control_block_tb;
         previous_rdy <= bus_rdy;
     end
 
+    // Bus edge on which the last transfer was decided
+    realtime decided_at = 0;
+
+    always @(posedge bus_rdy)
+        decided_at = $realtime;
+
     // CORE MONITORS
     integer apply_count = 0;
+    integer prescaler_resets = 0;
     integer orbit_starts = 0;
     reg [31:0] orbit_at_apply = 32'd0;
     reg        prescaler_at_apply = 1'b0;
@@ -261,6 +271,8 @@ module control_block_tb;
             if (tick_phase != 2'd0)
                 check(1'b0, "commit_apply away from phase 0");
         end
+        if (commit_prescaler_reset)
+            prescaler_resets = prescaler_resets + 1;
         if (commit_prescaler_reset && !commit_apply)
             check(1'b0, "commit_prescaler_reset without commit_apply");
         if (orbit_start) begin
@@ -632,6 +644,29 @@ module control_block_tb;
         end
     endtask
 
+    // A transfer started on return is decided on the last bus edge before the deadline
+    task automatic wait_transfer_slot(input realtime deadline);
+        begin
+            @(posedge bus_clk);
+            while ($realtime + 6 * BUS_PERIOD <= deadline)
+                @(posedge bus_clk);
+        end
+    endtask
+
+    task automatic check_decided(input realtime deadline, input string label);
+        check(decided_at <= deadline && decided_at > deadline - BUS_PERIOD,
+              $sformatf("%s decided at %0t, expected by %0t", label, decided_at, deadline));
+    endtask
+
+    // Requests a commit and returns as the apply tick starts
+    task automatic request_until_apply(input [15:0] request, output realtime apply_start);
+        begin
+            write_ok(16'h0004, request);
+            @(posedge commit_apply);
+            apply_start = $realtime;
+        end
+    endtask
+
     // Commits and waits for the acknowledge
     task automatic commit_and_wait(input bit prescaler_reset, output integer starts_before_apply);
         integer starts_at_request;
@@ -678,7 +713,12 @@ module control_block_tb;
     integer    writes_before;
     integer    applies_before;
     integer    offset;
+    integer    resets_before;
+    integer    starts_before;
     reg [31:0] orbit_seen;
+    reg [31:0] first_orbit;
+    realtime   apply_start;
+    realtime   reset_start;
 
     initial begin
         for (index = 0; index < 256; index = index + 1) begin
@@ -1079,6 +1119,99 @@ module control_block_tb;
         read_expect(16'h000A, 16'd0);
         check(bunch_count_adopted, "re-armed BCR adopted without error");
         $display("bunch counter tests done at %0t", $time);
+
+        // PENDING THROUGH THE SETTLE WINDOW
+        wait_for_bunch(12'd3000);
+        request_until_apply(16'h0001, apply_start);
+        wait_transfer_slot(apply_start + 9 * CROSSING);
+        read_expect(16'h0004, 16'h0001);
+        check_decided(apply_start + 9 * CROSSING, "COMMIT read 9 crossings after the apply");
+
+        wait_for_bunch(12'd3000);
+        request_until_apply(16'h0001, apply_start);
+        wait_transfer_slot(apply_start + 9 * CROSSING);
+        write_refused(16'h000B, 16'h0123);
+        check_decided(apply_start + 9 * CROSSING, "shadow write 9 crossings after the apply");
+
+        wait_for_bunch(12'd3000);
+        request_until_apply(16'h0001, apply_start);
+        wait_transfer_slot(apply_start + 12 * CROSSING);
+        read_expect(16'h0004, 16'h0000);
+        check_decided(apply_start + 12 * CROSSING, "COMMIT read 12 crossings after the apply");
+
+        wait_for_bunch(12'd3000);
+        request_until_apply(16'h0001, apply_start);
+        wait_transfer_slot(apply_start + 12 * CROSSING);
+        write_ok(16'h000B, 16'h0456);
+        model[16'h000B] = 16'h0456;
+        check_decided(apply_start + 12 * CROSSING, "shadow write 12 crossings after the apply");
+        read_expect(16'h000B, 16'h0456);
+        check_shadow_outputs("after the settle window");
+
+        // ORBIT START INSIDE THE SETTLE WINDOW
+        // The BCR is driven after local BC 1, so the re-armed counter adopts it
+        // at BC 2. Preset 3563 wraps the count at once, and a second orbit start
+        // follows the apply by 9 ticks.
+        write_ok(16'h0008, 16'd3563);
+        model[16'h0008] = 16'd3563;
+        wait_for_bunch(12'd3000);
+        write_ok(16'h0002, 16'h0002);
+        applies_before = apply_count;
+        resets_before = prescaler_resets;
+        starts_before = orbit_starts;
+        request_until_apply(16'h0003, apply_start);
+        wait_for_bunch(12'd1);
+        bcr_single = 1'b1;
+        first_orbit = orbit_at_apply;
+        @(posedge orbit_start);
+        check($realtime - apply_start < 25 * CORE_PERIOD, "second orbit start inside the settle window");
+        repeat (40) @(posedge clk_core);
+        check(orbit_starts == starts_before + 2 && orbit == 32'd1 && first_orbit != 32'd1,
+              $sformatf("BCR re-numbered orbit %0d to %0d", first_orbit, orbit));
+        check(apply_count == applies_before + 1, "one commit_apply for one request");
+        check(prescaler_resets == resets_before + 1, "one commit_prescaler_reset for one request");
+        wait_bus_cycles(10);
+        read_expect(16'h0004, 16'h0000);
+        read_expect(16'h0005, first_orbit[15:0]);
+        read_expect(16'h0006, first_orbit[31:16]);
+        read_expect(16'h0007, 16'd0);
+        check_shadow_outputs("after the re-numbered orbit");
+
+        // CORE RESET INSIDE THE SETTLE WINDOW
+        // The COMMIT read starts before the reset, so it is decided about four
+        // bus cycles after the reset begins.
+        wait_for_bunch(12'd3000);
+        request_until_apply(16'h0001, apply_start);
+        fork
+            begin
+                repeat (6) @(posedge clk_core);
+                #1 reset_core = 1'b1;
+                reset_start = $realtime;
+            end
+            begin
+                wait_transfer_slot(apply_start + 2 * CROSSING + 4.5 * BUS_PERIOD);
+                read_expect(16'h0004, 16'h0000);
+            end
+        join
+        check(decided_at > reset_start && decided_at - reset_start <= 4.5 * BUS_PERIOD,
+              $sformatf("COMMIT read %0t after the reset", decided_at - reset_start));
+        write_ok(16'h000B, 16'h0789);
+        model[16'h000B] = 16'h0789;
+        read_expect(16'h000B, 16'h0789);
+
+        // Reload at the first orbit boundary
+        applies_before = apply_count;
+        resets_before = prescaler_resets;
+        release_core_reset();
+        while (apply_count == applies_before)
+            @(posedge clk_core);
+        check(prescaler_resets == resets_before + 1 && orbit_at_apply == 32'd0,
+              "reload with a prescaler reset after the core reset");
+        wait_core_available();
+        read_expect(16'h0004, 16'h0000);
+        read_expect(16'h0005, 16'h0000);
+        check_shadow_outputs("after a core reset in the settle window");
+        $display("settle window tests done at %0t", $time);
 
         $display("longest transfer %0d bus cycles over %0d transfers", longest_transfer, transfers);
         $display("control_block_tb: %0d passed, %0d failed", passed, failed);
