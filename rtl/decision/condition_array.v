@@ -43,7 +43,7 @@ module condition_array #(
     endgenerate
 
     // SLICE BUS
-    // Every copy of the bus picks its own slices with its own slice counter, so
+    // Every copy of the bus picks its own slices with its own slice counters, so
     // the only long wires are the field registers that reach all copies. keep
     // stops synthesis from merging the copies.
     wire [COPIES*FIELDS*BUS-1:0] slice_bus;
@@ -51,11 +51,9 @@ module condition_array #(
 
     generate
         for (c = 0; c < COPIES; c = c + 1) begin : copy
-            (* fsm_encoding = "none" *)
-            reg [1:0]            slice_low;  // slice position counted from the least significant
-            reg [SLICES-1:0]     ring;       // one-hot phase of the current tick
-            reg [FIELDS*BUS-1:0] bus_next;
-            reg [FIELDS*BUS-1:0] bus;
+            reg  [SLICES-1:0]     ring;      // one-hot phase of the current tick
+            wire [FIELDS*BUS-1:0] bus_next;
+            reg  [FIELDS*BUS-1:0] bus;
 
             (* keep *) always @(posedge clk) begin : phase
                 integer n;
@@ -65,24 +63,32 @@ module condition_array #(
 
             assign block_ring[c*SLICES +: SLICES] = ring;
 
-            (* keep *) always @(posedge clk) begin : index
-                integer low, n;
-                for (n = 0; n < SLICES; n = n + 1)
-                    if (ring[(SLICE_EDGE + n + SLICES - 2) % SLICES]) begin
-                        low = SLICES - 1 - n;
-                        slice_low <= low[1:0];
-                    end
-            end
+            // One slice counter per field keeps each counter next to its selectors.
+            // The slice offset is picked from constants, because a product here is
+            // mapped to a DSP block.
+            for (f = 0; f < FIELDS; f = f + 1) begin : field_select
+                (* fsm_encoding = "none" *)
+                reg [1:0]     slice_low; // slice position counted from the least significant
+                reg [BUS-1:0] picked;
 
-            // The slice offset is picked from constants, because a product here is mapped to a DSP block.
-            always @(*) begin : gather
-                integer g, position;
-                for (g = 0; g < FIELDS; g = g + 1) begin
-                    bus_next[g*BUS +: BUS] = field_slices[g*SLICES*BUS +: BUS];
+                (* keep *) always @(posedge clk) begin : index
+                    integer low, n;
+                    for (n = 0; n < SLICES; n = n + 1)
+                        if (ring[(SLICE_EDGE + n + SLICES - 2) % SLICES]) begin
+                            low = SLICES - 1 - n;
+                            slice_low <= low[1:0];
+                        end
+                end
+
+                always @(*) begin : gather
+                    integer position;
+                    picked = field_slices[f*SLICES*BUS +: BUS];
                     for (position = 1; position < SLICES; position = position + 1)
                         if ({30'd0, slice_low} == position)
-                            bus_next[g*BUS +: BUS] = field_slices[g*SLICES*BUS + position*BUS +: BUS];
+                            picked = field_slices[f*SLICES*BUS + position*BUS +: BUS];
                 end
+
+                assign bus_next[f*BUS +: BUS] = picked;
             end
 
             (* keep *) always @(posedge clk)

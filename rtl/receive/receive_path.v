@@ -96,9 +96,9 @@ module receive_path (
             wire                    capture_ready;
 
             // A local reset copy keeps the core reset net off the link logic paths.
-            (* keep *) reg reset_link = 1'b1;
+            reg reset_link = 1'b1;
 
-            always @(posedge clk_core)
+            (* keep *) always @(posedge clk_core)
                 reset_link <= reset_core;
 
             source_deserializer #(.LANES(LANES)) deserializer (
