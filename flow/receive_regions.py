@@ -1,10 +1,12 @@
-# Keeps each source's deserializer next to its pins.
+# Keeps each source's receive logic next to its pins.
 # nextpnr runs this before placement, with ctx bound to the design.
 import re
 
 SOURCES = ["calo", "muon0", "muon1", "muon2", "muon3", "pileup"]
-DEPTH = 16                               # columns inward from the pins
-MARGIN = 6                               # rows beyond the outer pins
+DEPTH = 16                               # columns inward from the pins, deserializer
+MARGIN = 6                               # rows beyond the outer pins, deserializer
+LINK_DEPTH = 36                          # the same for the link checker and alignment memory
+LINK_MARGIN = 12
 GRID_X, GRID_Y = 126, 95
 
 corners = {}
@@ -26,26 +28,36 @@ for name, cell in ctx.cells:
 if sorted(corners) != sorted(SOURCES):
     raise SystemExit("receive_regions: pins missing for %s" % sorted(set(SOURCES) - set(corners)))
 
-constrained = 0
-for index, source in enumerate(SOURCES):
+
+def band(source, depth, margin):
     xs = [x for x, _ in corners[source]]
     ys = [y for _, y in corners[source]]
     if min(xs) == 0:
-        x0, x1 = 1, DEPTH
+        x0, x1 = 1, depth
     elif max(xs) == GRID_X:
-        x0, x1 = GRID_X - DEPTH, GRID_X - 1
+        x0, x1 = GRID_X - depth, GRID_X - 1
     else:
         raise SystemExit("receive_regions: %s is not on a side bank" % source)
-    y0, y1 = max(min(ys) - MARGIN, 1), min(max(ys) + MARGIN, GRID_Y - 1)
-    region = "receive_" + source
-    ctx.createRectangularRegion(region, x0, y0, x1, y1)
-    prefix = "core.receive.source[%d].deserializer." % index
+    return x0, max(min(ys) - margin, 1), x1, min(max(ys) + margin, GRID_Y - 1)
+
+
+def confine(region, box, prefix, types, skip=None):
+    ctx.createRectangularRegion(region, *box)
     count = 0
     for name, cell in ctx.cells:
-        if name.startswith(prefix) and cell.type in ("TRELLIS_COMB", "TRELLIS_FF"):
+        if name.startswith(prefix) and not (skip and name.startswith(skip)) and cell.type in types:
             ctx.constrainCellToRegion(name, region)
             count += 1
     if count == 0:
         raise SystemExit("receive_regions: no cells under " + prefix)
-    print("receive_regions: %s %d cells in X%d..%d Y%d..%d" % (source, count, x0, x1, y0, y1))
-    constrained += count
+    print("receive_regions: %s %d cells in X%d..%d Y%d..%d" % (region, count, box[0], box[2], box[1], box[3]))
+
+
+# The alignment memory needs a block RAM row inside its band, which the rows at
+# Y46 and Y70 give for every source of this pin plan.
+for index, source in enumerate(SOURCES):
+    prefix = "core.receive.source[%d]." % index
+    confine("deserializer_" + source, band(source, DEPTH, MARGIN), prefix + "deserializer.",
+            ("TRELLIS_COMB", "TRELLIS_FF"))
+    confine("link_" + source, band(source, LINK_DEPTH, LINK_MARGIN), prefix,
+            ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD"), skip=prefix + "deserializer.")
