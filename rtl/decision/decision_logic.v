@@ -14,7 +14,7 @@ module decision_logic #(
     reg                reset_local, load_flags;
     reg [CHANNELS-1:0] active_forced, active_timing;
 
-    always @(posedge clk) begin
+    (* keep *) always @(posedge clk) begin
         reset_local <= reset;
         load_flags  <= settings_early;
     end

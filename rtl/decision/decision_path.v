@@ -65,7 +65,8 @@ module decision_path #(
     reg [SLICES-1:0] tick_ring;          // one-hot phase of the current tick
     integer n, s;
 
-    always @(posedge clk)
+    // keep stops synthesis from merging this ring with the crossbar's copies.
+    (* keep *) always @(posedge clk)
         for (n = 0; n < SLICES; n = n + 1)
             tick_ring[n] <= {30'd0, tick_phase} == (n + SLICES - 1) % SLICES;
 

@@ -16,27 +16,25 @@ module prescaler_bank #(
 
     genvar k;
 
-    // UPDATE STROBE
-    // Accumulators move once per crossing, in the first tick of the fired bits.
-    reg update;
-
-    always @(posedge clk)
-        update <= tick_ring[(FIRED_EDGE + SLICES - 1) % SLICES];
-
     // ACCUMULATORS
     // A prescaler reset clears the accumulators in the tick before the commit
     // crossing updates them, which keeps the clear off the adder inputs.
     generate
         for (k = 0; k < CHANNELS; k = k + 1) begin : channel
             reg         reset_local, load_ratio, restart;
+            reg         update;          // first tick of the fired bits
             reg  [31:0] active_ratio;
             reg  [31:0] accumulator;
             wire [33:0] sum = {1'b0, accumulator, 1'b1} + {1'b0, active_ratio, 1'b1};
 
+            // Accumulators move once per crossing. Each channel has its own strobe,
+            // and keep stops synthesis from merging it with a strobe of the same
+            // phase elsewhere in the decision path.
             (* keep *) always @(posedge clk) begin
                 reset_local <= reset;
                 load_ratio  <= settings_early;
                 restart     <= reset | (settings_early & clear);
+                update      <= tick_ring[(FIRED_EDGE + SLICES - 1) % SLICES];
             end
 
             always @(posedge clk)
