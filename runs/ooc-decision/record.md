@@ -38,3 +38,23 @@ decision_path       2   28099   35922   161.71  PASS   1.97   4.22   18  unit.co
 The units meet 160 MHz alone on most seeds. The condition array reaches 182 to 200 MHz with 15,648 LUTs and 9,939 flip-flops, and its worst path stays inside one condition unit. The whole decision path did not meet 160 MHz on the first revision, because the path from the compound generators' operation registers to the replicated slice buses of the crossbar crossed the die in about 6.8 ns of routing. The later revision moved the worst path into a compound generator (4.7 ns of routing, 11 hops) and met 160 MHz on one seed of two.
 
 Not run: the committed revision, the grade-7 variant with two slices, the variant with 88 conditions and 35 channels, and hold and clock-crossing figures, which a single-clock harness does not have.
+
+## Revision of commit `3462982`
+
+We timed the committed RTL of commit `3462982` in the same harnesses (`make -C flow/ooc`, seeds 1 and 2, 160 MHz, static placer). It has the four base-field copies, the eight crossbar bus copies with their own slice counters, and the four channel-matrix input copies. The condition array harness now drives the tick phase instead of the tick ring.
+
+```
+unit             seed    COMB      FF     Fmax   160  logic  route hops  worst path
+channel_unit        1    5657   14246   201.53  PASS   1.31   3.65    6  loader.parallel -> matrix.channel_settings[16].staged_any
+channel_unit        2    5657   14246   215.66  PASS   1.31   3.33    6  loader.parallel -> matrix.channel_settings[21].staged_any
+compound_fields     1    7485    2854   171.29  PASS   1.55   4.29    6  loader.parallel -> unit.generator[15].unit.low_part
+compound_fields     2    7485    2854   169.81  PASS   1.55   4.34    6  loader.parallel -> unit.generator[15].unit.high_part
+condition_array     1   18728   11176   189.93  PASS   1.37   3.90    5  unit.copy[2].bus -> unit.condition[29].unit.selected
+condition_array     2   18728   11176   189.57  PASS   1.37   3.91    6  unit.copy[5].bus -> unit.condition[55].unit.selected
+decision_path       1   30195   30504   154.80  FAIL   1.50   4.96    7  unit.conditions.condition[3].unit.threshold_slice -> unit.conditions.condition[3].unit.value
+decision_path       2   30195   30504   152.51  FAIL   1.62   4.94    6  unit.preparation.sort.slot -> unit.preparation.sort.copy[2].sum_hold
+```
+
+The crossbar, the compound generators and the channel matrix each meet 160 MHz alone on both seeds. The whole decision path reaches 154.8 and 152.5 MHz, which is 27% and 29% above its 120 MHz clock but short of the 160 MHz target. Its worst paths are the final compare inside a condition unit and the muon sort's selection and pair sum, and the later commit `4204816` moved the sort's selection into each output copy. The compound generator harness feeds one copy of the base fields to all 16 generators, which is harder than the four copies of the design.
+
+Not run: seed 3, the revisions after `3462982`, and the two-slice and 88-condition variants.
