@@ -71,16 +71,33 @@ module decision_path #(
             tick_ring[n] <= {30'd0, tick_phase} == (n + SLICES - 1) % SLICES;
 
     // COMMIT TIMING
-    // commit_at[e] is high in tick e of the commit crossing. A stage whose first
-    // register is at edge e gets commit_at[e-2] and loads on a local copy of it.
-    reg [OUTPUT_EDGE:1] commit_flag;
-    wire [OUTPUT_EDGE:0] commit_at = {commit_flag, commit_apply};
+    // A stage whose first register is at edge e gets commit_apply delayed to tick
+    // e-2 and loads on a local copy of it. Each stage has its own delay chain,
+    // so no flag register has to reach stages on both sides of the die.
+    wire [4:0] settings_early;           // compound, conditions, matrix, prescalers, decision
+    genvar u;
 
-    always @(posedge clk)
-        if (reset)
-            commit_flag <= {OUTPUT_EDGE{1'b0}};
-        else
-            commit_flag <= {commit_flag[OUTPUT_EDGE-1:1], commit_apply};
+    generate
+        for (u = 0; u < 5; u = u + 1) begin : commit_chain
+            localparam EDGE = (u == 0) ? BASE_EDGE : (u == 1) ? SLICE_EDGE
+                            : (u == 2) ? CONDITION_EDGE : (u == 3) ? FIRED_EDGE : PASSED_EDGE;
+            localparam DEPTH = EDGE - 2;
+
+            if (DEPTH == 0) begin : direct
+                assign settings_early[u] = commit_apply;
+            end else begin : delayed
+                reg [DEPTH-1:0] delay;
+
+                (* keep *) always @(posedge clk)
+                    if (reset)
+                        delay <= {DEPTH{1'b0}};
+                    else
+                        delay <= {delay, commit_apply};
+
+                assign settings_early[u] = delay[DEPTH-1];
+            end
+        end
+    endgenerate
 
     // SETTINGS
     // The shadow inputs come from the bus clock without synchronizers. Each stage
@@ -145,7 +162,7 @@ module decision_path #(
         .base_value     (base_copies),
         .base_valid     (valid_copies),
         .settings       (compound_config),
-        .settings_early (commit_at[BASE_EDGE-2]),
+        .settings_early (settings_early[0]),
         .compound_value (compound_value),
         .compound_valid (compound_valid)
     );
@@ -178,7 +195,7 @@ module decision_path #(
         .select          (condition_select),
         .compare         (condition_compare),
         .threshold       (condition_threshold),
-        .settings_early  (commit_at[SLICE_EDGE-2]),
+        .settings_early  (settings_early[1]),
         .condition_value (value_now),
         .condition_valid (valid_now)
     );
@@ -199,7 +216,7 @@ module decision_path #(
         .enable           (channel_on),
         .condition_enable (channel_enable),
         .condition_invert (channel_invert),
-        .settings_early   (commit_at[CONDITION_EDGE-2]),
+        .settings_early   (settings_early[2]),
         .fired            (fired_now)
     );
 
@@ -214,7 +231,7 @@ module decision_path #(
         .fired         (fired_now),
         .ratio         (channel_ratio),
         .clear         (staged_clear),
-        .settings_early (commit_at[FIRED_EDGE-2]),
+        .settings_early (settings_early[3]),
         .passed        (passed_now)
     );
 
@@ -226,7 +243,7 @@ module decision_path #(
         .passed        (passed_now),
         .forced        (channel_forced),
         .timing        (channel_timing),
-        .settings_early (commit_at[PASSED_EDGE-2]),
+        .settings_early (settings_early[4]),
         .decision_bits (decision_now)
     );
 

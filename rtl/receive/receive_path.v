@@ -95,11 +95,18 @@ module receive_path (
             wire                    capture_valid;
             wire                    capture_ready;
 
-            // A local reset copy keeps the core reset net off the link logic paths.
-            reg reset_link = 1'b1;
+            // LOCAL COPIES
+            // Local copies of the core reset and the tick phase keep those nets off
+            // the link logic paths. The phase copy registers the next phase, so it
+            // follows tick_phase exactly except in the tick after a phase jump,
+            // and a jump always resets the core.
+            reg       reset_link = 1'b1;
+            reg [1:0] phase_link = 2'd0;
 
-            (* keep *) always @(posedge clk_core)
+            (* keep *) always @(posedge clk_core) begin
                 reset_link <= reset_core;
+                phase_link <= (tick_phase == 2'd2) ? 2'd0 : tick_phase + 2'd1;
+            end
 
             source_deserializer #(.LANES(LANES)) deserializer (
                 .src_clk         (src_clk[s]),
@@ -116,7 +123,7 @@ module receive_path (
             link_checker #(.LANES(LANES)) link (
                 .clk_core             (clk_core),
                 .reset_core           (reset_link),
-                .tick_phase           (tick_phase),
+                .tick_phase           (phase_link),
                 .bunch_count          (bunch_count),
                 .bunch_count_adopted  (bunch_count_adopted),
                 .orbit_start          (orbit_start),
@@ -142,7 +149,7 @@ module receive_path (
             alignment_memory #(.WIDTH(PAYLOAD_BITS)) memory (
                 .clk_core        (clk_core),
                 .reset_core      (reset_link),
-                .tick_phase      (tick_phase),
+                .tick_phase      (phase_link),
                 .crossing_index  (crossing_index),
                 .delay           (delay[8*s +: 8]),
                 .capture         (capture),
