@@ -34,6 +34,9 @@ module muon_sort #(
 
     // RANK DECODE
     wire [63:0] slot_next;               // bit 8r+i: candidate i has rank r
+    reg  [63:0] slot;
+    reg  [63:0] pt_rank;
+    reg  [31:0] position_rank;
 
     generate
         for (i = 0; i < 8; i = i + 1) begin : rank_of
@@ -54,55 +57,52 @@ module muon_sort #(
                 assign slot_next[8*r+i] = rank == r;
             end
         end
+
+        if (STAGES >= 3) begin : rank_register
+            always @(posedge clk) begin
+                slot          <= slot_next;
+                pt_rank       <= pt_order;
+                position_rank <= position_order;
+            end
+        end else begin : rank_direct
+            always @(*) begin
+                slot          = slot_next;
+                pt_rank       = pt_order;
+                position_rank = position_order;
+            end
+        end
     endgenerate
 
     // SELECTION BY RANK
-    // With three stages every output copy registers the ranks itself and picks
-    // its own candidates, so the selection sits next to the generators it feeds.
+    reg [63:0] pick;
+    reg [5:0]  pick_position;
+    integer    k, n;
+
+    always @(*) begin
+        pick          = 64'd0;
+        pick_position = 6'd0;
+        for (k = 0; k < 8; k = k + 1)
+            for (n = 0; n < 8; n = n + 1)
+                if (slot[8*k+n])
+                    pick[8*k +: 8] = pick[8*k +: 8] | pt_rank[8*n +: 8];
+        for (n = 0; n < 8; n = n + 1)
+            if (slot[n])
+                pick_position = pick_position | {n[2:1], position_rank[4*n +: 4]};
+    end
+
+    wire [8:0] pair_sum = {1'b0, pick[7:0]} + {1'b0, pick[15:8]};
     genvar c;
 
     generate
         for (c = 0; c < COPIES; c = c + 1) begin : copy
-            reg [63:0] slot;
-            reg [63:0] pt_rank;
-            reg [31:0] position_rank;
-            reg [63:0] pick;
-            reg [5:0]  pick_position;
             reg [63:0] sorted_hold;
             reg [5:0]  position_hold;
             reg [8:0]  sum_hold;
 
-            if (STAGES >= 3) begin : rank_register
-                (* keep *) always @(posedge clk) begin
-                    slot          <= slot_next;
-                    pt_rank       <= pt_order;
-                    position_rank <= position_order;
-                end
-            end else begin : rank_direct
-                always @(*) begin
-                    slot          = slot_next;
-                    pt_rank       = pt_order;
-                    position_rank = position_order;
-                end
-            end
-
-            always @(*) begin : select
-                integer k, n;
-                pick          = 64'd0;
-                pick_position = 6'd0;
-                for (k = 0; k < 8; k = k + 1)
-                    for (n = 0; n < 8; n = n + 1)
-                        if (slot[8*k+n])
-                            pick[8*k +: 8] = pick[8*k +: 8] | pt_rank[8*n +: 8];
-                for (n = 0; n < 8; n = n + 1)
-                    if (slot[n])
-                        pick_position = pick_position | {n[2:1], position_rank[4*n +: 4]};
-            end
-
             (* keep *) always @(posedge clk) begin
                 sorted_hold   <= pick;
                 position_hold <= pick_position;
-                sum_hold      <= {1'b0, pick[7:0]} + {1'b0, pick[15:8]};
+                sum_hold      <= pair_sum;
             end
 
             assign sorted_pt[64*c +: 64]  = sorted_hold;
