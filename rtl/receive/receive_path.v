@@ -99,13 +99,17 @@ module receive_path (
             // Local copies of the core reset and the tick phase keep those nets off
             // the link logic paths. The phase copy registers the next phase, so it
             // follows tick_phase exactly except in the tick after a phase jump,
-            // and a jump always resets the core.
+            // and a jump always resets the core. The index copy lags by one tick,
+            // which the alignment memory never sees, because it uses the index only
+            // in tick phase 2 and the index moves only at the end of that phase.
             reg       reset_link = 1'b1;
             reg [1:0] phase_link = 2'd0;
+            reg [7:0] index_link = 8'd0;     // crossing_index, one tick late
 
             (* keep *) always @(posedge clk_core) begin
                 reset_link <= reset_core;
                 phase_link <= (tick_phase == 2'd2) ? 2'd0 : tick_phase + 2'd1;
+                index_link <= crossing_index;
             end
 
             source_deserializer #(.LANES(LANES)) deserializer (
@@ -150,7 +154,7 @@ module receive_path (
                 .clk_core        (clk_core),
                 .reset_core      (reset_link),
                 .tick_phase      (phase_link),
-                .crossing_index  (crossing_index),
+                .crossing_index  (index_link),
                 .delay           (delay[8*s +: 8]),
                 .capture         (capture),
                 .capture_payload (capture_payload),

@@ -118,12 +118,30 @@ module source_deserializer #(
             residue = residue ^ share_hold[8*part +: 8];
     end
 
-    always @(posedge src_clk) begin
-        if (word_end)
-            word_hold <= word;
+    // Each lane loads on a registered copy of word_end of its own, taken from the
+    // counter's next state, because one enable for every lane misses 240 MHz on
+    // the eight calorimeter lanes.
+    wire [2:0] cycle_next = reset_source ? 3'd0
+                          : hold_count ? word_cycle
+                          : (word_cycle == 3'd5) ? 3'd0 : word_cycle + 3'd1;
+    wire       end_next = (cycle_next == 3'd5) && !(!reset_source && slip_step && fine_slip);
+
+    generate
+        for (lane = 0; lane < LANES; lane = lane + 1) begin : lane_hold
+            reg lane_end = 1'b0;
+
+            (* keep *) always @(posedge src_clk)
+                lane_end <= end_next;
+
+            always @(posedge src_clk)
+                if (lane_end)
+                    word_hold[12*lane +: 12] <= word[12*lane +: 12];
+        end
+    endgenerate
+
+    always @(posedge src_clk)
         if (share_ready)
             share_hold <= share;
-    end
 
     // HOLDING REGISTERS
     // The toggle names the register just written, which is written again only two words later.
