@@ -55,6 +55,6 @@ decision_path       1   30195   30504   154.80  FAIL   1.50   4.96    7  unit.co
 decision_path       2   30195   30504   152.51  FAIL   1.62   4.94    6  unit.preparation.sort.slot -> unit.preparation.sort.copy[2].sum_hold
 ```
 
-The crossbar, the compound generators and the channel matrix each meet 160 MHz alone on both seeds. The whole decision path reaches 154.8 and 152.5 MHz, which is 27% and 29% above its 120 MHz clock but short of the 160 MHz target. Its worst paths are the final compare inside a condition unit and the muon sort's selection and pair sum, and the later commit `4204816` moved the sort's selection into each output copy. The compound generator harness feeds one copy of the base fields to all 16 generators, which is harder than the four copies of the design.
+The worst-path cell names are cut back to their registers. The crossbar, the compound generators and the channel matrix each meet 160 MHz alone on both seeds. The whole decision path reaches 154.8 and 152.5 MHz, which is 27% and 29% above its 120 MHz clock but short of the 160 MHz target. Its worst paths are the final compare inside a condition unit and the muon sort's selection and pair sum, and the later commit `4204816` moved the sort's selection into each output copy. The compound generator harness feeds one copy of the base fields to all 16 generators, which is harder than the four copies of the design.
 
 Not run: seed 3, the revisions after `3462982`, and the two-slice and 88-condition variants.
