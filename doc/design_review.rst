@@ -16,7 +16,7 @@ The plan was reviewed before design work started, by reading it against the requ
      - Six source groups with 1:4 input gearing need six CLKDIVF dividers. The device has four, two per side, and the right side holds four groups.
      - serious
      - Each group is received with IDDRX1F on its own forwarded clock as a 240 MHz primary clock, with a small deserializer per lane. Only the output gearing uses a CLKDIVF.
-     - Full place and route with all 22 lanes on their pins. Input timing budget of the lanes.
+     - Whole-image place and route with all 22 lanes on their pins, which routed with every source clock above 240 MHz in the run record of the first routed image. Input timing budget of the lanes.
    * - R2
      - Frames written at the slot named by their own bunch ID always pass the bunch-ID check, so a late bunch-counter reset moves the latency by two crossings without an error, and a source that mislabels by one crossing mixes crossings silently.
      - serious
@@ -151,7 +151,7 @@ The plan was reviewed before design work started, by reading it against the requ
      - The crossing-clock phase recovery depends on the pad-to-flop delay against the PLL feedback, which nextpnr does not time.
      - minor
      - The routed delay from the crossing-clock pin to its sample flop must be inside the window stated in the clock crossings table.
-     - Not checked: needs a routed image.
+     - Not checked. The routed pad-to-flop delay is 0.81 ns in the first routed image, but nextpnr does not report the insertion delay of the sample clock that the window is stated against.
    * - R29
      - The relock budget assumes a PLL reset and an oscillator monitor that the RTL does not have, and a crossing clock that stops with LOCK still high goes unnoticed.
      - minor
