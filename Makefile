@@ -11,7 +11,7 @@ ECP5_LIB := $(shell yosys-config --datdir)/ecp5
 
 export TMPDIR := /tmp
 
-.PHONY: all test lint constraints-check flow-test model-test unit-test unit-test-decision synth pack pnr pnr-report \
+.PHONY: all test lint constraints-check flow-test model-test unit-test unit-test-decision synth synth-units pack pnr pnr-report \
         release netlist-smoke mutation-test ooc clean FORCE
 all: test
 
@@ -57,6 +57,13 @@ $(SYNTH_DIR)/$(TOP).json: $(SYNTH_DIR)/inputs.stamp
 	$(PYTHON) scripts/synth_report.py $(SYNTH_DIR)
 
 synth: $(SYNTH_DIR)/$(TOP).json
+
+# Per-unit cell counts from a synthesis without flattening, outside CI.
+synth-units:
+	mkdir -p $(BUILD)/synth_units
+	sed -e 's#{{RTL}}#$(RTL_SRC)#' -e 's#{{OUT}}#$(BUILD)/synth_units#g' -e 's#{{FLOW}}#flow#' \
+	    flow/synth_units.ys > $(BUILD)/synth_units/run.ys
+	yosys -q -l $(BUILD)/synth_units/yosys.log -s $(BUILD)/synth_units/run.ys
 
 # PACKING
 pack: $(SYNTH_DIR)/$(TOP).json constraints-check
