@@ -29,6 +29,22 @@ Hold and minimum-delay violations in the routed timing report: 0
 
 Utilization after packing: 36,146 TRELLIS_COMB (43.2%), 35,196 TRELLIS_FF (42.1%), 10 DP16KD.
 
+Per unit, from the flattened netlist of variant 1 (`scripts/unit_resources.py`, cells attributed by name), beside the estimates of the requirements:
+
+| Unit | LUT4 equivalents | Estimate | Flip-flops |
+|---|---|---|---|
+| 80 condition units and the crossbar bus copies | 16,564 | 17,600 | 8,992 |
+| 16 compound generators | 6,896 | 6,000 | 1,840 |
+| Channel matrix | 4,300 | 3,400 with the decision word | 6,177 |
+| Prescalers | 1,152 | 5,500 with the rate counters | 2,209 |
+| Muon sort and field preparation | 806 | 2,000 | 1,378 |
+| Rest of the decision path | 56 | | 581 |
+| Receive path (six sources) | 3,513 | 5,700 | 3,404 |
+| Shadow registers and readback | 975 | 3,000 with the bus and SDRAM | 9,975 |
+| Register bus, core port, commit, bunch counter | 697 | (in the 3,000 above) | 537 |
+| Output lanes and the rest | 133 | | 103 |
+| Total | 35,092 | | 35,196 |
+
 ## Cause
 
 The core clock now fails on 39 endpoints of 43,025 (`core_paths.txt`):
