@@ -43,7 +43,7 @@ Place and route and the out-of-context runs are outside CI. `build/` may be a li
 
 ## State
 
-Figures below come from commit `c357e0d` unless stated otherwise.
+Figures below come from the commits named in each table.
 
 | Unit | State |
 |---|---|
@@ -59,7 +59,7 @@ Figures below come from commit `c357e0d` unless stated otherwise.
 | Clock-loss monitor on the oscillator and PLL reset | not built |
 | Grade-7 image | not built |
 
-Top-level testbench on the RTL (Verilator):
+Top-level testbench on the RTL (Verilator), commit `bfbf27b`:
 
 | Case | Decisions compared | Mismatches | Latency |
 |---|---|---|---|
@@ -70,38 +70,44 @@ Top-level testbench on the RTL (Verilator):
 | relock (two crossing-clock stops) | 4,798 | 0 | 249,999 ps before and after each relock |
 | netlist_smoke, on the synthesized netlist | 720 | 0 | 250,000 ps |
 
-The 1 ps below 250,000 ps is the rounding of the testbench's 120 MHz grid. A four-state Icarus run of `netlist_smoke` on the RTL shows no unknown level on any output after reset. Every case also checks the CRC of every word, its first-bit time within 500 ps and the register reads listed in the case. Three planted faults (two in the control RTL, one in the constraints) are each caught.
+The 1 ps below 250,000 ps is the rounding of the testbench's 120 MHz grid. A four-state Icarus run of `netlist_smoke` on the RTL shows no unknown level on any output after reset. Every case also checks the CRC of every word, its first-bit time within 500 ps and the register reads listed in the case. Three planted faults (two in the control RTL, one in the constraints) are each caught. The decision path unit testbench (`make unit-test-decision`, outside CI) passed 2,994 crossings in each of its three variants (three slices, two slices, 88 conditions with 35 channels) on commit `bfbf27b`.
 
 Implementation at grade 8:
 
 | Figure | Value | Source |
 |---|---|---|
-| LUT4 equivalents, whole image | 38,640 (35,002 LUT4 and 1,819 CCU2C) | `make synth` |
-| Flip-flops | 38,656, of which 8,852 are shadow registers | `make synth` |
+| LUT4 equivalents, whole image | 35,198 (31,746 LUT4 and 1,726 CCU2C), commit `bfbf27b` | `make synth` |
+| Flip-flops | 35,266, of which 9,975 are shadow registers, commit `bfbf27b` | `make synth`, `scripts/unit_resources.py` |
 | Block RAMs | 10 of 208 | `make synth` |
-| Receive path out of context | core 171 to 184 MHz against 160, sources 251 MHz and up against 240, four seeds | `runs/ooc-receive` |
-| Decision path out of context | 152 and 162 MHz against 160 on a working revision | `runs/ooc-decision` |
-| Whole image | placed but not routed, see the known issues | `runs/full-grade8-seed1` |
+| Whole image, routed | core clock 99.09 MHz against 120 (slack -1.76 ns, 39 of 43,025 endpoints failing), source clocks 236.0 to 348.1 MHz against 240 (calorimeter -0.07 ns), bus clock 66.9 MHz against 33, no hold violation, on seed 1 of commit `8e945d7` | `runs/full-grade8-shared-sort` |
+| Utilization of the routed image | 36,146 TRELLIS_COMB (43.2%), 35,196 TRELLIS_FF (42.1%), 10 DP16KD | `runs/full-grade8-shared-sort` |
+| Decision units out of context | crossbar 189.9 and 189.6 MHz, compound generators 171.3 and 169.8 MHz, channel matrix 201.5 and 215.7 MHz against 160, commit `3462982` | `runs/ooc-decision` |
+| Decision path out of context | 154.8 and 152.5 MHz against 160, commit `3462982` | `runs/ooc-decision` |
+| Receive path out of context | core 171 to 184 MHz against 160, sources 251 MHz and up against 240, four seeds, commit `c357e0d` | `runs/ooc-receive` |
+
+The run records in `runs/` go from the first placement that did not route (`full-grade8-seed1`) through the first routed image at 87.6 MHz (`full-grade8-first-route`), a regression to 74 to 77 MHz from merged strobes (`full-grade8-copies`) and a netlist that did not route on any of seven seeds (`full-grade8-local-strobes`) to the image above.
 
 ## Known issues
 
 Each item gives its reason. Nothing here is waived.
 
-1. **The whole image does not route yet.** Two runs of `make pnr` (seeds 1 and 2, static placer, router2) were stopped after about 80 minutes of routing with 7,900 and 11,600 wires still overused, and the overuse was rising again. The placer's own timing estimate was 69 MHz for the core clock against 120 MHz, and 98 to 218 MHz for the source clocks against 240 MHz. No Fmax, slack or hold figure of the routed image exists. The likely causes, not yet confirmed from a report, are the 240 slice nets of the condition crossbar that each reach 80 conditions, and the 8,400 shadow bits that run from the register block to the staged copies in the decision path. See `runs/full-grade8-seed1/record.md`.
-2. **The decision path does not yet meet 160 MHz out of context on every seed, and the committed revision was not timed.** On working revisions, the condition array, compound generators and channel matrix each met 160 MHz alone on three seeds, and the whole decision path reached 152 and 162 MHz on two seeds of a later revision (`runs/ooc-decision`).
+1. **The whole image does not meet the core clock.** The only routed image of the current design (seed 1 of commit `8e945d7`, `runs/full-grade8-shared-sort`) reaches 99.09 MHz for the core clock against 120 MHz, a slack of -1.76 ns on 39 of 43,025 endpoints, and 236.0 MHz for the calorimeter clock against 240 MHz. The failing paths are the shared crossing index into the alignment memories of the right-hand sources (-1.76 ns), the muon sort's selection into its four output copies (-1.43 ns) and the final compare inside three condition units (-0.76 ns). Commit `bfbf27b` gives each source a local copy of the crossing index and each deserializer lane its own word enable, but none of the twelve seeds of it that we placed routed, so that fix is not shown on a routed image (`runs/full-grade8-unrouted-seeds`). Routing is marginal for this design: one of three seeds of `8e945d7` and none of twelve of `bfbf27b` routed, and the failing seeds stall or diverge at 3,000 to 19,000 overused wires. A low placement wirelength helps but does not decide it, since the routed seed placed with 428k and seed 6 of `bfbf27b` placed with 427k and did not route. The sort selection and the condition compare still need a tick or a placement of their own, and the release runs need a netlist that routes on most seeds.
+2. **The decision path does not meet 160 MHz out of context.** The crossbar, the compound generators and the channel matrix each meet 160 MHz alone on two seeds of commit `3462982` (189.6 to 215.7 MHz), and the whole decision path reaches 154.8 and 152.5 MHz (`runs/ooc-decision`). Later commits were not timed out of context.
 3. **Not built:** injection and spy memories, rate counters, crossing ring and frame builder, derandomizer, SDRAM controller, Ethernet MAC and PHY interface, the clock-loss monitor on the oscillator with the PLL reset, and the two oscillator PLLs. Their ports are at the top level and idle (SDRAM deselected, PHY held in reset). The throttle follows the core reset only. The model covers frames, packets and rate counters.
-4. **Grade 7 is not built or run,** and the 80 MHz decision clock with its tick phase is not designed.
-5. **Release runs not done:** four seeds, 90% line coverage, and the stated rates in full-length Verilator runs.
+4. **Grade 7 is not built or run,** and the 80 MHz decision clock with its tick phase is not designed. The settle check of the decision path counts core ticks and has to be restated for the 80 MHz clock (design review R36).
+5. **Release runs not done:** four seeds meeting timing, 90% line coverage, and the stated rates in full-length Verilator runs.
 6. **The frame path tests are not run** because the frame path is not built. `frames.txt` and `rates.txt` are generated but not compared.
-7. **The settings reload after a core reset samples the shadow registers without the commit freeze.** A shadow write in the same tick as the reload can be loaded half done. Software should not write shadow registers while the core is out of reset and decisions are still invalid.
+7. **The settings reload after a core reset samples the shadow registers without the commit freeze.** The reload does not raise `COMMIT.pending`, so a shadow write in the 25 ticks after the reload apply can be loaded half done by the decision stages. Software should not write shadow registers while the core is out of reset and decisions are still invalid.
 8. **The output word phase rests on an unchecked skew.** The decision output assumes that the divided output clock lags the core clock by no more than about 2 ns at a shared edge. nextpnr does not report clock insertion delays, so this is unproven.
 9. **The 36-bit block RAM read order differs between yosys and nextpnr.** No memory in the design reads 36 bits, so this does not matter now, and it stays out of the design until checked on hardware.
 10. **Data-sheet figures are partly second-hand.** The IDDRX1F rating of 500 Mb/s and the PLL lock time of 15 ms in the input and output timing budget were read in notes that quote the data sheet, and are marked there.
-11. **The crossing-clock phase recovery window is not checked on the routed image.** The routed delay from the crossing-clock pin to its sample flop must stay within the window of the clock crossings table, which needs a routed image.
-12. **The decision path unit testbench runs outside CI** (`make unit-test-decision`), because Icarus takes about seven minutes to elaborate it. It passed 2,994 crossings at three slices on commit `c357e0d`. The two-slice and 88-condition variants were not run on this commit.
+11. **The crossing-clock phase recovery window is not checked.** The routed delay from the crossing-clock pin to its sample flop is 0.81 ns in `runs/full-grade8-first-route`, but the window is stated against the insertion delay of the sample clock, which nextpnr does not report.
+12. **The decision path unit testbench runs outside CI** (`make unit-test-decision`), because Icarus takes about seven minutes to elaborate each of its three variants.
 13. **Lane termination** has no on-die support in this nextpnr, so the board needs external 100 ohm termination on every LVDS input.
 14. **The top-level testbench does not sweep the arrival phase across the window edges.** The cases use offsets of -0.6 to +0.5 ticks, and the receive path unit test covers the window edges.
-15. **Repeated code.** The DP16KD and PDPW16KD simulation models share about 70 lines, and the model's field code and the independent oracle of its unit tests have the same shape by design.
+15. **Repeated code.** The DP16KD and PDPW16KD simulation models share about 70 lines, the model's field code and the independent oracle of its unit tests have the same shape by design, the condition-row and channel write ports of the shadow registers differ only in width, and the settle-window cases of the control unit testbench repeat one request-and-check step.
 16. **The forwarded decision clock is not gated.** The specification says it stops while the crossing PLL is unlocked, and the testbench's PLL model stops its outputs then, but the RTL drives the clock cell with a fixed pattern. Silicon whose PLL keeps running while unlocked would send a running clock with all-zero lanes, which the supervisor still sees as invalid through the lane CRC.
 17. **Commits must be more than five crossings apart,** because the decision path switches each stage when the commit crossing reaches it. One commit per orbit, as the specification allows, meets this.
-18. **The main synthesis does not use the multiplexer cover of the out-of-context flow** (`muxcover` with `flow/ooc/mux_map.v` before `abc9`, see `flow/ooc/Makefile`). With it a 40-to-1 selector bit costs 23 LUT4 instead of 35, so the crossbar in the main image is about 5,800 LUT4 larger than it needs to be.
+18. **`COMMIT.pending` falls at a point that the bus cannot see exactly.** It falls between 9.5 and 11 crossings after the apply, depending on the bus clock phase. The model holds it for 11 crossings and the case generator keeps bus accesses 12 crossings clear of an apply, so an access inside the interval is never compared. The control unit testbench checks 12 crossings with about 0.03 crossings to spare in the worst bus clock phase.
+19. **The placement of the receive path depends on the pin plan.** `flow/receive_regions.py` confines each source's receive logic to a band beside its pins and relies on the block RAM row at Y46 lying inside every band. A new pin plan must keep that, or the script's bands must change with it.
+20. **Our own timing listing is checked only against nextpnr's worst path.** `scripts/timing_paths.py` reproduces nextpnr's worst slack of each routed run (for example -3.08 ns in `runs/full-grade8-first-route`), but its other endpoints have not been compared with another timer.
