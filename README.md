@@ -33,9 +33,10 @@ bash .ci/run
 | `make tb-verilator CASE=name` | top-level testbench on the RTL for `tests/cases/name.json` |
 | `make tb-icarus CASE=name` | four-state run in Icarus |
 | `make synth`, `make pack` | yosys synthesis and nextpnr packing for the device |
+| `make synth-units` | synthesis without flattening, for cell counts per module (outside CI) |
 | `make netlist-smoke` | short case on the synthesized netlist |
 | `make mutation-test` | planted faults of `tests/faults/faults.csv`, each must be caught |
-| `make pnr SEED=n` | full place and route at grade 8, report, placement picture and bitstream |
+| `make pnr SEED=n` | full place and route at grade 8, report, failing core-clock paths, placement picture and bitstream |
 | `make release` | place and route on four seeds side by side with a summary |
 | `make ooc` | out-of-context timing of the decision and receive units |
 
@@ -77,7 +78,7 @@ Implementation at grade 8:
 | Figure | Value | Source |
 |---|---|---|
 | LUT4 equivalents, whole image | 35,198 (31,746 LUT4 and 1,726 CCU2C), commit `bfbf27b` | `make synth` |
-| Flip-flops | 35,266, of which 9,975 are shadow registers, commit `bfbf27b` | `make synth`, `scripts/unit_resources.py` |
+| Flip-flops | 35,266, of which 9,975 are in the shadow registers and their write ports, commit `bfbf27b` | `make synth`, `scripts/unit_resources.py` |
 | Block RAMs | 10 of 208 | `make synth` |
 | Whole image, routed | core clock 99.09 MHz against 120 (slack -1.76 ns, 39 of 43,025 endpoints failing), source clocks 236.0 to 348.1 MHz against 240 (calorimeter -0.07 ns), bus clock 66.9 MHz against 33, no hold violation, on seed 1 of commit `8e945d7` | `runs/full-grade8-shared-sort` |
 | Utilization of the routed image | 36,146 TRELLIS_COMB (43.2%), 35,196 TRELLIS_FF (42.1%), 10 DP16KD | `runs/full-grade8-shared-sort` |
@@ -92,7 +93,7 @@ The run records in `runs/` go from the first placement that did not route (`full
 Each item gives its reason. Nothing here is waived.
 
 1. **The whole image does not meet the core clock.** The only routed image of the current design (seed 1 of commit `8e945d7`, `runs/full-grade8-shared-sort`) reaches 99.09 MHz for the core clock against 120 MHz, a slack of -1.76 ns on 39 of 43,025 endpoints, and 236.0 MHz for the calorimeter clock against 240 MHz. The failing paths are the shared crossing index into the alignment memories of the right-hand sources (-1.76 ns), the muon sort's selection into its four output copies (-1.43 ns) and the final compare inside three condition units (-0.76 ns). Commit `bfbf27b` gives each source a local copy of the crossing index and each deserializer lane its own word enable, but none of the twelve seeds of it that we placed routed, so that fix is not shown on a routed image (`runs/full-grade8-unrouted-seeds`). Routing is marginal for this design: one of three seeds of `8e945d7` and none of twelve of `bfbf27b` routed, and the failing seeds stall or diverge at 3,000 to 19,000 overused wires. A low placement wirelength helps but does not decide it, since the routed seed placed with 428k and seed 6 of `bfbf27b` placed with 427k and did not route. The sort selection and the condition compare still need a tick or a placement of their own, and the release runs need a netlist that routes on most seeds.
-2. **The decision path does not meet 160 MHz out of context.** The crossbar, the compound generators and the channel matrix each meet 160 MHz alone on two seeds of commit `3462982` (189.6 to 215.7 MHz), and the whole decision path reaches 154.8 and 152.5 MHz (`runs/ooc-decision`). Later commits were not timed out of context.
+2. **The decision path does not meet 160 MHz out of context.** The crossbar, the compound generators and the channel matrix each meet 160 MHz alone on two seeds of commit `3462982` (189.6 to 215.7 MHz), and the whole decision path reaches 154.8 and 152.5 MHz (`runs/ooc-decision`). Later commits were not timed out of context, and the receive path was last timed out of context on commit `c357e0d`, before its local reset, phase and index registers.
 3. **Not built:** injection and spy memories, rate counters, crossing ring and frame builder, derandomizer, SDRAM controller, Ethernet MAC and PHY interface, the clock-loss monitor on the oscillator with the PLL reset, and the two oscillator PLLs. Their ports are at the top level and idle (SDRAM deselected, PHY held in reset). The throttle follows the core reset only. The model covers frames, packets and rate counters.
 4. **Grade 7 is not built or run,** and the 80 MHz decision clock with its tick phase is not designed. The settle check of the decision path counts core ticks and has to be restated for the 80 MHz clock (design review R36).
 5. **Release runs not done:** four seeds meeting timing, 90% line coverage, and the stated rates in full-length Verilator runs.
