@@ -14,7 +14,7 @@ This run placed and routed the RTL of commit `bfbf27b`, which adds a local cross
 | 6 | 104.05 MHz | 426,961 | 826,503 | 7,541 | 20, 14,300 |
 | 7 | 68.62 MHz | 506,836 | 841,888 | | 7, 16,869 |
 | 8 | 93.68 MHz | 458,181 | 833,401 | 10,481 | 12, 11,035 |
-| 9 | 89.59 MHz | 439,647 | 827,648 | 5,360 | 20, 3,398 |
+| 9 | 89.59 MHz | 439,647 | 827,648 | 5,360 | 27, 8,245 |
 | 10 | 92.69 MHz | 463,083 | 831,632 | 7,065 | 16, 6,368 |
 | 11 | 99.08 MHz | 456,571 | 833,812 | 8,228 | 17, 10,601 |
 | 12 | 97.15 MHz | 429,503 | 824,288 | 4,277 | 25, 4,530 |
@@ -31,4 +31,4 @@ The routing demand has to come down before the last timing fixes can be shown on
 
 ## Not run
 
-No seed routed, so there is no routed timing, picture or bitstream for commit `bfbf27b`. Seed 9 was still routing, at 3,398 overused wires after 20 iterations, when this record was written.
+No seed routed, so there is no routed timing, picture or bitstream for commit `bfbf27b`. Seed 9 was left to route longest and rose from 3,202 overused wires at iteration 18 to 8,245 at iteration 27.
