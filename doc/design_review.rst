@@ -161,7 +161,7 @@ The plan was reviewed before design work started, by reading it against the requ
      - Events fall on whole ticks, so the capture margin is one tick either way, not one and a half.
      - minor
      - The specification states one tick.
-     - Testbench phase sweep.
+     - Testbench case ``phase_edges`` with sources 0.75 to 0.95 ticks from their nominal phase, passing on the RTL. Phases beyond the window edge are covered by the receive path unit test.
    * - R31
      - With the accept latency at 240 a crossing record lives only 22 crossings after its accept, so a slow frame builder reads an overwritten record during a burst.
      - minor

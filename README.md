@@ -69,6 +69,7 @@ Top-level testbench on the RTL (Verilator), commit `bfbf27b`:
 | errors | 4,173 | 0 | 249,999 ps |
 | core_reset | 3,791 | 0 | 249,999 ps before and after the reset |
 | relock (two crossing-clock stops) | 4,798 | 0 | 249,999 ps before and after each relock |
+| phase_edges (sources 0.75 to 0.95 ticks early or late) | 4,120 | 0 | 257,499 ps for a calorimeter 0.9 ticks early |
 | netlist_smoke, on the synthesized netlist | 720 | 0 | 250,000 ps |
 
 The 1 ps below 250,000 ps is the rounding of the testbench's 120 MHz grid. A four-state Icarus run of `netlist_smoke` on the RTL shows no unknown level on any output after reset. Every case also checks the CRC of every word, its first-bit time within 500 ps and the register reads listed in the case. Three planted faults (two in the control RTL, one in the constraints) are each caught. The decision path unit testbench (`make unit-test-decision`, outside CI) passed 2,994 crossings in each of its three variants (three slices, two slices, 88 conditions with 35 channels) on commit `bfbf27b`.
@@ -105,7 +106,7 @@ Each item gives its reason. Nothing here is waived.
 11. **The crossing-clock phase recovery window is not checked.** The routed delay from the crossing-clock pin to its sample flop is 0.81 ns in `runs/full-grade8-first-route`, but the window is stated against the insertion delay of the sample clock, which nextpnr does not report.
 12. **The decision path unit testbench runs outside CI** (`make unit-test-decision`), because Icarus takes about seven minutes to elaborate each of its three variants.
 13. **Lane termination** has no on-die support in this nextpnr, so the board needs external 100 ohm termination on every LVDS input.
-14. **The top-level testbench does not sweep the arrival phase across the window edges.** The cases use offsets of -0.6 to +0.5 ticks, and the receive path unit test covers the window edges.
+14. **The top-level testbench does not cross the capture window edges.** The `phase_edges` case puts sources up to 0.95 ticks early or late, inside the one-tick window, and the phases stay fixed through a run. A source beyond an edge is covered only by the slipped source of the `errors` case and by the receive path unit test.
 15. **Repeated code.** The DP16KD and PDPW16KD simulation models share about 70 lines, the model's field code and the independent oracle of its unit tests have the same shape by design, the condition-row and channel write ports of the shadow registers differ only in width, and the settle-window cases of the control unit testbench repeat one request-and-check step.
 16. **The forwarded decision clock is not gated.** The specification says it stops while the crossing PLL is unlocked, and the testbench's PLL model stops its outputs then, but the RTL drives the clock cell with a fixed pattern. Silicon whose PLL keeps running while unlocked would send a running clock with all-zero lanes, which the supervisor still sees as invalid through the lane CRC.
 17. **Commits must be more than five crossings apart,** because the decision path switches each stage when the commit crossing reaches it. One commit per orbit, as the specification allows, meets this.
