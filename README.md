@@ -93,7 +93,7 @@ The run records in `runs/` go from the first placement that did not route (`full
 
 Each item gives its reason. Nothing here is waived.
 
-1. **The whole image does not meet the core clock.** The only routed image of the current design (seed 1 of commit `8e945d7`, `runs/full-grade8-shared-sort`) reaches 99.09 MHz for the core clock against 120 MHz, a slack of -1.76 ns on 39 of 43,025 endpoints, and 236.0 MHz for the calorimeter clock against 240 MHz. The failing paths are the shared crossing index into the alignment memories of the right-hand sources (-1.76 ns), the muon sort's selection into its four output copies (-1.43 ns) and the final compare inside three condition units (-0.76 ns). Commit `bfbf27b` gives each source a local copy of the crossing index and each deserializer lane its own word enable, but none of the twelve seeds of it that we placed routed, so that fix is not shown on a routed image (`runs/full-grade8-unrouted-seeds`). Routing is marginal for this design: one of three seeds of `8e945d7` and none of twelve of `bfbf27b` routed, and the failing seeds stall or diverge at 3,000 to 19,000 overused wires. A low placement wirelength helps but does not decide it, since the routed seed placed with 428k and seed 6 of `bfbf27b` placed with 427k and did not route. The sort selection and the condition compare still need a tick or a placement of their own, and the release runs need a netlist that routes on most seeds.
+1. **The whole image does not meet the core clock.** The only routed image of the current design (seed 1 of commit `8e945d7`, `runs/full-grade8-shared-sort`) reaches 99.09 MHz for the core clock against 120 MHz, a slack of -1.76 ns on 39 of 43,025 endpoints, and 236.0 MHz for the calorimeter clock against 240 MHz. The failing paths are the shared crossing index into the alignment memories of the right-hand sources (-1.76 ns), the muon sort's selection into its four output copies (-1.43 ns) and the final compare inside three condition units (-0.76 ns). Commit `bfbf27b` gives each source a local copy of the crossing index and each deserializer lane its own word enable, but none of the fourteen seeds of it that we placed routed, also with the alternative router2 weights on two of them, so that fix is not shown on a routed image (`runs/full-grade8-unrouted-seeds`). Routing is marginal for this design: one of three seeds of `8e945d7` and none of fourteen of `bfbf27b` routed, and the failing seeds stall or diverge at 3,000 to 19,000 overused wires. A low placement wirelength helps but does not decide it, since the routed seed placed with 428k and seed 6 of `bfbf27b` placed with 427k and did not route. The sort selection and the condition compare still need a tick or a placement of their own, and the release runs need a netlist that routes on most seeds.
 2. **The decision path does not meet 160 MHz out of context.** The crossbar, the compound generators and the channel matrix each meet 160 MHz alone on two seeds of commit `3462982` (189.6 to 215.7 MHz), and the whole decision path reaches 154.8 and 152.5 MHz (`runs/ooc-decision`). Later commits were not timed out of context, and the receive path was last timed out of context on commit `c357e0d`, before its local reset, phase and index registers.
 3. **Not built:** injection and spy memories, rate counters, crossing ring and frame builder, derandomizer, SDRAM controller, Ethernet MAC and PHY interface, the clock-loss monitor on the oscillator with the PLL reset, and the two oscillator PLLs. Their ports are at the top level and idle (SDRAM deselected, PHY held in reset). The throttle follows the core reset only. The model covers frames, packets and rate counters.
 4. **Grade 7 is not built or run,** and the 80 MHz decision clock with its tick phase is not designed. The settle check of the decision path counts core ticks and has to be restated for the 80 MHz clock (design review R36).

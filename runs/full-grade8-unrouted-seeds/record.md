@@ -1,6 +1,6 @@
-# Whole image, grade 8, twelve seeds of the localized receive indices
+# Whole image, grade 8, fourteen seeds of the localized receive indices
 
-This run placed and routed the RTL of commit `bfbf27b`, which adds a local crossing index per receive source and a registered word enable per deserializer lane to the routed design of `runs/full-grade8-shared-sort`. We ran `make pnr` on seeds 1 to 12, six at a time, and stopped each seed once its overuse had stopped falling.
+This run placed and routed the RTL of commit `bfbf27b`, which adds a local crossing index per receive source and a registered word enable per deserializer lane to the routed design of `runs/full-grade8-shared-sort`. We ran `make pnr` on seeds 1 to 14, about six at a time, and stopped each seed once its overuse had stopped falling.
 
 ## Figures
 
@@ -21,9 +21,11 @@ This run placed and routed the RTL of commit `bfbf27b`, which adds a local cross
 
 The routed seed of `runs/full-grade8-shared-sort` had 428,336 of wirelength, 823,390 wires in iteration 1 and 2,328 overused wires in iteration 10.
 
+Seeds 13 and 14 stood at 12,279 and 14,163 overused wires after 10 and 8 iterations. We also routed the placements of seeds 6 and 12 again with `--router2-alt-weights`. Seed 6 reached 8,579 overused wires after 24 iterations, against 14,300 after 20 with the default weights, and seed 12 hovered between 4,400 and 4,800 up to iteration 58 without converging.
+
 ## Cause
 
-None of the twelve seeds routed. The two RTL changes add 70 flip-flops and 106 LUTs, so they do not explain the difference by themselves. The design sits at the edge of what router2 can resolve on this device. Of three seeds each, one routed for commit `42be47a`, two for `3462982` and one for `8e945d7`, and a change in placement is enough to lose it. Seed 6 placed with a wirelength below that of the routed seed and still stalled at 14,000 overused wires, so wirelength alone does not predict the outcome.
+None of the fourteen seeds routed. The two RTL changes add 70 flip-flops and 106 LUTs, so they do not explain the difference by themselves. The design sits at the edge of what router2 can resolve on this device. Of three seeds each, one routed for commit `42be47a`, two for `3462982` and one for `8e945d7`, and a change in placement is enough to lose it. Seed 6 placed with a wirelength below that of the routed seed and still stalled at 14,000 overused wires, so wirelength alone does not predict the outcome.
 
 ## Next
 
