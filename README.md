@@ -87,7 +87,7 @@ Implementation at grade 8:
 | Decision path out of context | 154.8 and 152.5 MHz against 160, commit `3462982` | `runs/ooc-decision` |
 | Receive path out of context | core 171 to 184 MHz against 160, sources 251 MHz and up against 240, four seeds, commit `c357e0d` | `runs/ooc-receive` |
 
-The run records in `runs/` go from the first placement that did not route (`full-grade8-seed1`) through the first routed image at 87.6 MHz (`full-grade8-first-route`), a regression to 74 to 77 MHz from merged strobes (`full-grade8-copies`) and a netlist that did not route on any of seven seeds (`full-grade8-local-strobes`) to the image above. The current commit did not route on fourteen seeds (`full-grade8-unrouted-seeds`).
+The run records in `runs/` go from the first placement that did not route (`full-grade8-seed1`) through the first routed image at 87.6 MHz (`full-grade8-first-route`), a regression to 74 to 77 MHz from merged strobes (`full-grade8-copies`) and a netlist that did not route on any of seven seeds (`full-grade8-local-strobes`) to the image above. The RTL of the current commit, unchanged since `bfbf27b`, did not route on fourteen seeds (`full-grade8-unrouted-seeds`).
 
 ## Known issues
 
