@@ -113,4 +113,4 @@ Each item gives its reason. Nothing here is waived.
 18. **`COMMIT.pending` falls at a point that the bus cannot see exactly.** It falls between 9.5 and 11 crossings after the apply, depending on the bus clock phase. The model holds it for 11 crossings and the case generator keeps bus accesses 12 crossings clear of an apply, so an access inside the interval is never compared. The control unit testbench checks 12 crossings with about 0.03 crossings to spare in the worst bus clock phase.
 19. **The placement of the receive path depends on the pin plan.** `flow/receive_regions.py` confines each source's receive logic to a band beside its pins and relies on the block RAM row at Y46 lying inside every band. A new pin plan must keep that, or the script's bands must change with it.
 20. **Our own timing listing is checked only against nextpnr's worst path.** `scripts/timing_paths.py` reproduces nextpnr's worst slack of each routed run (for example -3.08 ns in `runs/full-grade8-first-route`), but its other endpoints have not been compared with another timer.
-21. **CI takes about 27 minutes, above the twenty-minute aim.** The netlist smoke test waits for synthesis (about 7 minutes) and then compiles and runs the gate-level netlist in Verilator (about 19 minutes). The testbench group takes about 18 minutes, most of it the four-state Icarus run, and the other groups under 7 minutes.
+21. **CI takes 27 to 29 minutes, above the twenty-minute aim.** The netlist smoke test waits for synthesis (about 7 minutes) and then compiles and runs the gate-level netlist in Verilator (19 to 22 minutes). The testbench group takes about 18 minutes, most of it the four-state Icarus run, and the other groups under 7 minutes.
