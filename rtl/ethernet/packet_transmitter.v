@@ -77,11 +77,16 @@ module packet_transmitter (
     // ARRIVAL STAMPS AND TIMEOUT
     // Frames become visible one per cycle and each gets the microsecond of its arrival. The
     // frame checked is the oldest one not yet past the timeout, and it reaches that check
-    // no older than the timeout, so its 17-bit age never wraps. The check is registered
-    // with the frame it was made for and counts only while that is still the frame checked,
-    // and a check made before the frame was stamped never counts.
+    // no older than the timeout, so its 17-bit age never wraps. The check takes two cycles:
+    // the stamp and the time are read in the first, the age is compared in the second. It is
+    // registered with the frame it was made for and counts only while that is still the frame
+    // checked, and a check begun before the frame was stamped never counts.
     wire [6:0]  checked = release_pointer + expired;
-    wire [16:0] checked_age = microseconds - arrival[checked[5:0]];
+    reg  [6:0]  read_frame = 7'd0;
+    reg         read_stamped = 1'b0;
+    reg  [16:0] read_arrival = 17'd0;
+    reg  [16:0] read_time = 17'd0;
+    wire [16:0] checked_age = read_time - read_arrival;
     reg  [6:0]  check_frame = 7'd0;
     reg         check_expired = 1'b0;
 
@@ -97,8 +102,12 @@ module packet_transmitter (
             if (available != visible)
                 available <= available + 7'd1;
 
-            check_frame   <= checked;
-            check_expired <= expired != waiting && (timeout == 16'd0 || checked_age > {1'b0, timeout});
+            read_frame    <= checked;
+            read_stamped  <= expired != waiting;
+            read_arrival  <= arrival[checked[5:0]];
+            read_time     <= microseconds;
+            check_frame   <= read_frame;
+            check_expired <= read_stamped && (timeout == 16'd0 || checked_age > {1'b0, timeout});
             if (out_last)
                 expired <= expired > {2'b00, packet_frames} ? expired - {2'b00, packet_frames} : 7'd0;
             else if (expired != waiting && check_expired && check_frame == checked)

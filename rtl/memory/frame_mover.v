@@ -35,24 +35,34 @@ module frame_mover (
 );
 
     // RING POINTERS
-    // The read issue pointer steps when a read starts and the read pointer when its frame is
-    // committed, so a frame still on its way to the packet FIFO is neither read twice nor
-    // counted as free space.
+    // The read issue pointer steps when a read starts, and a frame leaves the ring when its
+    // last beat reaches the packet FIFO, so a frame still on its way there is neither read
+    // twice nor counted as free space. The requests use only counts that step with the
+    // pointers, so that none of them waits on a pointer compare:
+    //   level   frames in the ring, written and not yet through to the packet FIFO
+    //   flight  reads started and not yet through, 0 to 2
+    //   unread  write_pointer - read_issue, and unread_any = unread != 0
     reg [20:0] write_pointer = 21'd0;
-    reg [20:0] read_pointer = 21'd0;
     reg [20:0] read_issue = 21'd0;
+    reg [20:0] level = 21'd0;
+    reg [1:0]  flight = 2'd0;
+    reg [20:0] unread = 21'd0;
+    reg        unread_any = 1'b0;
     reg [1:0]  settle = 2'd0;
 
-    wire read_in_flight = read_issue != read_pointer;
+    wire read_in_flight = flight != 2'd0;
     wire last_beat = read_valid && read_beat == 4'd15;
 
-    assign ring_level = write_pointer - read_pointer;
+    assign ring_level = level;
 
     always @(posedge clk)
         if (reset) begin
             write_pointer <= 21'd0;
-            read_pointer <= 21'd0;
             read_issue <= 21'd0;
+            level <= 21'd0;
+            flight <= 2'd0;
+            unread <= 21'd0;
+            unread_any <= 1'b0;
             packet_fifo_commit <= 1'b0;
             settle <= 2'd0;
         end else if (run) begin
@@ -60,8 +70,13 @@ module frame_mover (
                 write_pointer <= write_pointer + 1'b1;
             if (read_start)
                 read_issue <= read_issue + 1'b1;
-            if (last_beat)
-                read_pointer <= read_pointer + 1'b1;
+            level <= level + {20'd0, write_done} - {20'd0, last_beat};
+            flight <= flight + {1'b0, read_start} - {1'b0, last_beat};
+            unread <= unread + {20'd0, write_done} - {20'd0, read_start};
+            if (write_done && !read_start)
+                unread_any <= 1'b1;
+            else if (read_start && !write_done)
+                unread_any <= unread != 21'd1;
             packet_fifo_commit <= last_beat;
 
             // The derandomizer level and the packet FIFO space take up to three cycles to show
@@ -75,7 +90,7 @@ module frame_mover (
     // REQUESTS
     assign write_request = settle == 2'd0 && derandomizer_level != 8'd0 && !ring_level[20];
     assign write_frame   = write_pointer[19:0];
-    assign read_request  = settle == 2'd0 && read_issue != write_pointer &&
+    assign read_request  = settle == 2'd0 && unread_any &&
                            packet_fifo_space > {6'd0, read_in_flight};
     assign read_frame    = read_issue[19:0];
 

@@ -11,6 +11,8 @@ module crossing_ring (
     input  wire [575:0] record_rows,      // rows 0, 1, 2 from the top
 
     // READ PORT
+    // A row addressed in tick t is on read_data in tick t + 2: the block RAM's own register,
+    // then a fabric register, so nothing in the reader starts at the block RAM's slow output.
     input  wire [9:0]   read_address,     // slot, row
     output reg  [191:0] read_data = 192'd0
 );
@@ -25,8 +27,10 @@ module crossing_ring (
             rows[entry] = 192'd0;
 
     // WRITE REGISTER
-    // Row r is taken in tick phase r and written one tick later. The builder reads row r in
-    // phase r, so a read and a write never meet on one address in the same tick.
+    // Row r is taken in tick phase r and written one tick later, so rows 0, 1 and 2 are
+    // written in phases 1, 2 and 0. The builder addresses row r one tick before phase r
+    // (rows 0, 1 and 2 in phases 2, 0 and 1), so a read and a write in the same tick are
+    // always on different rows.
     reg         write_pending = 1'b0;
     reg [9:0]   write_address = 10'd0;
     reg [191:0] write_row = 192'd0;
@@ -43,13 +47,17 @@ module crossing_ring (
         end
 
     // MEMORY
-    // Only the writes stop in a core reset. The read port and its register keep running, so a
-    // copy that a reset cuts still reads whole rows.
+    // Only the writes stop in a core reset. The read port and its registers keep running, so
+    // a copy that a reset cuts still reads whole rows.
+    reg [191:0] read_word = 192'd0;
+
     always @(posedge clk_core) begin
         if (core_run && write_pending && !reset_core)
             rows[write_address] <= write_row;
-        if (core_run)
-            read_data <= rows[read_address];
+        if (core_run) begin
+            read_word <= rows[read_address];
+            read_data <= read_word;
+        end
     end
 
 endmodule

@@ -200,9 +200,10 @@ module frame_builder #(
         end
 
     // COPY
-    // A frame taken at the end of crossing c reads ring rows 0 to 2 in the three ticks of c,
-    // writes derandomizer row 0 in phase 2 of c and rows 1 and 2 in phases 0 and 1 of c + 1,
-    // and is committed in phase 2 of c + 1.
+    // A frame taken in the phase 2 tick that ends crossing c - 1 addresses ring rows 0 to 2
+    // in that tick and phases 0 and 1 of c, finds them at the ring output in phases 1 and 2
+    // of c and phase 0 of c + 1, writes derandomizer row 0 in phase 2 of c and rows 1 and 2
+    // in phases 0 and 1 of c + 1, and is committed in phase 2 of c + 1.
     reg         copying = 1'b0;
     reg         finishing = 1'b0;
     reg         entry_good = 1'b0;
@@ -235,10 +236,17 @@ module frame_builder #(
             row_hold <= ring_data;
         end
 
-    assign ring_address = {entry_key[23:16], tick_phase};
+    // The ring answers two ticks after its address, so row 0 is addressed in the phase 2 that
+    // takes the entry, from the queue head itself, and rows 1 and 2 in phases 0 and 1.
+    assign ring_address = tick_phase == 2'd2 ? {queue_head[7:0], 2'd0}
+                                             : {entry_key[23:16], tick_phase + 2'd1};
 
     // EMPTY FRAME COUNT
-    wire frame_empty = core_run && tick_phase == 2'd1 && copying
+    // The count steps one tick after the copy finds its frame empty.
+    reg frame_empty = 1'b0;
+
+    always @(posedge clk_core)
+        frame_empty <= core_run && tick_phase == 2'd1 && copying
                        && !(entry_good && ring_data[95:64] == entry_key);
 
     always @(posedge clk_core)
