@@ -91,6 +91,8 @@ PLACER  ?= static
 ROUTER  ?= router1
 PNR_TAG ?=
 PNR_EXTRA ?=
+# 1 keeps the block RAMs of the injection and spy memories on the side of their source's pins
+export SOURCE_MEMORY_BANDS ?= 0
 PNR_ROOT ?= $(BUILD)/pnr
 PNR_DIR = $(PNR_ROOT)/grade$(GRADE)_seed$(SEED)$(PNR_TAG)
 

@@ -1,5 +1,6 @@
 # Keeps each source's deserializer next to its pins.
 # nextpnr runs this before placement, with ctx bound to the design.
+import os
 import re
 
 SOURCES = ["calo", "muon0", "muon1", "muon2", "muon3", "pileup"]
@@ -57,3 +58,15 @@ for index, source in enumerate(SOURCES):
     prefix = "core.receive.source[%d]." % index
     confine("deserializer_" + source, band(source, DEPTH, MARGIN), prefix + "deserializer.",
             ("TRELLIS_COMB", "TRELLIS_FF"))
+
+
+# With SOURCE_MEMORY_BANDS=1 the block RAMs of each source's injection and spy memories stay
+# on the side of its pins, in the three block RAM rows beside the deserializer bands, which
+# leaves the middle of those rows to the crossbar.
+SIDE_BOX = {"left": (1, 40, 45, 88), "right": (80, 40, GRID_X - 1, 88)}
+
+if os.environ.get("SOURCE_MEMORY_BANDS", "0") == "1":
+    for index, source in enumerate(SOURCES):
+        side = "left" if band(source, DEPTH, MARGIN)[0] == 1 else "right"
+        confine("memories_" + source, SIDE_BOX[side], "core.memories.source[%d]." % index,
+                ("DP16KD",))
