@@ -1,6 +1,6 @@
 # Whole image with every unit, grade 8
 
-This run placed and routed the RTL of commit `eb17b48`, the first image with every unit of the requirements, with `make pnr SEED=n` for seeds 1 to 4 side by side (static placer, router1, deserializer bands, `--threads 2` each). The RTL did not change up to commit `9a07762`. Seed 4 routed after 10,900 s of router1 and misses three clocks. Seed 1 was still routing when this record was written, and seeds 2 and 3 were stopped.
+This run placed and routed the RTL of commit `eb17b48`, the first image with every unit of the requirements, with `make pnr SEED=n` for seeds 1 to 4 side by side (static placer, router1, deserializer bands, `--threads 2` each). The RTL did not change up to commit `9a07762`. Seeds 4 and 1 routed after 11,002 s and 11,039 s of router1. Both miss the core and transmit clocks, and seed 4 also the memory clock. Seeds 2 and 3 were stopped.
 
 ## Figures
 
@@ -34,10 +34,10 @@ Routing progress, router1, in arcs still to route of about 237,000:
 
 | Seed | After 2,342 s | After 5,746 s | After 8,080 s | End |
 |---|---|---|---|---|
-| 1 | 108,852 | 43,525 | 23,928 | still routing at the end of the session |
+| 1 | 108,852 | 43,525 | 23,928 | routed after 11,039 s |
 | 2 | 191,160 | 154,092 | 134,468 | stopped at 7,847 s |
 | 3 | 157,534 | 116,409 | 96,562 | stopped at 7,888 s |
-| 4 | 112,174 | 38,424 | 19,482 | routed after about 10,900 s |
+| 4 | 112,174 | 38,424 | 19,482 | routed after 11,002 s |
 
 The image before the readout routed in 1,089 to 1,530 s on every seed. Seeds 2 and 3 were stopped to leave the machine to seeds 1 and 4. Router2 on the placements of seeds 1 and 4 went down from 108,081 overused wires at its first iteration to about 30,000 at iterations 7 to 9, and back up to 48,570 at iteration 14, where it was stopped.
 
@@ -52,7 +52,22 @@ Info: Max frequency for clock   '$glbnet$calo_clk_p$TRELLIS_IO_IN': 305.06 MHz (
 Info: Max frequency for clock      '$glbnet$bus_clk$TRELLIS_IO_IN': 89.55 MHz (PASS at 33.00 MHz)
 ```
 
-The other source clocks route at 317.2 to 361.8 MHz, the output word clock at 758.7 MHz and the sample clock at 839.6 MHz. Hold was not read from this run.
+The other source clocks route at 317.2 to 361.8 MHz, the output word clock at 758.7 MHz and the sample clock at 839.6 MHz.
+
+Routed timing, seed 1 (`scripts/pnr_report.py` summary):
+
+```
+  calo_clk_p                                   280.03 against  240.04, slack   0.59 ns  met
+  clk_core                                      88.64 against  120.00, slack  -2.95 ns  FAILED
+  clk_mem                                      136.13 against  120.00, slack   0.99 ns  met
+  clk_tx                                       104.78 against  125.00, slack  -1.54 ns  FAILED
+  rgmii_rxc                                    187.41 against  125.00, slack   2.66 ns  met
+  bus_clk                                       83.81 against   33.00, slack  18.37 ns  met
+```
+
+The other source clocks of seed 1 route at 322.8 to 356.3 MHz. Both summaries count 0 hold and minimum-delay violations in the routed timing report.
+
+On seed 1, 23 core-clock endpoints fail. Sixteen are the bits of the `FRAMES_EMPTY` counter and one the frame builder's `full` flag, all from the crossing ring's block RAM output (worst -2.95 ns, 4.26 ns of it the block RAM's clock to output). The others are two from the preparation of muon 3 (-0.40 ns), one inside the condition array (-0.21 ns) and two inside the memories of muon 3 (-0.16 ns).
 
 The worst path of each failing clock:
 
