@@ -236,10 +236,22 @@ module frame_builder #(
             row_hold <= ring_data;
         end
 
-    // The ring answers two ticks after its address, so row 0 is addressed in the phase 2 that
-    // takes the entry, from the queue head itself, and rows 1 and 2 in phases 0 and 1.
-    assign ring_address = tick_phase == 2'd2 ? {queue_head[7:0], 2'd0}
-                                             : {entry_key[23:16], tick_phase + 2'd1};
+    // RING ADDRESS
+    // The ring answers two ticks after its address, so rows 0, 1 and 2 are addressed in phase
+    // 2 of the take and phases 0 and 1 after it. The address is registered a tick ahead, so
+    // rows 0 and 1 take their slot from the queue head, which holds the same entry in phases 1
+    // and 2, and row 2 from the entry taken.
+    reg [9:0] ring_read = 10'd0;
+
+    always @(posedge clk_core)
+        if (core_run)
+            case (tick_phase)
+                2'd0:    ring_read <= {entry_key[23:16], 2'd2};
+                2'd1:    ring_read <= {queue_head[7:0], 2'd0};
+                default: ring_read <= {queue_head[7:0], 2'd1};
+            endcase
+
+    assign ring_address = ring_read;
 
     // EMPTY FRAME COUNT
     // The count steps one tick after the copy finds its frame empty.
