@@ -9,7 +9,9 @@ module frame_crc #(
 
     // The CRC is affine in the data, so each bit is a parity over a fixed set of data bits
     // plus the CRC of an all-zero word. Both are worked out at elaboration, which gives a
-    // balanced XOR tree rather than a bit-serial chain.
+    // balanced XOR tree rather than a bit-serial chain. Line coverage is off for the two
+    // functions, which run only at elaboration and could never be counted.
+    // verilator coverage_off
     function [7:0] serial_crc(input [WIDTH-1:0] bits, input [7:0] start);
         integer i;
         begin
@@ -31,6 +33,7 @@ module frame_crc #(
             end
         end
     endfunction
+    // verilator coverage_on
 
     localparam [7:0]         ZERO_WORD_CRC = serial_crc({WIDTH{1'b0}}, INITIAL);
     localparam [8*WIDTH-1:0] MASKS = parity_masks(0);
