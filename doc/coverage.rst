@@ -1,0 +1,83 @@
+Line coverage
+=============
+
+A release needs the testbench to cover at least 90 % of the lines of the RTL. We measure it with Verilator's line coverage on the whole-image testbench, built a second time with ``--coverage-line`` in ``build/tb_coverage``. Toggle coverage stays off, because it slows every case and the release asks only for lines.
+
+``make coverage`` builds that image and the two Verilator unit testbenches with coverage, runs every case four at a time, each into its own data file, merges the files with ``verilator_coverage --write`` and hands the merged file to ``scripts/coverage_report.py``. A case or unit testbench that fails leaves no data file, the report still runs on the others, and the target then fails. The run stays outside CI because it rebuilds the image. From an empty folder it takes about five minutes, of which the image build is two and a half.
+
+Sources of the data
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Testbench
+     - Files it adds to
+   * - Top-level testbench, the 14 CI cases and ``settings_readback``
+     - Every file of ``rtl/files.f``
+   * - Rate counter unit testbench
+     - ``rtl/rates/rate_counters.v``
+   * - Memory domain unit testbench, short steps as in ``make unit-test``
+     - ``rtl/memory/memory_domain.v``, ``sdram_controller.v``, ``frame_mover.v``, ``rtl/control/quasi_static_crossing.v``, ``synchronizer.v``
+
+The other unit testbenches run in Icarus, which writes no coverage, so they do not count. The full SDRAM ring of the memory domain testbench (50 million cycles) is left out for its run time.
+
+How a line is counted
+---------------------
+
+Verilator places a coverage point on each of these constructs, and the point counts the times its statements ran.
+
+- Every ``always`` and ``initial`` block, function, task and loop body. A declaration with an initial value (``reg x = 1'b0``) becomes an initial statement and gets a point that counts once at time zero.
+- Each branch of an ``if``. An ``if`` without ``else`` also gets a point for the branch not written, which holds no lines.
+- Each ``else if`` and each case item, ``default`` included where it is written. A missing ``default`` gets no point.
+- Each arm of a ``?:`` on the right of an assignment, in a block or in a continuous assignment.
+
+A point carries its own line and the lines of the statements directly inside it. Statements inside a nested branch belong to the point of that branch. Continuous assignments without ``?:``, instances, declarations without a value and ``generate`` structure get no point, and a block that holds ``$stop`` gets none either.
+
+The report counts a line of an RTL file as coverable when at least one point carries it, and as covered when at least one of those points has a count above zero in any instance of the module. This is what ``verilator_coverage --write-info`` gives as the lcov line count, and the report matches it. ``verilator_coverage --annotate`` is stricter: it flags a line when any one point on it, in any instance, stays under ``--annotate-min`` (10 unless given). Under the stricter rule with a threshold of 1, the result below drops from 99.4 % to 98.1 %.
+
+The total is the sum of covered lines over the sum of coverable lines of every file in ``rtl/files.f``. Files of ``tb/``, ``sim/primitives/`` and the unit testbenches are not counted.
+
+Exclusions
+----------
+
+- The two CRC functions of ``rtl/receive/frame_crc.v`` sit between ``verilator coverage_off`` and ``coverage_on``. They compute the parity masks of local parameters at elaboration and never run in simulation, so their 15 lines could never count.
+- ``oscillator_clocks.v``, ``compound_fields.v``, ``slice_layout.v``, ``ethernet_port.v`` and ``frame_crc.v`` hold no point at all. They are named in ``COVERAGE_NO_POINTS`` of ``mk/coverage.mk``, and the report fails if one of them gains points or if any other file has none.
+
+The RTL has no simulation-only code. Its ``initial`` blocks fill block RAMs with their power-up contents, which synthesis keeps, so they are counted and are always covered. Nothing else is excluded.
+
+Failures of the report
+----------------------
+
+The report exits with 1 when the total is under the target, when a file of ``rtl/files.f`` outside the no-point list has no data, when a file of that list has data, when a line of the merged file does not parse (bad header, point without a file or line, a bad line range) and when the input is missing or holds no line points. The flow tests in ``tests/flow/test_coverage_report.py`` feed it each of these.
+
+Result
+------
+
+On the RTL of this branch the total is 2,339 of 2,354 lines (99.4 %). The 14 CI cases alone give 2,322 lines (98.6 %), the unit testbenches add 2 lines of the memory domain, and ``settings_readback`` adds 15. That case writes ``DEAD_TIMEOUT``, ``THROTTLE_HIGH``, ``THROTTLE_LOW`` and non-zero ``SRC_DELAY`` values at bring-up, reads back ``VERSION``, ``ORBIT``, ``DERANDOMIZER_LEVEL`` and both halves of a ``CHAN_RATIO``, and rearms the bunch counter before a correct bunch-counter reset, after which ``RATE_WINDOW_NUMBER`` must read 0. Every decision and frame is compared with the model.
+
+The 15 lines still uncovered need these behaviours.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Lines
+     - What reaches them
+   * - ``register_bus.v`` 324-325
+     - A core register access that gets no answer within 48 bus cycles. Every unit of the image answers, so only a core clock that stops in mid-access would reach it, and the generator starts the accesses of a clock stop 40 crossings after it, when the bus side already refuses them.
+   * - ``register_bus.v`` 335-336, ``shadow_registers.v`` 170 and 354
+     - Defaults of a state machine and of two write decoders. The bus writes only mapped addresses, so no access reaches them.
+   * - ``memory_domain.v`` 155-156
+     - The SDRAM watermark releasing at 983,040 frames after it reached 1,047,552. Only the full-ring run of ``make unit-test-memory-full`` fills the SDRAM.
+   * - ``serializer_aligner.v`` 54-55
+     - The sampled output divider phase changing while the aligner counts agreeing samples. The testbench's CLKDIVF model holds its phase between locks.
+   * - ``crossing_clock.v`` 118
+     - Seven ticks without a crossing marker while the core clock runs. The testbench's PLL model drops LOCK 2.5 to 3.5 reference periods after the crossing clock stops, and in no case does the gap count reach 6 before that. Why was not traced.
+   * - ``commit_controller.v`` 101
+     - A core reset within 25 ticks of a commit apply, which cuts the loads short. The generator keeps a core reset 12 crossings clear of an apply.
+   * - ``pause_receiver.v`` 114 and 122
+     - A received frame with a byte other than 0x55 before its SFD, and a receive error inside a frame. The PHY model sends only clean PAUSE and other frames.
+   * - ``frame_builder.v`` 256
+     - An accept whose crossing record is missing, which gives an empty frame and counts in ``FRAMES_EMPTY``. The generator allows no accept from a core reset until the bring-up after it has ended, so no case makes an empty frame.
