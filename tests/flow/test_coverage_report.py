@@ -134,3 +134,10 @@ def test_empty_input_fails(tmp_path):
     result = run(tmp_path)
     assert result.returncode == 1
     assert "no line coverage points" in result.stdout
+
+
+def test_named_file_outside_list_fails(tmp_path):
+    write_inputs(tmp_path, good_points())
+    result = run(tmp_path, "--no-points", "rtl/gone.v")
+    assert result.returncode == 1
+    assert "rtl/gone.v is given as holding no points but is not in" in result.stdout
