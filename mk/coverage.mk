@@ -1,7 +1,5 @@
 # LINE COVERAGE
-# Outside CI. The top-level testbench is built once more with line coverage in a folder of
-# its own, every CI case writes its own data file, and two Verilator unit testbenches add
-# theirs. The report fails under COVERAGE_TARGET percent of the lines of rtl/files.f.
+# Outside CI, because the image is built once more with coverage in a folder of its own.
 COVERAGE_DIR := build/tb_coverage
 COVERAGE_DATA := $(COVERAGE_DIR)/data
 COVERAGE_BIN := $(COVERAGE_DIR)/verilator/Vtb_l0du
