@@ -70,7 +70,7 @@ The 15 lines still uncovered need these behaviours.
    * - ``register_bus.v`` 335-336, ``shadow_registers.v`` 170 and 354
      - Defaults of a state machine and of two write decoders. The bus writes only mapped addresses, so no access reaches them.
    * - ``memory_domain.v`` 155-156
-     - The SDRAM watermark releasing at 983,040 frames after it reached 1,047,552. Only the full-ring run of ``make unit-test-memory-full`` fills the SDRAM.
+     - The SDRAM level reaching the throttle watermark of 1,047,552 frames. Only the full-ring run of ``make unit-test-memory-full`` fills the SDRAM that far.
    * - ``serializer_aligner.v`` 54-55
      - The sampled output divider phase changing while the aligner counts agreeing samples. The testbench's CLKDIVF model holds its phase between locks.
    * - ``crossing_clock.v`` 118
