@@ -33,7 +33,7 @@ Verilator places a coverage point on each of these constructs, and the point cou
 - Each ``else if`` and each case item, ``default`` included where it is written. A missing ``default`` gets no point.
 - Each arm of a ``?:`` on the right of an assignment, in a block or in a continuous assignment.
 
-A point carries its own line and the lines of the statements directly inside it. Statements inside a nested branch belong to the point of that branch. The line of an ``if`` with two branches therefore counts when either branch ran, but the first ``if`` of an ``else if`` chain counts only with its own branch. Continuous assignments without ``?:``, instances, declarations without a value and ``generate`` structure get no point, and a block that holds ``$stop`` gets none either.
+A point carries its own line and the lines of the statements directly inside it. Statements inside a nested branch belong to the point of that branch. The line of a lone ``if`` therefore counts whenever its condition was evaluated, but the line of an ``if`` that starts an ``else if`` chain counts only when its own branch ran. Continuous assignments without ``?:``, instances, declarations without a value and ``generate`` structure get no point, and a block that holds ``$stop`` gets none either.
 
 The report counts a line of an RTL file as coverable when at least one point carries it, and as covered when at least one of those points has a count above zero in any instance of the module. This is what ``verilator_coverage --write-info`` gives as the lcov line count, and the report matches it. ``verilator_coverage --annotate`` is stricter: it flags a line when any one point on it, in any instance, stays under ``--annotate-min`` (10 unless given). Under the stricter rule with a threshold of 1, the result below drops from 99.4 % to 98.1 %.
 
