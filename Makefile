@@ -154,7 +154,7 @@ clean:
 
 FORCE:
 
-include mk/primitives.mk mk/tb.mk
+include mk/primitives.mk mk/tb.mk mk/coverage.mk
 
 # FULL-LENGTH READOUT RUNS
 # Outside CI. The image is built with the 200 us SDRAM power-up wait in a folder of its own.

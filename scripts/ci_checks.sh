@@ -18,7 +18,7 @@ run() {
 }
 
 testbench_cases="smoke errors commit_midrun core_reset relock phase_edges window_drift memories rate_windows
-    reload_freeze readout_burst readout_pause readout_resets clock_stop_burst"
+    reload_freeze readout_burst readout_pause readout_resets clock_stop_burst settings_readback"
 
 # The cases share one Verilator build and then run four at a time.
 testbench_group() {
