@@ -122,27 +122,41 @@ module rate_counters #(
     wire [SLOTS-1:0] take  = visit_ring & ~residue_pending;
     wire [SLOTS-1:0] clear = take | {SLOTS{close_tick | adoption_tick}};
 
+    // Both flags of the slot visited next are taken one tick ahead, so neither the block
+    // RAM address nor the visit selectors wait on a 64-to-1 selection by the slot number.
+    // A visit changes only the flags of its own slot, so the next slot's flags are final.
+    reg        rest_now = 1'b0;
+    reg        stale_now = 1'b1;
+    wire [5:0] slot_next = slot + 6'd1;
+
     always @(posedge clk) begin
         if (reset) begin
             residue_pending <= {SLOTS{1'b0}};
             stale           <= {SLOTS{1'b1}};
             active_bank     <= 1'b0;
+            rest_now        <= 1'b0;
+            stale_now       <= 1'b1;
         end else if (close_tick) begin
             residue_pending <= {SLOTS{1'b1}};
             stale           <= {SLOTS{1'b1}};
             active_bank     <= !active_bank;
+            rest_now        <= 1'b1;
+            stale_now       <= 1'b1;
         end else begin
             residue_pending <= residue_pending & ~visit_ring;
             stale           <= adoption_tick ? {SLOTS{1'b1}} : stale & ~take;
+            rest_now        <= residue_pending[slot_next];
+            stale_now       <= adoption_tick || stale[slot_next];
         end
     end
 
     // LIVE COUNTS AND RESIDUES
     // A live count is at most 43, reached when a close leaves it unswept for two sweeps. A
-    // residue holds what one sweep gathered, at most 22. A visit takes the count with the
-    // step of its own tick.
+    // residue holds what one sweep gathered, at most 22. A visit takes the count and the
+    // step of its own tick apart, and they are added in the tick after.
     wire [LANES*SLOTS*LIVE_BITS-1:0] lane_live;
     wire [LANES*SLOTS*REST_BITS-1:0] lane_rest;
+    wire [LANES*SLOTS-1:0]           lane_hit;
 
     genvar i;
     generate
@@ -169,11 +183,13 @@ module rate_counters #(
                     else if (close_tick)
                         rest <= live[REST_BITS-1:0];
 
-                assign lane_live[i*LIVE_BITS +: LIVE_BITS] = live_next;
+                assign lane_live[i*LIVE_BITS +: LIVE_BITS] = live;
                 assign lane_rest[i*REST_BITS +: REST_BITS] = rest;
+                assign lane_hit[i] = hits[ID];
             end else begin : unused
                 assign lane_live[i*LIVE_BITS +: LIVE_BITS] = {LIVE_BITS{1'b0}};
                 assign lane_rest[i*REST_BITS +: REST_BITS] = {REST_BITS{1'b0}};
+                assign lane_hit[i] = 1'b0;
             end
         end
     endgenerate
@@ -204,6 +220,7 @@ module rate_counters #(
     reg                       visit_loaded = 1'b0;
     reg [6:0]                 visit_address = 7'd0;
     reg [LANES*LIVE_BITS-1:0] visit_value = {LANES*LIVE_BITS{1'b0}};
+    reg [LANES-1:0]           visit_step = {LANES{1'b0}};
     reg                       sum_valid = 1'b0;
     reg                       sum_load = 1'b0;
     reg                       sum_read = 1'b0;
@@ -213,7 +230,6 @@ module rate_counters #(
     reg [WORD-1:0]            total_hold = {WORD{1'b0}};
 
     wire       reading = bus_slot && read_waiting;
-    wire       rest_now = residue_pending[slot];
     wire       bank_now = reading ? read_bank : (rest_now ? !active_bank : active_bank);
     wire [6:0] read_address = {bank_now, reading ? read_slot : slot};
 
@@ -229,13 +245,12 @@ module rate_counters #(
             sum_valid   <= visit_valid;
             sum_read    <= visit_read;
         end
-        visit_load    <= stale[slot] && !rest_now;
+        visit_load    <= stale_now && !rest_now;
         visit_loaded  <= loaded;
         visit_address <= read_address;
         sum_load      <= visit_load;
         sum_loaded    <= visit_loaded;
         sum_address   <= visit_address;
-        sum_value     <= visit_value;
     end
 
     // LANES
@@ -247,13 +262,18 @@ module rate_counters #(
         for (l = 0; l < LANES; l = l + 1) begin : lane
             wire [SLOTS*LIVE_BITS-1:0] live = lane_live[l*SLOTS*LIVE_BITS +: SLOTS*LIVE_BITS];
             wire [SLOTS*REST_BITS-1:0] rest = lane_rest[l*SLOTS*REST_BITS +: SLOTS*REST_BITS];
+            wire [SLOTS-1:0]           hit = lane_hit[l*SLOTS +: SLOTS];
             wire [31:0]                total = (sum_load ? 32'd0 : total_hold[32*l +: 32])
                 + {{(32-LIVE_BITS){1'b0}}, sum_value[l*LIVE_BITS +: LIVE_BITS]};
 
-            always @(posedge clk)
+            always @(posedge clk) begin
                 visit_value[l*LIVE_BITS +: LIVE_BITS] <= rest_now
                     ? {{(LIVE_BITS-REST_BITS){1'b0}}, rest[slot*REST_BITS +: REST_BITS]}
                     : live[slot*LIVE_BITS +: LIVE_BITS];
+                visit_step[l] <= !rest_now && count_tick && hit[slot];
+                sum_value[l*LIVE_BITS +: LIVE_BITS] <= visit_value[l*LIVE_BITS +: LIVE_BITS]
+                    + {{(LIVE_BITS-1){1'b0}}, visit_step[l]};
+            end
 
             for (h = 0; h < 2; h = h + 1) begin : half
                 (* ram_style = "block", no_rw_check *)
