@@ -1,0 +1,97 @@
+# Readout units out of context
+
+We placed and routed the readout units alone on the LFE5U-85F grade 8 (CABGA756), each in a registered harness with few pins, with `flow/ooc_readout/run.sh 1 2 3` (nextpnr-ecp5 0.11.1, static placer, router1, four runs at a time). Every unit input comes from a shift register loaded from one pin per clock, and every output goes through a register and an XOR tree to one pin per clock. The SDRAM pins of the memory domain and the RGMII and management pins of the Ethernet port keep their sites and I/O types from the board constraints, so their registered I/O cells are placed and timed as in the image. Each clock enters on a pin and is constrained a third above its own rate: 160 MHz for the core and memory clocks, 167 MHz for clk_tx and rgmii_rxc.
+
+The RTL is that of commit `57835da` (ring output, transmit timeout check and memory request counts registered), and for the rate counters also that of commit `97b6078`. Synthesis uses the selector cover and LUT mapping of the whole image. Before placement, run.sh compares each unit's cells in the harness netlist with the same unit in the whole-image netlist, and stops if the harness keeps less than 90% of its LUTs or flip-flops or a different number of block RAMs or I/O registers.
+
+| Unit | Harness LUT4 eq. | Harness FF | Harness BRAM | Image LUT4 eq. | Image FF | Image BRAM | I/O registers (both) |
+|---|---|---|---|---|---|---|---|
+| Frame builder, crossing ring, derandomizer | 975 | 1,371 | 18 | 954 | 1,364 | 18 | 0 |
+| Memory domain | 697 | 384 | 0 | 602 | 382 | 0 | 89 |
+| Ethernet port | 1,625 | 1,547 | 2 | 1,585 | 1,541 | 2 | 11 |
+| Rate counters (`97b6078`) | 2,371 | 1,784 | 4 | 2,293 | 1,780 | 4 | 0 |
+| Source memories, memory window | 532 | 833 | 59 | 541 | 817 | 59 | 0 |
+
+The image figures are from `make synth` of commit `97b6078` with `scripts/unit_resources.py`. The two differ by up to 16% (memory domain LUTs), mostly because the image ties some settings to constants that the harness loads from its shift register.
+
+## Results
+
+Three units meet their targets on every seed: the memory domain, the source memories and, after commit `97b6078`, the rate counters. The core clock of the readout and the transmit clock of the Ethernet port miss.
+
+Frame builder and derandomizer (two clocks):
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|
+| clk_core | 160 MHz | 137.25 | 129.40 | 129.38 |
+| clk_mem | 160 MHz | 190.59 | 190.01 | 188.79 |
+
+Memory domain:
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|
+| clk_mem | 160 MHz | 191.35 | 183.39 | 194.06 |
+
+Ethernet port:
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|
+| clk_mem | 160 MHz | 232.23 | 210.84 | 213.27 |
+| clk_tx | 167 MHz | 134.66 | 134.17 | 129.02 |
+| rgmii_rxc | 167 MHz | 197.08 | 218.44 | 200.64 |
+
+Rate counters:
+
+| Revision | Target | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|
+| `57835da` | 160 MHz | 144.11 | 141.88 | 137.84 |
+| `97b6078` | 160 MHz | 162.02 | 171.91 | 174.95 |
+
+Source memories and memory window:
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|
+| core | 160 MHz | 182.08 | 175.59 | 175.72 |
+
+Worst routed path per clock (logic and routing in ns, from the nextpnr critical path report; cell names cut back to their register or memory):
+
+| Unit, clock | Seeds | From | To | Logic | Routing |
+|---|---|---|---|---|---|
+| Readout, clk_core | 1, 3 | `frames.queue` (block RAM output) | `frames.entry_good` | 4.98 | 2.30 to 2.75 |
+| Readout, clk_core | 2 | `frames.queue` (block RAM output) | `frames.ring.rows` (address) | 4.45 | 3.28 |
+| Readout, clk_mem | all | `derandomizer.rows` (block RAM output) | `derandomizer.read_data` | 4.26 | 0.98 to 1.03 |
+| Memory domain, clk_mem | all | `memory.mover.flight` | `memory.controller.address` | 2.23 | 2.92 to 3.22 |
+| Ethernet, clk_mem | all | `ethernet.fifo.follower_sync.stage2` | `ethernet.fifo.space` | 1.91 to 2.09 | 2.40 to 2.65 |
+| Ethernet, clk_tx | all | `ethernet.transmitter.position` | `ethernet.transmitter.stage_data` | 1.96 | 5.47 to 5.79 |
+| Ethernet, rgmii_rxc | all | `ethernet.receive_settings.third` | `ethernet.receive_settings.copy` | 1.12 to 1.49 | 3.46 to 3.69 |
+| Rates `57835da` | 1, 2 | `rates.count_tick` | `rates.visit_value` | 2.37 to 2.41 | 4.57 to 4.64 |
+| Rates `57835da` | 3 | `rates.slot` | `rates.lane[0].half[1].totals` (address) | 1.72 | 5.53 |
+| Rates `97b6078` | 1 | `rates.close_tick` | `rates.counter[35].used.live` | 1.22 | 4.95 |
+| Rates `97b6078` | 2 | `rates.slot` | `rates.stale_now` | 2.08 | 3.74 |
+| Rates `97b6078` | 3 | `rates.window_orbits` | `rates.window_orbits` | 2.46 | 3.26 |
+| Memories | all | `memories.source[n].memories.spy` (block RAM output) | `spy_held` | 4.26 | 1.23 to 1.43 |
+
+From the seed 1 logs:
+
+```
+Warning: Max frequency for clock '$glbnet$clk_core$TRELLIS_IO_IN': 137.25 MHz (FAIL at 160.00 MHz)
+Info: Max frequency for clock  '$glbnet$clk_mem$TRELLIS_IO_IN': 190.59 MHz (PASS at 160.00 MHz)
+Info: 	            SIOLOGIC:      57/    141    40%
+Info: Max frequency for clock '$glbnet$clk_mem$TRELLIS_IO_IN': 191.35 MHz (PASS at 160.00 MHz)
+Warning: Max frequency for clock    '$glbnet$clk_tx$TRELLIS_IO_IN': 134.66 MHz (FAIL at 167.00 MHz)
+Info: Max frequency for clock '$glbnet$clk$TRELLIS_IO_IN': 162.02 MHz (PASS at 160.00 MHz)
+```
+
+## Cause and fix
+
+**Rate counters.** Two selections by the 6-bit slot number were on the critical paths: the slot's residue flag, which chose the bank in the block RAM address, and the live count after its step adder, which went into `visit_value`. Commit `97b6078` registers the residue and stale flags of the next slot one tick ahead, which is exact because a visit changes only the flags of its own slot, and it selects the count and its step apart and adds them in the following tick, where the sum stage already waited. The unit testbench passes (788,784 checks) with its six planted faults detected. The new registers were also checked by hand with three faults (step dropped, residue or stale flag taken for the current slot instead of the next), and each failed the testbench. Seed 1 now passes by 2 MHz. Its worst path is the fan-out of `close_tick` to the clear of all 112 live counts, and one copy of `close_tick` per lane would be the next step if the image needs more margin.
+
+**Frame builder.** The accept queue is a block RAM whose registered output, `queue_head`, feeds the epoch compare into `entry_good` and the ring address of row 0 directly. The block RAM clock-to-output alone is 4.26 ns of the 6.25 ns period. The fix is one fabric register behind `queue_head`, used for the compare, the entry key and the ring address. The head is read in every tick and taken only in phase 2, so the entry still arrives in time, including an accept pushed into an empty queue in the phase 2 before. We tried this in a scratch copy of the RTL (not committed): clk_core reached 163.93, 167.62 and 163.64 MHz on seeds 1 to 3, and the readout core testbench passed 2,505 of 2,505 checks. The planted fault `no_epoch_check` of that testbench matches the old line text and would need the new register name. The next path with that change runs from `derandomizer.read_frame_core` through the room check and `pop` into `frames.remaining` and `frames.stale` (2.4 ns logic, 3.6 to 3.7 ns routing), and it can be cut by registering `room` a tick early. An older read pointer only makes the room smaller.
+
+**Ethernet transmit.** The header byte is selected from 47 positions by `position[6:0]` and written to `stage_data` in the same cycle, about 2 ns of logic and 5.5 ns of routing over nine hops. A single register after a selection by `position + 1` did not help in a scratch trial (126.6 to 131.4 MHz), because the selector stayed in one stage. A trial with the header selected in two registered stages, eight groups of eight bytes by `position + 2` and then the group, removed that path. The start rule then became the worst path (`release_pointer`, `available` or `pause_timer` through `start` into `packet_open`, 129.1 to 142.1 MHz). Its terms (`waiting != 0`, `full_packet`, `expired != 0` and `pause_timer == 0`) can be registered a cycle early, because a start needs at least nine idle cycles first. Neither trial was committed and neither was simulated, and it is not known what limits clk_tx once both are done.
+
+## Not run
+
+- Hold timing was not read from these runs.
+- The harness drives `clk_tx_shifted` from the clk_tx pin, so rgmii_txc is not shifted and the transmit PLL is not placed.
+- Paths between clocks are listed by nextpnr but not constrained. In the readout harness the Gray pointers of the derandomizer route in 0.97 ns to 1.12 ns.
+- Grade 7 and the units inside the whole image were not run.
