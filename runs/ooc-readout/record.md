@@ -83,7 +83,7 @@ Info: Max frequency for clock '$glbnet$clk$TRELLIS_IO_IN': 162.02 MHz (PASS at 1
 
 ## Cause and fix
 
-**Rate counters.** Two selections by the 6-bit slot number were on the critical paths: the slot's residue flag, which chose the bank in the block RAM address, and the live count after its step adder, which went into `visit_value`. Commit `97b6078` registers the residue and stale flags of the next slot one tick ahead, which is exact because a visit changes only the flags of its own slot, and it selects the count and its step apart and adds them in the following tick, where the sum stage already waited. The unit testbench passes (788,784 checks) with its six planted faults detected. The new registers were also checked by hand with three faults (step dropped, residue or stale flag taken for the current slot instead of the next), and each failed the testbench. The top-level testbench cases `rate_windows`, `smoke` and `reload_freeze` pass on this commit (66,487, 18,213 and 32,058 checks). Seed 1 now passes by 2 MHz. Its worst path is the fan-out of `close_tick` to the clear of all 112 live counts, and one copy of `close_tick` per lane would be the next step if the image needs more margin.
+**Rate counters.** Two selections by the 6-bit slot number were on the critical paths: the slot's residue flag, which chose the bank in the block RAM address, and the live count after its step adder, which went into `visit_value`. Commit `97b6078` registers the residue and stale flags of the next slot one tick ahead, which is exact because a visit changes only the flags of its own slot, and it selects the count and its step apart and adds them in the following tick, where the sum stage already waited. The unit testbench passes (788,784 checks) with its six planted faults detected. The new registers were also checked by hand with three faults (step dropped, residue or stale flag taken for the current slot instead of the next), and each failed the testbench. The top-level testbench cases `rate_windows`, `smoke` and `reload_freeze` pass on this commit (66,487, 18,213 and 32,058 checks). Seed 1 now passes by 2 MHz. Its worst path is the fan-out of `close_tick` to the clear of all 112 live counts. A scratch trial with a copy of the close and restart ticks for each group of eight slots (not committed) gave 155.38, 163.24 and 170.59 MHz, worse on seed 1, because the window compare in front of the copies (`window_orbits` into `closed_windows`) became the worst path. More margin there needs the compare taken a tick earlier as well.
 
 **Frame builder.** The accept queue is a block RAM whose registered output, `queue_head`, feeds the epoch compare into `entry_good` and the ring address of row 0 directly. The block RAM clock-to-output alone is 4.26 ns of the 6.25 ns period. The fix is one fabric register behind `queue_head`, used for the compare, the entry key and the ring address. The head is read in every tick and taken only in phase 2, so the entry still arrives in time, including an accept pushed into an empty queue in the phase 2 before. We tried this in a scratch copy of the RTL (not committed): clk_core reached 163.93, 167.62 and 163.64 MHz on seeds 1 to 3, and the readout core testbench passed 2,505 of 2,505 checks. The planted fault `no_epoch_check` of that testbench matches the old line text and would need the new register name. The next path with that change runs from `derandomizer.read_frame_core` through the room check and `pop` into `frames.remaining` and `frames.stale` (2.4 ns logic, 3.6 to 3.7 ns routing), and it can be cut by registering `room` a tick early. An older read pointer only makes the room smaller.
 
