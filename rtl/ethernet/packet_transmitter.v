@@ -70,9 +70,12 @@ module packet_transmitter (
     wire [4:0]  take = waiting >= 7'd16 ? 5'd16 : waiting[4:0];
     wire [4:0]  frame_count = packet_open ? packet_frames : take;
     wire        full_packet = waiting >= 7'd16;
-    wire        start = !sending && idle_count >= GAP_WAIT && enable && link_up
-                        && pause_timer == 22'd0 && waiting != 7'd0
-                        && (packet_open || full_packet || expired != 7'd0);
+
+    // The start conditions are registered, so a start comes at most a cycle after they hold.
+    // None of them can fall in that cycle without a new PAUSE, which is looked at directly,
+    // because a release is followed by more than a cycle of gap.
+    reg         start_ready = 1'b0;
+    wire        start = !sending && idle_count >= GAP_WAIT && start_ready && pause_toggle == pause_seen;
 
     // ARRIVAL STAMPS AND TIMEOUT
     // Frames become visible one per cycle and each gets the microsecond of its arrival. The
@@ -130,6 +133,11 @@ module packet_transmitter (
             end
         end
 
+    always @(posedge clk_tx)
+        if (tx_run)
+            start_ready <= enable && link_up && pause_timer == 22'd0 && pause_toggle == pause_seen
+                           && waiting != 7'd0 && (packet_open || full_packet || expired != 7'd0);
+
     // PAUSE TIMER
     always @(posedge clk_tx)
         if (tx_run) begin
@@ -158,10 +166,16 @@ module packet_transmitter (
             endcase
 
     // HEADER BYTES
-    reg [7:0] header_byte;
+    // Each byte is selected a cycle ahead, from the next position, into a register.
+    reg  [7:0] header_byte;
+    reg  [7:0] header_next = 8'd0;
+    wire [6:0] position_ahead = position[6:0] + 7'd1;
+
+    always @(posedge clk_tx)
+        header_next <= header_byte;
 
     always @*
-        case (position[6:0])
+        case (position_ahead)
             7'd8:    header_byte = destination_mac[47:40];
             7'd9:    header_byte = destination_mac[39:32];
             7'd10:   header_byte = destination_mac[31:24];
@@ -257,7 +271,7 @@ module packet_transmitter (
             else if (position < HEADER_START)
                 stage_data <= 8'hD5;
             else if (position < FRAMES_START)
-                stage_data <= header_byte;
+                stage_data <= header_next;
             else if (position < frames_end) begin
                 if (word_start) begin
                     stage_data    <= read_data[31:24];

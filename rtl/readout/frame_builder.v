@@ -158,19 +158,26 @@ module frame_builder #(
     wire        spill = accept_pulse && blocked && overflow != 32'hFFFFFFFF;
 
     // One accept per crossing, queue first, while the derandomizer has room for a frame
+    // The room is taken a tick early. The sequence number moves only at a take and the read
+    // frame only frees room, so the earlier value never overstates it.
     wire [7:0]  outstanding = event_sequence[7:0] - derandomizer_read_frame;
-    wire        room = outstanding < 8'd128;
+    reg         room = 1'b0;
     wire        take = tick_phase == 2'd2 && room && (level != 9'd0 || overflow != 32'd0);
     wire        pop = take && level != 9'd0;
     wire        drain = take && level == 9'd0;
     wire [8:0]  level_next = level + {8'd0, push} - {8'd0, pop};
 
-    // The head entry is read in every tick, so it is ready at the phase 2 that takes it.
+    // The head entry is read in every tick and copied once more into the fabric. Head and
+    // entry change only at the end of phase 2, so both copies hold it in phase 2.
+    reg  [32:0] head_entry = 33'd0;
+
     always @(posedge clk_core)
         if (core_run) begin
             if (push)
                 queue[tail] <= {reset_core, epoch, target};
             queue_head <= queue[head];
+            head_entry <= queue_head;
+            room <= outstanding < 8'd128;
             tail <= tail + {7'd0, push};
             head <= head + {7'd0, pop};
             level <= level_next;
@@ -223,8 +230,8 @@ module frame_builder #(
             end
 
             if (take) begin
-                entry_good <= pop && !queue_head[32] && queue_head[31:16] == epoch && !stale_head;
-                entry_key <= {queue_head[15:0], queue_head[31:16]};
+                entry_good <= pop && !head_entry[32] && head_entry[31:16] == epoch && !stale_head;
+                entry_key <= {head_entry[15:0], head_entry[31:16]};
                 copy_frame <= event_sequence[6:0];
                 copy_sequence <= event_sequence;
                 event_sequence <= event_sequence + 32'd1;
@@ -248,7 +255,7 @@ module frame_builder #(
             case (tick_phase)
                 2'd0:    ring_read <= {entry_key[23:16], 2'd2};
                 2'd1:    ring_read <= {queue_head[7:0], 2'd0};
-                default: ring_read <= {queue_head[7:0], 2'd1};
+                default: ring_read <= {head_entry[7:0], 2'd1};
             endcase
 
     assign ring_address = ring_read;

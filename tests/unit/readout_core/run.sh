@@ -66,5 +66,5 @@ plant ring_read_in_reset crossing_ring.v 'read_word <= rows\[read_address\];' \
 plant accepts_lost_in_reset frame_builder.v 'accept_pulse \&\& !blocked;' \
     'accept_pulse \&\& !blocked \&\& !reset_core;'
 plant room_off_by_one frame_builder.v 'outstanding < 8'"'"'d128;' 'outstanding <= 8'"'"'d128;'
-plant no_epoch_check frame_builder.v 'queue_head\[31:16\] == epoch' "1'b1"
+plant no_epoch_check frame_builder.v 'head_entry\[31:16\] == epoch' "1'b1"
 echo "readout core: 5 planted faults caught"
