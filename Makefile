@@ -20,10 +20,16 @@ test:
 	bash scripts/ci_checks.sh
 
 # STATIC CHECKS
+# Both grades are linted from the same files.
+LINT_GRADES := 8 7
+
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY \
-	    -Wno-TIMESCALEMOD -Wno-PROCASSINIT -Wno-SYNCASYNCNET \
-	    --top-module $(TOP) flow/lint.vlt $(RTL_SRC) $(ECP5_LIB)/cells_bb.v
+	set -e; for grade in $(LINT_GRADES); do \
+	    echo "lint GRADE=$$grade"; \
+	    verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY \
+	        -Wno-TIMESCALEMOD -Wno-PROCASSINIT -Wno-SYNCASYNCNET -GGRADE=$$grade \
+	        --top-module $(TOP) flow/lint.vlt $(RTL_SRC) $(ECP5_LIB)/cells_bb.v; \
+	done
 
 constraints-check:
 	$(PYTHON) scripts/check_constraints.py $(TOP:%=rtl/%.v) $(LPF)
@@ -56,14 +62,16 @@ unit-test-decision:
 	$(MAKE) -C tests/unit/decision
 
 # SYNTHESIS
-SYNTH_DIR := $(BUILD)/synth
+# Each grade has its own folder, so switching grades never reuses a netlist.
+SYNTH_DIR := $(BUILD)/synth$(if $(filter 8,$(GRADE)),,_g$(GRADE))
 
 $(SYNTH_DIR)/inputs.stamp: FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(RTL_LIST) $(RTL_SRC) flow/synth.ys flow/mux_map.v
 
 $(SYNTH_DIR)/$(TOP).json: $(SYNTH_DIR)/inputs.stamp
 	mkdir -p $(SYNTH_DIR)
-	sed -e 's#{{RTL}}#$(RTL_SRC)#' -e 's#{{OUT}}#$(SYNTH_DIR)#g' -e 's#{{FLOW}}#flow#' flow/synth.ys > $(SYNTH_DIR)/run.ys
+	sed -e 's#{{RTL}}#$(RTL_SRC)#' -e 's#{{OUT}}#$(SYNTH_DIR)#g' -e 's#{{FLOW}}#flow#' \
+	    -e 's#{{GRADE}}#$(GRADE)#' flow/synth.ys > $(SYNTH_DIR)/run.ys
 	yosys -q -l $(SYNTH_DIR)/yosys.log -s $(SYNTH_DIR)/run.ys
 	$(PYTHON) scripts/synth_report.py $(SYNTH_DIR)
 
@@ -107,6 +115,8 @@ pnr: $(SYNTH_DIR)/$(TOP).json constraints-check
 	$(PYTHON) scripts/placement_png.py $(PNR_DIR)/routed.json $(PNR_DIR)/placement.png
 	$(PYTHON) scripts/timing_paths.py $(PNR_DIR)/$(TOP).sdf $(PNR_DIR)/routed.json --clock clk_core \
 	    --period 8.333 > $(PNR_DIR)/core_paths.txt
+	$(if $(filter 7,$(GRADE)),$(PYTHON) scripts/timing_paths.py $(PNR_DIR)/$(TOP).sdf $(PNR_DIR)/routed.json \
+	    --clock clk_decision --period 12.5 > $(PNR_DIR)/decision_paths.txt)
 	ecppack --compress $(PNR_DIR)/$(TOP).config $(PNR_DIR)/$(TOP).bit
 	$(PYTHON) scripts/pnr_report.py $(PNR_DIR)
 

@@ -1,4 +1,5 @@
 read_verilog -defer {{RTL}}
+chparam -set GRADE {{GRADE}} l0du_top
 hierarchy -top l0du_top
 synth_ecp5 -top l0du_top -nowidelut -run begin:map_luts
 

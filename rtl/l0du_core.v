@@ -1,5 +1,6 @@
 // Receive path, decision path, control and frame builder joined on the core clock.
 module l0du_core #(
+    parameter GRADE      = 8,
     parameter CONDITIONS = 80,
     parameter CHANNELS   = 32
 ) (
@@ -10,6 +11,9 @@ module l0du_core #(
     input  wire        pll_locked,
     input  wire [1:0]  tick_phase,
     output wire        core_reset_request,
+    input  wire        clk_decision,    // grade 7 only
+    input  wire        decision_tick,
+    input  wire        reset_decision,
 
     // SOURCE LANES
     input  wire [5:0]  src_clk,
@@ -52,6 +56,9 @@ module l0du_core #(
     localparam DECISION_CROSSINGS = 5;
     localparam ORBIT_LENGTH       = 3564;
     localparam COMMIT_SETTLE      = 24;   // ticks the shadow stays frozen after an apply
+    localparam DECISION_CLOCK     = GRADE == 7;
+    localparam SLICES             = DECISION_CLOCK ? 2 : 3;
+    localparam [15:0] RECORD_CROSSINGS = DECISION_CLOCK ? 16'd7 : 16'd6;   // decision crossing to record
 
     // CONTROL
     wire [11:0]                    bunch_count;
@@ -64,6 +71,8 @@ module l0du_core #(
     wire                           bcr_error;
     wire                           commit_apply;
     wire                           commit_prescaler_reset;
+    wire                           apply_crossing;
+    wire                           prescaler_crossing;
     wire                           clear_counters;
     wire                           clear_status;
     wire                           bus_reset;
@@ -166,6 +175,8 @@ module l0du_core #(
         .bcr_error                   (bcr_error),
         .commit_apply                (commit_apply),
         .commit_prescaler_reset      (commit_prescaler_reset),
+        .apply_crossing              (apply_crossing),
+        .prescaler_crossing          (prescaler_crossing),
         .clear_counters              (clear_counters),
         .clear_status                (clear_status),
         .shadow_bcr_preset           (shadow_bcr_preset),
@@ -357,35 +368,88 @@ module l0du_core #(
         end
     end
 
-    wire decision_path_apply = commit_delay[2];
+    // TAG DELAY
+    // The tag stays on the core clock on both grades and reaches crossing d + 6 through
+    // registers that load at crossing edges.
+    reg [2:0] core_ring = 3'd0;         // one-hot phase of the current tick
+    integer   n;
+
+    (* keep *) always @(posedge clk_core)
+        for (n = 0; n < 3; n = n + 1)
+            core_ring[n] <= {30'd0, tick_phase} == (n + 2) % 3;
+
+    wire [15:0] tag_out;
+
+    crossing_delay #(.WIDTH(16), .SLICES(3), .DEPTH(DECISION_CROSSINGS)) tag_delay (
+        .clk (clk_core), .tick_ring (core_ring), .data_in (tag), .data_out (tag_out));
+
+    // DECISION CLOCK AND APPLY
+    wire       decision_clk;
+    wire       decision_reset;
+    wire [1:0] decision_phase;
+    wire       decision_path_apply;
+    wire       decision_path_prescaler;
+
+    generate
+        if (DECISION_CLOCK) begin : decision_clock
+            // The stretched flags are taken at the tick-1 edge of the apply crossing, outside
+            // the decision reset, and the path applies in tick 0 of the next crossing.
+            reg apply_sample = 1'b0;
+            reg prescaler_sample = 1'b0;
+            reg path_apply = 1'b0;
+            reg path_prescaler = 1'b0;
+            wire flag_take = !decision_tick;
+
+            always @(posedge clk_decision) begin
+                if (flag_take) begin
+                    apply_sample     <= apply_crossing;
+                    prescaler_sample <= prescaler_crossing;
+                end
+                path_apply     <= apply_sample && decision_tick;
+                path_prescaler <= prescaler_sample && decision_tick;
+            end
+
+            assign decision_clk            = clk_decision;
+            assign decision_reset          = reset_decision;
+            assign decision_phase          = {1'b0, decision_tick};
+            assign decision_path_apply     = path_apply;
+            assign decision_path_prescaler = path_prescaler;
+        end else begin : core_clock
+            assign decision_clk            = clk_core;
+            assign decision_reset          = reset_core;
+            assign decision_phase          = tick_phase;
+            assign decision_path_apply     = commit_delay[2];
+            assign decision_path_prescaler = prescaler_delay[2];
+        end
+    endgenerate
 
     // DECISION PATH
     wire [2:0]            decision_bits;
-    wire [15:0]           tag_out;
-    wire [CONDITIONS-1:0] condition_value;
-    wire [CONDITIONS-1:0] condition_valid;
-    wire [CHANNELS-1:0]   channel_fired;
-    wire [CHANNELS-1:0]   channel_passed;
-    wire [383:0]          base_fields;
+    wire [CONDITIONS-1:0] path_condition_value;
+    wire [CONDITIONS-1:0] path_condition_valid;
+    wire [CHANNELS-1:0]   path_channel_fired;
+    wire [CHANNELS-1:0]   path_channel_passed;
+    wire [383:0]          path_base_fields;
 
-    // The apply reaches the decision path three ticks after the commit controller.
+    // On grade 8 the apply reaches the decision path three ticks after the commit controller.
     decision_path #(
-        .CONDITIONS (CONDITIONS),
-        .CHANNELS   (CHANNELS),
-        .SLICES     (3),
-        .CROSSINGS  (DECISION_CROSSINGS),
-        .SETTLE     (COMMIT_SETTLE - 3)
+        .CONDITIONS      (CONDITIONS),
+        .CHANNELS        (CHANNELS),
+        .SLICES          (SLICES),
+        .CROSSINGS       (DECISION_CROSSINGS),
+        .COMMIT_SETTLE   (COMMIT_SETTLE),
+        .OWN_CLOCK       (DECISION_CLOCK),
+        .CLOCK_OFFSET_PS (DECISION_CLOCK ? 8333 : 0)
     ) decision (
-        .clk                 (clk_core),
-        .reset               (reset_core),
-        .tick_phase          (tick_phase),
+        .clk                 (decision_clk),
+        .reset               (decision_reset),
+        .tick_phase          (decision_phase),
         .calo_payload        (calo_payload),
         .muon_payload        (muon_payload),
         .pileup_payload      (pileup_payload),
         .source_valid        (source_valid),
-        .tag_in              (tag),
         .commit_apply        (decision_path_apply),
-        .prescaler_reset     (prescaler_delay[2]),
+        .prescaler_reset     (decision_path_prescaler),
         .compound_config     (compound_config),
         .condition_select    (condition_select),
         .condition_compare   (condition_compare),
@@ -395,12 +459,11 @@ module l0du_core #(
         .channel_invert      (channel_invert),
         .channel_ratio       (channel_ratio),
         .decision_bits       (decision_bits),
-        .condition_value     (condition_value),
-        .condition_valid     (condition_valid),
-        .channel_fired       (channel_fired),
-        .channel_passed      (channel_passed),
-        .base_fields         (base_fields),
-        .tag_out             (tag_out)
+        .condition_value     (path_condition_value),
+        .condition_valid     (path_condition_valid),
+        .channel_fired       (path_channel_fired),
+        .channel_passed      (path_channel_passed),
+        .base_fields         (path_base_fields)
     );
 
     // DECISION WORD
@@ -408,6 +471,46 @@ module l0du_core #(
     wire [15:0] word = {tag_out[11:0], word_valid, word_valid ? decision_bits : 3'b000};
 
     assign decision_valid_status = word_valid;
+
+    // CROSSING RECORD
+    // Grade 8 passes the held results on as they are. On grade 7 the core takes them at the
+    // end of tick phase 1 of crossing d + 6, where the lanes take the word, and holds them for
+    // crossing d + 7, so the frame builder and the rate counters work one crossing later.
+    localparam RECORD_BITS = 16 + 16 + 2*CONDITIONS + 2*CHANNELS + 384;
+
+    wire [RECORD_BITS-1:0] record_now = {tag_out, word, path_condition_value, path_condition_valid,
+                                         path_channel_fired, path_channel_passed, path_base_fields};
+    wire [RECORD_BITS-1:0] record;
+
+    generate
+        if (DECISION_CLOCK) begin : record_registers
+            reg [RECORD_BITS-1:0] record_taken = {RECORD_BITS{1'b0}};
+            reg [RECORD_BITS-1:0] record_held = {RECORD_BITS{1'b0}};
+            wire record_take = tick_phase == 2'd1;
+
+            always @(posedge clk_core) begin
+                if (record_take)
+                    record_taken <= record_now;
+                if (tick_phase == 2'd2)
+                    record_held <= record_taken;
+            end
+
+            assign record = record_held;
+        end else begin : record_direct
+            assign record = record_now;
+        end
+    endgenerate
+
+    wire [15:0]           record_tag;
+    wire [15:0]           record_word;
+    wire [CONDITIONS-1:0] condition_value;
+    wire [CONDITIONS-1:0] condition_valid;
+    wire [CHANNELS-1:0]   channel_fired;
+    wire [CHANNELS-1:0]   channel_passed;
+    wire [383:0]          base_fields;
+
+    assign {record_tag, record_word, condition_value, condition_valid, channel_fired,
+            channel_passed, base_fields} = record;
 
     // FRAME BUILDER
     wire         row_write;
@@ -417,7 +520,7 @@ module l0du_core #(
     wire [7:0]   derandomizer_read_frame;
 
     frame_builder #(
-        .RECORD_CROSSINGS (DECISION_CROSSINGS + 1)
+        .RECORD_CROSSINGS (RECORD_CROSSINGS)
     ) frames (
         .clk_core                (clk_core),
         .core_run                (core_run),
@@ -426,8 +529,8 @@ module l0du_core #(
         .orbit                   (orbit),
         .source_valid            (source_valid),
         .source_injected         (source_injected),
-        .tag                     (tag_out),
-        .decision_word           (word),
+        .tag                     (record_tag),
+        .decision_word           (record_word),
         .condition_value         (condition_value),
         .condition_valid         (condition_valid),
         .channel_fired           (channel_fired),
@@ -471,9 +574,9 @@ module l0du_core #(
         .clk                (clk_core),
         .reset              (reset_core),
         .tick_phase         (tick_phase),
-        .crossing_adopted   (tag_out[15]),
-        .crossing_adoption  (tag_out[14]),
-        .crossing_boundary  (tag_out[13]),
+        .crossing_adopted   (record_tag[15]),
+        .crossing_adoption  (record_tag[14]),
+        .crossing_boundary  (record_tag[13]),
         .condition_value    (condition_value),
         .condition_valid    (condition_valid),
         .channel_passed     (channel_passed),

@@ -1,5 +1,6 @@
 // Level-0 decision unit, device top level.
 module l0du_top #(
+    parameter GRADE             = 8,        // speed grade of the image, 8 or 7
     parameter PLL_RESET_CYCLES  = 25000,    // oscillator cycles; short simulations shorten these
     parameter PHY_RESET_CYCLES  = 250000,
     parameter SDRAM_INIT_CYCLES = 24000     // SDRAM power-up wait in memory cycles
@@ -116,7 +117,13 @@ module l0du_top #(
     wire crossing_pll_reset;
     wire reset_rx_request;
 
-    crossing_clock crossing (
+    wire       clk_decision;
+    wire       decision_tick;
+    wire       reset_decision;
+
+    crossing_clock #(
+        .GRADE              (GRADE)
+    ) crossing (
         .xing_clk           (xing_clk_p),
         .core_reset_request (core_reset_request),
         .pll_reset          (crossing_pll_reset),
@@ -125,7 +132,10 @@ module l0du_top #(
         .pll_locked         (pll_locked),
         .reset_core         (reset_core),
         .tick_phase         (tick_phase),
-        .phase_error        ()
+        .phase_error        (),
+        .clk_decision       (clk_decision),
+        .decision_tick      (decision_tick),
+        .reset_decision     (reset_decision)
     );
 
     // CORE
@@ -140,13 +150,18 @@ module l0du_top #(
     wire         derandomizer_release;
     wire [245:0] readout_settings;
 
-    l0du_core core (
+    l0du_core #(
+        .GRADE              (GRADE)
+    ) core (
         .clk_core           (clk_core),
         .clk_edge           (clk_edge),
         .reset_core         (reset_core),
         .pll_locked         (pll_locked),
         .tick_phase         (tick_phase),
         .core_reset_request (core_reset_request),
+        .clk_decision       (clk_decision),
+        .decision_tick      (decision_tick),
+        .reset_decision     (reset_decision),
         .src_clk            (src_clk),
         .lane_rise          (lane_rise),
         .lane_fall          (lane_fall),
@@ -306,6 +321,5 @@ module l0du_top #(
         .phy_mdio           (phy_mdio),
         .link_up            (link_up)
     );
-
 
 endmodule

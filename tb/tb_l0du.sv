@@ -1,6 +1,7 @@
 `timescale 1ps/1ps
 
 module tb_l0du #(
+  parameter integer GRADE             = 8,
   // Short cases shorten the monitor's PLL reset, the PHY reset and the SDRAM power-up wait;
   // the netlist keeps the image values
   parameter integer PLL_RESET_CYCLES  = 25,
@@ -106,6 +107,7 @@ module tb_l0du #(
   l0du_top dut (
 `else
   l0du_top #(
+    .GRADE             (GRADE),
     .PLL_RESET_CYCLES  (PLL_RESET_CYCLES),
     .PHY_RESET_CYCLES  (PHY_RESET_CYCLES),
     .SDRAM_INIT_CYCLES (SDRAM_INIT_CYCLES)
@@ -232,6 +234,119 @@ module tb_l0du #(
     .crossings  (crossings),
     .calo_sent  (calo_sent)
   );
+
+  // GRADE-7 CLOCK CROSSINGS
+  // Each register that crosses between the core and the decision clock must keep its
+  // separation from the edges that capture it, at whatever offset the lock gave.
+  localparam integer CROSSING_CHECKS = GRADE == 7 ? 6 : 0;
+  string  crossing_name [0:7];
+  longint crossing_captures [0:7];
+  longint crossing_launches [0:7];
+  integer crossing_failures [0:7];
+  longint crossing_before [0:7];
+  longint crossing_after [0:7];
+  integer offsets_seen [0:2];
+  longint offset_other;
+
+`ifndef TB_NETLIST
+`ifndef TB_NO_PLL_FORCE
+  generate
+    if (GRADE == 7) begin : grade7
+      wire clk_decision = dut.clk_decision;
+      wire clk_core = dut.clk_core;
+      wire reset_core = dut.reset_core;
+      wire tick = dut.crossing.decision_clock.tick;
+      wire tick_known = dut.crossing.decision_clock.tick_known;
+
+      initial begin
+        crossing_name[0] = "payloads to decision";
+        crossing_name[1] = "apply flags to decision";
+        crossing_name[2] = "core reset release to decision";
+        crossing_name[3] = "results to record register";
+        crossing_name[4] = "decision bits to lanes";
+        crossing_name[5] = "crossing parity";
+      end
+
+      tb_crossing_check #(.INDEX(0), .WIDTH(198), .BEFORE_PS(12400), .AFTER_PS(4100)) payload (
+        .capture_clk (clk_decision), .capture_enable (dut.core.decision.crossing_take.take && tick_known),
+        .launch ({dut.core.calo_payload, dut.core.muon_payload, dut.core.pileup_payload, dut.core.source_valid}),
+        .launch_valid (!reset_core));
+
+      tb_crossing_check #(.INDEX(1), .WIDTH(2), .BEFORE_PS(12400), .AFTER_PS(4100)) apply_flags (
+        .capture_clk (clk_decision), .capture_enable (dut.core.decision_clock.flag_take && tick_known),
+        .launch ({dut.core.apply_crossing, dut.core.prescaler_crossing}), .launch_valid (1'b1));
+
+      tb_crossing_check #(.INDEX(2), .WIDTH(1), .BEFORE_PS(12400), .AFTER_PS(4100)) reset_release (
+        .capture_clk (clk_decision), .capture_enable (!tick && tick_known),
+        .launch (reset_core), .launch_valid (!reset_core));
+
+      wire [610:0] results = {dut.core.decision_bits, dut.core.path_condition_value, dut.core.path_condition_valid,
+                              dut.core.path_channel_fired, dut.core.path_channel_passed, dut.core.path_base_fields};
+
+      tb_crossing_check #(.INDEX(3), .WIDTH(611), .BEFORE_PS(8300), .AFTER_PS(8300)) record (
+        .capture_clk (clk_core), .capture_enable (dut.core.record_registers.record_take && !reset_core),
+        .launch (results), .launch_valid (tick_known && !reset_core));
+
+      tb_crossing_check #(.INDEX(4), .WIDTH(3), .BEFORE_PS(8300), .AFTER_PS(8300)) lanes (
+        .capture_clk (clk_core), .capture_enable (dut.tick_phase == 2'd1 && !reset_core),
+        .launch (dut.core.decision_bits), .launch_valid (tick_known && !reset_core));
+
+      tb_crossing_check #(.INDEX(5), .WIDTH(1), .BEFORE_PS(2000), .AFTER_PS(2000)) parity (
+        .capture_clk (clk_decision), .capture_enable (dut.pll_locked),
+        .launch (dut.crossing.decision_clock.crossing_parity), .launch_valid (dut.pll_locked));
+
+      // Offset of each tick-0 edge from the crossing edge before it
+      longint crossing_edge;
+
+      initial begin
+        crossing_edge = -1;
+        for (int i = 0; i < 3; i++)
+          offsets_seen[i] = 0;
+        offset_other = 0;
+      end
+
+      always @(posedge clk_core)
+        if (dut.tick_phase == 2'd2)
+          crossing_edge = $time;
+
+      always @(posedge clk_decision)
+        if (tick === 1'b1 && tick_known === 1'b1 && crossing_edge >= 0) begin : offset
+          longint o;
+          o = ($time - crossing_edge) % CROSSING_PS;
+          if (o <= 1)
+            offsets_seen[0] = offsets_seen[0] + 1;
+          else if (o >= 4166 && o <= 4167)
+            offsets_seen[1] = offsets_seen[1] + 1;
+          else if (o >= 8332 && o <= 8334)
+            offsets_seen[2] = offsets_seen[2] + 1;
+          else
+            offset_other = offset_other + 1;
+        end
+    end
+  endgenerate
+`endif
+`endif
+
+  task automatic report_crossings();
+    integer i;
+    if (CROSSING_CHECKS == 0)
+      return;
+    $display("decision clock offsets    0 ns: %0d, 4.17 ns: %0d, 8.33 ns: %0d crossings, other %0d",
+             offsets_seen[0], offsets_seen[1], offsets_seen[2], offset_other);
+    if (offset_other > 0)
+      fail("decision clock tick-0 edge off the 4.17 ns grid");
+    for (i = 0; i < CROSSING_CHECKS; i = i + 1) begin
+      $display("crossing %-32s %0d captures, %0d changes, closest %0d ps before and %0d ps after, %0d failures",
+               crossing_name[i], crossing_captures[i], crossing_launches[i], crossing_before[i],
+               crossing_after[i], crossing_failures[i]);
+      if (crossing_failures[i] > 0)
+        fail($sformatf("crossing %s: %0d separation failures", crossing_name[i], crossing_failures[i]));
+      else if (crossing_captures[i] == 0 || crossing_launches[i] == 0)
+        fail($sformatf("crossing %s: not exercised", crossing_name[i]));
+      else
+        passed = passed + 1;
+    end
+  endtask
 
   task automatic fail(input string message);
     failed = failed + 1;
@@ -531,6 +646,7 @@ module tb_l0du #(
     $display("unknown levels on outputs %0d", unknown_events);
     $display("source frames fed late    %0d", late_frames);
     sdram.report();
+    report_crossings();
     phy.finish_frames();
     phy.report();
 

@@ -48,7 +48,6 @@ module ooc_decision_path (
         .muon_payload        (in[84 +: 96]),
         .pileup_payload      (in[180 +: 12]),
         .source_valid        (in[192 +: 6]),
-        .tag_in              (in[198 +: 16]),
         .commit_apply        (in[INPUTS-2]),
         .prescaler_reset     (in[INPUTS-3]),
         .compound_config     (in[S0 +: 16*15]),
@@ -64,9 +63,11 @@ module ooc_decision_path (
         .condition_valid     (out[3 + CONDITIONS +: CONDITIONS]),
         .channel_fired       (out[3 + 2*CONDITIONS +: CHANNELS]),
         .channel_passed      (out[3 + 2*CONDITIONS + CHANNELS +: CHANNELS]),
-        .base_fields         (out[3 + 2*CONDITIONS + 2*CHANNELS +: 24*16]),
-        .tag_out             (out[OUTPUTS-16 +: 16])
+        .base_fields         (out[3 + 2*CONDITIONS + 2*CHANNELS +: 24*16])
     );
+
+    // The tag is delayed in the core, outside the unit.
+    assign out[OUTPUTS-16 +: 16] = in[198 +: 16];
 
     // OUTPUTS
     ooc_fold_out #(.WIDTH(OUTPUTS)) fold (.clk(clk), .parallel(out), .folded(folded));

@@ -12,11 +12,14 @@ module commit_controller #(
     // CORE SIDE
     input  wire        clk_core,
     input  wire        reset_core,
+    input  wire [1:0]  tick_phase,
     input  wire        orbit_start_next,
     input  wire [31:0] orbit,
     output reg         commit_apply = 1'b0,
     output reg         commit_prescaler_reset = 1'b0,
-    output reg  [31:0] commit_orbit = 32'd0
+    output reg  [31:0] commit_orbit = 32'd0,
+    output reg         apply_crossing = 1'b0,     // the whole apply crossing, for grade 7
+    output reg         prescaler_crossing = 1'b0
 );
 
     // Neither toggle is reset. A bus reset therefore keeps a pending commit
@@ -86,6 +89,9 @@ module commit_controller #(
     // The core compares with served, not with the late acknowledge, so an orbit
     // start inside the settle window cannot apply the same request twice.
     wire waiting = request_sync ^ served;
+    wire apply_next = !reset_core && (waiting || reload_owed) && orbit_start_next;
+    wire prescaler_next = !reset_core && orbit_start_next
+                          && (reload_owed || (waiting && prescaler_flag));
 
     always @(posedge clk_core) begin
         if (reset_core) begin
@@ -100,9 +106,8 @@ module commit_controller #(
             if (settle != 6'd0)
                 acknowledge_toggle <= served;
         end else begin
-            commit_apply <= (waiting || reload_owed) && orbit_start_next;
-            commit_prescaler_reset <= orbit_start_next
-                                   && (reload_owed || (waiting && prescaler_flag));
+            commit_apply <= apply_next;
+            commit_prescaler_reset <= prescaler_next;
 
             // A request that arrives after the apply waits for the next boundary
             if (settle == 6'd1) begin
@@ -121,5 +126,14 @@ module commit_controller #(
             end
         end
     end
+
+    // STRETCHED APPLY
+    // The decision clock of grade 7 cannot take the one-tick apply at every offset, so these
+    // copies load only at crossing edges and stay high for the whole apply crossing.
+    always @(posedge clk_core)
+        if (tick_phase == 2'd2) begin
+            apply_crossing     <= apply_next;
+            prescaler_crossing <= prescaler_next;
+        end
 
 endmodule

@@ -59,6 +59,8 @@ module control_block #(
     // CORE CONTROL
     output wire                           commit_apply,
     output wire                           commit_prescaler_reset,
+    output wire                           apply_crossing,        // whole apply crossing, grade 7
+    output wire                           prescaler_crossing,
     output wire                           clear_counters,
     output wire                           clear_status,
 
@@ -260,11 +262,14 @@ module control_block #(
         .commit_pending                 (commit_pending),
         .clk_core                       (clk_core),
         .reset_core                     (reset_core),
+        .tick_phase                     (tick_phase),
         .orbit_start_next               (orbit_start_next),
         .orbit                          (orbit),
         .commit_apply                   (commit_apply),
         .commit_prescaler_reset         (commit_prescaler_reset),
-        .commit_orbit                   (commit_orbit)
+        .commit_orbit                   (commit_orbit),
+        .apply_crossing                 (apply_crossing),
+        .prescaler_crossing             (prescaler_crossing)
     );
 
     // CONTROL PULSES

@@ -4,7 +4,9 @@ module decision_path #(
     parameter CHANNELS   = 32,
     parameter SLICES     = 3,
     parameter CROSSINGS  = 5,
-    parameter SETTLE     = 24            // ticks the shadow inputs stay frozen after commit_apply
+    parameter COMMIT_SETTLE   = 24,      // core ticks from the core's apply to the end of the freeze
+    parameter OWN_CLOCK       = 0,       // 1 when the path runs on the decision clock of grade 7
+    parameter CLOCK_OFFSET_PS = 0        // largest offset of that clock from the crossing edge
 ) (
     input  wire                           clk,
     input  wire                           reset,
@@ -15,7 +17,6 @@ module decision_path #(
     input  wire [95:0]                    muon_payload,
     input  wire [11:0]                    pileup_payload,
     input  wire [5:0]                     source_valid,
-    input  wire [15:0]                    tag_in,
 
     // COMMIT
     input  wire                           commit_apply,
@@ -37,8 +38,7 @@ module decision_path #(
     output wire [CONDITIONS-1:0]          condition_valid,
     output wire [CHANNELS-1:0]            channel_fired,
     output wire [CHANNELS-1:0]            channel_passed,
-    output wire [24*16-1:0]               base_fields,
-    output wire [15:0]                    tag_out
+    output wire [24*16-1:0]               base_fields
 );
 
     // STAGE EDGES
@@ -112,10 +112,18 @@ module decision_path #(
     // SETTINGS
     // The shadow inputs come from the bus clock without synchronizers. Each stage
     // loads them when the commit crossing reaches it, no later than edge
-    // OUTPUT_EDGE + 1, and the commit handshake keeps them frozen for SETTLE
-    // ticks after commit_apply.
+    // OUTPUT_EDGE + 1 of the path's apply, which comes one crossing and the clock
+    // offset after the core's apply. The core ends the freeze COMMIT_SETTLE + 1
+    // core ticks after the start of the apply crossing, and the last load must come
+    // at least one path tick before that. The check is in picoseconds because the
+    // two clocks differ on grade 7.
+    localparam CORE_TICK_PS  = 8333;
+    localparam PATH_TICK_PS  = 25000 / SLICES;
+    localparam FREEZE_END_PS = (COMMIT_SETTLE + 1) * CORE_TICK_PS;
+    localparam LAST_LOAD_PS  = 25000 + CLOCK_OFFSET_PS + (OUTPUT_EDGE + 1) * PATH_TICK_PS;
+
     generate
-        if (SETTLE <= OUTPUT_EDGE + 1) begin : settle_check
+        if (FREEZE_END_PS - LAST_LOAD_PS < PATH_TICK_PS) begin : settle_check
             decision_settings_outlive_freeze overrun ();
         end
     endgenerate
@@ -146,11 +154,29 @@ module decision_path #(
     wire [383:0]               base_value = base_copies[383:0];
     wire [23:0]                base_valid = valid_copies[23:0];
 
+    // On its own clock the path takes the payloads only at the tick-1 edge of their crossing,
+    // because the tick-0 edge can fall on the core edge that loads them.
+    wire payload_take;
+
+    generate
+        if (OWN_CLOCK) begin : crossing_take
+            (* keep *) reg take;
+
+            always @(posedge clk)
+                take <= {30'd0, tick_phase} == SLICES - 1;
+
+            assign payload_take = take;
+        end else begin : every_tick
+            assign payload_take = 1'b1;
+        end
+    endgenerate
+
     field_preparation #(
         .STAGES         (PREP_STAGES),
         .COPIES         (BASE_COPIES)
     ) preparation (
         .clk            (clk),
+        .take           (payload_take),
         .calo_payload   (calo_payload),
         .muon_payload   (muon_payload),
         .pileup_payload (pileup_payload),
@@ -246,10 +272,13 @@ module decision_path #(
     );
 
     decision_logic #(
-        .CHANNELS      (CHANNELS)
+        .CHANNELS      (CHANNELS),
+        .SLICES        (SLICES),
+        .ONCE          (OWN_CLOCK)
     ) decision (
         .clk           (clk),
         .reset         (reset),
+        .tick_ring     (tick_ring),
         .passed        (passed_now),
         .forced        (channel_forced),
         .timing        (channel_timing),
@@ -285,10 +314,5 @@ module decision_path #(
         .DEPTH((OUTPUT_EDGE - BASE_EDGE - 1) / SLICES + 1)
     ) base_out (
         .clk (clk), .tick_ring (tick_ring), .data_in (base_value), .data_out (base_fields));
-
-    crossing_delay #(.WIDTH(16), .SLICES(SLICES),
-        .DEPTH((OUTPUT_EDGE - 1) / SLICES + 1)
-    ) tag_delay (
-        .clk (clk), .tick_ring (tick_ring), .data_in (tag_in), .data_out (tag_out));
 
 endmodule

@@ -4,6 +4,7 @@ module muon_sort #(
     parameter COPIES = 1                 // copies of the output registers
 ) (
     input  wire                 clk,
+    input  wire                 take,          // first stage loads
     input  wire [63:0]          pt,            // candidate i = 2q + c at [8i+7:8i]
     input  wire [31:0]          position,      // candidate i at [4i+3:4i]
     output wire [COPIES*64-1:0] sorted_pt,     // rank r at [8r+7:8r], highest first
@@ -23,14 +24,16 @@ module muon_sort #(
     integer a, b;
 
     always @(posedge clk)
-        for (a = 0; a < 8; a = a + 1)
-            for (b = 0; b < 8; b = b + 1)
-                ahead[8*a+b] <= a < b && pt[8*a +: 8] >= pt[8*b +: 8];
+        if (take)
+            for (a = 0; a < 8; a = a + 1)
+                for (b = 0; b < 8; b = b + 1)
+                    ahead[8*a+b] <= a < b && pt[8*a +: 8] >= pt[8*b +: 8];
 
-    always @(posedge clk) begin
-        pt_order       <= pt;
-        position_order <= position;
-    end
+    always @(posedge clk)
+        if (take) begin
+            pt_order       <= pt;
+            position_order <= position;
+        end
 
     // RANK DECODE
     wire [63:0] slot_next;               // bit 8r+i: candidate i has rank r

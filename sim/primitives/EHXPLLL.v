@@ -113,6 +113,7 @@ module EHXPLLL (
     integer          lock_cycles;
     longint          lock_time;         // ps of steady reference before LOCK, from +pll_lock_ns
     bit              free_dividers;
+    integer          fixed_state;       // feedback divider state from +pll_feedback_state, or -1
     bit              seeded = 1'b0;
 
     task automatic setup;
@@ -132,6 +133,8 @@ module EHXPLLL (
         else
             lock_time = 0;
         free_dividers = $test$plusargs("pll_free_dividers");
+        if (!$value$plusargs("pll_feedback_state=%d", fixed_state))
+            fixed_state = -1;
         seeded = 1'b1;
     endtask
 
@@ -173,6 +176,8 @@ module EHXPLLL (
         pfd_period  = ref_period * CLKI_DIV;
         pfd_count   = 0;
         draw(CLKFB_DIV, common);
+        if (fixed_state >= 0)
+            common = fixed_state % CLKFB_DIV;
         for (int k = 0; k < 4; k++) begin
             extra = 0;
             if (free_dividers)

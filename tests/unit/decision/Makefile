@@ -12,7 +12,7 @@ s3_ARGS  := --slices 3 --seed 3
 s2_ARGS  := --slices 2 --seed 2
 c88_ARGS := --slices 3 --seed 7 --conditions 88 --channels 35
 s3_PARAMS  := -P tb_decision_path.SLICES=3
-s2_PARAMS  := -P tb_decision_path.SLICES=2
+s2_PARAMS  := -P tb_decision_path.SLICES=2 -P tb_decision_path.OWN_CLOCK=1
 c88_PARAMS := -P tb_decision_path.SLICES=3 -P tb_decision_path.CONDITIONS=88 -P tb_decision_path.CHANNELS=35
 
 all: $(foreach c,$(CASES),$(OUT)/$(c)/result.txt)

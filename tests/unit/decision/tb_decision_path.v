@@ -5,6 +5,7 @@ module tb_decision_path;
     parameter CHANNELS   = 32;
     parameter SLICES     = 3;
     parameter CROSSINGS  = 5;
+    parameter OWN_CLOCK  = 0;
     parameter COUNT      = 3000;
     parameter VECTORS    = "build/unit/decision/s3";
 
@@ -48,7 +49,9 @@ module tb_decision_path;
         .CONDITIONS (CONDITIONS),
         .CHANNELS   (CHANNELS),
         .SLICES     (SLICES),
-        .CROSSINGS  (CROSSINGS)
+        .CROSSINGS  (CROSSINGS),
+        .OWN_CLOCK       (OWN_CLOCK),
+        .CLOCK_OFFSET_PS (OWN_CLOCK ? 8333 : 0)
     ) dut (
         .clk                 (clk),
         .reset               (reset),
@@ -57,7 +60,6 @@ module tb_decision_path;
         .muon_payload        (muon_payload),
         .pileup_payload      (pileup_payload),
         .source_valid        (source_valid),
-        .tag_in              (tag_in),
         .commit_apply        (commit_apply),
         .prescaler_reset     (prescaler_reset),
         .compound_config     (shadow_word[0 +: 16*15]),
@@ -73,9 +75,19 @@ module tb_decision_path;
         .condition_valid     (condition_valid),
         .channel_fired       (channel_fired),
         .channel_passed      (channel_passed),
-        .base_fields         (base_fields),
-        .tag_out             (tag_out)
+        .base_fields         (base_fields)
     );
+
+    // The core delays the tag itself, in registers that load where a crossing starts.
+    reg [SLICES-1:0] tag_ring = {SLICES{1'b0}};
+    integer n;
+
+    always @(posedge clk)
+        for (n = 0; n < SLICES; n = n + 1)
+            tag_ring[n] <= tick_phase == (n + SLICES - 1) % SLICES;
+
+    crossing_delay #(.WIDTH(16), .SLICES(SLICES), .DEPTH(CROSSINGS)) tag_delay (
+        .clk (clk), .tick_ring (tag_ring), .data_in (tag_in), .data_out (tag_out));
 
     always #4.1667 clk = ~clk;
 
