@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work started, by reading it against the requirements and working concrete cases through it. Each row gives the failing case, its severity, the fix now in the design and the test or run that must show the fix. Rows R15 to R19 come from a second reading of the plan. Later rows review the changes that the specification made to the plan, rows R33 to R36 the change that removed the staged settings copy from the decision path, rows R37 to R48 the readout design (crossing ring, accept queue, derandomizer, SDRAM buffer, packet FIFO, MAC, throttle and clock-loss monitor), rows R49 to R51 what the Murphi models of the readout buffers found, and rows R52 to R56 the grade-7 decision path design. A covering test marked *not built* or *not run* does not exist yet and stands in the known issues of the README.
+The plan was reviewed before design work started, by reading it against the requirements and working concrete cases through it. Each row gives the failing case, its severity, the fix now in the design and the test or run that must show the fix. Rows R15 to R19 come from a second reading of the plan. Later rows review the changes that the specification made to the plan, rows R33 to R36 the change that removed the staged settings copy from the decision path, rows R37 to R48 the readout design (crossing ring, accept queue, derandomizer, SDRAM buffer, packet FIFO, MAC, throttle and clock-loss monitor), rows R49 to R51 what the Murphi models of the readout buffers found, rows R52 to R56 the grade-7 decision path design, and rows R57 to R60 what building the grade-7 image found. A covering test marked *not built* or *not run* does not exist yet and stands in the known issues of the README.
 
 .. list-table::
    :header-rows: 1
@@ -281,7 +281,7 @@ The plan was reviewed before design work started, by reading it against the requ
      - The relock case reaches all three 80 MHz offsets in its three locks only 22 % of the time, and the commit and core-reset cases lock once, so the offset coverage claimed was not reachable.
      - minor
      - A PLL model plusarg sets the feedback divider state, and the cases run once per state.
-     - Not built.
+     - Grade-7 ``commit_midrun``, ``core_reset`` and ``relock`` with ``+pll_feedback_state`` 0, 1 and 2 (``make tb-all-g7``), each showing one offset in the testbench's offset count.
    * - R55
      - nextpnr's SDF gives global clock nets zero delay, and a per-net check cannot bound the 11 ns and 7 ns rows, which are paths with logic.
      - minor
@@ -292,3 +292,23 @@ The plan was reviewed before design work started, by reading it against the requ
      - minor
      - The table has a row for it, asynchronous clear with release through two flops.
      - Clock crossings table.
+   * - R57
+     - The crossing ring takes row 0 of a record and the rate counters take their hits at the end of tick phase 0 of crossing d + 6. On grade 7 that edge is the tick-0 edge that changes the results when o = 8.33 ns, and the record register at the end of tick phase 1 comes too late for it.
+     - serious
+     - Grade 7 holds the taken record in a second register for crossing d + 7 and runs the frame builder with a record delay of seven crossings, so records and rate windows come one crossing later than on grade 8.
+     - Grade-7 ``readout_burst``, ``readout_pause``, ``readout_resets``, ``rate_windows`` and the record check of the testbench.
+   * - R58
+     - The first preparation stage loaded at every decision-clock edge, so at o = 0 it also sampled the payload registers on the edge that loads them, against the rule that a capturing register loads only at its stated edge.
+     - minor
+     - On grade 7 the first stage of the preparation and of the muon sort loads only at the tick-1 edge.
+     - Payload check of the testbench, which counts captures where the stage's own take is high.
+   * - R59
+     - A stretched apply flag cleared by the synchronous core reset would change at whatever core edge the reset met, off the crossing edge that its transfer allows.
+     - minor
+     - ``apply_crossing`` and ``prescaler_crossing`` load only at crossing edges, with the reset folded into the value they load.
+     - Apply-flag check of the testbench in the grade-7 ``core_reset`` and ``reload_freeze`` cases, which counts every change.
+   * - R60
+     - A testbench built into a folder given by hand (``TB_DIR``, as the full-length runs do) was rebuilt only when its file list changed, so a run with another grade or another shortened wait reused the old simulator.
+     - minor
+     - The testbench parameters are kept in a list beside the file list and rebuild the simulator when they change.
+     - Not checked by a test of its own.

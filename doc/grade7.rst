@@ -1,7 +1,7 @@
 Grade-7 design
 ==============
 
-The grade-7 image is the grade-8 image with the decision path moved from the 120 MHz core clock to an 80 MHz decision clock from the crossing PLL. The path runs two ticks per crossing with two 8-bit slices per field, in the same five crossings. The receive path, the alignment memories, the output lanes and the readout stay on the core clock, and the pins, rates, latency and unit counts are those of the Level-0 decision unit specification. Nothing in this note has been built or run. Timing figures marked as estimates are grade-8 measurements scaled to grade 7.
+The grade-7 image is the grade-8 image with the decision path moved from the 120 MHz core clock to an 80 MHz decision clock from the crossing PLL. The path runs two ticks per crossing with two 8-bit slices per field, in the same five crossings. The receive path, the alignment memories, the output lanes and the readout stay on the core clock, and the pins, rates, latency and unit counts are those of the Level-0 decision unit specification. The RTL, the testbench and the synthesis step are built, and the section Built and run gives what was run. Place and route at grade 7 has not been run, so timing figures marked as estimates are grade-8 measurements scaled to grade 7.
 
 Times below are given from T(n), the start of local crossing n. The offset o of the decision clock is 0, 4.17 or 8.33 ns and is fixed from one lock to the next.
 
@@ -80,9 +80,9 @@ The flip must therefore reach the 80 MHz flop within 2.08 ns less its setup time
 Recovery runs at every lock, and again whenever ``decision_tick_known`` is clear.
 
 - The PLL lock reaches the decision clock through two flops that are cleared while LOCK is low, as on the core clock.
-- A one-bit tick counter takes its phase from the first flip after that and then runs freely. While ``decision_tick_known`` is clear it takes its phase again from every flip, so a runt on the crossing clock that leaves LOCK high and misplaces the first flip cannot hold the core in reset for good.
+- A one-bit tick counter takes its phase from the first flip after that and then runs freely, toggling at every edge. While ``decision_tick_known`` is clear it takes its phase again from every flip, so a runt on the crossing clock that leaves LOCK high and misplaces the first flip cannot hold the core in reset for good.
 - After four consecutive crossings whose flip falls on the counter's tick 0, ``decision_tick_known`` is set. It reaches the core through a two-flop synchronizer, and the core reset is held until it is set.
-- A flip on tick 1, or no flip for three crossings, clears ``decision_tick_known`` and so resets the core, as the core's own phase error does. This catches a crossing clock that stops while LOCK stays high.
+- A flip on tick 1, or no flip for three crossings (six decision ticks), clears ``decision_tick_known`` and so resets the core, as the core's own phase error does. This catches a crossing clock that stops while LOCK stays high.
 
 The flag reaches the core at most about 23 ticks (0.19 µs) after the lock: two decision-clock edges of lock synchronizer, up to a crossing to the first flip, four crossings of agreement and the core's synchronizer. The core reset then falls at the next end of tick phase 2, inside the 32 ticks that the input and output timing budget allows for this step (section Relock after a crossing-clock loss). A core reset does not touch the tick numbering, the toggle or its samplers.
 
@@ -150,7 +150,53 @@ Both directions keep at least 4.17 ns between the capture edge and the next chan
 
 nextpnr does not time any of these, even between two outputs of one PLL, and its SDF gives the global clock nets zero delay. A bound on a single net is checked from the SDF, and a bound on a path with logic (the payload through the first preparation stage, the decision bits through the CRC) from the per-endpoint arrival times of nextpnr's detailed timing report, the latest for setup and the earliest for hold, grouped by row. The skew between PLL outputs is an assumed figure. Each rule that a bound relies on is asserted in the testbench. The testbench fails when a launching register changes less than 12.4 ns before or 4.1 ns after a capture edge of a core-to-decision transfer, less than 8.3 ns before or after one of a decision-to-core transfer, or less than 2.0 ns before or after a capture of the parity. The testbench's PLL model draws the feedback divider state at each lock, which reaches all three offsets in three locks only 22 % of the time, so the model takes a plusarg that sets the state, and the relock, commit and core-reset cases run once per state.
 
-The decision bits are recomputed from the held channel results every tick. On grade 7 their register must load only at tick-0 edges, like the ``crossing_delay`` registers that hold the other results.
+The decision bits are recomputed from the held channel results every tick. On grade 7 their register loads only at tick-0 edges, like the ``crossing_delay`` registers that hold the other results.
+
+The first preparation stage is the capturing register of the payloads. On grade 8 it loads at every core edge. On grade 7 it loads only at the tick-1 edge of its crossing, because its tick-0 sample would be taken on the payload's own launch edge at o = 0, and a late-settling flop there would feed the second stage. The stage then holds the payload of crossing d until the tick-1 edge of crossing d + 2, and the second stage takes it at edge 2 as before.
+
+The testbench checks each transfer at the edges where the RTL's own load condition is true, so a capture moved in the RTL is seen by the check. The checks are listed below with the separations measured on the smoke case at each offset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 15 15 15
+
+   * - Check
+     - Launch and capture
+     - o = 0
+     - o = 4.17 ns
+     - o = 8.33 ns
+   * - Payloads to decision
+     - Payload and validity registers, first-stage take
+     - 12.5, 12.5 ns
+     - 16.67, 8.33 ns
+     - 20.83, 4.17 ns
+   * - Apply flags to decision
+     - ``apply_crossing``, ``prescaler_crossing``, their samplers
+     - 12.5, 12.5 ns
+     - 16.67, 8.33 ns
+     - 20.83, 4.17 ns
+   * - Core reset release to decision
+     - Fall of the core reset, decision reset register
+     - 12.5, 12.5 ns
+     - 16.67, 8.33 ns
+     - 20.83, 4.17 ns
+   * - Results to record register
+     - Decision path outputs, record register
+     - 16.67, 8.33 ns
+     - 12.5, 12.5 ns
+     - 8.33, 16.67 ns
+   * - Decision bits to lanes
+     - Decision bits, end of tick phase 1
+     - 16.67, 8.33 ns
+     - 12.5, 12.5 ns
+     - 8.33, 16.67 ns
+   * - Crossing parity
+     - ``crossing_parity``, every decision-clock edge
+     - 2.08, 10.42 ns
+     - 6.25, 6.25 ns
+     - 10.42, 2.08 ns
+
+Each pair gives the least time from a change to a capture and from a capture to the next change. Changes of the payloads while the core is in reset are not counted, since they follow the asynchronous rise of the reset, and a capture counts only while ``decision_tick_known`` is set. The testbench also measures the offset of every tick-0 edge from the crossing edge before it and fails if one is off the 4.17 ns grid. A check that saw no capture or no change fails as well.
 
 Why no dual-clock memory
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -159,7 +205,9 @@ The plan had the 80 MHz path read the alignment memories across the clocks, with
 
 The output side is alike. The lane registers take the word at the end of tick phase 1 of crossing d + 6 on both grades, and a buffer read a whole crossing after its write would deliver it a crossing late. The result registers of the path already hold each result for a whole crossing, so they take the place of the buffer.
 
-The tag and the flags never cross. The labelled bunch ID and the valid bit are formed in the core in crossing d + 1, and the source valid and injected flags of the record come from the alignment memories. The core delays all of them by five crossings itself, on both grades, rather than passing them through the decision path. The core takes the whole crossing record at the end of tick phase 1 of crossing d + 6 on both grades, so the crossing ring and the rate counters see the same timing in both images.
+The tag and the flags never cross. The labelled bunch ID and the valid bit are formed in the core in crossing d + 1, and the source valid and injected flags of the record come from the alignment memories. The core delays all of them by five crossings itself, on both grades, rather than passing them through the decision path.
+
+The record cannot reach the crossing ring and the rate counters at the same time on both grades. The ring takes row 0 of a record at the end of tick phase 0 of its crossing and the rate counters take their hits at the same edge, which at o = 8.33 ns is the tick-0 edge that changes the results. On grade 7 the core therefore takes the whole record (tag, word, condition bits and validity, channels fired and passed, frame fields) at the end of tick phase 1 of crossing d + 6, where the lanes take the word, and holds it in a second register for the whole of crossing d + 7. The frame builder runs with a record delay of seven crossings instead of six, so on grade 7 records are written and rate windows close one crossing later than on grade 8. ``ACCEPT_LATENCY`` is at least 12, so the record of an accepted crossing is still in the ring when its accept arrives. The two registers hold 1,280 bits.
 
 Commit and settings
 ~~~~~~~~~~~~~~~~~~~
@@ -350,14 +398,60 @@ Targets at grade 7, fixed before the work:
 - Receive path out of context, core 160 MHz and every source clock 240 MHz, its own rate, as on grade 8.
 - Whole image, every clock at its own rate (core 120 MHz, decision 80 MHz as nextpnr derives it from the PLL, sources 240 MHz and the rest as on grade 8) with no hold violation, and every crossing inside its bound.
 
-Flow steps, not built:
+Flow steps:
 
-- ``GRADE`` of the Makefile, already passed to nextpnr as ``--speed``, is also passed to synthesis as ``chparam -set GRADE`` on ``l0du_top``, to Verilator as ``-GGRADE`` and to Icarus as ``-P``. Synthesis writes to a folder per grade, so switching grades never reuses a netlist. ``make lint`` lints both values.
-- ``make pnr GRADE=7`` synthesizes the grade-7 image, places and routes it at ``--speed 7`` on the committed seed, lists the failing paths of the core clock at 8.333 ns and of the decision clock at 12.5 ns, checks every crossing net against the bound of its row in the clock crossings table from the SDF, and packs the bitstream. The crossing check fails on a net between two clocks that no row names, on an unparsed line, and on a missing report.
+- ``GRADE`` of the Makefile, already passed to nextpnr as ``--speed``, is also passed to synthesis as ``chparam -set GRADE`` on ``l0du_top``, to Verilator as ``-GGRADE`` and to Icarus as ``-P``. Synthesis writes to ``build/synth`` for grade 8 and ``build/synth_g7`` for grade 7, and the testbench builds in ``build/tb`` and ``build/tb_g7``, so switching grades never reuses a netlist or a simulator. ``make lint`` lints both values.
+- ``make pnr GRADE=7`` synthesizes the grade-7 image, places and routes it at ``--speed 7`` on the committed seed, lists the failing paths of the core clock at 8.333 ns and of the decision clock at 12.5 ns (``decision_paths.txt``), and packs the bitstream. It is to check every crossing net against the bound of its row in the clock crossings table from the SDF, and that check is not built. It must fail on a net between two clocks that no row names, on an unparsed line, and on a missing report.
 - ``make release GRADE=7`` runs four seeds side by side without ``--timing-allow-fail``. The summary fails unless the committed seed and at least one other meet every clock, including the decision clock, have no hold violation and pass the crossing check.
-- ``make ooc GRADE=7`` runs the decision path harness with two slices at 107 MHz and the receive harness at ``--speed 7``.
+- ``make ooc GRADE=7`` is to run the decision path harness with two slices at 107 MHz and the receive harness at ``--speed 7``. It is not built, and ``make ooc`` still runs grade 8 only.
+- ``make tb-build GRADE=7`` and ``make tb-run GRADE=7 CASE=name`` build and run one case on grade 7, and ``make tb-all-g7`` (outside CI) runs every top-level case on grade 7, with the commit, core-reset and relock cases once per feedback divider state.
+
+Built and run
+-------------
+
+The PLL model takes ``+pll_feedback_state=N``, which fixes the feedback divider state that it otherwise draws at each lock. State 0 gives o = 0, state 1 gives o = 8.33 ns and state 2 gives o = 4.17 ns, as the offset measured by the testbench shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 14 20 18
+
+   * - Grade-7 run
+     - Decisions compared, mismatches
+     - Latency
+     - Offsets seen
+     - Frames by Ethernet
+   * - ``commit_midrun``, ``core_reset``, ``relock``, each at states 0, 1 and 2
+     - 8,444, 3,791 and 4,798, 0
+     - 249,999 ps
+     - the state's offset only
+     - not compared
+   * - ``smoke`` at states 0, 1 and 2
+     - 5,420, 0
+     - 246,666 ps
+     - the state's offset only
+     - not compared
+   * - ``smoke``, ``errors``, ``commit_midrun``, ``core_reset``, ``relock``, ``phase_edges``, ``window_drift``, ``memories``, ``rate_windows``, ``reload_freeze``, ``netlist_smoke`` (RTL), state drawn
+     - as on grade 8, 0
+     - as on grade 8
+     - 0 ns, and 4.17 ns after the relocks of ``relock`` and ``reload_freeze``
+     - not compared
+   * - ``readout_burst``, ``readout_pause``, ``readout_resets``, ``clock_stop_burst``, state drawn
+     - 7,120, 8,120, 4,869 and 3,235, 0
+     - 246,666 ps
+     - 0 ns, and 4.17 ns after the stop of ``clock_stop_burst``
+     - 160, 192, 96 and 16, all matched
+
+Every run also passed the six crossing checks and the first-bit time of every word within 500 ps. The latency figures are those of grade 8 for the same cases, 246,666 ps being a calorimeter 3,333 ps late. ``make synth GRADE=7`` gives 46,267 LUT4 equivalents (40,925 LUT4 and 2,671 CCU2C), 44,228 flip-flops, 93 of 208 block RAMs and 3 PLLs, against 41,635, 42,442, 93 and 3 on grade 8.
+
+Each crossing check was seen to fail on a copy of the RTL with a capture moved. With the apply samplers taking the flags at the tick-0 edge, the record register loading at the end of tick phase 0 and the sample clock 0.52 ns late (``CLKOS2_FPHASE`` 2), the smoke case failed the apply-flag check at o = 0 (0 ps after the capture edge) and at o = 8.33 ns (8.33 ns before it), the parity check at o = 0 (1.56 ns before the capture) and the record check at o = 8.33 ns (0 ps after the capture), while the payload, reset and lane checks passed. At o = 0 it also gave 62 decision mismatches, from the commit applied one crossing early. The record check fails without any mismatch, because the simulator orders coinciding edges the same way every time. With the decision clock 0.26 ns late (``CLKOS3_FPHASE`` 1) the offset check failed at o = 0.
 
 Not built or run
 ----------------
 
-None of this is in the RTL yet: CLKOS3, the crossing parity and tick recovery, the stretched apply flags, the decision reset, the core-side tag delay and record register, the load condition of the decision bits, the picosecond settle check, the crossing check on the SDF, the testbench assertions, the flow steps and the grade-7 harnesses. The divider-start assumption, the skew between PLL outputs and every grade-7 figure above are unconfirmed.
+- The crossing check of the routed image against the SDF and the timing report, and the placement constraint that puts the two parity flops in adjacent slices.
+- The grade-7 out-of-context harnesses and ``make ooc GRADE=7``.
+- Place and route of the grade-7 image, so no grade-7 timing figure exists.
+- A case with a runt on the crossing clock that keeps LOCK high (design review row R53), and cases with the PLL model's output dividers started independently (``+pll_free_dividers``, row R52).
+- The decision path unit testbench on the two-slice variant with its own-clock loads.
+
+The divider-start assumption and the skew between PLL outputs are unconfirmed.

@@ -267,7 +267,7 @@ The decision path holds five whole crossings in both images. Grade 8 runs it on 
      - 30
      - 30
 
-No memory in the decision path has two clocks in either image. The core's tag and the source flags of the crossing record are delayed in the core on both grades. The added conditions and channels of a later release must fit in the same five crossings.
+No memory in the decision path has two clocks in either image. The core's tag and the source flags of the crossing record are delayed in the core on both grades. Grade 8 hands the record of decision crossing d to the crossing ring and the rate counters in crossing d + 6. Grade 7 takes it at the end of tick phase 1 of crossing d + 6 and hands it over in crossing d + 7, because the ring and the rate counters take part of it at the end of tick phase 0, so records are written and rate windows close one crossing later than on grade 8. Decisions, frames and counts are the same on both grades. The added conditions and channels of a later release must fit in the same five crossings.
 
 Configuration
 -------------
@@ -655,7 +655,7 @@ After any core reset, commanded or not, the active settings are reloaded from th
 Phase of the divided clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A divider can start in more than one phase after a lock. Every phase that a port or a crossing depends on is fixed again at each lock, as below. We assume that the PLL starts its output dividers together, so that CLKOS, CLKOS2 and, on grade 7, CLKOS3 keep their programmed phase to CLKOP at every lock. This was not found in the material we had and must be confirmed. The testbench's PLL model keeps it and draws the feedback divider state, and with it the tick phase, at random at each lock.
+A divider can start in more than one phase after a lock. Every phase that a port or a crossing depends on is fixed again at each lock, as below. We assume that the PLL starts its output dividers together, so that CLKOS, CLKOS2 and, on grade 7, CLKOS3 keep their programmed phase to CLKOP at every lock. This was not found in the material we had and must be confirmed. The testbench's PLL model keeps it and draws the feedback divider state, and with it the tick phase, at random at each lock, unless the state is fixed for a run (``+pll_feedback_state``).
 
 .. list-table::
    :header-rows: 1
