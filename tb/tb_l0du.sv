@@ -238,7 +238,14 @@ module tb_l0du #(
   // GRADE-7 CLOCK CROSSINGS
   // Each register that crosses between the core and the decision clock must keep its
   // separation from the edges that capture it, at whatever offset the lock gave.
+  // The netlist and the stand-in tops have none of the registers, so they run no checks.
+`ifdef TB_NETLIST
+  localparam integer CROSSING_CHECKS = 0;
+`elsif TB_NO_PLL_FORCE
+  localparam integer CROSSING_CHECKS = 0;
+`else
   localparam integer CROSSING_CHECKS = GRADE == 7 ? 6 : 0;
+`endif
   string  crossing_name [0:7];
   longint crossing_captures [0:7];
   longint crossing_launches [0:7];
@@ -329,8 +336,11 @@ module tb_l0du #(
 
   task automatic report_crossings();
     integer i;
-    if (CROSSING_CHECKS == 0)
+    if (CROSSING_CHECKS == 0) begin
+      if (GRADE == 7)
+        $display("crossing checks           not run on this build");
       return;
+    end
     $display("decision clock offsets    0 ns: %0d, 4.17 ns: %0d, 8.33 ns: %0d crossings, other %0d",
              offsets_seen[0], offsets_seen[1], offsets_seen[2], offset_other);
     if (offset_other > 0)
