@@ -270,8 +270,8 @@ The plan was reviewed before design work started, by reading it against the requ
    * - R52
      - If CLKOS3 starts at another VCO period than CLKOP, the offset can be 10.42 ns, where the parity flip lands on an 80 MHz edge and a transfer keeps 6.25 ns against its 7 ns bound (or 10.42 against 11 ns), and no check sees it.
      - serious
-     - None until the divider start is confirmed. The offset is stated as a known issue, and the PLL model is to start CLKOS3 independently under an option.
-     - Not built (grade-7 cases with free dividers).
+     - None until the divider start is confirmed. The offset is stated as a known issue. The PLL model starts every output divider independently under ``+pll_free_dividers``, and the testbench fails on a tick-0 edge off the 4.17 ns grid.
+     - Grade-7 ``smoke`` with ``+pll_free_dividers``: seeds 2 and 4 fail the offset check, and seed 2 also the parity, payload, apply, reset and record checks. The option moves the other PLL outputs too, so these runs also fail the lane CRC or the RGMII timing, and no case runs it in CI.
    * - R53
      - A runt on the crossing clock that leaves LOCK high can misplace the first parity flip, so every later flip falls on the counter's tick 1, ``decision_tick_known`` never sets and the core stays in reset.
      - serious
