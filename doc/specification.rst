@@ -381,6 +381,8 @@ Frame check sequence         4
 
 A full packet is 1,086 bytes, or 1,106 bytes on the wire with preamble and gap. At the peak accept rate of 1 MHz that is 62,500 packets per second and 553 Mb/s.
 
+A packet carries, whole, the ``ETH_*`` settings in force when its preamble starts. The settings in force change at the apply of a commit (see Configuration), and the transmit domain takes them only between packets. A packet on the wire at an apply therefore keeps the old addresses and ports, with the header checksum of those, and the packets after it carry the new ones. A packet whose preamble starts less than 250 ns after the apply may carry either, because the copy needs a few transmit cycles to cross. No packet starts more than 250 ns after an apply that clears ``ETH_CONTROL.enable``. The link-status poll reads the PHY at ``ETH_CONTROL`` bits 12:8, and a PHY at another address does not answer, so the link counts as down and no packet starts more than two reads (70 µs) after such an address applies.
+
 Derandomizer, SDRAM buffer and throttle
 ---------------------------------------
 
@@ -914,7 +916,9 @@ Crossing k of a case is local crossing K0 + k, where K0 is 16 crossings after th
    - ``k MEMORY_RESET NS`` and ``k TRANSMIT_RESET NS`` hold the LOCK output of the memory or Ethernet transmit PLL low for NS nanoseconds
    - ``k RECEIVE_CLOCK_STOP NS`` stop ``rgmii_rxc`` for NS nanoseconds
    - ``k BUS_RESET NS`` hold ``bus_reset_n`` low for NS nanoseconds
-   - ``k PAUSE Q`` send a PAUSE frame of Q quanta to 01-80-C2-00-00-01, and ``k RX_FRAME tttt`` a 60-byte frame of EtherType tttt to ``ETH_SOURCE_MAC``
+   - ``k PAUSE Q`` send a PAUSE frame of Q quanta to 01-80-C2-00-00-01, ``k PAUSE_UNICAST Q`` the same frame to ``ETH_SOURCE_MAC`` as it is in force, and ``k RX_FRAME tttt`` a 60-byte frame of EtherType tttt to ``ETH_SOURCE_MAC``
+   - ``k ETHERNET A DMAC SMAC DIP SIP DPORT SPORT CONTROL W`` follows the ``COMMIT`` write of crossing k without waiting and tells the PHY model that the active ``ETH_*`` settings (``CONTROL`` is ``ETH_CONTROL``) change at T(K0 + A). With W = 1 the case fails unless a packet with a good frame check sequence is on the wire at that time. The generator writes one line for every apply that changes them, the first included.
+   - ``0 PHY_ADDRESS N`` the PHY model answers management reads at address N only, 0 when the line is absent. The plusarg ``+phy_address=N`` takes precedence over the case.
    - ``k AFTER_RESET domain R aaaa dddd mmmm`` or ``k AFTER_RESET domain RE aaaa`` read with the address cycle in the first bus cycle after the reset of the domain (``core``, ``bus``, ``memory``, ``transmit``, ``receive`` or ``source``) ends, with the outcome of the reset table. It follows the operation that caused the reset and shares its crossing. The core's release is taken from the core reset itself, the others from the end of what the testbench held.
    - ``k AFTER_RESET domain RX aaaa dddd mmmm`` the same read where the specification leaves the outcome free: it must either end with ``bus_err`` and return ``dead``, or match ``dddd`` in the bits of ``mmmm``
 
@@ -929,7 +933,7 @@ Crossing k of a case is local crossing K0 + k, where K0 is 16 crossings after th
 Readout checks
 ~~~~~~~~~~~~~~
 
-The testbench connects an SDRAM model and an RGMII PHY model to the unit in every case. The SDRAM model fails a case on any command timing of the I/O timing budget (section SDRAM, Command timings), on a command before the initialization of the Level-0 decision unit interface (section SDRAM) completes, on a mode register other than 0x033, on write data that would meet read data on ``sdram_dq`` without an idle cycle between, and on a read of a location never written since the last initialization. A fall of ``sdram_cke`` starts the initialization again and empties the model. The PHY model checks every packet in every case: preamble and SFD, a gap of at least 12 bytes, the headers of the Packets section with the addresses and ports of the ``ethernet`` line, the frame count against the length, packet sequence numbers that step by one, and the first event sequence against the first frame. ``rgmii_txc`` must rise and fall at least 1.0 ns after and before every change of the transmit lines. A packet begun while ``phy_reset_n`` is low fails the case, because a PHY in reset would lose it.
+The testbench connects an SDRAM model and an RGMII PHY model to the unit in every case. The SDRAM model fails a case on any command timing of the I/O timing budget (section SDRAM, Command timings), on a command before the initialization of the Level-0 decision unit interface (section SDRAM) completes, on a mode register other than 0x033, on write data that would meet read data on ``sdram_dq`` without an idle cycle between, and on a read of a location never written since the last initialization. A fall of ``sdram_cke`` starts the initialization again and empties the model. The PHY model checks every packet in every case: preamble and SFD, a gap of at least 12 bytes, the headers of the Packets section with the addresses and ports in force when the packet started (the ``ethernet`` line, then the ``ETHERNET`` lines of ``bus.txt``), the IPv4 header checksum over the header as received, no start while ``ETH_CONTROL`` holds transmission back, the frame count against the length, packet sequence numbers that step by one, and the first event sequence against the first frame. ``rgmii_txc`` must rise and fall at least 1.0 ns after and before every change of the transmit lines. A packet begun while ``phy_reset_n`` is low fails the case, because a PHY in reset would lose it.
 
 Frames are compared only in a case with ``readout 1``, so the cases without it never fail on frames. Each frame is taken out of its packet and compared, in order, with ``frames.txt`` under its mask, and packet boundaries are not compared. A packet with a bad frame check sequence is dropped and counted, and more of them than ``cut_packets`` fails the case. Each ``TRANSMIT_RESET`` adds one to ``cut_packets``, and after it or after a dropped packet the packet sequence number may jump. A frame that arrives twice, after a later frame, or with a sequence number outside ``frames.txt`` fails at once. After the stimulus the testbench waits up to ``drain_us`` microseconds for the remaining frames, and every frame that has not arrived by then fails unless its sequence number lies in a ``lost`` range. The generator writes a ``lost`` range for each ``MEMORY_RESET``, covering the accepts of the 400 crossings before it, because a memory-domain reset empties the SDRAM buffer.
 

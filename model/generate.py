@@ -15,7 +15,8 @@ from .link import ORBIT_LENGTH, SOURCE_LANES, make_frame, corrupt_crc
 from .settings import (Settings, SOURCES, CONTROL, COMMIT, STATUS, BCR_ERRORS, COMMIT_ORBIT,
                        FRAMES_EMPTY, SRC_BASE, SRC_CRC_ERRORS, SRC_BCID_ERRORS, SRC_LOCK_LOSSES,
                        SRC_CLOCK_LOSSES, SRC_MISSING, CONTROL_CORE_RESET, CONTROL_CLEAR_COUNTERS,
-                       CONTROL_CLEAR_STATUS, COMMIT_REQUEST, COMMIT_PRESCALER_RESET,
+                       CONTROL_CLEAR_STATUS, COMMIT_REQUEST, COMMIT_PRESCALER_RESET, ETH_BASE,
+                       DERANDOMIZER_LEVEL,
                        RATE_BASE, RATE_COUNTERS, RATE_WINDOW_NUMBER, MEM_CONTROL, MEM_SELECT,
                        MEM_ADDRESS, MEM_DATA, shadow_addresses, is_high_half, is_low_half)
 from .l0du import DecisionUnit, base_fields, compound_fields, MEMORY_DEPTH, MEMORY_WORDS, MEMORY_SPY
@@ -39,6 +40,10 @@ HEX_DIGITS = [3 * lanes for lanes in SOURCE_LANES]
 CROSSING_PS = 25000
 ALL_SOURCES = (1 << SOURCES) - 1
 LOST_BEFORE = 400                    # crossings of accepts that a memory reset may take with it
+DERANDOMIZER_FRAMES = 128
+SDRAM_INIT_CROSSINGS = 800           # SDRAM power-up wait of the testbench build, 2,400 cycles
+FRAME_DRAIN_CROSSINGS = 8            # one 23-cycle SDRAM write per frame, rounded up
+HELD_OPERATIONS = ("MEMORY_RESET", "TRANSMIT_RESET", "BUS_RESET")
 
 # Readout commands and the domain whose release an access may follow
 READOUT_EVENTS = {"pause": "PAUSE", "rx_frame": "RX_FRAME", "memory_reset": "MEMORY_RESET",
@@ -234,6 +239,13 @@ class Case:
         self.chained = set()                       # crossings of ops that follow the previous one at once
         self.spy_end = None
         self.shadow_set = shadow_addresses()
+        self.accept_empty = bytearray(self.length)  # accepts whose frame is certain to be empty
+        self.accept_allowed = set()
+        self.level = {}                            # crossing -> derandomizer level while it is held
+        self.level_unsettled = []                  # (first, last) where the level is not known
+        self.empty_unsettled = []                  # (first, last) where FRAMES_EMPTY may lag the model
+        self.wire_applies = set()
+        self.quiet_before = []                     # (first, last) without accepts before a hold
 
     # scheduling
 
@@ -384,7 +396,7 @@ class Case:
 
     # bring-up
 
-    def bring_up(self, start, bcr_at, after_reset):
+    def bring_up(self, start, bcr_at, after_reset, clear_counters=True):
         base = Settings()
         writes = self.settings.register_writes(base=base, also=self.shadow if after_reset else None)
         k = self.write_burst(start, writes)
@@ -415,8 +427,9 @@ class Case:
         self.bcr[bcr_at] = 1
 
         clear = bcr_at + self.slot
-        self.op(clear, "WRITE", CONTROL, CONTROL_CLEAR_COUNTERS | CONTROL_CLEAR_STATUS)
-        self.last_clear = clear
+        if clear_counters:
+            self.op(clear, "WRITE", CONTROL, CONTROL_CLEAR_COUNTERS | CONTROL_CLEAR_STATUS)
+            self.last_clear = clear
         # Channels can fire before adoption whenever the free-running count happens to pass
         # the bunch-ID check, so a second commit resets the prescalers at a known boundary.
         k = clear + self.slot
@@ -456,6 +469,8 @@ class Case:
             if kind == "commit":
                 busy_until = self.commit_event(k, event.get("settings", {}),
                                                event.get("prescaler_reset", False))
+                if event.get("on_wire"):
+                    self.wire_applies.add(busy_until - COMMIT_QUIET)
 
             elif kind == "sequence":
                 if k < busy_until:
@@ -510,6 +525,8 @@ class Case:
                     if during:
                         self.chained.add(k + 1)
                         wait_at = self.sequence(k + 1, during)
+                    if "empty_accepts" in event:
+                        self._reset_accepts(k, event["empty_accepts"])
                 else:
                     # The unit takes up to 0.5 us to see the clock gone before it resets the core
                     certain = (k + COMMIT_SEEN, k + stopped)
@@ -518,10 +535,15 @@ class Case:
                         raise CaseError("clock stop at %d: the accesses during it run past its end" % k)
                 self.resets.append((k, ready, certain))
                 self.op(wait_at, "WAITCORE")
+                if kind == "core_reset" and "then" in event:
+                    end = self.sequence(wait_at + self.slot, event["then"])
+                    if end > ready:
+                        raise CaseError("core reset at %d: the accesses after it run past %d" % (k, ready))
                 self.accept_forbidden.append((k, ready))
                 self.unknown(k - OUTPUT_CROSSINGS - 2, k)
                 self.unknown(k, ready, core=True)
-                busy_until = self.bring_up(ready, event.get("bcr_at"), True) + COMMIT_QUIET
+                busy_until = self.bring_up(ready, event.get("bcr_at"), True,
+                                           event.get("clear_counters", True)) + COMMIT_QUIET
                 self.last_event = max(self.last_event, busy_until)
 
             elif kind in READOUT_EVENTS:
@@ -541,7 +563,7 @@ class Case:
         """Ethernet and domain-reset commands, each with an optional access after its reset."""
         name = READOUT_EVENTS[kind]
         if kind == "pause":
-            self.op(k, name, _number(event["quanta"]))
+            self.op(k, "PAUSE_UNICAST" if event.get("unicast") else name, _number(event["quanta"]))
         elif kind == "rx_frame":
             self.op(k, name, _number(event.get("ether_type", 0x0800)))
         elif kind == "source_stop":
@@ -556,6 +578,8 @@ class Case:
         if kind == "memory_reset":
             # Frames in the SDRAM buffer when it is emptied are lost
             self.lost_accepts.append((k - _number(event.get("lost_before", LOST_BEFORE)), k + 1))
+            if "accepts" in event:
+                self._held_accepts(k, _number(event["ns"]) * 1000 // CROSSING_PS, event["accepts"])
         if kind == "transmit_reset":
             self.cut_packets += 1
         if "access" in event:
@@ -564,6 +588,50 @@ class Case:
                 raise CaseError("%s at %d has no reset to follow with an access" % (kind, k))
             self.op(k, "AFTER_RESET", domain, *event["access"])
         self.last_event = max(self.last_event, k + _number(event.get("ns", 0)) * 1000 // CROSSING_PS + 1)
+
+    def _reset_accepts(self, k, spec):
+        """Accepts after a core reset that name crossings before it, so every frame is empty."""
+        first = k + _number(spec["from"])
+        last = first + _number(spec["count"]) - 1
+        # The reset has begun once the core has seen the write, and every named record is older
+        if first < k + COMMIT_SEEN or last - self.settings.accept_latency > k - COMMIT_SEEN:
+            raise CaseError("core reset at %d: accepts %d to %d may name a crossing after the reset"
+                            % (k, first, last))
+        for a in range(first, last + 1):
+            self.accept[a] = self.accept_empty[a] = 1
+            self.accept_allowed.add(a)
+        self.empty_unsettled.append((first, last + 2 * EVENT_SEEN))
+
+    def _held_accepts(self, k, held, spec):
+        """Accepts while the memory domain holds the derandomizer, one per crossing.
+
+        The derandomizer takes the first 128 frames whole. Later accepts wait in the accept
+        queue or beyond it until the SDRAM is initialized again, far longer than a record stays
+        in the crossing ring, so each of them gets an empty frame.
+        """
+        first = k + _number(spec["from"])
+        count = _number(spec["count"])
+        last = first + count - 1
+        if first <= k or last >= k + held:
+            raise CaseError("memory reset at %d: accepts %d to %d not inside the %d crossings held"
+                            % (k, first, last, held))
+        self.quiet_before.append((max(k - LOST_BEFORE, 0), first))
+        for n, a in enumerate(range(first, last + 1)):
+            self.accept[a] = 1
+            self.accept_allowed.add(a)
+            if n >= DERANDOMIZER_FRAMES:
+                self.accept_empty[a] = 1
+        recovered = k + held + SDRAM_INIT_CROSSINGS + FRAME_DRAIN_CROSSINGS * count + 400
+        self.accept_forbidden.append((k + held, recovered))
+        self.empty_unsettled.append((first, recovered))
+        if count >= DERANDOMIZER_FRAMES:
+            full = first + DERANDOMIZER_FRAMES + 2
+            drained = k + held + SDRAM_INIT_CROSSINGS - 100
+            for n in range(full, drained):
+                self.level[n] = DERANDOMIZER_FRAMES
+            self.level_unsettled += [(first, full), (drained, recovered)]
+        else:
+            self.level_unsettled.append((first, recovered))
 
     def _end_compare(self, k):
         if self.compare_regions:
@@ -644,8 +712,12 @@ class Case:
                 start = first + self.rng.randrange(0, period // 4)
                 self.accept[start:start + 16] = b"\x01" * 16
                 first += period
-        for start, end in self.accept_forbidden:
+        for start, end in self.quiet_before:
             if any(self.accept[start:end]):
+                raise CaseError("accepts between %d and %d, before the derandomizer is held"
+                                % (start, end))
+        for start, end in self.accept_forbidden:
+            if any(self.accept[n] and n not in self.accept_allowed for n in range(start, min(end, self.length))):
                 raise CaseError("accept between %d and %d, while the core may be in reset"
                                 % (start, end))
 
@@ -678,6 +750,7 @@ def run_model(case, frames):
     injected = bytearray(case.length)
 
     for k in range(case.length):
+        unit.derandomizer_level = case.level.get(k, 0)
         for index in ops.get(k, ()):
             fields = case.ops[index][1]
             expect = fields[3] if len(fields) > 3 else None
@@ -697,7 +770,7 @@ def run_model(case, frames):
             j = case.captured[s][k]
             captured.append(frames[j][s] if j is not None else None)
         result = unit.evaluate(captured, bcr=bool(case.bcr[k]), accept=bool(case.accept[k]),
-                               reset=bool(case.stop[k]))
+                               reset=bool(case.stop[k]), accept_empty=bool(case.accept_empty[k]))
         decisions[k] = result.decision
         if result.decision is not None:
             injected[k] = result.decision.injected
@@ -778,6 +851,12 @@ def check_timing(case, unit, reads, open_rows):
                                                           last_window[-1]["closed"]]):
                     raise CaseError("read %04x at %d of a rate window that is not compared"
                                     % (target, k))
+        if fields[0] == "READ" and target == DERANDOMIZER_LEVEL and any(
+                first - READ_SLOT <= k <= last for first, last in case.level_unsettled):
+            raise CaseError("read of DERANDOMIZER_LEVEL at %d while the level is moving" % k)
+        if fields[0] == "READ" and target == FRAMES_EMPTY and any(
+                first - READ_SLOT <= k <= last for first, last in case.empty_unsettled):
+            raise CaseError("read of FRAMES_EMPTY at %d while empty frames may still be built" % k)
         if target == MEM_CONTROL and near(spy_ends, k):
             raise CaseError("access to MEM_CONTROL at %d next to the end of a spy capture" % k)
         if fields[0] == "WRITE" and reads[index][1]:
@@ -889,6 +968,36 @@ def lost_sequences(case, frames):
     return runs
 
 
+def ethernet_markers(case, unit):
+    """Every apply that changes the active ETH_* settings, keyed by the index of its COMMIT write.
+
+    The marker follows the write in bus.txt, so the testbench PHY learns the apply crossing
+    before it comes. A reload after a core reset brings back the same values and needs none.
+    """
+    addresses = range(ETH_BASE, ETH_BASE + 14)
+    active = [Settings().registers()[a] for a in addresses]
+    markers = {}
+    for crossing, _, new in unit.applies:
+        registers = new.registers()
+        values = [registers[a] for a in addresses]
+        if values == active:
+            continue
+        active = values
+        commits = [i for i, (k, f) in enumerate(case.ops)
+                   if k < crossing and f[0] == "WRITE" and f[1] == COMMIT]
+        if not commits:
+            raise CaseError("ETH_* settings change at %d without a COMMIT write before it" % crossing)
+        markers[commits[-1]] = (crossing, new.ethernet)
+    return markers
+
+
+def ethernet_line(crossing, eth, wire_applies):
+    control = int(eth.enable) | eth.phy_address << 8
+    return "ETHERNET %d %012x %012x %08x %08x %04x %04x %04x %d" % (
+        crossing, eth.dest_mac, eth.source_mac, eth.dest_ip, eth.source_ip, eth.dest_port,
+        eth.source_port, control, int(crossing in wire_applies))
+
+
 def write_outputs(case, outdir, frames, unit, decisions, reads):
     os.makedirs(outdir, exist_ok=True)
 
@@ -903,8 +1012,11 @@ def write_outputs(case, outdir, frames, unit, decisions, reads):
             if case.drift[s]:
                 out.write("drift %d %d\n" % (s, case.drift[s]))
         readout = case.case.get("readout")
+        markers = ethernet_markers(case, unit) if readout else {}
         if readout:
             eth = case.settings.ethernet
+            if markers:
+                eth = min(markers.values(), key=lambda m: m[0])[1]
             out.write("readout 1\n")
             out.write("ethernet %012x %012x %08x %08x %04x %04x\n" % (
                 eth.dest_mac, eth.source_mac, eth.dest_ip, eth.source_ip, eth.dest_port, eth.source_port))
@@ -921,8 +1033,12 @@ def write_outputs(case, outdir, frames, unit, decisions, reads):
         out.writelines(lines)
 
     with open(os.path.join(outdir, "bus.txt"), "w") as out:
+        if readout and "phy_address" in readout:
+            out.write("0 PHY_ADDRESS %d\n" % _number(readout["phy_address"]))
         for index, (k, fields) in enumerate(case.ops):
             out.write("%d %s\n" % (k, bus_line(fields, reads.get(index))))
+            if index in markers:
+                out.write("%d %s\n" % (k, ethernet_line(*markers[index], case.wire_applies)))
 
     compared = 0
     with open(os.path.join(outdir, "expected.txt"), "w") as out:
@@ -944,6 +1060,7 @@ def write_outputs(case, outdir, frames, unit, decisions, reads):
             a = frame.accept_crossing
             d = frame.decision.crossing if frame.decision is not None else None
             known = case.core_known[a] and d is not None and case.known[d] and case.core_known[d]
+            known = known or bool(case.accept_empty[a])
             mask = FULL_MASK if known else SEQUENCE_MASK
             full_frames += known
             out.write("%d %d %08x %s\n" % (frame.sequence, a, mask,
@@ -982,13 +1099,19 @@ def generate(case_path, outdir):
 
 def _check_bus(case):
     previous = None
+    held_until = 0
     for k, fields in case.ops:
         # An access after a reset belongs to the reset operation before it
         if fields[0] == "AFTER_RESET":
             continue
         if previous is not None and k < previous + case.slot and k not in case.chained:
             raise CaseError("bus operations at %d and %d are closer than one slot" % (previous, k))
+        # The testbench holds a domain reset before it takes the next operation
+        if k < held_until:
+            raise CaseError("bus operation at %d starts inside the reset held until %d" % (k, held_until))
         previous = k
+        if fields[0] in HELD_OPERATIONS:
+            held_until = k + _number(fields[1]) * 1000 // CROSSING_PS + case.slot
 
 
 def main(argv):

@@ -229,6 +229,7 @@ class DecisionUnit:
         self.event_sequence = 0
         self.frames = []
         self.frames_empty = 0
+        self.derandomizer_level = 0
         self.rate_windows = []
         self.injection = [[0] * MEMORY_DEPTH for _ in range(SOURCES)]
         self.spy = [[0] * MEMORY_DEPTH for _ in range(SOURCES)]
@@ -369,8 +370,13 @@ class DecisionUnit:
 
     # CROSSING
 
-    def evaluate(self, frames=None, bcr=False, accept=False, clock_present=None, reset=False):
-        """One local crossing: frames captured (None = missing), bcr and accept sampled, reset held."""
+    def evaluate(self, frames=None, bcr=False, accept=False, clock_present=None, reset=False,
+                 accept_empty=False):
+        """One local crossing: frames captured (None = missing), bcr and accept sampled, reset held.
+
+        accept_empty marks an accept that waits in the accept queue until its record has left
+        the crossing ring, which only the case knows, so its frame is empty.
+        """
         n = self.crossing
         result = CrossingResult(n)
 
@@ -514,6 +520,8 @@ class DecisionUnit:
             target = n - active.accept_latency
             record = self.records[target & 255] if target >= self.epoch else None
             if record is not None and record.crossing != target:
+                record = None
+            if accept_empty:
                 record = None
             result.frames.append(self._emit_frame(n, record))
 
@@ -681,7 +689,7 @@ class DecisionUnit:
         if address == reg.FRAMES_EMPTY:
             return self.frames_empty
         if address == reg.DERANDOMIZER_LEVEL:
-            return 0
+            return self.derandomizer_level
         if reg.SRC_BASE <= address < reg.SRC_BASE + 16 * SOURCES:
             s, offset = divmod(address - reg.SRC_BASE, 16)
             link = self.links[s]

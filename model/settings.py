@@ -152,7 +152,7 @@ class Channel:
 
 class Ethernet:
     __slots__ = ("dest_mac", "source_mac", "dest_ip", "source_ip",
-                 "dest_port", "source_port", "timeout", "enable")
+                 "dest_port", "source_port", "timeout", "enable", "phy_address")
 
     def __init__(self):
         self.dest_mac = self.source_mac = 0
@@ -160,6 +160,7 @@ class Ethernet:
         self.dest_port = self.source_port = 0
         self.timeout = 0
         self.enable = False
+        self.phy_address = 0
 
 
 class Settings:
@@ -244,7 +245,7 @@ class Settings:
         for key in ("dest_ip", "source_ip"):
             if key in eth:
                 setattr(self.ethernet, key, _ip(eth[key]))
-        for key in ("dest_port", "source_port", "timeout"):
+        for key in ("dest_port", "source_port", "timeout", "phy_address"):
             if key in eth:
                 setattr(self.ethernet, key, _number(eth[key]))
         if "enable" in eth:
@@ -273,6 +274,7 @@ class Settings:
                        (0 <= condition.threshold <= 0xFFFF, "threshold")]
         for channel in self.channels:
             checks.append((0 <= channel.ratio <= 0xFFFFFFFF, "ratio"))
+        checks.append((0 <= self.ethernet.phy_address <= 31, "phy_address"))
         for good, name in checks:
             if not good:
                 raise ValueError("setting out of range: %s" % name)
@@ -302,7 +304,8 @@ class Settings:
                          "dest_port": self.ethernet.dest_port,
                          "source_port": self.ethernet.source_port,
                          "timeout": self.ethernet.timeout,
-                         "enable": self.ethernet.enable},
+                         "enable": self.ethernet.enable,
+                         "phy_address": self.ethernet.phy_address},
         }
 
     # REGISTERS
@@ -349,7 +352,7 @@ class Settings:
         regs[ETH_BASE + 10] = eth.dest_port
         regs[ETH_BASE + 11] = eth.source_port
         regs[ETH_BASE + 12] = eth.timeout
-        regs[ETH_BASE + 13] = int(eth.enable)
+        regs[ETH_BASE + 13] = int(eth.enable) | eth.phy_address << 8
         return regs
 
     @classmethod
@@ -405,6 +408,7 @@ class Settings:
         eth.source_port = regs[ETH_BASE + 11]
         eth.timeout = regs[ETH_BASE + 12]
         eth.enable = bool(regs[ETH_BASE + 13] & 1)
+        eth.phy_address = regs[ETH_BASE + 13] >> 8 & 0x1F
         return settings
 
     def register_writes(self, base=None, also=None):

@@ -217,6 +217,9 @@ module tb_bus_host (
     longint source;
     longint start;
     string kind;
+    logic [127:0] setting [0:6];
+    integer digits;
+    integer i;
 
     kind = tokens[1];
     good = 1;
@@ -260,8 +263,23 @@ module tb_bus_host (
       good = good && source < 6;
       if (good)
         parse_number(tokens[3], duration, good);
+    end else if (kind == "ETHERNET") begin
+      // k ETHERNET APPLY DMAC SMAC DIP SIP DPORT SPORT CONTROL WIRE, after the COMMIT write of k
+      good = token_count == 11;
+      if (good)
+        parse_number(tokens[2], duration, good);
+      for (i = 0; good && i < 7; i = i + 1) begin
+        parse_hex(tokens[3 + i], setting[i], digits, good);
+        good = good && digits == (i < 2 ? 12 : i < 4 ? 8 : 4);
+      end
+      good = good && (tokens[10] == "0" || tokens[10] == "1");
+    end else if (kind == "PHY_ADDRESS") begin
+      good = token_count == 3;
+      if (good)
+        parse_number(tokens[2], source, good);
+      good = good && source < 32;
     end else if (kind == "MEMORY_RESET" || kind == "TRANSMIT_RESET" || kind == "RECEIVE_CLOCK_STOP" ||
-                 kind == "BUS_RESET" || kind == "PAUSE") begin
+                 kind == "BUS_RESET" || kind == "PAUSE" || kind == "PAUSE_UNICAST") begin
       good = token_count == 3;
       if (good)
         parse_number(tokens[2], duration, good);
@@ -294,6 +312,20 @@ module tb_bus_host (
     if (!good) begin
       malformed = malformed + 1;
       fail($sformatf("bus.txt: cannot parse operation at k=%0d (%s)", k, kind));
+      return;
+    end
+
+    // Announcements for the PHY model take no bus time and do not wait for their crossing
+    if (kind == "ETHERNET") begin
+      tb_l0du.phy.add_settings(crossing_time(k0 + duration), setting[0][47:0], setting[1][47:0], setting[2][31:0],
+                               setting[3][31:0], setting[4][15:0], setting[5][15:0], setting[6][15:0],
+                               tokens[10] == "1");
+      pass();
+      return;
+    end
+    if (kind == "PHY_ADDRESS") begin
+      tb_l0du.phy.set_address(source[4:0]);
+      pass();
       return;
     end
 
@@ -364,6 +396,10 @@ module tb_bus_host (
     end else if (kind == "PAUSE") begin
       $display("[%0t] PAUSE frame of %0d quanta queued at crossing %0d", $time, duration, k);
       tb_l0du.phy.send_pause(duration);
+      pass();
+    end else if (kind == "PAUSE_UNICAST") begin
+      $display("[%0t] PAUSE frame of %0d quanta to ETH_SOURCE_MAC queued at crossing %0d", $time, duration, k);
+      tb_l0du.phy.send_pause_unicast(duration);
       pass();
     end else if (kind == "RX_FRAME") begin
       $display("[%0t] frame of EtherType %h queued at crossing %0d", $time, data, k);

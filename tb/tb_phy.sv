@@ -22,6 +22,13 @@ module tb_phy (
   localparam integer MAX_LOST_RANGES = 16;
   localparam [47:0] PAUSE_ADDRESS = 48'h0180c2000001;
   localparam [47:0] PHY_ADDRESS = 48'h024c30000099;
+  localparam integer MAX_SETTINGS = 16;
+  // A commit reaches the transmit copy within a few cycles of its apply, and a packet whose
+  // preamble starts inside this allowance may still carry the settings before it, whole.
+  localparam longint SETTLE_PS = 250000;
+  // A link-status read in progress at an address change may still use the old address, so
+  // packets stop within two reads of 33.8 us.
+  localparam longint POLL_GRACE_PS = 70000000;
 
   // RESULTS
   integer passed;
@@ -84,6 +91,99 @@ module tb_phy (
     dest_port = dport;
     source_port = sport;
     ethernet_known = 1;
+    if (settings_count == 0) begin
+      store_settings(0, dmac, smac, dip, sip, dport, sport, 16'd0, 0, 0);
+      settings_count = 1;
+    end
+  endtask
+
+  // SETTINGS IN FORCE
+  // Entry 0 holds the ethernet line of setup.txt, whose ETH_CONTROL is not known. Every later
+  // entry is an apply announced in bus.txt with the time of its crossing.
+  longint      settings_from_ps [0:MAX_SETTINGS-1];
+  logic [47:0] timeline_dest_mac [0:MAX_SETTINGS-1];
+  logic [47:0] timeline_source_mac [0:MAX_SETTINGS-1];
+  logic [31:0] timeline_dest_ip [0:MAX_SETTINGS-1];
+  logic [31:0] timeline_source_ip [0:MAX_SETTINGS-1];
+  logic [15:0] timeline_dest_port [0:MAX_SETTINGS-1];
+  logic [15:0] timeline_source_port [0:MAX_SETTINGS-1];
+  logic [15:0] timeline_control [0:MAX_SETTINGS-1];
+  reg          timeline_control_known [0:MAX_SETTINGS-1];
+  reg          timeline_wire [0:MAX_SETTINGS-1];
+  longint      timeline_down_since [0:MAX_SETTINGS-1];
+  integer      timeline_carried [0:MAX_SETTINGS-1];
+  integer      timeline_straddled [0:MAX_SETTINGS-1];
+  reg          timeline_followed [0:MAX_SETTINGS-1];
+  integer      settings_count;
+  longint      settings_mismatches;
+  longint      packets_held_wrong;
+  reg [4:0]    own_address;
+  reg          address_fixed;
+  integer      plusarg_address;
+
+  task automatic store_settings(input integer i, input logic [47:0] dmac, input logic [47:0] smac,
+                                input logic [31:0] dip, input logic [31:0] sip, input logic [15:0] dport,
+                                input logic [15:0] sport, input logic [15:0] control, input bit control_known,
+                                input bit on_wire);
+    timeline_dest_mac[i] = dmac;
+    timeline_source_mac[i] = smac;
+    timeline_dest_ip[i] = dip;
+    timeline_source_ip[i] = sip;
+    timeline_dest_port[i] = dport;
+    timeline_source_port[i] = sport;
+    timeline_control[i] = control;
+    timeline_control_known[i] = control_known;
+    timeline_wire[i] = on_wire;
+    timeline_carried[i] = 0;
+    timeline_straddled[i] = 0;
+    timeline_followed[i] = 0;
+  endtask
+
+  // An apply at from_ps, announced before it comes
+  task automatic add_settings(input longint from_ps, input logic [47:0] dmac, input logic [47:0] smac,
+                              input logic [31:0] dip, input logic [31:0] sip, input logic [15:0] dport,
+                              input logic [15:0] sport, input logic [15:0] control, input bit on_wire);
+    integer i;
+    if (settings_count == 0)
+      settings_count = 1;
+    i = settings_count;
+    if (i >= MAX_SETTINGS) begin
+      fail("too many ETH_* settings changes");
+      return;
+    end
+    if ($time >= from_ps)
+      fail($sformatf("ETH_* settings %0d announced %0d ps after their apply", i, $time - from_ps));
+    if (from_ps <= settings_from_ps[i - 1])
+      fail($sformatf("ETH_* settings %0d apply before settings %0d", i, i - 1));
+    store_settings(i, dmac, smac, dip, sip, dport, sport, control, 1, on_wire);
+    settings_from_ps[i] = from_ps;
+    timeline_down_since[i] = from_ps;
+    if (i > 1 && timeline_control[i - 1][12:8] != own_address)
+      timeline_down_since[i] = timeline_down_since[i - 1];
+    settings_count = i + 1;
+    ethernet_known = 1;
+    $display("[%0t] ethernet: settings %0d apply at %0d ps: destination %h %h, source %h %h, ports %0d %0d, control %h",
+             $time, i, from_ps, dmac, dip, smac, sip, dport, sport, control);
+  endtask
+
+  function automatic integer settings_at(input longint at_ps);
+    integer i;
+    settings_at = -1;
+    for (i = 0; i < settings_count; i = i + 1)
+      if (settings_from_ps[i] <= at_ps)
+        settings_at = i;
+  endfunction
+
+  function automatic logic [47:0] source_mac_now();
+    integer i;
+    i = settings_at($time);
+    source_mac_now = i >= 0 ? timeline_source_mac[i] : 48'h024c30000002;
+  endfunction
+
+  task automatic set_address(input logic [4:0] address);
+    if (!address_fixed)
+      own_address = address;
+    $display("[%0t] ethernet: PHY answers management reads at address %0d", $time, own_address);
   endtask
 
   // Packet sequence numbers may restart or skip after the transmit domain was reset
@@ -249,6 +349,9 @@ module tb_phy (
 
   task automatic finish_frames();
     integer i;
+    for (i = 1; i < settings_count; i = i + 1)
+      if (timeline_wire[i] && timeline_straddled[i] == 0)
+        fail($sformatf("no good packet was on the wire when settings %0d applied at %0d ps", i, settings_from_ps[i]));
     if (!frame_check)
       return;
     for (i = 0; i < expected_count; i = i + 1)
@@ -295,6 +398,60 @@ module tb_phy (
     end
   endtask
 
+  function automatic bit carries(input integer i);
+    carries = get48(8) == timeline_dest_mac[i] && get48(14) == timeline_source_mac[i] &&
+              get32(34) == timeline_source_ip[i] && get32(38) == timeline_dest_ip[i] &&
+              get16(42) == timeline_source_port[i] && get16(44) == timeline_dest_port[i];
+  endfunction
+
+  // Addresses and ports against the settings in force when the preamble started, or against
+  // the ones before them inside the allowance after an apply. The checksum was summed above
+  // over the header as received, so it matches whichever settings the packet carries.
+  task automatic settings_check(input longint end_ps, inout integer errors);
+    integer i;
+    integer previous;
+    integer carried;
+    integer j;
+    i = settings_at(packet_start_ps);
+    if (i < 0)
+      i = 0;
+    previous = (i > 0 && packet_start_ps < settings_from_ps[i] + SETTLE_PS) ? i - 1 : -1;
+    carried = carries(i) ? i : (previous >= 0 && carries(previous)) ? previous : -1;
+    if (carried < 0) begin
+      settings_mismatches = settings_mismatches + 1;
+      header_check(get48(8) == timeline_dest_mac[i], $sformatf("destination MAC %h, settings %0d", get48(8), i), errors);
+      header_check(get48(14) == timeline_source_mac[i], $sformatf("source MAC %h, settings %0d", get48(14), i), errors);
+      header_check(get32(34) == timeline_source_ip[i], $sformatf("source IP %h, settings %0d", get32(34), i), errors);
+      header_check(get32(38) == timeline_dest_ip[i], $sformatf("destination IP %h, settings %0d", get32(38), i), errors);
+      header_check(get16(42) == timeline_source_port[i], $sformatf("source port %0d, settings %0d", get16(42), i), errors);
+      header_check(get16(44) == timeline_dest_port[i], $sformatf("destination port %0d, settings %0d", get16(44), i),
+                   errors);
+    end else begin
+      timeline_carried[carried] = timeline_carried[carried] + 1;
+    end
+    for (j = 1; j < settings_count; j = j + 1)
+      if (packet_start_ps < settings_from_ps[j] && end_ps > settings_from_ps[j]) begin
+        timeline_straddled[j] = timeline_straddled[j] + 1;
+        $display("[%0t] ethernet: packet %0d on the wire at the apply of settings %0d, %0d ns after its start, carried settings %0d",
+                 $time, packets, j, (settings_from_ps[j] - packet_start_ps) / 1000, carried);
+      end else if (packet_start_ps >= settings_from_ps[j] && !timeline_followed[j]) begin
+        timeline_followed[j] = 1;
+        $display("[%0t] ethernet: packet %0d started %0d ns after the apply of settings %0d and carried settings %0d",
+                 $time, packets, (packet_start_ps - settings_from_ps[j]) / 1000, j, carried);
+      end
+    if (timeline_control_known[i] && !timeline_control[i][0] && packet_start_ps >= settings_from_ps[i] + SETTLE_PS) begin
+      packets_held_wrong = packets_held_wrong + 1;
+      header_check(0, $sformatf("started %0d ns after settings %0d cleared ETH_CONTROL.enable", 
+                   (packet_start_ps - settings_from_ps[i]) / 1000, i), errors);
+    end
+    if (timeline_control_known[i] && timeline_control[i][12:8] != own_address &&
+        packet_start_ps >= timeline_down_since[i] + POLL_GRACE_PS) begin
+      packets_held_wrong = packets_held_wrong + 1;
+      header_check(0, $sformatf("started while the unit polls PHY address %0d and the PHY answers at %0d",
+                   timeline_control[i][12:8], own_address), errors);
+    end
+  endtask
+
   task automatic end_packet(input longint end_ps);
     integer i;
     integer length;
@@ -338,10 +495,6 @@ module tb_phy (
     header_check(length >= 14 + 20 + 8 + 16 + 64 + 4, $sformatf("%0d bytes, too short", length), errors);
     if (errors > 0)
       return;
-    if (ethernet_known) begin
-      header_check(get48(8) == dest_mac, $sformatf("destination MAC %h", get48(8)), errors);
-      header_check(get48(14) == source_mac, $sformatf("source MAC %h", get48(14)), errors);
-    end
     header_check(get16(20) == 16'h0800, $sformatf("EtherType %h", get16(20)), errors);
     header_check(packet[22] == 8'h45, $sformatf("IPv4 version and length %h", packet[22]), errors);
     header_check(get16(24) == length - 18, $sformatf("IPv4 total length %0d for %0d bytes", get16(24), length), errors);
@@ -354,12 +507,8 @@ module tb_phy (
     sum = (sum & 32'hffff) + (sum >> 16);
     sum = (sum & 32'hffff) + (sum >> 16);
     header_check(sum == 32'hffff, $sformatf("IPv4 header checksum %h", get16(32)), errors);
-    if (ethernet_known) begin
-      header_check(get32(34) == source_ip, $sformatf("source IP %h", get32(34)), errors);
-      header_check(get32(38) == dest_ip, $sformatf("destination IP %h", get32(38)), errors);
-      header_check(get16(42) == source_port, $sformatf("source port %0d", get16(42)), errors);
-      header_check(get16(44) == dest_port, $sformatf("destination port %0d", get16(44)), errors);
-    end
+    if (settings_count > 0)
+      settings_check(end_ps, errors);
     header_check(get16(46) == length - 38, $sformatf("UDP length %0d for %0d bytes", get16(46), length), errors);
     header_check(get16(48) == 16'h0000, $sformatf("UDP checksum %h", get16(48)), errors);
 
@@ -396,6 +545,7 @@ module tb_phy (
   // TRANSMIT LINES
   longint pause_from_ps;
   longint pause_until_ps;
+  reg     pause_followed;
   // Low nibble and TX_EN on the rising edge, high nibble and TX_EN xor TX_ER on the falling edge.
   longint last_change_ps;
   longint last_edge_ps;
@@ -444,7 +594,9 @@ module tb_phy (
     edge_timing();
     if (rise_enable === 1'b1) begin
       data = {rgmii_txd, rise_nibble};
-      if (rgmii_tx_ctl !== 1'b1 || ^data === 1'bx)
+      // A transmit reset drops the lines at any point of a cut packet, which the frame check
+      // sequence then rejects, so its error symbol is not a failure.
+      if ((rgmii_tx_ctl !== 1'b1 || ^data === 1'bx) && $time >= quiet_until_ps)
         fail($sformatf("transmit error or undefined data %h during a packet", data));
       if (!in_packet) begin
         in_packet = 1;
@@ -461,6 +613,11 @@ module tb_phy (
         if (last_packet_end_ps >= 0 && packet_start_ps - last_packet_end_ps < GAP_PS) begin
           gap_errors = gap_errors + 1;
           fail($sformatf("inter-packet gap of %0d ps", packet_start_ps - last_packet_end_ps));
+        end
+        if (pause_until_ps >= 0 && !pause_followed && packet_start_ps >= pause_until_ps) begin
+          pause_followed = 1;
+          $display("[%0t] ethernet: first packet after the pause started %0d ns after its end", $time,
+                   (packet_start_ps - pause_until_ps) / 1000);
         end
         if (packet_start_ps >= pause_from_ps && packet_start_ps < pause_until_ps) begin
           pause_holds = pause_holds + 1;
@@ -542,15 +699,22 @@ module tb_phy (
     send_frame(PAUSE_ADDRESS, 16'h8808, 16'h0001, quanta, 1);
   endtask
 
+  // To ETH_SOURCE_MAC as it is in force now
+  task automatic send_pause_unicast(input logic [15:0] quanta);
+    pauses_sent = pauses_sent + 1;
+    send_frame(source_mac_now(), 16'h8808, 16'h0001, quanta, 1);
+  endtask
+
   task automatic send_other(input logic [15:0] ether_type);
     rx_frames_sent = rx_frames_sent + 1;
-    send_frame(ethernet_known ? source_mac : 48'h024c30000002, ether_type, 16'h0001, 16'hffff, 0);
+    send_frame(source_mac_now(), ether_type, 16'h0001, 16'hffff, 0);
   endtask
 
   // MANAGEMENT INTERFACE
-  // Answers clause 22 reads of the basic status register at any PHY address, the link bit
-  // from link_up, each bit 300 ns after the rising edge of phy_mdc. Any other command gets
-  // no answer, which the unit must take as a link that is down.
+  // Answers clause 22 reads of the basic status register at its own PHY address (0, set by
+  // the case, or +phy_address=N, which wins), the link bit from link_up, each bit 300 ns after
+  // the rising edge of phy_mdc. Any other command gets no answer, which the unit must take as
+  // a link that is down.
   reg     link_up = 1'b1;
   longint link_down_until_ps = 0;
   reg     mdio_drive = 1'b0;
@@ -561,6 +725,7 @@ module tb_phy (
   reg [15:0] mdio_data = 16'd0;
   reg     mdio_answer = 1'b0;
   longint mdio_reads = 0;
+  longint mdio_reads_elsewhere = 0;
 
   assign phy_mdio = mdio_drive ? mdio_value : 1'bz;
 
@@ -595,10 +760,13 @@ module tb_phy (
       if (mdio_bit <= 13)
         mdio_command = {mdio_command[12:0], phy_mdio === 1'b1};
       if (mdio_bit == 13) begin
-        mdio_answer = mdio_command[12:10] == 3'b110 && mdio_command[4:0] == 5'd1;
+        mdio_answer = mdio_command[12:10] == 3'b110 && mdio_command[9:5] == own_address &&
+                      mdio_command[4:0] == 5'd1;
         mdio_data = 16'h7949 | {13'd0, link_up && $time >= link_down_until_ps, 2'b00};
         if (mdio_answer)
           mdio_reads = mdio_reads + 1;
+        else if (mdio_command[12:10] == 3'b110 && mdio_command[4:0] == 5'd1)
+          mdio_reads_elsewhere = mdio_reads_elsewhere + 1;
       end
       if (mdio_bit == 14 && mdio_answer)
         mdio_later(1'b1, 1'b0);
@@ -625,6 +793,7 @@ module tb_phy (
       if (quanta >= 0) begin
         pause_from_ps = $time + PAUSE_REACTION_PS;
         pause_until_ps = $time + quanta * QUANTUM_PS;
+        pause_followed = 0;
         $display("[%0t] ethernet: PAUSE of %0d quanta received by the unit", $time, quanta);
       end
     end
@@ -720,16 +889,36 @@ module tb_phy (
     quiet_until_ps = 0;
     pause_from_ps = -1;
     pause_until_ps = -1;
+    pause_followed = 0;
     rx_bytes_sent = 0;
+    settings_count = 0;
+    settings_from_ps[0] = 0;
+    settings_mismatches = 0;
+    packets_held_wrong = 0;
+    own_address = 5'd0;
+    address_fixed = 0;
+    if ($value$plusargs("phy_address=%d", plusarg_address)) begin
+      own_address = plusarg_address[4:0];
+      address_fixed = 1;
+    end
   end
 
   task report();
     longint span;
+    integer i;
     $display("ethernet packets          %0d (%0d good, %0d bad frame check sequence, %0d into PHY reset)", packets,
              packets_good, packets_cut, packets_in_reset);
     $display("  frames received %0d, matched %0d, mismatched %0d", frames_received, frames_matched,
              frames_mismatched);
-    $display("  link-status reads answered %0d", mdio_reads);
+    $display("  link-status reads answered %0d at address %0d, %0d addressed elsewhere", mdio_reads, own_address,
+             mdio_reads_elsewhere);
+    if (settings_count > 1) begin
+      $display("  settings changes %0d, packets outside the settings in force %0d, packets sent while held %0d",
+               settings_count - 1, settings_mismatches, packets_held_wrong);
+      for (i = 0; i < settings_count; i = i + 1)
+        $display("  settings %0d from %0d ps: carried by %0d packets, %0d on the wire at its apply", i,
+                 settings_from_ps[i], timeline_carried[i], timeline_straddled[i]);
+    end
     if (frame_check)
       $display("  frames expected %0d: missing %0d, lost as declared %0d, twice %0d, out of order %0d, unknown %0d",
                expected_count, frames_missing, frames_lost_declared, frames_twice, frames_reordered, frames_unknown);

@@ -218,3 +218,16 @@ def test_round_trip_through_dictionary():
     active = SAMPLE[0]
     again = model.Settings(active.to_dict())
     assert list(again.register_writes()) == list(active.register_writes())
+
+
+def test_ethernet_phy_address():
+    data = model.Settings().to_dict()
+    data["ethernet"].update(enable=True, phy_address=19)
+    settings = model.Settings(data)
+    image, _ = bus_image(settings.register_writes())
+    assert image[0x400D] == 0x1301
+    again = model.Settings.from_registers({0x400D: 0x1301})
+    assert (again.ethernet.enable, again.ethernet.phy_address) == (True, 19)
+    assert model.Settings.from_registers({0x400D: 0x0900}).ethernet.enable is False
+    with pytest.raises(ValueError):
+        model.Settings({"ethernet": {"phy_address": 32}})

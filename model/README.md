@@ -58,16 +58,19 @@ A case is a JSON object. Crossing numbers are the case crossings k of the genera
 | `bus_slot` | crossings given to one bus transfer, 12 by default |
 | `reset_wait`, `relock_wait` | crossings after a core reset or a clock restart before settings are written again |
 | `reads` | false to leave out the counter reads at the end |
+| `readout` | compares the frames through the PHY model: `drain_us`, `cut_packets`, and `phy_address`, the address at which the PHY model answers |
 
-The settings dict uses the register names in lower case: `bcr_preset`, `label_offset`, `source_enable` (mask or list), `dead_timeout`, `accept_latency`, `rate_window`, `throttle_high`, `throttle_low`, `sources` (`boundary`, `arrival_offset`, `inject`, `delay`), `compounds` (`a`, `b`, `op`), `conditions` (`field`, `comparison`, `threshold`), `channels` (`enable`, `forced`, `timing`, `conditions` and `invert` as lists of condition numbers, `ratio`) and `ethernet` (`dest_mac`, `source_mac`, `dest_ip`, `source_ip`, `dest_port`, `source_port`, `timeout`, `enable`). Blocks are lists or dicts keyed by number. Fields, comparisons and operations may be given by name, and numbers as strings such as `"0xffffffff"`.
+The settings dict uses the register names in lower case: `bcr_preset`, `label_offset`, `source_enable` (mask or list), `dead_timeout`, `accept_latency`, `rate_window`, `throttle_high`, `throttle_low`, `sources` (`boundary`, `arrival_offset`, `inject`, `delay`), `compounds` (`a`, `b`, `op`), `conditions` (`field`, `comparison`, `threshold`), `channels` (`enable`, `forced`, `timing`, `conditions` and `invert` as lists of condition numbers, `ratio`) and `ethernet` (`dest_mac`, `source_mac`, `dest_ip`, `source_ip`, `dest_port`, `source_port`, `timeout`, `enable`, `phy_address`). Blocks are lists or dicts keyed by number. Fields, comparisons and operations may be given by name, and numbers as strings such as `"0xffffffff"`.
 
 | Event `type` | Parameters | Effect |
 |---|---|---|
-| `commit` | `settings`, `prescaler_reset` | writes the changed registers from k, then the commit request |
+| `commit` | `settings`, `prescaler_reset`, `on_wire` | writes the changed registers from k, then the commit request; with `on_wire` a packet must be on the wire at the apply |
 | `crc_error` | `source`, `count` | CRC of that many consecutive frames inverted in bit 0 |
 | `bcid_slip` | `source`, `crossings` | bunch ID one higher from k on |
 | `bcr` | | extra bunch-counter reset at k |
-| `core_reset` | `bcr_at`, `during` | `CORE_RESET` at k, then a new bring-up |
+| `core_reset` | `bcr_at`, `during`, `then`, `empty_accepts`, `clear_counters` | `CORE_RESET` at k, then a new bring-up |
+| `memory_reset`, `transmit_reset`, `bus_reset`, `receive_stop`, `source_stop` | `ns`, `access`, `source`; `accepts` for a memory reset | the domain reset of the same name, held for `ns` |
+| `pause`, `rx_frame` | `quanta` and `unicast`, `ether_type` | a frame from the PHY model, a PAUSE to `ETH_SOURCE_MAC` with `unicast` |
 | `clock_stop` | `crossings`, `bcr_at`, `during` | crossing clock stopped for that many crossings, then a new bring-up |
 | `sequence` | `steps` | bus steps from k in order (below) |
 
@@ -84,7 +87,11 @@ An event with `bunch` moves to the first crossing from its `at` or `after` whose
 | `commit` | settings, `prescaler_reset` | as the `commit` event |
 | `crc_error`, `bcid_slip` | source, `count` or `crossings` | as the events of the same name, at the step's crossing |
 
-`during` lists steps for the reset. After a `core_reset` a single access follows the `CONTROL` write at once, because only that one is certain to meet the freeze. During a `clock_stop` the steps start 40 crossings (1 us) after the stop, once the unit has certainly seen the clock gone, and must end before the clock returns.
+`during` lists steps for the reset. After a `core_reset` a single access follows the `CONTROL` write at once, because only that one is certain to meet the freeze. `then` lists steps that start one slot after `WAITCORE` and must end before the settings are written again. `clear_counters` false leaves out the clear of the bring-up that follows, so that counters that survive the reset can be read later. `empty_accepts` (`from`, `count`) places accepts in consecutive crossings from `from` crossings after the reset. They must start 40 crossings or more after it and name crossings 40 or more before it, so every one of them gets an empty frame, which is compared whole. During a `clock_stop` the steps start 40 crossings (1 us) after the stop, once the unit has certainly seen the clock gone, and must end before the clock returns.
+
+`accepts` of a `memory_reset` (`from`, `count`) places accepts in consecutive crossings inside the hold, with none in the 400 crossings before. The derandomizer then takes no frame out, so the first 128 accepts fill it with full frames and every later one waits in the accept queue or beyond it until long after its record has left the crossing ring, and gets an empty frame. `DERANDOMIZER_LEVEL` reads 128 from two crossings after the 128th accept until 100 crossings before the SDRAM is ready again, and reads of it or of `FRAMES_EMPTY` are refused while the queue is still being served. No accept may follow until then.
+
+Every apply that changes the active `ETH_*` settings gets an `ETHERNET` line in `bus.txt` after its `COMMIT` write, and the `ethernet` line of `setup.txt` holds the settings of the first one.
 
 ## Bring-up and comparison
 
