@@ -242,6 +242,7 @@ class Case:
         self.accept_empty = bytearray(self.length)  # accepts whose frame is certain to be empty
         self.accept_allowed = set()
         self.level = {}                            # crossing -> derandomizer level while it is held
+        self.throttle = {}                         # crossings where throttle_out is certainly high
         self.level_unsettled = []                  # (first, last) where the level is not known
         self.empty_unsettled = []                  # (first, last) where FRAMES_EMPTY may lag the model
         self.wire_applies = set()
@@ -632,6 +633,9 @@ class Case:
             self.level_unsettled += [(first, full), (drained, recovered)]
         else:
             self.level_unsettled.append((first, recovered))
+        # The memory reset and then the SDRAM initialization hold the throttle high
+        for n in range(k + 2, k + held + SDRAM_INIT_CROSSINGS - 100):
+            self.throttle[n] = True
 
     def _end_compare(self, k):
         if self.compare_regions:
@@ -751,6 +755,7 @@ def run_model(case, frames):
 
     for k in range(case.length):
         unit.derandomizer_level = case.level.get(k, 0)
+        unit.throttle = case.throttle.get(k, False)
         for index in ops.get(k, ()):
             fields = case.ops[index][1]
             expect = fields[3] if len(fields) > 3 else None

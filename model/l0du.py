@@ -230,6 +230,7 @@ class DecisionUnit:
         self.frames = []
         self.frames_empty = 0
         self.derandomizer_level = 0
+        self.throttle = False
         self.rate_windows = []
         self.injection = [[0] * MEMORY_DEPTH for _ in range(SOURCES)]
         self.spy = [[0] * MEMORY_DEPTH for _ in range(SOURCES)]
@@ -666,7 +667,7 @@ class DecisionUnit:
         if address == reg.STATUS:
             locked = sum(1 << s for s in range(SOURCES) if self.links[s].locked)
             return (1 | int(not self.in_reset) << 1 | int(self.adopted) << 2
-                    | int(self.last_valid) << 3 | int(self.bcr_error) << 4
+                    | int(self.last_valid) << 3 | int(self.bcr_error) << 4 | int(self.throttle) << 5
                     | int(self.commit_pending) << 6 | locked << 8)
         if address == reg.COMMIT:
             return int(self.commit_pending)

@@ -89,3 +89,18 @@ def test_operation_inside_a_held_reset_is_refused(tmp_path):
               {"type": "pause", "after": 600, "quanta": 10}]
     with pytest.raises(generate.CaseError, match="inside the reset held"):
         run(tmp_path, readout_case(events=events))
+
+
+def test_level_and_throttle_reads_while_the_derandomizer_is_held(tmp_path):
+    hold = {"type": "memory_reset", "after": 500, "ns": 10000, "accepts": {"from": 20, "count": 300}}
+    reads = {"type": "sequence", "after": 912, "steps": [{"read": "0x0012"}, {"read": "0x0003", "mask": "0x0020"}]}
+    _, bus, _ = run(tmp_path, readout_case(crossings=12000, events=[hold, reads]))
+    assert [line.split()[1:] for line in bus if line.split()[1] == "R"][:2] == [
+        ["R", "0012", "0080", "ffff"], ["R", "0003", "3f2f", "0020"]]
+
+
+def test_level_read_while_the_queue_drains_is_refused(tmp_path):
+    hold = {"type": "memory_reset", "after": 500, "ns": 10000, "accepts": {"from": 20, "count": 300}}
+    read = {"type": "sequence", "after": 2000, "steps": [{"read": "0x0012"}]}
+    with pytest.raises(generate.CaseError, match="level is moving"):
+        run(tmp_path, readout_case(crossings=12000, events=[hold, read]))

@@ -89,7 +89,7 @@ An event with `bunch` moves to the first crossing from its `at` or `after` whose
 
 `during` lists steps for the reset. After a `core_reset` a single access follows the `CONTROL` write at once, because only that one is certain to meet the freeze. `then` lists steps that start one slot after `WAITCORE` and must end before the settings are written again. `clear_counters` false leaves out the clear of the bring-up that follows, so that counters that survive the reset can be read later. `empty_accepts` (`from`, `count`) places accepts in consecutive crossings from `from` crossings after the reset. They must start 40 crossings or more after it and name crossings 40 or more before it, so every one of them gets an empty frame, which is compared whole. During a `clock_stop` the steps start 40 crossings (1 us) after the stop, once the unit has certainly seen the clock gone, and must end before the clock returns.
 
-`accepts` of a `memory_reset` (`from`, `count`) places accepts in consecutive crossings inside the hold, with none in the 400 crossings before. The derandomizer then takes no frame out, so the first 128 accepts fill it with full frames and every later one waits in the accept queue or beyond it until long after its record has left the crossing ring, and gets an empty frame. `DERANDOMIZER_LEVEL` reads 128 from two crossings after the 128th accept until 100 crossings before the SDRAM is ready again, and reads of it or of `FRAMES_EMPTY` are refused while the queue is still being served. No accept may follow until then.
+`accepts` of a `memory_reset` (`from`, `count`) places accepts in consecutive crossings inside the hold, with none in the 400 crossings before. The derandomizer then takes no frame out, so the first 128 accepts fill it with full frames and every later one waits in the accept queue or beyond it until long after its record has left the crossing ring, and gets an empty frame. `DERANDOMIZER_LEVEL` reads 128 from two crossings after the 128th accept until 100 crossings before the SDRAM is ready again, `STATUS.throttle` reads 1 from two crossings after the reset until then, and reads of it or of `FRAMES_EMPTY` are refused while the queue is still being served. No accept may follow until then.
 
 Every apply that changes the active `ETH_*` settings gets an `ETHERNET` line in `bus.txt` after its `COMMIT` write, and the `ethernet` line of `setup.txt` holds the settings of the first one.
 
