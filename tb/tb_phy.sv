@@ -82,21 +82,6 @@ module tb_phy (
   integer    cut_allowed;
   reg        sequence_free;
 
-  task automatic set_ethernet(input logic [47:0] dmac, input logic [47:0] smac, input logic [31:0] dip,
-                              input logic [31:0] sip, input logic [15:0] dport, input logic [15:0] sport);
-    dest_mac = dmac;
-    source_mac = smac;
-    dest_ip = dip;
-    source_ip = sip;
-    dest_port = dport;
-    source_port = sport;
-    ethernet_known = 1;
-    if (settings_count == 0) begin
-      store_settings(0, dmac, smac, dip, sip, dport, sport, 16'd0, 0, 0);
-      settings_count = 1;
-    end
-  endtask
-
   // SETTINGS IN FORCE
   // Entry 0 holds the ethernet line of setup.txt, whose ETH_CONTROL is not known. Every later
   // entry is an apply announced in bus.txt with the time of its crossing.
@@ -137,6 +122,21 @@ module tb_phy (
     timeline_carried[i] = 0;
     timeline_straddled[i] = 0;
     timeline_followed[i] = 0;
+  endtask
+
+  task automatic set_ethernet(input logic [47:0] dmac, input logic [47:0] smac, input logic [31:0] dip,
+                              input logic [31:0] sip, input logic [15:0] dport, input logic [15:0] sport);
+    dest_mac = dmac;
+    source_mac = smac;
+    dest_ip = dip;
+    source_ip = sip;
+    dest_port = dport;
+    source_port = sport;
+    ethernet_known = 1;
+    if (settings_count == 0) begin
+      store_settings(0, dmac, smac, dip, sip, dport, sport, 16'd0, 0, 0);
+      settings_count = 1;
+    end
   endtask
 
   // An apply at from_ps, announced before it comes
