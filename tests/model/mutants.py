@@ -300,6 +300,17 @@ def edge_band_halved():
 
 # readout
 
+@mutant("test_generate_readout.py")
+def derandomizer_takes_one_frame_less():
+    generate.DERANDOMIZER_FRAMES = 127
+
+
+@mutant("test_generate_readout.py")
+def ethernet_marker_one_crossing_late():
+    original = generate.ethernet_line
+    replace_everywhere(original, lambda crossing, *args: original(crossing + 1, *args))
+
+
 @mutant("test_readout.py")
 def frame_halves_swapped():
     original = model.frame_words
