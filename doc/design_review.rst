@@ -201,12 +201,12 @@ The plan was reviewed before design work started, by reading it against the requ
      - A commit of ``ETH_DEST_IP`` whose copy reaches the transmit domain between the preamble and header byte 30 sends the new address with the checksum of the old one, so the receiver drops the packet.
      - serious
      - The transmit domain takes a new copy of the settings only between packets.
-     - Built (the transmit copy is enabled only between packets). Not tested by a case that commits during a packet.
+     - Testbench case ``eth_commit_wire``, passing on the RTL. A commit of ``ETH_DEST_IP`` and ``ETH_DEST_PORT`` applies 152 ns after the start of a packet's preamble, and that packet keeps the old address with its own checksum while the next one carries the new address. A commit of three other header settings applies 4.4 µs into a packet. The PHY model checks every packet against the settings in force at its preamble. With the transmit copy enabled during packets the case fails on the IPv4 header checksum.
    * - R39
      - A settings copy inside the receiving domain's reset returns to its reset value, so a transmit PLL glitch clears ``ETH_CONTROL.enable`` until the next commit, and a toggle detector reset to 0 misses a change made during the reset.
      - serious
      - The copies are taken whenever two consecutive samples agree, without a toggle, and only configuration clears them.
-     - Built (quasi-static crossings taken by two agreeing samples, without reset). Not tested by a case in which a commit meets a domain reset.
+     - Testbench case ``eth_commit_resets``, passing on the RTL. One commit applies 0.5 µs into a 2 µs unlock of the transmit PLL and another 0.5 µs into a 2 µs stop of ``rgmii_rxc``. Packets after each carry the new settings and keep flowing, so ``ETH_CONTROL.enable`` stayed set, and a PAUSE to the new ``ETH_SOURCE_MAC`` holds the waiting packets. A copy cleared by its domain reset and taken again only on a change fails the case in either domain.
    * - R40
      - A transmit reset after the last byte of the frame check sequence but before the release repeats a whole good packet, and a re-sent packet built from every waiting frame can hold more frames than the cut one under the same packet sequence number.
      - serious
@@ -221,7 +221,7 @@ The plan was reviewed before design work started, by reading it against the requ
      - Registers kept outside a reset still run on a PLL clock that has lost lock, and an asynchronous reset asserted near a release edge lets a pointer outside the reset capture partly, which can skip or repeat 16 frames.
      - serious
      - Each PLL domain has a run enable from the synchronized lock. Registers outside the reset hold while it is low, and the domain reset is asserted synchronously with it. Only pins reset asynchronously.
-     - Built (run enables in the core, memory and transmit domains). ``readout_resets`` holds each oscillator PLL's lock low with its clock running. A reset swept across a release edge is not run.
+     - Built (run enables in the core, memory and transmit domains). ``readout_resets`` holds each oscillator PLL's lock low with its clock running. ``eth_commit_resets`` holds the transmit PLL's lock low while a commit lands, and the settings copy takes the new value. ``owed_overflow`` and ``owed_relock`` hold the memory PLL's lock low for 12 and 10 µs with the derandomizer full, and every frame in it arrives. A reset swept across a release edge is not run.
    * - R43
      - An accept that waits 65,536 crossings in the queue, for example with the link disabled and the supervisor ignoring the throttle, can match a later record with the same 16-bit tag and get a full frame of the wrong crossing.
      - serious
@@ -251,7 +251,7 @@ The plan was reviewed before design work started, by reading it against the requ
      - ``FRAMES_EMPTY`` read 0 after a core reset in the interface specification but survived it in the specification.
      - minor
      - It survives a core reset, as the event sequence number does, in both documents.
-     - Not run (a core-reset case reading ``FRAMES_EMPTY``).
+     - Testbench case ``frames_empty_reset``, passing on the RTL. ``FRAMES_EMPTY`` reads 20 after the core reset that gave 20 empty frames, still 20 after a second core reset, and 0 after the clear of the bring-up that follows. It fails with the counter in the core reset. The event sequence number has no register, and the frames on both sides of the resets carry consecutive numbers.
    * - R49
      - A one-frame packet started on its timeout, a second frame became visible, and a transmit reset cut the packet. The packet sent after the reset carried both frames under the same packet sequence number.
      - minor
