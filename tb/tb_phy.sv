@@ -72,13 +72,6 @@ module tb_phy (
   endfunction
 
   // SETTINGS
-  reg        ethernet_known;
-  reg [47:0] dest_mac;
-  reg [47:0] source_mac;
-  reg [31:0] dest_ip;
-  reg [31:0] source_ip;
-  reg [15:0] dest_port;
-  reg [15:0] source_port;
   integer    cut_allowed;
   reg        sequence_free;
 
@@ -100,6 +93,7 @@ module tb_phy (
   integer      timeline_straddled [0:MAX_SETTINGS-1];
   reg          timeline_followed [0:MAX_SETTINGS-1];
   integer      settings_count;
+  reg          setup_ethernet;
   longint      settings_mismatches;
   longint      packets_held_wrong;
   reg [4:0]    own_address;
@@ -126,16 +120,10 @@ module tb_phy (
 
   task automatic set_ethernet(input logic [47:0] dmac, input logic [47:0] smac, input logic [31:0] dip,
                               input logic [31:0] sip, input logic [15:0] dport, input logic [15:0] sport);
-    dest_mac = dmac;
-    source_mac = smac;
-    dest_ip = dip;
-    source_ip = sip;
-    dest_port = dport;
-    source_port = sport;
-    ethernet_known = 1;
     if (settings_count == 0) begin
       store_settings(0, dmac, smac, dip, sip, dport, sport, 16'd0, 0, 0);
       settings_count = 1;
+      setup_ethernet = 1;
     end
   endtask
 
@@ -161,7 +149,6 @@ module tb_phy (
     if (i > 1 && timeline_control[i - 1][12:8] != own_address)
       timeline_down_since[i] = timeline_down_since[i - 1];
     settings_count = i + 1;
-    ethernet_known = 1;
     $display("[%0t] ethernet: settings %0d apply at %0d ps: destination %h %h, source %h %h, ports %0d %0d, control %h",
              $time, i, from_ps, dmac, dip, smac, sip, dport, sport, control);
   endtask
@@ -415,6 +402,8 @@ module tb_phy (
     i = settings_at(packet_start_ps);
     if (i < 0)
       i = 0;
+    if (i == 0 && !setup_ethernet)
+      return;
     previous = (i > 0 && packet_start_ps < settings_from_ps[i] + SETTLE_PS) ? i - 1 : -1;
     carried = carries(i) ? i : (previous >= 0 && carries(previous)) ? previous : -1;
     if (carried < 0) begin
@@ -864,7 +853,6 @@ module tb_phy (
     first_start_ps = -1;
     last_end_ps = -1;
     pause_holds = 0;
-    ethernet_known = 0;
     cut_allowed = 0;
     sequence_free = 0;
     frame_check = 0;
@@ -892,6 +880,7 @@ module tb_phy (
     pause_followed = 0;
     rx_bytes_sent = 0;
     settings_count = 0;
+    setup_ethernet = 0;
     settings_from_ps[0] = 0;
     settings_mismatches = 0;
     packets_held_wrong = 0;
