@@ -18,12 +18,15 @@ run() {
 }
 
 testbench_cases="smoke errors commit_midrun core_reset relock phase_edges window_drift memories rate_windows
-    reload_freeze readout_burst readout_pause readout_resets clock_stop_burst settings_readback"
+    reload_freeze readout_burst readout_pause readout_resets clock_stop_burst settings_readback
+    eth_commit_wire eth_commit_resets frames_empty_reset owed_overflow owed_relock eth_phy_address"
 
 # The cases share one Verilator build and then run four at a time.
 testbench_group() {
     run testbench-build make tb-build
     run testbench-selftest make tb-selftest &
+    run testbench-phy-address bash tb/phy_address_check.sh build/tb/verilator/Vtb_l0du build/cases/readout_burst \
+        build/tb/phy_check &
     for case in $testbench_cases; do
         run "testbench-$case" make tb-run CASE=$case &
         while [ "$(jobs -rp | wc -l)" -ge 4 ]; do
