@@ -443,7 +443,7 @@ The PLL model takes ``+pll_feedback_state=N``, which fixes the feedback divider 
 
 ``make tb-all-g7`` runs all of these except the smoke case at fixed states, 24 runs, and none failed. Every run also passed the six crossing checks and the first-bit time of every word within 500 ps. The latency figures are those of grade 8 for the same cases, 246,666 ps being a calorimeter 3,333 ps late. ``make synth GRADE=7`` gives 46,267 LUT4 equivalents (40,925 LUT4 and 2,671 CCU2C), 44,228 flip-flops, 93 of 208 block RAMs and 3 PLLs, against 41,635, 42,442, 93 and 3 on grade 8.
 
-The smoke case on the synthesized grade-7 netlist compared 720 decisions with no mismatch at 246,666 ps, with the crossing checks off because the netlist has none of their registers. The decision path unit testbench passed 2,994 crossings on the two-slice variant with the own-clock loads (``make unit-test-decision``).
+The smoke case on the synthesized grade-7 netlist compared 720 decisions with no mismatch at 246,666 ps, with the crossing checks off because the netlist has none of their registers. A four-state Icarus run of ``netlist_smoke`` on the grade-7 RTL compared 720 decisions with no mismatch, no unknown level on any output and no crossing failure, at o = 8.33 ns. The decision path unit testbench passed 2,994 crossings on the two-slice variant with the own-clock loads (``make unit-test-decision``).
 
 Each crossing check was seen to fail on a copy of the RTL with a capture moved. With the apply samplers taking the flags at the tick-0 edge, the record register loading at the end of tick phase 0 and the sample clock 0.52 ns late (``CLKOS2_FPHASE`` 2), the smoke case failed the apply-flag check at o = 0 (0 ps after the capture edge) and at o = 8.33 ns (8.33 ns before it), the parity check at o = 0 (1.56 ns before the capture) and the record check at o = 8.33 ns (0 ps after the capture), while the payload, reset and lane checks passed. At o = 0 it also gave 62 decision mismatches, because the settings then reached the path one crossing late. The record check fails without any mismatch, because the simulator orders coinciding edges the same way every time. With the decision clock 0.26 ns late (``CLKOS3_FPHASE`` 1) the offset check failed at o = 0.
 
