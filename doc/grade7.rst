@@ -441,7 +441,7 @@ The PLL model takes ``+pll_feedback_state=N``, which fixes the feedback divider 
      - 0 ns, and 4.17 ns after the stop of ``clock_stop_burst``
      - 160, 192, 96 and 16, all matched
 
-``make tb-all-g7`` runs all of these except the smoke case at fixed states, 24 runs, and none failed. Every run also passed the six crossing checks and the first-bit time of every word within 500 ps. The latency figures are those of grade 8 for the same cases, 246,666 ps being a calorimeter 3,333 ps late. ``make synth GRADE=7`` gives 46,267 LUT4 equivalents (40,925 LUT4 and 2,671 CCU2C), 44,228 flip-flops, 93 of 208 block RAMs and 3 PLLs, against 41,635, 42,442, 93 and 3 on grade 8.
+``make tb-all-g7`` runs all of these except the smoke case at fixed states, 24 runs, and none failed. Every run also passed the six crossing checks and the first-bit time of every word within 500 ps. The latency figures are those of grade 8 for the same cases, 246,666 ps being a calorimeter 3,333 ps late. ``make synth GRADE=7`` gives 46,267 LUT4 equivalents (40,925 LUT4 and 2,671 CCU2C), 44,228 flip-flops, 93 of 208 block RAMs and 3 PLLs, against 41,526, 42,701, 93 and 3 for grade 8 from the same RTL.
 
 The smoke case on the synthesized grade-7 netlist compared 720 decisions with no mismatch at 246,666 ps, with the crossing checks off because the netlist has none of their registers. A four-state Icarus run of ``netlist_smoke`` on the grade-7 RTL compared 720 decisions with no mismatch, no unknown level on any output and no crossing failure, at o = 8.33 ns. The decision path unit testbench passed 2,994 crossings on the two-slice variant with the own-clock loads (``make unit-test-decision``).
 
