@@ -36,6 +36,15 @@ testbench_group() {
     wait
 }
 
+# Grade 7 builds its own image and runs a short case and a relock at the 8.33 ns decision offset.
+grade7_group() {
+    run testbench-build-g7 make tb-build GRADE=7
+    run testbench-g7-smoke make tb-run GRADE=7 CASE=smoke &
+    run testbench-g7-relock make tb-run GRADE=7 CASE=relock TB_LOG=relock_state1 \
+        TB_PLUSARGS=+pll_feedback_state=1 &
+    wait
+}
+
 icarus_group() {
     run testbench-icarus make tb-icarus CASE=netlist_smoke TB_DIR=build/tb_icarus
 }
@@ -68,6 +77,7 @@ for case in $testbench_cases netlist_smoke; do
 done
 
 testbench_group &
+grade7_group &
 icarus_group &
 implementation_group &
 model_group &
