@@ -158,6 +158,7 @@ model:
 ooc:
 	$(MAKE) -C flow/ooc
 	sh flow/ooc_receive/run.sh 1 2 3 4
+	sh flow/ooc_readout/run.sh 1 2 3
 
 clean:
 	rm -rf $(BUILD)/*

@@ -171,7 +171,7 @@ The plan was reviewed before design work started, by reading it against the requ
      - Accepts during a relock are lost, and a boundary of 3 never captures.
      - minor
      - The throttle is high while the PLL is unlocked or the core is in reset. A boundary of 3 acts as 2.
-     - Receive path (boundary 3 acts as 2). Memory unit testbench for the throttle causes (initialization, core reset, derandomizer watermark, SDRAM watermark in the full-ring run). Accepts during a relock are not run at the top level.
+     - Receive path (boundary 3 acts as 2). Memory unit testbench for the throttle causes (initialization, core reset, derandomizer watermark, SDRAM watermark in the full-ring run). Top-level case ``owed_relock``: 172 accepts owed when the crossing clock stops all reach Ethernet as empty frames, in order, after the relock. Accepts sent while the PLL is unlocked are not run.
    * - R33
      - Loading the decision stages straight from the shadow keeps the acknowledge back for 25 ticks after an apply. An adopting bunch-counter reset can start a new orbit inside that window (preset 3563 with the reset arriving at local count 2), and the core then applies the same request again with a second prescaler reset, so every decision after it differs from the model.
      - serious
