@@ -99,7 +99,9 @@ tb-run:
 # Outside CI. The commit, core-reset and relock cases run once for each feedback divider
 # state of the PLL model, which sets the decision clock offset to 0, 8.33 and 4.17 ns.
 TB_G7_CASES := smoke errors commit_midrun core_reset relock phase_edges window_drift memories rate_windows \
-               reload_freeze readout_burst readout_pause readout_resets clock_stop_burst netlist_smoke
+               reload_freeze readout_burst readout_pause readout_resets clock_stop_burst netlist_smoke \
+               settings_readback eth_commit_wire eth_commit_resets frames_empty_reset owed_overflow \
+               owed_relock eth_phy_address
 TB_G7_STATE_CASES := commit_midrun core_reset relock
 
 tb-all-g7:

@@ -24,7 +24,7 @@ bash .ci/run
 
 | Target | What it runs |
 |---|---|
-| `make lint` | Verilator lint of the whole RTL, width warnings included |
+| `make lint` | Verilator lint of the whole RTL for both grades, width warnings included |
 | `make constraints-check` | every port has a pin, an I/O standard and a legal bank, every clock a frequency |
 | `make flow-test` | constraint checker on its planted faults, pin plan against the device database, report parsers, fault table |
 | `make model-test` | unit tests of the bit-exact model, with a mutation check |
@@ -34,20 +34,23 @@ bash .ci/run
 | `make tb-selftest` | top-level testbench against a loopback top, including planted faults |
 | `make tb-verilator CASE=name` | top-level testbench on the RTL for `tests/cases/name.json` |
 | `make tb-icarus CASE=name` | four-state run in Icarus |
-| `make synth`, `make pack` | yosys synthesis and nextpnr packing for the device |
+| `make tb-build GRADE=7`, `make tb-run GRADE=7 CASE=name` | the same on the grade-7 image |
+| `make tb-all-g7` | every top-level case on the grade-7 image, and three of them at each decision-clock offset (outside CI) |
+| `make coverage` | line coverage of the RTL by the top-level cases and two unit testbenches, against 90% (outside CI) |
+| `make synth`, `make pack` | yosys synthesis and nextpnr packing for the device (`GRADE=7` for the grade-7 image, in `build/synth_g7`) |
 | `make netlist-smoke` | short case on the synthesized netlist |
 | `make mutation-test` | planted faults of `tests/faults/faults.csv`, each must be caught |
 | `make full-length` | full-length readout runs, the full-length relock and the SDRAM watermark (outside CI) |
 | `make model` | Murphi models of the readout buffer protocol with rumur (outside CI) |
-| `make pnr SEED=n` | full place and route at grade 8, report, failing core-clock paths, placement picture and bitstream |
+| `make pnr SEED=n` | full place and route at grade 8 (`GRADE=7` for grade 7), report, failing core-clock paths, placement picture and bitstream |
 | `make release` | place and route on four seeds side by side without `--timing-allow-fail`, with a summary |
-| `make ooc` | out-of-context timing of the decision and receive units |
+| `make ooc` | out-of-context timing of the decision, receive and readout units |
 
-Place and route, the out-of-context runs, the full-length runs and the Murphi models are outside CI. `build/` may be a link to a cache folder, and every stage is redone when the content of its inputs changes.
+Place and route, the out-of-context runs, the full-length runs, the coverage run and the Murphi models are outside CI. `build/` may be a link to a cache folder, and every stage is redone when the content of its inputs changes.
 
 ## State
 
-Every unit of the requirements' table is built at full size for grade 8. Grade 7 is designed and reviewed but not built.
+Every unit of the requirements' table is built at full size. One parameter, `GRADE` of `l0du_top`, selects the grade-8 image or the grade-7 image, whose decision path runs on an 80 MHz clock in two slices (`doc/grade7.rst`).
 
 | Unit | State |
 |---|---|
@@ -61,9 +64,9 @@ Every unit of the requirements' table is built at full size for grade 8. Grade 7
 | SDRAM controller (32-bit SDR, CAS latency 3, 2^20-frame ring), throttle with its four causes | built, unit and top-level tested |
 | Packet FIFO, Ethernet MAC over RGMII, MDIO link-status poll, PAUSE decoding | built, unit and top-level tested |
 | Clock-loss monitor on the oscillator with the crossing PLL reset, PHY reset timer | built, unit and top-level tested |
-| Grade-7 image | designed and reviewed, not built |
+| Grade-7 image: 80 MHz decision clock, tick recovery, crossing registers | built from the same RTL, top-level tested on the RTL at each of the three decision-clock offsets |
 
-Top-level testbench on the RTL (Verilator), CI on a clean clone of commit `9a07762`:
+Top-level testbench on the RTL (Verilator), CI run by `make test` in the working tree of commit `7cdb7d4` (not a clean clone):
 
 | Case | Decisions compared | Mismatches | Latency | Frames by Ethernet |
 |---|---|---|---|---|
@@ -81,9 +84,22 @@ Top-level testbench on the RTL (Verilator), CI on a clean clone of commit `9a077
 | readout_pause (PAUSE of 200 quanta, one ended by quanta 0, a frame of another type) | 8,120 | 0 | 246,666 ps | 192 of 192 matched |
 | readout_resets (memory, Ethernet transmit, Ethernet receive, bus, source and core resets in mid-traffic, each with a read in the first bus cycle after it) | 4,869 | 0 | 246,666 ps | 96 of 96 matched |
 | clock_stop_burst (16 accepts, then a crossing-clock stop) | 3,235 | 0 | 246,666 ps | 16 of 16 matched |
+| settings_readback (timeout, throttle levels and non-zero alignment delays written, identity, orbit and level registers read, a bunch-counter reset after a re-arm) | 7,588 | 0 | 249,999 ps | not compared |
+| eth_commit_wire (`ETH_DEST_IP` and port committed while a packet is on the wire, then three more settings) | 7,720 | 0 | 246,666 ps | 256 of 256 matched, each packet checked against the settings in force at its preamble |
+| eth_commit_resets (commits landing inside a transmit PLL unlock and an `rgmii_rxc` stop, then a PAUSE to the new source address) | 8,020 | 0 | 246,666 ps | 256 of 256 matched |
+| frames_empty_reset (20 empty frames, then `FRAMES_EMPTY` read across two core resets and a clear) | 11,354 | 0 | 246,666 ps | 260 of 260 matched |
+| owed_overflow (450 accepts while a memory reset holds the derandomizer: 128 full frames, 322 empty ones) | 6,420 | 0 | 246,666 ps | 482 of 482 matched |
+| owed_relock (crossing-clock stop with 172 accepts owed) | 4,131 | 0 | 246,666 ps | 396 of 396 matched |
+| eth_phy_address (PHY at address 9 while `ETH_CONTROL` names 12, then a commit to 9) | 9,120 | 0 | 246,666 ps | 96 of 96 matched, none sent before the commit |
+| smoke on the grade-7 image | 5,420 | 0 | 246,666 ps | not compared |
+| relock on the grade-7 image, decision clock at the 8.33 ns offset in 23,952 crossings | 4,798 | 0 | 249,999 ps before and after each relock | not compared |
 | netlist_smoke, on the synthesized netlist | 720 | 0 | 246,666 ps | not compared |
 
-The 1 ps below 250,000 ps is the rounding of the testbench's 120 MHz grid. Every case also checks the CRC of every word, its first-bit time within 500 ps and the register reads listed in the case. The readout cases decode every packet on the RGMII pins, check its frame check sequence, headers and gap, and compare each frame word by word with the model in stream order. The SDRAM model checks every command timing of the I/O timing budget and fails on a read of a location never written. A four-state Icarus run of `netlist_smoke` on the RTL shows no unknown level on any output after reset. Three planted faults (two in the control RTL, one in the constraints) are each caught. CI on a clean clone of commit `9a07762` passed 42 checks with none failed in 18 minutes 22 seconds, with six place-and-route runs sharing the machine.
+The 1 ps below 250,000 ps is the rounding of the testbench's 120 MHz grid. Every case also checks the CRC of every word, its first-bit time within 500 ps and the register reads listed in the case. The readout cases decode every packet on the RGMII pins, check its frame check sequence, headers and gap, and compare each frame word by word with the model in stream order. The SDRAM model checks every command timing of the I/O timing budget and fails on a read of a location never written. A four-state Icarus run of `netlist_smoke` on the RTL shows no unknown level on any output after reset. Three planted faults (two in the control RTL, one in the constraints) are each caught. A check in CI runs `readout_burst` with the testbench PHY at an address that the case never names, and passes only if the case then fails with no packet sent. The CI run in the working tree of commit `7cdb7d4` passed 60 checks with none failed in 23 minutes 43 seconds, with ten place-and-route runs sharing the machine.
+
+On the grade-7 image, `make tb-all-g7` passed all 24 of its runs on the RTL of commit `3ae3d9f` (every case of the table, and `commit_midrun`, `core_reset` and `relock` once at each decision-clock offset), with the same latencies as grade 8 and the readout cases matching 160, 192, 96 and 16 frames. The grade-7 testbench checks every transfer between the core and the decision clock against its separation (`doc/grade7.rst`, Transfers to and from the core), and fails on a decision-clock edge off the 4.17 ns grid.
+
+Line coverage (`make coverage`, outside CI) on the RTL of commit `COVERAGE_COMMIT`: COVERAGE_FIGURES (`doc/coverage.rst`).
 
 Full-length runs (`make full-length`, outside CI) on commit `699d477`, with the image's 200 µs SDRAM power-up wait:
 
