@@ -4,9 +4,9 @@ COVERAGE_DIR := build/tb_coverage
 COVERAGE_DATA := $(COVERAGE_DIR)/data
 COVERAGE_BIN := $(COVERAGE_DIR)/verilator/Vtb_l0du
 COVERAGE_CASES := smoke errors commit_midrun core_reset relock phase_edges window_drift memories \
-                  rate_windows reload_freeze readout_burst readout_pause readout_resets clock_stop_burst
-# Not yet in the CI list
-COVERAGE_CASES += settings_readback
+                  rate_windows reload_freeze readout_burst readout_pause readout_resets clock_stop_burst \
+                  settings_readback eth_commit_wire eth_commit_resets frames_empty_reset owed_overflow \
+                  owed_relock eth_phy_address
 COVERAGE_UNITS := rates memory
 COVERAGE_JOBS ?= 4
 COVERAGE_TARGET ?= 90

@@ -99,7 +99,7 @@ The 1 ps below 250,000 ps is the rounding of the testbench's 120 MHz grid. Every
 
 On the grade-7 image, `make tb-all-g7` passed all 24 of its runs on the RTL of commit `3ae3d9f` (every case of the table, and `commit_midrun`, `core_reset` and `relock` once at each decision-clock offset), with the same latencies as grade 8 and the readout cases matching 160, 192, 96 and 16 frames. The grade-7 testbench checks every transfer between the core and the decision clock against its separation (`doc/grade7.rst`, Transfers to and from the core), and fails on a decision-clock edge off the 4.17 ns grid.
 
-Line coverage (`make coverage`, outside CI) on the RTL of commit `COVERAGE_COMMIT`: COVERAGE_FIGURES (`doc/coverage.rst`).
+Line coverage (`make coverage`, outside CI) of the grade-8 image on the RTL of commit `08bcd8b`: 2,382 of 2,396 lines (99.4%) against the 90% of the requirements, from the 21 top-level cases of CI and the rate counter and memory domain unit testbenches. Only `memory_domain.v` (90.0%), `serializer_aligner.v`, `pause_receiver.v`, `register_bus.v`, `commit_controller.v`, `crossing_clock.v` and `shadow_registers.v` are below 100% (`doc/coverage.rst`).
 
 Full-length runs (`make full-length`, outside CI) on commit `699d477`, with the image's 200 µs SDRAM power-up wait:
 
