@@ -55,9 +55,11 @@ The report exits with 1 when the total is under the target, when a file of ``rtl
 Result
 ------
 
-On the RTL of this branch the total is 2,339 of 2,354 lines (99.4 %). The 14 CI cases alone give 2,322 lines (98.6 %), the unit testbenches add 2 lines of the memory domain, and ``settings_readback`` adds 15. That case writes ``DEAD_TIMEOUT``, ``THROTTLE_HIGH``, ``THROTTLE_LOW`` and non-zero ``SRC_DELAY`` values at bring-up, reads back ``VERSION``, ``ORBIT``, ``DERANDOMIZER_LEVEL`` and both halves of a ``CHAN_RATIO``, and rearms the bunch counter before a correct bunch-counter reset, after which ``RATE_WINDOW_NUMBER`` must read 0. Every decision and frame is compared with the model.
+On the RTL of commit ``08bcd8b`` the grade-8 image gives 2,382 of 2,396 lines (99.4 %), from the 21 top-level cases of CI and the two unit testbenches. On an earlier commit, with 14 cases, the unit testbenches added 2 lines of the memory domain and ``settings_readback`` 15. That case writes ``DEAD_TIMEOUT``, ``THROTTLE_HIGH``, ``THROTTLE_LOW`` and non-zero ``SRC_DELAY`` values at bring-up, reads back ``VERSION``, ``ORBIT``, ``DERANDOMIZER_LEVEL`` and both halves of a ``CHAN_RATIO``, and rearms the bunch counter before a correct bunch-counter reset, after which ``RATE_WINDOW_NUMBER`` must read 0. Every decision and frame is compared with the model. The empty frames of ``frames_empty_reset`` and ``owed_overflow`` now reach the ``FRAMES_EMPTY`` count of the frame builder.
 
-The 15 lines still uncovered need these behaviours.
+The image is built with ``GRADE`` at 8, so the lines that only grade 7 elaborates (its decision clock, tick recovery and crossing registers) are not in the count. No coverage has been measured on the grade-7 image.
+
+The 14 lines still uncovered need these behaviours.
 
 .. list-table::
    :header-rows: 1
@@ -73,11 +75,9 @@ The 15 lines still uncovered need these behaviours.
      - The SDRAM level reaching the throttle watermark of 1,047,552 frames. Only the full-ring run of ``make unit-test-memory-full`` fills the SDRAM that far.
    * - ``serializer_aligner.v`` 54-55
      - The sampled output divider phase changing while the aligner counts agreeing samples. The testbench's CLKDIVF model holds its phase between locks.
-   * - ``crossing_clock.v`` 118
+   * - ``crossing_clock.v`` 132
      - Seven ticks without a crossing marker while the core clock runs. The testbench's PLL model drops LOCK 2.5 to 3.5 reference periods after the crossing clock stops, and in no case does the gap count reach 6 before that. Why was not traced.
-   * - ``commit_controller.v`` 101
+   * - ``commit_controller.v`` 107
      - A core reset within 25 ticks of a commit apply, which cuts the loads short. The generator keeps a core reset 12 crossings clear of an apply.
    * - ``pause_receiver.v`` 114 and 122
      - A received frame with a byte other than 0x55 before its SFD, and a receive error inside a frame. The PHY model sends only clean PAUSE and other frames.
-   * - ``frame_builder.v`` 256
-     - An accept whose crossing record is missing, which gives an empty frame and counts in ``FRAMES_EMPTY``. The generator allows no accept from a core reset until the bring-up after it has ended, so no case makes an empty frame.
