@@ -171,9 +171,9 @@ Each item gives its reason. Nothing here is waived.
 
 1. **The image with every unit misses three clocks.** Seed 4 of commit `eb17b48` routed after about 10,900 s of router1, against 1,089 to 1,530 s for the image before the readout, with the core clock at 91.12 MHz against 120, the memory clock at 119.32 MHz against 120 and the transmit clock at 105.01 MHz against 125 (`runs/full-grade8-all-units`). The worst core path runs from the crossing ring's block RAM output, which has no output register, into the frame builder's tag compare. The worst memory path runs from the frame mover's read-issue pointer into the SDRAM-full compare, and the worst transmit path from the packet transmitter's timeout flag into its timeout check. Each can be cut by one register, and none was cut in this session. Seed 1 had not finished routing, seeds 2 and 3 were stopped, and router2 did not converge. The image before the readout met every clock on all four seeds of commit `0de9351` (`runs/full-grade8-link-activity`).
 2. **The decision path does not meet 160 MHz out of context.** The crossbar, the compound generators and the channel matrix each meet 160 MHz alone on two seeds of commit `3462982` (189.6 to 215.7 MHz), and the whole decision path reaches 152.1 and 146.5 MHz on commit `8707f12`, with both worst paths leaving the field preparation (`runs/ooc-decision`). The readout units are timed in registered harnesses on their real pins instead, because nextpnr's `--out-of-context` mode refuses the I/O cells that the SDRAM and RGMII pins need. There the core clock of the frame builder (129.4 to 137.3 MHz against 160) and the Ethernet transmit clock (129.0 to 134.7 MHz against 167) miss on three seeds of commit `57835da`, on the accept queue's block RAM output and the transmitter's header byte selector (`runs/ooc-readout`).
-3. **Grade 7 is designed and reviewed but not built or run** (`doc/grade7.rst`, design review R52 to R56). Its merged muon-sort and compound stages are estimated at 95 and 103 MHz against the 107 MHz out-of-context target, and grade-8 figures scaled to grade 7 put the receive-path core and the calorimeter clock below their targets. An offset of 10.42 ns between the 80 MHz and core clocks, possible if the PLL does not start its output dividers together, would break two transfers unseen (R52) and stays open until the divider start is confirmed.
-4. **The release is not complete.** Line coverage (90% required) is not measured, and no release place and route has been run with every unit.
-5. **Several review fixes have no test of their own:** a commit that reaches the Ethernet transmit domain during a packet (R38), a commit that meets a reset of a readout domain (R39), a domain reset swept across a pointer release edge (R42), `FRAMES_EMPTY` read across a core reset (R48), accepts during a relock (R32), the transmit and receive resets during a PAUSE at the top level (R41), and owed accepts beyond the 256-entry queue at the top level. The full load and readback of every injection memory (`memory_full`, about 3.5 million crossings) was not run.
+3. **Grade 7 is built and tested on the RTL, and its timing is not closed** (see item 1 for its place and route). Still open on grade 7: an offset of 10.42 ns between the 80 MHz and core clocks, possible if the PLL does not start its output dividers together, would break two transfers (R52), which the testbench sees only with `+pll_free_dividers`; the runt case that keeps LOCK high (R53) is not run; the check of every crossing net against its bound in the routed delays, the placement constraint that keeps the parity flops together and `make ooc GRADE=7` are not built; `make netlist-smoke` runs only the grade-8 netlist (the grade-7 netlist smoke ran once from a copy of its script, 720 decisions with 0 mismatches). Grade 7 hands the crossing record to the frame builder and the rate counters one crossing later than grade 8 (R57), which the frames and counts do not show. The testbench's `+pll_feedback_state` sets the same feedback state in every PLL instance.
+4. **The release is not complete.** No release place and route has been run with every unit. Line coverage is 99.4% of the grade-8 image's lines, and the lines that only grade 7 elaborates are not measured.
+5. **Some review fixes have no test of their own:** a domain reset swept across a pointer release edge (R42), the transmit and receive resets during a PAUSE at the top level (R41), and accepts sent while the crossing PLL is unlocked (R32). The full load and readback of every injection memory (`memory_full`, about 3.5 million crossings) was not run. No case starts a packet within the 250 ns after an apply in which either the old or the new Ethernet settings may go out, and no case clears `ETH_CONTROL.enable` by a commit at the top level.
 6. **The model and the RTL differ in cases that the generator keeps out of the compared crossings.** In the crossing where an adopting bunch-counter reset is sampled, the RTL labels the decision and the frame record with the count before the reset and marks the decision invalid, and takes the injection address from that count, while the model uses `BCR_PRESET` and orbit 0. An accept sampled before a core reset but taken by the frame builder after it gives an empty frame in the RTL and a full one in the model. The RTL lets `COMMIT.pending` fall 10.5 to 12 crossings after a core reset ends and the model 11 crossings after its reload, one crossing earlier.
 7. **Short simulations shorten three waits.** The testbench builds with an SDRAM power-up wait of 2,400 cycles instead of 24,000, a PLL reset of 25 oscillator cycles instead of 25,000 and a PHY reset of 500 cycles instead of 250,000, through parameters of `l0du_top`. The netlist smoke test keeps the image values and so checks no frames. The full-length runs use the image's power-up wait, and the full-length relock also the image's PLL reset.
 8. **The PLL is assumed to stop its outputs without runt pulses** when it loses lock or is reset, because the registers of the frame builder and the derandomizer write side are kept outside every reset. This was not found in the material we had. The testbench drops a PLL's lock with its clock running only by forcing the model's LOCK.
@@ -188,6 +188,6 @@ Each item gives its reason. Nothing here is waived.
 17. **`COMMIT.pending` falls at a point that the bus cannot see exactly,** between 9.5 and 11 crossings after a commit's apply and 10.5 to 12 crossings after a core reset ends. The case generator keeps bus accesses clear of both intervals, so an access inside them is never compared.
 18. **The deserializer bands depend on the pin plan.** `flow/receive_regions.py` confines each source's deserializer to a band 16 columns deep beside its pins and fails if a source is not on a side bank.
 19. **Our own timing listing is checked only against nextpnr's worst path.** `scripts/timing_paths.py` reproduces nextpnr's worst slack of each routed run, but its other endpoints have not been compared with another timer.
-20. **The MDIO poll reads any PHY address in the testbench.** The testbench PHY answers a read of register 1 at every address, so a wrong `ETH_CONTROL` PHY address would not be seen there.
-21. **CI takes about 20 minutes.** Synthesis followed by the netlist smoke test (9 and 10 minutes with other runs on the machine) and the four-state Icarus run (15 minutes) are the longest groups.
-22. **Repeated code.** The port lists of the readout modules recur in their unit testbenches and harnesses and in the stand-in tops of the testbench, the two Murphi models share their type and rule declarations, the unit testbenches of the memories and of the receive path share their source drivers, the DP16KD and PDPW16KD simulation models share about 70 lines, the model's field code and the independent oracle of its unit tests have the same shape by design, the condition-row and channel write ports of the shadow registers differ only in width, and the three PLL instances repeat the port list of the primitive with different tie-offs.
+20. **A transmit reset in mid-packet ends the packet with an error symbol.** The pins reset asynchronously, so a packet cut by a transmit PLL unlock ends on TX_ER and is dropped by its frame check sequence. The testbench PHY accepts a TX_ER only inside the window of the reset and 1 µs after it. `eth_commit_wire` also depends on where its accept bursts fall: if the readout latency moves by more than about 150 ns, its first commit no longer lands in a packet and the case fails.
+21. **CI takes about 24 minutes** with other runs on the machine. Synthesis followed by the netlist smoke test and the four-state Icarus run are the longest groups.
+22. **Repeated code.** The port lists of the readout modules recur in their unit testbenches, in the out-of-context harnesses of `flow/ooc_readout` and in the stand-in tops of the testbench, the two Murphi models share their type and rule declarations, the unit testbenches of the memories and of the receive path share their source drivers, the DP16KD and PDPW16KD simulation models share about 70 lines, the model's field code and the independent oracle of its unit tests have the same shape by design, the condition-row and channel write ports of the shadow registers differ only in width, and the three PLL instances repeat the port list of the primitive with different tie-offs.
