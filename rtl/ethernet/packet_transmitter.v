@@ -166,65 +166,24 @@ module packet_transmitter (
             endcase
 
     // HEADER BYTES
-    // Each byte is selected a cycle ahead, from the next position, into a register.
-    reg  [7:0] header_byte;
-    reg  [7:0] header_next = 8'd0;
-    wire [6:0] position_ahead = position[6:0] + 7'd1;
+    // Bytes 8 to 61 are loaded into a shift register in the last preamble byte, when the
+    // checksum and the first event number are ready, and leave it one per cycle.
+    wire [431:0] header_bytes = {destination_mac, source_mac,
+                                 8'h08, 8'h00, 8'h45, 8'h00,
+                                 5'd0, total_length, 16'd0,
+                                 8'h40, 8'h00, 8'h40, 8'h11,
+                                 header_checksum, source_ip, destination_ip,
+                                 source_port, destination_port,
+                                 5'd0, udp_length, 16'd0,
+                                 8'h4C, 8'h30, 8'h01, 3'd0, packet_frames,
+                                 packet_sequence, first_event};
+    reg  [431:0] header_shift = 432'd0;
 
     always @(posedge clk_tx)
-        header_next <= header_byte;
-
-    always @*
-        case (position_ahead)
-            7'd8:    header_byte = destination_mac[47:40];
-            7'd9:    header_byte = destination_mac[39:32];
-            7'd10:   header_byte = destination_mac[31:24];
-            7'd11:   header_byte = destination_mac[23:16];
-            7'd12:   header_byte = destination_mac[15:8];
-            7'd13:   header_byte = destination_mac[7:0];
-            7'd14:   header_byte = source_mac[47:40];
-            7'd15:   header_byte = source_mac[39:32];
-            7'd16:   header_byte = source_mac[31:24];
-            7'd17:   header_byte = source_mac[23:16];
-            7'd18:   header_byte = source_mac[15:8];
-            7'd19:   header_byte = source_mac[7:0];
-            7'd20:   header_byte = 8'h08;
-            7'd22:   header_byte = 8'h45;
-            7'd24:   header_byte = {5'd0, total_length[10:8]};
-            7'd25:   header_byte = total_length[7:0];
-            7'd28:   header_byte = 8'h40;
-            7'd30:   header_byte = 8'h40;
-            7'd31:   header_byte = 8'h11;
-            7'd32:   header_byte = header_checksum[15:8];
-            7'd33:   header_byte = header_checksum[7:0];
-            7'd34:   header_byte = source_ip[31:24];
-            7'd35:   header_byte = source_ip[23:16];
-            7'd36:   header_byte = source_ip[15:8];
-            7'd37:   header_byte = source_ip[7:0];
-            7'd38:   header_byte = destination_ip[31:24];
-            7'd39:   header_byte = destination_ip[23:16];
-            7'd40:   header_byte = destination_ip[15:8];
-            7'd41:   header_byte = destination_ip[7:0];
-            7'd42:   header_byte = source_port[15:8];
-            7'd43:   header_byte = source_port[7:0];
-            7'd44:   header_byte = destination_port[15:8];
-            7'd45:   header_byte = destination_port[7:0];
-            7'd46:   header_byte = {5'd0, udp_length[10:8]};
-            7'd47:   header_byte = udp_length[7:0];
-            7'd50:   header_byte = 8'h4C;
-            7'd51:   header_byte = 8'h30;
-            7'd52:   header_byte = 8'h01;
-            7'd53:   header_byte = {3'd0, packet_frames};
-            7'd54:   header_byte = packet_sequence[31:24];
-            7'd55:   header_byte = packet_sequence[23:16];
-            7'd56:   header_byte = packet_sequence[15:8];
-            7'd57:   header_byte = packet_sequence[7:0];
-            7'd58:   header_byte = first_event[31:24];
-            7'd59:   header_byte = first_event[23:16];
-            7'd60:   header_byte = first_event[15:8];
-            7'd61:   header_byte = first_event[7:0];
-            default: header_byte = 8'h00;
-        endcase
+        if (sending && position == HEADER_START - 11'd1)
+            header_shift <= header_bytes;
+        else
+            header_shift <= {header_shift[423:0], 8'd0};
 
     // FRAME WORDS
     // The event sequence number of the first frame (words 6 and 7, beat 3) is read during
@@ -271,7 +230,7 @@ module packet_transmitter (
             else if (position < HEADER_START)
                 stage_data <= 8'hD5;
             else if (position < FRAMES_START)
-                stage_data <= header_next;
+                stage_data <= header_shift[431:424];
             else if (position < frames_end) begin
                 if (word_start) begin
                     stage_data    <= read_data[31:24];

@@ -145,6 +145,7 @@ module frame_builder #(
     reg  [7:0]  tail = 8'd0;
     reg  [8:0]  level = 9'd0;
     reg  [31:0] overflow = 32'd0;
+    reg         owed = 1'b0;             // overflow != 0
     reg  [31:0] event_sequence = 32'd0;
     integer     entry;
 
@@ -153,7 +154,7 @@ module frame_builder #(
             queue[entry] = 33'd0;
 
     wire [15:0] target = crossing - {8'd0, accept_latency};
-    wire        blocked = level[8] || overflow != 32'd0;
+    wire        blocked = level[8] || owed;
     wire        push = accept_pulse && !blocked;
     wire        spill = accept_pulse && blocked && overflow != 32'hFFFFFFFF;
 
@@ -162,7 +163,7 @@ module frame_builder #(
     // frame only frees room, so the earlier value never overstates it.
     wire [7:0]  outstanding = event_sequence[7:0] - derandomizer_read_frame;
     reg         room = 1'b0;
-    wire        take = tick_phase == 2'd2 && room && (level != 9'd0 || overflow != 32'd0);
+    wire        take = tick_phase == 2'd2 && room && (level != 9'd0 || owed);
     wire        pop = take && level != 9'd0;
     wire        drain = take && level == 9'd0;
     wire [8:0]  level_next = level + {8'd0, push} - {8'd0, pop};
@@ -182,6 +183,10 @@ module frame_builder #(
             head <= head + {7'd0, pop};
             level <= level_next;
             overflow <= overflow + {31'd0, spill} - {31'd0, drain};
+            if (spill && !drain)
+                owed <= 1'b1;
+            else if (drain && !spill)
+                owed <= overflow != 32'd1;
         end
 
     // STALE ENTRIES
@@ -190,7 +195,14 @@ module frame_builder #(
     reg  [8:0] stale = 9'd0;
     reg  [8:0] remaining = 9'd0;
 
-    wire       mark = tick_phase == 2'd2 && crossing[STALE_BITS-1:0] == {STALE_BITS{1'b0}};
+    // The crossing number moves only in phase 2, so its compare is registered in phase 1.
+    reg        mark_crossing = 1'b0;
+    wire       mark = tick_phase == 2'd2 && mark_crossing;
+
+    always @(posedge clk_core)
+        if (core_run)
+            mark_crossing <= tick_phase == 2'd1 && crossing[STALE_BITS-1:0] == {STALE_BITS{1'b0}};
+
     wire       stale_head = stale != 9'd0;
     wire [8:0] stale_after = stale - {8'd0, pop && stale_head};
     wire [8:0] remaining_after = remaining - {8'd0, pop && remaining != 9'd0};
