@@ -89,6 +89,20 @@ Info: Max frequency for clock '$glbnet$clk$TRELLIS_IO_IN': 162.02 MHz (PASS at 1
 
 **Ethernet transmit.** The header byte is selected from 47 positions by `position[6:0]` and written to `stage_data` in the same cycle, about 2 ns of logic and 5.5 ns of routing over nine hops. A single register after a selection by `position + 1` did not help in a scratch trial (126.6 to 131.4 MHz), because the selector stayed in one stage. A trial with the header selected in two registered stages, eight groups of eight bytes by `position + 2` and then the group, removed that path. The start rule then became the worst path (`release_pointer`, `available` or `pause_timer` through `start` into `packet_open`, 129.1 to 142.1 MHz). Its terms (`waiting != 0`, `full_packet`, `expired != 0` and `pause_timer == 0`) can be registered a cycle early, because a start needs at least nine idle cycles first. Neither trial was committed and neither was simulated, and it is not known what limits clk_tx once both are done.
 
+## After the fixes, commit `86fe804`
+
+The frame builder now copies the queue head into the fabric, takes the room a tick early, compares the stale mark in phase 1 and keeps a registered flag for a non-zero overflow count (commits `bdb5c71` and `86fe804`). The transmitter loads the header bytes into a shift register in the last preamble byte and registers its start conditions. `HARNESSES="readout ethernet" flow/ooc_readout/run.sh 1 2 3` on commit `86fe804`:
+
+| Unit, clock | Target | Seed 1 | Seed 2 | Seed 3 | Worst path |
+|---|---|---|---|---|---|
+| Readout, clk_core | 160 MHz | 170.79 | 164.69 | 172.83 | ring block RAM to its read register, `frames.level` to `frames.head`, `tick_phase` to `frames.remaining` |
+| Readout, clk_mem | 160 MHz | 189.36 | 190.51 | 195.31 | derandomizer block RAM to `read_data` |
+| Ethernet, clk_mem | 160 MHz | 198.14 | 224.01 | 199.44 | `fifo.follower_sync.stage2` to `fifo.space` |
+| Ethernet, clk_tx | 167 MHz | 151.56 | 154.85 | 153.26 | `transmit_settings.second` to `transmit_settings.copy` (seeds 1 and 3), packet FIFO block RAM output to `stage_data` (seed 2) |
+| Ethernet, rgmii_rxc | 167 MHz | 219.73 | 203.79 | 196.27 | `pause.crc` to `pause.pause_quanta`, settings copy, `pause.count` |
+
+The harnesses kept 983 LUT4 equivalents, 1,417 flip-flops and 18 block RAMs of the readout (932, 1,410 and 18 in the image) and 1,658, 1,980, 2 and 11 I/O registers of the Ethernet port (1,630, 1,974, 2 and 11). The frame builder now meets its target on all three seeds. The transmit clock gained about 20 MHz and still misses 167 MHz by 12 to 15 MHz. Its worst paths are now the agreement compare of the quasi-static settings copy, which compares two samples of every transmit setting before it loads the copy, and the packet FIFO's block RAM output, which has no fabric register before the byte multiplexer. Both were left as they are.
+
 ## Not run
 
 - Hold timing was not read from these runs.
