@@ -1,6 +1,18 @@
 ROOT    := $(abspath ../..)
+GRADE   ?= 8
+
+# Grade 7 times the two-slice decision path on its 80 MHz clock, a third faster.
+ifeq ($(GRADE),7)
+OUT     := $(ROOT)/build/ooc_g7
+UNITS   ?= decision_path
+TARGET  := 107
+PARAMS   = $(if $(filter decision_path,$(1)),chparam -set SLICES 2 -set OWN_CLOCK 1 -set CLOCK_OFFSET_PS 8333 ooc_decision_path;)
+else
 OUT     := $(ROOT)/build/ooc
 UNITS   ?= condition_array compound_fields channel_unit decision_path
+TARGET  := 160
+PARAMS   =
+endif
 SEEDS   ?= 1 2 3
 # cover, nowide or wide
 MAP     ?= cover
@@ -34,11 +46,15 @@ all: $(foreach u,$(UNITS),$(foreach s,$(SEEDS),$(RUN)/$(u)/seed$(s).log))
 $(RUN)/%/synth.json: $(RTL) $(HARNESS) $(ROOT)/flow/ooc/ooc_%.v $(ROOT)/flow/mux_map.v
 	mkdir -p $(@D)
 	yosys -q -l $(@D)/synth.log -p "read_verilog $(RTL) $(HARNESS) $(ROOT)/flow/ooc/ooc_$*.v; \
-		$(call SYNTH,$*); stat; write_json $@"
+		$(call PARAMS,$*) $(call SYNTH,$*); stat; write_json $@"
 
 # A failing clock is reported, not fatal: summarize.py compares against 160 MHz.
-$(RUN)/%.log: $(RUN)/$$(*D)/synth.json $(ROOT)/flow/ooc/ooc.lpf
-	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $< --lpf $(ROOT)/flow/ooc/ooc.lpf \
+$(RUN)/ooc.lpf: $(ROOT)/flow/ooc/ooc.lpf
+	mkdir -p $(@D)
+	sed 's/160 MHz/$(TARGET) MHz/' $< > $@
+
+$(RUN)/%.log: $(RUN)/$$(*D)/synth.json $(RUN)/ooc.lpf
+	nextpnr-ecp5 --85k --package CABGA756 --speed $(GRADE) --json $< --lpf $(RUN)/ooc.lpf \
 		--placer $(PLACER) --seed $(subst seed,,$(*F)) --timing-allow-fail \
 		--report $(RUN)/$*.json --log $(RUN)/$*.part > /dev/null 2>&1 && mv $(RUN)/$*.part $@
 
