@@ -20,7 +20,7 @@ The two grades have about the same number of flip-flop control sets (clock, set 
 | Placer | Seeds | Result |
 |---|---|---|
 | static | 1 to 4 | Every seed reached `Strict legalising 58875 cells...` 10 to 15 minutes after it started and had not left that step after 25 minutes (seeds 1 and 2) and 33 minutes (seeds 3 and 4), at about 96% of a core. All four were stopped. |
-| HeAP (default) | 1 to 4 | The first analytical iteration of seed 3 took 1,373 s: `wirelen solved = 46419, spread = 1344800, legal = 2315842`. Seeds 1, 2 and 4 were stopped in that iteration. |
+| HeAP (default) | 1 to 4 | The first analytical iteration of seed 3 took 1,373 s: `wirelen solved = 46419, spread = 1344800, legal = 2315842`. Seeds 1, 2 and 4 were stopped in that iteration. Seed 3 ran five iterations in about 65 minutes, the fifth at `wirelen solved = 289577, spread = 536836, legal = 1352425`, and was stopped. |
 
 On the grade-8 netlist of the same RTL (commit `cfbfa8e`, seeds 1 and 2, at the same time on the same machine) the static placer left `Strict legalising 56932 cells...` within minutes and went on to route. The machine ran nine to eleven place-and-route runs and the testbench at the same time, so every step took longer than on an idle machine, but by no more than about a factor of two on grade 8.
 
