@@ -66,7 +66,7 @@ Every unit of the requirements' table is built at full size. One parameter, `GRA
 | Clock-loss monitor on the oscillator with the crossing PLL reset, PHY reset timer | built, unit and top-level tested |
 | Grade-7 image: 80 MHz decision clock, tick recovery, crossing registers | built from the same RTL, top-level tested on the RTL at each of the three decision-clock offsets |
 
-Top-level testbench on the RTL (Verilator), CI run by `make test` in the working tree of commit `7cdb7d4` (not a clean clone):
+Top-level testbench on the RTL (Verilator), CI run by `make test` in the working tree of commit `798a2f8` (not a clean clone):
 
 | Case | Decisions compared | Mismatches | Latency | Frames by Ethernet |
 |---|---|---|---|---|
@@ -95,7 +95,7 @@ Top-level testbench on the RTL (Verilator), CI run by `make test` in the working
 | relock on the grade-7 image, decision clock at the 8.33 ns offset in 23,952 crossings | 4,798 | 0 | 249,999 ps before and after each relock | not compared |
 | netlist_smoke, on the synthesized netlist | 720 | 0 | 246,666 ps | not compared |
 
-The 1 ps below 250,000 ps is the rounding of the testbench's 120 MHz grid. Every case also checks the CRC of every word, its first-bit time within 500 ps and the register reads listed in the case. The readout cases decode every packet on the RGMII pins, check its frame check sequence, headers and gap, and compare each frame word by word with the model in stream order. The SDRAM model checks every command timing of the I/O timing budget and fails on a read of a location never written. A four-state Icarus run of `netlist_smoke` on the RTL shows no unknown level on any output after reset. Three planted faults (two in the control RTL, one in the constraints) are each caught. A check in CI runs `readout_burst` with the testbench PHY at an address that the case never names, and passes only if the case then fails with no packet sent. The CI run in the working tree of commit `7cdb7d4` passed 60 checks with none failed in 23 minutes 43 seconds, with ten place-and-route runs sharing the machine.
+The 1 ps below 250,000 ps is the rounding of the testbench's 120 MHz grid. Every case also checks the CRC of every word, its first-bit time within 500 ps and the register reads listed in the case. The readout cases decode every packet on the RGMII pins, check its frame check sequence, headers and gap, and compare each frame word by word with the model in stream order. The SDRAM model checks every command timing of the I/O timing budget and fails on a read of a location never written. A four-state Icarus run of `netlist_smoke` on the RTL shows no unknown level on any output after reset. Three planted faults (two in the control RTL, one in the constraints) are each caught. A check in CI runs `readout_burst` with the testbench PHY at an address that the case never names, and passes only if the case then fails with no packet sent. The CI run in the working tree of commit `798a2f8` passed 60 checks with none failed in 14 minutes 29 seconds, with seven place-and-route runs sharing the machine.
 
 On the grade-7 image, `make tb-all-g7` passed all 24 of its runs on the RTL of commit `3ae3d9f` (every case of the table, and `commit_midrun`, `core_reset` and `relock` once at each decision-clock offset), with the same latencies as grade 8 and the readout cases matching 160, 192, 96 and 16 frames. The grade-7 testbench checks every transfer between the core and the decision clock against its separation (`doc/grade7.rst`, Transfers to and from the core), and fails on a decision-clock edge off the 4.17 ns grid.
 
@@ -189,5 +189,5 @@ Each item gives its reason. Nothing here is waived.
 18. **The deserializer bands depend on the pin plan.** `flow/receive_regions.py` confines each source's deserializer to a band 16 columns deep beside its pins and fails if a source is not on a side bank.
 19. **Our own timing listing is checked only against nextpnr's worst path.** `scripts/timing_paths.py` reproduces nextpnr's worst slack of each routed run, but its other endpoints have not been compared with another timer.
 20. **A transmit reset in mid-packet ends the packet with an error symbol.** The pins reset asynchronously, so a packet cut by a transmit PLL unlock ends on TX_ER and is dropped by its frame check sequence. The testbench PHY accepts a TX_ER only inside the window of the reset and 1 µs after it. `eth_commit_wire` also depends on where its accept bursts fall: if the readout latency moves by more than about 150 ns, its first commit no longer lands in a packet and the case fails.
-21. **CI takes about 24 minutes** with other runs on the machine. Synthesis followed by the netlist smoke test and the four-state Icarus run are the longest groups.
+21. **CI takes 15 to 24 minutes** with other runs on the machine. Synthesis followed by the netlist smoke test and the four-state Icarus run are the longest groups.
 22. **Repeated code.** The port lists of the readout modules recur in their unit testbenches, in the out-of-context harnesses of `flow/ooc_readout` and in the stand-in tops of the testbench, the two Murphi models share their type and rule declarations, the unit testbenches of the memories and of the receive path share their source drivers, the DP16KD and PDPW16KD simulation models share about 70 lines, the model's field code and the independent oracle of its unit tests have the same shape by design, the condition-row and channel write ports of the shadow registers differ only in width, and the three PLL instances repeat the port list of the primitive with different tie-offs.
