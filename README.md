@@ -97,7 +97,7 @@ Top-level testbench on the RTL (Verilator), CI run by `make test` in the working
 
 The 1 ps below 250,000 ps is the rounding of the testbench's 120 MHz grid. Every case also checks the CRC of every word, its first-bit time within 500 ps and the register reads listed in the case. The readout cases decode every packet on the RGMII pins, check its frame check sequence, headers and gap, and compare each frame word by word with the model in stream order. The SDRAM model checks every command timing of the I/O timing budget and fails on a read of a location never written. A four-state Icarus run of `netlist_smoke` on the RTL shows no unknown level on any output after reset. Three planted faults (two in the control RTL, one in the constraints) are each caught. A check in CI runs `readout_burst` with the testbench PHY at an address that the case never names, and passes only if the case then fails with no packet sent. The CI run in the working tree of commit `798a2f8` passed 60 checks with none failed in 14 minutes 29 seconds, with seven place-and-route runs sharing the machine.
 
-On the grade-7 image, `make tb-all-g7` passed all 24 of its runs on the RTL of commit `3ae3d9f` (every case of the table, and `commit_midrun`, `core_reset` and `relock` once at each decision-clock offset), with the same latencies as grade 8 and the readout cases matching 160, 192, 96 and 16 frames. The grade-7 testbench checks every transfer between the core and the decision clock against its separation (`doc/grade7.rst`, Transfers to and from the core), and fails on a decision-clock edge off the 4.17 ns grid.
+On the grade-7 image, `make tb-all-g7` passed all 31 of its runs on the RTL of commit `86fe804` (every case of the table, and `commit_midrun`, `core_reset` and `relock` once at each decision-clock offset), with the same latencies as grade 8 and the readout cases matching 160, 192, 96 and 16 frames. The grade-7 testbench checks every transfer between the core and the decision clock against its separation (`doc/grade7.rst`, Transfers to and from the core), and fails on a decision-clock edge off the 4.17 ns grid.
 
 Line coverage (`make coverage`, outside CI) of the grade-8 image on the RTL of commit `08bcd8b`: 2,382 of 2,396 lines (99.4%) against the 90% of the requirements, from the 21 top-level cases of CI and the rate counter and memory domain unit testbenches. Only `memory_domain.v` (90.0%), `serializer_aligner.v`, `pause_receiver.v`, `register_bus.v`, `commit_controller.v`, `crossing_clock.v` and `shadow_registers.v` are below 100% (`doc/coverage.rst`).
 
@@ -161,6 +161,7 @@ Implementation at grade 8:
 | Whole image before the readout, routed | every clock met with no hold violation on all four seeds of commit `0de9351`: core clock 123.24 to 132.12 MHz against 120 (slack +0.22 to +0.76 ns), source clocks 263.2 MHz and up against 240 | `runs/full-grade8-link-activity` |
 | Decision path out of context | crossbar 207.2 and 202.1 MHz, whole path 152.1 and 146.5 MHz against 160, commit `8707f12` | `runs/ooc-decision` |
 | Receive path out of context | core 172.2 to 185.8 MHz against 160, sources 265.3 MHz and up against 240, four seeds, commit `53806b2` | `runs/ooc-receive` |
+| Grade-7 decision path out of context, two slices at `--speed 7` | 93.54 and 98.15 MHz against 107 (clock 80 MHz), seeds 1 and 2, commit `86fe804`, worst path from a condition result across the die into the one-tick channel matrix | `runs/ooc-decision-grade7` |
 | Readout units out of context | memory domain 183.4 to 194.1 MHz, source memories 175.6 to 182.1 (commit `57835da`), rate counters 162.0 to 175.0 (commit `97b6078`) against 160; on commit `86fe804` the frame builder's core clock 164.7 to 172.8 against 160, and the Ethernet transmit clock 151.6 to 154.9 against 167, which misses; three seeds each | `runs/ooc-readout` |
 
 The run records in `runs/` go from the first placement that did not route (`full-grade8-seed1`) through the first routed image at 87.6 MHz (`full-grade8-first-route`) to the image before the readout, which met every clock on all four seeds (`full-grade8-link-activity`). `full-grade8-memories` records seed 1 with the injection and spy memories added, and `full-grade8-all-units` the image with every unit.
@@ -171,7 +172,7 @@ Each item gives its reason. Nothing here is waived.
 
 1. **The image with every unit misses three clocks.** Seed 4 of commit `eb17b48` routed after about 10,900 s of router1, against 1,089 to 1,530 s for the image before the readout, with the core clock at 91.12 MHz against 120, the memory clock at 119.32 MHz against 120 and the transmit clock at 105.01 MHz against 125 (`runs/full-grade8-all-units`). The worst core path runs from the crossing ring's block RAM output, which has no output register, into the frame builder's tag compare. The worst memory path runs from the frame mover's read-issue pointer into the SDRAM-full compare, and the worst transmit path from the packet transmitter's timeout flag into its timeout check. Each can be cut by one register, and none was cut in this session. Seed 1 had not finished routing, seeds 2 and 3 were stopped, and router2 did not converge. The image before the readout met every clock on all four seeds of commit `0de9351` (`runs/full-grade8-link-activity`).
 2. **The decision path does not meet 160 MHz out of context.** The crossbar, the compound generators and the channel matrix each meet 160 MHz alone on two seeds of commit `3462982` (189.6 to 215.7 MHz), and the whole decision path reaches 152.1 and 146.5 MHz on commit `8707f12`, with both worst paths leaving the field preparation (`runs/ooc-decision`). The readout units are timed in registered harnesses on their real pins instead, because nextpnr's `--out-of-context` mode refuses the I/O cells that the SDRAM and RGMII pins need. There the Ethernet transmit clock reaches 151.6 to 154.9 MHz against 167 on three seeds of commit `86fe804`, limited by the agreement compare of the transmit settings copy and by the packet FIFO's block RAM output into the byte multiplexer (`runs/ooc-readout`). Every other readout clock meets its target.
-3. **Grade 7 is built and tested on the RTL, and its timing is not closed** (see item 1 for its place and route). Still open on grade 7: an offset of 10.42 ns between the 80 MHz and core clocks, possible if the PLL does not start its output dividers together, would break two transfers (R52), which the testbench sees only with `+pll_free_dividers`; the runt case that keeps LOCK high (R53) is not run; the check of every crossing net against its bound in the routed delays, the placement constraint that keeps the parity flops together and `make ooc GRADE=7` are not built; `make netlist-smoke` runs only the grade-8 netlist (the grade-7 netlist smoke ran once from a copy of its script, 720 decisions with 0 mismatches). Grade 7 hands the crossing record to the frame builder and the rate counters one crossing later than grade 8 (R57), which the frames and counts do not show. The testbench's `+pll_feedback_state` sets the same feedback state in every PLL instance.
+3. **Grade 7 is built and tested on the RTL, and its timing is not closed.** No seed of the whole grade-7 image got through placement: the static placer did not finish its strict legalisation in 25 to 33 minutes on four seeds, and HeAP ran five iterations in 65 minutes with a legal wire length still five times the solved one (`runs/full-grade7-first`). Why was not found; the two-slice decision path alone legalises normally. That path routes at 93.54 and 98.15 MHz against its 107 MHz target, above its 80 MHz clock, limited by the route from the condition results into the one-tick channel matrix (`runs/ooc-decision-grade7`). The receive path was not timed at grade 7. Still open on grade 7: an offset of 10.42 ns between the 80 MHz and core clocks, possible if the PLL does not start its output dividers together, would break two transfers (R52), which the testbench sees only with `+pll_free_dividers`; the runt case that keeps LOCK high (R53) is not run; the check of every crossing net against its bound in the routed delays, the placement constraint that keeps the parity flops together and `make ooc GRADE=7` are not built; `make netlist-smoke` runs only the grade-8 netlist (the grade-7 netlist smoke ran once from a copy of its script, 720 decisions with 0 mismatches). Grade 7 hands the crossing record to the frame builder and the rate counters one crossing later than grade 8 (R57), which the frames and counts do not show. The testbench's `+pll_feedback_state` sets the same feedback state in every PLL instance.
 4. **The release is not complete.** No release place and route has been run with every unit. Line coverage is 99.4% of the grade-8 image's lines, and the lines that only grade 7 elaborates are not measured.
 5. **Some review fixes have no test of their own:** a domain reset swept across a pointer release edge (R42), the transmit and receive resets during a PAUSE at the top level (R41), and accepts sent while the crossing PLL is unlocked (R32). The full load and readback of every injection memory (`memory_full`, about 3.5 million crossings) was not run. No case starts a packet within the 250 ns after an apply in which either the old or the new Ethernet settings may go out, and no case clears `ETH_CONTROL.enable` by a commit at the top level.
 6. **The model and the RTL differ in cases that the generator keeps out of the compared crossings.** In the crossing where an adopting bunch-counter reset is sampled, the RTL labels the decision and the frame record with the count before the reset and marks the decision invalid, and takes the injection address from that count, while the model uses `BCR_PRESET` and orbit 0. An accept sampled before a core reset but taken by the frame builder after it gives an empty frame in the RTL and a full one in the model. The RTL lets `COMMIT.pending` fall 10.5 to 12 crossings after a core reset ends and the model 11 crossings after its reload, one crossing earlier.

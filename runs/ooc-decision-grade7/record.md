@@ -1,0 +1,37 @@
+# Two-slice decision path out of context, grade 7
+
+We placed and routed the grade-7 decision path alone with `make -C flow/ooc GRADE=7 SEEDS="1 2"` on the RTL of commit `86fe804`: the harness of `flow/ooc/ooc_decision_path.v` with `SLICES` 2, `OWN_CLOCK` 1 and `CLOCK_OFFSET_PS` 8,333, `--speed 7`, static placer, router1, and the clock constrained at 107 MHz, a third above its 80 MHz. The machine ran five whole-image place-and-route runs at the same time.
+
+## Figures
+
+| Seed | TRELLIS_COMB | TRELLIS_FF | Placer's estimate | Routed | Router1 time |
+|---|---|---|---|---|---|
+| 1 | 35,373 (42%) | 32,299 | 70.73 MHz | 93.54 MHz | 2,359 s |
+| 2 | 35,373 (42%) | 32,299 | 73.69 MHz | 98.15 MHz | 2,355 s |
+
+```
+Warning: Max frequency for clock '$glbnet$clk$TRELLIS_IO_IN': 93.54 MHz (FAIL at 107.01 MHz)
+Warning: Max frequency for clock '$glbnet$clk$TRELLIS_IO_IN': 98.15 MHz (FAIL at 107.01 MHz)
+```
+
+Both seeds meet the 80 MHz clock of the path, by 17% and 23%, and miss the 107 MHz target. The static placer legalised the 43,290 cells of this harness in the usual time, unlike the whole grade-7 image (`runs/full-grade7-first`).
+
+## Worst path
+
+On both seeds the worst path runs from a condition result into the channel matrix's fired register, which grade 7 computes in one tick:
+
+```
+Info:   clk-to-q  0.46  0.46 Source unit.conditions.condition[75].unit.value_TRELLIS_FF_Q.Q
+Info:    routing  4.73  5.19 Net unit.value_now[75] (122,32) -> (33,35)
+Info:    routing  2.96  8.36 Net unit.matrix.channel_settings[7].any_bit_..._D[2] (33,35) -> (32,84)
+Info:      setup  0.00 10.69 Source unit.matrix.fired_TRELLIS_FF_Q_25.DI
+Info: 1.50 ns logic, 9.19 ns routing
+```
+
+Seed 2 has the same shape from the valid bit of condition 47. Five LUT levels take 1.5 ns, and the two long routes, across the die from the condition to the first AND level and then up the die to the register, take 7.7 ns. Grade 8 gives the matrix three ticks and copies the condition results into registers beside it first, and the grade-7 design merged that into one tick (`doc/grade7.rst`, Budget against grade-7 delays, which expected the matrix near 103 MHz).
+
+## Next
+
+- Copy the condition results into registers beside the matrix, as grade 8 does, so that the long route from the condition array is a register-to-register path of its own. Grade 7 has no spare tick in its five crossings, so the copy must come out of the condition stage or the matrix stage.
+- Or confine the channel matrix to a region beside the condition array.
+- Neither was tried.
