@@ -451,8 +451,8 @@ Not built or run
 ----------------
 
 - The crossing check of the routed image against the SDF and the timing report, and the placement constraint that puts the two parity flops in adjacent slices.
-- The grade-7 out-of-context harnesses and ``make ooc GRADE=7``.
-- Place and route of the grade-7 image, so no grade-7 timing figure exists.
+- The out-of-context harness of the receive path at grade 7. The two-slice decision path is timed alone with ``make -C flow/ooc GRADE=7``, and on commit ``86fe804`` it routed at 93.54 and 98.15 MHz on two seeds against its 107 MHz target, limited by the route from a condition result into the one-tick channel matrix (run record ``ooc-decision-grade7``).
+- Place and route of the whole grade-7 image. On commit ``cfbfa8e`` no seed got through placement, with either placer, so no whole-image timing figure exists for grade 7 (run record ``full-grade7-first``).
 - A case with a runt on the crossing clock that keeps LOCK high (design review row R53).
 - A case for output dividers that start independently (row R52). The PLL model's ``+pll_free_dividers`` moves every output of every PLL, so the smoke case fails with it for reasons of grade 8 as well. On seeds 2 and 4 of four it put the tick-0 edge off the 4.17 ns grid, which the offset check reported, and on seed 2 the parity flip fell on an 80 MHz edge, which the parity check reported.
 
