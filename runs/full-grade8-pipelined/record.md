@@ -1,0 +1,51 @@
+# Image with every unit after the readout pipelining, grade 8
+
+This run placed and routed the grade-8 image after the three worst paths of `runs/full-grade8-all-units` were cut. Commit `bdb5c71` registers the crossing ring's output and read address, the frame mover's request counts, the transmit timeout check, the accept-queue head, the derandomizer room, the transmit start conditions and the header byte, and the rate counters' next-slot flags. Commit `cfbfa8e` has the same readout RTL and adds the grade-7 parameter, which changes the grade-8 netlist slightly. Both were run with `make pnr SEED=n` (static placer, router1, deserializer bands, `--threads 2`). No seed finished routing in the session, so there are no routed figures.
+
+## Netlist and placement
+
+| Commit | LUT4 equivalents | Flip-flops | Block RAMs | TRELLIS_COMB after packing |
+|---|---|---|---|---|
+| `eb17b48`, previous record | 41,635 | 42,442 | 93 | 43,640 (52%) |
+| `bdb5c71` | 42,022 | 42,756 | 93 | 44,031 (52%) |
+| `cfbfa8e` | 41,888 | 42,758 | 93 | not read |
+
+The placer's estimate after placement, in MHz (it was 72.0, 108.3 and 99.8 for the core, memory and transmit clocks on seed 1 of `eb17b48`, which then routed at 88.6, 136.1 and 104.8):
+
+| Commit, seed | clk_core | clk_mem | clk_tx | calo_clk_p | rgmii_rxc |
+|---|---|---|---|---|---|
+| `bdb5c71`, 1 | 73.57 | 81.91 | 101.13 | 251.19 | 149.25 |
+| `bdb5c71`, 2 | 81.80 | 86.94 | 111.01 | 236.24 | 171.47 |
+| `bdb5c71`, 3 | 52.34 | 102.99 | 106.81 | 276.24 | 181.26 |
+| `bdb5c71`, 4 | 71.91 | 99.01 | 107.42 | 250.94 | 173.46 |
+| `cfbfa8e`, 1 | 68.05 | 92.22 | 111.64 | 272.11 | 192.34 |
+| `cfbfa8e`, 2 | 76.07 | 106.87 | 99.45 | 239.98 | 185.49 |
+
+The estimate varies by more than a factor of 1.5 between seeds of one netlist and does not follow the routed result closely, so these figures were used only to catch a new long path before routing. That is how the first version of the ring read address was found: on commit `5298b3e` the row-0 address came from the accept queue's block RAM output through a multiplexer into eleven block RAMs, and the estimate for the core clock fell to 42.9 to 58.2 MHz on four seeds. Those runs were stopped after placement. With the address registered (commit `ef5f172`) the estimate came back to 60.9 to 67.2 MHz on the three seeds without bands, and those runs were stopped in turn for the fixes of `bdb5c71`.
+
+## Routing
+
+Router1 had 238,387 arcs to route on every seed. Arcs still to route, read from the logs:
+
+| Commit, seed | 17:23 | 18:08 | 18:50 | 19:00 |
+|---|---|---|---|---|
+| `bdb5c71`, 3 | 93,553 | 45,792 | 25,278 | 23,427 |
+| `bdb5c71`, 1 | 184,223 | 141,811 | 120,129 | 114,918 |
+| `bdb5c71`, 2 | 176,521 | 136,534 | 113,144 | 108,233 |
+| `cfbfa8e`, 1 | 193,479 | 154,450 | 139,635 | 134,794 |
+| `cfbfa8e`, 2 | 208,042 | 144,207 | 117,275 | 112,366 |
+
+Seed 3 of `bdb5c71` started routing about 30 minutes after 16:05, and seeds 1 and 2 of both commits about 30 minutes after 16:42 and 16:55. Seed 4 of `bdb5c71` slowed to 237 s per thousand router iterations with 199,095 arcs left and was stopped at 17:07. Seeds 1 and 2 of `bdb5c71` and seeds 1 and 2 of the grade-7 runs were stopped by mistake at 16:40, 20 to 35 minutes into placement, and started again. Every run stopped when the session ended.
+
+The machine ran five to eleven place-and-route runs, the testbench, two CI runs and the full-length runs at the same time, so the router had about one core each, as before. Seed 3 removed about 1,900 arcs in its last ten measured minutes against about 20,000 in an hour earlier, the same slow tail as the seeds of `eb17b48`, which needed 11,000 s in all.
+
+## Bands for the injection and spy memories
+
+In the routed image of `eb17b48` each source's memory block RAMs were spread over the whole width of the two block RAM rows at Y 70 and 82. `SOURCE_MEMORY_BANDS=1` (in `flow/receive_regions.py`) confines them to the side of their source's pins, X 1 to 45 or X 80 to 125 and Y 40 to 88. On commit `ef5f172` the placer's core-clock estimate was 46.5, 68.1 and 49.5 MHz with the bands against 66.4, 60.9 and 67.2 MHz without them, on seeds 1 to 3. The banded runs were stopped after placement, and the bands stay off by default. Whether they shorten routing was not measured.
+
+## What is open
+
+- No routed figure exists for the pipelined image. The last routed figures are those of `eb17b48` (`runs/full-grade8-all-units`).
+- Commit `86fe804`, after these runs, also shifts the Ethernet header out of a register and registers the frame builder's stale mark and overflow flag. It was timed only in the out-of-context harnesses (`runs/ooc-readout`).
+- Where router1 spends its last hours was not measured. A router2 heat map (`--router2-heatmap`) of one of these placements would show the congested region.
+- No placement picture is committed, because no run wrote a placed or routed netlist.
