@@ -11,6 +11,7 @@ Level-0 trigger decision unit for an LFE5U-85F in CABGA756. The unit receives th
 | `doc/io_budget.rst` | link, output, SDRAM (with its command timings), RGMII and register bus timing budgets, relock budget |
 | `doc/readout.rst` | readout design: crossing ring, accept queue, derandomizer, SDRAM frame mover, packet FIFO, MAC, PAUSE, throttle, clock-loss monitor, run enables, SDRAM access schedule and the Murphi check of the buffer protocol |
 | `doc/grade7.rst` | grade-7 decision path: 80 MHz decision clock and its tick numbering, transfers to and from the core, commit timing, worked cases, timing budget and flow |
+| `doc/coverage.rst` | how line coverage is measured, what it leaves out, and what reaches the lines still uncovered |
 | `doc/design_review.rst` | review findings with their failing case, fix and covering test |
 | `runs/` | records of the place-and-route and timing runs |
 
