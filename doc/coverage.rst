@@ -55,7 +55,7 @@ The report exits with 1 when the total is under the target, when a file of ``rtl
 Result
 ------
 
-On the RTL of commit ``08bcd8b`` the grade-8 image gives 2,382 of 2,396 lines (99.4 %), from the 21 top-level cases of CI and the two unit testbenches. On an earlier commit, with 14 cases, the unit testbenches added 2 lines of the memory domain and ``settings_readback`` 15. That case writes ``DEAD_TIMEOUT``, ``THROTTLE_HIGH``, ``THROTTLE_LOW`` and non-zero ``SRC_DELAY`` values at bring-up, reads back ``VERSION``, ``ORBIT``, ``DERANDOMIZER_LEVEL`` and both halves of a ``CHAN_RATIO``, and rearms the bunch counter before a correct bunch-counter reset, after which ``RATE_WINDOW_NUMBER`` must read 0. Every decision and frame is compared with the model. The empty frames of ``frames_empty_reset`` and ``owed_overflow`` now reach the ``FRAMES_EMPTY`` count of the frame builder.
+On the RTL of commit ``86fe804`` the grade-8 image gives 2,343 of 2,357 lines (99.4 %), from the 21 top-level cases of CI and the two unit testbenches. On an earlier commit, with 14 cases, the unit testbenches added 2 lines of the memory domain and ``settings_readback`` 15. That case writes ``DEAD_TIMEOUT``, ``THROTTLE_HIGH``, ``THROTTLE_LOW`` and non-zero ``SRC_DELAY`` values at bring-up, reads back ``VERSION``, ``ORBIT``, ``DERANDOMIZER_LEVEL`` and both halves of a ``CHAN_RATIO``, and rearms the bunch counter before a correct bunch-counter reset, after which ``RATE_WINDOW_NUMBER`` must read 0. Every decision and frame is compared with the model. The empty frames of ``frames_empty_reset`` and ``owed_overflow`` now reach the ``FRAMES_EMPTY`` count of the frame builder.
 
 The image is built with ``GRADE`` at 8, so the lines that only grade 7 elaborates (its decision clock, tick recovery and crossing registers) are not in the count. No coverage has been measured on the grade-7 image.
 

@@ -100,7 +100,7 @@ The 1 ps below 250,000 ps is the rounding of the testbench's 120 MHz grid. Every
 
 On the grade-7 image, `make tb-all-g7` passed all 31 of its runs on the RTL of commit `86fe804` (every case of the table, and `commit_midrun`, `core_reset` and `relock` once at each decision-clock offset), with the same latencies as grade 8 and the readout cases matching 160, 192, 96 and 16 frames. The grade-7 testbench checks every transfer between the core and the decision clock against its separation (`doc/grade7.rst`, Transfers to and from the core), and fails on a decision-clock edge off the 4.17 ns grid.
 
-Line coverage (`make coverage`, outside CI) of the grade-8 image on the RTL of commit `08bcd8b`: 2,382 of 2,396 lines (99.4%) against the 90% of the requirements, from the 21 top-level cases of CI and the rate counter and memory domain unit testbenches. Only `memory_domain.v` (90.0%), `serializer_aligner.v`, `pause_receiver.v`, `register_bus.v`, `commit_controller.v`, `crossing_clock.v` and `shadow_registers.v` are below 100% (`doc/coverage.rst`).
+Line coverage (`make coverage`, outside CI) of the grade-8 image on the RTL of commit `86fe804`: 2,343 of 2,357 lines (99.4%) against the 90% of the requirements, from the 21 top-level cases of CI and the rate counter and memory domain unit testbenches. Only `memory_domain.v` (90.0%), `serializer_aligner.v`, `pause_receiver.v`, `register_bus.v`, `commit_controller.v`, `crossing_clock.v` and `shadow_registers.v` are below 100% (`doc/coverage.rst`).
 
 Full-length runs (`make full-length`, outside CI) on commit `86fe804`, with the image's 200 µs SDRAM power-up wait:
 
@@ -113,43 +113,43 @@ Full-length runs (`make full-length`, outside CI) on commit `86fe804`, with the 
 
 The decision path unit testbench (`make unit-test-decision`, outside CI) passed 2,994 crossings in each of its three variants (three slices, two slices, 88 conditions with 35 channels) on commit `bfbf27b`. The Murphi models of the readout buffers (`make model`) found no error in 520,056 and 26,880 states, and each property was seen to fail on a planted fault (`doc/readout.rst`, Protocol check).
 
-Synthesis of commit `eb17b48` (the RTL of every later commit up to `9a07762`), `make synth`: 41,635 LUT4 equivalents (36,449 LUT4 and 2,593 CCU2C), 42,442 flip-flops, 93 of 208 block RAMs and 3 of 4 PLLs. Per unit, from `scripts/unit_resources.py`, beside the estimates of the requirements:
+Synthesis of the RTL of commit `86fe804`, `make synth`: 41,695 LUT4 equivalents (36,507 LUT4 and 2,594 CCU2C), 43,184 flip-flops, 93 of 208 block RAMs and 3 of 4 PLLs. `make synth GRADE=7` gives 46,589 LUT4 equivalents (41,241 LUT4 and 2,674 CCU2C), 44,711 flip-flops, 93 block RAMs and 3 PLLs. Per unit of the grade-8 image, from `scripts/unit_resources.py`, beside the estimates of the requirements:
 
 | Unit | LUT4 equivalents | Flip-flops | Block RAMs |
 |---|---|---|---|
-| 80 condition units and the crossbar bus copies | 16,565 | 8,992 | 0 |
+| 80 condition units and the crossbar bus copies | 16,563 | 8,992 | 0 |
 | 16 compound generators | 6,896 | 1,840 | 0 |
-| Channel matrix | 4,299 | 6,177 | 0 |
+| Channel matrix | 4,296 | 6,177 | 0 |
 | Prescalers | 1,152 | 2,209 | 0 |
-| Muon sort and field preparation | 805 | 1,378 | 0 |
-| Rest of the decision path | 135 | 1,409 | 0 |
-| Rate counters | 2,203 | 1,776 | 4 |
-| Receive path (six sources) | 3,857 | 3,508 | 8 |
-| Injection and spy memories, memory window | 537 | 817 | 59 |
-| Crossing ring, accept queue, frame builder | 819 | 892 | 12 |
+| Muon sort and field preparation | 806 | 1,378 | 0 |
+| Rest of the decision path | 135 | 1,328 | 0 |
+| Rate counters | 2,290 | 1,780 | 4 |
+| Receive path (six sources) | 3,853 | 3,508 | 8 |
+| Injection and spy memories, memory window | 541 | 817 | 59 |
+| Crossing ring, accept queue, frame builder | 739 | 1,131 | 12 |
 | Derandomizer | 193 | 279 | 6 |
-| Packet FIFO, Ethernet MAC, MDIO poll, PAUSE | 1,595 | 1,499 | 2 |
-| SDRAM controller, frame mover, throttle | 695 | 360 | 0 |
-| Shadow registers and readback | 960 | 10,251 | 2 |
-| Register bus, core port, commit, bunch counter | 642 | 610 | 0 |
+| Packet FIFO, Ethernet MAC, MDIO poll, PAUSE | 1,630 | 1,974 | 2 |
+| SDRAM controller, frame mover, throttle | 604 | 382 | 0 |
+| Shadow registers and readback | 1,031 | 10,251 | 2 |
+| Register bus, core port, commit, bunch counter | 588 | 610 | 0 |
 | Output lanes | 63 | 49 | 0 |
-| Clock-loss monitor | 114 | 80 | 0 |
-| Crossing clock, I/O cells and the rest | 105 | 316 | 0 |
-| Total | 41,635 | 42,442 | 93 |
+| Clock-loss monitor | 113 | 80 | 0 |
+| Crossing clock, I/O cells and the rest | 202 | 399 | 0 |
+| Total | 41,695 | 43,184 | 93 |
 
 | Estimate row | LUT4 equivalents | Estimate | Block RAMs | Estimate |
 |---|---|---|---|---|
-| Link receivers with CRC, bunch-ID check and elastic buffer | 3,857 | 5,700 | 8 | 8 |
-| Alignment delay, injection and spy memory | 537 | 2,500 | 59 | 70 |
-| Muon sort, calorimeter and pile-up preparation | 805 | 2,000 | 0 | 0 |
+| Link receivers with CRC, bunch-ID check and elastic buffer | 3,853 | 5,700 | 8 | 8 |
+| Alignment delay, injection and spy memory | 541 | 2,500 | 59 | 70 |
+| Muon sort, calorimeter and pile-up preparation | 806 | 2,000 | 0 | 0 |
 | Compound-field generators | 6,896 | 6,000 | 0 | 0 |
-| Elementary conditions | 16,565 | 17,600 | 0 | 0 |
-| Channel matrix and decision | 4,497 | 3,400 | 0 | 0 |
-| Prescalers and rate counters | 3,355 | 5,500 | 4 | 4 |
-| Frame builder, derandomizer, Ethernet MAC | 2,607 | 4,000 | 20 | 24 |
-| SDRAM controller, register bus, timing interface | 2,411 | 3,000 | 2 | 8 |
-| Not in the table: clocking, I/O cells | 105 | 0 | 0 | 0 |
-| Total | 41,635 | 49,700 | 93 | 114 |
+| Elementary conditions | 16,563 | 17,600 | 0 | 0 |
+| Channel matrix and decision | 4,494 | 3,400 | 0 | 0 |
+| Prescalers and rate counters | 3,442 | 5,500 | 4 | 4 |
+| Frame builder, derandomizer, Ethernet MAC | 2,562 | 4,000 | 20 | 24 |
+| SDRAM controller, register bus, timing interface | 2,336 | 3,000 | 2 | 8 |
+| Not in the table: clocking, I/O cells | 202 | 0 | 0 | 0 |
+| Total | 41,695 | 49,700 | 93 | 114 |
 
 The registered I/O cells of the SDRAM and RGMII pins take 25 IOLOGIC and 68 SIOLOGIC sites. The shadow registers and their readback hold 10,251 of the flip-flops, which the estimates do not list.
 
@@ -175,7 +175,7 @@ Each item gives its reason. Nothing here is waived.
 1. **The image with every unit has no routed figure after its fixes, and its last routed figures miss three clocks.** Seeds 4 and 1 of commit `eb17b48` routed with the core clock at 91.12 and 88.64 MHz against 120, the transmit clock at 105.01 and 104.78 MHz against 125, and the memory clock at 119.32 and 136.13 MHz against 120 (`runs/full-grade8-all-units`). Commits `57835da`, `ef5f172` and `bdb5c71` register the paths that those runs and the readout harnesses showed (the crossing ring's block RAM output and read address, the frame mover's pointer compares, the transmit timeout check, the accept-queue head, the derandomizer room, the transmit start and header byte, the rate counters' slot flags), and `86fe804` shifts the header out of a register and registers the frame builder's stale mark and overflow flag. Out of context the frame builder then meets 160 MHz, but the transmit clock reaches only 151.6 to 154.9 MHz of its 167 MHz target. Five seeds of `bdb5c71` and `cfbfa8e` were placed and routed side by side, and none finished routing in the session: at 19:00 the best seed still had 23,427 of 238,387 arcs to route after about 2.5 hours of router1 (`runs/full-grade8-pipelined`). Router1 spends hours on the last tens of thousands of arcs of this image, against 1,089 to 1,530 s for the whole image before the readout, and where it spends them was not measured. The image before the readout met every clock on all four seeds of commit `0de9351` (`runs/full-grade8-link-activity`).
 2. **The decision path does not meet 160 MHz out of context.** The crossbar, the compound generators and the channel matrix each meet 160 MHz alone on two seeds of commit `3462982` (189.6 to 215.7 MHz), and the whole decision path reaches 152.1 and 146.5 MHz on commit `8707f12`, with both worst paths leaving the field preparation (`runs/ooc-decision`). The readout units are timed in registered harnesses on their real pins instead, because nextpnr's `--out-of-context` mode refuses the I/O cells that the SDRAM and RGMII pins need. There the Ethernet transmit clock reaches 151.6 to 154.9 MHz against 167 on three seeds of commit `86fe804`, limited by the agreement compare of the transmit settings copy and by the packet FIFO's block RAM output into the byte multiplexer (`runs/ooc-readout`). Every other readout clock meets its target.
 3. **Grade 7 is built and tested on the RTL, and its timing is not closed.** No seed of the whole grade-7 image got through placement: the static placer did not finish its strict legalisation in 25 to 33 minutes on four seeds, and HeAP ran five iterations in 65 minutes with a legal wire length still five times the solved one (`runs/full-grade7-first`). Why was not found; the two-slice decision path alone legalises normally. That path routes at 93.54 and 98.15 MHz against its 107 MHz target, above its 80 MHz clock, limited by the route from the condition results into the one-tick channel matrix (`runs/ooc-decision-grade7`). The receive path was not timed at grade 7. Still open on grade 7: an offset of 10.42 ns between the 80 MHz and core clocks, possible if the PLL does not start its output dividers together, would break two transfers (R52), which the testbench sees only with `+pll_free_dividers`; the runt case that keeps LOCK high (R53) is not run; the check of every crossing net against its bound in the routed delays, the placement constraint that keeps the parity flops together and `make ooc GRADE=7` are not built; `make netlist-smoke` runs only the grade-8 netlist (the grade-7 netlist smoke ran once from a copy of its script, 720 decisions with 0 mismatches). Grade 7 hands the crossing record to the frame builder and the rate counters one crossing later than grade 8 (R57), which the frames and counts do not show. The testbench's `+pll_feedback_state` sets the same feedback state in every PLL instance.
-4. **The release is not complete.** No release place and route has been run with every unit. Line coverage is 99.4% of the grade-8 image's lines, and the lines that only grade 7 elaborates are not measured.
+4. **The release is not complete.** No release place and route has been run with every unit. Line coverage is 99.4% of the grade-8 image's lines (commit `86fe804`), and the lines that only grade 7 elaborates are not measured.
 5. **Some review fixes have no test of their own:** a domain reset swept across a pointer release edge (R42), the transmit and receive resets during a PAUSE at the top level (R41), and accepts sent while the crossing PLL is unlocked (R32). The full load and readback of every injection memory (`memory_full`, about 3.5 million crossings) was not run. No case starts a packet within the 250 ns after an apply in which either the old or the new Ethernet settings may go out, and no case clears `ETH_CONTROL.enable` by a commit at the top level.
 6. **The model and the RTL differ in cases that the generator keeps out of the compared crossings.** In the crossing where an adopting bunch-counter reset is sampled, the RTL labels the decision and the frame record with the count before the reset and marks the decision invalid, and takes the injection address from that count, while the model uses `BCR_PRESET` and orbit 0. An accept sampled before a core reset but taken by the frame builder after it gives an empty frame in the RTL and a full one in the model. The RTL lets `COMMIT.pending` fall 10.5 to 12 crossings after a core reset ends and the model 11 crossings after its reload, one crossing earlier.
 7. **Short simulations shorten three waits.** The testbench builds with an SDRAM power-up wait of 2,400 cycles instead of 24,000, a PLL reset of 25 oscillator cycles instead of 25,000 and a PHY reset of 500 cycles instead of 250,000, through parameters of `l0du_top`. The netlist smoke test keeps the image values and so checks no frames. The full-length runs use the image's power-up wait, and the full-length relock also the image's PLL reset.

@@ -4,7 +4,7 @@ This run tried to place and route the grade-7 image of commit `cfbfa8e` (`make p
 
 ## Netlist
 
-`make synth GRADE=7` gives 46,562 LUT4 equivalents (41,200 LUT4 and 2,681 CCU2C), 44,285 flip-flops, 93 block RAMs and 3 PLLs, against 41,888, 42,758, 93 and 3 for grade 8 of the same RTL. The packer reports:
+`make synth GRADE=7` of commit `cfbfa8e` gives 46,562 LUT4 equivalents (41,200 LUT4 and 2,681 CCU2C), 44,285 flip-flops, 93 block RAMs and 3 PLLs, against 41,888, 42,758, 93 and 3 for grade 8 of the same RTL. The packer reports:
 
 ```
 Info:     Total LUT4s:     46682/83640    55%
