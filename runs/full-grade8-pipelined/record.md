@@ -43,9 +43,33 @@ The machine ran five to eleven place-and-route runs, the testbench, two CI runs 
 
 In the routed image of `eb17b48` each source's memory block RAMs were spread over the whole width of the two block RAM rows at Y 70 and 82. `SOURCE_MEMORY_BANDS=1` (in `flow/receive_regions.py`) confines them to the side of their source's pins, X 1 to 45 or X 80 to 125 and Y 40 to 88. On commit `ef5f172` the placer's core-clock estimate was 46.5, 68.1 and 49.5 MHz with the bands against 66.4, 60.9 and 67.2 MHz without them, on seeds 1 to 3. The banded runs were stopped after placement, and the bands stay off by default. Whether they shorten routing was not measured.
 
+## Where the congestion is
+
+A separate run placed the netlist of commit `86fe804` (seed 3, static placer) and routed it with router2 and `--router2-heatmap`, only to read its congestion maps, and was stopped after two iterations:
+
+```
+Info:     iter=1 wires=1026074 overused=98470 overuse=117886 archfail=NA
+Info:     iter=2 wires=1079329 overused=64504 overuse=70555 archfail=NA
+```
+
+Overuse per net at iteration 2, grouped by unit:
+
+| Unit | Share of overuse |
+|---|---|
+| Condition array (`core.decision.conditions`) | 27.1% |
+| Shadow registers (`core.control.shadow`), the settings nets into the decision path | 10.3% |
+| Channel matrix | 7.9% |
+| Compound generators | 4.8% |
+| Receive path of the calorimeter | 1.8% |
+| Field preparation | 1.5% |
+| Injection and spy memories of the calorimeter | 1.1% |
+| Every other unit, each | under 1% |
+
+By coordinate, 58% of the overuse lies in the middle of the die (X 32 to 95, Y 16 to 95), where the crossbar is placed. The readout units add little overuse of their own. They take area and block RAM sites around the crossbar, and the crossbar and the settings nets of the shadow registers have to route through what is left.
+
 ## What is open
 
 - No routed figure exists for the pipelined image. The last routed figures are those of `eb17b48` (`runs/full-grade8-all-units`).
 - Commit `86fe804`, after these runs, also shifts the Ethernet header out of a register and registers the frame builder's stale mark and overflow flag. It was timed only in the out-of-context harnesses (`runs/ooc-readout`).
-- Where router1 spends its last hours was not measured. A router2 heat map (`--router2-heatmap`) of one of these placements would show the congested region.
+- The router2 congestion maps above come from iteration 2 of one seed. Which nets router1 still fights for in its last hours was not measured.
 - No placement picture is committed, because no run wrote a placed or routed netlist.
