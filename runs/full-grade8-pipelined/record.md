@@ -27,15 +27,15 @@ The estimate varies by more than a factor of 1.5 between seeds of one netlist an
 
 Router1 had 238,387 arcs to route on every seed. Arcs still to route, read from the logs:
 
-| Commit, seed | 17:23 | 18:08 | 18:50 | 19:00 |
-|---|---|---|---|---|
-| `bdb5c71`, 3 | 93,553 | 45,792 | 25,278 | 23,427 |
-| `bdb5c71`, 1 | 184,223 | 141,811 | 120,129 | 114,918 |
-| `bdb5c71`, 2 | 176,521 | 136,534 | 113,144 | 108,233 |
-| `cfbfa8e`, 1 | 193,479 | 154,450 | 139,635 | 134,794 |
-| `cfbfa8e`, 2 | 208,042 | 144,207 | 117,275 | 112,366 |
+| Commit, seed | 17:23 | 18:08 | 18:50 | 19:00 | 19:33 |
+|---|---|---|---|---|---|
+| `bdb5c71`, 3 | 93,553 | 45,792 | 25,278 | 23,427 | 12,458 |
+| `bdb5c71`, 1 | 184,223 | 141,811 | 120,129 | 114,918 | 105,214 |
+| `bdb5c71`, 2 | 176,521 | 136,534 | 113,144 | 108,233 | 88,625 |
+| `cfbfa8e`, 1 | 193,479 | 154,450 | 139,635 | 134,794 | 125,639 |
+| `cfbfa8e`, 2 | 208,042 | 144,207 | 117,275 | 112,366 | 100,269 |
 
-Seed 3 of `bdb5c71` started routing about 30 minutes after 16:05, and seeds 1 and 2 of both commits about 30 minutes after 16:42 and 16:55. Seed 4 of `bdb5c71` slowed to 237 s per thousand router iterations with 199,095 arcs left and was stopped at 17:07. Seeds 1 and 2 of `bdb5c71` and seeds 1 and 2 of the grade-7 runs were stopped by mistake at 16:40, 20 to 35 minutes into placement, and started again. Every run stopped when the session ended.
+Seed 3 of `bdb5c71` started routing about 30 minutes after 16:05, and seeds 1 and 2 of both commits about 30 minutes after 16:42 and 16:55. Seed 4 of `bdb5c71` slowed to 237 s per thousand router iterations with 199,095 arcs left and was stopped at 17:07. Seeds 1 and 2 of `bdb5c71` and seeds 1 and 2 of the grade-7 runs were stopped by mistake at 16:40, 20 to 35 minutes into placement, and started again. Seeds 1 and 2 of both commits were stopped at 19:33, because they could not finish in the session, to leave the machine to seed 3 of `bdb5c71`. SEED3_END
 
 The machine ran five to eleven place-and-route runs, the testbench, two CI runs and the full-length runs at the same time, so the router had about one core each, as before. Seed 3 removed about 1,900 arcs in its last ten measured minutes against about 20,000 in an hour earlier, the same slow tail as the seeds of `eb17b48`, which needed 11,000 s in all.
 
