@@ -35,7 +35,7 @@ Router1 had 238,387 arcs to route on every seed. Arcs still to route, read from 
 | `cfbfa8e`, 1 | 193,479 | 154,450 | 139,635 | 134,794 | 125,639 |
 | `cfbfa8e`, 2 | 208,042 | 144,207 | 117,275 | 112,366 | 100,269 |
 
-Seed 3 of `bdb5c71` started routing about 30 minutes after 16:05, and seeds 1 and 2 of both commits about 30 minutes after 16:42 and 16:55. Seed 4 of `bdb5c71` slowed to 237 s per thousand router iterations with 199,095 arcs left and was stopped at 17:07. Seeds 1 and 2 of `bdb5c71` and seeds 1 and 2 of the grade-7 runs were stopped by mistake at 16:40, 20 to 35 minutes into placement, and started again. Seeds 1 and 2 of both commits were stopped at 19:33, because they could not finish in the session, to leave the machine to seed 3 of `bdb5c71`. SEED3_END
+Seed 3 of `bdb5c71` started routing about 30 minutes after 16:05, and seeds 1 and 2 of both commits about 30 minutes after 16:42 and 16:55. Seed 4 of `bdb5c71` slowed to 237 s per thousand router iterations with 199,095 arcs left and was stopped at 17:07. Seeds 1 and 2 of `bdb5c71` and seeds 1 and 2 of the grade-7 runs were stopped by mistake at 16:40, 20 to 35 minutes into placement, and started again. Seeds 1 and 2 of both commits were stopped at 19:33, because they could not finish in the session, to leave the machine to seed 3 of `bdb5c71`. At 19:43, after 11,847 s of router1, seed 3 still had 9,768 arcs to route and was removing about 270 a minute.
 
 The machine ran five to eleven place-and-route runs, the testbench, two CI runs and the full-length runs at the same time, so the router had about one core each, as before. Seed 3 removed about 1,900 arcs in its last ten measured minutes against about 20,000 in an hour earlier, the same slow tail as the seeds of `eb17b48`, which needed 11,000 s in all.
 
