@@ -159,7 +159,7 @@ Implementation at grade 8:
 |---|---|---|
 | Whole image with every unit, placed | 43,640 TRELLIS_COMB (52%), 42,442 TRELLIS_FF (50%), 93 DP16KD, 3 EHXPLLL; placer's estimate on seed 1 below target for the core clock (72.0 MHz), memory clock (108.3), transmit clock (99.8) and calorimeter clock (203.5), commit `eb17b48` | `runs/full-grade8-all-units` |
 | Whole image with every unit, routed | seeds 4 and 1 of commit `eb17b48` after 11,002 and 11,039 s of router1: core clock 91.12 and 88.64 MHz against 120 and transmit clock 105.01 and 104.78 against 125 (both fail), memory clock 119.32 (fails) and 136.13 against 120, source clocks 280.0 MHz and up against 240, `rgmii_rxc` 187.4 and up against 125, bus clock 83.8 and up against 33, no hold violation; seeds 2 and 3 stopped, router2 did not converge | `runs/full-grade8-all-units` |
-| Whole image with every unit after the readout pipelining | placed on four seeds of commit `bdb5c71` (44,031 TRELLIS_COMB, 52%) and two of `cfbfa8e`; no seed finished routing in the session (at 19:43 the best seed had 9,768 of 238,387 arcs left after 11,847 s of router1) | `runs/full-grade8-pipelined` |
+| Whole image with every unit after the readout pipelining | seed 3 of commit `bdb5c71` routed after 12,309 s of router1: core clock 72.80 MHz against 120 (fails, slack -5.40 ns), memory clock 134.52 against 120, transmit clock 128.49 against 125, `rgmii_rxc` 196.7, source clocks 307.1 MHz and up against 240, bus clock 92.6, no hold violation, 44,031 TRELLIS_COMB (52%); five more seeds of `bdb5c71` and `cfbfa8e` placed and stopped unrouted | `runs/full-grade8-pipelined` |
 | Whole image before the readout, routed | every clock met with no hold violation on all four seeds of commit `0de9351`: core clock 123.24 to 132.12 MHz against 120 (slack +0.22 to +0.76 ns), source clocks 263.2 MHz and up against 240 | `runs/full-grade8-link-activity` |
 | Decision path out of context | crossbar 207.2 and 202.1 MHz, whole path 152.1 and 146.5 MHz against 160, commit `8707f12` | `runs/ooc-decision` |
 | Receive path out of context | core 172.2 to 185.8 MHz against 160, sources 265.3 MHz and up against 240, four seeds, commit `53806b2` | `runs/ooc-receive` |
@@ -172,7 +172,7 @@ The run records in `runs/` go from the first placement that did not route (`full
 
 Each item gives its reason. Nothing here is waived.
 
-1. **The image with every unit has no routed figure after its fixes, and its last routed figures miss three clocks.** Seeds 4 and 1 of commit `eb17b48` routed with the core clock at 91.12 and 88.64 MHz against 120, the transmit clock at 105.01 and 104.78 MHz against 125, and the memory clock at 119.32 and 136.13 MHz against 120 (`runs/full-grade8-all-units`). Commits `57835da`, `ef5f172` and `bdb5c71` register the paths that those runs and the readout harnesses showed (the crossing ring's block RAM output and read address, the frame mover's pointer compares, the transmit timeout check, the accept-queue head, the derandomizer room, the transmit start and header byte, the rate counters' slot flags), and `86fe804` shifts the header out of a register and registers the frame builder's stale mark and overflow flag. Out of context the frame builder then meets 160 MHz, but the transmit clock reaches only 151.6 to 154.9 MHz of its 167 MHz target. Five seeds of `bdb5c71` and `cfbfa8e` were placed and routed side by side, and none finished routing in the session: at 19:43 the best seed still had 9,768 of 238,387 arcs to route after 11,847 s of router1 (`runs/full-grade8-pipelined`). Router1 spends hours on the last tens of thousands of arcs of this image, against 1,089 to 1,530 s for the whole image before the readout. A router2 congestion map of one placement puts 58% of the overuse in the middle of the die and half of it on the nets of the condition array, the shadow-register settings, the channel matrix and the compound generators, with no readout unit above 2%. The image before the readout met every clock on all four seeds of commit `0de9351` (`runs/full-grade8-link-activity`).
+1. **The image with every unit misses the core clock.** Seed 3 of commit `bdb5c71`, with the readout paths of the previous image registered, routed after 12,309 s of router1 with every clock met except the core clock, at 72.80 MHz against 120 (slack -5.40 ns), and no hold violation (`runs/full-grade8-pipelined`). The memory clock reaches 134.52 MHz and the transmit clock 128.49 MHz, which missed on commit `eb17b48` (88.64 to 91.12 MHz core, 104.78 to 105.01 MHz transmit, `runs/full-grade8-all-units`). The worst core paths run from the frame builder's 32-bit overflow count through its compare with zero to the accept pulse logic across the die and back into the count, then from the crossing block's tick phase register into about 130 frame builder registers, and from the rate counters' `close_tick` into their clears. Commit `86fe804` replaces the overflow compare with a registered flag and takes the stale mark a tick early, but was not routed. Five other seeds of `bdb5c71` and `cfbfa8e` were placed and stopped before they finished routing, so the release criterion of two seeds out of four is not met. A router2 congestion map of one placement puts 58% of the overuse in the middle of the die and half of it on the nets of the condition array, the shadow-register settings, the channel matrix and the compound generators, with no readout unit above 2%. The image before the readout met every clock on all four seeds of commit `0de9351` (`runs/full-grade8-link-activity`).
 2. **The decision path does not meet 160 MHz out of context.** The crossbar, the compound generators and the channel matrix each meet 160 MHz alone on two seeds of commit `3462982` (189.6 to 215.7 MHz), and the whole decision path reaches 152.1 and 146.5 MHz on commit `8707f12`, with both worst paths leaving the field preparation (`runs/ooc-decision`). The readout units are timed in registered harnesses on their real pins instead, because nextpnr's `--out-of-context` mode refuses the I/O cells that the SDRAM and RGMII pins need. There the Ethernet transmit clock reaches 151.6 to 154.9 MHz against 167 on three seeds of commit `86fe804`, limited by the agreement compare of the transmit settings copy and by the packet FIFO's block RAM output into the byte multiplexer (`runs/ooc-readout`). Every other readout clock meets its target.
 3. **Grade 7 is built and tested on the RTL, and its timing is not closed.** No seed of the whole grade-7 image got through placement: the static placer did not finish its strict legalisation in 25 to 33 minutes on four seeds, and HeAP ran five iterations in 65 minutes with a legal wire length still five times the solved one (`runs/full-grade7-first`). Why was not found; the two-slice decision path alone legalises normally. That path routes at 93.54 and 98.15 MHz against its 107 MHz target, above its 80 MHz clock, limited by the route from the condition results into the one-tick channel matrix (`runs/ooc-decision-grade7`). The receive path was not timed at grade 7. Still open on grade 7: an offset of 10.42 ns between the 80 MHz and core clocks, possible if the PLL does not start its output dividers together, would break two transfers (R52), which the testbench sees only with `+pll_free_dividers`; the runt case that keeps LOCK high (R53) is not run; the check of every crossing net against its bound in the routed delays, the placement constraint that keeps the parity flops together and `make ooc GRADE=7` are not built; `make netlist-smoke` runs only the grade-8 netlist (the grade-7 netlist smoke ran once from a copy of its script, 720 decisions with 0 mismatches). Grade 7 hands the crossing record to the frame builder and the rate counters one crossing later than grade 8 (R57), which the frames and counts do not show. The testbench's `+pll_feedback_state` sets the same feedback state in every PLL instance.
 4. **The release is not complete.** No release place and route has been run with every unit. Line coverage is 99.4% of the grade-8 image's lines (commit `86fe804`), and the lines that only grade 7 elaborates are not measured.

@@ -1,6 +1,6 @@
 # Image with every unit after the readout pipelining, grade 8
 
-This run placed and routed the grade-8 image after the three worst paths of `runs/full-grade8-all-units` were cut. Commit `bdb5c71` registers the crossing ring's output and read address, the frame mover's request counts, the transmit timeout check, the accept-queue head, the derandomizer room, the transmit start conditions and the header byte, and the rate counters' next-slot flags. Commit `cfbfa8e` has the same readout RTL and adds the grade-7 parameter, which changes the grade-8 netlist slightly. Both were run with `make pnr SEED=n` (static placer, router1, deserializer bands, `--threads 2`). No seed finished routing in the session, so there are no routed figures.
+This run placed and routed the grade-8 image after the three worst paths of `runs/full-grade8-all-units` were cut. Commit `bdb5c71` registers the crossing ring's output and read address, the frame mover's request counts, the transmit timeout check, the accept-queue head, the derandomizer room, the transmit start conditions and the header byte, and the rate counters' next-slot flags. Commit `cfbfa8e` has the same readout RTL and adds the grade-7 parameter, which changes the grade-8 netlist slightly. Both were run with `make pnr SEED=n` (static placer, router1, deserializer bands, `--threads 2`). Seed 3 of `bdb5c71` routed after 12,309 s of router1 and meets every clock except the core clock, which fell to 72.80 MHz on the frame builder's overflow count. No other seed finished routing in the session.
 
 ## Netlist and placement
 
@@ -35,9 +35,29 @@ Router1 had 238,387 arcs to route on every seed. Arcs still to route, read from 
 | `cfbfa8e`, 1 | 193,479 | 154,450 | 139,635 | 134,794 | 125,639 |
 | `cfbfa8e`, 2 | 208,042 | 144,207 | 117,275 | 112,366 | 100,269 |
 
-Seed 3 of `bdb5c71` started routing about 30 minutes after 16:05, and seeds 1 and 2 of both commits about 30 minutes after 16:42 and 16:55. Seed 4 of `bdb5c71` slowed to 237 s per thousand router iterations with 199,095 arcs left and was stopped at 17:07. Seeds 1 and 2 of `bdb5c71` and seeds 1 and 2 of the grade-7 runs were stopped by mistake at 16:40, 20 to 35 minutes into placement, and started again. Seeds 1 and 2 of both commits were stopped at 19:33, because they could not finish in the session, to leave the machine to seed 3 of `bdb5c71`. At 19:43, after 11,847 s of router1, seed 3 still had 9,768 arcs to route and was removing about 270 a minute.
+Seed 3 of `bdb5c71` started routing about 30 minutes after 16:05, and seeds 1 and 2 of both commits about 30 minutes after 16:42 and 16:55. Seed 4 of `bdb5c71` slowed to 237 s per thousand router iterations with 199,095 arcs left and was stopped at 17:07. Seeds 1 and 2 of `bdb5c71` and seeds 1 and 2 of the grade-7 runs were stopped by mistake at 16:40, 20 to 35 minutes into placement, and started again. Seeds 1 and 2 of both commits were stopped at 19:33, because they could not finish in the session, to leave the machine to seed 3 of `bdb5c71`. At 19:43, after 11,847 s of router1, seed 3 still had 9,768 arcs to route, and it finished after 12,309 s.
 
 The machine ran five to eleven place-and-route runs, the testbench, two CI runs and the full-length runs at the same time, so the router had about one core each, as before. Seed 3 removed about 1,900 arcs in its last ten measured minutes against about 20,000 in an hour earlier, the same slow tail as the seeds of `eb17b48`, which needed 11,000 s in all.
+
+## Routed timing, seed 3 of `bdb5c71`
+
+```
+  clk_core                                      72.80 against  120.00, slack  -5.40 ns  FAILED
+  clk_mem                                      134.52 against  120.00, slack   0.90 ns  met
+  clk_tx                                       128.49 against  125.00, slack   0.22 ns  met
+  rgmii_rxc                                    196.66 against  125.00, slack   2.91 ns  met
+  calo_clk_p                                   307.13 against  240.04, slack   0.91 ns  met
+  bus_clk                                       92.60 against   33.00, slack  19.50 ns  met
+Hold and minimum-delay violations in the routed timing report: 0
+```
+
+The other source clocks route at 322.2 to 391.5 MHz, the output word clock at 819.0 MHz and the sample clock at 851.8 MHz. Against seed 1 of `eb17b48` the memory clock stays met (136.1 before) and the transmit clock now meets 125 MHz (104.8 before), with 0.22 ns to spare. The core clock is worse (88.6 before).
+
+411 core-clock endpoints fail. The worst 32 are the bits of the frame builder's overflow count (-4.09 to -5.40 ns). The path leaves the count, goes through its 32-bit compare with zero, crosses 4.5 ns of routing to the accept pulse logic beside the bunch counter, and comes back another 4.7 ns into the count's adder. Then come about 130 endpoints of the frame builder loaded from the tick phase register of the crossing clock block (event sequence, entry key, copy sequence and frame, queue pointers, level, stale and remaining counts, -0.2 to -1.8 ns), 16 of the rate counters' window count and 35 clears of the rate counters from `close_tick` (-0.03 to -0.16 ns), and a few single endpoints of the memories, the field preparation and the receive path.
+
+Commit `86fe804` already replaces the compare of the overflow count in `blocked` and `take` with a registered flag and takes the stale mark a tick earlier, but it was not routed. The tick phase register drives every tick-phase decode of the core, so the frame builder needs a copy of its own beside it, and the rate counters a copy of `close_tick` per group of counters (a trial of that on the rate counters alone is in `runs/ooc-readout`).
+
+![placement of seed 3 of bdb5c71, routed](placement.png)
 
 ## Bands for the injection and spy memories
 
@@ -69,7 +89,6 @@ By coordinate, 58% of the overuse lies in the middle of the die (X 32 to 95, Y 1
 
 ## What is open
 
-- No routed figure exists for the pipelined image. The last routed figures are those of `eb17b48` (`runs/full-grade8-all-units`).
+- Only seed 3 of `bdb5c71` routed, and its core clock fails.
 - Commit `86fe804`, after these runs, also shifts the Ethernet header out of a register and registers the frame builder's stale mark and overflow flag. It was timed only in the out-of-context harnesses (`runs/ooc-readout`).
 - The router2 congestion maps above come from iteration 2 of one seed. Which nets router1 still fights for in its last hours was not measured.
-- No placement picture is committed, because no run wrote a placed or routed netlist.
