@@ -10,6 +10,7 @@ module l0du_core #(
     input  wire        reset_core,
     input  wire        pll_locked,
     input  wire [1:0]  tick_phase,
+    input  wire [1:0]  readout_phase,   // equals tick_phase, a register of its own
     output wire        core_reset_request,
     input  wire        clk_decision,    // grade 7 only
     input  wire        decision_tick,
@@ -525,7 +526,7 @@ module l0du_core #(
         .clk_core                (clk_core),
         .core_run                (core_run),
         .reset_core              (reset_core),
-        .tick_phase              (tick_phase),
+        .tick_phase              (readout_phase),
         .orbit                   (orbit),
         .source_valid            (source_valid),
         .source_injected         (source_injected),

@@ -112,6 +112,7 @@ module l0du_top #(
     wire       pll_locked;
     wire       reset_core;
     wire [1:0] tick_phase;
+    wire [1:0] readout_phase;
     wire       core_reset_request;
 
     wire crossing_pll_reset;
@@ -132,6 +133,7 @@ module l0du_top #(
         .pll_locked         (pll_locked),
         .reset_core         (reset_core),
         .tick_phase         (tick_phase),
+        .readout_phase      (readout_phase),
         .phase_error        (),
         .clk_decision       (clk_decision),
         .decision_tick      (decision_tick),
@@ -158,6 +160,7 @@ module l0du_top #(
         .reset_core         (reset_core),
         .pll_locked         (pll_locked),
         .tick_phase         (tick_phase),
+        .readout_phase      (readout_phase),
         .core_reset_request (core_reset_request),
         .clk_decision       (clk_decision),
         .decision_tick      (decision_tick),
