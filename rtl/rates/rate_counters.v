@@ -119,8 +119,23 @@ module rate_counters #(
     reg [SLOTS-1:0] stale = {SLOTS{1'b1}};
     reg             active_bank = 1'b0;
 
+    // Each slot has its own copy of the close and of the close-or-adoption strobe, loaded with
+    // close_tick and adoption_tick from the same terms, so that neither strobe drives every
+    // counter of the bank from one register.
+    reg [SLOTS-1:0] close_copy = {SLOTS{1'b0}};
+    reg [SLOTS-1:0] restart_copy = {SLOTS{1'b0}};
+
+    (* keep *) always @(posedge clk)
+        if (reset) begin
+            close_copy   <= {SLOTS{1'b0}};
+            restart_copy <= {SLOTS{1'b0}};
+        end else begin
+            close_copy   <= {SLOTS{phase_zero && closing}};
+            restart_copy <= {SLOTS{phase_zero && (closing || crossing_adoption)}};
+        end
+
     wire [SLOTS-1:0] take  = visit_ring & ~residue_pending;
-    wire [SLOTS-1:0] clear = take | {SLOTS{close_tick | adoption_tick}};
+    wire [SLOTS-1:0] clear = take | restart_copy;
 
     // Both flags of the slot visited next are taken one tick ahead, so neither the block
     // RAM address nor the visit selectors wait on a 64-to-1 selection by the slot number.
@@ -180,7 +195,7 @@ module rate_counters #(
                 always @(posedge clk)
                     if (reset)
                         rest <= {REST_BITS{1'b0}};
-                    else if (close_tick)
+                    else if (close_copy[SLOT])
                         rest <= live[REST_BITS-1:0];
 
                 assign lane_live[i*LIVE_BITS +: LIVE_BITS] = live;
