@@ -157,7 +157,7 @@ model:
 # OUT-OF-CONTEXT TIMING
 ooc:
 	$(MAKE) -C flow/ooc
-	sh flow/ooc_receive/run.sh 1 2 3 4
+	GRADE=$(GRADE) sh flow/ooc_receive/run.sh 1 2 3 4
 	sh flow/ooc_readout/run.sh 1 2 3
 
 clean:

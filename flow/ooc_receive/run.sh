@@ -1,11 +1,16 @@
 #!/bin/sh
-# Usage: run.sh [SEED ...]   (no seed: synthesis only)
+# Usage: [GRADE=7] run.sh [SEED ...]   (no seed: synthesis only)
 set -eu
 
 cd "$(dirname "$0")/../.."
 export TMPDIR=/tmp
 
-out=build/receive/ooc
+grade=${GRADE:-8}
+case "$grade" in
+    8) out=build/receive/ooc ;;
+    7) out=build/receive/ooc_g7 ;;
+    *) echo "run.sh: no speed grade $grade" >&2; exit 1 ;;
+esac
 flow=flow/ooc_receive
 receive_rtl="rtl/control/synchronizer.v rtl/receive/*.v"
 output_rtl="rtl/receive/frame_crc.v rtl/output/*.v"
@@ -35,7 +40,7 @@ yosys -q -l "$out/harness.log" -p "read_verilog $receive_rtl $flow/receive_harne
 running=0
 for seed in "$@"; do
     mkdir -p "$out/seed$seed"
-    nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json "$out/receive_harness.json" \
+    nextpnr-ecp5 --85k --package CABGA756 --speed "$grade" --json "$out/receive_harness.json" \
         --lpf "$flow/receive_harness.lpf" --seed "$seed" --report "$out/seed$seed/report.json" \
         -l "$out/seed$seed/nextpnr.log" > /dev/null 2>&1 &
     running=$((running + 1))
@@ -51,7 +56,7 @@ yosys -q -l "$out/output_harness.log" -p "read_verilog rtl/clocking/crossing_clo
     $flow/output_harness.v; synth_ecp5 -nowidelut -top output_harness -json $out/output_harness.json" \
     > /dev/null
 mkdir -p "$out/output"
-nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json "$out/output_harness.json" \
+nextpnr-ecp5 --85k --package CABGA756 --speed "$grade" --json "$out/output_harness.json" \
     --lpf "$flow/output_harness.lpf" --seed "$1" -l "$out/output/nextpnr.log" > /dev/null 2>&1
 
 for seed in "$@"; do
