@@ -121,18 +121,30 @@ module rate_counters #(
 
     // Each slot has its own copy of the close and of the close-or-adoption strobe, loaded with
     // close_tick and adoption_tick from the same terms, so that neither strobe drives every
-    // counter of the bank from one register.
-    reg [SLOTS-1:0] close_copy = {SLOTS{1'b0}};
-    reg [SLOTS-1:0] restart_copy = {SLOTS{1'b0}};
+    // counter of the bank from one register. Single-bit copies in their own scope keep
+    // synthesis from folding them back into one.
+    wire [SLOTS-1:0] close_copy;
+    wire [SLOTS-1:0] restart_copy;
 
-    (* keep *) always @(posedge clk)
-        if (reset) begin
-            close_copy   <= {SLOTS{1'b0}};
-            restart_copy <= {SLOTS{1'b0}};
-        end else begin
-            close_copy   <= {SLOTS{phase_zero && closing}};
-            restart_copy <= {SLOTS{phase_zero && (closing || crossing_adoption)}};
+    genvar k;
+    generate
+        for (k = 0; k < SLOTS; k = k + 1) begin : slot_strobe
+            reg close_here = 1'b0;
+            reg restart_here = 1'b0;
+
+            (* keep *) always @(posedge clk)
+                if (reset) begin
+                    close_here   <= 1'b0;
+                    restart_here <= 1'b0;
+                end else begin
+                    close_here   <= phase_zero && closing;
+                    restart_here <= phase_zero && (closing || crossing_adoption);
+                end
+
+            assign close_copy[k]   = close_here;
+            assign restart_copy[k] = restart_here;
         end
+    endgenerate
 
     wire [SLOTS-1:0] take  = visit_ring & ~residue_pending;
     wire [SLOTS-1:0] clear = take | restart_copy;
