@@ -65,13 +65,18 @@ unit-test-decision:
 # Each grade has its own folder, so switching grades never reuses a netlist.
 SYNTH_DIR := $(BUILD)/synth$(if $(filter 8,$(GRADE)),,_g$(GRADE))
 
+# Grade 7 covers selectors with four-input multiplexers only. With the eight-input cover as well,
+# the static placer's legaliser did not finish the grade-7 netlist on any of four seeds.
+MUXCOVER := $(if $(filter 7,$(GRADE)),-mux4,-mux4 -mux8)
+
+# The stamp covers the script as run, so a change of grade settings also resynthesizes.
 $(SYNTH_DIR)/inputs.stamp: FORCE
-	@$(PYTHON) scripts/stamp.py $@ $(RTL_LIST) $(RTL_SRC) flow/synth.ys flow/mux_map.v
+	@mkdir -p $(SYNTH_DIR)
+	@sed -e 's#{{RTL}}#$(RTL_SRC)#' -e 's#{{OUT}}#$(SYNTH_DIR)#g' -e 's#{{FLOW}}#flow#' \
+	    -e 's#{{GRADE}}#$(GRADE)#' -e 's#{{MUXCOVER}}#$(MUXCOVER)#' flow/synth.ys > $(SYNTH_DIR)/run.ys
+	@$(PYTHON) scripts/stamp.py $@ $(RTL_LIST) $(RTL_SRC) $(SYNTH_DIR)/run.ys flow/mux_map.v
 
 $(SYNTH_DIR)/$(TOP).json: $(SYNTH_DIR)/inputs.stamp
-	mkdir -p $(SYNTH_DIR)
-	sed -e 's#{{RTL}}#$(RTL_SRC)#' -e 's#{{OUT}}#$(SYNTH_DIR)#g' -e 's#{{FLOW}}#flow#' \
-	    -e 's#{{GRADE}}#$(GRADE)#' flow/synth.ys > $(SYNTH_DIR)/run.ys
 	yosys -q -l $(SYNTH_DIR)/yosys.log -s $(SYNTH_DIR)/run.ys
 	$(PYTHON) scripts/synth_report.py $(SYNTH_DIR)
 

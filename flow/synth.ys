@@ -6,7 +6,7 @@ synth_ecp5 -top l0du_top -nowidelut -run begin:map_luts
 # SELECTOR COVER
 # Wide selectors go to LUT4 pairs with the slice multiplexers before the LUT mapping,
 # because abc9 alone spends about half as many LUTs again on a 40-to-1 selector.
-muxcover -mux4 -mux8
+muxcover {{MUXCOVER}}
 techmap -map {{FLOW}}/mux_map.v
 
 # LUT MAPPING
