@@ -14,7 +14,7 @@ module packet_fifo (
     input  wire        tx_run,
     output wire [6:0]  visible,             // committed frames seen in clk_tx, modulo 128
     input  wire [9:0]  read_address,        // frame in bits 9:4, beat in bits 3:0
-    output reg  [31:0] read_data = 32'd0,
+    output reg  [31:0] read_data = 32'd0,   // two cycles after its address
     input  wire [6:0]  release_pointer
 );
 
@@ -58,9 +58,15 @@ module packet_fifo (
             space <= 7'd64 - (committed + {6'd0, commit} - follower_mem);
 
     // READ SIDE
+    // The block RAM output goes through a fabric register before the transmitter uses it,
+    // so read_data follows read_address by two cycles.
+    reg [31:0] read_word = 32'd0;
+
     always @(posedge clk_tx)
-        if (tx_run)
-            read_data <= memory[read_address];
+        if (tx_run) begin
+            read_word <= memory[read_address];
+            read_data <= read_word;
+        end
 
     wire [6:0] committed_gray_tx;
 

@@ -187,7 +187,9 @@ module packet_transmitter (
 
     // FRAME WORDS
     // The event sequence number of the first frame (words 6 and 7, beat 3) is read during
-    // the preamble, then the frames are read from beat 0 one word every four bytes.
+    // the preamble, then the frames are read from beat 0 one word every four bytes. A word
+    // reaches read_data two cycles after its address, well inside the four cycles that the
+    // address is held.
     wire word_start = position[1:0] == 2'd2;
 
     assign read_address = in_preamble ? {release_pointer[5:0], 4'd3} : frame_address;
