@@ -33,7 +33,7 @@ module packet_transmitter (
 
     localparam HEADER_START = 11'd8;    // first byte after the start delimiter
     localparam FRAMES_START = 11'd66;   // first frame byte
-    localparam GAP_WAIT     = 4'd9;     // idle cycles seen before a start, 12 on the wire
+    localparam GAP_WAIT     = 4'd8;     // idle cycles seen before a start, 12 on the wire
 
     // STATE KEPT THROUGH A TRANSMIT RESET
     // The packet on the wire keeps its frame count and sequence number until its release,
@@ -56,7 +56,13 @@ module packet_transmitter (
     reg  [23:0] word_rest = 24'd0;
     reg  [31:0] first_event = 32'd0;
     reg  [19:0] checksum_sum = 20'd0;
+    reg  [7:0]  byte_data = 8'd0;
+    reg         byte_valid = 1'b0;
+    reg         byte_crc = 1'b0;
+    reg         byte_fcs = 1'b0;
+    reg         byte_last = 1'b0;
     reg  [7:0]  stage_data = 8'd0;
+    reg  [31:0] stage_term = 32'd0;
     reg         stage_valid = 1'b0;
     reg         stage_crc = 1'b0;
     reg         stage_fcs = 1'b0;
@@ -178,12 +184,15 @@ module packet_transmitter (
                                  8'h4C, 8'h30, 8'h01, 3'd0, packet_frames,
                                  packet_sequence, first_event};
     reg  [431:0] header_shift = 432'd0;
+    reg          header_load = 1'b0;
 
-    always @(posedge clk_tx)
-        if (sending && position == HEADER_START - 11'd1)
+    always @(posedge clk_tx) begin
+        header_load <= !reset_tx && sending && position == HEADER_START - 11'd2;
+        if (header_load)
             header_shift <= header_bytes;
         else
             header_shift <= {header_shift[423:0], 8'd0};
+    end
 
     // FRAME WORDS
     // The event sequence number of the first frame (words 6 and 7, beat 3) is read during
@@ -201,15 +210,15 @@ module packet_transmitter (
             position      <= 11'd0;
             frames_end    <= 11'd0;
             frame_address <= 10'd0;
-            stage_valid   <= 1'b0;
-            stage_crc     <= 1'b0;
-            stage_fcs     <= 1'b0;
-            stage_last    <= 1'b0;
+            byte_valid    <= 1'b0;
+            byte_crc      <= 1'b0;
+            byte_fcs      <= 1'b0;
+            byte_last     <= 1'b0;
         end else if (!sending) begin
-            stage_valid   <= 1'b0;
-            stage_crc     <= 1'b0;
-            stage_fcs     <= 1'b0;
-            stage_last    <= 1'b0;
+            byte_valid    <= 1'b0;
+            byte_crc      <= 1'b0;
+            byte_fcs      <= 1'b0;
+            byte_last     <= 1'b0;
             position      <= 11'd0;
             frame_address <= {release_pointer[5:0], 4'd0};
             if (start) begin
@@ -217,42 +226,70 @@ module packet_transmitter (
                 frames_end <= FRAMES_START + {frame_count, 6'd0};
             end
         end else begin
-            position    <= position + 11'd1;
-            stage_valid <= 1'b1;
-            stage_crc   <= position >= HEADER_START && position < frames_end;
-            stage_fcs   <= position >= frames_end;
-            stage_last  <= position == frames_end + 11'd3;
+            position   <= position + 11'd1;
+            byte_valid <= 1'b1;
+            byte_crc   <= position >= HEADER_START && position < frames_end;
+            byte_fcs   <= position >= frames_end;
+            byte_last  <= position == frames_end + 11'd3;
             if (position == frames_end + 11'd3)
                 sending <= 1'b0;
             if (position == 11'd4)
                 first_event <= read_data;
 
             if (position < HEADER_START - 11'd1)
-                stage_data <= 8'h55;
+                byte_data <= 8'h55;
             else if (position < HEADER_START)
-                stage_data <= 8'hD5;
+                byte_data <= 8'hD5;
             else if (position < FRAMES_START)
-                stage_data <= header_shift[431:424];
+                byte_data <= header_shift[431:424];
             else if (position < frames_end) begin
                 if (word_start) begin
-                    stage_data    <= read_data[31:24];
+                    byte_data     <= read_data[31:24];
                     word_rest     <= read_data[23:0];
                     frame_address <= frame_address + 10'd1;
                 end else begin
-                    stage_data <= word_rest[23:16];
-                    word_rest  <= {word_rest[15:0], 8'd0};
+                    byte_data <= word_rest[23:16];
+                    word_rest <= {word_rest[15:0], 8'd0};
                 end
             end
         end
 
-    // FRAME CHECK SEQUENCE AND OUTPUT REGISTER
-    wire [31:0] crc_next;
+    // FRAME CHECK SEQUENCE AND OUTPUT REGISTERS
+    // The CRC step is linear in the register and the byte, so the byte's share is taken while
+    // the byte waits a cycle in stage_data, and only the register's own share stays in the
+    // loop.
+    wire [31:0] crc_step;
+    wire [31:0] data_term;
 
-    ethernet_crc frame_check (
+    ethernet_crc register_step (
         .crc_in  (crc),
-        .data    (stage_data),
-        .crc_out (crc_next)
+        .data    (8'd0),
+        .crc_out (crc_step)
     );
+
+    ethernet_crc data_step (
+        .crc_in  (32'd0),
+        .data    (byte_data),
+        .crc_out (data_term)
+    );
+
+    always @(posedge clk_tx) begin
+        stage_data <= byte_data;
+        stage_term <= data_term;
+    end
+
+    always @(posedge clk_tx)
+        if (reset_tx) begin
+            stage_valid <= 1'b0;
+            stage_crc   <= 1'b0;
+            stage_fcs   <= 1'b0;
+            stage_last  <= 1'b0;
+        end else begin
+            stage_valid <= byte_valid;
+            stage_crc   <= byte_crc;
+            stage_fcs   <= byte_fcs;
+            stage_last  <= byte_last;
+        end
 
     always @(posedge clk_tx)
         if (reset_tx) begin
@@ -266,7 +303,7 @@ module packet_transmitter (
             out_last  <= stage_last;
             tx_data   <= !stage_valid ? 8'd0 : stage_fcs ? ~crc[7:0] : stage_data;
             if (stage_crc)
-                crc <= crc_next;
+                crc <= crc_step ^ stage_term;
             else if (stage_fcs)
                 crc <= {8'd0, crc[31:8]};
             else
