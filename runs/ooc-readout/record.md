@@ -103,9 +103,55 @@ The frame builder now copies the queue head into the fabric, takes the room a ti
 
 The harnesses kept 983 LUT4 equivalents, 1,417 flip-flops and 18 block RAMs of the readout (932, 1,410 and 18 in the image) and 1,658, 1,980, 2 and 11 I/O registers of the Ethernet port (1,630, 1,974, 2 and 11). The frame builder now meets its target on all three seeds. The transmit clock gained about 20 MHz and still misses 167 MHz by 12 to 15 MHz. Its worst paths are now the agreement compare of the quasi-static settings copy, which compares two samples of every transmit setting before it loads the copy, and the packet FIFO's block RAM output, which has no fabric register before the byte multiplexer. Both were left as they are.
 
+## Transmit clock after commit `2b90a98`
+
+Two commits pipeline the transmit paths left at `86fe804`, and `HARNESSES=ethernet flow/ooc_readout/run.sh 1 2 3` on commit `2b90a98` meets every clock of the Ethernet port on all three seeds.
+
+- Commit `978a08f` registers the agreement of the quasi-static settings copy. The second and third samples are compared per group of 8 bits into a flag register, the flags are combined per span of 16 into a second register, and the copy then loads from a fourth sample, which holds the value those flags found equal to the one before it. The copy is still taken only from two consecutive equal samples, two enabled cycles later than before. In a scratch simulation a clean change of all 214 transmit bits reached the copy after 6 edges (4 before), about 56 ns at 125 MHz when the first sample is torn. The module also serves the throttle settings of the memory domain and the receive copy of the source MAC address.
+- The same commit copies the packet FIFO block RAM output into a fabric register (`fifo.read_word`), so `read_data` follows its address by two cycles. A frame word address is held for four cycles and the first event number is read at position 4, so no address moved.
+- Commit `2b90a98` adds an output stage to the transmitter. The CRC step is linear in the register and the byte, so the byte's share is computed from the byte generator's register (`byte_data`, called `stage_data` before) into `stage_term` while the byte moves into `stage_data`, and the CRC loop keeps only its own share. The header shift register now loads from a registered flag (`header_load`). Before, the position compare drove the set and reset inputs of the constant header bits.
+
+Bytes now reach the RGMII pins four cycles after a start instead of three. The start waits for 8 idle cycles instead of 9, so the gap on the wire stays at 12 bytes, and a packet that finds the gap already over leaves 8 ns later than before. The unit testbench of the port reports a smallest gap of 12 bytes in all four scenarios.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|
+| clk_tx, `86fe804` | 167 MHz | 151.56 | 154.85 | 153.26 |
+| clk_tx, `978a08f` | 167 MHz | 181.09 | 164.91 | 177.21 |
+| clk_tx, `2b90a98` | 167 MHz | 183.55 | 179.63 | 187.72 |
+| rgmii_rxc, `2b90a98` | 167 MHz | 222.62 | 212.49 | 202.43 |
+| clk_mem, `2b90a98` | 160 MHz | 259.34 | 218.29 | 232.02 |
+
+The `86fe804` figures were taken again on commit `78dc6fd`, whose Ethernet RTL is the same, and they repeat the earlier run to the hundredth. Worst clk_tx path per seed (logic and routing in ns):
+
+| Commit | Seed | From | To | Logic | Routing |
+|---|---|---|---|---|---|
+| `86fe804` | 1 | `transmit_settings.second` | `transmit_settings.copy` (clock enable) | 1.63 | 4.97 |
+| `86fe804` | 2 | `fifo.memory` (block RAM output) | `transmitter.stage_data` | 4.62 | 1.84 |
+| `86fe804` | 3 | `transmit_settings.second` | `transmit_settings.copy` (clock enable) | 1.29 | 5.23 |
+| `978a08f` | 1 | `transmitter.release_pointer` | `transmitter.frames_end` | 2.45 | 3.08 |
+| `978a08f` | 2 | `transmitter.stage_data` | `transmitter.crc` | 1.60 | 4.46 |
+| `978a08f` | 3 | `transmitter.position` | `transmitter.header_shift` (reset input) | 1.40 | 4.24 |
+| `2b90a98` | 1 | `transmitter.read_arrival` | `transmitter.check_expired` | 2.76 | 2.68 |
+| `2b90a98` | 2 | `poll.bit_count` | `poll.mdio_out` | 1.78 | 3.79 |
+| `2b90a98` | 3 | `transmitter.read_time` | `transmitter.check_expired` | 2.54 | 2.79 |
+
+```
+Warning: Max frequency for clock    '$glbnet$clk_tx$TRELLIS_IO_IN': 151.56 MHz (FAIL at 167.00 MHz)
+Info: Max frequency for clock    '$glbnet$clk_tx$TRELLIS_IO_IN': 183.55 MHz (PASS at 167.00 MHz)
+Info: Max frequency for clock    '$glbnet$clk_tx$TRELLIS_IO_IN': 179.63 MHz (PASS at 167.00 MHz)
+Info: Max frequency for clock    '$glbnet$clk_tx$TRELLIS_IO_IN': 187.72 MHz (PASS at 167.00 MHz)
+```
+
+The harness keeps 1,560 LUT4 equivalents, 2,351 flip-flops, 2 block RAMs and 11 I/O registers of the port (1,501, 2,345, 2 and 11 in the image). The 371 new flip-flops are mostly the fourth samples of the two settings copies and the FIFO read word.
+
+The memory domain uses the same settings copy, so its harness was placed and routed again on `2b90a98` (`HARNESSES=memory`, 688 LUT4 equivalents and 421 flip-flops). clk_mem reaches 178.70, 190.15 and 197.55 MHz against 160 MHz. The worst path of seed 1 runs from the harness shift register (`loader.parallel`) to `memory.controller.read_start`, and seeds 2 and 3 keep `memory.mover.flight` to `memory.controller.address`.
+
+On commit `2b90a98` the Ethernet unit testbench passes (182 checks, four scenarios), `make lint` is clean for both grades, the memory unit testbench passes with `--short` (6,407,498 checks) and the readout testbench models pass (36 of 36). The top-level cases pass on the Verilator testbench: `smoke` (18,213 checks), `readout_burst` (24,174), `readout_pause` (27,724), `readout_resets` (16,421), `eth_commit_wire` (27,623), `eth_commit_resets` (28,526), `eth_phy_address` (29,086) and `settings_readback` (23,889). With the data share left out of the CRC update the unit testbench fails its stream scenario on mismatched packets, and the new settings copy matched the old one delayed by two enabled cycles over 200,000 random cycles in a scratch simulation, which failed when the copy loaded from the third sample or a span checked only its first flag.
+
 ## Not run
 
 - Hold timing was not read from these runs.
 - The harness drives `clk_tx_shifted` from the clk_tx pin, so rgmii_txc is not shifted and the transmit PLL is not placed.
 - Paths between clocks are listed by nextpnr but not constrained. In the readout harness the Gray pointers of the derandomizer route in 0.97 ns to 1.12 ns.
 - Grade 7 and the units inside the whole image were not run.
+- The full memory unit testbench (without `--short`), the other top-level cases and the grade-7 testbench were not run on commit `2b90a98`.
