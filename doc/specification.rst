@@ -899,7 +899,7 @@ Crossing k of a case is local crossing K0 + k, where K0 is 16 crossings after th
    Key and value lines: ``crossings N``, ``seed S``, ``bcr_preset P``, ``compare_from k``, ``phase s PS`` (arrival offset of source s from its nominal phase in picoseconds, signed, whole-crossing shifts included) and ``drift s PPM`` (optional slow drift, positive is later, counted from crossing 0). A case that checks the readout adds ``readout 1``, ``ethernet DMAC SMAC DIP SIP DPORT SPORT`` (the active ``ETH_*`` settings in hexadecimal), ``cut_packets N`` (packets that may fail their frame check sequence), ``drain_us N`` (how long the frames may take to drain after the stimulus) and one ``lost FIRST LAST`` line per range of event sequence numbers whose frames may be lost.
 
 ``stimulus.txt``
-   ``k bcr accept f0 f1 f2 f3 f4 f5`` for every crossing k from 0. Field f\ :sub:`s` is the whole frame that source s sends for crossing k, with its bunch ID and CRC and with any error already applied (24, 9, 9, 9, 9 and 6 digits). The first bit of frame k of source s reaches the pins at T(K0 + k) - 7 ticks plus the source's phase. Sources send zeros outside the stimulus. The ``bcr`` and ``accept`` flags drive ``bcr_in`` and ``accept_in`` for the whole of local crossing K0 + k.
+   ``k bcr accept f0 f1 f2 f3 f4 f5`` for every crossing k from 0. Field f\ :sub:`s` is the whole frame that source s sends for crossing k, with its bunch ID and CRC and with any error already applied (24, 9, 9, 9, 9 and 6 digits). The first bit of frame k of source s reaches the pins at T(K0 + k) - 7 ticks plus the source's phase. Sources send zeros outside the stimulus. The ``bcr`` and ``accept`` flags drive ``bcr_in`` and ``accept_in`` for the whole of local crossing K0 + k. A case may send accepts while the crossing PLL is certainly unlocked, from 8 crossings after a ``CLOCK_STOP`` begins until 240 crossings after the crossing clock returns, before the monitor releases the PLL reset. The unit sees none of them, so they take no event sequence number and give no frame. Accepts from 480 crossings after the return, when the PLL has locked again, are owed as usual and compared by their sequence words.
 
 ``bus.txt``
    Register operations in order, each started once the testbench reaches crossing k and the previous one has ended:
@@ -917,7 +917,9 @@ Crossing k of a case is local crossing K0 + k, where K0 is 16 crossings after th
    - ``k RECEIVE_CLOCK_STOP NS`` stop ``rgmii_rxc`` for NS nanoseconds
    - ``k BUS_RESET NS`` hold ``bus_reset_n`` low for NS nanoseconds
    - ``k PAUSE Q`` send a PAUSE frame of Q quanta to 01-80-C2-00-00-01, ``k PAUSE_UNICAST Q`` the same frame to ``ETH_SOURCE_MAC`` as it is in force, and ``k RX_FRAME tttt`` a 60-byte frame of EtherType tttt to ``ETH_SOURCE_MAC``
-   - ``k ETHERNET A DMAC SMAC DIP SIP DPORT SPORT CONTROL W`` follows the ``COMMIT`` write of crossing k without waiting and tells the PHY model that the active ``ETH_*`` settings (``CONTROL`` is ``ETH_CONTROL``) change at T(K0 + A). With W = 1 the case fails unless a packet with a good frame check sequence is on the wire at that time. The generator writes one line for every apply that changes them, the first included.
+   - ``k ETHERNET A DMAC SMAC DIP SIP DPORT SPORT CONTROL W`` follows the ``COMMIT`` write of crossing k without waiting and tells the PHY model that the active ``ETH_*`` settings (``CONTROL`` is ``ETH_CONTROL``) change at T(K0 + A). With W = 1 the case fails unless a packet with a good frame check sequence is on the wire at that time, and with W = 2 unless one starts in the 250 ns after it, carrying either the settings before the apply or the new ones. The generator writes one line for every apply that changes them, the first included.
+   - ``k RESUME_WITHIN NS`` the first packet that starts after the end of the PAUSE now in force, its quanta counted from its last byte at the PHY, must start within NS nanoseconds of that end, and one must start before the case ends
+   - ``k LOCK_DROP domain OFFSET NS`` hold the LOCK output of the memory PLL (``memory``) or of the crossing PLL (``core``) low for NS nanoseconds with its clock running, placed so that the run enable of the domain falls OFFSET clock edges (-3 to 3) after a step of the derandomizer read pointer (``memory``) or write pointer (``core``). The step is predicted from three evenly spaced ones after crossing k. The case fails if the enable falls on another edge, if the pointer did not step at the predicted edge with OFFSET above 0, or if it stepped there with OFFSET below 0. After a memory drop the frames that may be lost are those whose 16 beats the SDRAM model held when ``sdram_cke`` fell, including any read from it in the 200 ns before, and the generator declares no ``lost`` range for it
    - ``0 PHY_ADDRESS N`` the PHY model answers management reads at address N only, 0 when the line is absent. The plusarg ``+phy_address=N`` takes precedence over the case.
    - ``k AFTER_RESET domain R aaaa dddd mmmm`` or ``k AFTER_RESET domain RE aaaa`` read with the address cycle in the first bus cycle after the reset of the domain (``core``, ``bus``, ``memory``, ``transmit``, ``receive`` or ``source``) ends, with the outcome of the reset table. It follows the operation that caused the reset and shares its crossing. The core's release is taken from the core reset itself, the others from the end of what the testbench held.
    - ``k AFTER_RESET domain RX aaaa dddd mmmm`` the same read where the specification leaves the outcome free: it must either end with ``bus_err`` and return ``dead``, or match ``dddd`` in the bits of ``mmmm``
@@ -937,7 +939,7 @@ The testbench connects an SDRAM model and an RGMII PHY model to the unit in ever
 
 Frames are compared only in a case with ``readout 1``, so the cases without it never fail on frames. Each frame is taken out of its packet and compared, in order, with ``frames.txt`` under its mask, and packet boundaries are not compared. A packet with a bad frame check sequence is dropped and counted, and more of them than ``cut_packets`` fails the case. Each ``TRANSMIT_RESET`` adds one to ``cut_packets``, and after it or after a dropped packet the packet sequence number may jump. A frame that arrives twice, after a later frame, or with a sequence number outside ``frames.txt`` fails at once. After the stimulus the testbench waits up to ``drain_us`` microseconds for the remaining frames, and every frame that has not arrived by then fails unless its sequence number lies in a ``lost`` range. The generator writes a ``lost`` range for each ``MEMORY_RESET``, covering the accepts of the 400 crossings before it, because a memory-domain reset empties the SDRAM buffer.
 
-A PAUSE frame counts from its last byte at the PHY. A packet may start up to 1 µs after that point, which covers decoding and the crossing into the transmit domain, and no packet may then start until its quanta have passed.
+A PAUSE frame counts from its last byte at the PHY. A packet may start up to 1 µs after that point, which covers decoding and the crossing into the transmit domain, and no packet may then start until its quanta have passed. With frames waiting past their timeout, a packet starts within 1.5 µs of the end of the quanta counted in this way. A transmit reset during the pause holds the timer for as long as the transmit PLL is unlocked and a receive reset leaves it alone, so the cases allow the length of any transmit reset on top of the 1.5 µs.
 
 The power-up wait of the SDRAM is the parameter ``SDRAM_INIT_CYCLES`` of the RTL and of the SDRAM model. The testbench builds with 2,400 cycles (20 µs) so that short cases start their accepts with the SDRAM ready, and the full-length runs build with the 24,000 cycles (200 µs) of the interface. The 10 ms hold of ``phy_reset_n`` must shrink in the same way in simulation, because the PHY model sends no ``rgmii_rxc`` while ``phy_reset_n`` is low and fails every packet sent then. It is the parameter ``PHY_RESET_CYCLES`` of the RTL, in 25 MHz cycles, 250,000 in the bitstream and 500 (20 µs) in the testbench.
 

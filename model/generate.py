@@ -44,11 +44,20 @@ DERANDOMIZER_FRAMES = 128
 SDRAM_INIT_CROSSINGS = 800           # SDRAM power-up wait of the testbench build, 2,400 cycles
 FRAME_DRAIN_CROSSINGS = 8            # one 23-cycle SDRAM write per frame, rounded up
 HELD_OPERATIONS = ("MEMORY_RESET", "TRANSMIT_RESET", "BUS_RESET")
+# A lock drop waits up to 200 crossings for the pointer steps it is aligned to
+DROP_SEARCH = 200
+DROP_OFFSETS = range(-3, 4)
+# The PLL model drops LOCK 2.5 reference periods after the last crossing-clock edge, and the
+# monitor holds the PLL in reset until 256 good periods have passed since the clock returned.
+# The lock then follows 64 periods later and the core leaves reset within 1 us.
+UNLOCKED_FROM = 8
+UNLOCKED_UNTIL = 240
+RELOCKED_AFTER = 480
 
 # Readout commands and the domain whose release an access may follow
 READOUT_EVENTS = {"pause": "PAUSE", "rx_frame": "RX_FRAME", "memory_reset": "MEMORY_RESET",
                   "transmit_reset": "TRANSMIT_RESET", "receive_stop": "RECEIVE_CLOCK_STOP",
-                  "bus_reset": "BUS_RESET", "source_stop": "SOURCE_CLOCK_STOP"}
+                  "bus_reset": "BUS_RESET", "source_stop": "SOURCE_CLOCK_STOP", "resume": "RESUME_WITHIN"}
 AFTER_RESET_DOMAIN = {"memory_reset": "memory", "transmit_reset": "transmit", "receive_stop": "receive",
                       "bus_reset": "bus", "source_stop": "source"}
 FULL_RATIO = 0xFFFFFFFF
@@ -246,6 +255,8 @@ class Case:
         self.level_unsettled = []                  # (first, last) where the level is not known
         self.empty_unsettled = []                  # (first, last) where FRAMES_EMPTY may lag the model
         self.wire_applies = set()
+        self.start_applies = set()
+        self.accept_unseen = bytearray(self.length)  # accepts sent while the crossing PLL is unlocked
         self.quiet_before = []                     # (first, last) without accepts before a hold
 
     # scheduling
@@ -470,7 +481,9 @@ class Case:
             if kind == "commit":
                 busy_until = self.commit_event(k, event.get("settings", {}),
                                                event.get("prescaler_reset", False))
-                if event.get("on_wire"):
+                if event.get("on_wire") == "start":
+                    self.start_applies.add(busy_until - COMMIT_QUIET)
+                elif event.get("on_wire"):
                     self.wire_applies.add(busy_until - COMMIT_QUIET)
 
             elif kind == "sequence":
@@ -498,7 +511,12 @@ class Case:
                     raise CaseError("extra bunch-counter reset at %d before adoption is certain" % k)
                 self.bcr[k] = 1
 
-            elif kind in ("core_reset", "clock_stop"):
+            elif kind == "lock_drop" and event.get("domain") == "memory":
+                self._memory_drop(k, event)
+
+            elif kind in ("core_reset", "clock_stop", "lock_drop"):
+                if kind == "lock_drop" and event.get("domain") != "core":
+                    raise CaseError("lock drop at %d of domain %r, not memory or core" % (k, event.get("domain")))
                 # A decision leaves 7 crossings after its own, so the last ones before the
                 # event are cut off on the output lanes.
                 self._end_compare(k - OUTPUT_CROSSINGS - 2)
@@ -508,8 +526,12 @@ class Case:
                         self.op(k, "AFTER_RESET", "core", *event["access"])
                     ready = k + self.slot + self.reset_wait
                 else:
-                    stopped = _number(event["crossings"])
-                    self.op(k, "CLOCK_STOP", stopped)
+                    if kind == "clock_stop":
+                        stopped = _number(event["crossings"])
+                        self.op(k, "CLOCK_STOP", stopped)
+                    else:
+                        stopped = _number(event["ns"]) * 1000 // CROSSING_PS + DROP_SEARCH + self.slot
+                        self.op(k, "LOCK_DROP", "core", self._drop_offset(k, event), _number(event["ns"]))
                     # Frames of the last accepts before a stop compare their sequence words only
                     partial = _number(event.get("partial_frames", 0))
                     self.core_known[max(k - partial, 0):k] = bytes(min(partial, k))
@@ -541,6 +563,8 @@ class Case:
                     if end > ready:
                         raise CaseError("core reset at %d: the accesses after it run past %d" % (k, ready))
                 self.accept_forbidden.append((k, ready))
+                if kind == "clock_stop":
+                    self._unlocked_accepts(k, stopped, ready, event)
                 self.unknown(k - OUTPUT_CROSSINGS - 2, k)
                 self.unknown(k, ready, core=True)
                 busy_until = self.bring_up(ready, event.get("bcr_at"), True,
@@ -589,6 +613,48 @@ class Case:
                 raise CaseError("%s at %d has no reset to follow with an access" % (kind, k))
             self.op(k, "AFTER_RESET", domain, *event["access"])
         self.last_event = max(self.last_event, k + _number(event.get("ns", 0)) * 1000 // CROSSING_PS + 1)
+
+    @staticmethod
+    def _drop_offset(k, event):
+        offset = int(event.get("offset", 0))
+        if offset not in DROP_OFFSETS:
+            raise CaseError("lock drop at %d: offset %d outside %d to %d"
+                            % (k, offset, DROP_OFFSETS[0], DROP_OFFSETS[-1]))
+        return offset
+
+    def _memory_drop(self, k, event):
+        """A memory PLL lock drop aligned to a derandomizer release.
+
+        The testbench takes the frames that the SDRAM model held at the fall of sdram_cke as
+        the ones that may be lost, so the case declares none of its own.
+        """
+        self.op(k, "LOCK_DROP", "memory", self._drop_offset(k, event), _number(event["ns"]))
+        self.last_event = max(self.last_event, k + _number(event["ns"]) * 1000 // CROSSING_PS + DROP_SEARCH)
+
+    def _unlocked_accepts(self, k, stopped, ready, event):
+        """Accepts while the crossing PLL is unlocked, which the unit never sees, and accepts
+        after the relock, which it owes while the core is still in reset."""
+        spec = event.get("unlocked_accepts")
+        if spec:
+            first = k + _number(spec["from"])
+            last = first + _number(spec["count"]) - 1
+            if first < k + UNLOCKED_FROM or last >= k + stopped + UNLOCKED_UNTIL:
+                raise CaseError("clock stop at %d: accepts %d to %d not where the PLL is certainly unlocked"
+                                % (k, first, last))
+            for a in range(first, last + 1):
+                self.accept[a] = self.accept_unseen[a] = 1
+                self.accept_allowed.add(a)
+        spec = event.get("relock_accepts")
+        if spec:
+            first = k + _number(spec["from"])
+            last = first + _number(spec["count"]) - 1
+            if first < k + stopped + RELOCKED_AFTER or last >= ready:
+                raise CaseError("clock stop at %d: accepts %d to %d not between the relock and %d"
+                                % (k, first, last, ready))
+            for a in range(first, last + 1):
+                self.accept[a] = 1
+                self.accept_allowed.add(a)
+            self.empty_unsettled.append((first, ready))
 
     def _reset_accepts(self, k, spec):
         """Accepts after a core reset that name crossings before it, so every frame is empty."""
@@ -774,7 +840,8 @@ def run_model(case, frames):
         for s in range(SOURCES):
             j = case.captured[s][k]
             captured.append(frames[j][s] if j is not None else None)
-        result = unit.evaluate(captured, bcr=bool(case.bcr[k]), accept=bool(case.accept[k]),
+        accept = bool(case.accept[k]) and not case.accept_unseen[k]
+        result = unit.evaluate(captured, bcr=bool(case.bcr[k]), accept=accept,
                                reset=bool(case.stop[k]), accept_empty=bool(case.accept_empty[k]))
         decisions[k] = result.decision
         if result.decision is not None:
@@ -996,11 +1063,12 @@ def ethernet_markers(case, unit):
     return markers
 
 
-def ethernet_line(crossing, eth, wire_applies):
+def ethernet_line(crossing, eth, wire_applies, start_applies):
     control = int(eth.enable) | eth.phy_address << 8
+    wire = 2 if crossing in start_applies else int(crossing in wire_applies)
     return "ETHERNET %d %012x %012x %08x %08x %04x %04x %04x %d" % (
         crossing, eth.dest_mac, eth.source_mac, eth.dest_ip, eth.source_ip, eth.dest_port,
-        eth.source_port, control, int(crossing in wire_applies))
+        eth.source_port, control, wire)
 
 
 def write_outputs(case, outdir, frames, unit, decisions, reads):
@@ -1043,7 +1111,7 @@ def write_outputs(case, outdir, frames, unit, decisions, reads):
         for index, (k, fields) in enumerate(case.ops):
             out.write("%d %s\n" % (k, bus_line(fields, reads.get(index))))
             if index in markers:
-                out.write("%d %s\n" % (k, ethernet_line(*markers[index], case.wire_applies)))
+                out.write("%d %s\n" % (k, ethernet_line(*markers[index], case.wire_applies, case.start_applies)))
 
     compared = 0
     with open(os.path.join(outdir, "expected.txt"), "w") as out:
@@ -1117,6 +1185,8 @@ def _check_bus(case):
         previous = k
         if fields[0] in HELD_OPERATIONS:
             held_until = k + _number(fields[1]) * 1000 // CROSSING_PS + case.slot
+        if fields[0] == "LOCK_DROP":
+            held_until = k + _number(fields[3]) * 1000 // CROSSING_PS + DROP_SEARCH + case.slot
 
 
 def main(argv):

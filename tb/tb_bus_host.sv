@@ -272,17 +272,25 @@ module tb_bus_host (
         parse_hex(tokens[3 + i], setting[i], digits, good);
         good = good && digits == (i < 2 ? 12 : i < 4 ? 8 : 4);
       end
-      good = good && (tokens[10] == "0" || tokens[10] == "1");
+      good = good && (tokens[10] == "0" || tokens[10] == "1" || tokens[10] == "2");
     end else if (kind == "PHY_ADDRESS") begin
       good = token_count == 3;
       if (good)
         parse_number(tokens[2], source, good);
       good = good && source < 32;
     end else if (kind == "MEMORY_RESET" || kind == "TRANSMIT_RESET" || kind == "RECEIVE_CLOCK_STOP" ||
-                 kind == "BUS_RESET" || kind == "PAUSE" || kind == "PAUSE_UNICAST") begin
+                 kind == "BUS_RESET" || kind == "PAUSE" || kind == "PAUSE_UNICAST" || kind == "RESUME_WITHIN") begin
       good = token_count == 3;
       if (good)
         parse_number(tokens[2], duration, good);
+    end else if (kind == "LOCK_DROP") begin
+      // k LOCK_DROP memory|core OFFSET NS
+      good = token_count == 5 && (tokens[2] == "memory" || tokens[2] == "core");
+      if (good)
+        parse_signed(tokens[3], source, good);
+      good = good && source >= -3 && source <= 3;
+      if (good)
+        parse_number(tokens[4], duration, good);
     end else if (kind == "RX_FRAME") begin
       good = token_count == 3;
       if (good)
@@ -319,7 +327,7 @@ module tb_bus_host (
     if (kind == "ETHERNET") begin
       tb_l0du.phy.add_settings(crossing_time(k0 + duration), setting[0][47:0], setting[1][47:0], setting[2][31:0],
                                setting[3][31:0], setting[4][15:0], setting[5][15:0], setting[6][15:0],
-                               tokens[10] == "1");
+                               tokens[10] == "2" ? 2'd2 : tokens[10] == "1" ? 2'd1 : 2'd0);
       pass();
       return;
     end
@@ -401,6 +409,9 @@ module tb_bus_host (
       $display("[%0t] PAUSE frame of %0d quanta to ETH_SOURCE_MAC queued at crossing %0d", $time, duration, k);
       tb_l0du.phy.send_pause_unicast(duration);
       pass();
+    end else if (kind == "RESUME_WITHIN") begin
+      tb_l0du.phy.expect_resume(duration * 1000);
+      pass();
     end else if (kind == "RX_FRAME") begin
       $display("[%0t] frame of EtherType %h queued at crossing %0d", $time, data, k);
       tb_l0du.phy.send_other(data);
@@ -423,6 +434,11 @@ module tb_bus_host (
       pass();
     end else if (kind == "MEMORY_RESET" || kind == "TRANSMIT_RESET") begin
       pll_reset(kind == "MEMORY_RESET", duration);
+      last_release_ps = now_ps();
+    end else if (kind == "LOCK_DROP") begin
+      if (tokens[2] == "core")
+        unit_ready = 0;
+      lock_drop(k, tokens[2] == "memory", source, duration);
       last_release_ps = now_ps();
     end else begin
       after_reset(k, tokens[2], token_count == 7, tokens[3] == "RX", address, data, mask);
@@ -453,6 +469,176 @@ module tb_bus_host (
     end else begin
       release tb_l0du.dut.oscillator.transmit_pll.LOCK;
       tb_l0du.dut.oscillator.transmit_pll.LOCK = tb_l0du.dut.oscillator.transmit_pll.locked;
+    end
+    pass();
+`endif
+  endtask
+
+  // LOCK DROPS ALIGNED TO A DERANDOMIZER POINTER STEP
+  // Edges of the memory and core clocks are counted, and each step of the derandomizer read
+  // pointer (memory side) and write pointer (core side) is noted with the edge that made it.
+  // A drop forces LOCK low just after edge E - 2, so the two-flop run enable falls at edge E,
+  // which is the last edge on which the domain runs. E is the next step, predicted from three
+  // evenly spaced ones, plus the offset, so offset 0 puts the step and the fall on one edge.
+  longint memory_edges;
+  longint core_edges;
+  longint memory_steps [0:2];
+  longint core_steps [0:2];
+  longint memory_run_fell;
+  longint core_run_fell;
+  integer drops_aligned;
+
+  initial begin : step_start
+    integer i;
+    memory_edges = 0;
+    core_edges = 0;
+    for (i = 0; i < 3; i = i + 1) begin
+      memory_steps[i] = -1000 * (i + 1);
+      core_steps[i] = -1000 * (i + 1);
+    end
+    memory_run_fell = -1;
+    core_run_fell = -1;
+    drops_aligned = 0;
+  end
+
+`ifndef TB_NO_PLL_FORCE
+  always @(posedge tb_l0du.dut.clk_mem)
+    memory_edges = memory_edges + 1;
+
+  always @(posedge tb_l0du.dut.clk_core)
+    core_edges = core_edges + 1;
+
+  always @(tb_l0du.dut.core.derandomizer.read_frame) begin
+    memory_steps[2] = memory_steps[1];
+    memory_steps[1] = memory_steps[0];
+    memory_steps[0] = memory_edges;
+  end
+
+  always @(tb_l0du.dut.core.derandomizer.write_frame) begin
+    core_steps[2] = core_steps[1];
+    core_steps[1] = core_steps[0];
+    core_steps[0] = core_edges;
+  end
+
+  always @(negedge tb_l0du.dut.mem_run)
+    memory_run_fell = memory_edges;
+
+  always @(negedge tb_l0du.dut.core.core_run)
+    core_run_fell = core_edges;
+`endif
+
+  task automatic lock_drop(input longint k, input bit memory, input longint offset, input longint duration);
+`ifdef TB_NO_PLL_FORCE
+    fail("lock drops need the RTL top, this build has TB_NO_PLL_FORCE");
+`else
+    longint deadline;
+    longint period;
+    longint predicted;
+    longint target;
+    longint last_step;
+    longint fell;
+    longint forced_ps;
+    string name;
+    string outcome;
+    bit even;
+    name = memory ? "memory" : "core";
+    deadline = now_ps() + 200 * CROSSING_PS;
+    even = 0;
+    period = 0;
+    while (!even && now_ps() < deadline) begin
+      fork
+        if (memory)
+          @(tb_l0du.dut.core.derandomizer.read_frame);
+        else
+          @(tb_l0du.dut.core.derandomizer.write_frame);
+        #(deadline - now_ps());
+      join_any
+      disable fork;
+      // Let the step's own record settle first, since it wakes on the same change
+      #1;
+      if (memory) begin
+        period = memory_steps[0] - memory_steps[1];
+        even = period > 0 && memory_steps[1] - memory_steps[2] == period;
+      end else begin
+        period = core_steps[0] - core_steps[1];
+        even = period > 0 && core_steps[1] - core_steps[2] == period;
+      end
+    end
+    if (!even) begin
+      fail($sformatf("k=%0d %s lock drop: no three evenly spaced pointer steps to align with", k, name));
+      return;
+    end
+
+    // Two periods ahead leaves room for an offset of -3 on the core's 3-tick period
+    last_step = memory ? memory_steps[0] : core_steps[0];
+    predicted = last_step + 2 * period;
+    target = predicted + offset;
+    if (memory)
+      while (memory_edges < target - 2) begin
+        @(posedge tb_l0du.dut.clk_mem);
+        #1;
+      end
+    else
+      while (core_edges < target - 2) begin
+        @(posedge tb_l0du.dut.clk_core);
+        #1;
+      end
+    forced_ps = now_ps();
+    if (memory)
+      force tb_l0du.dut.oscillator.memory_pll.LOCK = 1'b0;
+    else
+      force tb_l0du.dut.crossing.pll.LOCK = 1'b0;
+    $display("[%0t] %s PLL lock dropped for %0d ns, aimed %0d edges from the pointer step at edge %0d", $time,
+             name, duration, offset, predicted);
+    wait_until(now_ps() + duration * 1000);
+    if (memory) begin
+      release tb_l0du.dut.oscillator.memory_pll.LOCK;
+      tb_l0du.dut.oscillator.memory_pll.LOCK = tb_l0du.dut.oscillator.memory_pll.locked;
+    end else begin
+      release tb_l0du.dut.crossing.pll.LOCK;
+      tb_l0du.dut.crossing.pll.LOCK = tb_l0du.dut.crossing.pll.locked;
+    end
+
+    // The run enable must have fallen on the target edge, and the pointer must have stepped
+    // at the predicted edge if the domain ran on after it, and not if it stopped before. At
+    // offset 0 the edge still runs, but the core reset asserted two edges earlier may hold the
+    // step, so either is allowed there.
+    fell = memory ? memory_run_fell : core_run_fell;
+    last_step = memory ? memory_steps[0] : core_steps[0];
+    if (fell != target) begin
+      fail($sformatf("k=%0d %s lock drop: run enable fell at edge %0d, %0d from the predicted step, %0d aimed", k,
+                     name, fell, fell - predicted, offset));
+      return;
+    end
+    if (offset > 0 && last_step != predicted) begin
+      fail($sformatf("k=%0d %s lock drop: last pointer step at edge %0d, predicted at %0d", k, name, last_step,
+                     predicted));
+      return;
+    end
+    if (last_step > predicted || (offset < 0 && last_step == predicted)) begin
+      fail($sformatf("k=%0d %s lock drop: pointer stepped at edge %0d after the run enable fell at %0d", k, name,
+                     last_step, fell));
+      return;
+    end
+    drops_aligned = drops_aligned + 1;
+    if (last_step == predicted)
+      outcome = "taken";
+    else
+      outcome = "held";
+    $display("[%0t] %s run enable fell at edge %0d, %0d from the pointer step at %0d, step %s", $time, name, fell,
+             fell - predicted, predicted, outcome);
+
+    // What the part held when its clock enable fell is what the memory reset may lose
+    if (memory) begin
+      if (tb_l0du.sdram.lost_at_ps < forced_ps)
+        fail($sformatf("k=%0d memory lock drop: sdram_cke did not fall", k));
+      else if (tb_l0du.sdram.lost_overflow)
+        fail($sformatf("k=%0d memory lock drop: the SDRAM model lost track of the frames it held", k));
+      else if (tb_l0du.sdram.lost_count > 0) begin
+        tb_l0du.phy.allow_lost(tb_l0du.sdram.lost_first, tb_l0du.sdram.lost_last);
+        $display("[%0t] frames %0d to %0d were in the SDRAM and may be lost", $time, tb_l0du.sdram.lost_first,
+                 tb_l0du.sdram.lost_last);
+      end
     end
     pass();
 `endif

@@ -87,7 +87,8 @@ module tb_phy (
   logic [15:0] timeline_source_port [0:MAX_SETTINGS-1];
   logic [15:0] timeline_control [0:MAX_SETTINGS-1];
   reg          timeline_control_known [0:MAX_SETTINGS-1];
-  reg          timeline_wire [0:MAX_SETTINGS-1];
+  reg  [1:0]   timeline_wire [0:MAX_SETTINGS-1];   // 1: a packet on the wire at the apply, 2: one starting just after
+  integer      timeline_started [0:MAX_SETTINGS-1];
   longint      timeline_down_since [0:MAX_SETTINGS-1];
   integer      timeline_carried [0:MAX_SETTINGS-1];
   integer      timeline_straddled [0:MAX_SETTINGS-1];
@@ -103,7 +104,7 @@ module tb_phy (
   task automatic store_settings(input integer i, input logic [47:0] dmac, input logic [47:0] smac,
                                 input logic [31:0] dip, input logic [31:0] sip, input logic [15:0] dport,
                                 input logic [15:0] sport, input logic [15:0] control, input bit control_known,
-                                input bit on_wire);
+                                input logic [1:0] on_wire);
     timeline_dest_mac[i] = dmac;
     timeline_source_mac[i] = smac;
     timeline_dest_ip[i] = dip;
@@ -115,6 +116,7 @@ module tb_phy (
     timeline_wire[i] = on_wire;
     timeline_carried[i] = 0;
     timeline_straddled[i] = 0;
+    timeline_started[i] = 0;
     timeline_followed[i] = 0;
   endtask
 
@@ -130,7 +132,7 @@ module tb_phy (
   // An apply at from_ps, announced before it comes
   task automatic add_settings(input longint from_ps, input logic [47:0] dmac, input logic [47:0] smac,
                               input logic [31:0] dip, input logic [31:0] sip, input logic [15:0] dport,
-                              input logic [15:0] sport, input logic [15:0] control, input bit on_wire);
+                              input logic [15:0] sport, input logic [15:0] control, input logic [1:0] on_wire);
     integer i;
     if (settings_count == 0)
       settings_count = 1;
@@ -337,8 +339,13 @@ module tb_phy (
   task automatic finish_frames();
     integer i;
     for (i = 1; i < settings_count; i = i + 1)
-      if (timeline_wire[i] && timeline_straddled[i] == 0)
+      if (timeline_wire[i] == 2'd1 && timeline_straddled[i] == 0)
         fail($sformatf("no good packet was on the wire when settings %0d applied at %0d ps", i, settings_from_ps[i]));
+      else if (timeline_wire[i] == 2'd2 && timeline_started[i] == 0)
+        fail($sformatf("no good packet started within %0d ns after settings %0d applied at %0d ps", SETTLE_PS / 1000,
+                       i, settings_from_ps[i]));
+    if (resume_after_ps >= 0)
+      fail($sformatf("no packet started after the pause that ended at %0d ps", resume_after_ps));
     if (!frame_check)
       return;
     for (i = 0; i < expected_count; i = i + 1)
@@ -364,6 +371,7 @@ module tb_phy (
   longint packet_start_ps;
   longint last_packet_end_ps;
   reg     have_packet_sequence;
+  reg     packet_log;
   logic [31:0] last_packet_sequence;
 
   function automatic logic [15:0] get16(input integer at);
@@ -425,6 +433,8 @@ module tb_phy (
                  $time, packets, j, (settings_from_ps[j] - packet_start_ps) / 1000, carried);
       end else if (packet_start_ps >= settings_from_ps[j] && !timeline_followed[j]) begin
         timeline_followed[j] = 1;
+        if (packet_start_ps < settings_from_ps[j] + SETTLE_PS && carried >= 0)
+          timeline_started[j] = timeline_started[j] + 1;
         $display("[%0t] ethernet: packet %0d started %0d ns after the apply of settings %0d and carried settings %0d",
                  $time, packets, (packet_start_ps - settings_from_ps[j]) / 1000, j, carried);
       end
@@ -515,6 +525,9 @@ module tb_phy (
     have_packet_sequence = 1;
     sequence_free = 0;
     last_packet_sequence = packet_sequence;
+    if (packet_log)
+      $display("[%0t] ethernet: packet %0d from %0d ps, sequence %0d, %0d frames from event %0d", $time, packets,
+               packet_start_ps, packet_sequence, count, get32(58));
     if (count >= 1 && count <= 16 && length == 14 + 20 + 8 + 16 + 64 * count + 4) begin
       header_check(get32(58) == {get16(66 + 12), get16(66 + 14)},
                    $sformatf("first event sequence %0d, first frame %0d", get32(58), {get16(66 + 12), get16(66 + 14)}),
@@ -535,6 +548,39 @@ module tb_phy (
   longint pause_from_ps;
   longint pause_until_ps;
   reg     pause_followed;
+
+  // RESTART AFTER A PAUSE
+  // The unit counts the quanta from its own decoding, up to 1 us after the PHY's count, and a
+  // transmit reset holds the timer, so the case gives the allowance with the command.
+  longint resume_after_ps;
+  longint resume_limit_ps;
+  longint resumes_checked;
+
+  task automatic expect_resume(input longint limit_ps);
+    if (pause_until_ps < 0 || $time >= pause_until_ps) begin
+      fail("restart check asked for with no pause in force");
+      return;
+    end
+    if (resume_after_ps >= 0)
+      fail($sformatf("restart check for the pause ending at %0d ps never met", resume_after_ps));
+    resume_after_ps = pause_until_ps;
+    resume_limit_ps = limit_ps;
+    $display("[%0t] ethernet: a packet must start within %0d ns of the pause end at %0d ps", $time,
+             limit_ps / 1000, pause_until_ps);
+  endtask
+
+  task automatic check_resume();
+    if (resume_after_ps < 0 || packet_start_ps < resume_after_ps)
+      return;
+    if (packet_start_ps - resume_after_ps > resume_limit_ps)
+      fail($sformatf("first packet after the pause started %0d ns after its end, %0d ns allowed",
+                     (packet_start_ps - resume_after_ps) / 1000, resume_limit_ps / 1000));
+    else begin
+      resumes_checked = resumes_checked + 1;
+      passed = passed + 1;
+    end
+    resume_after_ps = -1;
+  endtask
   // Low nibble and TX_EN on the rising edge, high nibble and TX_EN xor TX_ER on the falling edge.
   longint last_change_ps;
   longint last_edge_ps;
@@ -608,6 +654,7 @@ module tb_phy (
           $display("[%0t] ethernet: first packet after the pause started %0d ns after its end", $time,
                    (packet_start_ps - pause_until_ps) / 1000);
         end
+        check_resume();
         if (packet_start_ps >= pause_from_ps && packet_start_ps < pause_until_ps) begin
           pause_holds = pause_holds + 1;
           fail($sformatf("packet started %0d ns into a pause that lasts until %0d ps",
@@ -864,6 +911,7 @@ module tb_phy (
     packet_overflow = 0;
     last_packet_end_ps = -1;
     have_packet_sequence = 0;
+    packet_log = $test$plusargs("packet_log");
     last_packet_sequence = 0;
     last_change_ps = 0;
     last_edge_ps = 0;
@@ -878,6 +926,9 @@ module tb_phy (
     pause_from_ps = -1;
     pause_until_ps = -1;
     pause_followed = 0;
+    resume_after_ps = -1;
+    resume_limit_ps = 0;
+    resumes_checked = 0;
     rx_bytes_sent = 0;
     settings_count = 0;
     setup_ethernet = 0;
@@ -905,15 +956,16 @@ module tb_phy (
       $display("  settings changes %0d, packets outside the settings in force %0d, packets sent while held %0d",
                settings_count - 1, settings_mismatches, packets_held_wrong);
       for (i = 0; i < settings_count; i = i + 1)
-        $display("  settings %0d from %0d ps: carried by %0d packets, %0d on the wire at its apply", i,
-                 settings_from_ps[i], timeline_carried[i], timeline_straddled[i]);
+        $display("  settings %0d from %0d ps: carried by %0d packets, %0d on the wire at its apply, %0d started within %0d ns after it",
+                 i, settings_from_ps[i], timeline_carried[i], timeline_straddled[i], timeline_started[i], SETTLE_PS / 1000);
     end
     if (frame_check)
       $display("  frames expected %0d: missing %0d, lost as declared %0d, twice %0d, out of order %0d, unknown %0d",
                expected_count, frames_missing, frames_lost_declared, frames_twice, frames_reordered, frames_unknown);
     $display("  edge timing errors %0d, gap errors %0d, packets inside a pause %0d", timing_errors, gap_errors,
              pause_holds);
-    $display("  PAUSE frames sent %0d, other frames sent %0d", pauses_sent, rx_frames_sent);
+    $display("  PAUSE frames sent %0d, other frames sent %0d, restarts after a pause checked %0d", pauses_sent,
+             rx_frames_sent, resumes_checked);
     span = last_end_ps - first_start_ps + 96000;
     if (packets > 1 && span > 0)
       $display("  wire use %0d Mb/s, %0d frames/s from the first to the last packet", wire_bytes * 8 * 1000000 / span,

@@ -153,6 +153,87 @@ module tb_sdram #(
   endtask
 `endif
 
+  // FRAMES HELD
+  // Each frame slot keeps the event sequence number written in its beat 3, and holds the
+  // frame once beat 15 is written too, until beat 15 is read. At a fall of sdram_cke the
+  // frames held, and those read in the last 200 ns whose frame may not yet be committed in
+  // the packet FIFO, are the ones that the memory reset may lose. A frame cut in mid-write
+  // is still in the derandomizer and must arrive.
+  localparam integer HELD_SLOTS = 1024;
+  localparam longint HELD_GRACE_PS = 200000;
+  reg [19:0] held_slot [0:HELD_SLOTS-1];
+  reg [31:0] held_sequence [0:HELD_SLOTS-1];
+  reg        held_used [0:HELD_SLOTS-1];
+  reg        held_whole [0:HELD_SLOTS-1];
+  longint    held_read_ps [0:HELD_SLOTS-1];
+  reg        held_overflow;
+  longint    lost_at_ps;
+  longint    lost_first;
+  longint    lost_last;
+  integer    lost_count;
+  reg        lost_overflow;
+
+  function automatic bit held_free(input integer i);
+    held_free = !held_used[i] || (held_read_ps[i] >= 0 && $time - held_read_ps[i] > HELD_GRACE_PS);
+  endfunction
+
+  task automatic held_write(input logic [19:0] slot, input logic [31:0] number);
+    integer i;
+    integer found;
+    found = -1;
+    for (i = 0; i < HELD_SLOTS && found < 0; i = i + 1)
+      if (held_used[i] && held_slot[i] == slot)
+        found = i;
+    for (i = 0; i < HELD_SLOTS && found < 0; i = i + 1)
+      if (held_free(i))
+        found = i;
+    if (found < 0) begin
+      held_overflow = 1;
+    end else begin
+      held_used[found] = 1;
+      held_slot[found] = slot;
+      held_sequence[found] = number;
+      held_whole[found] = 0;
+      held_read_ps[found] = -1;
+    end
+  endtask
+
+  task automatic held_last_beat(input logic [19:0] slot);
+    integer i;
+    for (i = 0; i < HELD_SLOTS; i = i + 1)
+      if (held_used[i] && held_slot[i] == slot && held_read_ps[i] < 0)
+        held_whole[i] = 1;
+  endtask
+
+  task automatic held_read(input logic [19:0] slot);
+    integer i;
+    for (i = 0; i < HELD_SLOTS; i = i + 1)
+      if (held_used[i] && held_slot[i] == slot && held_read_ps[i] < 0)
+        held_read_ps[i] = $time;
+  endtask
+
+  task automatic held_snapshot();
+    integer i;
+    lost_at_ps = $time;
+    lost_first = -1;
+    lost_last = -1;
+    lost_count = 0;
+    lost_overflow = held_overflow;
+    for (i = 0; i < HELD_SLOTS; i = i + 1) begin
+      if (held_used[i] && held_whole[i] && (held_read_ps[i] < 0 || $time - held_read_ps[i] <= HELD_GRACE_PS)) begin
+        if (lost_count == 0 || held_sequence[i] < lost_first)
+          lost_first = held_sequence[i];
+        if (lost_count == 0 || held_sequence[i] > lost_last)
+          lost_last = held_sequence[i];
+        lost_count = lost_count + 1;
+      end
+      if (held_used[i] && !held_whole[i])
+        $display("[%0t] sdram: frame %0d cut in mid-write at the fall of sdram_cke", $time, held_sequence[i]);
+      held_used[i] = 0;
+    end
+    held_overflow = 0;
+  endtask
+
   // BANK STATE
   // Times are cycle numbers. A bank with a pending automatic precharge is closed to new
   // commands and becomes idle at idle_from.
@@ -241,6 +322,21 @@ module tb_sdram #(
     last_read_beat = -1000000;
     store_clear();
   endtask
+
+  initial begin : held_start
+    integer i;
+    for (i = 0; i < HELD_SLOTS; i = i + 1) begin
+      held_used[i] = 0;
+      held_whole[i] = 0;
+      held_read_ps[i] = -1;
+    end
+    held_overflow = 0;
+    lost_at_ps = -1;
+    lost_first = -1;
+    lost_last = -1;
+    lost_count = 0;
+    lost_overflow = 0;
+  end
 
   initial begin
     passed = 0;
@@ -439,9 +535,15 @@ module tb_sdram #(
       if (^sdram_dqm === 1'bx)
         fail("undefined byte masks during a write burst");
       store_write(address, sdram_dq, lanes);
+      if (address[3:0] == 4'd3)
+        held_write(address[23:4], sdram_dq);
+      if (address[3:0] == 4'd15)
+        held_last_beat(address[23:4]);
       words_written = words_written + 1;
     end else begin
       store_read(address, data, lanes);
+      if (address[3:0] == 4'd15)
+        held_read(address[23:4]);
       j = (cycle + CAS_LATENCY - 1) % PIPE;
       pipe_valid[j] = 1;
       pipe_data[j] = data;
@@ -474,7 +576,9 @@ module tb_sdram #(
   // A memory-domain reset takes sdram_cke low and may stop the clock with it
   always @(sdram_cke)
     if (sdram_cke === 1'b0 && (init_state != POWER_UP || powered_cycles != 0)) begin
-      $display("[%0t] sdram: clock enable low, the part must be initialized again", $time);
+      held_snapshot();
+      $display("[%0t] sdram: clock enable low, the part must be initialized again, %0d frames held", $time,
+               lost_count);
       reset_state();
     end
 

@@ -104,3 +104,75 @@ def test_level_read_while_the_queue_drains_is_refused(tmp_path):
     read = {"type": "sequence", "after": 2000, "steps": [{"read": "0x0012"}]}
     with pytest.raises(generate.CaseError, match="level is moving"):
         run(tmp_path, readout_case(crossings=12000, events=[hold, read]))
+
+
+def test_resume_check_follows_its_pause(tmp_path):
+    events = [{"type": "pause", "after": 500, "quanta": 300},
+              {"type": "transmit_reset", "after": 900, "ns": 2000},
+              {"type": "resume", "after": 1100, "ns": 3500}]
+    setup, bus, _ = run(tmp_path, readout_case(events=events))
+    commands = [line.split()[1:] for line in bus if line.split()[1] in ("PAUSE", "TRANSMIT_RESET", "RESUME_WITHIN")]
+    assert commands == [["PAUSE", "300"], ["TRANSMIT_RESET", "2000"], ["RESUME_WITHIN", "3500"]]
+    assert "cut_packets 1" in setup
+
+
+def test_resume_check_takes_no_access(tmp_path):
+    events = [{"type": "pause", "after": 500, "quanta": 300},
+              {"type": "resume", "after": 600, "ns": 1500, "access": ["R", "0x0003", "0x0003", "0x0003"]}]
+    with pytest.raises(generate.CaseError, match="no reset to follow"):
+        run(tmp_path, readout_case(events=events))
+
+
+def stimulus_accepts(tmp_path):
+    lines = (tmp_path / "out" / "stimulus.txt").read_text().splitlines()
+    return [int(line.split()[0]) for line in lines if line.split()[2] == "1"]
+
+
+def test_unlocked_accepts_are_sent_and_give_no_frame(tmp_path):
+    stop = {"type": "clock_stop", "after": 300, "crossings": 200,
+            "unlocked_accepts": {"from": 10, "count": 50}, "relock_accepts": {"from": 700, "count": 4}}
+    _, bus, frames = run(tmp_path, readout_case(crossings=14000, events=[stop]))
+    start = int(next(line.split()[0] for line in bus if line.split()[1] == "CLOCK_STOP"))
+    sent = stimulus_accepts(tmp_path)
+    assert list(range(start + 10, start + 60)) + list(range(start + 700, start + 704)) == sent
+    assert [int(line.split()[1]) for line in frames] == list(range(start + 700, start + 704))
+    assert [int(line.split()[0]) for line in frames] == [0, 1, 2, 3]
+    assert {line.split()[2] for line in frames} == {"000000c0"}
+
+
+@pytest.mark.parametrize("spec", [{"unlocked_accepts": {"from": 4, "count": 10}},
+                                  {"unlocked_accepts": {"from": 400, "count": 41}},
+                                  {"relock_accepts": {"from": 600, "count": 4}}])
+def test_accepts_near_the_lock_edges_are_refused(tmp_path, spec):
+    stop = dict({"type": "clock_stop", "after": 300, "crossings": 200}, **spec)
+    with pytest.raises(generate.CaseError, match="clock stop at"):
+        run(tmp_path, readout_case(crossings=14000, events=[stop]))
+
+
+def test_memory_lock_drop_declares_no_lost_range(tmp_path):
+    drop = {"type": "lock_drop", "domain": "memory", "after": 500, "offset": -1, "ns": 2000}
+    setup, bus, _ = run(tmp_path, readout_case(events=[drop], accepts={"after": list(range(480, 496))}))
+    assert [line.split()[1:] for line in bus if line.split()[1] == "LOCK_DROP"] == [["LOCK_DROP", "memory", "-1", "2000"]]
+    assert not any(line.startswith("lost") for line in setup)
+
+
+def test_core_lock_drop_is_followed_by_a_bring_up(tmp_path):
+    drop = {"type": "lock_drop", "domain": "core", "after": 300, "offset": 2, "ns": 1000, "partial_frames": 4}
+    _, bus, frames = run(tmp_path, readout_case(crossings=14000, events=[drop],
+                                                accepts={"after": list(range(284, 300))}))
+    commands = [line.split()[1:] for line in bus if line.split()[1] in ("LOCK_DROP", "WAITCORE", "WAITLOCK")]
+    assert commands == [["WAITLOCK", "003f"], ["LOCK_DROP", "core", "2", "1000"], ["WAITCORE"], ["WAITLOCK", "003f"]]
+    assert [line.split()[2] for line in frames] == ["ffffffff"] * 12 + ["000000c0"] * 4
+
+
+@pytest.mark.parametrize("event", [{"domain": "memory", "offset": 4}, {"domain": "transmit", "offset": 0}])
+def test_lock_drop_outside_its_range_is_refused(tmp_path, event):
+    drop = dict({"type": "lock_drop", "after": 500, "ns": 2000}, **event)
+    with pytest.raises(generate.CaseError, match="lock drop at"):
+        run(tmp_path, readout_case(events=[drop]))
+
+
+def test_start_after_apply_is_announced_with_two(tmp_path):
+    commit = {"type": "commit", "after": 100, "on_wire": "start", "settings": {"ethernet": {"dest_port": 50100}}}
+    _, bus, _ = run(tmp_path, readout_case(events=[commit]))
+    assert [line.split()[-1] for line in bus if line.split()[1] == "ETHERNET"] == ["0", "2"]
