@@ -216,7 +216,7 @@ The plan was reviewed before design work started, by reading it against the requ
      - A transmit reset cleared the pause timer, so a PAUSE of 33.6 ms ended about 32 ms early after a PLL glitch, and reset toggles could replay an old PAUSE or end a running one.
      - serious
      - The pause timer, the PAUSE toggle and quanta and the transmit side's copy of the toggle are reset only by configuration.
-     - Ethernet unit testbench, scenario ``reset`` (transmit reset during a pause). A receive reset during a pause is not tested.
+     - Ethernet unit testbench, scenario ``reset`` (transmit reset during a pause). Top-level case ``pause_resets``, passing on the RTL: a 2 µs stop of ``rgmii_rxc`` 20 µs into a PAUSE of 300 quanta and a 2 µs unlock of the transmit PLL 20 µs into a second one. No packet starts inside either pause, the first packet after them starts 103 ns and 2,107 ns after their ends (the second lengthened by the reset), and all 320 frames arrive. With the pause timer cleared by the transmit reset, packets start 89 µs into the second pause, and with the PAUSE toggle cleared by the receive reset, the first pause runs again and its first packet starts 21.5 µs late. Both fail the case.
    * - R42
      - Registers kept outside a reset still run on a PLL clock that has lost lock, and an asynchronous reset asserted near a release edge lets a pointer outside the reset capture partly, which can skip or repeat 16 frames.
      - serious
