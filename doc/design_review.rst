@@ -171,7 +171,7 @@ The plan was reviewed before design work started, by reading it against the requ
      - Accepts during a relock are lost, and a boundary of 3 never captures.
      - minor
      - The throttle is high while the PLL is unlocked or the core is in reset. A boundary of 3 acts as 2.
-     - Receive path (boundary 3 acts as 2). Memory unit testbench for the throttle causes (initialization, core reset, derandomizer watermark, SDRAM watermark in the full-ring run). Top-level case ``owed_relock``: 172 accepts owed when the crossing clock stops all reach Ethernet as empty frames, in order, after the relock. Accepts sent while the PLL is unlocked are not run.
+     - Receive path (boundary 3 acts as 2). Memory unit testbench for the throttle causes (initialization, core reset, derandomizer watermark, SDRAM watermark in the full-ring run). Top-level case ``owed_relock``: 172 accepts owed when the crossing clock stops all reach Ethernet as empty frames, in order, after the relock. Top-level case ``unlocked_accepts``, passing on the RTL: 16 accepts just before a 5 µs crossing-clock stop, then an accept in each of the 400 crossings from 8 crossings into the stop to 209 crossings after the clock returns, while the PLL is unlocked (the decision clock ran again 328 crossings after the return), then 16 accepts 480 crossings after the return and bursts after the bring-up. The 400 accepts give no frame and take no event sequence number, and the 176 frames arrive in order with consecutive numbers. Generated as if the unit counted the 400, the case fails with 400 frames missing.
    * - R33
      - Loading the decision stages straight from the shadow keeps the acknowledge back for 25 ticks after an apply. An adopting bunch-counter reset can start a new orbit inside that window (preset 3563 with the reset arriving at local count 2), and the core then applies the same request again with a second prescaler reset, so every decision after it differs from the model.
      - serious
