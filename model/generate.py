@@ -633,7 +633,7 @@ class Case:
 
     def _unlocked_accepts(self, k, stopped, ready, event):
         """Accepts while the crossing PLL is unlocked, which the unit never sees, and accepts
-        after the relock, which it owes while the core is still in reset."""
+        once it has locked again, whose frames are compared by their sequence words."""
         spec = event.get("unlocked_accepts")
         if spec:
             first = k + _number(spec["from"])

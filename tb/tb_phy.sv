@@ -74,6 +74,9 @@ module tb_phy (
   // SETTINGS
   integer    cut_allowed;
   reg        sequence_free;
+  longint    resume_after_ps;            // end of the pause whose restart is checked, -1 when none
+  longint    resume_limit_ps;
+  longint    resumes_checked;
 
   // SETTINGS IN FORCE
   // Entry 0 holds the ethernet line of setup.txt, whose ETH_CONTROL is not known. Every later
@@ -552,10 +555,6 @@ module tb_phy (
   // RESTART AFTER A PAUSE
   // The unit counts the quanta from its own decoding, up to 1 us after the PHY's count, and a
   // transmit reset holds the timer, so the case gives the allowance with the command.
-  longint resume_after_ps;
-  longint resume_limit_ps;
-  longint resumes_checked;
-
   task automatic expect_resume(input longint limit_ps);
     if (pause_until_ps < 0 || $time >= pause_until_ps) begin
       fail("restart check asked for with no pause in force");
