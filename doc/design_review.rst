@@ -171,7 +171,7 @@ The plan was reviewed before design work started, by reading it against the requ
      - Accepts during a relock are lost, and a boundary of 3 never captures.
      - minor
      - The throttle is high while the PLL is unlocked or the core is in reset. A boundary of 3 acts as 2.
-     - Receive path (boundary 3 acts as 2). Memory unit testbench for the throttle causes (initialization, core reset, derandomizer watermark, SDRAM watermark in the full-ring run). Top-level case ``owed_relock``: 172 accepts owed when the crossing clock stops all reach Ethernet as empty frames, in order, after the relock. Accepts sent while the PLL is unlocked are not run.
+     - Receive path (boundary 3 acts as 2). Memory unit testbench for the throttle causes (initialization, core reset, derandomizer watermark, SDRAM watermark in the full-ring run). Top-level case ``owed_relock``: 172 accepts owed when the crossing clock stops all reach Ethernet as empty frames, in order, after the relock. Top-level case ``unlocked_accepts``, passing on the RTL: 16 accepts just before a 5 µs crossing-clock stop, then an accept in each of the 400 crossings from 8 crossings into the stop to 209 crossings after the clock returns, while the PLL is unlocked (the decision clock ran again 328 crossings after the return), then 16 accepts 480 crossings after the return and bursts after the bring-up. The 400 accepts give no frame and take no event sequence number, and the 176 frames arrive in order with consecutive numbers. Generated as if the unit counted the 400, the case fails with 400 frames missing.
    * - R33
      - Loading the decision stages straight from the shadow keeps the acknowledge back for 25 ticks after an apply. An adopting bunch-counter reset can start a new orbit inside that window (preset 3563 with the reset arriving at local count 2), and the core then applies the same request again with a second prescaler reset, so every decision after it differs from the model.
      - serious
@@ -216,12 +216,12 @@ The plan was reviewed before design work started, by reading it against the requ
      - A transmit reset cleared the pause timer, so a PAUSE of 33.6 ms ended about 32 ms early after a PLL glitch, and reset toggles could replay an old PAUSE or end a running one.
      - serious
      - The pause timer, the PAUSE toggle and quanta and the transmit side's copy of the toggle are reset only by configuration.
-     - Ethernet unit testbench, scenario ``reset`` (transmit reset during a pause). A receive reset during a pause is not tested.
+     - Ethernet unit testbench, scenario ``reset`` (transmit reset during a pause). Top-level case ``pause_resets``, passing on the RTL: a 2 µs stop of ``rgmii_rxc`` 20 µs into a PAUSE of 300 quanta and a 2 µs unlock of the transmit PLL 20 µs into a second one. No packet starts inside either pause, the first packet after them starts 103 ns and 2,107 ns after their ends (the second lengthened by the reset), and all 320 frames arrive. With the pause timer cleared by the transmit reset, packets start 89 µs into the second pause, and with the PAUSE toggle cleared by the receive reset, the first pause runs again and its first packet starts 21.5 µs late. Both fail the case.
    * - R42
      - Registers kept outside a reset still run on a PLL clock that has lost lock, and an asynchronous reset asserted near a release edge lets a pointer outside the reset capture partly, which can skip or repeat 16 frames.
      - serious
      - Each PLL domain has a run enable from the synchronized lock. Registers outside the reset hold while it is low, and the domain reset is asserted synchronously with it. Only pins reset asynchronously.
-     - Built (run enables in the core, memory and transmit domains). ``readout_resets`` holds each oscillator PLL's lock low with its clock running. ``eth_commit_resets`` holds the transmit PLL's lock low while a commit lands, and the settings copy takes the new value. ``owed_overflow`` and ``owed_relock`` hold the memory PLL's lock low for 12 and 10 µs with the derandomizer full, and every frame in it arrives. A reset swept across a release edge is not run.
+     - Built (run enables in the core, memory and transmit domains). ``readout_resets`` holds each oscillator PLL's lock low with its clock running. ``eth_commit_resets`` holds the transmit PLL's lock low while a commit lands, and the settings copy takes the new value. ``owed_overflow`` and ``owed_relock`` hold the memory PLL's lock low for 12 and 10 µs with the derandomizer full, and every frame in it arrives. Top-level cases ``lock_drops_memory`` and ``lock_drops_core`` sweep a drop of the memory or crossing PLL lock, with the clock running, so that the run enable falls 2 edges before to 2 edges after a derandomizer release (memory) or write pointer step (core), the testbench checking each landing edge. ``lock_drops_core`` passes on the RTL: every one of the 80 frames arrives once and in order, and the step at offset 0 is held. ``lock_drops_memory`` fails on the RTL at offsets 0, 1 and 2: the frame released on or just before the falling edge (frames 36, 52 and 68) never arrives, while the SDRAM model saw it cut in mid-write, because the pins stop at the raw loss of lock, which comes before the last beats of the frame have left, while the run enable still allows the release two edges later. At offsets -2 and -1 the release is held and the frame cut in mid-write is written again. With the memory read pointer stepping outside its run enable, the drop at offset -1 fails on its landing check, and with the frame builder's copy state in the core reset, ``lock_drops_core`` fails on a frame received twice and shifted contents.
    * - R43
      - An accept that waits 65,536 crossings in the queue, for example with the link disabled and the supervisor ignoring the throttle, can match a later record with the same 16-bit tag and get a full frame of the wrong crossing.
      - serious
