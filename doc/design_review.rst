@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work started, by reading it against the requirements and working concrete cases through it. Each row gives the failing case, its severity, the fix now in the design and the test or run that must show the fix. Rows R15 to R19 come from a second reading of the plan. Later rows review the changes that the specification made to the plan, rows R33 to R36 the change that removed the staged settings copy from the decision path, rows R37 to R48 the readout design (crossing ring, accept queue, derandomizer, SDRAM buffer, packet FIFO, MAC, throttle and clock-loss monitor), rows R49 to R51 what the Murphi models of the readout buffers found, rows R52 to R56 the grade-7 decision path design, and rows R57 to R60 what building the grade-7 image found. A covering test marked *not built* or *not run* does not exist yet and stands in the known issues of the README.
+The plan was reviewed before design work started, by reading it against the requirements and working concrete cases through it. Each row gives the failing case, its severity, the fix now in the design and the test or run that must show the fix. Rows R15 to R19 come from a second reading of the plan. Later rows review the changes that the specification made to the plan, rows R33 to R36 the change that removed the staged settings copy from the decision path, rows R37 to R48 the readout design (crossing ring, accept queue, derandomizer, SDRAM buffer, packet FIFO, MAC, throttle and clock-loss monitor), rows R49 to R51 what the Murphi models of the readout buffers found, rows R52 to R56 the grade-7 decision path design, rows R57 to R60 what building the grade-7 image found, and row R61 what the lock-drop sweep of the memory domain found. A covering test marked *not built* or *not run* does not exist yet and stands in the known issues of the README.
 
 .. list-table::
    :header-rows: 1
@@ -221,7 +221,7 @@ The plan was reviewed before design work started, by reading it against the requ
      - Registers kept outside a reset still run on a PLL clock that has lost lock, and an asynchronous reset asserted near a release edge lets a pointer outside the reset capture partly, which can skip or repeat 16 frames.
      - serious
      - Each PLL domain has a run enable from the synchronized lock. Registers outside the reset hold while it is low, and the domain reset is asserted synchronously with it. Only pins reset asynchronously.
-     - Built (run enables in the core, memory and transmit domains). ``readout_resets`` holds each oscillator PLL's lock low with its clock running. ``eth_commit_resets`` holds the transmit PLL's lock low while a commit lands, and the settings copy takes the new value. ``owed_overflow`` and ``owed_relock`` hold the memory PLL's lock low for 12 and 10 µs with the derandomizer full, and every frame in it arrives. Top-level cases ``lock_drops_memory`` and ``lock_drops_core`` sweep a drop of the memory or crossing PLL lock, with the clock running, so that the run enable falls 2 edges before to 2 edges after a derandomizer release (memory) or write pointer step (core), the testbench checking each landing edge. ``lock_drops_core`` passes on the RTL: every one of the 80 frames arrives once and in order, and the step at offset 0 is held. ``lock_drops_memory`` fails on the RTL at offsets 0, 1 and 2: the frame released on or just before the falling edge (frames 36, 52 and 68) never arrives, while the SDRAM model saw it cut in mid-write, because the pins stop at the raw loss of lock, which comes before the last beats of the frame have left, while the run enable still allows the release two edges later. At offsets -2 and -1 the release is held and the frame cut in mid-write is written again. With the memory read pointer stepping outside its run enable, the drop at offset -1 fails on its landing check, and with the frame builder's copy state in the core reset, ``lock_drops_core`` fails on a frame received twice and shifted contents.
+     - Built (run enables in the core, memory and transmit domains). ``readout_resets`` holds each oscillator PLL's lock low with its clock running. ``eth_commit_resets`` holds the transmit PLL's lock low while a commit lands, and the settings copy takes the new value. ``owed_overflow`` and ``owed_relock`` hold the memory PLL's lock low for 12 and 10 µs with the derandomizer full, and every frame in it arrives. Top-level cases ``lock_drops_memory`` and ``lock_drops_core`` sweep a drop of the memory or crossing PLL lock, with the clock running, so that the run enable falls 2 edges before to 2 edges after a derandomizer release (memory) or write pointer step (core), the testbench checking each landing edge. ``lock_drops_core`` passes on the RTL: every one of the 80 frames arrives once and in order, and the step at offset 0 is held. ``lock_drops_memory`` failed at offsets 0, 1 and 2 while the release came in cycle 18 of the write (row R61), and passes with the release in cycle 24: the steps at offsets -2 and -1 are held, those at 0, 1 and 2 taken, and every frame arrives except those that the SDRAM held whole when its clock enable fell. With the memory read pointer stepping outside its run enable, the drop at offset -1 fails on its landing check, and with the frame builder's copy state in the core reset, ``lock_drops_core`` fails on a frame received twice and shifted contents.
    * - R43
      - An accept that waits 65,536 crossings in the queue, for example with the link disabled and the supervisor ignoring the throttle, can match a later record with the same 16-bit tag and get a full frame of the wrong crossing.
      - serious
@@ -312,3 +312,8 @@ The plan was reviewed before design work started, by reading it against the requ
      - minor
      - The testbench parameters are kept in a list beside the file list and rebuild the simulator when they change.
      - Not checked by a test of its own.
+   * - R61
+     - When the memory PLL loses lock with its clock still running, the SDRAM pins stop at once but the run enable falls two edges later. The derandomizer released a frame in cycle 18 of its write, before the last beats reached the pins in cycle 21, so a loss of lock in that window released a frame that the SDRAM never received whole, and the frame was lost.
+     - serious
+     - The release waits until cycle 24, and no write starts while it waits. Writes alone now follow each other every 29 cycles, 4.1 million frames per second after refresh, against 5.16 million before.
+     - Top-level case ``lock_drops_memory``, which lost frames 36, 52 and 68 at offsets 0, 1 and 2 with the release in cycle 18 and passes with it in cycle 24. The memory unit testbench measures 4.11 million frames per second in writes alone and fails below 4.05 million.

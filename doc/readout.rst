@@ -138,7 +138,9 @@ Every access occupies a slot of 23 cycles, and a refresh a slot of 8 (tRFC). The
 
 Row r of a derandomizer frame holds beats 6r to 6r + 5. The mover presents the row of beat k in cycle k and selects the beat from the row two cycles later, so the row is held for as long as its beats need it and the read latency of two cycles is met with no buffer. The commit of a read frame falls in the next slot, so the read issue pointer steps when a read starts and the ring read pointer when its frame is committed. A second read never takes the same frame, and the frame in flight is counted against the packet FIFO space.
 
-The mover chooses no access in the three cycles after a release or a commit. The derandomizer level and the packet FIFO space must show the release or commit within that time, or a frame could be written twice or the packet FIFO overfilled. With the release in cycle 18 the next choice falls in cycle 22 as before, so the wait costs nothing in a run of writes.
+The derandomizer releases a frame in cycle 24 of its write. The last beat reaches the pins in cycle 21, and when the memory PLL loses lock the pins stop at once while the run enable falls two edges later. Any earlier release could step the read pointer past a frame whose last beats never reached the SDRAM. No write starts between the end of the slot in cycle 22 and the release, because the write pointer has not stepped yet, but a read can take that slot.
+
+The mover chooses no access in the three cycles after a release or a commit. The derandomizer level and the packet FIFO space must show the release or commit within that time, or a frame could be written twice or the packet FIFO overfilled. In a run of writes the next one is chosen in cycle 28, so writes alone follow each other every 29 cycles.
 
 The output enable of ``sdram_dq`` is a fabric register, 32 bits wide in one flip-flop. It is high from cycle 5 to 22 of a write frame, one cycle before the first and after the last beat at the pins, to allow for its slower path to the pads. After a read frame the last SDRAM clock edge that drives data is at 24.5 and the SDRAM releases the bus within tHZ (5.4 ns) of it, while the enable of a following write opens at 28, so the bus is idle for about 2.8 cycles. After a write frame the enable closes at the end of cycle 22 and the data of a following read are launched at 31.5.
 
@@ -146,7 +148,7 @@ Initialization follows the interface specification. ``sdram_cke`` rises in the f
 
 While the memory PLL is unlocked, ``sdram_clk`` is held low by the asynchronous reset of its ODDRX1F, and so are ``sdram_cke``, ``sdram_ba`` and ``sdram_a``, whose reset state is low. The RST of an ODDRX1F can only clear it, so the commands and masks, whose reset state is high, take it from their fabric registers through the two ODDRX1F stages within three cycles of a running clock. The SDRAM sees no clock edge meanwhile. The data bus is released at once by the asynchronous reset of the output enable.
 
-We measured 5.17 million frames per second in writes alone and 5.17 million in reads alone in the unit testbench, with the refresh included.
+We measured 4.11 million frames per second in writes alone and 5.17 million in reads alone in the unit testbench, with the refresh included.
 
 Packet FIFO, packet builder and MAC
 -----------------------------------

@@ -49,6 +49,7 @@ module sdram_controller #(
     localparam FIRST_COLUMN   = 5'd3;   // tRCD
     localparam SECOND_COLUMN  = 5'd11;
     localparam LAST_BEAT      = 5'd18;
+    localparam RELEASE_DELAY  = 6;      // release in cycle 24, past the pins and the run lag
     localparam READ_CAPTURE   = 8;
     localparam PRECHARGE_WAIT = 2;      // tRP 3
     localparam REFRESH_WAIT   = 7;      // tRFC 8
@@ -98,7 +99,16 @@ module sdram_controller #(
     wire next_cycle_column = !slot_refresh && (slot_cycle == FIRST_COLUMN - 5'd1 ||
                                                slot_cycle == SECOND_COLUMN - 5'd1);
     wire second_column = slot_cycle == SECOND_COLUMN - 5'd1;
-    wire start_write = state == RUNNING && slot_free && !refresh_pending && write_request;
+    // RELEASE
+    // The last beat reaches the pad in cycle 21, and the run enable falls two edges after the
+    // PLL loses lock while the pins stop at once. The release therefore waits until cycle 24,
+    // so that a frame cut at the pins is never released. No write starts while it waits,
+    // because the write pointer has not stepped yet.
+    reg [RELEASE_DELAY-1:0] release_line = {RELEASE_DELAY{1'b0}};
+
+    wire release_wait = (|release_line) || write_done;
+    wire start_write = state == RUNNING && slot_free && !refresh_pending && write_request &&
+                       !release_wait;
     wire data_phase = slot_busy && !slot_refresh && slot_cycle >= FIRST_COLUMN &&
                       slot_cycle <= LAST_BEAT;
 
@@ -218,6 +228,7 @@ module sdram_controller #(
             fetch_beat <= 4'd0;
             write_done <= 1'b0;
             write_phase <= 4'd0;
+            release_line <= {RELEASE_DELAY{1'b0}};
         end else if (run) begin
             if (start_write) begin
                 fetch_valid <= 1'b1;
@@ -226,7 +237,9 @@ module sdram_controller #(
                 fetch_valid <= fetch_beat != 4'd15;
                 fetch_beat <= fetch_beat + 1'b1;
             end
-            write_done <= slot_write && slot_busy && slot_cycle == LAST_BEAT - 5'd1;
+            release_line <= {release_line[RELEASE_DELAY-2:0],
+                             slot_write && slot_busy && slot_cycle == LAST_BEAT - 5'd1};
+            write_done <= release_line[RELEASE_DELAY-1];
             write_phase <= {write_phase[2:0], data_phase && slot_write};
         end
 
