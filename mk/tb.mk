@@ -101,7 +101,8 @@ tb-run:
 TB_G7_CASES := smoke errors commit_midrun core_reset relock phase_edges window_drift memories rate_windows \
                reload_freeze readout_burst readout_pause readout_resets clock_stop_burst netlist_smoke \
                settings_readback eth_commit_wire eth_commit_resets frames_empty_reset owed_overflow \
-               owed_relock eth_phy_address
+               owed_relock eth_phy_address pause_resets unlocked_accepts eth_apply_start eth_disable \
+               lock_drops_core lock_drops_memory
 TB_G7_STATE_CASES := commit_midrun core_reset relock
 
 tb-all-g7:
