@@ -400,10 +400,10 @@ Targets at grade 7, fixed before the work:
 
 Flow steps:
 
-- ``GRADE`` of the Makefile, already passed to nextpnr as ``--speed``, is also passed to synthesis as ``chparam -set GRADE`` on ``l0du_top``, to Verilator as ``-GGRADE`` and to Icarus as ``-P``. Synthesis writes to ``build/synth`` for grade 8 and ``build/synth_g7`` for grade 7, and the testbench builds in ``build/tb`` and ``build/tb_g7``, so switching grades never reuses a netlist or a simulator. ``make lint`` lints both values.
+- ``GRADE`` of the Makefile, already passed to nextpnr as ``--speed``, is also passed to synthesis as ``chparam -set GRADE`` on ``l0du_top``, to Verilator as ``-GGRADE`` and to Icarus as ``-P``. Synthesis writes to ``build/synth`` for grade 8 and ``build/synth_g7`` for grade 7, and the testbench builds in ``build/tb`` and ``build/tb_g7``, so switching grades never reuses a netlist or a simulator. ``make lint`` lints both values. Grade 7 covers wide selectors with four-input multiplexers only, about 3,000 LUT4 equivalents more than the eight-input cover of grade 8. With the eight-input cover the static placer's legaliser had not finished on any of four seeds after 25 to 33 minutes, With the four-input cover it finished on four seeds, in 7 to about 25 minutes, and a fifth was stopped after 22 minutes still legalising (``runs/full-grade7-routed``).
 - ``make pnr GRADE=7`` synthesizes the grade-7 image, places and routes it at ``--speed 7`` on the committed seed, lists the failing paths of the core clock at 8.333 ns and of the decision clock at 12.5 ns (``decision_paths.txt``), and packs the bitstream. It is to check every crossing net against the bound of its row in the clock crossings table from the SDF, and that check is not built. It must fail on a net between two clocks that no row names, on an unparsed line, and on a missing report.
 - ``make release GRADE=7`` runs four seeds side by side without ``--timing-allow-fail``. The summary fails unless the committed seed and at least one other meet every clock, including the decision clock, have no hold violation and pass the crossing check.
-- ``make ooc GRADE=7`` is to run the decision path harness with two slices at 107 MHz and the receive harness at ``--speed 7``. It is not built, and ``make ooc`` still runs grade 8 only.
+- ``make ooc GRADE=7`` runs the decision path harness with two slices at 107 MHz and the receive harness at ``--speed 7``. The readout harnesses run at grade 8 only.
 - ``make tb-build GRADE=7`` and ``make tb-run GRADE=7 CASE=name`` build and run one case on grade 7, and ``make tb-all-g7`` (outside CI) runs every top-level case on grade 7, with the commit, core-reset and relock cases once per feedback divider state.
 
 Built and run
