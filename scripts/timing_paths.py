@@ -17,8 +17,17 @@ def unescape(name):
     return re.sub(r"\\(.)", r"\1", name)
 
 
-def parse_sdf(path):
-    """Interconnect arcs, cell arcs and setup times, all as worst-case delays in ps."""
+# Lines of nextpnr's SDF that carry no delay
+SDF_FRAME = re.compile(r'^(\(DELAYFILE|\(SDFVERSION "[^"]*"\)|\(DESIGN "[^"]*"\)|\(VENDOR "[^"]*"\)'
+                       r'|\(PROGRAM "[^"]*"\)|\(VERSION "[^"]*"\)|\(DIVIDER [./]\)|\(TIMESCALE \d+ ?[pn]s\)'
+                       r'|\(CELL|\(DELAY|\(ABSOLUTE|\(TIMINGCHECK|\(HOLD .*\)|\)+)$')
+
+
+def parse_sdf(path, strict=False):
+    """Interconnect arcs, cell arcs and setup times, all as worst-case delays in ps.
+
+    With strict set, a line that is neither one of these nor a known frame line fails.
+    """
     arcs = collections.defaultdict(list)          # node -> [(successor, delay)]
     setup = {}
     clock_to_out = {}
@@ -55,12 +64,18 @@ def parse_sdf(path):
                     fail("unparsed line: " + line[:120])
                 key = instance + "/" + match.group(1)
                 setup[key] = max(setup.get(key, 0.0), float(match.group(5)))
+            elif strict and line and not SDF_FRAME.match(line):
+                fail("unparsed line: " + line[:120])
     if not arcs or not clock_to_out:
         fail(f"{path} has no interconnect or clock-to-output arcs")
     return arcs, setup, clock_to_out, cell_type
 
 
-def clock_of_cells(routed):
+CLOCK_PORTS = ("CLK", "CLKA", "CLKB", "CLKW", "CLKR")
+
+
+def clock_nets(routed):
+    """Clock net name of every clock port, per cell."""
     module = next(iter(json.load(open(routed))["modules"].values()))
     names = {}
     for name, net in module["netnames"].items():
@@ -69,11 +84,47 @@ def clock_of_cells(routed):
                 names[bit] = name
     clocks = {}
     for name, cell in module["cells"].items():
-        for port in ("CLK", "CLKA", "CLKB", "CLKW", "CLKR"):
+        for port in CLOCK_PORTS:
             bits = cell["connections"].get(port)
             if bits and isinstance(bits[0], int):
-                clocks.setdefault(name, names.get(bits[0], str(bits[0])))
+                clocks.setdefault(name, {})[port] = names.get(bits[0], str(bits[0]))
     return clocks
+
+
+def clock_of_cells(routed):
+    return {cell: next(net for port, net in sorted(ports.items(), key=lambda item: CLOCK_PORTS.index(item[0])))
+            for cell, ports in clock_nets(routed).items()}
+
+
+def longest_paths(arcs, starts):
+    """Latest arrival at every node reached from starts (node -> arrival), with its predecessor."""
+    arrival, previous = dict(starts), {}
+    # Longest path over a graph cut at the register inputs; relaxation in topological order.
+    indegree = collections.Counter()
+    reach, stack = set(starts), list(starts)
+    while stack:
+        node = stack.pop()
+        for successor, _ in arcs.get(node, ()):
+            indegree[successor] += 1
+            if successor not in reach:
+                reach.add(successor)
+                stack.append(successor)
+    ready = [node for node in starts if indegree[node] == 0]
+    ordered = 0
+    while ready:
+        node = ready.pop()
+        ordered += 1
+        for successor, delay in arcs.get(node, ()):
+            value = arrival.get(node, 0.0) + delay
+            if value > arrival.get(successor, -1.0):
+                arrival[successor] = value
+                previous[successor] = node
+            indegree[successor] -= 1
+            if indegree[successor] == 0:
+                ready.append(successor)
+    if ordered != len(reach):
+        fail(f"combinational loop: {len(reach) - ordered} nodes not ordered")
+    return arrival, previous
 
 
 def unit_of(name, depth):
@@ -98,38 +149,8 @@ def main():
         fail("no cell on a clock matching " + args.clock)
 
     # ARRIVAL TIMES
-    arrival, previous = {}, {}
-    frontier = []
-    for (cell, pin), delay in clock_to_out.items():
-        if cell in in_clock:
-            node = cell + "/" + pin
-            arrival[node] = delay
-            frontier.append(node)
-    # Longest path over a graph cut at the register inputs; relaxation in topological order.
-    indegree = collections.Counter()
-    reach, stack = set(frontier), list(frontier)
-    while stack:
-        node = stack.pop()
-        for successor, _ in arcs.get(node, ()):
-            indegree[successor] += 1
-            if successor not in reach:
-                reach.add(successor)
-                stack.append(successor)
-    ready = [node for node in frontier if indegree[node] == 0]
-    ordered = 0
-    while ready:
-        node = ready.pop()
-        ordered += 1
-        for successor, delay in arcs.get(node, ()):
-            value = arrival.get(node, 0.0) + delay
-            if value > arrival.get(successor, -1.0):
-                arrival[successor] = value
-                previous[successor] = node
-            indegree[successor] -= 1
-            if indegree[successor] == 0:
-                ready.append(successor)
-    if ordered != len(reach):
-        fail(f"combinational loop: {len(reach) - ordered} nodes not ordered")
+    starts = {cell + "/" + pin: delay for (cell, pin), delay in clock_to_out.items() if cell in in_clock}
+    arrival, previous = longest_paths(arcs, starts)
 
     # ENDPOINTS
     period = args.period * 1000.0
