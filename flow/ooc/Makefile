@@ -58,9 +58,32 @@ $(RUN)/%.log: $(RUN)/$$(*D)/synth.json $(RUN)/ooc.lpf
 		--placer $(PLACER) --seed $(subst seed,,$(*F)) --timing-allow-fail \
 		--report $(RUN)/$*.json --log $(RUN)/$*.part > /dev/null 2>&1 && mv $(RUN)/$*.part $@
 
+# CROSSING HARNESS
+# The grade-7 crossing clock with stand-ins on both sides of every crossing, routed at --speed 7
+# for the crossing check, with the parity placement of the whole image.
+CROSSING_OUT := $(ROOT)/build/ooc_g7/crossing
+CROSSING_RTL := $(ROOT)/flow/ooc/ooc_crossing.v $(ROOT)/rtl/clocking/crossing_clock.v \
+                $(ROOT)/rtl/control/synchronizer.v $(ROOT)/rtl/receive/frame_crc.v
+
+crossing: $(foreach s,$(SEEDS),$(CROSSING_OUT)/seed$(s)/routed.json)
+	set -e; for s in $(SEEDS); do \
+	    python3 $(ROOT)/scripts/crossing_check.py $(CROSSING_OUT)/seed$$s --top ooc_crossing \
+	        | tee $(CROSSING_OUT)/seed$$s/crossing_check.txt; \
+	done
+
+$(CROSSING_OUT)/synth.json: $(CROSSING_RTL)
+	mkdir -p $(@D)
+	yosys -q -l $(@D)/synth.log -p "read_verilog $(CROSSING_RTL); synth_ecp5 -nowidelut -top ooc_crossing; write_json $@"
+
+$(CROSSING_OUT)/seed%/routed.json: $(CROSSING_OUT)/synth.json $(ROOT)/flow/ooc/ooc_crossing.lpf $(ROOT)/flow/receive_regions.py
+	mkdir -p $(@D)
+	RECEIVE_BANDS=0 nextpnr-ecp5 --85k --package CABGA756 --speed 7 --json $< --lpf $(ROOT)/flow/ooc/ooc_crossing.lpf \
+		--seed $* --threads 2 --pre-place $(ROOT)/flow/receive_regions.py --timing-allow-fail \
+		--report $(@D)/report.json --sdf $(@D)/ooc_crossing.sdf --write $@ -l $(@D)/nextpnr.log > /dev/null
+
 .DELETE_ON_ERROR:
 .PRECIOUS: $(RUN)/%/synth.json
-.PHONY: all counts
+.PHONY: all counts crossing
 
 # Cell counts of each module alone, ports left open; compound_fields is only
 # meaningful inside decision_path, where the narrow base fields prune its selectors.
