@@ -17,9 +17,9 @@ def unescape(name):
     return re.sub(r"\\(.)", r"\1", name)
 
 
-# Lines of nextpnr's SDF that carry no delay
+# Lines of nextpnr's SDF that carry no delay. Every delay is read in ps.
 SDF_FRAME = re.compile(r'^(\(DELAYFILE|\(SDFVERSION "[^"]*"\)|\(DESIGN "[^"]*"\)|\(VENDOR "[^"]*"\)'
-                       r'|\(PROGRAM "[^"]*"\)|\(VERSION "[^"]*"\)|\(DIVIDER [./]\)|\(TIMESCALE \d+ ?[pn]s\)'
+                       r'|\(PROGRAM "[^"]*"\)|\(VERSION "[^"]*"\)|\(DIVIDER [./]\)|\(TIMESCALE 1 ?ps\)'
                        r'|\(CELL|\(DELAY|\(ABSOLUTE|\(TIMINGCHECK|\(HOLD .*\)|\)+)$')
 
 
