@@ -285,8 +285,8 @@ The plan was reviewed before design work started, by reading it against the requ
    * - R55
      - nextpnr's SDF gives global clock nets zero delay, and a per-net check cannot bound the 11 ns and 7 ns rows, which are paths with logic.
      - minor
-     - Paths with logic are bounded from the per-endpoint arrival times of the detailed timing report, and the skew is an assumed figure.
-     - Not built (crossing check of the grade-7 routed image).
+     - Every bound, with or without logic, is checked against the latest arrival computed from the SDF, which must agree with the worst path of nextpnr's timing report for each pair of clocks. The skew is an assumed figure.
+     - Crossing check on the routed crossing harness, seeds 1 to 3, and on a handwritten excerpt in the flow tests. Not run on the whole grade-7 image.
    * - R56
      - The synchronizer of the PLL lock into the decision clock had no row in the clock crossings table, so the crossing check would either fail on it or let it pass unnamed.
      - minor

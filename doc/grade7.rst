@@ -75,7 +75,9 @@ o          Tick-0 edge       Flip to tick-0 edge    Previous edge to flip
 8.33 ns    T(n) + 8.33 ns    10.42 ns               2.08 ns
 =========  ================  =====================  ============================
 
-The flip must therefore reach the 80 MHz flop within 2.08 ns less its setup time and the skew between the CLKOS2 and CLKOS3 networks. The bound is 1.5 ns from the sample clock at the launching flop to the data input of the capturing flop, with the two flops placed in adjacent slices by a placement constraint. That leaves 0.58 ns for setup and skew. nextpnr reports no clock insertion delay, so the skew is assumed.
+The flip must therefore reach the 80 MHz flop within 2.08 ns less its setup time and the skew between the CLKOS2 and CLKOS3 networks. The bound is 1.5 ns from the sample clock at the launching flop to the data input of the capturing flop, with the two flops placed in adjacent slices by a placement constraint. That leaves 0.58 ns for setup and skew. nextpnr reports no clock insertion delay for a global network, so the skew is assumed. The sample clock drives only a few flops, is not promoted to a global network and reaches them through fabric routing, 0.60 to 1.19 ns in the SDF of the routed crossing harness (section Crossing check). Whether the global network of the decision clock makes up for that delay is not known.
+
+The placement constraint is part of ``flow/receive_regions.py``, which nextpnr runs before placement. It takes grade 7 from the crossing PLL (CLKOS3 enabled) and then confines the two flops to the pair of neighbouring logic tiles of one row nearest to the crossing clock pin. nextpnr finds no legal placement for the two flops in one tile, with either placer, so neighbouring tiles are the closest it allows. The script fails when the decision clock is enabled and either flop is not found by name, or when the flops exist without the decision clock.
 
 Recovery runs at every lock, and again whenever ``decision_tick_known`` is clear.
 
@@ -148,7 +150,7 @@ Both directions keep at least 4.17 ns between the capture edge and the next chan
      - Stage loads 50 to 170.8 ns after T(c)
      - 12.5 ns
 
-nextpnr does not time any of these, even between two outputs of one PLL, and its SDF gives the global clock nets zero delay. A bound on a single net is checked from the SDF, and a bound on a path with logic (the payload through the first preparation stage, the decision bits through the CRC) from the per-endpoint arrival times of nextpnr's detailed timing report, the latest for setup and the earliest for hold, grouped by row. The skew between PLL outputs is an assumed figure. Each rule that a bound relies on is asserted in the testbench. The testbench fails when a launching register changes less than 12.4 ns before or 4.1 ns after a capture edge of a core-to-decision transfer, less than 8.3 ns before or after one of a decision-to-core transfer, or less than 2.0 ns before or after a capture of the parity. The testbench's PLL model draws the feedback divider state at each lock, which reaches all three offsets in three locks only 22 % of the time, so the model takes a plusarg that sets the state, and the relock, commit and core-reset cases run once per state.
+nextpnr does not time any of these, even between two outputs of one PLL, and its SDF gives the global clock nets zero delay. Every bound, on a single net or on a path with logic (the payload through the first preparation stage, the decision bits through the CRC), is checked against the latest arrival computed from the SDF, and the worst path nextpnr gives for each pair of clocks must agree with it (section Crossing check). Hold is not checked from the routed delays. The skew between PLL outputs is an assumed figure. Each rule that a bound relies on is asserted in the testbench. The testbench fails when a launching register changes less than 12.4 ns before or 4.1 ns after a capture edge of a core-to-decision transfer, less than 8.3 ns before or after one of a decision-to-core transfer, or less than 2.0 ns before or after a capture of the parity. The testbench's PLL model draws the feedback divider state at each lock, which reaches all three offsets in three locks only 22 % of the time, so the model takes a plusarg that sets the state, and the relock, commit and core-reset cases run once per state.
 
 The decision bits are recomputed from the held channel results every tick. On grade 7 their register loads only at tick-0 edges, like the ``crossing_delay`` registers that hold the other results.
 
@@ -401,10 +403,24 @@ Targets at grade 7, fixed before the work:
 Flow steps:
 
 - ``GRADE`` of the Makefile, already passed to nextpnr as ``--speed``, is also passed to synthesis as ``chparam -set GRADE`` on ``l0du_top``, to Verilator as ``-GGRADE`` and to Icarus as ``-P``. Synthesis writes to ``build/synth`` for grade 8 and ``build/synth_g7`` for grade 7, and the testbench builds in ``build/tb`` and ``build/tb_g7``, so switching grades never reuses a netlist or a simulator. ``make lint`` lints both values.
-- ``make pnr GRADE=7`` synthesizes the grade-7 image, places and routes it at ``--speed 7`` on the committed seed, lists the failing paths of the core clock at 8.333 ns and of the decision clock at 12.5 ns (``decision_paths.txt``), and packs the bitstream. It is to check every crossing net against the bound of its row in the clock crossings table from the SDF, and that check is not built. It must fail on a net between two clocks that no row names, on an unparsed line, and on a missing report.
+- ``make pnr GRADE=7`` synthesizes the grade-7 image, places and routes it at ``--speed 7`` on the committed seed, lists the failing paths of the core clock at 8.333 ns and of the decision clock at 12.5 ns (``decision_paths.txt``), and packs the bitstream. The crossing check (section Crossing check) runs on the run folder with ``python3 scripts/crossing_check.py build/pnr/grade7_seed1``, and ``make pnr`` does not call it yet.
 - ``make release GRADE=7`` runs four seeds side by side without ``--timing-allow-fail``. The summary fails unless the committed seed and at least one other meet every clock, including the decision clock, have no hold violation and pass the crossing check.
 - ``make ooc GRADE=7`` is to run the decision path harness with two slices at 107 MHz and the receive harness at ``--speed 7``. It is not built, and ``make ooc`` still runs grade 8 only.
 - ``make tb-build GRADE=7`` and ``make tb-run GRADE=7 CASE=name`` build and run one case on grade 7, and ``make tb-all-g7`` (outside CI) runs every top-level case on grade 7, with the commit, core-reset and relock cases once per feedback divider state.
+
+Crossing check
+--------------
+
+``scripts/crossing_check.py`` reads a routed run folder (``routed.json``, the SDF and nextpnr's ``report.json``) and checks every transfer between the core, sample, decision and bus clocks against the bound of its row. The rows, their cell names and the clock net names are kept in ``flow/crossing_rows.toml``. It holds the eight rows of the clock crossings table above and the crossing marker row of the Level-0 decision unit specification (section Clock crossings), with a bound of 2 ns.
+
+- A register belongs to the clock of its clock port, and the LOCK output of the crossing PLL is followed as a launch point of its own.
+- For every register input that a register of another clock reaches, each launching register is found backwards through the logic, and its delay is the clock-to-output time, the routing and logic arcs and the setup time of the capturing input, all at their worst values. The bounds leave setup in their margin, so the check is stricter than the table by the setup time.
+- Each path must match exactly one entry by its two clocks and the names of its two registers. The entries without a bound name the lock of the crossing PLL, released through two flops, and the transfers between the register bus and the core, which are grade-8 crossings of the control block and are not checked here. Asynchronous set and clear pins are endpoints like any other, so the release of the core reset into the decision reset is bounded by its row.
+- nextpnr's timing report gives the worst path for each pair of clocks. That path must be found in the SDF with the same delay within 5 ps, and every pair of clocks with a path must appear in the report.
+
+The script prints one line per row with the number of paths, the worst delay, the bound, the slack and the SDF delay to the clock pins of the worst path's two registers, followed by the entries without a bound. It exits with 1 on a path over its bound, a path that matches no entry or two, a row without a path, a disagreement with the report, an SDF line it does not know (including any timescale but 1 ps), a clock without a register, and a missing file or report section.
+
+It does not check hold, the skew between the PLL outputs, the clock insertion of the global networks, the transfers between the register bus and the core, or paths from pins. The register names were taken from the synthesized grade-7 image of commit ``44c09d6``, where each of the 17,672 register-to-register crossings found by connectivity before placement matches exactly one entry.
 
 Built and run
 -------------
@@ -445,12 +461,72 @@ The PLL model takes ``+pll_feedback_state=N``, which fixes the feedback divider 
 
 The smoke case on the synthesized grade-7 netlist compared 720 decisions with no mismatch at 246,666 ps, with the crossing checks off because the netlist has none of their registers. A four-state Icarus run of ``netlist_smoke`` on the grade-7 RTL compared 720 decisions with no mismatch, no unknown level on any output and no crossing failure, at o = 8.33 ns. The decision path unit testbench passed 2,994 crossings on the two-slice variant with the own-clock loads (``make unit-test-decision``).
 
-Each crossing check was seen to fail on a copy of the RTL with a capture moved. With the apply samplers taking the flags at the tick-0 edge, the record register loading at the end of tick phase 0 and the sample clock 0.52 ns late (``CLKOS2_FPHASE`` 2), the smoke case failed the apply-flag check at o = 0 (0 ps after the capture edge) and at o = 8.33 ns (8.33 ns before it), the parity check at o = 0 (1.56 ns before the capture) and the record check at o = 8.33 ns (0 ps after the capture), while the payload, reset and lane checks passed. At o = 0 it also gave 62 decision mismatches, because the settings then reached the path one crossing late. The record check fails without any mismatch, because the simulator orders coinciding edges the same way every time. With the decision clock 0.26 ns late (``CLKOS3_FPHASE`` 1) the offset check failed at o = 0.
+Each crossing check of the testbench was seen to fail on a copy of the RTL with a capture moved. With the apply samplers taking the flags at the tick-0 edge, the record register loading at the end of tick phase 0 and the sample clock 0.52 ns late (``CLKOS2_FPHASE`` 2), the smoke case failed the apply-flag check at o = 0 (0 ps after the capture edge) and at o = 8.33 ns (8.33 ns before it), the parity check at o = 0 (1.56 ns before the capture) and the record check at o = 8.33 ns (0 ps after the capture), while the payload, reset and lane checks passed. At o = 0 it also gave 62 decision mismatches, because the settings then reached the path one crossing late. The record check fails without any mismatch, because the simulator orders coinciding edges the same way every time. With the decision clock 0.26 ns late (``CLKOS3_FPHASE`` 1) the offset check failed at o = 0.
+
+The crossing check was run on ``flow/ooc/ooc_crossing.v``, the real ``crossing_clock`` at grade 7 with small stand-ins for the registers on both sides of every transfer, named as in the image. ``make -C flow/ooc crossing SEEDS="1 2 3"`` places and routes it at ``--speed 7`` with the parity placement and checks each seed. All three seeds passed, with 199 crossing paths each and six pairs of clocks compared with nextpnr's report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 16 16 16
+
+   * - Row, worst delay in ns
+     - Bound
+     - Seed 1
+     - Seed 2
+     - Seed 3
+   * - Source payloads and validity
+     - 11
+     - 3.26
+     - 3.46
+     - 3.23
+   * - Apply and prescaler-reset flags
+     - 11
+     - 1.29
+     - 1.34
+     - 1.30
+   * - Release of the core reset
+     - 11
+     - 1.60
+     - 1.34
+     - 1.35
+   * - Crossing parity
+     - 1.5
+     - 1.05
+     - 0.90
+     - 1.05
+   * - Crossing marker
+     - 2
+     - 1.06
+     - 0.90
+     - 1.13
+   * - Decision bits
+     - 7
+     - 1.83
+     - 2.23
+     - 2.43
+   * - Condition bits, channels, frame fields
+     - 7
+     - 1.31
+     - 1.30
+     - 1.30
+   * - ``decision_tick_known``
+     - 8.3
+     - 1.33
+     - 1.12
+     - 1.37
+   * - Decision settings of the shadow registers
+     - 12.5
+     - 1.53
+     - 1.12
+     - 1.36
+
+The harness is small and lightly loaded, so these figures say nothing about the routes of the whole image. With the parity flops confined to two tiles 50 columns and 40 rows apart, seed 1 gave 5.23 ns on the parity row and the check failed. The flow tests run the script on a handwritten routed excerpt and see each failure listed above.
 
 Not built or run
 ----------------
 
-- The crossing check of the routed image against the SDF and the timing report, and the placement constraint that puts the two parity flops in adjacent slices.
+- The crossing check and the parity placement on the whole grade-7 image, which has not been placed and routed. ``make pnr`` does not call the check.
+- A check of hold, and of the skew between the sample clock on fabric routing and the decision clock on a global network, from the routed delays.
 - The out-of-context harness of the receive path at grade 7. The two-slice decision path is timed alone with ``make -C flow/ooc GRADE=7``, and on commit ``86fe804`` it routed at 93.54 and 98.15 MHz on two seeds against its 107 MHz target, limited by the route from a condition result into the one-tick channel matrix (run record ``ooc-decision-grade7``).
 - Place and route of the whole grade-7 image. On commit ``cfbfa8e`` no seed got through placement, with either placer, so no whole-image timing figure exists for grade 7 (run record ``full-grade7-first``).
 - A case with a runt on the crossing clock that keeps LOCK high (design review row R53).
