@@ -11,7 +11,7 @@ ECP5_LIB := $(shell yosys-config --datdir)/ecp5
 
 export TMPDIR := /tmp
 
-.PHONY: full-length full-relock all test lint constraints-check flow-test model-test unit-test unit-test-decision unit-test-memory-full synth synth-units pack pnr pnr-report \
+.PHONY: crossing-check full-length full-relock all test lint constraints-check flow-test model-test unit-test unit-test-decision unit-test-memory-full synth synth-units pack pnr pnr-report \
         release netlist-smoke mutation-test ooc model clean FORCE
 all: test
 
@@ -126,6 +126,12 @@ pnr: $(SYNTH_DIR)/$(TOP).json constraints-check
 	    --clock clk_decision --period 12.5 > $(PNR_DIR)/decision_paths.txt)
 	ecppack --compress $(PNR_DIR)/$(TOP).config $(PNR_DIR)/$(TOP).bit
 	$(PYTHON) scripts/pnr_report.py $(PNR_DIR)
+	$(if $(filter 7,$(GRADE)),$(PYTHON) scripts/crossing_check.py $(PNR_DIR) > $(PNR_DIR)/crossing_check.txt \
+	    || { cat $(PNR_DIR)/crossing_check.txt; exit 1; })
+
+# Every transfer between the core and the decision clock against its bound, grade 7 only.
+crossing-check:
+	$(PYTHON) scripts/crossing_check.py $(PNR_DIR)
 
 # RELEASE RUNS
 # Every seed is placed and routed side by side without --timing-allow-fail, so a seed that
