@@ -138,17 +138,11 @@ Every access occupies a slot of 23 cycles, and a refresh a slot of 8 (tRFC). The
 
 Row r of a derandomizer frame holds beats 6r to 6r + 5. The mover presents the row of beat k in cycle k and selects the beat from the row two cycles later, so the row is held for as long as its beats need it and the read latency of two cycles is met with no buffer. The commit of a read frame falls in the next slot, so the read issue pointer steps when a read starts and the ring read pointer when its frame is committed. A second read never takes the same frame, and the frame in flight is counted against the packet FIFO space.
 
-The derandomizer releases a frame in cycle 24 of its write. The last beat reaches the pins in cycle 21, and when the memory PLL loses lock the pins stop at once while the run enable falls two edges later. Any earlier release could step the read pointer past a frame whose last beats never reached the SDRAM. No write starts between the end of the slot in cycle 22 and the release, because the write pointer has not stepped yet, but a read can take that slot.
+The derandomizer keeps two read pointers. The fetch pointer moves on in cycle 18 of a write, when the last row has been read out, and the mover can start the next write at once. The read pointer, which frees the slot and crosses into the core, moves on in cycle 24. The last beat reaches the pins in cycle 21, and when the memory PLL loses lock the pins stop at once while the run enable falls two edges later, so a release any earlier could free a frame whose last beats never reached the SDRAM. The memory reset drops a release still on its way, and while the run enable is low the fetch pointer falls back to the read pointer, so such a frame is written again after the SDRAM is initialized.
 
-The mover chooses no access in the three cycles after a release or a commit. The derandomizer level and the packet FIFO space must show the release or commit within that time, or a frame could be written twice or the packet FIFO overfilled. In a run of writes the next one is chosen in cycle 28, so writes alone follow each other every 29 cycles.
+The mover chooses no access in the three cycles after a fetch or a packet FIFO commit. The derandomizer level and the packet FIFO space must show it within that time, or a frame could be written twice or the packet FIFO overfilled. With the fetch in cycle 18 the next choice falls in cycle 22, so the wait costs nothing in a run of writes.
 
-The output enable of ``sdram_dq`` is a fabric register, 32 bits wide in one flip-flop. It is high from cycle 5 to 22 of a write frame, one cycle before the first and after the last beat at the pins, to allow for its slower path to the pads. After a read frame the last SDRAM clock edge that drives data is at 24.5 and the SDRAM releases the bus within tHZ (5.4 ns) of it, while the enable of a following write opens at 28, so the bus is idle for about 2.8 cycles. After a write frame the enable closes at the end of cycle 22 and the data of a following read are launched at 31.5.
-
-Initialization follows the interface specification. ``sdram_cke`` rises in the first cycle after the memory reset, the SDRAM sees ``SDRAM_INIT_CYCLES`` clock edges with no-operation commands, and then PRECHARGE ALL, 8 AUTO REFRESH 8 cycles apart from 3 cycles after the precharge, and LOAD MODE 0x033 8 cycles after the last refresh. ``sdram_ready`` rises 5 cycles after LOAD MODE, so it follows the command at the pins by tMRD. The refresh timer then raises a request every 937 cycles, and the request takes the next slot.
-
-While the memory PLL is unlocked, ``sdram_clk`` is held low by the asynchronous reset of its ODDRX1F, and so are ``sdram_cke``, ``sdram_ba`` and ``sdram_a``, whose reset state is low. The RST of an ODDRX1F can only clear it, so the commands and masks, whose reset state is high, take it from their fabric registers through the two ODDRX1F stages within three cycles of a running clock. The SDRAM sees no clock edge meanwhile. The data bus is released at once by the asynchronous reset of the output enable.
-
-We measured 4.11 million frames per second in writes alone and 5.17 million in reads alone in the unit testbench, with the refresh included.
+We measured 5.17 million frames per second in writes alone and 5.17 million in reads alone in the unit testbench, with the refresh included.
 
 Packet FIFO, packet builder and MAC
 -----------------------------------

@@ -397,7 +397,7 @@ A frame is committed to a buffer once all 32 of its words are written, and it is
 Rates
 ~~~~~
 
-A frame is one 16-beat SDRAM access of 23 cycles with the page closed after it (see the I/O timing budget, section SDRAM). The SDRAM therefore moves 120 MHz / 23 = 5.22 million frames per second, or 5.16 million after refresh, in writes and reads together. A write is released only after its last beat has left the pins, so two writes in a row start 29 cycles apart and writes alone reach 4.14 million frames per second, or 4.1 million after refresh. A read can take the slot between two writes. The link carries 16 frames in 1,106 bytes on the wire, which is 1.81 million frames per second at 1 Gb/s.
+A frame is one 16-beat SDRAM access of 23 cycles with the page closed after it (see the I/O timing budget, section SDRAM). The SDRAM therefore moves 120 MHz / 23 = 5.22 million frames per second, or 5.16 million after refresh, in writes and reads together. The link carries 16 frames in 1,106 bytes on the wire, which is 1.81 million frames per second at 1 Gb/s.
 
 =====================================================================  =================
 Flow                                                                   Frames per second
@@ -406,11 +406,10 @@ Accepts within a burst, one per crossing                               40 millio
 Accepts, average at the peak rate                                      1 million
 SDRAM in normal running, 1 million written and 1 million read          2.0 million
 SDRAM draining after a pause, 1 million written and 1.81 million read  2.81 million
-SDRAM capacity, writes and reads                                       5.16 million
-SDRAM capacity, writes alone                                           4.1 million
+SDRAM capacity                                                         5.16 million
 =====================================================================  =================
 
-The two SDRAM loads are the 1.02 Gb/s and 1.44 Gb/s of the I/O timing budget. Writes from the derandomizer go ahead of reads for the packet FIFO, and refresh ahead of both. While the SDRAM buffer has space the derandomizer drains at up to 4.1 million frames per second, four times the average accept rate. After a pause the SDRAM buffer drains at 0.81 million frames per second while accepts still arrive at 1 MHz, so a full buffer is empty again after 1.3 s.
+The two SDRAM loads are the 1.02 Gb/s and 1.44 Gb/s of the I/O timing budget. Writes from the derandomizer go ahead of reads for the packet FIFO, and refresh ahead of both. While the SDRAM buffer has space the derandomizer drains at up to 5.16 million frames per second, five times the average accept rate. After a pause the SDRAM buffer drains at 0.81 million frames per second while accepts still arrive at 1 MHz, so a full buffer is empty again after 1.3 s.
 
 Derandomizer
 ~~~~~~~~~~~~

@@ -36,6 +36,7 @@ module l0du_core #(
     output wire [7:0]   derandomizer_level_mem,
     input  wire [1:0]   derandomizer_read_row,
     output wire [191:0] derandomizer_read_data,
+    input  wire         derandomizer_fetched,
     input  wire         derandomizer_release,
 
     // ACTIVE READOUT SETTINGS
@@ -564,6 +565,7 @@ module l0du_core #(
         .level_mem       (derandomizer_level_mem),
         .read_row        (derandomizer_read_row),
         .read_data       (derandomizer_read_data),
+        .fetched_frame   (derandomizer_fetched),
         .release_frame   (derandomizer_release)
     );
 

@@ -149,6 +149,7 @@ module l0du_top #(
     wire [7:0]   derandomizer_level;
     wire [1:0]   derandomizer_read_row;
     wire [191:0] derandomizer_read_data;
+    wire         derandomizer_fetched;
     wire         derandomizer_release;
     wire [245:0] readout_settings;
 
@@ -178,6 +179,7 @@ module l0du_top #(
         .derandomizer_level_mem (derandomizer_level),
         .derandomizer_read_row  (derandomizer_read_row),
         .derandomizer_read_data (derandomizer_read_data),
+        .derandomizer_fetched   (derandomizer_fetched),
         .derandomizer_release   (derandomizer_release),
         .readout_settings       (readout_settings),
         .bus_clk            (bus_clk),
@@ -261,6 +263,7 @@ module l0du_top #(
         .derandomizer_level     (derandomizer_level),
         .derandomizer_read_row  (derandomizer_read_row),
         .derandomizer_read_data (derandomizer_read_data),
+        .derandomizer_fetched   (derandomizer_fetched),
         .derandomizer_release   (derandomizer_release),
         .packet_fifo_space      (packet_fifo_space),
         .packet_fifo_write      (packet_fifo_write),

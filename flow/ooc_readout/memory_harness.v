@@ -33,6 +33,7 @@ module memory_harness (
 
     // MEMORY DOMAIN
     wire [1:0]  read_row;
+    wire        fetched_frame;
     wire        release_frame;
     wire        fifo_write;
     wire [3:0]  fifo_beat;
@@ -50,6 +51,7 @@ module memory_harness (
         .derandomizer_level     (loaded[3 +: 8]),
         .derandomizer_read_row  (read_row),
         .derandomizer_read_data (loaded[11 +: 192]),
+        .derandomizer_fetched   (fetched_frame),
         .derandomizer_release   (release_frame),
         .packet_fifo_space      (loaded[203 +: 7]),
         .packet_fifo_write      (fifo_write),
@@ -76,7 +78,7 @@ module memory_harness (
     ooc_fold_out #(.WIDTH(43)) fold (
         .clk      (clk_mem),
         .parallel ({throttle_level, sdram_ready, fifo_commit, fifo_data, fifo_beat, fifo_write,
-                    release_frame, read_row}),
+                    fetched_frame, release_frame, read_row}),
         .folded   (folded)
     );
 

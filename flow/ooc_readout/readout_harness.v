@@ -26,9 +26,9 @@ module readout_harness (
     );
 
     // MEMORY INPUTS
-    wire [3:0] mem_in;
+    wire [4:0] mem_in;
 
-    ooc_shift_in #(.WIDTH(4)) mem_loader (
+    ooc_shift_in #(.WIDTH(5)) mem_loader (
         .clk      (clk_mem),
         .serial   (serial_mem),
         .parallel (mem_in)
@@ -90,6 +90,7 @@ module readout_harness (
         .level_mem       (level_mem),
         .read_row        (mem_in[2:1]),
         .read_data       (read_data),
+        .fetched_frame   (mem_in[4]),
         .release_frame   (mem_in[3])
     );
 

@@ -8,7 +8,8 @@ module frame_mover (
     input  wire [7:0]   derandomizer_level,
     output wire [1:0]   derandomizer_read_row,
     input  wire [191:0] derandomizer_read_data,
-    output wire         derandomizer_release,
+    output wire         derandomizer_fetched,   // frame read out, cycle 18 of its write
+    output wire         derandomizer_release,   // frame whole at the pins, cycle 24
 
     // PACKET FIFO WRITE SIDE
     input  wire [6:0]   packet_fifo_space,
@@ -27,6 +28,7 @@ module frame_mover (
     input  wire [3:0]   fetch_beat,
     output reg  [31:0]  write_data,
     input  wire         write_done,
+    input  wire         write_release,
     input  wire         read_valid,
     input  wire [3:0]   read_beat,
     input  wire [31:0]  read_data,
@@ -102,7 +104,8 @@ module frame_mover (
     assign derandomizer_read_row = !fetch_valid     ? 2'd0 :
                                    fetch_beat < 4'd6  ? 2'd0 :
                                    fetch_beat < 4'd12 ? 2'd1 : 2'd2;
-    assign derandomizer_release = write_done;
+    assign derandomizer_fetched = write_done;
+    assign derandomizer_release = write_release;
 
     always @(posedge clk)
         if (run) begin

@@ -12,6 +12,7 @@ module memory_domain #(
     input  wire [7:0]   derandomizer_level,
     output wire [1:0]   derandomizer_read_row,
     input  wire [191:0] derandomizer_read_data,
+    output wire         derandomizer_fetched,
     output wire         derandomizer_release,
 
     // PACKET FIFO WRITE SIDE
@@ -52,6 +53,7 @@ module memory_domain #(
     wire [3:0]  fetch_beat;
     wire [31:0] write_data;
     wire        write_done;
+    wire        write_release;
     wire        read_valid;
     wire [3:0]  read_beat;
     wire [31:0] read_data;
@@ -74,6 +76,7 @@ module memory_domain #(
         .fetch_beat    (fetch_beat),
         .write_data    (write_data),
         .write_done    (write_done),
+        .write_release (write_release),
         .read_valid    (read_valid),
         .read_beat     (read_beat),
         .read_data     (read_data),
@@ -97,6 +100,7 @@ module memory_domain #(
         .derandomizer_level     (derandomizer_level),
         .derandomizer_read_row  (derandomizer_read_row),
         .derandomizer_read_data (derandomizer_read_data),
+        .derandomizer_fetched   (derandomizer_fetched),
         .derandomizer_release   (derandomizer_release),
         .packet_fifo_space      (packet_fifo_space),
         .packet_fifo_write      (packet_fifo_write),
@@ -112,6 +116,7 @@ module memory_domain #(
         .fetch_beat             (fetch_beat),
         .write_data             (write_data),
         .write_done             (write_done),
+        .write_release          (write_release),
         .read_valid             (read_valid),
         .read_beat              (read_beat),
         .read_data              (read_data),

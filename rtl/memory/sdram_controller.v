@@ -20,6 +20,7 @@ module sdram_controller #(
     output reg  [3:0]  fetch_beat = 4'd0,
     input  wire [31:0] write_data,      // beat fetched two cycles earlier
     output reg         write_done = 1'b0,
+    output wire        write_release,   // the frame has left the pins
 
     // READ BEATS
     output reg         read_valid = 1'b0,
@@ -99,16 +100,7 @@ module sdram_controller #(
     wire next_cycle_column = !slot_refresh && (slot_cycle == FIRST_COLUMN - 5'd1 ||
                                                slot_cycle == SECOND_COLUMN - 5'd1);
     wire second_column = slot_cycle == SECOND_COLUMN - 5'd1;
-    // RELEASE
-    // The last beat reaches the pad in cycle 21, and the run enable falls two edges after the
-    // PLL loses lock while the pins stop at once. The release therefore waits until cycle 24,
-    // so that a frame cut at the pins is never released. No write starts while it waits,
-    // because the write pointer has not stepped yet.
-    reg [RELEASE_DELAY-1:0] release_line = {RELEASE_DELAY{1'b0}};
-
-    wire release_wait = (|release_line) || write_done;
-    wire start_write = state == RUNNING && slot_free && !refresh_pending && write_request &&
-                       !release_wait;
+    wire start_write = state == RUNNING && slot_free && !refresh_pending && write_request;
     wire data_phase = slot_busy && !slot_refresh && slot_cycle >= FIRST_COLUMN &&
                       slot_cycle <= LAST_BEAT;
 
@@ -220,6 +212,14 @@ module sdram_controller #(
     // The row of beat k is fetched in cycle k, its data arrive in cycle k + 2 and leave
     // the data register in cycle k + 3 together with the column command of beat 0.
     reg [3:0] write_phase = 4'd0;     // beat in the data register 1 to 4 cycles ago
+
+    // RELEASE
+    // The last beat reaches the pad in cycle 21, and when the PLL loses lock the pins stop at
+    // once while the run enable falls two edges later. The derandomizer therefore frees a frame
+    // only in cycle 24, and the reset drops a release still on its way.
+    reg [RELEASE_DELAY-1:0] release_line = {RELEASE_DELAY{1'b0}};
+
+    assign write_release = release_line[RELEASE_DELAY-1];
     reg       output_enable = 1'b0;
 
     always @(posedge clk)
@@ -237,9 +237,8 @@ module sdram_controller #(
                 fetch_valid <= fetch_beat != 4'd15;
                 fetch_beat <= fetch_beat + 1'b1;
             end
-            release_line <= {release_line[RELEASE_DELAY-2:0],
-                             slot_write && slot_busy && slot_cycle == LAST_BEAT - 5'd1};
-            write_done <= release_line[RELEASE_DELAY-1];
+            write_done <= slot_write && slot_busy && slot_cycle == LAST_BEAT - 5'd1;
+            release_line <= {release_line[RELEASE_DELAY-2:0], write_done};
             write_phase <= {write_phase[2:0], data_phase && slot_write};
         end
 

@@ -16,7 +16,8 @@ module derandomizer (
     output reg  [7:0]   level_mem = 8'd0,
     input  wire [1:0]   read_row,
     output reg  [191:0] read_data = 192'd0,
-    input  wire         release_frame
+    input  wire         fetched_frame,           // read out, the next frame may be fetched
+    input  wire         release_frame            // whole in the SDRAM, its slot is free
 );
 
     function [7:0] to_gray(input [7:0] binary);
@@ -82,20 +83,29 @@ module derandomizer (
         end
 
     // READ SIDE
-    // The level is taken from the pointer after a release, so it never counts a released frame.
+    // The fetch pointer moves on when a frame has been read out and the read pointer when it is
+    // whole in the SDRAM, a few cycles later. While the run enable is low the fetch pointer
+    // falls back to the read pointer, so a frame cut at the pins is fetched again. The level
+    // is taken from the fetch pointer after a fetch, so it never counts a fetched frame.
     reg  [7:0]   read_frame = 8'd0;
+    reg  [7:0]   fetch_frame = 8'd0;
     reg  [191:0] row_out = 192'd0;
     wire [7:0]   read_next = read_frame + 8'd1;
-    wire [7:0]   read_after = release_frame ? read_next : read_frame;
+    wire [7:0]   fetch_next = fetch_frame + 8'd1;
+    wire [7:0]   fetch_after = fetched_frame ? fetch_next : fetch_frame;
 
     always @(posedge clk_mem)
-        if (mem_run) begin
+        if (!mem_run)
+            fetch_frame <= read_frame;
+        else begin
+            if (fetched_frame)
+                fetch_frame <= fetch_next;
             if (release_frame) begin
                 read_frame <= read_next;
                 read_gray <= to_gray(read_next);
             end
-            level_mem <= from_gray(write_gray_mem) - read_after;
-            row_out <= rows[{read_frame[6:0], read_row}];
+            level_mem <= from_gray(write_gray_mem) - fetch_after;
+            row_out <= rows[{fetch_frame[6:0], read_row}];
             read_data <= row_out;
         end
 

@@ -28,6 +28,7 @@ module memory_domain_tb;
     wire [7:0]   derandomizer_level;
     wire [1:0]   derandomizer_read_row;
     reg  [191:0] derandomizer_read_data = 192'd0;
+    wire         derandomizer_fetched;
     wire         derandomizer_release;
     reg  [6:0]   packet_fifo_space = 7'd0;
     wire         packet_fifo_write;
@@ -54,6 +55,7 @@ module memory_domain_tb;
         .derandomizer_level     (derandomizer_level),
         .derandomizer_read_row  (derandomizer_read_row),
         .derandomizer_read_data (derandomizer_read_data),
+        .derandomizer_fetched   (derandomizer_fetched),
         .derandomizer_release   (derandomizer_release),
         .packet_fifo_space      (packet_fifo_space),
         .packet_fifo_write      (packet_fifo_write),
@@ -171,6 +173,7 @@ module memory_domain_tb;
     // slowest the frame mover allows, and a row is read in two cycles.
     longint produced = 0;
     longint released = 0;
+    longint fetched = 0;
     longint owed = 0;
     longint produced_seen [3];
     reg [7:0] level_stage = 8'd0;
@@ -194,12 +197,18 @@ module memory_domain_tb;
     int accept_gap = 0;
 
     always @(posedge clk_mem) begin
+        // The stand-in fetches ahead of the release and falls back to it while the run enable
+        // is low, as the derandomizer does.
         if (derandomizer_release && mem_run)
             released <= released + 1;
+        if (!mem_run)
+            fetched <= released;
+        else if (derandomizer_fetched)
+            fetched <= fetched + 1;
         if (mem_run) begin
             row_sampled <= derandomizer_read_row;
-            derandomizer_read_data <= frame_row(released, int'(row_sampled));
-            level_stage <= 8'(produced_seen[2] - released);
+            derandomizer_read_data <= frame_row(fetched, int'(row_sampled));
+            level_stage <= 8'(produced_seen[2] - fetched - longint'(derandomizer_fetched));
             level_seen <= level_stage;
         end
         produced_seen[0] <= produced;
@@ -423,7 +432,7 @@ module memory_domain_tb;
             ring_level = 0;
             sdram_full = 0;
         end else begin
-            if (derandomizer_release)
+            if (derandomizer_fetched)
                 ring_level++;
             if (packet_fifo_commit)
                 ring_level--;
@@ -563,8 +572,7 @@ module memory_domain_tb;
         read_rate = real'(committed - start_count) / (real'(cycle - start_cycle) / 120.0e6);
         $display("write rate %.3f million frames/s, read rate %.3f million frames/s",
                  write_rate / 1.0e6, read_rate / 1.0e6);
-        check(write_rate > 4.05e6, "SDRAM writes below 4.05 million frames per second");
-        check(read_rate > 5.1e6, "SDRAM reads below 5.1 million frames per second");
+        check(write_rate > 5.1e6 && read_rate > 5.1e6, "SDRAM below 5.1 million frames per second");
         wait_empty(2000000);
         drain_period = 66;
     endtask

@@ -42,6 +42,7 @@ module memory_pack_harness (
     reg  [6:0]   space = 7'd0;
     reg          core_reset = 1'b0;
     wire [1:0]   read_row;
+    wire         fetched_frame;
     wire         release_frame;
     wire         fifo_write;
     wire [3:0]   fifo_beat;
@@ -55,7 +56,7 @@ module memory_pack_harness (
         level <= harness_level;
         space <= harness_space;
         core_reset <= harness_core_reset;
-        harness_out <= ^{release_frame, fifo_write, fifo_beat, fifo_data, fifo_commit,
+        harness_out <= ^{fetched_frame, release_frame, fifo_write, fifo_beat, fifo_data, fifo_commit,
                          sdram_ready, throttle_level};
     end
 
@@ -68,6 +69,7 @@ module memory_pack_harness (
         .derandomizer_level     (level),
         .derandomizer_read_row  (read_row),
         .derandomizer_read_data (row_data),
+        .derandomizer_fetched   (fetched_frame),
         .derandomizer_release   (release_frame),
         .packet_fifo_space      (space),
         .packet_fifo_write      (fifo_write),

@@ -245,6 +245,7 @@ module readout_core_tb;
         .level_mem       (level_mem),
         .read_row        (read_row),
         .read_data       (read_data),
+        .fetched_frame   (release_frame),
         .release_frame   (release_frame)
     );
 
