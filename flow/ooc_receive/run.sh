@@ -26,7 +26,7 @@ yosys -q -l "$out/decision_output.log" -p "read_verilog $output_rtl; \
 
 for unit in receive_path decision_output; do
     echo "$unit:"
-    grep -E '^ +[0-9]+ +(LUT4|CCU2C|TRELLIS_FF|DP16KD|ODDRX2F|CLKDIVF|ECLKSYNCB)$' "$out/${unit}_stat.txt" \
+    grep -E '^ +[0-9]+ +(LUT4|CCU2C|TRELLIS_FF|DP16KD|PDPW16KD|ODDRX2F|CLKDIVF|ECLKSYNCB)$' "$out/${unit}_stat.txt" \
         | sed 's/^ */    /'
 done
 

@@ -8,15 +8,17 @@ export TMPDIR=/tmp
 out=build/receive/sim
 tests=tests/unit/receive
 rtl="rtl/receive/*.v rtl/control/synchronizer.v"
+primitives="sim/primitives/IDDRX1F.v sim/primitives/PDPW16KD.v sim/primitives/DP16KD.v"
 mkdir -p "$out"
 rm -f "$out"/*.log
 
 # LINT
-verilator --lint-only -Wall -Wno-PROCASSINIT --top-module receive_path $rtl
+verilator --lint-only -Wall -Wno-PROCASSINIT --top-module receive_path "$tests/primitives.vlt" $rtl \
+    "$(yosys-config --datdir)/ecp5/cells_bb.v"
 
 # ICARUS
 iverilog -g2012 -o "$out/receive_path_tb.vvp" -s receive_path_tb \
-    "$tests/receive_path_tb.sv" $rtl sim/primitives/IDDRX1F.v
+    "$tests/receive_path_tb.sv" $rtl $primitives
 for scenario in window errors dead inject; do
     vvp -n "$out/receive_path_tb.vvp" +scenario=$scenario +seed=1 | tee "$out/icarus_$scenario.log"
 done
@@ -26,7 +28,7 @@ if [ "${1:-}" = "--verilator" ]; then
     seeds=${2:-10}
     verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "$(nproc)" \
         --top-module receive_path_tb -Mdir "$out/verilator" \
-        "$tests/receive_path_tb.sv" $rtl sim/primitives/IDDRX1F.v > "$out/verilator.build" 2>&1
+        "$tests/receive_path_tb.sv" $rtl $primitives > "$out/verilator.build" 2>&1
     for scenario in window errors dead inject; do
         seed=1
         while [ "$seed" -le "$seeds" ]; do
