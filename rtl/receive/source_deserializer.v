@@ -43,6 +43,7 @@ module source_deserializer #(
     reg  slip_step = 1'b0;
     reg  fine_slip = 1'b0;
     reg  hold_count = 1'b0;
+    reg  hold_soon = 1'b0;       // slip_step && fine_slip, so hold_count of the next cycle
 
     synchronizer slip_synchronizer (
         .clk      (src_clk),
@@ -51,7 +52,11 @@ module source_deserializer #(
     );
 
     // WORD COUNTER
+    // end_due says that the counter reads 5 in the next cycle unless this one is in reset. With
+    // hold_soon it gives each lane's load enable one gate from registers, because the enable
+    // decoded from the counter's next state missed 240 MHz on grade 7.
     reg  [2:0] word_cycle = 3'd0;
+    reg        end_due = 1'b0;
     wire       word_end = (word_cycle == 3'd5) && !hold_count;
 
     always @(posedge src_clk) begin
@@ -59,13 +64,18 @@ module source_deserializer #(
         if (reset_source) begin
             slip_step <= 1'b0;
             fine_slip <= 1'b0;
+            hold_soon <= 1'b0;
             hold_count <= 1'b0;
+            end_due <= 1'b0;
             word_cycle <= 3'd0;
         end else begin
             slip_step <= slip_sync ^ slip_seen;
             if (slip_step)
                 fine_slip <= !fine_slip;
-            hold_count <= slip_step && fine_slip;
+            hold_soon <= (slip_sync ^ slip_seen) && (fine_slip ^ slip_step);
+            hold_count <= hold_soon;
+            if (!hold_soon)
+                end_due <= hold_count ? (word_cycle == 3'd4) : (word_cycle == 3'd3);
             if (!hold_count)
                 word_cycle <= (word_cycle == 3'd5) ? 3'd0 : word_cycle + 3'd1;
         end
@@ -88,79 +98,178 @@ module source_deserializer #(
     endgenerate
 
     // WORD REGISTER AND CRC RESIDUE
-    // The CRC run over a whole good frame, its own CRC included, ends at zero. It is split by
-    // lane over two cycles: each lane's share is taken from the word register, lane 0 carrying
-    // the initial value, and the shares are added on the way into the holding register.
-    reg [12*LANES-1:0] word_hold = {12*LANES{1'b0}};
-    reg [8*LANES-1:0]  share_hold = {8*LANES{1'b0}};
-    reg                share_ready = 1'b0;
-    reg                word_ready = 1'b0;
-    wire [8*LANES-1:0] share;
-    reg  [7:0]         residue;
+    // The CRC run over a whole good frame, its own CRC included, ends at zero. Each residue bit
+    // is a parity over about half the frame bits plus a constant. Its bits are taken four at a
+    // time into kept nets and up to four of those into a part in part_hold, and the parts are
+    // added on the way into the holding register. The kept nets hold every stage to two gates,
+    // because the parities shared between residue bits otherwise map three or four deep.
+    localparam FRAME_BITS = 12 * LANES;
 
+    // verilator coverage_off
+    function [7:0] serial_crc(input [FRAME_BITS-1:0] bits, input [7:0] start);
+        integer i;
+        begin
+            serial_crc = start;
+            for (i = FRAME_BITS - 1; i >= 0; i = i - 1)
+                serial_crc = {serial_crc[6:0], 1'b0} ^ ((serial_crc[7] ^ bits[i]) ? 8'h07 : 8'h00);
+        end
+    endfunction
+
+    // Frame bit i adds the CRC step applied i times to 0x07, so one pass gives every column.
+    function [8*FRAME_BITS-1:0] parity_columns(input integer unused);
+        integer i;
+        integer k;
+        reg [7:0] single;
+        begin
+            single = 8'h07;
+            for (i = 0; i < FRAME_BITS; i = i + 1) begin
+                for (k = 0; k < 8; k = k + 1)
+                    parity_columns[k*FRAME_BITS + i] = single[k];
+                single = {single[6:0], 1'b0} ^ (single[7] ? 8'h07 : 8'h00);
+            end
+        end
+    endfunction
+
+    function integer parity_count(input [8*FRAME_BITS-1:0] columns, input integer k);
+        integer i;
+        begin
+            parity_count = 0;
+            for (i = 0; i < FRAME_BITS; i = i + 1)
+                if (columns[k*FRAME_BITS + i])
+                    parity_count = parity_count + 1;
+        end
+    endfunction
+
+    function integer parts_needed(input [8*FRAME_BITS-1:0] columns);
+        integer k;
+        integer most;
+        begin
+            most = 0;
+            for (k = 0; k < 8; k = k + 1)
+                if (parity_count(columns, k) > most)
+                    most = parity_count(columns, k);
+            parts_needed = (most + 15) / 16;
+        end
+    endfunction
+
+    localparam [8*FRAME_BITS-1:0] COLUMNS = parity_columns(0);
+    localparam                    PARTS = parts_needed(COLUMNS);
+
+    // Mask of quad q (four frame bits at most) of part p of residue bit k at row 4 * (8p + k) + q.
+    // A bit's quads are shared out over the parts in order, at most four to a part.
+    function [32*PARTS*FRAME_BITS-1:0] quad_masks(input [8*FRAME_BITS-1:0] columns);
+        integer i;
+        integer k;
+        integer rank;
+        integer quads;
+        integer quad;
+        integer part_of;
+        integer slot;
+        begin
+            for (i = 0; i < 32 * PARTS * FRAME_BITS; i = i + 1)
+                quad_masks[i] = 1'b0;
+            for (k = 0; k < 8; k = k + 1) begin
+                quads = (parity_count(columns, k) + 3) / 4;
+                rank = 0;
+                for (i = 0; i < FRAME_BITS; i = i + 1)
+                    if (columns[k*FRAME_BITS + i]) begin
+                        quad = rank / 4;
+                        part_of = quad * PARTS / quads;
+                        slot = quad - (part_of * quads + PARTS - 1) / PARTS;
+                        quad_masks[(4 * (8 * part_of + k) + slot) * FRAME_BITS + i] = 1'b1;
+                        rank = rank + 1;
+                    end
+            end
+        end
+    endfunction
+    // verilator coverage_on
+
+    localparam [7:0]                     ZERO_FRAME_CRC = serial_crc({FRAME_BITS{1'b0}}, 8'hFF);
+    localparam [32*PARTS*FRAME_BITS-1:0] MASKS = quad_masks(COLUMNS);
+
+    reg  [FRAME_BITS-1:0] word_hold = {FRAME_BITS{1'b0}};
+    reg  [8*PARTS-1:0]    part_hold = {8*PARTS{1'b0}};
+    reg                   part_ready = 1'b0;
+    reg                   word_ready = 1'b0;
+    wire [8*PARTS-1:0]    part;
+    reg  [7:0]            residue;
+
+    genvar row;
     generate
-        for (lane = 0; lane < LANES; lane = lane + 1) begin : lane_share
-            frame_crc #(
-                .WIDTH   (12 * LANES),
-                .INITIAL ((lane == 0) ? 8'hFF : 8'h00)
-            ) share_check (
-                .data ({{(12*LANES-12){1'b0}}, word_hold[12*lane +: 12]} << (12 * lane)),
-                .crc  (share[8*lane +: 8])
-            );
+        for (row = 0; row < 8 * PARTS; row = row + 1) begin : part_parity
+            localparam FLIP = (row < 8) && ZERO_FRAME_CRC[row % 8];
+
+            (* keep *) wire [3:0] quad;
+
+            assign quad[0] = ^(word_hold & MASKS[(4*row)*FRAME_BITS +: FRAME_BITS]);
+            assign quad[1] = ^(word_hold & MASKS[(4*row + 1)*FRAME_BITS +: FRAME_BITS]);
+            assign quad[2] = ^(word_hold & MASKS[(4*row + 2)*FRAME_BITS +: FRAME_BITS]);
+            assign quad[3] = ^(word_hold & MASKS[(4*row + 3)*FRAME_BITS +: FRAME_BITS]);
+            assign part[row] = ^quad ^ FLIP;
         end
     endgenerate
 
-    integer part;
+    integer part_number;
 
     always @(*) begin
         residue = 8'h00;
-        for (part = 0; part < LANES; part = part + 1)
-            residue = residue ^ share_hold[8*part +: 8];
+        for (part_number = 0; part_number < PARTS; part_number = part_number + 1)
+            residue = residue ^ part_hold[8*part_number +: 8];
     end
 
-    // Each lane loads on a registered copy of word_end of its own, taken from the
-    // counter's next state, because one enable for every lane misses 240 MHz on
-    // the eight calorimeter lanes.
-    wire [2:0] cycle_next = reset_source ? 3'd0
-                          : hold_count ? word_cycle
-                          : (word_cycle == 3'd5) ? 3'd0 : word_cycle + 3'd1;
-    wire       end_next = (cycle_next == 3'd5) && !(!reset_source && slip_step && fine_slip);
-
-    generate
-        for (lane = 0; lane < LANES; lane = lane + 1) begin : lane_hold
-            reg lane_end = 1'b0;
-
-            (* keep *) always @(posedge src_clk)
-                lane_end <= end_next;
-
-            always @(posedge src_clk)
-                if (lane_end)
-                    word_hold[12*lane +: 12] <= word[12*lane +: 12];
-        end
-    endgenerate
-
     always @(posedge src_clk)
-        if (share_ready)
-            share_hold <= share;
+        if (part_ready)
+            part_hold <= part;
 
     // HOLDING REGISTERS
     // The toggle names the register just written, which is written again only two words later.
+    wire [FRAME_BITS-1:0] frame = {residue, word_hold[FRAME_BITS-1:8]};
+
     always @(posedge src_clk) begin
         if (reset_source) begin
-            share_ready <= 1'b0;
+            part_ready <= 1'b0;
             word_ready <= 1'b0;
             frame_toggle <= 1'b0;
         end else begin
-            share_ready <= word_end;
-            word_ready <= share_ready;
-            if (word_ready) begin
-                if (frame_toggle)
-                    holding_zero <= {residue, word_hold[12*LANES-1:8]};
-                else
-                    holding_one <= {residue, word_hold[12*LANES-1:8]};
+            part_ready <= word_end;
+            word_ready <= part_ready;
+            if (word_ready)
                 frame_toggle <= !frame_toggle;
-            end
         end
     end
+
+    // Each lane has registered enables of its own for the word register and for the two holding
+    // registers, because one enable for every lane misses 240 MHz on the eight calorimeter
+    // lanes. zero_due and one_due are word_ready with the toggle, a cycle ahead. They are
+    // cleared at once by the reset request, so a write is still stopped in the cycle the reset
+    // arrives, and their input is low whenever that reset is let go.
+    generate
+        for (lane = 0; lane < LANES; lane = lane + 1) begin : lane_hold
+            reg lane_end = 1'b0;
+            reg zero_due = 1'b0;
+            reg one_due = 1'b0;
+
+            (* keep *) always @(posedge src_clk)
+                lane_end <= !reset_source && end_due && !hold_soon;
+
+            (* keep *) always @(posedge src_clk or posedge reset_request)
+                if (reset_request) begin
+                    zero_due <= 1'b0;
+                    one_due <= 1'b0;
+                end else begin
+                    zero_due <= !reset_source && part_ready && (frame_toggle ^ word_ready);
+                    one_due <= !reset_source && part_ready && !(frame_toggle ^ word_ready);
+                end
+
+            always @(posedge src_clk) begin
+                if (lane_end)
+                    word_hold[12*lane +: 12] <= word[12*lane +: 12];
+                if (zero_due)
+                    holding_zero[12*lane +: 12] <= frame[12*lane +: 12];
+                if (one_due)
+                    holding_one[12*lane +: 12] <= frame[12*lane +: 12];
+            end
+        end
+    endgenerate
 
 endmodule
