@@ -35,3 +35,83 @@ We ran the same script again on commit `53806b2`, whose receive path is that of 
 Synthesis of the receive path gives 2,359 LUT4, 478 CCU2C, 3,514 flip-flops and 8 block RAMs. The calorimeter clock, 251 MHz at worst before, reaches 265 MHz or more with the word enable registered per lane. The harness places the receive path on an empty device, so these figures do not show the competition for the middle of the die that the whole image sees.
 
 Not run: grade 7, and the receive path inside the full image (see the full-image records).
+
+## Grade 7
+
+We timed the receive path at grade 7 with `GRADE=7 sh flow/ooc_receive/run.sh 1 2 3 4`, with the same targets as at grade 8: the harness core clock at 160 MHz and every source clock at 240 MHz. On commit `af6cbf6` the core clock missed on all four seeds and the calorimeter clock on two.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core (harness clock on the crossing-clock pin) | 160 MHz | 156.9 | 154.2 | 157.3 | 150.5 |
+| calo_clk | 240 MHz | 248.4 | 243.6 | 227.3 | 232.0 |
+| muon0_clk | 240 MHz | 304.0 | 294.6 | 291.7 | 290.7 |
+| muon1_clk | 240 MHz | 273.4 | 266.8 | 295.0 | 287.7 |
+| muon2_clk | 240 MHz | 282.2 | 272.6 | 277.2 | 297.4 |
+| muon3_clk | 240 MHz | 277.1 | 285.1 | 249.4 | 279.6 |
+| pileup_clk | 240 MHz | 289.2 | 288.0 | 259.7 | 257.0 |
+
+The core clock was held by the alignment memories. Their block RAMs had no output register, so the read data left the RAM 5.05 ns after the clock (4.85 ns on the low half) and took 1.3 ns to 1.6 ns more to reach the `ring_word` register:
+
+```
+clk-to-q  5.05  5.05 Source receive.source[4].memory.ring.0.0.DOB4
+routing   1.60  6.65 Net receive.source[4].memory.ring_read[22] (24,46) -> (26,57)
+```
+
+The calorimeter clock was held by two paths in the deserializer, each with three LUTs and about 3 ns of routing. They ran from `share_hold` through the XOR of the eight lane shares into `holding_one`, and from `hold_count` through the counter's next state into the word-end enable `lane_hold[6].lane_end`.
+
+### Fix
+
+- The ring of each alignment memory is now a PDPW16KD of 512 x 36 with `REGMODE = "OUTREG"`. The read is still taken at the end of tick phase 0, and the output register loads at the end of phase 1, where `ring_word` loaded before. The payload selection therefore starts from a register with 0.8 ns clock-to-out. The read port is enabled in phases 0 and 1 at the same address, so the output register gets the phase-0 read whether or not the clock enable also gates it. No write shares an edge with a read.
+- The deserializer keeps the word-end terms a cycle ahead (`hold_soon`, `end_due`), so each lane's load enable is one LUT from registers.
+- The CRC residue is split per residue bit into parities of at most four frame bits, held as kept nets, and at most four of those make a registered part. The parts are added in one LUT on the way into the holding register.
+- Each lane loads its holding registers on registered enables of its own (`zero_due`, `one_due`), taken a cycle ahead. They are cleared at once by the reset request, so a write is still stopped in the cycle a reset arrives.
+
+### After
+
+Commit `43f6afe` meets every clock on all four seeds at grade 7. The grade-7 run was made on the tree before its last edit, which only moved the declarations of `PARTS` ahead of their first use for Icarus. Synthesis of the deserializer gives the same cell counts before and after that edit.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core (harness clock on the crossing-clock pin) | 160 MHz | 170.4 | 167.4 | 167.0 | 177.1 |
+| calo_clk | 240 MHz | 304.5 | 297.5 | 314.4 | 287.0 |
+| muon0_clk | 240 MHz | 315.4 | 310.7 | 318.6 | 310.9 |
+| muon1_clk | 240 MHz | 276.5 | 265.1 | 257.7 | 281.1 |
+| muon2_clk | 240 MHz | 260.4 | 260.3 | 259.0 | 264.0 |
+| muon3_clk | 240 MHz | 277.6 | 278.1 | 280.8 | 284.2 |
+| pileup_clk | 240 MHz | 248.4 | 256.4 | 263.5 | 264.6 |
+
+The worst core path now runs from the capture checks of a link checker into the data input of a ring RAM, with three or four LUTs and 4.2 ns to 4.6 ns of routing (5.6 ns to 6.0 ns against 6.25 ns). On the calorimeter clock it runs from `word_hold` through two LUTs into `part_hold`, with 2.3 ns to 2.5 ns of routing. The muon and pile-up clocks are now limited either by the same part parities (muon2_clk, 259 MHz to 264 MHz) or by the route from an IDDRX1F to the first shift register, which has no logic and 3.0 ns to 3.4 ns of routing. Synthesis of the receive path gives 2,614 LUT4, 478 CCU2C, 3,282 flip-flops and 8 PDPW16KD, against 2,563 LUT4, 3,508 flip-flops and 8 DP16KD before.
+
+At grade 8 (`sh flow/ooc_receive/run.sh 1 2 3 4`), commit `43f6afe` meets every clock except the pile-up clock on seed 1. The first two columns are commit `af6cbf6`, run the same way on seeds 1 and 2.
+
+| Clock | Target | af6cbf6 seed 1 | af6cbf6 seed 2 | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|---|
+| core (harness clock on the crossing-clock pin) | 160 MHz | 179.2 | 182.9 | 205.4 | 194.6 | 196.4 | 203.5 |
+| calo_clk | 240 MHz | 282.6 | 277.6 | 328.1 | 321.5 | 308.9 | 298.6 |
+| muon0_clk | 240 MHz | 347.3 | 293.2 | 362.8 | 353.1 | 380.2 | 393.2 |
+| muon1_clk | 240 MHz | 330.2 | 337.5 | 321.5 | 325.4 | 300.8 | 312.6 |
+| muon2_clk | 240 MHz | 298.9 | 320.0 | 291.6 | 322.2 | 294.3 | 312.5 |
+| muon3_clk | 240 MHz | 323.5 | 338.2 | 312.8 | 322.2 | 310.1 | 317.5 |
+| pileup_clk | 240 MHz | 319.0 | 235.3 | 192.4 | 285.5 | 318.7 | 282.3 |
+
+The pile-up failure is a placement of the harness and not a logic path. The first shift register of pile-up lane 1 was placed 97 columns from its pin, and the route from the IDDRX1F has no LUT:
+
+```
+clk-to-q  0.50  0.50 Source pileup_lane_p[1]$tr_io$IOL.RXDATA0
+routing   4.70  5.20 Net lane_rise[21] (126,32) -> (29,45)
+```
+
+Commit `af6cbf6` fails the same way on seed 2 (3.75 ns from the pin at column 126 to column 51). The full image keeps the deserializers beside their pins, and the harness does not.
+
+### Checks and open points
+
+The outputs of the new deserializer were compared with those of commit `af6cbf6` by a yosys equivalence check (`equiv_make`, `equiv_simple -seq 6`, `equiv_induct -seq 6`) for 2, 3 and 8 lanes, with the asynchronous resets made synchronous by `async2sync`. Every holding-register bit, the toggle and the presence output were proven equal. The check failed, as it should, on copies with `hold_soon` left out of the word-end enable, with one frame bit dropped from a parity, and with the reset request taken off the holding enables. The new alignment memory ran beside the previous one on the project's PDPW16KD and DP16KD models for 600,000 ticks at each width (84, 24 and 12 bits), with random delays, payloads and resets, and no output differed. The same bench reported a difference on a copy that loads the output register in phase 2.
+
+The receive unit test, `make lint` at both grades and the top-level cases smoke, errors, phase_edges, window_drift, relock, core_reset and memories passed at grade 8. At grade 7, smoke, phase_edges and relock were run. The testbench reports a latency of 249,999 ps at nominal phase in these runs. Commit `af6cbf6` gives the same figure on the errors case, and both pass 13,617 checks there.
+
+Open points:
+
+- The pile-up clock fails at grade 8 on seed 1, as described above.
+- In the synthesis of the whole receive path, ABC builds 36 of the part registers (8 per muon source, 2 for the calorimeter and 2 for the pile-up) three LUTs deep, because it shares pairs of frame bits between parities. The kept nets hold the deserializer alone to two LUTs.
+- The reset request now also reaches the asynchronous clears of the 44 holding enables. nextpnr lists these as paths between clocks and does not time them, as for the reset synchronizer.
+- Not run: the grade-7 top-level cases other than smoke, phase_edges and relock, and the whole image at either grade.
