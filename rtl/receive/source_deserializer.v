@@ -101,8 +101,10 @@ module source_deserializer #(
     // The CRC run over a whole good frame, its own CRC included, ends at zero. Each residue bit
     // is a parity over about half the frame bits plus a constant. Its bits are taken four at a
     // time into kept nets and up to four of those into a part in part_hold, and the parts are
-    // added on the way into the holding register. The kept nets hold every stage to two gates,
-    // because the parities shared between residue bits otherwise map three or four deep.
+    // added on the way into the holding register. The split aims at two gates per stage, where
+    // the XOR of eight lane shares mapped three deep. The kept nets stop most sharing between
+    // residue bits, but ABC can still reuse a pair of frame bits across quads when other logic
+    // in the same netlist is deeper, which leaves some parts three deep.
     localparam FRAME_BITS = 12 * LANES;
 
     // verilator coverage_off
