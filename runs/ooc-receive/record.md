@@ -103,6 +103,8 @@ routing   4.70  5.20 Net lane_rise[21] (126,32) -> (29,45)
 
 Commit `af6cbf6` fails the same way on seed 2 (3.75 ns from the pin at column 126 to column 51). The full image keeps the deserializers beside their pins, and the harness does not.
 
+We tried the harness once with the deserializers confined by `flow/receive_regions.py` as in the whole image, at grade 7 on commit `43f6afe`. The source clocks then reached 291 MHz to 359 MHz, but the core clock fell to 148.9, 158.4, 148.9 and 156.3 MHz on seeds 1 to 4, because the link checkers follow the deserializers to the sides and their capture checks reach the ring RAMs through 4.9 ns to 5.4 ns of routing. We kept the harness as it was.
+
 ### Checks and open points
 
 The outputs of the new deserializer were compared with those of commit `af6cbf6` by a yosys equivalence check (`equiv_make`, `equiv_simple -seq 6`, `equiv_induct -seq 6`) for 2, 3 and 8 lanes, with the asynchronous resets made synchronous by `async2sync`. Every holding-register bit, the toggle and the presence output were proven equal. The check failed, as it should, on copies with `hold_soon` left out of the word-end enable, with one frame bit dropped from a parity, and with the reset request taken off the holding enables. The new alignment memory ran beside the previous one on the project's PDPW16KD and DP16KD models for 600,000 ticks at each width (84, 24 and 12 bits), with random delays, payloads and resets, and no output differed. The same bench reported a difference on a copy that loads the output register in phase 2.
