@@ -116,4 +116,4 @@ Open points:
 - The pile-up clock fails at grade 8 on seed 1, as described above.
 - In the synthesis of the whole receive path, ABC builds 36 of the part registers (8 per muon source, 2 for the calorimeter and 2 for the pile-up) three LUTs deep, because it shares pairs of frame bits between parities. The kept nets hold the deserializer alone to two LUTs.
 - The reset request now also reaches the asynchronous clears of the 44 holding enables. nextpnr lists these as paths between clocks and does not time them, as for the reset synchronizer.
-- Not run: the grade-7 top-level cases other than smoke, phase_edges and relock, and the whole image at either grade.
+- Not run: the grade-7 top-level cases other than smoke, phase_edges and relock, the netlist cases, the synthesis of the whole image at grade 7 and its place and route at either grade. `make synth` at grade 8 completes on commit `ffc99bf` with 41,748 LUT4 equivalents (36,550 LUT4 and 2,599 CCU2C), 43,078 flip-flops and 93 block RAMs.
