@@ -316,4 +316,4 @@ The plan was reviewed before design work started, by reading it against the requ
      - When the memory PLL loses lock with its clock still running, the SDRAM pins stop at once but the run enable falls two edges later. The derandomizer released a frame in cycle 18 of its write, before the last beats reached the pins in cycle 21, so a loss of lock in that window released a frame that the SDRAM never received whole, and the frame was lost.
      - serious
      - The derandomizer keeps a fetch pointer, which moves on in cycle 18 so the next write can start, and a read pointer, which frees the slot in cycle 24. The memory reset drops a release still on its way, and the fetch pointer falls back to the read pointer while the run enable is low, so the frame is written again. Writes alone still reach 5.17 million frames per second.
-     - Top-level case ``lock_drops_memory``, which lost frames 36, 52 and 68 at offsets 0, 1 and 2 with the release in cycle 18 and passes with it in cycle 24. A first fix that held every write until the release passed the case but cut writes alone to 4.11 million frames per second, and ``owed_overflow`` and ``eth_commit_wire`` then failed on the slower drain, so it was replaced. The memory unit testbench measures 5.17 million frames per second in writes alone with the two pointers.
+     - Top-level case ``lock_drops_memory``, which lost frames 36, 52 and 68 at offsets 0, 1 and 2 with the release in cycle 18 and passes with it in cycle 24. A first fix that held every write until the release passed the case but cut writes alone to 4.11 million frames per second, and ``owed_overflow`` and ``eth_commit_wire`` then failed on the slower drain, so it was replaced. The memory unit testbench measures 5.17 million frames per second in writes alone with the two pointers. With the fetch pointer left where it was while the run enable is low, ``lock_drops_memory`` fails on frame 4, which never arrives.
