@@ -146,7 +146,7 @@ The plan was reviewed before design work started, by reading it against the requ
      - The grade-7 decision path meets the core at the settings copy and the frame records as well, and nothing fixes which 80 MHz tick starts a crossing.
      - minor
      - Designed in the Grade-7 design (section Grade-7 decision path). The alignment memories stay on the core clock, and every transfer between the core and the 80 MHz path is a register held for a crossing and sampled at a fixed edge of the other clock. A toggle on the sample clock numbers the 80 MHz ticks at every lock, and the core reset waits for it.
-     - Not built (grade 7). Testbench assertion of every fixed-edge transfer at all three decision-clock offsets, and the routed-delay check of each bound.
+     - Built. The grade-7 testbench asserts every fixed-edge transfer at all three decision-clock offsets (``make tb-all-g7``). The routed-delay check of each bound (``scripts/crossing_check.py``) passes on three seeds of a grade-7 crossing harness and has not run on the whole grade-7 image, which has not been routed.
    * - R28
      - The crossing-clock phase recovery depends on the pad-to-flop delay against the PLL feedback, which nextpnr does not time.
      - minor
