@@ -9,7 +9,7 @@ out=build/memories/sim
 tests=tests/unit/memories
 memory_rtl="rtl/memory/memory_window.v rtl/memory/source_memories.v"
 receive_rtl="rtl/receive/*.v rtl/control/synchronizer.v"
-models=sim/primitives/IDDRX1F.v
+models="sim/primitives/IDDRX1F.v sim/primitives/PDPW16KD.v sim/primitives/DP16KD.v"
 seeds=${1:-2}
 mkdir -p "$out"
 rm -rf "$out"/*.log "$out"/fault_*
