@@ -6,7 +6,8 @@ COVERAGE_BIN := $(COVERAGE_DIR)/verilator/Vtb_l0du
 COVERAGE_CASES := smoke errors commit_midrun core_reset relock phase_edges window_drift memories \
                   rate_windows reload_freeze readout_burst readout_pause readout_resets clock_stop_burst \
                   settings_readback eth_commit_wire eth_commit_resets frames_empty_reset owed_overflow \
-                  owed_relock eth_phy_address
+                  owed_relock eth_phy_address pause_resets unlocked_accepts eth_apply_start eth_disable \
+                  lock_drops_core lock_drops_memory
 COVERAGE_UNITS := rates memory
 COVERAGE_JOBS ?= 4
 COVERAGE_TARGET ?= 90
