@@ -65,9 +65,9 @@ Every unit of the requirements' table is built at full size. One parameter, `GRA
 | SDRAM controller (32-bit SDR, CAS latency 3, 2^20-frame ring), throttle with its four causes | built, unit and top-level tested |
 | Packet FIFO, Ethernet MAC over RGMII, MDIO link-status poll, PAUSE decoding | built, unit and top-level tested |
 | Clock-loss monitor on the oscillator with the crossing PLL reset, PHY reset timer | built, unit and top-level tested |
-| Grade-7 image: 80 MHz decision clock, tick recovery, crossing registers | built from the same RTL, top-level tested on the RTL at each of the three decision-clock offsets |
+| Grade-7 image: 80 MHz decision clock, tick recovery, crossing registers | built from the same RTL, top-level tested on the RTL at each of the three decision-clock offsets, placed but not routed |
 
-Top-level testbench on the RTL (Verilator), CI run by `make test` in the working tree of commit `798a2f8` (not a clean clone):
+Top-level testbench on the RTL (Verilator), CI run by `bash .ci/run` in a clean clone of commit `bebb1c7`, whose RTL is that of the current commit:
 
 | Case | Decisions compared | Mismatches | Latency | Frames by Ethernet |
 |---|---|---|---|---|
@@ -92,11 +92,17 @@ Top-level testbench on the RTL (Verilator), CI run by `make test` in the working
 | owed_overflow (450 accepts while a memory reset holds the derandomizer: 128 full frames, 322 empty ones) | 6,420 | 0 | 246,666 ps | 482 of 482 matched |
 | owed_relock (crossing-clock stop with 172 accepts owed) | 4,131 | 0 | 246,666 ps | 396 of 396 matched |
 | eth_phy_address (PHY at address 9 while `ETH_CONTROL` names 12, then a commit to 9) | 9,120 | 0 | 246,666 ps | 96 of 96 matched, none sent before the commit |
+| pause_resets (a receive reset and a transmit reset each inside a PAUSE) | 13,120 | 0 | 246,666 ps | 320 of 320 matched, no packet inside either pause, the first after them 103 ns and 2,107 ns after their ends |
+| unlocked_accepts (400 accepts while the crossing PLL is unlocked, then the relock) | 6,915 | 0 | 246,666 ps | 176 of 176 matched, none for the unlocked accepts and no sequence number taken |
+| eth_apply_start (packets starting 6 to 210 ns after an apply of new Ethernet settings) | 19,520 | 0 | 246,666 ps | 480 of 480 matched, each packet with the old or the new settings whole |
+| eth_disable (`ETH_CONTROL.enable` cleared by a commit with frames waiting, then set again) | 11,692 | 0 | 246,666 ps | 272 of 272 matched, the packet on the wire ended and none started while disabled |
+| lock_drops_core (crossing PLL lock dropped 2 edges before to 2 after a derandomizer write step) | 2,355 | 0 | 246,666 ps | 80 of 80 matched, once each and in order |
+| lock_drops_memory (memory PLL lock dropped 2 edges before to 2 after a derandomizer release) | 11,000 | 0 | 246,666 ps | 57 matched, the other 23 only among those the SDRAM held whole when its clock enable fell |
 | smoke on the grade-7 image | 5,420 | 0 | 246,666 ps | not compared |
 | relock on the grade-7 image, decision clock at the 8.33 ns offset in 23,952 crossings | 4,798 | 0 | 249,999 ps before and after each relock | not compared |
 | netlist_smoke, on the synthesized netlist | 720 | 0 | 246,666 ps | not compared |
 
-The 1 ps below 250,000 ps is the rounding of the testbench's 120 MHz grid. Every case also checks the CRC of every word, its first-bit time within 500 ps and the register reads listed in the case. The readout cases decode every packet on the RGMII pins, check its frame check sequence, headers and gap, and compare each frame word by word with the model in stream order. The SDRAM model checks every command timing of the I/O timing budget and fails on a read of a location never written. A four-state Icarus run of `netlist_smoke` on the RTL shows no unknown level on any output after reset. Three planted faults (two in the control RTL, one in the constraints) are each caught. A check in CI runs `readout_burst` with the testbench PHY at an address that the case never names, and passes only if the case then fails with no packet sent. The CI run in the working tree of commit `798a2f8` passed 60 checks with none failed in 14 minutes 29 seconds, with seven place-and-route runs sharing the machine.
+The 1 ps below 250,000 ps is the rounding of the testbench's 120 MHz grid. Every case also checks the CRC of every word, its first-bit time within 500 ps and the register reads listed in the case. The readout cases decode every packet on the RGMII pins, check its frame check sequence, headers and gap, and compare each frame word by word with the model in stream order. The SDRAM model checks every command timing of the I/O timing budget and fails on a read of a location never written. A four-state Icarus run of `netlist_smoke` on the RTL shows no unknown level on any output after reset. Three planted faults (two in the control RTL, one in the constraints) are each caught. A check in CI runs `readout_burst` with the testbench PHY at an address that the case never names, and passes only if the case then fails with no packet sent. The CI run in a clean clone of commit `bebb1c7` passed 71 checks and failed one, the memories unit testbench, which lacked the block RAM models that the alignment memory had started to instantiate. Commit `28897d9` adds them, and the unit testbench then passed 142,512 checks with its 12 planted faults caught. That CI run took 21 minutes 22 seconds with five place-and-route runs sharing the machine.
 
 On the grade-7 image, `make tb-all-g7` passed all 31 of its runs on the RTL of commit `86fe804` (every case of the table, and `commit_midrun`, `core_reset` and `relock` once at each decision-clock offset), with the same latencies as grade 8 and the readout cases matching 160, 192, 96 and 16 frames. The grade-7 testbench checks every transfer between the core and the decision clock against its separation (`doc/grade7.rst`, Transfers to and from the core), and fails on a decision-clock edge off the 4.17 ns grid.
 
@@ -173,15 +179,15 @@ The run records in `runs/` go from the first placement that did not route (`full
 Each item gives its reason. Nothing here is waived.
 
 1. **The image with every unit misses the core clock.** Seed 3 of commit `bdb5c71`, with the readout paths of the previous image registered, routed after 12,309 s of router1 with every clock met except the core clock, at 72.80 MHz against 120 (slack -5.40 ns), and no hold violation (`runs/full-grade8-pipelined`). The memory clock reaches 134.52 MHz and the transmit clock 128.49 MHz, which missed on commit `eb17b48` (88.64 to 91.12 MHz core, 104.78 to 105.01 MHz transmit, `runs/full-grade8-all-units`). The worst core paths run from the frame builder's 32-bit overflow count through its compare with zero to the accept pulse logic across the die and back into the count, then from the crossing block's tick phase register into about 130 frame builder registers, and from the rate counters' `close_tick` into their clears. Commit `86fe804` replaces the overflow compare with a registered flag and takes the stale mark a tick early, but was not routed. Five other seeds of `bdb5c71` and `cfbfa8e` were placed and stopped before they finished routing, so the release criterion of two seeds out of four is not met. A router2 congestion map of one placement puts 58% of the overuse in the middle of the die and half of it on the nets of the condition array, the shadow-register settings, the channel matrix and the compound generators, with no readout unit above 2%. The image before the readout met every clock on all four seeds of commit `0de9351` (`runs/full-grade8-link-activity`).
-2. **The decision path does not meet 160 MHz out of context.** The crossbar, the compound generators and the channel matrix each meet 160 MHz alone on two seeds of commit `3462982` (189.6 to 215.7 MHz), and the whole decision path reaches 152.1 and 146.5 MHz on commit `8707f12`, with both worst paths leaving the field preparation (`runs/ooc-decision`). The readout units are timed in registered harnesses on their real pins instead, because nextpnr's `--out-of-context` mode refuses the I/O cells that the SDRAM and RGMII pins need. There the Ethernet transmit clock reaches 151.6 to 154.9 MHz against 167 on three seeds of commit `86fe804`, limited by the agreement compare of the transmit settings copy and by the packet FIFO's block RAM output into the byte multiplexer (`runs/ooc-readout`). Every other readout clock meets its target.
-3. **Grade 7 is built and tested on the RTL, and its timing is not closed.** No seed of the whole grade-7 image got through placement: the static placer did not finish its strict legalisation in 25 to 33 minutes on four seeds, and HeAP ran five iterations in 65 minutes with a legal wire length still five times the solved one (`runs/full-grade7-first`). Why was not found; the two-slice decision path alone legalises normally. That path routes at 93.54 and 98.15 MHz against its 107 MHz target, above its 80 MHz clock, limited by the route from the condition results into the one-tick channel matrix (`runs/ooc-decision-grade7`). The receive path was not timed at grade 7. Still open on grade 7: an offset of 10.42 ns between the 80 MHz and core clocks, possible if the PLL does not start its output dividers together, would break two transfers (R52), which the testbench sees only with `+pll_free_dividers`; the runt case that keeps LOCK high (R53) is not run; the check of every crossing net against its bound in the routed delays, the placement constraint that keeps the parity flops together and `make ooc GRADE=7` are not built; `make netlist-smoke` runs only the grade-8 netlist (the grade-7 netlist smoke ran once from a copy of its script, 720 decisions with 0 mismatches). Grade 7 hands the crossing record to the frame builder and the rate counters one crossing later than grade 8 (R57), which the frames and counts do not show. The testbench's `+pll_feedback_state` sets the same feedback state in every PLL instance.
+2. **The decision path does not meet 160 MHz out of context.** The crossbar, the compound generators and the channel matrix each meet 160 MHz alone on two seeds of commit `3462982` (189.6 to 215.7 MHz), and the whole decision path reaches 152.1 and 146.5 MHz on commit `8707f12`, with both worst paths leaving the field preparation (`runs/ooc-decision`). The readout units are timed in registered harnesses on their real pins, because nextpnr's `--out-of-context` mode refuses the I/O cells that the SDRAM and RGMII pins need. Every readout clock meets its target there, the Ethernet transmit clock at 179.6 to 187.7 MHz against 167 after commit `2b90a98` (`runs/ooc-readout`). That commit sends every byte one cycle later after a start and cuts the wait before a start from 9 to 8 cycles to keep the 12-byte gap, and the quasi-static settings copies now take 6 destination edges instead of 4. The receive harness at grade 8 missed the pile-up clock on seed 1 of the pipelined receive path (192.4 MHz against 240), because the placer put the first shift register of a lane 97 columns from its pin, and the receive path before the pipelining misses seed 2 the same way (235.3 MHz). The whole image keeps the deserializers in bands beside their pins, which the harness does not.
+3. **Grade 7 is built and tested on the RTL, and the image is not routed.** With the four-input selector cover of commit `44c09d6` the image gets through placement, 51,602 TRELLIS_COMB (61%) against 43,790 on grade 8, but router1 cleared only about 15,000 of its 253,000 arcs in the first 40 minutes on three seeds, so seeds 1 and 3 were stopped and no grade-7 timing figure exists (`runs/full-grade7-placed`). The placer's estimates, 56.5 to 59.6 MHz on the core clock and 57.6 to 60.9 MHz on the 80 MHz decision clock, lie below those of grade 8. The two-slice decision path alone routes at 93.54 and 98.15 MHz against its 107 MHz target (`runs/ooc-decision-grade7`). The receive path alone meets every grade-7 target on four seeds after the pipelining of commit `43f6afe` (core 167.0 to 177.1 MHz, calorimeter 287.0 MHz and up, `runs/ooc-receive`). The crossing check on routed delays (`scripts/crossing_check.py`, run last by `make pnr GRADE=7`) and the placement of the parity flops in neighbouring tiles are built, and both ran only on a small grade-7 harness: every row within its bound on three seeds. The check takes nextpnr's SDF as written, which gives a setup time of 0 on the data input, and does not add the skew of the sample clock, which is not on a global network and reaches its flops through 0.6 to 1.2 ns of fabric routing in the harness. Still open on grade 7: an offset of 10.42 ns between the 80 MHz and core clocks, possible if the PLL does not start its output dividers together, would break two transfers (R52), which the testbench sees only with `+pll_free_dividers`; the runt case that keeps LOCK high (R53) is not run; `make netlist-smoke` runs only the grade-8 netlist. Grade 7 hands the crossing record to the frame builder and the rate counters one crossing later than grade 8 (R57), which the frames and counts do not show. The testbench's `+pll_feedback_state` sets the same feedback state in every PLL instance.
 4. **The release is not complete.** No release place and route has been run with every unit. Line coverage is 99.4% of the grade-8 image's lines (commit `86fe804`), and the lines that only grade 7 elaborates are not measured.
-5. **Some review fixes have no test of their own:** a domain reset swept across a pointer release edge (R42), the transmit and receive resets during a PAUSE at the top level (R41), and accepts sent while the crossing PLL is unlocked (R32). The full load and readback of every injection memory (`memory_full`, about 3.5 million crossings) was not run. No case starts a packet within the 250 ns after an apply in which either the old or the new Ethernet settings may go out, and no case clears `ETH_CONTROL.enable` by a commit at the top level.
+5. **Some checks are weaker than they look.** The full load and readback of every injection memory (`memory_full`, about 3.5 million crossings) was not run. `lock_drops_core` accepts either a held or a taken pointer step at offset 0, and two planted faults went uncaught by it, a derandomizer write step and a commit outside the run enable, which the tick phase during a drop makes harmless. The Ethernet unit testbench also passes with a packet FIFO read latency of three cycles instead of two, which is still correct because each address is held for four cycles. In the receive path, 36 of the registered parts of the CRC residue still come out three LUTs deep in the whole-path synthesis, and the enable registers of the deserializer lanes take `reset_request` on their asynchronous clears, 44 more paths that nextpnr lists between clocks without timing them.
 6. **The model and the RTL differ in cases that the generator keeps out of the compared crossings.** In the crossing where an adopting bunch-counter reset is sampled, the RTL labels the decision and the frame record with the count before the reset and marks the decision invalid, and takes the injection address from that count, while the model uses `BCR_PRESET` and orbit 0. An accept sampled before a core reset but taken by the frame builder after it gives an empty frame in the RTL and a full one in the model. The RTL lets `COMMIT.pending` fall 10.5 to 12 crossings after a core reset ends and the model 11 crossings after its reload, one crossing earlier.
 7. **Short simulations shorten three waits.** The testbench builds with an SDRAM power-up wait of 2,400 cycles instead of 24,000, a PLL reset of 25 oscillator cycles instead of 25,000 and a PHY reset of 500 cycles instead of 250,000, through parameters of `l0du_top`. The netlist smoke test keeps the image values and so checks no frames. The full-length runs use the image's power-up wait, and the full-length relock also the image's PLL reset.
 8. **The PLL is assumed to stop its outputs without runt pulses** when it loses lock or is reset, because the registers of the frame builder and the derandomizer write side are kept outside every reset. This was not found in the material we had. The testbench drops a PLL's lock with its clock running only by forcing the model's LOCK.
 9. **The output word phase rests on an unchecked skew.** The decision output assumes that the divided output clock lags the core clock by no more than about 2 ns at a shared edge. nextpnr does not report clock insertion delays, so this is unproven.
-10. **The 36-bit block RAM read order differs between yosys and nextpnr.** The derandomizer reads its six blocks 36 bits wide, as the readout design requires, so frames read in the memory domain may come out with their bits reordered on hardware until the order is checked there.
+10. **The 36-bit block RAM read order differs between yosys and nextpnr.** The derandomizer reads its six blocks 36 bits wide, as the readout design requires, and the alignment memories read their eight PDPW16KD blocks the same way since commit `e4973f0`. Frames read in the memory domain and source payloads may therefore come out with their bits reordered on hardware until the order is checked there.
 11. **Data-sheet figures are partly second-hand.** The IDDRX1F rating of 500 Mb/s, the PLL lock time of 15 ms, and the SDRAM command timings in the input and output timing budget were read in notes and data sheets of similar parts, and are marked there as assumed.
 12. **The crossing-clock phase recovery window is not checked.** The routed delay from the crossing-clock pin to its sample flop is 0.81 ns in `runs/full-grade8-first-route`, but the window is stated against the insertion delay of the sample clock, which nextpnr does not report.
 13. **The decision path unit testbench runs outside CI** (`make unit-test-decision`), because Icarus takes about seven minutes to elaborate each of its three variants.
@@ -192,5 +198,5 @@ Each item gives its reason. Nothing here is waived.
 18. **The deserializer bands depend on the pin plan.** `flow/receive_regions.py` confines each source's deserializer to a band 16 columns deep beside its pins and fails if a source is not on a side bank.
 19. **Our own timing listing is checked only against nextpnr's worst path.** `scripts/timing_paths.py` reproduces nextpnr's worst slack of each routed run, but its other endpoints have not been compared with another timer.
 20. **A transmit reset in mid-packet ends the packet with an error symbol.** The pins reset asynchronously, so a packet cut by a transmit PLL unlock ends on TX_ER and is dropped by its frame check sequence. The testbench PHY accepts a TX_ER only inside the window of the reset and 1 µs after it. `eth_commit_wire` also depends on where its accept bursts fall: if the readout latency moves by more than about 150 ns, its first commit no longer lands in a packet and the case fails.
-21. **CI takes 15 to 24 minutes** with other runs on the machine. Synthesis followed by the netlist smoke test and the four-state Icarus run are the longest groups.
+21. **CI takes 15 to 24 minutes** with other runs on the machine (21 minutes 22 seconds for commit `bebb1c7` with five place-and-route runs beside it). Synthesis followed by the netlist smoke test and the four-state Icarus run are the longest groups.
 22. **Repeated code.** The port lists of the readout modules recur in their unit testbenches, in the out-of-context harnesses of `flow/ooc_readout` and in the stand-in tops of the testbench, the two Murphi models share their type and rule declarations, the unit testbenches of the memories and of the receive path share their source drivers, the DP16KD and PDPW16KD simulation models share about 70 lines, the model's field code and the independent oracle of its unit tests have the same shape by design, the condition-row and channel write ports of the shadow registers differ only in width, and the three PLL instances repeat the port list of the primitive with different tie-offs.
