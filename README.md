@@ -27,7 +27,7 @@ bash .ci/run
 |---|---|
 | `make lint` | Verilator lint of the whole RTL for both grades, width warnings included |
 | `make constraints-check` | every port has a pin, an I/O standard and a legal bank, every clock a frequency |
-| `make flow-test` | constraint checker on its planted faults, pin plan against the device database, report parsers, fault table |
+| `make flow-test` | constraint checker on its planted faults, pin plan against the device database, report parsers, fault table, grade-7 crossing check on handwritten routed excerpts |
 | `make model-test` | unit tests of the bit-exact model, with a mutation check |
 | `make prim-test` | primitive simulation models in Icarus and Verilator |
 | `make unit-test` | unit testbenches of the control, receive, output, memory window, rate counter, readout core, memory domain and Ethernet blocks, the clock-loss monitor, and the self-test of the SDRAM and PHY models |
@@ -44,6 +44,7 @@ bash .ci/run
 | `make full-length` | full-length readout runs, the full-length relock and the SDRAM watermark (outside CI) |
 | `make model` | Murphi models of the readout buffer protocol with rumur (outside CI) |
 | `make pnr SEED=n` | full place and route at grade 8 (`GRADE=7` for grade 7), report, failing core-clock paths, placement picture and bitstream |
+| `make crossing-check GRADE=7 SEED=n` | every transfer between the core and the decision clock of a routed grade-7 seed against its bound (also run last by `make pnr GRADE=7`) |
 | `make release` | place and route on four seeds side by side without `--timing-allow-fail`, with a summary |
 | `make ooc` | out-of-context timing of the decision, receive and readout units |
 
