@@ -105,7 +105,7 @@ Top-level testbench on the RTL (Verilator), CI run by `bash .ci/run` in a clean 
 
 The 1 ps below 250,000 ps is the rounding of the testbench's 120 MHz grid. Every case also checks the CRC of every word, its first-bit time within 500 ps and the register reads listed in the case. The readout cases decode every packet on the RGMII pins, check its frame check sequence, headers and gap, and compare each frame word by word with the model in stream order. The SDRAM model checks every command timing of the I/O timing budget and fails on a read of a location never written. A four-state Icarus run of `netlist_smoke` on the RTL shows no unknown level on any output after reset. Three planted faults (two in the control RTL, one in the constraints) are each caught. A check in CI runs `readout_burst` with the testbench PHY at an address that the case never names, and passes only if the case then fails with no packet sent. The CI run in a clean clone of commit `bebb1c7` passed 71 checks and failed one, the memories unit testbench, which lacked the block RAM models that the alignment memory had started to instantiate. Commit `28897d9` adds them, and the unit testbench then passed 142,512 checks with its 12 planted faults caught. That CI run took 21 minutes 22 seconds with five place-and-route runs sharing the machine.
 
-On the grade-7 image, `make tb-all-g7` passed all 31 of its runs on the RTL of commit `86fe804` (every case of the table, and `commit_midrun`, `core_reset` and `relock` once at each decision-clock offset), with the same latencies as grade 8 and the readout cases matching 160, 192, 96 and 16 frames. The grade-7 testbench checks every transfer between the core and the decision clock against its separation (`doc/grade7.rst`, Transfers to and from the core), and fails on a decision-clock edge off the 4.17 ns grid.
+On the grade-7 image, `make tb-all-g7` passed all 37 of its runs on commit `28897d9` (every case of the table, and `commit_midrun`, `core_reset` and `relock` once at each decision-clock offset), with the same latencies and frame counts as grade 8. The grade-7 testbench checks every transfer between the core and the decision clock against its separation (`doc/grade7.rst`, Transfers to and from the core), and fails on a decision-clock edge off the 4.17 ns grid.
 
 Line coverage (`make coverage`, outside CI) of the grade-8 image on commit `3e08bec`: 2,400 of 2,414 lines (99.4%) against the 90% of the requirements, from the 27 top-level cases of CI and the rate counter and memory domain unit testbenches. Only `memory_domain.v` (90.0%), `serializer_aligner.v`, `pause_receiver.v`, `register_bus.v`, `commit_controller.v`, `crossing_clock.v` and `shadow_registers.v` are below 100% (`doc/coverage.rst`).
 
