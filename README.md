@@ -169,9 +169,11 @@ Implementation at grade 8:
 | Whole image with every unit after the readout pipelining | seed 3 of commit `bdb5c71` routed after 12,309 s of router1: core clock 72.80 MHz against 120 (fails, slack -5.40 ns), memory clock 134.52 against 120, transmit clock 128.49 against 125, `rgmii_rxc` 196.7, source clocks 307.1 MHz and up against 240, bus clock 92.6, no hold violation, 44,031 TRELLIS_COMB (52%); five more seeds of `bdb5c71` and `cfbfa8e` placed and stopped unrouted | `runs/full-grade8-pipelined` |
 | Whole image before the readout, routed | every clock met with no hold violation on all four seeds of commit `0de9351`: core clock 123.24 to 132.12 MHz against 120 (slack +0.22 to +0.76 ns), source clocks 263.2 MHz and up against 240 | `runs/full-grade8-link-activity` |
 | Decision path out of context | crossbar 207.2 and 202.1 MHz, whole path 152.1 and 146.5 MHz against 160, commit `8707f12` | `runs/ooc-decision` |
-| Receive path out of context | core 172.2 to 185.8 MHz against 160, sources 265.3 MHz and up against 240, four seeds, commit `53806b2` | `runs/ooc-receive` |
+| Receive path out of context | grade 8: core 172.2 to 185.8 MHz against 160, sources 265.3 MHz and up against 240, four seeds, commit `53806b2`; grade 7 (`--speed 7`) after the alignment memory and deserializer pipelining: core 167.0 to 177.1 MHz against 160, calorimeter 287.0 to 314.4, other sources 248.4 MHz and up, four seeds, commit `43f6afe`, which at grade 8 misses the pile-up clock on seed 1 (192.4 MHz) on a harness placement | `runs/ooc-receive` |
 | Grade-7 decision path out of context, two slices at `--speed 7` | 93.54 and 98.15 MHz against 107 (clock 80 MHz), seeds 1 and 2, commit `86fe804`, worst path from a condition result across the die into the one-tick channel matrix | `runs/ooc-decision-grade7` |
-| Readout units out of context | memory domain 183.4 to 194.1 MHz, source memories 175.6 to 182.1 (commit `57835da`), rate counters 162.0 to 175.0 (commit `97b6078`) against 160; on commit `86fe804` the frame builder's core clock 164.7 to 172.8 against 160, and the Ethernet transmit clock 151.6 to 154.9 against 167, which misses; three seeds each | `runs/ooc-readout` |
+| Readout units out of context | memory domain 183.4 to 194.1 MHz, source memories 175.6 to 182.1 (commit `57835da`), rate counters 162.0 to 175.0 (commit `97b6078`) against 160; frame builder's core clock 164.7 to 172.8 against 160 (commit `86fe804`); Ethernet transmit clock 179.6 to 187.7 against 167, `rgmii_rxc` 202.4 to 222.6 against 167 and the Ethernet memory clock 218.3 to 259.3 against 160 (commit `2b90a98`); three seeds each | `runs/ooc-readout` |
+| Grade-7 crossing check on a harness with the real crossing clock block | every row within its bound on three seeds, the parity 0.90 to 1.05 ns against 1.5 ns, commit `ab454b2` | `doc/grade7.rst`, Crossing check |
+| Whole grade-7 image, placed | 51,602 TRELLIS_COMB (61%), 44,831 TRELLIS_FF (53%), 93 DP16KD on three seeds of commit `44c09d6` with the four-input selector cover; placer's estimate 56.5 to 59.6 MHz on the core clock and 57.6 to 60.9 MHz on the decision clock; not routed | `runs/full-grade7-placed` |
 
 The run records in `runs/` go from the first placement that did not route (`full-grade8-seed1`) through the first routed image at 87.6 MHz (`full-grade8-first-route`) to the image before the readout, which met every clock on all four seeds (`full-grade8-link-activity`). `full-grade8-memories` records seed 1 with the injection and spy memories added, and `full-grade8-all-units` the image with every unit.
 
