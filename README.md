@@ -118,7 +118,7 @@ Full-length runs (`make full-length`, outside CI) on commit `86fe804`, with the 
 | SDRAM watermark, memory domain alone from the same RTL files, with stand-ins for the derandomizer and packet FIFO | 1,069,148 frames | the SDRAM level alone raised the throttle once at its watermark and the testbench checked its rise at 1,047,552 and fall at 983,040 frames, three memory resets lost exactly the 368 frames in the ring, 209,123,155 checks with 0 failures, 8.3 minutes |
 | full_relock: one crossing-clock stop of 10 µs with the image's 1 ms PLL reset and the budget's 15 ms lock time in the PLL model | 818,000 crossings, 35 ms | the forwarded decision clock ran again 15.99 ms after the clock returned, decisions were compared as valid from 20 ms after the stop, 6,291 decisions with 0 mismatches at 249,999 ps, 19,978 checks with 0 failures, 23 minutes |
 
-The decision path unit testbench (`make unit-test-decision`, outside CI) passed 2,994 crossings in each of its three variants (three slices, two slices, 88 conditions with 35 channels) on commit `bfbf27b`. The Murphi models of the readout buffers (`make model`) found no error in 520,056 and 26,880 states, and each property was seen to fail on a planted fault (`doc/readout.rst`, Protocol check).
+The decision path unit testbench (`make unit-test-decision`, outside CI) passed 2,994 crossings in each of its three variants (three slices, two slices, 88 conditions with 35 channels) on commit `d774001`. The Murphi models of the readout buffers (`make model`) found no error in 520,056 and 26,880 states, and each property was seen to fail on a planted fault (`doc/readout.rst`, Protocol check).
 
 Synthesis of commit `11b264f`, `make synth` in CI: 41,654 LUT4 equivalents (36,448 LUT4 and 2,603 CCU2C), 43,499 flip-flops, 93 of 208 block RAMs and 3 of 4 PLLs. `make synth GRADE=7` of commit `28897d9`, with the same RTL, gives 49,603 LUT4 equivalents (44,247 LUT4 and 2,678 CCU2C), 45,026 flip-flops, 93 block RAMs and 3 PLLs; about 3,000 of its LUT4 equivalents come from the four-input selector cover. Per unit of the grade-8 image of commit `86fe804`, from `scripts/unit_resources.py`, beside the estimates of the requirements:
 
