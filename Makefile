@@ -96,7 +96,7 @@ pack: $(SYNTH_DIR)/$(TOP).json constraints-check
 
 # NETLIST SMOKE TEST
 netlist-smoke: $(SYNTH_DIR)/$(TOP).json
-	sh flow/netlist_smoke.sh $(SYNTH_DIR)
+	sh flow/netlist_smoke.sh $(SYNTH_DIR) $(GRADE)
 
 # PLACE AND ROUTE
 # router1 routes this image where router2 stalls on most seeds, and it meets the core clock.

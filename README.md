@@ -109,13 +109,13 @@ On the grade-7 image, `make tb-all-g7` passed all 37 of its runs on commit `2889
 
 Line coverage (`make coverage`, outside CI) of the grade-8 image on commit `3e08bec`: 2,400 of 2,414 lines (99.4%) against the 90% of the requirements, from the 27 top-level cases of CI and the rate counter and memory domain unit testbenches. Only `memory_domain.v` (90.0%), `serializer_aligner.v`, `pause_receiver.v`, `register_bus.v`, `commit_controller.v`, `crossing_clock.v` and `shadow_registers.v` are below 100% (`doc/coverage.rst`).
 
-Full-length runs (`make full-length`, outside CI) on commit `86fe804`, with the image's 200 µs SDRAM power-up wait:
+Full-length runs (`make full-length`, outside CI) on commit `28897d9`, with the image's 200 µs SDRAM power-up wait:
 
 | Run | Length | Result |
 |---|---|---|
-| full_rate: accepts at 1 MHz in bursts of 16 | 10 ms, 410,000 crossings | 10,112 frames in 632 packets of 16, every frame matched, none lost, wire use 558 Mb/s, 1,387,980 checks with 0 failures, 8.9 minutes |
-| full_pause: a PAUSE of 10,000 quanta (5.12 ms) ridden out in the SDRAM | 6.5 ms, 260,000 crossings | 6,368 frames in 398 full packets, every frame matched, none lost, wire use 1,000 Mb/s from the first to the last packet, 874,099 checks with 0 failures, 6.8 minutes |
-| SDRAM watermark, memory domain alone from the same RTL files, with stand-ins for the derandomizer and packet FIFO | 1,069,148 frames | the SDRAM level alone raised the throttle once at its watermark and the testbench checked its rise at 1,047,552 and fall at 983,040 frames, three memory resets lost exactly the 368 frames in the ring, 209,123,155 checks with 0 failures, 8.3 minutes |
+| full_rate: accepts at 1 MHz in bursts of 16 | 10 ms, 410,000 crossings | 10,112 frames in 632 packets of 16, every frame matched, none lost, wire use 558 Mb/s, 1,387,980 checks with 0 failures, 9.2 minutes |
+| full_pause: a PAUSE of 10,000 quanta (5.12 ms) ridden out in the SDRAM | 6.5 ms, 260,000 crossings | 6,368 frames in 398 full packets, every frame matched, none lost, wire use 1,000 Mb/s from the first to the last packet, 874,099 checks with 0 failures, 7.6 minutes |
+| SDRAM watermark, memory domain alone from the same RTL files, with stand-ins for the derandomizer and packet FIFO | 1,069,148 frames | the SDRAM level alone raised the throttle once at its watermark and the testbench checked its rise at 1,047,552 and fall at 983,040 frames, three memory resets lost exactly the 368 frames in the ring, 209,123,173 checks with 0 failures, 6.3 minutes |
 | full_relock: one crossing-clock stop of 10 µs with the image's 1 ms PLL reset and the budget's 15 ms lock time in the PLL model | 818,000 crossings, 35 ms | the forwarded decision clock ran again 15.99 ms after the clock returned, decisions were compared as valid from 20 ms after the stop, 6,291 decisions with 0 mismatches at 249,999 ps, 19,978 checks with 0 failures, 23 minutes |
 
 The decision path unit testbench (`make unit-test-decision`, outside CI) passed 2,994 crossings in each of its three variants (three slices, two slices, 88 conditions with 35 channels) on commit `d774001`. The Murphi models of the readout buffers (`make model`) found no error in 520,056 and 26,880 states, and each property was seen to fail on a planted fault (`doc/readout.rst`, Protocol check).
