@@ -174,7 +174,7 @@ Implementation at grade 8:
 | Grade-7 decision path out of context, two slices at `--speed 7` | 93.54 and 98.15 MHz against 107 (clock 80 MHz), seeds 1 and 2, commit `86fe804`, worst path from a condition result across the die into the one-tick channel matrix | `runs/ooc-decision-grade7` |
 | Readout units out of context | memory domain 183.4 to 194.1 MHz, source memories 175.6 to 182.1 (commit `57835da`), rate counters 162.0 to 175.0 (commit `97b6078`) against 160; frame builder's core clock 164.7 to 172.8 against 160 (commit `86fe804`); Ethernet transmit clock 179.6 to 187.7 against 167, `rgmii_rxc` 202.4 to 222.6 against 167 and the Ethernet memory clock 218.3 to 259.3 against 160 (commit `2b90a98`); three seeds each | `runs/ooc-readout` |
 | Grade-7 crossing check on a harness with the real crossing clock block | every row within its bound on three seeds, the parity 0.90 to 1.05 ns against 1.5 ns, commit `ab454b2` | `doc/grade7.rst`, Crossing check |
-| Whole grade-7 image, placed | 51,602 TRELLIS_COMB (61%), 44,831 TRELLIS_FF (53%), 93 DP16KD on three seeds of commit `44c09d6` with the four-input selector cover; placer's estimate 56.5 to 59.6 MHz on the core clock and 57.6 to 60.9 MHz on the decision clock; not routed | `runs/full-grade7-placed` |
+| Whole grade-7 image, placed | 51,602 TRELLIS_COMB (61%), 44,831 TRELLIS_FF (53%), 93 DP16KD on four seeds of commit `44c09d6` with the four-input selector cover; placer's estimate 56.5 to 59.6 MHz on the core clock and 57.6 to 60.9 MHz on the decision clock; not routed | `runs/full-grade7-placed` |
 
 The run records in `runs/` go from the first placement that did not route (`full-grade8-seed1`) through the first routed image at 87.6 MHz (`full-grade8-first-route`) to the image before the readout, which met every clock on all four seeds (`full-grade8-link-activity`). `full-grade8-memories` records seed 1 with the injection and spy memories added, and `full-grade8-all-units` the image with every unit.
 
