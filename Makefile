@@ -103,6 +103,7 @@ netlist-smoke: $(SYNTH_DIR)/$(TOP).json
 PLACER  ?= static
 ROUTER  ?= router1
 PNR_TAG ?=
+PNR_THREADS ?= 2
 PNR_EXTRA ?=
 # 1 keeps the block RAMs of the injection and spy memories on the side of their source's pins
 export SOURCE_MEMORY_BANDS ?= 0
@@ -116,7 +117,7 @@ pnr: $(SYNTH_DIR)/$(TOP).json constraints-check
 	rm -rf $(PNR_DIR)
 	mkdir -p $(PNR_DIR)
 	nextpnr-ecp5 --85k --package CABGA756 --speed $(GRADE) --json $< --lpf $(LPF) --seed $(SEED) \
-	    --placer $(PLACER) --router $(ROUTER) --threads 2 --pre-place flow/receive_regions.py $(PNR_ALLOW) \
+	    --placer $(PLACER) --router $(ROUTER) --threads $(PNR_THREADS) --pre-place flow/receive_regions.py $(PNR_ALLOW) \
 	    --textcfg $(PNR_DIR)/$(TOP).config --report $(PNR_DIR)/report.json \
 	    --write $(PNR_DIR)/routed.json --sdf $(PNR_DIR)/$(TOP).sdf -l $(PNR_DIR)/nextpnr.log $(PNR_EXTRA)
 	$(PYTHON) scripts/placement_png.py $(PNR_DIR)/routed.json $(PNR_DIR)/placement.png
