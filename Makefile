@@ -113,13 +113,25 @@ PNR_DIR = $(PNR_ROOT)/grade$(GRADE)_seed$(SEED)$(PNR_TAG)
 # A failing seed still writes its report and path listing, except in the release runs.
 PNR_ALLOW ?= --timing-allow-fail
 
+# Router settings as KEY=VALUE go into a copy of the netlist, where nextpnr reads them.
+PNR_SETTINGS ?=
+PNR_JSON = $(if $(strip $(PNR_SETTINGS)),$(PNR_DIR)/input.json,$(SYNTH_DIR)/$(TOP).json)
+
+# Every run saves its placement before routing. PNR_PLACEMENT routes from a saved one.
+PNR_PLACEMENT ?=
+PRE_PLACE = $(if $(PNR_PLACEMENT),flow/load_placement.py,flow/receive_regions.py)
+
 pnr: $(SYNTH_DIR)/$(TOP).json constraints-check
 	rm -rf $(PNR_DIR)
 	mkdir -p $(PNR_DIR)
-	nextpnr-ecp5 --85k --package CABGA756 --speed $(GRADE) --json $< --lpf $(LPF) --seed $(SEED) \
-	    --placer $(PLACER) --router $(ROUTER) --threads $(PNR_THREADS) --pre-place flow/receive_regions.py $(PNR_ALLOW) \
+	$(if $(strip $(PNR_SETTINGS)),$(PYTHON) scripts/pnr_settings.py $< $(PNR_JSON) $(PNR_SETTINGS))
+	PLACEMENT_DUMP=$(PNR_DIR)/placement.txt PLACEMENT_LOAD=$(PNR_PLACEMENT) \
+	nextpnr-ecp5 --85k --package CABGA756 --speed $(GRADE) --json $(PNR_JSON) --lpf $(LPF) --seed $(SEED) \
+	    --placer $(PLACER) --router $(ROUTER) --threads $(PNR_THREADS) $(PNR_ALLOW) \
+	    --pre-place $(PRE_PLACE) --pre-route flow/dump_placement.py \
 	    --textcfg $(PNR_DIR)/$(TOP).config --report $(PNR_DIR)/report.json \
 	    --write $(PNR_DIR)/routed.json --sdf $(PNR_DIR)/$(TOP).sdf -l $(PNR_DIR)/nextpnr.log $(PNR_EXTRA)
+	rm -f $(PNR_DIR)/input.json
 	$(PYTHON) scripts/placement_png.py $(PNR_DIR)/routed.json $(PNR_DIR)/placement.png
 	$(PYTHON) scripts/timing_paths.py $(PNR_DIR)/$(TOP).sdf $(PNR_DIR)/routed.json --clock clk_core \
 	    --period 8.333 > $(PNR_DIR)/core_paths.txt
