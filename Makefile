@@ -107,6 +107,8 @@ PNR_THREADS ?= 2
 PNR_EXTRA ?=
 # 1 keeps the block RAMs of the injection and spy memories on the side of their source's pins
 export SOURCE_MEMORY_BANDS ?= 0
+# 0 leaves the two crossing parity flops of grade 7 to the placer
+export PARITY_PLACEMENT ?= 1
 PNR_ROOT ?= $(BUILD)/pnr
 PNR_DIR = $(PNR_ROOT)/grade$(GRADE)_seed$(SEED)$(PNR_TAG)
 

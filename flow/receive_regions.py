@@ -46,7 +46,11 @@ try:
 except KeyError:
     grade7 = False
 
-if grade7:
+# PARITY_PLACEMENT=0 leaves the two flops to the placer, and the crossing check then judges
+# their routed delay.
+place_parity = os.environ.get("PARITY_PLACEMENT", "1") != "0"
+
+if grade7 and place_parity:
     for role, names in parity.items():
         if len(names) != 1:
             raise SystemExit("receive_regions: grade 7 needs one %s parity flop, found %s" % (role, names))
@@ -69,7 +73,7 @@ if grade7:
         ctx.bindBel(site, ctx.cells[parity[role][0]], STRENGTH_USER)
     print("receive_regions: crossing_parity %s in X%d and %s in X%d, Y%d"
           % (parity["launch"][0], x, parity["capture"][0], x + 1, y))
-elif any(parity.values()):
+elif not grade7 and any(parity.values()):
     raise SystemExit("receive_regions: parity flops without the decision clock: %s" % parity)
 
 
