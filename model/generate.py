@@ -53,6 +53,9 @@ DROP_OFFSETS = range(-3, 4)
 UNLOCKED_FROM = 8
 UNLOCKED_UNTIL = 240
 RELOCKED_AFTER = 480
+# A runt in steady running puts a flip on tick 1 on grade 7 and the crossing marker off
+# phase 0 on both grades. The core is back out of reset within about 12 crossings.
+RUNT_RESET = 16
 
 # Readout commands and the domain whose release an access may follow
 READOUT_EVENTS = {"pause": "PAUSE", "rx_frame": "RX_FRAME", "memory_reset": "MEMORY_RESET",
@@ -474,7 +477,7 @@ class Case:
             if k >= self.length:
                 raise CaseError("event at %d beyond the case length" % k)
             self.last_event = max(self.last_event, k)
-            if kind in ("commit", "core_reset", "clock_stop") and k < busy_until:
+            if kind in ("commit", "core_reset", "clock_stop", "runt") and k < busy_until:
                 raise CaseError("%s at %d overlaps the bus sequence running until %d"
                                 % (kind, k, busy_until))
 
@@ -514,7 +517,7 @@ class Case:
             elif kind == "lock_drop" and event.get("domain") == "memory":
                 self._memory_drop(k, event)
 
-            elif kind in ("core_reset", "clock_stop", "lock_drop"):
+            elif kind in ("core_reset", "clock_stop", "lock_drop", "runt"):
                 if kind == "lock_drop" and event.get("domain") != "core":
                     raise CaseError("lock drop at %d of domain %r, not memory or core" % (k, event.get("domain")))
                 # A decision leaves 7 crossings after its own, so the last ones before the
@@ -525,10 +528,19 @@ class Case:
                     if "access" in event:
                         self.op(k, "AFTER_RESET", "core", *event["access"])
                     ready = k + self.slot + self.reset_wait
+                elif kind == "runt":
+                    self.op(k, "RUNT", "now")
+                    self.stop[k:k + RUNT_RESET] = b"\x01" * len(self.stop[k:k + RUNT_RESET])
+                    ready = k + self.slot + self.reset_wait
                 else:
                     if kind == "clock_stop":
                         stopped = _number(event["crossings"])
                         self.op(k, "CLOCK_STOP", stopped)
+                        if event.get("runt_at_lock"):
+                            if stopped <= self.slot:
+                                raise CaseError("clock stop at %d: too short for a runt at the relock" % k)
+                            self.op(k + 1, "RUNT", "lock")
+                            self.chained.add(k + 1)
                     else:
                         stopped = _number(event["ns"]) * 1000 // CROSSING_PS + DROP_SEARCH + self.slot
                         self.op(k, "LOCK_DROP", "core", self._drop_offset(k, event), _number(event["ns"]))
@@ -550,6 +562,11 @@ class Case:
                         wait_at = self.sequence(k + 1, during)
                     if "empty_accepts" in event:
                         self._reset_accepts(k, event["empty_accepts"])
+                elif kind == "runt":
+                    if during:
+                        raise CaseError("runt at %d: no accesses during the reset it causes" % k)
+                    certain = (k, k)
+                    wait_at = k + self.slot
                 else:
                     # The unit takes up to 0.5 us to see the clock gone before it resets the core
                     certain = (k + COMMIT_SEEN, k + stopped)

@@ -52,6 +52,9 @@ module tb_bus_host (
 
   longint xing_stop_from;
   longint xing_stop_until;
+  reg runt_at_lock;             // runt in the crossing where the crossing PLL next locks
+  longint runt_at_ps;           // runt in the crossing starting at this time
+  integer runts_requested;
   reg [6*64-1:0] source_stop_from;
   reg [6*64-1:0] source_stop_until;
   longint last_release_ps;
@@ -256,6 +259,9 @@ module tb_bus_host (
       good = token_count == 3;
       if (good)
         parse_number(tokens[2], duration, good);
+    end else if (kind == "RUNT") begin
+      // k RUNT lock|now
+      good = token_count == 3 && (tokens[2] == "lock" || tokens[2] == "now");
     end else if (kind == "SOURCE_CLOCK_STOP") begin
       good = token_count == 4;
       if (good)
@@ -344,6 +350,9 @@ module tb_bus_host (
     if (kind == "CLOCK_STOP") begin
       xing_stop_from = start;
       xing_stop_until = start + duration * 1000;
+    end else if (kind == "RUNT" && tokens[2] == "now") begin
+      runt_at_ps = start;
+      runts_requested = runts_requested + 1;
     end else if (kind == "SOURCE_CLOCK_STOP") begin
       source_stop_from[64 * source +: 64] = start;
       source_stop_until[64 * source +: 64] = start + duration * 1000;
@@ -400,6 +409,13 @@ module tb_bus_host (
       pass();
     end else if (kind == "SOURCE_CLOCK_STOP") begin
       $display("[%0t] source %0d held low for %0d ns from crossing %0d", $time, source, duration, k);
+      pass();
+    end else if (kind == "RUNT") begin
+      if (tokens[2] == "lock") begin
+        runt_at_lock = 1;
+        runts_requested = runts_requested + 1;
+        $display("[%0t] runt armed for the next lock of the crossing PLL", $time);
+      end
       pass();
     end else if (kind == "PAUSE") begin
       $display("[%0t] PAUSE frame of %0d quanta queued at crossing %0d", $time, duration, k);
@@ -733,6 +749,9 @@ module tb_bus_host (
     in_transfer = 0;
     xing_stop_from = 0;
     xing_stop_until = 0;
+    runt_at_lock = 0;
+    runt_at_ps = -1;
+    runts_requested = 0;
     source_stop_from = 0;
     source_stop_until = 0;
     last_release_ps = 0;

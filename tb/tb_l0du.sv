@@ -255,6 +255,24 @@ module tb_l0du #(
   integer offsets_seen [0:2];
   longint offset_other;
 
+  // RUNTS
+  localparam longint RUNT_PS = 2000;
+  longint lock_rise_ps;         // last rise of the crossing PLL's LOCK
+  longint decision_edge_ps;     // last rising edge of the decision clock
+  reg runt_pending;
+  longint runt_from_ps;
+  integer runts_placed;
+  integer runts_misplaced;
+
+  initial begin
+    lock_rise_ps = -1;
+    decision_edge_ps = -1;
+    runt_pending = 0;
+    runt_from_ps = -1;
+    runts_placed = 0;
+    runts_misplaced = 0;
+  end
+
 `ifndef TB_NETLIST
 `ifndef TB_NO_PLL_FORCE
   generate
@@ -316,6 +334,38 @@ module tb_l0du #(
         if (dut.tick_phase == 2'd2)
           crossing_edge = $time;
 
+      // The first flip that the tick counter takes from an edge after a runt must have been
+      // captured on a tick-1 edge, and LOCK must stay high until then.
+      always @(posedge clk_decision) begin
+        if (runt_pending && decision_edge_ps > runt_from_ps &&
+            dut.crossing.decision_clock.decision_lock[1] === 1'b1 &&
+            dut.crossing.decision_clock.flip === 1'b1) begin : first_flip
+          longint phase;
+          phase = (decision_edge_ps - FIRST_CROSSING_PS) % CROSSING_PS;
+          runt_pending = 0;
+          $display("[%0t] first flip after the runt captured %0d ps after its crossing edge, on tick %0d", $time,
+                   phase, phase >= CROSSING_PS / 2);
+          if (phase >= CROSSING_PS / 2)
+            runts_misplaced = runts_misplaced + 1;
+          else
+            fail("runt did not put the next parity flip on tick 1");
+        end
+        decision_edge_ps = $time;
+      end
+
+      always @(posedge dut.pll_locked)
+        lock_rise_ps = $time;
+
+      always @(posedge tick_known)
+        if (runts_placed > 0)
+          $display("[%0t] decision tick known, %0d ps after the last runt", $time, $time - runt_from_ps);
+
+      always @(negedge dut.pll_locked)
+        if (runt_pending) begin
+          runt_pending = 0;
+          fail("crossing PLL lost lock between a runt and the next parity flip");
+        end
+
       always @(posedge clk_decision)
         if (tick === 1'b1 && tick_known === 1'b1 && crossing_edge >= 0) begin : offset
           longint o;
@@ -333,6 +383,19 @@ module tb_l0du #(
   endgenerate
 `endif
 `endif
+
+  task automatic report_runts();
+    if (host.runts_requested == 0)
+      return;
+    $display("crossing-clock runts      %0d asked for, %0d placed, %0d with the next flip on tick 1",
+             host.runts_requested, runts_placed, runts_misplaced);
+    if (runts_placed != host.runts_requested)
+      fail($sformatf("%0d of %0d runts not placed", host.runts_requested - runts_placed, host.runts_requested));
+    else if (runts_misplaced != runts_placed)
+      fail($sformatf("%0d runts without a flip on tick 1", runts_placed - runts_misplaced));
+    else
+      passed = passed + 1;
+  endtask
 
   task automatic report_crossings();
     integer i;
@@ -566,15 +629,56 @@ module tb_l0du #(
   // CROSSING CLOCK
   initial begin : crossing_clock
     longint m;
+    longint start;
+    bit runt_now;
     xing_clk_p = 0;
     for (m = 0; ; m = m + 1) begin
-      wait_until(crossing_time(m));
+      start = crossing_time(m);
+      wait_until(start);
       if (!(now_ps() >= host.xing_stop_from && now_ps() < host.xing_stop_until))
         xing_clk_p = 1;
-      wait_until(crossing_time(m) + CROSSING_PS / 2);
-      xing_clk_p = 0;
+      wait_until(start + RUNT_PS);
+      runt_now = xing_clk_p && (host.runt_at_ps == start || (host.runt_at_lock && lock_rise_ps == start));
+      if (runt_now) begin
+        host.runt_at_lock = 0;
+        runt(start);
+      end else begin
+        wait_until(start + CROSSING_PS / 2);
+        xing_clk_p = 0;
+      end
     end
   end
+
+  // The high pulse is cut to 2 ns, so the sample edge at 6.25 ns misses it, and a 2 ns pulse is
+  // added around a later sample edge. At offsets 0 and 4.17 ns the tick-0 edge has come by 5 ns,
+  // and the pulse at 14.58 ns gives a flip that the tick-1 edge takes. At 8.33 ns the pulse goes
+  // at 22.92 ns instead. The PLL model is kept from seeing the added rising edge.
+  task automatic runt(input longint start);
+    longint centre;
+    if (CROSSING_CHECKS == 0) begin
+      fail("runts need the grade-7 RTL top");
+      wait_until(start + CROSSING_PS / 2);
+      xing_clk_p = 0;
+      return;
+    end
+    xing_clk_p = 0;
+    wait_until(start + 5000);
+    centre = decision_edge_ps >= start ? 14583 : 22917;
+`ifndef TB_NETLIST
+`ifndef TB_NO_PLL_FORCE
+    dut.crossing.pll.blank_until = start + centre + RUNT_PS;
+`endif
+`endif
+    wait_until(start + centre - RUNT_PS / 2);
+    xing_clk_p = 1;
+    runt_pending = 1;
+    runt_from_ps = now_ps();
+    runts_placed = runts_placed + 1;
+    $display("[%0t] runt on the crossing clock: 2 ns high at %0d ps and at %0d ps, LOCK rose at %0d ps", $time,
+             start, start + centre - RUNT_PS / 2, lock_rise_ps);
+    wait_until(start + centre + RUNT_PS / 2);
+    xing_clk_p = 0;
+  endtask
 
   // OTHER CLOCKS
   initial begin : other_clocks
@@ -657,6 +761,7 @@ module tb_l0du #(
     $display("source frames fed late    %0d", late_frames);
     sdram.report();
     report_crossings();
+    report_runts();
     phy.finish_frames();
     phy.report();
 

@@ -162,6 +162,9 @@ module EHXPLLL (
     longint   pfd_period = 0;
     longint   start_unit [0:3];
     bit       rst_warned = 1'b0;
+    // CLKI rising edges before this time reach neither the phase nor the lock detector. The
+    // testbench sets it around a runt that the real loop is assumed to ride through with LOCK high.
+    longint   blank_until = 0;
 
     initial LOCK = 1'b0;
 
@@ -219,7 +222,7 @@ module EHXPLLL (
         end else if (timeout) begin
             if (locked)
                 drop();
-        end else if (CLKI === 1'b1 && (!have_ref || now != last_ref)) begin
+        end else if (CLKI === 1'b1 && now >= blank_until && (!have_ref || now != last_ref)) begin
             if (have_ref) begin
                 period = now - last_ref;
                 if (ref_period != 0 && (period > ref_period + ref_period / 64 ||
