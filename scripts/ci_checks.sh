@@ -37,12 +37,17 @@ testbench_group() {
     wait
 }
 
-# Grade 7 builds its own image and runs a short case and a relock at the 8.33 ns decision offset.
+# Grade 7 builds its own image and runs a short case, a relock at the 8.33 ns decision offset
+# and the runt case at 0 ns. The runt case needs the grade-7 RTL top.
+grade7_cases="runt_relock"
+
 grade7_group() {
     run testbench-build-g7 make tb-build GRADE=7
     run testbench-g7-smoke make tb-run GRADE=7 CASE=smoke &
     run testbench-g7-relock make tb-run GRADE=7 CASE=relock TB_LOG=relock_state1 \
         TB_PLUSARGS=+pll_feedback_state=1 &
+    run testbench-g7-runt make tb-run GRADE=7 CASE=runt_relock TB_LOG=runt_relock_state0 \
+        TB_PLUSARGS=+pll_feedback_state=0 &
     wait
 }
 
@@ -73,7 +78,7 @@ fault_group() {
 
 # CASE FILES
 # Every group reads the generated cases, so they are written once before the groups start.
-for case in $testbench_cases netlist_smoke; do
+for case in $testbench_cases $grade7_cases netlist_smoke; do
     run "case-$case" make tb-case CASE=$case
 done
 
