@@ -311,6 +311,19 @@ def ethernet_marker_one_crossing_late():
     replace_everywhere(original, lambda crossing, *args: original(crossing + 1, *args))
 
 
+# runts
+
+@mutant("test_generate_runt.py")
+def runt_operations_dropped():
+    original = generate.Case.op
+
+    def op(self, k, *fields):
+        if fields[0] == "RUNT":
+            return len(self.ops) - 1
+        return original(self, k, *fields)
+    generate.Case.op = op
+
+
 @mutant("test_readout.py")
 def frame_halves_swapped():
     original = model.frame_words
