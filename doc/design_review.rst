@@ -276,7 +276,7 @@ The plan was reviewed before design work started, by reading it against the requ
      - A runt on the crossing clock that leaves LOCK high can misplace the first parity flip, so every later flip falls on the counter's tick 1, ``decision_tick_known`` never sets and the core stays in reset.
      - serious
      - While ``decision_tick_known`` is clear the tick counter takes its phase again from every flip.
-     - Not built (grade-7 case with a runt that keeps LOCK).
+     - Grade-7 case ``runt_relock``, passing at feedback divider states 0, 1 and 2 (``make tb-all-g7``, state 0 in CI). Its runt in the crossing where the PLL locks again after a clock stop puts the first flip on tick 1 with LOCK high, and with the counter phased only from the first flip the same case fails with the core held in reset at all three states. The runt is put on the pin only, and the PLL model is kept from seeing it, so whether a real PLL keeps LOCK through a runt is not known.
    * - R54
      - The relock case reaches all three 80 MHz offsets in its three locks only 22 % of the time, and the commit and core-reset cases lock once, so the offset coverage claimed was not reachable.
      - minor

@@ -346,6 +346,29 @@ Take a ``CONTROL.core_reset`` whose request reaches the core in tick phase 1 of 
 4. The first frame captured after the release is written at T(k + 1) and enters the path at T(k + 1) + o, with the path out of reset for a whole tick. The valid bit and the reload at the first orbit boundary follow the core's rules unchanged.
 5. If the reset falls inside the settle window of a commit, the core hands the acknowledge over at once (design review row R35). The decision reset has cleared the stages' load flags, and the reload after the reset loads every stage again, as on grade 8. The reload does not freeze the shadow on either grade (known issue 7 of the README).
 
+Runt at a relock
+~~~~~~~~~~~~~~~~
+
+The tick counter takes its phase from the first flip after the lock synchronizer on the decision clock has risen. After a lock at the crossing edge T(m) the sample clock starts at T(m) + 6.25 ns, and the first flip normally comes from the samples of crossing m at T(m) + 22.92 ns, before the tick-0 edge of crossing m + 1. A flip is made at the second sample edge after the first sample that sees the crossing clock high. A runt therefore moves the first flip only if the sample at T(m) + 6.25 ns misses the high pulse of crossing m and a later sample of the same crossing sees the clock high. One added pulse alone is followed by the normal first flip, and one shortened pulse alone only removes a flip.
+
+The testbench cuts the high pulse of crossing m to 2 ns and adds a 2 ns pulse around one later sample edge. The table gives the edge that takes the moved flip.
+
+===================  ================  ============  ============  ============
+Added pulse around   Moved flip        o = 0         o = 4.17 ns   o = 8.33 ns
+===================  ================  ============  ============  ============
+T(m) + 14.58 ns      T(m + 1) + 6.25   tick 1        tick 1        tick 0
+T(m) + 22.92 ns      T(m + 1) + 14.58  tick 0        tick 1        tick 1
+===================  ================  ============  ============  ============
+
+The testbench takes the pulse at 14.58 ns when a decision-clock edge has come by T(m) + 5 ns (o = 0 or 4.17 ns) and the pulse at 22.92 ns otherwise, so the moved flip falls on a tick-1 edge at every offset. The counter then calls the true tick-1 edges tick 0, and the next flip falls on its tick 1. A counter that takes its phase only from the first flip never moves again, every later flip falls on its tick 1 and the core stays in reset (design review row R53). With the counter phased again from every flip while ``decision_tick_known`` is clear, the next flip corrects it, four more flips agree and the flag sets one crossing later than after an undisturbed lock. At o = 8.33 ns it sets two crossings later, because the pulse at 22.92 ns also removes the normal flip of crossing m + 1.
+
+The specification does not say what a runt does to the decisions, so we take these rules for the model.
+
+- A runt in the crossing of a relock changes nothing that is compared. The core is in reset from the clock stop until the flag sets, one or two crossings later than without the runt, which the generator's relock wait of 2,000 crossings covers. Decisions are compared again from the same crossing as after the stop alone and at the same latency.
+- A runt in steady running is a core reset that nobody commanded. Its flip on tick 1 clears ``decision_tick_known``, and its crossing marker falls off tick phase 0, which resets the core on grade 8 as well. The flag sets again 5.5 to 6.8 crossings after the runt's crossing edge, and with the synchronizer, the 16 ticks of settling and the wait for tick phase 2 the core leaves reset within 14 crossings. The generator treats the runt like a ``CORE_RESET`` in its crossing: nothing is compared from 9 crossings before it until a new bring-up, which starts 412 crossings after it, and the model holds its core in reset for the 16 crossings from the runt.
+
+In both cases the testbench keeps the added rising edge from the PLL model, which would otherwise drop LOCK on the short period. A real PLL is assumed to keep LOCK through a runt, and this is not confirmed.
+
 Budget against grade-7 delays
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -459,6 +482,31 @@ The PLL model takes ``+pll_feedback_state=N``, which fixes the feedback divider 
 
 ``make tb-all-g7`` runs all of these except the smoke case at fixed states, 24 runs, and none failed. Every run also passed the six crossing checks and the first-bit time of every word within 500 ps. The latency figures are those of grade 8 for the same cases, 246,666 ps being a calorimeter 3,333 ps late. ``make synth GRADE=7`` gives 46,267 LUT4 equivalents (40,925 LUT4 and 2,671 CCU2C), 44,228 flip-flops, 93 of 208 block RAMs and 3 PLLs, against 41,526, 42,701, 93 and 3 for grade 8 from the same RTL.
 
+``runt_relock`` stops the crossing clock for 40 crossings, puts a runt in the crossing where the crossing PLL locks again (section Runt at a relock) and a second runt 13,000 crossings into the comparison, in steady running. Each run compared 9,798 decisions with no mismatch at 249,999 ps, and after both runts the next flip fell on a tick-1 edge with LOCK high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - ``runt_relock``
+     - Offset after the relock
+     - Added pulse, moved flip taken at
+     - ``decision_tick_known`` set after the lock, after the crossing edge of the steady runt
+   * - State 0
+     - 0
+     - 14.58 ns, T(m + 1) + 12.5 ns
+     - 162.5 ns, 137.5 ns
+   * - State 1
+     - 8.33 ns
+     - 22.92 ns, T(m + 1) + 20.83 ns
+     - 195.8 ns, 170.8 ns
+   * - State 2, and drawn
+     - 4.17 ns
+     - 14.58 ns, T(m + 1) + 16.67 ns
+     - 166.7 ns, 141.7 ns
+
+We built the grade-7 testbench on a copy of ``crossing_clock`` whose counter takes its phase only from the first flip, and ran the case at each state. All three runs failed. ``decision_tick_known`` never set after the relock, the ``WAITCORE`` poll after the stop was still open at the end of the stimulus with ``STATUS`` 0041, 8,307 words from crossing 14,864 on came as zero words with a CRC error, and the second runt was never placed, because the bus sequence waited at the poll. The testbench's own runt checks were seen to fail on a copy of the testbench. With the added pulse always at 22.92 ns at state 0, the first flip was captured on the tick-0 edge and the flip check failed. With the PLL model seeing the steady runt's rising edge, LOCK fell at the runt and the lock check failed, while every decision still matched, because the bring-up after the runt covers a relock as well.
+
 The smoke case on the synthesized grade-7 netlist compared 720 decisions with no mismatch at 246,666 ps, with the crossing checks off because the netlist has none of their registers. A four-state Icarus run of ``netlist_smoke`` on the grade-7 RTL compared 720 decisions with no mismatch, no unknown level on any output and no crossing failure, at o = 8.33 ns. The decision path unit testbench passed 2,994 crossings on the two-slice variant with the own-clock loads (``make unit-test-decision``).
 
 Each crossing check of the testbench was seen to fail on a copy of the RTL with a capture moved. With the apply samplers taking the flags at the tick-0 edge, the record register loading at the end of tick phase 0 and the sample clock 0.52 ns late (``CLKOS2_FPHASE`` 2), the smoke case failed the apply-flag check at o = 0 (0 ps after the capture edge) and at o = 8.33 ns (8.33 ns before it), the parity check at o = 0 (1.56 ns before the capture) and the record check at o = 8.33 ns (0 ps after the capture), while the payload, reset and lane checks passed. At o = 0 it also gave 62 decision mismatches, because the settings then reached the path one crossing late. The record check fails without any mismatch, because the simulator orders coinciding edges the same way every time. With the decision clock 0.26 ns late (``CLKOS3_FPHASE`` 1) the offset check failed at o = 0.
@@ -529,7 +577,6 @@ Not built or run
 - A check of hold, and of the skew between the sample clock on fabric routing and the decision clock on a global network, from the routed delays.
 - Closure of the two-slice decision path alone. It is timed with ``make -C flow/ooc GRADE=7``, and on commit ``86fe804`` it routed at 93.54 and 98.15 MHz on two seeds against its 107 MHz target, limited by the route from a condition result into the one-tick channel matrix (run record ``ooc-decision-grade7``). The receive path alone meets its grade-7 targets on four seeds after the pipelining of its alignment memories and deserializers (run record ``ooc-receive``).
 - Routing of the whole grade-7 image. On commit ``cfbfa8e`` no seed got through placement (run record ``full-grade7-first``). With the four-input selector cover, three seeds of commit ``44c09d6`` were placed, at 51,602 TRELLIS_COMB (61%), but router1, starting from about 262,000 arcs, had cleared about 24,000 after 40 minutes and 31,000 after 2.9 hours, so no whole-image timing figure exists for grade 7 (run record ``full-grade7-placed``).
-- A case with a runt on the crossing clock that keeps LOCK high (design review row R53).
 - A case for output dividers that start independently (row R52). The PLL model's ``+pll_free_dividers`` moves every output of every PLL, so the smoke case fails with it for reasons of grade 8 as well. On seeds 2 and 4 of four it put the tick-0 edge off the 4.17 ns grid, which the offset check reported, and on seed 2 the parity flip fell on an 80 MHz edge, which the parity check reported.
 
-The divider-start assumption and the skew between PLL outputs are unconfirmed.
+The divider-start assumption, the skew between PLL outputs and a PLL that keeps LOCK through a runt on the crossing clock (design review row R53) are unconfirmed.

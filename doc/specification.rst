@@ -912,6 +912,7 @@ Crossing k of a case is local crossing K0 + k, where K0 is 16 crossings after th
    - ``k WAITLOCK mmmm`` poll ``STATUS`` until bits 1:0 are set, bit 6 is clear and bits 13:8 cover the mask
    - ``k CORE_RESET`` write 0001 to ``CONTROL``
    - ``k CLOCK_STOP NS`` hold the crossing clock low for NS nanoseconds, restarting on the crossing grid
+   - ``k RUNT now`` and ``k RUNT lock`` put a runt on the crossing clock in crossing k, or in the crossing whose edge next raises the LOCK of the crossing PLL, while the PLL model keeps LOCK high (see the grade-7 design, section Runt at a relock). The case fails if the runt is never placed, if LOCK falls before the next parity flip, or if that flip is not taken on tick 1. Runts need the grade-7 RTL top
    - ``k SOURCE_CLOCK_STOP s NS`` hold source s's clock and lanes low for NS nanoseconds
    - ``k MEMORY_RESET NS`` and ``k TRANSMIT_RESET NS`` hold the LOCK output of the memory or Ethernet transmit PLL low for NS nanoseconds
    - ``k RECEIVE_CLOCK_STOP NS`` stop ``rgmii_rxc`` for NS nanoseconds

@@ -54,7 +54,7 @@ UNLOCKED_FROM = 8
 UNLOCKED_UNTIL = 240
 RELOCKED_AFTER = 480
 # A runt in steady running puts a flip on tick 1 on grade 7 and the crossing marker off
-# phase 0 on both grades. The core is back out of reset within about 12 crossings.
+# phase 0 on both grades. The core is back out of reset within 14 crossings.
 RUNT_RESET = 16
 
 # Readout commands and the domain whose release an access may follow

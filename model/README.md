@@ -71,7 +71,8 @@ The settings dict uses the register names in lower case: `bcr_preset`, `label_of
 | `core_reset` | `bcr_at`, `during`, `then`, `empty_accepts`, `clear_counters` | `CORE_RESET` at k, then a new bring-up |
 | `memory_reset`, `transmit_reset`, `bus_reset`, `receive_stop`, `source_stop` | `ns`, `access`, `source`; `accepts` for a memory reset | the domain reset of the same name, held for `ns` |
 | `pause`, `rx_frame` | `quanta` and `unicast`, `ether_type` | a frame from the PHY model, a PAUSE to `ETH_SOURCE_MAC` with `unicast` |
-| `clock_stop` | `crossings`, `bcr_at`, `during` | crossing clock stopped for that many crossings, then a new bring-up |
+| `clock_stop` | `crossings`, `bcr_at`, `during`, `runt_at_lock` | crossing clock stopped for that many crossings, then a new bring-up; with `runt_at_lock` a runt in the crossing where the PLL locks again, which changes nothing compared |
+| `runt` | `bcr_at`, `clear_counters` | runt on the crossing clock at k (grade 7 only), taken as a core reset and followed by a new bring-up |
 | `sequence` | `steps` | bus steps from k in order (below) |
 
 An event with `bunch` moves to the first crossing from its `at` or `after` whose bunch count is that value. The steps of a `sequence` each start where the one before ended. A write takes one `bus_slot`, and a read or an access to a core register (0x2000 and up) takes 24 crossings. `expect` is `ok` or `error` and must agree with the model, and a read without it takes the model's outcome.
