@@ -482,7 +482,7 @@ The PLL model takes ``+pll_feedback_state=N``, which fixes the feedback divider 
 
 ``make tb-all-g7`` runs all of these except the smoke case at fixed states, 24 runs, and none failed. Every run also passed the six crossing checks and the first-bit time of every word within 500 ps. The latency figures are those of grade 8 for the same cases, 246,666 ps being a calorimeter 3,333 ps late. ``make synth GRADE=7`` gives 46,267 LUT4 equivalents (40,925 LUT4 and 2,671 CCU2C), 44,228 flip-flops, 93 of 208 block RAMs and 3 PLLs, against 41,526, 42,701, 93 and 3 for grade 8 from the same RTL.
 
-``runt_relock`` stops the crossing clock for 40 crossings, puts a runt in the crossing where the crossing PLL locks again (section Runt at a relock) and a second runt 13,000 crossings into the comparison, in steady running. Each run compared 9,798 decisions with no mismatch at 249,999 ps, and after both runts the next flip fell on a tick-1 edge with LOCK high.
+``runt_relock`` stops the crossing clock for 40 crossings, puts a runt in the crossing where the crossing PLL locks again (section Runt at a relock) and a second runt 13,000 crossings into the comparison, in steady running. At each state and with the state drawn it compared 9,798 decisions with no mismatch at 249,999 ps, and after both runts the next flip fell on a tick-1 edge with LOCK high. ``make tb-all-g7`` runs it once with the state drawn and once per state, and with it the whole set, 41 runs, passed in 17 minutes.
 
 .. list-table::
    :header-rows: 1
