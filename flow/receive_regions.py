@@ -58,21 +58,20 @@ if grade7 and place_parity:
     if anchor is None:
         raise SystemExit("receive_regions: %s has no pin" % CROSSING_PIN)
 
-    # Pair of logic tiles nearest to the crossing clock pin. Both flops are bound to their sites
-    # before placement, because with a region of two tiles the legaliser of either placer could
-    # find the tiles taken by other cells and did not finish on most seeds of the whole image.
-    flop_sites = {}
+    # Pair of logic tiles nearest to the crossing clock pin. Binding the two flops to fixed
+    # sites instead made the refinement placer fail an assertion on one seed.
+    tiles = set()
     for bel in ctx.getBels():
         if ctx.getBelType(bel) == "TRELLIS_FF":
             location = ctx.getBelLocation(bel)
-            flop_sites.setdefault((location.x, location.y), []).append((location.z, bel))
-    pairs = [(x, y) for x, y in flop_sites if (x + 1, y) in flop_sites]
+            tiles.add((location.x, location.y))
+    pairs = [(x, y) for x, y in tiles if (x + 1, y) in tiles]
     x, y = min(pairs, key=lambda xy: (abs(xy[0] - anchor[0]) + abs(xy[1] - anchor[1]), xy))
-    for role, column in (("launch", x), ("capture", x + 1)):
-        site = min(flop_sites[(column, y)])[1]
-        ctx.bindBel(site, ctx.cells[parity[role][0]], STRENGTH_USER)
-    print("receive_regions: crossing_parity %s in X%d and %s in X%d, Y%d"
-          % (parity["launch"][0], x, parity["capture"][0], x + 1, y))
+    ctx.createRectangularRegion("crossing_parity", x, y, x + 1, y)
+    for names in parity.values():
+        ctx.constrainCellToRegion(names[0], "crossing_parity")
+    print("receive_regions: crossing_parity %s and %s in X%d..%d Y%d"
+          % (parity["launch"][0], parity["capture"][0], x, x + 1, y))
 elif not grade7 and any(parity.values()):
     raise SystemExit("receive_regions: parity flops without the decision clock: %s" % parity)
 
