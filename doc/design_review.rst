@@ -71,7 +71,7 @@ The plan was reviewed before design work started, by reading it against the requ
      - The injection and spy memories hold more words than a 16-bit address reaches.
      - minor
      - Indirect window with an address register.
-     - Memory unit testbench. Model unit test. Top-level case ``memories`` (loads, readback, injection on two sources, a spy capture and every refusal). Case ``memory_full`` loads and reads back every word of every injection memory outside CI.
+     - Memory unit testbench. Model unit test. Top-level case ``memories`` (loads, readback, injection on two sources, a spy capture and every refusal). Case ``memory_full`` loads and reads back every word of every injection memory outside CI. On the RTL of commit ``363b656`` it ran 3,544,592 crossings with 196,655 bus operations and no bus error, and compared 3,540,528 decisions, all at 249,999 ps, in 70 minutes of Verilator.
    * - R13
      - Which frames share a packet after the timeout depends on clock phase.
      - minor
