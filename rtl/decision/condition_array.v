@@ -4,7 +4,8 @@ module condition_array #(
     parameter FIELDS     = 40,
     parameter SLICES     = 3,
     parameter SLICE_EDGE = 6,            // edge that loads the top slice on the bus
-    parameter COPIES     = 4             // slice bus copies, each feeding a block of conditions
+    parameter COPIES     = 4,            // slice bus copies, each feeding a block of conditions
+    parameter SELECT_SHARE = 1           // bus bits per select copy in each condition
 ) (
     input  wire                     clk,
     input  wire                     reset,
@@ -106,7 +107,8 @@ module condition_array #(
                 .SLICES        (SLICES),
                 .WIDTH         (WIDTH),
                 .BUS           (BUS),
-                .SLICE_EDGE    (SLICE_EDGE)
+                .SLICE_EDGE    (SLICE_EDGE),
+                .SELECT_SHARE  (SELECT_SHARE)
             ) unit (
                 .clk           (clk),
                 .reset         (reset),

@@ -4,7 +4,8 @@ module condition_unit #(
     parameter SLICES     = 3,
     parameter WIDTH      = 6,
     parameter BUS        = 6,
-    parameter SLICE_EDGE = 6             // edge that loads the top slice on the bus
+    parameter SLICE_EDGE = 6,            // edge that loads the top slice on the bus
+    parameter SELECT_SHARE = 1           // bus bits that share one copy of the select
 ) (
     input  wire                  clk,
     input  wire                  reset,
@@ -65,19 +66,24 @@ module condition_unit #(
         end
 
     // FIELD SELECTION
-    // Each bus bit has its own copy of the select to keep the fanout local.
+    // Each group of SELECT_SHARE bus bits has its own copy of the select to keep the fanout local.
+    localparam SELECT_COPIES = (BUS + SELECT_SHARE - 1) / SELECT_SHARE;
+
     reg [BUS-1:0] selected;
 
     generate
-        for (b = 0; b < BUS; b = b + 1) begin : bit_select
-            reg  [5:0]  select_copy;
-            wire [63:0] column;
+        for (b = 0; b < SELECT_COPIES; b = b + 1) begin : select_copies
+            reg [5:0] copy;
 
             (* keep *) always @(posedge clk)
                 if (reset_local)
-                    select_copy <= 6'd0;
+                    copy <= 6'd0;
                 else if (load_select)
-                    select_copy <= select;
+                    copy <= select;
+        end
+
+        for (b = 0; b < BUS; b = b + 1) begin : bit_select
+            wire [63:0] column;
 
             for (p = 0; p < 64; p = p + 1) begin : gather
                 if (p < FIELDS) begin : field
@@ -88,7 +94,7 @@ module condition_unit #(
             end
 
             always @(posedge clk)
-                selected[b] <= column[select_copy];
+                selected[b] <= column[select_copies[b / SELECT_SHARE].copy];
         end
     endgenerate
 

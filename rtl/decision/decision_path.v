@@ -221,7 +221,8 @@ module decision_path #(
         .FIELDS          (40),
         .SLICES          (SLICES),
         .SLICE_EDGE      (SLICE_EDGE),
-        .COPIES          (8)
+        .COPIES          ((SLICES >= 3) ? 8 : 4),
+        .SELECT_SHARE    ((SLICES >= 3) ? 1 : 3)
     ) conditions (
         .clk             (clk),
         .reset           (reset),
