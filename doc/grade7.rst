@@ -252,6 +252,11 @@ Results held for the crossing (``OUTPUT_EDGE``)  15       10
 
 Both images fill their five crossings with stages and have no spare tick. The grade-7 output cannot move to edge 11, since the core would then capture it 4.17 ns - o after it changes, which is no time at all for the two larger offsets, and its input cannot be taken at edge 0. A stage that misses its clock must be split by moving logic between stages, not by adding a tick.
 
+Crossbar copies
+~~~~~~~~~~~~~~~
+
+Grade 8 gives each condition one copy of its field select per bus bit and feeds the conditions from eight copies of the slice bus, ten conditions to a copy. On grade 7 the bus is nine bits wide, and with the same copies the image asked for more wire than the routers could share out (run record ``full-grade7-routing``). Grade 7 keeps one select copy per three bus bits and four slice bus copies of twenty conditions each (``SELECT_SHARE`` and ``COPIES`` of ``condition_array``, set from ``SLICES``). That removes 4,448 flip-flops, and the placed wirelength of two seeds fell by 22%. A select copy then drives about 120 selector inputs and a bus bit 20 conditions in one 12.5 ns tick, which only a routed run can confirm. The copies change no result. The decision unit testbench (two-slice variant) and every grade-7 top-level case (``make tb-all-g7``) pass on them.
+
 Latency
 ~~~~~~~
 
