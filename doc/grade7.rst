@@ -430,7 +430,7 @@ Targets at grade 7, fixed before the work:
 
 Flow steps:
 
-- ``GRADE`` of the Makefile, already passed to nextpnr as ``--speed``, is also passed to synthesis as ``chparam -set GRADE`` on ``l0du_top``, to Verilator as ``-GGRADE`` and to Icarus as ``-P``. Synthesis writes to ``build/synth`` for grade 8 and ``build/synth_g7`` for grade 7, and the testbench builds in ``build/tb`` and ``build/tb_g7``, so switching grades never reuses a netlist or a simulator. ``make lint`` lints both values. Grade 7 covers wide selectors with four-input multiplexers only, about 3,000 LUT4 equivalents more than the eight-input cover of grade 8. With the eight-input cover the static placer's legaliser had not finished on any of four seeds after 25 to 33 minutes, With the four-input cover it finished on five seeds within 12 minutes, and a sixth was stopped after 21 minutes still legalising (run record ``full-grade7-placed``).
+- ``GRADE`` of the Makefile, already passed to nextpnr as ``--speed``, is also passed to synthesis as ``chparam -set GRADE`` on ``l0du_top``, to Verilator as ``-GGRADE`` and to Icarus as ``-P``. Synthesis writes to ``build/synth`` for grade 8 and ``build/synth_g7`` for grade 7, and the testbench builds in ``build/tb`` and ``build/tb_g7``, so switching grades never reuses a netlist or a simulator. ``make lint`` lints both values. Grade 7 covers wide selectors with four-input multiplexers only, about 3,000 LUT4 equivalents more than the eight-input cover of grade 8. With the eight-input cover the static placer's legaliser had not finished on any of four seeds after 25 to 33 minutes. With the four-input cover it finished on five seeds within 12 minutes, and a sixth was stopped after 21 minutes still legalising (run record ``full-grade7-placed``). On the RTL of commit ``90c2f7e`` it took up to 17 minutes, and six of ten timing-driven runs were still legalising when they were stopped after 10 to 20 minutes. Every seed placed without timing weights legalised (run record ``full-grade7-routing``).
 - ``make pnr GRADE=7`` synthesizes the grade-7 image, places and routes it at ``--speed 7`` on the committed seed, lists the failing paths of the core clock at 8.333 ns and of the decision clock at 12.5 ns (``decision_paths.txt``), and packs the bitstream. The crossing check (section Crossing check) runs last in ``make pnr GRADE=7``, which writes its table to ``crossing_check.txt`` and fails when the check fails, and ``make crossing-check GRADE=7 SEED=n`` runs it again on a routed seed.
 - ``make release GRADE=7`` runs four seeds side by side without ``--timing-allow-fail``. The summary fails unless the committed seed and at least one other meet every clock, including the decision clock, have no hold violation and pass the crossing check.
 - ``make ooc GRADE=7`` runs the decision path harness with two slices at 107 MHz and the receive harness at ``--speed 7``. The readout harnesses run at grade 8 only.
@@ -578,10 +578,10 @@ The harness is small and lightly loaded, so these figures say nothing about the 
 Not built or run
 ----------------
 
-- The crossing check and the parity placement on the whole grade-7 image, which has not been routed. ``make pnr GRADE=7`` calls the check, and the placement runs of commit ``44c09d6`` came before the parity placement.
+- The crossing check on the whole grade-7 image, which has not been routed. ``make pnr GRADE=7`` calls the check.
 - A check of hold, and of the skew between the sample clock on fabric routing and the decision clock on a global network, from the routed delays.
-- Closure of the two-slice decision path alone. It is timed with ``make -C flow/ooc GRADE=7``, and on commit ``86fe804`` it routed at 93.54 and 98.15 MHz on two seeds against its 107 MHz target, limited by the route from a condition result into the one-tick channel matrix (run record ``ooc-decision-grade7``). The receive path alone meets its grade-7 targets on four seeds after the pipelining of its alignment memories and deserializers (run record ``ooc-receive``).
-- Routing of the whole grade-7 image. On commit ``cfbfa8e`` no seed got through placement (run record ``full-grade7-first``). With the four-input selector cover, three seeds of commit ``44c09d6`` were placed, at 51,602 TRELLIS_COMB (61%), but router1, starting from about 262,000 arcs, had cleared about 24,000 after 40 minutes and 31,000 after 2.9 hours, so no whole-image timing figure exists for grade 7 (run record ``full-grade7-placed``).
+- Closure of the two-slice decision path alone. It is timed with ``make -C flow/ooc GRADE=7``, and on commit ``86fe804`` it routed at 93.54 and 98.15 MHz on two seeds against its 107 MHz target, limited by the route from a condition result into the one-tick channel matrix. With the crossbar copies of commit ``0888acf`` seed 1 routed at 107.33 MHz on commit ``61ddb5a``, 0.03 ns inside the target, on the same path (run record ``ooc-decision-grade7``). A second seed was not finished when the work was landed. The receive path alone meets its grade-7 targets on four seeds after the pipelining of its alignment memories and deserializers (run record ``ooc-receive``).
+- Routing of the whole grade-7 image. On commit ``cfbfa8e`` no seed got through placement (run record ``full-grade7-first``), and on commit ``44c09d6`` router1 cleared about 31,000 of 262,000 arcs in 2.9 hours (run record ``full-grade7-placed``). With the crossbar copies of section Crossbar copies and without timing weights in placement and routing (``PNR_EXTRA=--no-tmdriv``), router1 runs about twice as fast, but the best seed of commit ``0888acf`` still had 79,186 of its 251,432 arcs to route after 7,578 s, and router2 stalls at about 41,000 overused wires (run record ``full-grade7-routing``). So no whole-image timing figure exists for grade 7.
 - A case for output dividers that start independently (row R52). The PLL model's ``+pll_free_dividers`` moves every output of every PLL, so the smoke case fails with it for reasons of grade 8 as well. On seeds 2 and 4 of four it put the tick-0 edge off the 4.17 ns grid, which the offset check reported, and on seed 2 the parity flip fell on an 80 MHz edge, which the parity check reported.
 
 The divider-start assumption, the skew between PLL outputs and a PLL that keeps LOCK through a runt on the crossing clock (design review row R53) are unconfirmed.
