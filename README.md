@@ -69,7 +69,7 @@ Every unit of the requirements' table is built at full size. One parameter, `GRA
 | Clock-loss monitor on the oscillator with the crossing PLL reset, PHY reset timer | built, unit and top-level tested |
 | Grade-7 image: 80 MHz decision clock, tick recovery, crossing registers | built from the same RTL, top-level tested on the RTL at each of the three decision-clock offsets, placed but not routed |
 
-Top-level testbench on the RTL (Verilator), CI run by `bash .ci/run` in a clean clone of commit `04913a1`:
+Top-level testbench on the RTL (Verilator), CI run by `bash .ci/run` in a clean clone of commit `61ddb5a`:
 
 | Case | Decisions compared | Mismatches | Latency | Frames by Ethernet |
 |---|---|---|---|---|
@@ -105,7 +105,7 @@ Top-level testbench on the RTL (Verilator), CI run by `bash .ci/run` in a clean 
 | runt_relock on the grade-7 image (a runt on the crossing clock at the relock after a clock stop and one in steady running, LOCK held high), decision clock at 0 ns | 9,798 | 0 | 249,999 ps | not compared |
 | netlist_smoke, on the synthesized netlist | 720 | 0 | 246,666 ps | not compared |
 
-The 1 ps below 250,000 ps is the rounding of the testbench's 120 MHz grid. Every case also checks the CRC of every word, its first-bit time within 500 ps and the register reads listed in the case. The readout cases decode every packet on the RGMII pins, check its frame check sequence, headers and gap, and compare each frame word by word with the model in stream order. The SDRAM model checks every command timing of the I/O timing budget and fails on a read of a location never written. A four-state Icarus run of `netlist_smoke` on the RTL shows no unknown level on any output after reset. Three planted faults (two in the control RTL, one in the constraints) are each caught. A check in CI runs `readout_burst` with the testbench PHY at an address that the case never names, and passes only if the case then fails with no packet sent. The CI run in a clean clone of commit `04913a1` passed 72 checks with none failed in 20 minutes 49 seconds, with six place-and-route runs sharing the machine.
+The 1 ps below 250,000 ps is the rounding of the testbench's 120 MHz grid. Every case also checks the CRC of every word, its first-bit time within 500 ps and the register reads listed in the case. The readout cases decode every packet on the RGMII pins, check its frame check sequence, headers and gap, and compare each frame word by word with the model in stream order. The SDRAM model checks every command timing of the I/O timing budget and fails on a read of a location never written. A four-state Icarus run of `netlist_smoke` on the RTL shows no unknown level on any output after reset. Three planted faults (two in the control RTL, one in the constraints) are each caught. A check in CI runs `readout_burst` with the testbench PHY at an address that the case never names, and passes only if the case then fails with no packet sent. The CI run in a clean clone of commit `61ddb5a` passed 74 checks with none failed in 19 minutes 32 seconds, with four place-and-route runs and the grade-7 testbench runs sharing the machine.
 
 On the grade-7 image, `make tb-all-g7` passed all 41 of its runs on commit `074cf22` (every case of the table, and `commit_midrun`, `core_reset`, `relock` and `runt_relock` once at each decision-clock offset), with the same latencies and frame counts as grade 8. The grade-7 testbench checks every transfer between the core and the decision clock against its separation (`doc/grade7.rst`, Transfers to and from the core), and fails on a decision-clock edge off the 4.17 ns grid.
 
@@ -124,7 +124,7 @@ The `memory_full` case (`make tb-verilator CASE=memory_full`, outside CI), which
 
 The decision path unit testbench (`make unit-test-decision`, outside CI) passed 2,994 crossings in each of its three variants (three slices, two slices, 88 conditions with 35 channels) on commit `d774001`. The Murphi models of the readout buffers (`make model`) found no error in 520,056 and 26,880 states, and each property was seen to fail on a planted fault (`doc/readout.rst`, Protocol check).
 
-Synthesis of commit `04913a1`, `make synth` in CI: 41,654 LUT4 equivalents (36,448 LUT4 and 2,603 CCU2C), 43,499 flip-flops, 93 of 208 block RAMs and 3 of 4 PLLs. `make synth GRADE=7` of commit `28897d9`, with the same RTL, gives 49,603 LUT4 equivalents (44,247 LUT4 and 2,678 CCU2C), 45,026 flip-flops, 93 block RAMs and 3 PLLs; about 3,000 of its LUT4 equivalents come from the four-input selector cover. Per unit of the grade-8 image of commit `86fe804`, from `scripts/unit_resources.py`, beside the estimates of the requirements:
+Synthesis of commit `61ddb5a`, `make synth` as in CI: 41,646 LUT4 equivalents (36,440 LUT4 and 2,603 CCU2C), 43,499 flip-flops, 93 of 208 block RAMs and 3 of 4 PLLs. `make synth GRADE=7` of commit `0888acf`, with the same RTL as `61ddb5a`, gives 48,962 LUT4 equivalents (43,606 LUT4 and 2,678 CCU2C), 40,578 flip-flops, 93 block RAMs and 3 PLLs; about 3,000 of its LUT4 equivalents come from the four-input selector cover, and the crossbar copies of grade 7 save 4,448 flip-flops against the grade-8 copies. Per unit of the grade-8 image of commit `86fe804`, from `scripts/unit_resources.py`, beside the estimates of the requirements:
 
 | Unit | LUT4 equivalents | Flip-flops | Block RAMs |
 |---|---|---|---|
@@ -207,5 +207,5 @@ Each item gives its reason. Nothing here is waived.
 18. **The deserializer bands depend on the pin plan.** `flow/receive_regions.py` confines each source's deserializer to a band 16 columns deep beside its pins and fails if a source is not on a side bank.
 19. **Our own timing listing is checked only against nextpnr's worst path.** `scripts/timing_paths.py` reproduces nextpnr's worst slack of each routed run, but its other endpoints have not been compared with another timer.
 20. **A transmit reset in mid-packet ends the packet with an error symbol.** The pins reset asynchronously, so a packet cut by a transmit PLL unlock ends on TX_ER and is dropped by its frame check sequence. The testbench PHY accepts a TX_ER only inside the window of the reset and 1 µs after it. `eth_commit_wire` also depends on where its accept bursts fall: if the readout latency moves by more than about 150 ns, its first commit no longer lands in a packet and the case fails.
-21. **CI takes 15 to 24 minutes** with other runs on the machine (20 minutes 49 seconds for commit `04913a1` with six place-and-route runs beside it). Synthesis followed by the netlist smoke test and the four-state Icarus run are the longest groups.
-22. **Repeated code.** The port lists of the readout modules recur in their unit testbenches, in the out-of-context harnesses of `flow/ooc_readout` and in the stand-in tops of the testbench, the two Murphi models share their type and rule declarations, the unit testbenches of the memories and of the receive path share their source drivers, the DP16KD and PDPW16KD simulation models share about 70 lines, the model's field code and the independent oracle of its unit tests have the same shape by design, the condition-row and channel write ports of the shadow registers differ only in width, and the three PLL instances repeat the port list of the primitive with different tie-offs. The grade-7 crossing harness of `flow/ooc` repeats the shape of its stand-in modules and the port lists of the image, its tests repeat the setup of their handwritten inputs, and the deserializer repeats the CRC-8 step and parity columns of `frame_crc.v` as functions of its own.
+21. **CI takes 15 to 24 minutes** with other runs on the machine (19 minutes 32 seconds for commit `61ddb5a` with four place-and-route runs and the grade-7 testbench runs beside it, 17 minutes 44 seconds for commit `5ecb66e`). Synthesis followed by the netlist smoke test and the four-state Icarus run are the longest groups.
+22. **Repeated code.** The port lists of the readout modules recur in their unit testbenches, in the out-of-context harnesses of `flow/ooc_readout` and in the stand-in tops of the testbench, the two Murphi models share their type and rule declarations, the unit testbenches of the memories and of the receive path share their source drivers, the DP16KD and PDPW16KD simulation models share about 70 lines, the model's field code and the independent oracle of its unit tests have the same shape by design, the condition-row and channel write ports of the shadow registers differ only in width, and the three PLL instances repeat the port list of the primitive with different tie-offs. The grade-7 crossing harness of `flow/ooc` repeats the shape of its stand-in modules and the port lists of the image, its tests repeat the setup of their handwritten inputs, and the deserializer repeats the CRC-8 step and parity columns of `frame_crc.v` as functions of its own. The initial blocks of the testbench top and the testbench PHY that zero their counters have the same shape.
