@@ -580,7 +580,7 @@ Not built or run
 
 - The crossing check on the whole grade-7 image, which has not been routed. ``make pnr GRADE=7`` calls the check.
 - A check of hold, and of the skew between the sample clock on fabric routing and the decision clock on a global network, from the routed delays.
-- Closure of the two-slice decision path alone. It is timed with ``make -C flow/ooc GRADE=7``, and on commit ``86fe804`` it routed at 93.54 and 98.15 MHz on two seeds against its 107 MHz target, limited by the route from a condition result into the one-tick channel matrix. With the crossbar copies of commit ``0888acf`` seed 1 routed at 107.33 MHz on commit ``61ddb5a``, 0.03 ns inside the target, on the same path (run record ``ooc-decision-grade7``). A second seed was not finished when the work was landed. The receive path alone meets its grade-7 targets on four seeds after the pipelining of its alignment memories and deserializers (run record ``ooc-receive``).
+- Closure of the two-slice decision path alone. It is timed with ``make -C flow/ooc GRADE=7``, and on commit ``86fe804`` it routed at 93.54 and 98.15 MHz on two seeds against its 107 MHz target, limited by the route from a condition result into the one-tick channel matrix. With the crossbar copies of commit ``0888acf`` seeds 1 and 2 routed at 107.33 and 97.70 MHz on commit ``61ddb5a``, on the same path (run record ``ooc-decision-grade7``), so the target is met on one seed of two. The receive path alone meets its grade-7 targets on four seeds after the pipelining of its alignment memories and deserializers (run record ``ooc-receive``).
 - Routing of the whole grade-7 image. On commit ``cfbfa8e`` no seed got through placement (run record ``full-grade7-first``), and on commit ``44c09d6`` router1 cleared about 31,000 of 262,000 arcs in 2.9 hours (run record ``full-grade7-placed``). With the crossbar copies of section Crossbar copies and without timing weights in placement and routing (``PNR_EXTRA=--no-tmdriv``), router1 runs about twice as fast, but the best seed of commit ``0888acf`` still had 79,186 of its 251,432 arcs to route after 7,578 s, and router2 stalls at about 41,000 overused wires (run record ``full-grade7-routing``). So no whole-image timing figure exists for grade 7.
 - A case for output dividers that start independently (row R52). The PLL model's ``+pll_free_dividers`` moves every output of every PLL, so the smoke case fails with it for reasons of grade 8 as well. On seeds 2 and 4 of four it put the tick-0 edge off the 4.17 ns grid, which the offset check reported, and on seed 2 the parity flip fell on an 80 MHz edge, which the parity check reported.
 

@@ -38,15 +38,16 @@ Seed 2 has the same shape from the valid bit of condition 47. Five LUT levels ta
 
 ## With the grade-7 crossbar copies
 
-Commit `0888acf` gives grade 7 one select copy per three bus bits and four slice bus copies instead of eight (run record `full-grade7-routing`). We ran the same harness on the RTL of commit `61ddb5a`, which holds that change, with `make -C flow/ooc GRADE=7 SEEDS=1`:
+Commit `0888acf` gives grade 7 one select copy per three bus bits and four slice bus copies instead of eight (run record `full-grade7-routing`). We ran the same harness on the RTL of commit `61ddb5a`, which holds that change, with `make -C flow/ooc GRADE=7 SEEDS=1` and `SEEDS=2`:
 
 | Seed | TRELLIS_COMB | TRELLIS_FF | Placer's estimate | Routed | Router1 time |
 |---|---|---|---|---|---|
 | 1, `86fe804` | 35,373 (42%) | 32,299 | 70.73 MHz | 93.54 MHz | 2,359 s |
 | 1, `61ddb5a` | 34,716 (41%) | 27,851 | 86.84 MHz | 107.33 MHz | 1,131 s |
+| 2, `61ddb5a` | 34,716 (41%) | 27,851 | 77.76 MHz | 97.70 MHz | 1,303 s |
 
 ```
 Info: Max frequency for clock '$glbnet$clk$TRELLIS_IO_IN': 107.33 MHz (PASS at 107.01 MHz)
 ```
 
-Seed 1 now meets the 107 MHz target, with 0.03 ns to spare. The worst path has the same shape, from the result of condition 20 across 4.87 ns of routing into the channel matrix, 1.71 ns of logic and 7.61 ns of routing in all. The harness has fewer registers to place and route, so the long route is shorter, but the path itself is unchanged, and one seed does not show that the target is met in general.
+Seed 1 now meets the 107 MHz target, with 0.03 ns to spare, and seed 2 misses it at 97.70 MHz, about as before. On both the worst path has the same shape as before, from a condition result across the die into the channel matrix (condition 20 with 1.71 ns of logic and 7.61 ns of routing, condition 52 with 1.71 ns and 8.53 ns). The harness has fewer registers to place and route, so the long route can come out shorter, but the path itself is unchanged, and the target is not met in general.
