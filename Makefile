@@ -122,6 +122,9 @@ PNR_JSON = $(if $(strip $(PNR_SETTINGS)),$(PNR_DIR)/input.json,$(SYNTH_DIR)/$(TO
 # Every run saves its placement before routing. PNR_PLACEMENT routes from a saved one.
 PNR_PLACEMENT ?=
 PRE_PLACE = $(if $(PNR_PLACEMENT),flow/load_placement.py,flow/receive_regions.py)
+# 1 moves each shadow mask register of the matrix next to its active bit before routing
+export PULL_SHADOW_MASKS ?= 0
+PRE_ROUTE = $(if $(filter 1,$(PULL_SHADOW_MASKS)),flow/pull_shadow_masks.py) flow/dump_placement.py
 
 pnr: $(SYNTH_DIR)/$(TOP).json constraints-check
 	rm -rf $(PNR_DIR)
@@ -130,7 +133,7 @@ pnr: $(SYNTH_DIR)/$(TOP).json constraints-check
 	PLACEMENT_DUMP=$(PNR_DIR)/placement.txt PLACEMENT_LOAD=$(PNR_PLACEMENT) \
 	nextpnr-ecp5 --85k --package CABGA756 --speed $(GRADE) --json $(PNR_JSON) --lpf $(LPF) --seed $(SEED) \
 	    --placer $(PLACER) --router $(ROUTER) --threads $(PNR_THREADS) $(PNR_ALLOW) \
-	    --pre-place $(PRE_PLACE) --pre-route flow/dump_placement.py \
+	    --pre-place $(PRE_PLACE) $(foreach script,$(PRE_ROUTE),--pre-route $(script)) \
 	    --textcfg $(PNR_DIR)/$(TOP).config --report $(PNR_DIR)/report.json \
 	    --write $(PNR_DIR)/routed.json --sdf $(PNR_DIR)/$(TOP).sdf -l $(PNR_DIR)/nextpnr.log $(PNR_EXTRA)
 	rm -f $(PNR_DIR)/input.json
