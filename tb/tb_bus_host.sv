@@ -55,6 +55,9 @@ module tb_bus_host (
   reg runt_at_lock;             // runt in the crossing where the crossing PLL next locks
   longint runt_at_ps;           // runt in the crossing starting at this time
   integer runts_requested;
+  longint pin_stop_from;        // crossing-clock pin held low, the crossing PLL kept on its reference
+  longint pin_stop_until;
+  integer pin_stops_requested;
   reg [6*64-1:0] source_stop_from;
   reg [6*64-1:0] source_stop_until;
   longint last_release_ps;
@@ -255,7 +258,7 @@ module tb_bus_host (
         parse_field(tokens[2], 4, value, good);
       good = good && value[15:6] == 0;
       mask = value[15:0];
-    end else if (kind == "CLOCK_STOP") begin
+    end else if (kind == "CLOCK_STOP" || kind == "PIN_STOP") begin
       good = token_count == 3;
       if (good)
         parse_number(tokens[2], duration, good);
@@ -350,6 +353,10 @@ module tb_bus_host (
     if (kind == "CLOCK_STOP") begin
       xing_stop_from = start;
       xing_stop_until = start + duration * 1000;
+    end else if (kind == "PIN_STOP") begin
+      pin_stop_from = start;
+      pin_stop_until = start + duration * 1000;
+      pin_stops_requested = pin_stops_requested + 1;
     end else if (kind == "RUNT" && tokens[2] == "now") begin
       runt_at_ps = start;
       runts_requested = runts_requested + 1;
@@ -407,6 +414,14 @@ module tb_bus_host (
       unit_ready = 0;
       $display("[%0t] crossing clock held low for %0d ns from crossing %0d", $time, duration, k);
       pass();
+    end else if (kind == "PIN_STOP") begin
+`ifdef TB_NO_PLL_FORCE
+      fail("pin stops need the RTL top, this build has TB_NO_PLL_FORCE");
+`else
+      $display("[%0t] crossing-clock pin held low for %0d ns from crossing %0d, the crossing PLL kept on its reference",
+               $time, duration, k);
+      pass();
+`endif
     end else if (kind == "SOURCE_CLOCK_STOP") begin
       $display("[%0t] source %0d held low for %0d ns from crossing %0d", $time, source, duration, k);
       pass();
@@ -752,6 +767,9 @@ module tb_bus_host (
     runt_at_lock = 0;
     runt_at_ps = -1;
     runts_requested = 0;
+    pin_stop_from = 0;
+    pin_stop_until = 0;
+    pin_stops_requested = 0;
     source_stop_from = 0;
     source_stop_until = 0;
     last_release_ps = 0;

@@ -273,6 +273,64 @@ module tb_l0du #(
     runts_misplaced = 0;
   end
 
+  // PIN STOPS
+  // An outage lasts from the first held edge until the core leaves reset after the pin runs again.
+  reg pin_outage;
+  reg pin_held_last;
+  reg pin_reset_seen;
+  reg pin_known_again;          // decision_tick_known set again during the outage (grade 7)
+  longint pin_stop_ps;
+  longint pin_restart_ps;
+  integer pin_stops_placed;
+  integer pin_stops_recovered;
+  integer tick_clears_lock;
+  integer tick_clears_flip;
+  integer tick_clears_gap;
+  integer tick_clears_other;
+
+  initial begin
+    pin_outage = 0;
+    pin_held_last = 0;
+    pin_reset_seen = 0;
+    pin_known_again = 0;
+    pin_stop_ps = -1;
+    pin_restart_ps = -1;
+    pin_stops_placed = 0;
+    pin_stops_recovered = 0;
+    tick_clears_lock = 0;
+    tick_clears_flip = 0;
+    tick_clears_gap = 0;
+    tick_clears_other = 0;
+  end
+
+  function automatic longint stimulus_crossing(input longint t);
+    stimulus_crossing = crossing_at(t) - k0;
+  endfunction
+
+`ifndef TB_NO_PLL_FORCE
+  always @(negedge dut.pll_locked)
+    if (pin_outage)
+      fail("crossing PLL lost lock during a pin stop");
+
+  always @(posedge dut.reset_core)
+    if (pin_outage && !pin_reset_seen) begin
+      pin_reset_seen = 1;
+      $display("[%0t] core reset asserted in crossing %0d, %0d crossings after the pin stopped", $time,
+               stimulus_crossing(now_ps()), crossing_at(now_ps()) - crossing_at(pin_stop_ps));
+    end
+
+  always @(negedge dut.reset_core)
+    if (pin_outage && pin_reset_seen && pin_restart_ps >= 0) begin
+      pin_outage = 0;
+      $display("[%0t] core out of reset at crossing %0d, %0d crossings after the pin ran again", $time,
+               stimulus_crossing(now_ps()), crossing_at(now_ps()) - crossing_at(pin_restart_ps));
+      if (CROSSING_CHECKS > 0 && !pin_known_again)
+        fail("core left reset after a pin stop before the decision tick was known again");
+      else
+        pin_stops_recovered = pin_stops_recovered + 1;
+    end
+`endif
+
 `ifndef TB_NETLIST
 `ifndef TB_NO_PLL_FORCE
   generate
@@ -366,6 +424,43 @@ module tb_l0du #(
           fail("crossing PLL lost lock between a runt and the next parity flip");
         end
 
+      // Cause of each clear of decision_tick_known, from the state before the edge that made it
+      reg before_lock;
+      reg before_flip;
+      reg before_gap;
+
+      initial begin
+        before_lock = 0;
+        before_flip = 0;
+        before_gap = 0;
+      end
+
+      always @(posedge clk_decision) begin
+        before_lock = dut.crossing.decision_clock.decision_lock[1] !== 1'b1;
+        before_flip = dut.crossing.decision_clock.flip === 1'b1;
+        before_gap = dut.crossing.decision_clock.flip_gap == 3'd5;
+      end
+
+      always @(negedge tick_known) begin
+        if (before_lock)
+          tick_clears_lock = tick_clears_lock + 1;
+        else if (before_flip)
+          tick_clears_flip = tick_clears_flip + 1;
+        else if (before_gap) begin
+          tick_clears_gap = tick_clears_gap + 1;
+          $display("[%0t] decision tick known cleared in crossing %0d, no parity flip for three crossings", $time,
+                   stimulus_crossing(now_ps()));
+        end else
+          tick_clears_other = tick_clears_other + 1;
+      end
+
+      always @(posedge tick_known)
+        if (pin_outage) begin
+          pin_known_again = 1;
+          $display("[%0t] decision tick known again in crossing %0d, %0d crossings after the pin ran again", $time,
+                   stimulus_crossing(now_ps()), crossing_at(now_ps()) - crossing_at(pin_restart_ps));
+        end
+
       always @(posedge clk_decision)
         if (tick === 1'b1 && tick_known === 1'b1 && crossing_edge >= 0) begin : offset
           longint o;
@@ -393,6 +488,32 @@ module tb_l0du #(
       fail($sformatf("%0d of %0d runts not placed", host.runts_requested - runts_placed, host.runts_requested));
     else if (runts_misplaced != runts_placed)
       fail($sformatf("%0d runts without a flip on tick 1", runts_placed - runts_misplaced));
+    else
+      passed = passed + 1;
+  endtask
+
+  task automatic report_pin_stops();
+    if (CROSSING_CHECKS > 0) begin
+      $display("decision tick known clear %0d on a lock, %0d on a flip on tick 1, %0d after three crossings without a flip",
+               tick_clears_lock, tick_clears_flip, tick_clears_gap);
+      if (tick_clears_other > 0)
+        fail($sformatf("decision tick known cleared %0d times for no cause that the RTL has", tick_clears_other));
+      else if (tick_clears_gap != host.pin_stops_requested)
+        fail($sformatf("decision tick known cleared %0d times for want of a flip, %0d pin stops asked for",
+                       tick_clears_gap, host.pin_stops_requested));
+      else
+        passed = passed + 1;
+    end
+    if (host.pin_stops_requested == 0)
+      return;
+    $display("crossing-clock pin stops  %0d asked for, %0d placed, %0d with the core reset and out of reset after",
+             host.pin_stops_requested, pin_stops_placed, pin_stops_recovered);
+    if (pin_stops_placed != host.pin_stops_requested)
+      fail($sformatf("%0d of %0d pin stops not placed", host.pin_stops_requested - pin_stops_placed,
+                     host.pin_stops_requested));
+    else if (pin_stops_recovered != pin_stops_placed)
+      fail($sformatf("%0d pin stops without a core reset and a release after them",
+                     pin_stops_placed - pin_stops_recovered));
     else
       passed = passed + 1;
   endtask
@@ -631,12 +752,21 @@ module tb_l0du #(
     longint m;
     longint start;
     bit runt_now;
+    bit pin_held;
     xing_clk_p = 0;
     for (m = 0; ; m = m + 1) begin
       start = crossing_time(m);
       wait_until(start);
-      if (!(now_ps() >= host.xing_stop_from && now_ps() < host.xing_stop_until))
+      pin_held = now_ps() >= host.pin_stop_from && now_ps() < host.pin_stop_until;
+      if (pin_held)
+        pin_edge(start, 1);
+      else if (!(now_ps() >= host.xing_stop_from && now_ps() < host.xing_stop_until))
         xing_clk_p = 1;
+      if (pin_held_last && !pin_held) begin
+        pin_restart_ps = start;
+        $display("[%0t] crossing-clock pin running again from crossing %0d", $time, stimulus_crossing(start));
+      end
+      pin_held_last = pin_held;
       wait_until(start + RUNT_PS);
       runt_now = xing_clk_p && (host.runt_at_ps == start || (host.runt_at_lock && lock_rise_ps == start));
       if (runt_now) begin
@@ -645,9 +775,26 @@ module tb_l0du #(
       end else begin
         wait_until(start + CROSSING_PS / 2);
         xing_clk_p = 0;
+        if (pin_held)
+          pin_edge(start, 0);
       end
     end
   end
+
+  // A held pulse goes to the crossing PLL model alone, in place of the pin
+  task automatic pin_edge(input longint start, input bit level);
+    if (level && !pin_outage) begin
+      pin_outage = 1;
+      pin_reset_seen = 0;
+      pin_known_again = 0;
+      pin_stop_ps = start;
+      pin_restart_ps = -1;
+      pin_stops_placed = pin_stops_placed + 1;
+    end
+`ifndef TB_NO_PLL_FORCE
+    dut.crossing.pll.reference_fill = level;
+`endif
+  endtask
 
   // The high pulse is cut to 2 ns, so the sample edge at 6.25 ns misses it, and a 2 ns pulse is
   // added around a later sample edge. At offsets 0 and 4.17 ns the tick-0 edge has come by 5 ns,
@@ -762,6 +909,7 @@ module tb_l0du #(
     sdram.report();
     report_crossings();
     report_runts();
+    report_pin_stops();
     phy.finish_frames();
     phy.report();
 

@@ -165,6 +165,9 @@ module EHXPLLL (
     // CLKI rising edges before this time reach neither the phase nor the lock detector. The
     // testbench sets it around a runt that the real loop is assumed to ride through with LOCK high.
     longint   blank_until = 0;
+    // The testbench drives this in place of CLKI while it holds only the crossing-clock pin low,
+    // so the loop keeps its reference, its outputs and LOCK through the stop.
+    reg       reference_fill = 1'b0;
 
     initial LOCK = 1'b0;
 
@@ -205,7 +208,7 @@ module EHXPLLL (
         lock_wait = -1;
     endtask
 
-    always @(posedge CLKI or posedge in_reset or posedge timeout or posedge RST) begin : reference
+    always @(posedge CLKI or posedge reference_fill or posedge in_reset or posedge timeout or posedge RST) begin : reference
         longint now;
         longint period;
         if (!seeded)
@@ -222,7 +225,8 @@ module EHXPLLL (
         end else if (timeout) begin
             if (locked)
                 drop();
-        end else if (CLKI === 1'b1 && now >= blank_until && (!have_ref || now != last_ref)) begin
+        end else if ((CLKI === 1'b1 || reference_fill === 1'b1) && now >= blank_until &&
+                     (!have_ref || now != last_ref)) begin
             if (have_ref) begin
                 period = now - last_ref;
                 if (ref_period != 0 && (period > ref_period + ref_period / 64 ||
