@@ -56,6 +56,16 @@ RELOCKED_AFTER = 480
 # A runt in steady running puts a flip on tick 1 on grade 7 and the crossing marker off
 # phase 0 on both grades. The core is back out of reset within 14 crossings.
 RUNT_RESET = 16
+# A pin stop holds the crossing-clock pin low for whole crossings while the crossing PLL keeps its
+# reference and LOCK. The marker gap resets the core at the start of crossing k + 3 on both grades,
+# which cuts the word of k - 5 on the lanes. On grade 7 the core leaves reset 12 crossings after
+# the pin runs again (7 on grade 8). Eight crossings leave room for a STATUS read inside the
+# outage on both grades, and twelve keep the monitor from declaring the clock lost.
+PIN_STOP_MIN = 8
+PIN_STOP_MAX = 12
+PIN_RESET_AT = 3
+PIN_RELEASE = 12
+PIN_STATUS_AT = 8
 
 # Readout commands and the domain whose release an access may follow
 READOUT_EVENTS = {"pause": "PAUSE", "rx_frame": "RX_FRAME", "memory_reset": "MEMORY_RESET",
@@ -477,7 +487,7 @@ class Case:
             if k >= self.length:
                 raise CaseError("event at %d beyond the case length" % k)
             self.last_event = max(self.last_event, k)
-            if kind in ("commit", "core_reset", "clock_stop", "runt") and k < busy_until:
+            if kind in ("commit", "core_reset", "clock_stop", "runt", "pin_stop") and k < busy_until:
                 raise CaseError("%s at %d overlaps the bus sequence running until %d"
                                 % (kind, k, busy_until))
 
@@ -517,13 +527,20 @@ class Case:
             elif kind == "lock_drop" and event.get("domain") == "memory":
                 self._memory_drop(k, event)
 
-            elif kind in ("core_reset", "clock_stop", "lock_drop", "runt"):
+            elif kind in ("core_reset", "clock_stop", "lock_drop", "runt", "pin_stop"):
                 if kind == "lock_drop" and event.get("domain") != "core":
                     raise CaseError("lock drop at %d of domain %r, not memory or core" % (k, event.get("domain")))
                 # A decision leaves 7 crossings after its own, so the last ones before the
                 # event are cut off on the output lanes.
-                self._end_compare(k - OUTPUT_CROSSINGS - 2)
-                if kind == "core_reset":
+                if kind == "pin_stop":
+                    cut = k + PIN_RESET_AT - OUTPUT_CROSSINGS - 1
+                else:
+                    cut = k - OUTPUT_CROSSINGS - 2
+                self._end_compare(cut)
+                if kind == "pin_stop":
+                    stopped = self._pin_stop(k, event)
+                    ready = k + stopped + self.reset_wait
+                elif kind == "core_reset":
                     self.op(k, "WRITE", CONTROL, CONTROL_CORE_RESET)
                     if "access" in event:
                         self.op(k, "AFTER_RESET", "core", *event["access"])
@@ -562,11 +579,12 @@ class Case:
                         wait_at = self.sequence(k + 1, during)
                     if "empty_accepts" in event:
                         self._reset_accepts(k, event["empty_accepts"])
-                elif kind == "runt":
+                elif kind in ("runt", "pin_stop"):
                     if during:
-                        raise CaseError("runt at %d: no accesses during the reset it causes" % k)
+                        raise CaseError("%s at %d: no accesses during the reset it causes"
+                                        % (kind.replace("_", " "), k))
                     certain = (k, k)
-                    wait_at = k + self.slot
+                    wait_at = k + self.slot if kind == "runt" else k + PIN_STATUS_AT + READ_SLOT
                 else:
                     # The unit takes up to 0.5 us to see the clock gone before it resets the core
                     certain = (k + COMMIT_SEEN, k + stopped)
@@ -582,7 +600,7 @@ class Case:
                 self.accept_forbidden.append((k, ready))
                 if kind == "clock_stop":
                     self._unlocked_accepts(k, stopped, ready, event)
-                self.unknown(k - OUTPUT_CROSSINGS - 2, k)
+                self.unknown(cut, k)
                 self.unknown(k, ready, core=True)
                 busy_until = self.bring_up(ready, event.get("bcr_at"), True,
                                            event.get("clear_counters", True)) + COMMIT_QUIET
@@ -630,6 +648,19 @@ class Case:
                 raise CaseError("%s at %d has no reset to follow with an access" % (kind, k))
             self.op(k, "AFTER_RESET", domain, *event["access"])
         self.last_event = max(self.last_event, k + _number(event.get("ns", 0)) * 1000 // CROSSING_PS + 1)
+
+    def _pin_stop(self, k, event):
+        """Hold the pin low and read STATUS inside the outage: PLL locked, core in reset."""
+        stopped = _number(event["crossings"])
+        if not PIN_STOP_MIN <= stopped <= PIN_STOP_MAX:
+            raise CaseError("pin stop at %d: %d crossings, outside %d to %d"
+                            % (k, stopped, PIN_STOP_MIN, PIN_STOP_MAX))
+        self.op(k, "PIN_STOP", stopped)
+        self.op(k + PIN_STATUS_AT, "READ", STATUS, 0x0003, True)
+        self.chained.add(k + PIN_STATUS_AT)
+        first, end = k + PIN_RESET_AT, min(k + stopped + PIN_RELEASE, self.length)
+        self.stop[first:end] = b"\x01" * (end - first)
+        return stopped
 
     @staticmethod
     def _drop_offset(k, event):
@@ -1037,8 +1068,8 @@ def bus_line(fields, read):
         return "R %04x %04x %04x" % (fields[1], read[0], fields[2])
     if name == "WAITLOCK":
         return "WAITLOCK %04x" % fields[1]
-    if name == "CLOCK_STOP":
-        return "CLOCK_STOP %d" % (fields[1] * CROSSING_PS // 1000)
+    if name in ("CLOCK_STOP", "PIN_STOP"):
+        return "%s %d" % (name, fields[1] * CROSSING_PS // 1000)
     if name == "RX_FRAME":
         return "RX_FRAME %04x" % fields[1]
     if name == "AFTER_RESET":

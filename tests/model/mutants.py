@@ -324,6 +324,13 @@ def runt_operations_dropped():
     generate.Case.op = op
 
 
+# pin stops
+
+@mutant("test_generate_pin_stop.py")
+def pin_stop_reset_one_crossing_late():
+    generate.PIN_RESET_AT = 4
+
+
 @mutant("test_readout.py")
 def frame_halves_swapped():
     original = model.frame_words
