@@ -96,15 +96,15 @@ tb-run:
 	  $(if $(TB_SEED),+verilator+seed+$(TB_SEED)) $(TB_PLUSARGS) 2>&1 | tee $(TB_DIR)/logs/$(TB_LOG).verilator.log
 
 # GRADE 7, EVERY CASE
-# Outside CI. The commit, core-reset, relock and runt cases run once for each feedback divider
-# state of the PLL model, which sets the decision clock offset to 0, 8.33 and 4.17 ns. The runt
-# case needs the grade-7 RTL top and is not in the grade-8 set.
+# Outside CI. The commit, core-reset, relock, runt and pin-stop cases run once for each feedback
+# divider state of the PLL model, which sets the decision clock offset to 0, 8.33 and 4.17 ns. The
+# runt case needs the grade-7 RTL top and is not in the grade-8 set.
 TB_G7_CASES := smoke errors commit_midrun core_reset relock phase_edges window_drift memories rate_windows \
                reload_freeze readout_burst readout_pause readout_resets clock_stop_burst netlist_smoke \
                settings_readback eth_commit_wire eth_commit_resets frames_empty_reset owed_overflow \
                owed_relock eth_phy_address pause_resets unlocked_accepts eth_apply_start eth_disable \
-               lock_drops_core lock_drops_memory runt_relock
-TB_G7_STATE_CASES := commit_midrun core_reset relock runt_relock
+               lock_drops_core lock_drops_memory runt_relock pin_stop
+TB_G7_STATE_CASES := commit_midrun core_reset relock runt_relock pin_stop
 
 tb-all-g7:
 	$(MAKE) tb-build GRADE=7
