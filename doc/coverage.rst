@@ -55,11 +55,11 @@ The report exits with 1 when the total is under the target, when a file of ``rtl
 Result
 ------
 
-On commit ``3e08bec`` the grade-8 image gives 2,400 of 2,414 lines (99.4 %), from the 27 top-level cases of CI and the two unit testbenches, and the uncovered lines are the same 14 as on commit ``86fe804`` (2,343 of 2,357 lines with 21 cases). On an earlier commit, with 14 cases, the unit testbenches added 2 lines of the memory domain and ``settings_readback`` 15. That case writes ``DEAD_TIMEOUT``, ``THROTTLE_HIGH``, ``THROTTLE_LOW`` and non-zero ``SRC_DELAY`` values at bring-up, reads back ``VERSION``, ``ORBIT``, ``DERANDOMIZER_LEVEL`` and both halves of a ``CHAN_RATIO``, and rearms the bunch counter before a correct bunch-counter reset, after which ``RATE_WINDOW_NUMBER`` must read 0. Every decision and frame is compared with the model. The empty frames of ``frames_empty_reset`` and ``owed_overflow`` now reach the ``FRAMES_EMPTY`` count of the frame builder.
+On commit ``9dddfbc`` the grade-8 image gives 2,401 of 2,414 lines (99.5 %), from the 28 top-level cases of CI and the two unit testbenches. The ``pin_stop`` case added the one line of ``crossing_clock.v`` that was uncovered on commit ``3e08bec`` (2,400 of 2,414 lines), where the uncovered lines were the same 14 as on commit ``86fe804`` (2,343 of 2,357 lines with 21 cases). On an earlier commit, with 14 cases, the unit testbenches added 2 lines of the memory domain and ``settings_readback`` 15. That case writes ``DEAD_TIMEOUT``, ``THROTTLE_HIGH``, ``THROTTLE_LOW`` and non-zero ``SRC_DELAY`` values at bring-up, reads back ``VERSION``, ``ORBIT``, ``DERANDOMIZER_LEVEL`` and both halves of a ``CHAN_RATIO``, and rearms the bunch counter before a correct bunch-counter reset, after which ``RATE_WINDOW_NUMBER`` must read 0. Every decision and frame is compared with the model. The empty frames of ``frames_empty_reset`` and ``owed_overflow`` now reach the ``FRAMES_EMPTY`` count of the frame builder.
 
-The image is built with ``GRADE`` at 8, so the lines that only grade 7 elaborates (its decision clock, tick recovery and crossing registers) are not in the count. No coverage has been measured on the grade-7 image.
+The image is built with ``GRADE`` at 8, so the lines that only grade 7 elaborates (its decision clock, tick recovery and crossing registers) are not in that count. ``make coverage GRADE=7`` counts them, with ``runt_relock`` added to the cases: on commit ``725bf63`` it gives 2,467 of 2,482 lines (99.4 %), with ``crossing_clock.v`` at 100 % and one line each uncovered in ``decision_path.v`` and ``channel_matrix.v`` besides the 13 below. Those two are bodies of ``for`` loops that run no iteration with the grade-7 parameters: the delay line of the base fields in ``decision_path.v`` (``COMPOUND_STAGES`` is 1 with two slices) and the load delay of the channel matrix (``INPUT`` and ``PARTIAL`` are 0).
 
-The 14 lines still uncovered need these behaviours.
+The 13 lines still uncovered on grade 8 need these behaviours.
 
 .. list-table::
    :header-rows: 1
@@ -75,8 +75,6 @@ The 14 lines still uncovered need these behaviours.
      - The SDRAM level reaching the throttle watermark of 1,047,552 frames. Only the full-ring run of ``make unit-test-memory-full`` fills the SDRAM that far.
    * - ``serializer_aligner.v`` 54-55
      - The sampled output divider phase changing while the aligner counts agreeing samples. The testbench's CLKDIVF model holds its phase between locks.
-   * - ``crossing_clock.v`` 138
-     - Seven ticks without a crossing marker while the core clock runs. The testbench's PLL model drops LOCK 2.5 to 3.5 reference periods after the crossing clock stops, and in no case does the gap count reach 6 before that. Why was not traced.
    * - ``commit_controller.v`` 107
      - A core reset within 25 ticks of a commit apply, which cuts the loads short. The generator keeps a core reset 12 crossings clear of an apply.
    * - ``pause_receiver.v`` 114 and 122

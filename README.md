@@ -111,7 +111,7 @@ The 1 ps below 250,000 ps is the rounding of the testbench's 120 MHz grid. Every
 
 On the grade-7 image, `make tb-all-g7` passed all 41 of its runs on commit `074cf22` (every case of the table, and `commit_midrun`, `core_reset`, `relock` and `runt_relock` once at each decision-clock offset), with the same latencies and frame counts as grade 8. The `pin_stop` case, added to that set later, passed at each of the three decision-clock offsets on commit `725bf63` (7,370 decisions, 0 mismatches, 249,999 ps, two clears of `decision_tick_known` after three crossings without a flip), and failed with four errors on the same commit with that clear removed from `crossing_clock.v`; the other runs of `make tb-all-g7` were not repeated on that commit. The grade-7 testbench checks every transfer between the core and the decision clock against its separation (`doc/grade7.rst`, Transfers to and from the core), and fails on a decision-clock edge off the 4.17 ns grid.
 
-Line coverage (`make coverage`, outside CI) of the grade-8 image on commit `3e08bec`: 2,400 of 2,414 lines (99.4%) against the 90% of the requirements, from the 27 top-level cases of CI and the rate counter and memory domain unit testbenches. Only `memory_domain.v` (90.0%), `serializer_aligner.v`, `pause_receiver.v`, `register_bus.v`, `commit_controller.v`, `crossing_clock.v` and `shadow_registers.v` are below 100% (`doc/coverage.rst`). The grade-7 image gives 2,463 of 2,482 lines (99.2%) on the RTL of commit `5ecb66e` with `make coverage GRADE=7`, which adds `runt_relock`.
+Line coverage (`make coverage`, outside CI) of the grade-8 image on commit `9dddfbc`: 2,401 of 2,414 lines (99.5%) against the 90% of the requirements, from the 28 top-level cases of CI and the rate counter and memory domain unit testbenches. Only `memory_domain.v` (90.0%), `serializer_aligner.v`, `pause_receiver.v`, `register_bus.v`, `commit_controller.v` and `shadow_registers.v` are below 100% (`doc/coverage.rst`). The grade-7 image gives 2,467 of 2,482 lines (99.4%) on commit `725bf63` with `make coverage GRADE=7`, which adds `runt_relock` and `pin_stop`; `crossing_clock.v` is at 100% there, and `decision_path.v` and `channel_matrix.v` keep one uncovered line each.
 
 Full-length runs (`make full-length`, outside CI) on commit `28897d9`, with the image's 200 µs SDRAM power-up wait:
 
@@ -192,7 +192,7 @@ Each item gives its reason. Nothing here is waived.
 1. **The image with every unit misses the core clock.** Seed 3 of commit `bdb5c71`, with the readout paths of the previous image registered, routed after 12,309 s of router1 with every clock met except the core clock, at 72.80 MHz against 120 (slack -5.40 ns), and no hold violation (`runs/full-grade8-pipelined`). The memory clock reaches 134.52 MHz and the transmit clock 128.49 MHz, which missed on commit `eb17b48` (88.64 to 91.12 MHz core, 104.78 to 105.01 MHz transmit, `runs/full-grade8-all-units`). The worst core paths run from the frame builder's 32-bit overflow count through its compare with zero to the accept pulse logic across the die and back into the count, then from the crossing block's tick phase register into about 130 frame builder registers, and from the rate counters' `close_tick` into their clears. Commit `86fe804` replaces the overflow compare with a registered flag and takes the stale mark a tick early, and commit `af6cbf6` gives the frame builder its own tick phase register and the rate counters a close strobe per slot. Four seeds of `af6cbf6` were placed, with the placer's core-clock estimate at 72.6 to 78.7 MHz, and none finished routing in the session: after 11,327 s of router1 the best seed still had 46,899 of about 238,300 arcs to route (`runs/full-grade8-phase-copy`). So none of these fixes is shown on a routed image. Five other seeds of `bdb5c71` and `cfbfa8e` were placed and stopped before they finished routing, so the release criterion of two seeds out of four is not met. A router2 congestion map of one placement puts 58% of the overuse in the middle of the die and half of it on the nets of the condition array, the shadow-register settings, the channel matrix and the compound generators, with no readout unit above 2%. The image before the readout met every clock on all four seeds of commit `0de9351` (`runs/full-grade8-link-activity`).
 2. **The decision path does not meet 160 MHz out of context.** The crossbar, the compound generators and the channel matrix each meet 160 MHz alone on two seeds of commit `3462982` (189.6 to 215.7 MHz), and the whole decision path reaches 152.1 and 146.5 MHz on commit `8707f12`, with both worst paths leaving the field preparation (`runs/ooc-decision`). The readout units are timed in registered harnesses on their real pins, because nextpnr's `--out-of-context` mode refuses the I/O cells that the SDRAM and RGMII pins need. Every readout clock meets its target there, the Ethernet transmit clock at 179.6 to 187.7 MHz against 167 after commit `2b90a98` (`runs/ooc-readout`). That commit sends every byte one cycle later after a start and cuts the wait before a start from 9 to 8 cycles to keep the 12-byte gap, and the quasi-static settings copies now take 6 destination edges instead of 4. The receive harness at grade 8 missed the pile-up clock on seed 1 of the pipelined receive path (192.4 MHz against 240), because the placer put the first shift register of a lane 97 columns from its pin, and the receive path before the pipelining misses seed 2 the same way (235.3 MHz). The whole image keeps the deserializers in bands beside their pins, which the harness does not.
 3. **Grade 7 is built and tested on the RTL, and the image is not routed.** The grade-7 image asks for more wire than nextpnr's routers can share out in a session (`runs/full-grade7-routing`). On the RTL of commit `90c2f7e` router2 stalled at 86,000 to 103,000 overused wires after three or four iterations, with or without a larger present-congestion step or timing weights, and router1 had cleared 20,000 to 57,000 of its 262,000 arcs after 34 to 60 minutes and kept slowing down. A router2 congestion map puts 31% of the overuse on the condition array (its slice bus copies and the selector trees with their select copies) and 11% on the shadow settings nets, with the rest spread over the die and the span-2 and span-6 wires about 62% used. Commit `0888acf` gives grade 7 one select copy per three bus bits and four slice bus copies, 4,448 flip-flops fewer, which cut the placed wirelength by 22% and made router1 about twice as fast, but the best seed still had 79,186 of its 251,432 arcs to route after 7,578 s, clearing about 540 a minute, and was still routing when the work was landed. These runs place and route without timing weights (`--no-tmdriv`), which legalised every seed and cleared arcs faster than the timing-driven flow, so their timing would not show the best the flow can give. The static placer's legalisation of the grade-7 image took 6 to 17 minutes on some seeds and did not finish within 20 minutes on others, with or without the parity placement, and binding the parity flops to fixed sites made its refinement fail an assertion. No grade-7 Fmax, slack, hold or crossing-check figure exists. The two-slice decision path alone routed at 93.54 and 98.15 MHz against its 107 MHz target on commit `86fe804`, and at 107.33 and 97.70 MHz on seeds 1 and 2 of commit `61ddb5a` with the grade-7 crossbar copies, so it meets the target on one of two seeds, by 0.03 ns (`runs/ooc-decision-grade7`). The receive path alone meets every grade-7 target on four seeds after the pipelining of commit `43f6afe` (core 167.0 to 177.1 MHz, calorimeter 287.0 MHz and up, `runs/ooc-receive`). The crossing check on routed delays (`scripts/crossing_check.py`, run last by `make pnr GRADE=7`) and the placement of the parity flops in neighbouring tiles are built, and the check ran only on a small grade-7 harness: every row within its bound on three seeds. The check takes nextpnr's SDF as written, which gives a setup time of 0 on the data input, and does not add the skew of the sample clock, which is not on a global network and reaches its flops through 0.6 to 1.2 ns of fabric routing in the harness. Still open on grade 7: an offset of 10.42 ns between the 80 MHz and core clocks, possible if the PLL does not start its output dividers together, would break two transfers (R52), which the testbench sees only with `+pll_free_dividers`; a runt on the crossing clock that keeps LOCK high (R53) is covered by `runt_relock`, which passes at all three feedback divider states and fails at all three with the counter phased only from the first flip, but it rests on the PLL model riding through the runt with LOCK high, which is not confirmed for the real PLL; CI runs the netlist smoke test on the grade-8 netlist only. `make netlist-smoke GRADE=7` ran once outside CI on the RTL of commit `b0bf668` and compared 720 decisions with 0 mismatches. Grade 7 hands the crossing record to the frame builder and the rate counters one crossing later than grade 8 (R57), which the frames and counts do not show. The testbench's `+pll_feedback_state` sets the same feedback state in every PLL instance.
-4. **The release is not complete.** No release place and route has been run with every unit. Line coverage is 99.4% of the grade-8 image's lines (commit `3e08bec`) and 99.2% of the grade-7 image's lines (2,463 of 2,482 on the RTL of commit `5ecb66e`, `make coverage GRADE=7`). On grade 7 the `pin_stop` case now runs the three lines that clear `decision_tick_known` after three crossings without a parity flip; the coverage figure above predates it.
+4. **The release is not complete.** No release place and route has been run with every unit. Line coverage is 99.5% of the grade-8 image's lines (commit `9dddfbc`) and 99.4% of the grade-7 image's lines (2,467 of 2,482 on commit `725bf63`, `make coverage GRADE=7`), where the `pin_stop` case runs the three lines that clear `decision_tick_known` after three crossings without a parity flip.
 5. **Some checks are weaker than they look.** `lock_drops_core` accepts either a held or a taken pointer step at offset 0, and two planted faults went uncaught by it, a derandomizer write step and a commit outside the run enable, which the tick phase during a drop makes harmless. The Ethernet unit testbench also passes with a packet FIFO read latency of three cycles instead of two, which is still correct because each address is held for four cycles. In the receive path, 36 of the registered parts of the CRC residue still come out three LUTs deep in the whole-path synthesis, and the enable registers of the deserializer lanes take `reset_request` on their asynchronous clears, 44 more paths that nextpnr lists between clocks without timing them.
 6. **The model and the RTL differ in cases that the generator keeps out of the compared crossings.** In the crossing where an adopting bunch-counter reset is sampled, the RTL labels the decision and the frame record with the count before the reset and marks the decision invalid, and takes the injection address from that count, while the model uses `BCR_PRESET` and orbit 0. An accept sampled before a core reset but taken by the frame builder after it gives an empty frame in the RTL and a full one in the model. The RTL lets `COMMIT.pending` fall 10.5 to 12 crossings after a core reset ends and the model 11 crossings after its reload, one crossing earlier.
 7. **Short simulations shorten three waits.** The testbench builds with an SDRAM power-up wait of 2,400 cycles instead of 24,000, a PLL reset of 25 oscillator cycles instead of 25,000 and a PHY reset of 500 cycles instead of 250,000, through parameters of `l0du_top`. The netlist smoke test keeps the image values and so checks no frames. The full-length runs use the image's power-up wait, and the full-length relock also the image's PLL reset.
