@@ -126,6 +126,8 @@ PRE_PLACE = $(if $(PNR_PLACEMENT),flow/load_placement.py,flow/receive_regions.py
 export PULL_SHADOW_MASKS ?= 0
 PRE_ROUTE = $(if $(filter 1,$(PULL_SHADOW_MASKS)),flow/pull_shadow_masks.py) flow/dump_placement.py
 
+# The report fails on a missed clock. The crossing check of grade 7 runs in either case, and the
+# target fails if either of them failed.
 pnr: $(SYNTH_DIR)/$(TOP).json constraints-check
 	rm -rf $(PNR_DIR)
 	mkdir -p $(PNR_DIR)
@@ -143,9 +145,9 @@ pnr: $(SYNTH_DIR)/$(TOP).json constraints-check
 	$(if $(filter 7,$(GRADE)),$(PYTHON) scripts/timing_paths.py $(PNR_DIR)/$(TOP).sdf $(PNR_DIR)/routed.json \
 	    --clock clk_decision --period 12.5 > $(PNR_DIR)/decision_paths.txt)
 	ecppack --compress $(PNR_DIR)/$(TOP).config $(PNR_DIR)/$(TOP).bit
-	$(PYTHON) scripts/pnr_report.py $(PNR_DIR)
+	status=0; $(PYTHON) scripts/pnr_report.py $(PNR_DIR) || status=1; \
 	$(if $(filter 7,$(GRADE)),$(PYTHON) scripts/crossing_check.py $(PNR_DIR) > $(PNR_DIR)/crossing_check.txt \
-	    || { cat $(PNR_DIR)/crossing_check.txt; exit 1; })
+	    || { cat $(PNR_DIR)/crossing_check.txt; status=1; };) exit $$status
 
 # Every transfer between the core and the decision clock against its bound, grade 7 only.
 crossing-check:
