@@ -174,6 +174,7 @@ Implementation at grade 8:
 | Whole image with every unit, routed | seeds 4 and 1 of commit `eb17b48` after 11,002 and 11,039 s of router1: core clock 91.12 and 88.64 MHz against 120 and transmit clock 105.01 and 104.78 against 125 (both fail), memory clock 119.32 (fails) and 136.13 against 120, source clocks 280.0 MHz and up against 240, `rgmii_rxc` 187.4 and up against 125, bus clock 83.8 and up against 33, no hold violation; seeds 2 and 3 stopped, router2 did not converge | `runs/full-grade8-all-units` |
 | Whole image with every unit after the readout pipelining | seed 3 of commit `bdb5c71` routed after 12,309 s of router1: core clock 72.80 MHz against 120 (fails, slack -5.40 ns), memory clock 134.52 against 120, transmit clock 128.49 against 125, `rgmii_rxc` 196.7, source clocks 307.1 MHz and up against 240, bus clock 92.6, no hold violation, 44,031 TRELLIS_COMB (52%); five more seeds of `bdb5c71` and `cfbfa8e` placed and stopped unrouted | `runs/full-grade8-pipelined` |
 | Whole image with every unit after the frame builder's phase copy, placed | 43,790 TRELLIS_COMB (52%), 43,304 TRELLIS_FF (51%), 93 DP16KD on four seeds of commit `af6cbf6`; placer's core-clock estimate 72.6 to 78.7 MHz; none finished routing, the best with 46,899 of about 238,300 arcs left after 11,327 s | `runs/full-grade8-phase-copy` |
+| Whole image with every unit, shadow masks pulled to the matrix (`PULL_SHADOW_MASKS=1`), routed | seeds 1, 2 and 3 of the RTL of `61ddb5a`, with the fixes of `86fe804` and `af6cbf6`, routed after 3,694, 6,378 and 6,212 s of router1: core clock 98.30, 118.32 and 114.03 MHz against 120 (slack -1.84, -0.12 and -0.44 ns, 200, 1 and 3 failing endpoints), transmit clock 120.76, 110.63 and 117.69 against 125 (fails), memory clock 129.25 to 135.30 against 120, source clocks 293.7 MHz and up, `rgmii_rxc` 174.0 and up, no hold violation, 43,659 TRELLIS_COMB (52%), 43,499 TRELLIS_FF (52%) | `runs/full-grade8-pulled` |
 | Whole image before the readout, routed | every clock met with no hold violation on all four seeds of commit `0de9351`: core clock 123.24 to 132.12 MHz against 120 (slack +0.22 to +0.76 ns), source clocks 263.2 MHz and up against 240 | `runs/full-grade8-link-activity` |
 | Decision path out of context | crossbar 207.2 and 202.1 MHz, whole path 152.1 and 146.5 MHz against 160, commit `8707f12` | `runs/ooc-decision` |
 | Receive path out of context | grade 8: core 172.2 to 185.8 MHz against 160, sources 265.3 MHz and up against 240, four seeds, commit `53806b2`; grade 7 (`--speed 7`) after the alignment memory and deserializer pipelining: core 167.0 to 177.1 MHz against 160, calorimeter 287.0 to 314.4, other sources 248.4 MHz and up, four seeds, commit `43f6afe`, which at grade 8 misses the pile-up clock on seed 1 (192.4 MHz) on a harness placement | `runs/ooc-receive` |
@@ -189,7 +190,7 @@ The run records in `runs/` go from the first placement that did not route (`full
 
 Each item gives its reason. Nothing here is waived.
 
-1. **The image with every unit misses the core clock.** Seed 3 of commit `bdb5c71`, with the readout paths of the previous image registered, routed after 12,309 s of router1 with every clock met except the core clock, at 72.80 MHz against 120 (slack -5.40 ns), and no hold violation (`runs/full-grade8-pipelined`). The memory clock reaches 134.52 MHz and the transmit clock 128.49 MHz, which missed on commit `eb17b48` (88.64 to 91.12 MHz core, 104.78 to 105.01 MHz transmit, `runs/full-grade8-all-units`). The worst core paths run from the frame builder's 32-bit overflow count through its compare with zero to the accept pulse logic across the die and back into the count, then from the crossing block's tick phase register into about 130 frame builder registers, and from the rate counters' `close_tick` into their clears. Commit `86fe804` replaces the overflow compare with a registered flag and takes the stale mark a tick early, and commit `af6cbf6` gives the frame builder its own tick phase register and the rate counters a close strobe per slot. Four seeds of `af6cbf6` were placed, with the placer's core-clock estimate at 72.6 to 78.7 MHz, and none finished routing in the session: after 11,327 s of router1 the best seed still had 46,899 of about 238,300 arcs to route (`runs/full-grade8-phase-copy`). So none of these fixes is shown on a routed image. Five other seeds of `bdb5c71` and `cfbfa8e` were placed and stopped before they finished routing, so the release criterion of two seeds out of four is not met. A router2 congestion map of one placement puts 58% of the overuse in the middle of the die and half of it on the nets of the condition array, the shadow-register settings, the channel matrix and the compound generators, with no readout unit above 2%. The image before the readout met every clock on all four seeds of commit `0de9351` (`runs/full-grade8-link-activity`).
+1. **The image with every unit misses the core and transmit clocks.** Three seeds of the present RTL, with the shadow mask registers pulled to the matrix after placement, routed in 3,694 to 6,378 s of router1 with no hold violation and the memory, source, `rgmii_rxc` and bus clocks met (`runs/full-grade8-pulled`). The core clock reaches 98.30, 118.32 and 114.03 MHz against 120: on seed 1, 191 of its 200 failing endpoints start at the crossing block's tick phase register and end in the rate counters' slot strobes and the memory window registers, and on seeds 2 and 3 the 1 and 3 failing endpoints are receive paths from a source's link state through the payload capture into its alignment block RAM (-0.12 to -0.44 ns). The transmit clock reaches 110.63 to 120.76 MHz against 125 on one path, from `packet_open` through two LUTs back into its own set/reset input, with 3.2 to 3.7 ns of routing each way. The frame builder's overflow count, the worst path of seed 3 of commit `bdb5c71` at 72.80 MHz (`runs/full-grade8-pipelined`), no longer fails after the fixes of commits `86fe804` and `af6cbf6`. Neither remaining path has been changed, so the release criterion of two seeds out of four is not met. The image before the readout met every clock on all four seeds of commit `0de9351` (`runs/full-grade8-link-activity`).
 2. **The decision path does not meet 160 MHz out of context.** The crossbar, the compound generators and the channel matrix each meet 160 MHz alone on two seeds of commit `3462982` (189.6 to 215.7 MHz), and the whole decision path reaches 152.1 and 146.5 MHz on commit `8707f12`, with both worst paths leaving the field preparation (`runs/ooc-decision`). The readout units are timed in registered harnesses on their real pins, because nextpnr's `--out-of-context` mode refuses the I/O cells that the SDRAM and RGMII pins need. Every readout clock meets its target there, the Ethernet transmit clock at 179.6 to 187.7 MHz against 167 after commit `2b90a98` (`runs/ooc-readout`). That commit sends every byte one cycle later after a start and cuts the wait before a start from 9 to 8 cycles to keep the 12-byte gap, and the quasi-static settings copies now take 6 destination edges instead of 4. The receive harness at grade 8 missed the pile-up clock on seed 1 of the pipelined receive path (192.4 MHz against 240), because the placer put the first shift register of a lane 97 columns from its pin, and the receive path before the pipelining misses seed 2 the same way (235.3 MHz). The whole image keeps the deserializers in bands beside their pins, which the harness does not.
 3. **Grade 7 is built and tested on the RTL, and the image is not routed.** The grade-7 image asks for more wire than nextpnr's routers can share out in a session (`runs/full-grade7-routing`). On the RTL of commit `90c2f7e` router2 stalled at 86,000 to 103,000 overused wires after three or four iterations, with or without a larger present-congestion step or timing weights, and router1 had cleared 20,000 to 57,000 of its 262,000 arcs after 34 to 60 minutes and kept slowing down. A router2 congestion map puts 31% of the overuse on the condition array (its slice bus copies and the selector trees with their select copies) and 11% on the shadow settings nets, with the rest spread over the die and the span-2 and span-6 wires about 62% used. Commit `0888acf` gives grade 7 one select copy per three bus bits and four slice bus copies, 4,448 flip-flops fewer, which cut the placed wirelength by 22% and made router1 about twice as fast, but the best seed still had 79,186 of its 251,432 arcs to route after 7,578 s, clearing about 540 a minute, and was still routing when the work was landed. These runs place and route without timing weights (`--no-tmdriv`), which legalised every seed and cleared arcs faster than the timing-driven flow, so their timing would not show the best the flow can give. The static placer's legalisation of the grade-7 image took 6 to 17 minutes on some seeds and did not finish within 20 minutes on others, with or without the parity placement, and binding the parity flops to fixed sites made its refinement fail an assertion. No grade-7 Fmax, slack, hold or crossing-check figure exists. The two-slice decision path alone routed at 93.54 and 98.15 MHz against its 107 MHz target on commit `86fe804`, and at 107.33 and 97.70 MHz on seeds 1 and 2 of commit `61ddb5a` with the grade-7 crossbar copies, so it meets the target on one of two seeds, by 0.03 ns (`runs/ooc-decision-grade7`). The receive path alone meets every grade-7 target on four seeds after the pipelining of commit `43f6afe` (core 167.0 to 177.1 MHz, calorimeter 287.0 MHz and up, `runs/ooc-receive`). The crossing check on routed delays (`scripts/crossing_check.py`, run last by `make pnr GRADE=7`) and the placement of the parity flops in neighbouring tiles are built, and the check ran only on a small grade-7 harness: every row within its bound on three seeds. The check takes nextpnr's SDF as written, which gives a setup time of 0 on the data input, and does not add the skew of the sample clock, which is not on a global network and reaches its flops through 0.6 to 1.2 ns of fabric routing in the harness. Still open on grade 7: an offset of 10.42 ns between the 80 MHz and core clocks, possible if the PLL does not start its output dividers together, would break two transfers (R52), which the testbench sees only with `+pll_free_dividers`; a runt on the crossing clock that keeps LOCK high (R53) is covered by `runt_relock`, which passes at all three feedback divider states and fails at all three with the counter phased only from the first flip, but it rests on the PLL model riding through the runt with LOCK high, which is not confirmed for the real PLL; CI runs the netlist smoke test on the grade-8 netlist only. `make netlist-smoke GRADE=7` ran once outside CI on the RTL of commit `b0bf668` and compared 720 decisions with 0 mismatches. Grade 7 hands the crossing record to the frame builder and the rate counters one crossing later than grade 8 (R57), which the frames and counts do not show. The testbench's `+pll_feedback_state` sets the same feedback state in every PLL instance.
 4. **The release is not complete.** No release place and route has been run with every unit. Line coverage is 99.5% of the grade-8 image's lines (commit `9dddfbc`) and 99.4% of the grade-7 image's lines (2,467 of 2,482 on commit `725bf63`, `make coverage GRADE=7`), where the `pin_stop` case runs the three lines that clear `decision_tick_known` after three crossings without a parity flip.
