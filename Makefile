@@ -123,7 +123,11 @@ PNR_JSON = $(if $(strip $(PNR_SETTINGS)),$(PNR_DIR)/input.json,$(SYNTH_DIR)/$(TO
 PNR_PLACEMENT ?=
 PRE_PLACE = $(if $(PNR_PLACEMENT),flow/load_placement.py,flow/receive_regions.py)
 # 1 moves each shadow mask register of the matrix next to its active bit before routing
-export PULL_SHADOW_MASKS ?= 0
+# Grade 7 places and routes without timing weights and pulls the shadow mask registers to the
+# matrix by default, the settings that cleared its arcs fastest (runs/full-grade7-pulled).
+# TIMING_DRIVEN=1 and PULL_SHADOW_MASKS=0 give the flow of grade 8.
+export PULL_SHADOW_MASKS ?= $(if $(filter 7,$(GRADE)),1,0)
+TIMING_DRIVEN ?= $(if $(filter 7,$(GRADE)),0,1)
 PRE_ROUTE = $(if $(filter 1,$(PULL_SHADOW_MASKS)),flow/pull_shadow_masks.py) flow/dump_placement.py
 
 # The report fails on a missed clock. The crossing check of grade 7 runs in either case, and the
@@ -137,7 +141,8 @@ pnr: $(SYNTH_DIR)/$(TOP).json constraints-check
 	    --placer $(PLACER) --router $(ROUTER) --threads $(PNR_THREADS) $(PNR_ALLOW) \
 	    --pre-place $(PRE_PLACE) $(foreach script,$(PRE_ROUTE),--pre-route $(script)) \
 	    --textcfg $(PNR_DIR)/$(TOP).config --report $(PNR_DIR)/report.json \
-	    --write $(PNR_DIR)/routed.json --sdf $(PNR_DIR)/$(TOP).sdf -l $(PNR_DIR)/nextpnr.log $(PNR_EXTRA)
+	    --write $(PNR_DIR)/routed.json --sdf $(PNR_DIR)/$(TOP).sdf -l $(PNR_DIR)/nextpnr.log \
+	    $(if $(filter 0,$(TIMING_DRIVEN)),--no-tmdriv) $(PNR_EXTRA)
 	rm -f $(PNR_DIR)/input.json
 	$(PYTHON) scripts/placement_png.py $(PNR_DIR)/routed.json $(PNR_DIR)/placement.png
 	$(PYTHON) scripts/timing_paths.py $(PNR_DIR)/$(TOP).sdf $(PNR_DIR)/routed.json --clock clk_core \
