@@ -1,7 +1,7 @@
 Grade-7 design
 ==============
 
-The grade-7 image is the grade-8 image with the decision path moved from the 120 MHz core clock to an 80 MHz decision clock from the crossing PLL. The path runs two ticks per crossing with two 8-bit slices per field, in the same five crossings. The receive path, the alignment memories, the output lanes and the readout stay on the core clock, and the pins, rates, latency and unit counts are those of the Level-0 decision unit specification. The RTL, the testbench and the synthesis step are built, and the section Built and run gives what was run. Place and route at grade 7 has not been run, so timing figures marked as estimates are grade-8 measurements scaled to grade 7.
+The grade-7 image is the grade-8 image with the decision path moved from the 120 MHz core clock to an 80 MHz decision clock from the crossing PLL. The path runs two ticks per crossing with two 8-bit slices per field, in the same five crossings. The receive path, the alignment memories, the output lanes and the readout stay on the core clock, and the pins, rates, latency and unit counts are those of the Level-0 decision unit specification. The RTL, the testbench and the synthesis step are built, and the section Built and run gives what was run. The whole grade-7 image has been placed on many seeds but no seed has finished routing (section Not built or run), so timing figures marked as estimates are grade-8 measurements scaled to grade 7.
 
 Times below are given from T(n), the start of local crossing n. The offset o of the decision clock is 0, 4.17 or 8.33 ns and is fixed from one lock to the next.
 
@@ -431,7 +431,7 @@ Targets at grade 7, fixed before the work:
 Flow steps:
 
 - ``GRADE`` of the Makefile, already passed to nextpnr as ``--speed``, is also passed to synthesis as ``chparam -set GRADE`` on ``l0du_top``, to Verilator as ``-GGRADE`` and to Icarus as ``-P``. Synthesis writes to ``build/synth`` for grade 8 and ``build/synth_g7`` for grade 7, and the testbench builds in ``build/tb`` and ``build/tb_g7``, so switching grades never reuses a netlist or a simulator. ``make lint`` lints both values. Grade 7 covers wide selectors with four-input multiplexers only, about 3,000 LUT4 equivalents more than the eight-input cover of grade 8. With the eight-input cover the static placer's legaliser had not finished on any of four seeds after 25 to 33 minutes. With the four-input cover it finished on five seeds within 12 minutes, and a sixth was stopped after 21 minutes still legalising (run record ``full-grade7-placed``). On the RTL of commit ``90c2f7e`` it took up to 17 minutes, and six of ten timing-driven runs were still legalising when they were stopped after 10 to 20 minutes. Every seed placed without timing weights legalised (run record ``full-grade7-routing``).
-- ``make pnr GRADE=7`` synthesizes the grade-7 image, places and routes it at ``--speed 7`` on the committed seed, lists the failing paths of the core clock at 8.333 ns and of the decision clock at 12.5 ns (``decision_paths.txt``), and packs the bitstream. The crossing check (section Crossing check) runs last in ``make pnr GRADE=7``, which writes its table to ``crossing_check.txt`` and fails when the check fails, and ``make crossing-check GRADE=7 SEED=n`` runs it again on a routed seed.
+- ``make pnr GRADE=7`` synthesizes the grade-7 image, places and routes it at ``--speed 7`` on the committed seed, without timing weights and with the shadow mask registers pulled to the matrix between placement and routing (``TIMING_DRIVEN=0`` and ``PULL_SHADOW_MASKS=1``, the grade-7 defaults), lists the failing paths of the core clock at 8.333 ns and of the decision clock at 12.5 ns (``decision_paths.txt``), and packs the bitstream. The crossing check (section Crossing check) runs last in ``make pnr GRADE=7``, also when a clock misses, and writes its table to ``crossing_check.txt``; the target fails when the report or the check fails, and ``make crossing-check GRADE=7 SEED=n`` runs it again on a routed seed.
 - ``make release GRADE=7`` runs four seeds side by side without ``--timing-allow-fail``. The summary fails unless the committed seed and at least one other meet every clock, including the decision clock, have no hold violation and pass the crossing check.
 - ``make ooc GRADE=7`` runs the decision path harness with two slices at 107 MHz and the receive harness at ``--speed 7``. The readout harnesses run at grade 8 only.
 - ``make tb-build GRADE=7`` and ``make tb-run GRADE=7 CASE=name`` build and run one case on grade 7, and ``make tb-all-g7`` (outside CI) runs every top-level case on grade 7, with the commit, core-reset and relock cases once per feedback divider state.
@@ -581,7 +581,7 @@ Not built or run
 - The crossing check on the whole grade-7 image, which has not been routed. ``make pnr GRADE=7`` calls the check.
 - A check of hold, and of the skew between the sample clock on fabric routing and the decision clock on a global network, from the routed delays.
 - Closure of the two-slice decision path alone. It is timed with ``make -C flow/ooc GRADE=7``, and on commit ``86fe804`` it routed at 93.54 and 98.15 MHz on two seeds against its 107 MHz target, limited by the route from a condition result into the one-tick channel matrix. With the crossbar copies of commit ``0888acf`` seeds 1 and 2 routed at 107.33 and 97.70 MHz on commit ``61ddb5a``, on the same path (run record ``ooc-decision-grade7``), so the target is met on one seed of two. The receive path alone meets its grade-7 targets on four seeds after the pipelining of its alignment memories and deserializers (run record ``ooc-receive``).
-- Routing of the whole grade-7 image. On commit ``cfbfa8e`` no seed got through placement (run record ``full-grade7-first``), and on commit ``44c09d6`` router1 cleared about 31,000 of 262,000 arcs in 2.9 hours (run record ``full-grade7-placed``). With the crossbar copies of section Crossbar copies and without timing weights in placement and routing (``PNR_EXTRA=--no-tmdriv``), router1 runs about twice as fast, but the best seed of commit ``0888acf`` still had 79,186 of its 251,432 arcs to route after 7,578 s, and router2 stalls at about 41,000 overused wires (run record ``full-grade7-routing``). So no whole-image timing figure exists for grade 7.
+- Routing of the whole grade-7 image. On commit ``cfbfa8e`` no seed got through placement (run record ``full-grade7-first``), and on commit ``44c09d6`` router1 cleared about 31,000 of 262,000 arcs in 2.9 hours (run record ``full-grade7-placed``). With the crossbar copies of section Crossbar copies and without timing weights in placement and routing, router1 runs about twice as fast (run record ``full-grade7-routing``), and pulling the shadow mask registers to the matrix leaves 27% fewer arcs after 2,400 s on two seeds. Of fourteen seeds placed that way, the best two still had 10,331 and 19,339 of about 251,500 arcs to route after 17,110 and 17,180 s of router1 (seeds 12 and 4), and were still routing when the work was landed (run record ``full-grade7-pulled``). Router2 stalls at 26,000 to 34,000 overused wires with wider bounding boxes and other weights, the heap placer fails legalisation, and the eight-input selector cover now legalises but routes more slowly. So no whole-image timing figure exists for grade 7. The placer's estimate without timing weights is 50.1 and 59.1 MHz for the core clock and 60.4 and 56.9 MHz for the decision clock on seeds 12 and 4. On grade 8 the routed core clock came out 1.32 to 1.46 times its estimate, which would put the grade-7 core clock at about 66 to 86 MHz against 120 and the decision clock at about 75 to 88 MHz against 80, a projection only.
 - A case for output dividers that start independently (row R52). The PLL model's ``+pll_free_dividers`` moves every output of every PLL, so the smoke case fails with it for reasons of grade 8 as well. On seeds 2 and 4 of four it put the tick-0 edge off the 4.17 ns grid, which the offset check reported, and on seed 2 the parity flip fell on an 80 MHz edge, which the parity check reported.
 
 The divider-start assumption, the skew between PLL outputs and a PLL that keeps LOCK through a runt on the crossing clock (design review row R53) are unconfirmed.
