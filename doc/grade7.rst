@@ -581,7 +581,7 @@ Not built or run
 - The crossing check on the whole grade-7 image, which has not been routed. ``make pnr GRADE=7`` calls the check.
 - A check of hold, and of the skew between the sample clock on fabric routing and the decision clock on a global network, from the routed delays.
 - Closure of the two-slice decision path alone. It is timed with ``make -C flow/ooc GRADE=7``, and on commit ``86fe804`` it routed at 93.54 and 98.15 MHz on two seeds against its 107 MHz target, limited by the route from a condition result into the one-tick channel matrix. With the crossbar copies of commit ``0888acf`` seeds 1 and 2 routed at 107.33 and 97.70 MHz on commit ``61ddb5a``, on the same path (run record ``ooc-decision-grade7``), so the target is met on one seed of two. The receive path alone meets its grade-7 targets on four seeds after the pipelining of its alignment memories and deserializers (run record ``ooc-receive``).
-- Routing of the whole grade-7 image. On commit ``cfbfa8e`` no seed got through placement (run record ``full-grade7-first``), and on commit ``44c09d6`` router1 cleared about 31,000 of 262,000 arcs in 2.9 hours (run record ``full-grade7-placed``). With the crossbar copies of section Crossbar copies and without timing weights in placement and routing, router1 runs about twice as fast (run record ``full-grade7-routing``), and pulling the shadow mask registers to the matrix leaves 27% fewer arcs after 2,400 s on two seeds. Of fourteen seeds placed that way, the best two still had 10,331 and 19,339 of about 251,500 arcs to route after 17,110 and 17,180 s of router1 (seeds 12 and 4), and were still routing when the work was landed (run record ``full-grade7-pulled``). Router2 stalls at 26,000 to 34,000 overused wires with wider bounding boxes and other weights, the heap placer fails legalisation, and the eight-input selector cover now legalises but routes more slowly. So no whole-image timing figure exists for grade 7. The placer's estimate without timing weights is 50.1 and 59.1 MHz for the core clock and 60.4 and 56.9 MHz for the decision clock on seeds 12 and 4. On grade 8 the routed core clock came out 1.32 to 1.46 times its estimate, which would put the grade-7 core clock at about 66 to 86 MHz against 120 and the decision clock at about 75 to 88 MHz against 80, a projection only.
+- Routing of the whole grade-7 image. On commit ``cfbfa8e`` no seed got through placement (run record ``full-grade7-first``), and on commit ``44c09d6`` router1 cleared about 31,000 of 262,000 arcs in 2.9 hours (run record ``full-grade7-placed``). With the crossbar copies of section Crossbar copies and without timing weights in placement and routing, router1 runs about twice as fast (run record ``full-grade7-routing``), and pulling the shadow mask registers to the matrix leaves 27% fewer arcs after 2,400 s on two seeds. Of fourteen seeds placed that way, the best two still had 10,375 and 19,316 of about 251,500 arcs to route after 17,147 and 17,213 s of router1 (seeds 12 and 4), and were still routing when the work was landed (run record ``full-grade7-pulled``). Router2 stalls at 26,000 to 34,000 overused wires with wider bounding boxes and other weights, the heap placer fails legalisation, and the eight-input selector cover now legalises but routes more slowly. So no whole-image timing figure exists for grade 7. The placer's estimate without timing weights is 50.1 and 59.1 MHz for the core clock and 60.4 and 56.9 MHz for the decision clock on seeds 12 and 4. On grade 8 the routed core clock came out 1.32 to 1.46 times its estimate, which would put the grade-7 core clock at about 66 to 86 MHz against 120 and the decision clock at about 75 to 88 MHz against 80, a projection only.
 - A case for output dividers that start independently (row R52). The PLL model's ``+pll_free_dividers`` moves every output of every PLL, so the smoke case fails with it for reasons of grade 8 as well. On seeds 2 and 4 of four it put the tick-0 edge off the 4.17 ns grid, which the offset check reported, and on seed 2 the parity flip fell on an 80 MHz edge, which the parity check reported.
 
 The divider-start assumption, the skew between PLL outputs and a PLL that keeps LOCK through a runt on the crossing clock (design review row R53) are unconfirmed.

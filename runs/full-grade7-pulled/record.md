@@ -43,9 +43,9 @@ Arcs still to route, by router1's own elapsed time:
 
 | Seed | 600 s | 1,800 s | 3,600 s | 5,400 s | 7,200 s | 9,000 s | 10,800 s | 12,600 s | 14,400 s | 16,200 s | Last read |
 |---|---|---|---|---|---|---|---|---|---|---|---|
-| 12 | 141,660 | 94,580 | 60,254 | 46,852 | 38,879 | 34,543 | 28,323 | 24,416 | 18,351 | 12,887 | 10,331 at 17,110 s, still routing at the landing |
-| 4 | 134,964 | 86,498 | 63,441 | 50,848 | 45,099 | 38,988 | 34,920 | 29,361 | 25,428 | 19,556 | 19,339 at 17,180 s, still routing at the landing |
-| 14 | 136,034 | 102,422 | 74,625 | 64,609 | 56,447 | | | | | | 55,482 at 7,605 s, still routing at the landing |
+| 12 | 141,660 | 94,580 | 60,254 | 46,852 | 38,879 | 34,543 | 28,323 | 24,416 | 18,351 | 12,887 | 10,375 at 17,147 s, still routing at the landing |
+| 4 | 134,964 | 86,498 | 63,441 | 50,848 | 45,099 | 38,988 | 34,920 | 29,361 | 25,428 | 19,556 | 19,316 at 17,213 s, still routing at the landing |
+| 14 | 136,034 | 102,422 | 74,625 | 64,609 | 56,447 | | | | | | 55,407 at 7,633 s, still routing at the landing |
 | 3 | 159,361 | 119,782 | 94,465 | 78,875 | 67,824 | | | | | | 63,930 at 7,847 s, stopped |
 | 9 | 191,265 | 141,383 | 106,142 | 89,690 | | | | | | | 80,661 at 6,415 s, stopped |
 | 11 | 179,982 | 150,717 | 135,321 | | | | | | | | 125,731 at 5,176 s, stopped |
@@ -101,7 +101,7 @@ Two earlier trials, run on the machine of the earlier records, were not kept, an
 
 ## What is open
 
-- No routed grade-7 image, so no grade-7 Fmax, slack, hold, worst-path or crossing-check figure. Seeds 12 and 4, the furthest, still had 10,331 and 19,339 arcs to route after 17,110 and 17,180 s.
+- No routed grade-7 image, so no grade-7 Fmax, slack, hold, worst-path or crossing-check figure. Seeds 12 and 4, the furthest, still had 10,375 and 19,316 arcs to route after 17,147 and 17,213 s.
 - The pull speeds up router1's early progress but not its tail. Which nets hold the remaining arcs was not measured. The congestion map of the earlier record put the largest share of the overuse on the condition array, in which about 123,000 of the 286,000 connections of the netlist end, and the picture shows that array as one dense block over the left half of the die.
 - Router2 stalls at 26,000 to 34,000 overused wires whatever its bounding box and weights.
 - All routing here ran without timing weights, so even a routed seed would not show the best timing the flow can give.
