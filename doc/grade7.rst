@@ -1,7 +1,7 @@
 Grade-7 design
 ==============
 
-The grade-7 image is the grade-8 image with the decision path moved from the 120 MHz core clock to an 80 MHz decision clock from the crossing PLL. The path runs two ticks per crossing with two 8-bit slices per field, in the same five crossings. The receive path, the alignment memories, the output lanes and the readout stay on the core clock, and the pins, rates, latency and unit counts are those of the Level-0 decision unit specification. The RTL, the testbench and the synthesis step are built, and the section Built and run gives what was run. The whole grade-7 image has been placed on many seeds but no seed has finished routing (section Not built or run), so timing figures marked as estimates are grade-8 measurements scaled to grade 7.
+The grade-7 image is the grade-8 image with the decision path moved from the 120 MHz core clock to an 80 MHz decision clock from the crossing PLL. The path runs two ticks per crossing with two 8-bit slices per field, in the same five crossings. The receive path, the alignment memories, the output lanes and the readout stay on the core clock, and the pins, rates, latency and unit counts are those of the Level-0 decision unit specification. The RTL, the testbench and the synthesis step are built, and the section Built and run gives what was run. The whole grade-7 image has been routed on one seed, without timing weights, and misses the core, decision, memory and transmit clocks (section Not built or run), so timing figures marked as estimates are grade-8 measurements scaled to grade 7.
 
 Times below are given from T(n), the start of local crossing n. The offset o of the decision clock is 0, 4.17 or 8.33 ns and is fixed from one lock to the next.
 
@@ -578,10 +578,10 @@ The harness is small and lightly loaded, so these figures say nothing about the 
 Not built or run
 ----------------
 
-- The crossing check on the whole grade-7 image, which has not been routed. ``make pnr GRADE=7`` calls the check.
+- A crossing check that passes on the whole grade-7 image. On the one routed seed (run record ``full-grade7-pulled``) every transfer between the core and the decision clock is within its bound and the parity takes 0.90 ns against 1.5, but the crossing marker row takes 2.34 ns against 2 ns.
 - A check of hold, and of the skew between the sample clock on fabric routing and the decision clock on a global network, from the routed delays.
 - Closure of the two-slice decision path alone. It is timed with ``make -C flow/ooc GRADE=7``, and on commit ``86fe804`` it routed at 93.54 and 98.15 MHz on two seeds against its 107 MHz target, limited by the route from a condition result into the one-tick channel matrix. With the crossbar copies of commit ``0888acf`` seeds 1 and 2 routed at 107.33 and 97.70 MHz on commit ``61ddb5a``, on the same path (run record ``ooc-decision-grade7``), so the target is met on one seed of two. The receive path alone meets its grade-7 targets on four seeds after the pipelining of its alignment memories and deserializers (run record ``ooc-receive``).
-- Routing of the whole grade-7 image. On commit ``cfbfa8e`` no seed got through placement (run record ``full-grade7-first``), and on commit ``44c09d6`` router1 cleared about 31,000 of 262,000 arcs in 2.9 hours (run record ``full-grade7-placed``). With the crossbar copies of section Crossbar copies and without timing weights in placement and routing, router1 runs about twice as fast (run record ``full-grade7-routing``), and pulling the shadow mask registers to the matrix leaves 27% fewer arcs after 2,400 s on two seeds. Of fourteen seeds placed that way, the best two still had 10,375 and 19,316 of about 251,500 arcs to route after 17,147 and 17,213 s of router1 (seeds 12 and 4), and were still routing when the work was landed (run record ``full-grade7-pulled``). Router2 stalls at 26,000 to 34,000 overused wires with wider bounding boxes and other weights, the heap placer fails legalisation, and the eight-input selector cover now legalises but routes more slowly. So no whole-image timing figure exists for grade 7. The placer's estimate without timing weights is 50.1 and 59.1 MHz for the core clock and 60.4 and 56.9 MHz for the decision clock on seeds 12 and 4. On grade 8 the routed core clock came out 1.32 to 1.46 times its estimate, which would put the grade-7 core clock at about 66 to 86 MHz against 120 and the decision clock at about 75 to 88 MHz against 80, a projection only.
+- Closure of the whole grade-7 image. On commit ``cfbfa8e`` no seed got through placement (run record ``full-grade7-first``), and on commit ``44c09d6`` router1 cleared about 31,000 of 262,000 arcs in 2.9 hours (run record ``full-grade7-placed``). With the crossbar copies of section Crossbar copies, without timing weights in placement and routing, and with the shadow mask registers pulled to the matrix, seed 12 of fourteen routed after 19,729 s of router1 (run record ``full-grade7-pulled``): core clock 64.12 MHz against 120, decision clock 64.92 against 80, memory clock 100.74 against 120, transmit clock 108.04 against 125, every other clock met, no hold violation. The decision clock fails on a condition result routed across the die into the channel matrix, and the core clock mostly on the fanout of the tick phase register. Router2 stalls at 26,000 to 34,000 overused wires, the heap placer fails legalisation, and the eight-input selector cover legalises but routes more slowly.
 - A case for output dividers that start independently (row R52). The PLL model's ``+pll_free_dividers`` moves every output of every PLL, so the smoke case fails with it for reasons of grade 8 as well. On seeds 2 and 4 of four it put the tick-0 edge off the 4.17 ns grid, which the offset check reported, and on seed 2 the parity flip fell on an 80 MHz edge, which the parity check reported.
 
 The divider-start assumption, the skew between PLL outputs and a PLL that keeps LOCK through a runt on the crossing clock (design review row R53) are unconfirmed.

@@ -67,7 +67,7 @@ Every unit of the requirements' table is built at full size. One parameter, `GRA
 | SDRAM controller (32-bit SDR, CAS latency 3, 2^20-frame ring), throttle with its four causes | built, unit and top-level tested |
 | Packet FIFO, Ethernet MAC over RGMII, MDIO link-status poll, PAUSE decoding | built, unit and top-level tested |
 | Clock-loss monitor on the oscillator with the crossing PLL reset, PHY reset timer | built, unit and top-level tested |
-| Grade-7 image: 80 MHz decision clock, tick recovery, crossing registers | built from the same RTL, top-level tested on the RTL at each of the three decision-clock offsets, placed but not routed |
+| Grade-7 image: 80 MHz decision clock, tick recovery, crossing registers | built from the same RTL, top-level tested on the RTL at each of the three decision-clock offsets, routed on one seed, missing four clocks |
 
 Top-level testbench on the RTL (Verilator), CI run by `bash .ci/run` in a clean clone of commit `cb1b0c3`:
 
@@ -183,7 +183,7 @@ Implementation at grade 8:
 | Grade-7 crossing check on a harness with the real crossing clock block | every row within its bound on three seeds, the parity 0.90 to 1.05 ns against 1.5 ns, commit `ab454b2` | `doc/grade7.rst`, Crossing check |
 | Whole grade-7 image, placed | 51,602 TRELLIS_COMB (61%), 44,831 TRELLIS_FF (53%), 93 DP16KD on four seeds of commit `44c09d6` with the four-input selector cover; placer's estimate 56.5 to 59.6 MHz on the core clock and 57.6 to 60.9 MHz on the decision clock; not routed | `runs/full-grade7-placed` |
 | Whole grade-7 image with the grade-7 crossbar copies, placed without timing weights | 50,975 TRELLIS_COMB (60%), 40,578 TRELLIS_FF (48%), 93 DP16KD on four seeds of commit `0888acf`, placed wirelength 22% below the RTL of `90c2f7e`; router1 twice as fast, but the best seed still had 79,186 of its 251,432 arcs to route after 7,578 s and was still routing when the work was landed; router2 stalls at about 41,000 overused wires | `runs/full-grade7-routing` |
-| Whole grade-7 image, shadow masks pulled to the matrix, without timing weights | same netlist as `0888acf` (RTL of `61ddb5a`) on fourteen seeds, all legalised (6 to 7 minutes where timed), placed wirelength 581,023 to 696,255; router1 leaves 27% fewer arcs after 2,400 s than without the pull on two seeds, but the best two seeds still had 10,375 and 19,316 of about 251,500 arcs to route after 17,147 and 17,213 s of router1 (seeds 12 and 4), and were still routing when the work was landed; placer's estimate 50.1 and 59.1 MHz for the core clock and 60.4 and 56.9 MHz for the decision clock on seeds 12 and 4; router2 stalls at 26,000 to 34,000 overused wires, the heap placer fails legalisation | `runs/full-grade7-pulled` |
+| Whole grade-7 image, shadow masks pulled to the matrix, without timing weights, routed | seed 12 of the netlist of `0888acf` (RTL of `61ddb5a`) routed after 19,729 s of router1: core clock 64.12 MHz against 120 (slack -7.26 ns), decision clock 64.92 against 80 (-2.90 ns), memory clock 100.74 against 120, transmit clock 108.04 against 125 (all fail), source clocks 246.8 MHz and up against 240, `rgmii_rxc` 146.9, bus clock 42.4, no hold violation; crossing check passes every core-to-decision row and fails the crossing marker row by 0.34 ns; 50,975 TRELLIS_COMB (61%), 40,578 TRELLIS_FF (49%), 93 DP16KD; thirteen other seeds placed, none routed | `runs/full-grade7-pulled` |
 
 The run records in `runs/` go from the first placement that did not route (`full-grade8-seed1`) through the first routed image at 87.6 MHz (`full-grade8-first-route`) to the image before the readout, which met every clock on all four seeds (`full-grade8-link-activity`). `full-grade8-memories` records seed 1 with the injection and spy memories added, and `full-grade8-all-units` the image with every unit.
 
@@ -193,7 +193,7 @@ Each item gives its reason. Nothing here is waived.
 
 1. **The image with every unit misses the core and transmit clocks.** Three seeds of the present RTL, with the shadow mask registers pulled to the matrix after placement, routed in 3,694 to 6,378 s of router1 with no hold violation and the memory, source, `rgmii_rxc` and bus clocks met (`runs/full-grade8-pulled`). The core clock reaches 98.30, 118.32 and 114.03 MHz against 120: on seed 1, 191 of its 200 failing endpoints start at the crossing block's tick phase register and end in the rate counters' slot strobes and the memory window registers, and on seeds 2 and 3 the 1 and 3 failing endpoints are receive paths from a source's link state through the payload capture into its alignment block RAM (-0.12 to -0.44 ns). The transmit clock reaches 110.63 to 120.76 MHz against 125 on one path, from `packet_open` through two LUTs back into its own set/reset input, with 3.2 to 3.7 ns of routing each way. The frame builder's overflow count, the worst path of seed 3 of commit `bdb5c71` at 72.80 MHz (`runs/full-grade8-pipelined`), no longer fails after the fixes of commits `86fe804` and `af6cbf6`. Neither remaining path has been changed, so the release criterion of two seeds out of four is not met. The image before the readout met every clock on all four seeds of commit `0de9351` (`runs/full-grade8-link-activity`).
 2. **The decision path does not meet 160 MHz out of context.** The crossbar, the compound generators and the channel matrix each meet 160 MHz alone on two seeds of commit `3462982` (189.6 to 215.7 MHz), and the whole decision path reaches 152.1 and 146.5 MHz on commit `8707f12`, with both worst paths leaving the field preparation (`runs/ooc-decision`). The readout units are timed in registered harnesses on their real pins, because nextpnr's `--out-of-context` mode refuses the I/O cells that the SDRAM and RGMII pins need. Every readout clock meets its target there, the Ethernet transmit clock at 179.6 to 187.7 MHz against 167 after commit `2b90a98` (`runs/ooc-readout`). That commit sends every byte one cycle later after a start and cuts the wait before a start from 9 to 8 cycles to keep the 12-byte gap, and the quasi-static settings copies now take 6 destination edges instead of 4. The receive harness at grade 8 missed the pile-up clock on seed 1 of the pipelined receive path (192.4 MHz against 240), because the placer put the first shift register of a lane 97 columns from its pin, and the receive path before the pipelining misses seed 2 the same way (235.3 MHz). The whole image keeps the deserializers in bands beside their pins, which the harness does not.
-3. **Grade 7 is built and tested on the RTL, and the image is not routed.** The grade-7 image asks for more wire than nextpnr's routers can share out in a session. With the grade-7 crossbar copies of commit `0888acf`, placement and routing without timing weights and the shadow mask registers pulled to the matrix (the grade-7 defaults of `make pnr` since commit `cb1b0c3`), every one of fourteen seeds legalised (in 6 to 7 minutes where timed) and router1 left 27% fewer arcs after 2,400 s than without the pull, but the best two seeds still had 10,375 and 19,316 of about 251,500 arcs to route after 17,147 and 17,213 s of router1 (seeds 12 and 4), and were still routing when the work was landed, clearing only 110 to 210 arcs a minute in the last hours (`runs/full-grade7-pulled`). Router2 stalls at 26,000 to 34,000 overused wires whatever its bounding box and weights, the heap placer fails legalisation at densities of 0.6 and 0.65, and the eight-input selector cover legalises but routes more slowly. A router2 congestion map of an earlier placement puts 31% of the overuse on the condition array and 11% on the shadow settings nets, with the span-2 and span-6 wires about 62% used (`runs/full-grade7-routing`). The placer's estimate for these placements is 50.1 to 59.1 MHz for the core clock against 120 and 56.9 to 60.4 MHz for the decision clock against 80. On grade 8 the routed core clock came out 1.32 to 1.46 times its estimate, which would put the grade-7 core clock at about 66 to 86 MHz, a clear miss, and the decision clock at about 75 to 88 MHz; this is a projection, not a measurement. A timing-driven placement (`runs/full-grade7-placed`, estimates 56.5 to 60.9 MHz) routes more slowly still. No grade-7 Fmax, slack, hold or crossing-check figure exists. The two-slice decision path alone routed at 93.54 and 98.15 MHz against its 107 MHz target on commit `86fe804`, and at 107.33 and 97.70 MHz on seeds 1 and 2 of commit `61ddb5a` with the grade-7 crossbar copies, so it meets the target on one of two seeds, by 0.03 ns (`runs/ooc-decision-grade7`). The receive path alone meets every grade-7 target on four seeds after the pipelining of commit `43f6afe` (core 167.0 to 177.1 MHz, calorimeter 287.0 MHz and up, `runs/ooc-receive`). The crossing check on routed delays (`scripts/crossing_check.py`, run last by `make pnr GRADE=7`) and the placement of the parity flops in neighbouring tiles are built, and the check ran only on a small grade-7 harness: every row within its bound on three seeds. The check takes nextpnr's SDF as written, which gives a setup time of 0 on the data input, and does not add the skew of the sample clock, which is not on a global network and reaches its flops through 0.6 to 1.2 ns of fabric routing in the harness. Still open on grade 7: an offset of 10.42 ns between the 80 MHz and core clocks, possible if the PLL does not start its output dividers together, would break two transfers (R52), which the testbench sees only with `+pll_free_dividers`; a runt on the crossing clock that keeps LOCK high (R53) is covered by `runt_relock`, which passes at all three feedback divider states and fails at all three with the counter phased only from the first flip, but it rests on the PLL model riding through the runt with LOCK high, which is not confirmed for the real PLL; CI runs the netlist smoke test on the grade-8 netlist only. `make netlist-smoke GRADE=7` ran once outside CI on the RTL of commit `b0bf668` and compared 720 decisions with 0 mismatches. Grade 7 hands the crossing record to the frame builder and the rate counters one crossing later than grade 8 (R57), which the frames and counts do not show. The testbench's `+pll_feedback_state` sets the same feedback state in every PLL instance.
+3. **The grade-7 image routes on one seed and misses four clocks.** With the grade-7 crossbar copies of commit `0888acf`, placement and routing without timing weights and the shadow mask registers pulled to the matrix (the grade-7 defaults of `make pnr` since commit `cb1b0c3`), seed 12 routed after 19,729 s of router1 (`runs/full-grade7-pulled`): core clock 64.12 MHz against 120, decision clock 64.92 against 80, memory clock 100.74 against 120 and transmit clock 108.04 against 125, every other clock met and no hold violation. The core clock fails on 1,676 endpoints, most of them loaded from the single tick phase register of the crossing block across the die (frame records, rate counters, memory windows) or inside the receive paths; the decision clock on 37, most from a condition result through 8.8 ns of routing into the channel matrix; the transmit clock on the same `packet_open` loop as grade 8. The crossing check passes every transfer between the core and the decision clock, the parity at 0.90 ns against 1.5, and fails the crossing marker row at 2.34 ns against 2 ns. Thirteen other seeds were placed and none routed in the session: seed 4 still had 16,378 arcs after 20,119 s. The routers barely cope with the wire that the grade-7 image asks for: router2 stalls at 26,000 to 34,000 overused wires whatever its bounding box and weights, the heap placer fails legalisation at densities of 0.6 and 0.65, a timing-driven placement routes more slowly still (`runs/full-grade7-routing`), and so the timing figures come from a flow without timing weights. The two-slice decision path alone routed at 93.54 and 98.15 MHz against its 107 MHz target on commit `86fe804`, and at 107.33 and 97.70 MHz on seeds 1 and 2 of commit `61ddb5a` with the grade-7 crossbar copies, so it meets the target on one of two seeds, by 0.03 ns (`runs/ooc-decision-grade7`). The receive path alone meets every grade-7 target on four seeds after the pipelining of commit `43f6afe` (core 167.0 to 177.1 MHz, calorimeter 287.0 MHz and up, `runs/ooc-receive`). The crossing check on routed delays (`scripts/crossing_check.py`, run last by `make pnr GRADE=7`) ran on the routed image above and on a small grade-7 harness, where every row was within its bound on three seeds. The check takes nextpnr's SDF as written, which gives a setup time of 0 on the data input, and does not add the skew of the sample clock, which is not on a global network and reaches its flops through 0.6 to 1.2 ns of fabric routing in the harness. Still open on grade 7: an offset of 10.42 ns between the 80 MHz and core clocks, possible if the PLL does not start its output dividers together, would break two transfers (R52), which the testbench sees only with `+pll_free_dividers`; a runt on the crossing clock that keeps LOCK high (R53) is covered by `runt_relock`, which passes at all three feedback divider states and fails at all three with the counter phased only from the first flip, but it rests on the PLL model riding through the runt with LOCK high, which is not confirmed for the real PLL; CI runs the netlist smoke test on the grade-8 netlist only. `make netlist-smoke GRADE=7` ran once outside CI on the RTL of commit `b0bf668` and compared 720 decisions with 0 mismatches. Grade 7 hands the crossing record to the frame builder and the rate counters one crossing later than grade 8 (R57), which the frames and counts do not show. The testbench's `+pll_feedback_state` sets the same feedback state in every PLL instance.
 4. **The release is not complete.** No release place and route has been run with every unit. Line coverage is 99.5% of the grade-8 image's lines (commit `9dddfbc`) and 99.4% of the grade-7 image's lines (2,467 of 2,482 on commit `725bf63`, `make coverage GRADE=7`), where the `pin_stop` case runs the three lines that clear `decision_tick_known` after three crossings without a parity flip.
 5. **Some checks are weaker than they look.** `lock_drops_core` accepts either a held or a taken pointer step at offset 0, and two planted faults went uncaught by it, a derandomizer write step and a commit outside the run enable, which the tick phase during a drop makes harmless. The Ethernet unit testbench also passes with a packet FIFO read latency of three cycles instead of two, which is still correct because each address is held for four cycles. In the receive path, 36 of the registered parts of the CRC residue still come out three LUTs deep in the whole-path synthesis, and the enable registers of the deserializer lanes take `reset_request` on their asynchronous clears, 44 more paths that nextpnr lists between clocks without timing them.
 6. **The model and the RTL differ in cases that the generator keeps out of the compared crossings.** In the crossing where an adopting bunch-counter reset is sampled, the RTL labels the decision and the frame record with the count before the reset and marks the decision invalid, and takes the injection address from that count, while the model uses `BCR_PRESET` and orbit 0. An accept sampled before a core reset but taken by the frame builder after it gives an empty frame in the RTL and a full one in the model. The RTL lets `COMMIT.pending` fall 10.5 to 12 crossings after a core reset ends and the model 11 crossings after its reload, one crossing earlier.
