@@ -20,16 +20,10 @@ test:
 	bash scripts/ci_checks.sh
 
 # STATIC CHECKS
-# Both grades are linted from the same files.
-LINT_GRADES := 8 7
-
 lint:
-	set -e; for grade in $(LINT_GRADES); do \
-	    echo "lint GRADE=$$grade"; \
-	    verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY \
-	        -Wno-TIMESCALEMOD -Wno-PROCASSINIT -Wno-SYNCASYNCNET -GGRADE=$$grade \
-	        --top-module $(TOP) flow/lint.vlt $(RTL_SRC) $(ECP5_LIB)/cells_bb.v; \
-	done
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY \
+	    -Wno-TIMESCALEMOD -Wno-PROCASSINIT -Wno-SYNCASYNCNET \
+	    --top-module $(TOP) flow/lint.vlt $(RTL_SRC) $(ECP5_LIB)/cells_bb.v
 
 constraints-check:
 	$(PYTHON) scripts/check_constraints.py $(TOP:%=rtl/%.v) $(LPF)
@@ -62,18 +56,15 @@ unit-test-decision:
 	$(MAKE) -C tests/unit/decision
 
 # SYNTHESIS
-# Each grade has its own folder, so switching grades never reuses a netlist.
-SYNTH_DIR := $(BUILD)/synth$(if $(filter 8,$(GRADE)),,_g$(GRADE))
-
-# Grade 7 covers selectors with four-input multiplexers only. With the eight-input cover as well,
-# the static placer's legaliser did not finish the grade-7 netlist on any of four seeds.
-MUXCOVER := $(if $(filter 7,$(GRADE)),-mux4,-mux4 -mux8)
+# Both grades place and route the same netlist.
+SYNTH_DIR := $(BUILD)/synth
+MUXCOVER := -mux4 -mux8
 
 # The stamp covers the script as run, so a change of grade settings also resynthesizes.
 $(SYNTH_DIR)/inputs.stamp: FORCE
 	@mkdir -p $(SYNTH_DIR)
 	@sed -e 's#{{RTL}}#$(RTL_SRC)#' -e 's#{{OUT}}#$(SYNTH_DIR)#g' -e 's#{{FLOW}}#flow#' \
-	    -e 's#{{GRADE}}#$(GRADE)#' -e 's#{{MUXCOVER}}#$(MUXCOVER)#' flow/synth.ys > $(SYNTH_DIR)/run.ys
+	    -e 's#{{MUXCOVER}}#$(MUXCOVER)#' flow/synth.ys > $(SYNTH_DIR)/run.ys
 	@$(PYTHON) scripts/stamp.py $@ $(RTL_LIST) $(RTL_SRC) $(SYNTH_DIR)/run.ys flow/mux_map.v
 
 $(SYNTH_DIR)/$(TOP).json: $(SYNTH_DIR)/inputs.stamp
@@ -96,7 +87,7 @@ pack: $(SYNTH_DIR)/$(TOP).json constraints-check
 
 # NETLIST SMOKE TEST
 netlist-smoke: $(SYNTH_DIR)/$(TOP).json
-	sh flow/netlist_smoke.sh $(SYNTH_DIR) $(GRADE)
+	sh flow/netlist_smoke.sh $(SYNTH_DIR)
 
 # PLACE AND ROUTE
 # router1 routes this image where router2 stalls on most seeds, and it meets the core clock.
@@ -107,8 +98,6 @@ PNR_THREADS ?= 2
 PNR_EXTRA ?=
 # 1 keeps the block RAMs of the injection and spy memories on the side of their source's pins
 export SOURCE_MEMORY_BANDS ?= 0
-# 0 leaves the two crossing parity flops of grade 7 to the placer
-export PARITY_PLACEMENT ?= 1
 PNR_ROOT ?= $(BUILD)/pnr
 PNR_DIR = $(PNR_ROOT)/grade$(GRADE)_seed$(SEED)$(PNR_TAG)
 
@@ -147,8 +136,6 @@ pnr: $(SYNTH_DIR)/$(TOP).json constraints-check
 	$(PYTHON) scripts/placement_png.py $(PNR_DIR)/routed.json $(PNR_DIR)/placement.png
 	$(PYTHON) scripts/timing_paths.py $(PNR_DIR)/$(TOP).sdf $(PNR_DIR)/routed.json --clock clk_core \
 	    --period 8.333 > $(PNR_DIR)/core_paths.txt
-	$(if $(filter 7,$(GRADE)),$(PYTHON) scripts/timing_paths.py $(PNR_DIR)/$(TOP).sdf $(PNR_DIR)/routed.json \
-	    --clock clk_decision --period 12.5 > $(PNR_DIR)/decision_paths.txt)
 	ecppack --compress $(PNR_DIR)/$(TOP).config $(PNR_DIR)/$(TOP).bit
 	status=0; $(PYTHON) scripts/pnr_report.py $(PNR_DIR) || status=1; \
 	$(if $(filter 7,$(GRADE)),$(PYTHON) scripts/crossing_check.py $(PNR_DIR) > $(PNR_DIR)/crossing_check.txt \

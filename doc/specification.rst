@@ -227,47 +227,58 @@ Latency
 
 The latency runs from the first bit of a crossing's frame at the input pins to the first bit of its decision at the output pins, with alignment delays at zero. It is exactly 30 ticks (250 ns, ten crossings) for a source at its nominal arrival phase with the boundary at 2. A source earlier or later within its window sees the same output time, so its latency differs from 30 ticks by its own offset, which is under one tick. The output time depends only on the local crossing grid, so the latency is the same after every reset, relock and reload.
 
-The decision path holds five whole crossings in both images. Grade 8 runs it on the core clock from T(d + 1) to T(d + 6) in 15 ticks, every one of them a stage. Grade 7 runs it on the 80 MHz decision clock in 10 ticks of 12.5 ns, every one a stage, from T(d + 1) + o to T(d + 6) + o, where o = 0, 4.17 or 8.33 ns is the offset of the decision clock (see Phase of the divided clocks). Its first stage samples the payload registers that the core loads at the capture edge T(d + 1), and the core samples its held results at the end of tick phase 1 of crossing d + 6, where the lane registers take the word on both grades. These two transfers are the crossing slots. Grade 8 spends the same time on the same transfers inside the core, and on grade 7 they absorb the offset o, so the first bit of the decision for decision crossing d leaves at T(d + 7) + 2 ticks on both grades and at every offset. Times are in core ticks of 8.333 ns, with o counted in ticks (0, 0.5 or 1).
+Both images run the decision path on the core clock, from the same RTL, in 17 stages. Edge e of the path is the core edge e ticks after T(d + 1), where the payload registers load, so the path runs from edge 1 to edge 17, the end of tick phase 1 of crossing d + 6. At edge 17 the lane registers take the decision word and the record registers take the crossing record. The decision bits are formed from the prescaler outputs in the tick before edge 17, together with the word's CRC, so the CRC costs no tick. The first bit of the decision for decision crossing d leaves at T(d + 7) + 2 ticks. Times are in core ticks of 8.333 ns.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 70 15 15
 
    * - Stage
-     - Grade 8 ticks
-     - Grade 7 ticks
+     - Edges
+     - Ticks
    * - Serial arrival of 12 bits
-     - 3
+     -
      - 3
    * - Input register, deserializer, holding register, event at T(d)
-     - 4
+     -
      - 4
    * - Capture window and checks, payload register loaded at T(d + 1)
-     - 3
-     - 3
-   * - Offset of the first decision-clock edge after T(d + 1)
      - 0
-     - o
-   * - Crossing slot in: payload register to the first stage
-     - 1
-     - 1.5
-   * - Remaining stages of the decision path, to the held results
-     - 14
-     - 13.5
-   * - Crossing slot out: held results to the lane and record registers at the end of tick phase 1 of crossing d + 6
+     - 3
+   * - Field preparation and muon sort, base-field copies
+     - 1 to 4
+     - 4
+   * - Compound generators
+     - 5, 6
      - 2
-     - 2 - o
-   * - Lane registers to T(d + 7)
+   * - Crossbar slices and running comparison, condition results
+     - 7 to 11
+     - 5
+   * - Condition results to the matrix, two register levels
+     - 12, 13
+     - 2
+   * - Channel matrix, partial and final AND
+     - 14, 15
+     - 2
+   * - Prescalers
+     - 16
      - 1
+   * - Decision bits, word CRC, lane and record registers
+     - 17
+     - 1
+   * - Lane registers to T(d + 7)
+     -
      - 1
    * - Output gearing and serializer to the first bit
-     - 2
+     -
      - 2
    * - Total
-     - 30
+     -
      - 30
 
-No memory in the decision path has two clocks in either image. The core's tag and the source flags of the crossing record are delayed in the core on both grades. Grade 8 hands the record of decision crossing d to the crossing ring and the rate counters in crossing d + 6. Grade 7 takes it at the end of tick phase 1 of crossing d + 6 and hands it over in crossing d + 7, because the ring and the rate counters take part of it at the end of tick phase 0, so records are written and rate windows close one crossing later than on grade 8. Decisions, frames and counts are the same on both grades. The added conditions and channels of a later release must fit in the same five crossings.
+The fourth preparation stage and the second register level in front of the matrix are the two ticks that the earlier images left between the held results and the lane registers. No other tick is free, so the eight conditions and three channels of a later release must fit in the same 17 stages. They do without a new stage: 88 conditions use the same 40-field crossbar, the matrix ANDs six groups of 16 instead of five, and the decision OR over 35 channels stays within the last tick.
+
+The core's tag and the source flags of the crossing record are delayed in the core. The record registers hold the record of decision crossing d through crossing d + 7, when the crossing ring and the rate counters take it.
 
 Configuration
 -------------

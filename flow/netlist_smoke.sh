@@ -2,7 +2,6 @@
 # Runs the smoke case of the top-level testbench on the synthesized netlist.
 set -eu
 synth=$1
-grade=${2:-8}
 ecp5=$(yosys-config --datdir)/ecp5
 
 yosys -q -p "read_json $synth/l0du_top.json; write_verilog -noattr $synth/netlist.v"
@@ -32,11 +31,7 @@ done
 # The generated C++ is built without optimization, which takes about a minute instead of
 # thirteen, and the short run is slower by about a minute.
 printf '%s\n' "$synth/netlist.v" "$synth/cells.v" > "$synth/netlist.f"
-case $grade in
-    8) tb_dir=build/tb_netlist ;;
-    7) tb_dir=build/tb_netlist_g7 ;;
-    *) echo "netlist_smoke: no speed grade $grade"; exit 1 ;;
-esac
-make tb-verilator CASE=netlist_smoke GRADE="$grade" RTL_FILES="$synth/netlist.f" TB_DIR="$tb_dir" \
+tb_dir=build/tb_netlist
+make tb-verilator CASE=netlist_smoke RTL_FILES="$synth/netlist.f" TB_DIR="$tb_dir" \
     TB_DEFINES=+define+TB_NO_PLL_FORCE TB_VERILATOR_FLAGS="--binary --timing --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style +define+TB_NETLIST \
     -fno-dfg -j 0 -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_GLOBAL=-O0 -I$ecp5"

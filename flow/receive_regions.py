@@ -1,4 +1,4 @@
-# Keeps each source's deserializer next to its pins, and on grade 7 the two parity flops together.
+# Keeps each source's deserializer next to its pins.
 # nextpnr runs this before placement, with ctx bound to the design.
 import os
 import re
@@ -14,66 +14,6 @@ def bel_location(cell):
         if key == "BEL":
             return tuple(int(number) for number in re.match(r"X(\d+)/Y(\d+)/", value).groups())
     return None
-
-
-# PARITY FLOPS
-# The crossing parity has 2.08 ns from its sample edge to the nearest 80 MHz edge, so on grade 7
-# its flop and the decision-clock flop that takes it go to two neighbouring logic tiles of one row.
-# nextpnr finds no legal placement with both in one tile. The grade follows from the crossing PLL,
-# which enables CLKOS3 only for the decision clock.
-PLL_NAME = "crossing.pll"
-PARITY_FLOPS = {"launch": r"^crossing\.decision_clock\.crossing_parity_TRELLIS_FF",
-                "capture": r"^crossing\.decision_clock\.parity_now_TRELLIS_FF"}
-CROSSING_PIN = "xing_clk_p$tr_io"
-
-# The cell maps of the Python bindings cannot be iterated inside a comprehension, only in a loop.
-pll = None
-crossing_pin = None
-parity = {role: [] for role in PARITY_FLOPS}
-for name, cell in ctx.cells:
-    if name == PLL_NAME and cell.type == "EHXPLLL":
-        pll = cell
-    elif name == CROSSING_PIN:
-        crossing_pin = cell
-    for role, pattern in PARITY_FLOPS.items():
-        if cell.type == "TRELLIS_FF" and re.match(pattern, name):
-            parity[role].append(name)
-
-if pll is None:
-    raise SystemExit("receive_regions: no EHXPLLL named " + PLL_NAME)
-try:
-    grade7 = str(pll.params["CLKOS3_ENABLE"]) == "ENABLED"
-except KeyError:
-    grade7 = False
-
-# PARITY_PLACEMENT=0 leaves the two flops to the placer, and the crossing check then judges
-# their routed delay.
-place_parity = os.environ.get("PARITY_PLACEMENT", "1") != "0"
-
-if grade7 and place_parity:
-    for role, names in parity.items():
-        if len(names) != 1:
-            raise SystemExit("receive_regions: grade 7 needs one %s parity flop, found %s" % (role, names))
-    anchor = bel_location(crossing_pin) if crossing_pin is not None else None
-    if anchor is None:
-        raise SystemExit("receive_regions: %s has no pin" % CROSSING_PIN)
-
-    # Pair of logic tiles nearest to the crossing clock pin. Binding the two flops to fixed
-    # sites instead made the refinement placer fail an assertion on one seed.
-    tiles = set()
-    for bel in ctx.getBels():
-        if ctx.getBelType(bel) == "TRELLIS_FF":
-            location = ctx.getBelLocation(bel)
-            tiles.add((location.x, location.y))
-    pairs = [(x, y) for x, y in tiles if (x + 1, y) in tiles]
-    x, y = min(pairs, key=lambda xy: (abs(xy[0] - anchor[0]) + abs(xy[1] - anchor[1]), xy))
-    ctx.createRectangularRegion("crossing_parity", x, y, x + 1, y)
-    for names in parity.values():
-        ctx.constrainCellToRegion(names[0], "crossing_parity")
-    print("receive_regions: crossing_parity %s and %s in X%d..%d Y%d"
-          % (parity["launch"][0], parity["capture"][0], x, x + 1, y))
-elif not grade7 and any(parity.values()):
-    raise SystemExit("receive_regions: parity flops without the decision clock: %s" % parity)
 
 
 # SOURCE BANDS

@@ -1,5 +1,4 @@
 read_verilog -defer {{RTL}}
-chparam -set GRADE {{GRADE}} l0du_top
 hierarchy -top l0du_top
 synth_ecp5 -top l0du_top -nowidelut -run begin:map_luts
 

@@ -1,7 +1,6 @@
 # LINE COVERAGE
 # Outside CI, because the image is built once more with coverage in a folder of its own.
-# Each grade has its own image and data, and grade 7 adds its runt case.
-COVERAGE_DIR := build/tb_coverage$(if $(filter 8,$(GRADE)),,_g$(GRADE))
+COVERAGE_DIR := build/tb_coverage
 COVERAGE_DATA := $(COVERAGE_DIR)/data
 COVERAGE_BIN := $(COVERAGE_DIR)/verilator/Vtb_l0du
 COVERAGE_CASES := smoke errors commit_midrun core_reset relock phase_edges window_drift memories \
@@ -9,7 +8,6 @@ COVERAGE_CASES := smoke errors commit_midrun core_reset relock phase_edges windo
                   settings_readback eth_commit_wire eth_commit_resets frames_empty_reset owed_overflow \
                   owed_relock eth_phy_address pause_resets unlocked_accepts eth_apply_start eth_disable \
                   lock_drops_core lock_drops_memory pin_stop
-COVERAGE_CASES += $(if $(filter 7,$(GRADE)),runt_relock)
 COVERAGE_UNITS := rates memory
 COVERAGE_JOBS ?= 4
 COVERAGE_TARGET ?= 90

@@ -12,11 +12,9 @@ SDRAM_INIT_CYCLES ?= 2400
 PLL_RESET_CYCLES ?= 25
 TB_DEFINES ?=
 
-# Each grade builds its testbench in its own folder.
-TB_DIR ?= build/tb$(if $(filter 8,$(GRADE)),,_g$(GRADE))
+TB_DIR ?= build/tb
 CASE_DIR := build/cases
-TB_SOURCES := tb/tb_l0du.sv tb/tb_source.sv tb/tb_bus_host.sv tb/tb_supervisor.sv tb/tb_sdram.sv tb/tb_phy.sv \
-              tb/tb_crossing_check.sv
+TB_SOURCES := tb/tb_l0du.sv tb/tb_source.sv tb/tb_bus_host.sv tb/tb_supervisor.sv tb/tb_sdram.sv tb/tb_phy.sv
 TB_HEADERS := tb/tb_grid.svh tb/tb_parse.svh
 TB_LINT := tb/tb_lint.vlt
 TB_VERILATOR_BIN := $(TB_DIR)/verilator/Vtb_l0du
@@ -25,7 +23,7 @@ TB_SELFTEST_BIN := $(TB_DIR)/selftest/Vtb_l0du
 TB_SELFTEST_CASES := smoke core_reset commit_midrun errors
 
 TB_VERILATOR_FLAGS ?= --binary --timing --timescale 1ps/1ps -Wno-fatal -j 0
-tb_parameters = -GGRADE=$(GRADE) -GSDRAM_INIT_CYCLES=$(SDRAM_INIT_CYCLES) -GPLL_RESET_CYCLES=$(PLL_RESET_CYCLES) \
+tb_parameters = -GSDRAM_INIT_CYCLES=$(SDRAM_INIT_CYCLES) -GPLL_RESET_CYCLES=$(PLL_RESET_CYCLES) \
                 $(TB_DEFINES)
 TB_ICARUS_FLAGS ?= -g2012
 
@@ -33,7 +31,7 @@ tb_design = $(shell awk 'NF && substr($$1, 1, 1) != "\043" { print $$1 }' $(RTL_
 tb_model = $(shell find model -type f ! -name '*.pyc' ! -path '*/__pycache__/*' 2>/dev/null | LC_ALL=C sort)
 tb_seed = $(if $(TB_SEED),+seed=$(TB_SEED))
 
-.PHONY: tb-verilator tb-run tb-icarus tb-build tb-case tb-selftest tb-clean tb-refresh tb-all-g7
+.PHONY: tb-verilator tb-run tb-icarus tb-build tb-case tb-selftest tb-clean tb-refresh
 .PRECIOUS: $(CASE_DIR)/%.sha256 $(CASE_DIR)/%.generated
 
 tb-verilator tb-run tb-icarus: SHELL := /bin/bash
@@ -95,40 +93,11 @@ tb-run:
 	set -o pipefail; $(TB_VERILATOR_BIN) +case=$(CASE_DIR)/$(CASE) $(tb_seed) \
 	  $(if $(TB_SEED),+verilator+seed+$(TB_SEED)) $(TB_PLUSARGS) 2>&1 | tee $(TB_DIR)/logs/$(TB_LOG).verilator.log
 
-# GRADE 7, EVERY CASE
-# Outside CI. The commit, core-reset, relock, runt and pin-stop cases run once for each feedback
-# divider state of the PLL model, which sets the decision clock offset to 0, 8.33 and 4.17 ns. The
-# runt case needs the grade-7 RTL top and is not in the grade-8 set.
-TB_G7_CASES := smoke errors commit_midrun core_reset relock phase_edges window_drift memories rate_windows \
-               reload_freeze readout_burst readout_pause readout_resets clock_stop_burst netlist_smoke \
-               settings_readback eth_commit_wire eth_commit_resets frames_empty_reset owed_overflow \
-               owed_relock eth_phy_address pause_resets unlocked_accepts eth_apply_start eth_disable \
-               lock_drops_core lock_drops_memory runt_relock pin_stop
-TB_G7_STATE_CASES := commit_midrun core_reset relock runt_relock pin_stop
-
-tb-all-g7:
-	$(MAKE) tb-build GRADE=7
-	for case in $(TB_G7_CASES); do $(MAKE) tb-case CASE=$$case || exit 1; done
-	@passed=0; failed=0; \
-	for run in $(TB_G7_CASES) $(foreach c,$(TB_G7_STATE_CASES),$(foreach s,0 1 2,$(c):$(s))); do \
-	    case=$${run%%:*}; state=$${run#*:}; \
-	    if [ "$$state" = "$$run" ]; then args=""; log=$$case; \
-	    else args="+pll_feedback_state=$$state"; log=$${case}_state$$state; fi; \
-	    if $(MAKE) --no-print-directory tb-run GRADE=7 CASE=$$case TB_LOG=$$log TB_PLUSARGS="$$args" \
-	        > /dev/null 2>&1; then \
-	        echo "PASS $$log"; passed=$$((passed + 1)); \
-	    else \
-	        echo "FAIL $$log"; failed=$$((failed + 1)); \
-	    fi; \
-	done; \
-	echo "grade 7: $$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
-
 # ICARUS
 $(TB_ICARUS_VVP): $(TB_SOURCES) $(TB_HEADERS) $(TB_DIR)/design.list $(TB_DIR)/parameters.list $(tb_design)
 	@mkdir -p $(@D)
 	@{ echo '+timescale+1ps/1ps'; echo '+incdir+tb'; printf '%s\n' $(TB_SOURCES); cat $(TB_DIR)/design.list; } > $(@D)/files.cmd
-	iverilog $(TB_ICARUS_FLAGS) -P tb_l0du.GRADE=$(GRADE) -P tb_l0du.SDRAM_INIT_CYCLES=$(SDRAM_INIT_CYCLES) -P tb_l0du.PLL_RESET_CYCLES=$(PLL_RESET_CYCLES) -s tb_l0du -o $@ -c $(@D)/files.cmd
+	iverilog $(TB_ICARUS_FLAGS) -P tb_l0du.SDRAM_INIT_CYCLES=$(SDRAM_INIT_CYCLES) -P tb_l0du.PLL_RESET_CYCLES=$(PLL_RESET_CYCLES) -s tb_l0du -o $@ -c $(@D)/files.cmd
 
 tb-icarus: $(TB_ICARUS_VVP) $(CASE_DIR)/$(CASE).generated
 	@mkdir -p $(TB_DIR)/logs

@@ -1,6 +1,5 @@
 // Receive path, decision path, control and frame builder joined on the core clock.
 module l0du_core #(
-    parameter GRADE      = 8,
     parameter CONDITIONS = 80,
     parameter CHANNELS   = 32
 ) (
@@ -12,9 +11,6 @@ module l0du_core #(
     input  wire [1:0]  tick_phase,
     input  wire [1:0]  readout_phase,   // equals tick_phase, a register of its own
     output wire        core_reset_request,
-    input  wire        clk_decision,    // grade 7 only
-    input  wire        decision_tick,
-    input  wire        reset_decision,
 
     // SOURCE LANES
     input  wire [5:0]  src_clk,
@@ -58,9 +54,7 @@ module l0du_core #(
     localparam DECISION_CROSSINGS = 5;
     localparam ORBIT_LENGTH       = 3564;
     localparam COMMIT_SETTLE      = 24;   // ticks the shadow stays frozen after an apply
-    localparam DECISION_CLOCK     = GRADE == 7;
-    localparam SLICES             = DECISION_CLOCK ? 2 : 3;
-    localparam [15:0] RECORD_CROSSINGS = DECISION_CLOCK ? 16'd7 : 16'd6;   // decision crossing to record
+    localparam [15:0] RECORD_CROSSINGS = 16'd7;   // decision crossing to record
 
     // CONTROL
     wire [11:0]                    bunch_count;
@@ -385,46 +379,6 @@ module l0du_core #(
     crossing_delay #(.WIDTH(16), .SLICES(3), .DEPTH(DECISION_CROSSINGS)) tag_delay (
         .clk (clk_core), .tick_ring (core_ring), .data_in (tag), .data_out (tag_out));
 
-    // DECISION CLOCK AND APPLY
-    wire       decision_clk;
-    wire       decision_reset;
-    wire [1:0] decision_phase;
-    wire       decision_path_apply;
-    wire       decision_path_prescaler;
-
-    generate
-        if (DECISION_CLOCK) begin : decision_clock
-            // The stretched flags are taken at the tick-1 edge of the apply crossing, outside
-            // the decision reset, and the path applies in tick 0 of the next crossing.
-            reg apply_sample = 1'b0;
-            reg prescaler_sample = 1'b0;
-            reg path_apply = 1'b0;
-            reg path_prescaler = 1'b0;
-            wire flag_take = !decision_tick;
-
-            always @(posedge clk_decision) begin
-                if (flag_take) begin
-                    apply_sample     <= apply_crossing;
-                    prescaler_sample <= prescaler_crossing;
-                end
-                path_apply     <= apply_sample && decision_tick;
-                path_prescaler <= prescaler_sample && decision_tick;
-            end
-
-            assign decision_clk            = clk_decision;
-            assign decision_reset          = reset_decision;
-            assign decision_phase          = {1'b0, decision_tick};
-            assign decision_path_apply     = path_apply;
-            assign decision_path_prescaler = path_prescaler;
-        end else begin : core_clock
-            assign decision_clk            = clk_core;
-            assign decision_reset          = reset_core;
-            assign decision_phase          = tick_phase;
-            assign decision_path_apply     = commit_delay[2];
-            assign decision_path_prescaler = prescaler_delay[2];
-        end
-    endgenerate
-
     // DECISION PATH
     wire [2:0]            decision_bits;
     wire [CONDITIONS-1:0] path_condition_value;
@@ -433,25 +387,22 @@ module l0du_core #(
     wire [CHANNELS-1:0]   path_channel_passed;
     wire [383:0]          path_base_fields;
 
-    // On grade 8 the apply reaches the decision path three ticks after the commit controller.
+    // The apply reaches the decision path three ticks after the commit controller.
     decision_path #(
         .CONDITIONS      (CONDITIONS),
         .CHANNELS        (CHANNELS),
-        .SLICES          (SLICES),
         .CROSSINGS       (DECISION_CROSSINGS),
-        .COMMIT_SETTLE   (COMMIT_SETTLE),
-        .OWN_CLOCK       (DECISION_CLOCK),
-        .CLOCK_OFFSET_PS (DECISION_CLOCK ? 8333 : 0)
+        .COMMIT_SETTLE   (COMMIT_SETTLE)
     ) decision (
-        .clk                 (decision_clk),
-        .reset               (decision_reset),
-        .tick_phase          (decision_phase),
+        .clk                 (clk_core),
+        .reset               (reset_core),
+        .tick_phase          (tick_phase),
         .calo_payload        (calo_payload),
         .muon_payload        (muon_payload),
         .pileup_payload      (pileup_payload),
         .source_valid        (source_valid),
-        .commit_apply        (decision_path_apply),
-        .prescaler_reset     (decision_path_prescaler),
+        .commit_apply        (commit_delay[2]),
+        .prescaler_reset     (prescaler_delay[2]),
         .compound_config     (compound_config),
         .condition_select    (condition_select),
         .condition_compare   (condition_compare),
@@ -475,31 +426,39 @@ module l0du_core #(
     assign decision_valid_status = word_valid;
 
     // CROSSING RECORD
-    // Grade 8 passes the held results on as they are. On grade 7 the core takes them at the
-    // end of tick phase 1 of crossing d + 6, where the lanes take the word, and holds them for
-    // crossing d + 7, so the frame builder and the rate counters work one crossing later.
+    // The record registers take the held results at the end of tick phase 1 of crossing d + 6,
+    // where the lanes take the word, and hold them through crossing d + 7 for the frame builder
+    // and the rate counters.
     localparam RECORD_BITS = 16 + 16 + 2*CONDITIONS + 2*CHANNELS + 384;
 
     wire [RECORD_BITS-1:0] record_now = {tag_out, word, path_condition_value, path_condition_valid,
                                          path_channel_fired, path_channel_passed, path_base_fields};
+    localparam RECORD_CHUNKS = (RECORD_BITS + 31) / 32;
+
     wire [RECORD_BITS-1:0] record;
+    genvar chunk;
 
+    // Each chunk has its own pair of strobes, so no phase register drives the whole record.
     generate
-        if (DECISION_CLOCK) begin : record_registers
-            reg [RECORD_BITS-1:0] record_taken = {RECORD_BITS{1'b0}};
-            reg [RECORD_BITS-1:0] record_held = {RECORD_BITS{1'b0}};
-            wire record_take = tick_phase == 2'd1;
+        for (chunk = 0; chunk < RECORD_CHUNKS; chunk = chunk + 1) begin : record_part
+            localparam LOW  = 32*chunk;
+            localparam SIZE = (RECORD_BITS - LOW < 32) ? RECORD_BITS - LOW : 32;
+            reg            take, pass;
+            reg [SIZE-1:0] taken, held;
 
-            always @(posedge clk_core) begin
-                if (record_take)
-                    record_taken <= record_now;
-                if (tick_phase == 2'd2)
-                    record_held <= record_taken;
+            (* keep *) always @(posedge clk_core) begin
+                take <= tick_phase == 2'd0;
+                pass <= tick_phase == 2'd1;
             end
 
-            assign record = record_held;
-        end else begin : record_direct
-            assign record = record_now;
+            always @(posedge clk_core) begin
+                if (take)
+                    taken <= record_now[LOW +: SIZE];
+                if (pass)
+                    held <= taken;
+            end
+
+            assign record[LOW +: SIZE] = held;
         end
     endgenerate
 

@@ -1,6 +1,5 @@
 // Level-0 decision unit, device top level.
 module l0du_top #(
-    parameter GRADE             = 8,        // speed grade of the image, 8 or 7
     parameter PLL_RESET_CYCLES  = 25000,    // oscillator cycles; short simulations shorten these
     parameter PHY_RESET_CYCLES  = 250000,
     parameter SDRAM_INIT_CYCLES = 24000     // SDRAM power-up wait in memory cycles
@@ -118,13 +117,7 @@ module l0du_top #(
     wire crossing_pll_reset;
     wire reset_rx_request;
 
-    wire       clk_decision;
-    wire       decision_tick;
-    wire       reset_decision;
-
-    crossing_clock #(
-        .GRADE              (GRADE)
-    ) crossing (
+    crossing_clock crossing (
         .xing_clk           (xing_clk_p),
         .core_reset_request (core_reset_request),
         .pll_reset          (crossing_pll_reset),
@@ -134,10 +127,7 @@ module l0du_top #(
         .reset_core         (reset_core),
         .tick_phase         (tick_phase),
         .readout_phase      (readout_phase),
-        .phase_error        (),
-        .clk_decision       (clk_decision),
-        .decision_tick      (decision_tick),
-        .reset_decision     (reset_decision)
+        .phase_error        ()
     );
 
     // CORE
@@ -153,9 +143,7 @@ module l0du_top #(
     wire         derandomizer_release;
     wire [245:0] readout_settings;
 
-    l0du_core #(
-        .GRADE              (GRADE)
-    ) core (
+    l0du_core core (
         .clk_core           (clk_core),
         .clk_edge           (clk_edge),
         .reset_core         (reset_core),
@@ -163,9 +151,6 @@ module l0du_top #(
         .tick_phase         (tick_phase),
         .readout_phase      (readout_phase),
         .core_reset_request (core_reset_request),
-        .clk_decision       (clk_decision),
-        .decision_tick      (decision_tick),
-        .reset_decision     (reset_decision),
         .src_clk            (src_clk),
         .lane_rise          (lane_rise),
         .lane_fall          (lane_fall),

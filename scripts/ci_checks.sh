@@ -20,7 +20,8 @@ run() {
 testbench_cases="smoke errors commit_midrun core_reset relock phase_edges window_drift memories rate_windows
     reload_freeze readout_burst readout_pause readout_resets clock_stop_burst settings_readback
     eth_commit_wire eth_commit_resets frames_empty_reset owed_overflow owed_relock eth_phy_address
-    pause_resets unlocked_accepts eth_apply_start eth_disable lock_drops_core lock_drops_memory pin_stop"
+    pause_resets unlocked_accepts eth_apply_start eth_disable lock_drops_core lock_drops_memory pin_stop
+    runt_relock"
 
 # The cases share one Verilator build and then run four at a time.
 testbench_group() {
@@ -34,22 +35,6 @@ testbench_group() {
             wait -n
         done
     done
-    wait
-}
-
-# Grade 7 builds its own image and runs a short case, a relock at the 8.33 ns decision offset,
-# the runt case at 0 ns and the pin-stop case at 4.17 ns. The runt case needs the grade-7 RTL top.
-grade7_cases="runt_relock"
-
-grade7_group() {
-    run testbench-build-g7 make tb-build GRADE=7
-    run testbench-g7-smoke make tb-run GRADE=7 CASE=smoke &
-    run testbench-g7-relock make tb-run GRADE=7 CASE=relock TB_LOG=relock_state1 \
-        TB_PLUSARGS=+pll_feedback_state=1 &
-    run testbench-g7-runt make tb-run GRADE=7 CASE=runt_relock TB_LOG=runt_relock_state0 \
-        TB_PLUSARGS=+pll_feedback_state=0 &
-    run testbench-g7-pin-stop make tb-run GRADE=7 CASE=pin_stop TB_LOG=pin_stop_state2 \
-        TB_PLUSARGS=+pll_feedback_state=2 &
     wait
 }
 
@@ -80,12 +65,11 @@ fault_group() {
 
 # CASE FILES
 # Every group reads the generated cases, so they are written once before the groups start.
-for case in $testbench_cases $grade7_cases netlist_smoke; do
+for case in $testbench_cases netlist_smoke; do
     run "case-$case" make tb-case CASE=$case
 done
 
 testbench_group &
-grade7_group &
 icarus_group &
 implementation_group &
 model_group &

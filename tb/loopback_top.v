@@ -1,7 +1,6 @@
 // Loopback stand-in for l0du_top that plays a case back to the testbench, to test the testbench itself.
 `timescale 1ps/1ps
 module l0du_top #(
-    parameter GRADE             = 8,
     parameter PLL_RESET_CYCLES  = 25000,
     parameter PHY_RESET_CYCLES  = 250000,
     parameter SDRAM_INIT_CYCLES = 24000

@@ -1,7 +1,6 @@
 // Inert stand-in for l0du_top that lets the testbench build without the core.
 `timescale 1ps/1ps
 module l0du_top #(
-    parameter GRADE             = 8,
     parameter PLL_RESET_CYCLES  = 25000,
     parameter PHY_RESET_CYCLES  = 250000,
     parameter SDRAM_INIT_CYCLES = 24000

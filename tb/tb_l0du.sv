@@ -1,7 +1,6 @@
 `timescale 1ps/1ps
 
 module tb_l0du #(
-  parameter integer GRADE             = 8,
   // Short cases shorten the monitor's PLL reset, the PHY reset and the SDRAM power-up wait;
   // the netlist keeps the image values
   parameter integer PLL_RESET_CYCLES  = 25,
@@ -107,7 +106,6 @@ module tb_l0du #(
   l0du_top dut (
 `else
   l0du_top #(
-    .GRADE             (GRADE),
     .PLL_RESET_CYCLES  (PLL_RESET_CYCLES),
     .PHY_RESET_CYCLES  (PHY_RESET_CYCLES),
     .SDRAM_INIT_CYCLES (SDRAM_INIT_CYCLES)
@@ -235,72 +233,41 @@ module tb_l0du #(
     .calo_sent  (calo_sent)
   );
 
-  // GRADE-7 CLOCK CROSSINGS
-  // Each register that crosses between the core and the decision clock must keep its
-  // separation from the edges that capture it, at whatever offset the lock gave.
-  // The netlist and the stand-in tops have none of the registers, so they run no checks.
-`ifdef TB_NETLIST
-  localparam integer CROSSING_CHECKS = 0;
-`elsif TB_NO_PLL_FORCE
-  localparam integer CROSSING_CHECKS = 0;
-`else
-  localparam integer CROSSING_CHECKS = GRADE == 7 ? 6 : 0;
-`endif
-  string  crossing_name [0:7];
-  longint crossing_captures [0:7];
-  longint crossing_launches [0:7];
-  integer crossing_failures [0:7];
-  longint crossing_before [0:7];
-  longint crossing_after [0:7];
-  integer offsets_seen [0:2];
-  longint offset_other;
-
   // RUNTS
   localparam longint RUNT_PS = 2000;
   longint lock_rise_ps;         // last rise of the crossing PLL's LOCK
-  longint decision_edge_ps;     // last rising edge of the decision clock
-  reg runt_pending;
-  longint runt_from_ps;
   integer runts_placed;
-  integer runts_misplaced;
 
   initial begin
     lock_rise_ps = -1;
-    decision_edge_ps = -1;
-    runt_pending = 0;
-    runt_from_ps = -1;
     runts_placed = 0;
-    runts_misplaced = 0;
   end
+
+`ifndef TB_NETLIST
+`ifndef TB_NO_PLL_FORCE
+  always @(posedge dut.pll_locked)
+    lock_rise_ps = $time;
+`endif
+`endif
 
   // PIN STOPS
   // An outage lasts from the first held edge until the core leaves reset after the pin runs again.
   reg pin_outage;
   reg pin_held_last;
   reg pin_reset_seen;
-  reg pin_known_again;          // decision_tick_known set again during the outage (grade 7)
   longint pin_stop_ps;
   longint pin_restart_ps;
   integer pin_stops_placed;
   integer pin_stops_recovered;
-  integer tick_clears_lock;
-  integer tick_clears_flip;
-  integer tick_clears_gap;
-  integer tick_clears_other;
 
   initial begin
     pin_outage = 0;
     pin_held_last = 0;
     pin_reset_seen = 0;
-    pin_known_again = 0;
     pin_stop_ps = -1;
     pin_restart_ps = -1;
     pin_stops_placed = 0;
     pin_stops_recovered = 0;
-    tick_clears_lock = 0;
-    tick_clears_flip = 0;
-    tick_clears_gap = 0;
-    tick_clears_other = 0;
   end
 
   function automatic longint stimulus_crossing(input longint t);
@@ -324,186 +291,21 @@ module tb_l0du #(
       pin_outage = 0;
       $display("[%0t] core out of reset at crossing %0d, %0d crossings after the pin ran again", $time,
                stimulus_crossing(now_ps()), crossing_at(now_ps()) - crossing_at(pin_restart_ps));
-      if (CROSSING_CHECKS > 0 && !pin_known_again)
-        fail("core left reset after a pin stop before the decision tick was known again");
-      else
-        pin_stops_recovered = pin_stops_recovered + 1;
+      pin_stops_recovered = pin_stops_recovered + 1;
     end
-`endif
-
-`ifndef TB_NETLIST
-`ifndef TB_NO_PLL_FORCE
-  generate
-    if (GRADE == 7) begin : grade7
-      wire clk_decision = dut.clk_decision;
-      wire clk_core = dut.clk_core;
-      wire reset_core = dut.reset_core;
-      wire tick = dut.crossing.decision_clock.tick;
-      wire tick_known = dut.crossing.decision_clock.tick_known;
-
-      initial begin
-        crossing_name[0] = "payloads to decision";
-        crossing_name[1] = "apply flags to decision";
-        crossing_name[2] = "core reset release to decision";
-        crossing_name[3] = "results to record register";
-        crossing_name[4] = "decision bits to lanes";
-        crossing_name[5] = "crossing parity";
-      end
-
-      tb_crossing_check #(.INDEX(0), .WIDTH(198), .BEFORE_PS(12400), .AFTER_PS(4100)) payload (
-        .capture_clk (clk_decision), .capture_enable (dut.core.decision.crossing_take.take && tick_known),
-        .launch ({dut.core.calo_payload, dut.core.muon_payload, dut.core.pileup_payload, dut.core.source_valid}),
-        .launch_valid (!reset_core));
-
-      tb_crossing_check #(.INDEX(1), .WIDTH(2), .BEFORE_PS(12400), .AFTER_PS(4100)) apply_flags (
-        .capture_clk (clk_decision), .capture_enable (dut.core.decision_clock.flag_take && tick_known),
-        .launch ({dut.core.apply_crossing, dut.core.prescaler_crossing}), .launch_valid (1'b1));
-
-      tb_crossing_check #(.INDEX(2), .WIDTH(1), .BEFORE_PS(12400), .AFTER_PS(4100)) reset_release (
-        .capture_clk (clk_decision), .capture_enable (!tick && tick_known),
-        .launch (reset_core), .launch_valid (!reset_core));
-
-      wire [610:0] results = {dut.core.decision_bits, dut.core.path_condition_value, dut.core.path_condition_valid,
-                              dut.core.path_channel_fired, dut.core.path_channel_passed, dut.core.path_base_fields};
-
-      tb_crossing_check #(.INDEX(3), .WIDTH(611), .BEFORE_PS(8300), .AFTER_PS(8300)) record (
-        .capture_clk (clk_core), .capture_enable (dut.core.record_registers.record_take && !reset_core),
-        .launch (results), .launch_valid (tick_known && !reset_core));
-
-      tb_crossing_check #(.INDEX(4), .WIDTH(3), .BEFORE_PS(8300), .AFTER_PS(8300)) lanes (
-        .capture_clk (clk_core), .capture_enable (dut.tick_phase == 2'd1 && !reset_core),
-        .launch (dut.core.decision_bits), .launch_valid (tick_known && !reset_core));
-
-      tb_crossing_check #(.INDEX(5), .WIDTH(1), .BEFORE_PS(2000), .AFTER_PS(2000)) parity (
-        .capture_clk (clk_decision), .capture_enable (dut.pll_locked),
-        .launch (dut.crossing.decision_clock.crossing_parity), .launch_valid (dut.pll_locked));
-
-      // Offset of each tick-0 edge from the crossing edge before it
-      longint crossing_edge;
-
-      initial begin
-        crossing_edge = -1;
-        for (int i = 0; i < 3; i++)
-          offsets_seen[i] = 0;
-        offset_other = 0;
-      end
-
-      always @(posedge clk_core)
-        if (dut.tick_phase == 2'd2)
-          crossing_edge = $time;
-
-      // The first flip that the tick counter takes from an edge after a runt must have been
-      // captured on a tick-1 edge, and LOCK must stay high until then.
-      always @(posedge clk_decision) begin
-        if (runt_pending && decision_edge_ps > runt_from_ps &&
-            dut.crossing.decision_clock.decision_lock[1] === 1'b1 &&
-            dut.crossing.decision_clock.flip === 1'b1) begin : first_flip
-          longint phase;
-          phase = (decision_edge_ps - FIRST_CROSSING_PS) % CROSSING_PS;
-          runt_pending = 0;
-          $display("[%0t] first flip after the runt captured %0d ps after its crossing edge, on tick %0d", $time,
-                   phase, phase >= CROSSING_PS / 2);
-          if (phase >= CROSSING_PS / 2)
-            runts_misplaced = runts_misplaced + 1;
-          else
-            fail("runt did not put the next parity flip on tick 1");
-        end
-        decision_edge_ps = $time;
-      end
-
-      always @(posedge dut.pll_locked)
-        lock_rise_ps = $time;
-
-      always @(posedge tick_known)
-        if (runts_placed > 0)
-          $display("[%0t] decision tick known, %0d ps after the last runt", $time, $time - runt_from_ps);
-
-      always @(negedge dut.pll_locked)
-        if (runt_pending) begin
-          runt_pending = 0;
-          fail("crossing PLL lost lock between a runt and the next parity flip");
-        end
-
-      // Cause of each clear of decision_tick_known, from the state before the edge that made it
-      reg before_lock;
-      reg before_flip;
-      reg before_gap;
-
-      initial begin
-        before_lock = 0;
-        before_flip = 0;
-        before_gap = 0;
-      end
-
-      always @(posedge clk_decision) begin
-        before_lock = dut.crossing.decision_clock.decision_lock[1] !== 1'b1;
-        before_flip = dut.crossing.decision_clock.flip === 1'b1;
-        before_gap = dut.crossing.decision_clock.flip_gap == 3'd5;
-      end
-
-      always @(negedge tick_known) begin
-        if (before_lock)
-          tick_clears_lock = tick_clears_lock + 1;
-        else if (before_flip)
-          tick_clears_flip = tick_clears_flip + 1;
-        else if (before_gap) begin
-          tick_clears_gap = tick_clears_gap + 1;
-          $display("[%0t] decision tick known cleared in crossing %0d, no parity flip for three crossings", $time,
-                   stimulus_crossing(now_ps()));
-        end else
-          tick_clears_other = tick_clears_other + 1;
-      end
-
-      always @(posedge tick_known)
-        if (pin_outage) begin
-          pin_known_again = 1;
-          $display("[%0t] decision tick known again in crossing %0d, %0d crossings after the pin ran again", $time,
-                   stimulus_crossing(now_ps()), crossing_at(now_ps()) - crossing_at(pin_restart_ps));
-        end
-
-      always @(posedge clk_decision)
-        if (tick === 1'b1 && tick_known === 1'b1 && crossing_edge >= 0) begin : offset
-          longint o;
-          o = ($time - crossing_edge) % CROSSING_PS;
-          if (o <= 1)
-            offsets_seen[0] = offsets_seen[0] + 1;
-          else if (o >= 4166 && o <= 4167)
-            offsets_seen[1] = offsets_seen[1] + 1;
-          else if (o >= 8332 && o <= 8334)
-            offsets_seen[2] = offsets_seen[2] + 1;
-          else
-            offset_other = offset_other + 1;
-        end
-    end
-  endgenerate
-`endif
 `endif
 
   task automatic report_runts();
     if (host.runts_requested == 0)
       return;
-    $display("crossing-clock runts      %0d asked for, %0d placed, %0d with the next flip on tick 1",
-             host.runts_requested, runts_placed, runts_misplaced);
+    $display("crossing-clock runts      %0d asked for, %0d placed", host.runts_requested, runts_placed);
     if (runts_placed != host.runts_requested)
       fail($sformatf("%0d of %0d runts not placed", host.runts_requested - runts_placed, host.runts_requested));
-    else if (runts_misplaced != runts_placed)
-      fail($sformatf("%0d runts without a flip on tick 1", runts_placed - runts_misplaced));
     else
       passed = passed + 1;
   endtask
 
   task automatic report_pin_stops();
-    if (CROSSING_CHECKS > 0) begin
-      $display("decision tick known clear %0d on a lock, %0d on a flip on tick 1, %0d after three crossings without a flip",
-               tick_clears_lock, tick_clears_flip, tick_clears_gap);
-      if (tick_clears_other > 0)
-        fail($sformatf("decision tick known cleared %0d times for no cause that the RTL has", tick_clears_other));
-      else if (tick_clears_gap != host.pin_stops_requested)
-        fail($sformatf("decision tick known cleared %0d times for want of a flip, %0d pin stops asked for",
-                       tick_clears_gap, host.pin_stops_requested));
-      else
-        passed = passed + 1;
-    end
     if (host.pin_stops_requested == 0)
       return;
     $display("crossing-clock pin stops  %0d asked for, %0d placed, %0d with the core reset and out of reset after",
@@ -518,29 +320,6 @@ module tb_l0du #(
       passed = passed + 1;
   endtask
 
-  task automatic report_crossings();
-    integer i;
-    if (CROSSING_CHECKS == 0) begin
-      if (GRADE == 7)
-        $display("crossing checks           not run on this build");
-      return;
-    end
-    $display("decision clock offsets    0 ns: %0d, 4.17 ns: %0d, 8.33 ns: %0d crossings, other %0d",
-             offsets_seen[0], offsets_seen[1], offsets_seen[2], offset_other);
-    if (offset_other > 0)
-      fail("decision clock tick-0 edge off the 4.17 ns grid");
-    for (i = 0; i < CROSSING_CHECKS; i = i + 1) begin
-      $display("crossing %-32s %0d captures, %0d changes, closest %0d ps before and %0d ps after, %0d failures",
-               crossing_name[i], crossing_captures[i], crossing_launches[i], crossing_before[i],
-               crossing_after[i], crossing_failures[i]);
-      if (crossing_failures[i] > 0)
-        fail($sformatf("crossing %s: %0d separation failures", crossing_name[i], crossing_failures[i]));
-      else if (crossing_captures[i] == 0 || crossing_launches[i] == 0)
-        fail($sformatf("crossing %s: not exercised", crossing_name[i]));
-      else
-        passed = passed + 1;
-    end
-  endtask
 
   task automatic fail(input string message);
     failed = failed + 1;
@@ -786,7 +565,6 @@ module tb_l0du #(
     if (level && !pin_outage) begin
       pin_outage = 1;
       pin_reset_seen = 0;
-      pin_known_again = 0;
       pin_stop_ps = start;
       pin_restart_ps = -1;
       pin_stops_placed = pin_stops_placed + 1;
@@ -797,20 +575,13 @@ module tb_l0du #(
   endtask
 
   // The high pulse is cut to 2 ns, so the sample edge at 6.25 ns misses it, and a 2 ns pulse is
-  // added around a later sample edge. At offsets 0 and 4.17 ns the tick-0 edge has come by 5 ns,
-  // and the pulse at 14.58 ns gives a flip that the tick-1 edge takes. At 8.33 ns the pulse goes
-  // at 22.92 ns instead. The PLL model is kept from seeing the added rising edge.
+  // added around the next sample edge at 14.58 ns, which then sees the crossing edge one tick
+  // late. The PLL model is kept from seeing the added rising edge.
   task automatic runt(input longint start);
     longint centre;
-    if (CROSSING_CHECKS == 0) begin
-      fail("runts need the grade-7 RTL top");
-      wait_until(start + CROSSING_PS / 2);
-      xing_clk_p = 0;
-      return;
-    end
     xing_clk_p = 0;
     wait_until(start + 5000);
-    centre = decision_edge_ps >= start ? 14583 : 22917;
+    centre = 14583;
 `ifndef TB_NETLIST
 `ifndef TB_NO_PLL_FORCE
     dut.crossing.pll.blank_until = start + centre + RUNT_PS;
@@ -818,8 +589,6 @@ module tb_l0du #(
 `endif
     wait_until(start + centre - RUNT_PS / 2);
     xing_clk_p = 1;
-    runt_pending = 1;
-    runt_from_ps = now_ps();
     runts_placed = runts_placed + 1;
     $display("[%0t] runt on the crossing clock: 2 ns high at %0d ps and at %0d ps, LOCK rose at %0d ps", $time,
              start, start + centre - RUNT_PS / 2, lock_rise_ps);
@@ -907,7 +676,6 @@ module tb_l0du #(
     $display("unknown levels on outputs %0d", unknown_events);
     $display("source frames fed late    %0d", late_frames);
     sdram.report();
-    report_crossings();
     report_runts();
     report_pin_stops();
     phy.finish_frames();

@@ -1,18 +1,11 @@
 ROOT    := $(abspath ../..)
 GRADE   ?= 8
 
-# Grade 7 times the two-slice decision path on its 80 MHz clock, a third faster.
-ifeq ($(GRADE),7)
-OUT     := $(ROOT)/build/ooc_g7
-UNITS   ?= decision_path
-TARGET  := 107
-PARAMS   = $(if $(filter decision_path,$(1)),chparam -set SLICES 2 -set OWN_CLOCK 1 -set CLOCK_OFFSET_PS 8333 ooc_decision_path;)
-else
-OUT     := $(ROOT)/build/ooc
-UNITS   ?= condition_array compound_fields channel_unit decision_path
+# Both grades time the same units against 160 MHz, a third above the core clock.
+OUT     := $(ROOT)/build/ooc$(if $(filter 7,$(GRADE)),_g7)
+UNITS   ?= $(if $(filter 7,$(GRADE)),decision_path,condition_array compound_fields channel_unit decision_path)
 TARGET  := 160
 PARAMS   =
-endif
 SEEDS   ?= 1 2 3
 # cover, nowide or wide
 MAP     ?= cover
@@ -58,32 +51,9 @@ $(RUN)/%.log: $(RUN)/$$(*D)/synth.json $(RUN)/ooc.lpf
 		--placer $(PLACER) --seed $(subst seed,,$(*F)) --timing-allow-fail \
 		--report $(RUN)/$*.json --log $(RUN)/$*.part > /dev/null 2>&1 && mv $(RUN)/$*.part $@
 
-# CROSSING HARNESS
-# The grade-7 crossing clock with stand-ins on both sides of every crossing, routed at --speed 7
-# for the crossing check, with the parity placement of the whole image.
-CROSSING_OUT := $(ROOT)/build/ooc_g7/crossing
-CROSSING_RTL := $(ROOT)/flow/ooc/ooc_crossing.v $(ROOT)/rtl/clocking/crossing_clock.v \
-                $(ROOT)/rtl/control/synchronizer.v $(ROOT)/rtl/receive/frame_crc.v
-
-crossing: $(foreach s,$(SEEDS),$(CROSSING_OUT)/seed$(s)/routed.json)
-	set -e; for s in $(SEEDS); do \
-	    python3 $(ROOT)/scripts/crossing_check.py $(CROSSING_OUT)/seed$$s --top ooc_crossing \
-	        | tee $(CROSSING_OUT)/seed$$s/crossing_check.txt; \
-	done
-
-$(CROSSING_OUT)/synth.json: $(CROSSING_RTL)
-	mkdir -p $(@D)
-	yosys -q -l $(@D)/synth.log -p "read_verilog $(CROSSING_RTL); synth_ecp5 -nowidelut -top ooc_crossing; write_json $@"
-
-$(CROSSING_OUT)/seed%/routed.json: $(CROSSING_OUT)/synth.json $(ROOT)/flow/ooc/ooc_crossing.lpf $(ROOT)/flow/receive_regions.py
-	mkdir -p $(@D)
-	RECEIVE_BANDS=0 nextpnr-ecp5 --85k --package CABGA756 --speed 7 --json $< --lpf $(ROOT)/flow/ooc/ooc_crossing.lpf \
-		--seed $* --threads 2 --pre-place $(ROOT)/flow/receive_regions.py --timing-allow-fail \
-		--report $(@D)/report.json --sdf $(@D)/ooc_crossing.sdf --write $@ -l $(@D)/nextpnr.log > /dev/null
-
 .DELETE_ON_ERROR:
 .PRECIOUS: $(RUN)/%/synth.json
-.PHONY: all counts crossing
+.PHONY: all counts
 
 # Cell counts of each module alone, ports left open; compound_fields is only
 # meaningful inside decision_path, where the narrow base fields prune its selectors.

@@ -41,7 +41,7 @@ module ooc_channel_unit (
         end
 
     // UNIT
-    wire [CHANNELS-1:0] fired, passed;
+    wire [CHANNELS-1:0] fired, passed, passed_unforced, passed_timing;
     wire [2:0]          decision_bits;
 
     channel_matrix #(
@@ -70,21 +70,22 @@ module ooc_channel_unit (
         .tick_ring     (tick_ring),
         .fired         (fired),
         .ratio         (ratio),
+        .forced        (forced),
+        .timing        (timing),
         .clear         (clear),
         .settings_early (in[INPUTS-3]),
-        .passed        (passed)
+        .passed        (passed),
+        .passed_unforced (passed_unforced),
+        .passed_timing (passed_timing)
     );
 
     decision_logic #(
-        .CHANNELS      (CHANNELS)
+        .CHANNELS        (CHANNELS)
     ) decision (
-        .clk           (clk),
-        .reset         (reset),
-        .passed        (passed),
-        .forced        (forced),
-        .timing        (timing),
-        .settings_early (in[INPUTS-4]),
-        .decision_bits (decision_bits)
+        .passed          (passed),
+        .passed_unforced (passed_unforced),
+        .passed_timing   (passed_timing),
+        .decision_bits   (decision_bits)
     );
 
     // OUTPUTS

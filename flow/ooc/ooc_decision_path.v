@@ -1,8 +1,4 @@
-module ooc_decision_path #(
-    parameter SLICES          = 3,
-    parameter OWN_CLOCK       = 0,
-    parameter CLOCK_OFFSET_PS = 0
-) (
+module ooc_decision_path (
     input  wire clk,
     input  wire serial,
     output wire folded
@@ -10,6 +6,7 @@ module ooc_decision_path #(
 
     localparam CONDITIONS = 80;
     localparam CHANNELS   = 32;
+    localparam SLICES     = 3;
     localparam PAYLOAD    = 84 + 96 + 12 + 6 + 16;
     localparam SETTINGS   = 16*15 + CONDITIONS*24 + CHANNELS*(3 + 2*CONDITIONS + 32);
     localparam INPUTS     = PAYLOAD + SETTINGS + 3;
@@ -41,10 +38,7 @@ module ooc_decision_path #(
     decision_path #(
         .CONDITIONS          (CONDITIONS),
         .CHANNELS            (CHANNELS),
-        .SLICES              (SLICES),
-        .CROSSINGS           (5),
-        .OWN_CLOCK           (OWN_CLOCK),
-        .CLOCK_OFFSET_PS     (CLOCK_OFFSET_PS)
+        .CROSSINGS           (5)
     ) unit (
         .clk                 (clk),
         .reset               (in[INPUTS-1]),

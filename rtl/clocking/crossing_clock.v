@@ -1,7 +1,5 @@
-// Crossing PLL, tick phase recovery and core reset.
-module crossing_clock #(
-    parameter GRADE = 8
-) (
+// Crossing PLL, tick phase and core reset.
+module crossing_clock (
     input  wire       xing_clk,          // 40 MHz crossing clock from the pin
     input  wire       core_reset_request, // asynchronous, from the register bus
     input  wire       pll_reset,         // from the clock-loss monitor
@@ -11,39 +9,30 @@ module crossing_clock #(
     output reg        reset_core = 1'b1,
     output reg  [1:0] tick_phase = 2'd0,
     output reg  [1:0] readout_phase = 2'd0, // copy of tick_phase for the frame builder
-    output reg        phase_error = 1'b0, // crossing marker seen off phase 0
-
-    // DECISION CLOCK (grade 7)
-    output wire       clk_decision,      // 80 MHz, tick 0 starts 0, 4.17 or 8.33 ns after T(n)
-    output wire       decision_tick,     // number of the current decision tick
-    output wire       reset_decision
+    output reg        phase_error = 1'b0  // crossing marker seen off phase 0
 );
 
-    localparam DECISION_CLOCK = GRADE == 7;
-
     wire clk_sample;
-    wire clk_os3;
     wire lock;
 
     // CROSSING PLL
     // VCO at 480 MHz. CLKOS2 is the core clock delayed by three VCO periods (6.25 ns, 270 degrees)
     // so that it samples the crossing clock 6.25 ns after its rising edge and 2.08 ns before it.
-    // Grade 7 adds CLKOS3 at 80 MHz in phase with CLKOP.
     EHXPLLL #(
         .CLKI_DIV      (1),
         .CLKFB_DIV     (3),
         .CLKOP_DIV     (4),
         .CLKOS_DIV     (2),
         .CLKOS2_DIV    (4),
-        .CLKOS3_DIV    (DECISION_CLOCK ? 6 : 8),
+        .CLKOS3_DIV    (8),
         .CLKOP_ENABLE  ("ENABLED"),
         .CLKOS_ENABLE  ("ENABLED"),
         .CLKOS2_ENABLE ("ENABLED"),
-        .CLKOS3_ENABLE (DECISION_CLOCK ? "ENABLED" : "DISABLED"),
+        .CLKOS3_ENABLE ("DISABLED"),
         .CLKOP_CPHASE  (3),
         .CLKOS_CPHASE  (1),
         .CLKOS2_CPHASE (6),
-        .CLKOS3_CPHASE (DECISION_CLOCK ? 5 : 0),
+        .CLKOS3_CPHASE (0),
         .CLKOP_FPHASE  (0),
         .CLKOS_FPHASE  (0),
         .CLKOS2_FPHASE (0),
@@ -64,11 +53,11 @@ module crossing_clock #(
         .ENCLKOP      (1'b1),
         .ENCLKOS      (1'b1),
         .ENCLKOS2     (1'b1),
-        .ENCLKOS3     (DECISION_CLOCK),
+        .ENCLKOS3     (1'b0),
         .CLKOP        (clk_core),
         .CLKOS        (clk_edge),
         .CLKOS2       (clk_sample),
-        .CLKOS3       (clk_os3),
+        .CLKOS3       (),
         .LOCK         (lock),
         .INTLOCK      (),
         .REFCLK       (),
@@ -141,105 +130,6 @@ module crossing_clock #(
         end
     end
 
-    // DECISION TICK RECOVERY
-    // The parity flips at the sample edge 2.08 ns before each crossing edge, and the first
-    // 80 MHz edge after a flip is the tick-0 edge at every offset. The two parity flops must
-    // sit in adjacent slices, because the flip has only 2.08 ns to the nearest 80 MHz edge.
-    wire tick_known_core;
-
-    generate
-        if (DECISION_CLOCK) begin : decision_clock
-            reg crossing_parity = 1'b0;
-
-            always @(posedge clk_sample)
-                if (sample_rise)
-                    crossing_parity <= ~crossing_parity;
-
-            (* keep *) reg parity_now = 1'b0;
-            reg parity_last = 1'b0;
-
-            always @(posedge clk_os3) begin
-                parity_now  <= crossing_parity;
-                parity_last <= parity_now;
-            end
-
-            wire flip = parity_now ^ parity_last;
-
-            reg [1:0] decision_lock = 2'b00;
-
-            always @(posedge clk_os3 or negedge lock)
-                if (!lock) decision_lock <= 2'b00;
-                else       decision_lock <= {decision_lock[0], 1'b1};
-
-            // Tick counter and its agreement with the flips. While the tick is not known the
-            // counter takes its phase from every flip, so a misplaced first flip is corrected.
-            reg       tick = 1'b0;
-            reg       phase_seen = 1'b0;
-            reg       tick_known = 1'b0;
-            reg [2:0] agree = 3'd0;
-            reg [2:0] flip_gap = 3'd0;
-
-            always @(posedge clk_os3) begin
-                if (!decision_lock[1]) begin
-                    tick       <= 1'b0;
-                    phase_seen <= 1'b0;
-                    tick_known <= 1'b0;
-                    agree      <= 3'd0;
-                    flip_gap   <= 3'd0;
-                end else if (flip) begin
-                    tick       <= tick_known ? ~tick : 1'b1;
-                    phase_seen <= 1'b1;
-                    flip_gap   <= 3'd0;
-                    if (phase_seen && (tick == 1'b0 || !tick_known)) begin
-                        if (tick == 1'b0 && agree != 3'd4)
-                            agree <= agree + 3'd1;
-                        else if (tick != 1'b0)
-                            agree <= 3'd0;
-                        if (tick == 1'b0 && agree == 3'd3)
-                            tick_known <= 1'b1;
-                    end else if (phase_seen) begin
-                        agree      <= 3'd0;
-                        tick_known <= 1'b0;
-                    end
-                end else begin
-                    tick <= ~tick;
-                    // No flip for three crossings
-                    if (flip_gap == 3'd5) begin
-                        agree      <= 3'd0;
-                        tick_known <= 1'b0;
-                        phase_seen <= 1'b0;
-                    end else begin
-                        flip_gap <= flip_gap + 3'd1;
-                    end
-                end
-            end
-
-            synchronizer tick_known_synchronizer (
-                .clk      (clk_core),
-                .async_in (tick_known),
-                .sync_out (tick_known_core)
-            );
-
-            // DECISION RESET
-            // Set with the core reset and cleared at the tick-1 edge of the crossing at whose
-            // start the core is released.
-            reg decision_reset = 1'b1;
-
-            always @(posedge clk_os3 or posedge reset_core)
-                if (reset_core)          decision_reset <= 1'b1;
-                else if (tick == 1'b0)   decision_reset <= 1'b0;
-
-            assign clk_decision   = clk_os3;
-            assign decision_tick  = tick;
-            assign reset_decision = decision_reset;
-        end else begin : core_only
-            assign tick_known_core = 1'b1;
-            assign clk_decision    = 1'b0;
-            assign decision_tick   = 1'b0;
-            assign reset_decision  = reset_core;
-        end
-    endgenerate
-
     // CORE RESET
     // Held until the phase is known and for a full crossing after it, released on phase 0.
     reg [2:0] request_sync = 3'b111;
@@ -255,7 +145,7 @@ module crossing_clock #(
         if (reset_source) begin
             settle     <= 4'd0;
             reset_core <= 1'b1;
-        end else if (request_sync[2] || !phase_valid || phase_error || !tick_known_core) begin
+        end else if (request_sync[2] || !phase_valid || phase_error) begin
             settle     <= 4'd0;
             reset_core <= 1'b1;
         end else if (settle != 4'd15) begin

@@ -2,7 +2,7 @@
 module channel_matrix #(
     parameter CONDITIONS = 80,
     parameter CHANNELS   = 32,
-    parameter STAGES     = 3,            // 3 adds an input register, 2 splits the AND, 1 does it all in one tick
+    parameter STAGES     = 4,            // 4 and 3 add input registers, 2 splits the AND, 1 does it all in one tick
     parameter GROUP      = 16,           // conditions per partial AND
     parameter COPIES     = 4             // input register copies, each feeding a block of channels
 ) (
@@ -18,25 +18,45 @@ module channel_matrix #(
 );
 
     localparam GROUPS  = (CONDITIONS + GROUP - 1) / GROUP;
-    localparam INPUT   = STAGES >= 3 ? 1 : 0;
+    localparam INPUT   = STAGES >= 4 ? 2 : STAGES >= 3 ? 1 : 0;
     localparam PARTIAL = STAGES >= 2 ? 1 : 0;
 
     genvar k, g;
 
     // INPUT REGISTERS
-    // The conditions come from all over the crossbar, so they get a tick of
-    // their own to reach the matrix, in one copy per block of channels.
+    // The conditions come from all over the crossbar, so they get up to two ticks
+    // of their own to reach the matrix: a first level in half as many copies, then
+    // one copy per block of channels.
     localparam BLOCK = (CHANNELS + COPIES - 1) / COPIES;
+    localparam FIRST = (COPIES + 1) / 2;
 
+    wire [FIRST*CONDITIONS-1:0]  value_first, valid_first;
     wire [COPIES*CONDITIONS-1:0] value_copies, valid_copies;
 
     generate
-        for (k = 0; k < COPIES; k = k + 1) begin : input_copy
+        for (k = 0; k < FIRST; k = k + 1) begin : first_copy
             reg [CONDITIONS-1:0] value, valid;
-            if (INPUT) begin : input_register
+            if (INPUT >= 2) begin : first_register
                 (* keep *) always @(posedge clk) begin
                     value <= condition_value;
                     valid <= condition_valid;
+                end
+            end else begin : first_direct
+                always @(*) begin
+                    value = condition_value;
+                    valid = condition_valid;
+                end
+            end
+            assign value_first[k*CONDITIONS +: CONDITIONS] = value;
+            assign valid_first[k*CONDITIONS +: CONDITIONS] = valid;
+        end
+
+        for (k = 0; k < COPIES; k = k + 1) begin : input_copy
+            reg [CONDITIONS-1:0] value, valid;
+            if (INPUT >= 1) begin : input_register
+                (* keep *) always @(posedge clk) begin
+                    value <= value_first[(k/2)*CONDITIONS +: CONDITIONS];
+                    valid <= valid_first[(k/2)*CONDITIONS +: CONDITIONS];
                 end
             end else begin : input_direct
                 always @(*) begin

@@ -1,12 +1,10 @@
-// Decision path from the aligned source payloads to the decision bits, five crossings deep.
+// Decision path from the aligned source payloads to the decision bits, 17 ticks deep.
 module decision_path #(
     parameter CONDITIONS = 80,
     parameter CHANNELS   = 32,
     parameter SLICES     = 3,
     parameter CROSSINGS  = 5,
-    parameter COMMIT_SETTLE   = 24,      // core ticks from the core's apply to the end of the freeze
-    parameter OWN_CLOCK       = 0,       // 1 when the path runs on the decision clock of grade 7
-    parameter CLOCK_OFFSET_PS = 0        // largest offset of that clock from the crossing edge
+    parameter COMMIT_SETTLE   = 24       // ticks from the core's apply to the end of the freeze
 ) (
     input  wire                           clk,
     input  wire                           reset,
@@ -42,22 +40,24 @@ module decision_path #(
 );
 
     // STAGE EDGES
-    // Edge e is the clock edge e ticks after the input crossing starts.
-    localparam PREP_STAGES     = (SLICES >= 3) ? 3 : 2;
-    localparam COMPOUND_STAGES = (SLICES >= 3) ? 2 : 1;
-    localparam MATRIX_STAGES   = (SLICES >= 3) ? 3 : 1;
+    // Edge e is the clock edge e ticks after the input crossing starts. The lane and record
+    // registers take the decision bits at RECORD_EDGE, the end of tick phase 1 of the last
+    // crossing, straight from the prescaler outputs.
+    localparam PREP_STAGES     = 4;
+    localparam COMPOUND_STAGES = 2;
+    localparam MATRIX_STAGES   = 4;
 
     localparam BASE_EDGE      = PREP_STAGES;
     localparam SLICE_EDGE     = BASE_EDGE + COMPOUND_STAGES + 1;
     localparam CONDITION_EDGE = SLICE_EDGE + SLICES + 1;
     localparam FIRED_EDGE     = CONDITION_EDGE + MATRIX_STAGES;
     localparam PASSED_EDGE    = FIRED_EDGE + 1;
-    localparam DECISION_EDGE  = PASSED_EDGE + 1;
     localparam OUTPUT_EDGE    = CROSSINGS * SLICES;
+    localparam RECORD_EDGE    = OUTPUT_EDGE + 2;
 
     generate
-        if (DECISION_EDGE > OUTPUT_EDGE) begin : latency_check
-            decision_path_exceeds_crossings overrun ();
+        if (PASSED_EDGE + 1 != RECORD_EDGE) begin : latency_check
+            decision_path_misses_record_edge overrun ();
         end
     endgenerate
 
@@ -74,13 +74,13 @@ module decision_path #(
     // A stage whose first register is at edge e gets commit_apply delayed to tick
     // e-2 and loads on a local copy of it. Each stage has its own delay chain,
     // so no flag register has to reach stages on both sides of the die.
-    wire [4:0] settings_early;           // compound, conditions, matrix, prescalers, decision
+    wire [3:0] settings_early;           // compound, conditions, matrix, prescalers
     genvar u;
 
     generate
-        for (u = 0; u < 5; u = u + 1) begin : commit_chain
+        for (u = 0; u < 4; u = u + 1) begin : commit_chain
             localparam EDGE = (u == 0) ? BASE_EDGE : (u == 1) ? SLICE_EDGE
-                            : (u == 2) ? CONDITION_EDGE : (u == 3) ? FIRED_EDGE : PASSED_EDGE;
+                            : (u == 2) ? CONDITION_EDGE : FIRED_EDGE;
             localparam DEPTH = EDGE - 2;
 
             if (DEPTH == 0) begin : direct
@@ -120,7 +120,7 @@ module decision_path #(
     localparam CORE_TICK_PS  = 8333;
     localparam PATH_TICK_PS  = 25000 / SLICES;
     localparam FREEZE_END_PS = (COMMIT_SETTLE + 1) * CORE_TICK_PS;
-    localparam LAST_LOAD_PS  = 25000 + CLOCK_OFFSET_PS + (OUTPUT_EDGE + 1) * PATH_TICK_PS;
+    localparam LAST_LOAD_PS  = 25000 + RECORD_EDGE * PATH_TICK_PS;
 
     generate
         if (FREEZE_END_PS - LAST_LOAD_PS < PATH_TICK_PS) begin : settle_check
@@ -154,29 +154,11 @@ module decision_path #(
     wire [383:0]               base_value = base_copies[383:0];
     wire [23:0]                base_valid = valid_copies[23:0];
 
-    // On its own clock the path takes the payloads only at the tick-1 edge of their crossing,
-    // because the tick-0 edge can fall on the core edge that loads them.
-    wire payload_take;
-
-    generate
-        if (OWN_CLOCK) begin : crossing_take
-            (* keep *) reg take;
-
-            always @(posedge clk)
-                take <= {30'd0, tick_phase} == SLICES - 1;
-
-            assign payload_take = take;
-        end else begin : every_tick
-            assign payload_take = 1'b1;
-        end
-    endgenerate
-
     field_preparation #(
         .STAGES         (PREP_STAGES),
         .COPIES         (BASE_COPIES)
     ) preparation (
         .clk            (clk),
-        .take           (payload_take),
         .calo_payload   (calo_payload),
         .muon_payload   (muon_payload),
         .pileup_payload (pileup_payload),
@@ -221,8 +203,8 @@ module decision_path #(
         .FIELDS          (40),
         .SLICES          (SLICES),
         .SLICE_EDGE      (SLICE_EDGE),
-        .COPIES          ((SLICES >= 3) ? 8 : 4),
-        .SELECT_SHARE    ((SLICES >= 3) ? 1 : 3)
+        .COPIES          (8),
+        .SELECT_SHARE    (1)
     ) conditions (
         .clk             (clk),
         .reset           (reset),
@@ -238,7 +220,7 @@ module decision_path #(
     );
 
     // CHANNELS
-    wire [CHANNELS-1:0] fired_now, passed_now;
+    wire [CHANNELS-1:0] fired_now, passed_now, unforced_now, timing_now;
     wire [2:0]          decision_now;
 
     channel_matrix #(
@@ -267,33 +249,31 @@ module decision_path #(
         .tick_ring     (tick_ring),
         .fired         (fired_now),
         .ratio         (channel_ratio),
+        .forced        (channel_forced),
+        .timing        (channel_timing),
         .clear         (staged_clear),
         .settings_early (settings_early[3]),
-        .passed        (passed_now)
+        .passed        (passed_now),
+        .passed_unforced (unforced_now),
+        .passed_timing (timing_now)
     );
 
     decision_logic #(
-        .CHANNELS      (CHANNELS),
-        .SLICES        (SLICES),
-        .ONCE          (OWN_CLOCK)
+        .CHANNELS        (CHANNELS)
     ) decision (
-        .clk           (clk),
-        .reset         (reset),
-        .tick_ring     (tick_ring),
-        .passed        (passed_now),
-        .forced        (channel_forced),
-        .timing        (channel_timing),
-        .settings_early (settings_early[4]),
-        .decision_bits (decision_now)
+        .passed          (passed_now),
+        .passed_unforced (unforced_now),
+        .passed_timing   (timing_now),
+        .decision_bits   (decision_now)
     );
 
     // OUTPUT ALIGNMENT
-    // Data held from edge e reaches the output edge through registers that load
-    // at crossing starts, one per crossing still to go.
-    crossing_delay #(.WIDTH(3), .SLICES(SLICES),
-        .DEPTH(DECISION_EDGE >= OUTPUT_EDGE ? 0 : (OUTPUT_EDGE - DECISION_EDGE - 1) / SLICES + 1)
-    ) decision_out (
-        .clk (clk), .tick_ring (tick_ring), .data_in (decision_now), .data_out (decision_bits));
+    // A result held for a crossing from edge e is still there at RECORD_EDGE when e is one of
+    // the three edges before it. Earlier results pass through registers that load at crossing
+    // starts, the last of them at OUTPUT_EDGE.
+    assign decision_bits  = decision_now;
+    assign channel_passed = passed_now;
+    assign channel_fired  = fired_now;
 
     crossing_delay #(.WIDTH(2*CONDITIONS), .SLICES(SLICES),
         .DEPTH((OUTPUT_EDGE - CONDITION_EDGE - 1) / SLICES + 1)
@@ -301,19 +281,16 @@ module decision_path #(
         .clk (clk), .tick_ring (tick_ring),
         .data_in ({valid_now, value_now}), .data_out ({condition_valid, condition_value}));
 
-    crossing_delay #(.WIDTH(CHANNELS), .SLICES(SLICES),
-        .DEPTH((OUTPUT_EDGE - FIRED_EDGE - 1) / SLICES + 1)
-    ) fired_out (
-        .clk (clk), .tick_ring (tick_ring), .data_in (fired_now), .data_out (channel_fired));
-
-    crossing_delay #(.WIDTH(CHANNELS), .SLICES(SLICES),
-        .DEPTH((OUTPUT_EDGE - PASSED_EDGE - 1) / SLICES + 1)
-    ) passed_out (
-        .clk (clk), .tick_ring (tick_ring), .data_in (passed_now), .data_out (channel_passed));
-
     crossing_delay #(.WIDTH(24*16), .SLICES(SLICES),
         .DEPTH((OUTPUT_EDGE - BASE_EDGE - 1) / SLICES + 1)
     ) base_out (
         .clk (clk), .tick_ring (tick_ring), .data_in (base_value), .data_out (base_fields));
+
+    generate
+        if (FIRED_EDGE < RECORD_EDGE - SLICES || CONDITION_EDGE >= OUTPUT_EDGE
+                || BASE_EDGE >= OUTPUT_EDGE) begin : hold_check
+            decision_path_result_not_held overrun ();
+        end
+    endgenerate
 
 endmodule

@@ -1,10 +1,9 @@
 // Unpacking of the source payloads into the 24 base fields.
 module field_preparation #(
-    parameter STAGES = 3,                // 3 or 2 ticks, set by the muon sort
+    parameter STAGES = 4,                // 4 or 3 ticks, set by the muon sort
     parameter COPIES = 1                 // copies of the output registers
 ) (
     input  wire                  clk,
-    input  wire                  take,        // first stage loads, every tick or once per crossing
     input  wire [83:0]           calo_payload,
     input  wire [95:0]           muon_payload,
     input  wire [11:0]           pileup_payload,
@@ -35,7 +34,6 @@ module field_preparation #(
         .COPIES       (COPIES)
     ) sort (
         .clk          (clk),
-        .take         (take),
         .pt           (pt),
         .position     (position),
         .sorted_pt    (sorted_pt),
@@ -55,48 +53,41 @@ module field_preparation #(
             count = count + (pt[8*c +: 8] != 8'd0);
     end
 
-    always @(posedge clk)
-        if (take) begin
-            early_value <= 384'd0;
-            early_value[0*16 +: 8]   <= calo_payload[7:0];
-            early_value[1*16 +: 8]   <= calo_payload[19:12];
-            early_value[2*16 +: 8]   <= calo_payload[31:24];
-            early_value[3*16 +: 8]   <= calo_payload[43:36];
-            early_value[4*16 +: 8]   <= calo_payload[55:48];
-            early_value[5*16 +: 14]  <= {calo_payload[83:82], calo_payload[71:60]};
-            early_value[6*16 +: 10]  <= calo_payload[81:72];
-            early_value[16*16 +: 8]  <= pt[7:0]   > pt[15:8]  ? pt[7:0]   : pt[15:8];
-            early_value[17*16 +: 8]  <= pt[23:16] > pt[31:24] ? pt[23:16] : pt[31:24];
-            early_value[18*16 +: 8]  <= pt[39:32] > pt[47:40] ? pt[39:32] : pt[47:40];
-            early_value[19*16 +: 8]  <= pt[55:48] > pt[63:56] ? pt[55:48] : pt[63:56];
-            early_value[20*16 +: 4]  <= count;
-            early_value[22*16 +: 8]  <= pileup_payload[7:0];
-            early_value[23*16 +: 4]  <= pileup_payload[11:8];
+    always @(posedge clk) begin
+        early_value <= 384'd0;
+        early_value[0*16 +: 8]   <= calo_payload[7:0];
+        early_value[1*16 +: 8]   <= calo_payload[19:12];
+        early_value[2*16 +: 8]   <= calo_payload[31:24];
+        early_value[3*16 +: 8]   <= calo_payload[43:36];
+        early_value[4*16 +: 8]   <= calo_payload[55:48];
+        early_value[5*16 +: 14]  <= {calo_payload[83:82], calo_payload[71:60]};
+        early_value[6*16 +: 10]  <= calo_payload[81:72];
+        early_value[16*16 +: 8]  <= pt[7:0]   > pt[15:8]  ? pt[7:0]   : pt[15:8];
+        early_value[17*16 +: 8]  <= pt[23:16] > pt[31:24] ? pt[23:16] : pt[31:24];
+        early_value[18*16 +: 8]  <= pt[39:32] > pt[47:40] ? pt[39:32] : pt[47:40];
+        early_value[19*16 +: 8]  <= pt[55:48] > pt[63:56] ? pt[55:48] : pt[63:56];
+        early_value[20*16 +: 4]  <= count;
+        early_value[22*16 +: 8]  <= pileup_payload[7:0];
+        early_value[23*16 +: 4]  <= pileup_payload[11:8];
 
-            early_valid[6:0]   <= {7{source_valid[0]}};
-            early_valid[15:7]  <= {9{&source_valid[4:1]}};
-            early_valid[19:16] <= source_valid[4:1];
-            early_valid[21:20] <= {2{&source_valid[4:1]}};
-            early_valid[23:22] <= {2{source_valid[5]}};
-        end
+        early_valid[6:0]   <= {7{source_valid[0]}};
+        early_valid[15:7]  <= {9{&source_valid[4:1]}};
+        early_valid[19:16] <= source_valid[4:1];
+        early_valid[21:20] <= {2{&source_valid[4:1]}};
+        early_valid[23:22] <= {2{source_valid[5]}};
+    end
 
     // ALIGNMENT WITH THE SORT
-    reg [383:0] value_middle;
-    reg [23:0]  valid_middle;
+    reg [(STAGES-2)*408-1:0] middle;
+    wire [383:0]             value_middle = middle[(STAGES-3)*408 +: 384];
+    wire [23:0]              valid_middle = middle[(STAGES-3)*408 + 384 +: 24];
+    integer                  m;
 
-    generate
-        if (STAGES >= 3) begin : middle_register
-            always @(posedge clk) begin
-                value_middle <= early_value;
-                valid_middle <= early_valid;
-            end
-        end else begin : middle_direct
-            always @(*) begin
-                value_middle = early_value;
-                valid_middle = early_valid;
-            end
-        end
-    endgenerate
+    always @(posedge clk) begin
+        middle[407:0] <= {early_valid, early_value};
+        for (m = 1; m < STAGES - 2; m = m + 1)
+            middle[m*408 +: 408] <= middle[(m-1)*408 +: 408];
+    end
 
     // BASE FIELDS
     // The last registers are copied, each copy feeding part of the selectors.

@@ -1,10 +1,9 @@
 // Stable sort of the eight muon candidates by transverse momentum.
 module muon_sort #(
-    parameter STAGES = 3,                // 3, or 2 with rank and selection merged
+    parameter STAGES = 4,                // 4 with the selection registered, 3 without it
     parameter COPIES = 1                 // copies of the output registers
 ) (
     input  wire                 clk,
-    input  wire                 take,          // first stage loads
     input  wire [63:0]          pt,            // candidate i = 2q + c at [8i+7:8i]
     input  wire [31:0]          position,      // candidate i at [4i+3:4i]
     output wire [COPIES*64-1:0] sorted_pt,     // rank r at [8r+7:8r], highest first
@@ -24,16 +23,14 @@ module muon_sort #(
     integer a, b;
 
     always @(posedge clk)
-        if (take)
-            for (a = 0; a < 8; a = a + 1)
-                for (b = 0; b < 8; b = b + 1)
-                    ahead[8*a+b] <= a < b && pt[8*a +: 8] >= pt[8*b +: 8];
+        for (a = 0; a < 8; a = a + 1)
+            for (b = 0; b < 8; b = b + 1)
+                ahead[8*a+b] <= a < b && pt[8*a +: 8] >= pt[8*b +: 8];
 
-    always @(posedge clk)
-        if (take) begin
-            pt_order       <= pt;
-            position_order <= position;
-        end
+    always @(posedge clk) begin
+        pt_order       <= pt;
+        position_order <= position;
+    end
 
     // RANK DECODE
     wire [63:0] slot_next;               // bit 8r+i: candidate i has rank r
@@ -61,37 +58,46 @@ module muon_sort #(
             end
         end
 
-        if (STAGES >= 3) begin : rank_register
-            always @(posedge clk) begin
-                slot          <= slot_next;
-                pt_rank       <= pt_order;
-                position_rank <= position_order;
-            end
-        end else begin : rank_direct
-            always @(*) begin
-                slot          = slot_next;
-                pt_rank       = pt_order;
-                position_rank = position_order;
-            end
-        end
     endgenerate
 
+    always @(posedge clk) begin
+        slot          <= slot_next;
+        pt_rank       <= pt_order;
+        position_rank <= position_order;
+    end
+
     // SELECTION BY RANK
+    reg [63:0] pick_next;
+    reg [5:0]  position_next;
     reg [63:0] pick;
     reg [5:0]  pick_position;
     integer    k, n;
 
     always @(*) begin
-        pick          = 64'd0;
-        pick_position = 6'd0;
+        pick_next     = 64'd0;
+        position_next = 6'd0;
         for (k = 0; k < 8; k = k + 1)
             for (n = 0; n < 8; n = n + 1)
                 if (slot[8*k+n])
-                    pick[8*k +: 8] = pick[8*k +: 8] | pt_rank[8*n +: 8];
+                    pick_next[8*k +: 8] = pick_next[8*k +: 8] | pt_rank[8*n +: 8];
         for (n = 0; n < 8; n = n + 1)
             if (slot[n])
-                pick_position = pick_position | {n[2:1], position_rank[4*n +: 4]};
+                position_next = position_next | {n[2:1], position_rank[4*n +: 4]};
     end
+
+    generate
+        if (STAGES >= 4) begin : pick_register
+            always @(posedge clk) begin
+                pick          <= pick_next;
+                pick_position <= position_next;
+            end
+        end else begin : pick_direct
+            always @(*) begin
+                pick          = pick_next;
+                pick_position = position_next;
+            end
+        end
+    endgenerate
 
     wire [8:0] pair_sum = {1'b0, pick[7:0]} + {1'b0, pick[15:8]};
     genvar c;

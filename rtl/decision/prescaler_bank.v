@@ -9,9 +9,13 @@ module prescaler_bank #(
     input  wire [SLICES-1:0]     tick_ring,
     input  wire [CHANNELS-1:0]   fired,          // held for the crossing
     input  wire [CHANNELS*32-1:0] ratio,         // shadow settings
+    input  wire [CHANNELS-1:0]   forced,
+    input  wire [CHANNELS-1:0]   timing,
     input  wire                  clear,          // staged prescaler reset
     input  wire                  settings_early, // one tick ahead of the ratio load
-    output reg  [CHANNELS-1:0]   passed
+    output reg  [CHANNELS-1:0]   passed,
+    output reg  [CHANNELS-1:0]   passed_unforced, // passed and not a forced-trigger channel
+    output reg  [CHANNELS-1:0]   passed_timing    // passed and a timing channel
 );
 
     genvar k;
@@ -24,6 +28,7 @@ module prescaler_bank #(
             reg         reset_local, load_ratio, restart;
             reg         update;          // first tick of the fired bits
             reg  [31:0] active_ratio;
+            reg         active_forced, active_timing;
             reg  [31:0] accumulator;
             wire [33:0] sum = {1'b0, accumulator, 1'b1} + {1'b0, active_ratio, 1'b1};
 
@@ -38,10 +43,15 @@ module prescaler_bank #(
             end
 
             always @(posedge clk)
-                if (reset_local)
-                    active_ratio <= 32'd0;
-                else if (load_ratio)
-                    active_ratio <= ratio[32*k +: 32];
+                if (reset_local) begin
+                    active_ratio  <= 32'd0;
+                    active_forced <= 1'b0;
+                    active_timing <= 1'b0;
+                end else if (load_ratio) begin
+                    active_ratio  <= ratio[32*k +: 32];
+                    active_forced <= forced[k];
+                    active_timing <= timing[k];
+                end
 
             always @(posedge clk)
                 if (restart)
@@ -49,11 +59,19 @@ module prescaler_bank #(
                 else if (update && fired[k])
                     accumulator <= sum[32:1];
 
+            // The channel types are applied here, so the decision bits need only wide ORs.
+            wire pass_now = fired[k] & sum[33];
+
             always @(posedge clk)
-                if (reset_local)
-                    passed[k] <= 1'b0;
-                else if (update)
-                    passed[k] <= fired[k] & sum[33];
+                if (reset_local) begin
+                    passed[k]          <= 1'b0;
+                    passed_unforced[k] <= 1'b0;
+                    passed_timing[k]   <= 1'b0;
+                end else if (update) begin
+                    passed[k]          <= pass_now;
+                    passed_unforced[k] <= pass_now & ~active_forced;
+                    passed_timing[k]   <= pass_now & active_timing;
+                end
         end
     endgenerate
 

@@ -3,7 +3,7 @@ module decision_output (
     input  wire        clk_core,
     input  wire        reset_core,
     input  wire [1:0]  tick_phase,
-    input  wire [15:0] word,            // decision crossing d, valid through crossing d + 6
+    input  wire [15:0] word,            // decision crossing d, upper bits from the start of crossing d + 6
     input  wire        eclk,
     input  wire        pll_locked,
 
@@ -35,13 +35,28 @@ module decision_output (
 
     // LANE WORDS
     // Lane 0 is the word's low twelve bits, lane 1 the CRC over the word and its top four bits.
-    wire [7:0]  word_crc;
+    // The decision bits arrive late in the tick in which the lanes take them, while the rest
+    // of the word is held from the crossing start. The CRC is affine, so the part from the
+    // upper thirteen bits is registered a tick ahead and only the decision bits' part is added
+    // in the last tick.
+    wire [7:0]  upper_crc_now;
+    wire [7:0]  bits_crc;
+    reg  [7:0]  upper_crc = 8'd0;
+    wire [7:0]  word_crc = upper_crc ^ bits_crc;
     wire [23:0] lanes_now = {word_crc, word[15:12], word[11:0]};
 
-    frame_crc #(.WIDTH(16)) crc_unit (
-        .data (word),
-        .crc  (word_crc)
+    frame_crc #(.WIDTH(16)) upper_unit (
+        .data ({word[15:3], 3'b000}),
+        .crc  (upper_crc_now)
     );
+
+    frame_crc #(.WIDTH(16), .INITIAL(8'h00)) bits_unit (
+        .data ({13'd0, word[2:0]}),
+        .crc  (bits_crc)
+    );
+
+    always @(posedge clk_core)
+        upper_crc <= upper_crc_now;
 
     // GROUPS OF FOUR BITS
     // A group taken at the end of tick phase 1 of crossing d + 6 leaves 2.5 ticks later through
