@@ -130,8 +130,10 @@ export PULL_SHADOW_MASKS ?= $(if $(filter 7,$(GRADE)),1,0)
 TIMING_DRIVEN ?= $(if $(filter 7,$(GRADE)),0,1)
 PRE_ROUTE = $(if $(filter 1,$(PULL_SHADOW_MASKS)),flow/pull_shadow_masks.py) flow/dump_placement.py
 
-# The report fails on a missed clock. The crossing check of grade 7 runs in either case, and the
-# target fails if either of them failed.
+# The report fails on a missed clock. The crossing check runs in either case, and the target
+# fails if either of them failed.
+CROSSING_ROWS := flow/crossing_rows.toml $(if $(filter 7,$(GRADE)),flow/crossing_rows_grade7.toml)
+
 pnr: $(SYNTH_DIR)/$(TOP).json constraints-check
 	rm -rf $(PNR_DIR)
 	mkdir -p $(PNR_DIR)
@@ -151,12 +153,12 @@ pnr: $(SYNTH_DIR)/$(TOP).json constraints-check
 	    --clock clk_decision --period 12.5 > $(PNR_DIR)/decision_paths.txt)
 	ecppack --compress $(PNR_DIR)/$(TOP).config $(PNR_DIR)/$(TOP).bit
 	status=0; $(PYTHON) scripts/pnr_report.py $(PNR_DIR) || status=1; \
-	$(if $(filter 7,$(GRADE)),$(PYTHON) scripts/crossing_check.py $(PNR_DIR) > $(PNR_DIR)/crossing_check.txt \
-	    || { cat $(PNR_DIR)/crossing_check.txt; status=1; };) exit $$status
+	$(PYTHON) scripts/crossing_check.py $(PNR_DIR) $(CROSSING_ROWS:%=--rows %) > $(PNR_DIR)/crossing_check.txt \
+	    || { cat $(PNR_DIR)/crossing_check.txt; status=1; }; exit $$status
 
-# Every transfer between the core and the decision clock against its bound, grade 7 only.
+# Every clock crossing of a routed seed against the bound of its row.
 crossing-check:
-	$(PYTHON) scripts/crossing_check.py $(PNR_DIR)
+	$(PYTHON) scripts/crossing_check.py $(PNR_DIR) $(CROSSING_ROWS:%=--rows %)
 
 # RELEASE RUNS
 # Every seed is placed and routed side by side without --timing-allow-fail, so a seed that

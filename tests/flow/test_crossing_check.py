@@ -7,13 +7,14 @@ from pathlib import Path
 REPO = Path(__file__).resolve().parents[2]
 SCRIPT = REPO / "scripts" / "crossing_check.py"
 CASE = REPO / "tests" / "cases" / "crossing_check"
+READOUT = REPO / "tests" / "cases" / "crossing_check_readout"
 
 PAYLOAD_ROUTE = "payload_TRELLIS_FF_Q/Q lut/A (2500:2800:3000)"
 DECISION_ROUTE = "decision_bits_TRELLIS_FF_Q/Q core.output_lanes.lane0_rest_TRELLIS_FF_Q/M (1000:1100:1200)"
 
 
-def run(tmp_path, sdf=None, routed=None, report=None, rows=None, remove=()):
-    shutil.copytree(CASE, tmp_path / "run")
+def run(tmp_path, sdf=None, routed=None, report=None, rows=None, remove=(), case=CASE):
+    shutil.copytree(case, tmp_path / "run")
     run_dir = tmp_path / "run"
     if sdf:
         text = (run_dir / "l0du_top.sdf").read_text()
@@ -44,7 +45,8 @@ def extra_endpoint(name, delay="(500:600:700)"):
     cell = (f'  (CELL\n    (CELLTYPE "TRELLIS_FF")\n    (INSTANCE {name})\n    (TIMINGCHECK\n'
             f'      (SETUPHOLD (posedge M) (posedge CLK) (0:0:0) (215:241:268))\n    )\n  )\n')
     route = (f"        (INTERCONNECT core.receive.source\\[0\\].memory.payload_TRELLIS_FF_Q/Q {name}/M "
-             f"{delay} {delay})\n      )\n    )\n  )\n")
+             f"{delay} {delay})\n        (INTERCONNECT \\$gbuf\\$clk_decision/CLKO {name}/CLK (0:0:0) (0:0:0))\n"
+             "      )\n    )\n  )\n")
 
     def edit(text):
         text = text.replace("      )\n    )\n  )\n", route, 1)
@@ -57,16 +59,22 @@ def test_committed_case_passes(tmp_path):
     assert result.returncode == 0, result.stdout + result.stderr
     assert "crossing check passed" in result.stdout
     # 460 clock to out, 3000 and 500 of routing, 208 of LUT, no setup on DI
-    assert "Source payloads and validity                      1    4.17   11.00    6.83" in result.stdout
-    assert "4 crossing paths, 2 nextpnr cross-clock paths compared" in result.stdout
+    assert "Source payloads and validity                          1    4.17   11.00    6.83" in result.stdout
+    assert "4 crossing paths, 0 dual-clock block RAMs, 2 nextpnr cross-clock paths compared" in result.stdout
 
 
 def test_committed_rows_of_the_image_load(tmp_path):
     sys.path.insert(0, str(REPO / "scripts"))
     import crossing_check
-    clocks, sources, entries = crossing_check.load_rows(REPO / "flow" / "crossing_rows.toml")
-    assert set(clocks) == {"core", "sample", "decision", "bus"}
-    assert len([entry for entry in entries if entry["kind"] == "row"]) == 9
+    rows = REPO / "flow" / "crossing_rows.toml"
+    clocks, sources, sinks, entries = crossing_check.load_rows([rows])
+    assert set(clocks) == {"core", "sample", "output", "source", "crossing", "monitor", "memory", "transmit",
+                           "receive", "bus"}
+    kinds = [entry["kind"] for entry in entries]
+    assert (kinds.count("row"), kinds.count("memory"), kinds.count("exception")) == (29, 3, 9)
+    assert "Settings memory" in [entry["name"] for entry in entries if entry["kind"] == "memory"]
+    clocks, _, _, entries = crossing_check.load_rows([rows, REPO / "flow" / "crossing_rows_grade7.toml"])
+    assert "decision" in clocks and len(entries) == 50
 
 
 def test_path_over_its_bound_fails(tmp_path):
@@ -83,8 +91,8 @@ def test_unclassified_crossing_fails(tmp_path):
     name = "core.decision.conditions.threshold_TRELLIS_FF_Q"
     result = run(tmp_path, sdf=extra_endpoint(name), routed=lambda data: add_decision_flop(data, name))
     assert result.returncode == 1
-    assert f"core -> decision core.receive.source[0].memory.payload_TRELLIS_FF_Q -> {name}/M matches no row" \
-        in result.stdout
+    assert ("core -> decision core.receive.source[0] -> core.decision.conditions: 1 paths match no row, "
+            f"worst core.receive.source[0].memory.payload_TRELLIS_FF_Q/Q -> {name}/M 1.16 ns") in result.stdout
 
 
 def test_crossing_matching_two_rows_fails(tmp_path):
@@ -126,7 +134,7 @@ def test_row_without_path_fails(tmp_path):
         "from = '^crossing\\.decision_clock\\.crossing_parity_'\nto = '^crossing\\.decision_clock\\.parity_now_'\n"
         "bound = 1.5\n"))
     assert result.returncode == 1
-    assert "FAIL row Crossing parity has no path" in result.stdout
+    assert "FAIL row Crossing parity matches no core -> decision path" in result.stdout
 
 
 def test_disagreement_with_nextpnr_fails(tmp_path):
@@ -140,13 +148,13 @@ def test_nextpnr_path_missing_from_sdf_fails(tmp_path):
         data["critical_paths"][1]["path"][-1]["to"]["cell"] = "core.output_lanes.lane1_rest_TRELLIS_FF_Q"
     result = run(tmp_path, report=edit)
     assert result.returncode == 1
-    assert "lane1_rest_TRELLIS_FF_Q (decision -> core) not found in the SDF" in result.stdout
+    assert "lane1_rest_TRELLIS_FF_Q ($glbnet$clk_decision -> $glbnet$clk_core) not found in the SDF" in result.stdout
 
 
 def test_clock_pair_that_nextpnr_does_not_report_fails(tmp_path):
     result = run(tmp_path, report=lambda data: data["critical_paths"].pop(1))
     assert result.returncode == 1
-    assert "nextpnr reports no path from decision to core" in result.stdout
+    assert "nextpnr reports no path from $glbnet$clk_decision to $glbnet$clk_core" in result.stdout
 
 
 def test_report_without_paths_fails(tmp_path):
@@ -162,19 +170,17 @@ def test_unparsed_report_clock_fails(tmp_path):
 
 
 def test_clock_without_register_fails(tmp_path):
+    result = run(tmp_path, rows=lambda text: text.replace("[sources]", "sample = '^crossing\\.clk_sample$'\n\n[sources]"))
+    assert result.returncode == 1
+    assert "no register on the sample clock" in result.stderr
+
+
+def test_clock_net_without_row_fails(tmp_path):
     def edit(data):
         module(data)["netnames"]["$glbnet$clk_decision_copy"] = module(data)["netnames"].pop("$glbnet$clk_decision")
     result = run(tmp_path, routed=edit)
     assert result.returncode == 1
-    assert "no register on the decision clock" in result.stderr
-
-
-def test_register_on_two_checked_clocks_fails(tmp_path):
-    def edit(data):
-        module(data)["cells"]["crossing.reset_core_TRELLIS_FF_Q"]["connections"]["CLKB"] = [3]
-    result = run(tmp_path, routed=edit)
-    assert result.returncode == 1
-    assert "crossing.reset_core_TRELLIS_FF_Q has clock ports on ['core', 'decision']" in result.stderr
+    assert "clock net $glbnet$clk_decision_copy matches no clock" in result.stderr
 
 
 def test_missing_source_node_fails(tmp_path):
@@ -187,3 +193,87 @@ def test_row_with_unknown_domain_fails(tmp_path):
     result = run(tmp_path, rows=lambda text: text.replace('launch  = "decision"', 'launch  = "decison"'))
     assert result.returncode == 1
     assert "unknown launch domain decison" in result.stderr
+
+
+# READOUT AND CROSSING PLL EXCERPT
+def readout(tmp_path, **edits):
+    return run(tmp_path, case=READOUT, **edits)
+
+
+def test_readout_case_passes(tmp_path):
+    result = readout(tmp_path)
+    assert result.returncode == 0, result.stdout + result.stderr
+    # 650 of data against 700 of sample clock routing, 250 to the PLL and 600 of feedback
+    assert "Crossing-clock level at the sample flop               1    0.30    1.50    1.20" in result.stdout
+    # 400 clock to out and 700 of routing, with the sample clock 550 later than the core clock
+    assert "Crossing marker                                       1    1.65    2.00    0.35" in result.stdout
+    assert "Derandomizer write pointer                            2    1.70    8.30    6.60   0.40" in result.stdout
+    assert "Derandomizer frames                                   1  rows written before" in result.stdout
+
+
+def test_pointer_skew_over_its_bound_fails(tmp_path):
+    route = "write_gray_first_TRELLIS_FF_Q_1/M (1200:1250:1300)"
+    result = readout(tmp_path, sdf=lambda text: text.replace(route, route.replace("1300)", "2000)")),
+                     report=lambda data: data["critical_paths"][0]["path"][1].update(delay=2.0))
+    assert result.returncode == 1
+    assert "FAIL row Derandomizer write pointer: skew 1.10 ns over 0.50 ns" in result.stdout
+
+
+def test_sample_outside_its_window_fails(tmp_path):
+    route = "crossing.sample_now_TRELLIS_FF_Q/M (550:600:650)"
+    result = readout(tmp_path, sdf=lambda text: text.replace(route, route.replace("650)", "2200)")))
+    assert result.returncode == 1
+    assert "FAIL row Crossing-clock level at the sample flop: xing_clk_p$tr_io/O -> " \
+           "crossing.sample_now_TRELLIS_FF_Q/M 1.85 ns over 1.50 ns" in result.stdout
+
+
+def test_memory_row_matching_nothing_fails(tmp_path):
+    result = readout(tmp_path, rows=lambda text: text.replace("cell    = '^core\\.derandomizer\\.'",
+                                                              "cell    = '^core\\.settings\\.'"))
+    assert result.returncode == 1
+    assert "Derandomizer frames                                   0  matches nothing" in result.stdout
+    assert "FAIL block RAM core.derandomizer.rows.0.0 between core and memory matches no memory row" in result.stdout
+    assert "FAIL memory row Derandomizer frames matches no block RAM: no DP16KD named '^core\\.settings\\.' " \
+           "has one port on the core clock and one on the memory clock" in result.stdout
+
+
+def test_exception_matching_nothing_fails(tmp_path):
+    result = readout(tmp_path, rows=lambda text: text + (
+        '\n[[exception]]\nname = "Marker release"\nlaunch = "core"\ncapture = "sample"\n'
+        "from = '^crossing\\.reset_core_'\nto = '^crossing\\.sample_'\nreason = \"Level.\"\n"))
+    assert result.returncode == 1
+    assert "FAIL exception Marker release matches no core -> sample path" in result.stdout
+
+
+def test_register_into_an_unnamed_clock_control_fails(tmp_path):
+    route = "        (INTERCONNECT core.derandomizer.frame_TRELLIS_FF_Q/Q crossing.pll/RST (900:950:1000) (900:950:1000))\n"
+    result = readout(tmp_path, sdf=lambda text: text.replace("      )\n    )\n  )\n", route + "      )\n    )\n  )\n", 1))
+    assert result.returncode == 1
+    assert "FAIL core -> unnamed core.derandomizer -> crossing: 1 paths match no row" in result.stdout
+
+
+def test_sdf_without_clock_network_fails(tmp_path):
+    result = readout(tmp_path, sdf=lambda text: text.replace(
+        "        (INTERCONNECT crossing.pll/CLKOP \\$gbuf\\$clk_core/CLKI (150:150:150) (150:150:150))\n", ""))
+    assert result.returncode == 1
+    assert "clock traced back to $gbuf$clk_core/CLKI, which is neither a PLL output nor a pin" in result.stderr
+
+
+def test_sdf_without_setup_checks_fails(tmp_path):
+    result = readout(tmp_path, sdf=lambda text: "\n".join(line for line in text.splitlines()
+                                                           if "SETUPHOLD" not in line) + "\n")
+    assert result.returncode == 1
+    assert "has no interconnect, clock-to-output or setup section" in result.stderr
+
+
+def test_routed_netlist_without_cells_fails(tmp_path):
+    result = readout(tmp_path, routed=lambda data: module(data).pop("cells"))
+    assert result.returncode == 1
+    assert "has no module with netnames and cells" in result.stderr
+
+
+def test_pll_without_routed_feedback_fails(tmp_path):
+    result = readout(tmp_path, sdf=lambda text: text.replace(
+        "        (INTERCONNECT crossing.pll/CLKOP crossing.pll/CLKFB (500:550:600) (500:550:600))\n", ""))
+    assert result.returncode == 1
+    assert "crossing.pll has no routed reference or feedback in the SDF" in result.stderr

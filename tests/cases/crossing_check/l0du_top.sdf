@@ -10,6 +10,10 @@
     (INSTANCE )
     (DELAY
       (ABSOLUTE
+        (INTERCONNECT xing_clk_p\$tr_io/O crossing.pll/CLKI (250:250:250) (250:250:250))
+        (INTERCONNECT crossing.pll/CLKOP crossing.pll/CLKFB (500:550:600) (500:550:600))
+        (INTERCONNECT crossing.pll/CLKOP \$gbuf\$clk_core/CLKI (150:150:150) (150:150:150))
+        (INTERCONNECT crossing.pll/CLKOS3 \$gbuf\$clk_decision/CLKI (150:150:150) (150:150:150))
         (INTERCONNECT \$gbuf\$clk_core/CLKO core.receive.source\[0\].memory.payload_TRELLIS_FF_Q/CLK (0:0:0) (0:0:0))
         (INTERCONNECT \$gbuf\$clk_core/CLKO crossing.reset_core_TRELLIS_FF_Q/CLK (0:0:0) (0:0:0))
         (INTERCONNECT \$gbuf\$clk_core/CLKO core.output_lanes.lane0_rest_TRELLIS_FF_Q/CLK (0:0:0) (0:0:0))
@@ -26,6 +30,32 @@
       )
     )
   )
+  (CELL
+    (CELLTYPE "TRELLIS_IO")
+    (INSTANCE xing_clk_p\$tr_io)
+    )
+  (CELL
+    (CELLTYPE "EHXPLLL")
+    (INSTANCE crossing.pll)
+    )
+  (CELL
+    (CELLTYPE "DCCA")
+    (INSTANCE \$gbuf\$clk_core)
+    (DELAY
+      (ABSOLUTE
+        (IOPATH CLKI CLKO (0:0:0) (0:0:0))
+      )
+    )
+    )
+  (CELL
+    (CELLTYPE "DCCA")
+    (INSTANCE \$gbuf\$clk_decision)
+    (DELAY
+      (ABSOLUTE
+        (IOPATH CLKI CLKO (0:0:0) (0:0:0))
+      )
+    )
+    )
   (CELL
     (CELLTYPE "TRELLIS_FF")
     (INSTANCE core.receive.source\[0\].memory.payload_TRELLIS_FF_Q)
