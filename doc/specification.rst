@@ -723,19 +723,20 @@ Decisions resume 2.48 ms inside the 20 ms that the experiment allows, with the s
 Clock crossings
 ---------------
 
-No timed path joins two clock domains, because nextpnr does not time paths between clocks, not even between two outputs of one PLL. A signal crosses in one of five forms.
+No timed path joins two clock domains, because nextpnr does not time paths between clocks, not even between two outputs of one PLL. A signal crosses in one of six forms.
 
 - A two-flop synchronizer carries a single-bit flag or the release of a reset.
 - A toggle handshake carries data that the sender holds stable from its toggle until the receiver answers.
 - A dual-clock block-RAM FIFO moves whole frames, with Gray-coded frame pointers through two-flop synchronizers.
+- A dual-clock block RAM holds data that one side writes and the other reads only while the writer is held off.
 - A quasi-static value changes only at a known event and is stable whenever the other side samples it.
 - Between two outputs of the crossing PLL, a register that changes only at one fixed edge of each crossing is sampled at one fixed edge of the other clock. The separation follows from the PLL phases, and the testbench asserts that the register never changes within the stated separation of a sampling edge, at every phase that a lock can give.
 
-Every net that crosses gets a maximum routed delay, checked on the routed design. Unless the table says otherwise the bound is one period of the faster clock of the two, and the bits of a Gray pointer also differ in delay by less than that.
+Every crossing in the routed design has a row below, and every row other than a reset, a level or a block RAM has a bound on the routed delay. Unless the row says otherwise the bound is one period of the faster clock of the two. A flag, toggle or pointer that arrives within that period is taken at most one edge of the receiving clock later than it would be with no routing delay. A row with a skew bound also limits the spread of the delays of its bits to one period of the faster clock, so the receiver sees at most one bit of a Gray pointer in transit, and two equal samples of a quasi-static copy are never torn. Fixed-edge rows keep 0.58 ns of their separation for setup and for the skew between PLL outputs, which nextpnr does not give.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 14 30 28 14
+   :widths: 12 12 22 30 24
 
    * - From
      - To
@@ -744,34 +745,59 @@ Every net that crosses gets a maximum routed delay, checked on the routed design
      - Bound
    * - Source s
      - Core
-     - Frame of 12 x L bits, frame toggle
-     - Two alternating holding registers and a toggle. A register is stable for 6 ticks and is captured 2 to 5.5 ticks after it is written.
-     - 4.2 ns
-   * - Core
-     - Source s
-     - Slip step, reset request
-     - Toggle, and a reset with synchronized release. The core ignores 4 crossings after each step.
+     - Frame of 12 x L bits
+     - Two alternating holding registers. A register is stable for 6 ticks and is captured 2 to 5.5 ticks after it is written.
+     - 4.2 ns, one source clock period
+   * - Source s
+     - Core
+     - Frame toggle
+     - Two-flop synchronizer
      - 4.2 ns
    * - Source s
      - Core
      - Clock presence
      - Divided copy without reset, two-flop synchronizer
      - 4.2 ns
+   * - Core
+     - Source s
+     - Slip step, reset request
+     - Toggle, and a reset with synchronized release. The core ignores 4 crossings after each step.
+     - 4.2 ns
    * - Crossing clock pin
      - Sample
      - Crossing-clock level
-     - Sampled 6.25 ns after the rising edge, at least 2.08 ns from any crossing-clock edge
-     - pin to register within ±1.5 ns of the sample clock insertion delay
+     - Sampled 6.25 ns after the rising edge, so the sample clock edges nearest to a crossing-clock edge are 2.08 ns from it
+     - Within ±1.5 ns of the sample clock at the flop, both measured from the pin. 2.08 ns less 0.58 ns.
    * - Sample
      - Core
      - Crossing marker
      - Fixed launch and capture edges 6.25 ns apart, on one PLL
-     - 2 ns
+     - 2 ns, which keeps 4.25 ns for the insertion of the core clock's global network and the PLL output skew
    * - Core
      - Output
-     - Lane bits of each word
-     - Buffer indexed by crossing, read slot one crossing from the write slot
-     - 8.3 ns
+     - Lane groups, lane reset
+     - Fixed edges. A four-bit group is loaded at a core rising edge and taken by the lane cells at the next word clock edge, half a tick (4.17 ns) later. The lane reset is released the same way.
+     - 3.5 ns, 4.17 ns less 0.58 ns
+   * - Output
+     - Core
+     - Word clock probe
+     - Toggle on the word clock, sampled at the falling and the next rising core edge to find the phase for ``ALIGNWD``
+     - 2 ns. The toggle must change within 4.17 ns of its word clock edge, less 0.58 ns, which leaves 1.59 ns for the divided clock to trail the core clock beyond what the SDF shows.
+   * - Core
+     - Output
+     - Core reset into the lane cells
+     - Asynchronous clear only, released a tick later by the lane reset
+     - none (reset)
+   * - Core
+     - Output
+     - ``ALIGNWD``
+     - Pulse of four ticks into CLKDIVF. The phase it gives is measured again before the next pulse.
+     - none (pulse)
+   * - Crossing PLL lock
+     - Output
+     - Lock for the output gearing
+     - Two-flop synchronizer, holds ``dec_clk`` low
+     - none (level)
    * - Core
      - Decision (grade 7)
      - Source payloads with their validity, apply and prescaler-reset flags, release of the core reset
@@ -781,7 +807,7 @@ Every net that crosses gets a maximum routed delay, checked on the routed design
      - Decision (grade 7)
      - Crossing parity
      - Fixed edges. Flips 2.08 ns before each crossing edge and is sampled at every decision-clock edge, at least 2.08 ns from the flip on either side
-     - 1.5 ns, flops in adjacent slices
+     - 1.5 ns, 2.08 ns less 0.58 ns, flops in adjacent slices
    * - Decision (grade 7)
      - Core
      - Decision bits, condition bits and validity, channels fired and passed, frame fields
@@ -809,9 +835,24 @@ Every net that crosses gets a maximum routed delay, checked on the routed design
      - 8.3 ns
    * - Register bus
      - Core
+     - Commit request
+     - Toggle into a two-flop synchronizer
+     - 8.3 ns
+   * - Core
+     - Register bus
+     - Commit acknowledge, reload in progress
+     - Toggle and flag, each through a two-flop synchronizer
+     - 8.3 ns
+   * - Register bus
+     - Core
      - Shadow registers, prescaler-reset flag
      - Quasi-static, frozen from the commit request until ``pending`` falls. The core samples them at least 3 ticks after its synchronizer took the request and at most 19 ticks after the apply, and releases ``pending`` 25 ticks after the apply. For the reload after a core reset the freeze starts when the bus sees the reset, at least 15 ticks before the core leaves reset.
      - 8.3 ns
+   * - Register bus
+     - Core
+     - Staging image of the decision settings
+     - Dual-clock block RAM, written by the bus and read by the loader on the core clock only while the bus is refused writes
+     - none of its own, ordered by the freeze
    * - Register bus
      - Decision (grade 7)
      - Shadow registers of the decision path
@@ -824,9 +865,14 @@ Every net that crosses gets a maximum routed delay, checked on the routed design
      - 8.3 ns
    * - Core
      - Register bus
-     - ``STATUS`` flags, core in reset, PLL locked, reload in progress
+     - ``STATUS`` flags, core in reset, source locked
      - Two-flop synchronizer per bit
      - 8.3 ns
+   * - Crossing PLL lock
+     - Register bus
+     - PLL locked for ``STATUS``
+     - Two-flop synchronizer
+     - none (level)
    * - Crossing PLL lock
      - Core
      - Core run enable
@@ -834,19 +880,29 @@ Every net that crosses gets a maximum routed delay, checked on the routed design
      - none (level)
    * - Memory PLL lock
      - Memory
-     - Memory run enable
-     - Two-flop synchronizer without reset
+     - Memory run enable, reset of the SDRAM pins and the throttle
+     - Two-flop synchronizer without reset. The pins and the throttle are reset asynchronously by the raw lock, and the run enable holds the logic behind them for two more edges after LOCK rises.
+     - none (level)
+   * - Ethernet transmit PLL lock
+     - Ethernet transmit
+     - Transmit run enable, reset of the RGMII and management pins
+     - As for the memory PLL
      - none (level)
    * - Core
      - Memory
-     - Frames, derandomizer write pointer
-     - Derandomizer, a dual-clock FIFO with Gray pointers in frames. A frame's rows are written before its pointer step, which reaches the read side through the two flops.
-     - 8.3 ns
+     - Frames
+     - Derandomizer, a dual-clock block RAM. A frame's rows are written before its pointer step, which reaches the read side through the two flops.
+     - none of its own, ordered by the write pointer
+   * - Core
+     - Memory
+     - Derandomizer write pointer
+     - Gray pointer in frames, two-flop synchronizer
+     - 8.3 ns, skew 8.3 ns
    * - Memory
      - Core
      - Derandomizer read pointer
      - Gray pointer, two-flop synchronizer
-     - 8.3 ns
+     - 8.3 ns, skew 8.3 ns
    * - Core
      - Memory
      - Core in reset
@@ -856,7 +912,7 @@ Every net that crosses gets a maximum routed delay, checked on the routed design
      - Memory, Ethernet transmit, Ethernet receive
      - Active ``THROTTLE_*`` and ``ETH_*`` settings
      - Quasi-static, changing only at a commit or at the reload after a core reset, and taken when two consecutive samples agree
-     - 8 ns
+     - 8 ns, skew one period of the receiving clock
    * - Memory
      - Register bus
      - Throttle level for ``STATUS``
@@ -865,13 +921,18 @@ Every net that crosses gets a maximum routed delay, checked on the routed design
    * - Memory
      - Ethernet transmit
      - Frames
-     - Packet FIFO, a dual-clock FIFO with Gray pointers in frames
-     - 8 ns
+     - Packet FIFO, a dual-clock block RAM. A frame's beats are written before its pointer step.
+     - none of its own, ordered by the write pointer
+   * - Memory
+     - Ethernet transmit
+     - Packet FIFO write pointer
+     - Gray pointer in frames, two-flop synchronizer
+     - 8 ns, skew 8 ns
    * - Ethernet transmit
      - Memory
-     - Packet FIFO read pointer
+     - Packet FIFO read pointer (the follower of the release pointer)
      - Gray pointer, two-flop synchronizer
-     - 8 ns
+     - 8 ns, skew 8 ns
    * - Ethernet receive
      - Ethernet transmit
      - PAUSE quanta
@@ -882,11 +943,34 @@ Every net that crosses gets a maximum routed delay, checked on the routed design
      - PLL reset, receive reset
      - Asynchronous assertion, release synchronized in the destination
      - none (reset)
+   * - Monitor
+     - Ethernet transmit
+     - ``rgmii_rxc`` absent
+     - Two-flop synchronizer
+     - 8 ns
    * - Crossing clock, Ethernet receive
      - Monitor
      - Clock activity
      - Divided copy without reset, two-flop synchronizer
      - 8 ns
+
+Crossing check
+~~~~~~~~~~~~~~
+
+``scripts/crossing_check.py`` checks every row above on a routed run, from nextpnr's SDF, the routed netlist and nextpnr's timing report. Its rows are kept in ``flow/crossing_rows.toml`` for both grades and in ``flow/crossing_rows_grade7.toml`` for the decision clock, and ``make pnr`` runs it after the report on either grade.
+
+- Every clock net of the netlist must be named by exactly one clock of the rows, and a register, a block RAM port or a distributed RAM belongs to the clock on its own clock pin. The LOCK outputs of the PLLs and the crossing-clock pin are followed as launch points, and the control inputs of the PLLs and clock dividers (``RST``, ``ALIGNWD``) are endpoints.
+- Every path from a register of one clock to a register or control input of another must match exactly one row or reset entry by its two clocks and the names of its two ends, and every block RAM with its ports on two clocks must match a block RAM row. A path, RAM or row that matches nothing fails the check, and so does a path that matches two rows.
+- The data path is the clock-to-output time, the routing and logic arcs and the setup time, each at its slow-corner value. Between two outputs of the crossing PLL the figure adds the SDF clock arrival of the launching register and subtracts that of the capturing one. Between other clocks there is no phase to refer to, and the figure is the data path alone. A skew is the spread of the data path plus the launch arrival less the capture arrival over the paths of the row.
+- The sample of the crossing clock is measured from the pin. The clock side runs from the pin to the PLL input, through the PLL, whose routed feedback from CLKOP to CLKFB it takes as compensated, and on to the sample flop.
+- nextpnr's worst path for each pair of clocks must be found in the SDF within 5 ps, and every pair with a path must appear in its report. A missing file or report section, an SDF line that does not parse and a clock network that does not trace back to a PLL output or a pin all fail.
+
+nextpnr gives a global network no delay from its DCC to any clock pin. A PLL output and a clock pin reach their DCC through a fixed figure, and ECLKSYNCB and CLKDIVF carry no arc at all, so the SDF arrivals differ only where a clock runs on fabric routing (the sample clock, ``bus_clk`` before its DCC, the oscillator and the crossing-clock pin). Two figures therefore stay outside the check.
+
+- The output word phase is not checked. The word clock must trail the core clock by no more than 1.59 ns beyond the SDF figure, and the SDF's own figure consists of the fixed entries alone, with no delay for either global network or for CLKDIVF.
+- The crossing-clock sample is checked against its window on the routed delays of both sides, but it rests on the fixed figure from the pin to the PLL input and on a PLL without static phase offset, neither of which is confirmed.
+
+Hold is not checked from the routed delays.
 
 Test-case files
 ---------------

@@ -27,7 +27,7 @@ bash .ci/run
 |---|---|
 | `make lint` | Verilator lint of the whole RTL for both grades, width warnings included |
 | `make constraints-check` | every port has a pin, an I/O standard and a legal bank, every clock a frequency |
-| `make flow-test` | constraint checker on its planted faults, pin plan against the device database, report parsers, fault table, grade-7 crossing check on handwritten routed excerpts |
+| `make flow-test` | constraint checker on its planted faults, pin plan against the device database, report parsers, fault table, crossing check on two handwritten routed excerpts, which it fails on a path over its bound, a pointer skew, a sample outside its window, an unmatched path, a row or block RAM row that matches nothing and a missing section |
 | `make model-test` | unit tests of the bit-exact model, with a mutation check |
 | `make prim-test` | primitive simulation models in Icarus and Verilator |
 | `make unit-test` | unit testbenches of the control, receive, output, memory window, rate counter, readout core, memory domain and Ethernet blocks, the clock-loss monitor, and the self-test of the SDRAM and PHY models |
@@ -43,9 +43,9 @@ bash .ci/run
 | `make mutation-test` | planted faults of `tests/faults/faults.csv`, each must be caught |
 | `make full-length` | full-length readout runs, the full-length relock and the SDRAM watermark (outside CI) |
 | `make model` | Murphi models of the readout buffer protocol with rumur (outside CI) |
-| `make pnr SEED=n` | full place and route at grade 8 (`GRADE=7` for grade 7), report, failing core-clock paths, placement picture and bitstream |
+| `make pnr SEED=n` | full place and route at grade 8 (`GRADE=7` for grade 7), report, failing core-clock paths, placement picture and bitstream, then the crossing check |
 | `make pnr SEED=n ROUTER=router2 PNR_THREADS=4 PNR_SETTINGS="router2/currCongWeightMult=8"` | the same with router2 on four threads and router settings written into a copy of the netlist. Every run saves its placement in `placement.txt`, and `PNR_PLACEMENT=path` routes again from a saved placement of the same netlist. `PULL_SHADOW_MASKS=1` moves each shadow mask register of the channel matrix to the nearest legal free site by the active bit that it loads, between placement and routing, and `TIMING_DRIVEN=0` places and routes without timing weights. Grade 7 runs with both by default, grade 8 with neither |
-| `make crossing-check GRADE=7 SEED=n` | every transfer between the core and the decision clock of a routed grade-7 seed against its bound (also run last by `make pnr GRADE=7`) |
+| `make crossing-check SEED=n` | every clock crossing of a routed seed against the bound of its row in the specification's clock crossings table, with the decision-clock rows for `GRADE=7` (also run last by `make pnr` on either grade) |
 | `make release` | place and route on four seeds side by side without `--timing-allow-fail`, with a summary |
 | `make ooc` | out-of-context timing of the decision, receive and readout units |
 
@@ -199,10 +199,10 @@ Each item gives its reason. Nothing here is waived.
 6. **The model and the RTL differ in cases that the generator keeps out of the compared crossings.** In the crossing where an adopting bunch-counter reset is sampled, the RTL labels the decision and the frame record with the count before the reset and marks the decision invalid, and takes the injection address from that count, while the model uses `BCR_PRESET` and orbit 0. An accept sampled before a core reset but taken by the frame builder after it gives an empty frame in the RTL and a full one in the model. The RTL lets `COMMIT.pending` fall 10.5 to 12 crossings after a core reset ends and the model 11 crossings after its reload, one crossing earlier.
 7. **Short simulations shorten three waits.** The testbench builds with an SDRAM power-up wait of 2,400 cycles instead of 24,000, a PLL reset of 25 oscillator cycles instead of 25,000 and a PHY reset of 500 cycles instead of 250,000, through parameters of `l0du_top`. The netlist smoke test keeps the image values and so checks no frames. The full-length runs use the image's power-up wait, and the full-length relock also the image's PLL reset.
 8. **The PLL is assumed to stop its outputs without runt pulses** when it loses lock or is reset, because the registers of the frame builder and the derandomizer write side are kept outside every reset. This was not found in the material we had. The testbench drops a PLL's lock with its clock running only by forcing the model's LOCK.
-9. **The output word phase rests on an unchecked skew.** The decision output assumes that the divided output clock lags the core clock by no more than about 2 ns at a shared edge. nextpnr does not report clock insertion delays, so this is unproven.
+9. **The output word phase rests on an unchecked lag.** The lane cells take each group half a tick after the core edge that loads it, and the aligner finds that phase with a toggle on the word clock, so the divided output clock must trail the core clock by less than 4.17 ns less 0.58 ns less the toggle's own delay. The crossing check bounds the toggle at 2 ns, which leaves 1.59 ns beyond the SDF's figure, but nextpnr gives both global networks and CLKDIVF no delay, so the lag itself is not checked. On grade-8 seeds 1 and 2 of the RTL of commit `61ddb5a` the toggle reaches its falling-edge sampler in 2.22 and 2.67 ns, over its bound, which leaves only 1.37 and 0.92 ns (`runs/crossing-check-grade8`).
 10. **The 36-bit block RAM read order differs between yosys and nextpnr.** The derandomizer reads its six blocks 36 bits wide, as the readout design requires, and the alignment memories read their eight PDPW16KD blocks the same way since commit `e4973f0`. Frames read in the memory domain and source payloads may therefore come out with their bits reordered on hardware until the order is checked there.
 11. **Data-sheet figures are partly second-hand.** The IDDRX1F rating of 500 Mb/s, the PLL lock time of 15 ms, and the SDRAM command timings in the input and output timing budget were read in notes and data sheets of similar parts, and are marked there as assumed.
-12. **The crossing-clock phase recovery window is not checked.** The routed delay from the crossing-clock pin to its sample flop is 0.81 ns in `runs/full-grade8-first-route`, but the window is stated against the insertion delay of the sample clock, which nextpnr does not report.
+12. **The crossing-clock phase recovery window rests on two unconfirmed figures.** The crossing check measures the sample of the crossing clock against its pin on both sides, through the PLL with its routed feedback: 0.33 and 0.43 ns against ±1.5 ns on grade-8 seeds 1 and 2 of the RTL of commit `61ddb5a`, and -0.07 ns on grade-7 seed 12 (`runs/crossing-check-grade8`). The clock side takes nextpnr's fixed 0.25 ns from the pin to the PLL input and a PLL that aligns its feedback with its reference without static phase offset. Neither is confirmed.
 13. **The decision path unit testbench runs outside CI** (`make unit-test-decision`), because Icarus takes about seven minutes to elaborate each of its three variants.
 14. **Lane termination** has no on-die support in this nextpnr, so the board needs external 100 ohm termination on every LVDS input.
 15. **The capture window is off centre by about 0.38 ticks towards late.** Moving the model's edge in runs outside CI put the RTL's late edge between 1.875 and 1.876 ticks and its early edge between 1.124 and 1.125 ticks on the RTL of `bfbf27b`. Both lie beyond the tick that the specification guarantees, but the early side keeps only 0.12 ticks (about 1 ns) beyond it. The exact edges are not checked in CI.
