@@ -121,7 +121,7 @@ PRE_ROUTE = $(if $(filter 1,$(PULL_SHADOW_MASKS)),flow/pull_shadow_masks.py) flo
 
 # The report fails on a missed clock. The crossing check runs in either case, and the target
 # fails if either of them failed.
-CROSSING_ROWS := flow/crossing_rows.toml $(if $(filter 7,$(GRADE)),flow/crossing_rows_grade7.toml)
+CROSSING_ROWS := flow/crossing_rows.toml
 
 pnr: $(SYNTH_DIR)/$(TOP).json constraints-check
 	rm -rf $(PNR_DIR)

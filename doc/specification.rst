@@ -968,7 +968,7 @@ Every crossing in the routed design has a row below, and every row other than a 
 Crossing check
 ~~~~~~~~~~~~~~
 
-``scripts/crossing_check.py`` checks every row above on a routed run, from nextpnr's SDF, the routed netlist and nextpnr's timing report. Its rows are kept in ``flow/crossing_rows.toml`` for both grades and in ``flow/crossing_rows_grade7.toml`` for the decision clock, and ``make pnr`` runs it after the report on either grade.
+``scripts/crossing_check.py`` checks every row above on a routed run, from nextpnr's SDF, the routed netlist and nextpnr's timing report. Its rows are kept in ``flow/crossing_rows.toml`` for both grades, and ``make pnr`` runs it after the report on either grade.
 
 - Every clock net of the netlist must be named by exactly one clock of the rows, and a register, a block RAM port or a distributed RAM belongs to the clock on its own clock pin. The LOCK outputs of the PLLs and the crossing-clock pin are followed as launch points, and the control inputs of the PLLs and clock dividers (``RST``, ``ALIGNWD``) are endpoints.
 - Every path from a register of one clock to a register or control input of another must match exactly one row or reset entry by its two clocks and the names of its two ends, and every block RAM with its ports on two clocks must match a block RAM row. A path, RAM or row that matches nothing fails the check, and so does a path that matches two rows.

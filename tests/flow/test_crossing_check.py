@@ -73,7 +73,7 @@ def test_committed_rows_of_the_image_load(tmp_path):
     kinds = [entry["kind"] for entry in entries]
     assert (kinds.count("row"), kinds.count("memory"), kinds.count("exception")) == (29, 3, 9)
     assert "Settings memory" in [entry["name"] for entry in entries if entry["kind"] == "memory"]
-    clocks, _, _, entries = crossing_check.load_rows([rows, REPO / "flow" / "crossing_rows_grade7.toml"])
+    clocks, _, _, entries = crossing_check.load_rows([rows, REPO / "tests" / "cases" / "crossing_check" / "decision_clock_rows.toml"])
     assert "decision" in clocks and len(entries) == 50
 
 
