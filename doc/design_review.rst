@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work started, by reading it against the requirements and working concrete cases through it. Each row gives the failing case, its severity, the fix now in the design and the test or run that must show the fix. Rows R15 to R19 come from a second reading of the plan. Later rows review the changes that the specification made to the plan, rows R33 to R36 the change that removed the staged settings copy from the decision path, rows R37 to R48 the readout design (crossing ring, accept queue, derandomizer, SDRAM buffer, packet FIFO, MAC, throttle and clock-loss monitor), rows R49 to R51 what the Murphi models of the readout buffers found, rows R52 to R56 the grade-7 decision path design, rows R57 to R60 what building the grade-7 image found, and row R61 what the lock-drop sweep of the memory domain found. A covering test marked *not built* or *not run* does not exist yet and stands in the known issues of the README.
+The plan was reviewed before design work started, by reading it against the requirements and working concrete cases through it. Each row gives the failing case, its severity, the fix now in the design and the test or run that must show the fix. Rows R15 to R19 come from a second reading of the plan. Rows R62 to R68 come from a review of the change that runs the decision path of both images on the core clock in 17 stages, and rows R7, R20, R27, R36, R52 to R54, R56 to R59 were updated with it. Later rows review the changes that the specification made to the plan, rows R33 to R36 the change that removed the staged settings copy from the decision path, rows R37 to R48 the readout design (crossing ring, accept queue, derandomizer, SDRAM buffer, packet FIFO, MAC, throttle and clock-loss monitor), rows R49 to R51 what the Murphi models of the readout buffers found, rows R52 to R56 the grade-7 decision path design, rows R57 to R60 what building the grade-7 image found, and row R61 what the lock-drop sweep of the memory domain found. A covering test marked *not built* or *not run* does not exist yet and stands in the known issues of the README.
 
 .. list-table::
    :header-rows: 1
@@ -45,8 +45,8 @@ The plan was reviewed before design work started, by reading it against the requ
    * - R7
      - Merging three 120 MHz stages into one 40 MHz stage gains only about 3%, while grade 7 is 16% slower.
      - serious
-     - The grade-7 decision path runs at 80 MHz with two 8-bit slices.
-     - Not run (grade-7 place and route).
+     - First an 80 MHz decision path with two 8-bit slices, which routed on one seed of fourteen at 64.1 MHz on the core clock (``runs/full-grade7-pulled``). Now both images run the same 17-stage decision path on the core clock with three 6-bit slices, and grade 7 must meet 120 MHz with the whole core.
+     - Decision path alone at ``--speed 7`` against 160 MHz, and ``make release GRADE=7`` on four seeds.
    * - R8
      - A 240 MHz edge clock divided by two starts on either edge after a relock, so a source can miss a fixed read tick after some relocks.
      - serious
@@ -110,8 +110,8 @@ The plan was reviewed before design work started, by reading it against the requ
    * - R20
      - With the boundary at 2 the capture tick is one tick before the decision path's first tick, so checks done after capture leave no time, and a 256-entry ring read with D = 255 meets its own write.
      - serious
-     - The checks run on the holding register before capture. The frame is written at the capture tick into a 512-entry memory. The memory has one clock on both grades, and the grade-7 decision path samples its output register.
-     - Testbench latency check. The memory holds 256 crossings and never reads and writes on the same edge. Grade-7 crossing not built.
+     - The checks run on the holding register before capture. The frame is written at the capture tick into a 512-entry memory, which has one clock.
+     - Testbench latency check. The memory holds 256 crossings and never reads and writes on the same edge.
    * - R21
      - The latency is 32 - b ticks, so a source at arrival phase 1 or 2 gives 31 or 32 ticks, not 30.
      - serious
@@ -146,7 +146,7 @@ The plan was reviewed before design work started, by reading it against the requ
      - The grade-7 decision path meets the core at the settings copy and the frame records as well, and nothing fixes which 80 MHz tick starts a crossing.
      - minor
      - Designed in the Grade-7 design (section Grade-7 decision path). The alignment memories stay on the core clock, and every transfer between the core and the 80 MHz path is a register held for a crossing and sampled at a fixed edge of the other clock. A toggle on the sample clock numbers the 80 MHz ticks at every lock, and the core reset waits for it.
-     - Built. The grade-7 testbench asserts every fixed-edge transfer at all three decision-clock offsets (``make tb-all-g7``). The routed-delay check of each bound (``scripts/crossing_check.py``) passes on three seeds of a grade-7 crossing harness and has not run on the whole grade-7 image, which has not been routed.
+     - Retired: the 80 MHz decision clock is gone and both images run the decision path on the core clock, so no tick of another clock has to be numbered and nothing crosses between the core and the path.
    * - R28
      - The crossing-clock phase recovery depends on the pad-to-flop delay against the PLL feedback, which nextpnr does not time.
      - minor
@@ -191,7 +191,7 @@ The plan was reviewed before design work started, by reading it against the requ
      - The grade-7 text still named a settings copy between the 80 MHz path and the core, and the settle check in the decision path counts core ticks against decision ticks.
      - minor
      - The specification now says that the grade-7 stages load the shadow directly. In nanoseconds the last 80 MHz load comes at most 170.8 ns after the start of the apply crossing and the acknowledge 208.3 ns after it, so the 24 ticks leave 37.5 ns of margin, not 87 ns. The check is restated in picoseconds for both grades in the Grade-7 design (section Commit and settings).
-     - Not built (grade 7).
+     - Retired with the decision clock. The settle check counts core ticks again, the last load of a commit comes at edge 16 of the apply crossing, 158 ns after its start, inside the 208.3 ns to the end of the freeze.
    * - R37
      - A link that is down drops every packet, but nothing held packet starts while it was down, so two seconds without a cable at 1 MHz lost about two million frames that the specification says wait in the SDRAM.
      - serious
@@ -271,17 +271,17 @@ The plan was reviewed before design work started, by reading it against the requ
      - If CLKOS3 starts at another VCO period than CLKOP, the offset can be 10.42 ns, where the parity flip lands on an 80 MHz edge and a transfer keeps 6.25 ns against its 7 ns bound (or 10.42 against 11 ns), and no check sees it.
      - serious
      - None until the divider start is confirmed. The offset is stated as a known issue. The PLL model starts every output divider independently under ``+pll_free_dividers``, and the testbench fails on a tick-0 edge off the 4.17 ns grid.
-     - Grade-7 ``smoke`` with ``+pll_free_dividers``: seeds 2 and 4 fail the offset check, and seed 2 also the parity, payload, apply, reset and record checks. The option moves the other PLL outputs too, so these runs also fail the lane CRC or the RGMII timing, and no case runs it in CI.
+     - Retired: CLKOS3 is disabled and drives nothing. ``+pll_free_dividers`` still moves the other PLL outputs, which R8 covers.
    * - R53
      - A runt on the crossing clock that leaves LOCK high can misplace the first parity flip, so every later flip falls on the counter's tick 1, ``decision_tick_known`` never sets and the core stays in reset.
      - serious
      - While ``decision_tick_known`` is clear the tick counter takes its phase again from every flip.
-     - Grade-7 case ``runt_relock``, passing at feedback divider states 0, 1 and 2 (``make tb-all-g7``, state 0 in CI). Its runt in the crossing where the PLL locks again after a clock stop puts the first flip on tick 1 with LOCK high, and with the counter phased only from the first flip the same case fails with the core held in reset at all three states. The runt is put on the pin only, and the PLL model is kept from seeing it, so whether a real PLL keeps LOCK through a runt is not known.
+     - Retired with the parity flop and ``decision_tick_known``. A runt with LOCK high now puts the crossing marker off phase 0, which resets the core, and ``runt_relock`` runs on the one image in CI and passes against the model, which counts each runt as a core reset.
    * - R54
      - The relock case reaches all three 80 MHz offsets in its three locks only 22 % of the time, and the commit and core-reset cases lock once, so the offset coverage claimed was not reachable.
      - minor
      - A PLL model plusarg sets the feedback divider state, and the cases run once per state.
-     - Grade-7 ``commit_midrun``, ``core_reset`` and ``relock`` with ``+pll_feedback_state`` 0, 1 and 2 (``make tb-all-g7``), each showing one offset in the testbench's offset count.
+     - Retired: no decision-clock offsets are left to cover, and ``make tb-all-g7`` is removed.
    * - R55
      - nextpnr's SDF gives global clock nets zero delay, and a per-net check cannot bound the 11 ns and 7 ns rows, which are paths with logic.
      - minor
@@ -291,22 +291,22 @@ The plan was reviewed before design work started, by reading it against the requ
      - The synchronizer of the PLL lock into the decision clock had no row in the clock crossings table, so the crossing check would either fail on it or let it pass unnamed.
      - minor
      - The table has a row for it, asynchronous clear with release through two flops.
-     - Clock crossings table.
+     - Retired with the decision clock and its lock synchronizer.
    * - R57
      - The crossing ring takes row 0 of a record and the rate counters take their hits at the end of tick phase 0 of crossing d + 6. On grade 7 that edge is the tick-0 edge that changes the results when o = 8.33 ns, and the record register at the end of tick phase 1 comes too late for it.
      - serious
-     - Grade 7 holds the taken record in a second register for crossing d + 7 and runs the frame builder with a record delay of seven crossings, so records and rate windows come one crossing later than on grade 8.
-     - Grade-7 ``readout_burst``, ``readout_pause``, ``readout_resets``, ``rate_windows`` and the record check of the testbench.
+     - Both images take the record at the end of tick phase 1 of crossing d + 6 into a first register and hold it in a second register through crossing d + 7, and the frame builder runs with a record delay of seven crossings.
+     - ``readout_burst``, ``readout_pause``, ``readout_resets`` and ``rate_windows`` on the one image, passing on commit ``dcda0a7``.
    * - R58
      - The first preparation stage loaded at every decision-clock edge, so at o = 0 it also sampled the payload registers on the edge that loads them, against the rule that a capturing register loads only at its stated edge.
      - minor
      - On grade 7 the first stage of the preparation and of the muon sort loads only at the tick-1 edge.
-     - Payload check of the testbench, which counts captures where the stage's own take is high.
+     - Retired: the first stage samples at edge 1 a payload register that loads at edge 0, on the same clock.
    * - R59
      - A stretched apply flag cleared by the synchronous core reset would change at whatever core edge the reset met, off the crossing edge that its transfer allows.
      - minor
      - ``apply_crossing`` and ``prescaler_crossing`` load only at crossing edges, with the reset folded into the value they load.
-     - Apply-flag check of the testbench in the grade-7 ``core_reset`` and ``reload_freeze`` cases, which counts every change.
+     - Retired: the apply reaches each stage through a delay chain of its own on the core clock, and no apply flag crosses clocks.
    * - R60
      - A testbench built into a folder given by hand (``TB_DIR``, as the full-length runs do) was rebuilt only when its file list changed, so a run with another grade or another shortened wait reused the old simulator.
      - minor
@@ -317,3 +317,38 @@ The plan was reviewed before design work started, by reading it against the requ
      - serious
      - The derandomizer keeps a fetch pointer, which moves on in cycle 18 so the next write can start, and a read pointer, which frees the slot in cycle 24. The memory reset drops a release still on its way, and the fetch pointer falls back to the read pointer while the run enable is low, so the frame is written again. Writes alone still reach 5.17 million frames per second.
      - Top-level case ``lock_drops_memory``, which lost frames 36, 52 and 68 at offsets 0, 1 and 2 with the release in cycle 18 and passes with it in cycle 24. A first fix that held every write until the release passed the case but cut writes alone to 4.11 million frames per second, and ``owed_overflow`` and ``eth_commit_wire`` then failed on the slower drain, so it was replaced. The memory unit testbench measures 5.17 million frames per second in writes alone with the two pointers. With the fetch pointer left where it was while the run enable is low, ``lock_drops_memory`` fails on frame 4, which never arrives.
+   * - R62
+     - The condition stage reads its settings from edge 7 to edge 11. Loaded once at the start of the commit crossing, the last slice comparison and the result register of the crossing before it would use the new threshold with the old field slices, so a field of 0x2000 against a threshold moving from 0x1000 to 0x3000 would come out false where the model says true.
+     - serious
+     - None needed in the RTL. The select and the threshold load together just before the first slice register of the commit crossing, and every slice register takes the threshold slice beside the field slice, so the crossing before keeps its old pairs to the end. The compare code loads one tick later, before the result register of the commit crossing.
+     - ``commit_midrun`` (threshold on the field value, compared crossing by crossing) on commit ``dcda0a7``.
+   * - R63
+     - If the matrix registers reloaded their terms every tick, the record of the crossing before a commit would take fired bits made with the new terms while its decision used the old ones.
+     - serious
+     - None needed in the RTL: terms, channel enables and flags load only on their own strobe, once per commit. The text now says so.
+     - ``commit_midrun`` frame and counter comparison on commit ``dcda0a7``.
+   * - R64
+     - The last tick carried the masked OR over 35 channels, the forced and timing terms and the CRC-8 over the word, which the review estimates at 9.2 to 10 ns on grade 7 against 8.33 ns.
+     - serious
+     - Each prescaler registers its passed bit already masked by its channel type, so the three decision bits are plain ORs, and the CRC of the upper 13 bits of the word is registered one tick ahead, which leaves one XOR level for the decision bits.
+     - Every decision word's CRC in every top-level case. Routed timing of both images (``make release``).
+   * - R65
+     - The record registers load at edge 17 of every crossing, so a single register would be replaced two ticks into crossing d + 7, while the crossing ring takes rows of the record in that crossing.
+     - serious
+     - A second register holds the record through crossing d + 7 (R57).
+     - ``readout_burst``, ``rate_windows`` on commit ``dcda0a7``.
+   * - R66
+     - If decisions turned valid at the orbit boundary of a reload, the seven decisions before it, made with reset settings, would leave marked valid.
+     - serious
+     - None needed: validity is carried in the crossing tag with the crossing and is set only for crossings whose tag was made after the reload.
+     - ``core_reset`` and ``relock``, which compare the invalid words, on commit ``dcda0a7``.
+   * - R67
+     - With four second-level copies serving blocks of eight channels, channels 32 to 34 of the later release would have no copy.
+     - minor
+     - None needed: the block size is the channel count divided by the copies, rounded up, so 35 channels give blocks of 9, 9, 9 and 8.
+     - Decision path unit testbench, variant with 88 conditions and 35 channels (outside CI).
+   * - R68
+     - The stage list and the tick table of the change gave different edges for the prescaler and decision-flag loads.
+     - minor
+     - The specification gives one list of stages and edges.
+     - Specification, section Latency.

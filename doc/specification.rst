@@ -88,7 +88,7 @@ Each source has a boundary phase b (register ``SRC_CONFIG.boundary``). At tick p
 
 A frame event is seen 7 ticks after the frame's first bit reaches the pins (3 ticks of serial arrival and 4 of input register, deserializer, holding register and synchronizer), to within a fraction of a tick. A source is at its *nominal arrival phase* when the first bit of the frame for crossing n reaches the pins at T(n) - 7 ticks, where T(n) is the start of local crossing n. Its events then fall at phase 0, in the middle of the window of the reset boundary. In general, with boundary b, frames whose first bit arrives within 1 tick of T(n) + (b - 9) ticks are captured in crossing n. Events are seen on whole ticks, so the margin is one tick either way and not one and a half. A source must arrive within one tick of its nominal phase, which is set at the source board, and b then stays at 2. Other values of b are a commissioning aid, and they change the latency to 32 - b ticks. A frame that drifts out of its window lands in the neighbouring crossing, where the bunch-ID check flags it. Nothing is realigned automatically.
 
-The CRC, bunch-ID and lock checks run on the holding register before the capture tick, because it is stable for two crossings. The captured frame and its validity are written into the source's alignment memory at the capture tick of crossing n and read for local crossing n + 1 + D, where D is the source's alignment delay of 0 to 255 crossings. The memory holds 256 crossings. It is written at the end of the capture crossing and read at the end of phase 0, so a read never meets a write on the same edge, and a delay of 0 takes the capture itself. The memory has one clock on both grades, and on grade 7 the decision path samples its output register (see Clock crossings). At local crossing m the decision path therefore reads, from each source, the frame of capture crossing m - 1 - D. The decision crossing is d = m - 1, and its decision carries bunch ID (BC(d) - ``LABEL_OFFSET``) mod 3,564. With all delays and offsets at zero, this is the bunch count at capture.
+The CRC, bunch-ID and lock checks run on the holding register before the capture tick, because it is stable for two crossings. The captured frame and its validity are written into the source's alignment memory at the capture tick of crossing n and read for local crossing n + 1 + D, where D is the source's alignment delay of 0 to 255 crossings. The memory holds 256 crossings. It is written at the end of the capture crossing and read at the end of phase 0, so a read never meets a write on the same edge, and a delay of 0 takes the capture itself. The memory has one clock. At local crossing m the decision path therefore reads, from each source, the frame of capture crossing m - 1 - D. The decision crossing is d = m - 1, and its decision carries bunch ID (BC(d) - ``LABEL_OFFSET``) mod 3,564. With all delays and offsets at zero, this is the bunch count at capture.
 
 No read point depends on a fill level or on the order in which clocks started, so a given arrival phase always gives the same latency.
 
@@ -181,7 +181,7 @@ Code  Comparison   True when
 3     not equal    F ≠ T
 ====  ===========  ========
 
-A select of 40 or more makes the condition invalid. A condition on an invalid field is false and invalid. The result is exactly that of a full 16-bit comparison. Grade 8 computes it over the three ticks of a crossing from three 6-bit slices, most significant first (the top slice carries two leading zeros), and grade 7 from two 8-bit slices over the two ticks of its 80 MHz crossing.
+A select of 40 or more makes the condition invalid. A condition on an invalid field is false and invalid. The result is exactly that of a full 16-bit comparison. It is computed over the three ticks of a crossing from three 6-bit slices, most significant first (the top slice carries two leading zeros).
 
 Channels and decision
 ---------------------
@@ -558,7 +558,7 @@ Clocks and resets
 Clock domains
 ~~~~~~~~~~~~~
 
-The crossing PLL makes the core, sample and output clocks from the 40 MHz crossing clock, and on grade 7 also the 80 MHz decision clock. The crossing clock itself clocks only a divider that the monitor watches. The 25 MHz local oscillator runs the clock-loss monitor and, through two more PLLs, the memory and Ethernet transmit domains, so stored frames keep draining while the crossing clock is stopped. The forwarded clocks of the sources, the PHY receive clock and the bus clock come from outside.
+The crossing PLL makes the core, sample and output clocks from the 40 MHz crossing clock. The crossing clock itself clocks only a divider that the monitor watches. The 25 MHz local oscillator runs the clock-loss monitor and, through two more PLLs, the memory and Ethernet transmit domains, so stored frames keep draining while the crossing clock is stopped. The forwarded clocks of the sources, the PHY receive clock and the bus clock come from outside.
 
 .. list-table::
    :header-rows: 1
@@ -571,11 +571,7 @@ The crossing PLL makes the core, sample and output clocks from the 40 MHz crossi
    * - Core
      - 120 MHz
      - Crossing PLL (CLKOP), rising edges on the crossing-clock edges
-     - Capture and checks, alignment memories, bunch counter, active settings, decision path on grade 8, output buffer, crossing ring, frame builder, derandomizer write side, rate counters, injection and spy memories, the core side of the register access
-   * - Decision, grade 7 only
-     - 80 MHz
-     - Crossing PLL (CLKOS3), its first edge of each crossing 0, 4.17 or 8.33 ns after the crossing edge
-     - Decision path, two ticks per crossing, and its tick recovery
+     - Capture and checks, alignment memories, bunch counter, active settings, decision path, output buffer, crossing ring, frame builder, derandomizer write side, rate counters, injection and spy memories, the core side of the register access
    * - Sample
      - 120 MHz, +270°
      - Crossing PLL (CLKOS2)
@@ -622,14 +618,10 @@ Each domain has its own reset, asserted asynchronously and released through a tw
      - What the reset does
      - Ports while in reset
      - After the release
-   * - Core. Configuration, crossing PLL out of lock (the monitor's PLL reset included), ``CONTROL.core_reset``, a crossing-clock edge seen off tick phase 0, and on grade 7 a decision tick that is not known.
+   * - Core. Configuration, crossing PLL out of lock (the monitor's PLL reset included), ``CONTROL.core_reset``, and a crossing-clock edge seen off tick phase 0.
      - Clears the bunch counter (not adopted), the orbit count, the lock states (Hunt) and slips, the arrival phases, the fill of the alignment memories, the prescaler accumulators, rate counters, core counters and sticky flags, the crossing ring, the spy capture state, ``COMMIT_ORBIT``, ``MEM_SELECT`` and ``MEM_ADDRESS``. Holds every source domain in reset. Keeps the injection and spy memory contents, the accept sampler, the event sequence number, the count of owed accepts, the derandomizer write side and the active ``THROTTLE_*`` and ``ETH_*`` settings that the readout domains copy.
      - Core registers end with ``bus_err``. The decision lanes send zero words while the PLL is locked. No frame is captured and ``bcr_in`` is ignored. Accepts are counted as owed while the PLL is locked. ``throttle_out`` is high.
      - The reset ends after tick phase 2, so the first crossing starts at phase 0 with count 0, not adopted. The first bunch-counter reset is adopted. Owed accepts and accepts for crossings before the reset give empty frames. A bus access is served once the bus side has seen the release, at most 3 bus cycles later, and one whose address cycle the bus side takes before that ends with ``bus_err``. An access started in the first bus cycle after the release can get either outcome, depending on the phase of the two clocks, and a served read returns the value after the reset.
-   * - Decision (grade 7). Same as the core.
-     - Asserted asynchronously with the core reset. Released at the second decision-clock edge of the crossing at whose start the core is released, so in the same crossing and before the first frame captured after the release reaches the decision path. The decision tick numbering and the samplers of the apply flags are outside it.
-     - As the core.
-     - As the core.
    * - Output. Configuration, crossing PLL out of lock.
      - Stops the output gearing. The next lock realigns it with ALIGNWD.
      - ``dec_clk`` and the lanes are still.
@@ -668,7 +660,7 @@ After any core reset, commanded or not, the active settings are reloaded from th
 Phase of the divided clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A divider can start in more than one phase after a lock. Every phase that a port or a crossing depends on is fixed again at each lock, as below. We assume that the PLL starts its output dividers together, so that CLKOS, CLKOS2 and, on grade 7, CLKOS3 keep their programmed phase to CLKOP at every lock. This was not found in the material we had and must be confirmed. The testbench's PLL model keeps it and draws the feedback divider state, and with it the tick phase, at random at each lock, unless the state is fixed for a run (``+pll_feedback_state``).
+A divider can start in more than one phase after a lock. Every phase that a port or a crossing depends on is fixed again at each lock, as below. We assume that the PLL starts its output dividers together, so that CLKOS and CLKOS2 keep their programmed phase to CLKOP at every lock. This was not found in the material we had and must be confirmed. The testbench's PLL model keeps it and draws the feedback divider state, and with it the tick phase, at random at each lock, unless the state is fixed for a run (``+pll_feedback_state``).
 
 .. list-table::
    :header-rows: 1
@@ -689,9 +681,6 @@ A divider can start in more than one phase after a lock. Every phase that a port
    * - Output CLKDIVF, 120 MHz
      - Starts on either of two edge-clock edges
      - ALIGNWD is pulsed at each lock until the divided clock rises with the core clock, before the core reset is released. The first bit of every word then leaves at T(n) + 2 ticks.
-   * - Decision, 80 MHz (grade 7)
-     - First edge of each crossing 0, 4.17 or 8.33 ns after the crossing edge, set by the feedback divider state
-     - A toggle on the sample clock flips 2.08 ns before every crossing edge, and the first decision-clock edge after each flip starts a crossing (tick 0). The core reset is held until four crossings in a row agree, and a flip on tick 1 or a missing flip resets the core. Transfers to and from the core use only edges whose order does not depend on the offset, so the offset never moves a decision.
    * - ``sdram_clk``, 120 MHz
      - Half a memory cycle after the commands
      - ODDRX1F with D0 = 0 and D1 = 1 on the memory clock.
@@ -702,7 +691,7 @@ A divider can start in more than one phase after a lock. Every phase that a port
 Crossing-clock loss and relock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The monitor watches the crossing clock through a copy divided by 8 and declares it lost 0.5 µs after the copy last changed, which is 0.5 to 0.7 µs after the last edge of the crossing clock. It then resets the crossing PLL, which holds the core in reset and stops the core, decision and output clocks. ``dec_clk`` stops with them, which the supervisor takes as invalid, and ``throttle_out`` rises. The memory and Ethernet domains keep running. The monitor watches ``rgmii_rxc`` in the same way and holds the Ethernet receive domain in reset while it is absent.
+The monitor watches the crossing clock through a copy divided by 8 and declares it lost 0.5 µs after the copy last changed, which is 0.5 to 0.7 µs after the last edge of the crossing clock. It then resets the crossing PLL, which holds the core in reset and stops the core and output clocks. ``dec_clk`` stops with them, which the supervisor takes as invalid, and ``throttle_out`` rises. The memory and Ethernet domains keep running. The monitor watches ``rgmii_rxc`` in the same way and holds the Ethernet receive domain in reset while it is absent.
 
 Each forwarded clock is watched through a divided copy that runs without reset in its source domain. It is declared lost within 1 µs of its last edge and present again within 1 µs of its return. A source whose clock stops is reset alone, so only the conditions built on it lose validity.
 
@@ -720,7 +709,7 @@ When the crossing clock returns, the steps below run in order and end when the v
      - 1.000 ms
    * - PLL lock (assumed)
      - 15.000 ms
-   * - Lock synchronized, tick phase recovered (and the decision tick on grade 7), output gearing aligned, core reset released
+   * - Lock synchronized, tick phase recovered, output gearing aligned, core reset released
      - 0.001 ms
    * - Bunch counter adopted at the first bunch-counter reset, sent once per orbit
      - 0.089 ms
@@ -809,31 +798,6 @@ Every crossing in the routed design has a row below, and every row other than a 
      - Lock for the output gearing
      - Two-flop synchronizer, holds ``dec_clk`` low
      - none (level)
-   * - Core
-     - Decision (grade 7)
-     - Source payloads with their validity, apply and prescaler-reset flags, release of the core reset
-     - Fixed edges. Loaded at a crossing edge T(n), sampled at the second decision-clock edge of crossing n, 12.5 to 20.8 ns later and 4.2 to 12.5 ns before the next change. The payloads pass through the first preparation stage, and the flags are high for the whole apply crossing.
-     - 11 ns
-   * - Sample
-     - Decision (grade 7)
-     - Crossing parity
-     - Fixed edges. Flips 2.08 ns before each crossing edge and is sampled at every decision-clock edge, at least 2.08 ns from the flip on either side
-     - 1.5 ns, 2.08 ns less 0.58 ns, flops in adjacent slices
-   * - Decision (grade 7)
-     - Core
-     - Decision bits, condition bits and validity, channels fired and passed, frame fields
-     - Fixed edges. Loaded at the first decision-clock edge of crossing d + 6 and sampled at the end of tick phase 1 of that crossing, 8.3 to 16.7 ns later and 8.3 to 16.7 ns before the next change. The decision bits pass through the word CRC into the lane registers.
-     - 7 ns
-   * - Decision (grade 7)
-     - Core
-     - Decision tick known
-     - Two-flop synchronizer
-     - 8.3 ns
-   * - Crossing PLL lock
-     - Decision (grade 7)
-     - Lock for the tick recovery
-     - Two flops cleared asynchronously while LOCK is low, released through both
-     - none (reset)
    * - Register bus
      - Core
      - Register access (address, data, request)
@@ -864,11 +828,6 @@ Every crossing in the routed design has a row below, and every row other than a 
      - Staging image of the decision settings
      - Dual-clock block RAM, written by the bus and read by the loader on the core clock only while the bus is refused writes
      - none of its own, ordered by the freeze
-   * - Register bus
-     - Decision (grade 7)
-     - Shadow registers of the decision path
-     - Quasi-static, frozen as for the core. The stages load them 50 ns to 170.8 ns after the start of the apply crossing, and the core lets the acknowledge go 208.3 ns after it.
-     - 12.5 ns
    * - Register bus
      - Core
      - ``CONTROL`` pulses
@@ -1007,7 +966,7 @@ Crossing k of a case is local crossing K0 + k, where K0 is 16 crossings after th
    - ``k WAITLOCK mmmm`` poll ``STATUS`` until bits 1:0 are set, bit 6 is clear and bits 13:8 cover the mask
    - ``k CORE_RESET`` write 0001 to ``CONTROL``
    - ``k CLOCK_STOP NS`` hold the crossing clock low for NS nanoseconds, restarting on the crossing grid
-   - ``k RUNT now`` and ``k RUNT lock`` put a runt on the crossing clock in crossing k, or in the crossing whose edge next raises the LOCK of the crossing PLL, while the PLL model keeps LOCK high (see the grade-7 design, section Runt at a relock). The case fails if the runt is never placed, if LOCK falls before the next parity flip, or if that flip is not taken on tick 1. Runts need the grade-7 RTL top
+   - ``k RUNT now`` and ``k RUNT lock`` put a runt on the crossing clock in crossing k, or in the crossing whose edge next raises the LOCK of the crossing PLL, while the PLL model keeps LOCK high. The runt is a 2 ns pulse around the sample edge 14.58 ns into the crossing, so the crossing marker comes one tick off phase 0 and the core resets, which the model counts as a core reset. The case fails if the runt is never placed.
    - ``k SOURCE_CLOCK_STOP s NS`` hold source s's clock and lanes low for NS nanoseconds
    - ``k MEMORY_RESET NS`` and ``k TRANSMIT_RESET NS`` hold the LOCK output of the memory or Ethernet transmit PLL low for NS nanoseconds
    - ``k RECEIVE_CLOCK_STOP NS`` stop ``rgmii_rxc`` for NS nanoseconds
