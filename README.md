@@ -10,7 +10,7 @@ Level-0 trigger decision unit for an LFE5U-85F in CABGA756. The unit receives th
 | `doc/interface.rst` | every port and register as seen from outside, and the outcome wherever requests meet |
 | `doc/io_budget.rst` | link, output, SDRAM (with its command timings), RGMII and register bus timing budgets, relock budget |
 | `doc/readout.rst` | readout design: crossing ring, accept queue, derandomizer, SDRAM frame mover, packet FIFO, MAC, PAUSE, throttle, clock-loss monitor, run enables, SDRAM access schedule and the Murphi check of the buffer protocol |
-| `doc/grade7.rst` | grade-7 decision path: 80 MHz decision clock and its tick numbering, transfers to and from the core, commit timing, worked cases, timing budget and flow |
+| `doc/grade7.rst` | grade-7 image: one netlist for both grades, why, and what the 80 MHz decision clock took with it |
 | `doc/coverage.rst` | how line coverage is measured, what it leaves out, and what reaches the lines still uncovered |
 | `doc/design_review.rst` | review findings with their failing case, fix and covering test |
 | `runs/` | records of the place-and-route and timing runs |
@@ -35,17 +35,15 @@ bash .ci/run
 | `make tb-selftest` | top-level testbench against a loopback top, including planted faults |
 | `make tb-verilator CASE=name` | top-level testbench on the RTL for `tests/cases/name.json` |
 | `make tb-icarus CASE=name` | four-state run in Icarus |
-| `make tb-build GRADE=7`, `make tb-run GRADE=7 CASE=name` | the same on the grade-7 image |
-| `make tb-all-g7` | every top-level case on the grade-7 image, and three of them at each decision-clock offset (outside CI) |
 | `make coverage` | line coverage of the RTL by the top-level cases and two unit testbenches, against 90% (outside CI) |
-| `make synth`, `make pack` | yosys synthesis and nextpnr packing for the device (`GRADE=7` for the grade-7 image, in `build/synth_g7`) |
-| `make netlist-smoke` | short case on the synthesized netlist (`GRADE=7` for the grade-7 netlist, outside CI) |
+| `make synth`, `make pack` | yosys synthesis and nextpnr packing for the device; one netlist serves both grades |
+| `make netlist-smoke` | short case on the synthesized netlist |
 | `make mutation-test` | planted faults of `tests/faults/faults.csv`, each must be caught |
 | `make full-length` | full-length readout runs, the full-length relock and the SDRAM watermark (outside CI) |
 | `make model` | Murphi models of the readout buffer protocol with rumur (outside CI) |
 | `make pnr SEED=n` | full place and route at grade 8 (`GRADE=7` for grade 7), report, failing core-clock paths, placement picture and bitstream, then the crossing check |
 | `make pnr SEED=n ROUTER=router2 PNR_THREADS=4 PNR_SETTINGS="router2/currCongWeightMult=8"` | the same with router2 on four threads and router settings written into a copy of the netlist. Every run saves its placement in `placement.txt`, and `PNR_PLACEMENT=path` routes again from a saved placement of the same netlist. `PULL_SHADOW_MASKS=1` moves each shadow mask register of the channel matrix to the nearest legal free site by the active bit that it loads, between placement and routing, and `TIMING_DRIVEN=0` places and routes without timing weights. Grade 7 runs with both by default, grade 8 with neither |
-| `make crossing-check SEED=n` | every clock crossing of a routed seed against the bound of its row in the specification's clock crossings table, with the decision-clock rows for `GRADE=7` (also run last by `make pnr` on either grade) |
+| `make crossing-check SEED=n` | every clock crossing of a routed seed against the bound of its row in the specification's clock crossings table (also run last by `make pnr`) |
 | `make release` | place and route on four seeds side by side without `--timing-allow-fail`, with a summary |
 | `make ooc` | out-of-context timing of the decision, receive and readout units |
 
@@ -53,7 +51,7 @@ Place and route, the out-of-context runs, the full-length runs, the coverage run
 
 ## State
 
-Every unit of the requirements' table is built at full size. One parameter, `GRADE` of `l0du_top`, selects the grade-8 image or the grade-7 image, whose decision path runs on an 80 MHz clock in two slices (`doc/grade7.rst`).
+Every unit of the requirements' table is built at full size. The RTL has no grade parameter: the grade-7 image is the grade-8 netlist placed and routed with `--speed 7` (`doc/grade7.rst`). Both images run the decision path on the 120 MHz core clock in 17 stages since commit `dcda0a7`.
 
 | Unit | State |
 |---|---|
@@ -67,7 +65,7 @@ Every unit of the requirements' table is built at full size. One parameter, `GRA
 | SDRAM controller (32-bit SDR, CAS latency 3, 2^20-frame ring), throttle with its four causes | built, unit and top-level tested |
 | Packet FIFO, Ethernet MAC over RGMII, MDIO link-status poll, PAUSE decoding | built, unit and top-level tested |
 | Clock-loss monitor on the oscillator with the crossing PLL reset, PHY reset timer | built, unit and top-level tested |
-| Grade-7 image: 80 MHz decision clock, tick recovery, crossing registers | built from the same RTL, top-level tested on the RTL at each of the three decision-clock offsets, routed on one seed, missing four clocks |
+| Grade-7 image | the grade-8 netlist at `--speed 7` since commit `dcda0a7`; the 80 MHz decision clock, its tick recovery and their checks are removed |
 
 Top-level testbench on the RTL (Verilator), CI run by `bash .ci/run` in a clean clone of commit `cb1b0c3`:
 
@@ -101,15 +99,11 @@ Top-level testbench on the RTL (Verilator), CI run by `bash .ci/run` in a clean 
 | lock_drops_core (crossing PLL lock dropped 2 edges before to 2 after a derandomizer write step) | 2,355 | 0 | 246,666 ps | 80 of 80 matched, once each and in order |
 | lock_drops_memory (memory PLL lock dropped 2 edges before to 2 after a derandomizer release) | 11,000 | 0 | 246,666 ps | 57 matched, the other 23 only among those the SDRAM held whole when its clock enable fell |
 | pin_stop (the crossing-clock pin held low for 12 and then 8 crossings while the crossing PLL keeps its reference and LOCK, a STATUS read inside each stop) | 7,370 | 0 | 249,999 ps before and after each stop | not compared |
-| smoke on the grade-7 image | 5,420 | 0 | 246,666 ps | not compared |
-| relock on the grade-7 image, decision clock at the 8.33 ns offset in 23,952 crossings | 4,798 | 0 | 249,999 ps before and after each relock | not compared |
-| runt_relock on the grade-7 image (a runt on the crossing clock at the relock after a clock stop and one in steady running, LOCK held high), decision clock at 0 ns | 9,798 | 0 | 249,999 ps | not compared |
-| pin_stop on the grade-7 image, decision clock at the 4.17 ns offset, with `decision_tick_known` cleared once per stop after three crossings without a parity flip | 7,370 | 0 | 249,999 ps | not compared |
 | netlist_smoke, on the synthesized netlist | 720 | 0 | 246,666 ps | not compared |
 
 The 1 ps below 250,000 ps is the rounding of the testbench's 120 MHz grid. Every case also checks the CRC of every word, its first-bit time within 500 ps and the register reads listed in the case. The readout cases decode every packet on the RGMII pins, check its frame check sequence, headers and gap, and compare each frame word by word with the model in stream order. The SDRAM model checks every command timing of the I/O timing budget and fails on a read of a location never written. A four-state Icarus run of `netlist_smoke` on the RTL shows no unknown level on any output after reset. Three planted faults (two in the control RTL, one in the constraints) are each caught. A check in CI runs `readout_burst` with the testbench PHY at an address that the case never names, and passes only if the case then fails with no packet sent. The CI run in a clean clone of commit `cb1b0c3` passed 77 checks with none failed in 11 minutes 20 seconds, with four place-and-route runs and `make tb-all-g7` sharing the machine.
 
-On the grade-7 image, `make tb-all-g7` passed all 45 of its runs on commit `cb1b0c3` (every case of the table, and `commit_midrun`, `core_reset`, `relock`, `runt_relock` and `pin_stop` once at each decision-clock offset), with the same latencies and frame counts as grade 8. `pin_stop` compares 7,370 decisions at 249,999 ps with two clears of `decision_tick_known` after three crossings without a flip, and failed with four errors on commit `725bf63` with that clear removed from `crossing_clock.v`. The grade-7 testbench checks every transfer between the core and the decision clock against its separation (`doc/grade7.rst`, Transfers to and from the core), and fails on a decision-clock edge off the 4.17 ns grid.
+The 17-stage decision path of commit `dcda0a7` passed every CI case of the table and `runt_relock`, with the same latencies and decision counts as before (each case run with `make tb-run` on that commit). `runt_relock` now runs on the one image: its runt puts the crossing marker one tick off phase 0, the core resets, and the model counts the runt as a core reset. The grade-7 runs of `make tb-all-g7` at each decision-clock offset (45 of 45 on commit `cb1b0c3`) tested the removed 80 MHz decision clock and no longer exist.
 
 Line coverage (`make coverage`, outside CI) of the grade-8 image on commit `9dddfbc`: 2,401 of 2,414 lines (99.5%) against the 90% of the requirements, from the 28 top-level cases of CI and the rate counter and memory domain unit testbenches. Only `memory_domain.v` (90.0%), `serializer_aligner.v`, `pause_receiver.v`, `register_bus.v`, `commit_controller.v` and `shadow_registers.v` are below 100% (`doc/coverage.rst`). The grade-7 image gives 2,467 of 2,482 lines (99.4%) on commit `725bf63` with `make coverage GRADE=7`, which adds `runt_relock` and `pin_stop`; `crossing_clock.v` is at 100% there, and `decision_path.v` and `channel_matrix.v` keep one uncovered line each.
 
@@ -193,7 +187,7 @@ Each item gives its reason. Nothing here is waived.
 
 1. **The image with every unit misses the core and transmit clocks.** Three seeds of the present RTL, with the shadow mask registers pulled to the matrix after placement, routed in 3,694 to 6,378 s of router1 with no hold violation and the memory, source, `rgmii_rxc` and bus clocks met (`runs/full-grade8-pulled`). The core clock reaches 98.30, 118.32 and 114.03 MHz against 120: on seed 1, 191 of its 200 failing endpoints start at the crossing block's tick phase register and end in the rate counters' slot strobes and the memory window registers, and on seeds 2 and 3 the 1 and 3 failing endpoints are receive paths from a source's link state through the payload capture into its alignment block RAM (-0.12 to -0.44 ns). The transmit clock reaches 110.63 to 120.76 MHz against 125 on one path, from `packet_open` through two LUTs back into its own set/reset input, with 3.2 to 3.7 ns of routing each way. The frame builder's overflow count, the worst path of seed 3 of commit `bdb5c71` at 72.80 MHz (`runs/full-grade8-pipelined`), no longer fails after the fixes of commits `86fe804` and `af6cbf6`. Neither remaining path has been changed, so the release criterion of two seeds out of four is not met. The image before the readout met every clock on all four seeds of commit `0de9351` (`runs/full-grade8-link-activity`).
 2. **The decision path does not meet 160 MHz out of context.** The crossbar, the compound generators and the channel matrix each meet 160 MHz alone on two seeds of commit `3462982` (189.6 to 215.7 MHz), and the whole decision path reaches 152.1 and 146.5 MHz on commit `8707f12`, with both worst paths leaving the field preparation (`runs/ooc-decision`). The readout units are timed in registered harnesses on their real pins, because nextpnr's `--out-of-context` mode refuses the I/O cells that the SDRAM and RGMII pins need. Every readout clock meets its target there, the Ethernet transmit clock at 179.6 to 187.7 MHz against 167 after commit `2b90a98` (`runs/ooc-readout`). That commit sends every byte one cycle later after a start and cuts the wait before a start from 9 to 8 cycles to keep the 12-byte gap, and the quasi-static settings copies now take 6 destination edges instead of 4. The receive harness at grade 8 missed the pile-up clock on seed 1 of the pipelined receive path (192.4 MHz against 240), because the placer put the first shift register of a lane 97 columns from its pin, and the receive path before the pipelining misses seed 2 the same way (235.3 MHz). The whole image keeps the deserializers in bands beside their pins, which the harness does not.
-3. **The grade-7 image routes on one seed and misses four clocks.** With the grade-7 crossbar copies of commit `0888acf`, placement and routing without timing weights and the shadow mask registers pulled to the matrix (the grade-7 defaults of `make pnr` since commit `cb1b0c3`), seed 12 routed after 19,729 s of router1 (`runs/full-grade7-pulled`): core clock 64.12 MHz against 120, decision clock 64.92 against 80, memory clock 100.74 against 120 and transmit clock 108.04 against 125, every other clock met and no hold violation. The core clock fails on 1,676 endpoints, most of them loaded from the single tick phase register of the crossing block across the die (frame records, rate counters, memory windows) or inside the receive paths; the decision clock on 37, most from a condition result through 8.8 ns of routing into the channel matrix; the transmit clock on the same `packet_open` loop as grade 8. The crossing check passes every transfer between the core and the decision clock, the parity at 0.90 ns against 1.5, and fails the crossing marker row at 2.34 ns against 2 ns. Thirteen other seeds were placed and none routed in the session: seed 4 still had 16,378 arcs after 20,119 s. The routers barely cope with the wire that the grade-7 image asks for: router2 stalls at 26,000 to 34,000 overused wires whatever its bounding box and weights, the heap placer fails legalisation at densities of 0.6 and 0.65, a timing-driven placement routes more slowly still (`runs/full-grade7-routing`), and so the timing figures come from a flow without timing weights. The two-slice decision path alone routed at 93.54 and 98.15 MHz against its 107 MHz target on commit `86fe804`, and at 107.33 and 97.70 MHz on seeds 1 and 2 of commit `61ddb5a` with the grade-7 crossbar copies, so it meets the target on one of two seeds, by 0.03 ns (`runs/ooc-decision-grade7`). The receive path alone meets every grade-7 target on four seeds after the pipelining of commit `43f6afe` (core 167.0 to 177.1 MHz, calorimeter 287.0 MHz and up, `runs/ooc-receive`). The crossing check on routed delays (`scripts/crossing_check.py`, run last by `make pnr GRADE=7`) ran on the routed image above and on a small grade-7 harness, where every row was within its bound on three seeds. The check takes nextpnr's SDF as written, which gives a setup time of 0 on the data input, and does not add the skew of the sample clock, which is not on a global network and reaches its flops through 0.6 to 1.2 ns of fabric routing in the harness. Still open on grade 7: an offset of 10.42 ns between the 80 MHz and core clocks, possible if the PLL does not start its output dividers together, would break two transfers (R52), which the testbench sees only with `+pll_free_dividers`; a runt on the crossing clock that keeps LOCK high (R53) is covered by `runt_relock`, which passes at all three feedback divider states and fails at all three with the counter phased only from the first flip, but it rests on the PLL model riding through the runt with LOCK high, which is not confirmed for the real PLL; CI runs the netlist smoke test on the grade-8 netlist only. `make netlist-smoke GRADE=7` ran once outside CI on the RTL of commit `b0bf668` and compared 720 decisions with 0 mismatches. Grade 7 hands the crossing record to the frame builder and the rate counters one crossing later than grade 8 (R57), which the frames and counts do not show. The testbench's `+pll_feedback_state` sets the same feedback state in every PLL instance.
+3. **The grade-7 image is not closed.** The earlier grade-7 image, with its decision path on an 80 MHz clock, routed on one seed of fourteen after 19,729 s of router1 at 64.12 MHz on the core clock and 64.92 MHz on the decision clock, with the memory and transmit clocks missed as well (`runs/full-grade7-pulled`). Its limit was the wire of a 320-bit crossbar bus. Since commit `dcda0a7` the grade-7 image is the grade-8 netlist with the 17-stage decision path on the core clock, and it must meet 120 MHz with the whole core at `--speed 7`. The earlier figures of the two-slice path alone (`runs/ooc-decision-grade7`) and of the grade-7 crossing harness no longer describe the design. The crossing check that found the grade-7 crossing marker at 3.00 ns against 2 ns (`runs/crossing-check-grade8`) ran on that earlier image.
 4. **The release is not complete.** No release place and route has been run with every unit. Line coverage is 99.5% of the grade-8 image's lines (commit `9dddfbc`) and 99.4% of the grade-7 image's lines (2,467 of 2,482 on commit `725bf63`, `make coverage GRADE=7`), where the `pin_stop` case runs the three lines that clear `decision_tick_known` after three crossings without a parity flip.
 5. **Some checks are weaker than they look.** `lock_drops_core` accepts either a held or a taken pointer step at offset 0, and two planted faults went uncaught by it, a derandomizer write step and a commit outside the run enable, which the tick phase during a drop makes harmless. The Ethernet unit testbench also passes with a packet FIFO read latency of three cycles instead of two, which is still correct because each address is held for four cycles. In the receive path, 36 of the registered parts of the CRC residue still come out three LUTs deep in the whole-path synthesis, and the enable registers of the deserializer lanes take `reset_request` on their asynchronous clears, 44 more paths that nextpnr lists between clocks without timing them.
 6. **The model and the RTL differ in cases that the generator keeps out of the compared crossings.** In the crossing where an adopting bunch-counter reset is sampled, the RTL labels the decision and the frame record with the count before the reset and marks the decision invalid, and takes the injection address from that count, while the model uses `BCR_PRESET` and orbit 0. An accept sampled before a core reset but taken by the frame builder after it gives an empty frame in the RTL and a full one in the model. The RTL lets `COMMIT.pending` fall 10.5 to 12 crossings after a core reset ends and the model 11 crossings after its reload, one crossing earlier.
