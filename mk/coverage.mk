@@ -36,7 +36,8 @@ coverage:
 coverage-build: $(COVERAGE_UNITS:%=$(COVERAGE_DIR)/unit_%/Vtb)
 	$(MAKE) tb-build TB_DIR=$(COVERAGE_DIR) TB_VERILATOR_FLAGS="$(COVERAGE_VERILATOR_FLAGS)"
 
-COVERAGE_RATES_SOURCES := tests/unit/rates/rate_counters_tb.sv rtl/rates/rate_counters.v
+COVERAGE_RATES_SOURCES := tests/unit/rates/rate_counters_tb.sv rtl/rates/rate_counters.v \
+    rtl/clocking/tick_counter.v
 COVERAGE_MEMORY_SOURCES := tests/unit/memory/memory_domain_tb.sv tests/unit/memory/sdram_array.sv \
     rtl/memory/memory_domain.v rtl/memory/sdram_controller.v rtl/memory/frame_mover.v \
     rtl/control/quasi_static_crossing.v rtl/control/synchronizer.v \

@@ -1,4 +1,5 @@
 rtl/clocking/crossing_clock.v
+rtl/clocking/tick_counter.v
 rtl/clocking/clock_loss_monitor.v
 rtl/clocking/oscillator_clocks.v
 rtl/control/bunch_counter.v

@@ -10,7 +10,7 @@ module l0du_core #(
     input  wire        reset_core,
     input  wire        pll_locked,
     input  wire [1:0]  tick_phase,
-    input  wire [1:0]  readout_phase,   // equals tick_phase, a register of its own
+    input  wire        crossing_marker, // high in tick phase 1, for the unit tick counters
     output wire        core_reset_request,
     input  wire        clk_decision,    // grade 7 only
     input  wire        decision_tick,
@@ -152,7 +152,7 @@ module l0du_core #(
         .pll_locked                  (pll_locked),
         .clk_core                    (clk_core),
         .reset_core                  (reset_core),
-        .tick_phase                  (tick_phase),
+        .crossing_marker             (crossing_marker),
         .bcr_in                      (bcr_in),
         .accept_in                   (accept_in),
         .decision_valid              (decision_valid_status),
@@ -257,7 +257,7 @@ module l0du_core #(
         .lane_fall             (lane_fall),
         .clk_core              (clk_core),
         .reset_core            (reset_core),
-        .tick_phase            (tick_phase),
+        .crossing_marker       (crossing_marker),
         .bunch_count           (bunch_count),
         .bunch_count_adopted   (bunch_count_adopted),
         .orbit_start           (orbit_start),
@@ -292,7 +292,7 @@ module l0du_core #(
     memory_window memories (
         .clk_core          (clk_core),
         .reset_core        (reset_core),
-        .tick_phase        (tick_phase),
+        .crossing_marker   (crossing_marker),
         .bunch_count       (bunch_count),
         .window_strobe     (window_strobe && memory_hit),
         .window_write      (window_write),
@@ -527,7 +527,7 @@ module l0du_core #(
         .clk_core                (clk_core),
         .core_run                (core_run),
         .reset_core              (reset_core),
-        .tick_phase              (readout_phase),
+        .crossing_marker         (crossing_marker),
         .orbit                   (orbit),
         .source_valid            (source_valid),
         .source_injected         (source_injected),
@@ -576,7 +576,7 @@ module l0du_core #(
     ) rates (
         .clk                (clk_core),
         .reset              (reset_core),
-        .tick_phase         (tick_phase),
+        .crossing_marker    (crossing_marker),
         .crossing_adopted   (record_tag[15]),
         .crossing_adoption  (record_tag[14]),
         .crossing_boundary  (record_tag[13]),
@@ -597,7 +597,7 @@ module l0du_core #(
     decision_output output_lanes (
         .clk_core       (clk_core),
         .reset_core     (reset_core),
-        .tick_phase     (tick_phase),
+        .crossing_marker (crossing_marker),
         .word           (word),
         .eclk           (clk_edge),
         .pll_locked     (pll_locked),

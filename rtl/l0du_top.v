@@ -112,7 +112,7 @@ module l0du_top #(
     wire       pll_locked;
     wire       reset_core;
     wire [1:0] tick_phase;
-    wire [1:0] readout_phase;
+    wire       crossing_marker;
     wire       core_reset_request;
 
     wire crossing_pll_reset;
@@ -133,7 +133,7 @@ module l0du_top #(
         .pll_locked         (pll_locked),
         .reset_core         (reset_core),
         .tick_phase         (tick_phase),
-        .readout_phase      (readout_phase),
+        .crossing_marker    (crossing_marker),
         .phase_error        (),
         .clk_decision       (clk_decision),
         .decision_tick      (decision_tick),
@@ -161,7 +161,7 @@ module l0du_top #(
         .reset_core         (reset_core),
         .pll_locked         (pll_locked),
         .tick_phase         (tick_phase),
-        .readout_phase      (readout_phase),
+        .crossing_marker    (crossing_marker),
         .core_reset_request (core_reset_request),
         .clk_decision       (clk_decision),
         .decision_tick      (decision_tick),

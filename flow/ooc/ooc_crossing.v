@@ -11,7 +11,6 @@ module ooc_crossing (
     wire       pll_locked;
     wire       reset_core;
     wire [1:0] tick_phase;
-    wire [1:0] readout_phase;
     wire       core_reset_request;
     wire       clk_decision;
     wire       decision_tick;
@@ -28,7 +27,6 @@ module ooc_crossing (
         .pll_locked         (pll_locked),
         .reset_core         (reset_core),
         .tick_phase         (tick_phase),
-        .readout_phase      (readout_phase),
         .phase_error        (),
         .clk_decision       (clk_decision),
         .decision_tick      (decision_tick),

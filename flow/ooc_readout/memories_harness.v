@@ -7,10 +7,12 @@ module memories_harness (
 
     // CROSSING GRID
     reg [1:0]  tick_phase = 2'd0;
+    reg        crossing_marker = 1'b0;
     reg [11:0] bunch_count = 12'd0;
 
     always @(posedge clk) begin
         tick_phase <= (tick_phase == 2'd2) ? 2'd0 : tick_phase + 2'd1;
+        crossing_marker <= tick_phase == 2'd0;
         if (tick_phase == 2'd2)
             bunch_count <= (bunch_count == 12'd3563) ? 12'd0 : bunch_count + 12'd1;
     end
@@ -35,7 +37,7 @@ module memories_harness (
     memory_window memories (
         .clk_core          (clk),
         .reset_core        (loaded[0]),
-        .tick_phase        (tick_phase),
+        .crossing_marker   (crossing_marker),
         .bunch_count       (bunch_count),
         .window_strobe     (loaded[1]),
         .window_write      (loaded[2]),

@@ -5,11 +5,14 @@ module rates_harness (
     output wire folded
 );
 
-    // TICK PHASE
+    // CROSSING MARKER
     reg [1:0] tick_phase = 2'd0;
+    reg       crossing_marker = 1'b0;
 
-    always @(posedge clk)
+    always @(posedge clk) begin
         tick_phase <= (tick_phase == 2'd2) ? 2'd0 : tick_phase + 2'd1;
+        crossing_marker <= tick_phase == 2'd0;
+    end
 
     // INPUTS
     localparam INPUT_BITS = 4 + 80 + 80 + 32 + 1 + 16 + 2 + 7;
@@ -34,7 +37,7 @@ module rates_harness (
     ) rates (
         .clk                (clk),
         .reset              (loaded[0]),
-        .tick_phase         (tick_phase),
+        .crossing_marker    (crossing_marker),
         .crossing_adopted   (loaded[1]),
         .crossing_adoption  (loaded[2]),
         .crossing_boundary  (loaded[3]),

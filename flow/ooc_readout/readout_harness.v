@@ -8,11 +8,14 @@ module readout_harness (
     output wire folded_mem
 );
 
-    // TICK PHASE
+    // CROSSING MARKER
     reg [1:0] tick_phase = 2'd0;
+    reg       crossing_marker = 1'b0;
 
-    always @(posedge clk_core)
+    always @(posedge clk_core) begin
         tick_phase <= (tick_phase == 2'd2) ? 2'd0 : tick_phase + 2'd1;
+        crossing_marker <= tick_phase == 2'd0;
+    end
 
     // CORE INPUTS
     localparam CORE_BITS = 2 + 32 + 12 + 32 + 160 + 64 + 384 + 1 + 8 + 2;
@@ -49,7 +52,7 @@ module readout_harness (
         .clk_core                (clk_core),
         .core_run                (core_in[0]),
         .reset_core              (core_in[1]),
-        .tick_phase              (tick_phase),
+        .crossing_marker         (crossing_marker),
         .orbit                   (core_in[2 +: 32]),
         .source_valid            (core_in[34 +: 6]),
         .source_injected         (core_in[40 +: 6]),

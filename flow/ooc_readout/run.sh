@@ -30,7 +30,7 @@ clock_list=""
 for harness in $harnesses; do
     case $harness in
         readout)
-            rtl="rtl/readout/*.v"
+            rtl="rtl/readout/*.v rtl/clocking/tick_counter.v"
             unit="frames.,derandomizer."
             whole="core.frames.,core.derandomizer."
             clocks="clk_core,clk_mem"
@@ -50,13 +50,13 @@ for harness in $harnesses; do
             clocks="clk_mem,clk_tx,rgmii_rxc"
             pins='"(rgmii_[a-z_]+|phy_mdc|phy_mdio)(\[[0-9]+\])?"' ;;
         rates)
-            rtl="rtl/rates/rate_counters.v"
+            rtl="rtl/rates/rate_counters.v rtl/clocking/tick_counter.v"
             unit="rates."
             whole="core.rates."
             clocks="clk"
             pins="" ;;
         memories)
-            rtl="rtl/memory/source_memories.v rtl/memory/memory_window.v"
+            rtl="rtl/memory/source_memories.v rtl/memory/memory_window.v rtl/clocking/tick_counter.v"
             unit="memories."
             whole="core.memories."
             clocks="clk"

@@ -9,6 +9,7 @@ module output_harness (
     wire       clk_edge;
     wire       reset_core;
     wire [1:0] tick_phase;
+    wire       crossing_marker;
 
     crossing_clock clocks (
         .xing_clk           (xing_clk_p),
@@ -19,6 +20,7 @@ module output_harness (
         .pll_locked         (),
         .reset_core         (reset_core),
         .tick_phase         (tick_phase),
+        .crossing_marker    (crossing_marker),
         .phase_error        ()
     );
 
@@ -32,7 +34,7 @@ module output_harness (
     decision_output decision (
         .clk_core       (clk_core),
         .reset_core     (reset_core),
-        .tick_phase     (tick_phase),
+        .crossing_marker (crossing_marker),
         .word           (word),
         .eclk           (clk_edge),
         .pll_locked     (1'b1),

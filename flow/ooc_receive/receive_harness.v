@@ -50,6 +50,7 @@ module receive_harness (
     reg        reset_core = 1'b1;
     reg [3:0]  reset_count = 4'd0;
     reg [1:0]  tick_phase = 2'd0;
+    reg        crossing_marker = 1'b0;
     reg [11:0] bunch_count = 12'd0;
     reg        orbit_start = 1'b0;
 
@@ -58,6 +59,7 @@ module receive_harness (
             reset_count <= reset_count + 4'd1;
         reset_core <= reset_count != 4'd15;
         tick_phase <= (tick_phase == 2'd2) ? 2'd0 : tick_phase + 2'd1;
+        crossing_marker <= tick_phase == 2'd0;
         if (tick_phase == 2'd2) begin
             bunch_count <= (bunch_count == 12'd3563) ? 12'd0 : bunch_count + 12'd1;
             orbit_start <= bunch_count == 12'd3563;
@@ -91,7 +93,7 @@ module receive_harness (
         .lane_fall             (lane_fall),
         .clk_core              (clk_core),
         .reset_core            (reset_core),
-        .tick_phase            (tick_phase),
+        .crossing_marker       (crossing_marker),
         .bunch_count           (bunch_count),
         .bunch_count_adopted   (1'b1),
         .orbit_start           (orbit_start),

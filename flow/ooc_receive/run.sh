@@ -12,8 +12,8 @@ case "$grade" in
     *) echo "run.sh: no speed grade $grade" >&2; exit 1 ;;
 esac
 flow=flow/ooc_receive
-receive_rtl="rtl/control/synchronizer.v rtl/receive/*.v"
-output_rtl="rtl/receive/frame_crc.v rtl/output/*.v"
+receive_rtl="rtl/control/synchronizer.v rtl/receive/*.v rtl/clocking/tick_counter.v"
+output_rtl="rtl/receive/frame_crc.v rtl/output/*.v rtl/clocking/tick_counter.v"
 mkdir -p "$out"
 
 # UNIT SYNTHESIS

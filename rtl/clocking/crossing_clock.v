@@ -10,7 +10,7 @@ module crossing_clock #(
     output wire       pll_locked,
     output reg        reset_core = 1'b1,
     output reg  [1:0] tick_phase = 2'd0,
-    output reg  [1:0] readout_phase = 2'd0, // copy of tick_phase for the frame builder
+    output reg        crossing_marker = 1'b0, // high in tick phase 1, restarts the unit counters
     output reg        phase_error = 1'b0, // crossing marker seen off phase 0
 
     // DECISION CLOCK (grade 7)
@@ -110,8 +110,6 @@ module crossing_clock #(
         marker <= marker_fall;
 
     // TICK PHASE
-    // readout_phase is a second register with the same inputs, so it equals tick_phase in every
-    // tick. It keeps the frame builder's hundred-odd phase loads off the core's own copy.
     // The marker is high during phase 0, so the next tick is phase 1. A crossing clock that stops
     // while the PLL still reports lock is caught by the marker gap, which drops the phase.
     reg       phase_valid = 1'b0;
@@ -120,19 +118,16 @@ module crossing_clock #(
     (* keep *) always @(posedge clk_core) begin
         if (reset_phase) begin
             tick_phase  <= 2'd0;
-            readout_phase <= 2'd0;
             phase_valid <= 1'b0;
             phase_error <= 1'b0;
             marker_gap  <= 3'd0;
         end else if (marker) begin
             tick_phase  <= 2'd1;
-            readout_phase <= 2'd1;
             phase_valid <= 1'b1;
             phase_error <= phase_valid && tick_phase != 2'd0;
             marker_gap  <= 3'd0;
         end else begin
             tick_phase  <= (tick_phase == 2'd2) ? 2'd0 : tick_phase + 2'd1;
-            readout_phase <= (readout_phase == 2'd2) ? 2'd0 : readout_phase + 2'd1;
             phase_error <= 1'b0;
             if (marker_gap == 3'd6)
                 phase_valid <= 1'b0;
@@ -140,6 +135,12 @@ module crossing_clock #(
                 marker_gap <= marker_gap + 3'd1;
         end
     end
+
+    // UNIT MARKER
+    // The units count the tick phase themselves from this copy of the marker, one tick later.
+    // It keeps their loads off the marker, whose path from the falling-edge flop is half a tick.
+    always @(posedge clk_core)
+        crossing_marker <= marker;
 
     // DECISION TICK RECOVERY
     // The parity flips at the sample edge 2.08 ns before each crossing edge, and the first

@@ -2,7 +2,7 @@
 module bunch_counter (
     input  wire        clk_core,
     input  wire        reset_core,
-    input  wire [1:0]  tick_phase,
+    input  wire        crossing_marker,
 
     input  wire        bcr_in,
     input  wire        accept_in,
@@ -26,6 +26,14 @@ module bunch_counter (
 );
 
     localparam [11:0] LAST_BUNCH = 12'd3563;
+
+    wire [1:0] tick_phase;
+
+    tick_counter counter_tick (
+        .clk             (clk_core),
+        .crossing_marker (crossing_marker),
+        .phase           (tick_phase)
+    );
 
     // TIMING LINE INPUT REGISTERS
     // Both lines change with the crossing clock, which is phase locked to

@@ -12,7 +12,7 @@ module commit_controller #(
     // CORE SIDE
     input  wire        clk_core,
     input  wire        reset_core,
-    input  wire [1:0]  tick_phase,
+    input  wire        crossing_marker,
     input  wire        orbit_start_next,
     input  wire [31:0] orbit,
     output reg         commit_apply = 1'b0,
@@ -130,6 +130,14 @@ module commit_controller #(
     // STRETCHED APPLY
     // The decision clock of grade 7 cannot take the one-tick apply at every offset, so these
     // copies load only at crossing edges and stay high for the whole apply crossing.
+    wire [1:0] tick_phase;
+
+    tick_counter apply_tick (
+        .clk             (clk_core),
+        .crossing_marker (crossing_marker),
+        .phase           (tick_phase)
+    );
+
     always @(posedge clk_core)
         if (tick_phase == 2'd2) begin
             apply_crossing     <= apply_next;

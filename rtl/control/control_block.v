@@ -25,7 +25,7 @@ module control_block #(
     input  wire                           pll_locked,
     input  wire                           clk_core,
     input  wire                           reset_core,
-    input  wire [1:0]                     tick_phase,
+    input  wire                           crossing_marker,
 
     // TIMING LINES
     input  wire                           bcr_in,
@@ -262,7 +262,7 @@ module control_block #(
         .commit_pending                 (commit_pending),
         .clk_core                       (clk_core),
         .reset_core                     (reset_core),
-        .tick_phase                     (tick_phase),
+        .crossing_marker                (crossing_marker),
         .orbit_start_next               (orbit_start_next),
         .orbit                          (orbit),
         .commit_apply                   (commit_apply),
@@ -282,18 +282,10 @@ module control_block #(
     );
 
     // BUNCH COUNTER
-    // The counter takes the tick phase from a local copy of the next phase, which
-    // follows tick_phase exactly except in the tick after a phase jump, and a
-    // jump always resets the core.
-    reg [1:0] phase_counter = 2'd0;
-
-    (* keep *) always @(posedge clk_core)
-        phase_counter <= (tick_phase == 2'd2) ? 2'd0 : tick_phase + 2'd1;
-
     bunch_counter counter (
         .clk_core            (clk_core),
         .reset_core          (reset_core),
-        .tick_phase          (phase_counter),
+        .crossing_marker     (crossing_marker),
         .bcr_in              (bcr_in),
         .accept_in           (accept_in),
         .shadow_bcr_preset   (shadow_bcr_preset),

@@ -2,7 +2,7 @@
 module memory_window (
     input  wire         clk_core,
     input  wire         reset_core,
-    input  wire [1:0]   tick_phase,
+    input  wire         crossing_marker,
     input  wire [11:0]  bunch_count,
 
     // WINDOW
@@ -97,7 +97,7 @@ module memory_window (
 
             source_memories #(.FRAME_BITS(FRAME_BITS)) memories (
                 .clk_core          (clk_core),
-                .tick_phase        (tick_phase),
+                .crossing_marker   (crossing_marker),
                 .bunch_address     (bunch_count[10:0]),
                 .injection_payload (injection_payload[PAYLOAD_FIRST +: PAYLOAD_BITS]),
                 .spy_write         (spy_write),
@@ -166,6 +166,14 @@ module memory_window (
     // The alignment memories hold the frames of decision crossing d through crossing d + 1,
     // so the capture starts in the last tick of a decision crossing with BC = 0 and writes
     // in tick phase 0 of each following crossing.
+    wire [1:0] tick_phase;
+
+    tick_counter spy_tick (
+        .clk             (clk_core),
+        .crossing_marker (crossing_marker),
+        .phase           (tick_phase)
+    );
+
     wire arm = served && window_write && window_register == MEM_CONTROL && window_write_data[0];
     wire spy_start = spy_armed && tick_phase == 2'd2 && bunch_count == 12'd0;
 

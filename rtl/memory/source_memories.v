@@ -3,7 +3,7 @@ module source_memories #(
     parameter FRAME_BITS = 96
 ) (
     input  wire                   clk_core,
-    input  wire [1:0]             tick_phase,
+    input  wire                   crossing_marker,
 
     // INJECTION, CORE SIDE
     input  wire [10:0]            bunch_address,      // bunch count of this crossing, modulo 2,048
@@ -62,6 +62,14 @@ module source_memories #(
             assign injection_window[8*b +: WIDTH] = window_read;
         end
     endgenerate
+
+    wire [1:0] tick_phase;
+
+    tick_counter payload_tick (
+        .clk             (clk_core),
+        .crossing_marker (crossing_marker),
+        .phase           (tick_phase)
+    );
 
     // The capture takes the payload in tick phase 2
     always @(posedge clk_core)

@@ -2,7 +2,7 @@
 module decision_output (
     input  wire        clk_core,
     input  wire        reset_core,
-    input  wire [1:0]  tick_phase,
+    input  wire        crossing_marker,
     input  wire [15:0] word,            // decision crossing d, valid through crossing d + 6
     input  wire        eclk,
     input  wire        pll_locked,
@@ -47,10 +47,17 @@ module decision_output (
     // A group taken at the end of tick phase 1 of crossing d + 6 leaves 2.5 ticks later through
     // the serializer, two bits of the previous word first, so bit 11 of word d leaves at
     // T(d + 7) + 2 ticks. The cells take each group on sclk, half a tick after it changes.
-    reg [9:0]  lane0_rest = 10'd0;      // bits 9 to 0 of each lane
-    reg [9:0]  lane1_rest = 10'd0;
-    reg [3:0]  lane0_bits = 4'd0;
-    reg [3:0]  lane1_bits = 4'd0;
+    wire [1:0] tick_phase;
+    reg  [9:0] lane0_rest = 10'd0;      // bits 9 to 0 of each lane
+    reg  [9:0] lane1_rest = 10'd0;
+    reg  [3:0] lane0_bits = 4'd0;
+    reg  [3:0] lane1_bits = 4'd0;
+
+    tick_counter lane_tick (
+        .clk             (clk_core),
+        .crossing_marker (crossing_marker),
+        .phase           (tick_phase)
+    );
 
     always @(posedge clk_core) begin
         if (lane_reset) begin

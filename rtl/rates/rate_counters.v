@@ -5,7 +5,7 @@ module rate_counters #(
 ) (
     input  wire                  clk,
     input  wire                  reset,
-    input  wire [1:0]            tick_phase,
+    input  wire                  crossing_marker,
 
     // DECISION CROSSING, HELD FROM PHASE 0 TO PHASE 2
     input  wire                  crossing_adopted,
@@ -36,6 +36,7 @@ module rate_counters #(
     localparam LIVE_BITS = 6;
     localparam REST_BITS = 5;
     localparam PUBLISH   = SLOTS + 2;            // ticks from a close to the read-bank switch
+    localparam GROUP     = 8;                    // slots per tick counter of the slot strobes
 
     generate
         if (COUNTERS > LANES * (SLOTS - SLOTS / 8)) begin : size_check
@@ -58,6 +59,23 @@ module rate_counters #(
             slot       <= slot + 6'd1;
             visit_ring <= {visit_ring[SLOTS-2:0], visit_ring[SLOTS-1]};
         end
+
+    // TICK PHASE
+    // The window sequence, the hits and each group of slot strobes count the phase themselves.
+    wire [1:0] tick_phase;
+    wire [1:0] hits_phase;
+
+    tick_counter sequence_tick (
+        .clk             (clk),
+        .crossing_marker (crossing_marker),
+        .phase           (tick_phase)
+    );
+
+    tick_counter hits_tick (
+        .clk             (clk),
+        .crossing_marker (crossing_marker),
+        .phase           (hits_phase)
+    );
 
     // WINDOW SEQUENCE
     // Decisions are taken in phase 0. A close or an adoption acts in phase 1 and the count in
@@ -108,7 +126,7 @@ module rate_counters #(
     end
 
     always @(posedge clk)
-        if (phase_zero)
+        if (hits_phase == 2'd0)
             hits <= {channel_passed, condition_value & condition_valid};
 
     // SLOT FLAGS
@@ -122,23 +140,36 @@ module rate_counters #(
     // Each slot has its own copy of the close and of the close-or-adoption strobe, loaded with
     // close_tick and adoption_tick from the same terms, so that neither strobe drives every
     // counter of the bank from one register. Single-bit copies in their own scope keep
-    // synthesis from folding them back into one.
-    wire [SLOTS-1:0] close_copy;
-    wire [SLOTS-1:0] restart_copy;
+    // synthesis from folding them back into one. Every group of slots has its own tick counter.
+    wire [SLOTS-1:0]           close_copy;
+    wire [SLOTS-1:0]           restart_copy;
+    wire [2*(SLOTS/GROUP)-1:0] group_phase;
+
+    genvar g;
+    generate
+        for (g = 0; g < SLOTS / GROUP; g = g + 1) begin : strobe_group
+            tick_counter group_tick (
+                .clk             (clk),
+                .crossing_marker (crossing_marker),
+                .phase           (group_phase[2*g +: 2])
+            );
+        end
+    endgenerate
 
     genvar k;
     generate
         for (k = 0; k < SLOTS; k = k + 1) begin : slot_strobe
-            reg close_here = 1'b0;
-            reg restart_here = 1'b0;
+            wire group_zero = group_phase[2*(k/GROUP) +: 2] == 2'd0;
+            reg  close_here = 1'b0;
+            reg  restart_here = 1'b0;
 
             (* keep *) always @(posedge clk)
                 if (reset) begin
                     close_here   <= 1'b0;
                     restart_here <= 1'b0;
                 end else begin
-                    close_here   <= phase_zero && closing;
-                    restart_here <= phase_zero && (closing || crossing_adoption);
+                    close_here   <= group_zero && closing;
+                    restart_here <= group_zero && (closing || crossing_adoption);
                 end
 
             assign close_copy[k]   = close_here;

@@ -3,7 +3,7 @@ module crossing_ring (
     input  wire         clk_core,
     input  wire         core_run,
     input  wire         reset_core,
-    input  wire [1:0]   tick_phase,
+    input  wire         crossing_marker,
 
     // RECORD OF THE CURRENT CROSSING
     input  wire         record_live,      // the decision crossing and every tick since are out of reset
@@ -31,20 +31,48 @@ module crossing_ring (
     // written in phases 1, 2 and 0. The builder addresses row r one tick before phase r
     // (rows 0, 1 and 2 in phases 2, 0 and 1), so a read and a write in the same tick are
     // always on different rows.
-    reg         write_pending = 1'b0;
-    reg [9:0]   write_address = 10'd0;
-    reg [191:0] write_row = 192'd0;
+    wire [1:0] tick_phase;
+    reg        write_pending = 1'b0;
+    reg [9:0]  write_address = 10'd0;
+
+    tick_counter write_tick (
+        .clk             (clk_core),
+        .crossing_marker (crossing_marker),
+        .phase           (tick_phase)
+    );
 
     always @(posedge clk_core)
         if (core_run) begin
             write_pending <= record_live && !reset_core && tick_phase != 2'd3;
             write_address <= {record_slot, tick_phase};
-            case (tick_phase)
-                2'd0:    write_row <= record_rows[575:384];
-                2'd1:    write_row <= record_rows[383:192];
-                default: write_row <= record_rows[191:0];
-            endcase
         end
+
+    // Each third of the row selects with its own tick counter
+    wire [191:0] write_row;
+
+    genvar part;
+    generate
+        for (part = 0; part < 3; part = part + 1) begin : row_part
+            wire [1:0] part_phase;
+            reg [63:0] row_bits = 64'd0;
+
+            tick_counter part_tick (
+                .clk             (clk_core),
+                .crossing_marker (crossing_marker),
+                .phase           (part_phase)
+            );
+
+            always @(posedge clk_core)
+                if (core_run)
+                    case (part_phase)
+                        2'd0:    row_bits <= record_rows[384 + 64*part +: 64];
+                        2'd1:    row_bits <= record_rows[192 + 64*part +: 64];
+                        default: row_bits <= record_rows[64*part +: 64];
+                    endcase
+
+            assign write_row[64*part +: 64] = row_bits;
+        end
+    endgenerate
 
     // MEMORY
     // Only the writes stop in a core reset. The read port and its registers keep running, so

@@ -6,7 +6,7 @@ module frame_builder #(
     input  wire         clk_core,
     input  wire         core_run,
     input  wire         reset_core,
-    input  wire [1:0]   tick_phase,
+    input  wire         crossing_marker,
 
     // CURRENT CROSSING
     input  wire [31:0]  orbit,                  // orbit of the current local crossing
@@ -45,6 +45,17 @@ module frame_builder #(
     localparam        CHAIN         = RECORD_CROSSINGS - 1;
     localparam [15:0] RECORD_OFFSET = RECORD_CROSSINGS;
 
+    // TICK PHASE
+    // The control below has one counter, and every delay line stage and the row outputs have
+    // their own, so no phase strobe loads the whole builder.
+    wire [1:0] tick_phase;
+
+    tick_counter control_tick (
+        .clk             (clk_core),
+        .crossing_marker (crossing_marker),
+        .phase           (tick_phase)
+    );
+
     // CROSSING NUMBER AND EPOCH
     // Both run outside the core reset. The epoch steps in the first tick of every core reset.
     reg [15:0] crossing = 16'd0;
@@ -72,30 +83,64 @@ module frame_builder #(
     // DELAY LINES
     // The orbit is taken in the last tick of decision crossing d, with the tag, and the source
     // flags in the last tick of d + 1. A core reset anywhere on the way clears the live bit.
-    reg [31:0]         orbit_first = 32'd0;
-    reg                live_first = 1'b0;
-    reg [CHAIN*44-1:0] chain = {(CHAIN*44){1'b0}};
-    reg [CHAIN-1:0]    chain_live = {CHAIN{1'b0}};
+    // Stage k of the line holds {orbit, source_injected, source_valid} in bits 44k to 44k + 43.
+    wire [1:0]              first_phase;
+    reg  [31:0]             orbit_first = 32'd0;
+    reg                     live_first = 1'b0;
+    wire [(CHAIN+1)*44-1:0] line;
+    wire [CHAIN:0]          line_live;
+
+    tick_counter first_tick (
+        .clk             (clk_core),
+        .crossing_marker (crossing_marker),
+        .phase           (first_phase)
+    );
 
     always @(posedge clk_core)
-        if (core_run && tick_phase == 2'd2) begin
+        if (core_run && first_phase == 2'd2)
             orbit_first <= orbit;
-            chain <= {chain[(CHAIN-1)*44-1:0], orbit_first, source_injected, source_valid};
-        end
 
     always @(posedge clk_core)
-        if (reset_core) begin
+        if (reset_core)
             live_first <= 1'b0;
-            chain_live <= {CHAIN{1'b0}};
-        end else if (core_run && tick_phase == 2'd2) begin
+        else if (core_run && first_phase == 2'd2)
             live_first <= 1'b1;
-            chain_live <= {chain_live[CHAIN-2:0], live_first};
-        end
 
-    wire [31:0] record_orbit    = chain[CHAIN*44-1 -: 32];
-    wire [5:0]  record_injected = chain[(CHAIN-1)*44+6 +: 6];
-    wire [5:0]  record_valid    = chain[(CHAIN-1)*44 +: 6];
-    wire        record_live     = chain_live[CHAIN-1];
+    assign line[43:0]   = {orbit_first, source_injected, source_valid};
+    assign line_live[0] = live_first;
+
+    genvar stage;
+    generate
+        for (stage = 0; stage < CHAIN; stage = stage + 1) begin : delay_stage
+            wire [1:0] stage_phase;
+            reg [43:0] fields = 44'd0;
+            reg        live = 1'b0;
+
+            tick_counter stage_tick (
+                .clk             (clk_core),
+                .crossing_marker (crossing_marker),
+                .phase           (stage_phase)
+            );
+
+            always @(posedge clk_core)
+                if (core_run && stage_phase == 2'd2)
+                    fields <= line[44*stage +: 44];
+
+            always @(posedge clk_core)
+                if (reset_core)
+                    live <= 1'b0;
+                else if (core_run && stage_phase == 2'd2)
+                    live <= line_live[stage];
+
+            assign line[44*(stage+1) +: 44] = fields;
+            assign line_live[stage+1]       = live;
+        end
+    endgenerate
+
+    wire [31:0] record_orbit    = line[CHAIN*44+12 +: 32];
+    wire [5:0]  record_injected = line[CHAIN*44+6 +: 6];
+    wire [5:0]  record_valid    = line[CHAIN*44 +: 6];
+    wire        record_live     = line_live[CHAIN];
 
     // RECORD ROWS
     // Row 0 keeps the tag of crossing and epoch where the frame has words 6 and 7.
@@ -125,15 +170,15 @@ module frame_builder #(
     wire [191:0] ring_data;
 
     crossing_ring ring (
-        .clk_core     (clk_core),
-        .core_run     (core_run),
-        .reset_core   (reset_core),
-        .tick_phase   (tick_phase),
-        .record_live  (record_live),
-        .record_slot  (record_crossing[7:0]),
-        .record_rows  ({row_zero, row_one, row_two}),
-        .read_address (ring_address),
-        .read_data    (ring_data)
+        .clk_core        (clk_core),
+        .core_run        (core_run),
+        .reset_core      (reset_core),
+        .crossing_marker (crossing_marker),
+        .record_live     (record_live),
+        .record_slot     (record_crossing[7:0]),
+        .record_rows     ({row_zero, row_one, row_two}),
+        .read_address    (ring_address),
+        .read_data       (ring_data)
     );
 
     // ACCEPT QUEUE
@@ -287,14 +332,21 @@ module frame_builder #(
             frames_empty <= frames_empty + 16'd1;
 
     // DERANDOMIZER ROWS
+    wire [1:0]   row_phase;
     wire [191:0] record_row = full ? row_hold : 192'd0;
-    wire         row_zero_write = tick_phase == 2'd2;
+    wire         row_zero_write = row_phase == 2'd2;
 
-    assign row_write    = core_run && (row_zero_write ? copying : finishing && tick_phase != 2'd3);
-    assign row_address  = row_zero_write ? {copy_frame, 2'd0} : {finish_frame, tick_phase + 2'd1};
+    tick_counter row_tick (
+        .clk             (clk_core),
+        .crossing_marker (crossing_marker),
+        .phase           (row_phase)
+    );
+
+    assign row_write    = core_run && (row_zero_write ? copying : finishing && row_phase != 2'd3);
+    assign row_address  = row_zero_write ? {copy_frame, 2'd0} : {finish_frame, row_phase + 2'd1};
     assign row_data     = row_zero_write ? {4'hA, !full, 11'd0, record_row[175:96], copy_sequence,
                                             record_row[63:0]}
                                          : record_row;
-    assign frame_commit = core_run && finishing && tick_phase == 2'd2;
+    assign frame_commit = core_run && finishing && row_phase == 2'd2;
 
 endmodule

@@ -8,7 +8,7 @@ module receive_path (
     // CORE
     input  wire                clk_core,
     input  wire                reset_core,
-    input  wire [1:0]          tick_phase,
+    input  wire                crossing_marker,
     input  wire [11:0]         bunch_count,
     input  wire                bunch_count_adopted,
     input  wire                orbit_start,
@@ -67,7 +67,14 @@ module receive_path (
     assign active_inject = inject;
 
     // LOCAL CROSSING NUMBER
-    reg [7:0] crossing_index = 8'd0;
+    wire [1:0] tick_phase;
+    reg  [7:0] crossing_index = 8'd0;
+
+    tick_counter index_tick (
+        .clk             (clk_core),
+        .crossing_marker (crossing_marker),
+        .phase           (tick_phase)
+    );
 
     always @(posedge clk_core)
         if (reset_core)
@@ -102,21 +109,25 @@ module receive_path (
             wire                    capture_ready;
 
             // LOCAL COPIES
-            // Local copies of the core reset and the tick phase keep those nets off
-            // the link logic paths. The phase copy registers the next phase, so it
-            // follows tick_phase exactly except in the tick after a phase jump,
-            // and a jump always resets the core. The index copy lags by one tick,
-            // which the alignment memory never sees, because it uses the index only
-            // in tick phase 2 and the index moves only at the end of that phase.
+            // Local copies of the core reset and the crossing index keep those nets off the
+            // link logic paths, and the source counts its own tick phase. The index copy lags
+            // by one tick, which the alignment memory never sees, because it uses the index
+            // only in tick phase 2 and the index moves only at the end of that phase.
             reg       reset_link = 1'b1;
-            reg [1:0] phase_link = 2'd0;
             reg [7:0] index_link = 8'd0;     // crossing_index, one tick late
 
             (* keep *) always @(posedge clk_core) begin
                 reset_link <= reset_core;
-                phase_link <= (tick_phase == 2'd2) ? 2'd0 : tick_phase + 2'd1;
                 index_link <= crossing_index;
             end
+
+            wire [1:0] phase_link;
+
+            tick_counter link_tick (
+                .clk             (clk_core),
+                .crossing_marker (crossing_marker),
+                .phase           (phase_link)
+            );
 
             // SETTINGS OF THIS SOURCE
             // The boundary and the inject flag fan out to every payload bit of the capture, so

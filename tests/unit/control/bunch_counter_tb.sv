@@ -7,6 +7,7 @@ module bunch_counter_tb;
     reg        clk_core = 1'b0;
     reg        reset_core = 1'b1;
     reg [1:0]  tick_phase = 2'd0;
+    wire       crossing_marker = tick_phase == 2'd1;
     reg        bcr_in = 1'b0;
     reg        accept_in = 1'b0;
     reg [11:0] shadow_bcr_preset = 12'd0;
@@ -32,7 +33,7 @@ module bunch_counter_tb;
     bunch_counter dut (
         .clk_core            (clk_core),
         .reset_core          (reset_core),
-        .tick_phase          (tick_phase),
+        .crossing_marker     (crossing_marker),
         .bcr_in              (bcr_in),
         .accept_in           (accept_in),
         .shadow_bcr_preset   (shadow_bcr_preset),

@@ -32,6 +32,7 @@ module control_block_tb;
 
     // CROSSING GRID
     reg [1:0]  tick_phase = 2'd0;
+    wire       crossing_marker = tick_phase == 2'd1;
     reg [11:0] master_bunch = 12'd0;
     reg        bcr_every_orbit = 1'b0;
     reg        bcr_single = 1'b0;
@@ -142,7 +143,7 @@ module control_block_tb;
         .pll_locked                  (pll_locked),
         .clk_core                    (clk_core),
         .reset_core                  (reset_core),
-        .tick_phase                  (tick_phase),
+        .crossing_marker             (crossing_marker),
         .bcr_in                      (bcr_in),
         .accept_in                   (accept_in),
         .decision_valid              (decision_valid),

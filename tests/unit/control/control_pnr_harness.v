@@ -26,6 +26,7 @@ module control_pnr_harness (
     // Core-side inputs come from a long shift register
     reg  [STATUS_BITS-1:0] status_chain = {STATUS_BITS{1'b0}};
     reg  [1:0]             tick_phase = 2'd0;
+    wire                   crossing_marker = tick_phase == 2'd1;
 
     always @(posedge clk_core) begin
         status_chain <= {status_chain[STATUS_BITS-2:0], status_serial};
@@ -90,7 +91,7 @@ module control_pnr_harness (
         .pll_locked                  (pll_locked),
         .clk_core                    (clk_core),
         .reset_core                  (reset_core),
-        .tick_phase                  (tick_phase),
+        .crossing_marker             (crossing_marker),
         .bcr_in                      (bcr_in),
         .accept_in                   (accept_in),
         .decision_valid              (status_chain[0]),

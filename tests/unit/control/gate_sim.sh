@@ -10,7 +10,7 @@ cells=$(dirname "$(command -v yosys)")/../share/yosys/ecp5
 mkdir -p "$out"
 
 # NETLIST
-yosys -q -l "$out/synth.log" -p "read_verilog rtl/control/*.v; \
+yosys -q -l "$out/synth.log" -p "read_verilog rtl/control/*.v rtl/clocking/tick_counter.v; \
     synth_ecp5 -noflatten -top control_block; write_verilog -noattr $out/netlist.v"
 
 # The library DP16KD has no behaviour, so the readback memory uses a port A model

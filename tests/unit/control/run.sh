@@ -6,7 +6,7 @@ export TMPDIR=/tmp
 
 out=build/control/sim
 tests=tests/unit/control
-rtl="rtl/control/*.v"
+rtl="rtl/control/*.v rtl/clocking/tick_counter.v"
 mkdir -p "$out"
 rm -f "$out"/*.log
 
@@ -17,7 +17,7 @@ verilator --lint-only -Wall -Wno-PROCASSINIT --top-module control_block \
 
 # ICARUS
 iverilog -g2012 -o "$out/bunch_counter_tb.vvp" -s bunch_counter_tb \
-    "$tests/bunch_counter_tb.sv" rtl/control/bunch_counter.v
+    "$tests/bunch_counter_tb.sv" rtl/control/bunch_counter.v rtl/clocking/tick_counter.v
 vvp -n "$out/bunch_counter_tb.vvp" | tee "$out/icarus_bunch_counter.log"
 
 iverilog -g2012 -o "$out/control_block_tb.vvp" -s control_block_tb \

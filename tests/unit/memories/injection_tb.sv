@@ -25,6 +25,7 @@ module injection_tb;
     reg        clk_core = 1'b0;
     reg        reset_core = 1'b1;
     reg [1:0]  tick_phase = 2'd2;
+    wire       crossing_marker = tick_phase == 2'd1;
     integer    crossing = -1;
     reg [11:0] bunch_count = 12'd0;
     reg        orbit_start = 1'b0;
@@ -84,7 +85,7 @@ module injection_tb;
         .lane_fall             (22'd0),
         .clk_core              (clk_core),
         .reset_core            (reset_core),
-        .tick_phase            (tick_phase),
+        .crossing_marker       (crossing_marker),
         .bunch_count           (bunch_count),
         .bunch_count_adopted   (1'b0),
         .orbit_start           (orbit_start),
@@ -119,7 +120,7 @@ module injection_tb;
     memory_window memories (
         .clk_core          (clk_core),
         .reset_core        (reset_core),
-        .tick_phase        (tick_phase),
+        .crossing_marker   (crossing_marker),
         .bunch_count       (bunch_count),
         .window_strobe     (window_strobe),
         .window_write      (window_write),

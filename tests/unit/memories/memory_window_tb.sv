@@ -23,6 +23,7 @@ module memory_window_tb;
     reg        clk_core = 1'b0;
     reg        reset_core = 1'b1;
     reg [1:0]  tick_phase = 2'd0;
+    wire       crossing_marker = tick_phase == 2'd1;
     reg [11:0] bunch_count = 12'd0;
     integer    crossing = 0;              // crossing number of the testbench
     reg        preset = 1'b0;
@@ -92,7 +93,7 @@ module memory_window_tb;
     memory_window dut (
         .clk_core          (clk_core),
         .reset_core        (reset_core),
-        .tick_phase        (tick_phase),
+        .crossing_marker   (crossing_marker),
         .bunch_count       (bunch_count),
         .window_strobe     (window_strobe),
         .window_write      (window_write),

@@ -7,7 +7,7 @@ export TMPDIR=/tmp
 
 out=build/memories/sim
 tests=tests/unit/memories
-memory_rtl="rtl/memory/memory_window.v rtl/memory/source_memories.v"
+memory_rtl="rtl/memory/memory_window.v rtl/memory/source_memories.v rtl/clocking/tick_counter.v"
 receive_rtl="rtl/receive/*.v rtl/control/synchronizer.v"
 models="sim/primitives/IDDRX1F.v sim/primitives/PDPW16KD.v sim/primitives/DP16KD.v"
 seeds=${1:-2}

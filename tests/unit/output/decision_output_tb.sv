@@ -19,6 +19,7 @@ module decision_output_tb;
     wire pll_locked;
     wire reset_core;
     wire [1:0] tick_phase;
+    wire crossing_marker;
     wire phase_error;
 
     initial begin
@@ -39,6 +40,7 @@ module decision_output_tb;
         .pll_locked         (pll_locked),
         .reset_core         (reset_core),
         .tick_phase         (tick_phase),
+        .crossing_marker    (crossing_marker),
         .phase_error        (phase_error)
     );
 
@@ -74,7 +76,7 @@ module decision_output_tb;
     decision_output dut (
         .clk_core       (clk_core),
         .reset_core     (reset_core),
-        .tick_phase     (tick_phase),
+        .crossing_marker (crossing_marker),
         .word           (word),
         .eclk           (clk_edge),
         .pll_locked     (pll_locked && !lock_lost),

@@ -7,7 +7,7 @@ export TMPDIR=/tmp
 
 out=build/receive/output_sim
 tests=tests/unit/output
-rtl="rtl/output/*.v rtl/receive/frame_crc.v"
+rtl="rtl/output/*.v rtl/receive/frame_crc.v rtl/clocking/tick_counter.v"
 models="sim/primitives/EHXPLLL.v sim/primitives/CLKDIVF.v sim/primitives/ECLKSYNCB.v sim/primitives/ODDRX2F.v"
 mkdir -p "$out"
 rm -f "$out"/*.log

@@ -18,6 +18,7 @@ module rate_counters_tb;
     reg                   clk = 1'b0;
     reg                   reset = 1'b1;
     reg  [1:0]            tick_phase = 2'd0;
+    wire                  crossing_marker = tick_phase == 2'd1;
     reg                   crossing_adopted = 1'b0;
     reg                   crossing_adoption = 1'b0;
     reg                   crossing_boundary = 1'b0;
@@ -40,7 +41,7 @@ module rate_counters_tb;
     ) dut (
         .clk               (clk),
         .reset             (reset),
-        .tick_phase        (tick_phase),
+        .crossing_marker   (crossing_marker),
         .crossing_adopted  (crossing_adopted),
         .crossing_adoption (crossing_adoption),
         .crossing_boundary (crossing_boundary),

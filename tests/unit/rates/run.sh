@@ -9,16 +9,17 @@ export TMPDIR=/tmp
 out=build/rates
 tests=tests/unit/rates
 rtl=rtl/rates/rate_counters.v
+counter=rtl/clocking/tick_counter.v
 mkdir -p "$out"
 rm -f "$out"/*.log
 
 # LINT
-verilator --lint-only -Wall -Wno-PROCASSINIT --top-module rate_counters $rtl
+verilator --lint-only -Wall -Wno-PROCASSINIT --top-module rate_counters $rtl $counter
 
 # SIMULATION
 simulate() {
     verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 \
-        --top-module rate_counters_tb -Mdir "$2" "$tests/rate_counters_tb.sv" "$1" > "$2.build" 2>&1
+        --top-module rate_counters_tb -Mdir "$2" "$tests/rate_counters_tb.sv" "$1" $counter > "$2.build" 2>&1
     "$2/Vrate_counters_tb" > "$3" 2>&1 || true
 }
 

@@ -134,6 +134,7 @@ module readout_core_tb;
     reg        core_run = 1'b0;
     reg        reset_core = 1'b1;
     reg [1:0]  tick_phase = 2'd0;
+    wire       crossing_marker = tick_phase == 2'd1;
     reg [31:0] n = 32'd0;
     integer    tick = 0;
 
@@ -208,7 +209,7 @@ module readout_core_tb;
         .clk_core                (clk_core),
         .core_run                (core_run),
         .reset_core              (reset_core),
-        .tick_phase              (tick_phase),
+        .crossing_marker         (crossing_marker),
         .orbit                   (orbit),
         .source_valid            (source_valid),
         .source_injected         (source_injected),

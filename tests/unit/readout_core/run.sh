@@ -7,12 +7,13 @@ export TMPDIR=/tmp
 
 out=build/readout_core
 tests=tests/unit/readout_core
-rtl="rtl/readout/crossing_ring.v rtl/readout/frame_builder.v rtl/readout/derandomizer.v"
+rtl="rtl/readout/crossing_ring.v rtl/readout/frame_builder.v rtl/readout/derandomizer.v rtl/clocking/tick_counter.v"
 mkdir -p "$out"
 rm -rf "$out"/*.log "$out"/planted
 
 # LINT
-verilator --lint-only -Wall -Wno-PROCASSINIT --top-module frame_builder rtl/readout/crossing_ring.v rtl/readout/frame_builder.v
+verilator --lint-only -Wall -Wno-PROCASSINIT --top-module frame_builder rtl/readout/crossing_ring.v rtl/readout/frame_builder.v \
+    rtl/clocking/tick_counter.v
 verilator --lint-only -Wall -Wno-PROCASSINIT --top-module derandomizer rtl/readout/derandomizer.v
 
 # ICARUS
@@ -50,7 +51,7 @@ plant() {
         exit 1
     fi
     iverilog -g2012 -o "$dir/tb.vvp" -s readout_core_tb "$tests/readout_core_tb.sv" \
-        "$dir/crossing_ring.v" "$dir/frame_builder.v" "$dir/derandomizer.v"
+        "$dir/crossing_ring.v" "$dir/frame_builder.v" "$dir/derandomizer.v" rtl/clocking/tick_counter.v
     vvp -n "$dir/tb.vvp" +seed=1 +mem_period=10309 > "$dir/run.txt" 2>&1 || true
     caught=$(sed -n 's/^readout_core: [0-9-]* passed, \([0-9]*\) failed.*/\1/p' "$dir/run.txt")
     if [ -z "$caught" ] || [ "$caught" -eq 0 ]; then

@@ -23,6 +23,7 @@ module receive_path_tb;
     reg        clk_core = 1'b0;
     reg        reset_core = 1'b1;
     reg [1:0]  tick_phase = 2'd2;
+    wire       crossing_marker = tick_phase == 2'd1;
     integer    crossing = -1;
     reg [11:0] bunch_count = 12'd0;
     reg        bunch_count_adopted = 1'b0;
@@ -242,7 +243,7 @@ module receive_path_tb;
         .lane_fall             (lane_fall),
         .clk_core              (clk_core),
         .reset_core            (reset_core),
-        .tick_phase            (tick_phase),
+        .crossing_marker       (crossing_marker),
         .bunch_count           (bunch_count),
         .bunch_count_adopted   (bunch_count_adopted),
         .orbit_start           (orbit_start),

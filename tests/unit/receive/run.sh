@@ -7,7 +7,7 @@ export TMPDIR=/tmp
 
 out=build/receive/sim
 tests=tests/unit/receive
-rtl="rtl/receive/*.v rtl/control/synchronizer.v"
+rtl="rtl/receive/*.v rtl/control/synchronizer.v rtl/clocking/tick_counter.v"
 primitives="sim/primitives/IDDRX1F.v sim/primitives/PDPW16KD.v sim/primitives/DP16KD.v"
 mkdir -p "$out"
 rm -f "$out"/*.log
