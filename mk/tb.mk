@@ -25,6 +25,8 @@ TB_SELFTEST_BIN := $(TB_DIR)/selftest/Vtb_l0du
 TB_SELFTEST_CASES := smoke core_reset commit_midrun errors
 
 TB_VERILATOR_FLAGS ?= --binary --timing --timescale 1ps/1ps -Wno-fatal -j 0
+# Every tick counter of the RTL compares itself with the crossing block through this scope
+TB_CHECK_SCOPE := TICK_CHECK_SCOPE=tb_l0du
 tb_parameters = -GGRADE=$(GRADE) -GSDRAM_INIT_CYCLES=$(SDRAM_INIT_CYCLES) -GPLL_RESET_CYCLES=$(PLL_RESET_CYCLES) \
                 $(TB_DEFINES)
 TB_ICARUS_FLAGS ?= -g2012
@@ -76,8 +78,8 @@ tb-refresh: ;
 $(TB_VERILATOR_BIN): $(TB_SOURCES) $(TB_HEADERS) $(TB_LINT) $(TB_DIR)/design.list $(TB_DIR)/parameters.list \
                      $(tb_design)
 	@mkdir -p $(@D)
-	verilator $(TB_VERILATOR_FLAGS) $(tb_parameters) --top-module tb_l0du -Itb -Mdir $(@D) -o $(notdir $@) \
-	  $(TB_LINT) $(TB_SOURCES) $$(cat $(TB_DIR)/design.list)
+	verilator $(TB_VERILATOR_FLAGS) $(tb_parameters) +define+$(TB_CHECK_SCOPE) --top-module tb_l0du -Itb -Mdir $(@D) \
+	  -o $(notdir $@) $(TB_LINT) $(TB_SOURCES) $$(cat $(TB_DIR)/design.list)
 
 tb-build: $(TB_VERILATOR_BIN)
 
@@ -128,7 +130,7 @@ tb-all-g7:
 $(TB_ICARUS_VVP): $(TB_SOURCES) $(TB_HEADERS) $(TB_DIR)/design.list $(TB_DIR)/parameters.list $(tb_design)
 	@mkdir -p $(@D)
 	@{ echo '+timescale+1ps/1ps'; echo '+incdir+tb'; printf '%s\n' $(TB_SOURCES); cat $(TB_DIR)/design.list; } > $(@D)/files.cmd
-	iverilog $(TB_ICARUS_FLAGS) -P tb_l0du.GRADE=$(GRADE) -P tb_l0du.SDRAM_INIT_CYCLES=$(SDRAM_INIT_CYCLES) -P tb_l0du.PLL_RESET_CYCLES=$(PLL_RESET_CYCLES) -s tb_l0du -o $@ -c $(@D)/files.cmd
+	iverilog $(TB_ICARUS_FLAGS) -D$(TB_CHECK_SCOPE) -P tb_l0du.GRADE=$(GRADE) -P tb_l0du.SDRAM_INIT_CYCLES=$(SDRAM_INIT_CYCLES) -P tb_l0du.PLL_RESET_CYCLES=$(PLL_RESET_CYCLES) -s tb_l0du -o $@ -c $(@D)/files.cmd
 
 tb-icarus: $(TB_ICARUS_VVP) $(CASE_DIR)/$(CASE).generated
 	@mkdir -p $(TB_DIR)/logs

@@ -479,6 +479,53 @@ module tb_l0du #(
 `endif
 `endif
 
+  // TICK PHASE COPIES
+  // The RTL builds set TICK_CHECK_SCOPE to this module, so every tick counter of the design
+  // compares itself with the crossing block's tick_phase in each tick out of core reset and
+  // stops the run at the first difference. The netlist has no counters left to check.
+  // The tick that flags a crossing marker off phase 0 is left out. The core reset rises at its
+  // end, and a counter takes the new phase only a tick or more after the crossing block.
+  integer tick_copies = 0;
+  longint tick_ticks_compared = 0;
+  longint tick_ticks_skipped = 0;
+  wire [1:0] tick_reference;
+  wire       tick_compare;
+
+`ifdef TB_NETLIST
+  localparam bit TICK_CHECKS = 0;
+  assign tick_reference = 2'd0;
+  assign tick_compare = 1'b0;
+`elsif TB_NO_PLL_FORCE
+  localparam bit TICK_CHECKS = 0;
+  assign tick_reference = 2'd0;
+  assign tick_compare = 1'b0;
+`else
+  localparam bit TICK_CHECKS = 1;
+  assign tick_reference = dut.tick_phase;
+  assign tick_compare = dut.reset_core === 1'b0 && dut.crossing.phase_error !== 1'b1;
+
+  always @(posedge dut.clk_core)
+    if (tick_compare)
+      tick_ticks_compared = tick_ticks_compared + 1;
+    else if (dut.reset_core === 1'b0)
+      tick_ticks_skipped = tick_ticks_skipped + 1;
+`endif
+
+  task automatic report_tick_copies();
+    if (!TICK_CHECKS) begin
+      $display("tick phase copies         not checked on this build");
+      return;
+    end
+    $display("tick phase copies         %0d, each compared in %0d ticks out of core reset, %0d phase error ticks left out",
+             tick_copies, tick_ticks_compared, tick_ticks_skipped);
+    if (tick_copies == 0)
+      fail("no tick phase copy checked, TICK_CHECK_SCOPE not set");
+    else if (tick_ticks_compared == 0)
+      fail("tick phase copies never compared");
+    else
+      passed = passed + 1;
+  endtask
+
   task automatic report_runts();
     if (host.runts_requested == 0)
       return;
@@ -910,6 +957,7 @@ module tb_l0du #(
     report_crossings();
     report_runts();
     report_pin_stops();
+    report_tick_copies();
     phy.finish_frames();
     phy.report();
 
