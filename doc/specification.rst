@@ -688,6 +688,8 @@ A divider can start in more than one phase after a lock. Every phase that a port
      - 1.8 ns after the transmit data
      - Phase setting of the second PLL.
 
+The crossing block keeps the reference tick phase (``tick_phase``) for the core reset, the core's tag logic and the decision path. The other units of the core do not read it. Each of them counts the tick phase in small counters of its own (``tick_counter``), placed beside the logic they drive, and all of them are restarted by one marker (``crossing_marker``), a register of the crossing block that is high in tick phase 1. The marker passes one register beside each counter, and the counter restarts at the phase that makes up for it, so the counters equal ``tick_phase`` in each tick while the core is out of reset. The one exception is the tick that flags a crossing edge seen off tick phase 0. The counters take the new phase two ticks after ``tick_phase`` does, and the core reset rises at the end of that tick. The top-level testbench compares every counter with ``tick_phase`` in all other ticks out of core reset and stops at the first difference.
+
 Crossing-clock loss and relock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
