@@ -8,8 +8,7 @@ module l0du_core #(
     input  wire        clk_edge,
     input  wire        reset_core,
     input  wire        pll_locked,
-    input  wire [1:0]  tick_phase,
-    input  wire [1:0]  readout_phase,   // equals tick_phase, a register of its own
+    input  wire        crossing_marker, // high in tick phase 1, for the unit tick counters
     output wire        core_reset_request,
 
     // SOURCE LANES
@@ -146,7 +145,7 @@ module l0du_core #(
         .pll_locked                  (pll_locked),
         .clk_core                    (clk_core),
         .reset_core                  (reset_core),
-        .tick_phase                  (tick_phase),
+        .crossing_marker             (crossing_marker),
         .bcr_in                      (bcr_in),
         .accept_in                   (accept_in),
         .decision_valid              (decision_valid_status),
@@ -251,7 +250,7 @@ module l0du_core #(
         .lane_fall             (lane_fall),
         .clk_core              (clk_core),
         .reset_core            (reset_core),
-        .tick_phase            (tick_phase),
+        .crossing_marker       (crossing_marker),
         .bunch_count           (bunch_count),
         .bunch_count_adopted   (bunch_count_adopted),
         .orbit_start           (orbit_start),
@@ -286,7 +285,7 @@ module l0du_core #(
     memory_window memories (
         .clk_core          (clk_core),
         .reset_core        (reset_core),
-        .tick_phase        (tick_phase),
+        .crossing_marker   (crossing_marker),
         .bunch_count       (bunch_count),
         .window_strobe     (window_strobe && memory_hit),
         .window_write      (window_write),
@@ -317,6 +316,15 @@ module l0du_core #(
     assign window_ack = memory_ack || rate_ack || other_answer[1];
     assign window_error = memory_error || rate_error;
     assign window_read_data = {16'd0, memory_read_data} | rate_read_data;
+
+    // TAG TICK PHASE
+    wire [1:0] tick_phase;
+
+    tick_counter tag_tick (
+        .clk             (clk_core),
+        .crossing_marker (crossing_marker),
+        .phase           (tick_phase)
+    );
 
     // DECISION CROSSING LABEL
     // The decision path reads decision crossing d during local crossing d + 1, so its commit
@@ -396,7 +404,7 @@ module l0du_core #(
     ) decision (
         .clk                 (clk_core),
         .reset               (reset_core),
-        .tick_phase          (tick_phase),
+        .crossing_marker     (crossing_marker),
         .calo_payload        (calo_payload),
         .muon_payload        (muon_payload),
         .pileup_payload      (pileup_payload),
@@ -445,10 +453,17 @@ module l0du_core #(
             localparam SIZE = (RECORD_BITS - LOW < 32) ? RECORD_BITS - LOW : 32;
             reg            take, pass;
             reg [SIZE-1:0] taken, held;
+            wire [1:0]     record_phase;
+
+            tick_counter record_tick (
+                .clk             (clk_core),
+                .crossing_marker (crossing_marker),
+                .phase           (record_phase)
+            );
 
             (* keep *) always @(posedge clk_core) begin
-                take <= tick_phase == 2'd0;
-                pass <= tick_phase == 2'd1;
+                take <= record_phase == 2'd0;
+                pass <= record_phase == 2'd1;
             end
 
             always @(posedge clk_core) begin
@@ -486,7 +501,7 @@ module l0du_core #(
         .clk_core                (clk_core),
         .core_run                (core_run),
         .reset_core              (reset_core),
-        .tick_phase              (readout_phase),
+        .crossing_marker         (crossing_marker),
         .orbit                   (orbit),
         .source_valid            (source_valid),
         .source_injected         (source_injected),
@@ -535,7 +550,7 @@ module l0du_core #(
     ) rates (
         .clk                (clk_core),
         .reset              (reset_core),
-        .tick_phase         (tick_phase),
+        .crossing_marker    (crossing_marker),
         .crossing_adopted   (record_tag[15]),
         .crossing_adoption  (record_tag[14]),
         .crossing_boundary  (record_tag[13]),
@@ -556,7 +571,7 @@ module l0du_core #(
     decision_output output_lanes (
         .clk_core       (clk_core),
         .reset_core     (reset_core),
-        .tick_phase     (tick_phase),
+        .crossing_marker (crossing_marker),
         .word           (word),
         .eclk           (clk_edge),
         .pll_locked     (pll_locked),

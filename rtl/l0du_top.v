@@ -111,7 +111,7 @@ module l0du_top #(
     wire       pll_locked;
     wire       reset_core;
     wire [1:0] tick_phase;
-    wire [1:0] readout_phase;
+    wire       crossing_marker;
     wire       core_reset_request;
 
     wire crossing_pll_reset;
@@ -126,7 +126,7 @@ module l0du_top #(
         .pll_locked         (pll_locked),
         .reset_core         (reset_core),
         .tick_phase         (tick_phase),
-        .readout_phase      (readout_phase),
+        .crossing_marker    (crossing_marker),
         .phase_error        ()
     );
 
@@ -148,8 +148,7 @@ module l0du_top #(
         .clk_edge           (clk_edge),
         .reset_core         (reset_core),
         .pll_locked         (pll_locked),
-        .tick_phase         (tick_phase),
-        .readout_phase      (readout_phase),
+        .crossing_marker    (crossing_marker),
         .core_reset_request (core_reset_request),
         .src_clk            (src_clk),
         .lane_rise          (lane_rise),

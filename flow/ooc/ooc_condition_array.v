@@ -10,9 +10,12 @@ module ooc_condition_array (
 
     // PHASE
     reg [1:0] tick_phase = 2'd0;
+    reg       crossing_marker = 1'b0;
 
-    always @(posedge clk)
-        tick_phase <= (tick_phase == SLICES - 1) ? 2'd0 : tick_phase + 2'd1;
+    always @(posedge clk) begin
+        tick_phase      <= (tick_phase == SLICES - 1) ? 2'd0 : tick_phase + 2'd1;
+        crossing_marker <= tick_phase == 2'd0;
+    end
 
     // INPUTS
     wire [INPUTS-1:0] in;
@@ -30,7 +33,7 @@ module ooc_condition_array (
     ) unit (
         .clk             (clk),
         .reset           (in[INPUTS-1]),
-        .tick_phase      (tick_phase),
+        .crossing_marker (crossing_marker),
         .field_value     (in[0 +: 640]),
         .field_valid     (in[640 +: 40]),
         .select          (in[680 +: CONDITIONS*6]),

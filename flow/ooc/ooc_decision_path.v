@@ -14,9 +14,12 @@ module ooc_decision_path (
 
     // PHASE
     reg [1:0] tick_phase = 2'd0;
+    reg       crossing_marker = 1'b0;
 
-    always @(posedge clk)
-        tick_phase <= tick_phase == SLICES - 1 ? 2'd0 : tick_phase + 2'd1;
+    always @(posedge clk) begin
+        tick_phase      <= tick_phase == SLICES - 1 ? 2'd0 : tick_phase + 2'd1;
+        crossing_marker <= tick_phase == 2'd0;
+    end
 
     // INPUTS
     wire [INPUTS-1:0] in;
@@ -42,7 +45,7 @@ module ooc_decision_path (
     ) unit (
         .clk                 (clk),
         .reset               (in[INPUTS-1]),
-        .tick_phase          (tick_phase),
+        .crossing_marker     (crossing_marker),
         .calo_payload        (in[0 +: 84]),
         .muon_payload        (in[84 +: 96]),
         .pileup_payload      (in[180 +: 12]),

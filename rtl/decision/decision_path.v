@@ -8,7 +8,7 @@ module decision_path #(
 ) (
     input  wire                           clk,
     input  wire                           reset,
-    input  wire [1:0]                     tick_phase,
+    input  wire                           crossing_marker, // high in tick phase 1
 
     // SOURCE PAYLOADS
     input  wire [83:0]                    calo_payload,
@@ -63,7 +63,14 @@ module decision_path #(
 
     // TICK PHASE
     reg [SLICES-1:0] tick_ring;          // one-hot phase of the current tick
+    wire [1:0]       tick_phase;
     integer n, s;
+
+    tick_counter path_tick (
+        .clk             (clk),
+        .crossing_marker (crossing_marker),
+        .phase           (tick_phase)
+    );
 
     // keep stops synthesis from merging this ring with the crossbar's copies.
     (* keep *) always @(posedge clk)
@@ -145,9 +152,9 @@ module decision_path #(
             staged_clear <= prescaler_reset;
 
     // PREPARATION
-    // Four copies of the base fields each feed four compound generators, and copy 0
+    // Eight copies of the base fields each feed two compound generators, and copy 0
     // also feeds the crossbar and the frame record.
-    localparam BASE_COPIES = 4;
+    localparam BASE_COPIES = 8;
 
     wire [BASE_COPIES*384-1:0] base_copies;
     wire [BASE_COPIES*24-1:0]  valid_copies;
@@ -208,7 +215,7 @@ module decision_path #(
     ) conditions (
         .clk             (clk),
         .reset           (reset),
-        .tick_phase      (tick_phase),
+        .crossing_marker (crossing_marker),
         .field_value     ({compound_value, base_aligned[383:0]}),
         .field_valid     ({compound_valid, base_aligned[407:384]}),
         .select          (condition_select),
