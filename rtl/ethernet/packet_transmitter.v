@@ -40,7 +40,8 @@ module packet_transmitter (
     // so a packet cut by a reset is sent again with the same frames.
     reg  [4:0]  packet_frames = 5'd0;
     reg  [31:0] packet_sequence = 32'd0;
-    reg         packet_open = 1'b0;
+    reg         packet_kept = 1'b0;      // open since the cycle after its start
+    reg         start_taken = 1'b0;      // start in the last cycle
     reg  [21:0] pause_timer = 22'd0;
     reg         pause_seen = 1'b0;
     reg  [6:0]  available = 7'd0;        // frames stamped with their arrival
@@ -72,6 +73,10 @@ module packet_transmitter (
     reg  [3:0]  idle_count = 4'd0;
 
     // START RULE
+    // The open flag is kept in two registers, so that neither the start terms nor the flag itself
+    // are on the path into packet_kept. A start and the release never fall in the same cycle,
+    // because the last bytes of the frame check sequence clear the idle count.
+    wire        packet_open = packet_kept || start_taken;
     wire [6:0]  waiting = available - release_pointer;
     wire [4:0]  take = waiting >= 7'd16 ? 5'd16 : waiting[4:0];
     wire [4:0]  frame_count = packet_open ? packet_frames : take;
@@ -128,16 +133,21 @@ module packet_transmitter (
     // left, so a reset in that cycle sends the whole packet again.
     always @(posedge clk_tx)
         if (tx_run) begin
-            if (start && !packet_open) begin
+            if (start && !packet_open)
                 packet_frames <= take;
-                packet_open   <= 1'b1;
-            end
             if (out_last) begin
                 release_pointer <= release_pointer + {2'b00, packet_frames};
                 packet_sequence <= packet_sequence + 32'd1;
-                packet_open     <= 1'b0;
             end
         end
+
+    always @(posedge clk_tx) begin
+        start_taken <= tx_run && start;
+        if (tx_run && out_last)
+            packet_kept <= 1'b0;
+        else if (start_taken)
+            packet_kept <= 1'b1;
+    end
 
     always @(posedge clk_tx)
         if (tx_run)
