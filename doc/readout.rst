@@ -140,7 +140,7 @@ Row r of a derandomizer frame holds beats 6r to 6r + 5. The mover presents the r
 
 The derandomizer keeps two read pointers. The fetch pointer moves on in cycle 18 of a write, when the last row has been read out, and the mover can start the next write at once. The read pointer, which frees the slot and crosses into the core, moves on in cycle 24. The last beat reaches the pins in cycle 21, and when the memory PLL loses lock the pins stop at once while the run enable falls two edges later, so a release any earlier could free a frame whose last beats never reached the SDRAM. The memory reset drops a release still on its way, and while the run enable is low the fetch pointer falls back to the read pointer, so such a frame is written again after the SDRAM is initialized.
 
-The mover chooses no access in the three cycles after a fetch or a packet FIFO commit. The derandomizer level and the packet FIFO space must show it within that time, or a frame could be written twice or the packet FIFO overfilled. With the fetch in cycle 18 the next choice falls in cycle 22, so the wait costs nothing in a run of writes.
+The mover chooses no access in the three cycles after a fetch or a packet FIFO commit. The derandomizer level and the packet FIFO space must show it within that time, or a frame could be written twice or the packet FIFO overfilled. With the fetch in cycle 18 the next choice falls in cycle 22, so the wait costs nothing in a run of writes. The derandomizer level register sits beside the derandomizer block RAMs, and the memory domain takes it through a copy of its own beside the mover and the throttle. A fetch therefore shows in the copy two cycles after it, one cycle inside the wait.
 
 We measured 5.17 million frames per second in writes alone and 5.17 million in reads alone in the unit testbench, with the refresh included.
 
@@ -176,7 +176,13 @@ Throttle
 
 ``throttle_out`` is a register in the memory domain, set to 1 by the memory reset. It is high while any cause of the specification's table holds: the memory domain is in reset or the SDRAM is not initialized; the core is in reset (the core reset through a two-flop synchronizer, which also holds while the crossing PLL is unlocked); the derandomizer level seen in the memory domain has reached ``THROTTLE_HIGH`` and not yet fallen to ``THROTTLE_LOW``; or the SDRAM level has reached 1,047,552 frames and not yet fallen to 983,040.
 
-The two hysteresis flags and the throttle register each take one cycle, so a cause seen in the memory domain reaches the pin within two cycles. The core reset crosses through two more flops, and the derandomizer level through the Gray pointer synchronizer of the derandomizer.
+The two hysteresis flags and the throttle register each take one cycle, so a cause seen in the memory domain reaches the pin within two cycles. The core reset crosses through two more flops. The derandomizer level adds more stages, counted from the core clock edge that commits a frame:
+
+- up to two memory cycles until the first synchronizer flop holds the new write pointer, one to the next edge and one more when that edge samples the old value,
+- the second synchronizer flop, the level register of the derandomizer and its copy in the memory domain, one cycle each,
+- the hysteresis flag and the throttle register.
+
+A commit that takes the level to ``THROTTLE_HIGH`` therefore raises the pin within seven memory cycles, 58.3 ns or 2.33 crossings at 120 MHz. At one accept per crossing, three more accepts can arrive in that time, which the derandomizer budget of the specification counts.
 
 The active ``THROTTLE_*`` and ``ETH_*`` settings are copied by the core at every apply (a commit or the reload after a core reset) and cross as quasi-static values. Each receiving domain samples the value on every cycle and takes a copy when two consecutive samples agree. A change lands within one core tick and its bits arrive within one destination period of each other, so two equal samples are never torn, and no toggle is needed that a reset or a stopped clock could miss. The memory, transmit and receive domains keep their last copy through a core reset and through their own resets, which only configuration clears.
 

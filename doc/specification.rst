@@ -423,9 +423,9 @@ Item                                                                        Fram
 ==========================================================================  ======
 Highest level in normal running, one burst                                  16
 ``THROTTLE_HIGH``, reset value                                              32
-Throttle raised inside the unit, within 2 crossings                         2
+Throttle raised inside the unit, within 3 crossings                         3
 Supervisor reaction, 2.0 µs at one accept per crossing (assumed)            80
-Highest level with the drain stopped                                        114
+Highest level with the drain stopped                                        115
 Depth                                                                       128
 ==========================================================================  ======
 
@@ -446,7 +446,7 @@ Capacity               2\ :sup:`20` frames, 1.05 s of accepts at 1 MHz
 Frame f                bank f[1:0], row f[19:7], first column 16 x f[6:2]
 =====================  ========================================================================
 
-The write and read pointers count frames modulo 2\ :sup:`21`, and the level is their difference. When the level reaches 2\ :sup:`20` the memory domain stops taking frames from the derandomizer. The SDRAM watermarks are fixed in the design. The throttle rises at 1,047,552 frames (2\ :sup:`20` - 1,024) and falls at 983,040 (2\ :sup:`20` - 65,536). The 1,024 frames above the watermark cover the 82 frames of the reaction time and the 128 that the derandomizer can still pass on.
+The write and read pointers count frames modulo 2\ :sup:`21`, and the level is their difference. When the level reaches 2\ :sup:`20` the memory domain stops taking frames from the derandomizer. The SDRAM watermarks are fixed in the design. The throttle rises at 1,047,552 frames (2\ :sup:`20` - 1,024) and falls at 983,040 (2\ :sup:`20` - 65,536). The 1,024 frames above the watermark cover the 83 frames of the reaction time and the 128 that the derandomizer can still pass on.
 
 Throttle
 ~~~~~~~~
@@ -462,7 +462,7 @@ Derandomizer level at or above ``THROTTLE_HIGH``                      at or belo
 SDRAM level at or above 1,047,552 frames                              at or below 983,040 frames
 ====================================================================  ===========================================
 
-It rises within 2 crossings of its cause. If ``THROTTLE_LOW`` is not below ``THROTTLE_HIGH``, the derandomizer cause holds exactly while the level is at or above ``THROTTLE_HIGH``. The throttle is advisory. An accept that arrives while it is high is honoured and yields a frame like any other, and decisions do not depend on it. ``STATUS.throttle`` shows its level.
+It rises within 3 crossings of its cause. If ``THROTTLE_LOW`` is not below ``THROTTLE_HIGH``, the derandomizer cause holds exactly while the level is at or above ``THROTTLE_HIGH``. The throttle is advisory. An accept that arrives while it is high is honoured and yields a frame like any other, and decisions do not depend on it. ``STATUS.throttle`` shows its level.
 
 Pause
 ~~~~~

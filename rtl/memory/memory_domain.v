@@ -92,12 +92,22 @@ module memory_domain #(
         .sdram_dq      (sdram_dq)
     );
 
+    // DERANDOMIZER LEVEL COPY
+    // The mover and the throttle take the level from a copy of their own, because the level
+    // register sits beside the derandomizer. The copy shows a fetch two cycles after it, inside
+    // the three cycles that the mover waits.
+    reg [7:0] level_copy = 8'd0;
+
+    always @(posedge clk_mem)
+        if (mem_run)
+            level_copy <= derandomizer_level;
+
     // FRAME RING
     frame_mover mover (
         .clk                    (clk_mem),
         .run                    (mem_run),
         .reset                  (reset_mem),
-        .derandomizer_level     (derandomizer_level),
+        .derandomizer_level     (level_copy),
         .derandomizer_read_row  (derandomizer_read_row),
         .derandomizer_read_data (derandomizer_read_data),
         .derandomizer_fetched   (derandomizer_fetched),
@@ -152,9 +162,9 @@ module memory_domain #(
             derandomizer_full <= 1'b0;
             sdram_full <= 1'b0;
         end else if (mem_run) begin
-            if ({8'd0, derandomizer_level} >= throttle_high)
+            if ({8'd0, level_copy} >= throttle_high)
                 derandomizer_full <= 1'b1;
-            else if ({8'd0, derandomizer_level} <= throttle_low)
+            else if ({8'd0, level_copy} <= throttle_low)
                 derandomizer_full <= 1'b0;
 
             if (ring_level >= SDRAM_HIGH)
