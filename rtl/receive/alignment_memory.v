@@ -24,12 +24,15 @@ module alignment_memory #(
     localparam BLOCKS = (WORD + 35) / 36;
 
     // RING
-    // Frame n is written at the end of crossing n and read at the end of phase 0 of crossing
-    // n + D. The block RAM output register takes the word at the end of phase 1, so the
-    // selection logic below sees a register and not the RAM array. A delay of 0 takes the
-    // capture itself. Writes and reads never share an edge, so no collision logic is built.
+    // Frame n is taken into a write register at the end of crossing n, written from there at
+    // the end of phase 0 of crossing n + 1, and read at the end of phase 0 of crossing n + D.
+    // The block RAM output register takes the word at the end of phase 1, so the selection
+    // logic below sees a register and not the RAM array. A delay of 0 takes the capture itself.
     reg  [7:0]            read_index = 8'd0;
-    wire [36*BLOCKS-1:0]  write_word;
+    reg  [WORD-1:0]       write_hold = {WORD{1'b0}};
+    reg  [7:0]            write_index = 8'd0;
+    reg                   write_due = 1'b0;
+    wire [36*BLOCKS-1:0]  write_word = {{(36*BLOCKS-WORD){1'b0}}, write_hold};
     /* verilator lint_off UNUSEDSIGNAL */
     wire [36*BLOCKS-1:0]  read_word;          // top of the last block left open
     /* verilator lint_on UNUSEDSIGNAL */
@@ -37,11 +40,27 @@ module alignment_memory #(
 
     wire [WORD-1:0] capture_word = {capture_injected, capture_ready, capture_valid, capture_payload};
 
-    assign write_word = {{(36*BLOCKS-WORD){1'b0}}, capture_word};
-
-    always @(posedge clk_core)
+    always @(posedge clk_core) begin
         if (tick_phase == 2'd2)
             read_index <= crossing_index + 8'd1 - delay;
+
+        write_due <= capture;
+        if (capture) begin
+            write_hold <= capture_word;
+            write_index <= crossing_index;
+        end
+    end
+
+    // COLLISION
+    // A delay of 1 reads the slot that is written on the same edge, and the block RAM gives
+    // no defined data then. Such a read is replaced by the write register, which holds the
+    // same frame until the next capture and equals the slot at any other time. The addresses
+    // are compared rather than the delay, so a delay change gives the slot it gave before.
+    reg forward = 1'b0;
+
+    always @(posedge clk_core)
+        if (tick_phase == 2'd0)
+            forward <= read_index == write_index;
 
     // The read port is enabled in phases 0 and 1, both times at the same address, so the
     // output register holds the phase-0 read whether or not the clock enable also gates it.
@@ -66,11 +85,11 @@ module alignment_memory #(
                 .CSDECODE_R   ("0b000"),
                 .GSR          ("AUTO")
             ) memory (
-                .CLKW (clk_core), .CEW (capture), .CSW2 (1'b0), .CSW1 (1'b0), .CSW0 (1'b0),
+                .CLKW (clk_core), .CEW (write_due), .CSW2 (1'b0), .CSW1 (1'b0), .CSW0 (1'b0),
                 .BE3 (1'b1), .BE2 (1'b1), .BE1 (1'b1), .BE0 (1'b1),
-                .ADW8 (1'b0), .ADW7 (crossing_index[7]), .ADW6 (crossing_index[6]),
-                .ADW5 (crossing_index[5]), .ADW4 (crossing_index[4]), .ADW3 (crossing_index[3]),
-                .ADW2 (crossing_index[2]), .ADW1 (crossing_index[1]), .ADW0 (crossing_index[0]),
+                .ADW8 (1'b0), .ADW7 (write_index[7]), .ADW6 (write_index[6]),
+                .ADW5 (write_index[5]), .ADW4 (write_index[4]), .ADW3 (write_index[3]),
+                .ADW2 (write_index[2]), .ADW1 (write_index[1]), .ADW0 (write_index[0]),
                 .DI35 (data_in[35]), .DI34 (data_in[34]), .DI33 (data_in[33]), .DI32 (data_in[32]),
                 .DI31 (data_in[31]), .DI30 (data_in[30]), .DI29 (data_in[29]), .DI28 (data_in[28]),
                 .DI27 (data_in[27]), .DI26 (data_in[26]), .DI25 (data_in[25]), .DI24 (data_in[24]),
@@ -106,7 +125,7 @@ module alignment_memory #(
     // A slot not written since reset reads as invalid.
     reg [8:0] filled = 9'd0;     // captures since reset, up to 256
 
-    wire [WORD-1:0] selected = (delay == 8'd0) ? capture_word : ring_word;
+    wire [WORD-1:0] selected = (delay == 8'd0) ? capture_word : forward ? write_hold : ring_word;
     wire            written = filled >= {1'b0, delay};
 
     always @(posedge clk_core) begin
