@@ -155,3 +155,49 @@ On commit `2b90a98` the Ethernet unit testbench passes (182 checks, four scenari
 - Paths between clocks are listed by nextpnr but not constrained. In the readout harness the Gray pointers of the derandomizer route in 0.97 ns to 1.12 ns.
 - Grade 7 and the units inside the whole image were not run.
 - The full memory unit testbench (without `--short`), the other top-level cases and the grade-7 testbench were not run on commit `2b90a98`.
+
+## Transmit open flag and memory-side level, commits `5008038` and `075ccc7`
+
+The routed images of `full-grade8-pulled` and `full-grade7-pulled` miss the transmit clock on one loop. `packet_open` was set by a start and cleared by the release, and the synthesis of commit `6387c13` mapped both onto the clock enable and the set/reset input of its flop, each through the enable logic of `packet_frames`, which reads `packet_open` itself. The flop and that logic were placed 3.2 to 3.7 ns apart each way. The grade-7 image also misses the memory clock on the path that leaves the derandomizer's memory-side level (9.93 ns against 8.33).
+
+- Commit `5008038` keeps the open flag in two registers. `start_taken` is the start of the last cycle, and `packet_kept` is set from it and cleared by the release. `packet_open` is their OR, which equals the old flag in every cycle because a start and the release never fall in the same cycle. The start terms and the flag no longer reach `packet_kept`.
+- Commit `075ccc7` copies the derandomizer level into a register of the memory domain, which feeds the frame mover and the throttle. Only wire is left between the derandomizer and that register. The extra cycle is covered by the mover's wait after a fetch and is counted in the throttle budget of the readout design.
+
+Open flag in the whole-image netlist, from `make synth` at grade 8 (cell inputs traced back two LUTs):
+
+```
+6387c13  packet_open  CE  LUT4(LUT4(out_last, tx_run), LUT4(packet_open, tx_run, start_ready...))
+                      LSR LUT4(out_last, LUT4(packet_frames_CE, ...))
+5008038  packet_kept  CE  start_taken
+                      LSR LUT4(out_last, tx_run)
+         start_taken  DI  LUT4(tx_run, PFUMX(start terms))
+```
+
+`HARNESSES=ethernet flow/ooc_readout/run.sh 1 2 3` on commit `6387c13` repeats the figures of `2b90a98` to the hundredth. In this harness the open flag was never the worst path, so the table shows that nothing else got worse. The worst arrival at the open flag comes from the same three placements, routed again with an SDF written and read by `scripts/timing_paths.py`.
+
+| Clock or endpoint | Target | `6387c13` seed 1 | seed 2 | seed 3 | `5008038` seed 1 | seed 2 | seed 3 |
+|---|---|---|---|---|---|---|---|
+| clk_tx | 167 MHz | 183.55 | 179.63 | 187.72 | 188.39 | 180.34 | 176.62 |
+| rgmii_rxc | 167 MHz | 222.62 | 212.49 | 202.43 | 225.78 | 227.38 | 213.22 |
+| clk_mem | 160 MHz | 259.34 | 218.29 | 232.02 | 244.32 | 236.57 | 240.15 |
+| Open flag, worst arrival | 5.99 ns | 5.00 | 4.48 | 4.63 | 3.80 | 3.66 | 3.85 |
+| `packet_frames` enable, worst arrival | 5.99 ns | 4.27 | 3.96 | 4.15 | 4.69 | 4.71 | 4.78 |
+
+The open flag figures are `packet_open` (clock enable, from `sending` through the start terms) before and `start_taken` after. `packet_kept` takes 2.39 to 2.65 ns. The enable of `packet_frames` is 0.4 to 0.8 ns later than before, because it now reads both registers of the flag. The worst clk_tx paths of `5008038` are `available` to `frames_end` on seeds 1 and 2 (2.54 ns logic, 2.77 and 3.01 ns routing) and `poll.bit_count` to `poll.mdio_out` on seed 3. That seed drops from 187.72 to 176.62 MHz on logic that the change does not touch, so the drop comes from the placement. The harness keeps 1,573 LUT4 equivalents and 2,352 flip-flops of the port (1,560 and 2,351 before).
+
+`HARNESSES=memory flow/ooc_readout/run.sh 1 2 3` before and after the level copy (commit `b364e69`, whose memory RTL is that of `075ccc7`):
+
+| Clock | Target | `6387c13` seed 1 | seed 2 | seed 3 | `075ccc7` seed 1 | seed 2 | seed 3 |
+|---|---|---|---|---|---|---|---|
+| clk_mem | 160 MHz | 177.59 | 185.80 | 186.22 | 185.43 | 185.91 | 199.64 |
+
+The worst path stays `memory.mover.flight` to `memory.controller.address` on every seed. The harness loads `derandomizer_level` from its shift register and the readout harness ends `level_mem` in an output register, so neither holds the route between the two units that fails in the image, and the gain on that route is not measured here. The memory harness keeps 681 LUT4 equivalents and 434 flip-flops (664 and 426 before).
+
+Checks:
+
+- A lockstep simulation of the new transmitter against that of `6387c13`, with random run-enable drops biased to starts and releases and, on one seed, a transmit reset driven apart from the run enable, compared every output, `packet_open` and `packet_frames` in every cycle over 12 million cycles on six seeds with no difference. It failed with the OR taken from `packet_kept` alone and with the release clear taken without the run enable.
+- SymbiYosys (smtbmc with yices) proves by k-induction at depth 12 that `packet_open` equals a flag kept by the old set and reset rule in every cycle. With the OR taken from `packet_kept` alone the base case fails.
+- `make unit-test` passes with the Ethernet testbench unchanged (182 of 182). The memory testbench passes with `--short` (6,407,525 checks). With two more copies of the level it passes, and with three it fails on lost frames, because its derandomizer stand-in is a cycle slower than the derandomizer.
+- Top-level cases at grade 8 on `b364e69`: `readout_burst` 24,174 checks, `readout_pause` 27,724, `readout_resets` 16,421, `pause_resets` 44,912, `eth_disable` 39,808, `eth_apply_start` 66,870, `lock_drops_memory` 34,063 and `owed_overflow` 27,574, all passing. At grade 7, `smoke` (18,219) and `readout_burst` (24,181) pass.
+
+Not run: grade 7 in these harnesses, whose script places at `--speed 8` only, the readout harness (its RTL is unchanged), the full memory unit testbench and the whole image at either grade. No case measures the throttle delay from a commit in the core.

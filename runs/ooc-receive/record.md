@@ -117,3 +117,55 @@ Open points:
 - In the synthesis of the whole receive path, ABC builds 36 of the part registers (8 per muon source, 2 for the calorimeter and 2 for the pile-up) three LUTs deep, because it shares pairs of frame bits between parities. The kept nets hold the deserializer alone to two LUTs.
 - The reset request now also reaches the asynchronous clears of the 44 holding enables. nextpnr lists these as paths between clocks and does not time them, as for the reset synchronizer.
 - Not run: the grade-7 top-level cases other than smoke, phase_edges and relock, the netlist cases, the synthesis of the whole image at grade 7 and its place and route at either grade. `make synth` at grade 8 completes on commit `ffc99bf` with 41,748 LUT4 equivalents (36,550 LUT4 and 2,599 CCU2C), 43,078 flip-flops and 93 block RAMs.
+
+## Alignment ring write register, commit `b364e69`
+
+On seeds 2 and 3 of `full-grade8-pulled` the core clock fails on 1 and 3 endpoints by 0.07 to 0.44 ns, each from a source's link event history through the frame-present logic and the payload capture multiplexer into the data input of its alignment block RAM. The same class of path was the worst core path of this harness on most seeds of commit `6387c13`, with three or four LUTs and 3.7 to 4.6 ns of routing:
+
+```
+clk-to-q  0.46  0.46 Source receive.source[4].link.event_history_TRELLIS_FF_Q_1.Q
+routing   1.04  2.55 Net receive.source[4].link.active_LUT4_D_Z[3] (31,63) -> (31,60)
+routing   1.50  5.84 Net receive.source[4].capture_valid (30,60) -> (31,70)
+setup     0.13  5.97 Source receive.source[4].memory.ring[0].memory.DIB6
+```
+
+(grade 7, seed 2). Commit `b364e69` takes the capture word and its slot number into registers at the capture edge and writes the ring from them at the end of phase 0 of the next crossing, the edge at which the ring is read. A delay of 1 reads the slot being written on that edge, where the block RAM gives no defined data, so the memory compares the read and write slots in phase 0 and then takes the frame from the write register, which equals the slot at any other time. The read tick, the capture tick and the latency do not move. The capture logic now ends in fabric flip-flops, and the ring's data input is loaded from a register. The receive path synthesis grows from 2,614 to 2,860 LUT4 and from 3,282 to 3,546 flip-flops (8 PDPW16KD both), mostly the write registers and the three-way output selection. With the two readout changes of `5008038` and `075ccc7`, `make synth` at grade 8 gives 41,922 LUT4 equivalents and 43,772 flip-flops on `b364e69`, against 41,646 and 43,499 on `6387c13`.
+
+`flow/ooc_receive/run.sh 1 2 3 4`, with `GRADE=7` for grade 7, on commits `6387c13` and `b364e69`. The `6387c13` runs repeat the figures of `43f6afe` above.
+
+| Clock | Target | Grade | `6387c13` seed 1 | seed 2 | seed 3 | seed 4 | `b364e69` seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|---|---|---|---|---|
+| core | 160 MHz | 8 | 205.4 | 194.6 | 196.4 | 203.5 | 206.0 | 226.6 | 221.3 | 217.3 |
+| calo_clk | 240 MHz | 8 | 328.1 | 321.5 | 308.9 | 298.6 | 324.9 | 313.3 | 287.6 | 301.5 |
+| muon0 to muon3 | 240 MHz | 8 | 291.6 | 322.2 | 294.3 | 312.5 | 297.5 | 304.0 | 271.2 | 298.7 |
+| pileup_clk | 240 MHz | 8 | 192.4, fails | 285.5 | 318.7 | 282.3 | 291.8 | 187.0, fails | 296.4 | 186.5, fails |
+| core | 160 MHz | 7 | 170.4 | 167.4 | 167.0 | 177.1 | 181.5 | 182.9 | 189.9 | 185.7 |
+| calo_clk | 240 MHz | 7 | 304.5 | 297.5 | 314.4 | 287.0 | 257.6 | 306.7 | 286.9 | 310.8 |
+| muon0 to muon3 | 240 MHz | 7 | 260.4 | 260.3 | 257.7 | 264.0 | 262.2 | 285.4 | 261.9 | 243.7 |
+| pileup_clk | 240 MHz | 7 | 248.5 | 256.4 | 263.5 | 264.6 | 275.5 | 258.3 | 277.4 | 276.5 |
+
+The muon row gives the slowest of the four muon clocks. Worst core path per seed (logic and routing in ns):
+
+| Grade, commit | Seed | From | To | Logic | Routing |
+|---|---|---|---|---|---|
+| 8, `6387c13` | 1 | `receive.delay` | `source[5].memory.valid` | 1.12 | 3.75 |
+| 8, `6387c13` | 2, 3 | `link.lock_control.state` | ring block RAM data input | 1.29 | 3.80 to 3.85 |
+| 8, `6387c13` | 4 | `link.arrival_residue` | ring block RAM data input | 1.24 | 3.67 |
+| 8, `b364e69` | 1, 3 | `link.event_history` | `memory.payload` | 1.12 | 3.40 to 3.74 |
+| 8, `b364e69` | 2 | `link.lock_control.state` | `link.bunch_count_errors.count` (enable) | 1.12 | 3.30 |
+| 8, `b364e69` | 4 | `receive.delay` | `memory.valid` (fill compare) | 1.79 | 2.82 |
+| 7, `6387c13` | 1, 2 | `link.event_history` | ring block RAM data input | 1.28 to 1.42 | 4.55 to 4.59 |
+| 7, `6387c13` | 3, 4 | `link.lock_control.state`, `link.arrival_residue` | ring block RAM data input | 1.42 | 4.22 to 4.57 |
+| 7, `b364e69` | 1, 2 | `receive.delay` | `memory.valid` (fill compare) | 2.00 to 2.06 | 3.41 to 3.52 |
+| 7, `b364e69` | 3 | harness `bunch_count` | `bunch_count` (set/reset input) | 1.44 | 3.83 |
+| 7, `b364e69` | 4 | `link.event_history` | `memory.payload` | 1.29 | 4.09 |
+
+No worst path of `b364e69` ends in a ring block RAM. The path from the capture logic into the output register, which serves a delay of 0, remains and is now the worst path on three of the eight runs. The pile-up failures at grade 8 are the harness placement described above, the route from the IDDRX1F of pile-up lane 1 at column 126 to its first shift register at column 31 or 26 with no LUT (4.85 and 4.86 ns). The source domains have no change, and their other differences come from the placement.
+
+### Checks
+
+- The new alignment memory ran beside that of `6387c13` on the project's PDPW16KD and DP16KD models for 600,000 ticks at 84, 24 and 12 bits, with random payloads, flags, resets, phase jumps under reset and delays changed at any tick (mostly 0 to 3), on two seeds, one with the crossing number a tick late as the receive path gives it and one without. Every output agreed in every tick, with 32,402 to 42,364 crossings served from the write register. The bench reported differences on copies without the forwarding, with the delay compared instead of the slots, and with the write slot one higher.
+- The receive unit testbench passes (4 of 4) and fails its window scenario with the forwarding off. `make unit-test` passes, and `make lint` at both grades.
+- Top-level cases at grade 8: `smoke` 18,212 checks, `errors` 13,617, `phase_edges` 14,083, `window_drift` 11,355, `memories` 46,465 and `settings_readback` 23,889, which runs source 3 at a delay of 1. At grade 7, `smoke` 18,219 and `settings_readback` 23,896. All pass, with every decision compared with the model.
+
+Not run: the whole image at either grade, and the grade-7 cases other than those above. The harness still places the deserializers away from their pins (pile-up at grade 8).
