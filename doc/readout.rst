@@ -140,7 +140,7 @@ Row r of a derandomizer frame holds beats 6r to 6r + 5. The mover presents the r
 
 The derandomizer keeps two read pointers. The fetch pointer moves on in cycle 18 of a write, when the last row has been read out, and the mover can start the next write at once. The read pointer, which frees the slot and crosses into the core, moves on in cycle 24. The last beat reaches the pins in cycle 21, and when the memory PLL loses lock the pins stop at once while the run enable falls two edges later, so a release any earlier could free a frame whose last beats never reached the SDRAM. The memory reset drops a release still on its way, and while the run enable is low the fetch pointer falls back to the read pointer, so such a frame is written again after the SDRAM is initialized.
 
-The mover chooses no access in the three cycles after a fetch or a packet FIFO commit. The derandomizer level and the packet FIFO space must show it within that time, or a frame could be written twice or the packet FIFO overfilled. With the fetch in cycle 18 the next choice falls in cycle 22, so the wait costs nothing in a run of writes. The derandomizer level register sits beside the derandomizer block RAMs, and the memory domain takes it through a copy of its own beside the mover and the throttle. A fetch therefore shows in the copy two cycles after it, one cycle inside the wait.
+The mover chooses no access in the three cycles after a fetch or a packet FIFO commit. The derandomizer level and the packet FIFO space must show it within that time, or a frame could be written twice or the packet FIFO overfilled. With the fetch in cycle 18 the next choice falls in cycle 22, so the wait costs nothing in a run of writes. The derandomizer level register sits beside the derandomizer block RAMs, and the memory domain takes it through a copy of its own beside the mover and the throttle. A fetch therefore shows in the copy two cycles after it, a cycle before the wait ends.
 
 We measured 5.17 million frames per second in writes alone and 5.17 million in reads alone in the unit testbench, with the refresh included.
 

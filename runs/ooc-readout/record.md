@@ -197,7 +197,7 @@ Checks:
 
 - A lockstep simulation of the new transmitter against that of `6387c13`, with random run-enable drops biased to starts and releases and, on one seed, a transmit reset driven apart from the run enable, compared every output, `packet_open` and `packet_frames` in every cycle over 12 million cycles on six seeds with no difference. It failed with the OR taken from `packet_kept` alone and with the release clear taken without the run enable.
 - SymbiYosys (smtbmc with yices) proves by k-induction at depth 12 that `packet_open` equals a flag kept by the old set and reset rule in every cycle. With the OR taken from `packet_kept` alone the base case fails.
-- `make unit-test` passes with the Ethernet testbench unchanged (182 of 182). The memory testbench passes with `--short` (6,407,525 checks). With two more copies of the level it passes, and with three it fails on lost frames, because its derandomizer stand-in is a cycle slower than the derandomizer.
+- `make unit-test` passes with the Ethernet testbench unchanged (182 of 182). The memory testbench passes with `--short` (6,407,525 checks). With one more copy of the level it still passes, and with two more it fails on lost frames. Its derandomizer stand-in is a cycle slower than the derandomizer, so the design keeps one more cycle than the testbench shows.
 - Top-level cases at grade 8 on `b364e69`: `readout_burst` 24,174 checks, `readout_pause` 27,724, `readout_resets` 16,421, `pause_resets` 44,912, `eth_disable` 39,808, `eth_apply_start` 66,870, `lock_drops_memory` 34,063 and `owed_overflow` 27,574, all passing. At grade 7, `smoke` (18,219) and `readout_burst` (24,181) pass.
 
 Not run: grade 7 in these harnesses, whose script places at `--speed 8` only, the readout harness (its RTL is unchanged), the full memory unit testbench and the whole image at either grade. No case measures the throttle delay from a commit in the core.
