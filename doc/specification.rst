@@ -88,7 +88,7 @@ Each source has a boundary phase b (register ``SRC_CONFIG.boundary``). At tick p
 
 A frame event is seen 7 ticks after the frame's first bit reaches the pins (3 ticks of serial arrival and 4 of input register, deserializer, holding register and synchronizer), to within a fraction of a tick. A source is at its *nominal arrival phase* when the first bit of the frame for crossing n reaches the pins at T(n) - 7 ticks, where T(n) is the start of local crossing n. Its events then fall at phase 0, in the middle of the window of the reset boundary. In general, with boundary b, frames whose first bit arrives within 1 tick of T(n) + (b - 9) ticks are captured in crossing n. Events are seen on whole ticks, so the margin is one tick either way and not one and a half. A source must arrive within one tick of its nominal phase, which is set at the source board, and b then stays at 2. Other values of b are a commissioning aid, and they change the latency to 32 - b ticks. A frame that drifts out of its window lands in the neighbouring crossing, where the bunch-ID check flags it. Nothing is realigned automatically.
 
-The CRC, bunch-ID and lock checks run on the holding register before the capture tick, because it is stable for two crossings. The captured frame and its validity are written into the source's alignment memory at the capture tick of crossing n and read for local crossing n + 1 + D, where D is the source's alignment delay of 0 to 255 crossings. The memory holds 256 crossings. It is written at the end of the capture crossing and read at the end of phase 0, so a read never meets a write on the same edge, and a delay of 0 takes the capture itself. The memory has one clock. At local crossing m the decision path therefore reads, from each source, the frame of capture crossing m - 1 - D. The decision crossing is d = m - 1, and its decision carries bunch ID (BC(d) - ``LABEL_OFFSET``) mod 3,564. With all delays and offsets at zero, this is the bunch count at capture.
+The CRC, bunch-ID and lock checks run on the holding register before the capture tick, because it is stable for two crossings. The captured frame and its validity are taken into the source's alignment memory at the capture tick of crossing n and read for local crossing n + 1 + D, where D is the source's alignment delay of 0 to 255 crossings. The memory holds 256 crossings. The captured word is held in a register at the end of the capture crossing and written from there at the end of phase 0 of the next crossing, the edge at which the memory is read. Only a delay of 1 reads the slot being written, and it takes the frame from the write register instead. A delay of 0 takes the capture itself. The memory has one clock. At local crossing m the decision path therefore reads, from each source, the frame of capture crossing m - 1 - D. The decision crossing is d = m - 1, and its decision carries bunch ID (BC(d) - ``LABEL_OFFSET``) mod 3,564. With all delays and offsets at zero, this is the bunch count at capture.
 
 No read point depends on a fill level or on the order in which clocks started, so a given arrival phase always gives the same latency.
 
@@ -434,9 +434,9 @@ Item                                                                        Fram
 ==========================================================================  ======
 Highest level in normal running, one burst                                  16
 ``THROTTLE_HIGH``, reset value                                              32
-Throttle raised inside the unit, within 2 crossings                         2
+Throttle raised inside the unit, within 3 crossings                         3
 Supervisor reaction, 2.0 µs at one accept per crossing (assumed)            80
-Highest level with the drain stopped                                        114
+Highest level with the drain stopped                                        115
 Depth                                                                       128
 ==========================================================================  ======
 
@@ -457,7 +457,7 @@ Capacity               2\ :sup:`20` frames, 1.05 s of accepts at 1 MHz
 Frame f                bank f[1:0], row f[19:7], first column 16 x f[6:2]
 =====================  ========================================================================
 
-The write and read pointers count frames modulo 2\ :sup:`21`, and the level is their difference. When the level reaches 2\ :sup:`20` the memory domain stops taking frames from the derandomizer. The SDRAM watermarks are fixed in the design. The throttle rises at 1,047,552 frames (2\ :sup:`20` - 1,024) and falls at 983,040 (2\ :sup:`20` - 65,536). The 1,024 frames above the watermark cover the 82 frames of the reaction time and the 128 that the derandomizer can still pass on.
+The write and read pointers count frames modulo 2\ :sup:`21`, and the level is their difference. When the level reaches 2\ :sup:`20` the memory domain stops taking frames from the derandomizer. The SDRAM watermarks are fixed in the design. The throttle rises at 1,047,552 frames (2\ :sup:`20` - 1,024) and falls at 983,040 (2\ :sup:`20` - 65,536). The 1,024 frames above the watermark cover the 83 frames of the reaction time and the 128 that the derandomizer can still pass on.
 
 Throttle
 ~~~~~~~~
@@ -473,7 +473,7 @@ Derandomizer level at or above ``THROTTLE_HIGH``                      at or belo
 SDRAM level at or above 1,047,552 frames                              at or below 983,040 frames
 ====================================================================  ===========================================
 
-It rises within 2 crossings of its cause. If ``THROTTLE_LOW`` is not below ``THROTTLE_HIGH``, the derandomizer cause holds exactly while the level is at or above ``THROTTLE_HIGH``. The throttle is advisory. An accept that arrives while it is high is honoured and yields a frame like any other, and decisions do not depend on it. ``STATUS.throttle`` shows its level.
+It rises within 3 crossings of its cause. If ``THROTTLE_LOW`` is not below ``THROTTLE_HIGH``, the derandomizer cause holds exactly while the level is at or above ``THROTTLE_HIGH``. The throttle is advisory. An accept that arrives while it is high is honoured and yields a frame like any other, and decisions do not depend on it. ``STATUS.throttle`` shows its level.
 
 Pause
 ~~~~~
