@@ -28,7 +28,7 @@ lint:
 	    echo "lint GRADE=$$grade"; \
 	    verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY \
 	        -Wno-TIMESCALEMOD -Wno-PROCASSINIT -Wno-SYNCASYNCNET -GGRADE=$$grade \
-	        --top-module $(TOP) flow/lint.vlt $(RTL_SRC) $(ECP5_LIB)/cells_bb.v; \
+	        --top-module $(TOP) flow/lint.vlt $(RTL_SRC) $(ECP5_LIB)/cells_bb.v sim/primitives/DP16KD.v; \
 	done
 
 constraints-check:

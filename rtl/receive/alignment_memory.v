@@ -21,7 +21,7 @@ module alignment_memory #(
 );
 
     localparam WORD = WIDTH + 3;
-    localparam BLOCKS = (WORD + 35) / 36;
+    localparam BLOCKS = (WORD + 17) / 18;
 
     // RING
     // Frame n is written at the end of crossing n and read at the end of phase 0 of crossing
@@ -29,15 +29,15 @@ module alignment_memory #(
     // selection logic below sees a register and not the RAM array. A delay of 0 takes the
     // capture itself. Writes and reads never share an edge, so no collision logic is built.
     reg  [7:0]            read_index = 8'd0;
-    wire [36*BLOCKS-1:0]  write_word;
+    wire [18*BLOCKS-1:0]  write_word;
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [36*BLOCKS-1:0]  read_word;          // top of the last block left open
+    wire [18*BLOCKS-1:0]  read_word;          // top of the last block left open
     /* verilator lint_on UNUSEDSIGNAL */
     wire [WORD-1:0]       ring_word = read_word[WORD-1:0];
 
     wire [WORD-1:0] capture_word = {capture_injected, capture_ready, capture_valid, capture_payload};
 
-    assign write_word = {{(36*BLOCKS-WORD){1'b0}}, capture_word};
+    assign write_word = {{(18*BLOCKS-WORD){1'b0}}, capture_word};
 
     always @(posedge clk_core)
         if (tick_phase == 2'd2)
@@ -48,56 +48,65 @@ module alignment_memory #(
     wire read_enable = tick_phase != 2'd2;
     wire word_load   = tick_phase == 2'd1;
 
+    // Each block is a DP16KD of 1,024 x 18, of which 256 rows are used, written on port A and
+    // read on port B. Both ports stay 18 bits wide because yosys and nextpnr put the halves of a
+    // 36-bit read on opposite output pins.
+    wire [13:0] write_pins = {2'b00, crossing_index, 4'b0011};     // both byte enables set
+    wire [13:0] read_pins = {2'b00, read_index, 4'b0000};
+
     genvar block;
     generate
         for (block = 0; block < BLOCKS; block = block + 1) begin : ring
-            wire [35:0] data_in = write_word[36*block +: 36];
-            wire [35:0] data_out;
+            wire [17:0] data_in = write_word[18*block +: 18];
+            wire [17:0] data_out;
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire [17:0] port_a_data;
+            /* verilator lint_on UNUSEDSIGNAL */
 
-            assign read_word[36*block +: 36] = data_out;
+            assign read_word[18*block +: 18] = data_out;
 
-            // 512 x 36, of which 256 rows are used
-            PDPW16KD #(
-                .DATA_WIDTH_W (36),
-                .DATA_WIDTH_R (36),
-                .REGMODE      ("OUTREG"),
+            DP16KD #(
+                .DATA_WIDTH_A (18),
+                .DATA_WIDTH_B (18),
+                .REGMODE_A    ("NOREG"),
+                .REGMODE_B    ("OUTREG"),
+                .WRITEMODE_A  ("NORMAL"),
+                .WRITEMODE_B  ("NORMAL"),
                 .RESETMODE    ("SYNC"),
-                .CSDECODE_W   ("0b000"),
-                .CSDECODE_R   ("0b000"),
+                .CSDECODE_A   ("0b000"),
+                .CSDECODE_B   ("0b000"),
                 .GSR          ("AUTO")
             ) memory (
-                .CLKW (clk_core), .CEW (capture), .CSW2 (1'b0), .CSW1 (1'b0), .CSW0 (1'b0),
-                .BE3 (1'b1), .BE2 (1'b1), .BE1 (1'b1), .BE0 (1'b1),
-                .ADW8 (1'b0), .ADW7 (crossing_index[7]), .ADW6 (crossing_index[6]),
-                .ADW5 (crossing_index[5]), .ADW4 (crossing_index[4]), .ADW3 (crossing_index[3]),
-                .ADW2 (crossing_index[2]), .ADW1 (crossing_index[1]), .ADW0 (crossing_index[0]),
-                .DI35 (data_in[35]), .DI34 (data_in[34]), .DI33 (data_in[33]), .DI32 (data_in[32]),
-                .DI31 (data_in[31]), .DI30 (data_in[30]), .DI29 (data_in[29]), .DI28 (data_in[28]),
-                .DI27 (data_in[27]), .DI26 (data_in[26]), .DI25 (data_in[25]), .DI24 (data_in[24]),
-                .DI23 (data_in[23]), .DI22 (data_in[22]), .DI21 (data_in[21]), .DI20 (data_in[20]),
-                .DI19 (data_in[19]), .DI18 (data_in[18]), .DI17 (data_in[17]), .DI16 (data_in[16]),
-                .DI15 (data_in[15]), .DI14 (data_in[14]), .DI13 (data_in[13]), .DI12 (data_in[12]),
-                .DI11 (data_in[11]), .DI10 (data_in[10]), .DI9 (data_in[9]), .DI8 (data_in[8]),
-                .DI7 (data_in[7]), .DI6 (data_in[6]), .DI5 (data_in[5]), .DI4 (data_in[4]),
-                .DI3 (data_in[3]), .DI2 (data_in[2]), .DI1 (data_in[1]), .DI0 (data_in[0]),
+                .CLKA (clk_core), .CEA (capture), .WEA (1'b1), .OCEA (1'b1), .RSTA (1'b0),
+                .CSA2 (1'b0), .CSA1 (1'b0), .CSA0 (1'b0),
+                .ADA13 (write_pins[13]), .ADA12 (write_pins[12]), .ADA11 (write_pins[11]), .ADA10 (write_pins[10]),
+                .ADA9 (write_pins[9]), .ADA8 (write_pins[8]), .ADA7 (write_pins[7]), .ADA6 (write_pins[6]),
+                .ADA5 (write_pins[5]), .ADA4 (write_pins[4]), .ADA3 (write_pins[3]), .ADA2 (write_pins[2]),
+                .ADA1 (write_pins[1]), .ADA0 (write_pins[0]),
+                .DIA17 (data_in[17]), .DIA16 (data_in[16]), .DIA15 (data_in[15]), .DIA14 (data_in[14]), .DIA13 (data_in[13]),
+                .DIA12 (data_in[12]), .DIA11 (data_in[11]), .DIA10 (data_in[10]), .DIA9 (data_in[9]), .DIA8 (data_in[8]),
+                .DIA7 (data_in[7]), .DIA6 (data_in[6]), .DIA5 (data_in[5]), .DIA4 (data_in[4]), .DIA3 (data_in[3]),
+                .DIA2 (data_in[2]), .DIA1 (data_in[1]), .DIA0 (data_in[0]),
+                .DOA17 (port_a_data[17]), .DOA16 (port_a_data[16]), .DOA15 (port_a_data[15]), .DOA14 (port_a_data[14]),
+                .DOA13 (port_a_data[13]), .DOA12 (port_a_data[12]), .DOA11 (port_a_data[11]), .DOA10 (port_a_data[10]),
+                .DOA9 (port_a_data[9]), .DOA8 (port_a_data[8]), .DOA7 (port_a_data[7]), .DOA6 (port_a_data[6]),
+                .DOA5 (port_a_data[5]), .DOA4 (port_a_data[4]), .DOA3 (port_a_data[3]), .DOA2 (port_a_data[2]),
+                .DOA1 (port_a_data[1]), .DOA0 (port_a_data[0]),
 
-                .CLKR (clk_core), .CER (read_enable), .OCER (word_load), .RST (1'b0),
-                .CSR2 (1'b0), .CSR1 (1'b0), .CSR0 (1'b0),
-                .ADR13 (1'b0), .ADR12 (read_index[7]), .ADR11 (read_index[6]),
-                .ADR10 (read_index[5]), .ADR9 (read_index[4]), .ADR8 (read_index[3]),
-                .ADR7 (read_index[2]), .ADR6 (read_index[1]), .ADR5 (read_index[0]),
-                .ADR4 (1'b0), .ADR3 (1'b0), .ADR2 (1'b0), .ADR1 (1'b0), .ADR0 (1'b0),
-                .DO35 (data_out[35]), .DO34 (data_out[34]), .DO33 (data_out[33]),
-                .DO32 (data_out[32]), .DO31 (data_out[31]), .DO30 (data_out[30]),
-                .DO29 (data_out[29]), .DO28 (data_out[28]), .DO27 (data_out[27]),
-                .DO26 (data_out[26]), .DO25 (data_out[25]), .DO24 (data_out[24]),
-                .DO23 (data_out[23]), .DO22 (data_out[22]), .DO21 (data_out[21]),
-                .DO20 (data_out[20]), .DO19 (data_out[19]), .DO18 (data_out[18]),
-                .DO17 (data_out[17]), .DO16 (data_out[16]), .DO15 (data_out[15]),
-                .DO14 (data_out[14]), .DO13 (data_out[13]), .DO12 (data_out[12]),
-                .DO11 (data_out[11]), .DO10 (data_out[10]), .DO9 (data_out[9]), .DO8 (data_out[8]),
-                .DO7 (data_out[7]), .DO6 (data_out[6]), .DO5 (data_out[5]), .DO4 (data_out[4]),
-                .DO3 (data_out[3]), .DO2 (data_out[2]), .DO1 (data_out[1]), .DO0 (data_out[0])
+                .CLKB (clk_core), .CEB (read_enable), .WEB (1'b0), .OCEB (word_load), .RSTB (1'b0),
+                .CSB2 (1'b0), .CSB1 (1'b0), .CSB0 (1'b0),
+                .ADB13 (read_pins[13]), .ADB12 (read_pins[12]), .ADB11 (read_pins[11]), .ADB10 (read_pins[10]),
+                .ADB9 (read_pins[9]), .ADB8 (read_pins[8]), .ADB7 (read_pins[7]), .ADB6 (read_pins[6]),
+                .ADB5 (read_pins[5]), .ADB4 (read_pins[4]), .ADB3 (read_pins[3]), .ADB2 (read_pins[2]),
+                .ADB1 (read_pins[1]), .ADB0 (read_pins[0]),
+                .DIB17 (1'b0), .DIB16 (1'b0), .DIB15 (1'b0), .DIB14 (1'b0), .DIB13 (1'b0), .DIB12 (1'b0),
+                .DIB11 (1'b0), .DIB10 (1'b0), .DIB9 (1'b0), .DIB8 (1'b0), .DIB7 (1'b0), .DIB6 (1'b0),
+                .DIB5 (1'b0), .DIB4 (1'b0), .DIB3 (1'b0), .DIB2 (1'b0), .DIB1 (1'b0), .DIB0 (1'b0),
+                .DOB17 (data_out[17]), .DOB16 (data_out[16]), .DOB15 (data_out[15]), .DOB14 (data_out[14]),
+                .DOB13 (data_out[13]), .DOB12 (data_out[12]), .DOB11 (data_out[11]), .DOB10 (data_out[10]),
+                .DOB9 (data_out[9]), .DOB8 (data_out[8]), .DOB7 (data_out[7]), .DOB6 (data_out[6]),
+                .DOB5 (data_out[5]), .DOB4 (data_out[4]), .DOB3 (data_out[3]), .DOB2 (data_out[2]),
+                .DOB1 (data_out[1]), .DOB0 (data_out[0])
             );
         end
     endgenerate

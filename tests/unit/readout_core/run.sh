@@ -8,16 +8,19 @@ export TMPDIR=/tmp
 out=build/readout_core
 tests=tests/unit/readout_core
 rtl="rtl/readout/crossing_ring.v rtl/readout/frame_builder.v rtl/readout/derandomizer.v"
+models=sim/primitives/DP16KD.v
 mkdir -p "$out"
 rm -rf "$out"/*.log "$out"/planted
 
 # LINT
-verilator --lint-only -Wall -Wno-PROCASSINIT --top-module frame_builder rtl/readout/crossing_ring.v rtl/readout/frame_builder.v
-verilator --lint-only -Wall -Wno-PROCASSINIT --top-module derandomizer rtl/readout/derandomizer.v
+verilator --lint-only -Wall -Wno-PROCASSINIT --top-module frame_builder flow/lint.vlt \
+    rtl/readout/crossing_ring.v rtl/readout/frame_builder.v $models
+verilator --lint-only -Wall -Wno-PROCASSINIT --top-module derandomizer flow/lint.vlt \
+    rtl/readout/derandomizer.v $models
 
 # ICARUS
 # Memory clocks of 97, 164 and 73 MHz against the 120 MHz core clock
-iverilog -g2012 -o "$out/readout_core_tb.vvp" -s readout_core_tb "$tests/readout_core_tb.sv" $rtl
+iverilog -g2012 -o "$out/readout_core_tb.vvp" -s readout_core_tb "$tests/readout_core_tb.sv" $rtl $models
 for run in "1 10309" "2 6100" "3 13700"; do
     set -- $run
     vvp -n "$out/readout_core_tb.vvp" +seed=$1 +mem_period=$2 > "$out/icarus_$1.log"
@@ -50,7 +53,7 @@ plant() {
         exit 1
     fi
     iverilog -g2012 -o "$dir/tb.vvp" -s readout_core_tb "$tests/readout_core_tb.sv" \
-        "$dir/crossing_ring.v" "$dir/frame_builder.v" "$dir/derandomizer.v"
+        "$dir/crossing_ring.v" "$dir/frame_builder.v" "$dir/derandomizer.v" $models
     vvp -n "$dir/tb.vvp" +seed=1 +mem_period=10309 > "$dir/run.txt" 2>&1 || true
     caught=$(sed -n 's/^readout_core: [0-9-]* passed, \([0-9]*\) failed.*/\1/p' "$dir/run.txt")
     if [ -z "$caught" ] || [ "$caught" -eq 0 ]; then

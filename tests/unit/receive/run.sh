@@ -14,7 +14,7 @@ rm -f "$out"/*.log
 
 # LINT
 verilator --lint-only -Wall -Wno-PROCASSINIT --top-module receive_path "$tests/primitives.vlt" $rtl \
-    "$(yosys-config --datdir)/ecp5/cells_bb.v"
+    "$(yosys-config --datdir)/ecp5/cells_bb.v" sim/primitives/DP16KD.v
 
 # ICARUS
 iverilog -g2012 -o "$out/receive_path_tb.vvp" -s receive_path_tb \
