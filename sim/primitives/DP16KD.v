@@ -221,7 +221,7 @@ module DP16KD (
     assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = do_b;
 
     // SETTINGS
-    localparam [1:0] PDP = {DATA_WIDTH_B == 36, DATA_WIDTH_A == 36};
+    localparam       PDP = DATA_WIDTH_A == 36;
     localparam [2:0] CS_A = {CSDECODE_A[23:16] == "1", CSDECODE_A[15:8] == "1", CSDECODE_A[7:0] == "1"};
     localparam [2:0] CS_B = {CSDECODE_B[23:16] == "1", CSDECODE_B[15:8] == "1", CSDECODE_B[7:0] == "1"};
     localparam       ASYNC = RESETMODE == "ASYNC";
@@ -346,6 +346,11 @@ module DP16KD (
             DOB17MUX != "DOB17") $display("%m: data and address pin inversion is not modelled");
         if (!valid_width(DATA_WIDTH_A) || !valid_width(DATA_WIDTH_B))
             $display("%m: data widths %0d and %0d are not valid", DATA_WIDTH_A, DATA_WIDTH_B);
+
+        // A 36-bit read is refused. yosys takes the low half of the word from DOA and nextpnr's
+        // PDPW16KD packing from DOB, and neither says which one the silicon drives.
+        if (DATA_WIDTH_B == 36)
+            $fatal(1, "%m: a 36-bit read port is not modelled, its output order is not established");
     end
 
     // CONTENTS
@@ -483,9 +488,9 @@ module DP16KD (
 
     // PORTS
     // One process serves both ports, so a write and a read of the same unit on coincident
-    // edges always return the old contents in either simulator. The 36-bit mode writes through
-    // port A (DIA low half, DIB high half, ADA3..0 as byte enables) and reads through port B
-    // (DOA low half, DOB high half), as yosys maps its 36-bit memories.
+    // edges always return the old contents in either simulator. The 36-bit write mode writes
+    // through port A (DIA low half, DIB high half, ADA3..0 as byte enables), as both yosys and
+    // nextpnr map it.
     reg [35:0] latch_a = 36'd0;
     reg [35:0] latch_b = 36'd0;
     reg [35:0] hold_a  = 36'd0;
@@ -545,7 +550,7 @@ module DP16KD (
             latch = latch_a;
             hold  = hold_a;
             port_edge(DATA_WIDTH_A, THROUGH[0], BEFORE[0], OUTREG[0], ad_a, {di_b, di_a}, ce_a, oce_a,
-                      PDP[0] ? 1'b1 : we_a, rst_a, cs_a == CS_A, !PDP[0], 1'b1, latch, hold);
+                      PDP ? 1'b1 : we_a, rst_a, cs_a == CS_A, !PDP, 1'b1, latch, hold);
             latch_a <= latch;
             hold_a  <= hold;
         end
@@ -553,7 +558,7 @@ module DP16KD (
             latch = latch_b;
             hold  = hold_b;
             port_edge(DATA_WIDTH_B, THROUGH[1], BEFORE[1], OUTREG[1], ad_b, {18'd0, di_b}, ce_b, oce_b,
-                      we_b, rst_b, cs_b == CS_B, 1'b1, !PDP[0] && !PDP[1], latch, hold);
+                      we_b, rst_b, cs_b == CS_B, 1'b1, !PDP, latch, hold);
             latch_b <= latch;
             hold_b  <= hold;
         end
@@ -565,13 +570,8 @@ module DP16KD (
     wire [35:0] out_b = OUTREG[1] ? hold_b : latch_b;
 
     always @* begin
-        if (PDP[1]) begin
-            do_a = out_b[17:0];
-            do_b = out_b[35:18];
-        end else begin
-            do_a = out_a[17:0];
-            do_b = out_b[17:0];
-        end
+        do_a = out_a[17:0];
+        do_b = out_b[17:0];
     end
 
 endmodule

@@ -91,7 +91,8 @@ module PDPW16KD (
         if (DATA_WIDTH_W != 36)
             $display("%m: write width %0d is not modelled, 36 used", DATA_WIDTH_W);
 
-    // The write port is port A and the read port is port B of the dual-port block.
+    // The write port is port A and the read port is port B of the dual-port block. A read of
+    // up to 18 bits leaves on DOB, as nextpnr packs it and yosys maps it.
     wire [35:0] di = {DI35, DI34, DI33, DI32, DI31, DI30, DI29, DI28, DI27, DI26, DI25, DI24, DI23, DI22, DI21, DI20, DI19, DI18, DI17, DI16, DI15, DI14, DI13, DI12, DI11, DI10, DI9, DI8, DI7, DI6, DI5, DI4, DI3, DI2, DI1, DI0};
     wire [8:0]  ad_w = {ADW8, ADW7, ADW6, ADW5, ADW4, ADW3, ADW2, ADW1, ADW0};
     wire [13:0] ad_r = {ADR13, ADR12, ADR11, ADR10, ADR9, ADR8, ADR7, ADR6, ADR5, ADR4, ADR3, ADR2, ADR1, ADR0};
@@ -243,7 +244,7 @@ module PDPW16KD (
         .CEB(CER), .OCEB(OCER), .CLKB(CLKR), .WEB(1'b0), .RSTB(RST), .CSB2(CSR2), .CSB1(CSR1), .CSB0(CSR0)
     );
 
-    assign {DO35, DO34, DO33, DO32, DO31, DO30, DO29, DO28, DO27, DO26, DO25, DO24, DO23, DO22, DO21, DO20, DO19, DO18, DO17, DO16, DO15, DO14, DO13, DO12, DO11, DO10, DO9, DO8, DO7, DO6, DO5, DO4, DO3, DO2, DO1, DO0} = DATA_WIDTH_R == 36 ? {do_b, do_a} : {18'd0, do_b};
+    assign {DO35, DO34, DO33, DO32, DO31, DO30, DO29, DO28, DO27, DO26, DO25, DO24, DO23, DO22, DO21, DO20, DO19, DO18, DO17, DO16, DO15, DO14, DO13, DO12, DO11, DO10, DO9, DO8, DO7, DO6, DO5, DO4, DO3, DO2, DO1, DO0} = {18'd0, do_b};
 
 endmodule
 /* verilator lint_on ZERODLY */

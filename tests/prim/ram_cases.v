@@ -23,7 +23,6 @@ module ram_cases #(
     output reg  [3:0]  q4_b,
     output reg  [1:0]  q2_b,
     output reg         q1_b,
-    output reg  [35:0] q36_b,
     output reg  [17:0] qt_a,
     output reg  [17:0] qt_b
 );
@@ -78,18 +77,6 @@ module ram_cases #(
         if (we_a[3]) m1[addr_a[13:0]] <= data_a[0];
         q2_b <= m2[addr_b[12:0]];
         q1_b <= m1[addr_b[13:0]];
-    end
-
-    // 512 x 36 with four byte enables, the pseudo dual-port mode
-    (* ram_style = "block" *) reg [35:0] m36 [0:511];
-    initial $readmemh({INIT_DIR, "/m36.hex"}, m36);
-
-    always @(posedge clk) begin
-        if (we_a[0]) m36[addr_a[8:0]][8:0]   <= data_a[8:0];
-        if (we_a[1]) m36[addr_a[8:0]][17:9]  <= data_a[17:9];
-        if (we_a[2]) m36[addr_a[8:0]][26:18] <= data_a[26:18];
-        if (we_a[3]) m36[addr_a[8:0]][35:27] <= data_a[35:27];
-        q36_b <= m36[addr_b[8:0]];
     end
 
     // 1024 x 18 written from both ports, A at even and B at odd addresses

@@ -2,7 +2,7 @@ import sys
 from pathlib import Path
 
 SHAPES = {"m18": (1024, 18), "m9": (2048, 9), "m4": (4096, 4), "m2": (8192, 2), "m1": (16384, 1),
-          "m36": (512, 36), "mt": (1024, 18)}
+          "mt": (1024, 18)}
 
 out = Path(sys.argv[1])
 out.mkdir(parents=True, exist_ok=True)

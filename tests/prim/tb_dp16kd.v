@@ -11,37 +11,12 @@ module tb_dp16kd;
     reg clk = 1'b0;
     always #(T / 2) clk = ~clk;
 
-    // PDPW16KD, 36 bits in, 36 and 18 bits out
+    // PDPW16KD, 36 bits in and 18 bits out
     reg  [35:0] di = 36'd0;
     reg  [8:0]  ad_w = 9'd0;
     reg  [3:0]  be = 4'd0;
-    reg  [13:0] ad_r = 14'd0;
     reg  [13:0] ad_half = 14'd0;
-    wire [35:0] do_wide, do_half;
-
-    PDPW16KD #(.DATA_WIDTH_W(36), .DATA_WIDTH_R(36)) wide (
-        .DI35(di[35]), .DI34(di[34]), .DI33(di[33]), .DI32(di[32]), .DI31(di[31]), .DI30(di[30]),
-        .DI29(di[29]), .DI28(di[28]), .DI27(di[27]), .DI26(di[26]), .DI25(di[25]), .DI24(di[24]),
-        .DI23(di[23]), .DI22(di[22]), .DI21(di[21]), .DI20(di[20]), .DI19(di[19]), .DI18(di[18]),
-        .DI17(di[17]), .DI16(di[16]), .DI15(di[15]), .DI14(di[14]), .DI13(di[13]), .DI12(di[12]),
-        .DI11(di[11]), .DI10(di[10]), .DI9(di[9]), .DI8(di[8]), .DI7(di[7]), .DI6(di[6]), .DI5(di[5]),
-        .DI4(di[4]), .DI3(di[3]), .DI2(di[2]), .DI1(di[1]), .DI0(di[0]),
-        .ADW8(ad_w[8]), .ADW7(ad_w[7]), .ADW6(ad_w[6]), .ADW5(ad_w[5]), .ADW4(ad_w[4]), .ADW3(ad_w[3]),
-        .ADW2(ad_w[2]), .ADW1(ad_w[1]), .ADW0(ad_w[0]),
-        .BE3(be[3]), .BE2(be[2]), .BE1(be[1]), .BE0(be[0]), .CEW(1'b1), .CLKW(clk),
-        .CSW2(1'b0), .CSW1(1'b0), .CSW0(1'b0),
-        .ADR13(ad_r[13]), .ADR12(ad_r[12]), .ADR11(ad_r[11]), .ADR10(ad_r[10]), .ADR9(ad_r[9]),
-        .ADR8(ad_r[8]), .ADR7(ad_r[7]), .ADR6(ad_r[6]), .ADR5(ad_r[5]), .ADR4(ad_r[4]), .ADR3(ad_r[3]),
-        .ADR2(ad_r[2]), .ADR1(ad_r[1]), .ADR0(ad_r[0]),
-        .CER(1'b1), .OCER(1'b1), .CLKR(clk), .CSR2(1'b0), .CSR1(1'b0), .CSR0(1'b0), .RST(1'b0),
-        .DO35(do_wide[35]), .DO34(do_wide[34]), .DO33(do_wide[33]), .DO32(do_wide[32]), .DO31(do_wide[31]),
-        .DO30(do_wide[30]), .DO29(do_wide[29]), .DO28(do_wide[28]), .DO27(do_wide[27]), .DO26(do_wide[26]),
-        .DO25(do_wide[25]), .DO24(do_wide[24]), .DO23(do_wide[23]), .DO22(do_wide[22]), .DO21(do_wide[21]),
-        .DO20(do_wide[20]), .DO19(do_wide[19]), .DO18(do_wide[18]), .DO17(do_wide[17]), .DO16(do_wide[16]),
-        .DO15(do_wide[15]), .DO14(do_wide[14]), .DO13(do_wide[13]), .DO12(do_wide[12]), .DO11(do_wide[11]),
-        .DO10(do_wide[10]), .DO9(do_wide[9]), .DO8(do_wide[8]), .DO7(do_wide[7]), .DO6(do_wide[6]),
-        .DO5(do_wide[5]), .DO4(do_wide[4]), .DO3(do_wide[3]), .DO2(do_wide[2]), .DO1(do_wide[1]), .DO0(do_wide[0])
-    );
+    wire [35:0] do_half;
 
     PDPW16KD #(.DATA_WIDTH_W(36), .DATA_WIDTH_R(18), .REGMODE("OUTREG")) half (
         .DI35(di[35]), .DI34(di[34]), .DI33(di[33]), .DI32(di[32]), .DI31(di[31]), .DI30(di[30]),
@@ -125,14 +100,6 @@ module tb_dp16kd;
             @(negedge clk);
         end
         be = 4'h0;
-
-        // 36-bit reads: DO is the word as written, DI35 to DO35.
-        for (int i = 0; i < 512; i++) begin
-            ad_r = i << 5;
-            @(negedge clk);
-            if (do_wide !== shadow[i])
-                fail($sformatf("word %0d reads %h, expected %h", i, do_wide, shadow[i]));
-        end
 
         // 18-bit reads through the output register: the low half sits at the even address.
         for (int i = 0; i < 1024; i++) begin

@@ -14,24 +14,19 @@ module tb_ram_netlist;
     reg         we_b = 1'b0, en_b = 1'b0;
 
     // RTL reference and the yosys netlist with the DP16KD model, on the same stimulus
-    wire [143:0] rtl, net;
+    wire [100:0] rtl, net;
 
     ram_cases #(.INIT_DIR(`INIT_DIR)) reference (
         .clk(clk), .rst(rst), .addr_a(addr_a), .addr_b(addr_b), .data_a(data_a), .data_b(data_b),
         .we_a(we_a), .we_b(we_b), .en_b(en_b),
         .q18_a(rtl[17:0]), .q18_b(rtl[35:18]), .q9_a(rtl[44:36]), .q9_b(rtl[53:45]), .q4_a(rtl[57:54]),
-        .q4_b(rtl[61:58]), .q2_b(rtl[63:62]), .q1_b(rtl[64]), .q36_b(rtl[100:65]), .qt_a(rtl[118:101]),
-        .qt_b(rtl[136:119]));
+        .q4_b(rtl[61:58]), .q2_b(rtl[63:62]), .q1_b(rtl[64]), .qt_a(rtl[82:65]), .qt_b(rtl[100:83]));
 
     ram_cases_net mapped (
         .clk(clk), .rst(rst), .addr_a(addr_a), .addr_b(addr_b), .data_a(data_a), .data_b(data_b),
         .we_a(we_a), .we_b(we_b), .en_b(en_b),
         .q18_a(net[17:0]), .q18_b(net[35:18]), .q9_a(net[44:36]), .q9_b(net[53:45]), .q4_a(net[57:54]),
-        .q4_b(net[61:58]), .q2_b(net[63:62]), .q1_b(net[64]), .q36_b(net[100:65]), .qt_a(net[118:101]),
-        .qt_b(net[136:119]));
-
-    assign rtl[143:137] = 7'd0;
-    assign net[143:137] = 7'd0;
+        .q4_b(net[61:58]), .q2_b(net[63:62]), .q1_b(net[64]), .qt_a(net[82:65]), .qt_b(net[100:83]));
 
     // STIMULUS
     // Addresses stay in a small window half the time so that reads often meet recent writes.
@@ -48,7 +43,7 @@ module tb_ram_netlist;
     always @(posedge clk) begin
         #(T / 4);
         if (rtl !== net) begin
-            for (int i = 0; i < 137; i++)
+            for (int i = 0; i < 101; i++)
                 if (rtl[i] !== 1'bx && rtl[i] !== net[i]) begin
                     errors++;
                     if (errors < 20)
