@@ -35,6 +35,17 @@ CONSTRAINT_OPERATORS = [
 RTL_CHECK = "make tb-verilator CASE=smoke && make tb-verilator CASE=errors"
 CONSTRAINT_CHECK = "make constraints-check"
 
+# The smoke and errors cases compare no frames, so a readout fault is run against a case that
+# decodes every packet and compares each frame with the model.
+READOUT_CHECK = "make tb-verilator CASE=readout_burst"
+
+# Folders of each kind, and the check that its rows run
+KINDS = {
+    "rtl": (["rtl/receive/", "rtl/control/", "rtl/decision/"], RTL_OPERATORS, RTL_CHECK),
+    "readout": (["rtl/readout/", "rtl/memory/", "rtl/ethernet/"], RTL_OPERATORS, READOUT_CHECK),
+    "constraints": (["constraints/l0du.lpf"], CONSTRAINT_OPERATORS, CONSTRAINT_CHECK),
+}
+
 
 def read_table():
     if not TABLE.exists():
@@ -66,16 +77,30 @@ def candidates(path, operators):
     return result
 
 
-def draw(count, seed, kind):
+def kind_files(kind, within=None):
+    """Files of a kind, narrowed to the files or folders given."""
+    folders, _, _ = KINDS[kind]
+    if kind == "constraints":
+        files = list(folders)
+    else:
+        files = [name for name in (ROOT / "rtl" / "files.f").read_text().split()
+                 if name.startswith(tuple(folders))]
+    if within:
+        narrowed = [name for name in files if any(name == part or name.startswith(part.rstrip("/") + "/")
+                                                  for part in within)]
+        unknown = [part for part in within if not any(name == part or name.startswith(part.rstrip("/") + "/")
+                                                      for name in files)]
+        if unknown:
+            raise SystemExit(f"plant_faults: {', '.join(unknown)} holds no {kind} file")
+        files = narrowed
+    return files
+
+
+def draw(count, seed, kind, within=None):
     rows = read_table()
     rng = random.Random(seed)
-    if kind == "rtl":
-        files = [name for name in (ROOT / "rtl" / "files.f").read_text().split()
-                 if "/receive/" in name or "/control/" in name]
-        operators, check = RTL_OPERATORS, RTL_CHECK
-    else:
-        files = ["constraints/l0du.lpf"]
-        operators, check = CONSTRAINT_OPERATORS, CONSTRAINT_CHECK
+    _, operators, check = KINDS[kind]
+    files = kind_files(kind, within)
     pool = [(name, *entry) for name in files for entry in candidates(name, operators)]
     taken = {(row["file"], row["line"]) for row in rows}
     pool = [entry for entry in pool if (entry[0], str(entry[1])) not in taken]
@@ -146,7 +171,8 @@ def main():
     draw_parser = sub.add_parser("draw")
     draw_parser.add_argument("--count", type=int, required=True)
     draw_parser.add_argument("--seed", type=int, required=True)
-    draw_parser.add_argument("--kind", choices=["rtl", "constraints"], required=True)
+    draw_parser.add_argument("--kind", choices=sorted(KINDS), required=True)
+    draw_parser.add_argument("--within", nargs="+", help="files or folders that the line is drawn from")
     run_parser = sub.add_parser("run")
     run_parser.add_argument("--workdir", default="build/faults")
     run_parser.add_argument("--timeout", type=int, default=1800)
@@ -154,7 +180,7 @@ def main():
     arguments = parser.parse_args()
 
     if arguments.command == "draw":
-        draw(arguments.count, arguments.seed, arguments.kind)
+        draw(arguments.count, arguments.seed, arguments.kind, arguments.within)
         return 0
     rows = read_table()
     if arguments.only:
