@@ -32,7 +32,10 @@ CONSTRAINT_OPERATORS = [
     ("lvcmos_to_lvds", r"IO_TYPE=LVCMOS33\b", "IO_TYPE=LVDS"),
 ]
 
-RTL_CHECK = "make tb-verilator CASE=smoke && make tb-verilator CASE=errors"
+# commit_midrun is in the check because smoke and errors commit only before their first compared
+# decision, so a fault in the timing of a commit passes both.
+RTL_CHECK = ("make tb-verilator CASE=smoke && make tb-verilator CASE=errors && "
+             "make tb-verilator CASE=commit_midrun")
 CONSTRAINT_CHECK = "make constraints-check"
 
 # The smoke and errors cases compare no frames, so a readout fault is run against a case that
