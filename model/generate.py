@@ -623,7 +623,13 @@ class Case:
         """Ethernet and domain-reset commands, each with an optional access after its reset."""
         name = READOUT_EVENTS[kind]
         if kind == "pause":
-            self.op(k, "PAUSE_UNICAST" if event.get("unicast") else name, _number(event["quanta"]))
+            if event.get("unicast") and event.get("receive_error"):
+                raise CaseError("a PAUSE frame is either unicast or carries a receive error")
+            if event.get("receive_error"):
+                name = "PAUSE_RECEIVE_ERROR"
+            elif event.get("unicast"):
+                name = "PAUSE_UNICAST"
+            self.op(k, name, _number(event["quanta"]))
         elif kind == "rx_frame":
             self.op(k, name, _number(event.get("ether_type", 0x0800)))
         elif kind == "source_stop":

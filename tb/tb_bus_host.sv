@@ -288,7 +288,8 @@ module tb_bus_host (
         parse_number(tokens[2], source, good);
       good = good && source < 32;
     end else if (kind == "MEMORY_RESET" || kind == "TRANSMIT_RESET" || kind == "RECEIVE_CLOCK_STOP" ||
-                 kind == "BUS_RESET" || kind == "PAUSE" || kind == "PAUSE_UNICAST" || kind == "RESUME_WITHIN") begin
+                 kind == "BUS_RESET" || kind == "PAUSE" || kind == "PAUSE_UNICAST" || kind == "PAUSE_RECEIVE_ERROR" ||
+                 kind == "RESUME_WITHIN") begin
       good = token_count == 3;
       if (good)
         parse_number(tokens[2], duration, good);
@@ -439,6 +440,10 @@ module tb_bus_host (
     end else if (kind == "PAUSE_UNICAST") begin
       $display("[%0t] PAUSE frame of %0d quanta to ETH_SOURCE_MAC queued at crossing %0d", $time, duration, k);
       tb_l0du.phy.send_pause_unicast(duration);
+      pass();
+    end else if (kind == "PAUSE_RECEIVE_ERROR") begin
+      $display("[%0t] PAUSE frame of %0d quanta with a receive error queued at crossing %0d", $time, duration, k);
+      tb_l0du.phy.send_pause_receive_error(duration);
       pass();
     end else if (kind == "RESUME_WITHIN") begin
       tb_l0du.phy.expect_resume(duration * 1000);

@@ -671,10 +671,10 @@ module tb_phy (
   end
 
   // RECEIVE SIDE
-  // Bytes wait in a queue with their data-valid flag, and the clock runs while the PHY is out
-  // of reset and not stopped. The PHY's receive delay centres the data between clock edges.
+  // Bytes wait in a queue with their data-valid flag and, above it, their receive-error flag, and
+  // the clock runs while the PHY is out of reset and not stopped. The PHY's receive delay centres the data between clock edges.
   byte unsigned rx_queue [$];
-  reg rx_valid_queue [$];
+  reg [1:0] rx_valid_queue [$];
   longint rx_stop_until_ps;
   longint pending_quanta [$];
   longint pending_end_index [$];
@@ -738,6 +738,14 @@ module tb_phy (
   task automatic send_pause_unicast(input logic [15:0] quanta);
     pauses_sent = pauses_sent + 1;
     send_frame(source_mac_now(), 16'h8808, 16'h0001, quanta, 1);
+  endtask
+
+  // A PAUSE frame with RX_ER set on its first quanta byte must be dropped by the unit, so no
+  // pause is expected from it.
+  task automatic send_pause_receive_error(input logic [15:0] quanta);
+    rx_frames_sent = rx_frames_sent + 1;
+    send_frame(PAUSE_ADDRESS, 16'h8808, 16'h0001, quanta, 0);
+    rx_valid_queue[rx_valid_queue.size() - 12 - 4 - 60 + 16] = 2'b11;
   endtask
 
   task automatic send_other(input logic [15:0] ether_type);
@@ -837,28 +845,30 @@ module tb_phy (
   initial begin : receive_lines
     byte unsigned data;
     reg valid;
+    reg error;
     rgmii_rxc = 0;
     rgmii_rx_ctl = 0;
     rgmii_rxd = 0;
     forever begin
       if (phy_reset_n === 1'b1 && $time >= rx_stop_until_ps) begin
         valid = 0;
+        error = 0;
         data = 0;
         if (rx_queue.size() > 0) begin
           data = rx_queue.pop_front();
-          valid = rx_valid_queue.pop_front();
+          {error, valid} = rx_valid_queue.pop_front();
           rx_bytes_sent = rx_bytes_sent + 1;
         end
         rgmii_rx_ctl = valid;
         rgmii_rxd = data[3:0];
         #2000 rgmii_rxc = 1;
-        #2000 rgmii_rx_ctl = valid;
+        #2000 rgmii_rx_ctl = valid ^ error;
         rgmii_rxd = data[7:4];
         #2000 rgmii_rxc = 0;
         #2000 frame_done();
       end else begin
         // A frame cut by a stop or a reset is not resumed
-        if (rx_queue.size() > 0 && rx_valid_queue[0])
+        if (rx_queue.size() > 0 && rx_valid_queue[0][0])
           while (rx_queue.size() > 0) begin
             void'(rx_queue.pop_front());
             void'(rx_valid_queue.pop_front());

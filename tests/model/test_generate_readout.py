@@ -176,3 +176,17 @@ def test_start_after_apply_is_announced_with_two(tmp_path):
     commit = {"type": "commit", "after": 100, "on_wire": "start", "settings": {"ethernet": {"dest_port": 50100}}}
     _, bus, _ = run(tmp_path, readout_case(events=[commit]))
     assert [line.split()[-1] for line in bus if line.split()[1] == "ETHERNET"] == ["0", "2"]
+
+
+def test_pause_with_a_receive_error_has_its_own_command(tmp_path):
+    events = [{"type": "pause", "after": 500, "quanta": 65535, "receive_error": True},
+              {"type": "pause", "after": 900, "quanta": 20, "unicast": True}]
+    _, bus, _ = run(tmp_path, readout_case(events=events))
+    commands = [line.split()[1:] for line in bus if line.split()[1].startswith("PAUSE")]
+    assert commands == [["PAUSE_RECEIVE_ERROR", "65535"], ["PAUSE_UNICAST", "20"]]
+
+
+def test_unicast_pause_with_a_receive_error_is_refused(tmp_path):
+    events = [{"type": "pause", "after": 500, "quanta": 10, "unicast": True, "receive_error": True}]
+    with pytest.raises(generate.CaseError, match="either unicast or carries a receive error"):
+        run(tmp_path, readout_case(events=events))
