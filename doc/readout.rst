@@ -73,7 +73,7 @@ The stale mark interval is the parameter ``STALE_BITS`` (2\ :sup:`14` crossings 
 Derandomizer
 ------------
 
-The derandomizer holds 128 frames of three rows each in six PDPW16KD blocks, 512 x 36 with one write and one read port. A frame occupies rows 4f to 4f + 2, and row 0 holds words 0 to 11, row 1 words 12 to 23 and row 2 words 24 to 31 with 64 bits unused. The builder writes one row per tick, so a frame takes exactly one crossing.
+The derandomizer holds 128 frames of three rows each in eleven DP16KD blocks of 1,024 x 18, written on port A in the core clock and read on port B in the memory clock. A frame occupies rows 4f to 4f + 2, and row 0 holds words 0 to 11, row 1 words 12 to 23 and row 2 words 24 to 31 with 64 bits unused. The builder writes one row per tick, so a frame takes exactly one crossing.
 
 Both pointers count frames modulo 256 and cross in Gray code through two-flop synchronizers.
 
@@ -195,19 +195,19 @@ While the crossing PLL is unlocked, the output gearing sends ``dec_clk`` as a co
 Block RAMs
 ----------
 
-The crossing ring and the packet FIFO use DP16KD, and the derandomizer PDPW16KD for its 36-bit ports.
+Every readout memory uses DP16KD blocks with ports of 18 bits. A 36-bit read is avoided because yosys reads the low half of the word from DOA and nextpnr's PDPW16KD packing from DOB, and the order on silicon is not known.
 
 ========================================  ======
 Use                                       Blocks
 ========================================  ======
 Crossing ring, 3 x 256 rows of 192 bits   11
-Accept queue                              1
-Derandomizer                              6
+Accept queue, 256 entries of 33 bits      2
+Derandomizer, 512 rows of 192 bits        11
 Packet FIFO                               2
-Total                                     20
+Total                                     26
 ========================================  ======
 
-Yosys writes the derandomizer's blocks as DP16KD cells with both ports 36 bits wide, which is the PDPW16KD mode, so a synthesis report counts all 20 as DP16KD.
+The synthesis report fails on any block RAM port wider than 18 bits.
 
 Protocol check
 --------------

@@ -429,7 +429,7 @@ Highest level with the drain stopped                                        114
 Depth                                                                       128
 ==========================================================================  ======
 
-The derandomizer holds 128 frames. A frame of 512 bits is written in the three ticks of one crossing, so the write port is at least 171 bits wide. Six 36-bit block RAMs give 216 bits per tick and hold the 128 frames in 384 of their 512 rows. ``THROTTLE_LOW`` resets to 16, so the throttle falls once a whole burst fits below the watermark again.
+The derandomizer holds 128 frames. A frame of 512 bits is written in the three ticks of one crossing, so the write port is at least 171 bits wide. Eleven block RAMs with 18-bit ports give 198 bits per tick. A frame takes four row addresses and writes three of them, so the 128 frames use 512 of the 1,024 rows. Every block RAM port in the design is 18 bits wide or less, because yosys and nextpnr place the two halves of a 36-bit read on opposite output pins. ``THROTTLE_LOW`` resets to 16, so the throttle falls once a whole burst fits below the watermark again.
 
 A supervisor that ignores the throttle until the derandomizer is full loses no accept from the count. Each further accept is counted as owed, takes its event sequence number in order, and gets its frame as soon as there is space, with the empty flag set if its record has left the crossing ring. The same count carries the accepts sampled during a core reset.
 

@@ -13,6 +13,7 @@ Level-0 trigger decision unit for an LFE5U-85F in CABGA756. The unit receives th
 | `doc/grade7.rst` | grade-7 decision path: 80 MHz decision clock and its tick numbering, transfers to and from the core, commit timing, worked cases, timing budget and flow |
 | `doc/coverage.rst` | how line coverage is measured, what it leaves out, and what reaches the lines still uncovered |
 | `doc/design_review.rst` | review findings with their failing case, fix and covering test |
+| `doc/faults.rst` | planted faults: how rows are drawn, their checks and results |
 | `runs/` | records of the place-and-route and timing runs |
 
 ## Test command
@@ -29,7 +30,7 @@ bash .ci/run
 | `make constraints-check` | every port has a pin, an I/O standard and a legal bank, every clock a frequency |
 | `make flow-test` | constraint checker on its planted faults, pin plan against the device database, report parsers, fault table, grade-7 crossing check on handwritten routed excerpts |
 | `make model-test` | unit tests of the bit-exact model, with a mutation check |
-| `make prim-test` | primitive simulation models in Icarus and Verilator |
+| `make prim-test` | primitive simulation models in Icarus and Verilator, the refusal of a 36-bit block RAM read, and the derandomizer, frame builder and alignment memory netlist against their RTL |
 | `make unit-test` | unit testbenches of the control, receive, output, memory window, rate counter, readout core, memory domain and Ethernet blocks, the clock-loss monitor, and the self-test of the SDRAM and PHY models |
 | `make unit-test-decision` | unit testbench of the decision path (outside CI) |
 | `make tb-selftest` | top-level testbench against a loopback top, including planted faults |
@@ -40,7 +41,7 @@ bash .ci/run
 | `make coverage` | line coverage of the RTL by the top-level cases and two unit testbenches, against 90% (outside CI) |
 | `make synth`, `make pack` | yosys synthesis and nextpnr packing for the device (`GRADE=7` for the grade-7 image, in `build/synth_g7`) |
 | `make netlist-smoke` | short case on the synthesized netlist (`GRADE=7` for the grade-7 netlist, outside CI) |
-| `make mutation-test` | planted faults of `tests/faults/faults.csv`, each must be caught |
+| `make mutation-test` | planted faults of `tests/faults/faults.csv`, each must be caught unless listed as equivalent (`doc/faults.rst`) |
 | `make full-length` | full-length readout runs, the full-length relock and the SDRAM watermark (outside CI) |
 | `make model` | Murphi models of the readout buffer protocol with rumur (outside CI) |
 | `make pnr SEED=n` | full place and route at grade 8 (`GRADE=7` for grade 7), report, failing core-clock paths, placement picture and bitstream |
@@ -83,7 +84,7 @@ Top-level testbench on the RTL (Verilator), CI run by `bash .ci/run` in a clean 
 | memories (injection loads and readback, injection on two sources, spy capture, every refusal) | 14,880 | 0 | 249,999 ps | not compared |
 | rate_windows (windows of 1 and 2 orbits, always-true condition read as 3,564 and 7,128) | 21,792 | 0 | 249,999 ps | not compared |
 | reload_freeze (shadow writes during a core reset and a clock stop refused) | 10,294 | 0 | 249,999 ps | not compared |
-| readout_burst (bursts of 16 back-to-back accepts, 1 MHz on average) | 7,120 | 0 | 246,666 ps | 160 of 160 matched |
+| readout_burst (bursts of 16 back-to-back accepts, 1 MHz on average, and since commit `25deca5` a PAUSE frame with a receive error that must be dropped) | 7,120 | 0 | 246,666 ps | 160 of 160 matched |
 | readout_pause (PAUSE of 200 quanta, one ended by quanta 0, a frame of another type) | 8,120 | 0 | 246,666 ps | 192 of 192 matched |
 | readout_resets (memory, Ethernet transmit, Ethernet receive, bus, source and core resets in mid-traffic, each with a read in the first bus cycle after it) | 4,869 | 0 | 246,666 ps | 96 of 96 matched |
 | clock_stop_burst (16 accepts, then a crossing-clock stop) | 3,235 | 0 | 246,666 ps | 16 of 16 matched |
@@ -107,7 +108,7 @@ Top-level testbench on the RTL (Verilator), CI run by `bash .ci/run` in a clean 
 | pin_stop on the grade-7 image, decision clock at the 4.17 ns offset, with `decision_tick_known` cleared once per stop after three crossings without a parity flip | 7,370 | 0 | 249,999 ps | not compared |
 | netlist_smoke, on the synthesized netlist | 720 | 0 | 246,666 ps | not compared |
 
-The 1 ps below 250,000 ps is the rounding of the testbench's 120 MHz grid. Every case also checks the CRC of every word, its first-bit time within 500 ps and the register reads listed in the case. The readout cases decode every packet on the RGMII pins, check its frame check sequence, headers and gap, and compare each frame word by word with the model in stream order. The SDRAM model checks every command timing of the I/O timing budget and fails on a read of a location never written. A four-state Icarus run of `netlist_smoke` on the RTL shows no unknown level on any output after reset. Three planted faults (two in the control RTL, one in the constraints) are each caught. A check in CI runs `readout_burst` with the testbench PHY at an address that the case never names, and passes only if the case then fails with no packet sent. The CI run in a clean clone of commit `cb1b0c3` passed 77 checks with none failed in 11 minutes 20 seconds, with four place-and-route runs and `make tb-all-g7` sharing the machine.
+The 1 ps below 250,000 ps is the rounding of the testbench's 120 MHz grid. Every case also checks the CRC of every word, its first-bit time within 500 ps and the register reads listed in the case. The readout cases decode every packet on the RGMII pins, check its frame check sequence, headers and gap, and compare each frame word by word with the model in stream order. The SDRAM model checks every command timing of the I/O timing budget and fails on a read of a location never written. A four-state Icarus run of `netlist_smoke` on the RTL shows no unknown level on any output after reset. The fault table holds seven planted faults, drawn by `scripts/plant_faults.py`: three in the control and decision RTL, two in the Ethernet receiver and two in the constraints. `make mutation-test` caught six on commit `25deca5`, and the seventh is listed as equivalent with its reason (`doc/faults.rst`). A check in CI runs `readout_burst` with the testbench PHY at an address that the case never names, and passes only if the case then fails with no packet sent. The CI run in a clean clone of commit `cb1b0c3` passed 77 checks with none failed in 11 minutes 20 seconds, with four place-and-route runs and `make tb-all-g7` sharing the machine.
 
 On the grade-7 image, `make tb-all-g7` passed all 45 of its runs on commit `cb1b0c3` (every case of the table, and `commit_midrun`, `core_reset`, `relock`, `runt_relock` and `pin_stop` once at each decision-clock offset), with the same latencies and frame counts as grade 8. `pin_stop` compares 7,370 decisions at 249,999 ps with two clears of `decision_tick_known` after three crossings without a flip, and failed with four errors on commit `725bf63` with that clear removed from `crossing_clock.v`. The grade-7 testbench checks every transfer between the core and the decision clock against its separation (`doc/grade7.rst`, Transfers to and from the core), and fails on a decision-clock edge off the 4.17 ns grid.
 
@@ -126,7 +127,7 @@ The `memory_full` case (`make tb-verilator CASE=memory_full`, outside CI), which
 
 The decision path unit testbench (`make unit-test-decision`, outside CI) passed 2,994 crossings in each of its three variants (three slices, two slices, 88 conditions with 35 channels) on commit `d774001`. The Murphi models of the readout buffers (`make model`) found no error in 520,056 and 26,880 states, and each property was seen to fail on a planted fault (`doc/readout.rst`, Protocol check).
 
-Synthesis of commit `61ddb5a`, `make synth` as in CI: 41,646 LUT4 equivalents (36,440 LUT4 and 2,603 CCU2C), 43,499 flip-flops, 93 of 208 block RAMs and 3 of 4 PLLs. `make synth GRADE=7` of commit `0888acf`, with the same RTL as `61ddb5a`, gives 48,962 LUT4 equivalents (43,606 LUT4 and 2,678 CCU2C), 40,578 flip-flops, 93 block RAMs and 3 PLLs; about 3,000 of its LUT4 equivalents come from the four-input selector cover, and the crossbar copies of grade 7 save 4,448 flip-flops against the grade-8 copies. Per unit of the grade-8 image of commit `86fe804`, from `scripts/unit_resources.py`, beside the estimates of the requirements:
+Synthesis of commit `333f7fe`, where every block RAM port is 18 bits wide: 41,667 LUT4 equivalents (36,473 LUT4 and 2,597 CCU2C), 43,499 flip-flops and 105 of 208 block RAMs, against 41,646, 43,499 and 93 on commit `6387c13` before it, and the netlist packs with `make pack`. The figures below are older. Synthesis of commit `61ddb5a`, `make synth` as in CI: 41,646 LUT4 equivalents (36,440 LUT4 and 2,603 CCU2C), 43,499 flip-flops, 93 of 208 block RAMs and 3 of 4 PLLs. `make synth GRADE=7` of commit `0888acf`, with the same RTL as `61ddb5a`, gives 48,962 LUT4 equivalents (43,606 LUT4 and 2,678 CCU2C), 40,578 flip-flops, 93 block RAMs and 3 PLLs; about 3,000 of its LUT4 equivalents come from the four-input selector cover, and the crossbar copies of grade 7 save 4,448 flip-flops against the grade-8 copies. Per unit of the grade-8 image of commit `86fe804`, from `scripts/unit_resources.py`, beside the estimates of the requirements:
 
 | Unit | LUT4 equivalents | Flip-flops | Block RAMs |
 |---|---|---|---|
@@ -200,7 +201,7 @@ Each item gives its reason. Nothing here is waived.
 7. **Short simulations shorten three waits.** The testbench builds with an SDRAM power-up wait of 2,400 cycles instead of 24,000, a PLL reset of 25 oscillator cycles instead of 25,000 and a PHY reset of 500 cycles instead of 250,000, through parameters of `l0du_top`. The netlist smoke test keeps the image values and so checks no frames. The full-length runs use the image's power-up wait, and the full-length relock also the image's PLL reset.
 8. **The PLL is assumed to stop its outputs without runt pulses** when it loses lock or is reset, because the registers of the frame builder and the derandomizer write side are kept outside every reset. This was not found in the material we had. The testbench drops a PLL's lock with its clock running only by forcing the model's LOCK.
 9. **The output word phase rests on an unchecked skew.** The decision output assumes that the divided output clock lags the core clock by no more than about 2 ns at a shared edge. nextpnr does not report clock insertion delays, so this is unproven.
-10. **The 36-bit block RAM read order differs between yosys and nextpnr.** The derandomizer reads its six blocks 36 bits wide, as the readout design requires, and the alignment memories read their eight PDPW16KD blocks the same way since commit `e4973f0`. Frames read in the memory domain and source payloads may therefore come out with their bits reordered on hardware until the order is checked there.
+10. **No block RAM port is wider than 18 bits, because the 36-bit read order is not known.** yosys and nextpnr disagree on it. yosys 0.69 maps a 36-bit memory straight to a DP16KD with the low half of the read word on DOA0 to DOA17 and the high half on DOB0 to DOB17 (`lattice/brams_map_16kd.v` of the installed yosys, lines 451 to 486, for the shape of `lattice/brams_16kd.txt`, line 32). nextpnr turns a PDPW16KD into the same cell the other way round, with `rename_bus(ci, "DO", "DOA", 18, 18, 0)` and `rename_bus(ci, "DO", "DOB", 18, 0, 0)` in `pack_ebr()` of `ecp5/pack.cc`. Both put DI0 to DI17 on DIA, DI18 to DI35 on DIB and the byte enables on ADA0 to ADA3 (lines 378 to 410 of the same yosys file). The Trellis database has no setting that could reorder the outputs: `DP16KD.DATA_WIDTH_A` and `_B` offer 1 to 18, and 36 exists only as `PDPW16KD.DATA_WIDTH_R` (`tiledata/MIB_EBR0/bits.db`, lines 50 to 93). A probe through the installed yosys and nextpnr-0.11.1 gave an inferred 36-bit memory and an explicit PDPW16KD the same configuration, `MODE PDPW16KD` with `DATA_WIDTH_R 36`, with word bit 0 routed from DOA0 in the first and from DOB0 in the second. One of the two tools therefore reads swapped halves on silicon, and none of these sources says which. Since commit `333f7fe` the derandomizer (eleven blocks), the accept queue (two) and the alignment memories (fourteen) are DP16KD blocks with 18-bit ports, where both tools agree, with the same registers, enables and latency as before. `make synth` now fails on any block RAM port wider than 18 bits (15 in the netlist of commit `6387c13`). The DP16KD model stops on a 36-bit read port, and `make prim-test` synthesizes the three memory users with the image's script and compares their netlist on the project's model with their RTL on a plain 18-bit RAM, equal over 10,849 trace lines on commit `aff278c`. With the halves of the model's 18-bit read swapped, the comparison failed at line 31. Nothing was checked on hardware. A 36-bit write with a narrower read, which the design does not use, rests on the yosys mapping alone. In a small probe nextpnr-0.11.1 also wrote a garbled `PDPW16KD.DATA_WIDTH_R` for an explicit PDPW16KD, which ecppack then refused.
 11. **Data-sheet figures are partly second-hand.** The IDDRX1F rating of 500 Mb/s, the PLL lock time of 15 ms, and the SDRAM command timings in the input and output timing budget were read in notes and data sheets of similar parts, and are marked there as assumed.
 12. **The crossing-clock phase recovery window is not checked.** The routed delay from the crossing-clock pin to its sample flop is 0.81 ns in `runs/full-grade8-first-route`, but the window is stated against the insertion delay of the sample clock, which nextpnr does not report.
 13. **The decision path unit testbench runs outside CI** (`make unit-test-decision`), because Icarus takes about seven minutes to elaborate each of its three variants.
@@ -212,4 +213,4 @@ Each item gives its reason. Nothing here is waived.
 19. **Our own timing listing is checked only against nextpnr's worst path.** `scripts/timing_paths.py` reproduces nextpnr's worst slack of each routed run, but its other endpoints have not been compared with another timer.
 20. **A transmit reset in mid-packet ends the packet with an error symbol.** The pins reset asynchronously, so a packet cut by a transmit PLL unlock ends on TX_ER and is dropped by its frame check sequence. The testbench PHY accepts a TX_ER only inside the window of the reset and 1 µs after it. `eth_commit_wire` also depends on where its accept bursts fall: if the readout latency moves by more than about 150 ns, its first commit no longer lands in a packet and the case fails.
 21. **CI takes 11 to 24 minutes** with other runs on the machine (11 minutes 20 seconds for commit `cb1b0c3` with four place-and-route runs and `make tb-all-g7` beside it, 19 minutes 32 seconds for commit `61ddb5a` on an earlier, slower machine). Synthesis followed by the netlist smoke test and the four-state Icarus run are the longest groups.
-22. **Repeated code.** The port lists of the readout modules recur in their unit testbenches, in the out-of-context harnesses of `flow/ooc_readout` and in the stand-in tops of the testbench, the two Murphi models share their type and rule declarations, the unit testbenches of the memories and of the receive path share their source drivers, the DP16KD and PDPW16KD simulation models share about 70 lines, the model's field code and the independent oracle of its unit tests have the same shape by design, the condition-row and channel write ports of the shadow registers differ only in width, and the three PLL instances repeat the port list of the primitive with different tie-offs. The grade-7 crossing harness of `flow/ooc` repeats the shape of its stand-in modules and the port lists of the image, its tests repeat the setup of their handwritten inputs, and the deserializer repeats the CRC-8 step and parity columns of `frame_crc.v` as functions of its own. The initial blocks of the testbench top, the testbench PHY, the bus host and the rate counter unit testbench that zero their counters have the same shape, the pin-stop counters of the testbench top among them.
+22. **Repeated code.** The port lists of the readout modules recur in their unit testbenches, in the out-of-context harnesses of `flow/ooc_readout` and in the stand-in tops of the testbench, the two Murphi models share their type and rule declarations, the unit testbenches of the memories and of the receive path share their source drivers, the DP16KD and PDPW16KD simulation models share about 70 lines, the DP16KD instances of the derandomizer, the accept queue and the alignment memory repeat one port list, the plain 18-bit RAM of the netlist check repeats the DP16KD port list, the model's field code and the independent oracle of its unit tests have the same shape by design, the condition-row and channel write ports of the shadow registers differ only in width, and the three PLL instances repeat the port list of the primitive with different tie-offs. The grade-7 crossing harness of `flow/ooc` repeats the shape of its stand-in modules and the port lists of the image, its tests repeat the setup of their handwritten inputs, and the deserializer repeats the CRC-8 step and parity columns of `frame_crc.v` as functions of its own. The initial blocks of the testbench top, the testbench PHY, the bus host and the rate counter unit testbench that zero their counters have the same shape, the pin-stop counters of the testbench top among them.
