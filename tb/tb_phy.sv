@@ -868,7 +868,7 @@ module tb_phy (
         #2000 frame_done();
       end else begin
         // A frame cut by a stop or a reset is not resumed
-        if (rx_queue.size() > 0 && rx_valid_queue[0][0])
+        if (rx_queue.size() > 0 && (rx_valid_queue[0] & 2'b01) != 0)
           while (rx_queue.size() > 0) begin
             void'(rx_queue.pop_front());
             void'(rx_valid_queue.pop_front());
