@@ -110,6 +110,8 @@ Top-level testbench on the RTL (Verilator), CI run by `bash .ci/run` in a clean 
 
 The 1 ps below 250,000 ps is the rounding of the testbench's 120 MHz grid. Every case also checks the CRC of every word, its first-bit time within 500 ps and the register reads listed in the case. The readout cases decode every packet on the RGMII pins, check its frame check sequence, headers and gap, and compare each frame word by word with the model in stream order. The SDRAM model checks every command timing of the I/O timing budget and fails on a read of a location never written. A four-state Icarus run of `netlist_smoke` on the RTL shows no unknown level on any output after reset. The fault table holds seven planted faults, drawn by `scripts/plant_faults.py`: three in the control and decision RTL, two in the Ethernet receiver and two in the constraints. `make mutation-test` caught six on commit `25deca5`, and the seventh is listed as equivalent with its reason (`doc/faults.rst`). A check in CI runs `readout_burst` with the testbench PHY at an address that the case never names, and passes only if the case then fails with no packet sent. The CI run in a clean clone of commit `cb1b0c3` passed 77 checks with none failed in 11 minutes 20 seconds, with four place-and-route runs and `make tb-all-g7` sharing the machine.
 
+The block RAM and fault-table work was checked piece by piece outside `.ci/run`, with at most three simulations at a time. On commit `25deca5` the 28 top-level cases of CI and `netlist_smoke` passed on the RTL, as did the four grade-7 runs of CI, `make mutation-test` and the flow and model tests. On commit `8e319af` the four-state Icarus run of `netlist_smoke`, `make unit-test`, `make tb-selftest` and the PHY address check passed, and four readout cases were run again. `make synth`, `make pack` and `make netlist-smoke` (720 decisions, 0 mismatches) ran on commit `333f7fe`, and `make lint` and `make prim-test` on the files of `aff278c`. A whole CI run was not made.
+
 On the grade-7 image, `make tb-all-g7` passed all 45 of its runs on commit `cb1b0c3` (every case of the table, and `commit_midrun`, `core_reset`, `relock`, `runt_relock` and `pin_stop` once at each decision-clock offset), with the same latencies and frame counts as grade 8. `pin_stop` compares 7,370 decisions at 249,999 ps with two clears of `decision_tick_known` after three crossings without a flip, and failed with four errors on commit `725bf63` with that clear removed from `crossing_clock.v`. The grade-7 testbench checks every transfer between the core and the decision clock against its separation (`doc/grade7.rst`, Transfers to and from the core), and fails on a decision-clock edge off the 4.17 ns grid.
 
 Line coverage (`make coverage`, outside CI) of the grade-8 image on commit `9dddfbc`: 2,401 of 2,414 lines (99.5%) against the 90% of the requirements, from the 28 top-level cases of CI and the rate counter and memory domain unit testbenches. Only `memory_domain.v` (90.0%), `serializer_aligner.v`, `pause_receiver.v`, `register_bus.v`, `commit_controller.v` and `shadow_registers.v` are below 100% (`doc/coverage.rst`). The grade-7 image gives 2,467 of 2,482 lines (99.4%) on commit `725bf63` with `make coverage GRADE=7`, which adds `runt_relock` and `pin_stop`; `crossing_clock.v` is at 100% there, and `decision_path.v` and `channel_matrix.v` keep one uncovered line each.
