@@ -23,7 +23,7 @@ test:
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY \
 	    -Wno-TIMESCALEMOD -Wno-PROCASSINIT -Wno-SYNCASYNCNET \
-	    --top-module $(TOP) flow/lint.vlt $(RTL_SRC) $(ECP5_LIB)/cells_bb.v
+	    --top-module $(TOP) flow/lint.vlt $(RTL_SRC) $(ECP5_LIB)/cells_bb.v sim/primitives/DP16KD.v
 
 constraints-check:
 	$(PYTHON) scripts/check_constraints.py $(TOP:%=rtl/%.v) $(LPF)

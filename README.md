@@ -13,6 +13,7 @@ Level-0 trigger decision unit for an LFE5U-85F in CABGA756. The unit receives th
 | `doc/grade7.rst` | grade-7 image: one netlist for both grades, why, and what the 80 MHz decision clock took with it |
 | `doc/coverage.rst` | how line coverage is measured, what it leaves out, and what reaches the lines still uncovered |
 | `doc/design_review.rst` | review findings with their failing case, fix and covering test |
+| `doc/faults.rst` | planted faults: how rows are drawn, their checks and results |
 | `runs/` | records of the place-and-route and timing runs |
 
 ## Test command
@@ -29,7 +30,7 @@ bash .ci/run
 | `make constraints-check` | every port has a pin, an I/O standard and a legal bank, every clock a frequency |
 | `make flow-test` | constraint checker on its planted faults, pin plan against the device database, report parsers, fault table, crossing check on two handwritten routed excerpts, which it fails on a path over its bound, a pointer skew, a sample outside its window, an unmatched path, a row or block RAM row that matches nothing and a missing section |
 | `make model-test` | unit tests of the bit-exact model, with a mutation check |
-| `make prim-test` | primitive simulation models in Icarus and Verilator |
+| `make prim-test` | primitive simulation models in Icarus and Verilator, the refusal of a 36-bit block RAM read, and the derandomizer, frame builder and alignment memory netlist against their RTL |
 | `make unit-test` | unit testbenches of the control, receive, output, memory window, rate counter, readout core, memory domain and Ethernet blocks, the clock-loss monitor, and the self-test of the SDRAM and PHY models |
 | `make unit-test-decision` | unit testbench of the decision path (outside CI) |
 | `make tb-selftest` | top-level testbench against a loopback top, including planted faults |
@@ -38,7 +39,7 @@ bash .ci/run
 | `make coverage` | line coverage of the RTL by the top-level cases and two unit testbenches, against 90% (outside CI) |
 | `make synth`, `make pack` | yosys synthesis and nextpnr packing for the device; one netlist serves both grades |
 | `make netlist-smoke` | short case on the synthesized netlist |
-| `make mutation-test` | planted faults of `tests/faults/faults.csv`, each must be caught |
+| `make mutation-test` | planted faults of `tests/faults/faults.csv`, each must be caught unless listed as equivalent (`doc/faults.rst`) |
 | `make full-length` | full-length readout runs, the full-length relock and the SDRAM watermark (outside CI) |
 | `make model` | Murphi models of the readout buffer protocol with rumur (outside CI) |
 | `make pnr SEED=n` | full place and route at grade 8 (`GRADE=7` for grade 7), report, failing core-clock paths, placement picture and bitstream, then the crossing check |
@@ -81,7 +82,7 @@ Top-level testbench on the RTL (Verilator), CI run by `bash .ci/run` in a clean 
 | memories (injection loads and readback, injection on two sources, spy capture, every refusal) | 14,880 | 0 | 249,999 ps | not compared |
 | rate_windows (windows of 1 and 2 orbits, always-true condition read as 3,564 and 7,128) | 21,792 | 0 | 249,999 ps | not compared |
 | reload_freeze (shadow writes during a core reset and a clock stop refused) | 10,294 | 0 | 249,999 ps | not compared |
-| readout_burst (bursts of 16 back-to-back accepts, 1 MHz on average) | 7,120 | 0 | 246,666 ps | 160 of 160 matched |
+| readout_burst (bursts of 16 back-to-back accepts, 1 MHz on average, and since commit `25deca5` a PAUSE frame with a receive error that must be dropped) | 7,120 | 0 | 246,666 ps | 160 of 160 matched |
 | readout_pause (PAUSE of 200 quanta, one ended by quanta 0, a frame of another type) | 8,120 | 0 | 246,666 ps | 192 of 192 matched |
 | readout_resets (memory, Ethernet transmit, Ethernet receive, bus, source and core resets in mid-traffic, each with a read in the first bus cycle after it) | 4,869 | 0 | 246,666 ps | 96 of 96 matched |
 | clock_stop_burst (16 accepts, then a crossing-clock stop) | 3,235 | 0 | 246,666 ps | 16 of 16 matched |
@@ -101,7 +102,9 @@ Top-level testbench on the RTL (Verilator), CI run by `bash .ci/run` in a clean 
 | pin_stop (the crossing-clock pin held low for 12 and then 8 crossings while the crossing PLL keeps its reference and LOCK, a STATUS read inside each stop) | 7,370 | 0 | 249,999 ps before and after each stop | not compared |
 | netlist_smoke, on the synthesized netlist | 720 | 0 | 246,666 ps | not compared |
 
-The 1 ps below 250,000 ps is the rounding of the testbench's 120 MHz grid. Every case also checks the CRC of every word, its first-bit time within 500 ps and the register reads listed in the case. The readout cases decode every packet on the RGMII pins, check its frame check sequence, headers and gap, and compare each frame word by word with the model in stream order. The SDRAM model checks every command timing of the I/O timing budget and fails on a read of a location never written. A four-state Icarus run of `netlist_smoke` on the RTL shows no unknown level on any output after reset. Three planted faults (two in the control RTL, one in the constraints) are each caught. A check in CI runs `readout_burst` with the testbench PHY at an address that the case never names, and passes only if the case then fails with no packet sent. The CI run in a clean clone of commit `cb1b0c3` passed 77 checks with none failed in 11 minutes 20 seconds, with four place-and-route runs and `make tb-all-g7` sharing the machine.
+The 1 ps below 250,000 ps is the rounding of the testbench's 120 MHz grid. Every case also checks the CRC of every word, its first-bit time within 500 ps and the register reads listed in the case. The readout cases decode every packet on the RGMII pins, check its frame check sequence, headers and gap, and compare each frame word by word with the model in stream order. The SDRAM model checks every command timing of the I/O timing budget and fails on a read of a location never written. A four-state Icarus run of `netlist_smoke` on the RTL shows no unknown level on any output after reset. The fault table holds seven planted faults, drawn by `scripts/plant_faults.py`: three in the control and decision RTL, two in the Ethernet receiver and two in the constraints. `make mutation-test` caught six on commit `25deca5`, and the seventh is listed as equivalent with its reason (`doc/faults.rst`). A check in CI runs `readout_burst` with the testbench PHY at an address that the case never names, and passes only if the case then fails with no packet sent. The CI run in a clean clone of commit `cb1b0c3` passed 77 checks with none failed in 11 minutes 20 seconds, with four place-and-route runs and `make tb-all-g7` sharing the machine.
+
+The block RAM and fault-table work was checked piece by piece outside `.ci/run`, with at most three simulations at a time. On commit `25deca5` the 28 top-level cases of CI and `netlist_smoke` passed on the RTL, as did the four grade-7 runs of CI, `make mutation-test` and the flow and model tests. On commit `8e319af` the four-state Icarus run of `netlist_smoke`, `make unit-test`, `make tb-selftest` and the PHY address check passed, and four readout cases were run again. `make synth`, `make pack` and `make netlist-smoke` (720 decisions, 0 mismatches) ran on commit `333f7fe`, and `make lint` and `make prim-test` on the files of `aff278c`. A whole CI run was not made.
 
 The 17-stage decision path of commit `dcda0a7` passed every CI case of the table and `runt_relock`, with the same latencies and decision counts as before (each case run with `make tb-run` on that commit). `runt_relock` now runs on the one image: its runt puts the crossing marker one tick off phase 0, the core resets, and the model counts the runt as a core reset. The grade-7 runs of `make tb-all-g7` at each decision-clock offset (45 of 45 on commit `cb1b0c3`) tested the removed 80 MHz decision clock and no longer exist.
 
@@ -120,7 +123,7 @@ The `memory_full` case (`make tb-verilator CASE=memory_full`, outside CI), which
 
 The decision path unit testbench (`make unit-test-decision`, outside CI) passed 2,994 crossings in each of its three variants (three slices, two slices, 88 conditions with 35 channels) on commit `d774001`. The Murphi models of the readout buffers (`make model`) found no error in 520,056 and 26,880 states, and each property was seen to fail on a planted fault (`doc/readout.rst`, Protocol check).
 
-Synthesis of commit `61ddb5a`, `make synth` as in CI: 41,646 LUT4 equivalents (36,440 LUT4 and 2,603 CCU2C), 43,499 flip-flops, 93 of 208 block RAMs and 3 of 4 PLLs. `make synth GRADE=7` of commit `0888acf`, with the same RTL as `61ddb5a`, gives 48,962 LUT4 equivalents (43,606 LUT4 and 2,678 CCU2C), 40,578 flip-flops, 93 block RAMs and 3 PLLs; about 3,000 of its LUT4 equivalents come from the four-input selector cover, and the crossbar copies of grade 7 save 4,448 flip-flops against the grade-8 copies. Per unit of the grade-8 image of commit `86fe804`, from `scripts/unit_resources.py`, beside the estimates of the requirements:
+Synthesis of commit `333f7fe`, where every block RAM port is 18 bits wide: 41,667 LUT4 equivalents (36,473 LUT4 and 2,597 CCU2C), 43,499 flip-flops and 105 of 208 block RAMs, against 41,646, 43,499 and 93 on commit `6387c13` before it, and the netlist packs with `make pack`. The figures below are older. Synthesis of commit `61ddb5a`, `make synth` as in CI: 41,646 LUT4 equivalents (36,440 LUT4 and 2,603 CCU2C), 43,499 flip-flops, 93 of 208 block RAMs and 3 of 4 PLLs. `make synth GRADE=7` of commit `0888acf`, with the same RTL as `61ddb5a`, gives 48,962 LUT4 equivalents (43,606 LUT4 and 2,678 CCU2C), 40,578 flip-flops, 93 block RAMs and 3 PLLs; about 3,000 of its LUT4 equivalents come from the four-input selector cover, and the crossbar copies of grade 7 save 4,448 flip-flops against the grade-8 copies. Per unit of the grade-8 image of commit `86fe804`, from `scripts/unit_resources.py`, beside the estimates of the requirements:
 
 | Unit | LUT4 equivalents | Flip-flops | Block RAMs |
 |---|---|---|---|
@@ -189,12 +192,12 @@ Each item gives its reason. Nothing here is waived.
 2. **The decision path does not meet 160 MHz out of context.** The crossbar, the compound generators and the channel matrix each meet 160 MHz alone on two seeds of commit `3462982` (189.6 to 215.7 MHz), and the whole decision path reaches 152.1 and 146.5 MHz on commit `8707f12`, with both worst paths leaving the field preparation (`runs/ooc-decision`). The readout units are timed in registered harnesses on their real pins, because nextpnr's `--out-of-context` mode refuses the I/O cells that the SDRAM and RGMII pins need. Every readout clock meets its target there, the Ethernet transmit clock at 179.6 to 187.7 MHz against 167 after commit `2b90a98` (`runs/ooc-readout`). That commit sends every byte one cycle later after a start and cuts the wait before a start from 9 to 8 cycles to keep the 12-byte gap, and the quasi-static settings copies now take 6 destination edges instead of 4. The receive harness at grade 8 missed the pile-up clock on seed 1 of the pipelined receive path (192.4 MHz against 240), because the placer put the first shift register of a lane 97 columns from its pin, and the receive path before the pipelining misses seed 2 the same way (235.3 MHz). The whole image keeps the deserializers in bands beside their pins, which the harness does not.
 3. **The grade-7 image is not closed.** The earlier grade-7 image, with its decision path on an 80 MHz clock, routed on one seed of fourteen after 19,729 s of router1 at 64.12 MHz on the core clock and 64.92 MHz on the decision clock, with the memory and transmit clocks missed as well (`runs/full-grade7-pulled`). Its limit was the wire of a 320-bit crossbar bus. Since commit `dcda0a7` the grade-7 image is the grade-8 netlist with the 17-stage decision path on the core clock, and it must meet 120 MHz with the whole core at `--speed 7`. The earlier figures of the two-slice path alone (`runs/ooc-decision-grade7`) and of the grade-7 crossing harness no longer describe the design. The crossing check that found the grade-7 crossing marker at 3.00 ns against 2 ns (`runs/crossing-check-grade8`) ran on that earlier image.
 4. **The release is not complete.** No release place and route has been run with every unit. Line coverage is 99.5% of the grade-8 image's lines (commit `9dddfbc`) and 99.4% of the grade-7 image's lines (2,467 of 2,482 on commit `725bf63`, `make coverage GRADE=7`), where the `pin_stop` case runs the three lines that clear `decision_tick_known` after three crossings without a parity flip.
-5. **Some checks are weaker than they look.** `lock_drops_core` accepts either a held or a taken pointer step at offset 0, and two planted faults went uncaught by it, a derandomizer write step and a commit outside the run enable, which the tick phase during a drop makes harmless. The Ethernet unit testbench also passes with a packet FIFO read latency of three cycles instead of two, which is still correct because each address is held for four cycles. In the receive path, 36 of the registered parts of the CRC residue still come out three LUTs deep in the whole-path synthesis, and the enable registers of the deserializer lanes take `reset_request` on their asynchronous clears, 44 more paths that nextpnr lists between clocks without timing them.
+5. **Some checks are weaker than they look.** `smoke` and `errors` commit their settings only before the first compared decision, so a drawn fault in the timing of a commit (fault row 5) passed them, and no case sent a frame with a receive error, so a fault that ignores one (row 7) passed `readout_burst`. The RTL fault check now also runs `commit_midrun`, and `readout_burst` sends a PAUSE frame with RX_ER (`doc/faults.rst`). `lock_drops_core` accepts either a held or a taken pointer step at offset 0, and two planted faults went uncaught by it, a derandomizer write step and a commit outside the run enable, which the tick phase during a drop makes harmless. The Ethernet unit testbench also passes with a packet FIFO read latency of three cycles instead of two, which is still correct because each address is held for four cycles. In the receive path, 36 of the registered parts of the CRC residue still come out three LUTs deep in the whole-path synthesis, and the enable registers of the deserializer lanes take `reset_request` on their asynchronous clears, 44 more paths that nextpnr lists between clocks without timing them.
 6. **The model and the RTL differ in cases that the generator keeps out of the compared crossings.** In the crossing where an adopting bunch-counter reset is sampled, the RTL labels the decision and the frame record with the count before the reset and marks the decision invalid, and takes the injection address from that count, while the model uses `BCR_PRESET` and orbit 0. An accept sampled before a core reset but taken by the frame builder after it gives an empty frame in the RTL and a full one in the model. The RTL lets `COMMIT.pending` fall 10.5 to 12 crossings after a core reset ends and the model 11 crossings after its reload, one crossing earlier.
 7. **Short simulations shorten three waits.** The testbench builds with an SDRAM power-up wait of 2,400 cycles instead of 24,000, a PLL reset of 25 oscillator cycles instead of 25,000 and a PHY reset of 500 cycles instead of 250,000, through parameters of `l0du_top`. The netlist smoke test keeps the image values and so checks no frames. The full-length runs use the image's power-up wait, and the full-length relock also the image's PLL reset.
 8. **The PLL is assumed to stop its outputs without runt pulses** when it loses lock or is reset, because the registers of the frame builder and the derandomizer write side are kept outside every reset. This was not found in the material we had. The testbench drops a PLL's lock with its clock running only by forcing the model's LOCK.
 9. **The output word phase rests on an unchecked lag.** The lane cells take each group half a tick after the core edge that loads it, and the aligner finds that phase with a toggle on the word clock, so the divided output clock must trail the core clock by less than 4.17 ns less 0.58 ns less the toggle's own delay. The crossing check bounds the toggle at 2 ns, which leaves 1.59 ns beyond the SDF's figure, but nextpnr gives both global networks and CLKDIVF no delay, so the lag itself is not checked. On grade-8 seeds 1 and 2 of the RTL of commit `61ddb5a` the toggle reaches its falling-edge sampler in 2.22 and 2.67 ns, over its bound, which leaves only 1.37 and 0.92 ns (`runs/crossing-check-grade8`).
-10. **The 36-bit block RAM read order differs between yosys and nextpnr.** The derandomizer reads its six blocks 36 bits wide, as the readout design requires, and the alignment memories read their eight PDPW16KD blocks the same way since commit `e4973f0`. Frames read in the memory domain and source payloads may therefore come out with their bits reordered on hardware until the order is checked there.
+10. **No block RAM port is wider than 18 bits, because the 36-bit read order is not known.** yosys and nextpnr disagree on it. yosys 0.69 maps a 36-bit memory straight to a DP16KD with the low half of the read word on DOA0 to DOA17 and the high half on DOB0 to DOB17 (`lattice/brams_map_16kd.v` of the installed yosys, lines 451 to 486, for the shape of `lattice/brams_16kd.txt`, line 32). nextpnr turns a PDPW16KD into the same cell the other way round, with `rename_bus(ci, "DO", "DOA", 18, 18, 0)` and `rename_bus(ci, "DO", "DOB", 18, 0, 0)` in `pack_ebr()` of `ecp5/pack.cc`. Both put DI0 to DI17 on DIA, DI18 to DI35 on DIB and the byte enables on ADA0 to ADA3 (lines 378 to 410 of the same yosys file). The Trellis database has no setting that could reorder the outputs: `DP16KD.DATA_WIDTH_A` and `_B` offer 1 to 18, and 36 exists only as `PDPW16KD.DATA_WIDTH_R` (`tiledata/MIB_EBR0/bits.db`, lines 50 to 93). A probe through the installed yosys and nextpnr-0.11.1 gave an inferred 36-bit memory and an explicit PDPW16KD the same configuration, `MODE PDPW16KD` with `DATA_WIDTH_R 36`, with word bit 0 routed from DOA0 in the first and from DOB0 in the second. One of the two tools therefore reads swapped halves on silicon, and none of these sources says which. Since commit `333f7fe` the derandomizer (eleven blocks), the accept queue (two) and the alignment memories (fourteen) are DP16KD blocks with 18-bit ports, where both tools agree, with the same registers, enables and latency as before. `make synth` now fails on any block RAM port wider than 18 bits (15 in the netlist of commit `6387c13`). The DP16KD model stops on a 36-bit read port, and `make prim-test` synthesizes the three memory users with the image's script and compares their netlist on the project's model with their RTL on a plain 18-bit RAM, equal over 10,849 trace lines on commit `aff278c`. With the halves of the model's 18-bit read swapped, the comparison failed at line 31. Nothing was checked on hardware. A 36-bit write with a narrower read, which the design does not use, rests on the yosys mapping alone. In a small probe nextpnr-0.11.1 also wrote a garbled `PDPW16KD.DATA_WIDTH_R` for an explicit PDPW16KD, which ecppack then refused.
 11. **Data-sheet figures are partly second-hand.** The IDDRX1F rating of 500 Mb/s, the PLL lock time of 15 ms, and the SDRAM command timings in the input and output timing budget were read in notes and data sheets of similar parts, and are marked there as assumed.
 12. **The crossing-clock phase recovery window rests on two unconfirmed figures.** The crossing check measures the sample of the crossing clock against its pin on both sides, through the PLL with its routed feedback: 0.33 and 0.43 ns against ±1.5 ns on grade-8 seeds 1 and 2 of the RTL of commit `61ddb5a`, and -0.07 ns on grade-7 seed 12 (`runs/crossing-check-grade8`). The clock side takes nextpnr's fixed 0.25 ns from the pin to the PLL input and a PLL that aligns its feedback with its reference without static phase offset. Neither is confirmed.
 13. **The decision path unit testbench runs outside CI** (`make unit-test-decision`), because Icarus takes about seven minutes to elaborate each of its three variants.
@@ -206,4 +209,4 @@ Each item gives its reason. Nothing here is waived.
 19. **Our own timing listing is checked only against nextpnr's worst path.** `scripts/timing_paths.py` reproduces nextpnr's worst slack of each routed run, but its other endpoints have not been compared with another timer.
 20. **A transmit reset in mid-packet ends the packet with an error symbol.** The pins reset asynchronously, so a packet cut by a transmit PLL unlock ends on TX_ER and is dropped by its frame check sequence. The testbench PHY accepts a TX_ER only inside the window of the reset and 1 µs after it. `eth_commit_wire` also depends on where its accept bursts fall: if the readout latency moves by more than about 150 ns, its first commit no longer lands in a packet and the case fails.
 21. **CI takes 11 to 24 minutes** with other runs on the machine (11 minutes 20 seconds for commit `cb1b0c3` with four place-and-route runs and `make tb-all-g7` beside it, 19 minutes 32 seconds for commit `61ddb5a` on an earlier, slower machine). Synthesis followed by the netlist smoke test and the four-state Icarus run are the longest groups.
-22. **Repeated code.** The port lists of the readout modules recur in their unit testbenches, in the out-of-context harnesses of `flow/ooc_readout` and in the stand-in tops of the testbench, the two Murphi models share their type and rule declarations, the unit testbenches of the memories and of the receive path share their source drivers, the DP16KD and PDPW16KD simulation models share about 70 lines, the model's field code and the independent oracle of its unit tests have the same shape by design, the condition-row and channel write ports of the shadow registers differ only in width, and the three PLL instances repeat the port list of the primitive with different tie-offs. The grade-7 crossing harness of `flow/ooc` repeats the shape of its stand-in modules and the port lists of the image, its tests repeat the setup of their handwritten inputs, and the deserializer repeats the CRC-8 step and parity columns of `frame_crc.v` as functions of its own. The initial blocks of the testbench top, the testbench PHY, the bus host and the rate counter unit testbench that zero their counters have the same shape, the pin-stop counters of the testbench top among them.
+22. **Repeated code.** The port lists of the readout modules recur in their unit testbenches, in the out-of-context harnesses of `flow/ooc_readout` and in the stand-in tops of the testbench, the two Murphi models share their type and rule declarations, the unit testbenches of the memories and of the receive path share their source drivers, the DP16KD and PDPW16KD simulation models share about 70 lines, the DP16KD instances of the derandomizer, the accept queue and the alignment memory repeat one port list, the plain 18-bit RAM of the netlist check repeats the DP16KD port list, the model's field code and the independent oracle of its unit tests have the same shape by design, the condition-row and channel write ports of the shadow registers differ only in width, and the three PLL instances repeat the port list of the primitive with different tie-offs. The grade-7 crossing harness of `flow/ooc` repeats the shape of its stand-in modules and the port lists of the image, its tests repeat the setup of their handwritten inputs, and the deserializer repeats the CRC-8 step and parity columns of `frame_crc.v` as functions of its own. The initial blocks of the testbench top, the testbench PHY, the bus host and the rate counter unit testbench that zero their counters have the same shape, the pin-stop counters of the testbench top among them.
