@@ -561,9 +561,6 @@ class Case:
                     else:
                         stopped = _number(event["ns"]) * 1000 // CROSSING_PS + DROP_SEARCH + self.slot
                         self.op(k, "LOCK_DROP", "core", self._drop_offset(k, event), _number(event["ns"]))
-                    # Frames of the last accepts before a stop compare their sequence words only
-                    partial = _number(event.get("partial_frames", 0))
-                    self.core_known[max(k - partial, 0):k] = bytes(min(partial, k))
                     self.stop[k:k + stopped] = b"\x01" * len(self.stop[k:k + stopped])
                     ready = k + stopped + self.relock_wait
                 during = event.get("during", [])

@@ -155,6 +155,19 @@ module frame_builder #(
 
     wire [15:0] target = crossing - {8'd0, accept_latency};
     wire        blocked = level[8] || owed;
+
+    // COPY PHASE
+    // A copy counts its own phase from the take to the commit, because a loss of lock forces
+    // the tick phase to 0 two edges before the run enable falls and the marker sets it again
+    // after the relock. Between copies the count follows the tick phase.
+    reg        copying = 1'b0;
+    reg        finishing = 1'b0;
+    reg  [1:0] own_phase = 2'd0;
+    wire [1:0] copy_phase = (copying || finishing) ? own_phase : tick_phase;
+
+    always @(posedge clk_core)
+        if (core_run)
+            own_phase <= (copy_phase == 2'd2) ? 2'd0 : copy_phase + 2'd1;
     wire        push = accept_pulse && !blocked;
     wire        spill = accept_pulse && blocked && overflow != 32'hFFFFFFFF;
 
@@ -163,7 +176,7 @@ module frame_builder #(
     // frame only frees room, so the earlier value never overstates it.
     wire [7:0]  outstanding = event_sequence[7:0] - derandomizer_read_frame;
     reg         room = 1'b0;
-    wire        take = tick_phase == 2'd2 && room && (level != 9'd0 || owed);
+    wire        take = copy_phase == 2'd2 && room && (level != 9'd0 || owed);
     wire        pop = take && level != 9'd0;
     wire        drain = take && level == 9'd0;
     wire [8:0]  level_next = level + {8'd0, push} - {8'd0, pop};
@@ -223,8 +236,6 @@ module frame_builder #(
     // in that tick and phases 0 and 1 of c, finds them at the ring output in phases 1 and 2
     // of c and phase 0 of c + 1, writes derandomizer row 0 in phase 2 of c and rows 1 and 2
     // in phases 0 and 1 of c + 1, and is committed in phase 2 of c + 1.
-    reg         copying = 1'b0;
-    reg         finishing = 1'b0;
     reg         entry_good = 1'b0;
     reg [31:0]  entry_key = 32'd0;          // target and epoch
     reg [6:0]   copy_frame = 7'd0;
@@ -235,7 +246,7 @@ module frame_builder #(
 
     always @(posedge clk_core)
         if (core_run) begin
-            if (tick_phase == 2'd2) begin
+            if (copy_phase == 2'd2) begin
                 copying <= take;
                 finishing <= copying;
                 finish_frame <= copy_frame;
@@ -249,7 +260,7 @@ module frame_builder #(
                 event_sequence <= event_sequence + 32'd1;
             end
 
-            if (tick_phase == 2'd1)
+            if (copy_phase == 2'd1)
                 full <= copying && entry_good && ring_data[95:64] == entry_key;
 
             row_hold <= ring_data;
@@ -264,7 +275,7 @@ module frame_builder #(
 
     always @(posedge clk_core)
         if (core_run)
-            case (tick_phase)
+            case (copy_phase)
                 2'd0:    ring_read <= {entry_key[23:16], 2'd2};
                 2'd1:    ring_read <= {queue_head[7:0], 2'd0};
                 default: ring_read <= {head_entry[7:0], 2'd1};
@@ -277,7 +288,7 @@ module frame_builder #(
     reg frame_empty = 1'b0;
 
     always @(posedge clk_core)
-        frame_empty <= core_run && tick_phase == 2'd1 && copying
+        frame_empty <= core_run && copy_phase == 2'd1 && copying
                        && !(entry_good && ring_data[95:64] == entry_key);
 
     always @(posedge clk_core)
@@ -288,13 +299,13 @@ module frame_builder #(
 
     // DERANDOMIZER ROWS
     wire [191:0] record_row = full ? row_hold : 192'd0;
-    wire         row_zero_write = tick_phase == 2'd2;
+    wire         row_zero_write = copy_phase == 2'd2;
 
-    assign row_write    = core_run && (row_zero_write ? copying : finishing && tick_phase != 2'd3);
-    assign row_address  = row_zero_write ? {copy_frame, 2'd0} : {finish_frame, tick_phase + 2'd1};
+    assign row_write    = core_run && (row_zero_write ? copying : finishing && copy_phase != 2'd3);
+    assign row_address  = row_zero_write ? {copy_frame, 2'd0} : {finish_frame, copy_phase + 2'd1};
     assign row_data     = row_zero_write ? {4'hA, !full, 11'd0, record_row[175:96], copy_sequence,
                                             record_row[63:0]}
                                          : record_row;
-    assign frame_commit = core_run && finishing && tick_phase == 2'd2;
+    assign frame_commit = core_run && finishing && copy_phase == 2'd2;
 
 endmodule

@@ -157,12 +157,12 @@ def test_memory_lock_drop_declares_no_lost_range(tmp_path):
 
 
 def test_core_lock_drop_is_followed_by_a_bring_up(tmp_path):
-    drop = {"type": "lock_drop", "domain": "core", "after": 300, "offset": 2, "ns": 1000, "partial_frames": 4}
+    drop = {"type": "lock_drop", "domain": "core", "after": 300, "offset": 2, "ns": 1000}
     _, bus, frames = run(tmp_path, readout_case(crossings=14000, events=[drop],
                                                 accepts={"after": list(range(284, 300))}))
     commands = [line.split()[1:] for line in bus if line.split()[1] in ("LOCK_DROP", "WAITCORE", "WAITLOCK")]
     assert commands == [["WAITLOCK", "003f"], ["LOCK_DROP", "core", "2", "1000"], ["WAITCORE"], ["WAITLOCK", "003f"]]
-    assert [line.split()[2] for line in frames] == ["ffffffff"] * 12 + ["000000c0"] * 4
+    assert [line.split()[2] for line in frames] == ["ffffffff"] * 16
 
 
 @pytest.mark.parametrize("event", [{"domain": "memory", "offset": 4}, {"domain": "transmit", "offset": 0}])
