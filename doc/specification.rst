@@ -920,7 +920,7 @@ Crossing k of a case is local crossing K0 + k, where K0 is 16 crossings after th
    - ``k PAUSE Q`` send a PAUSE frame of Q quanta to 01-80-C2-00-00-01, ``k PAUSE_UNICAST Q`` the same frame to ``ETH_SOURCE_MAC`` as it is in force, and ``k RX_FRAME tttt`` a 60-byte frame of EtherType tttt to ``ETH_SOURCE_MAC``
    - ``k ETHERNET A DMAC SMAC DIP SIP DPORT SPORT CONTROL W`` follows the ``COMMIT`` write of crossing k without waiting and tells the PHY model that the active ``ETH_*`` settings (``CONTROL`` is ``ETH_CONTROL``) change at T(K0 + A). With W = 1 the case fails unless a packet with a good frame check sequence is on the wire at that time, and with W = 2 unless one starts in the 250 ns after it, carrying either the settings before the apply or the new ones. The generator writes one line for every apply that changes them, the first included.
    - ``k RESUME_WITHIN NS`` the first packet that starts after the end of the PAUSE now in force, its quanta counted from its last byte at the PHY, must start within NS nanoseconds of that end, and one must start before the case ends
-   - ``k LOCK_DROP domain OFFSET NS`` hold the LOCK output of the memory PLL (``memory``) or of the crossing PLL (``core``) low for NS nanoseconds with its clock running, placed so that the run enable of the domain falls OFFSET clock edges (-3 to 3) after a step of the derandomizer read pointer (``memory``) or write pointer (``core``). The step is predicted from three evenly spaced ones after crossing k. The case fails if the enable falls on another edge, if the pointer did not step at the predicted edge with OFFSET above 0, or if it stepped there with OFFSET below 0. After a memory drop the frames that may be lost are those whose 16 beats the SDRAM model held when ``sdram_cke`` fell, including any read from it in the 200 ns before, and the generator declares no ``lost`` range for it
+   - ``k LOCK_DROP domain OFFSET NS`` hold the LOCK output of the memory PLL (``memory``) or of the crossing PLL (``core``) low for NS nanoseconds with its clock running, placed so that the run enable of the domain falls OFFSET clock edges (-3 to 3) after a step of the derandomizer read pointer (``memory``) or write pointer (``core``). The step is predicted from three evenly spaced ones after crossing k. The case fails if the enable falls on another edge, if the pointer did not step at the predicted edge with OFFSET 0 or above, or if it stepped there with OFFSET below 0. After a memory drop the frames that may be lost are those whose 16 beats the SDRAM model held when ``sdram_cke`` fell, including any read from it in the 200 ns before, and the generator declares no ``lost`` range for it
    - ``0 PHY_ADDRESS N`` the PHY model answers management reads at address N only, 0 when the line is absent. The plusarg ``+phy_address=N`` takes precedence over the case.
    - ``k AFTER_RESET domain R aaaa dddd mmmm`` or ``k AFTER_RESET domain RE aaaa`` read with the address cycle in the first bus cycle after the reset of the domain (``core``, ``bus``, ``memory``, ``transmit``, ``receive`` or ``source``) ends, with the outcome of the reset table. It follows the operation that caused the reset and shares its crossing. The core's release is taken from the core reset itself, the others from the end of what the testbench held.
    - ``k AFTER_RESET domain RX aaaa dddd mmmm`` the same read where the specification leaves the outcome free: it must either end with ``bus_err`` and return ``dead``, or match ``dddd`` in the bits of ``mmmm``

@@ -631,9 +631,8 @@ module tb_bus_host (
     end
 
     // The run enable must have fallen on the target edge, and the pointer must have stepped
-    // at the predicted edge if the domain ran on after it, and not if it stopped before. At
-    // offset 0 the edge still runs, but the core reset asserted two edges earlier may hold the
-    // step, so either is allowed there.
+    // at the predicted edge if that edge still ran, which it does at offset 0, and not if the
+    // domain stopped before it.
     fell = memory ? memory_run_fell : core_run_fell;
     last_step = memory ? memory_steps[0] : core_steps[0];
     if (fell != target) begin
@@ -641,7 +640,7 @@ module tb_bus_host (
                      name, fell, fell - predicted, offset));
       return;
     end
-    if (offset > 0 && last_step != predicted) begin
+    if (offset >= 0 && last_step != predicted) begin
       fail($sformatf("k=%0d %s lock drop: last pointer step at edge %0d, predicted at %0d", k, name, last_step,
                      predicted));
       return;
