@@ -13,7 +13,7 @@ module bunch_counter (
     input  wire        clear_counters,
     input  wire        clear_status,
 
-    output reg  [11:0] bunch_count = 12'd0,
+    output wire [11:0] bunch_count,        // BCR_PRESET from phase 1 of an adopting crossing
     output reg  [31:0] orbit = 32'd0,
     output reg         bunch_count_adopted = 1'b0,
     output reg         orbit_start = 1'b0,
@@ -55,13 +55,23 @@ module bunch_counter (
     end
 
     // CHECK AND ADOPT
-    reg running = 1'b0;        // a phase 0 has passed since reset
-    reg adopt_pending = 1'b0;  // current crossing is re-counted from the preset
-    reg rearmed = 1'b0;
+    // An adopting reset renumbers its own crossing from the tick in which it is sampled, so
+    // the expected bunch IDs loaded at the end of phase 1 already take the preset. The phase
+    // flag is a local register to keep the crossing block's tick phase off that path.
+    reg        running = 1'b0;        // a phase 0 has passed since reset
+    reg        adopt_pending = 1'b0;  // current crossing is re-counted from the preset
+    reg        rearmed = 1'b0;
+    reg        phase_one = 1'b0;
+    reg [11:0] counted = 12'd0;       // count of the current crossing before an adoption
 
-    wire bcr_seen = running && (tick_phase == 2'd1) && bcr_sample;
+    always @(posedge clk_core)
+        phase_one <= tick_phase == 2'd0;
+
+    wire bcr_seen = running && phase_one && bcr_sample;
     wire adopt = bcr_seen && (!bunch_count_adopted || rearmed);
-    wire bcr_wrong = bcr_seen && !adopt && (bunch_count != bcr_preset);
+    wire bcr_wrong = bcr_seen && !adopt && (counted != bcr_preset);
+
+    assign bunch_count = adopt ? bcr_preset : counted;
 
     always @(posedge clk_core) begin
         if (reset_core) begin
@@ -82,37 +92,37 @@ module bunch_counter (
 
     // ADVANCE AT PHASE 0
     // A preset above the last bunch wraps like the last bunch.
-    wire [11:0] base = adopt_pending ? bcr_preset : bunch_count;
-    wire wrap = (base >= LAST_BUNCH) || !running;
+    wire wrap = (counted >= LAST_BUNCH) || !running;
     wire advance = (tick_phase == 2'd2);
 
     assign orbit_start_next = advance && wrap;
     assign crossing_adoption = adopt_pending;
-    assign crossing_boundary = (base == 12'd0);
+    assign crossing_boundary = (counted == 12'd0);
 
     always @(posedge clk_core) begin
         if (reset_core) begin
             running <= 1'b0;
-            bunch_count <= 12'd0;
+            counted <= 12'd0;
             orbit <= 32'd0;
             bunch_count_adopted <= 1'b0;
             orbit_start <= 1'b0;
         end else begin
             orbit_start <= orbit_start_next;
 
+            if (adopt) begin
+                counted <= bcr_preset;
+                orbit <= 32'd0;
+                bunch_count_adopted <= 1'b1;
+            end
+
             if (advance) begin
                 running <= 1'b1;
-                bunch_count <= wrap ? 12'd0 : base + 12'd1;
+                counted <= wrap ? 12'd0 : counted + 12'd1;
 
                 if (!running)
                     orbit <= 32'd0;
-                else if (adopt_pending)
-                    orbit <= wrap ? 32'd1 : 32'd0;
                 else if (wrap)
                     orbit <= orbit + 32'd1;
-
-                if (adopt_pending)
-                    bunch_count_adopted <= 1'b1;
             end
         end
     end

@@ -85,14 +85,20 @@ module bunch_counter_tb;
     integer    model_preset = 0;
     integer    accepts_sent = 0;
     integer    accept_pulses = 0;
+    bit        adopting = 1'b0;
 
-    // Count, orbit and flags may only move on the edge into phase 0
+    // Count, orbit and flags may only move on the edge into phase 0, except in an adopting
+    // crossing, which counts the preset from phase 1 and orbit 0 from phase 2
     reg [11:0] held_count;
     reg [31:0] held_orbit;
 
     always @(posedge clk_core) begin
         #0.1;
-        if (!reset_core && tick_phase != 2'd0) begin
+        if (!reset_core && tick_phase != 2'd0 && adopting) begin
+            check(bunch_count == model_preset[11:0], "adopting crossing counts the preset from phase 1");
+            if (tick_phase == 2'd2)
+                check(orbit == 0 && bunch_count_adopted, "adopting crossing in orbit 0 and adopted from phase 2");
+        end else if (!reset_core && tick_phase != 2'd0) begin
             if (bunch_count !== held_count || orbit !== held_orbit)
                 check(1'b0, "count changed inside a crossing");
         end
@@ -142,6 +148,7 @@ module bunch_counter_tb;
 
             if (bcr) begin
                 if (!model_adopted || model_rearmed) begin
+                    adopting = 1'b1;
                     model_count = model_preset;
                     model_adopted = 1'b1;
                     model_rearmed = 1'b0;
@@ -167,6 +174,7 @@ module bunch_counter_tb;
             #0.5;
             bcr_in = 1'b0;
             accept_in = 1'b0;
+            adopting = 1'b0;
         end
     endtask
 
