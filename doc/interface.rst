@@ -473,7 +473,7 @@ Each case gives the outcome, or says that the order is free and what either orde
      - Honoured. A frame is built and sent as for any other accept, and decisions are not affected.
    * - Two accepts for the same crossing
      - Cannot happen, because one accept is sampled per crossing. Two accepts name the same decision crossing only across a commit that raises ``ACCEPT_LATENCY``, and each then yields its own frame with its own event sequence number.
-   * - An accept while the core is in reset
+   * - An accept while the core is in reset, or in the last crossing before a core reset begins
      - Counted while the crossing PLL is locked. Its frame is built after the reset, with its empty flag set.
    * - Accepts with the derandomizer full
      - Counted as owed and given frames in order once there is space, empty if the crossing record has left the ring. Event sequence numbers stay continuous.

@@ -66,7 +66,7 @@ The 16-bit tag wraps after 65,536 crossings, so an accept that waits that long c
 
 In normal running the queue holds one accept at most, so the record is copied within a crossing of its accept (design review row R31). Frames are built in accept order, so the sequence numbers in the frames run without a gap.
 
-The builder takes an accept in the last tick of a crossing and copies it in the next crossing. It reads ring row r in tick phase r, and it writes derandomizer row 0 in phase 2 and rows 1 and 2 in phases 0 and 1 of the crossing after, so a frame is committed two crossings after it was taken. The ring writes row r one tick after phase r, so a read never meets a write of the same row, and a record being replaced is read either whole or with the new tag in row 0. Whether a frame is full is decided from the queue entry when the accept is taken and from the tag in row 0, and rows 1 and 2 follow that choice. A core reset that begins after the take therefore still gives the full frame, and one that begins before it gives an empty frame.
+The builder takes an accept in the last tick of a crossing and copies it in the next crossing. It reads ring row r in tick phase r, and it writes derandomizer row 0 in phase 2 and rows 1 and 2 in phases 0 and 1 of the crossing after, so a frame is committed two crossings after it was taken. The ring writes row r one tick after phase r, so a read never meets a write of the same row, and a record being replaced is read either whole or with the new tag in row 0. Whether a frame is full is decided from the queue entry when the accept is taken and from the tag in row 0, and rows 1 and 2 follow that choice. A core reset that begins after the take therefore still gives the full frame, and one that begins before it gives an empty frame. From the take to the commit the copy counts its own tick phase, because a loss of lock forces the core's tick phase to 0 two edges before the run enable falls and the crossing marker sets it again after the relock. The copy then stops with the run enable and goes on where it stopped.
 
 The stale mark interval is the parameter ``STALE_BITS`` (2\ :sup:`14` crossings in the image). The unit testbench shortens it to 32 crossings. The overflow count has 32 bits and stops at its maximum, so accepts beyond 2\ :sup:`32` - 1 owed ones would be lost.
 

@@ -101,6 +101,8 @@ After a core reset the bunch counter runs from 0 without reference, and decision
 - A later bunch-counter reset is checked. One that is sampled in a crossing whose count equals ``BCR_PRESET`` is correct. Any other is counted in ``BCR_ERRORS``, sets ``STATUS.bcr_error`` and is ignored.
 - Writing ``CONTROL.bcr_rearm`` makes the next bunch-counter reset adopted as if it were the first.
 
+An adopting reset renumbers the crossing in which it is sampled, so the decision and frame record of that crossing carry ``BCR_PRESET`` and orbit 0, its frames are checked against ``BCR_PRESET`` and the counter counts as adopted for its valid bit. Only its injection row is taken from the count before the reset, because the injection memory is read at tick phase 0, before the line is sampled. After a core reset that count runs free, so the injected payload of the first adopting crossing is not defined.
+
 A frame of source s captured in crossing n passes the bunch-ID check when its bunch ID equals the four low bits of (BC(n) - ``SRC_CONFIG.arrival_offset``) mod 3,564.
 
 Source validity
@@ -336,6 +338,8 @@ Accepts
 ~~~~~~~
 
 An accept sampled in local crossing a is for decision crossing a - ``ACCEPT_LATENCY``. The latency may be set from 12 to 240 crossings. A ring of 256 crossing records keeps what a frame needs. Every accept yields exactly one frame, in order. When the record is missing, because the core was reset in between, the frame is sent with its empty flag set and counted in ``FRAMES_EMPTY``.
+
+The frame builder takes an accept in crossing a + 1, or later while the derandomizer is full, and copies its record in the two crossings after that. A core reset clears the ring, so an accept that has not been taken when the reset begins gets an empty frame, and this includes an accept sampled in the last crossing before the reset. A copy that has begun is completed from its record, also across a loss of lock.
 
 Frame layout
 ~~~~~~~~~~~~

@@ -271,6 +271,7 @@ class Case:
         self.start_applies = set()
         self.accept_unseen = bytearray(self.length)  # accepts sent while the crossing PLL is unlocked
         self.quiet_before = []                     # (first, last) without accepts before a hold
+        self.first_adoptions = set()               # adopting crossings after a core reset
 
     # scheduling
 
@@ -460,10 +461,14 @@ class Case:
         k = clear + self.slot
         if self.next_boundary(k) <= k + self.slot + COMMIT_SEEN:
             k = self.next_boundary(k) + 1
-        compare_from = self.commit_at(k, True)
+        applied = self.commit_at(k, True)
+        self.first_adoptions.add(bcr_at)
+        # With every enabled channel passing all its firings, the firings before the adoption
+        # leave no trace, so the comparison starts at the adopting crossing itself.
+        compare_from = bcr_at if self._prescalers_transparent() else applied
         self.unknown(start, compare_from, core=True)
         self.compare_regions.append([compare_from, self.length])
-        return compare_from
+        return applied
 
     # events
 
@@ -561,7 +566,9 @@ class Case:
                     else:
                         stopped = _number(event["ns"]) * 1000 // CROSSING_PS + DROP_SEARCH + self.slot
                         self.op(k, "LOCK_DROP", "core", self._drop_offset(k, event), _number(event["ns"]))
-                    self.stop[k:k + stopped] = b"\x01" * len(self.stop[k:k + stopped])
+                    # The core reset comes with the loss of lock, in the crossing after k at the
+                    # earliest, so the frame builder still takes an accept of crossing k - 1.
+                    self.stop[k + 1:k + stopped] = b"\x01" * len(self.stop[k + 1:k + stopped])
                     ready = k + stopped + self.relock_wait
                 during = event.get("during", [])
                 if kind == "core_reset":
@@ -594,11 +601,19 @@ class Case:
                     end = self.sequence(wait_at + self.slot, event["then"])
                     if end > ready:
                         raise CaseError("core reset at %d: the accesses after it run past %d" % (k, ready))
-                self.accept_forbidden.append((k, ready))
+                # A pin stop resets the core at a known crossing, and the model takes the accept
+                # of the crossing before as cut off by it. The moment at which a bus command or a
+                # runt resets the core is not known, so the crossing before is kept free.
+                if kind == "pin_stop":
+                    reset_at = k + PIN_RESET_AT
+                    self.accept_forbidden.append((reset_at, ready))
+                else:
+                    reset_at = k
+                    self.accept_forbidden.append((k - 1 if kind in ("core_reset", "runt") else k, ready))
                 if kind == "clock_stop":
                     self._unlocked_accepts(k, stopped, ready, event)
-                self.unknown(cut, k)
-                self.unknown(k, ready, core=True)
+                self.unknown(cut, reset_at)
+                self.unknown(reset_at, ready, core=True)
                 busy_until = self.bring_up(ready, event.get("bcr_at"), True,
                                            event.get("clear_counters", True)) + COMMIT_QUIET
                 self.last_event = max(self.last_event, busy_until)
@@ -761,6 +776,10 @@ class Case:
                    != (b.boundary, b.arrival_offset, b.delay)
                    for a, b in zip(old.sources, new.sources))
 
+    def _prescalers_transparent(self):
+        return all(not channel.enable or channel.ratio == FULL_RATIO
+                   for channel in self.settings.channels)
+
     def _check_prescalers(self, settings):
         # Firings inside an edge band are open, and a prescaler would carry them on.
         for s, k in prescaled_sources(settings).items():
@@ -898,8 +917,12 @@ def run_model(case, frames):
     return unit, decisions, reads, injected
 
 
-def unloaded_injection(case, decisions, injected):
-    """Leave out decisions that read an injection memory row the case never loaded."""
+def unloaded_injection(case, unit, decisions, injected):
+    """Leave out decisions that read an injection memory row the case never loaded.
+
+    An adopting crossing reads the row of the count before the reset, which after a core
+    reset is the free-running count, so the specification leaves that payload open.
+    """
     rows = {}
     for k in range(case.length):
         mask = injected[k]
@@ -907,8 +930,11 @@ def unloaded_injection(case, decisions, injected):
             continue
         for s in range(SOURCES):
             if mask >> s & 1:
-                row = (decisions[k].bunch_count - case.settings.sources[s].delay) % ORBIT_LENGTH
-                if row % MEMORY_DEPTH not in case.loaded[s]:
+                delay = case.settings.sources[s].delay
+                capture = k - delay
+                row = (decisions[k].bunch_count - delay) % ORBIT_LENGTH % MEMORY_DEPTH
+                row = unit.adopting_rows.get(capture, row)
+                if row not in case.loaded[s] or capture in case.first_adoptions:
                     rows.setdefault(k, set()).add(s)
                     case.unknown(k, k + 1)
     return rows
@@ -1177,7 +1203,9 @@ def write_outputs(case, outdir, frames, unit, decisions, reads):
         for frame in unit.frames:
             a = frame.accept_crossing
             d = frame.decision.crossing if frame.decision is not None else None
-            known = case.core_known[a] and d is not None and case.known[d] and case.core_known[d]
+            # An accept that the model leaves without its record, taken after a reset that
+            # began right after it, gives an empty frame that is compared whole.
+            known = case.core_known[a] and (d is None or case.known[d] and case.core_known[d])
             known = known or bool(case.accept_empty[a])
             mask = FULL_MASK if known else SEQUENCE_MASK
             full_frames += known
@@ -1210,7 +1238,7 @@ def generate(case_path, outdir):
     payloads = PayloadSource(case.rng, data.get("payload", {}))
     frames = source_frames(case, [payloads.crossing() for _ in range(case.length)])
     unit, decisions, reads, injected = run_model(case, frames)
-    open_rows = unloaded_injection(case, decisions, injected)
+    open_rows = unloaded_injection(case, unit, decisions, injected)
     check_timing(case, unit, reads, open_rows)
     return write_outputs(case, outdir, frames, unit, decisions, reads)
 

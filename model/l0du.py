@@ -237,6 +237,8 @@ class DecisionUnit:
         self.spy_done = False
         self.spy_captures = []
         self.applies = []
+        self.adopting_rows = {}      # crossing of an adopting reset -> injection row it read
+        self.untaken = None          # frame of an accept that the frame builder has not taken yet
         self.latched_high = 0
         self.reset_request = False
         self.in_reset = False
@@ -380,10 +382,15 @@ class DecisionUnit:
         """
         n = self.crossing
         result = CrossingResult(n)
+        untaken, self.untaken = self.untaken, None
 
         if reset or self.reset_request:
             self.reset_request = False
             if not self.in_reset:
+                # The frame builder takes an accept in the crossing after the one that sampled
+                # it, so a reset that begins in between leaves that accept without its record.
+                if untaken is not None and untaken.decision is not None:
+                    self._empty_frame(untaken)
                 if self.spy_state == SPY_RUNNING:
                     self.spy_captures[-1]["end"] = n
                 self._reset_core()
@@ -404,8 +411,12 @@ class DecisionUnit:
             self.bunch_count = (self.bunch_count + 1) % ORBIT_LENGTH
             if self.bunch_count == 0:
                 self.orbit = (self.orbit + 1) & 0xFFFFFFFF
+        # The injection memory is read before the line is sampled, so an adopting crossing
+        # takes its injection row from the count it had before the reset.
+        injection_row = self.bunch_count % MEMORY_DEPTH
         if bcr:
             if not self.adopted or self.rearm:
+                self.adopting_rows[n] = injection_row
                 self.bunch_count = self.active.bcr_preset
                 self.orbit = 0
                 self.adopted = True
@@ -451,7 +462,7 @@ class DecisionUnit:
             link = self.links[s]
             before = link.receive(enabled, clock, present, crc_good)
             if config.inject:
-                capture.payloads[s] = frame_payload(s, self.injection[s][bc % MEMORY_DEPTH])
+                capture.payloads[s] = frame_payload(s, self.injection[s][injection_row])
                 capture.injected |= 1 << s
                 valid = enabled
             else:
@@ -524,7 +535,9 @@ class DecisionUnit:
                 record = None
             if accept_empty:
                 record = None
-            result.frames.append(self._emit_frame(n, record))
+            frame = self._emit_frame(n, record)
+            result.frames.append(frame)
+            self.untaken = frame
 
         result.bunch_count = bc
         result.orbit = self.orbit
@@ -560,6 +573,11 @@ class DecisionUnit:
         self.window_opened = crossing
         self.rate_windows.append(window)
         return window
+
+    def _empty_frame(self, frame):
+        frame.decision = None
+        frame.words = frame_words(frame.sequence, None)
+        self.frames_empty = min(self.frames_empty + 1, COUNTER_MAX)
 
     def _emit_frame(self, crossing, record):
         sequence = self.event_sequence

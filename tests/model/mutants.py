@@ -441,3 +441,26 @@ def reload_a_whole_orbit_late():
         original(self)
         self.commit_wait = 1
     model.DecisionUnit._reset_core = reset_core
+
+
+# adoption and resets at the crossing edges
+
+@mutant("test_readout.py", "test_generate_pin_stop.py")
+def accept_before_reset_keeps_record():
+    model.DecisionUnit._empty_frame = lambda self, frame: None
+
+
+@mutant("test_memories.py")
+def injection_row_after_adoption():
+    original = model.DecisionUnit.evaluate
+
+    def evaluate(self, *args, **kwargs):
+        if kwargs.get("bcr") and (self.rearm or not self.adopted) and not kwargs.get("reset"):
+            self.bunch_count = (self.active.bcr_preset - 1) % oracle.ORBIT
+        return original(self, *args, **kwargs)
+    model.DecisionUnit.evaluate = evaluate
+
+
+@mutant("test_generate_pin_stop.py")
+def comparison_waits_for_prescaler_reset():
+    generate.Case._prescalers_transparent = lambda self: False

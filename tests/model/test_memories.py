@@ -168,6 +168,24 @@ def test_injection_address_wraps_at_2048():
     assert stream.results[ORBIT + 2050].decision.values[0] == 0
 
 
+def test_adopting_crossing_reads_the_row_of_the_count_before():
+    dut = rig.unit(source_enable=0x3F, bcr_preset=100)
+    stream = rig.Stream(dut)
+    stream.run_to(1000, calo=CALO_SENT)
+    for bc in (20, 100, 101):
+        load(dut, 0, bc, oracle.make_frame(0, oracle.calo_payload(electron=(0, bc + 1)), 0))
+    rig.write_ok(dut, SRC_CONFIG, 0x0102)
+    rig.write_ok(dut, COMMIT, 1)
+    stream.run_to(ORBIT + 20, calo=CALO_SENT)
+    rig.write_ok(dut, 0x0002, 0x0002)
+    live = [oracle.make_frame(s, 0, 20) for s in range(6)]
+    adopting = dut.evaluate(frames=live, bcr=True)
+    after = dut.evaluate(frames=live)
+    assert adopting.bunch_count == 100 and adopting.decision.bunch_count == 100
+    assert adopting.decision.values[0] == 21
+    assert after.bunch_count == 101 and after.decision.values[0] == 102
+
+
 # SPY
 
 def spy_run(arm_at, end, inject=None, missing_at=()):

@@ -174,3 +174,17 @@ def test_sequence_survives_core_reset():
         sequences.extend(frame.sequence for frame in dut.evaluate(frames=None, accept=accept).frames)
     assert sequences == list(range(len(sequences)))
     assert len(sequences) == 15
+
+
+def test_accept_before_a_reset_loses_its_record():
+    dut = rig.unit(source_enable=0x3F)
+    stream = rig.Stream(dut)
+    frames = []
+    for crossing in range(60):
+        frames.extend(stream.step(calo=oracle.calo_payload(electron=(0, 9)), accept=crossing in (57, 59)).frames)
+    frames.extend(dut.evaluate(frames=None, reset=True).frames)
+    assert [frame.sequence for frame in frames] == [0, 1]
+    kept, cut = frames
+    assert kept.words[0] == 0xA000 and kept.decision is not None
+    assert cut.words == model.frame_words(1, None) and cut.empty
+    assert dut.frames_empty == 1

@@ -32,18 +32,19 @@ The specification leaves a few points open. The model takes these readings.
 - An orbit boundary is any crossing with BC 0, including one set by an adopted bunch-counter reset with `BCR_PRESET` = 0. Commits, windows and the dead timeout act on it.
 - An adoption restarts the rate windows. The first window opens at the next orbit boundary, so every window holds whole orbits. `RATE_WINDOW_NUMBER` counts the windows closed since the adoption, starting at 1.
 - A source is marked dead at the orbit boundary where the orbit count reaches `DEAD_TIMEOUT`, if it is enabled and not Locked then.
-- The injection memory is read at address BC mod 2,048 of the capture crossing. Memory word j of a crossing holds F[16j+15:16j]. The window address steps through all eight words of a crossing, whatever the frame width, and only frame bits are stored.
+- An adopting bunch-counter reset renumbers its own crossing. Its decision and frame record carry `BCR_PRESET` and orbit 0, and its frames are checked against `BCR_PRESET`.
+- The injection memory is read at address BC mod 2,048 of the capture crossing, except in an adopting crossing, which reads the row of the count before the reset. Memory word j of a crossing holds F[16j+15:16j]. The window address steps through all eight words of a crossing, whatever the frame width, and only frame bits are stored.
 - A spy crossing holds the payload that the decision path read, with frame bits 11:0 set to `SPY_FRAME_LOW` (0), because the bunch ID and CRC stay behind at the checks. Word 7 holds the valid flag in bit 0 and the injected flag in bit 1. A missing or uncaptured frame is stored as zeros.
 - An injected source is valid when it is enabled. Its link keeps checking the real frames, so its lock state and CRC counter still follow them, and its bunch-ID counter and `SRC_LAST_BCID` do not move.
 - `spy_arm` clears `spy_done`. The capture runs over decision crossings 0 to 2,047 of the orbit after the arm.
 - Every core reset owes a reload of the whole shadow with a prescaler reset in the first crossing after the reset, whose count is 0. `COMMIT.pending` reads 1 from the `CONTROL` write that requests a reset, or from the first crossing of any other reset, until 11 crossings after the reload, and shadow and `COMMIT` writes are refused meanwhile. The model starts after the reload of the configuration reset.
 - The window that is open when a commit changes `RATE_WINDOW` closes at the first boundary where it holds the new number of orbits, counting the apply boundary with the new value.
-- `FRAMES_EMPTY` and the event sequence number survive a core reset. An accept sampled while the core is in reset yields an empty frame.
+- `FRAMES_EMPTY` and the event sequence number survive a core reset. An accept sampled while the core is in reset yields an empty frame, and so does an accept sampled in the last crossing before a reset, because the frame builder takes it only in the next crossing.
 - A packet header is 0x4C30, version (1 byte), frame count (1 byte), packet sequence, first event sequence and 4 zero bytes. The IPv4 identification is 0.
 
 ## Cases
 
-A case is a JSON object. Crossing numbers are the case crossings k of the generated files. Events give either `at` (absolute) or `after` (counted from the first compared crossing).
+A case is a JSON object. Crossing numbers are the case crossings k of the generated files. Events give either `at` (absolute) or `after` (counted from the apply of the first bring-up's prescaler-reset commit, the `compare_from` of `setup.txt`).
 
 | Key | Meaning |
 |---|---|
@@ -96,13 +97,13 @@ Every apply that changes the active `ETH_*` settings gets an `ETHERNET` line in 
 
 ## Bring-up and comparison
 
-A bring-up writes every register that differs from its reset value (after a core reset, also those that differ from the shadow before it) and requests a commit. The commit applies at an orbit boundary of the still unadopted counter, so the testbench waits for lock with `WAITLOCK`, and the case then gives the bunch-counter reset. Two slots later the counters and status are cleared, and a commit with prescaler reset follows. That commit applies at a known boundary, and every decision from that crossing on is compared. The prescaler reset is needed because channels can fire before adoption, whenever a free-running count happens to pass the bunch-ID check.
+A bring-up writes every register that differs from its reset value (after a core reset, also those that differ from the shadow before it) and requests a commit. The commit applies at an orbit boundary of the still unadopted counter, so the testbench waits for lock with `WAITLOCK`, and the case then gives the bunch-counter reset. Two slots later the counters and status are cleared, and a commit with prescaler reset follows. That commit applies at a known boundary, and every decision from that crossing on is compared. The prescaler reset is needed because channels can fire before adoption, whenever a free-running count happens to pass the bunch-ID check. When every enabled channel passes all its firings, those firings leave no trace, and the comparison starts at the adopting crossing itself.
 
 A commit in mid-run applies at the first BC 0 crossing after its request. The generator refuses a case in which an orbit boundary lies within one bus slot plus 40 crossings (1 us) after the request, because the hardware may then take either boundary. A commit that changes source settings leaves the next 556 crossings uncompared.
 
 A source is captured in its own crossing while it arrives within one tick of its window centre, and in the neighbouring crossing once it is within one tick of that window's centre, three ticks further on. The generator follows a drifting source frame by frame with the testbench's own arithmetic and gives the model the frame that the unit captures. It puts the edge between two windows 1.5 ticks out. A late source then leaves one window without a frame, which counts as missing. An early source puts two frames into one window, and the later one is captured. Where the edge may lie anywhere from 1 to 2 ticks out, the captured frame is open, and those decisions are not compared. A steady source in that band is refused. So is a case in which a drifting source feeds a channel with a prescaler, because the open firings would shift the prescaler for the rest of the run, or crosses an edge while the counters are cleared or read. If a drifting source crosses an edge after the counters are cleared, its bunch-ID error count is not read.
 
-A core reset or clock stop ends the comparison at its crossing. The unit reloads the shadow in the first crossing after the reset, and the bring-up writes only once that reload has certainly settled. The testbench waits with `WAITCORE`, and the bring-up is repeated. The new bunch-counter reset must fall where the sources count `BCR_PRESET`, because the sources keep their orbit through the reset. Accepts are refused from the event until settings are written again.
+A core reset or clock stop ends the comparison at its crossing. The unit reloads the shadow in the first crossing after the reset, and the bring-up writes only once that reload has certainly settled. The testbench waits with `WAITCORE`, and the bring-up is repeated. The new bunch-counter reset must fall where the sources count `BCR_PRESET`, because the sources keep their orbit through the reset. Accepts are refused from the event until settings are written again, and from the crossing before a `CONTROL` reset or a runt, because the moment at which those reset the core is not known. A pin stop resets the core three crossings after the pin stops, so accepts before that are allowed, and the one in the crossing before the reset gets an empty frame. The model starts the reset of a clock stop or lock drop one crossing after the event, because the unit loses lock no earlier.
 
 A run of four or more bad frames on a source loses its lock. The decisions around the fourth bad frame (one crossing before to three after) and from 30 crossings after it until 100 crossings after the last bad frame of the run are not compared. In between, the source is certainly still in Verify or Hunt and the valid bit is compared as 0.
 
@@ -116,4 +117,4 @@ A frame whose decision crossing is not compared gets mask 000000c0, which compar
 
 The model serves a bus access in the crossing of its line, and the unit some crossings later. The generator therefore refuses a case in which an access could fall on either side of a core event. An access is taken to act within 24 crossings of its line and an event to be seen by the bus up to 12 crossings after its crossing. The rules cover shadow writes and `COMMIT` or `STATUS.pending` reads against commit applies and reloads, `RATE` and `RATE_WINDOW_NUMBER` reads against window boundaries, `MEM_CONTROL` and spy reads against the end of a capture, injection-memory accesses against a commit that changes the source's inject bit, and core and shadow accesses between a reset and the next bring-up, which are allowed only where the reset is certain. A spy arm must lie 64 crossings or more before the next orbit start.
 
-Memory rows that the case never loaded, spy rows that no capture wrote, and the last 16 rows of a cancelled capture are not read, because their contents are not fixed. Decisions that read an injection row the case never loaded are not compared. `RATE` reads must fall after a window whose every crossing is compared.
+Memory rows that the case never loaded, spy rows that no capture wrote, and the last 16 rows of a cancelled capture are not read, because their contents are not fixed. Decisions that read an injection row the case never loaded are not compared, nor the injected payload of the first adopting crossing after a core reset, which the specification leaves open. `RATE` reads must fall after a window whose every crossing is compared.
