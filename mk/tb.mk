@@ -103,7 +103,7 @@ TB_G7_CASES := smoke errors commit_midrun core_reset relock phase_edges window_d
                reload_freeze readout_burst readout_pause readout_resets clock_stop_burst netlist_smoke \
                settings_readback eth_commit_wire eth_commit_resets frames_empty_reset owed_overflow \
                owed_relock eth_phy_address pause_resets unlocked_accepts eth_apply_start eth_disable \
-               lock_drops_core lock_drops_memory runt_relock pin_stop
+               lock_drops_core lock_drops_memory runt_relock pin_stop reset_crossings
 TB_G7_STATE_CASES := commit_midrun core_reset relock runt_relock pin_stop
 
 tb-all-g7:

@@ -20,7 +20,8 @@ run() {
 testbench_cases="smoke errors commit_midrun core_reset relock phase_edges window_drift memories rate_windows
     reload_freeze readout_burst readout_pause readout_resets clock_stop_burst settings_readback
     eth_commit_wire eth_commit_resets frames_empty_reset owed_overflow owed_relock eth_phy_address
-    pause_resets unlocked_accepts eth_apply_start eth_disable lock_drops_core lock_drops_memory pin_stop"
+    pause_resets unlocked_accepts eth_apply_start eth_disable lock_drops_core lock_drops_memory pin_stop
+    reset_crossings"
 
 # The cases share one Verilator build and then run four at a time.
 testbench_group() {
