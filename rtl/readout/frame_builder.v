@@ -168,6 +168,7 @@ module frame_builder #(
     always @(posedge clk_core)
         if (core_run)
             own_phase <= (copy_phase == 2'd2) ? 2'd0 : copy_phase + 2'd1;
+
     wire        push = accept_pulse && !blocked;
     wire        spill = accept_pulse && blocked && overflow != 32'hFFFFFFFF;
 
