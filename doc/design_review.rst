@@ -221,7 +221,7 @@ The plan was reviewed before design work started, by reading it against the requ
      - Registers kept outside a reset still run on a PLL clock that has lost lock, and an asynchronous reset asserted near a release edge lets a pointer outside the reset capture partly, which can skip or repeat 16 frames.
      - serious
      - Each PLL domain has a run enable from the synchronized lock. Registers outside the reset hold while it is low, and the domain reset is asserted synchronously with it. Only pins reset asynchronously.
-     - Built (run enables in the core, memory and transmit domains). ``readout_resets`` holds each oscillator PLL's lock low with its clock running. ``eth_commit_resets`` holds the transmit PLL's lock low while a commit lands, and the settings copy takes the new value. ``owed_overflow`` and ``owed_relock`` hold the memory PLL's lock low for 12 and 10 µs with the derandomizer full, and every frame in it arrives. Top-level cases ``lock_drops_memory`` and ``lock_drops_core`` sweep a drop of the memory or crossing PLL lock, with the clock running, so that the run enable falls 2 edges before to 2 edges after a derandomizer release (memory) or write pointer step (core), the testbench checking each landing edge. ``lock_drops_core`` passes on the RTL: every one of the 80 frames arrives once and in order, and the step at offset 0 is held. ``lock_drops_memory`` failed at offsets 0, 1 and 2 while the release came in cycle 18 of the write (row R61), and passes with the release in cycle 24: the steps at offsets -2 and -1 are held, those at 0, 1 and 2 taken, and every frame arrives except those that the SDRAM held whole when its clock enable fell. With the memory read pointer stepping outside its run enable, the drop at offset -1 fails on its landing check, and with the frame builder's copy state in the core reset, ``lock_drops_core`` fails on a frame received twice and shifted contents.
+     - Built (run enables in the core, memory and transmit domains). ``readout_resets`` holds each oscillator PLL's lock low with its clock running. ``eth_commit_resets`` holds the transmit PLL's lock low while a commit lands, and the settings copy takes the new value. ``owed_overflow`` and ``owed_relock`` hold the memory PLL's lock low for 12 and 10 µs with the derandomizer full, and every frame in it arrives. Top-level cases ``lock_drops_memory`` and ``lock_drops_core`` sweep a drop of the memory or crossing PLL lock, with the clock running, so that the run enable falls 2 edges before to 2 edges after a derandomizer release (memory) or write pointer step (core), the testbench checking each landing edge. ``lock_drops_core`` passes on the RTL: every one of the 80 frames arrives once, in order and with every word as the model gives it, and the step at offset 0 is taken, since the frame builder counts its own phase through a copy. ``lock_drops_memory`` failed at offsets 0, 1 and 2 while the release came in cycle 18 of the write (row R61), and passes with the release in cycle 24: the steps at offsets -2 and -1 are held, those at 0, 1 and 2 taken, and every frame arrives except those that the SDRAM held whole when its clock enable fell. With the memory read pointer stepping outside its run enable, the drop at offset -1 fails on its landing check, and with the frame builder's copy state in the core reset, ``lock_drops_core`` fails on a frame received twice and shifted contents.
    * - R43
      - An accept that waits 65,536 crossings in the queue, for example with the link disabled and the supervisor ignoring the throttle, can match a later record with the same 16-bit tag and get a full frame of the wrong crossing.
      - serious

@@ -80,13 +80,13 @@ Top-level testbench on the RTL (Verilator), CI run by `bash .ci/run` in a clean 
 | relock (two crossing-clock stops, PLL reset by the monitor) | 4,798 | 0 | 249,999 ps before and after each relock | not compared |
 | phase_edges (sources 0.75 to 0.95 ticks early or late) | 4,120 | 0 | 257,499 ps for a calorimeter 0.9 ticks early | not compared |
 | window_drift (muon 1 drifting late and muon 2 early across their window edges) | 3,145 | 0 | 257,499 ps for a calorimeter 0.9 ticks early | not compared |
-| memories (injection loads and readback, injection on two sources, spy capture, every refusal) | 14,880 | 0 | 249,999 ps | not compared |
+| memories (injection loads and readback, injection on two sources, spy capture, every refusal), from its adopting crossing on commit `0c88695` | 15,044 | 0 | 249,999 ps | not compared |
 | rate_windows (windows of 1 and 2 orbits, always-true condition read as 3,564 and 7,128) | 21,792 | 0 | 249,999 ps | not compared |
 | reload_freeze (shadow writes during a core reset and a clock stop refused) | 10,294 | 0 | 249,999 ps | not compared |
 | readout_burst (bursts of 16 back-to-back accepts, 1 MHz on average) | 7,120 | 0 | 246,666 ps | 160 of 160 matched |
 | readout_pause (PAUSE of 200 quanta, one ended by quanta 0, a frame of another type) | 8,120 | 0 | 246,666 ps | 192 of 192 matched |
 | readout_resets (memory, Ethernet transmit, Ethernet receive, bus, source and core resets in mid-traffic, each with a read in the first bus cycle after it) | 4,869 | 0 | 246,666 ps | 96 of 96 matched |
-| clock_stop_burst (16 accepts, then a crossing-clock stop) | 3,235 | 0 | 246,666 ps | 16 of 16 matched |
+| clock_stop_burst (16 accepts, then a crossing-clock stop) | 3,235 | 0 | 246,666 ps | 16 of 16 matched, every word compared on commit `0c88695` |
 | settings_readback (timeout, throttle levels and non-zero alignment delays written, identity, orbit and level registers read, a bunch-counter reset after a re-arm) | 7,588 | 0 | 249,999 ps | not compared |
 | eth_commit_wire (`ETH_DEST_IP` and port committed while a packet is on the wire, then three more settings) | 7,720 | 0 | 246,666 ps | 256 of 256 matched, each packet checked against the settings in force at its preamble |
 | eth_commit_resets (commits landing inside a transmit PLL unlock and an `rgmii_rxc` stop, then a PAUSE to the new source address) | 8,020 | 0 | 246,666 ps | 256 of 256 matched |
@@ -95,10 +95,11 @@ Top-level testbench on the RTL (Verilator), CI run by `bash .ci/run` in a clean 
 | owed_relock (crossing-clock stop with 172 accepts owed) | 4,131 | 0 | 246,666 ps | 396 of 396 matched |
 | eth_phy_address (PHY at address 9 while `ETH_CONTROL` names 12, then a commit to 9) | 9,120 | 0 | 246,666 ps | 96 of 96 matched, none sent before the commit |
 | pause_resets (a receive reset and a transmit reset each inside a PAUSE) | 13,120 | 0 | 246,666 ps | 320 of 320 matched, no packet inside either pause, the first after them 103 ns and 2,107 ns after their ends |
-| unlocked_accepts (400 accepts while the crossing PLL is unlocked, then the relock) | 6,915 | 0 | 246,666 ps | 176 of 176 matched, none for the unlocked accepts and no sequence number taken |
+| unlocked_accepts (400 accepts while the crossing PLL is unlocked, then the relock) | 6,915 | 0 | 246,666 ps | 176 of 176 matched, none for the unlocked accepts and no sequence number taken, every word of the 160 before the stop compared on commit `0c88695` |
 | eth_apply_start (packets starting 6 to 210 ns after an apply of new Ethernet settings) | 19,520 | 0 | 246,666 ps | 480 of 480 matched, each packet with the old or the new settings whole |
 | eth_disable (`ETH_CONTROL.enable` cleared by a commit with frames waiting, then set again) | 11,692 | 0 | 246,666 ps | 272 of 272 matched, the packet on the wire ended and none started while disabled |
-| lock_drops_core (crossing PLL lock dropped 2 edges before to 2 after a derandomizer write step) | 2,355 | 0 | 246,666 ps | 80 of 80 matched, once each and in order |
+| lock_drops_core (crossing PLL lock dropped 2 edges before to 2 after a derandomizer write step, the step held at -2 and -1 and taken from 0 on) | 2,355 | 0 | 246,666 ps | 80 of 80 matched word for word, once each and in order, on commit `0c88695` |
+| reset_crossings (three adopting crossings, one of them a re-arm that renumbers the count while source 5 injects, and accepts in the three crossings before a pin stop resets the core), on commit `0c88695` | 12,792 | 0 | 246,666 ps | 206 of 206 matched, the accept in the crossing before the reset empty |
 | lock_drops_memory (memory PLL lock dropped 2 edges before to 2 after a derandomizer release) | 11,000 | 0 | 246,666 ps | 57 matched, the other 23 only among those the SDRAM held whole when its clock enable fell |
 | pin_stop (the crossing-clock pin held low for 12 and then 8 crossings while the crossing PLL keeps its reference and LOCK, a STATUS read inside each stop) | 7,370 | 0 | 249,999 ps before and after each stop | not compared |
 | smoke on the grade-7 image | 5,420 | 0 | 246,666 ps | not compared |
@@ -107,9 +108,9 @@ Top-level testbench on the RTL (Verilator), CI run by `bash .ci/run` in a clean 
 | pin_stop on the grade-7 image, decision clock at the 4.17 ns offset, with `decision_tick_known` cleared once per stop after three crossings without a parity flip | 7,370 | 0 | 249,999 ps | not compared |
 | netlist_smoke, on the synthesized netlist | 720 | 0 | 246,666 ps | not compared |
 
-The 1 ps below 250,000 ps is the rounding of the testbench's 120 MHz grid. Every case also checks the CRC of every word, its first-bit time within 500 ps and the register reads listed in the case. The readout cases decode every packet on the RGMII pins, check its frame check sequence, headers and gap, and compare each frame word by word with the model in stream order. The SDRAM model checks every command timing of the I/O timing budget and fails on a read of a location never written. A four-state Icarus run of `netlist_smoke` on the RTL shows no unknown level on any output after reset. Three planted faults (two in the control RTL, one in the constraints) are each caught. A check in CI runs `readout_burst` with the testbench PHY at an address that the case never names, and passes only if the case then fails with no packet sent. The CI run in a clean clone of commit `cb1b0c3` passed 77 checks with none failed in 11 minutes 20 seconds, with four place-and-route runs and `make tb-all-g7` sharing the machine.
+The 1 ps below 250,000 ps is the rounding of the testbench's 120 MHz grid. Every case also checks the CRC of every word, its first-bit time within 500 ps and the register reads listed in the case. The readout cases decode every packet on the RGMII pins, check its frame check sequence, headers and gap, and compare each frame word by word with the model in stream order. The SDRAM model checks every command timing of the I/O timing budget and fails on a read of a location never written. A four-state Icarus run of `netlist_smoke` on the RTL shows no unknown level on any output after reset. Three planted faults (two in the control RTL, one in the constraints) are each caught, and the fault table lists two more as equivalent (Known issues, item 5). A check in CI runs `readout_burst` with the testbench PHY at an address that the case never names, and passes only if the case then fails with no packet sent. The CI run in a clean clone of commit `cb1b0c3` passed 77 checks with none failed in 11 minutes 20 seconds, with four place-and-route runs and `make tb-all-g7` sharing the machine.
 
-On the grade-7 image, `make tb-all-g7` passed all 45 of its runs on commit `cb1b0c3` (every case of the table, and `commit_midrun`, `core_reset`, `relock`, `runt_relock` and `pin_stop` once at each decision-clock offset), with the same latencies and frame counts as grade 8. `pin_stop` compares 7,370 decisions at 249,999 ps with two clears of `decision_tick_known` after three crossings without a flip, and failed with four errors on commit `725bf63` with that clear removed from `crossing_clock.v`. The grade-7 testbench checks every transfer between the core and the decision clock against its separation (`doc/grade7.rst`, Transfers to and from the core), and fails on a decision-clock edge off the 4.17 ns grid.
+On the grade-7 image, `make tb-all-g7` passed all 45 of its runs on commit `cb1b0c3` (every case of the table, and `commit_midrun`, `core_reset`, `relock`, `runt_relock` and `pin_stop` once at each decision-clock offset), with the same latencies and frame counts as grade 8. `pin_stop` compares 7,370 decisions at 249,999 ps with two clears of `decision_tick_known` after three crossings without a flip, and failed with four errors on commit `725bf63` with that clear removed from `crossing_clock.v`. On commit `0c88695` the grade-7 image passed `smoke`, `core_reset`, `lock_drops_core`, `pin_stop`, `runt_relock`, `clock_stop_burst`, `memories`, `settings_readback` and `reset_crossings`, the last at each decision-clock offset with 42,087 checks, while `make tb-all-g7` was not run. The grade-7 testbench checks every transfer between the core and the decision clock against its separation (`doc/grade7.rst`, Transfers to and from the core), and fails on a decision-clock edge off the 4.17 ns grid.
 
 Line coverage (`make coverage`, outside CI) of the grade-8 image on commit `9dddfbc`: 2,401 of 2,414 lines (99.5%) against the 90% of the requirements, from the 28 top-level cases of CI and the rate counter and memory domain unit testbenches. Only `memory_domain.v` (90.0%), `serializer_aligner.v`, `pause_receiver.v`, `register_bus.v`, `commit_controller.v` and `shadow_registers.v` are below 100% (`doc/coverage.rst`). The grade-7 image gives 2,467 of 2,482 lines (99.4%) on commit `725bf63` with `make coverage GRADE=7`, which adds `runt_relock` and `pin_stop`; `crossing_clock.v` is at 100% there, and `decision_path.v` and `channel_matrix.v` keep one uncovered line each.
 
@@ -195,8 +196,8 @@ Each item gives its reason. Nothing here is waived.
 2. **The decision path does not meet 160 MHz out of context.** The crossbar, the compound generators and the channel matrix each meet 160 MHz alone on two seeds of commit `3462982` (189.6 to 215.7 MHz), and the whole decision path reaches 152.1 and 146.5 MHz on commit `8707f12`, with both worst paths leaving the field preparation (`runs/ooc-decision`). The readout units are timed in registered harnesses on their real pins, because nextpnr's `--out-of-context` mode refuses the I/O cells that the SDRAM and RGMII pins need. Every readout clock meets its target there, the Ethernet transmit clock at 179.6 to 187.7 MHz against 167 after commit `2b90a98` (`runs/ooc-readout`). That commit sends every byte one cycle later after a start and cuts the wait before a start from 9 to 8 cycles to keep the 12-byte gap, and the quasi-static settings copies now take 6 destination edges instead of 4. The receive harness at grade 8 missed the pile-up clock on seed 1 of the pipelined receive path (192.4 MHz against 240), because the placer put the first shift register of a lane 97 columns from its pin, and the receive path before the pipelining misses seed 2 the same way (235.3 MHz). The whole image keeps the deserializers in bands beside their pins, which the harness does not.
 3. **The grade-7 image routes on one seed and misses four clocks.** With the grade-7 crossbar copies of commit `0888acf`, placement and routing without timing weights and the shadow mask registers pulled to the matrix (the grade-7 defaults of `make pnr` since commit `cb1b0c3`), seed 12 routed after 19,729 s of router1 (`runs/full-grade7-pulled`): core clock 64.12 MHz against 120, decision clock 64.92 against 80, memory clock 100.74 against 120 and transmit clock 108.04 against 125, every other clock met and no hold violation. The core clock fails on 1,676 endpoints, most of them loaded from the single tick phase register of the crossing block across the die (frame records, rate counters, memory windows) or inside the receive paths; the decision clock on 37, most from a condition result through 8.8 ns of routing into the channel matrix; the transmit clock on the same `packet_open` loop as grade 8. The crossing check passes every transfer between the core and the decision clock, the parity at 0.90 ns against 1.5, and fails the crossing marker row at 2.34 ns against 2 ns. Thirteen other seeds were placed and none routed in the session: seed 4 still had 16,378 arcs after 20,119 s. The routers barely cope with the wire that the grade-7 image asks for: router2 stalls at 26,000 to 34,000 overused wires whatever its bounding box and weights, the heap placer fails legalisation at densities of 0.6 and 0.65, a timing-driven placement routes more slowly still (`runs/full-grade7-routing`), and so the timing figures come from a flow without timing weights. The two-slice decision path alone routed at 93.54 and 98.15 MHz against its 107 MHz target on commit `86fe804`, and at 107.33 and 97.70 MHz on seeds 1 and 2 of commit `61ddb5a` with the grade-7 crossbar copies, so it meets the target on one of two seeds, by 0.03 ns (`runs/ooc-decision-grade7`). The receive path alone meets every grade-7 target on four seeds after the pipelining of commit `43f6afe` (core 167.0 to 177.1 MHz, calorimeter 287.0 MHz and up, `runs/ooc-receive`). The crossing check on routed delays (`scripts/crossing_check.py`, run last by `make pnr GRADE=7`) ran on the routed image above and on a small grade-7 harness, where every row was within its bound on three seeds. The check takes nextpnr's SDF as written, which gives a setup time of 0 on the data input, and does not add the skew of the sample clock, which is not on a global network and reaches its flops through 0.6 to 1.2 ns of fabric routing in the harness. Still open on grade 7: an offset of 10.42 ns between the 80 MHz and core clocks, possible if the PLL does not start its output dividers together, would break two transfers (R52), which the testbench sees only with `+pll_free_dividers`; a runt on the crossing clock that keeps LOCK high (R53) is covered by `runt_relock`, which passes at all three feedback divider states and fails at all three with the counter phased only from the first flip, but it rests on the PLL model riding through the runt with LOCK high, which is not confirmed for the real PLL; CI runs the netlist smoke test on the grade-8 netlist only. `make netlist-smoke GRADE=7` ran once outside CI on the RTL of commit `b0bf668` and compared 720 decisions with 0 mismatches. Grade 7 hands the crossing record to the frame builder and the rate counters one crossing later than grade 8 (R57), which the frames and counts do not show. The testbench's `+pll_feedback_state` sets the same feedback state in every PLL instance.
 4. **The release is not complete.** No release place and route has been run with every unit. Line coverage is 99.5% of the grade-8 image's lines (commit `9dddfbc`) and 99.4% of the grade-7 image's lines (2,467 of 2,482 on commit `725bf63`, `make coverage GRADE=7`), where the `pin_stop` case runs the three lines that clear `decision_tick_known` after three crossings without a parity flip.
-5. **Some checks are weaker than they look.** `lock_drops_core` accepts either a held or a taken pointer step at offset 0, and two planted faults went uncaught by it, a derandomizer write step and a commit outside the run enable, which the tick phase during a drop makes harmless. The Ethernet unit testbench also passes with a packet FIFO read latency of three cycles instead of two, which is still correct because each address is held for four cycles. In the receive path, 36 of the registered parts of the CRC residue still come out three LUTs deep in the whole-path synthesis, and the enable registers of the deserializer lanes take `reset_request` on their asynchronous clears, 44 more paths that nextpnr lists between clocks without timing them.
-6. **The model and the RTL differ in cases that the generator keeps out of the compared crossings.** In the crossing where an adopting bunch-counter reset is sampled, the RTL labels the decision and the frame record with the count before the reset and marks the decision invalid, and takes the injection address from that count, while the model uses `BCR_PRESET` and orbit 0. An accept sampled before a core reset but taken by the frame builder after it gives an empty frame in the RTL and a full one in the model. The RTL lets `COMMIT.pending` fall 10.5 to 12 crossings after a core reset ends and the model 11 crossings after its reload, one crossing earlier.
+5. **Some checks are weaker than they look.** `lock_drops_core` passes with the derandomizer write side or the frame commit taken outside the core run enable, because the other one still gates every pointer step, so the fault table lists both as equivalent (faults 4 and 5). Planted together they fail it at offset -1 with the pointer stepping during the drop (RTL of commit `aa5970d`). The case requires the step at offset 0 since commit `8bafa02`, and the frame builder of `6387c13` fails that check. The Ethernet unit testbench also passes with a packet FIFO read latency of three cycles instead of two, which is still correct because each address is held for four cycles. In the receive path, 36 of the registered parts of the CRC residue still come out three LUTs deep in the whole-path synthesis, and the enable registers of the deserializer lanes take `reset_request` on their asynchronous clears, 44 more paths that nextpnr lists between clocks without timing them.
+6. **The model and the RTL differ in one case that the generator keeps out of the compared crossings.** The RTL lets `COMMIT.pending` fall 10.5 to 12 crossings after a core reset ends and the model 11 crossings after its reload, one crossing earlier. The adopting crossing and an accept cut off by a core reset now give one outcome in the specification, the model and the RTL (commits `774d554` and `0c88695`), and `reset_crossings` compares both. One part of the adopting crossing stays open. The injection memory is read at tick phase 0, before the line is sampled, so an injecting source takes the row of the count before the reset. After a core reset that count runs free, so the specification leaves that payload undefined and the generator does not compare it.
 7. **Short simulations shorten three waits.** The testbench builds with an SDRAM power-up wait of 2,400 cycles instead of 24,000, a PLL reset of 25 oscillator cycles instead of 25,000 and a PHY reset of 500 cycles instead of 250,000, through parameters of `l0du_top`. The netlist smoke test keeps the image values and so checks no frames. The full-length runs use the image's power-up wait, and the full-length relock also the image's PLL reset.
 8. **The PLL is assumed to stop its outputs without runt pulses** when it loses lock or is reset, because the registers of the frame builder and the derandomizer write side are kept outside every reset. This was not found in the material we had. The testbench drops a PLL's lock with its clock running only by forcing the model's LOCK.
 9. **The output word phase rests on an unchecked skew.** The decision output assumes that the divided output clock lags the core clock by no more than about 2 ns at a shared edge. nextpnr does not report clock insertion delays, so this is unproven.
