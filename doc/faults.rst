@@ -85,3 +85,13 @@ Notes on rows 4 to 7
 - Row 4 is equivalent. The receive reset synchronizer starts asserted and holds ``reset_rx`` through the first two ``rgmii_rxc`` edges, so every reader of the error flag is in reset at the first edge, where the flag is written. Its initial value is never read.
 - Row 5 passed ``smoke`` and ``errors`` on commit ``f58c7c5``, because both commit their settings before the first compared decision and the fault only moves the switch of a threshold to the bus write. ``commit_midrun`` failed it with 80 errors, so it was added to the check of every ``rtl`` row.
 - Row 7 passed ``readout_burst`` on commit ``5702e34``, because no case sent a frame with a receive error. The testbench PHY now sends a PAUSE frame of 65,535 quanta with RX_ER on its first quanta byte in ``readout_burst``, which the unit must drop. The RTL still delivers 160 of 160 frames, and with the fault the unit pauses and frames 64 to 159 never arrive.
+
+Probe faults outside the table
+------------------------------
+
+Two faults were planted by hand while the ``lock_drops_core`` case was being pinned, and they are not rows of the table because no draw produced them. Each was run alone on commit ``aa5970d`` of the frame builder.
+
+- The derandomizer write side acting without the core run enable.
+- The frame commit taken without the core run enable.
+
+Each passes ``lock_drops_core`` alone, because the other still gates every pointer step, so each alone is harmless. Planted together they fail the case at offset -1, with the pointer stepping during the lock drop.
