@@ -1,0 +1,75 @@
+Floorplan
+=========
+
+We leave most of the floorplan to nextpnr. The pins are fixed by the LPF (see the pin and bank plan), a pre-place script confines the six deserializers and the word clock probe, and a post-placement step moves the shadow mask registers of the channel matrix next to the bits they load. Every other cell is placed by the static placer with timing weights (``make pnr`` with its default ``TIMING_DRIVEN=1``). Coordinates below are tiles of the LFE5U-85F grid, X from 0 at the left edge to 126 at the right and Y from 0 at the top edge to 95 at the bottom, so the top banks 0 and 1 are at Y 0.
+
+Before placement
+----------------
+
+``make pnr`` passes ``flow/receive_regions.py`` to nextpnr as its pre-place script. When ``PNR_PLACEMENT`` names a saved placement, ``flow/load_placement.py`` runs instead, binds every cell to its saved site and creates no region.
+
+Deserializer bands
+~~~~~~~~~~~~~~~~~~
+
+Each source's deserializer, the logic on its forwarded clock, is confined to a band 16 columns deep on the side of its pins, reaching 6 rows beyond its outermost pins. Only its LUTs and flip-flops are confined. The link checkers and alignment memories were confined as well in commit ``8b63dc7`` and freed again in ``a5de375``, because most seeds then did not route. The script fails when a source has no pins or its pins are not on a side bank.
+
+The bands below follow from that rule and the Trellis coordinates of the pins in the LPF of commit ``f6024e6``. The bands of one side overlap.
+
+======  ===============  =============  ==========  ========
+Index   Source           Side           X           Y
+======  ===============  =============  ==========  ========
+0       Calorimeter      left, bank 6   1 to 16     41 to 71
+1       Muon quadrant 0  left, bank 6   1 to 16     41 to 74
+2       Muon quadrant 1  right, bank 2  110 to 125  29 to 50
+3       Muon quadrant 2  right, bank 3  110 to 125  41 to 62
+4       Muon quadrant 3  right, bank 3  110 to 125  41 to 68
+5       Pile-up          right, bank 2  110 to 125  26 to 50
+======  ===============  =============  ==========  ========
+
+Word clock probe
+~~~~~~~~~~~~~~~~
+
+The toggle on the divided output clock and its two samplers in the core (``sclk_toggle``, ``fall_sample`` and ``rise_sample`` of the aligner) are confined to the two neighbouring logic tiles nearest the ``dec_clk_p`` pin. Left to the placer, the toggle reached its falling-edge sampler 2.22 and 2.67 ns after its clock edge against a bound of 2 ns, on grade-8 seeds 1 and 2 of ``runs/crossing-check-grade8`` (RTL of commit ``61ddb5a``). The region came in with commit ``11ed6f5``, and no run record has used it yet.
+
+Memory bands
+~~~~~~~~~~~~
+
+With ``SOURCE_MEMORY_BANDS=1`` the block RAMs of each source's injection and spy memories are kept on the side of its pins, in X 1 to 45 or X 80 to 125 and Y 40 to 88, which leaves the middle of those block RAM rows to the crossbar. The default is 0. On commit ``ef5f172`` the placer's core-clock estimate was 46.5, 68.1 and 49.5 MHz with the bands against 66.4, 60.9 and 67.2 MHz without them on seeds 1 to 3 (``runs/full-grade8-pipelined``). Those runs were stopped after placement, so the effect on routing is not known.
+
+After placement
+---------------
+
+With ``PULL_SHADOW_MASKS=1``, the Makefile default for both grades, nextpnr runs ``flow/pull_shadow_masks.py`` between placement and routing. It moves each of the 5,120 shadow mask registers to the free flip-flop site nearest the active mask bit that it loads, within 12 tiles of it. A move is kept only when nextpnr finds the slice legal and the new site is nearer, and otherwise the register stays where the placer put it. ``flow/dump_placement.py`` then saves the placement in ``placement.txt`` of the run folder.
+
+On grade-7 seeds 4 and 12 of ``runs/full-grade7-pulled`` the pulled placements had 27% fewer arcs left after 2,400 s of router1 than the same placements routed without the pull. On grade-8 seed 2 of ``runs/full-grade8-pulled`` the step moved 3,165 registers, and their summed distance to the active bits fell from 174,810 to 85,702 tiles. Whether the pull changes the grade-8 timing has not been measured.
+
+Other placement
+---------------
+
+Apart from the above the placer is free. It places the link checkers and alignment memories, the injection and spy memories, the whole decision path, the control and shadow registers, the rate counters, the readout and the Ethernet port, and it picks the sites of the PLLs and global buffers. On grade-8 seed 2 of ``runs/full-grade8-pulled`` the crossing PLL went to the upper-left site (X1/Y4) beside its reference pin, the transmit PLL to the upper-right site (X125/Y4) beside the oscillator pin, and the memory PLL, which takes the same oscillator, to the lower-right site (X124/Y94). The output gearing uses the bank 7 edge clock (ECLK0).
+
+Intended arrangement
+--------------------
+
+We want the receive paths beside their banks on the left and right sides, the readout near the SDRAM and RGMII pins of the top banks, and the condition array between the field preparation and the channel matrix, so that the 17-stage decision path runs across the die once. Only part of this is constrained.
+
+==============================================  ===================================  ==============================================================================================
+Part                                            Constrained                          Grade-8 seed 2 of ``runs/full-grade8-pulled``, median tile
+==============================================  ===================================  ==============================================================================================
+Pins of every interface                         yes, LPF                             as planned
+Deserializers beside their pins                 yes, bands                           inside the bands
+Link checkers and alignment memories            no                                   source 0 at X 21, sources 2 to 5 at X 108 to 117, source 1 at X 62
+Injection and spy memories by their source      only with ``SOURCE_MEMORY_BANDS=1``  off, each source's block RAMs spread over X 4 to 120 of the rows at Y 70 and 82
+Readout near the top banks                      no                                   SDRAM controller Y 4, Ethernet X 99 Y 12, frame and derandomizer block RAMs in the row at Y 22
+Condition array between preparation and matrix  no                                   preparation X 35 Y 81, conditions X 73 Y 54, matrix X 23 Y 21
+Word clock probe beside ``dec_clk_p``           yes, since ``11ed6f5``               not yet in that run
+Shadow mask registers by their active bits      yes, after placement, where legal    3,165 of 5,120 moved
+==============================================  ===================================  ==============================================================================================
+
+The readout came to the top without a constraint. The decision path did not take the intended shape. The field preparation went to the lower left and the channel matrix to the upper left, with the condition array in the middle, so the path runs out to the centre and back. The crossing block's tick phase register also ended far from some of its loads, which gave the core clock's worst paths on seed 1 of that run.
+
+.. figure:: ../runs/full-grade8-pulled/placement.png
+
+   Grade-8 seed 2 of ``runs/full-grade8-pulled``, routed, RTL of commit ``61ddb5a`` and flow of commit ``27690be``. Red is the condition array, orange the rest of the decision path, blue the receive paths, green the control and shadow registers, teal the injection and spy memories, yellow the rate counters, light cyan the frame builder and derandomizer, brown the memory domain and pink the Ethernet port.
+
+The picture and the table above predate two changes, the 17-stage decision path of commit ``dcda0a7`` and the probe region of ``11ed6f5``. The whole image of the present RTL has not been placed and routed. The medians come from the saved placement of that seed, which is not committed.
