@@ -9,6 +9,9 @@ Level-0 trigger decision unit for an LFE5U-85F in CABGA756. The unit receives th
 | `doc/specification.rst` | source frames, alignment, checks, fields, conditions, channels, prescalers, decision word, latency, configuration, rate counters, injection and spy, frames, packets, buffers and throttle, register map, clocks and resets, clock crossings, test-case files |
 | `doc/interface.rst` | every port and register as seen from outside, and the outcome wherever requests meet |
 | `doc/io_budget.rst` | link, output, SDRAM (with its command timings), RGMII and register bus timing budgets, relock budget |
+| `doc/pins.rst` | pin and bank plan: every port with its pins, bank, I/O standard and function, bank VCCIO, clock pins, LVDS pairs and their termination, free pins (written by `scripts/pin_doc.py`, compared with the LPF in `make flow-test`) |
+| `doc/clocks.rst` | clock and reset plan: clocks, PLL settings and networks, resets, crossings by kind, relock |
+| `doc/floorplan.rst` | floorplan: deserializer bands, word clock probe, memory bands, shadow mask pull, what the placer decides, and the placement of the last routed grade-8 run |
 | `doc/readout.rst` | readout design: crossing ring, accept queue, derandomizer, SDRAM frame mover, packet FIFO, MAC, PAUSE, throttle, clock-loss monitor, run enables, SDRAM access schedule and the Murphi check of the buffer protocol |
 | `doc/grade7.rst` | grade-7 image: one netlist for both grades, why, and what the 80 MHz decision clock took with it |
 | `doc/coverage.rst` | how line coverage is measured, what it leaves out, and what reaches the lines still uncovered |
