@@ -41,8 +41,7 @@ def test_good_lpf_passes(top):
 
 
 def test_stub_matches_top_ports():
-    if not TOP.exists():
-        pytest.skip("rtl/l0du_top.v not written yet")
+    assert TOP.exists(), "rtl/l0du_top.v is missing"
     assert check_constraints.parse_ports(STUB) == check_constraints.parse_ports(TOP)
 
 
@@ -162,9 +161,10 @@ def build_wrapper(top):
     return header + "\n" + "\n".join(body) + "\nendmodule\n"
 
 
-@pytest.mark.skipif(not shutil.which("nextpnr-ecp5"), reason="nextpnr-ecp5 not installed")
 def test_nextpnr_places_every_port(tmp_path):
-    top = TOP if TOP.exists() else STUB
+    # A missing nextpnr fails here rather than skipping the check
+    assert shutil.which("nextpnr-ecp5"), "nextpnr-ecp5 not installed"
+    top = TOP
     wrapper = tmp_path / "pin_plan_wrapper.v"
     wrapper.write_text(build_wrapper(top))
     assert run_checker(wrapper, LPF).returncode == 0
