@@ -82,34 +82,37 @@ if os.environ.get("SOURCE_MEMORY_BANDS", "0") == "1":
 
 
 # WORD CLOCK PROBE
-# The toggle on the divided output clock and its two samplers go to two neighbouring logic
-# tiles beside the decision clock pin, so the toggle reaches them well inside the 2 ns that the
-# crossing check allows. Left to the placer they were 2.2 to 2.7 ns apart.
-PROBE_FLOPS = r"^core\.output_lanes\.aligner\.(sclk_toggle|fall_sample|rise_sample)"
-OUTPUT_PIN = "dec_clk_p$tr_io"
+# With WORD_PROBE_REGION=1 the toggle on the divided output clock and its two samplers go to two
+# neighbouring logic tiles beside the decision clock pin, so the toggle reaches them well inside
+# the 2 ns that the crossing check allows. Left to the placer they were 2.2 to 2.7 ns apart. The
+# static placer's strict legaliser failed on all eight seeds of commit 357e705, the first runs with
+# this region, so it is off by default until a run shows whether the region was the cause.
+if os.environ.get("WORD_PROBE_REGION", "0") == "1":
+    PROBE_FLOPS = r"^core\.output_lanes\.aligner\.(sclk_toggle|fall_sample|rise_sample)"
+    OUTPUT_PIN = "dec_clk_p$tr_io"
 
-probe = []
-output_pin = None
-for name, cell in ctx.cells:
-    if name == OUTPUT_PIN:
-        output_pin = cell
-    elif cell.type == "TRELLIS_FF" and re.match(PROBE_FLOPS, name):
-        probe.append(name)
+    probe = []
+    output_pin = None
+    for name, cell in ctx.cells:
+        if name == OUTPUT_PIN:
+            output_pin = cell
+        elif cell.type == "TRELLIS_FF" and re.match(PROBE_FLOPS, name):
+            probe.append(name)
 
-if len(probe) != 3:
-    raise SystemExit("receive_regions: expected three word clock probe flops, found %s" % probe)
-anchor = bel_location(output_pin) if output_pin is not None else None
-if anchor is None:
-    raise SystemExit("receive_regions: %s has no pin" % OUTPUT_PIN)
+    if len(probe) != 3:
+        raise SystemExit("receive_regions: expected three word clock probe flops, found %s" % probe)
+    anchor = bel_location(output_pin) if output_pin is not None else None
+    if anchor is None:
+        raise SystemExit("receive_regions: %s has no pin" % OUTPUT_PIN)
 
-tiles = set()
-for bel in ctx.getBels():
-    if ctx.getBelType(bel) == "TRELLIS_FF":
-        location = ctx.getBelLocation(bel)
-        tiles.add((location.x, location.y))
-pairs = [(x, y) for x, y in tiles if (x + 1, y) in tiles]
-x, y = min(pairs, key=lambda xy: (abs(xy[0] - anchor[0]) + abs(xy[1] - anchor[1]), xy))
-ctx.createRectangularRegion("word_clock_probe", x, y, x + 1, y)
-for name in probe:
-    ctx.constrainCellToRegion(name, "word_clock_probe")
-print("receive_regions: word_clock_probe %d flops in X%d..%d Y%d" % (len(probe), x, x + 1, y))
+    tiles = set()
+    for bel in ctx.getBels():
+        if ctx.getBelType(bel) == "TRELLIS_FF":
+            location = ctx.getBelLocation(bel)
+            tiles.add((location.x, location.y))
+    pairs = [(x, y) for x, y in tiles if (x + 1, y) in tiles]
+    x, y = min(pairs, key=lambda xy: (abs(xy[0] - anchor[0]) + abs(xy[1] - anchor[1]), xy))
+    ctx.createRectangularRegion("word_clock_probe", x, y, x + 1, y)
+    for name in probe:
+        ctx.constrainCellToRegion(name, "word_clock_probe")
+    print("receive_regions: word_clock_probe %d flops in X%d..%d Y%d" % (len(probe), x, x + 1, y))
