@@ -51,3 +51,16 @@ Info: Max frequency for clock '$glbnet$clk$TRELLIS_IO_IN': 107.33 MHz (PASS at 1
 ```
 
 Seed 1 now meets the 107 MHz target, with 0.03 ns to spare, and seed 2 misses it at 97.70 MHz, about as before. On both the worst path has the same shape as before, from a condition result across the die into the channel matrix (condition 20 with 1.71 ns of logic and 7.61 ns of routing, condition 52 with 1.71 ns and 8.53 ns). The harness has fewer registers to place and route, so the long route can come out shorter, but the path itself is unchanged, and the target is not met in general.
+
+## The 17-stage path on the core clock
+
+The 80 MHz decision clock is gone, and the grade-7 image runs the grade-8 decision path on the core clock in 17 stages (commit `dcda0a7`). The same harness now runs that path at `--speed 7` against 160 MHz, a third above the 120 MHz core clock, with `make -C flow/ooc GRADE=7 SEEDS="1 2" UNITS=decision_path`.
+
+| Seed | RTL | TRELLIS_COMB | TRELLIS_FF | Routed | Worst path |
+|---|---|---|---|---|---|
+| 1 | `dcda0a7`, four base-field copies | 30,838 | 31,389 | 140.79 MHz | base-field copy 0 into compound generator 3, 1.79 ns logic, 5.31 ns route |
+| 2 | `dcda0a7` | 30,838 | 31,389 | 126.49 MHz | base-field copy 2 into compound generator 8, 1.79 ns logic, 6.11 ns route |
+| 1 | eight base-field copies (in `d395428`) | 30,801 | 32,249 | 131.84 MHz | a prescaler's masked passed bit into the harness's output register |
+| 2 | eight base-field copies | 30,801 | 32,249 | 114.13 MHz | a prescaler's passed bit into the harness's output register |
+
+Both figures of `dcda0a7` are above the 120 MHz of the core clock and below the 160 MHz target. The worst paths left the field preparation, whose copies each fed four compound generators, so the copies were doubled. With eight copies the worst path moved to the decision bits, which the 17-stage path forms without a register from the prescaler outputs for the lane registers (specification, section Latency). In the harness they reach an output register placed anywhere on the die, 6.4 to 7.2 ns of routing away, so these two figures measure the harness more than the path. In the image the lane registers sit beside bank 7, and the release runs time that path.

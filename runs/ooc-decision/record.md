@@ -74,3 +74,15 @@ decision_path       2   30650   31041   146.50  FAIL   1.55   5.28    8  unit.pr
 The crossbar meets 160 MHz with more margin than before (202 and 207 MHz). The whole path reaches 152.1 and 146.5 MHz, 27% and 22% above its clock, and both worst paths now start in the field preparation: the muon sort's slot registers into the pair sums of its copies, and a base-field copy into a compound generator. Both carry 4.9 to 5.3 ns of routing over eight hops, so they need a placement of their own or one more register, not less logic.
 
 Not run: the channel matrix and the compound generators alone at this revision, seed 3, and the two-slice and 88-condition variants.
+
+## The 17-stage path
+
+Commit `dcda0a7` gives the decision path two more stages, a fourth preparation stage and a second register level in front of the channel matrix, and runs it on the core clock in both images. We timed it on seeds 1 and 2 at grade 8 with `make -C flow/ooc SEEDS="1 2" UNITS=decision_path`:
+
+```
+unit             seed    COMB      FF     Fmax   160  logic  route hops  worst path
+decision_path       1   30838   31389   156.03  FAIL   1.81   4.60   18  unit.compound.generator[10].unit.b_steered -> unit.compound.generator[10].unit.result
+decision_path       2   30838   31389   161.00  PASS   1.86   4.35   20  unit.compound.generator[7].unit.a -> unit.compound.generator[7].unit.result
+```
+
+The path now meets 160 MHz on one seed of two, against 152.1 and 146.5 MHz for commit `8707f12`. Neither worst path leaves the field preparation any more. Both sit inside one compound generator, from its steered operand through the adder and the result selection, 18 and 20 hops deep.
