@@ -115,7 +115,7 @@ Decision valid
 
 The valid bit masks only the decision, forced and timing bits of the output word. Channels fire, prescalers advance and counters and frames see the unmasked results whether or not the word is valid.
 
-The valid bit of a decision is set when the bunch counter is adopted, the decision path holds a real crossing captured after the last core reset, and every enabled source is either Locked or dead. While valid is low, the decision, forced and timing bits are sent as 0.
+The valid bit of a decision is set when the bunch counter is adopted, the decision path holds a real crossing captured after the last core reset, the crossing is not before the apply crossing of the reload that followed that reset (see Configuration), and every enabled source is either Locked or dead. While valid is low, the decision, forced and timing bits are sent as 0.
 
 Preparation and fields
 ----------------------
@@ -272,20 +272,202 @@ No memory in the decision path has two clocks in either image. The core's tag an
 Configuration
 -------------
 
-All settings except ``CONTROL``, ``COMMIT`` and the memory windows are written into shadow registers. A register without a stated reset value resets to 0, so an unused condition compares field 0 with "greater than 0". A commit request (``COMMIT.request``) makes them active together, optionally with a prescaler reset (``COMMIT.prescaler_reset``).
+Settings are written over the register bus and take effect together at a commit (``COMMIT.request``), optionally with a prescaler reset (``COMMIT.prescaler_reset``). A register without a stated reset value resets to 0, so an unused condition compares field 0 with "greater than 0". The settings fall into two groups.
 
-- From the request until every stage has loaded the settings, ``COMMIT.pending`` reads 1 and every write to a shadow register or to ``COMMIT.request`` is refused with an error response and changes nothing. The shadow is therefore stable while the core copies it. Each decision stage copies its settings when the commit crossing reaches it, so the core releases ``pending`` 25 ticks after the apply, and the bus sees it fall between 9.5 and 11 crossings after the apply. An access in that interval can find ``pending`` either way, so software waits for it to read 0. The testbench cases keep every bus access 12 crossings (300 ns) clear of an apply.
-- The core applies the settings at the first crossing of the next orbit after it sees the request. New source settings apply from capture crossing BC = 0, and new decision settings and the prescaler reset from decision crossing BC = 0. Every earlier crossing uses the old settings.
-- The orbit number of the last applied commit is readable (``COMMIT_ORBIT``).
-- The core sees a request within 1 us of the end of the bus write. A request written within 1 us of the end of an orbit can apply at either of the two following boundaries, and ``COMMIT_ORBIT`` tells which.
-- After every core reset, the core reloads all settings from the shadow registers at the first orbit boundary after it leaves reset, with a prescaler reset, and decisions stay invalid until then. A commit that was pending is completed by that reload. The shadow registers themselves reset only with the register bus. A relock therefore resumes with the settings of the last commit and without reconfiguration.
-- The reload freezes the shadow registers as a commit does. From the first bus cycle in which ``STATUS`` shows the core in reset (bit 1 clear, which includes a crossing PLL out of lock) until the loads of the reload have completed, ``COMMIT.pending`` reads 1 and every write to a shadow register or to ``COMMIT.request`` is refused with an error response and changes nothing. The reload applies 3 ticks after the core leaves reset, at phase 0 of its second crossing, and the core ends the freeze 25 ticks after that apply, 28 ticks after the release. The bus sees ``pending`` fall between 10.5 and 12 crossings after the release, which is 7 or 8 bus cycles after ``STATUS`` first shows the core out of reset. A shadow write that the bus accepted before it saw the reset is part of the reload. The bus side sees a commanded reset from the end of the ``CONTROL`` write.
+- The decision settings (``COMPOUND``, ``COND_*`` and ``CHAN_*``) are written only into a staging image in block RAM. A commit makes a loader in the core copy the image into a committed image and shift it into sixteen shadow chains, and each stage of the decision path copies its chain into its active settings when the commit crossing reaches it.
+- The other settings (``BCR_PRESET``, ``LABEL_OFFSET``, ``SOURCE_ENABLE``, ``DEAD_TIMEOUT``, ``ACCEPT_LATENCY``, ``RATE_WINDOW``, ``THROTTLE_*``, ``SRC_CONFIG``, ``SRC_DELAY`` and ``ETH_*``) keep their small quasi-static registers in the bus domain, 406 bits in all, which the core samples at the apply.
+
+The chains exist to save wire. Every chain flip-flop is placed beside the active flip-flop that it loads and is wired only to it and to its two chain neighbours. No write decode is spread over the die, and the decision settings cross from the bus clock into the core only through the block RAM, which the loader reads only while the bus refuses writes. The loader, the chains and the active settings are on the core clock, which runs the decision path in both images.
+
+Images
+~~~~~~
+
+The decision settings are 8,400 bits.
+
+==================  =====  =========  =====
+Register            Count  Bits each  Bits
+==================  =====  =========  =====
+``COMPOUND``        16     15         240
+``COND_SELECT``     80     8          640
+``COND_THRESHOLD``  80     16         1,280
+``CHAN_CONTROL``    32     3          96
+``CHAN_ENABLE``     32     80         2,560
+``CHAN_INVERT``     32     80         2,560
+``CHAN_RATIO``      32     32         1,024
+Total                                 8,400
+==================  =====  =========  =====
+
+They are packed into 527 words of 16 bits, which leaves 32 bits empty. The staging image and the committed image take one DP16KD each, configured as 1,024 words of 18 bits with bits 15:0 used, so the two images take two blocks.
+
+- Staging image. Port A is on the bus clock. It takes every bus write of a decision setting, as a read-modify-write where the register shares its word, and serves the readback. Port B is on the core clock, and only the loader reads it.
+- Committed image. Both ports are on the core clock. The loader writes it at a commit and reads it at a reload.
+
+Both images hold the reset values from configuration, and no reset clears them. The staging image also keeps the readback copy of the other settings at words 0x370 to 0x3F4, which the loader never reads: ``ETH_*`` at 0x370 + (address - 0x4000), ``SRC_CONFIG`` and ``SRC_DELAY`` of source s at 0x380 + 16s and 0x381 + 16s, and the global block at 0x3E0 + address.
+
+The words follow the data through the decision path, so that each chain crosses the decision region once, in the same order. Here g is a generator, j = 0 to 39 the pair of conditions 2j and 2j + 1, k a channel, m = 0 to 4 a word of condition enables and q = 0 to 6 a word of channel flags.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 44
+
+   * - Word
+     - Register (address)
+     - Bits of the word
+   * - g
+     - ``COMPOUND`` g (0x1000 + g)
+     - 14:0 as in the register, 15 empty
+   * - 16 + 3j
+     - ``COND_SELECT`` 2j (0x1100 + 4j) and 2j + 1 (0x1102 + 4j)
+     - 7:0 condition 2j and 15:8 condition 2j + 1, each with the field in its low six bits and the comparison in its top two
+   * - 17 + 3j
+     - ``COND_THRESHOLD`` 2j (0x1101 + 4j)
+     - 15:0
+   * - 18 + 3j
+     - ``COND_THRESHOLD`` 2j + 1 (0x1103 + 4j)
+     - 15:0
+   * - 136 + 10k + 2m
+     - ``CHAN_ENABLE`` word m of channel k (0x1201 + 16k + m)
+     - 15:0
+   * - 137 + 10k + 2m
+     - ``CHAN_INVERT`` word m of channel k (0x1206 + 16k + m)
+     - 15:0
+   * - 456 + 2k
+     - ``CHAN_RATIO`` k, low half (0x120C + 16k)
+     - 15:0
+   * - 457 + 2k
+     - ``CHAN_RATIO`` k, high half (0x120D + 16k)
+     - 15:0
+   * - 520 + q
+     - ``CHAN_CONTROL`` of channels 5q to 5q + 4 (0x1200 + 16c for channel c)
+     - 3r + 2 to 3r for channel 5q + r (enable, forced, timing from the low bit), 15 empty. Word 526 holds channels 30 and 31, and its bits 15:6 are empty
+
+A bus write of ``COND_SELECT`` or ``CHAN_CONTROL`` changes only its own bits of the word. Reading a decision setting returns the bits that the register map names, as last written, and its other bits read 0. Reading another setting returns the 16 bits last written.
+
+Shadow chains
+~~~~~~~~~~~~~
+
+The 16 chains are shift registers on the core clock with 527 positions each. Chain i takes bit i of every word, and after a load position p of chain i holds bit i of word p, so a position loads exactly the active bit that the table above gives for its word and bit. Position 0 is the head, where the loader's data enter beside the compound generators. Successive positions lie in the same unit or the next one:
+
+- positions 0 to 15 load the compound generators in order,
+- 16 to 135 the conditions two at a time, the pair's select fields first and then its two thresholds,
+- 136 to 455 the channel matrix channel by channel, with the enable and invert bits of one condition in successive positions,
+- 456 to 519 the prescaler ratios, and 520 to 526 the channel flags beside the prescalers.
+
+Of the 8,432 positions, 32 are empty (bit 15 of words 0 to 15 and 520 to 525, bits 15:6 of word 526). The 16 empty positions at the tails drive nothing and are not built, so the chains hold 8,416 flip-flops, of which the 16 of chain 15 at positions 0 to 15 only pass data on.
+
+Loader
+~~~~~~
+
+The loader reads the image from word 526 down to word 0, one word per tick, so the first word read ends at the tail. Each word it reads for a commit is also written into the committed image. The block RAM has registers on its address and its output, and the loader registers the word once more, so a word reaches the loader's output register 3 ticks after its address.
+
+The shift enable reaches 8,416 clock enables across the decision region, so it goes through a registered tree of equal depth. Each register is placed at the middle of its loads.
+
+=======  =========  ==========================  ==========================================
+Level    Registers  Covers                      Drives
+=======  =========  ==========================  ==========================================
+Root     1          all 527 words               5 level-1 registers
+1        5          128 words (the last 15)     up to 4 level-2 registers
+2        17         32 words (the last 15)      up to 16 level-3 registers
+3        264        2 words (the last 1)        up to 32 chain clock enables
+=======  =========  ==========================  ==========================================
+
+The enable thus passes four registers from the loader to every chain flip-flop. The data pass four too, the loader's output register and three delay registers of 16 bits, and enter the chains at position 0 in the tick in which the enable arrives. With L0 the tick in which the core takes a request, a commit load runs as follows.
+
+=============================================================  ======================
+Step                                                           Tick
+=============================================================  ======================
+Address of word w in the staging image                         L0 + 527 - w
+Word w in the loader's output register, root enable set        L0 + 530 - w
+Word w written into the committed image                        end of L0 + 530 - w
+Word w shifted into the chains                                 end of L0 + 533 - w
+Load complete (word 0 shifted)                                 end of L0 + 533
+Earliest apply                                                 L0 + 535
+=============================================================  ======================
+
+The chains shift on 527 consecutive edges and are still outside a load. A load therefore takes 535 ticks (178⅓ crossings, 4.46 µs) from the take to the earliest apply.
+
+Apply
+~~~~~
+
+A commit applies at tick A, the start of the first crossing n\ :sub:`a` with BC = 0 that starts at or after tick L0 + 535.
+
+- Five stages hold decision settings: the compound generators, the conditions, the channel matrix, the prescalers and the decision logic. Each copies its chain positions into its active flip-flops, all in parallel, at the edge at which the first data of decision crossing n\ :sub:`a` enter the stage. Crossing n\ :sub:`a` and every later one then use the new settings, and every earlier one the old. The prescalers clear their accumulators at the same edge when the commit asks for a prescaler reset. The copies fall between A + 3 ticks, when the payload registers of crossing n\ :sub:`a` are loaded, and A + 20 ticks, when the lane and record registers take its word.
+- The core samples the other settings within 20 ticks of A, at the same apply as the decision settings. The source settings (``SOURCE_ENABLE``, ``SRC_CONFIG``, ``SRC_DELAY``) act from capture crossing n\ :sub:`a`, and the rest from decision crossing n\ :sub:`a`. ``RATE_WINDOW`` acts from the boundary of n\ :sub:`a` (see Rate counters), and the active ``THROTTLE_*`` and ``ETH_*`` settings change at A and reach the readout domains as the Packets and Throttle sections state.
+- ``COMMIT_ORBIT`` takes the ``ORBIT`` value of crossing n\ :sub:`a`.
+- The core ends its freeze at A + 25 ticks, five ticks after the last stage copied its chain.
+
+Let E be the edge of ``bus_clk`` at which the unit asserts ``bus_rdy`` without ``bus_err`` for the ``COMMIT`` write. The request toggle changes at E, and the core takes it 8.3 to 33.3 ns later, after up to 8.3 ns of routing and a two-flop synchronizer (one to three ticks). The commit applies at an orbit start O when O - E is at least 33.3 ns + 535 ticks = 4,491.7 ns, and never when O - E is below 8.3 ns + 535 ticks = 4,466.7 ns. With k the crossing in which E falls, the commit therefore applies at the first orbit start at or after crossing k + 181, except that an orbit start at crossing k + 179 or k + 180 can be taken or missed.
+
+The model applies each commit at the orbit start that ``COMMIT_ORBIT`` reports. It predicts the first orbit start at or after crossing k + 181. A case that places an orbit start at k + 179 or k + 180 reads ``COMMIT_ORBIT`` after the apply, and its decisions are compared with the model run for that orbit.
+
+Commit handshake
+~~~~~~~~~~~~~~~~
+
+Four signals carry a commit between the bus and the core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 26 46
+
+   * - Signal
+     - Domain
+     - Reset
+     - Function
+   * - ``request``
+     - bus
+     - configuration only
+     - toggles at E of every accepted ``COMMIT.request``
+   * - ``prescaler_reset``
+     - bus
+     - configuration only
+     - written with the request, sampled at the apply
+   * - ``served``
+     - core
+     - configuration only
+     - toggles at the apply that serves a request
+   * - ``freeze``
+     - core
+     - set by configuration and by every core reset
+     - set when the core takes a request, cleared 25 ticks after an apply
+
+Each side sees the other side's signals through two-flop synchronizers without reset. The core takes a request when its copy of ``request`` differs from ``served`` and ``freeze`` is clear. The bus side reads
+
+   ``COMMIT.pending`` = (``request`` differs from its copy of ``served``) or its copy of ``freeze`` or the core is in reset,
+
+where the core counts as in reset while ``STATUS`` bit 1 reads 0, and from the end of a ``CONTROL`` write that asks for a core reset. Every write of a setting and every ``COMMIT`` write with bit 0 set ends with ``bus_err`` and changes nothing while ``pending`` reads 1. A request is therefore refused, not held, whether it comes during a load, during the apply or in the 25 ticks after it. The first request that the bus side takes after an apply is taken by the core at once, so a load never starts before A + 25, and the next apply comes at a later orbit start. The hardware thus keeps commits apart, and software needs no spacing rule.
+
+``freeze`` rises at least 535 ticks before ``served`` changes and falls 25 ticks after it, so the bus side never sees ``pending`` drop between the two. Neither toggle is reset by either domain's reset. At the release of either reset the two sides compare the toggles instead of assuming a state, so a reset never creates or loses a commit. A ``COMMIT`` write has requested a commit exactly when the unit asserted ``bus_rdy`` without ``bus_err`` for it. A host that lost the response to a bus reset reads ``COMMIT.pending`` or ``COMMIT_ORBIT`` to learn the outcome.
+
+The core ends the freeze at A + 25 ticks (208.3 ns), and the bus side sees it 1 to 3 bus cycles after it arrives, which is at most 8.3 ns later. ``pending`` thus reads 0 from a bus cycle that starts 238.6 to 307.5 ns (9.5 to 12.3 crossings) after the apply. From E to that point a commit holds ``pending`` at 1 for 4.71 µs at the least and 93.9 µs at the most (one orbit plus 4.80 µs), unless an adoption of the bunch counter moves the orbit start. An access in the 9.5 to 12.3 crossings can find ``pending`` either way, so software waits for it to read 0. The testbench cases keep every bus access that depends on ``pending`` 13 crossings (325 ns) clear of an apply.
+
+Core reset and reload
+~~~~~~~~~~~~~~~~~~~~~
+
+A core reset, commanded or not (a crossing-clock loss included), stops the loader and sets ``freeze``. It returns the active decision settings to their reset values, so no channel fires until the reload. It keeps the committed image, ``served`` and the active values of the other settings, and the chains are overwritten later. Let R be the first tick after the release, phase 0 of the first crossing.
+
+- A commit is *owed* when ``request`` differs from ``served`` at the release, that is when the bus accepted it and it had not applied before the reset. The loader then first copies the staging image into the committed image, reading word w at R + 526 - w and shifting nothing. The staging image is still the image of the request, because every write has been refused since.
+- The reload then reads the committed image in the order of a commit load and shifts it into the chains, starting at R with no owed commit and at R + 527 after a copy. The chains are never loaded from the staging image after a reset, so a write that nobody committed never goes live.
+- The reload applies with a prescaler reset at the first crossing that starts at or after its L0 + 535, which is crossing 178 after the release (tick R + 534), or crossing 354 (R + 1,062) after a copy. It does not wait for an orbit start, because its time follows from the release alone and every decision before it is invalid. ``COMMIT_ORBIT`` reads 0 from the reset until the reload applies, and then the ``ORBIT`` value of its crossing.
+- With an owed commit, the reload's apply also samples the other settings and toggles ``served``, so the commit completes there. Without one, the other settings keep their active values, and the prescaler-reset flag is not used.
+- Decisions stay invalid for every decision crossing before the reload's apply crossing.
+- A core reset during the copy or the reload starts them again after its release.
+
+The core ends the freeze at R + 559 ticks, or R + 1,087 after a copy. ``pending`` reads 0 from a bus cycle that starts 4.69 to 4.76 µs after the release (9.09 to 9.16 µs after a copy), and ``STATUS`` bit 1 first shows the core out of reset 30 to 99 ns after the release. ``pending`` therefore falls 4.59 to 4.73 µs after ``STATUS`` first shows the core out of reset, or 8.99 to 9.13 µs after a copy. A write that the bus side accepted before it saw the reset stays in the staging image and goes live only with a later commit.
+
+A core reset during a commit's load leaves the commit owed, and the reload completes it. A reset after the load but before the apply does the same. A reset after the apply reloads the committed image, which already holds the commit.
+
+Bus reset
+~~~~~~~~~
+
+A reset of the bus domain alone keeps the staging image, the other settings, ``request``, ``prescaler_reset`` and the synchronizers of the core's signals. ``freeze`` belongs to the core, so a bus reset cannot end it, and a load or a reload in progress runs on and applies as it would have. The bus side takes its inputs through two registers and decides a transfer at least three bus cycles after its address cycle, when the synchronizers show the core's state again even if ``bus_clk`` had stopped.
+
+Other rules
+~~~~~~~~~~~
+
 - A write to ``COMMIT`` while the core is in reset ends with an error, whatever its data.
 - A commit that changes ``SRC_CONFIG.boundary``, ``SRC_DELAY`` or ``ACCEPT_LATENCY`` remaps crossings near the boundary. Decisions for the 256 crossings after it and frames for its first 256 accepts are not defined.
 
-A readback copy of every shadow register is kept in block RAM, so reading a shadow register returns what was last written to it, not what is active.
-
-32-bit values are read and written through a low and a high address. Writing the high half stores it in a holding register, and writing the low half writes all 32 bits at once. Reading the low half returns it and latches the high half for the next read of the high address.
+32-bit values are read and written through a low and a high address. Writing the high half stores it in a holding register, and writing the low half writes all 32 bits at once. For ``CHAN_RATIO`` that write puts both words into the staging image within the one transfer, and the loader reads the image only while writes are refused, so it never loads half a ratio. Reading the low half returns it and latches the high half for the next read of the high address.
 
 Rate counters
 -------------
@@ -479,12 +661,12 @@ The control computer reaches the unit over a 16-bit multiplexed bus on bank 4, c
 3. The unit ends the transfer by asserting ``bus_rdy`` for one cycle, with ``bus_err`` in the same cycle and, for a read, the data on ``bus_ad``.
 4. The host raises ``bus_cs_n`` for at least one cycle before the next transfer.
 
-Every transfer ends within 64 bus cycles. A transfer to a register whose domain is in reset, a write to a shadow register while ``COMMIT.pending`` reads 1, a write to a read-only register and any access to an unmapped address end with ``bus_err`` and change nothing. A read that ends with an error returns 0xDEAD.
+Every transfer ends within 64 bus cycles. A transfer to a register whose domain is in reset, a write to a setting while ``COMMIT.pending`` reads 1, a write to a read-only register and any access to an unmapped address end with ``bus_err`` and change nothing. A read that ends with an error returns 0xDEAD.
 
 Register map
 ~~~~~~~~~~~~
 
-Addresses are word addresses. S marks shadow registers, which take effect at a commit. Counters are 16 bits, saturate, and clear on ``CONTROL.clear_counters``.
+Addresses are word addresses. S marks settings, which take effect at a commit. Those from 0x1000 to 0x12FF are decision settings and pass through the staging image and the shadow chains, and the others are quasi-static registers (see Configuration). Counters are 16 bits, saturate, and clear on ``CONTROL.clear_counters``.
 
 ==============  =======================  ====  ===================================================================
 Address         Name                     Type  Contents
@@ -494,7 +676,7 @@ Address         Name                     Type  Contents
 0x0002          ``CONTROL``              W     bit 0 core_reset (self-clearing pulse), bit 1 bcr_rearm, bit 2 clear_counters, bit 3 clear_status
 0x0003          ``STATUS``               R     bit 0 crossing PLL locked, bit 1 core out of reset, bit 2 counter adopted, bit 3 decision valid, bit 4 bcr_error (sticky), bit 5 throttle, bit 6 commit pending, bits 13:8 source locked
 0x0004          ``COMMIT``               RW    write: bit 0 request, bit 1 prescaler_reset. read: bit 0 pending
-0x0005, 0x0006  ``COMMIT_ORBIT``         R     orbit of the last applied commit, low and high
+0x0005, 0x0006  ``COMMIT_ORBIT``         R     orbit of the last commit or reload applied, low and high
 0x0007          ``BCR_ERRORS``           R     counter
 0x0008          ``BCR_PRESET``           S     bunch count given to the crossing of an adopted bunch-counter reset, 0 to 3,563
 0x0009, 0x000A  ``ORBIT``                R     current orbit number, low and high
@@ -560,7 +742,7 @@ The crossing PLL makes the core, sample and output clocks from the 40 MHz crossi
    * - Core
      - 120 MHz
      - Crossing PLL (CLKOP), rising edges on the crossing-clock edges
-     - Capture and checks, alignment memories, bunch counter, active settings, decision path on grade 8, output buffer, crossing ring, frame builder, derandomizer write side, rate counters, injection and spy memories, the core side of the register access
+     - Capture and checks, alignment memories, bunch counter, settings loader, committed image, shadow chains, active settings, decision path on grade 8, output buffer, crossing ring, frame builder, derandomizer write side, rate counters, injection and spy memories, the core side of the register access
    * - Decision, grade 7 only
      - 80 MHz
      - Crossing PLL (CLKOS3), its first edge of each crossing 0, 4.17 or 8.33 ns after the crossing edge
@@ -596,7 +778,7 @@ The crossing PLL makes the core, sample and output clocks from the 40 MHz crossi
    * - Register bus
      - 33 MHz
      - ``bus_clk`` through fabric routing, always on
-     - Bus interface, ``CONTROL``, ``STATUS``, ``COMMIT``, shadow registers and their readback copy
+     - Bus interface, ``CONTROL``, ``STATUS``, ``COMMIT``, the quasi-static settings and port A of the staging image
 
 Resets
 ~~~~~~
@@ -612,7 +794,7 @@ Each domain has its own reset, asserted asynchronously and released through a tw
      - Ports while in reset
      - After the release
    * - Core. Configuration, crossing PLL out of lock (the monitor's PLL reset included), ``CONTROL.core_reset``, a crossing-clock edge seen off tick phase 0, and on grade 7 a decision tick that is not known.
-     - Clears the bunch counter (not adopted), the orbit count, the lock states (Hunt) and slips, the arrival phases, the fill of the alignment memories, the prescaler accumulators, rate counters, core counters and sticky flags, the crossing ring, the spy capture state, ``COMMIT_ORBIT``, ``MEM_SELECT`` and ``MEM_ADDRESS``. Holds every source domain in reset. Keeps the injection and spy memory contents, the accept sampler, the event sequence number, the count of owed accepts, the derandomizer write side and the active ``THROTTLE_*`` and ``ETH_*`` settings that the readout domains copy.
+     - Clears the bunch counter (not adopted), the orbit count, the lock states (Hunt) and slips, the arrival phases, the fill of the alignment memories, the prescaler accumulators, rate counters, core counters and sticky flags, the crossing ring, the spy capture state, ``COMMIT_ORBIT``, ``MEM_SELECT``, ``MEM_ADDRESS`` and the active decision settings, and stops the settings loader. Holds every source domain in reset. Keeps the injection and spy memory contents, the accept sampler, the event sequence number, the count of owed accepts, the derandomizer write side, the committed image, the commit handshake and the active values of the other settings, ``THROTTLE_*`` and ``ETH_*`` included, which the readout domains copy.
      - Core registers end with ``bus_err``. The decision lanes send zero words while the PLL is locked. No frame is captured and ``bcr_in`` is ignored. Accepts are counted as owed while the PLL is locked. ``throttle_out`` is high.
      - The reset ends after tick phase 2, so the first crossing starts at phase 0 with count 0, not adopted. The first bunch-counter reset is adopted. Owed accepts and accepts for crossings before the reset give empty frames. A bus access is served once the bus side has seen the release, at most 3 bus cycles later, and one whose address cycle the bus side takes before that ends with ``bus_err``. An access started in the first bus cycle after the release can get either outcome, depending on the phase of the two clocks, and a served read returns the value after the reset.
    * - Decision (grade 7). Same as the core.
@@ -648,11 +830,11 @@ Each domain has its own reset, asserted asynchronously and released through a tw
      - Received frames are ignored.
      - Decoding starts with the next frame that begins after the release.
    * - Register bus. Configuration, ``bus_reset_n`` low.
-     - Ends a transfer without a response and clears the 32-bit write holding register and read latch. Shadow registers, their readback copy, a pending commit and the handshakes with the core keep their state.
+     - Ends a transfer without a response and clears the 32-bit write holding register and read latch. The staging image, the quasi-static settings, a pending commit and the handshakes with the core keep their state, and a load in progress goes on.
      - ``bus_rdy`` and ``bus_err`` are low, ``bus_ad`` is released, and no transfer is answered.
      - A transfer whose address cycle is the first cycle after the release is served normally. A core access left in flight completes in the core first, within the 64-cycle bound.
 
-After any core reset, commanded or not, the active settings are reloaded from the shadow registers as the Configuration section describes, so after a relock the decisions resume with the settings of the last commit and without reconfiguration.
+After any core reset, commanded or not, the decision settings are reloaded from the committed image as the Configuration section describes, so after a relock the decisions resume with the settings of the last commit and without reconfiguration.
 
 Phase of the divided clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -727,7 +909,7 @@ No timed path joins two clock domains, because nextpnr does not time paths betwe
 
 - A two-flop synchronizer carries a single-bit flag or the release of a reset.
 - A toggle handshake carries data that the sender holds stable from its toggle until the receiver answers.
-- A dual-clock block-RAM FIFO moves whole frames, with Gray-coded frame pointers through two-flop synchronizers.
+- A dual-clock block-RAM FIFO moves whole frames, with Gray-coded frame pointers through two-flop synchronizers. The staging image is the one other dual-clock block RAM, and the core reads it only while the bus side cannot write it.
 - A quasi-static value changes only at a known event and is stable whenever the other side samples it.
 - Between two outputs of the crossing PLL, a register that changes only at one fixed edge of each crossing is sampled at one fixed edge of the other clock. The separation follows from the PLL phases, and the testbench asserts that the register never changes within the stated separation of a sampling edge, at every phase that a lock can give.
 
@@ -809,14 +991,24 @@ Every net that crosses gets a maximum routed delay, checked on the routed design
      - 8.3 ns
    * - Register bus
      - Core
-     - Shadow registers, prescaler-reset flag
-     - Quasi-static, frozen from the commit request until ``pending`` falls. The core samples them at least 3 ticks after its synchronizer took the request and at most 19 ticks after the apply, and releases ``pending`` 25 ticks after the apply. For the reload after a core reset the freeze starts when the bus sees the reset, at least 15 ticks before the core leaves reset.
+     - Decision settings, through the staging image
+     - Dual-clock block RAM (DP16KD). The bus side writes port A only while ``COMMIT.pending`` reads 0, and the loader reads port B only while the core's freeze is set. The last write ends before the ``COMMIT`` write starts, at least three bus cycles (90 ns) before the core can take the request.
+     - none (memory)
+   * - Register bus
+     - Core
+     - Quasi-static settings, prescaler-reset flag
+     - Quasi-static, frozen from the ``COMMIT`` write until ``pending`` falls. The core samples them within 20 ticks of an apply, which comes at least 535 ticks after it took the request, and ends its freeze 25 ticks after the apply. A reload samples them only to complete an owed commit, whose request froze them.
      - 8.3 ns
    * - Register bus
-     - Decision (grade 7)
-     - Shadow registers of the decision path
-     - Quasi-static, frozen as for the core. The stages load them 50 ns to 170.8 ns after the start of the apply crossing, and the core lets the acknowledge go 208.3 ns after it.
-     - 12.5 ns
+     - Core
+     - Commit ``request`` toggle
+     - Two-flop synchronizer without reset
+     - 8.3 ns
+   * - Core
+     - Register bus
+     - Commit ``served`` toggle and ``freeze`` level
+     - Two-flop synchronizer per signal, without reset. ``freeze`` rises at least 535 ticks before ``served`` changes and falls 25 ticks after it.
+     - 8.3 ns
    * - Register bus
      - Core
      - ``CONTROL`` pulses
@@ -824,7 +1016,7 @@ Every net that crosses gets a maximum routed delay, checked on the routed design
      - 8.3 ns
    * - Core
      - Register bus
-     - ``STATUS`` flags, core in reset, PLL locked, reload in progress
+     - ``STATUS`` flags, core in reset, PLL locked
      - Two-flop synchronizer per bit
      - 8.3 ns
    * - Crossing PLL lock
@@ -855,7 +1047,7 @@ Every net that crosses gets a maximum routed delay, checked on the routed design
    * - Core
      - Memory, Ethernet transmit, Ethernet receive
      - Active ``THROTTLE_*`` and ``ETH_*`` settings
-     - Quasi-static, changing only at a commit or at the reload after a core reset, and taken when two consecutive samples agree
+     - Quasi-static, changing only at the apply of a commit (a reload that completes an owed commit included), and taken when two consecutive samples agree
      - 8 ns
    * - Memory
      - Register bus
