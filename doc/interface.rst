@@ -327,7 +327,7 @@ The supervisor sees one of four states.
      - running
      - decisions with the valid bit set
      - valid
-   * - Running, decision not valid (counter not adopted, an enabled source neither locked nor dead, pipeline not yet refilled)
+   * - Running, decision not valid (counter not adopted, an enabled source neither locked nor dead, pipeline not yet refilled, reload after a core reset not yet applied)
      - running
      - valid bit 0, decision, forced and timing bits 0, bunch ID present
      - invalid
@@ -386,7 +386,7 @@ The addresses and bit layouts are those of the register map in the specification
    * - ``CONTROL``
      - bus
      - W
-     - Reads 0. Each bit written as 1 starts one action and holds nothing, so every bit is self-clearing. ``core_reset`` resets the core and returns the active settings to their reset values. ``bcr_rearm`` makes the next bunch-counter reset adopted. ``clear_counters`` sets every 16-bit counter of the core to 0 (``BCR_ERRORS``, ``FRAMES_EMPTY`` and the ``SRC_*`` counters, not ``RATE``). ``clear_status`` clears ``STATUS.bcr_error`` and the phases seen in ``SRC_STATUS``. The write is always accepted. Bits 1 to 3 written while the core is in reset are dropped, because the reset clears the same state.
+     - Reads 0. Each bit written as 1 starts one action and holds nothing, so every bit is self-clearing. ``core_reset`` resets the core, whose active decision settings then hold their reset values until the reload applies the committed ones. ``bcr_rearm`` makes the next bunch-counter reset adopted. ``clear_counters`` sets every 16-bit counter of the core to 0 (``BCR_ERRORS``, ``FRAMES_EMPTY`` and the ``SRC_*`` counters, not ``RATE``). ``clear_status`` clears ``STATUS.bcr_error`` and the phases seen in ``SRC_STATUS``. The write is always accepted. Bits 1 to 3 written while the core is in reset are dropped, because the reset clears the same state.
    * - ``STATUS``
      - bus
      - R
@@ -394,11 +394,11 @@ The addresses and bit layouts are those of the register map in the specification
    * - ``COMMIT``
      - bus
      - RW
-     - A write with bit 0 set requests a commit, and bit 1 asks for a prescaler reset with it. A request while ``pending`` reads 1 ends with ``bus_err`` and is dropped. A write with bit 0 clear does nothing. ``pending`` is 1 from the end of the requesting write until 9.5 to 11 crossings after the settings are applied, when the last decision stage has loaded them, which takes at most one orbit and 1.3 µs (about 90 µs) while the core runs. ``pending`` is also 1 from the first bus cycle in which ``STATUS`` shows the core in reset until the reload after the reset has settled (see Where requests meet). Any write while the core is in reset ends with ``bus_err``.
+     - A write with bit 0 set requests a commit, and bit 1 asks for a prescaler reset with it. A request while ``pending`` reads 1 ends with ``bus_err`` and is dropped, never held. A write with bit 0 clear does nothing. A request has been taken exactly when its write ends without ``bus_err``. ``pending`` reads 1 from the end of that write, through the load (535 ticks) and the wait for the next orbit start, until 9.5 to 12.3 crossings after the apply, 4.71 µs to 93.9 µs in all. It also reads 1 from the first bus cycle in which ``STATUS`` shows the core in reset until the reload after the reset has applied, and falls 4.59 to 4.73 µs after ``STATUS`` first shows the core out of reset, or 8.99 to 9.13 µs when the reload completes an owed commit (see the specification, Configuration). Any write while the core is in reset ends with ``bus_err``.
    * - ``COMMIT_ORBIT``
      - core
      - R, 32-bit
-     - Orbit number of the last applied commit, 0 after a core reset.
+     - ``ORBIT`` value of the crossing where the last commit or reload applied. It reads 0 from a core reset until the reload applies.
    * - ``ORBIT``
      - core
      - R, 32-bit
@@ -423,10 +423,14 @@ The addresses and bit layouts are those of the register map in the specification
      - core
      - R
      - Reset to 0 by a core reset, with the source in Hunt.
-   * - Shadow registers (type S)
+   * - Decision settings (type S, 0x1000 to 0x12FF)
      - bus
      - RW
-     - Reset values of the register map, and ``THROTTLE_HIGH`` 32 and ``THROTTLE_LOW`` 16 frames. They are set at configuration only, and neither ``bus_reset_n`` nor a core reset changes them. A read returns the 16 bits last written, not the active value. A write while ``COMMIT.pending`` is 1 ends with ``bus_err`` and changes nothing. Values are not range checked, and a value outside the range of the register map gives results that are not specified.
+     - Held in the staging image, with the reset values of the register map. They are set at configuration only, and neither ``bus_reset_n`` nor a core reset changes them. A read returns the bits that the register map names as last written, not the active value, and the other bits read 0. A write while ``COMMIT.pending`` is 1 ends with ``bus_err`` and changes nothing. A read is served at any time, also during a load and a core reset.
+   * - Other settings (type S)
+     - bus
+     - RW
+     - Quasi-static registers with the reset values of the register map, and ``THROTTLE_HIGH`` 32 and ``THROTTLE_LOW`` 16 frames. They are set at configuration only, and neither ``bus_reset_n`` nor a core reset changes them or their active values in the core. A read returns the 16 bits last written, not the active value. Writes are refused as for the decision settings. No setting is range checked, and a value outside the range of the register map gives results that are not specified.
    * - ``MEM_CONTROL``
      - core
      - RW
@@ -453,20 +457,32 @@ Each case gives the outcome, or says that the order is free and what either orde
 
    * - Case
      - Outcome
-   * - A shadow register written while a commit is pending
-     - Refused with ``bus_err`` until ``COMMIT.pending`` falls. Other registers are served as usual.
-   * - A shadow register or ``COMMIT.request`` written during a core reset or the reload after it
-     - Refused with ``bus_err`` and no change, from the first bus cycle in which ``STATUS`` shows the core in reset until ``COMMIT.pending`` falls, 7 or 8 bus cycles after ``STATUS`` shows the core out of reset. ``COMMIT.pending`` reads 1 throughout. A write that ends before the bus sees the reset is part of the reload.
+   * - A setting written while a commit is pending (its load, the wait for the orbit start, the apply and the 25 ticks after it)
+     - Refused with ``bus_err`` and no change until ``COMMIT.pending`` reads 0. A read of a setting is served and returns the staged value, which is the one being loaded. Other registers are served as usual.
+   * - ``COMMIT.request`` during a load, during the apply or in the 25 ticks after it
+     - Refused with ``bus_err`` and dropped, not held. The commit in progress goes on unchanged.
+   * - ``COMMIT.request`` right after an apply
+     - Taken when its write is decided in a bus cycle in which ``COMMIT.pending`` reads 0, and refused with ``bus_err`` before. ``pending`` falls 9.5 to 12.3 crossings after the apply, so a request in that interval can get either outcome. A taken request starts its load in the core 8.3 to 33.3 ns after its ``bus_rdy``, never before 25 ticks after the apply.
+   * - A setting or ``COMMIT.request`` written during a core reset or the reload after it
+     - Refused with ``bus_err`` and no change, from the first bus cycle in which ``STATUS`` shows the core in reset until ``COMMIT.pending`` falls, 4.59 to 4.73 µs after ``STATUS`` first shows the core out of reset (8.99 to 9.13 µs when the reload completes an owed commit). ``COMMIT.pending`` reads 1 throughout. A write that ended before the bus side saw the reset stays in the staging image and is not part of the reload. It goes live only with a later commit.
    * - A bus access to a register whose domain is in reset
      - ``bus_err`` within 64 cycles, 0xDEAD for a read, and no change.
    * - A core access in flight when a core reset begins that the unit started itself (crossing-clock loss, loss of lock)
      - Ends normally if the core served it before the reset, otherwise with ``bus_err`` and no change. It is never served after the reset ends.
    * - ``CONTROL.core_reset`` and a bus transfer to the core
      - They cannot overlap, because the bus has one master and one transfer at a time. The ``CONTROL`` write ends normally, and every core access after it ends with ``bus_err`` until ``STATUS`` shows the core out of reset.
-   * - A commit pending when the core is reset
-     - The commit stays pending and is applied at the first crossing after the reset ends.
-   * - A commit requested within 1 µs of the end of an orbit
-     - The order is free. The settings apply at either of the two following orbit boundaries, and ``COMMIT_ORBIT`` tells which.
+   * - A commit taken and not yet applied when the core is reset (during its load or while it waits for the orbit start)
+     - Completed, never dropped. After the release the loader copies the staging image into the committed image and reloads the chains from it, and the commit applies with a prescaler reset at crossing 354 after the release, together with its other settings. ``COMMIT_ORBIT`` then reads the ``ORBIT`` value of that crossing. A commit that had applied before the reset is reloaded from the committed image and applies again at crossing 178 after the release.
+   * - A commit requested near the end of an orbit
+     - With its ``bus_rdy`` in crossing k, the commit applies at the first orbit start at or after crossing k + 181. An orbit start at crossing k + 179 or k + 180 can be taken or missed, and ``COMMIT_ORBIT`` tells which.
+   * - ``bus_reset_n`` during a load
+     - The load goes on and applies as it would have without the reset. ``COMMIT.pending`` keeps reading 1, because the freeze belongs to the core.
+   * - A transfer in the first bus cycle after a bus reset, during a load
+     - A write of a setting or a ``COMMIT`` request ends with ``bus_err`` and changes nothing. A read of a setting is served with the staged value, and ``COMMIT`` reads 1.
+   * - A transfer in the first bus cycle after a core reset that cut a load short
+     - A write of a setting or a ``COMMIT`` request ends with ``bus_err`` and changes nothing, because the reload keeps ``COMMIT.pending`` at 1. A read of a setting is served with the staged value, and ``COMMIT`` reads 1. A core register such as ``COMMIT_ORBIT`` follows the rule for core registers after a core reset, and a served read of ``COMMIT_ORBIT`` returns 0.
+   * - ``bus_reset_n`` during a ``COMMIT`` write
+     - The commit is taken if the unit asserted ``bus_rdy`` without ``bus_err`` before the reset, and not taken otherwise. A host that missed the response reads ``COMMIT.pending`` or ``COMMIT_ORBIT`` to learn which.
    * - A bunch-counter reset in the crossing where a commit applies
      - The settings are applied at tick phase 0 and the line is sampled at phase 1, so the commit is not moved. A checked reset is checked as usual. An adopting reset gives that crossing the count ``BCR_PRESET`` from then on. An adopting reset in the last crossing before the boundary re-numbers that crossing first, so the commit waits for the next crossing that the new count numbers 0.
    * - An accept while ``throttle_out`` is high
