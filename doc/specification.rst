@@ -88,7 +88,7 @@ Each source has a boundary phase b (register ``SRC_CONFIG.boundary``). At tick p
 
 A frame event is seen 7 ticks after the frame's first bit reaches the pins (3 ticks of serial arrival and 4 of input register, deserializer, holding register and synchronizer), to within a fraction of a tick. A source is at its *nominal arrival phase* when the first bit of the frame for crossing n reaches the pins at T(n) - 7 ticks, where T(n) is the start of local crossing n. Its events then fall at phase 0, in the middle of the window of the reset boundary. In general, with boundary b, frames whose first bit arrives within 1 tick of T(n) + (b - 9) ticks are captured in crossing n. Events are seen on whole ticks, so the margin is one tick either way and not one and a half. A source must arrive within one tick of its nominal phase, which is set at the source board, and b then stays at 2. Other values of b are a commissioning aid, and they change the latency to 32 - b ticks. A frame that drifts out of its window lands in the neighbouring crossing, where the bunch-ID check flags it. Nothing is realigned automatically.
 
-The CRC, bunch-ID and lock checks run on the holding register before the capture tick, because it is stable for two crossings. The captured frame and its validity are written into the source's alignment memory at the capture tick of crossing n and read for local crossing n + 1 + D, where D is the source's alignment delay of 0 to 255 crossings. The memory holds 256 crossings. It is written at the end of the capture crossing and read at the end of phase 0, so a read never meets a write on the same edge, and a delay of 0 takes the capture itself. The memory has one clock on both grades, and on grade 7 the decision path samples its output register (see Clock crossings). At local crossing m the decision path therefore reads, from each source, the frame of capture crossing m - 1 - D. The decision crossing is d = m - 1, and its decision carries bunch ID (BC(d) - ``LABEL_OFFSET``) mod 3,564. With all delays and offsets at zero, this is the bunch count at capture.
+The CRC, bunch-ID and lock checks run on the holding register before the capture tick, because it is stable for two crossings. The captured frame and its validity are written into the source's alignment memory at the capture tick of crossing n and read for local crossing n + 1 + D, where D is the source's alignment delay of 0 to 255 crossings. The memory holds 256 crossings. It is written at the end of the capture crossing and read at the end of phase 0, so a read never meets a write on the same edge, and a delay of 0 takes the capture itself. The memory has one clock. At local crossing m the decision path therefore reads, from each source, the frame of capture crossing m - 1 - D. The decision crossing is d = m - 1, and its decision carries bunch ID (BC(d) - ``LABEL_OFFSET``) mod 3,564. With all delays and offsets at zero, this is the bunch count at capture.
 
 No read point depends on a fill level or on the order in which clocks started, so a given arrival phase always gives the same latency.
 
@@ -181,7 +181,7 @@ Code  Comparison   True when
 3     not equal    F ≠ T
 ====  ===========  ========
 
-A select of 40 or more makes the condition invalid. A condition on an invalid field is false and invalid. The result is exactly that of a full 16-bit comparison. Grade 8 computes it over the three ticks of a crossing from three 6-bit slices, most significant first (the top slice carries two leading zeros), and grade 7 from two 8-bit slices over the two ticks of its 80 MHz crossing.
+A select of 40 or more makes the condition invalid. A condition on an invalid field is false and invalid. The result is exactly that of a full 16-bit comparison. It is computed over the three ticks of a crossing from three 6-bit slices, most significant first (the top slice carries two leading zeros).
 
 Channels and decision
 ---------------------
@@ -227,47 +227,58 @@ Latency
 
 The latency runs from the first bit of a crossing's frame at the input pins to the first bit of its decision at the output pins, with alignment delays at zero. It is exactly 30 ticks (250 ns, ten crossings) for a source at its nominal arrival phase with the boundary at 2. A source earlier or later within its window sees the same output time, so its latency differs from 30 ticks by its own offset, which is under one tick. The output time depends only on the local crossing grid, so the latency is the same after every reset, relock and reload.
 
-The decision path holds five whole crossings in both images. Grade 8 runs it on the core clock from T(d + 1) to T(d + 6) in 15 ticks, every one of them a stage. Grade 7 runs it on the 80 MHz decision clock in 10 ticks of 12.5 ns, every one a stage, from T(d + 1) + o to T(d + 6) + o, where o = 0, 4.17 or 8.33 ns is the offset of the decision clock (see Phase of the divided clocks). Its first stage samples the payload registers that the core loads at the capture edge T(d + 1), and the core samples its held results at the end of tick phase 1 of crossing d + 6, where the lane registers take the word on both grades. These two transfers are the crossing slots. Grade 8 spends the same time on the same transfers inside the core, and on grade 7 they absorb the offset o, so the first bit of the decision for decision crossing d leaves at T(d + 7) + 2 ticks on both grades and at every offset. Times are in core ticks of 8.333 ns, with o counted in ticks (0, 0.5 or 1).
+Both images run the decision path on the core clock, from the same RTL, in 17 stages. Edge e of the path is the core edge e ticks after T(d + 1), where the payload registers load, so the path runs from edge 1 to edge 17, the end of tick phase 1 of crossing d + 6. At edge 17 the lane registers take the decision word and the record registers take the crossing record. The decision bits are formed from the prescaler outputs in the tick before edge 17, together with the word's CRC, so the CRC costs no tick. The first bit of the decision for decision crossing d leaves at T(d + 7) + 2 ticks. Times are in core ticks of 8.333 ns.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 70 15 15
 
    * - Stage
-     - Grade 8 ticks
-     - Grade 7 ticks
+     - Edges
+     - Ticks
    * - Serial arrival of 12 bits
-     - 3
+     -
      - 3
    * - Input register, deserializer, holding register, event at T(d)
-     - 4
+     -
      - 4
    * - Capture window and checks, payload register loaded at T(d + 1)
-     - 3
-     - 3
-   * - Offset of the first decision-clock edge after T(d + 1)
      - 0
-     - o
-   * - Crossing slot in: payload register to the first stage
-     - 1
-     - 1.5
-   * - Remaining stages of the decision path, to the held results
-     - 14
-     - 13.5
-   * - Crossing slot out: held results to the lane and record registers at the end of tick phase 1 of crossing d + 6
+     - 3
+   * - Field preparation and muon sort, base-field copies
+     - 1 to 4
+     - 4
+   * - Compound generators
+     - 5, 6
      - 2
-     - 2 - o
-   * - Lane registers to T(d + 7)
+   * - Crossbar slices and running comparison, condition results
+     - 7 to 11
+     - 5
+   * - Condition results to the matrix, two register levels
+     - 12, 13
+     - 2
+   * - Channel matrix, partial and final AND
+     - 14, 15
+     - 2
+   * - Prescalers
+     - 16
      - 1
+   * - Decision bits, word CRC, lane and record registers
+     - 17
+     - 1
+   * - Lane registers to T(d + 7)
+     -
      - 1
    * - Output gearing and serializer to the first bit
-     - 2
+     -
      - 2
    * - Total
-     - 30
+     -
      - 30
 
-No memory in the decision path has two clocks in either image. The core's tag and the source flags of the crossing record are delayed in the core on both grades. Grade 8 hands the record of decision crossing d to the crossing ring and the rate counters in crossing d + 6. Grade 7 takes it at the end of tick phase 1 of crossing d + 6 and hands it over in crossing d + 7, because the ring and the rate counters take part of it at the end of tick phase 0, so records are written and rate windows close one crossing later than on grade 8. Decisions, frames and counts are the same on both grades. The added conditions and channels of a later release must fit in the same five crossings.
+The fourth preparation stage and the second register level in front of the matrix are the two ticks that the earlier images left between the held results and the lane registers. No other tick is free, so the eight conditions and three channels of a later release must fit in the same 17 stages. They do without a new stage: 88 conditions use the same 40-field crossbar, the matrix ANDs six groups of 16 instead of five, and the decision OR over 35 channels stays within the last tick.
+
+The core's tag and the source flags of the crossing record are delayed in the core. The record registers hold the record of decision crossing d through crossing d + 7, when the crossing ring and the rate counters take it.
 
 Configuration
 -------------
@@ -729,7 +740,7 @@ Clocks and resets
 Clock domains
 ~~~~~~~~~~~~~
 
-The crossing PLL makes the core, sample and output clocks from the 40 MHz crossing clock, and on grade 7 also the 80 MHz decision clock. The crossing clock itself clocks only a divider that the monitor watches. The 25 MHz local oscillator runs the clock-loss monitor and, through two more PLLs, the memory and Ethernet transmit domains, so stored frames keep draining while the crossing clock is stopped. The forwarded clocks of the sources, the PHY receive clock and the bus clock come from outside.
+The crossing PLL makes the core, sample and output clocks from the 40 MHz crossing clock. The crossing clock itself clocks only a divider that the monitor watches. The 25 MHz local oscillator runs the clock-loss monitor and, through two more PLLs, the memory and Ethernet transmit domains, so stored frames keep draining while the crossing clock is stopped. The forwarded clocks of the sources, the PHY receive clock and the bus clock come from outside.
 
 .. list-table::
    :header-rows: 1
@@ -742,11 +753,7 @@ The crossing PLL makes the core, sample and output clocks from the 40 MHz crossi
    * - Core
      - 120 MHz
      - Crossing PLL (CLKOP), rising edges on the crossing-clock edges
-     - Capture and checks, alignment memories, bunch counter, settings loader, committed image, shadow chains, active settings, decision path on grade 8, output buffer, crossing ring, frame builder, derandomizer write side, rate counters, injection and spy memories, the core side of the register access
-   * - Decision, grade 7 only
-     - 80 MHz
-     - Crossing PLL (CLKOS3), its first edge of each crossing 0, 4.17 or 8.33 ns after the crossing edge
-     - Decision path, two ticks per crossing, and its tick recovery
+     - Capture and checks, alignment memories, bunch counter, settings loader, committed image, shadow chains, active settings, decision path, output buffer, crossing ring, frame builder, derandomizer write side, rate counters, injection and spy memories, the core side of the register access
    * - Sample
      - 120 MHz, +270°
      - Crossing PLL (CLKOS2)
@@ -793,14 +800,10 @@ Each domain has its own reset, asserted asynchronously and released through a tw
      - What the reset does
      - Ports while in reset
      - After the release
-   * - Core. Configuration, crossing PLL out of lock (the monitor's PLL reset included), ``CONTROL.core_reset``, a crossing-clock edge seen off tick phase 0, and on grade 7 a decision tick that is not known.
+   * - Core. Configuration, crossing PLL out of lock (the monitor's PLL reset included), ``CONTROL.core_reset``, and a crossing-clock edge seen off tick phase 0.
      - Clears the bunch counter (not adopted), the orbit count, the lock states (Hunt) and slips, the arrival phases, the fill of the alignment memories, the prescaler accumulators, rate counters, core counters and sticky flags, the crossing ring, the spy capture state, ``COMMIT_ORBIT``, ``MEM_SELECT``, ``MEM_ADDRESS`` and the active decision settings, and stops the settings loader. Holds every source domain in reset. Keeps the injection and spy memory contents, the accept sampler, the event sequence number, the count of owed accepts, the derandomizer write side, the committed image, the commit handshake and the active values of the other settings, ``THROTTLE_*`` and ``ETH_*`` included, which the readout domains copy.
      - Core registers end with ``bus_err``. The decision lanes send zero words while the PLL is locked. No frame is captured and ``bcr_in`` is ignored. Accepts are counted as owed while the PLL is locked. ``throttle_out`` is high.
      - The reset ends after tick phase 2, so the first crossing starts at phase 0 with count 0, not adopted. The first bunch-counter reset is adopted. Owed accepts and accepts for crossings before the reset give empty frames. A bus access is served once the bus side has seen the release, at most 3 bus cycles later, and one whose address cycle the bus side takes before that ends with ``bus_err``. An access started in the first bus cycle after the release can get either outcome, depending on the phase of the two clocks, and a served read returns the value after the reset.
-   * - Decision (grade 7). Same as the core.
-     - Asserted asynchronously with the core reset. Released at the second decision-clock edge of the crossing at whose start the core is released, so in the same crossing and before the first frame captured after the release reaches the decision path. The decision tick numbering and the samplers of the apply flags are outside it.
-     - As the core.
-     - As the core.
    * - Output. Configuration, crossing PLL out of lock.
      - Stops the output gearing. The next lock realigns it with ALIGNWD.
      - ``dec_clk`` and the lanes are still.
@@ -839,7 +842,7 @@ After any core reset, commanded or not, the decision settings are reloaded from 
 Phase of the divided clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A divider can start in more than one phase after a lock. Every phase that a port or a crossing depends on is fixed again at each lock, as below. We assume that the PLL starts its output dividers together, so that CLKOS, CLKOS2 and, on grade 7, CLKOS3 keep their programmed phase to CLKOP at every lock. This was not found in the material we had and must be confirmed. The testbench's PLL model keeps it and draws the feedback divider state, and with it the tick phase, at random at each lock, unless the state is fixed for a run (``+pll_feedback_state``).
+A divider can start in more than one phase after a lock. Every phase that a port or a crossing depends on is fixed again at each lock, as below. We assume that the PLL starts its output dividers together, so that CLKOS and CLKOS2 keep their programmed phase to CLKOP at every lock. This was not found in the material we had and must be confirmed. The testbench's PLL model keeps it and draws the feedback divider state, and with it the tick phase, at random at each lock, unless the state is fixed for a run (``+pll_feedback_state``).
 
 .. list-table::
    :header-rows: 1
@@ -860,9 +863,6 @@ A divider can start in more than one phase after a lock. Every phase that a port
    * - Output CLKDIVF, 120 MHz
      - Starts on either of two edge-clock edges
      - ALIGNWD is pulsed at each lock until the divided clock rises with the core clock, before the core reset is released. The first bit of every word then leaves at T(n) + 2 ticks.
-   * - Decision, 80 MHz (grade 7)
-     - First edge of each crossing 0, 4.17 or 8.33 ns after the crossing edge, set by the feedback divider state
-     - A toggle on the sample clock flips 2.08 ns before every crossing edge, and the first decision-clock edge after each flip starts a crossing (tick 0). The core reset is held until four crossings in a row agree, and a flip on tick 1 or a missing flip resets the core. Transfers to and from the core use only edges whose order does not depend on the offset, so the offset never moves a decision.
    * - ``sdram_clk``, 120 MHz
      - Half a memory cycle after the commands
      - ODDRX1F with D0 = 0 and D1 = 1 on the memory clock.
@@ -873,7 +873,7 @@ A divider can start in more than one phase after a lock. Every phase that a port
 Crossing-clock loss and relock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The monitor watches the crossing clock through a copy divided by 8 and declares it lost 0.5 µs after the copy last changed, which is 0.5 to 0.7 µs after the last edge of the crossing clock. It then resets the crossing PLL, which holds the core in reset and stops the core, decision and output clocks. ``dec_clk`` stops with them, which the supervisor takes as invalid, and ``throttle_out`` rises. The memory and Ethernet domains keep running. The monitor watches ``rgmii_rxc`` in the same way and holds the Ethernet receive domain in reset while it is absent.
+The monitor watches the crossing clock through a copy divided by 8 and declares it lost 0.5 µs after the copy last changed, which is 0.5 to 0.7 µs after the last edge of the crossing clock. It then resets the crossing PLL, which holds the core in reset and stops the core and output clocks. ``dec_clk`` stops with them, which the supervisor takes as invalid, and ``throttle_out`` rises. The memory and Ethernet domains keep running. The monitor watches ``rgmii_rxc`` in the same way and holds the Ethernet receive domain in reset while it is absent.
 
 Each forwarded clock is watched through a divided copy that runs without reset in its source domain. It is declared lost within 1 µs of its last edge and present again within 1 µs of its return. A source whose clock stops is reset alone, so only the conditions built on it lose validity.
 
@@ -891,7 +891,7 @@ When the crossing clock returns, the steps below run in order and end when the v
      - 1.000 ms
    * - PLL lock (assumed)
      - 15.000 ms
-   * - Lock synchronized, tick phase recovered (and the decision tick on grade 7), output gearing aligned, core reset released
+   * - Lock synchronized, tick phase recovered, output gearing aligned, core reset released
      - 0.001 ms
    * - Bunch counter adopted at the first bunch-counter reset, sent once per orbit
      - 0.089 ms
@@ -905,19 +905,20 @@ Decisions resume 2.48 ms inside the 20 ms that the experiment allows, with the s
 Clock crossings
 ---------------
 
-No timed path joins two clock domains, because nextpnr does not time paths between clocks, not even between two outputs of one PLL. A signal crosses in one of five forms.
+No timed path joins two clock domains, because nextpnr does not time paths between clocks, not even between two outputs of one PLL. A signal crosses in one of six forms.
 
 - A two-flop synchronizer carries a single-bit flag or the release of a reset.
 - A toggle handshake carries data that the sender holds stable from its toggle until the receiver answers.
-- A dual-clock block-RAM FIFO moves whole frames, with Gray-coded frame pointers through two-flop synchronizers. The staging image is the one other dual-clock block RAM, and the core reads it only while the bus side cannot write it.
+- A dual-clock block-RAM FIFO moves whole frames, with Gray-coded frame pointers through two-flop synchronizers.
+- A dual-clock block RAM holds data that one side writes and the other reads only while the writer is held off.
 - A quasi-static value changes only at a known event and is stable whenever the other side samples it.
 - Between two outputs of the crossing PLL, a register that changes only at one fixed edge of each crossing is sampled at one fixed edge of the other clock. The separation follows from the PLL phases, and the testbench asserts that the register never changes within the stated separation of a sampling edge, at every phase that a lock can give.
 
-Every net that crosses gets a maximum routed delay, checked on the routed design. Unless the table says otherwise the bound is one period of the faster clock of the two, and the bits of a Gray pointer also differ in delay by less than that.
+Every crossing in the routed design has a row below, and every row other than a reset, a level or a block RAM has a bound on the routed delay. Unless the row says otherwise the bound is one period of the faster clock of the two. A flag, toggle or pointer that arrives within that period is taken at most one edge of the receiving clock later than it would be with no routing delay. A row with a skew bound also limits the spread of the delays of its bits to one period of the faster clock, so the receiver sees at most one bit of a Gray pointer in transit, and two equal samples of a quasi-static copy are never torn. Fixed-edge rows keep 0.58 ns of their separation for setup and for the skew between PLL outputs, which nextpnr does not give.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 14 30 28 14
+   :widths: 12 12 22 30 24
 
    * - From
      - To
@@ -926,59 +927,59 @@ Every net that crosses gets a maximum routed delay, checked on the routed design
      - Bound
    * - Source s
      - Core
-     - Frame of 12 x L bits, frame toggle
-     - Two alternating holding registers and a toggle. A register is stable for 6 ticks and is captured 2 to 5.5 ticks after it is written.
-     - 4.2 ns
-   * - Core
-     - Source s
-     - Slip step, reset request
-     - Toggle, and a reset with synchronized release. The core ignores 4 crossings after each step.
+     - Frame of 12 x L bits
+     - Two alternating holding registers. A register is stable for 6 ticks and is captured 2 to 5.5 ticks after it is written.
+     - 4.2 ns, one source clock period
+   * - Source s
+     - Core
+     - Frame toggle
+     - Two-flop synchronizer
      - 4.2 ns
    * - Source s
      - Core
      - Clock presence
      - Divided copy without reset, two-flop synchronizer
      - 4.2 ns
+   * - Core
+     - Source s
+     - Slip step, reset request
+     - Toggle, and a reset with synchronized release. The core ignores 4 crossings after each step.
+     - 4.2 ns
    * - Crossing clock pin
      - Sample
      - Crossing-clock level
-     - Sampled 6.25 ns after the rising edge, at least 2.08 ns from any crossing-clock edge
-     - pin to register within ±1.5 ns of the sample clock insertion delay
+     - Sampled 6.25 ns after the rising edge, so the sample clock edges nearest to a crossing-clock edge are 2.08 ns from it
+     - Within ±1.5 ns of the sample clock at the flop, both measured from the pin. 2.08 ns less 0.58 ns.
    * - Sample
      - Core
      - Crossing marker
      - Fixed launch and capture edges 6.25 ns apart, on one PLL
-     - 2 ns
+     - 2 ns, which keeps 4.25 ns for the insertion of the core clock's global network and the PLL output skew
    * - Core
      - Output
-     - Lane bits of each word
-     - Buffer indexed by crossing, read slot one crossing from the write slot
-     - 8.3 ns
+     - Lane groups, lane reset
+     - Fixed edges. A four-bit group is loaded at a core rising edge and taken by the lane cells at the next word clock edge, half a tick (4.17 ns) later. The lane reset is released the same way.
+     - 3.5 ns, 4.17 ns less 0.58 ns
+   * - Output
+     - Core
+     - Word clock probe
+     - Toggle on the word clock, sampled at the falling and the next rising core edge to find the phase for ``ALIGNWD``
+     - 2 ns. The toggle must change within 4.17 ns of its word clock edge, less 0.58 ns, which leaves 1.59 ns for the divided clock to trail the core clock beyond what the SDF shows.
    * - Core
-     - Decision (grade 7)
-     - Source payloads with their validity, apply and prescaler-reset flags, release of the core reset
-     - Fixed edges. Loaded at a crossing edge T(n), sampled at the second decision-clock edge of crossing n, 12.5 to 20.8 ns later and 4.2 to 12.5 ns before the next change. The payloads pass through the first preparation stage, and the flags are high for the whole apply crossing.
-     - 11 ns
-   * - Sample
-     - Decision (grade 7)
-     - Crossing parity
-     - Fixed edges. Flips 2.08 ns before each crossing edge and is sampled at every decision-clock edge, at least 2.08 ns from the flip on either side
-     - 1.5 ns, flops in adjacent slices
-   * - Decision (grade 7)
-     - Core
-     - Decision bits, condition bits and validity, channels fired and passed, frame fields
-     - Fixed edges. Loaded at the first decision-clock edge of crossing d + 6 and sampled at the end of tick phase 1 of that crossing, 8.3 to 16.7 ns later and 8.3 to 16.7 ns before the next change. The decision bits pass through the word CRC into the lane registers.
-     - 7 ns
-   * - Decision (grade 7)
-     - Core
-     - Decision tick known
-     - Two-flop synchronizer
-     - 8.3 ns
-   * - Crossing PLL lock
-     - Decision (grade 7)
-     - Lock for the tick recovery
-     - Two flops cleared asynchronously while LOCK is low, released through both
+     - Output
+     - Core reset into the lane cells
+     - Asynchronous clear only, released a tick later by the lane reset
      - none (reset)
+   * - Core
+     - Output
+     - ``ALIGNWD``
+     - Pulse of four ticks into CLKDIVF. The phase it gives is measured again before the next pulse.
+     - none (pulse)
+   * - Crossing PLL lock
+     - Output
+     - Lock for the output gearing
+     - Two-flop synchronizer, holds ``dec_clk`` low
+     - none (level)
    * - Register bus
      - Core
      - Register access (address, data, request)
@@ -1016,9 +1017,14 @@ Every net that crosses gets a maximum routed delay, checked on the routed design
      - 8.3 ns
    * - Core
      - Register bus
-     - ``STATUS`` flags, core in reset, PLL locked
+     - ``STATUS`` flags, core in reset, source locked
      - Two-flop synchronizer per bit
      - 8.3 ns
+   * - Crossing PLL lock
+     - Register bus
+     - PLL locked for ``STATUS``
+     - Two-flop synchronizer
+     - none (level)
    * - Crossing PLL lock
      - Core
      - Core run enable
@@ -1026,19 +1032,29 @@ Every net that crosses gets a maximum routed delay, checked on the routed design
      - none (level)
    * - Memory PLL lock
      - Memory
-     - Memory run enable
-     - Two-flop synchronizer without reset
+     - Memory run enable, reset of the SDRAM pins and the throttle
+     - Two-flop synchronizer without reset. The pins and the throttle are reset asynchronously by the raw lock, and the run enable holds the logic behind them for two more edges after LOCK rises.
+     - none (level)
+   * - Ethernet transmit PLL lock
+     - Ethernet transmit
+     - Transmit run enable, reset of the RGMII and management pins
+     - As for the memory PLL
      - none (level)
    * - Core
      - Memory
-     - Frames, derandomizer write pointer
-     - Derandomizer, a dual-clock FIFO with Gray pointers in frames. A frame's rows are written before its pointer step, which reaches the read side through the two flops.
-     - 8.3 ns
+     - Frames
+     - Derandomizer, a dual-clock block RAM. A frame's rows are written before its pointer step, which reaches the read side through the two flops.
+     - none of its own, ordered by the write pointer
+   * - Core
+     - Memory
+     - Derandomizer write pointer
+     - Gray pointer in frames, two-flop synchronizer
+     - 8.3 ns, skew 8.3 ns
    * - Memory
      - Core
      - Derandomizer read pointer
      - Gray pointer, two-flop synchronizer
-     - 8.3 ns
+     - 8.3 ns, skew 8.3 ns
    * - Core
      - Memory
      - Core in reset
@@ -1048,7 +1064,7 @@ Every net that crosses gets a maximum routed delay, checked on the routed design
      - Memory, Ethernet transmit, Ethernet receive
      - Active ``THROTTLE_*`` and ``ETH_*`` settings
      - Quasi-static, changing only at the apply of a commit (a reload that completes an owed commit included), and taken when two consecutive samples agree
-     - 8 ns
+     - 8 ns, skew one period of the receiving clock
    * - Memory
      - Register bus
      - Throttle level for ``STATUS``
@@ -1057,13 +1073,18 @@ Every net that crosses gets a maximum routed delay, checked on the routed design
    * - Memory
      - Ethernet transmit
      - Frames
-     - Packet FIFO, a dual-clock FIFO with Gray pointers in frames
-     - 8 ns
+     - Packet FIFO, a dual-clock block RAM. A frame's beats are written before its pointer step.
+     - none of its own, ordered by the write pointer
+   * - Memory
+     - Ethernet transmit
+     - Packet FIFO write pointer
+     - Gray pointer in frames, two-flop synchronizer
+     - 8 ns, skew 8 ns
    * - Ethernet transmit
      - Memory
-     - Packet FIFO read pointer
+     - Packet FIFO read pointer (the follower of the release pointer)
      - Gray pointer, two-flop synchronizer
-     - 8 ns
+     - 8 ns, skew 8 ns
    * - Ethernet receive
      - Ethernet transmit
      - PAUSE quanta
@@ -1074,11 +1095,34 @@ Every net that crosses gets a maximum routed delay, checked on the routed design
      - PLL reset, receive reset
      - Asynchronous assertion, release synchronized in the destination
      - none (reset)
+   * - Monitor
+     - Ethernet transmit
+     - ``rgmii_rxc`` absent
+     - Two-flop synchronizer
+     - 8 ns
    * - Crossing clock, Ethernet receive
      - Monitor
      - Clock activity
      - Divided copy without reset, two-flop synchronizer
      - 8 ns
+
+Crossing check
+~~~~~~~~~~~~~~
+
+``scripts/crossing_check.py`` checks every row above on a routed run, from nextpnr's SDF, the routed netlist and nextpnr's timing report. Its rows are kept in ``flow/crossing_rows.toml`` for both grades, and ``make pnr`` runs it after the report on either grade.
+
+- Every clock net of the netlist must be named by exactly one clock of the rows, and a register, a block RAM port or a distributed RAM belongs to the clock on its own clock pin. The LOCK outputs of the PLLs and the crossing-clock pin are followed as launch points, and the control inputs of the PLLs and clock dividers (``RST``, ``ALIGNWD``) are endpoints.
+- Every path from a register of one clock to a register or control input of another must match exactly one row or reset entry by its two clocks and the names of its two ends, and every block RAM with its ports on two clocks must match a block RAM row. A path, RAM or row that matches nothing fails the check, and so does a path that matches two rows.
+- The data path is the clock-to-output time, the routing and logic arcs and the setup time, each at its slow-corner value. Between two outputs of the crossing PLL the figure adds the SDF clock arrival of the launching register and subtracts that of the capturing one. Between other clocks there is no phase to refer to, and the figure is the data path alone. A skew is the spread of the data path plus the launch arrival less the capture arrival over the paths of the row.
+- The sample of the crossing clock is measured from the pin. The clock side runs from the pin to the PLL input, through the PLL, whose routed feedback from CLKOP to CLKFB it takes as compensated, and on to the sample flop.
+- nextpnr's worst path for each pair of clocks must be found in the SDF within 5 ps, and every pair with a path must appear in its report. A missing file or report section, an SDF line that does not parse and a clock network that does not trace back to a PLL output or a pin all fail.
+
+nextpnr gives a global network no delay from its DCC to any clock pin. A PLL output and a clock pin reach their DCC through a fixed figure, and ECLKSYNCB and CLKDIVF carry no arc at all, so the SDF arrivals differ only where a clock runs on fabric routing (the sample clock, ``bus_clk`` before its DCC, the oscillator and the crossing-clock pin). Two figures therefore stay outside the check.
+
+- The output word phase is not checked. The word clock must trail the core clock by no more than 1.59 ns beyond the SDF figure, and the SDF's own figure consists of the fixed entries alone, with no delay for either global network or for CLKDIVF.
+- The crossing-clock sample is checked against its window on the routed delays of both sides, but it rests on the fixed figure from the pin to the PLL input and on a PLL without static phase offset, neither of which is confirmed.
+
+Hold is not checked from the routed delays.
 
 Test-case files
 ---------------
@@ -1104,7 +1148,7 @@ Crossing k of a case is local crossing K0 + k, where K0 is 16 crossings after th
    - ``k WAITLOCK mmmm`` poll ``STATUS`` until bits 1:0 are set, bit 6 is clear and bits 13:8 cover the mask
    - ``k CORE_RESET`` write 0001 to ``CONTROL``
    - ``k CLOCK_STOP NS`` hold the crossing clock low for NS nanoseconds, restarting on the crossing grid
-   - ``k RUNT now`` and ``k RUNT lock`` put a runt on the crossing clock in crossing k, or in the crossing whose edge next raises the LOCK of the crossing PLL, while the PLL model keeps LOCK high (see the grade-7 design, section Runt at a relock). The case fails if the runt is never placed, if LOCK falls before the next parity flip, or if that flip is not taken on tick 1. Runts need the grade-7 RTL top
+   - ``k RUNT now`` and ``k RUNT lock`` put a runt on the crossing clock in crossing k, or in the crossing whose edge next raises the LOCK of the crossing PLL, while the PLL model keeps LOCK high. The runt is a 2 ns pulse around the sample edge 14.58 ns into the crossing, so the crossing marker comes one tick off phase 0 and the core resets, which the model counts as a core reset. The case fails if the runt is never placed.
    - ``k SOURCE_CLOCK_STOP s NS`` hold source s's clock and lanes low for NS nanoseconds
    - ``k MEMORY_RESET NS`` and ``k TRANSMIT_RESET NS`` hold the LOCK output of the memory or Ethernet transmit PLL low for NS nanoseconds
    - ``k RECEIVE_CLOCK_STOP NS`` stop ``rgmii_rxc`` for NS nanoseconds
