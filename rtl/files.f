@@ -7,7 +7,9 @@ rtl/control/control_block.v
 rtl/control/core_register_port.v
 rtl/control/pulse_crossing.v
 rtl/control/register_bus.v
-rtl/control/shadow_registers.v
+rtl/control/settings_registers.v
+rtl/control/settings_loader.v
+rtl/control/settings_chains.v
 rtl/control/synchronizer.v
 rtl/decision/channel_matrix.v
 rtl/decision/compound_fields.v

@@ -67,8 +67,6 @@ module l0du_core #(
     wire                           bcr_error;
     wire                           commit_apply;
     wire                           commit_prescaler_reset;
-    wire                           apply_crossing;
-    wire                           prescaler_crossing;
     wire                           clear_counters;
     wire                           clear_status;
     wire                           bus_reset;
@@ -171,8 +169,6 @@ module l0du_core #(
         .bcr_error                   (bcr_error),
         .commit_apply                (commit_apply),
         .commit_prescaler_reset      (commit_prescaler_reset),
-        .apply_crossing              (apply_crossing),
-        .prescaler_crossing          (prescaler_crossing),
         .clear_counters              (clear_counters),
         .clear_status                (clear_status),
         .shadow_bcr_preset           (shadow_bcr_preset),

@@ -9,6 +9,7 @@ module bunch_counter (
 
     input  wire [11:0] shadow_bcr_preset,
     input  wire        commit_apply,
+    input  wire        reloaded,             // the settings reload after the reset has applied
     input  wire        bcr_rearm,
     input  wire        clear_counters,
     input  wire        clear_status,
@@ -59,9 +60,11 @@ module bunch_counter (
     reg adopt_pending = 1'b0;  // current crossing is re-counted from the preset
     reg rearmed = 1'b0;
 
+    // A reset before the reload has applied is ignored, so no decision crossing decided on
+    // the reset values of the settings is adopted.
     wire bcr_seen = running && (tick_phase == 2'd1) && bcr_sample;
-    wire adopt = bcr_seen && (!bunch_count_adopted || rearmed);
-    wire bcr_wrong = bcr_seen && !adopt && (bunch_count != bcr_preset);
+    wire adopt = bcr_seen && reloaded && (!bunch_count_adopted || rearmed);
+    wire bcr_wrong = bcr_seen && bunch_count_adopted && !adopt && (bunch_count != bcr_preset);
 
     always @(posedge clk_core) begin
         if (reset_core) begin

@@ -1,4 +1,4 @@
-// Register bus, shadow configuration, commit and bunch counting.
+// Register bus, settings, commit and bunch counting.
 module control_block #(
     parameter CONDITIONS        = 80,
     parameter CHANNELS          = 32,
@@ -59,12 +59,10 @@ module control_block #(
     // CORE CONTROL
     output wire                           commit_apply,
     output wire                           commit_prescaler_reset,
-    output wire                           apply_crossing,        // whole apply crossing, grade 7
-    output wire                           prescaler_crossing,
     output wire                           clear_counters,
     output wire                           clear_status,
 
-    // SHADOW REGISTERS
+    // SETTINGS
     output wire [11:0]                    shadow_bcr_preset,
     output wire [11:0]                    shadow_label_offset,
     output wire [5:0]                     shadow_source_enable,
@@ -115,6 +113,8 @@ module control_block #(
     wire        commit_request;
     wire        commit_request_prescaler_reset;
     wire        commit_pending;
+    wire        commit_toggle;
+    wire        commit_served;
 
     wire [15:0] shadow_address;
     wire        shadow_mapped;
@@ -123,7 +123,8 @@ module control_block #(
     wire        shadow_write;
     wire [31:0] shadow_write_data;
     wire        shadow_read;
-    wire        shadow_read_done;
+    wire        shadow_busy;
+    wire        shadow_done;
     wire [31:0] shadow_read_data;
 
     wire        core_access_start;
@@ -142,6 +143,15 @@ module control_block #(
     wire        orbit_start_next;
     wire [15:0] bcr_errors;
     wire [31:0] commit_orbit;
+    wire        use_committed;
+    wire        reloaded;
+    wire        load_start;
+    wire        copy_first;
+    wire        loaded;
+    wire [9:0]  stage_address;
+    wire [15:0] stage_data;
+    wire        shift_root;
+    wire [15:0] shift_word;
     wire [STATUS_WORDS*16-1:0] status_words;
 
     // STATUS SYNCHRONIZERS
@@ -184,6 +194,7 @@ module control_block #(
         .commit_request                 (commit_request),
         .commit_request_prescaler_reset (commit_request_prescaler_reset),
         .commit_pending                 (commit_pending),
+        .commit_toggle                  (commit_toggle),
         .shadow_address                 (shadow_address),
         .shadow_mapped                  (shadow_mapped),
         .shadow_wide_low                (shadow_wide_low),
@@ -191,7 +202,8 @@ module control_block #(
         .shadow_write                   (shadow_write),
         .shadow_write_data              (shadow_write_data),
         .shadow_read                    (shadow_read),
-        .shadow_read_done               (shadow_read_done),
+        .shadow_busy                    (shadow_busy),
+        .shadow_done                    (shadow_done),
         .shadow_read_data               (shadow_read_data),
         .core_access_start              (core_access_start),
         .core_access_abort              (core_access_abort),
@@ -205,11 +217,20 @@ module control_block #(
         .core_access_read_data          (core_access_read_data)
     );
 
-    // SHADOW REGISTERS
-    shadow_registers #(
+    // LOCAL TICK PHASE
+    // The counter and the commit take the tick phase from a local copy of the next phase,
+    // which follows tick_phase exactly except in the tick after a phase jump, and a jump
+    // always resets the core.
+    reg [1:0] phase_counter = 2'd0;
+
+    (* keep *) always @(posedge clk_core)
+        phase_counter <= (tick_phase == 2'd2) ? 2'd0 : tick_phase + 2'd1;
+
+    // SETTINGS
+    settings_registers #(
         .CONDITIONS (CONDITIONS),
         .CHANNELS   (CHANNELS)
-    ) shadow (
+    ) settings (
         .bus_clk                     (bus_clk),
         .address                     (shadow_address),
         .address_mapped              (shadow_mapped),
@@ -218,8 +239,14 @@ module control_block #(
         .write                       (shadow_write),
         .write_data                  (shadow_write_data),
         .read                        (shadow_read),
-        .read_done                   (shadow_read_done),
+        .busy                        (shadow_busy),
+        .done                        (shadow_done),
         .read_data                   (shadow_read_data),
+        .commit_served               (commit_served),
+        .use_committed               (use_committed),
+        .clk_core                    (clk_core),
+        .stage_address               (stage_address),
+        .stage_data                  (stage_data),
         .shadow_bcr_preset           (shadow_bcr_preset),
         .shadow_label_offset         (shadow_label_offset),
         .shadow_source_enable        (shadow_source_enable),
@@ -232,14 +259,6 @@ module control_block #(
         .shadow_arrival_offset       (shadow_arrival_offset),
         .shadow_delay                (shadow_delay),
         .shadow_inject               (shadow_inject),
-        .compound_config             (compound_config),
-        .condition_select            (condition_select),
-        .condition_compare           (condition_compare),
-        .condition_threshold         (condition_threshold),
-        .channel_control             (channel_control),
-        .channel_enable              (channel_enable),
-        .channel_invert              (channel_invert),
-        .channel_ratio               (channel_ratio),
         .shadow_eth_destination_mac  (shadow_eth_destination_mac),
         .shadow_eth_source_mac       (shadow_eth_source_mac),
         .shadow_eth_destination_ip   (shadow_eth_destination_ip),
@@ -260,16 +279,55 @@ module control_block #(
         .commit_request                 (commit_request),
         .commit_request_prescaler_reset (commit_request_prescaler_reset),
         .commit_pending                 (commit_pending),
+        .commit_toggle                  (commit_toggle),
+        .commit_served                  (commit_served),
         .clk_core                       (clk_core),
         .reset_core                     (reset_core),
-        .tick_phase                     (tick_phase),
+        .tick_phase                     (phase_counter),
         .orbit_start_next               (orbit_start_next),
         .orbit                          (orbit),
+        .loaded                         (loaded),
+        .load_start                     (load_start),
+        .copy_first                     (copy_first),
+        .use_committed                  (use_committed),
+        .reloaded                       (reloaded),
         .commit_apply                   (commit_apply),
         .commit_prescaler_reset         (commit_prescaler_reset),
-        .commit_orbit                   (commit_orbit),
-        .apply_crossing                 (apply_crossing),
-        .prescaler_crossing             (prescaler_crossing)
+        .commit_orbit                   (commit_orbit)
+    );
+
+    // LOADER AND SHADOW CHAINS
+    settings_loader #(
+        .WORDS (16 + 3 * (CONDITIONS / 2) + 2 * ((CONDITIONS + 15) / 16) * CHANNELS
+                + 2 * CHANNELS + (CHANNELS + 4) / 5)
+    ) loader (
+        .clk_core      (clk_core),
+        .reset_core    (reset_core),
+        .copy_first    (copy_first),
+        .start         (load_start),
+        .stage_address (stage_address),
+        .stage_data    (stage_data),
+        .shift_root    (shift_root),
+        .shift_word    (shift_word),
+        .loaded        (loaded)
+    );
+
+    settings_chains #(
+        .CONDITIONS (CONDITIONS),
+        .CHANNELS   (CHANNELS)
+    ) chains (
+        .clk_core            (clk_core),
+        .reset_core          (reset_core),
+        .shift_root          (shift_root),
+        .shift_word          (shift_word),
+        .compound_config     (compound_config),
+        .condition_select    (condition_select),
+        .condition_compare   (condition_compare),
+        .condition_threshold (condition_threshold),
+        .channel_control     (channel_control),
+        .channel_enable      (channel_enable),
+        .channel_invert      (channel_invert),
+        .channel_ratio       (channel_ratio)
     );
 
     // CONTROL PULSES
@@ -282,14 +340,6 @@ module control_block #(
     );
 
     // BUNCH COUNTER
-    // The counter takes the tick phase from a local copy of the next phase, which
-    // follows tick_phase exactly except in the tick after a phase jump, and a
-    // jump always resets the core.
-    reg [1:0] phase_counter = 2'd0;
-
-    (* keep *) always @(posedge clk_core)
-        phase_counter <= (tick_phase == 2'd2) ? 2'd0 : tick_phase + 2'd1;
-
     bunch_counter counter (
         .clk_core            (clk_core),
         .reset_core          (reset_core),
@@ -298,6 +348,7 @@ module control_block #(
         .accept_in           (accept_in),
         .shadow_bcr_preset   (shadow_bcr_preset),
         .commit_apply        (commit_apply),
+        .reloaded            (reloaded),
         .bcr_rearm           (bcr_rearm),
         .clear_counters      (clear_counters),
         .clear_status        (clear_status),

@@ -36,8 +36,9 @@ module register_bus #(
     output reg         commit_request = 1'b0,
     output reg         commit_request_prescaler_reset = 1'b0,
     input  wire        commit_pending,
+    input  wire        commit_toggle,
 
-    // SHADOW REGISTERS
+    // SETTINGS
     output wire [15:0] shadow_address,
     input  wire        shadow_mapped,
     input  wire        shadow_wide_low,
@@ -45,7 +46,8 @@ module register_bus #(
     output reg         shadow_write = 1'b0,
     output wire [31:0] shadow_write_data,
     output reg         shadow_read = 1'b0,
-    input  wire        shadow_read_done,
+    input  wire        shadow_busy,          // a write cut by a bus reset still finishing
+    input  wire        shadow_done,
     input  wire [31:0] shadow_read_data,
 
     // CORE PORT
@@ -290,17 +292,15 @@ module register_bus #(
                             commit_request <= 1'b1;
                             commit_request_prescaler_reset <= write_data[1];
                         end
-                        finish(1'b0, {15'd0, commit_pending});
+                        finish(1'b0, {14'd0, commit_toggle, commit_pending});
                     end else if (wide_high) begin
                         if (write)
                             write_holding <= write_data;
                         finish(1'b0, read_latch);
                     end else if (shadow_mapped) begin
-                        if (write) begin
-                            shadow_write <= 1'b1;
-                            finish(1'b0, 16'd0);
-                        end else begin
-                            shadow_read <= 1'b1;
+                        if (!shadow_busy) begin
+                            shadow_write <= write;
+                            shadow_read <= !write;
                             state <= STATE_SHADOW;
                         end
                     end else begin
@@ -309,8 +309,8 @@ module register_bus #(
                     end
 
                 STATE_SHADOW:
-                    if (shadow_read_done) begin
-                        if (shadow_wide_low)
+                    if (shadow_done) begin
+                        if (shadow_wide_low && !write)
                             read_latch <= shadow_read_data[31:16];
                         finish(1'b0, shadow_read_data[15:0]);
                     end
