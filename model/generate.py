@@ -22,6 +22,8 @@ from .settings import (Settings, SOURCES, CONTROL, COMMIT, STATUS, BCR_ERRORS, C
 from .l0du import DecisionUnit, base_fields, compound_fields, MEMORY_DEPTH, MEMORY_WORDS, MEMORY_SPY
 
 COMMIT_SEEN = 40                     # crossings from the end of the bus write to the core
+LOAD_EITHER = 179                    # an orbit start this many crossings after bus_rdy may be taken
+LOAD_CERTAIN = 181                   # and one this many crossings after it is taken
 COMMIT_QUIET = 12                    # crossings after an apply before the next bus operation
 LOCK_BUDGET = 200                    # full hunt, verify and polling after the first commit
 RELOCK_CERTAIN = 30                  # verify frames that keep a lost source out of lock
@@ -408,13 +410,24 @@ class Case:
             k += self.slot
         return k
 
+    def commit_boundary(self, k):
+        """Orbit start at which a COMMIT write started at k applies, or None where it may go either way.
+
+        The write ends with bus_rdy within one bus slot of k.
+        """
+        boundary = self.next_boundary(k + LOAD_EITHER)
+        if boundary < k + self.slot + LOAD_CERTAIN:
+            return None
+        return boundary
+
     def commit_at(self, k, prescaler_reset):
         """Schedule a commit write at k and return the crossing it applies at."""
-        boundary = self.next_boundary(k)
-        if boundary <= k + self.slot + COMMIT_SEEN:
-            raise CaseError("commit at %d is within %d crossings of the orbit boundary at %d, "
-                            "so the boundary it applies at is not determined"
-                            % (k, self.slot + COMMIT_SEEN, boundary))
+        boundary = self.commit_boundary(k)
+        if boundary is None:
+            raise CaseError("commit at %d: the orbit start at %d may be taken or missed, because it "
+                            "lies %d to %d crossings after the request"
+                            % (k, self.next_boundary(k + LOAD_EITHER), LOAD_EITHER,
+                               self.slot + LOAD_CERTAIN))
         value = COMMIT_REQUEST | (COMMIT_PRESCALER_RESET if prescaler_reset else 0)
         self.op(k, "WRITE", COMMIT, value)
         return boundary
@@ -429,7 +442,7 @@ class Case:
         first_commit = k
         self.op(k, "WRITE", COMMIT, COMMIT_REQUEST)
         self.op(k + self.slot, "WAITLOCK", self.settings.source_enable)
-        earliest = first_commit + self.slot + COMMIT_SEEN + ORBIT_LENGTH + LOCK_BUDGET
+        earliest = first_commit + self.slot + LOAD_CERTAIN + ORBIT_LENGTH + LOCK_BUDGET
 
         if self.bcr_reference is None:
             bcr_at = earliest if bcr_at is None else _number(bcr_at)
@@ -458,8 +471,8 @@ class Case:
         # Channels can fire before adoption whenever the free-running count happens to pass
         # the bunch-ID check, so a second commit resets the prescalers at a known boundary.
         k = clear + self.slot
-        if self.next_boundary(k) <= k + self.slot + COMMIT_SEEN:
-            k = self.next_boundary(k) + 1
+        if self.commit_boundary(k) is None:
+            k = self.next_boundary(k + LOAD_EITHER) + 1
         compare_from = self.commit_at(k, True)
         self.unknown(start, compare_from, core=True)
         self.compare_regions.append([compare_from, self.length])

@@ -16,8 +16,11 @@ MEMORY_SELECT_MASK = 0x0017
 MEMORY_ADDRESS_MASK = 0x77FF
 MEMORY_SPY = 0x0010
 MEM_CONTROL_ARM = 0x0001
-COMMIT_LEAD = 40
+COMMIT_LEAD = 181                    # crossings from the request to the first orbit start it can take
 COMMIT_SETTLE = 11                   # crossings after an apply until pending has fallen on the bus
+COMMIT_SERVED = 7                    # crossings after an apply until the core has served it
+RELOAD_CROSSING = 178                # reload apply after a core reset, counted from the release
+OWED_RELOAD_CROSSING = 354           # the same when an owed commit is copied first
 
 SPY_IDLE, SPY_ARMED, SPY_RUNNING = "idle", "armed", "running"
 
@@ -241,12 +244,20 @@ class DecisionUnit:
         self.reset_request = False
         self.in_reset = False
         self.last_valid = False
+        self.pending = None
+        self.served_at = 0
+        self.request_toggle = 0
+        self.committed = Settings()
         self._reset_core()
         # The model starts after the reload that ends the configuration reset
         self.pending = None
+        self.reload_at = None
+        self.reload_owed = False
+        self.reloaded = True
         if settings is not None:
             self.shadow_registers = settings.registers()
             self.active = settings.copy()
+            self.committed = settings.copy()
             self._load_prescaler_ratios()
         if ready:
             self.adopted = True
@@ -261,10 +272,15 @@ class DecisionUnit:
     # RESET
 
     def _reset_core(self):
-        # Every core reset owes a reload of the whole shadow with a prescaler reset, and a
-        # commit that was pending is completed by it.
+        # A core reset returns every active setting to its reset value until the reload, which
+        # applies the committed image with a prescaler reset. A commit that the core had not
+        # served before the reset is owed and completed by the reload.
+        self.reload_owed = (self.pending is not None or self.crossing < self.served_at
+                            or (getattr(self, "reload_owed", False) and not self.reloaded))
         self.active = Settings()
-        self.pending = True
+        self.pending = None
+        self.reload_at = None
+        self.reloaded = False
         self.commit_orbit = 0
         self.commit_wait = 0
         self.settle = 0
@@ -300,8 +316,9 @@ class DecisionUnit:
     # COMMIT
 
     def commit(self, prescaler_reset=False):
-        """Commit request written now; applies at the first BC 0 at least 40 crossings (1 us) later."""
+        """Commit request written now; applies at the first BC 0 at least COMMIT_LEAD crossings later."""
         self.commit_wait = COMMIT_LEAD
+        self.request_toggle ^= 1
         if self.pending is None:
             self.pending = bool(prescaler_reset)
         else:
@@ -311,7 +328,7 @@ class DecisionUnit:
     def commit_pending(self):
         """Pending as the bus sees it; a core reset freezes the shadow until its reload has settled."""
         return (self.pending is not None or self.settle > 0 or self.in_reset
-                or self.reset_request)
+                or self.reset_request or not self.reloaded)
 
     @property
     def core_in_reset(self):
@@ -321,12 +338,31 @@ class DecisionUnit:
     def _apply_commit(self):
         self.applies.append((self.crossing, self.active.copy(), self.shadow))
         self.active = self.shadow
+        self.committed = self.active.copy()
         self._load_prescaler_ratios()
         if self.pending:
             for prescaler in self.prescalers:
                 prescaler.reset()
         self.pending = None
         self.settle = COMMIT_SETTLE
+        self.served_at = self.crossing + COMMIT_SERVED
+        self.commit_orbit = self.orbit
+
+    def _apply_reload(self):
+        """Reload after a core reset: the committed image, or the staging image of an owed commit."""
+        settings = self.shadow if self.reload_owed else self.committed.copy()
+        self.applies.append((self.crossing, self.active.copy(), settings))
+        self.active = settings
+        self.committed = settings.copy()
+        self._load_prescaler_ratios()
+        for prescaler in self.prescalers:
+            prescaler.reset()
+        self.reload_at = None
+        self.reloaded = True
+        self.settle = COMMIT_SETTLE
+        if self.reload_owed:
+            self.served_at = self.crossing + COMMIT_SERVED
+        self.reload_owed = False
         self.commit_orbit = self.orbit
 
     # DECISION PATH
@@ -396,6 +432,10 @@ class DecisionUnit:
         if self.in_reset:
             self.in_reset = False
             self.epoch = n
+            self.reload_at = n + (OWED_RELOAD_CROSSING if self.reload_owed else RELOAD_CROSSING)
+        reload_now = self.reload_at == n
+        if reload_now:
+            self.reloaded = True
 
         # bunch counter
         if self.bunch_count is None:
@@ -404,7 +444,7 @@ class DecisionUnit:
             self.bunch_count = (self.bunch_count + 1) % ORBIT_LENGTH
             if self.bunch_count == 0:
                 self.orbit = (self.orbit + 1) & 0xFFFFFFFF
-        if bcr:
+        if bcr and self.reloaded:
             if not self.adopted or self.rearm:
                 self.bunch_count = self.active.bcr_preset
                 self.orbit = 0
@@ -419,7 +459,10 @@ class DecisionUnit:
         bc = self.bunch_count
         boundary = bc == 0
         result.boundary = boundary
-        if boundary and self.pending is not None and self.commit_wait <= 0:
+        if reload_now:
+            self._apply_reload()
+            result.commit_applied = True
+        elif boundary and self.pending is not None and self.commit_wait <= 0 and self.reloaded:
             self._apply_commit()
             result.commit_applied = True
         if self.commit_wait > 0:
@@ -670,7 +713,7 @@ class DecisionUnit:
                     | int(self.last_valid) << 3 | int(self.bcr_error) << 4 | int(self.throttle) << 5
                     | int(self.commit_pending) << 6 | locked << 8)
         if address == reg.COMMIT:
-            return int(self.commit_pending)
+            return int(self.commit_pending) | self.request_toggle << 1
         if address in self.shadow_registers:
             return self.shadow_registers[address]
         if self.core_in_reset:

@@ -164,19 +164,25 @@ module tb_bus_host (
     logic [15:0] status;
     bit ok;
     longint deadline;
+    bit settled;
     deadline = lock_timeout_us;
     deadline = now_ps() + deadline * 1000000;
     ok = 0;
-    while (!unit_ready && now_ps() < deadline) begin
+    settled = 0;
+    // The reload after the release holds COMMIT.pending, so K0 waits for it as well
+    while (!settled && now_ps() < deadline) begin
       read_status(status, ok);
-      if (!unit_ready)
+      settled = ok && status[1:0] == 2'b11 && !status[6];
+      if (!settled)
         wait_until(now_ps() + POLL_PS);
     end
-    if (unit_ready) begin
+    if (settled) begin
       pass();
-      $display("[%0t] crossing PLL locked and core out of reset by crossing %0d", $time, crossing_at(now_ps()));
+      $display("[%0t] crossing PLL locked, core out of reset and reload applied by crossing %0d", $time,
+               crossing_at(now_ps()));
     end else begin
-      fail($sformatf("STATUS did not show PLL locked and core out of reset within %0d us", lock_timeout_us));
+      fail($sformatf("STATUS did not show PLL locked, core out of reset and no commit pending within %0d us",
+                     lock_timeout_us));
     end
   endtask
 

@@ -434,10 +434,20 @@ def reload_without_freeze():
 
 
 @mutant("test_reload.py")
-def reload_a_whole_orbit_late():
-    original = model.DecisionUnit._reset_core
+def reload_a_crossing_late():
+    model.l0du.RELOAD_CROSSING += 1
 
-    def reset_core(self):
+
+@mutant("test_reload.py")
+def reload_takes_the_staging_image():
+    original = model.DecisionUnit._apply_reload
+
+    def apply_reload(self):
+        self.reload_owed = True
         original(self)
-        self.commit_wait = 1
-    model.DecisionUnit._reset_core = reset_core
+    model.DecisionUnit._apply_reload = apply_reload
+
+
+@mutant("test_reload.py")
+def served_at_the_apply():
+    model.l0du.COMMIT_SERVED = 0

@@ -39,8 +39,8 @@ def first_decision(stream):
 
 
 @pytest.mark.parametrize("lead, applied", [
-    (400, ORBIT), (41, ORBIT), (40, ORBIT), (39, 2 * ORBIT), (38, 2 * ORBIT), (1, 2 * ORBIT)])
-def test_apply_at_first_orbit_start_forty_crossings_on(lead, applied):
+    (400, ORBIT), (182, ORBIT), (181, ORBIT), (180, 2 * ORBIT), (179, 2 * ORBIT), (1, 2 * ORBIT)])
+def test_apply_at_first_orbit_start_after_the_load(lead, applied):
     stream = request_at(ORBIT - lead, end=2 * ORBIT + 10)
     assert first_decision(stream) == applied
 
@@ -83,11 +83,26 @@ def test_pending_and_refused_writes():
 
 
 def test_commit_orbit_register():
-    stream = request_at(2 * ORBIT - 100, end=2 * ORBIT + 5)
+    stream = request_at(2 * ORBIT - 200, end=2 * ORBIT + 5)
     applied = stream.results[2 * ORBIT].decision
     assert first_decision(stream) == 2 * ORBIT
     assert rig.read32(stream.dut, COMMIT_ORBIT_LOW) == applied.orbit
     assert stream.results[2 * ORBIT - 1].decision.orbit == applied.orbit - 1
+
+
+def test_commit_bit_one_reads_the_request_toggle():
+    stream = rig.Stream(rig.unit(**OLD))
+    dut = stream.dut
+    stream.run_to(2000, calo=CALO)
+    assert rig.read_ok(dut, COMMIT) == 0
+    rig.write_ok(dut, COMMIT, 1)
+    assert rig.read_ok(dut, COMMIT) == 3
+    assert dut.write(COMMIT, 1) is False
+    stream.run_to(ORBIT + 12, calo=CALO)
+    assert rig.read_ok(dut, COMMIT) == 2
+    rig.write_ok(dut, COMMIT, 1)
+    stream.run_to(2 * ORBIT + 12, calo=CALO)
+    assert rig.read_ok(dut, COMMIT) == 0
 
 
 def test_label_offset_changes_with_decision_settings():

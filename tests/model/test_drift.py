@@ -11,7 +11,7 @@ def frame_case(**case):
 
 def drifting_case(ppm=370, phase=-6.15, settings=None):
     return {"seed": 5, "crossings": 9000, "bcr_at": 4760,
-            "settings": dict({"bcr_preset": 3400, "source_enable": "0x3f"}, **(settings or {})),
+            "settings": dict({"bcr_preset": 3300, "source_enable": "0x3f"}, **(settings or {})),
             "phases": {"2": phase}, "drift": {"2": ppm}}
 
 
@@ -73,11 +73,11 @@ def test_steady_source_between_windows_is_refused(phase):
 def test_open_crossings_are_not_compared():
     case = generate.Case(drifting_case(settings={"sources": {"2": {"delay": 3}}}))
     case.build()
-    assert case.edges[2] == [[1034, 1935], [3738, 4639], [6442, 7343]]
-    assert case.compare_from < 6442
-    assert case.known[6444] == 1
-    assert not any(case.known[6445:7347])
-    assert case.known[7347] == 1
+    assert case.edges[2][:3] == [[1034, 1935], [3738, 4639], [6442, 7343]]
+    first, last = [edge for edge in case.edges[2] if edge[0] > case.compare_from][0]
+    assert case.known[first + 2] == 1
+    assert not any(case.known[first + 3:last + 4])
+    assert case.known[last + 4] == 1
 
 
 def test_prescaled_channel_on_a_drifting_source_is_refused():

@@ -4,7 +4,7 @@ from model import generate
 
 ETHERNET = {"dest_mac": "02:4c:30:00:00:01", "source_mac": "02:4c:30:00:00:02", "dest_ip": "10.40.0.1",
             "source_ip": "10.40.0.2", "dest_port": 50000, "source_port": 50001, "timeout": 5, "enable": True}
-SETTINGS = {"bcr_preset": 3400, "source_enable": "0x3f", "accept_latency": 40,
+SETTINGS = {"bcr_preset": 3300, "source_enable": "0x3f", "accept_latency": 40,
             "conditions": {"0": {"field": "calo_electron_et", "comparison": "greater", "threshold": 200}},
             "channels": {"0": {"enable": True, "conditions": [0]}}, "ethernet": ETHERNET}
 
