@@ -24,6 +24,7 @@ from .l0du import DecisionUnit, base_fields, compound_fields, MEMORY_DEPTH, MEMO
 COMMIT_SEEN = 40                     # crossings from the end of the bus write to the core
 LOAD_EITHER = 179                    # an orbit start this many crossings after bus_rdy may be taken
 LOAD_CERTAIN = 181                   # and one this many crossings after it is taken
+RELOAD_SEEN = 192                    # crossings from a CONTROL core reset until its reload has applied
 COMMIT_QUIET = 12                    # crossings after an apply before the next bus operation
 LOCK_BUDGET = 200                    # full hunt, verify and polling after the first commit
 RELOCK_CERTAIN = 30                  # verify frames that keep a lost source out of lock
@@ -642,6 +643,12 @@ class Case:
         elif kind == "source_stop":
             source = _number(event["source"])
             stopped = _number(event["ns"]) * 1000 // CROSSING_PS + 1
+            # The model does not follow the source through its outage and relock, so the
+            # firings there are open, and a prescaler would carry them on.
+            channel = prescaled_sources(self.settings).get(source)
+            if channel is not None:
+                raise CaseError("source %d stops at %d and feeds channel %d, whose prescaler would "
+                                "carry the open firings of the outage" % (source, k, channel))
             self.op(k, name, source, _number(event["ns"]))
             # The source is invalid until it has locked again
             self.unknown(k - OUTPUT_CROSSINGS - 2, k + stopped + RELOCK_BOUND + 100)
@@ -721,8 +728,9 @@ class Case:
         """Accepts after a core reset that name crossings before it, so every frame is empty."""
         first = k + _number(spec["from"])
         last = first + _number(spec["count"]) - 1
-        # The reset has begun once the core has seen the write, and every named record is older
-        if first < k + COMMIT_SEEN or last - self.settings.accept_latency > k - COMMIT_SEEN:
+        # The reset has begun once the core has seen the write, and every named record is older.
+        # Until the reload applies, the frame builder takes ACCEPT_LATENCY at its reset value.
+        if first < k + RELOAD_SEEN or last - self.settings.accept_latency > k - COMMIT_SEEN:
             raise CaseError("core reset at %d: accepts %d to %d may name a crossing after the reset"
                             % (k, first, last))
         for a in range(first, last + 1):

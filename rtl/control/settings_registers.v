@@ -131,13 +131,31 @@ module settings_registers #(
 
     wire [9:0] condition_pair  = {4'd0, address[7:2]};
     wire [9:0] pair_word       = COND_WORD + {condition_pair[8:0], 1'b0} + condition_pair;
-    wire [9:0] channel_block   = CHAN_WORD + MASK_STRIDE * {2'd0, channel_number};
+    // Group and member of a channel in its flag word, by table to keep dividers out of the
+    // decode
+    reg [7:0] flag_group;
+    reg [7:0] flag_member;
+    integer   candidate, quotient, remainder;
+
+    always @* begin
+        flag_group = 8'd0;
+        flag_member = 8'd0;
+        quotient = 0;
+        remainder = 0;
+        for (candidate = 0; candidate < CHANNELS; candidate = candidate + 1)
+            if ({24'd0, channel_number} == candidate) begin
+                quotient = candidate / FLAG_WORDS;
+                remainder = candidate % FLAG_WORDS;
+                flag_group = quotient[7:0];
+                flag_member = remainder[7:0];
+            end
+    end
+
+    wire [9:0] channel_offset  = {2'd0, channel_number};
+    wire [9:0] channel_block   = CHAN_WORD + (channel_offset << 3) + (channel_offset << 1)
+                                 + ((MASK_STRIDE - 10'd10) * channel_offset);
     wire [3:0] mask_index      = channel_word - 4'd1;
     wire [3:0] invert_index    = channel_word - 4'd1 - MASK_COUNT;
-    localparam [7:0] FLAG_COUNT = FLAG_WORDS[7:0];
-
-    wire [7:0] flag_group      = channel_number / FLAG_COUNT;
-    wire [7:0] flag_member     = channel_number % FLAG_COUNT;
     wire [9:0] flag_word       = FLAG_WORD + {2'd0, flag_member};
     wire [3:0] flag_shift      = {flag_group[2:0], 1'b0} + flag_group[3:0];
 

@@ -69,14 +69,14 @@ def test_accepts_may_not_follow_a_hold_before_the_queue_is_served(tmp_path):
 
 
 def test_reset_accepts_give_empty_frames_compared_whole(tmp_path):
-    reset = {"type": "core_reset", "after": 300, "empty_accepts": {"from": 40, "count": 20}}
+    reset = {"type": "core_reset", "after": 300, "empty_accepts": {"from": 192, "count": 8}}
     settings = dict(SETTINGS, accept_latency=240)
     _, _, frames = run(tmp_path, readout_case(crossings=14000, events=[reset], settings=settings))
-    assert len(frames) == 20
+    assert len(frames) == 8
     assert all(line.split()[2] == "ffffffff" and int(line.split()[3], 16) == 0xA800 for line in frames)
 
 
-@pytest.mark.parametrize("start, count", [(10, 20), (40, 170)])
+@pytest.mark.parametrize("start, count", [(10, 20), (40, 170), (191, 8)])
 def test_reset_accepts_outside_the_certain_stretch_are_refused(tmp_path, start, count):
     reset = {"type": "core_reset", "after": 300, "empty_accepts": {"from": start, "count": count}}
     settings = dict(SETTINGS, accept_latency=240)
@@ -176,3 +176,11 @@ def test_start_after_apply_is_announced_with_two(tmp_path):
     commit = {"type": "commit", "after": 100, "on_wire": "start", "settings": {"ethernet": {"dest_port": 50100}}}
     _, bus, _ = run(tmp_path, readout_case(events=[commit]))
     assert [line.split()[-1] for line in bus if line.split()[1] == "ETHERNET"] == ["0", "2"]
+
+
+def test_source_stop_on_a_prescaled_source_is_refused(tmp_path):
+    settings = dict(SETTINGS, channels={"0": {"enable": True, "conditions": [0], "ratio": "0x55555554"}})
+    stop = {"type": "source_stop", "after": 500, "source": 0, "ns": 1000}
+    with pytest.raises(generate.CaseError, match="prescaler"):
+        run(tmp_path, readout_case(events=[stop], settings=settings))
+    run(tmp_path, readout_case(events=[dict(stop, source=1)], settings=settings))
