@@ -254,6 +254,8 @@ class Case:
         self.bcr_reference = None
         self.preset = self.settings.bcr_preset
         self.shadow = Settings()
+        self.committed = self.settings.copy()
+        self.last_commit_write = 0
         self.accept_forbidden = []
         self.last_source_error = [-1] * SOURCES
         self.last_event = 0
@@ -318,6 +320,7 @@ class Case:
             self.unknown(applied - 2, applied + SOURCE_CHANGE_GUARD + 256)
         self.shadow = target
         self.settings = target.copy()
+        self.committed = target.copy()
         self.last_event = max(self.last_event, applied)
         return applied + COMMIT_QUIET
 
@@ -431,19 +434,32 @@ class Case:
                                self.slot + LOAD_CERTAIN))
         value = COMMIT_REQUEST | (COMMIT_PRESCALER_RESET if prescaler_reset else 0)
         self.op(k, "WRITE", COMMIT, value)
+        self.last_commit_write = k
         return boundary
 
     # bring-up
 
-    def bring_up(self, start, bcr_at, after_reset, clear_counters=True):
-        base = Settings()
-        writes = self.settings.register_writes(base=base, also=self.shadow if after_reset else None)
-        k = self.write_burst(start, writes)
-        self.shadow = self.settings.copy()
-        first_commit = k
-        self.op(k, "WRITE", COMMIT, COMMIT_REQUEST)
-        self.op(k + self.slot, "WAITLOCK", self.settings.source_enable)
-        earliest = first_commit + self.slot + LOAD_CERTAIN + ORBIT_LENGTH + LOCK_BUDGET
+    def bring_up(self, start, bcr_at, after_reset, clear_counters=True, reload_only=False):
+        if reload_only:
+            # The reload has applied the committed settings, and the staged writes wait for a
+            # later commit, so nothing is written and the comparison starts at the adoption.
+            self.settings = self.committed.copy()
+            if prescaled_sources(self.settings) or any(
+                    c.enable and c.ratio != FULL_RATIO for c in self.settings.channels):
+                raise CaseError("bring-up at %d on the reloaded settings: a prescaler would carry "
+                                "the firings before the adoption" % start)
+            self.op(start, "WAITLOCK", self.settings.source_enable)
+            earliest = start + self.slot + LOCK_BUDGET
+        else:
+            base = Settings()
+            writes = self.settings.register_writes(base=base, also=self.shadow if after_reset else None)
+            k = self.write_burst(start, writes)
+            self.shadow = self.settings.copy()
+            self.committed = self.settings.copy()
+            first_commit = k
+            self.op(k, "WRITE", COMMIT, COMMIT_REQUEST)
+            self.op(k + self.slot, "WAITLOCK", self.settings.source_enable)
+            earliest = first_commit + self.slot + LOAD_CERTAIN + ORBIT_LENGTH + LOCK_BUDGET
 
         if self.bcr_reference is None:
             bcr_at = earliest if bcr_at is None else _number(bcr_at)
@@ -469,6 +485,11 @@ class Case:
         if clear_counters:
             self.op(clear, "WRITE", CONTROL, CONTROL_CLEAR_COUNTERS | CONTROL_CLEAR_STATUS)
             self.last_clear = clear
+        if reload_only:
+            compare_from = bcr_at + 1
+            self.unknown(start, compare_from, core=True)
+            self.compare_regions.append([compare_from, self.length])
+            return clear
         # Channels can fire before adoption whenever the free-running count happens to pass
         # the bunch-ID check, so a second commit resets the prescalers at a known boundary.
         k = clear + self.slot
@@ -501,7 +522,13 @@ class Case:
             if k >= self.length:
                 raise CaseError("event at %d beyond the case length" % k)
             self.last_event = max(self.last_event, k)
-            if kind in ("commit", "core_reset", "clock_stop", "runt", "pin_stop") and k < busy_until:
+            # A reset may cut a commit's load or its wait for the orbit start, well clear of
+            # the apply, and the reload then completes the commit.
+            during_load = (kind in ("core_reset", "clock_stop") and event.get("during_load")
+                           and self.last_commit_write + self.slot <= k
+                           and k + COMMIT_SEEN < busy_until - COMMIT_QUIET)
+            if kind in ("commit", "core_reset", "clock_stop", "runt", "pin_stop") and k < busy_until \
+                    and not during_load:
                 raise CaseError("%s at %d overlaps the bus sequence running until %d"
                                 % (kind, k, busy_until))
 
@@ -557,6 +584,7 @@ class Case:
                 elif kind == "core_reset":
                     self.op(k, "WRITE", CONTROL, CONTROL_CORE_RESET)
                     if "access" in event:
+                        self._check_after_reset(k, event["access"])
                         self.op(k, "AFTER_RESET", "core", *event["access"])
                     ready = k + self.slot + self.reset_wait
                 elif kind == "runt":
@@ -617,7 +645,8 @@ class Case:
                 self.unknown(cut, k)
                 self.unknown(k, ready, core=True)
                 busy_until = self.bring_up(ready, event.get("bcr_at"), True,
-                                           event.get("clear_counters", True)) + COMMIT_QUIET
+                                           event.get("clear_counters", True),
+                                           event.get("rewrite", True) is False) + COMMIT_QUIET
                 self.last_event = max(self.last_event, busy_until)
 
             elif kind in READOUT_EVENTS:
@@ -666,8 +695,15 @@ class Case:
             domain = AFTER_RESET_DOMAIN.get(kind)
             if domain is None:
                 raise CaseError("%s at %d has no reset to follow with an access" % (kind, k))
+            self._check_after_reset(k, event["access"])
             self.op(k, "AFTER_RESET", domain, *event["access"])
         self.last_event = max(self.last_event, k + _number(event.get("ns", 0)) * 1000 // CROSSING_PS + 1)
+
+    def _check_after_reset(self, k, access):
+        # The model does not see these accesses, so a write must be one that is refused
+        if access[0] not in ("R", "RE", "RX", "WE"):
+            raise CaseError("access %r at %d after a reset: only R, RE, RX and WE are allowed"
+                            % (access[0], k))
 
     def _pin_stop(self, k, event):
         """Hold the pin low and read STATUS inside the outage: PLL locked, core in reset."""

@@ -312,20 +312,23 @@ module tb_bus_host (
         parse_field(tokens[2], 4, value, good);
       data = value[15:0];
     end else if (kind == "AFTER_RESET") begin
-      // k AFTER_RESET domain R|RX aaaa dddd mmmm, or k AFTER_RESET domain RE aaaa
+      // k AFTER_RESET domain R|RX aaaa dddd mmmm, k AFTER_RESET domain RE aaaa,
+      // or k AFTER_RESET domain W|WE aaaa dddd
       good = (token_count == 7 && (tokens[3] == "R" || tokens[3] == "RX")) ||
-             (token_count == 5 && tokens[3] == "RE");
+             (token_count == 5 && tokens[3] == "RE") ||
+             (token_count == 6 && (tokens[3] == "W" || tokens[3] == "WE"));
       good = good && (tokens[2] == "core" || tokens[2] == "bus" || tokens[2] == "memory" ||
                       tokens[2] == "transmit" || tokens[2] == "receive" || tokens[2] == "source");
       if (good) begin
         parse_field(tokens[4], 4, value, good);
         address = value[15:0];
       end
-      if (good && token_count == 7) begin
+      if (good && token_count >= 6) begin
         parse_field(tokens[5], 4, value, good);
         data = value[15:0];
-        if (good)
-          parse_field(tokens[6], 4, value, good);
+      end
+      if (good && token_count == 7) begin
+        parse_field(tokens[6], 4, value, good);
         mask = value[15:0];
       end
     end else begin
@@ -478,7 +481,8 @@ module tb_bus_host (
       lock_drop(k, tokens[2] == "memory", source, duration);
       last_release_ps = now_ps();
     end else begin
-      after_reset(k, tokens[2], token_count == 7, tokens[3] == "RX", address, data, mask);
+      after_reset(k, tokens[2], token_count == 7 || tokens[3] == "W", tokens[3] == "RX",
+                  tokens[3] == "W" || tokens[3] == "WE", address, data, mask);
     end
   endtask
 
@@ -684,7 +688,7 @@ module tb_bus_host (
   // An access whose address cycle is the first bus cycle after the domain leaves reset. The core
   // release is seen on the core reset itself, the others at the end of what the testbench held.
   task automatic after_reset(input longint k, input string domain, input bit read_ok, input bit either,
-                             input logic [15:0] address,
+                             input bit is_write, input logic [15:0] address,
                              input logic [15:0] data, input logic [15:0] mask);
     logic [15:0] read_data;
     bit error;
@@ -721,6 +725,20 @@ module tb_bus_host (
       return;
     end
     // Transfer starts its address cycle at the next rising edge
+    if (is_write) begin
+      transfer(1, address, data, read_data, error, timed_out);
+      $display("[%0t] first access after the %s reset: write %h = %h%s", $time, domain, address, data,
+               error ? " with bus_err" : "");
+      if (timed_out)
+        fail($sformatf("k=%0d write %h after the %s reset: no bus_rdy within %0d cycles", k, address, domain,
+                       MAX_CYCLES));
+      else if (error == read_ok)
+        fail($sformatf("k=%0d write %h in the first cycle after the %s reset: %s", k, address, domain,
+                       read_ok ? "unexpected bus_err" : "bus_err expected, none seen"));
+      else
+        pass();
+      return;
+    end
     transfer(0, address, 16'h0000, read_data, error, timed_out);
     $display("[%0t] first access after the %s reset: read %h gave %h%s", $time, domain, address, read_data,
              error ? " with bus_err" : "");

@@ -67,7 +67,9 @@ module settings_chains #(
 
     // CHAINS
     // Position p of chain i holds bit i of word p once the load is complete.
-    wire [16*WORDS-1:0] position;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [16*WORDS-1:0] position;     // empty tail positions are left open
+    /* verilator lint_on UNUSEDSIGNAL */
 
     generate
         for (p = 0; p < WORDS; p = p + 1) begin : link

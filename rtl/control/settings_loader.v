@@ -17,7 +17,8 @@ module settings_loader #(
     output reg         loaded = 1'b0     // chains hold the whole load
 );
 
-    localparam [9:0] LAST_WORD = WORDS - 1;
+    localparam       LAST      = WORDS - 1;
+    localparam [9:0] LAST_WORD = LAST[9:0];
 
     localparam [1:0] OP_LOAD   = 2'd0,   // staging to committed and chains
                      OP_COPY   = 2'd1,   // staging to committed

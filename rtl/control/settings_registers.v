@@ -75,7 +75,8 @@ module settings_registers #(
     localparam [9:0] CHAN_WORD       = CHAN_BASE[9:0];
     localparam [9:0] RATIO_WORD      = RATIO_BASE[9:0];
     localparam [9:0] FLAG_WORD       = FLAG_BASE[9:0];
-    localparam [9:0] MASK_STRIDE     = 2 * MASK_WORDS;
+    localparam       STRIDE          = 2 * MASK_WORDS;
+    localparam [9:0] MASK_STRIDE     = STRIDE[9:0];
     localparam [15:0] LAST_MASK_BITS = (LAST_BITS == 16) ? 16'hFFFF : (16'd1 << LAST_BITS) - 16'd1;
 
     // The staging image must stay below the readback words of the other settings
@@ -133,12 +134,15 @@ module settings_registers #(
     wire [9:0] pair_word       = COND_WORD + {condition_pair[8:0], 1'b0} + condition_pair;
     // Group and member of a channel in its flag word, by table to keep dividers out of the
     // decode
-    reg [7:0] flag_group;
+    reg [3:0] flag_group;
     reg [7:0] flag_member;
-    integer   candidate, quotient, remainder;
+    integer   candidate;
+    /* verilator lint_off UNUSEDSIGNAL */
+    integer   quotient, remainder;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     always @* begin
-        flag_group = 8'd0;
+        flag_group = 4'd0;
         flag_member = 8'd0;
         quotient = 0;
         remainder = 0;
@@ -146,7 +150,7 @@ module settings_registers #(
             if ({24'd0, channel_number} == candidate) begin
                 quotient = candidate / FLAG_WORDS;
                 remainder = candidate % FLAG_WORDS;
-                flag_group = quotient[7:0];
+                flag_group = quotient[3:0];
                 flag_member = remainder[7:0];
             end
     end
@@ -157,7 +161,7 @@ module settings_registers #(
     wire [3:0] mask_index      = channel_word - 4'd1;
     wire [3:0] invert_index    = channel_word - 4'd1 - MASK_COUNT;
     wire [9:0] flag_word       = FLAG_WORD + {2'd0, flag_member};
-    wire [3:0] flag_shift      = {flag_group[2:0], 1'b0} + flag_group[3:0];
+    wire [3:0] flag_shift      = {flag_group[2:0], 1'b0} + flag_group;
 
     always @* begin
         word = 10'd0;

@@ -184,3 +184,49 @@ def test_source_stop_on_a_prescaled_source_is_refused(tmp_path):
     with pytest.raises(generate.CaseError, match="prescaler"):
         run(tmp_path, readout_case(events=[stop], settings=settings))
     run(tmp_path, readout_case(events=[dict(stop, source=1)], settings=settings))
+
+
+# SETTINGS CHAINS
+
+FULL_SETTINGS = dict(SETTINGS, channels={"0": {"enable": True, "conditions": [0], "ratio": "0xffffffff"}})
+
+
+def test_reload_only_bring_up_compares_the_committed_settings(tmp_path):
+    events = [{"after": 100, "type": "sequence", "steps": [{"write": "0x1101", "data": "0x0010"}]},
+              {"after": 300, "type": "clock_stop", "crossings": 400, "rewrite": False}]
+    case = generate.Case(readout_case(crossings=16000, events=events, settings=FULL_SETTINGS))
+    case.build()
+    stop = [k for k, fields in case.ops if fields[0] == "CLOCK_STOP"][0]
+    assert not [k for k, fields in case.ops if fields[0] == "WRITE" and fields[1] == 0x0004 and k > stop]
+    assert case.settings.conditions[0].threshold == 200
+    assert case.shadow.conditions[0].threshold == 0x10
+    assert case.compare_regions[-1][0] == [k for k in range(stop, case.length) if case.bcr[k]][0] + 1
+
+
+def test_reload_only_bring_up_refuses_a_prescaler(tmp_path):
+    events = [{"after": 300, "type": "clock_stop", "crossings": 400, "rewrite": False}]
+    settings = dict(SETTINGS, channels={"0": {"enable": True, "conditions": [0], "ratio": "0x7fffffff"}})
+    with pytest.raises(generate.CaseError, match="prescaler"):
+        generate.Case(readout_case(crossings=16000, events=events, settings=settings)).build()
+
+
+@pytest.mark.parametrize("after, allowed", [(4030, True), (4100, True), (4005, False)])
+def test_core_reset_during_a_load(after, allowed):
+    events = [{"after": 4000, "type": "commit", "settings": {"conditions": {"0": {"threshold": 150}}}},
+              {"after": after, "type": "core_reset", "during_load": True,
+               "access": ["WE", "0x1101", "0x0001"]}]
+    case = generate.Case(readout_case(crossings=20000, events=events, settings=FULL_SETTINGS))
+    if allowed:
+        case.build()
+        assert [fields[2:] for _, fields in case.ops if fields[0] == "AFTER_RESET"] == [
+            ("WE", "0x1101", "0x0001")]
+    else:
+        with pytest.raises(generate.CaseError, match="overlaps"):
+            case.build()
+
+
+def test_write_after_a_reset_must_be_refused(tmp_path):
+    bus_reset = {"after": 500, "type": "bus_reset", "ns": 1000, "access": ["W", "0x1101", "0x0001"]}
+    with pytest.raises(generate.CaseError, match="only R, RE, RX and WE"):
+        run(tmp_path, readout_case(events=[bus_reset]))
+    run(tmp_path, readout_case(events=[dict(bus_reset, access=["WE", "0x1101", "0x0001"])]))

@@ -11,6 +11,7 @@ module bunch_counter_tb;
     reg        accept_in = 1'b0;
     reg [11:0] shadow_bcr_preset = 12'd0;
     reg        commit_apply = 1'b0;
+    reg        reloaded = 1'b1;
     reg        bcr_rearm = 1'b0;
     reg        clear_counters = 1'b0;
     reg        clear_status = 1'b0;
@@ -37,6 +38,7 @@ module bunch_counter_tb;
         .accept_in           (accept_in),
         .shadow_bcr_preset   (shadow_bcr_preset),
         .commit_apply        (commit_apply),
+        .reloaded            (reloaded),
         .bcr_rearm           (bcr_rearm),
         .clear_counters      (clear_counters),
         .clear_status        (clear_status),
@@ -140,7 +142,7 @@ module bunch_counter_tb;
             endcase
             pulse = PULSE_NONE;
 
-            if (bcr) begin
+            if (bcr && reloaded) begin
                 if (!model_adopted || model_rearmed) begin
                     model_count = model_preset;
                     model_adopted = 1'b1;
@@ -290,8 +292,14 @@ module bunch_counter_tb;
         #0.5 reset_core = 1'b1;
         repeat (5) @(posedge clk_core);
         check(!bunch_count_adopted && bcr_errors == 0 && !bcr_error, "reset clears the counter");
+        reloaded = 1'b0;
         leave_reset();
         crossings(10);
+        crossing(1'b1, 1'b0);
+        crossings(5);
+        check(!bunch_count_adopted && bcr_errors == 0, "BCR before the reload is ignored");
+        reloaded = 1'b1;
+        crossings(3);
         crossing(1'b1, 1'b0);
         crossings(5);
         check(bunch_count == 6, "preset back to 0 after reset");

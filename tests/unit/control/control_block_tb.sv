@@ -272,7 +272,7 @@ module control_block_tb;
             apply_count = apply_count + 1;
             orbit_at_apply = orbit;
             prescaler_at_apply = commit_prescaler_reset;
-            if (!orbit_start)
+            if (!orbit_start && !dut.commit.reloading)
                 check(1'b0, "commit_apply away from orbit_start");
             if (tick_phase != 2'd0)
                 check(1'b0, "commit_apply away from phase 0");
@@ -288,36 +288,45 @@ module control_block_tb;
         end
     end
 
-    // Shadow outputs must hold while a commit is pending
+    // The other settings must hold while a commit is pending
     wire [4095:0] shadow_digest = {shadow_bcr_preset, shadow_label_offset, shadow_source_enable,
                                    shadow_dead_timeout, shadow_accept_latency, shadow_rate_window,
                                    shadow_throttle_high, shadow_throttle_low, shadow_boundary,
                                    shadow_arrival_offset, shadow_delay, shadow_inject,
-                                   compound_config, shadow_eth_destination_mac,
+                                   shadow_eth_destination_mac,
                                    shadow_eth_source_mac, shadow_eth_destination_ip,
                                    shadow_eth_source_ip, shadow_eth_destination_port,
                                    shadow_eth_source_port, shadow_eth_timeout, shadow_eth_enable,
                                    shadow_eth_phy_address};
+    reg  [4095:0] frozen_shadow;
+    reg  was_pending = 1'b0;
+
+    always @(posedge bus_clk) begin
+        if (dut.commit_pending && !was_pending)
+            frozen_shadow <= shadow_digest;
+        else if (dut.commit_pending && !dut.commit.use_committed && shadow_digest !== frozen_shadow)
+            check(1'b0, "other settings changed while a commit was pending");
+        was_pending <= dut.commit_pending;
+    end
+
+    // The chains must hold from the apply until the freeze ends, while the stages copy them
     wire [CONDITIONS*24-1:0] condition_digest = {condition_select, condition_compare,
                                                  condition_threshold};
     wire [CHANNELS*(35+2*CONDITIONS)-1:0] channel_digest = {channel_control, channel_enable,
                                                             channel_invert, channel_ratio};
-    reg  [4095:0] frozen_shadow;
     reg  [CONDITIONS*24-1:0] frozen_condition;
     reg  [CHANNELS*(35+2*CONDITIONS)-1:0] frozen_channel;
-    reg  was_pending = 1'b0;
+    reg  [239:0] frozen_compound;
 
-    always @(posedge bus_clk) begin
-        if (dut.commit_pending && !was_pending) begin
-            frozen_shadow <= shadow_digest;
+    always @(posedge clk_core) begin
+        if (commit_apply) begin
             frozen_condition <= condition_digest;
             frozen_channel <= channel_digest;
-        end else if (dut.commit_pending) begin
-            if (shadow_digest !== frozen_shadow || condition_digest !== frozen_condition
-                    || channel_digest !== frozen_channel)
-                check(1'b0, "shadow changed while a commit was pending");
+            frozen_compound <= compound_config;
+        end else if (dut.commit.settling && (condition_digest !== frozen_condition
+                     || channel_digest !== frozen_channel || compound_config !== frozen_compound)) begin
+            check(1'b0, "shadow chains moved between the apply and the end of the freeze");
         end
-        was_pending <= dut.commit_pending;
     end
 
     // HOST BUS MODEL
@@ -362,9 +371,18 @@ module control_block_tb;
         end
     endtask
 
+    // COMMIT bit 1 reads the request toggle, which every accepted request flips
+    reg commit_toggle = 1'b0;
+
     task automatic write_ok(input [15:0] address, input [15:0] data);
         bus_transfer(1'b1, address, data);
         check(!last_error, $sformatf("write %h = %h refused", address, data));
+        if (address == 16'h0004 && data[0] && !last_error)
+            commit_toggle = ~commit_toggle;
+    endtask
+
+    task automatic read_commit(input bit pending);
+        read_expect(16'h0004, {14'd0, commit_toggle, pending});
     endtask
 
     task automatic write_refused(input [15:0] address, input [15:0] data);
@@ -540,6 +558,24 @@ module control_block_tb;
         end
     endtask
 
+    // Bits that a read of a setting returns
+    function automatic [15:0] named_bits(input [15:0] address);
+        integer offset;
+        begin
+            offset = address - 16'h1200;
+            named_bits = 16'hFFFF;
+            if (address >= 16'h1000 && address < 16'h1010)
+                named_bits = 16'h7FFF;
+            else if (address >= 16'h1100 && address < 16'h1100 + 2 * CONDITIONS && !address[0])
+                named_bits = 16'h033F;
+            else if (address >= 16'h1200 && offset < 16 * CHANNELS && offset % 16 == 0)
+                named_bits = 16'h0007;
+            else if (address >= 16'h1200 && offset < 16 * CHANNELS && CONDITIONS % 16 != 0
+                     && (offset % 16 == ENABLE_WORDS || offset % 16 == 2 * ENABLE_WORDS))
+                named_bits = (16'd1 << (CONDITIONS % 16)) - 16'd1;
+        end
+    endfunction
+
     // Reads every shadow register back in map order
     task automatic check_readback(input string label);
         integer index;
@@ -556,10 +592,11 @@ module control_block_tb;
                 end else begin
                     bus_transfer(1'b0, address, 16'd0);
                 end
-                if (last_error || last_data !== model[address]) begin
+                if (last_error || last_data !== (model[address] & named_bits(address))) begin
                     mismatches = mismatches + 1;
                     if (mismatches < 10)
-                        $display("readback %h = %h, expected %h", address, last_data, model[address]);
+                        $display("readback %h = %h, expected %h", address, last_data,
+                                 model[address] & named_bits(address));
                 end
             end
             check(mismatches == 0, {label, ": shadow readback"});
@@ -652,6 +689,20 @@ module control_block_tb;
         end
     endtask
 
+    // Waits until the reload after a core reset has applied and COMMIT.pending has fallen
+    task automatic wait_commit_idle;
+        integer guard;
+        begin
+            guard = 0;
+            bus_transfer(1'b0, 16'h0004, 16'd0);
+            while (last_data[0] && guard < 1000) begin
+                bus_transfer(1'b0, 16'h0004, 16'd0);
+                guard = guard + 1;
+            end
+            check(!last_error && !last_data[0], "COMMIT.pending falls after the reload");
+        end
+    endtask
+
     // A transfer started on return is decided on the last bus edge before the deadline
     task automatic wait_transfer_slot(input realtime deadline);
         begin
@@ -687,14 +738,13 @@ module control_block_tb;
             starts_at_request = orbit_starts;
             write_end = $realtime;
             guard = 0;
-            while (dut.commit.request_sync == dut.commit.acknowledge_toggle
-                   && apply_count == applies_at_request && guard < 200) begin
+            while (!dut.commit.freeze && apply_count == applies_at_request && guard < 200) begin
                 @(posedge clk_core);
                 guard = guard + 1;
             end
             check($realtime - write_end < 1000.0, "core sees the request within 1 us");
             guard = 0;
-            while (apply_count == applies_at_request && guard < 20000) begin
+            while (apply_count == applies_at_request && guard < 30000) begin
                 @(posedge clk_core);
                 guard = guard + 1;
             end
@@ -706,7 +756,7 @@ module control_block_tb;
                 bus_transfer(1'b0, 16'h0004, 16'd0);
                 guard = guard + 1;
             end
-            check(last_data === 16'd0, "pending clears after the commit");
+            check(last_data === {14'd0, commit_toggle, 1'b0}, "pending clears after the commit");
         end
     endtask
 
@@ -763,13 +813,14 @@ module control_block_tb;
         check(bus_rdy && !bus_err && bus_ad === 16'h4C30, "ID read in the first cycle after bus reset");
         #2;
         host_cs_n = 1'b1;
+        wait_commit_idle();
 
         // LOCAL REGISTERS
         read_expect(16'h0000, 16'h4C30);
         read_expect(16'h0001, 16'h0100);
         read_expect(16'h0002, 16'h0000);
         read_expect(16'h0003, 16'h0003);
-        read_expect(16'h0004, 16'h0000);
+        read_commit(1'b0);
         decision_valid = 1'b1;
         throttle = 1'b1;
         source_locked = 6'b101101;
@@ -790,26 +841,25 @@ module control_block_tb;
 
         // EVERY SHADOW REGISTER
         write_all_shadow(8'h3C);
-        check_shadow_outputs("first pass");
         check_readback("first pass");
+        commit_and_wait(1'b0, starts);
+        check_shadow_outputs("first pass");
         write_all_shadow(8'hC5);
-        check_shadow_outputs("second pass");
         check_readback("second pass");
+        commit_and_wait(1'b0, starts);
+        check_shadow_outputs("second pass");
 
         // 32-BIT SHADOW WRITE IS ATOMIC
         ratio_before = channel_ratio[32*3 +: 32];
         write_ok(16'h1200 + 16 * 3 + RATIO_BASE + 1, 16'hCAFE);
         wait_bus_cycles(3);
         check(channel_ratio[32*3 +: 32] === ratio_before, "ratio unchanged after high half");
-        fork
-            write_ok(16'h1200 + 16 * 3 + RATIO_BASE, 16'hF00D);
-            begin
-                @(channel_ratio[32*3 +: 32]);
-                check(channel_ratio[32*3 +: 32] === 32'hCAFEF00D, "ratio changes in one step");
-            end
-        join
+        write_ok(16'h1200 + 16 * 3 + RATIO_BASE, 16'hF00D);
+        check(channel_ratio[32*3 +: 32] === ratio_before, "ratio waits for the commit");
         model[16'h1200 + 16 * 3 + RATIO_BASE + 1] = 16'hCAFE;
         model[16'h1200 + 16 * 3 + RATIO_BASE] = 16'hF00D;
+        commit_and_wait(1'b0, starts);
+        check(channel_ratio[32*3 +: 32] === 32'hCAFEF00D, "ratio loaded whole by the commit");
         write_ok(16'h4006, 16'hC0A8);
         check(shadow_eth_destination_ip[31:16] === model[16'h4006], "IP unchanged after high half");
         write_ok(16'h4007, 16'h0A01);
@@ -854,8 +904,8 @@ module control_block_tb;
         for (index = 0; index < STATUS_WORDS; index = index + 1)
             read_expect(status_address(index), {8'hA7, index[7:0]});
         read_expect(16'h0007, 16'h0000);
-        read_expect(16'h0005, 16'h0000);
-        read_expect(16'h0006, 16'h0000);
+        read_expect(16'h0005, orbit_at_apply[15:0]);
+        read_expect(16'h0006, orbit_at_apply[31:16]);
 
         // READ-ONLY CORE REGISTERS
         strobes_before = window_strobes;
@@ -944,7 +994,7 @@ module control_block_tb;
         // WRITES WHILE PENDING
         wait_for_bunch(12'd10);
         write_ok(16'h0004, 16'h0001);
-        read_expect(16'h0004, 16'h0001);
+        read_commit(1'b1);
         read_value(16'h0003, value);
         check(value[6], "STATUS shows commit pending");
         write_refused(16'h0008, 16'h0123);
@@ -953,14 +1003,14 @@ module control_block_tb;
         write_refused(16'h4000, 16'h0123);
         write_refused(16'h0004, 16'h0001);
         read_expect(16'h0008, model[16'h0008]);
-        read_expect(16'h1100, model[16'h1100]);
+        read_expect(16'h1100, model[16'h1100] & named_bits(16'h1100));
         write_ok(16'h3002, 16'h0042);
         write_ok(16'h0002, 16'h0000);
         applies_before = apply_count;
         while (apply_count == applies_before)
             @(posedge clk_core);
         wait_bus_cycles(6);
-        read_expect(16'h0004, 16'h0000);
+        read_commit(1'b0);
         check_shadow_outputs("after refused writes");
 
         // COMMIT REQUESTS SWEPT ACROSS THE ORBIT BOUNDARY
@@ -999,7 +1049,7 @@ module control_block_tb;
         applies_before = apply_count;
         write_refused(16'h0004, 16'h0003);
         wait_bus_cycles(200);
-        read_expect(16'h0004, 16'h0001);
+        read_commit(1'b1);
         check(apply_count == applies_before, "no commit applied in reset");
         // Core access in the first bus cycle after the core leaves reset
         @(posedge bus_clk);
@@ -1010,7 +1060,7 @@ module control_block_tb;
             @(posedge clk_core);
         check(orbit_at_apply == 32'd0 && prescaler_at_apply, "held commit applied in orbit 0");
         wait_bus_cycles(6);
-        read_expect(16'h0004, 16'h0000);
+        read_commit(1'b0);
         read_expect(16'h0005, 16'h0000);
 
         // CORE RESET IN MID-TRANSFER
@@ -1093,6 +1143,7 @@ module control_block_tb;
         $display("reset tests done at %0t", $time);
 
         // BUNCH COUNTER THROUGH THE BUS
+        wait_commit_idle();
         write_ok(16'h0008, 16'd200);
         model[16'h0008] = 16'd200;
         commit_and_wait(1'b0, starts);
@@ -1134,7 +1185,7 @@ module control_block_tb;
         wait_for_bunch(12'd3000);
         request_until_apply(16'h0001, apply_start);
         wait_transfer_slot(apply_start + 9 * CROSSING);
-        read_expect(16'h0004, 16'h0001);
+        read_commit(1'b1);
         check_decided(apply_start + 9 * CROSSING, "COMMIT read 9 crossings after the apply");
 
         wait_for_bunch(12'd3000);
@@ -1146,7 +1197,7 @@ module control_block_tb;
         wait_for_bunch(12'd3000);
         request_until_apply(16'h0001, apply_start);
         wait_transfer_slot(apply_start + 12 * CROSSING);
-        read_expect(16'h0004, 16'h0000);
+        read_commit(1'b0);
         check_decided(apply_start + 12 * CROSSING, "COMMIT read 12 crossings after the apply");
 
         wait_for_bunch(12'd3000);
@@ -1154,7 +1205,8 @@ module control_block_tb;
         wait_transfer_slot(apply_start + 12 * CROSSING);
         write_ok(16'h000B, 16'h0456);
         model[16'h000B] = 16'h0456;
-        check_decided(apply_start + 12 * CROSSING, "shadow write 12 crossings after the apply");
+        // The write ends only after its staging word is written, eight bus cycles after the decision
+        check_decided(apply_start + 12 * CROSSING + 8 * BUS_PERIOD, "shadow write 12 crossings after the apply");
         read_expect(16'h000B, 16'h0456);
         check_shadow_outputs("after the settle window");
 
@@ -1181,7 +1233,7 @@ module control_block_tb;
         check(apply_count == applies_before + 1, "one commit_apply for one request");
         check(prescaler_resets == resets_before + 1, "one commit_prescaler_reset for one request");
         wait_bus_cycles(10);
-        read_expect(16'h0004, 16'h0000);
+        read_commit(1'b0);
         read_expect(16'h0005, first_orbit[15:0]);
         read_expect(16'h0006, first_orbit[31:16]);
         read_expect(16'h0007, 16'd0);
@@ -1200,7 +1252,7 @@ module control_block_tb;
             end
             begin
                 wait_transfer_slot(apply_start + 2 * CROSSING + 4.5 * BUS_PERIOD);
-                read_expect(16'h0004, 16'h0001);
+                read_commit(1'b1);
             end
         join
         check(decided_at > reset_start && decided_at - reset_start <= 4.5 * BUS_PERIOD,
@@ -1208,19 +1260,67 @@ module control_block_tb;
         write_refused(16'h000B, 16'h0789);
         read_expect(16'h000B, model[16'h000B]);
 
-        // Reload at the first orbit boundary
+        // The core had not served the apply, so the reload completes the commit at crossing 354
         applies_before = apply_count;
         resets_before = prescaler_resets;
         release_core_reset();
+        reset_start = $realtime;
         while (apply_count == applies_before)
             @(posedge clk_core);
         check(prescaler_resets == resets_before + 1 && orbit_at_apply == 32'd0,
               "reload with a prescaler reset after the core reset");
+        check($realtime - reset_start > 353 * CROSSING && $realtime - reset_start < 355 * CROSSING,
+              $sformatf("owed commit applied %0t after the release", $realtime - reset_start));
         wait_core_available();
-        read_expect(16'h0004, 16'h0000);
+        read_commit(1'b0);
         read_expect(16'h0005, 16'h0000);
         check_shadow_outputs("after a core reset in the settle window");
         $display("settle window tests done at %0t", $time);
+
+        // UNCOMMITTED WRITES STAY OUT OF THE RELOAD
+        wait_commit_idle();
+        value = model[16'h1101];
+        write_ok(16'h1101, value ^ 16'h0F0F);
+        @(posedge clk_core);
+        #1 reset_core = 1'b1;
+        wait_bus_cycles(10);
+        release_core_reset();
+        wait_core_available();
+        wait_commit_idle();
+        check(condition_threshold[15:0] === value, "reload takes the committed threshold");
+        read_expect(16'h1101, value ^ 16'h0F0F);
+        model[16'h1101] = value ^ 16'h0F0F;
+        commit_and_wait(1'b0, starts);
+        check(condition_threshold[15:0] === model[16'h1101], "the next commit takes the staged threshold");
+
+        // A RATIO WRITE CUT BY A BUS RESET FINISHES BOTH WORDS
+        write_ok(16'h1200 + 16 * 5 + RATIO_BASE + 1, 16'h1357);
+        @(posedge bus_clk);
+        #2;
+        host_cs_n = 1'b0;
+        host_ale = 1'b1;
+        host_ad = 16'h1200 + 16 * 5 + RATIO_BASE;
+        host_drive = 1'b1;
+        @(posedge bus_clk);
+        #2;
+        host_ale = 1'b0;
+        host_we_n = 1'b0;
+        host_ad = 16'h9BDF;
+        @(posedge dut.settings.busy);
+        #1 bus_reset_n = 1'b0;
+        wait_bus_cycles(3);
+        #2 host_cs_n = 1'b1;
+        host_drive = 1'b0;
+        host_we_n = 1'b1;
+        bus_reset_n = 1'b1;
+        wait_bus_cycles(4);
+        model[16'h1200 + 16 * 5 + RATIO_BASE + 1] = 16'h1357;
+        model[16'h1200 + 16 * 5 + RATIO_BASE] = 16'h9BDF;
+        read_expect(16'h1200 + 16 * 5 + RATIO_BASE, 16'h9BDF);
+        read_expect(16'h1200 + 16 * 5 + RATIO_BASE + 1, 16'h1357);
+        commit_and_wait(1'b0, starts);
+        check(channel_ratio[32*5 +: 32] === 32'h13579BDF, "cut ratio write committed whole");
+        check_shadow_outputs("after the cut ratio write");
 
         $display("longest transfer %0d bus cycles over %0d transfers", longest_transfer, transfers);
         $display("control_block_tb: %0d passed, %0d failed", passed, failed);
