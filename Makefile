@@ -111,11 +111,11 @@ PNR_JSON = $(if $(strip $(PNR_SETTINGS)),$(PNR_DIR)/input.json,$(SYNTH_DIR)/$(TO
 # Every run saves its placement before routing. PNR_PLACEMENT routes from a saved one.
 PNR_PLACEMENT ?=
 PRE_PLACE = $(if $(PNR_PLACEMENT),flow/load_placement.py,flow/receive_regions.py)
-# 1 moves each shadow mask register of the matrix next to its active bit before routing
-# Grade 7 places and routes without timing weights and pulls the shadow mask registers to the
-# matrix by default, the settings that cleared its arcs fastest (runs/full-grade7-pulled).
-# TIMING_DRIVEN=1 and PULL_SHADOW_MASKS=0 give the flow of grade 8.
-export PULL_SHADOW_MASKS ?= $(if $(filter 7,$(GRADE)),1,0)
+# 1 moved each bus-side shadow mask register of the matrix next to its active bit before
+# routing. The shadow chains replaced those registers, and the script finds none of them, so
+# it is off on both grades. Grade 7 places and routes without timing weights by default
+# (runs/full-grade7-pulled), and TIMING_DRIVEN=1 gives the flow of grade 8.
+export PULL_SHADOW_MASKS ?= 0
 TIMING_DRIVEN ?= $(if $(filter 7,$(GRADE)),0,1)
 PRE_ROUTE = $(if $(filter 1,$(PULL_SHADOW_MASKS)),flow/pull_shadow_masks.py) flow/dump_placement.py
 

@@ -108,6 +108,9 @@ def run(rows, workdir, timeout):
         if row["status"] == "equivalent":
             print(f"fault {row['id']}: listed as equivalent ({row['note']})")
             continue
+        if row["status"] == "gone":
+            print(f"fault {row['id']}: out of the table, its line is gone ({row['note']})")
+            continue
         copy = workdir / f"fault{row['id']}"
         copy_tree(copy)
         path = copy / row["file"]
