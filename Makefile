@@ -177,7 +177,7 @@ mutation-test:
 # Outside CI, and rumur comes from the apt package of that name. The verifier exits with 1
 # on any failed property, and a run that reaches the five-minute limit fails as well.
 MURPHI_DIR    := $(BUILD)/murphi
-MURPHI_MODELS := readout_chain readout_pipeline
+MURPHI_MODELS := readout_chain readout_pipeline commit_handshake
 
 model:
 	@command -v rumur > /dev/null || { echo "rumur not found (apt-get install rumur)"; exit 1; }
