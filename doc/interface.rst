@@ -471,8 +471,8 @@ Each case gives the outcome, or says that the order is free and what either orde
      - Ends normally if the core served it before the reset, otherwise with ``bus_err`` and no change. It is never served after the reset ends.
    * - ``CONTROL.core_reset`` and a bus transfer to the core
      - They cannot overlap, because the bus has one master and one transfer at a time. The ``CONTROL`` write ends normally, and every core access after it ends with ``bus_err`` until ``STATUS`` shows the core out of reset.
-   * - A commit taken and not yet applied when the core is reset (during its load or while it waits for the orbit start)
-     - Completed, never dropped. After the release the loader copies the staging image into the committed image and reloads the chains from it, and the commit applies with a prescaler reset at crossing 354 after the release, together with its other settings. ``COMMIT_ORBIT`` then reads the ``ORBIT`` value of that crossing. A commit that had applied before the reset is reloaded from the committed image and applies again at crossing 178 after the release.
+   * - A commit taken and not yet applied when the core is reset (during its load, while it waits for the orbit start, or in the first 20 ticks of its apply)
+     - Completed, never dropped. After the release the loader copies the staging image into the committed image and reloads the chains from it, and the commit applies with a prescaler reset at crossing 354 after the release, together with its other settings. ``COMMIT_ORBIT`` then reads the ``ORBIT`` value of that crossing. A commit whose apply had passed those 20 ticks before the reset is reloaded from the committed image and applies again at crossing 178 after the release, and its other settings keep the values that its apply sampled.
    * - A commit requested near the end of an orbit
      - With its ``bus_rdy`` in crossing k, the commit applies at the first orbit start at or after crossing k + 181. An orbit start at crossing k + 179 or k + 180 can be taken or missed, and ``COMMIT_ORBIT`` tells which.
    * - ``bus_reset_n`` during a load
@@ -483,6 +483,8 @@ Each case gives the outcome, or says that the order is free and what either orde
      - A write of a setting or a ``COMMIT`` request ends with ``bus_err`` and changes nothing, because the reload keeps ``COMMIT.pending`` at 1. A read of a setting is served with the staged value, and ``COMMIT`` reads 1. A core register such as ``COMMIT_ORBIT`` follows the rule for core registers after a core reset, and a served read of ``COMMIT_ORBIT`` returns 0.
    * - ``bus_reset_n`` during a ``COMMIT`` write
      - The commit is taken if the unit asserted ``bus_rdy`` without ``bus_err`` before the reset, and not taken otherwise. A host that missed the response reads ``COMMIT.pending`` or ``COMMIT_ORBIT`` to learn which.
+   * - ``bus_reset_n`` during a write of a setting
+     - The write is either complete or absent. A write that has reached the staging image completes, both halves of a 32-bit value included, and a readback tells which.
    * - A bunch-counter reset in the crossing where a commit applies
      - The settings are applied at tick phase 0 and the line is sampled at phase 1, so the commit is not moved. A checked reset is checked as usual. An adopting reset gives that crossing the count ``BCR_PRESET`` from then on. An adopting reset in the last crossing before the boundary re-numbers that crossing first, so the commit waits for the next crossing that the new count numbers 0.
    * - An accept while ``throttle_out`` is high

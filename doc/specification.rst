@@ -393,7 +393,7 @@ A commit applies at tick A, the start of the first crossing n\ :sub:`a` with BC 
 
 - Five stages hold decision settings: the compound generators, the conditions, the channel matrix, the prescalers and the decision logic. Each copies its chain positions into its active flip-flops, all in parallel, at the edge at which the first data of decision crossing n\ :sub:`a` enter the stage. Crossing n\ :sub:`a` and every later one then use the new settings, and every earlier one the old. The prescalers clear their accumulators at the same edge when the commit asks for a prescaler reset. The copies fall between A + 3 ticks, when the payload registers of crossing n\ :sub:`a` are loaded, and A + 20 ticks, when the lane and record registers take its word.
 - The core samples the other settings within 20 ticks of A, at the same apply as the decision settings. The source settings (``SOURCE_ENABLE``, ``SRC_CONFIG``, ``SRC_DELAY``) act from capture crossing n\ :sub:`a`, and the rest from decision crossing n\ :sub:`a`. ``RATE_WINDOW`` acts from the boundary of n\ :sub:`a` (see Rate counters), and the active ``THROTTLE_*`` and ``ETH_*`` settings change at A and reach the readout domains as the Packets and Throttle sections state.
-- ``COMMIT_ORBIT`` takes the ``ORBIT`` value of crossing n\ :sub:`a`.
+- ``served`` toggles at A + 20, on the edge of the last stage copy and the last sample of the other settings, and ``COMMIT_ORBIT`` takes the ``ORBIT`` value of crossing n\ :sub:`a` on the same edge. A core reset before that edge therefore leaves the commit owed, and the reload then completes it whole.
 - The core ends its freeze at A + 25 ticks, five ticks after the last stage copied its chain.
 
 Let E be the edge of ``bus_clk`` at which the unit asserts ``bus_rdy`` without ``bus_err`` for the ``COMMIT`` write. The request toggle changes at E, and the core takes it 8.3 to 33.3 ns later, after up to 8.3 ns of routing and a two-flop synchronizer (one to three ticks). The commit applies at an orbit start O when O - E is at least 33.3 ns + 535 ticks = 4,491.7 ns, and never when O - E is below 8.3 ns + 535 ticks = 4,466.7 ns. With k the crossing in which E falls, the commit therefore applies at the first orbit start at or after crossing k + 181, except that an orbit start at crossing k + 179 or k + 180 can be taken or missed.
@@ -424,7 +424,7 @@ Four signals carry a commit between the bus and the core.
    * - ``served``
      - core
      - configuration only
-     - toggles at the apply that serves a request
+     - toggles at A + 20 of the apply that serves a request
    * - ``freeze``
      - core
      - set by configuration and by every core reset
@@ -436,30 +436,32 @@ Each side sees the other side's signals through two-flop synchronizers without r
 
 where the core counts as in reset while ``STATUS`` bit 1 reads 0, and from the end of a ``CONTROL`` write that asks for a core reset. Every write of a setting and every ``COMMIT`` write with bit 0 set ends with ``bus_err`` and changes nothing while ``pending`` reads 1. A request is therefore refused, not held, whether it comes during a load, during the apply or in the 25 ticks after it. The first request that the bus side takes after an apply is taken by the core at once, so a load never starts before A + 25, and the next apply comes at a later orbit start. The hardware thus keeps commits apart, and software needs no spacing rule.
 
-``freeze`` rises at least 535 ticks before ``served`` changes and falls 25 ticks after it, so the bus side never sees ``pending`` drop between the two. Neither toggle is reset by either domain's reset. At the release of either reset the two sides compare the toggles instead of assuming a state, so a reset never creates or loses a commit. A ``COMMIT`` write has requested a commit exactly when the unit asserted ``bus_rdy`` without ``bus_err`` for it. A host that lost the response to a bus reset reads ``COMMIT.pending`` or ``COMMIT_ORBIT`` to learn the outcome.
+``freeze`` rises at least 555 ticks before ``served`` changes and falls 5 ticks after it, so the bus side never sees ``pending`` drop between the two. The core takes a request on the level of its copy of ``request``, not on its change, because a toggle can reach the core while it is in reset or reloading and must still be taken when the freeze ends. Neither toggle is reset by either domain's reset. At the release of either reset the two sides compare the toggles instead of assuming a state, so a reset never creates or loses a commit. A ``COMMIT`` write has requested a commit exactly when the unit asserted ``bus_rdy`` without ``bus_err`` for it. A host that lost the response to a bus reset reads ``COMMIT.pending`` or ``COMMIT_ORBIT`` to learn the outcome.
 
-The core ends the freeze at A + 25 ticks (208.3 ns), and the bus side sees it 1 to 3 bus cycles after it arrives, which is at most 8.3 ns later. ``pending`` thus reads 0 from a bus cycle that starts 238.6 to 307.5 ns (9.5 to 12.3 crossings) after the apply. From E to that point a commit holds ``pending`` at 1 for 4.71 µs at the least and 93.9 µs at the most (one orbit plus 4.80 µs), unless an adoption of the bunch counter moves the orbit start. An access in the 9.5 to 12.3 crossings can find ``pending`` either way, so software waits for it to read 0. The testbench cases keep every bus access that depends on ``pending`` 13 crossings (325 ns) clear of an apply.
+The core ends the freeze at A + 25 ticks (208.3 ns), and the bus side sees it 1 to 3 bus cycles after it arrives, which is at most 8.3 ns later. The toggle of ``served`` at A + 20 (166.7 ns) is seen in the same way, 197.0 to 265.9 ns after the apply, so ``pending`` reads 0 from a bus cycle that starts 238.6 to 307.5 ns (9.5 to 12.3 crossings) after the apply. From E to that point a commit holds ``pending`` at 1 for 4.71 µs at the least and 93.9 µs at the most (one orbit plus 4.80 µs), unless an adoption of the bunch counter moves the orbit start. An access in the 9.5 to 12.3 crossings can find ``pending`` either way, so software waits for it to read 0. The testbench cases keep every bus access that depends on ``pending`` 13 crossings (325 ns) clear of an apply.
 
 Core reset and reload
 ~~~~~~~~~~~~~~~~~~~~~
 
 A core reset, commanded or not (a crossing-clock loss included), stops the loader and sets ``freeze``. It returns the active decision settings to their reset values, so no channel fires until the reload. It keeps the committed image, ``served`` and the active values of the other settings, and the chains are overwritten later. Let R be the first tick after the release, phase 0 of the first crossing.
 
-- A commit is *owed* when ``request`` differs from ``served`` at the release, that is when the bus accepted it and it had not applied before the reset. The loader then first copies the staging image into the committed image, reading word w at R + 526 - w and shifting nothing. The staging image is still the image of the request, because every write has been refused since.
+- A commit is *owed* when the core's copy of ``request`` differs from ``served`` at the release, that is when the bus accepted it and its apply had not reached A + 20 before the reset. The loader then first copies the staging image into the committed image, reading word w at R + 526 - w and shifting nothing. The staging image is still the image of the request, because every write has been refused since.
 - The reload then reads the committed image in the order of a commit load and shifts it into the chains, starting at R with no owed commit and at R + 527 after a copy. The chains are never loaded from the staging image after a reset, so a write that nobody committed never goes live.
 - The reload applies with a prescaler reset at the first crossing that starts at or after its L0 + 535, which is crossing 178 after the release (tick R + 534), or crossing 354 (R + 1,062) after a copy. It does not wait for an orbit start, because its time follows from the release alone and every decision before it is invalid. ``COMMIT_ORBIT`` reads 0 from the reset until the reload applies, and then the ``ORBIT`` value of its crossing.
-- With an owed commit, the reload's apply also samples the other settings and toggles ``served``, so the commit completes there. Without one, the other settings keep their active values, and the prescaler-reset flag is not used.
+- With an owed commit, the reload's apply also samples the other settings and toggles ``served`` at its A + 20, so the commit completes there. Without one, the other settings keep their active values, and the prescaler-reset flag is not used.
 - Decisions stay invalid for every decision crossing before the reload's apply crossing.
 - A core reset during the copy or the reload starts them again after its release.
 
 The core ends the freeze at R + 559 ticks, or R + 1,087 after a copy. ``pending`` reads 0 from a bus cycle that starts 4.69 to 4.76 µs after the release (9.09 to 9.16 µs after a copy), and ``STATUS`` bit 1 first shows the core out of reset 30 to 99 ns after the release. ``pending`` therefore falls 4.59 to 4.73 µs after ``STATUS`` first shows the core out of reset, or 8.99 to 9.13 µs after a copy. A write that the bus side accepted before it saw the reset stays in the staging image and goes live only with a later commit.
 
-A core reset during a commit's load leaves the commit owed, and the reload completes it. A reset after the load but before the apply does the same. A reset after the apply reloads the committed image, which already holds the commit.
+A core reset during a commit's load leaves the commit owed, and the reload completes it. A reset after the load but before A + 20 of the apply does the same, also between the stage copies. A reset from A + 20 on reloads the committed image, which already holds the commit, and the other settings keep the values that the apply sampled.
+
+A request that the bus side takes after a core reset has begun, before the bus side sees the reset, is owed if the core's copy of ``request`` shows it at the release. Otherwise the core takes it as an ordinary commit when the freeze of the reload ends, and it applies at a later orbit start. Either way it applies once.
 
 Bus reset
 ~~~~~~~~~
 
-A reset of the bus domain alone keeps the staging image, the other settings, ``request``, ``prescaler_reset`` and the synchronizers of the core's signals. ``freeze`` belongs to the core, so a bus reset cannot end it, and a load or a reload in progress runs on and applies as it would have. The bus side takes its inputs through two registers and decides a transfer at least three bus cycles after its address cycle, when the synchronizers show the core's state again even if ``bus_clk`` had stopped.
+A reset of the bus domain alone keeps the staging image, the other settings, ``request``, ``prescaler_reset`` and the synchronizers of the core's signals. The address, data and write-enable registers of port A of the staging image have no reset, so a write of a setting that has reached port A completes, both words of a 32-bit value included. A write cut by a bus reset is thus either complete or absent, and a readback tells which. ``freeze`` belongs to the core, so a bus reset cannot end it, and a load or a reload in progress runs on and applies as it would have. The bus side takes its inputs through two registers and decides a transfer at least three bus cycles after its address cycle, when the synchronizers show the core's state again even if ``bus_clk`` had stopped.
 
 Other rules
 ~~~~~~~~~~~
@@ -467,7 +469,89 @@ Other rules
 - A write to ``COMMIT`` while the core is in reset ends with an error, whatever its data.
 - A commit that changes ``SRC_CONFIG.boundary``, ``SRC_DELAY`` or ``ACCEPT_LATENCY`` remaps crossings near the boundary. Decisions for the 256 crossings after it and frames for its first 256 accepts are not defined.
 
-32-bit values are read and written through a low and a high address. Writing the high half stores it in a holding register, and writing the low half writes all 32 bits at once. For ``CHAN_RATIO`` that write puts both words into the staging image within the one transfer, and the loader reads the image only while writes are refused, so it never loads half a ratio. Reading the low half returns it and latches the high half for the next read of the high address.
+32-bit values are read and written through a low and a high address. Writing the high half stores it in a holding register, and writing the low half writes all 32 bits at once. For ``CHAN_RATIO`` that write puts both words into the staging image within the one transfer, which a bus reset does not cut, and the loader reads the image only while writes are refused, so it never loads half a ratio. Reading the low half returns it and latches the high half for the next read of the high address.
+
+Protocol check
+~~~~~~~~~~~~~~
+
+We checked the commit handshake with the Murphi model checker rumur before writing its RTL. ``make model`` runs it together with the readout models, outside CI, and fails on any failed property, on a missing rumur and on a run longer than five minutes.
+
+The model moves one event per step. The image has three words of one bit each. Word 0 is copied by the first stage, and words 1 and 2 are the low and high words of a ratio, copied by the last stage. One bus-domain register stands for the other settings.
+
+- The bus side writes word 0, the ratio and the other setting, reads back the ratio and takes commit requests, each only while ``pending`` reads 0. A ratio reaches port A as two writes in successive steps. A bus reset can occur at any step.
+- The core takes a request, and the loader moves one word per step in a commit load, an owed copy or a reload. The apply is three steps: the orbit start (A), the first stage copy, and the last stage copy with the sample of the other setting and the toggle of ``served`` (A + 20). The freeze ends in the next step. The wait for the orbit start, or for the reload's crossing, takes any number of steps.
+- A core reset can occur at any step, and the release follows after any number of steps, which covers a crossing-clock loss.
+- Each synchronizer copies the present value of its source at any later step, so a copy can lag by any number of steps and can miss a pulse.
+
+The model checks these properties:
+
+- A commit is owed exactly while ``request`` differs from ``served``, and every accepted request is served once. A toggle that reaches a side that does not expect it is an error.
+- Every stage copies the word of the commit being applied, and at the end of every apply the active settings, the other setting included, equal the image of the last served commit.
+- No bus write changes the staging image while the loader reads it or an accepted commit waits for it, and a readback never returns half a ratio.
+- No load starts and no chain shifts before the last apply has passed the last stage.
+- Once the bus side has seen the freeze, its copy stays set until the core ends the freeze, so a bus reset cannot lift it. The bus side refuses every write while a commit is owed.
+- No state is left without a step. From every state, once resets and bus traffic stop, the core can reach idle with every accepted commit served.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 16 14 24
+
+   * - Run, on commit ``4260dba``
+     - States
+     - Time, 2 threads
+     - Result
+   * - As committed
+     - 51,776
+     - 0.4 s
+     - No error
+   * - Three values per word (value range 0..2)
+     - 676,836
+     - 6.5 s
+     - No error
+
+Each property was seen to fail on a planted fault in a copy of the model, run with one thread so that the trace is the shortest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Planted fault
+     - Failure
+   * - A bus reset clears ``request``
+     - A commit is lost (11 steps)
+   * - The reload reads the staging image
+     - A word written after the last commit goes live after a core reset (17 steps)
+   * - The bus refuses on its copy of ``freeze`` alone
+     - A commit is owed while ``pending`` reads 0 (10 steps)
+   * - Every release copies the staging image, owed or not
+     - A write changes the staging image during the copy (15 steps)
+   * - The freeze ends at A
+     - A load starts before the last stage has copied (9 steps)
+   * - A bus reset clears the bus copy of ``freeze``
+     - The freeze is lifted during the reload after configuration (1 step)
+   * - The core takes a request on the change of its copy of ``request``
+     - Deadlock with a commit owed (21 steps), and with deadlock detection off the drain property fails
+   * - A bus reset stops a ratio write between its two words
+     - A readback returns half a ratio (12 steps)
+
+The model found two faults in this section as first written, which the text above now covers.
+
+- *A core reset in the first 20 ticks of an apply lost part of the commit.* ``served`` toggled at A, while the other settings are sampled up to A + 20. Take a write of the other setting, a commit, its load and the orbit start, then a core reset before the last sample. At the release the commit is not owed, so the reload restores the decision settings from the committed image but keeps the old active value of the other setting (27 steps). ``served`` now toggles at A + 20, and the model passes.
+- *A bus reset could cut a ratio write.* The text did not say what a bus reset does to a write that has reached port A. With the first word written and the second dropped, a readback returns half a ratio and the next commit loads it (12 steps). The write registers of port A now have no reset, so the write completes.
+
+Two points that the text left open were decided in the model, and the text now states them. The owed test at the release uses the core's copy of ``request``, and a request that this copy misses is taken as an ordinary commit after the reload. The core takes a request on the level of that copy, because a toggle that arrives during a reset or a reload would otherwise never be taken, as the planted fault shows.
+
+Neither the ``STATUS`` term of ``pending`` nor any timing margin is in the model. With the freeze term removed from ``pending`` as well, every property still holds (53,024 states, on commit ``4260dba``), so the toggles alone keep the staging image and the other settings unchanged from the request to the last copy. The freeze term makes the refusal last until A + 25 and through a reset and its reload, as the interface states.
+
+These cases can become testbench cases: a core reset at each tick from A to A + 20 of a commit that changes a threshold and ``LABEL_OFFSET``, followed by a comparison with the model after the reload, and a bus reset at each bus cycle of a ``CHAN_RATIO`` low-half write, followed by a readback of both halves.
+
+The model leaves out the following.
+
+- Timing. The orbit position, the 535-tick load, the window of crossings k + 179 and k + 180 and the time at which ``pending`` falls are not modelled, and a commit may apply after any wait.
+- ``prescaler_reset``, ``COMMIT_ORBIT``, ``STATUS`` and the ``CONTROL`` write that orders a core reset. How a host learns the outcome of a ``COMMIT`` write whose response a bus reset cut is therefore not checked.
+- The bus cycles from an address to its decision. A transfer is decided in one step, so a bus reset before the decision is the same as no transfer.
+- The holding register and read latch of 32-bit values, and the read-modify-write of a shared word.
+- The sixteen chains, the enable tree and the pipeline of the loader. One chain of three positions moves one word per step.
 
 Rate counters
 -------------
