@@ -340,7 +340,7 @@ The supervisor sees one of four states.
      - none
      - invalid, the last word is discarded after two crossings without a clock edge
 
-Words sent between the last edge of a stopping crossing clock and the stop of ``dec_clk_p``, at most 1 µs later, are not specified. After the crossing clock returns, ``dec_clk_p`` restarts with zero words, the words then carry valid 0, and valid rises within 20 ms of the return (17.52 ms worst case with the budget figures and ``DEAD_TIMEOUT`` at 16). The first valid word is for a crossing captured after the relock.
+Words sent between the last edge of a stopping crossing clock and the stop of ``dec_clk_p``, at most 1 µs later, are not specified. After the crossing clock returns, ``dec_clk_p`` restarts with zero words, the words then carry valid 0, and valid rises within 20 ms of the return (17.53 ms worst case with the budget figures and ``DEAD_TIMEOUT`` at 16). The first valid word is for a crossing captured after the relock.
 
 SDRAM
 -----
@@ -394,11 +394,11 @@ The addresses and bit layouts are those of the register map in the specification
    * - ``COMMIT``
      - bus
      - RW
-     - A write with bit 0 set requests a commit, and bit 1 asks for a prescaler reset with it. A request while ``pending`` reads 1 ends with ``bus_err`` and is dropped, never held. A write with bit 0 clear does nothing. A request has been taken exactly when its write ends without ``bus_err``. ``pending`` reads 1 from the end of that write, through the load (535 ticks) and the wait for the next orbit start, until 9.5 to 12.3 crossings after the apply, 4.71 µs to 93.9 µs in all. It also reads 1 from the first bus cycle in which ``STATUS`` shows the core in reset until the reload after the reset has applied, and falls 4.59 to 4.73 µs after ``STATUS`` first shows the core out of reset, or 8.99 to 9.13 µs when the reload completes an owed commit (see the specification, Configuration). Any write while the core is in reset ends with ``bus_err``.
+     - A write with bit 0 set requests a commit, and bit 1 asks for a prescaler reset with it. A read returns ``pending`` in bit 0 and the request toggle in bit 1, which every taken request inverts and only configuration resets. A request while ``pending`` reads 1 ends with ``bus_err`` and is dropped, never held. A write with bit 0 clear does nothing. A request has been taken exactly when its write ends without ``bus_err``. ``pending`` reads 1 from the end of that write, through the load (535 ticks) and the wait for the next orbit start, until 9.5 to 12.3 crossings after the apply, 4.71 µs to 93.9 µs in all. It also reads 1 from the first bus cycle in which ``STATUS`` shows the core in reset until the reload after the reset has applied, and falls 4.59 to 4.73 µs after ``STATUS`` first shows the core out of reset, or 8.99 to 9.13 µs when the reload completes an owed commit (see the specification, Configuration). Any write while the core is in reset ends with ``bus_err``.
    * - ``COMMIT_ORBIT``
      - core
      - R, 32-bit
-     - ``ORBIT`` value of the crossing where the last commit or reload applied. It reads 0 from a core reset until the reload applies.
+     - ``ORBIT`` value of the crossing where the last commit applied, loaded 20 ticks after the apply. It reads 0 from a core reset, and a reload leaves it at 0, because it applies in the first orbit after the release. After a ``bcr_rearm`` two commits can show the same value, so ``COMMIT`` bit 1 is the way to learn whether a request was taken.
    * - ``ORBIT``
      - core
      - R, 32-bit
@@ -430,7 +430,7 @@ The addresses and bit layouts are those of the register map in the specification
    * - Other settings (type S)
      - bus
      - RW
-     - Quasi-static registers with the reset values of the register map, and ``THROTTLE_HIGH`` 32 and ``THROTTLE_LOW`` 16 frames. They are set at configuration only, and neither ``bus_reset_n`` nor a core reset changes them or their active values in the core. A read returns the 16 bits last written, not the active value. Writes are refused as for the decision settings. No setting is range checked, and a value outside the range of the register map gives results that are not specified.
+     - Quasi-static registers with the reset values of the register map, and ``THROTTLE_HIGH`` 32 and ``THROTTLE_LOW`` 16 frames. They are set at configuration only, and neither ``bus_reset_n`` nor a core reset changes them. A core reset returns their active values in the core to the reset values until the reload applies, which restores those of the last commit. A read returns the 16 bits last written, not the active value. Writes are refused as for the decision settings. No setting is range checked, and a value outside the range of the register map gives results that are not specified.
    * - ``MEM_CONTROL``
      - core
      - RW
@@ -472,19 +472,21 @@ Each case gives the outcome, or says that the order is free and what either orde
    * - ``CONTROL.core_reset`` and a bus transfer to the core
      - They cannot overlap, because the bus has one master and one transfer at a time. The ``CONTROL`` write ends normally, and every core access after it ends with ``bus_err`` until ``STATUS`` shows the core out of reset.
    * - A commit taken and not yet applied when the core is reset (during its load, while it waits for the orbit start, or in the first 20 ticks of its apply)
-     - Completed, never dropped. After the release the loader copies the staging image into the committed image and reloads the chains from it, and the commit applies with a prescaler reset at crossing 354 after the release, together with its other settings. ``COMMIT_ORBIT`` then reads the ``ORBIT`` value of that crossing. A commit whose apply had passed those 20 ticks before the reset is reloaded from the committed image and applies again at crossing 178 after the release, and its other settings keep the values that its apply sampled.
+     - Completed, never dropped. After the release the loader copies the staging image into the committed image and reloads the chains from it, and the commit applies with a prescaler reset at crossing 354 after the release, together with its other settings. A commit whose apply had passed those 20 ticks before the reset is reloaded from the committed image and applies again at crossing 178 after the release, with its other settings from their committed copies.
    * - A commit requested near the end of an orbit
      - With its ``bus_rdy`` in crossing k, the commit applies at the first orbit start at or after crossing k + 181. An orbit start at crossing k + 179 or k + 180 can be taken or missed, and ``COMMIT_ORBIT`` tells which.
    * - ``bus_reset_n`` during a load
      - The load goes on and applies as it would have without the reset. ``COMMIT.pending`` keeps reading 1, because the freeze belongs to the core.
    * - A transfer in the first bus cycle after a bus reset, during a load
-     - A write of a setting or a ``COMMIT`` request ends with ``bus_err`` and changes nothing. A read of a setting is served with the staged value, and ``COMMIT`` reads 1.
+     - A write of a setting or a ``COMMIT`` request ends with ``bus_err`` and changes nothing. A read of a setting is served with the staged value, and ``COMMIT`` reads 1 in bit 0.
    * - A transfer in the first bus cycle after a core reset that cut a load short
-     - A write of a setting or a ``COMMIT`` request ends with ``bus_err`` and changes nothing, because the reload keeps ``COMMIT.pending`` at 1. A read of a setting is served with the staged value, and ``COMMIT`` reads 1. A core register such as ``COMMIT_ORBIT`` follows the rule for core registers after a core reset, and a served read of ``COMMIT_ORBIT`` returns 0.
+     - A write of a setting or a ``COMMIT`` request ends with ``bus_err`` and changes nothing, because the reload keeps ``COMMIT.pending`` at 1. A read of a setting is served with the staged value, and ``COMMIT`` reads 1 in bit 0. A core register such as ``COMMIT_ORBIT`` follows the rule for core registers after a core reset, and a served read of ``COMMIT_ORBIT`` returns 0.
+   * - A bunch-counter reset before the reload after a core reset has applied
+     - Ignored, neither adopted nor checked, so no crossing decided on reset values is adopted. The first bunch-counter reset from the reload's apply crossing on is adopted.
    * - ``bus_reset_n`` during a ``COMMIT`` write
-     - The commit is taken if the unit asserted ``bus_rdy`` without ``bus_err`` before the reset, and not taken otherwise. A host that missed the response reads ``COMMIT.pending`` or ``COMMIT_ORBIT`` to learn which.
+     - The commit is taken if the unit asserted ``bus_rdy`` without ``bus_err`` before the reset, and not taken otherwise. A host that missed the response reads ``COMMIT`` bit 1 and compares it with the value that it read before the write.
    * - ``bus_reset_n`` during a write of a setting
-     - The write is either complete or absent. A write that has reached the staging image completes, both halves of a 32-bit value included, and a readback tells which.
+     - The write is either complete or absent. A write that has been decided completes in the staging image, both halves of a 32-bit value included, and a readback tells which. A transfer decided in the first bus cycles after the reset waits until that write has ended.
    * - A bunch-counter reset in the crossing where a commit applies
      - The settings are applied at tick phase 0 and the line is sampled at phase 1, so the commit is not moved. A checked reset is checked as usual. An adopting reset gives that crossing the count ``BCR_PRESET`` from then on. An adopting reset in the last crossing before the boundary re-numbers that crossing first, so the commit waits for the next crossing that the new count numbers 0.
    * - An accept while ``throttle_out`` is high

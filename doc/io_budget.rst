@@ -496,15 +496,18 @@ When the crossing clock stops, the crossing PLL loses lock, the core is reset an
    * - Lock synchronized, tick phase recovered (and the decision tick on grade 7), core reset released
      - 0.001 ms
      - crossing clock logic, under 32 ticks
-   * - Bunch counter adopted at the first bunch-counter reset
+   * - Settings reloaded from the committed image, applied at crossing 178 after the release
+     - 0.005 ms
+     - 535 core ticks, design value
+   * - Bunch counter adopted at the first bunch-counter reset after the reload
      - 0.089 ms
      - one orbit of 3,564 crossings
    * - Every enabled source locked, or marked dead after ``DEAD_TIMEOUT``
      - 1.426 ms
      - 16 orbits, the reset value
    * - Total
-     - 17.52 ms
-     - 2.48 ms inside 20 ms
+     - 17.53 ms
+     - 2.47 ms inside 20 ms
 
 The PLL lock time and the reset pulse width were not found in the material we had. We assume 15 ms, the lock time we expect in the sysCLOCK PLL Timing table of the ECP5 DS, and a deliberately long 1 ms for the reset pulse. Both must be confirmed. The lock time is 86 % of the total, so a confirmed figure above 17.4 ms breaks the 20 ms.
 

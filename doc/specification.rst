@@ -286,7 +286,7 @@ Configuration
 Settings are written over the register bus and take effect together at a commit (``COMMIT.request``), optionally with a prescaler reset (``COMMIT.prescaler_reset``). A register without a stated reset value resets to 0, so an unused condition compares field 0 with "greater than 0". The settings fall into two groups.
 
 - The decision settings (``COMPOUND``, ``COND_*`` and ``CHAN_*``) are written only into a staging image in block RAM. A commit makes a loader in the core copy the image into a committed image and shift it into sixteen shadow chains, and each stage of the decision path copies its chain into its active settings when the commit crossing reaches it.
-- The other settings (``BCR_PRESET``, ``LABEL_OFFSET``, ``SOURCE_ENABLE``, ``DEAD_TIMEOUT``, ``ACCEPT_LATENCY``, ``RATE_WINDOW``, ``THROTTLE_*``, ``SRC_CONFIG``, ``SRC_DELAY`` and ``ETH_*``) keep their small quasi-static registers in the bus domain, 406 bits in all, which the core samples at the apply.
+- The other settings (``BCR_PRESET``, ``LABEL_OFFSET``, ``SOURCE_ENABLE``, ``DEAD_TIMEOUT``, ``ACCEPT_LATENCY``, ``RATE_WINDOW``, ``THROTTLE_*``, ``SRC_CONFIG``, ``SRC_DELAY`` and ``ETH_*``) keep their small quasi-static registers in the bus domain, 406 bits in all, which the core samples at the apply. Each register has a committed copy in the bus domain, which takes its value when the bus side sees ``served`` change, so the copy holds the values of the last served commit. A reload without an owed commit samples the copies instead of the registers.
 
 The chains exist to save wire. Every chain flip-flop is placed beside the active flip-flop that it loads and is wired only to it and to its two chain neighbours. No write decode is spread over the die, and the decision settings cross from the bus clock into the core only through the block RAM, which the loader reads only while the bus refuses writes. The loader, the chains and the active settings are on the core clock, which runs the decision path in both images.
 
@@ -310,12 +310,12 @@ Total                                 8,400
 
 They are packed into 527 words of 16 bits, which leaves 32 bits empty. The staging image and the committed image take one DP16KD each, configured as 1,024 words of 18 bits with bits 15:0 used, so the two images take two blocks.
 
-- Staging image. Port A is on the bus clock. It takes every bus write of a decision setting, as a read-modify-write where the register shares its word, and serves the readback. Port B is on the core clock, and only the loader reads it.
+- Staging image. Port A is on the bus clock. It takes every bus write of a setting as a read-modify-write of its word, the second word of a 32-bit value following at once, and serves the readback. A write ends on the bus after its last word is written, nine bus cycles after its decision for one word and fourteen for two. Port B is on the core clock, and only the loader reads it.
 - Committed image. Both ports are on the core clock. The loader writes it at a commit and reads it at a reload.
 
 Both images hold the reset values from configuration, and no reset clears them. The staging image also keeps the readback copy of the other settings at words 0x370 to 0x3F4, which the loader never reads: ``ETH_*`` at 0x370 + (address - 0x4000), ``SRC_CONFIG`` and ``SRC_DELAY`` of source s at 0x380 + 16s and 0x381 + 16s, and the global block at 0x3E0 + address.
 
-The words follow the data through the decision path, so that each chain crosses the decision region once, in the same order. Here g is a generator, j = 0 to 39 the pair of conditions 2j and 2j + 1, k a channel, m = 0 to 4 a word of condition enables and q = 0 to 6 a word of channel flags.
+The words follow the data through the decision path, so that each chain crosses the decision region once, in the same order. Here g is a generator, j = 0 to 39 the pair of conditions 2j and 2j + 1, k a channel, m = 0 to 4 a word of condition enables and q = 0 to 6 a word of channel flags. Channel c has its flags in word 520 + (c mod 7), so positions 520 to 526 of a chain step one channel at a time.
 
 .. list-table::
    :header-rows: 1
@@ -349,8 +349,8 @@ The words follow the data through the decision path, so that each chain crosses 
      - ``CHAN_RATIO`` k, high half (0x120D + 16k)
      - 15:0
    * - 520 + q
-     - ``CHAN_CONTROL`` of channels 5q to 5q + 4 (0x1200 + 16c for channel c)
-     - 3r + 2 to 3r for channel 5q + r (enable, forced, timing from the low bit), 15 empty. Word 526 holds channels 30 and 31, and its bits 15:6 are empty
+     - ``CHAN_CONTROL`` of channels q, q + 7, q + 14, q + 21 and q + 28 (0x1200 + 16c for channel c)
+     - 3r + 2 to 3r for channel q + 7r (enable, forced, timing from the low bit), 15 empty. Words 524 to 526 hold four channels each, and their bits 14:12 are empty as well
 
 A bus write of ``COND_SELECT`` or ``CHAN_CONTROL`` changes only its own bits of the word. Reading a decision setting returns the bits that the register map names, as last written, and its other bits read 0. Reading another setting returns the 16 bits last written.
 
@@ -362,9 +362,9 @@ The 16 chains are shift registers on the core clock with 527 positions each. Cha
 - positions 0 to 15 load the compound generators in order,
 - 16 to 135 the conditions two at a time, the pair's select fields first and then its two thresholds,
 - 136 to 455 the channel matrix channel by channel, with the enable and invert bits of one condition in successive positions,
-- 456 to 519 the prescaler ratios, and 520 to 526 the channel flags beside the prescalers.
+- 456 to 519 the prescaler ratios, and 520 to 526 the channel flags beside the prescalers, one channel per position.
 
-Of the 8,432 positions, 32 are empty (bit 15 of words 0 to 15 and 520 to 525, bits 15:6 of word 526). The 16 empty positions at the tails drive nothing and are not built, so the chains hold 8,416 flip-flops, of which the 16 of chain 15 at positions 0 to 15 only pass data on.
+The prescaler bank is placed in the order in which the chains reach it, with channel 0 beside the last channel of the matrix, so the link from position 455 to position 456 stays within the neighbouring unit. Of the 8,432 positions, 32 are empty (bit 15 of words 0 to 15 and 520 to 526, bits 14:12 of words 524 to 526). The 16 empty positions at the tails (chain 15 at 520 to 526, chains 12 to 14 at 524 to 526) drive nothing and are not built, so the chains hold 8,416 flip-flops, of which the 16 of chain 15 at positions 0 to 15 only pass data on.
 
 Loader
 ~~~~~~
@@ -397,10 +397,12 @@ Earliest apply                                                 L0 + 535
 
 The chains shift on 527 consecutive edges and are still outside a load. A load therefore takes 535 ticks (178⅓ crossings, 4.46 µs) from the take to the earliest apply.
 
+The five copy enables are as wide as the shift enable and must land on one exact edge too, so they are spread the same way. The apply flag passes one register per stage of the decision path on its way from the commit controller, each stage has a delay chain of its own that ends a tick before its copy edge, and every unit of the stage (a generator, a condition, a matrix channel, a prescaler channel) registers its own copy of the flag from that chain. No copy enable then drives more flip-flops than one unit holds, at most 160 for the terms of a matrix channel.
+
 Apply
 ~~~~~
 
-A commit applies at tick A, the start of the first crossing n\ :sub:`a` with BC = 0 that starts at or after tick L0 + 535.
+A commit applies at tick A, the start of the first crossing n\ :sub:`a` with BC = 0 that starts at or after tick L0 + 535. The apply is decided in the last tick (phase 2) of the crossing before n\ :sub:`a`, after ``bcr_in`` was sampled at phase 1, so an adopting reset in that crossing renumbers it before the decision (see Where requests meet in the interface).
 
 - Five stages hold decision settings: the compound generators, the conditions, the channel matrix, the prescalers and the decision logic. Each copies its chain positions into its active flip-flops, all in parallel, at the edge at which the first data of decision crossing n\ :sub:`a` enter the stage. Crossing n\ :sub:`a` and every later one then use the new settings, and every earlier one the old. The prescalers clear their accumulators at the same edge when the commit asks for a prescaler reset. The copies fall between A + 3 ticks, when the payload registers of crossing n\ :sub:`a` are loaded, and A + 20 ticks, when the lane and record registers take its word.
 - The core samples the other settings within 20 ticks of A, at the same apply as the decision settings. The source settings (``SOURCE_ENABLE``, ``SRC_CONFIG``, ``SRC_DELAY``) act from capture crossing n\ :sub:`a`, and the rest from decision crossing n\ :sub:`a`. ``RATE_WINDOW`` acts from the boundary of n\ :sub:`a` (see Rate counters), and the active ``THROTTLE_*`` and ``ETH_*`` settings change at A and reach the readout domains as the Packets and Throttle sections state.
@@ -447,25 +449,27 @@ Each side sees the other side's signals through two-flop synchronizers without r
 
 where the core counts as in reset while ``STATUS`` bit 1 reads 0, and from the end of a ``CONTROL`` write that asks for a core reset. Every write of a setting and every ``COMMIT`` write with bit 0 set ends with ``bus_err`` and changes nothing while ``pending`` reads 1. A request is therefore refused, not held, whether it comes during a load, during the apply or in the 25 ticks after it. The first request that the bus side takes after an apply is taken by the core at once, so a load never starts before A + 25, and the next apply comes at a later orbit start. The hardware thus keeps commits apart, and software needs no spacing rule.
 
-``freeze`` rises at least 555 ticks before ``served`` changes and falls 5 ticks after it, so the bus side never sees ``pending`` drop between the two. The core takes a request on the level of its copy of ``request``, not on its change, because a toggle can reach the core while it is in reset or reloading and must still be taken when the freeze ends. Neither toggle is reset by either domain's reset. At the release of either reset the two sides compare the toggles instead of assuming a state, so a reset never creates or loses a commit. A ``COMMIT`` write has requested a commit exactly when the unit asserted ``bus_rdy`` without ``bus_err`` for it. A host that lost the response to a bus reset reads ``COMMIT.pending`` or ``COMMIT_ORBIT`` to learn the outcome.
+``freeze`` rises at least 555 ticks before ``served`` changes and falls 5 ticks after it, so the bus side never sees ``pending`` drop between the two. ``COMMIT`` bit 1 reads ``request``, which only configuration resets. The core takes a request on the level of its copy of ``request``, not on its change, because a toggle can reach the core while it is in reset or reloading and must still be taken when the freeze ends. Neither toggle is reset by either domain's reset. At the release of either reset the two sides compare the toggles instead of assuming a state, so a reset never creates or loses a commit. A ``COMMIT`` write has requested a commit exactly when the unit asserted ``bus_rdy`` without ``bus_err`` for it. A host that lost the response to a bus reset reads ``COMMIT`` bit 1 and compares it with the value that it read before the write. ``COMMIT_ORBIT`` cannot tell, because two commits can apply with the same ``ORBIT`` value after a ``bcr_rearm`` and every reload applies in orbit 0.
 
 The core ends the freeze at A + 25 ticks (208.3 ns), and the bus side sees it 1 to 3 bus cycles after it arrives, which is at most 8.3 ns later. The toggle of ``served`` at A + 20 (166.7 ns) is seen in the same way, 197.0 to 265.9 ns after the apply, so ``pending`` reads 0 from a bus cycle that starts 238.6 to 307.5 ns (9.5 to 12.3 crossings) after the apply. From E to that point a commit holds ``pending`` at 1 for 4.71 µs at the least and 93.9 µs at the most (one orbit plus 4.80 µs), unless an adoption of the bunch counter moves the orbit start. An access in the 9.5 to 12.3 crossings can find ``pending`` either way, so software waits for it to read 0. The testbench cases keep every bus access that depends on ``pending`` 13 crossings (325 ns) clear of an apply.
 
 Core reset and reload
 ~~~~~~~~~~~~~~~~~~~~~
 
-A core reset, commanded or not (a crossing-clock loss included), stops the loader and sets ``freeze``. It returns the active decision settings to their reset values, so no channel fires until the reload. It keeps the committed image, ``served`` and the active values of the other settings, and the chains are overwritten later. Let R be the first tick after the release, phase 0 of the first crossing.
+A core reset, commanded or not (a crossing-clock loss included), stops the loader and sets ``freeze``. It returns the active settings, decision and other alike, to their reset values, so no channel fires and no source is enabled until the reload. It keeps the committed image, the committed copies of the other settings and ``served``, and the chains are overwritten later. Let R be the first tick after the release, phase 0 of the first crossing.
 
 - A commit is *owed* when the core's copy of ``request`` differs from ``served`` at the release, that is when the bus accepted it and its apply had not reached A + 20 before the reset. The loader then first copies the staging image into the committed image, reading word w at R + 526 - w and shifting nothing. The staging image is still the image of the request, because every write has been refused since.
 - The reload then reads the committed image in the order of a commit load and shifts it into the chains, starting at R with no owed commit and at R + 527 after a copy. The chains are never loaded from the staging image after a reset, so a write that nobody committed never goes live.
-- The reload applies with a prescaler reset at the first crossing that starts at or after its L0 + 535, which is crossing 178 after the release (tick R + 534), or crossing 354 (R + 1,062) after a copy. It does not wait for an orbit start, because its time follows from the release alone and every decision before it is invalid. ``COMMIT_ORBIT`` reads 0 from the reset until the reload applies, and then the ``ORBIT`` value of its crossing.
-- With an owed commit, the reload's apply also samples the other settings and toggles ``served`` at its A + 20, so the commit completes there. Without one, the other settings keep their active values, and the prescaler-reset flag is not used.
-- Decisions stay invalid for every decision crossing before the reload's apply crossing.
+- The reload applies with a prescaler reset at the first crossing that starts at or after its L0 + 535, which is crossing 178 after the release (tick R + 534), or crossing 354 (R + 1,062) after a copy. It does not wait for an orbit start, because its time follows from the release alone and every decision before it is invalid. ``COMMIT_ORBIT`` reads 0 from the reset, and the reload loads it with the ``ORBIT`` value of its crossing, which is 0 as well, since ``ORBIT`` counts its first wrap 3,564 crossings after the release.
+- With an owed commit, the reload's apply samples the other settings from their registers and toggles ``served`` at its A + 20, so the commit completes there. Without one, it samples their committed copies, which hold the values of the last served commit, and the prescaler-reset flag is not used. A write of another setting that nobody committed therefore stays out of the reload as well.
+- Decisions stay invalid for every decision crossing before the reload's apply crossing. The bunch counter ignores a bunch-counter reset until the reload has applied, neither adopting nor checking it, so no decision crossing made on reset values is ever adopted. Such a crossing is counted in no ``RATE`` window, and an accept that names it gets a frame with valid 0 in its decision word, as for any crossing before an adoption. ``ACCEPT_LATENCY`` holds its reset value 20 until the reload applies.
 - A core reset during the copy or the reload starts them again after its release.
 
 The core ends the freeze at R + 559 ticks, or R + 1,087 after a copy. ``pending`` reads 0 from a bus cycle that starts 4.69 to 4.76 µs after the release (9.09 to 9.16 µs after a copy), and ``STATUS`` bit 1 first shows the core out of reset 30 to 99 ns after the release. ``pending`` therefore falls 4.59 to 4.73 µs after ``STATUS`` first shows the core out of reset, or 8.99 to 9.13 µs after a copy. A write that the bus side accepted before it saw the reset stays in the staging image and goes live only with a later commit.
 
-A core reset during a commit's load leaves the commit owed, and the reload completes it. A reset after the load but before A + 20 of the apply does the same, also between the stage copies. A reset from A + 20 on reloads the committed image, which already holds the commit, and the other settings keep the values that the apply sampled.
+A core reset during a commit's load leaves the commit owed, and the reload completes it. A reset after the load but before A + 20 of the apply does the same, also between the stage copies. A reset from A + 20 on reloads the committed image, which already holds the commit, and the committed copies of the other settings, which the bus side updates when it sees ``served`` change, 197.0 to 265.9 ns after the apply and long before the reload applies.
+
+The sources are enabled again only at the reload's apply, so they lock from crossing 178 (or 354) after the release, and the adoption waits for the first bunch-counter reset after the apply. With a bunch-counter reset in every orbit, the unit is valid at most one orbit plus the 92 crossings of a lock later than with a reload in the first crossing.
 
 A request that the bus side takes after a core reset has begun, before the bus side sees the reset, is owed if the core's copy of ``request`` shows it at the release. Otherwise the core takes it as an ordinary commit when the freeze of the reload ends, and it applies at a later orbit start. Either way it applies once.
 
@@ -574,6 +578,7 @@ There are 112 rate counters: one per condition (true and valid) and one per chan
 - An adopting bunch-counter reset drops the open window, sets ``RATE_WINDOW_NUMBER`` to 0 and keeps the snapshot. With ``BCR_PRESET`` at 0 the adopting crossing is itself a boundary and opens the first window.
 - A count is at most 3,564 x 65,535 = 233,566,740, which needs 28 bits, so the counters never wrap or saturate. ``RATE_WINDOW_NUMBER`` wraps from 65,535 to 0.
 - A core reset clears the counts, the snapshot and the number, so every ``RATE`` reads 0 until the first window closes. ``CONTROL.clear_counters`` does not act on them.
+- The counters count only adopted crossings, and the adoption after a core reset waits for the reload (see Core reset and reload), so no window holds a crossing decided on reset values.
 
 The core publishes a closed window, its counts and its number together, at tick phase 2 of local crossing d + 28, where d is the decision crossing that closes it. A read that reaches the core earlier returns the window before. An adoption in decision crossing a sets ``RATE_WINDOW_NUMBER`` to 0 at tick phase 2 of local crossing a + 6. The testbench cases start no read of ``RATE`` or ``RATE_WINDOW_NUMBER`` in the 40 crossings (1 µs) after a closing boundary.
 
@@ -977,14 +982,16 @@ When the crossing clock returns, the steps below run in order and end when the v
      - 15.000 ms
    * - Lock synchronized, tick phase recovered, output gearing aligned, core reset released
      - 0.001 ms
-   * - Bunch counter adopted at the first bunch-counter reset, sent once per orbit
+   * - Settings reloaded, applied at crossing 178 after the release
+     - 0.005 ms
+   * - Bunch counter adopted at the first bunch-counter reset after the reload, sent once per orbit
      - 0.089 ms
    * - Every enabled source locked, or marked dead after ``DEAD_TIMEOUT`` at its reset value of 16 orbits
      - 1.426 ms
    * - Total
-     - 17.52 ms
+     - 17.53 ms
 
-Decisions resume 2.48 ms inside the 20 ms that the experiment allows, with the settings of the last commit. ``DEAD_TIMEOUT`` must not exceed 40 orbits. The PLL lock time is 86 % of the total, and a confirmed figure above 17.4 ms would break the 20 ms.
+Decisions resume 2.47 ms inside the 20 ms that the experiment allows, with the settings of the last commit. ``DEAD_TIMEOUT`` must not exceed 40 orbits. The PLL lock time is 86 % of the total, and a confirmed figure above 17.4 ms would break the 20 ms.
 
 Clock crossings
 ---------------
@@ -1081,8 +1088,8 @@ Every crossing in the routed design has a row below, and every row other than a 
      - none (memory)
    * - Register bus
      - Core
-     - Quasi-static settings, prescaler-reset flag
-     - Quasi-static, frozen from the ``COMMIT`` write until ``pending`` falls. The core samples them within 20 ticks of an apply, which comes at least 535 ticks after it took the request, and ends its freeze 25 ticks after the apply. A reload samples them only to complete an owed commit, whose request froze them.
+     - Quasi-static settings, their committed copies, prescaler-reset flag
+     - Quasi-static, frozen from the ``COMMIT`` write until ``pending`` falls. The core samples them within 20 ticks of an apply, which comes at least 535 ticks after it took the request, and ends its freeze 25 ticks after the apply. A reload samples the registers only to complete an owed commit, whose request froze them, and otherwise the committed copies, which change only in the bus cycle after the bus side sees ``served`` change and hold from there to the next served commit.
      - 8.3 ns
    * - Register bus
      - Core
@@ -1092,7 +1099,7 @@ Every crossing in the routed design has a row below, and every row other than a 
    * - Core
      - Register bus
      - Commit ``served`` toggle and ``freeze`` level
-     - Two-flop synchronizer per signal, without reset. ``freeze`` rises at least 535 ticks before ``served`` changes and falls 25 ticks after it.
+     - Two-flop synchronizer per signal, without reset. ``freeze`` rises at least 555 ticks before ``served`` changes and falls 5 ticks after it.
      - 8.3 ns
    * - Register bus
      - Core
@@ -1213,7 +1220,7 @@ Test-case files
 
 The model and the testbench share one description of each test. A case is a JSON file in ``tests/cases/`` with the register settings and a scenario. The model's generator (``python3 -m model.generate CASE.json OUTDIR``) turns it into the text files below, which the testbench reads. Crossing numbers, times and counts are decimal, and addresses, data, words and frames are lowercase hexadecimal without a prefix. Lines that start with ``#`` are comments, and a line that does not parse fails the test.
 
-Crossing k of a case is local crossing K0 + k, where K0 is 16 crossings after the testbench first reads ``STATUS`` bits 1:0 set (PLL locked, core out of reset), and at least 40. T(n) is the start of local crossing n.
+Crossing k of a case is local crossing K0 + k, where K0 is 16 crossings after the testbench first reads ``STATUS`` with bits 1:0 set (PLL locked, core out of reset) and bit 6 clear (the reload after the configuration has applied), and at least 40. A case can therefore write and commit its settings at crossing 0. T(n) is the start of local crossing n.
 
 ``setup.txt``
    Key and value lines: ``crossings N``, ``seed S``, ``bcr_preset P``, ``compare_from k``, ``phase s PS`` (arrival offset of source s from its nominal phase in picoseconds, signed, whole-crossing shifts included) and ``drift s PPM`` (optional slow drift, positive is later, counted from crossing 0). A case that checks the readout adds ``readout 1``, ``ethernet DMAC SMAC DIP SIP DPORT SPORT`` (the active ``ETH_*`` settings in hexadecimal), ``cut_packets N`` (packets that may fail their frame check sequence), ``drain_us N`` (how long the frames may take to drain after the stimulus) and one ``lost FIRST LAST`` line per range of event sequence numbers whose frames may be lost.
@@ -1244,8 +1251,9 @@ Crossing k of a case is local crossing K0 + k, where K0 is 16 crossings after th
    - ``0 PHY_ADDRESS N`` the PHY model answers management reads at address N only, 0 when the line is absent. The plusarg ``+phy_address=N`` takes precedence over the case.
    - ``k AFTER_RESET domain R aaaa dddd mmmm`` or ``k AFTER_RESET domain RE aaaa`` read with the address cycle in the first bus cycle after the reset of the domain (``core``, ``bus``, ``memory``, ``transmit``, ``receive`` or ``source``) ends, with the outcome of the reset table. It follows the operation that caused the reset and shares its crossing. The core's release is taken from the core reset itself, the others from the end of what the testbench held.
    - ``k AFTER_RESET domain RX aaaa dddd mmmm`` the same read where the specification leaves the outcome free: it must either end with ``bus_err`` and return ``dead``, or match ``dddd`` in the bits of ``mmmm``
+   - ``k AFTER_RESET domain W aaaa dddd`` and ``k AFTER_RESET domain WE aaaa dddd`` a write with its address cycle in that bus cycle, which must end without or with ``bus_err``
 
-   A poll read that ends with ``bus_err`` counts as not ready. A poll still open at the end of the stimulus fails. ``ETH_CONTROL.enable`` and the other ``ETH_*`` settings change through ``W`` operations and a commit like any shadow register.
+   A poll read that ends with ``bus_err`` counts as not ready. A poll still open at the end of the stimulus fails. ``ETH_CONTROL.enable`` and the other ``ETH_*`` settings change through ``W`` operations and a commit like any other setting.
 
 ``expected.txt``
    ``k flag word fired passed`` gives the decision word and the channels fired and passed for the decision crossing that captures crossing k. With flag 1 the word must match exactly, its CRC must be good and its first bit must leave at T(K0 + k + 7) + 2 ticks, within 500 ps. The latency from the first bit of calorimeter frame k is then 250,000 ps minus the calorimeter's phase. With flag 0 the word is not compared.

@@ -1,7 +1,7 @@
 // Commit handshake between the bus and the core, and the timing of every apply.
 module commit_controller #(
     parameter SETTLE = 24,                    // last tick of the freeze after the apply tick
-    parameter SERVE  = 20                     // tick after the apply that ends with served
+    parameter SERVE  = 19                     // tick after the apply whose end is edge A + 20
 ) (
     // BUS SIDE
     input  wire        bus_clk,
@@ -120,7 +120,7 @@ module commit_controller #(
                 settle <= settle + 5'd1;
             end
 
-            // Every stage has copied its chain and every other setting has been sampled
+            // Edge A + 20: every stage has copied its chain and every other setting has been sampled
             if (settling && settle == SERVE[4:0]) begin
                 if (serves)
                     served <= taken;
