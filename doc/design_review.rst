@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work started, by reading it against the requirements and working concrete cases through it. Each row gives the failing case, its severity, the fix now in the design and the test or run that must show the fix. Rows R15 to R19 come from a second reading of the plan. Rows R62 to R68 come from a review of the change that runs the decision path of both images on the core clock in 17 stages, and rows R7, R20, R27, R36, R52 to R54, R56 to R59 were updated with it. Later rows review the changes that the specification made to the plan, rows R33 to R36 the change that removed the staged settings copy from the decision path, rows R37 to R48 the readout design (crossing ring, accept queue, derandomizer, SDRAM buffer, packet FIFO, MAC, throttle and clock-loss monitor), rows R49 to R51 what the Murphi models of the readout buffers found, rows R52 to R56 the grade-7 decision path design, rows R57 to R60 what building the grade-7 image found, and row R61 what the lock-drop sweep of the memory domain found. A covering test marked *not built* or *not run* does not exist yet and stands in the known issues of the README.
+The plan was reviewed before design work started, by reading it against the requirements and working concrete cases through it. Each row gives the failing case, its severity, the fix now in the design and the test or run that must show the fix. Rows R15 to R19 come from a second reading of the plan. Rows R62 to R68 come from a review of the change that runs the decision path of both images on the core clock in 17 stages, rows R69 to R74 from a review of the revised plan (settings chains, the 17-stage path on both grades, whole-image closure), rows R75 to R82 from a review of the settings-chain specification, and rows R83 and R84 from the Murphi model of the commit handshake, and rows R7, R20, R27, R36, R52 to R54, R56 to R59 were updated with it. Later rows review the changes that the specification made to the plan, rows R33 to R36 the change that removed the staged settings copy from the decision path, rows R37 to R48 the readout design (crossing ring, accept queue, derandomizer, SDRAM buffer, packet FIFO, MAC, throttle and clock-loss monitor), rows R49 to R51 what the Murphi models of the readout buffers found, rows R52 to R56 the grade-7 decision path design, rows R57 to R60 what building the grade-7 image found, and row R61 what the lock-drop sweep of the memory domain found. A covering test marked *not built* or *not run* does not exist yet and stands in the known issues of the README.
 
 .. list-table::
    :header-rows: 1
@@ -352,3 +352,83 @@ The plan was reviewed before design work started, by reading it against the requ
      - minor
      - The specification gives one list of stages and edges.
      - Specification, section Latency.
+   * - R69
+     - Thresholds written during a machine transition, meant for a later commit, went live at the reload after the crossing clock returned, because the block RAM held the only bus-side copy, and the commit orbit still named the last real commit.
+     - serious
+     - Bus writes go only to the staging image. A commit copies it into the committed image, and a reload reads only the committed image. The other settings have committed copies in the bus domain for the same reason.
+     - Case ``settings_chains`` (an uncommitted threshold write, a crossing-clock stop, a bring-up that keeps the reloaded settings and compares every decision from the adoption with the old threshold), passing on commit ``88e1efe``. Control unit testbench, uncommitted write and core reset. Model test of the reload. A case with shadow writes, a clock stop and a core reset written from the specification: *not built*.
+   * - R70
+     - The load takes 177 crossings. A request at crossing 3,450 applied at the next orbit start with chains shifted 342 of 525 places, and a load started a few ticks after an apply shifted chains that the matrix and prescalers had not yet copied.
+     - serious
+     - The commit applies at the first orbit start after the load completes, and the model takes the orbit from the register. The core takes no request until its freeze ends 25 ticks after the apply.
+     - Control unit testbench: 24 requests in the last four crossings of an orbit, each applied once within two orbits, and the freeze against the chain outputs from each apply to its end. Model tests of the apply orbit for requests 1 to 400 crossings before an orbit start. Top-level cases with requests in the last 200 crossings of an orbit and right after an apply: *not built*.
+   * - R71
+     - Five places for grade-7 registers were named and only two ticks are free, so the latency would have become 33 ticks, and the plan promised five whole crossings for a 17-stage path.
+     - serious
+     - At most the two freed ticks become stages, the same on both grades, and the tick table states 17 stages.
+     - Latency of 30 ticks in every top-level case on the one netlist (the 29 CI cases on commit ``88e1efe``). The release runs: *not run*.
+   * - R72
+     - The grade-7 record shows the core clock as slow as the crossbar's clock, so congestion across the whole image set the limit, and a check of the decision path alone can pass while the image misses.
+     - serious
+     - The grade-7 check is the whole image on four seeds, and the grade-8 image is read against about 140 MHz as well as 120 MHz.
+     - ``make release GRADE=7`` and the grade-8 release summary: *not run*.
+   * - R73
+     - A bus reset 2 µs into a load cleared a bus-side freeze, and a write in the first bus cycle after it landed in a word not yet read. A request toggle reset to 0 after an odd number of commits made a commit that nobody asked for.
+     - serious
+     - The core owns the freeze while the loader runs, synchronized to the bus and combined with the bus refusal, and neither toggle takes a reset, so both ends compare them at either release.
+     - Case ``settings_chains``: a bus reset and, later, a core reset, each alone during a commit's load, each followed by a setting write in the first bus cycle after it that ends with ``bus_err``, and the owed commit completed by the reload at crossing 354, passing on commit ``88e1efe``. Murphi model of the handshake (rows R83, R84).
+   * - R74
+     - The shift enable reaches about 8,400 flip-flops across the decision region, which one register cannot drive at 120 MHz on grade 7.
+     - minor
+     - A registered tree of 1, 5, 17 and 264 registers, kept apart in synthesis, with the loader's data delayed by three registers to match.
+     - Whole-image place and route on both grades: *not run*.
+   * - R75
+     - A core reset 10 ticks into an apply found ``served`` already toggled, so the reload did not complete the commit, and ``LABEL_OFFSET`` and the other settings sampled after A kept their old active values while ``COMMIT.pending`` fell.
+     - serious
+     - ``served`` toggles and ``COMMIT_ORBIT`` loads on edge A + 20, after the last stage copy and the last sample, so a reset before it leaves the commit owed. The reload samples the other settings of an owed commit from their registers.
+     - Model tests with a reset 1, 6, 7 and 20 crossings after an apply. Control unit testbench, a core reset 6 ticks after an apply and the owed commit applied 354 crossings after the release, on commit ``88e1efe``. Lock-drop sweep from A - 1 to A + 25 in a top-level case: *not built*.
+   * - R76
+     - On grade 7 the active settings would have crossed from the core clock to the 80 MHz decision clock with no row and could tear a sliced comparison.
+     - serious
+     - No longer applies: the decision clock is gone, and both images run the decision path on the core clock.
+     - None needed.
+   * - R77
+     - After a release the decision path runs on reset values until the reload applies at crossing 178 or 354. An adoption at crossing 100 opened a rate window that counted 78 crossings of the reset conditions, and frames for those crossings looked valid.
+     - serious
+     - The bunch counter ignores every bunch-counter reset until the reload has applied, so no crossing decided on reset values is adopted. No rate window holds one, and its frames carry valid 0 like those of any crossing before an adoption.
+     - Bunch counter unit testbench (a reset before the reload is neither adopted nor counted) and a model test, on commit ``88e1efe``. ``CLOCK_STOP`` case with a bunch-counter reset 100 crossings after the release and accepts from crossing 110 to 170: *not built*.
+   * - R78
+     - The five copy enables are as wide as the shift enable and land on one exact edge, but the text gave no tree and no launch tick for them.
+     - minor
+     - The apply flag reaches each stage through its own delay chain, and every unit registers its own copy, so no enable drives more than 160 flip-flops. The apply is decided in phase 2 of the crossing before, after the bunch-counter reset is sampled.
+     - Control unit testbench monitor: the chain outputs hold from each apply to the end of its freeze. Every CI case compares the decisions around each commit. An assertion on the first and last active flip-flop of each stage and the timing report of the enables: *not built* and *not run*.
+   * - R79
+     - Chain 0 stepped from channel 31 back to channel 0 and then five channels at a time through the channel flags, and position 455 to 456 crossed the prescaler bank.
+     - minor
+     - Channel c's flags sit in word 520 + (c mod 7), so each chain steps one channel per position, and the prescaler bank is placed in the order the chains reach it.
+     - Control unit testbench, every ``CHAN_CONTROL`` written, committed and compared at the chain outputs, and every CI case with channel flags, on commit ``88e1efe``. Post-placement check of the longest chain link: *not built*.
+   * - R80
+     - A bus reset between the two words of a ``CHAN_RATIO`` low-half write left half a ratio in the staging image, and the next commit loaded it.
+     - minor
+     - The staging write sequence and port A's address, data and write-enable registers take no reset, so a decided write finishes both words, and a transfer after the reset waits for it.
+     - Control unit testbench, a bus reset during the cut ratio write, readback and commit of both halves, on commit ``88e1efe``. Murphi model (row R84). A bus reset at each bus cycle of the write in a top-level case: *not built*.
+   * - R81
+     - ``COMMIT_ORBIT`` reads 0 before and after every reload, and after a ``bcr_rearm`` two commits can show the same orbit, so a host that lost a ``COMMIT`` response cannot tell whether its commit was taken.
+     - minor
+     - ``COMMIT`` bit 1 reads the request toggle, which only configuration resets, and the host compares it with the value read before the write. The claim that ``COMMIT_ORBIT`` shows the reload is dropped.
+     - Model test of the toggle, and every ``COMMIT`` read of the control unit testbench checks bit 1, on commit ``88e1efe``. A bus reset at each cycle of a ``COMMIT`` write: *not built*.
+   * - R82
+     - The reload after the release holds ``pending`` until about 4.7 µs, after case crossing 0, so a case writing its settings at crossing 0 got ``bus_err``.
+     - minor
+     - K0 is 16 crossings after the testbench first reads ``STATUS`` with bits 1:0 set and bit 6 clear.
+     - Every CI case, whose bring-up writes and commits from crossing 0, on commit ``88e1efe``.
+   * - R83
+     - Murphi model of the commit handshake: a core reset in the first 20 ticks of an apply lost part of the commit (27 steps), the same fault as R75.
+     - serious
+     - As R75.
+     - ``make model`` on the handshake model (51,776 states, no error, run by its writer on commit ``4260dba``), and the tests of R75.
+   * - R84
+     - Murphi model of the commit handshake: a bus reset cut a ratio write between its words, and a readback returned half a ratio (12 steps), the same fault as R80.
+     - minor
+     - As R80.
+     - ``make model`` on the handshake model, and the tests of R80.

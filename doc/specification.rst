@@ -310,7 +310,7 @@ Total                                 8,400
 
 They are packed into 527 words of 16 bits, which leaves 32 bits empty. The staging image and the committed image take one DP16KD each, configured as 1,024 words of 18 bits with bits 15:0 used, so the two images take two blocks.
 
-- Staging image. Port A is on the bus clock. It takes every bus write of a setting as a read-modify-write of its word, the second word of a 32-bit value following at once, and serves the readback. A write ends on the bus after its last word is written, nine bus cycles after its decision for one word and fourteen for two. Port B is on the core clock, and only the loader reads it.
+- Staging image. Port A is on the bus clock. It takes every bus write of a setting as a read-modify-write of its word, the second word of a 32-bit value following at once, and serves the readback. A write ends on the bus after its last word is written, six bus cycles after its decision for one word and ten for two. Port B is on the core clock, and only the loader reads it.
 - Committed image. Both ports are on the core clock. The loader writes it at a commit and reads it at a reload.
 
 Both images hold the reset values from configuration, and no reset clears them. The staging image also keeps the readback copy of the other settings at words 0x370 to 0x3F4, which the loader never reads: ``ETH_*`` at 0x370 + (address - 0x4000), ``SRC_CONFIG`` and ``SRC_DELAY`` of source s at 0x380 + 16s and 0x381 + 16s, and the global block at 0x3E0 + address.

@@ -44,7 +44,7 @@ bash .ci/run
 | `make full-length` | full-length readout runs, the full-length relock and the SDRAM watermark (outside CI) |
 | `make model` | Murphi models of the readout buffer protocol with rumur (outside CI) |
 | `make pnr SEED=n` | full place and route at grade 8 (`GRADE=7` for grade 7), report, failing core-clock paths, placement picture and bitstream, then the crossing check |
-| `make pnr SEED=n ROUTER=router2 PNR_THREADS=4 PNR_SETTINGS="router2/currCongWeightMult=8"` | the same with router2 on four threads and router settings written into a copy of the netlist. Every run saves its placement in `placement.txt`, and `PNR_PLACEMENT=path` routes again from a saved placement of the same netlist. `PULL_SHADOW_MASKS=1` moves each shadow mask register of the channel matrix to the nearest legal free site by the active bit that it loads, between placement and routing, and `TIMING_DRIVEN=0` places and routes without timing weights. Grade 7 runs with both by default, grade 8 with neither |
+| `make pnr SEED=n ROUTER=router2 PNR_THREADS=4 PNR_SETTINGS="router2/currCongWeightMult=8"` | the same with router2 on four threads and router settings written into a copy of the netlist. Every run saves its placement in `placement.txt`, and `PNR_PLACEMENT=path` routes again from a saved placement of the same netlist. `PULL_SHADOW_MASKS=1` moved each bus-side shadow mask register of the channel matrix next to the active bit that it loads; the shadow chains replaced those registers, so it is off on both grades and the script would stop with no register found. `TIMING_DRIVEN=0` places and routes without timing weights, the grade-7 default |
 | `make crossing-check SEED=n` | every clock crossing of a routed seed against the bound of its row in the specification's clock crossings table, with the decision-clock rows for `GRADE=7` (also run last by `make pnr` on either grade) |
 | `make release` | place and route on four seeds side by side without `--timing-allow-fail`, with a summary |
 | `make ooc` | out-of-context timing of the decision, receive and readout units |
@@ -62,7 +62,7 @@ Every unit of the requirements' table is built at full size. One parameter, `GRA
 | Muon sort, preparation, 16 compound generators, 80 conditions, 32-channel matrix, prescalers, decision word | built, unit and top-level tested |
 | Rate counters (112) with the window snapshot | built, unit and top-level tested |
 | Decision output lanes, with the forwarded clock held low while the crossing PLL is unlocked | built, unit and top-level tested |
-| Register bus, shadow registers, commit, reload after a core reset under the commit freeze | built, unit and top-level tested |
+| Register bus, staging and committed images of the decision settings, loader, sixteen shadow chains with their enable tree, commit handshake, reload after a core reset from the committed image | built, unit and top-level tested (commit `88e1efe`) |
 | Crossing ring, accept queue and owed count, frame builder, derandomizer (128 frames) | built, unit and top-level tested |
 | SDRAM controller (32-bit SDR, CAS latency 3, 2^20-frame ring), throttle with its four causes | built, unit and top-level tested |
 | Packet FIFO, Ethernet MAC over RGMII, MDIO link-status poll, PAUSE decoding | built, unit and top-level tested |
@@ -82,7 +82,7 @@ Top-level testbench on the RTL (Verilator), CI run by `bash .ci/run` in a clean 
 | window_drift (muon 1 drifting late and muon 2 early across their window edges) | 3,145 | 0 | 257,499 ps for a calorimeter 0.9 ticks early | not compared |
 | memories (injection loads and readback, injection on two sources, spy capture, every refusal) | 14,880 | 0 | 249,999 ps | not compared |
 | rate_windows (windows of 1 and 2 orbits, always-true condition read as 3,564 and 7,128) | 21,792 | 0 | 249,999 ps | not compared |
-| reload_freeze (shadow writes during a core reset and a clock stop refused) | 10,294 | 0 | 249,999 ps | not compared |
+| reload_freeze (setting writes during a core reset and a clock stop refused) | 10,294 | 0 | 249,999 ps | not compared |
 | readout_burst (bursts of 16 back-to-back accepts, 1 MHz on average) | 7,120 | 0 | 246,666 ps | 160 of 160 matched |
 | readout_pause (PAUSE of 200 quanta, one ended by quanta 0, a frame of another type) | 8,120 | 0 | 246,666 ps | 192 of 192 matched |
 | readout_resets (memory, Ethernet transmit, Ethernet receive, bus, source and core resets in mid-traffic, each with a read in the first bus cycle after it) | 4,869 | 0 | 246,666 ps | 96 of 96 matched |
@@ -206,8 +206,8 @@ Each item gives its reason. Nothing here is waived.
 13. **The decision path unit testbench runs outside CI** (`make unit-test-decision`), because Icarus takes about seven minutes to elaborate each of its three variants.
 14. **Lane termination** has no on-die support in this nextpnr, so the board needs external 100 ohm termination on every LVDS input.
 15. **The capture window is off centre by about 0.38 ticks towards late.** Moving the model's edge in runs outside CI put the RTL's late edge between 1.875 and 1.876 ticks and its early edge between 1.124 and 1.125 ticks on the RTL of `bfbf27b`. Both lie beyond the tick that the specification guarantees, but the early side keeps only 0.12 ticks (about 1 ns) beyond it. The exact edges are not checked in CI.
-16. **Commits must be more than five crossings apart,** because the decision path switches each stage when the commit crossing reaches it. One commit per orbit, as the specification allows, meets this.
-17. **`COMMIT.pending` falls at a point that the bus cannot see exactly,** between 9.5 and 11 crossings after a commit's apply and 10.5 to 12 crossings after a core reset ends. The case generator keeps bus accesses clear of both intervals, so an access inside them is never compared.
+16. **A commit waits for the load and an orbit start.** It applies at the first orbit start 181 crossings or more after its request, so a request in the last 180 crossings of an orbit waits one orbit more, and `COMMIT.pending` stays at 1 for 4.71 to 93.9 µs. The hardware refuses every request while one is pending and until 25 ticks after its apply, so software needs no spacing rule (control unit testbench and model tests on commit `88e1efe`).
+17. **`COMMIT.pending` falls at a point that the bus cannot see exactly,** between 9.5 and 12.3 crossings after a commit's apply, and 4.59 to 4.73 µs after `STATUS` shows the core out of reset (8.99 to 9.13 µs when the reload completes an owed commit). The case generator keeps bus accesses clear of both intervals, so an access inside them is never compared, and K0 of a case waits for `pending` to read 0 after the configuration's reload (commit `88e1efe`).
 18. **The deserializer bands depend on the pin plan.** `flow/receive_regions.py` confines each source's deserializer to a band 16 columns deep beside its pins and fails if a source is not on a side bank.
 19. **Our own timing listing is checked only against nextpnr's worst path.** `scripts/timing_paths.py` reproduces nextpnr's worst slack of each routed run, but its other endpoints have not been compared with another timer.
 20. **A transmit reset in mid-packet ends the packet with an error symbol.** The pins reset asynchronously, so a packet cut by a transmit PLL unlock ends on TX_ER and is dropped by its frame check sequence. The testbench PHY accepts a TX_ER only inside the window of the reset and 1 µs after it. `eth_commit_wire` also depends on where its accept bursts fall: if the readout latency moves by more than about 150 ns, its first commit no longer lands in a packet and the case fails.

@@ -36,7 +36,7 @@ The specification leaves a few points open. The model takes these readings.
 - A spy crossing holds the payload that the decision path read, with frame bits 11:0 set to `SPY_FRAME_LOW` (0), because the bunch ID and CRC stay behind at the checks. Word 7 holds the valid flag in bit 0 and the injected flag in bit 1. A missing or uncaptured frame is stored as zeros.
 - An injected source is valid when it is enabled. Its link keeps checking the real frames, so its lock state and CRC counter still follow them, and its bunch-ID counter and `SRC_LAST_BCID` do not move.
 - `spy_arm` clears `spy_done`. The capture runs over decision crossings 0 to 2,047 of the orbit after the arm.
-- Every core reset owes a reload of the whole shadow with a prescaler reset in the first crossing after the reset, whose count is 0. `COMMIT.pending` reads 1 from the `CONTROL` write that requests a reset, or from the first crossing of any other reset, until 11 crossings after the reload, and shadow and `COMMIT` writes are refused meanwhile. The model starts after the reload of the configuration reset.
+- A core reset returns every active setting to its reset value. The reload applies the committed settings with a prescaler reset in crossing 178 after the release, whose count is 0 when the reset began, or in crossing 354 when a commit is owed. A commit is owed when it was requested and had not applied before the reset, or applied less than 7 crossings before it, and the reload then applies the staged settings. A bunch-counter reset before the reload is ignored. `COMMIT.pending` reads 1 from the `CONTROL` write that requests a reset, or from the first crossing of any other reset, until 11 crossings after the reload, and setting and `COMMIT` writes are refused meanwhile. `COMMIT` bit 1 reads the request toggle. The model starts after the reload of the configuration reset.
 - The window that is open when a commit changes `RATE_WINDOW` closes at the first boundary where it holds the new number of orbits, counting the apply boundary with the new value.
 - `FRAMES_EMPTY` and the event sequence number survive a core reset. An accept sampled while the core is in reset yields an empty frame.
 - A packet header is 0x4C30, version (1 byte), frame count (1 byte), packet sequence, first event sequence and 4 zero bytes. The IPv4 identification is 0.
@@ -68,10 +68,10 @@ The settings dict uses the register names in lower case: `bcr_preset`, `label_of
 | `crc_error` | `source`, `count` | CRC of that many consecutive frames inverted in bit 0 |
 | `bcid_slip` | `source`, `crossings` | bunch ID one higher from k on |
 | `bcr` | | extra bunch-counter reset at k |
-| `core_reset` | `bcr_at`, `during`, `then`, `empty_accepts`, `clear_counters` | `CORE_RESET` at k, then a new bring-up |
+| `core_reset` | `bcr_at`, `during`, `then`, `empty_accepts`, `clear_counters`, `access`, `rewrite`, `during_load` | `CORE_RESET` at k, then a new bring-up |
 | `memory_reset`, `transmit_reset`, `bus_reset`, `receive_stop`, `source_stop` | `ns`, `access`, `source`; `accepts` for a memory reset | the domain reset of the same name, held for `ns` |
 | `pause`, `rx_frame` | `quanta` and `unicast`, `ether_type` | a frame from the PHY model, a PAUSE to `ETH_SOURCE_MAC` with `unicast` |
-| `clock_stop` | `crossings`, `bcr_at`, `during`, `runt_at_lock` | crossing clock stopped for that many crossings, then a new bring-up; with `runt_at_lock` a runt in the crossing where the PLL locks again, which changes nothing compared |
+| `clock_stop` | `crossings`, `bcr_at`, `during`, `runt_at_lock`, `rewrite`, `during_load` | crossing clock stopped for that many crossings, then a new bring-up; with `runt_at_lock` a runt in the crossing where the PLL locks again, which changes nothing compared |
 | `runt` | `bcr_at`, `clear_counters` | runt on the crossing clock at k (grade 7 only), taken as a core reset and followed by a new bring-up |
 | `sequence` | `steps` | bus steps from k in order (below) |
 
@@ -90,6 +90,8 @@ An event with `bunch` moves to the first crossing from its `at` or `after` whose
 
 `during` lists steps for the reset. After a `core_reset` a single access follows the `CONTROL` write at once, because only that one is certain to meet the freeze. `then` lists steps that start one slot after `WAITCORE` and must end before the settings are written again. `clear_counters` false leaves out the clear of the bring-up that follows, so that counters that survive the reset can be read later. `empty_accepts` (`from`, `count`) places accepts in consecutive crossings from `from` crossings after the reset. They must start 40 crossings or more after it and name crossings 40 or more before it, so every one of them gets an empty frame, which is compared whole. During a `clock_stop` the steps start 40 crossings (1 us) after the stop, once the unit has certainly seen the clock gone, and must end before the clock returns.
 
+`access` gives the operation whose address cycle is the first bus cycle after the reset: `R`, `RE` or `RX` with address, data and mask, or `WE` with address and data for a write that must end with `bus_err`, because the model does not see it. A `source_stop` is refused on a source that feeds a channel with a prescaler, because the model does not follow the outage and its relock. The `empty_accepts` of a core reset start 192 crossings or more after it, once the reload has restored `ACCEPT_LATENCY`.
+
 `accepts` of a `memory_reset` (`from`, `count`) places accepts in consecutive crossings inside the hold, with none in the 400 crossings before. The derandomizer then takes no frame out, so the first 128 accepts fill it with full frames and every later one waits in the accept queue or beyond it until long after its record has left the crossing ring, and gets an empty frame. `DERANDOMIZER_LEVEL` reads 128 from two crossings after the 128th accept until 100 crossings before the SDRAM is ready again, `STATUS.throttle` reads 1 from two crossings after the reset until then, and reads of it or of `FRAMES_EMPTY` are refused while the queue is still being served. No accept may follow until then.
 
 Every apply that changes the active `ETH_*` settings gets an `ETHERNET` line in `bus.txt` after its `COMMIT` write, and the `ethernet` line of `setup.txt` holds the settings of the first one.
@@ -98,11 +100,11 @@ Every apply that changes the active `ETH_*` settings gets an `ETHERNET` line in 
 
 A bring-up writes every register that differs from its reset value (after a core reset, also those that differ from the shadow before it) and requests a commit. The commit applies at an orbit boundary of the still unadopted counter, so the testbench waits for lock with `WAITLOCK`, and the case then gives the bunch-counter reset. Two slots later the counters and status are cleared, and a commit with prescaler reset follows. That commit applies at a known boundary, and every decision from that crossing on is compared. The prescaler reset is needed because channels can fire before adoption, whenever a free-running count happens to pass the bunch-ID check.
 
-A commit in mid-run applies at the first BC 0 crossing after its request. The generator refuses a case in which an orbit boundary lies within one bus slot plus 40 crossings (1 us) after the request, because the hardware may then take either boundary. A commit that changes source settings leaves the next 556 crossings uncompared.
+A commit in mid-run applies at the first BC 0 crossing 181 crossings or more after its request, once the loader has filled the shadow chains. The generator refuses a case in which the first orbit boundary 179 crossings or more after the request comes less than one bus slot plus 181 crossings after it, because the hardware may then take either boundary. A commit that changes source settings leaves the next 556 crossings uncompared.
 
 A source is captured in its own crossing while it arrives within one tick of its window centre, and in the neighbouring crossing once it is within one tick of that window's centre, three ticks further on. The generator follows a drifting source frame by frame with the testbench's own arithmetic and gives the model the frame that the unit captures. It puts the edge between two windows 1.5 ticks out. A late source then leaves one window without a frame, which counts as missing. An early source puts two frames into one window, and the later one is captured. Where the edge may lie anywhere from 1 to 2 ticks out, the captured frame is open, and those decisions are not compared. A steady source in that band is refused. So is a case in which a drifting source feeds a channel with a prescaler, because the open firings would shift the prescaler for the rest of the run, or crosses an edge while the counters are cleared or read. If a drifting source crosses an edge after the counters are cleared, its bunch-ID error count is not read.
 
-A core reset or clock stop ends the comparison at its crossing. The unit reloads the shadow in the first crossing after the reset, and the bring-up writes only once that reload has certainly settled. The testbench waits with `WAITCORE`, and the bring-up is repeated. The new bunch-counter reset must fall where the sources count `BCR_PRESET`, because the sources keep their orbit through the reset. Accepts are refused from the event until settings are written again.
+A core reset or clock stop ends the comparison at its crossing. The unit reloads the committed settings in crossing 178 after the release, and the bring-up writes only once that reload has certainly settled. With `rewrite` false on a `core_reset` or `clock_stop`, the bring-up writes nothing and sends no commit: it waits for lock, gives the bunch-counter reset and compares from the adoption on the reloaded settings, which needs channels without a prescaler. With `during_load` true, a `core_reset` or `clock_stop` may fall during the load of the commit before it, at least one bus slot after its `COMMIT` write and 40 crossings before its apply, and the reload then completes that commit. The testbench waits with `WAITCORE`, and the bring-up is repeated. The new bunch-counter reset must fall where the sources count `BCR_PRESET`, because the sources keep their orbit through the reset. Accepts are refused from the event until settings are written again.
 
 A run of four or more bad frames on a source loses its lock. The decisions around the fourth bad frame (one crossing before to three after) and from 30 crossings after it until 100 crossings after the last bad frame of the run are not compared. In between, the source is certainly still in Verify or Hunt and the valid bit is compared as 0.
 
