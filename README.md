@@ -75,19 +75,20 @@ Top-level testbench on the RTL (Verilator), CI run by `bash .ci/run` in a clean 
 |---|---|---|---|---|
 | smoke | 5,420 | 0 | 246,666 ps for a calorimeter 3,333 ps late, so 250,000 ps at nominal phase | not compared |
 | errors | 4,173 | 0 | 249,999 ps | not compared |
-| commit_midrun | 8,444 | 0 | 249,999 ps | not compared |
-| core_reset | 3,791 | 0 | 249,999 ps before and after the reset | not compared |
+| commit_midrun | 8,203 (`88e1efe`) | 0 | 249,999 ps | not compared |
+| core_reset | 3,550 (`88e1efe`) | 0 | 249,999 ps before and after the reset | not compared |
 | relock (two crossing-clock stops, PLL reset by the monitor) | 4,798 | 0 | 249,999 ps before and after each relock | not compared |
 | phase_edges (sources 0.75 to 0.95 ticks early or late) | 4,120 | 0 | 257,499 ps for a calorimeter 0.9 ticks early | not compared |
 | window_drift (muon 1 drifting late and muon 2 early across their window edges) | 3,145 | 0 | 257,499 ps for a calorimeter 0.9 ticks early | not compared |
 | memories (injection loads and readback, injection on two sources, spy capture, every refusal) | 14,880 | 0 | 249,999 ps | not compared |
 | rate_windows (windows of 1 and 2 orbits, always-true condition read as 3,564 and 7,128) | 21,792 | 0 | 249,999 ps | not compared |
-| reload_freeze (setting writes during a core reset and a clock stop refused) | 10,294 | 0 | 249,999 ps | not compared |
+| reload_freeze (setting writes during a core reset and a clock stop refused) | 13,689 (`88e1efe`) | 0 | 249,999 ps | not compared |
 | readout_burst (bursts of 16 back-to-back accepts, 1 MHz on average) | 7,120 | 0 | 246,666 ps | 160 of 160 matched |
 | readout_pause (PAUSE of 200 quanta, one ended by quanta 0, a frame of another type) | 8,120 | 0 | 246,666 ps | 192 of 192 matched |
 | readout_resets (memory, Ethernet transmit, Ethernet receive, bus, source and core resets in mid-traffic, each with a read in the first bus cycle after it) | 4,869 | 0 | 246,666 ps | 96 of 96 matched |
 | clock_stop_burst (16 accepts, then a crossing-clock stop) | 3,235 | 0 | 246,666 ps | 16 of 16 matched |
-| settings_readback (timeout, throttle levels and non-zero alignment delays written, identity, orbit and level registers read, a bunch-counter reset after a re-arm) | 7,588 | 0 | 249,999 ps | not compared |
+| settings_readback (timeout, throttle levels and non-zero alignment delays written, identity, orbit and level registers read, a bunch-counter reset after a re-arm) | 7,347 (`88e1efe`) | 0 | 249,999 ps | not compared |
+| settings_chains (an uncommitted threshold write kept out of the reload after a clock stop, a bus reset and a core reset each during a commit's load with a refused write in the first bus cycle after it) | 23,556 (`88e1efe`) | 0 | 246,666 ps | not compared |
 | eth_commit_wire (`ETH_DEST_IP` and port committed while a packet is on the wire, then three more settings) | 7,720 | 0 | 246,666 ps | 256 of 256 matched, each packet checked against the settings in force at its preamble |
 | eth_commit_resets (commits landing inside a transmit PLL unlock and an `rgmii_rxc` stop, then a PAUSE to the new source address) | 8,020 | 0 | 246,666 ps | 256 of 256 matched |
 | frames_empty_reset (20 empty frames, then `FRAMES_EMPTY` read across two core resets and a clear) | 11,354 | 0 | 246,666 ps | 260 of 260 matched |
@@ -107,7 +108,7 @@ Top-level testbench on the RTL (Verilator), CI run by `bash .ci/run` in a clean 
 | pin_stop on the grade-7 image, decision clock at the 4.17 ns offset, with `decision_tick_known` cleared once per stop after three crossings without a parity flip | 7,370 | 0 | 249,999 ps | not compared |
 | netlist_smoke, on the synthesized netlist | 720 | 0 | 246,666 ps | not compared |
 
-The 1 ps below 250,000 ps is the rounding of the testbench's 120 MHz grid. Every case also checks the CRC of every word, its first-bit time within 500 ps and the register reads listed in the case. The readout cases decode every packet on the RGMII pins, check its frame check sequence, headers and gap, and compare each frame word by word with the model in stream order. The SDRAM model checks every command timing of the I/O timing budget and fails on a read of a location never written. A four-state Icarus run of `netlist_smoke` on the RTL shows no unknown level on any output after reset. Three planted faults (two in the control RTL, one in the constraints) are each caught. A check in CI runs `readout_burst` with the testbench PHY at an address that the case never names, and passes only if the case then fails with no packet sent. The CI run in a clean clone of commit `cb1b0c3` passed 77 checks with none failed in 11 minutes 20 seconds, with four place-and-route runs and `make tb-all-g7` sharing the machine.
+The counts marked `88e1efe` come from a run of every CI case and `settings_chains` on that commit, in which all 30 passed; the cases there give `BCR_PRESET` 3,300 instead of 3,400, so that the prescaler-reset commit of the bring-up still finds 181 crossings before its orbit start, which moved their compared stretches. `settings_chains` is not in the CI list. The 1 ps below 250,000 ps is the rounding of the testbench's 120 MHz grid. Every case also checks the CRC of every word, its first-bit time within 500 ps and the register reads listed in the case. The readout cases decode every packet on the RGMII pins, check its frame check sequence, headers and gap, and compare each frame word by word with the model in stream order. The SDRAM model checks every command timing of the I/O timing budget and fails on a read of a location never written. A four-state Icarus run of `netlist_smoke` on the RTL shows no unknown level on any output after reset. Three planted faults (two in the control RTL, one in the constraints) are each caught. A check in CI runs `readout_burst` with the testbench PHY at an address that the case never names, and passes only if the case then fails with no packet sent. The CI run in a clean clone of commit `cb1b0c3` passed 77 checks with none failed in 11 minutes 20 seconds, with four place-and-route runs and `make tb-all-g7` sharing the machine.
 
 On the grade-7 image, `make tb-all-g7` passed all 45 of its runs on commit `cb1b0c3` (every case of the table, and `commit_midrun`, `core_reset`, `relock`, `runt_relock` and `pin_stop` once at each decision-clock offset), with the same latencies and frame counts as grade 8. `pin_stop` compares 7,370 decisions at 249,999 ps with two clears of `decision_tick_known` after three crossings without a flip, and failed with four errors on commit `725bf63` with that clear removed from `crossing_clock.v`. The grade-7 testbench checks every transfer between the core and the decision clock against its separation (`doc/grade7.rst`, Transfers to and from the core), and fails on a decision-clock edge off the 4.17 ns grid.
 
