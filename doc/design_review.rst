@@ -426,9 +426,9 @@ The plan was reviewed before design work started, by reading it against the requ
      - Murphi model of the commit handshake: a core reset in the first 20 ticks of an apply lost part of the commit (27 steps), the same fault as R75.
      - serious
      - As R75.
-     - ``make model`` on the handshake model (51,776 states, no error, run by its writer on commit ``4260dba``), and the tests of R75.
+     - ``make model`` on the handshake model, 51,776 states and no error on commit ``8ba0972``, and the tests of R75.
    * - R84
      - Murphi model of the commit handshake: a bus reset cut a ratio write between its words, and a readback returned half a ratio (12 steps), the same fault as R80.
      - minor
      - As R80.
-     - ``make model`` on the handshake model, and the tests of R80.
+     - ``make model`` on the handshake model on commit ``8ba0972``, and the tests of R80.
