@@ -34,23 +34,23 @@ module settings_chains #(
     genvar i, p;
 
     // ENABLE TREE
-    // Every register of a level is placed at the middle of its loads. keep stops synthesis
-    // from merging the copies of one level.
-    (* keep *) reg [LEVEL1-1:0] enable1 = {LEVEL1{1'b0}};
-    (* keep *) reg [LEVEL2-1:0] enable2 = {LEVEL2{1'b0}};
-    (* keep *) reg [LEVEL3-1:0] enable3 = {LEVEL3{1'b0}};
+    // Every register of a level is placed at the middle of its loads. keep on each process
+    // stops synthesis from merging the copies of one level into one register.
+    reg [LEVEL1-1:0] enable1 = {LEVEL1{1'b0}};
+    reg [LEVEL2-1:0] enable2 = {LEVEL2{1'b0}};
+    reg [LEVEL3-1:0] enable3 = {LEVEL3{1'b0}};
 
     generate
         for (i = 0; i < LEVEL1; i = i + 1) begin : level1
-            always @(posedge clk_core)
+            (* keep *) always @(posedge clk_core)
                 enable1[i] <= shift_root && !reset_core;
         end
         for (i = 0; i < LEVEL2; i = i + 1) begin : level2
-            always @(posedge clk_core)
+            (* keep *) always @(posedge clk_core)
                 enable2[i] <= enable1[i / 4] && !reset_core;
         end
         for (i = 0; i < LEVEL3; i = i + 1) begin : level3
-            always @(posedge clk_core)
+            (* keep *) always @(posedge clk_core)
                 enable3[i] <= enable2[i / 16] && !reset_core;
         end
     endgenerate
