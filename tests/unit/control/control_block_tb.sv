@@ -1205,8 +1205,8 @@ module control_block_tb;
         wait_transfer_slot(apply_start + 12 * CROSSING);
         write_ok(16'h000B, 16'h0456);
         model[16'h000B] = 16'h0456;
-        // The write ends only after its staging word is written, eight bus cycles after the decision
-        check_decided(apply_start + 12 * CROSSING + 8 * BUS_PERIOD, "shadow write 12 crossings after the apply");
+        // The write ends only after its staging word is written, six bus cycles after the decision
+        check_decided(apply_start + 12 * CROSSING + 6 * BUS_PERIOD, "shadow write 12 crossings after the apply");
         read_expect(16'h000B, 16'h0456);
         check_shadow_outputs("after the settle window");
 

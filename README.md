@@ -127,7 +127,7 @@ The `memory_full` case (`make tb-verilator CASE=memory_full`, outside CI), which
 
 The decision path unit testbench (`make unit-test-decision`, outside CI) passed 2,994 crossings in each of its three variants (three slices, two slices, 88 conditions with 35 channels) on commit `d774001`. The Murphi models of the readout buffers (`make model`) found no error in 520,056 and 26,880 states, and each property was seen to fail on a planted fault (`doc/readout.rst`, Protocol check).
 
-Synthesis of commit `61ddb5a`, `make synth` as in CI: 41,646 LUT4 equivalents (36,440 LUT4 and 2,603 CCU2C), 43,499 flip-flops, 93 of 208 block RAMs and 3 of 4 PLLs. `make synth GRADE=7` of commit `0888acf`, with the same RTL as `61ddb5a`, gives 48,962 LUT4 equivalents (43,606 LUT4 and 2,678 CCU2C), 40,578 flip-flops, 93 block RAMs and 3 PLLs; about 3,000 of its LUT4 equivalents come from the four-input selector cover, and the crossbar copies of grade 7 save 4,448 flip-flops against the grade-8 copies. Per unit of the grade-8 image of commit `86fe804`, from `scripts/unit_resources.py`, beside the estimates of the requirements:
+Synthesis of commit `10cbefa`, `make synth` as in CI: 41,588 LUT4 equivalents (36,340 LUT4 and 2,624 CCU2C), 44,442 flip-flops, 93 of 208 block RAMs (85 DP16KD and 8 PDPW16KD) and 3 of 4 PLLs, against 41,653 LUT4 equivalents, 44,798 flip-flops and 93 block RAMs for commit `56f2e0d`, the 17-stage RTL with the bus-side shadow registers. `make synth GRADE=7` of commit `0888acf`, with the same RTL as `61ddb5a`, gives 48,962 LUT4 equivalents (43,606 LUT4 and 2,678 CCU2C), 40,578 flip-flops, 93 block RAMs and 3 PLLs; about 3,000 of its LUT4 equivalents come from the four-input selector cover, and the crossbar copies of grade 7 save 4,448 flip-flops against the grade-8 copies. Per unit of the grade-8 image of commit `86fe804`, from `scripts/unit_resources.py`, beside the estimates of the requirements:
 
 | Unit | LUT4 equivalents | Flip-flops | Block RAMs |
 |---|---|---|---|
@@ -165,7 +165,7 @@ Synthesis of commit `61ddb5a`, `make synth` as in CI: 41,646 LUT4 equivalents (3
 | Not in the table: clocking, I/O cells | 202 | 0 | 0 | 0 |
 | Total | 41,695 | 49,700 | 93 | 114 |
 
-The registered I/O cells of the SDRAM and RGMII pins take 25 IOLOGIC and 68 SIOLOGIC sites. The shadow registers and their readback hold 10,251 of the flip-flops, which the estimates do not list.
+The registered I/O cells of the SDRAM and RGMII pins take 25 IOLOGIC and 68 SIOLOGIC sites. The shadow chains hold 8,416 of the flip-flops, their enable tree and data delay 334 and the other settings with their committed copies 812 (commit `10cbefa`, counted in the netlist), which the estimates do not list.
 
 Implementation at grade 8:
 
