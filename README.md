@@ -165,7 +165,7 @@ Synthesis of commit `10cbefa`, `make synth` as in CI: 41,588 LUT4 equivalents (3
 | Not in the table: clocking, I/O cells | 202 | 0 | 0 | 0 |
 | Total | 41,695 | 49,700 | 93 | 114 |
 
-The registered I/O cells of the SDRAM and RGMII pins take 25 IOLOGIC and 68 SIOLOGIC sites. The shadow chains hold 8,416 of the flip-flops, their enable tree and data delay 334 and the other settings with their committed copies 812 (commit `10cbefa`, counted in the netlist), which the estimates do not list.
+The registered I/O cells of the SDRAM and RGMII pins take 25 IOLOGIC and 68 SIOLOGIC sites. The shadow chains hold 8,416 of the flip-flops and their enable tree and data delay 334, counted in the netlist of commit `10cbefa`, and the other settings with their committed copies take 812 by the RTL, which the estimates do not list.
 
 Implementation at grade 8:
 
