@@ -108,7 +108,7 @@ Top-level testbench on the RTL (Verilator), CI run by `bash .ci/run` in a clean 
 | pin_stop on the grade-7 image, decision clock at the 4.17 ns offset, with `decision_tick_known` cleared once per stop after three crossings without a parity flip | 7,370 | 0 | 249,999 ps | not compared |
 | netlist_smoke, on the synthesized netlist | 720 | 0 | 246,666 ps | not compared |
 
-The counts marked `88e1efe` come from a run of every CI case and `settings_chains` on that commit, in which all 30 passed; the cases there give `BCR_PRESET` 3,300 instead of 3,400, so that the prescaler-reset commit of the bring-up still finds 181 crossings before its orbit start, which moved their compared stretches. `settings_chains` is not in the CI list. The 1 ps below 250,000 ps is the rounding of the testbench's 120 MHz grid. Every case also checks the CRC of every word, its first-bit time within 500 ps and the register reads listed in the case. The readout cases decode every packet on the RGMII pins, check its frame check sequence, headers and gap, and compare each frame word by word with the model in stream order. The SDRAM model checks every command timing of the I/O timing budget and fails on a read of a location never written. A four-state Icarus run of `netlist_smoke` on the RTL shows no unknown level on any output after reset. Three planted faults (two in the control RTL, one in the constraints) are each caught. A check in CI runs `readout_burst` with the testbench PHY at an address that the case never names, and passes only if the case then fails with no packet sent. The CI run in a clean clone of commit `cb1b0c3` passed 77 checks with none failed in 11 minutes 20 seconds, with four place-and-route runs and `make tb-all-g7` sharing the machine.
+The counts marked `88e1efe` come from a run of every CI case and `settings_chains` on that commit, in which all 30 passed; the cases there give `BCR_PRESET` 3,300 instead of 3,400, so that the prescaler-reset commit of the bring-up still finds 181 crossings before its orbit start, which moved their compared stretches. `settings_chains` is not in the CI list. The 1 ps below 250,000 ps is the rounding of the testbench's 120 MHz grid. Every case also checks the CRC of every word, its first-bit time within 500 ps and the register reads listed in the case. The readout cases decode every packet on the RGMII pins, check its frame check sequence, headers and gap, and compare each frame word by word with the model in stream order. The SDRAM model checks every command timing of the I/O timing budget and fails on a read of a location never written. A four-state Icarus run of `netlist_smoke` on the RTL shows no unknown level on any output after reset. Two planted faults (one in the control RTL, one in the constraints) are each caught, and the row of the third left the fault table with the shadow registers (known issue 23). A check in CI runs `readout_burst` with the testbench PHY at an address that the case never names, and passes only if the case then fails with no packet sent. The CI run in a clean clone of commit `cb1b0c3` passed 77 checks with none failed in 11 minutes 20 seconds, with four place-and-route runs and `make tb-all-g7` sharing the machine.
 
 On the grade-7 image, `make tb-all-g7` passed all 45 of its runs on commit `cb1b0c3` (every case of the table, and `commit_midrun`, `core_reset`, `relock`, `runt_relock` and `pin_stop` once at each decision-clock offset), with the same latencies and frame counts as grade 8. `pin_stop` compares 7,370 decisions at 249,999 ps with two clears of `decision_tick_known` after three crossings without a flip, and failed with four errors on commit `725bf63` with that clear removed from `crossing_clock.v`. The grade-7 testbench checks every transfer between the core and the decision clock against its separation (`doc/grade7.rst`, Transfers to and from the core), and fails on a decision-clock edge off the 4.17 ns grid.
 
@@ -213,4 +213,6 @@ Each item gives its reason. Nothing here is waived.
 19. **Our own timing listing is checked only against nextpnr's worst path.** `scripts/timing_paths.py` reproduces nextpnr's worst slack of each routed run, but its other endpoints have not been compared with another timer.
 20. **A transmit reset in mid-packet ends the packet with an error symbol.** The pins reset asynchronously, so a packet cut by a transmit PLL unlock ends on TX_ER and is dropped by its frame check sequence. The testbench PHY accepts a TX_ER only inside the window of the reset and 1 µs after it. `eth_commit_wire` also depends on where its accept bursts fall: if the readout latency moves by more than about 150 ns, its first commit no longer lands in a packet and the case fails.
 21. **CI takes 11 to 24 minutes** with other runs on the machine (11 minutes 20 seconds for commit `cb1b0c3` with four place-and-route runs and `make tb-all-g7` beside it, 19 minutes 32 seconds for commit `61ddb5a` on an earlier, slower machine). Synthesis followed by the netlist smoke test and the four-state Icarus run are the longest groups.
-22. **Repeated code.** The port lists of the readout modules recur in their unit testbenches, in the out-of-context harnesses of `flow/ooc_readout` and in the stand-in tops of the testbench, the two Murphi models share their type and rule declarations, the unit testbenches of the memories and of the receive path share their source drivers, the DP16KD and PDPW16KD simulation models share about 70 lines, the model's field code and the independent oracle of its unit tests have the same shape by design, the condition-row and channel write ports of the shadow registers differ only in width, and the three PLL instances repeat the port list of the primitive with different tie-offs. The grade-7 crossing harness of `flow/ooc` repeats the shape of its stand-in modules and the port lists of the image, its tests repeat the setup of their handwritten inputs, and the deserializer repeats the CRC-8 step and parity columns of `frame_crc.v` as functions of its own. The initial blocks of the testbench top, the testbench PHY, the bus host and the rate counter unit testbench that zero their counters have the same shape, the pin-stop counters of the testbench top among them.
+22. **Repeated code.** The port lists of the readout modules recur in their unit testbenches, in the out-of-context harnesses of `flow/ooc_readout` and in the stand-in tops of the testbench, the two Murphi models share their type and rule declarations, the unit testbenches of the memories and of the receive path share their source drivers, the DP16KD and PDPW16KD simulation models share about 70 lines, the model's field code and the independent oracle of its unit tests have the same shape by design, and the three PLL instances repeat the port list of the primitive with different tie-offs. The grade-7 crossing harness of `flow/ooc` repeats the shape of its stand-in modules and the port lists of the image, its tests repeat the setup of their handwritten inputs, and the deserializer repeats the CRC-8 step and parity columns of `frame_crc.v` as functions of its own. The initial blocks of the testbench top, the testbench PHY, the bus host and the rate counter unit testbench that zero their counters have the same shape, the pin-stop counters of the testbench top among them.
+23. **CI plants two faults, not three.** The line of the fault in `shadow_registers.v` went with the file when the decision settings moved to the staging image and the shadow chains, so its row is marked gone in `tests/faults/faults.csv`. The requirements ask for at least three, and a new row has to come from a later draw of `scripts/plant_faults.py`, which this change did not make.
+24. **Settings-chain covers not yet built.** The top-level cases of review rows R69, R70 and R75 to R81 (shadow writes, a clock stop and a core reset; commit requests in the last 200 crossings of an orbit and right after an apply; a lock drop at each tick of an apply; a bunch-counter reset before the reload with accepts; a bus reset at each cycle of a ratio or `COMMIT` write), an assertion on the copy edge of each stage, a post-placement check of the longest chain link and the timing of the enable tree and copy enables are not built or not run. The generator can express them (`rewrite`, `during_load`, `AFTER_RESET ... WE`, `commit` events placed by `bunch`), and the unit testbench of the control block sweeps the core reset over the apply and the bus reset over a ratio write. The grade-7 pull of the shadow mask registers no longer applies, and no placement step yet puts each chain position beside its active bit.
