@@ -1269,7 +1269,7 @@ module control_block_tb;
             @(posedge clk_core);
         check(prescaler_resets == resets_before + 1 && orbit_at_apply == 32'd0,
               "reload with a prescaler reset after the core reset");
-        check($realtime - reset_start > 353 * CROSSING && $realtime - reset_start < 355 * CROSSING,
+        check($realtime - reset_start > 353 * CROSSING && $realtime - reset_start < 356 * CROSSING,
               $sformatf("owed commit applied %0t after the release", $realtime - reset_start));
         wait_core_available();
         read_commit(1'b0);
@@ -1322,13 +1322,84 @@ module control_block_tb;
         check(channel_ratio[32*5 +: 32] === 32'h13579BDF, "cut ratio write committed whole");
         check_shadow_outputs("after the cut ratio write");
 
+        // CORE RESET AT EACH TICK OF AN APPLY
+        // A reset up to the tick before edge A + 20 leaves the commit owed, and the reload then
+        // copies the staging image first and applies at crossing 354 instead of 178. The release
+        // here falls at any tick phase, so the apply can come up to two ticks later than after a
+        // release at phase 0, and the monitor counts it one tick late.
+        for (offset = 0; offset < 25; offset = offset + 1) begin
+            wait_commit_idle();
+            write_ok(16'h000B, {4'd0, offset[11:0]});
+            model[16'h000B] = {4'd0, offset[11:0]};
+            wait_for_bunch(12'd3000);
+            request_until_apply(16'h0001, apply_start);
+            repeat (offset) @(posedge clk_core);
+            #1 reset_core = 1'b1;
+            wait_bus_cycles(10);
+            applies_before = apply_count;
+            release_core_reset();
+            reset_start = $realtime;
+            while (apply_count == applies_before)
+                @(posedge clk_core);
+            if (offset < 20)
+                check($realtime - reset_start > 353 * CROSSING && $realtime - reset_start < 356 * CROSSING,
+                      $sformatf("reset %0d ticks into the apply leaves the commit owed, reload %0t after the release",
+                                offset, $realtime - reset_start));
+            else
+                check($realtime - reset_start > 177 * CROSSING && $realtime - reset_start < 180 * CROSSING,
+                      $sformatf("reset %0d ticks into the apply finds the commit served, reload %0t after the release",
+                                offset, $realtime - reset_start));
+            check(shadow_label_offset === offset[11:0], "LABEL_OFFSET sampled by the reload");
+        end
+        wait_commit_idle();
+
+        // BUS RESET AT EACH CYCLE OF A RATIO WRITE
+        // The write is either complete or absent, and the two halves always belong together.
+        for (offset = 0; offset < 14; offset = offset + 1) begin
+            write_ok(16'h1200 + 16 * 6 + RATIO_BASE + 1, 16'hA000 + offset[15:0]);
+            @(posedge bus_clk);
+            #2;
+            host_cs_n = 1'b0;
+            host_ale = 1'b1;
+            host_ad = 16'h1200 + 16 * 6 + RATIO_BASE;
+            host_drive = 1'b1;
+            @(posedge bus_clk);
+            #2;
+            host_ale = 1'b0;
+            host_we_n = 1'b0;
+            host_ad = 16'h5000 + offset[15:0];
+            repeat (offset) @(posedge bus_clk);
+            #1 bus_reset_n = 1'b0;
+            wait_bus_cycles(3);
+            #2 host_cs_n = 1'b1;
+            host_drive = 1'b0;
+            host_we_n = 1'b1;
+            bus_reset_n = 1'b1;
+            wait_bus_cycles(20);
+            read_value(16'h1200 + 16 * 6 + RATIO_BASE, low_value);
+            read_value(16'h1200 + 16 * 6 + RATIO_BASE + 1, high_value);
+            if (low_value == 16'h5000 + offset[15:0]) begin
+                check(high_value == 16'hA000 + offset[15:0],
+                      $sformatf("bus reset %0d cycles into a ratio write left half a ratio", offset));
+                model[16'h1200 + 16 * 6 + RATIO_BASE] = low_value;
+                model[16'h1200 + 16 * 6 + RATIO_BASE + 1] = high_value;
+            end else begin
+                check(low_value == model[16'h1200 + 16 * 6 + RATIO_BASE]
+                      && high_value == model[16'h1200 + 16 * 6 + RATIO_BASE + 1],
+                      $sformatf("bus reset %0d cycles into a ratio write changed the ratio", offset));
+            end
+        end
+        check(model[16'h1200 + 16 * 6 + RATIO_BASE][15:12] == 4'h5, "some cut ratio writes completed");
+        commit_and_wait(1'b0, starts);
+        check_shadow_outputs("after the cut ratio writes");
+
         $display("longest transfer %0d bus cycles over %0d transfers", longest_transfer, transfers);
         $display("control_block_tb: %0d passed, %0d failed", passed, failed);
         $finish;
     end
 
     initial begin
-        #200_000_000;
+        #300_000_000;
         $display("control_block_tb: timeout");
         $display("control_block_tb: %0d passed, %0d failed", passed, failed + 1);
         $finish;
