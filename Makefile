@@ -23,7 +23,7 @@ test:
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY \
 	    -Wno-TIMESCALEMOD -Wno-PROCASSINIT -Wno-SYNCASYNCNET \
-	    --top-module $(TOP) flow/lint.vlt $(RTL_SRC) $(ECP5_LIB)/cells_bb.v
+	    --top-module $(TOP) flow/lint.vlt $(RTL_SRC) $(ECP5_LIB)/cells_bb.v sim/primitives/DP16KD.v
 
 constraints-check:
 	$(PYTHON) scripts/check_constraints.py $(TOP:%=rtl/%.v) $(LPF)
@@ -113,10 +113,10 @@ PNR_PLACEMENT ?=
 PRE_PLACE = $(if $(PNR_PLACEMENT),flow/load_placement.py,flow/receive_regions.py)
 # 1 moved each bus-side shadow mask register of the matrix next to its active bit before
 # routing. The shadow chains replaced those registers, and the script finds none of them, so
-# it is off on both grades. Grade 7 places and routes without timing weights by default
-# (runs/full-grade7-pulled), and TIMING_DRIVEN=1 gives the flow of grade 8.
+# it is off. Both grades place the same netlist with the same settings, and TIMING_DRIVEN=0
+# places and routes without timing weights.
 export PULL_SHADOW_MASKS ?= 0
-TIMING_DRIVEN ?= $(if $(filter 7,$(GRADE)),0,1)
+TIMING_DRIVEN ?= 1
 PRE_ROUTE = $(if $(filter 1,$(PULL_SHADOW_MASKS)),flow/pull_shadow_masks.py) flow/dump_placement.py
 
 # The report fails on a missed clock. The crossing check runs in either case, and the target

@@ -66,14 +66,14 @@ The 16-bit tag wraps after 65,536 crossings, so an accept that waits that long c
 
 In normal running the queue holds one accept at most, so the record is copied within a crossing of its accept (design review row R31). Frames are built in accept order, so the sequence numbers in the frames run without a gap.
 
-The builder takes an accept in the last tick of a crossing and copies it in the next crossing. It reads ring row r in tick phase r, and it writes derandomizer row 0 in phase 2 and rows 1 and 2 in phases 0 and 1 of the crossing after, so a frame is committed two crossings after it was taken. The ring writes row r one tick after phase r, so a read never meets a write of the same row, and a record being replaced is read either whole or with the new tag in row 0. Whether a frame is full is decided from the queue entry when the accept is taken and from the tag in row 0, and rows 1 and 2 follow that choice. A core reset that begins after the take therefore still gives the full frame, and one that begins before it gives an empty frame.
+The builder takes an accept in the last tick of a crossing and copies it in the next crossing. It reads ring row r in tick phase r, and it writes derandomizer row 0 in phase 2 and rows 1 and 2 in phases 0 and 1 of the crossing after, so a frame is committed two crossings after it was taken. The ring writes row r one tick after phase r, so a read never meets a write of the same row, and a record being replaced is read either whole or with the new tag in row 0. Whether a frame is full is decided from the queue entry when the accept is taken and from the tag in row 0, and rows 1 and 2 follow that choice. A core reset that begins after the take therefore still gives the full frame, and one that begins before it gives an empty frame. From the take to the commit the copy counts its own tick phase, because a loss of lock forces the core's tick phase to 0 two edges before the run enable falls and the crossing marker sets it again after the relock. The copy then stops with the run enable and goes on where it stopped.
 
 The stale mark interval is the parameter ``STALE_BITS`` (2\ :sup:`14` crossings in the image). The unit testbench shortens it to 32 crossings. The overflow count has 32 bits and stops at its maximum, so accepts beyond 2\ :sup:`32` - 1 owed ones would be lost.
 
 Derandomizer
 ------------
 
-The derandomizer holds 128 frames of three rows each in six PDPW16KD blocks, 512 x 36 with one write and one read port. A frame occupies rows 4f to 4f + 2, and row 0 holds words 0 to 11, row 1 words 12 to 23 and row 2 words 24 to 31 with 64 bits unused. The builder writes one row per tick, so a frame takes exactly one crossing.
+The derandomizer holds 128 frames of three rows each in eleven DP16KD blocks of 1,024 x 18, written on port A in the core clock and read on port B in the memory clock. A frame occupies rows 4f to 4f + 2, and row 0 holds words 0 to 11, row 1 words 12 to 23 and row 2 words 24 to 31 with 64 bits unused. The builder writes one row per tick, so a frame takes exactly one crossing.
 
 Both pointers count frames modulo 256 and cross in Gray code through two-flop synchronizers.
 
@@ -140,7 +140,7 @@ Row r of a derandomizer frame holds beats 6r to 6r + 5. The mover presents the r
 
 The derandomizer keeps two read pointers. The fetch pointer moves on in cycle 18 of a write, when the last row has been read out, and the mover can start the next write at once. The read pointer, which frees the slot and crosses into the core, moves on in cycle 24. The last beat reaches the pins in cycle 21, and when the memory PLL loses lock the pins stop at once while the run enable falls two edges later, so a release any earlier could free a frame whose last beats never reached the SDRAM. The memory reset drops a release still on its way, and while the run enable is low the fetch pointer falls back to the read pointer, so such a frame is written again after the SDRAM is initialized.
 
-The mover chooses no access in the three cycles after a fetch or a packet FIFO commit. The derandomizer level and the packet FIFO space must show it within that time, or a frame could be written twice or the packet FIFO overfilled. With the fetch in cycle 18 the next choice falls in cycle 22, so the wait costs nothing in a run of writes.
+The mover chooses no access in the three cycles after a fetch or a packet FIFO commit. The derandomizer level and the packet FIFO space must show it within that time, or a frame could be written twice or the packet FIFO overfilled. With the fetch in cycle 18 the next choice falls in cycle 22, so the wait costs nothing in a run of writes. The derandomizer level register sits beside the derandomizer block RAMs, and the memory domain takes it through a copy of its own beside the mover and the throttle. A fetch therefore shows in the copy two cycles after it, a cycle before the wait ends.
 
 We measured 5.17 million frames per second in writes alone and 5.17 million in reads alone in the unit testbench, with the refresh included.
 
@@ -176,7 +176,13 @@ Throttle
 
 ``throttle_out`` is a register in the memory domain, set to 1 by the memory reset. It is high while any cause of the specification's table holds: the memory domain is in reset or the SDRAM is not initialized; the core is in reset (the core reset through a two-flop synchronizer, which also holds while the crossing PLL is unlocked); the derandomizer level seen in the memory domain has reached ``THROTTLE_HIGH`` and not yet fallen to ``THROTTLE_LOW``; or the SDRAM level has reached 1,047,552 frames and not yet fallen to 983,040.
 
-The two hysteresis flags and the throttle register each take one cycle, so a cause seen in the memory domain reaches the pin within two cycles. The core reset crosses through two more flops, and the derandomizer level through the Gray pointer synchronizer of the derandomizer.
+The two hysteresis flags and the throttle register each take one cycle, so a cause seen in the memory domain reaches the pin within two cycles. The core reset crosses through two more flops. The derandomizer level adds more stages, counted from the core clock edge that commits a frame:
+
+- up to two memory cycles until the first synchronizer flop holds the new write pointer, one to the next edge and one more when that edge samples the old value,
+- the second synchronizer flop, the level register of the derandomizer and its copy in the memory domain, one cycle each,
+- the hysteresis flag and the throttle register.
+
+A commit that takes the level to ``THROTTLE_HIGH`` therefore raises the pin within seven memory cycles, 58.3 ns or 2.33 crossings at 120 MHz. At one accept per crossing, three more accepts can arrive in that time, which the derandomizer budget of the specification counts.
 
 The active ``THROTTLE_*`` and ``ETH_*`` settings are copied by the core at every apply (a commit or the reload after a core reset) and cross as quasi-static values. Each receiving domain samples the value on every cycle and takes a copy when two consecutive samples agree. A change lands within one core tick and its bits arrive within one destination period of each other, so two equal samples are never torn, and no toggle is needed that a reset or a stopped clock could miss. The memory, transmit and receive domains keep their last copy through a core reset and through their own resets, which only configuration clears.
 
@@ -195,19 +201,19 @@ While the crossing PLL is unlocked, the output gearing sends ``dec_clk`` as a co
 Block RAMs
 ----------
 
-The crossing ring and the packet FIFO use DP16KD, and the derandomizer PDPW16KD for its 36-bit ports.
+Every readout memory uses DP16KD blocks with ports of 18 bits. A 36-bit read is avoided because yosys reads the low half of the word from DOA and nextpnr's PDPW16KD packing from DOB, and the order on silicon is not known.
 
 ========================================  ======
 Use                                       Blocks
 ========================================  ======
 Crossing ring, 3 x 256 rows of 192 bits   11
-Accept queue                              1
-Derandomizer                              6
+Accept queue, 256 entries of 33 bits      2
+Derandomizer, 512 rows of 192 bits        11
 Packet FIFO                               2
-Total                                     20
+Total                                     26
 ========================================  ======
 
-Yosys writes the derandomizer's blocks as DP16KD cells with both ports 36 bits wide, which is the PDPW16KD mode, so a synthesis report counts all 20 as DP16KD.
+The synthesis report fails on any block RAM port wider than 18 bits.
 
 Protocol check
 --------------

@@ -88,7 +88,7 @@ Each source has a boundary phase b (register ``SRC_CONFIG.boundary``). At tick p
 
 A frame event is seen 7 ticks after the frame's first bit reaches the pins (3 ticks of serial arrival and 4 of input register, deserializer, holding register and synchronizer), to within a fraction of a tick. A source is at its *nominal arrival phase* when the first bit of the frame for crossing n reaches the pins at T(n) - 7 ticks, where T(n) is the start of local crossing n. Its events then fall at phase 0, in the middle of the window of the reset boundary. In general, with boundary b, frames whose first bit arrives within 1 tick of T(n) + (b - 9) ticks are captured in crossing n. Events are seen on whole ticks, so the margin is one tick either way and not one and a half. A source must arrive within one tick of its nominal phase, which is set at the source board, and b then stays at 2. Other values of b are a commissioning aid, and they change the latency to 32 - b ticks. A frame that drifts out of its window lands in the neighbouring crossing, where the bunch-ID check flags it. Nothing is realigned automatically.
 
-The CRC, bunch-ID and lock checks run on the holding register before the capture tick, because it is stable for two crossings. The captured frame and its validity are written into the source's alignment memory at the capture tick of crossing n and read for local crossing n + 1 + D, where D is the source's alignment delay of 0 to 255 crossings. The memory holds 256 crossings. It is written at the end of the capture crossing and read at the end of phase 0, so a read never meets a write on the same edge, and a delay of 0 takes the capture itself. The memory has one clock. At local crossing m the decision path therefore reads, from each source, the frame of capture crossing m - 1 - D. The decision crossing is d = m - 1, and its decision carries bunch ID (BC(d) - ``LABEL_OFFSET``) mod 3,564. With all delays and offsets at zero, this is the bunch count at capture.
+The CRC, bunch-ID and lock checks run on the holding register before the capture tick, because it is stable for two crossings. The captured frame and its validity are taken into the source's alignment memory at the capture tick of crossing n and read for local crossing n + 1 + D, where D is the source's alignment delay of 0 to 255 crossings. The memory holds 256 crossings. The captured word is held in a register at the end of the capture crossing and written from there at the end of phase 0 of the next crossing, the edge at which the memory is read. Only a delay of 1 reads the slot being written, and it takes the frame from the write register instead. A delay of 0 takes the capture itself. The memory has one clock. At local crossing m the decision path therefore reads, from each source, the frame of capture crossing m - 1 - D. The decision crossing is d = m - 1, and its decision carries bunch ID (BC(d) - ``LABEL_OFFSET``) mod 3,564. With all delays and offsets at zero, this is the bunch count at capture.
 
 No read point depends on a fill level or on the order in which clocks started, so a given arrival phase always gives the same latency.
 
@@ -100,6 +100,8 @@ After a core reset the bunch counter runs from 0 without reference, and decision
 - The first bunch-counter reset after a core reset sets the count of the crossing in which it is sampled to ``BCR_PRESET`` and marks the counter *adopted*. The orbit count is then 0.
 - A later bunch-counter reset is checked. One that is sampled in a crossing whose count equals ``BCR_PRESET`` is correct. Any other is counted in ``BCR_ERRORS``, sets ``STATUS.bcr_error`` and is ignored.
 - Writing ``CONTROL.bcr_rearm`` makes the next bunch-counter reset adopted as if it were the first.
+
+An adopting reset renumbers the crossing in which it is sampled, so the decision and frame record of that crossing carry ``BCR_PRESET`` and orbit 0, its frames are checked against ``BCR_PRESET`` and the counter counts as adopted for its valid bit. Only its injection row is taken from the count before the reset, because the injection memory is read at tick phase 0, before the line is sampled. After a core reset that count runs free, so the injected payload of the first adopting crossing is not defined.
 
 A frame of source s captured in crossing n passes the bunch-ID check when its bunch ID equals the four low bits of (BC(n) - ``SRC_CONFIG.arrival_offset``) mod 3,564.
 
@@ -619,6 +621,8 @@ Accepts
 
 An accept sampled in local crossing a is for decision crossing a - ``ACCEPT_LATENCY``. The latency may be set from 12 to 240 crossings. A ring of 256 crossing records keeps what a frame needs. Every accept yields exactly one frame, in order. When the record is missing, because the core was reset in between, the frame is sent with its empty flag set and counted in ``FRAMES_EMPTY``.
 
+The frame builder takes an accept in crossing a + 1, or later while the derandomizer is full, and copies its record in the two crossings after that. A core reset clears the ring, so an accept that has not been taken when the reset begins gets an empty frame, and this includes an accept sampled in the last crossing before the reset. A copy that has begun is completed from its record, also across a loss of lock.
+
 Frame layout
 ~~~~~~~~~~~~
 
@@ -705,13 +709,13 @@ Item                                                                        Fram
 ==========================================================================  ======
 Highest level in normal running, one burst                                  16
 ``THROTTLE_HIGH``, reset value                                              32
-Throttle raised inside the unit, within 2 crossings                         2
+Throttle raised inside the unit, within 3 crossings                         3
 Supervisor reaction, 2.0 µs at one accept per crossing (assumed)            80
-Highest level with the drain stopped                                        114
+Highest level with the drain stopped                                        115
 Depth                                                                       128
 ==========================================================================  ======
 
-The derandomizer holds 128 frames. A frame of 512 bits is written in the three ticks of one crossing, so the write port is at least 171 bits wide. Six 36-bit block RAMs give 216 bits per tick and hold the 128 frames in 384 of their 512 rows. ``THROTTLE_LOW`` resets to 16, so the throttle falls once a whole burst fits below the watermark again.
+The derandomizer holds 128 frames. A frame of 512 bits is written in the three ticks of one crossing, so the write port is at least 171 bits wide. Eleven block RAMs with 18-bit ports give 198 bits per tick. A frame takes four row addresses and writes three of them, so the 128 frames use 512 of the 1,024 rows. Every block RAM port in the design is 18 bits wide or less, because yosys and nextpnr place the two halves of a 36-bit read on opposite output pins. ``THROTTLE_LOW`` resets to 16, so the throttle falls once a whole burst fits below the watermark again.
 
 A supervisor that ignores the throttle until the derandomizer is full loses no accept from the count. Each further accept is counted as owed, takes its event sequence number in order, and gets its frame as soon as there is space, with the empty flag set if its record has left the crossing ring. The same count carries the accepts sampled during a core reset.
 
@@ -728,7 +732,7 @@ Capacity               2\ :sup:`20` frames, 1.05 s of accepts at 1 MHz
 Frame f                bank f[1:0], row f[19:7], first column 16 x f[6:2]
 =====================  ========================================================================
 
-The write and read pointers count frames modulo 2\ :sup:`21`, and the level is their difference. When the level reaches 2\ :sup:`20` the memory domain stops taking frames from the derandomizer. The SDRAM watermarks are fixed in the design. The throttle rises at 1,047,552 frames (2\ :sup:`20` - 1,024) and falls at 983,040 (2\ :sup:`20` - 65,536). The 1,024 frames above the watermark cover the 82 frames of the reaction time and the 128 that the derandomizer can still pass on.
+The write and read pointers count frames modulo 2\ :sup:`21`, and the level is their difference. When the level reaches 2\ :sup:`20` the memory domain stops taking frames from the derandomizer. The SDRAM watermarks are fixed in the design. The throttle rises at 1,047,552 frames (2\ :sup:`20` - 1,024) and falls at 983,040 (2\ :sup:`20` - 65,536). The 1,024 frames above the watermark cover the 83 frames of the reaction time and the 128 that the derandomizer can still pass on.
 
 Throttle
 ~~~~~~~~
@@ -744,7 +748,7 @@ Derandomizer level at or above ``THROTTLE_HIGH``                      at or belo
 SDRAM level at or above 1,047,552 frames                              at or below 983,040 frames
 ====================================================================  ===========================================
 
-It rises within 2 crossings of its cause. If ``THROTTLE_LOW`` is not below ``THROTTLE_HIGH``, the derandomizer cause holds exactly while the level is at or above ``THROTTLE_HIGH``. The throttle is advisory. An accept that arrives while it is high is honoured and yields a frame like any other, and decisions do not depend on it. ``STATUS.throttle`` shows its level.
+It rises within 3 crossings of its cause. If ``THROTTLE_LOW`` is not below ``THROTTLE_HIGH``, the derandomizer cause holds exactly while the level is at or above ``THROTTLE_HIGH``. The throttle is advisory. An accept that arrives while it is high is honoured and yields a frame like any other, and decisions do not depend on it. ``STATUS.throttle`` shows its level.
 
 Pause
 ~~~~~
@@ -958,6 +962,8 @@ A divider can start in more than one phase after a lock. Every phase that a port
    * - ``rgmii_txc``, 125 MHz
      - 1.8 ns after the transmit data
      - Phase setting of the second PLL.
+
+The crossing block keeps the reference tick phase (``tick_phase``) for the core reset, the core's tag logic and the decision path. The other units of the core do not read it. Each of them counts the tick phase in small counters of its own (``tick_counter``), placed beside the logic they drive, and all of them are restarted by one marker (``crossing_marker``), a register of the crossing block that is high in tick phase 1. The marker passes one register beside each counter, and the counter restarts at the phase that makes up for it, so the counters equal ``tick_phase`` in each tick while the core is out of reset. The one exception is the tick that flags a crossing edge seen off tick phase 0. The counters take the new phase two ticks after ``tick_phase`` does, and the core reset rises at the end of that tick. The top-level testbench compares every counter with ``tick_phase`` in all other ticks out of core reset and stops at the first difference.
 
 Crossing-clock loss and relock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1247,7 +1253,7 @@ Crossing k of a case is local crossing K0 + k, where K0 is 16 crossings after th
    - ``k PAUSE Q`` send a PAUSE frame of Q quanta to 01-80-C2-00-00-01, ``k PAUSE_UNICAST Q`` the same frame to ``ETH_SOURCE_MAC`` as it is in force, and ``k RX_FRAME tttt`` a 60-byte frame of EtherType tttt to ``ETH_SOURCE_MAC``
    - ``k ETHERNET A DMAC SMAC DIP SIP DPORT SPORT CONTROL W`` follows the ``COMMIT`` write of crossing k without waiting and tells the PHY model that the active ``ETH_*`` settings (``CONTROL`` is ``ETH_CONTROL``) change at T(K0 + A). With W = 1 the case fails unless a packet with a good frame check sequence is on the wire at that time, and with W = 2 unless one starts in the 250 ns after it, carrying either the settings before the apply or the new ones. The generator writes one line for every apply that changes them, the first included.
    - ``k RESUME_WITHIN NS`` the first packet that starts after the end of the PAUSE now in force, its quanta counted from its last byte at the PHY, must start within NS nanoseconds of that end, and one must start before the case ends
-   - ``k LOCK_DROP domain OFFSET NS`` hold the LOCK output of the memory PLL (``memory``) or of the crossing PLL (``core``) low for NS nanoseconds with its clock running, placed so that the run enable of the domain falls OFFSET clock edges (-3 to 3) after a step of the derandomizer read pointer (``memory``) or write pointer (``core``). The step is predicted from three evenly spaced ones after crossing k. The case fails if the enable falls on another edge, if the pointer did not step at the predicted edge with OFFSET above 0, or if it stepped there with OFFSET below 0. After a memory drop the frames that may be lost are those whose 16 beats the SDRAM model held when ``sdram_cke`` fell, including any read from it in the 200 ns before, and the generator declares no ``lost`` range for it
+   - ``k LOCK_DROP domain OFFSET NS`` hold the LOCK output of the memory PLL (``memory``) or of the crossing PLL (``core``) low for NS nanoseconds with its clock running, placed so that the run enable of the domain falls OFFSET clock edges (-3 to 3) after a step of the derandomizer read pointer (``memory``) or write pointer (``core``). The step is predicted from three evenly spaced ones after crossing k. The case fails if the enable falls on another edge, if the pointer did not step at the predicted edge with OFFSET 0 or above, or if it stepped there with OFFSET below 0. After a memory drop the frames that may be lost are those whose 16 beats the SDRAM model held when ``sdram_cke`` fell, including any read from it in the 200 ns before, and the generator declares no ``lost`` range for it
    - ``0 PHY_ADDRESS N`` the PHY model answers management reads at address N only, 0 when the line is absent. The plusarg ``+phy_address=N`` takes precedence over the case.
    - ``k AFTER_RESET domain R aaaa dddd mmmm`` or ``k AFTER_RESET domain RE aaaa`` read with the address cycle in the first bus cycle after the reset of the domain (``core``, ``bus``, ``memory``, ``transmit``, ``receive`` or ``source``) ends, with the outcome of the reset table. It follows the operation that caused the reset and shares its crossing. The core's release is taken from the core reset itself, the others from the end of what the testbench held.
    - ``k AFTER_RESET domain RX aaaa dddd mmmm`` the same read where the specification leaves the outcome free: it must either end with ``bus_err`` and return ``dead``, or match ``dddd`` in the bits of ``mmmm``

@@ -294,7 +294,8 @@ module tb_bus_host (
         parse_number(tokens[2], source, good);
       good = good && source < 32;
     end else if (kind == "MEMORY_RESET" || kind == "TRANSMIT_RESET" || kind == "RECEIVE_CLOCK_STOP" ||
-                 kind == "BUS_RESET" || kind == "PAUSE" || kind == "PAUSE_UNICAST" || kind == "RESUME_WITHIN") begin
+                 kind == "BUS_RESET" || kind == "PAUSE" || kind == "PAUSE_UNICAST" || kind == "PAUSE_RECEIVE_ERROR" ||
+                 kind == "RESUME_WITHIN") begin
       good = token_count == 3;
       if (good)
         parse_number(tokens[2], duration, good);
@@ -448,6 +449,10 @@ module tb_bus_host (
     end else if (kind == "PAUSE_UNICAST") begin
       $display("[%0t] PAUSE frame of %0d quanta to ETH_SOURCE_MAC queued at crossing %0d", $time, duration, k);
       tb_l0du.phy.send_pause_unicast(duration);
+      pass();
+    end else if (kind == "PAUSE_RECEIVE_ERROR") begin
+      $display("[%0t] PAUSE frame of %0d quanta with a receive error queued at crossing %0d", $time, duration, k);
+      tb_l0du.phy.send_pause_receive_error(duration);
       pass();
     end else if (kind == "RESUME_WITHIN") begin
       tb_l0du.phy.expect_resume(duration * 1000);
@@ -641,9 +646,8 @@ module tb_bus_host (
     end
 
     // The run enable must have fallen on the target edge, and the pointer must have stepped
-    // at the predicted edge if the domain ran on after it, and not if it stopped before. At
-    // offset 0 the edge still runs, but the core reset asserted two edges earlier may hold the
-    // step, so either is allowed there.
+    // at the predicted edge if that edge still ran, which it does at offset 0, and not if the
+    // domain stopped before it.
     fell = memory ? memory_run_fell : core_run_fell;
     last_step = memory ? memory_steps[0] : core_steps[0];
     if (fell != target) begin
@@ -651,7 +655,7 @@ module tb_bus_host (
                      name, fell, fell - predicted, offset));
       return;
     end
-    if (offset > 0 && last_step != predicted) begin
+    if (offset >= 0 && last_step != predicted) begin
       fail($sformatf("k=%0d %s lock drop: last pointer step at edge %0d, predicted at %0d", k, name, last_step,
                      predicted));
       return;

@@ -10,7 +10,7 @@ SEEDS   ?= 1 2 3
 # cover, nowide or wide
 MAP     ?= cover
 PLACER  ?= static
-RTL     := $(wildcard $(ROOT)/rtl/decision/*.v)
+RTL     := $(wildcard $(ROOT)/rtl/decision/*.v) $(ROOT)/rtl/clocking/tick_counter.v
 HARNESS := $(ROOT)/flow/ooc/ooc_shift_in.v $(ROOT)/flow/ooc/ooc_fold_out.v
 
 export TMPDIR := /tmp

@@ -15,7 +15,7 @@ module commit_controller #(
     // CORE SIDE
     input  wire        clk_core,
     input  wire        reset_core,
-    input  wire [1:0]  tick_phase,
+    input  wire        crossing_marker,
     input  wire        orbit_start_next,
     input  wire [31:0] orbit,
     input  wire        loaded,
@@ -79,6 +79,14 @@ module commit_controller #(
 
     assign load_start = !reset_core && !freeze && waiting;
     assign copy_first = waiting;
+
+    wire [1:0] tick_phase;
+
+    tick_counter apply_tick (
+        .clk             (clk_core),
+        .crossing_marker (crossing_marker),
+        .phase           (tick_phase)
+    );
 
     // The apply is decided in the last tick of the crossing before it, after the bunch-counter
     // reset of that crossing has been sampled.

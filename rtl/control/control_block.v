@@ -25,7 +25,7 @@ module control_block #(
     input  wire                           pll_locked,
     input  wire                           clk_core,
     input  wire                           reset_core,
-    input  wire [1:0]                     tick_phase,
+    input  wire                           crossing_marker,
 
     // TIMING LINES
     input  wire                           bcr_in,
@@ -217,15 +217,6 @@ module control_block #(
         .core_access_read_data          (core_access_read_data)
     );
 
-    // LOCAL TICK PHASE
-    // The counter and the commit take the tick phase from a local copy of the next phase,
-    // which follows tick_phase exactly except in the tick after a phase jump, and a jump
-    // always resets the core.
-    reg [1:0] phase_counter = 2'd0;
-
-    (* keep *) always @(posedge clk_core)
-        phase_counter <= (tick_phase == 2'd2) ? 2'd0 : tick_phase + 2'd1;
-
     // SETTINGS
     settings_registers #(
         .CONDITIONS (CONDITIONS),
@@ -283,7 +274,7 @@ module control_block #(
         .commit_served                  (commit_served),
         .clk_core                       (clk_core),
         .reset_core                     (reset_core),
-        .tick_phase                     (phase_counter),
+        .crossing_marker                (crossing_marker),
         .orbit_start_next               (orbit_start_next),
         .orbit                          (orbit),
         .loaded                         (loaded),
@@ -343,7 +334,7 @@ module control_block #(
     bunch_counter counter (
         .clk_core            (clk_core),
         .reset_core          (reset_core),
-        .tick_phase          (phase_counter),
+        .crossing_marker     (crossing_marker),
         .bcr_in              (bcr_in),
         .accept_in           (accept_in),
         .shadow_bcr_preset   (shadow_bcr_preset),

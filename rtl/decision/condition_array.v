@@ -9,7 +9,7 @@ module condition_array #(
 ) (
     input  wire                     clk,
     input  wire                     reset,
-    input  wire [1:0]               tick_phase,
+    input  wire                     crossing_marker, // high in tick phase 1
     input  wire [FIELDS*16-1:0]     field_value,  // held for the crossing
     input  wire [FIELDS-1:0]        field_valid,
     input  wire [CONDITIONS*6-1:0]  select,       // shadow settings
@@ -55,6 +55,13 @@ module condition_array #(
             reg  [SLICES-1:0]     ring;      // one-hot phase of the current tick
             wire [FIELDS*BUS-1:0] bus_next;
             reg  [FIELDS*BUS-1:0] bus;
+            wire [1:0]            tick_phase;
+
+            tick_counter copy_tick (
+                .clk             (clk),
+                .crossing_marker (crossing_marker),
+                .phase           (tick_phase)
+            );
 
             (* keep *) always @(posedge clk) begin : phase
                 integer n;

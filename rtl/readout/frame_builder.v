@@ -6,7 +6,7 @@ module frame_builder #(
     input  wire         clk_core,
     input  wire         core_run,
     input  wire         reset_core,
-    input  wire [1:0]   tick_phase,
+    input  wire         crossing_marker,
 
     // CURRENT CROSSING
     input  wire [31:0]  orbit,                  // orbit of the current local crossing
@@ -45,6 +45,17 @@ module frame_builder #(
     localparam        CHAIN         = RECORD_CROSSINGS - 1;
     localparam [15:0] RECORD_OFFSET = RECORD_CROSSINGS;
 
+    // TICK PHASE
+    // The control below has one counter, and every delay line stage and the row outputs have
+    // their own, so no phase strobe loads the whole builder.
+    wire [1:0] tick_phase;
+
+    tick_counter control_tick (
+        .clk             (clk_core),
+        .crossing_marker (crossing_marker),
+        .phase           (tick_phase)
+    );
+
     // CROSSING NUMBER AND EPOCH
     // Both run outside the core reset. The epoch steps in the first tick of every core reset.
     reg [15:0] crossing = 16'd0;
@@ -72,30 +83,64 @@ module frame_builder #(
     // DELAY LINES
     // The orbit is taken in the last tick of decision crossing d, with the tag, and the source
     // flags in the last tick of d + 1. A core reset anywhere on the way clears the live bit.
-    reg [31:0]         orbit_first = 32'd0;
-    reg                live_first = 1'b0;
-    reg [CHAIN*44-1:0] chain = {(CHAIN*44){1'b0}};
-    reg [CHAIN-1:0]    chain_live = {CHAIN{1'b0}};
+    // Stage k of the line holds {orbit, source_injected, source_valid} in bits 44k to 44k + 43.
+    wire [1:0]              first_phase;
+    reg  [31:0]             orbit_first = 32'd0;
+    reg                     live_first = 1'b0;
+    wire [(CHAIN+1)*44-1:0] line;
+    wire [CHAIN:0]          line_live;
+
+    tick_counter first_tick (
+        .clk             (clk_core),
+        .crossing_marker (crossing_marker),
+        .phase           (first_phase)
+    );
 
     always @(posedge clk_core)
-        if (core_run && tick_phase == 2'd2) begin
+        if (core_run && first_phase == 2'd2)
             orbit_first <= orbit;
-            chain <= {chain[(CHAIN-1)*44-1:0], orbit_first, source_injected, source_valid};
-        end
 
     always @(posedge clk_core)
-        if (reset_core) begin
+        if (reset_core)
             live_first <= 1'b0;
-            chain_live <= {CHAIN{1'b0}};
-        end else if (core_run && tick_phase == 2'd2) begin
+        else if (core_run && first_phase == 2'd2)
             live_first <= 1'b1;
-            chain_live <= {chain_live[CHAIN-2:0], live_first};
-        end
 
-    wire [31:0] record_orbit    = chain[CHAIN*44-1 -: 32];
-    wire [5:0]  record_injected = chain[(CHAIN-1)*44+6 +: 6];
-    wire [5:0]  record_valid    = chain[(CHAIN-1)*44 +: 6];
-    wire        record_live     = chain_live[CHAIN-1];
+    assign line[43:0]   = {orbit_first, source_injected, source_valid};
+    assign line_live[0] = live_first;
+
+    genvar stage;
+    generate
+        for (stage = 0; stage < CHAIN; stage = stage + 1) begin : delay_stage
+            wire [1:0] stage_phase;
+            reg [43:0] fields = 44'd0;
+            reg        live = 1'b0;
+
+            tick_counter stage_tick (
+                .clk             (clk_core),
+                .crossing_marker (crossing_marker),
+                .phase           (stage_phase)
+            );
+
+            always @(posedge clk_core)
+                if (core_run && stage_phase == 2'd2)
+                    fields <= line[44*stage +: 44];
+
+            always @(posedge clk_core)
+                if (reset_core)
+                    live <= 1'b0;
+                else if (core_run && stage_phase == 2'd2)
+                    live <= line_live[stage];
+
+            assign line[44*(stage+1) +: 44] = fields;
+            assign line_live[stage+1]       = live;
+        end
+    endgenerate
+
+    wire [31:0] record_orbit    = line[CHAIN*44+12 +: 32];
+    wire [5:0]  record_injected = line[CHAIN*44+6 +: 6];
+    wire [5:0]  record_valid    = line[CHAIN*44 +: 6];
+    wire        record_live     = line_live[CHAIN];
 
     // RECORD ROWS
     // Row 0 keeps the tag of crossing and epoch where the frame has words 6 and 7.
@@ -125,36 +170,43 @@ module frame_builder #(
     wire [191:0] ring_data;
 
     crossing_ring ring (
-        .clk_core     (clk_core),
-        .core_run     (core_run),
-        .reset_core   (reset_core),
-        .tick_phase   (tick_phase),
-        .record_live  (record_live),
-        .record_slot  (record_crossing[7:0]),
-        .record_rows  ({row_zero, row_one, row_two}),
-        .read_address (ring_address),
-        .read_data    (ring_data)
+        .clk_core        (clk_core),
+        .core_run        (core_run),
+        .reset_core      (reset_core),
+        .crossing_marker (crossing_marker),
+        .record_live     (record_live),
+        .record_slot     (record_crossing[7:0]),
+        .record_rows     ({row_zero, row_one, row_two}),
+        .read_address    (ring_address),
+        .read_data       (ring_data)
     );
 
     // ACCEPT QUEUE
     // An entry holds the empty mark of an accept sampled in reset, its epoch and its target.
-    (* no_rw_check *)
-    reg  [32:0] queue [0:255];
-    reg  [32:0] queue_head = 33'd0;
+    wire [32:0] queue_head;
     reg  [7:0]  head = 8'd0;
     reg  [7:0]  tail = 8'd0;
     reg  [8:0]  level = 9'd0;
     reg  [31:0] overflow = 32'd0;
     reg         owed = 1'b0;             // overflow != 0
     reg  [31:0] event_sequence = 32'd0;
-    integer     entry;
-
-    initial
-        for (entry = 0; entry < 256; entry = entry + 1)
-            queue[entry] = 33'd0;
 
     wire [15:0] target = crossing - {8'd0, accept_latency};
     wire        blocked = level[8] || owed;
+
+    // COPY PHASE
+    // A copy counts its own phase from the take to the commit, because a loss of lock forces
+    // the tick phase to 0 two edges before the run enable falls and the marker sets it again
+    // after the relock. Between copies the count follows the tick phase.
+    reg        copying = 1'b0;
+    reg        finishing = 1'b0;
+    reg  [1:0] own_phase = 2'd0;
+    wire [1:0] copy_phase = (copying || finishing) ? own_phase : tick_phase;
+
+    always @(posedge clk_core)
+        if (core_run)
+            own_phase <= (copy_phase == 2'd2) ? 2'd0 : copy_phase + 2'd1;
+
     wire        push = accept_pulse && !blocked;
     wire        spill = accept_pulse && blocked && overflow != 32'hFFFFFFFF;
 
@@ -163,7 +215,7 @@ module frame_builder #(
     // frame only frees room, so the earlier value never overstates it.
     wire [7:0]  outstanding = event_sequence[7:0] - derandomizer_read_frame;
     reg         room = 1'b0;
-    wire        take = tick_phase == 2'd2 && room && (level != 9'd0 || owed);
+    wire        take = copy_phase == 2'd2 && room && (level != 9'd0 || owed);
     wire        pop = take && level != 9'd0;
     wire        drain = take && level == 9'd0;
     wire [8:0]  level_next = level + {8'd0, push} - {8'd0, pop};
@@ -174,9 +226,6 @@ module frame_builder #(
 
     always @(posedge clk_core)
         if (core_run) begin
-            if (push)
-                queue[tail] <= {reset_core, epoch, target};
-            queue_head <= queue[head];
             head_entry <= queue_head;
             room <= outstanding < 8'd128;
             tail <= tail + {7'd0, push};
@@ -188,6 +237,76 @@ module frame_builder #(
             else if (drain && !spill)
                 owed <= overflow != 32'd1;
         end
+
+    // QUEUE MEMORY
+    // Two DP16KD columns of 1,024 x 18, of which 256 rows are used, written on port A at the
+    // tail and read on port B at the head in every cycle. Both ports stay 18 bits wide because
+    // yosys and nextpnr put the halves of a 36-bit read on opposite output pins.
+    wire [35:0] queue_entry = {3'b000, reset_core, epoch, target};
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [35:0] queue_word;               // top three bits left open
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [13:0] write_pins = {2'b00, tail, 4'b0011};     // both byte enables set
+    wire [13:0] read_pins = {2'b00, head, 4'b0000};
+
+    assign queue_head = queue_word[32:0];
+
+    genvar column;
+    generate
+        for (column = 0; column < 2; column = column + 1) begin : queue
+            wire [17:0] data_in = queue_entry[18*column +: 18];
+            wire [17:0] data_out;
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire [17:0] port_a_data;
+            /* verilator lint_on UNUSEDSIGNAL */
+
+            assign queue_word[18*column +: 18] = data_out;
+
+            DP16KD #(
+                .DATA_WIDTH_A (18),
+                .DATA_WIDTH_B (18),
+                .REGMODE_A    ("NOREG"),
+                .REGMODE_B    ("NOREG"),
+                .WRITEMODE_A  ("NORMAL"),
+                .WRITEMODE_B  ("NORMAL"),
+                .RESETMODE    ("SYNC"),
+                .CSDECODE_A   ("0b000"),
+                .CSDECODE_B   ("0b000"),
+                .GSR          ("AUTO")
+            ) memory (
+                .CLKA (clk_core), .CEA (core_run), .WEA (push), .OCEA (1'b1), .RSTA (1'b0),
+                .CSA2 (1'b0), .CSA1 (1'b0), .CSA0 (1'b0),
+                .ADA13 (write_pins[13]), .ADA12 (write_pins[12]), .ADA11 (write_pins[11]), .ADA10 (write_pins[10]),
+                .ADA9 (write_pins[9]), .ADA8 (write_pins[8]), .ADA7 (write_pins[7]), .ADA6 (write_pins[6]),
+                .ADA5 (write_pins[5]), .ADA4 (write_pins[4]), .ADA3 (write_pins[3]), .ADA2 (write_pins[2]),
+                .ADA1 (write_pins[1]), .ADA0 (write_pins[0]),
+                .DIA17 (data_in[17]), .DIA16 (data_in[16]), .DIA15 (data_in[15]), .DIA14 (data_in[14]), .DIA13 (data_in[13]),
+                .DIA12 (data_in[12]), .DIA11 (data_in[11]), .DIA10 (data_in[10]), .DIA9 (data_in[9]), .DIA8 (data_in[8]),
+                .DIA7 (data_in[7]), .DIA6 (data_in[6]), .DIA5 (data_in[5]), .DIA4 (data_in[4]), .DIA3 (data_in[3]),
+                .DIA2 (data_in[2]), .DIA1 (data_in[1]), .DIA0 (data_in[0]),
+                .DOA17 (port_a_data[17]), .DOA16 (port_a_data[16]), .DOA15 (port_a_data[15]), .DOA14 (port_a_data[14]),
+                .DOA13 (port_a_data[13]), .DOA12 (port_a_data[12]), .DOA11 (port_a_data[11]), .DOA10 (port_a_data[10]),
+                .DOA9 (port_a_data[9]), .DOA8 (port_a_data[8]), .DOA7 (port_a_data[7]), .DOA6 (port_a_data[6]),
+                .DOA5 (port_a_data[5]), .DOA4 (port_a_data[4]), .DOA3 (port_a_data[3]), .DOA2 (port_a_data[2]),
+                .DOA1 (port_a_data[1]), .DOA0 (port_a_data[0]),
+
+                .CLKB (clk_core), .CEB (core_run), .WEB (1'b0), .OCEB (1'b1), .RSTB (1'b0),
+                .CSB2 (1'b0), .CSB1 (1'b0), .CSB0 (1'b0),
+                .ADB13 (read_pins[13]), .ADB12 (read_pins[12]), .ADB11 (read_pins[11]), .ADB10 (read_pins[10]),
+                .ADB9 (read_pins[9]), .ADB8 (read_pins[8]), .ADB7 (read_pins[7]), .ADB6 (read_pins[6]),
+                .ADB5 (read_pins[5]), .ADB4 (read_pins[4]), .ADB3 (read_pins[3]), .ADB2 (read_pins[2]),
+                .ADB1 (read_pins[1]), .ADB0 (read_pins[0]),
+                .DIB17 (1'b0), .DIB16 (1'b0), .DIB15 (1'b0), .DIB14 (1'b0), .DIB13 (1'b0), .DIB12 (1'b0),
+                .DIB11 (1'b0), .DIB10 (1'b0), .DIB9 (1'b0), .DIB8 (1'b0), .DIB7 (1'b0), .DIB6 (1'b0),
+                .DIB5 (1'b0), .DIB4 (1'b0), .DIB3 (1'b0), .DIB2 (1'b0), .DIB1 (1'b0), .DIB0 (1'b0),
+                .DOB17 (data_out[17]), .DOB16 (data_out[16]), .DOB15 (data_out[15]), .DOB14 (data_out[14]),
+                .DOB13 (data_out[13]), .DOB12 (data_out[12]), .DOB11 (data_out[11]), .DOB10 (data_out[10]),
+                .DOB9 (data_out[9]), .DOB8 (data_out[8]), .DOB7 (data_out[7]), .DOB6 (data_out[6]),
+                .DOB5 (data_out[5]), .DOB4 (data_out[4]), .DOB3 (data_out[3]), .DOB2 (data_out[2]),
+                .DOB1 (data_out[1]), .DOB0 (data_out[0])
+            );
+        end
+    endgenerate
 
     // STALE ENTRIES
     // At each mark the entries still left from those queued at the previous mark become stale.
@@ -223,8 +342,6 @@ module frame_builder #(
     // in that tick and phases 0 and 1 of c, finds them at the ring output in phases 1 and 2
     // of c and phase 0 of c + 1, writes derandomizer row 0 in phase 2 of c and rows 1 and 2
     // in phases 0 and 1 of c + 1, and is committed in phase 2 of c + 1.
-    reg         copying = 1'b0;
-    reg         finishing = 1'b0;
     reg         entry_good = 1'b0;
     reg [31:0]  entry_key = 32'd0;          // target and epoch
     reg [6:0]   copy_frame = 7'd0;
@@ -235,7 +352,7 @@ module frame_builder #(
 
     always @(posedge clk_core)
         if (core_run) begin
-            if (tick_phase == 2'd2) begin
+            if (copy_phase == 2'd2) begin
                 copying <= take;
                 finishing <= copying;
                 finish_frame <= copy_frame;
@@ -249,7 +366,7 @@ module frame_builder #(
                 event_sequence <= event_sequence + 32'd1;
             end
 
-            if (tick_phase == 2'd1)
+            if (copy_phase == 2'd1)
                 full <= copying && entry_good && ring_data[95:64] == entry_key;
 
             row_hold <= ring_data;
@@ -264,7 +381,7 @@ module frame_builder #(
 
     always @(posedge clk_core)
         if (core_run)
-            case (tick_phase)
+            case (copy_phase)
                 2'd0:    ring_read <= {entry_key[23:16], 2'd2};
                 2'd1:    ring_read <= {queue_head[7:0], 2'd0};
                 default: ring_read <= {head_entry[7:0], 2'd1};
@@ -277,7 +394,7 @@ module frame_builder #(
     reg frame_empty = 1'b0;
 
     always @(posedge clk_core)
-        frame_empty <= core_run && tick_phase == 2'd1 && copying
+        frame_empty <= core_run && copy_phase == 2'd1 && copying
                        && !(entry_good && ring_data[95:64] == entry_key);
 
     always @(posedge clk_core)
@@ -288,13 +405,13 @@ module frame_builder #(
 
     // DERANDOMIZER ROWS
     wire [191:0] record_row = full ? row_hold : 192'd0;
-    wire         row_zero_write = tick_phase == 2'd2;
+    wire         row_zero_write = copy_phase == 2'd2;
 
-    assign row_write    = core_run && (row_zero_write ? copying : finishing && tick_phase != 2'd3);
-    assign row_address  = row_zero_write ? {copy_frame, 2'd0} : {finish_frame, tick_phase + 2'd1};
+    assign row_write    = core_run && (row_zero_write ? copying : finishing && copy_phase != 2'd3);
+    assign row_address  = row_zero_write ? {copy_frame, 2'd0} : {finish_frame, copy_phase + 2'd1};
     assign row_data     = row_zero_write ? {4'hA, !full, 11'd0, record_row[175:96], copy_sequence,
                                             record_row[63:0]}
                                          : record_row;
-    assign frame_commit = core_run && finishing && tick_phase == 2'd2;
+    assign frame_commit = core_run && finishing && copy_phase == 2'd2;
 
 endmodule

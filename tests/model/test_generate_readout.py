@@ -157,12 +157,12 @@ def test_memory_lock_drop_declares_no_lost_range(tmp_path):
 
 
 def test_core_lock_drop_is_followed_by_a_bring_up(tmp_path):
-    drop = {"type": "lock_drop", "domain": "core", "after": 300, "offset": 2, "ns": 1000, "partial_frames": 4}
+    drop = {"type": "lock_drop", "domain": "core", "after": 300, "offset": 2, "ns": 1000}
     _, bus, frames = run(tmp_path, readout_case(crossings=14000, events=[drop],
                                                 accepts={"after": list(range(284, 300))}))
     commands = [line.split()[1:] for line in bus if line.split()[1] in ("LOCK_DROP", "WAITCORE", "WAITLOCK")]
     assert commands == [["WAITLOCK", "003f"], ["LOCK_DROP", "core", "2", "1000"], ["WAITCORE"], ["WAITLOCK", "003f"]]
-    assert [line.split()[2] for line in frames] == ["ffffffff"] * 12 + ["000000c0"] * 4
+    assert [line.split()[2] for line in frames] == ["ffffffff"] * 16
 
 
 @pytest.mark.parametrize("event", [{"domain": "memory", "offset": 4}, {"domain": "transmit", "offset": 0}])
@@ -230,3 +230,17 @@ def test_write_after_a_reset_must_be_refused(tmp_path):
     with pytest.raises(generate.CaseError, match="only R, RE, RX and WE"):
         run(tmp_path, readout_case(events=[bus_reset]))
     run(tmp_path, readout_case(events=[dict(bus_reset, access=["WE", "0x1101", "0x0001"])]))
+
+
+def test_pause_with_a_receive_error_has_its_own_command(tmp_path):
+    events = [{"type": "pause", "after": 500, "quanta": 65535, "receive_error": True},
+              {"type": "pause", "after": 900, "quanta": 20, "unicast": True}]
+    _, bus, _ = run(tmp_path, readout_case(events=events))
+    commands = [line.split()[1:] for line in bus if line.split()[1].startswith("PAUSE")]
+    assert commands == [["PAUSE_RECEIVE_ERROR", "65535"], ["PAUSE_UNICAST", "20"]]
+
+
+def test_unicast_pause_with_a_receive_error_is_refused(tmp_path):
+    events = [{"type": "pause", "after": 500, "quanta": 10, "unicast": True, "receive_error": True}]
+    with pytest.raises(generate.CaseError, match="either unicast or carries a receive error"):
+        run(tmp_path, readout_case(events=events))

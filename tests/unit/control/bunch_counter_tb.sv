@@ -7,6 +7,7 @@ module bunch_counter_tb;
     reg        clk_core = 1'b0;
     reg        reset_core = 1'b1;
     reg [1:0]  tick_phase = 2'd0;
+    wire       crossing_marker = tick_phase == 2'd1;
     reg        bcr_in = 1'b0;
     reg        accept_in = 1'b0;
     reg [11:0] shadow_bcr_preset = 12'd0;
@@ -33,7 +34,7 @@ module bunch_counter_tb;
     bunch_counter dut (
         .clk_core            (clk_core),
         .reset_core          (reset_core),
-        .tick_phase          (tick_phase),
+        .crossing_marker     (crossing_marker),
         .bcr_in              (bcr_in),
         .accept_in           (accept_in),
         .shadow_bcr_preset   (shadow_bcr_preset),
@@ -87,14 +88,20 @@ module bunch_counter_tb;
     integer    model_preset = 0;
     integer    accepts_sent = 0;
     integer    accept_pulses = 0;
+    bit        adopting = 1'b0;
 
-    // Count, orbit and flags may only move on the edge into phase 0
+    // Count, orbit and flags may only move on the edge into phase 0, except in an adopting
+    // crossing, which counts the preset from phase 1 and orbit 0 from phase 2
     reg [11:0] held_count;
     reg [31:0] held_orbit;
 
     always @(posedge clk_core) begin
         #0.1;
-        if (!reset_core && tick_phase != 2'd0) begin
+        if (!reset_core && tick_phase != 2'd0 && adopting) begin
+            check(bunch_count == model_preset[11:0], "adopting crossing counts the preset from phase 1");
+            if (tick_phase == 2'd2)
+                check(orbit == 0 && bunch_count_adopted, "adopting crossing in orbit 0 and adopted from phase 2");
+        end else if (!reset_core && tick_phase != 2'd0) begin
             if (bunch_count !== held_count || orbit !== held_orbit)
                 check(1'b0, "count changed inside a crossing");
         end
@@ -144,6 +151,7 @@ module bunch_counter_tb;
 
             if (bcr && reloaded) begin
                 if (!model_adopted || model_rearmed) begin
+                    adopting = 1'b1;
                     model_count = model_preset;
                     model_adopted = 1'b1;
                     model_rearmed = 1'b0;
@@ -169,6 +177,7 @@ module bunch_counter_tb;
             #0.5;
             bcr_in = 1'b0;
             accept_in = 1'b0;
+            adopting = 1'b0;
         end
     endtask
 

@@ -7,14 +7,14 @@ export TMPDIR=/tmp
 
 out=build/receive/sim
 tests=tests/unit/receive
-rtl="rtl/receive/*.v rtl/control/synchronizer.v"
+rtl="rtl/receive/*.v rtl/control/synchronizer.v rtl/clocking/tick_counter.v"
 primitives="sim/primitives/IDDRX1F.v sim/primitives/PDPW16KD.v sim/primitives/DP16KD.v"
 mkdir -p "$out"
 rm -f "$out"/*.log
 
 # LINT
 verilator --lint-only -Wall -Wno-PROCASSINIT --top-module receive_path "$tests/primitives.vlt" $rtl \
-    "$(yosys-config --datdir)/ecp5/cells_bb.v"
+    "$(yosys-config --datdir)/ecp5/cells_bb.v" sim/primitives/DP16KD.v
 
 # ICARUS
 iverilog -g2012 -o "$out/receive_path_tb.vvp" -s receive_path_tb \

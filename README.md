@@ -9,10 +9,14 @@ Level-0 trigger decision unit for an LFE5U-85F in CABGA756. The unit receives th
 | `doc/specification.rst` | source frames, alignment, checks, fields, conditions, channels, prescalers, decision word, latency, configuration, rate counters, injection and spy, frames, packets, buffers and throttle, register map, clocks and resets, clock crossings, test-case files |
 | `doc/interface.rst` | every port and register as seen from outside, and the outcome wherever requests meet |
 | `doc/io_budget.rst` | link, output, SDRAM (with its command timings), RGMII and register bus timing budgets, relock budget |
+| `doc/pins.rst` | pin and bank plan: every port with its pins, bank, I/O standard and function, bank VCCIO, clock pins, LVDS pairs and their termination, free pins (written by `scripts/pin_doc.py`, compared with the LPF in `make flow-test`) |
+| `doc/clocks.rst` | clock and reset plan: clocks, PLL settings and networks, resets, crossings by kind, relock |
+| `doc/floorplan.rst` | floorplan: deserializer bands, word clock probe, memory bands, shadow mask pull, what the placer decides, and the placement of the last routed grade-8 run |
 | `doc/readout.rst` | readout design: crossing ring, accept queue, derandomizer, SDRAM frame mover, packet FIFO, MAC, PAUSE, throttle, clock-loss monitor, run enables, SDRAM access schedule and the Murphi check of the buffer protocol |
-| `doc/grade7.rst` | grade-7 decision path: 80 MHz decision clock and its tick numbering, transfers to and from the core, commit timing, worked cases, timing budget and flow |
+| `doc/grade7.rst` | grade-7 image: one netlist for both grades, why, and what the 80 MHz decision clock took with it |
 | `doc/coverage.rst` | how line coverage is measured, what it leaves out, and what reaches the lines still uncovered |
 | `doc/design_review.rst` | review findings with their failing case, fix and covering test |
+| `doc/faults.rst` | planted faults: how rows are drawn, their checks and results |
 | `runs/` | records of the place-and-route and timing runs |
 
 ## Test command
@@ -29,23 +33,21 @@ bash .ci/run
 | `make constraints-check` | every port has a pin, an I/O standard and a legal bank, every clock a frequency |
 | `make flow-test` | constraint checker on its planted faults, pin plan against the device database, report parsers, fault table, crossing check on two handwritten routed excerpts, which it fails on a path over its bound, a pointer skew, a sample outside its window, an unmatched path, a row or block RAM row that matches nothing and a missing section |
 | `make model-test` | unit tests of the bit-exact model, with a mutation check |
-| `make prim-test` | primitive simulation models in Icarus and Verilator |
+| `make prim-test` | primitive simulation models in Icarus and Verilator, the refusal of a 36-bit block RAM read, and the derandomizer, frame builder and alignment memory netlist against their RTL |
 | `make unit-test` | unit testbenches of the control, receive, output, memory window, rate counter, readout core, memory domain and Ethernet blocks, the clock-loss monitor, and the self-test of the SDRAM and PHY models |
 | `make unit-test-decision` | unit testbench of the decision path (outside CI) |
 | `make tb-selftest` | top-level testbench against a loopback top, including planted faults |
 | `make tb-verilator CASE=name` | top-level testbench on the RTL for `tests/cases/name.json` |
 | `make tb-icarus CASE=name` | four-state run in Icarus |
-| `make tb-build GRADE=7`, `make tb-run GRADE=7 CASE=name` | the same on the grade-7 image |
-| `make tb-all-g7` | every top-level case on the grade-7 image, and three of them at each decision-clock offset (outside CI) |
 | `make coverage` | line coverage of the RTL by the top-level cases and two unit testbenches, against 90% (outside CI) |
-| `make synth`, `make pack` | yosys synthesis and nextpnr packing for the device (`GRADE=7` for the grade-7 image, in `build/synth_g7`) |
-| `make netlist-smoke` | short case on the synthesized netlist (`GRADE=7` for the grade-7 netlist, outside CI) |
-| `make mutation-test` | planted faults of `tests/faults/faults.csv`, each must be caught |
+| `make synth`, `make pack` | yosys synthesis and nextpnr packing for the device; one netlist serves both grades |
+| `make netlist-smoke` | short case on the synthesized netlist |
+| `make mutation-test` | planted faults of `tests/faults/faults.csv`, each must be caught unless listed as equivalent (`doc/faults.rst`) |
 | `make full-length` | full-length readout runs, the full-length relock and the SDRAM watermark (outside CI) |
 | `make model` | Murphi models of the readout buffer protocol with rumur (outside CI) |
 | `make pnr SEED=n` | full place and route at grade 8 (`GRADE=7` for grade 7), report, failing core-clock paths, placement picture and bitstream, then the crossing check |
-| `make pnr SEED=n ROUTER=router2 PNR_THREADS=4 PNR_SETTINGS="router2/currCongWeightMult=8"` | the same with router2 on four threads and router settings written into a copy of the netlist. Every run saves its placement in `placement.txt`, and `PNR_PLACEMENT=path` routes again from a saved placement of the same netlist. `PULL_SHADOW_MASKS=1` moved each bus-side shadow mask register of the channel matrix next to the active bit that it loads; the shadow chains replaced those registers, so it is off on both grades and the script would stop with no register found. `TIMING_DRIVEN=0` places and routes without timing weights, the grade-7 default |
-| `make crossing-check SEED=n` | every clock crossing of a routed seed against the bound of its row in the specification's clock crossings table, with the decision-clock rows for `GRADE=7` (also run last by `make pnr` on either grade) |
+| `make pnr SEED=n ROUTER=router2 PNR_THREADS=4 PNR_SETTINGS="router2/currCongWeightMult=8"` | the same with router2 on four threads and router settings written into a copy of the netlist. Every run saves its placement in `placement.txt`, and `PNR_PLACEMENT=path` routes again from a saved placement of the same netlist. `PULL_SHADOW_MASKS=1` moves each shadow mask register of the channel matrix to the nearest legal free site by the active bit that it loads, between placement and routing, and `TIMING_DRIVEN=0` places and routes without timing weights. Both grades run with the pull and with timing weights by default |
+| `make crossing-check SEED=n` | every clock crossing of a routed seed against the bound of its row in the specification's clock crossings table (also run last by `make pnr`) |
 | `make release` | place and route on four seeds side by side without `--timing-allow-fail`, with a summary |
 | `make ooc` | out-of-context timing of the decision, receive and readout units |
 
@@ -53,7 +55,7 @@ Place and route, the out-of-context runs, the full-length runs, the coverage run
 
 ## State
 
-Every unit of the requirements' table is built at full size. One parameter, `GRADE` of `l0du_top`, selects the grade-8 image or the grade-7 image, whose decision path runs on an 80 MHz clock in two slices (`doc/grade7.rst`).
+Every unit of the requirements' table is built at full size. The RTL has no grade parameter: the grade-7 image is the grade-8 netlist placed and routed with `--speed 7` (`doc/grade7.rst`). Both images run the decision path on the 120 MHz core clock in 17 stages since commit `dcda0a7`.
 
 | Unit | State |
 |---|---|
@@ -67,7 +69,7 @@ Every unit of the requirements' table is built at full size. One parameter, `GRA
 | SDRAM controller (32-bit SDR, CAS latency 3, 2^20-frame ring), throttle with its four causes | built, unit and top-level tested |
 | Packet FIFO, Ethernet MAC over RGMII, MDIO link-status poll, PAUSE decoding | built, unit and top-level tested |
 | Clock-loss monitor on the oscillator with the crossing PLL reset, PHY reset timer | built, unit and top-level tested |
-| Grade-7 image: 80 MHz decision clock, tick recovery, crossing registers | built from the same RTL, top-level tested on the RTL at each of the three decision-clock offsets, routed on one seed, missing four clocks |
+| Grade-7 image | the grade-8 netlist at `--speed 7` since commit `dcda0a7`; the 80 MHz decision clock, its tick recovery and their checks are removed |
 
 Top-level testbench on the RTL (Verilator), CI run by `bash .ci/run` in a clean clone of commit `cb1b0c3`:
 
@@ -80,13 +82,13 @@ Top-level testbench on the RTL (Verilator), CI run by `bash .ci/run` in a clean 
 | relock (two crossing-clock stops, PLL reset by the monitor) | 4,798 | 0 | 249,999 ps before and after each relock | not compared |
 | phase_edges (sources 0.75 to 0.95 ticks early or late) | 4,120 | 0 | 257,499 ps for a calorimeter 0.9 ticks early | not compared |
 | window_drift (muon 1 drifting late and muon 2 early across their window edges) | 3,145 | 0 | 257,499 ps for a calorimeter 0.9 ticks early | not compared |
-| memories (injection loads and readback, injection on two sources, spy capture, every refusal) | 14,880 | 0 | 249,999 ps | not compared |
+| memories (injection loads and readback, injection on two sources, spy capture, every refusal), from its adopting crossing on commit `0c88695` | 15,044 | 0 | 249,999 ps | not compared |
 | rate_windows (windows of 1 and 2 orbits, always-true condition read as 3,564 and 7,128) | 21,792 | 0 | 249,999 ps | not compared |
 | reload_freeze (setting writes during a core reset and a clock stop refused) | 13,689 (`88e1efe`) | 0 | 249,999 ps | not compared |
-| readout_burst (bursts of 16 back-to-back accepts, 1 MHz on average) | 7,120 | 0 | 246,666 ps | 160 of 160 matched |
+| readout_burst (bursts of 16 back-to-back accepts, 1 MHz on average, and since commit `25deca5` a PAUSE frame with a receive error that must be dropped) | 7,120 | 0 | 246,666 ps | 160 of 160 matched |
 | readout_pause (PAUSE of 200 quanta, one ended by quanta 0, a frame of another type) | 8,120 | 0 | 246,666 ps | 192 of 192 matched |
 | readout_resets (memory, Ethernet transmit, Ethernet receive, bus, source and core resets in mid-traffic, each with a read in the first bus cycle after it) | 4,869 | 0 | 246,666 ps | 96 of 96 matched |
-| clock_stop_burst (16 accepts, then a crossing-clock stop) | 3,235 | 0 | 246,666 ps | 16 of 16 matched |
+| clock_stop_burst (16 accepts, then a crossing-clock stop) | 3,235 | 0 | 246,666 ps | 16 of 16 matched, every word compared on commit `0c88695` |
 | settings_readback (timeout, throttle levels and non-zero alignment delays written, identity, orbit and level registers read, a bunch-counter reset after a re-arm) | 7,347 (`88e1efe`) | 0 | 249,999 ps | not compared |
 | settings_chains (an uncommitted threshold write kept out of the reload after a clock stop, a bus reset and a core reset each during a commit's load with a refused write in the first bus cycle after it) | 23,556 (`88e1efe`) | 0 | 246,666 ps | not compared |
 | eth_commit_wire (`ETH_DEST_IP` and port committed while a packet is on the wire, then three more settings) | 7,720 | 0 | 246,666 ps | 256 of 256 matched, each packet checked against the settings in force at its preamble |
@@ -96,21 +98,22 @@ Top-level testbench on the RTL (Verilator), CI run by `bash .ci/run` in a clean 
 | owed_relock (crossing-clock stop with 172 accepts owed) | 4,131 | 0 | 246,666 ps | 396 of 396 matched |
 | eth_phy_address (PHY at address 9 while `ETH_CONTROL` names 12, then a commit to 9) | 9,120 | 0 | 246,666 ps | 96 of 96 matched, none sent before the commit |
 | pause_resets (a receive reset and a transmit reset each inside a PAUSE) | 13,120 | 0 | 246,666 ps | 320 of 320 matched, no packet inside either pause, the first after them 103 ns and 2,107 ns after their ends |
-| unlocked_accepts (400 accepts while the crossing PLL is unlocked, then the relock) | 6,915 | 0 | 246,666 ps | 176 of 176 matched, none for the unlocked accepts and no sequence number taken |
+| unlocked_accepts (400 accepts while the crossing PLL is unlocked, then the relock) | 6,915 | 0 | 246,666 ps | 176 of 176 matched, none for the unlocked accepts and no sequence number taken, every word of the 160 before the stop compared on commit `0c88695` |
 | eth_apply_start (packets starting 6 to 210 ns after an apply of new Ethernet settings) | 19,520 | 0 | 246,666 ps | 480 of 480 matched, each packet with the old or the new settings whole |
 | eth_disable (`ETH_CONTROL.enable` cleared by a commit with frames waiting, then set again) | 11,692 | 0 | 246,666 ps | 272 of 272 matched, the packet on the wire ended and none started while disabled |
-| lock_drops_core (crossing PLL lock dropped 2 edges before to 2 after a derandomizer write step) | 2,355 | 0 | 246,666 ps | 80 of 80 matched, once each and in order |
+| lock_drops_core (crossing PLL lock dropped 2 edges before to 2 after a derandomizer write step, the step held at -2 and -1 and taken from 0 on) | 2,355 | 0 | 246,666 ps | 80 of 80 matched word for word, once each and in order, on commit `0c88695` |
+| reset_crossings (three adopting crossings, one of them a re-arm that renumbers the count while source 5 injects, and accepts in the three crossings before a pin stop resets the core), on commit `0c88695` | 12,792 | 0 | 246,666 ps | 206 of 206 matched, the accept in the crossing before the reset empty |
 | lock_drops_memory (memory PLL lock dropped 2 edges before to 2 after a derandomizer release) | 11,000 | 0 | 246,666 ps | 57 matched, the other 23 only among those the SDRAM held whole when its clock enable fell |
 | pin_stop (the crossing-clock pin held low for 12 and then 8 crossings while the crossing PLL keeps its reference and LOCK, a STATUS read inside each stop) | 7,370 | 0 | 249,999 ps before and after each stop | not compared |
-| smoke on the grade-7 image | 5,420 | 0 | 246,666 ps | not compared |
-| relock on the grade-7 image, decision clock at the 8.33 ns offset in 23,952 crossings | 4,798 | 0 | 249,999 ps before and after each relock | not compared |
-| runt_relock on the grade-7 image (a runt on the crossing clock at the relock after a clock stop and one in steady running, LOCK held high), decision clock at 0 ns | 9,798 | 0 | 249,999 ps | not compared |
-| pin_stop on the grade-7 image, decision clock at the 4.17 ns offset, with `decision_tick_known` cleared once per stop after three crossings without a parity flip | 7,370 | 0 | 249,999 ps | not compared |
 | netlist_smoke, on the synthesized netlist | 720 | 0 | 246,666 ps | not compared |
+
+The 1 ps below 250,000 ps is the rounding of the testbench's 120 MHz grid. Every case also checks the CRC of every word, its first-bit time within 500 ps and the register reads listed in the case. The readout cases decode every packet on the RGMII pins, check its frame check sequence, headers and gap, and compare each frame word by word with the model in stream order. The SDRAM model checks every command timing of the I/O timing budget and fails on a read of a location never written. A four-state Icarus run of `netlist_smoke` on the RTL shows no unknown level on any output after reset. The fault table holds seven planted faults, drawn by `scripts/plant_faults.py`: three in the control and decision RTL, two in the Ethernet receiver and two in the constraints. `make mutation-test` caught six on commit `25deca5`, and the seventh is listed as equivalent with its reason (`doc/faults.rst`). A check in CI runs `readout_burst` with the testbench PHY at an address that the case never names, and passes only if the case then fails with no packet sent. The CI run in a clean clone of commit `cb1b0c3` passed 77 checks with none failed in 11 minutes 20 seconds, with four place-and-route runs and `make tb-all-g7` sharing the machine.
 
 The counts marked `88e1efe` come from a run of every CI case and `settings_chains` on that commit, in which all 30 passed, as they did again on commit `10cbefa`; the cases there give `BCR_PRESET` 3,300 instead of 3,400, so that the prescaler-reset commit of the bring-up still finds 181 crossings before its orbit start, which moved their compared stretches. `settings_chains` is not in the CI list. The 1 ps below 250,000 ps is the rounding of the testbench's 120 MHz grid. Every case also checks the CRC of every word, its first-bit time within 500 ps and the register reads listed in the case. The readout cases decode every packet on the RGMII pins, check its frame check sequence, headers and gap, and compare each frame word by word with the model in stream order. The SDRAM model checks every command timing of the I/O timing budget and fails on a read of a location never written. A four-state Icarus run of `netlist_smoke` on the RTL shows no unknown level on any output after reset. Two planted faults (one in the control RTL, one in the constraints) are each caught, and the row of the third left the fault table with the shadow registers (known issue 23). A check in CI runs `readout_burst` with the testbench PHY at an address that the case never names, and passes only if the case then fails with no packet sent. The CI run in a clean clone of commit `cb1b0c3` passed 77 checks with none failed in 11 minutes 20 seconds, with four place-and-route runs and `make tb-all-g7` sharing the machine.
 
-On the grade-7 image, `make tb-all-g7` passed all 45 of its runs on commit `cb1b0c3` (every case of the table, and `commit_midrun`, `core_reset`, `relock`, `runt_relock` and `pin_stop` once at each decision-clock offset), with the same latencies and frame counts as grade 8. `pin_stop` compares 7,370 decisions at 249,999 ps with two clears of `decision_tick_known` after three crossings without a flip, and failed with four errors on commit `725bf63` with that clear removed from `crossing_clock.v`. The grade-7 testbench checks every transfer between the core and the decision clock against its separation (`doc/grade7.rst`, Transfers to and from the core), and fails on a decision-clock edge off the 4.17 ns grid.
+The block RAM and fault-table work was checked piece by piece outside `.ci/run`, with at most three simulations at a time. On commit `25deca5` the 28 top-level cases of CI and `netlist_smoke` passed on the RTL, as did the four grade-7 runs of CI, `make mutation-test` and the flow and model tests. On commit `8e319af` the four-state Icarus run of `netlist_smoke`, `make unit-test`, `make tb-selftest` and the PHY address check passed, and four readout cases were run again. `make synth`, `make pack` and `make netlist-smoke` (720 decisions, 0 mismatches) ran on commit `333f7fe`, and `make lint` and `make prim-test` on the files of `aff278c`. A whole CI run was not made.
+
+The 17-stage decision path of commit `dcda0a7` passed every CI case of the table and `runt_relock`, with the same latencies and decision counts as before (each case run with `make tb-run` on that commit). `runt_relock` now runs on the one image: its runt puts the crossing marker one tick off phase 0, the core resets, and the model counts the runt as a core reset. The grade-7 runs of `make tb-all-g7` at each decision-clock offset (45 of 45 on commit `cb1b0c3`) tested the removed 80 MHz decision clock and no longer exist.
 
 Line coverage (`make coverage`, outside CI) of the grade-8 image on commit `9dddfbc`: 2,401 of 2,414 lines (99.5%) against the 90% of the requirements, from the 28 top-level cases of CI and the rate counter and memory domain unit testbenches. Only `memory_domain.v` (90.0%), `serializer_aligner.v`, `pause_receiver.v`, `register_bus.v`, `commit_controller.v` and `shadow_registers.v` are below 100% (`doc/coverage.rst`). The grade-7 image gives 2,467 of 2,482 lines (99.4%) on commit `725bf63` with `make coverage GRADE=7`, which adds `runt_relock` and `pin_stop`; `crossing_clock.v` is at 100% there, and `decision_path.v` and `channel_matrix.v` keep one uncovered line each.
 
@@ -128,6 +131,8 @@ The `memory_full` case (`make tb-verilator CASE=memory_full`, outside CI), which
 The decision path unit testbench (`make unit-test-decision`, outside CI) passed 2,994 crossings in each of its three variants (three slices, two slices, 88 conditions with 35 channels) on commit `d774001`. The Murphi models of the readout buffers (`make model`) found no error in 520,056 and 26,880 states, and each property was seen to fail on a planted fault (`doc/readout.rst`, Protocol check).
 
 Synthesis of commit `10cbefa`, `make synth` as in CI: 41,588 LUT4 equivalents (36,340 LUT4 and 2,624 CCU2C), 44,442 flip-flops, 93 of 208 block RAMs (85 DP16KD and 8 PDPW16KD) and 3 of 4 PLLs, against 41,653 LUT4 equivalents, 44,798 flip-flops and 93 block RAMs for commit `56f2e0d`, the 17-stage RTL with the bus-side shadow registers. `make synth GRADE=7` of commit `0888acf`, with the same RTL as `61ddb5a`, gives 48,962 LUT4 equivalents (43,606 LUT4 and 2,678 CCU2C), 40,578 flip-flops, 93 block RAMs and 3 PLLs; about 3,000 of its LUT4 equivalents come from the four-input selector cover, and the crossbar copies of grade 7 save 4,448 flip-flops against the grade-8 copies. Per unit of the grade-8 image of commit `86fe804`, from `scripts/unit_resources.py`, beside the estimates of the requirements:
+
+Synthesis of commit `333f7fe`, where every block RAM port is 18 bits wide: 41,667 LUT4 equivalents (36,473 LUT4 and 2,597 CCU2C), 43,499 flip-flops and 105 of 208 block RAMs, against 41,646, 43,499 and 93 on commit `6387c13` before it, and the netlist packs with `make pack`. The figures below are older. Synthesis of commit `61ddb5a`, `make synth` as in CI: 41,646 LUT4 equivalents (36,440 LUT4 and 2,603 CCU2C), 43,499 flip-flops, 93 of 208 block RAMs and 3 of 4 PLLs. `make synth GRADE=7` of commit `0888acf`, with the same RTL as `61ddb5a`, gives 48,962 LUT4 equivalents (43,606 LUT4 and 2,678 CCU2C), 40,578 flip-flops, 93 block RAMs and 3 PLLs; about 3,000 of its LUT4 equivalents come from the four-input selector cover, and the crossbar copies of grade 7 save 4,448 flip-flops against the grade-8 copies. Per unit of the grade-8 image of commit `86fe804`, from `scripts/unit_resources.py`, beside the estimates of the requirements:
 
 | Unit | LUT4 equivalents | Flip-flops | Block RAMs |
 |---|---|---|---|
@@ -194,14 +199,14 @@ Each item gives its reason. Nothing here is waived.
 
 1. **The image with every unit misses the core and transmit clocks.** Three seeds of the present RTL, with the shadow mask registers pulled to the matrix after placement, routed in 3,694 to 6,378 s of router1 with no hold violation and the memory, source, `rgmii_rxc` and bus clocks met (`runs/full-grade8-pulled`). The core clock reaches 98.30, 118.32 and 114.03 MHz against 120: on seed 1, 191 of its 200 failing endpoints start at the crossing block's tick phase register and end in the rate counters' slot strobes and the memory window registers, and on seeds 2 and 3 the 1 and 3 failing endpoints are receive paths from a source's link state through the payload capture into its alignment block RAM (-0.12 to -0.44 ns). The transmit clock reaches 110.63 to 120.76 MHz against 125 on one path, from `packet_open` through two LUTs back into its own set/reset input, with 3.2 to 3.7 ns of routing each way. The frame builder's overflow count, the worst path of seed 3 of commit `bdb5c71` at 72.80 MHz (`runs/full-grade8-pipelined`), no longer fails after the fixes of commits `86fe804` and `af6cbf6`. Neither remaining path has been changed, so the release criterion of two seeds out of four is not met. The image before the readout met every clock on all four seeds of commit `0de9351` (`runs/full-grade8-link-activity`).
 2. **The decision path does not meet 160 MHz out of context.** The crossbar, the compound generators and the channel matrix each meet 160 MHz alone on two seeds of commit `3462982` (189.6 to 215.7 MHz), and the whole decision path reaches 152.1 and 146.5 MHz on commit `8707f12`, with both worst paths leaving the field preparation (`runs/ooc-decision`). The readout units are timed in registered harnesses on their real pins, because nextpnr's `--out-of-context` mode refuses the I/O cells that the SDRAM and RGMII pins need. Every readout clock meets its target there, the Ethernet transmit clock at 179.6 to 187.7 MHz against 167 after commit `2b90a98` (`runs/ooc-readout`). That commit sends every byte one cycle later after a start and cuts the wait before a start from 9 to 8 cycles to keep the 12-byte gap, and the quasi-static settings copies now take 6 destination edges instead of 4. The receive harness at grade 8 missed the pile-up clock on seed 1 of the pipelined receive path (192.4 MHz against 240), because the placer put the first shift register of a lane 97 columns from its pin, and the receive path before the pipelining misses seed 2 the same way (235.3 MHz). The whole image keeps the deserializers in bands beside their pins, which the harness does not.
-3. **The grade-7 image routes on one seed and misses four clocks.** With the grade-7 crossbar copies of commit `0888acf`, placement and routing without timing weights and the shadow mask registers pulled to the matrix (the grade-7 defaults of `make pnr` since commit `cb1b0c3`), seed 12 routed after 19,729 s of router1 (`runs/full-grade7-pulled`): core clock 64.12 MHz against 120, decision clock 64.92 against 80, memory clock 100.74 against 120 and transmit clock 108.04 against 125, every other clock met and no hold violation. The core clock fails on 1,676 endpoints, most of them loaded from the single tick phase register of the crossing block across the die (frame records, rate counters, memory windows) or inside the receive paths; the decision clock on 37, most from a condition result through 8.8 ns of routing into the channel matrix; the transmit clock on the same `packet_open` loop as grade 8. The crossing check passes every transfer between the core and the decision clock, the parity at 0.90 ns against 1.5, and fails the crossing marker row at 2.34 ns against 2 ns. Thirteen other seeds were placed and none routed in the session: seed 4 still had 16,378 arcs after 20,119 s. The routers barely cope with the wire that the grade-7 image asks for: router2 stalls at 26,000 to 34,000 overused wires whatever its bounding box and weights, the heap placer fails legalisation at densities of 0.6 and 0.65, a timing-driven placement routes more slowly still (`runs/full-grade7-routing`), and so the timing figures come from a flow without timing weights. The two-slice decision path alone routed at 93.54 and 98.15 MHz against its 107 MHz target on commit `86fe804`, and at 107.33 and 97.70 MHz on seeds 1 and 2 of commit `61ddb5a` with the grade-7 crossbar copies, so it meets the target on one of two seeds, by 0.03 ns (`runs/ooc-decision-grade7`). The receive path alone meets every grade-7 target on four seeds after the pipelining of commit `43f6afe` (core 167.0 to 177.1 MHz, calorimeter 287.0 MHz and up, `runs/ooc-receive`). The crossing check on routed delays (`scripts/crossing_check.py`, run last by `make pnr GRADE=7`) ran on the routed image above and on a small grade-7 harness, where every row was within its bound on three seeds. The check takes nextpnr's SDF as written, which gives a setup time of 0 on the data input, and does not add the skew of the sample clock, which is not on a global network and reaches its flops through 0.6 to 1.2 ns of fabric routing in the harness. Still open on grade 7: an offset of 10.42 ns between the 80 MHz and core clocks, possible if the PLL does not start its output dividers together, would break two transfers (R52), which the testbench sees only with `+pll_free_dividers`; a runt on the crossing clock that keeps LOCK high (R53) is covered by `runt_relock`, which passes at all three feedback divider states and fails at all three with the counter phased only from the first flip, but it rests on the PLL model riding through the runt with LOCK high, which is not confirmed for the real PLL; CI runs the netlist smoke test on the grade-8 netlist only. `make netlist-smoke GRADE=7` ran once outside CI on the RTL of commit `b0bf668` and compared 720 decisions with 0 mismatches. Grade 7 hands the crossing record to the frame builder and the rate counters one crossing later than grade 8 (R57), which the frames and counts do not show. The testbench's `+pll_feedback_state` sets the same feedback state in every PLL instance.
+3. **The grade-7 image is not closed.** The earlier grade-7 image, with its decision path on an 80 MHz clock, routed on one seed of fourteen after 19,729 s of router1 at 64.12 MHz on the core clock and 64.92 MHz on the decision clock, with the memory and transmit clocks missed as well (`runs/full-grade7-pulled`). Its limit was the wire of a 320-bit crossbar bus. Since commit `dcda0a7` the grade-7 image is the grade-8 netlist with the 17-stage decision path on the core clock, and it must meet 120 MHz with the whole core at `--speed 7`. The earlier figures of the two-slice path alone (`runs/ooc-decision-grade7`) and of the grade-7 crossing harness no longer describe the design. The crossing check that found the grade-7 crossing marker at 3.00 ns against 2 ns (`runs/crossing-check-grade8`) ran on that earlier image.
 4. **The release is not complete.** No release place and route has been run with every unit. Line coverage is 99.5% of the grade-8 image's lines (commit `9dddfbc`) and 99.4% of the grade-7 image's lines (2,467 of 2,482 on commit `725bf63`, `make coverage GRADE=7`), where the `pin_stop` case runs the three lines that clear `decision_tick_known` after three crossings without a parity flip.
-5. **Some checks are weaker than they look.** `lock_drops_core` accepts either a held or a taken pointer step at offset 0, and two planted faults went uncaught by it, a derandomizer write step and a commit outside the run enable, which the tick phase during a drop makes harmless. The Ethernet unit testbench also passes with a packet FIFO read latency of three cycles instead of two, which is still correct because each address is held for four cycles. In the receive path, 36 of the registered parts of the CRC residue still come out three LUTs deep in the whole-path synthesis, and the enable registers of the deserializer lanes take `reset_request` on their asynchronous clears, 44 more paths that nextpnr lists between clocks without timing them.
-6. **The model and the RTL differ in cases that the generator keeps out of the compared crossings.** In the crossing where an adopting bunch-counter reset is sampled, the RTL labels the decision and the frame record with the count before the reset and marks the decision invalid, and takes the injection address from that count, while the model uses `BCR_PRESET` and orbit 0. An accept sampled before a core reset but taken by the frame builder after it gives an empty frame in the RTL and a full one in the model. The RTL lets `COMMIT.pending` fall 10.5 to 12 crossings after a core reset ends and the model 11 crossings after its reload, one crossing earlier.
+5. **Some checks are weaker than they look.** `smoke` and `errors` commit their settings only before the first compared decision, so a drawn fault in the timing of a commit (fault row 5) passed them, and no case sent a frame with a receive error, so a fault that ignores one (row 7) passed `readout_burst`. The RTL fault check now also runs `commit_midrun`, and `readout_burst` sends a PAUSE frame with RX_ER (`doc/faults.rst`). `lock_drops_core` passes with the derandomizer write side or the frame commit taken outside the core run enable, because the other one still gates every pointer step, so both stay recorded as harmless probes in the note on planted faults (`doc/faults.rst`), not as drawn rows. Planted together they fail it at offset -1 with the pointer stepping during the drop (RTL of commit `aa5970d`). The case requires the step at offset 0 since commit `8bafa02`, and the frame builder of `6387c13` fails that check. The Ethernet unit testbench also passes with a packet FIFO read latency of three cycles instead of two, which is still correct because each address is held for four cycles. In the receive path, 36 of the registered parts of the CRC residue still come out three LUTs deep in the whole-path synthesis, and the enable registers of the deserializer lanes take `reset_request` on their asynchronous clears, 44 more paths that nextpnr lists between clocks without timing them.
+6. **The model and the RTL differ in one case that the generator keeps out of the compared crossings.** The RTL lets `COMMIT.pending` fall 10.5 to 12 crossings after a core reset ends and the model 11 crossings after its reload, one crossing earlier. The adopting crossing and an accept cut off by a core reset now give one outcome in the specification, the model and the RTL (commits `774d554` and `0c88695`), and `reset_crossings` compares both. One part of the adopting crossing stays open. The injection memory is read at tick phase 0, before the line is sampled, so an injecting source takes the row of the count before the reset. After a core reset that count runs free, so the specification leaves that payload undefined and the generator does not compare it.
 7. **Short simulations shorten three waits.** The testbench builds with an SDRAM power-up wait of 2,400 cycles instead of 24,000, a PLL reset of 25 oscillator cycles instead of 25,000 and a PHY reset of 500 cycles instead of 250,000, through parameters of `l0du_top`. The netlist smoke test keeps the image values and so checks no frames. The full-length runs use the image's power-up wait, and the full-length relock also the image's PLL reset.
 8. **The PLL is assumed to stop its outputs without runt pulses** when it loses lock or is reset, because the registers of the frame builder and the derandomizer write side are kept outside every reset. This was not found in the material we had. The testbench drops a PLL's lock with its clock running only by forcing the model's LOCK.
 9. **The output word phase rests on an unchecked lag.** The lane cells take each group half a tick after the core edge that loads it, and the aligner finds that phase with a toggle on the word clock, so the divided output clock must trail the core clock by less than 4.17 ns less 0.58 ns less the toggle's own delay. The crossing check bounds the toggle at 2 ns, which leaves 1.59 ns beyond the SDF's figure, but nextpnr gives both global networks and CLKDIVF no delay, so the lag itself is not checked. On grade-8 seeds 1 and 2 of the RTL of commit `61ddb5a` the toggle reaches its falling-edge sampler in 2.22 and 2.67 ns, over its bound, which leaves only 1.37 and 0.92 ns (`runs/crossing-check-grade8`).
-10. **The 36-bit block RAM read order differs between yosys and nextpnr.** The derandomizer reads its six blocks 36 bits wide, as the readout design requires, and the alignment memories read their eight PDPW16KD blocks the same way since commit `e4973f0`. Frames read in the memory domain and source payloads may therefore come out with their bits reordered on hardware until the order is checked there.
+10. **No block RAM port is wider than 18 bits, because the 36-bit read order is not known.** yosys and nextpnr disagree on it. yosys 0.69 maps a 36-bit memory straight to a DP16KD with the low half of the read word on DOA0 to DOA17 and the high half on DOB0 to DOB17 (`lattice/brams_map_16kd.v` of the installed yosys, lines 451 to 486, for the shape of `lattice/brams_16kd.txt`, line 32). nextpnr turns a PDPW16KD into the same cell the other way round, with `rename_bus(ci, "DO", "DOA", 18, 18, 0)` and `rename_bus(ci, "DO", "DOB", 18, 0, 0)` in `pack_ebr()` of `ecp5/pack.cc`. Both put DI0 to DI17 on DIA, DI18 to DI35 on DIB and the byte enables on ADA0 to ADA3 (lines 378 to 410 of the same yosys file). The Trellis database has no setting that could reorder the outputs: `DP16KD.DATA_WIDTH_A` and `_B` offer 1 to 18, and 36 exists only as `PDPW16KD.DATA_WIDTH_R` (`tiledata/MIB_EBR0/bits.db`, lines 50 to 93). A probe through the installed yosys and nextpnr-0.11.1 gave an inferred 36-bit memory and an explicit PDPW16KD the same configuration, `MODE PDPW16KD` with `DATA_WIDTH_R 36`, with word bit 0 routed from DOA0 in the first and from DOB0 in the second. One of the two tools therefore reads swapped halves on silicon, and none of these sources says which. Since commit `333f7fe` the derandomizer (eleven blocks), the accept queue (two) and the alignment memories (fourteen) are DP16KD blocks with 18-bit ports, where both tools agree, with the same registers, enables and latency as before. `make synth` now fails on any block RAM port wider than 18 bits (15 in the netlist of commit `6387c13`). The DP16KD model stops on a 36-bit read port, and `make prim-test` synthesizes the three memory users with the image's script and compares their netlist on the project's model with their RTL on a plain 18-bit RAM, equal over 10,849 trace lines on commit `aff278c`. With the halves of the model's 18-bit read swapped, the comparison failed at line 31. Nothing was checked on hardware. A 36-bit write with a narrower read, which the design does not use, rests on the yosys mapping alone. In a small probe nextpnr-0.11.1 also wrote a garbled `PDPW16KD.DATA_WIDTH_R` for an explicit PDPW16KD, which ecppack then refused.
 11. **Data-sheet figures are partly second-hand.** The IDDRX1F rating of 500 Mb/s, the PLL lock time of 15 ms, and the SDRAM command timings in the input and output timing budget were read in notes and data sheets of similar parts, and are marked there as assumed.
 12. **The crossing-clock phase recovery window rests on two unconfirmed figures.** The crossing check measures the sample of the crossing clock against its pin on both sides, through the PLL with its routed feedback: 0.33 and 0.43 ns against ±1.5 ns on grade-8 seeds 1 and 2 of the RTL of commit `61ddb5a`, and -0.07 ns on grade-7 seed 12 (`runs/crossing-check-grade8`). The clock side takes nextpnr's fixed 0.25 ns from the pin to the PLL input and a PLL that aligns its feedback with its reference without static phase offset. Neither is confirmed.
 13. **The decision path unit testbench runs outside CI** (`make unit-test-decision`), because Icarus takes about seven minutes to elaborate each of its three variants.
@@ -213,6 +218,5 @@ Each item gives its reason. Nothing here is waived.
 19. **Our own timing listing is checked only against nextpnr's worst path.** `scripts/timing_paths.py` reproduces nextpnr's worst slack of each routed run, but its other endpoints have not been compared with another timer.
 20. **A transmit reset in mid-packet ends the packet with an error symbol.** The pins reset asynchronously, so a packet cut by a transmit PLL unlock ends on TX_ER and is dropped by its frame check sequence. The testbench PHY accepts a TX_ER only inside the window of the reset and 1 µs after it. `eth_commit_wire` also depends on where its accept bursts fall: if the readout latency moves by more than about 150 ns, its first commit no longer lands in a packet and the case fails.
 21. **CI takes 11 to 24 minutes** with other runs on the machine (11 minutes 20 seconds for commit `cb1b0c3` with four place-and-route runs and `make tb-all-g7` beside it, 19 minutes 32 seconds for commit `61ddb5a` on an earlier, slower machine). Synthesis followed by the netlist smoke test and the four-state Icarus run are the longest groups.
-22. **Repeated code.** The port lists of the readout modules recur in their unit testbenches, in the out-of-context harnesses of `flow/ooc_readout` and in the stand-in tops of the testbench, the two Murphi models share their type and rule declarations, the unit testbenches of the memories and of the receive path share their source drivers, the DP16KD and PDPW16KD simulation models share about 70 lines, the model's field code and the independent oracle of its unit tests have the same shape by design, and the three PLL instances repeat the port list of the primitive with different tie-offs. The grade-7 crossing harness of `flow/ooc` repeats the shape of its stand-in modules and the port lists of the image, its tests repeat the setup of their handwritten inputs, and the deserializer repeats the CRC-8 step and parity columns of `frame_crc.v` as functions of its own. The initial blocks of the testbench top, the testbench PHY, the bus host and the rate counter unit testbench that zero their counters have the same shape, the pin-stop counters of the testbench top among them.
-23. **CI plants two faults, not three.** The line of the fault in `shadow_registers.v` went with the file when the decision settings moved to the staging image and the shadow chains, so its row is marked gone in `tests/faults/faults.csv`. The requirements ask for at least three, and a new row has to come from a later draw of `scripts/plant_faults.py`, which this change did not make.
-24. **Settings-chain covers not yet built.** The top-level cases of review rows R69, R70 and R75 to R81 (shadow writes, a clock stop and a core reset; commit requests in the last 200 crossings of an orbit and right after an apply; a lock drop at each tick of an apply; a bunch-counter reset before the reload with accepts; a bus reset at each cycle of a ratio or `COMMIT` write), an assertion on the copy edge of each stage, a post-placement check of the longest chain link and the timing of the enable tree and copy enables are not built or not run. The generator can express them (`rewrite`, `during_load`, `AFTER_RESET ... WE`, `commit` events placed by `bunch`), and the unit testbench of the control block sweeps the core reset over the apply and the bus reset over a ratio write. The grade-7 pull of the shadow mask registers no longer applies, and no placement step yet puts each chain position beside its active bit.
+22. **Repeated code.** The port lists of the readout modules recur in their unit testbenches, in the out-of-context harnesses of `flow/ooc_readout` and in the stand-in tops of the testbench, the two Murphi models share their type and rule declarations, the unit testbenches of the memories and of the receive path share their source drivers, the DP16KD and PDPW16KD simulation models share about 70 lines, the DP16KD instances of the derandomizer, the accept queue and the alignment memory repeat one port list, the plain 18-bit RAM of the netlist check repeats the DP16KD port list, the model's field code and the independent oracle of its unit tests have the same shape by design, the condition-row and channel write ports of the shadow registers differ only in width, and the three PLL instances repeat the port list of the primitive with different tie-offs. The grade-7 crossing harness of `flow/ooc` repeats the shape of its stand-in modules and the port lists of the image, its tests repeat the setup of their handwritten inputs, and the deserializer repeats the CRC-8 step and parity columns of `frame_crc.v` as functions of its own. The initial blocks of the testbench top, the testbench PHY, the bus host and the rate counter unit testbench that zero their counters have the same shape, the pin-stop counters of the testbench top among them.
+23. **Settings-chain covers not yet built.** The top-level cases of review rows R69, R70 and R75 to R81 (shadow writes, a clock stop and a core reset; commit requests in the last 200 crossings of an orbit and right after an apply; a lock drop at each tick of an apply; a bunch-counter reset before the reload with accepts; a bus reset at each cycle of a ratio or `COMMIT` write), an assertion on the copy edge of each stage, a post-placement check of the longest chain link and the timing of the enable tree and copy enables are not built or not run. The generator can express them (`rewrite`, `during_load`, `AFTER_RESET ... WE`, `commit` events placed by `bunch`), and the unit testbench of the control block sweeps the core reset over the apply and the bus reset over a ratio write. The grade-7 pull of the shadow mask registers no longer applies, and no placement step yet puts each chain position beside its active bit.
