@@ -111,10 +111,11 @@ PNR_JSON = $(if $(strip $(PNR_SETTINGS)),$(PNR_DIR)/input.json,$(SYNTH_DIR)/$(TO
 # Every run saves its placement before routing. PNR_PLACEMENT routes from a saved one.
 PNR_PLACEMENT ?=
 PRE_PLACE = $(if $(PNR_PLACEMENT),flow/load_placement.py,flow/receive_regions.py)
-# 1 moves each shadow mask register of the matrix next to its active bit before routing, which
-# left 27% fewer arcs after 2,400 s on grade 7 (runs/full-grade7-pulled). Both grades place the
-# same netlist with the same settings. TIMING_DRIVEN=0 places and routes without timing weights.
-export PULL_SHADOW_MASKS ?= 1
+# 1 moved each bus-side shadow mask register of the matrix next to its active bit before
+# routing. The shadow chains replaced those registers, and the script finds none of them, so
+# it is off. Both grades place the same netlist with the same settings, and TIMING_DRIVEN=0
+# places and routes without timing weights.
+export PULL_SHADOW_MASKS ?= 0
 TIMING_DRIVEN ?= 1
 PRE_ROUTE = $(if $(filter 1,$(PULL_SHADOW_MASKS)),flow/pull_shadow_masks.py) flow/dump_placement.py
 
@@ -165,7 +166,7 @@ mutation-test:
 # Outside CI, and rumur comes from the apt package of that name. The verifier exits with 1
 # on any failed property, and a run that reaches the five-minute limit fails as well.
 MURPHI_DIR    := $(BUILD)/murphi
-MURPHI_MODELS := readout_chain readout_pipeline
+MURPHI_MODELS := readout_chain readout_pipeline commit_handshake
 
 model:
 	@command -v rumur > /dev/null || { echo "rumur not found (apt-get install rumur)"; exit 1; }

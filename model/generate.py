@@ -22,6 +22,9 @@ from .settings import (Settings, SOURCES, CONTROL, COMMIT, STATUS, BCR_ERRORS, C
 from .l0du import DecisionUnit, base_fields, compound_fields, MEMORY_DEPTH, MEMORY_WORDS, MEMORY_SPY
 
 COMMIT_SEEN = 40                     # crossings from the end of the bus write to the core
+LOAD_EITHER = 179                    # an orbit start this many crossings after bus_rdy may be taken
+LOAD_CERTAIN = 181                   # and one this many crossings after it is taken
+RELOAD_SEEN = 192                    # crossings from a CONTROL core reset until its reload has applied
 COMMIT_QUIET = 12                    # crossings after an apply before the next bus operation
 LOCK_BUDGET = 200                    # full hunt, verify and polling after the first commit
 RELOCK_CERTAIN = 30                  # verify frames that keep a lost source out of lock
@@ -251,6 +254,8 @@ class Case:
         self.bcr_reference = None
         self.preset = self.settings.bcr_preset
         self.shadow = Settings()
+        self.committed = self.settings.copy()
+        self.last_commit_write = 0
         self.accept_forbidden = []
         self.last_source_error = [-1] * SOURCES
         self.last_event = 0
@@ -316,6 +321,7 @@ class Case:
             self.unknown(applied - 2, applied + SOURCE_CHANGE_GUARD + 256)
         self.shadow = target
         self.settings = target.copy()
+        self.committed = target.copy()
         self.last_event = max(self.last_event, applied)
         return applied + COMMIT_QUIET
 
@@ -409,28 +415,52 @@ class Case:
             k += self.slot
         return k
 
+    def commit_boundary(self, k):
+        """Orbit start at which a COMMIT write started at k applies, or None where it may go either way.
+
+        The write ends with bus_rdy within one bus slot of k.
+        """
+        boundary = self.next_boundary(k + LOAD_EITHER)
+        if boundary < k + self.slot + LOAD_CERTAIN:
+            return None
+        return boundary
+
     def commit_at(self, k, prescaler_reset):
         """Schedule a commit write at k and return the crossing it applies at."""
-        boundary = self.next_boundary(k)
-        if boundary <= k + self.slot + COMMIT_SEEN:
-            raise CaseError("commit at %d is within %d crossings of the orbit boundary at %d, "
-                            "so the boundary it applies at is not determined"
-                            % (k, self.slot + COMMIT_SEEN, boundary))
+        boundary = self.commit_boundary(k)
+        if boundary is None:
+            raise CaseError("commit at %d: the orbit start at %d may be taken or missed, because it "
+                            "lies %d to %d crossings after the request"
+                            % (k, self.next_boundary(k + LOAD_EITHER), LOAD_EITHER,
+                               self.slot + LOAD_CERTAIN))
         value = COMMIT_REQUEST | (COMMIT_PRESCALER_RESET if prescaler_reset else 0)
         self.op(k, "WRITE", COMMIT, value)
+        self.last_commit_write = k
         return boundary
 
     # bring-up
 
-    def bring_up(self, start, bcr_at, after_reset, clear_counters=True):
-        base = Settings()
-        writes = self.settings.register_writes(base=base, also=self.shadow if after_reset else None)
-        k = self.write_burst(start, writes)
-        self.shadow = self.settings.copy()
-        first_commit = k
-        self.op(k, "WRITE", COMMIT, COMMIT_REQUEST)
-        self.op(k + self.slot, "WAITLOCK", self.settings.source_enable)
-        earliest = first_commit + self.slot + COMMIT_SEEN + ORBIT_LENGTH + LOCK_BUDGET
+    def bring_up(self, start, bcr_at, after_reset, clear_counters=True, reload_only=False):
+        if reload_only:
+            # The reload has applied the committed settings, and the staged writes wait for a
+            # later commit, so nothing is written and the comparison starts at the adoption.
+            self.settings = self.committed.copy()
+            if prescaled_sources(self.settings) or any(
+                    c.enable and c.ratio != FULL_RATIO for c in self.settings.channels):
+                raise CaseError("bring-up at %d on the reloaded settings: a prescaler would carry "
+                                "the firings before the adoption" % start)
+            self.op(start, "WAITLOCK", self.settings.source_enable)
+            earliest = start + self.slot + LOCK_BUDGET
+        else:
+            base = Settings()
+            writes = self.settings.register_writes(base=base, also=self.shadow if after_reset else None)
+            k = self.write_burst(start, writes)
+            self.shadow = self.settings.copy()
+            self.committed = self.settings.copy()
+            first_commit = k
+            self.op(k, "WRITE", COMMIT, COMMIT_REQUEST)
+            self.op(k + self.slot, "WAITLOCK", self.settings.source_enable)
+            earliest = first_commit + self.slot + LOAD_CERTAIN + ORBIT_LENGTH + LOCK_BUDGET
 
         if self.bcr_reference is None:
             bcr_at = earliest if bcr_at is None else _number(bcr_at)
@@ -456,11 +486,16 @@ class Case:
         if clear_counters:
             self.op(clear, "WRITE", CONTROL, CONTROL_CLEAR_COUNTERS | CONTROL_CLEAR_STATUS)
             self.last_clear = clear
+        if reload_only:
+            compare_from = bcr_at + 1
+            self.unknown(start, compare_from, core=True)
+            self.compare_regions.append([compare_from, self.length])
+            return clear
         # Channels can fire before adoption whenever the free-running count happens to pass
         # the bunch-ID check, so a second commit resets the prescalers at a known boundary.
         k = clear + self.slot
-        if self.next_boundary(k) <= k + self.slot + COMMIT_SEEN:
-            k = self.next_boundary(k) + 1
+        if self.commit_boundary(k) is None:
+            k = self.next_boundary(k + LOAD_EITHER) + 1
         applied = self.commit_at(k, True)
         self.first_adoptions.add(bcr_at)
         # With every enabled channel passing all its firings, the firings before the adoption
@@ -492,7 +527,13 @@ class Case:
             if k >= self.length:
                 raise CaseError("event at %d beyond the case length" % k)
             self.last_event = max(self.last_event, k)
-            if kind in ("commit", "core_reset", "clock_stop", "runt", "pin_stop") and k < busy_until:
+            # A reset may cut a commit's load or its wait for the orbit start, well clear of
+            # the apply, and the reload then completes the commit.
+            during_load = (kind in ("core_reset", "clock_stop") and event.get("during_load")
+                           and self.last_commit_write + self.slot <= k
+                           and k + COMMIT_SEEN < busy_until - COMMIT_QUIET)
+            if kind in ("commit", "core_reset", "clock_stop", "runt", "pin_stop") and k < busy_until \
+                    and not during_load:
                 raise CaseError("%s at %d overlaps the bus sequence running until %d"
                                 % (kind, k, busy_until))
 
@@ -548,6 +589,7 @@ class Case:
                 elif kind == "core_reset":
                     self.op(k, "WRITE", CONTROL, CONTROL_CORE_RESET)
                     if "access" in event:
+                        self._check_after_reset(k, event["access"])
                         self.op(k, "AFTER_RESET", "core", *event["access"])
                     ready = k + self.slot + self.reset_wait
                 elif kind == "runt":
@@ -615,7 +657,8 @@ class Case:
                 self.unknown(cut, reset_at)
                 self.unknown(reset_at, ready, core=True)
                 busy_until = self.bring_up(ready, event.get("bcr_at"), True,
-                                           event.get("clear_counters", True)) + COMMIT_QUIET
+                                           event.get("clear_counters", True),
+                                           event.get("rewrite", True) is False) + COMMIT_QUIET
                 self.last_event = max(self.last_event, busy_until)
 
             elif kind in READOUT_EVENTS:
@@ -647,6 +690,12 @@ class Case:
         elif kind == "source_stop":
             source = _number(event["source"])
             stopped = _number(event["ns"]) * 1000 // CROSSING_PS + 1
+            # The model does not follow the source through its outage and relock, so the
+            # firings there are open, and a prescaler would carry them on.
+            channel = prescaled_sources(self.settings).get(source)
+            if channel is not None:
+                raise CaseError("source %d stops at %d and feeds channel %d, whose prescaler would "
+                                "carry the open firings of the outage" % (source, k, channel))
             self.op(k, name, source, _number(event["ns"]))
             # The source is invalid until it has locked again
             self.unknown(k - OUTPUT_CROSSINGS - 2, k + stopped + RELOCK_BOUND + 100)
@@ -664,8 +713,15 @@ class Case:
             domain = AFTER_RESET_DOMAIN.get(kind)
             if domain is None:
                 raise CaseError("%s at %d has no reset to follow with an access" % (kind, k))
+            self._check_after_reset(k, event["access"])
             self.op(k, "AFTER_RESET", domain, *event["access"])
         self.last_event = max(self.last_event, k + _number(event.get("ns", 0)) * 1000 // CROSSING_PS + 1)
+
+    def _check_after_reset(self, k, access):
+        # The model does not see these accesses, so a write must be one that is refused
+        if access[0] not in ("R", "RE", "RX", "WE"):
+            raise CaseError("access %r at %d after a reset: only R, RE, RX and WE are allowed"
+                            % (access[0], k))
 
     def _pin_stop(self, k, event):
         """Hold the pin low and read STATUS inside the outage: PLL locked, core in reset."""
@@ -726,8 +782,9 @@ class Case:
         """Accepts after a core reset that name crossings before it, so every frame is empty."""
         first = k + _number(spec["from"])
         last = first + _number(spec["count"]) - 1
-        # The reset has begun once the core has seen the write, and every named record is older
-        if first < k + COMMIT_SEEN or last - self.settings.accept_latency > k - COMMIT_SEEN:
+        # The reset has begun once the core has seen the write, and every named record is older.
+        # Until the reload applies, the frame builder takes ACCEPT_LATENCY at its reset value.
+        if first < k + RELOAD_SEEN or last - self.settings.accept_latency > k - COMMIT_SEEN:
             raise CaseError("core reset at %d: accepts %d to %d may name a crossing after the reset"
                             % (k, first, last))
         for a in range(first, last + 1):

@@ -9,6 +9,7 @@ module bunch_counter (
 
     input  wire [11:0] shadow_bcr_preset,
     input  wire        commit_apply,
+    input  wire        reloaded,             // the settings reload after the reset has applied
     input  wire        bcr_rearm,
     input  wire        clear_counters,
     input  wire        clear_status,
@@ -75,9 +76,11 @@ module bunch_counter (
     always @(posedge clk_core)
         phase_one <= tick_phase == 2'd0;
 
+    // A reset before the reload has applied is ignored, so no decision crossing decided on
+    // the reset values of the settings is adopted.
     wire bcr_seen = running && phase_one && bcr_sample;
-    wire adopt = bcr_seen && (!bunch_count_adopted || rearmed);
-    wire bcr_wrong = bcr_seen && !adopt && (counted != bcr_preset);
+    wire adopt = bcr_seen && reloaded && (!bunch_count_adopted || rearmed);
+    wire bcr_wrong = bcr_seen && bunch_count_adopted && !adopt && (counted != bcr_preset);
 
     assign bunch_count = adopt ? bcr_preset : counted;
 

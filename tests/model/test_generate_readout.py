@@ -4,7 +4,7 @@ from model import generate
 
 ETHERNET = {"dest_mac": "02:4c:30:00:00:01", "source_mac": "02:4c:30:00:00:02", "dest_ip": "10.40.0.1",
             "source_ip": "10.40.0.2", "dest_port": 50000, "source_port": 50001, "timeout": 5, "enable": True}
-SETTINGS = {"bcr_preset": 3400, "source_enable": "0x3f", "accept_latency": 40,
+SETTINGS = {"bcr_preset": 3300, "source_enable": "0x3f", "accept_latency": 40,
             "conditions": {"0": {"field": "calo_electron_et", "comparison": "greater", "threshold": 200}},
             "channels": {"0": {"enable": True, "conditions": [0]}}, "ethernet": ETHERNET}
 
@@ -69,14 +69,14 @@ def test_accepts_may_not_follow_a_hold_before_the_queue_is_served(tmp_path):
 
 
 def test_reset_accepts_give_empty_frames_compared_whole(tmp_path):
-    reset = {"type": "core_reset", "after": 300, "empty_accepts": {"from": 40, "count": 20}}
+    reset = {"type": "core_reset", "after": 300, "empty_accepts": {"from": 192, "count": 8}}
     settings = dict(SETTINGS, accept_latency=240)
     _, _, frames = run(tmp_path, readout_case(crossings=14000, events=[reset], settings=settings))
-    assert len(frames) == 20
+    assert len(frames) == 8
     assert all(line.split()[2] == "ffffffff" and int(line.split()[3], 16) == 0xA800 for line in frames)
 
 
-@pytest.mark.parametrize("start, count", [(10, 20), (40, 170)])
+@pytest.mark.parametrize("start, count", [(10, 20), (40, 170), (191, 8)])
 def test_reset_accepts_outside_the_certain_stretch_are_refused(tmp_path, start, count):
     reset = {"type": "core_reset", "after": 300, "empty_accepts": {"from": start, "count": count}}
     settings = dict(SETTINGS, accept_latency=240)
@@ -176,6 +176,60 @@ def test_start_after_apply_is_announced_with_two(tmp_path):
     commit = {"type": "commit", "after": 100, "on_wire": "start", "settings": {"ethernet": {"dest_port": 50100}}}
     _, bus, _ = run(tmp_path, readout_case(events=[commit]))
     assert [line.split()[-1] for line in bus if line.split()[1] == "ETHERNET"] == ["0", "2"]
+
+
+def test_source_stop_on_a_prescaled_source_is_refused(tmp_path):
+    settings = dict(SETTINGS, channels={"0": {"enable": True, "conditions": [0], "ratio": "0x55555554"}})
+    stop = {"type": "source_stop", "after": 500, "source": 0, "ns": 1000}
+    with pytest.raises(generate.CaseError, match="prescaler"):
+        run(tmp_path, readout_case(events=[stop], settings=settings))
+    run(tmp_path, readout_case(events=[dict(stop, source=1)], settings=settings))
+
+
+# SETTINGS CHAINS
+
+FULL_SETTINGS = dict(SETTINGS, channels={"0": {"enable": True, "conditions": [0], "ratio": "0xffffffff"}})
+
+
+def test_reload_only_bring_up_compares_the_committed_settings(tmp_path):
+    events = [{"after": 100, "type": "sequence", "steps": [{"write": "0x1101", "data": "0x0010"}]},
+              {"after": 300, "type": "clock_stop", "crossings": 400, "rewrite": False}]
+    case = generate.Case(readout_case(crossings=16000, events=events, settings=FULL_SETTINGS))
+    case.build()
+    stop = [k for k, fields in case.ops if fields[0] == "CLOCK_STOP"][0]
+    assert not [k for k, fields in case.ops if fields[0] == "WRITE" and fields[1] == 0x0004 and k > stop]
+    assert case.settings.conditions[0].threshold == 200
+    assert case.shadow.conditions[0].threshold == 0x10
+    assert case.compare_regions[-1][0] == [k for k in range(stop, case.length) if case.bcr[k]][0] + 1
+
+
+def test_reload_only_bring_up_refuses_a_prescaler(tmp_path):
+    events = [{"after": 300, "type": "clock_stop", "crossings": 400, "rewrite": False}]
+    settings = dict(SETTINGS, channels={"0": {"enable": True, "conditions": [0], "ratio": "0x7fffffff"}})
+    with pytest.raises(generate.CaseError, match="prescaler"):
+        generate.Case(readout_case(crossings=16000, events=events, settings=settings)).build()
+
+
+@pytest.mark.parametrize("after, allowed", [(4030, True), (4100, True), (4005, False)])
+def test_core_reset_during_a_load(after, allowed):
+    events = [{"after": 4000, "type": "commit", "settings": {"conditions": {"0": {"threshold": 150}}}},
+              {"after": after, "type": "core_reset", "during_load": True,
+               "access": ["WE", "0x1101", "0x0001"]}]
+    case = generate.Case(readout_case(crossings=20000, events=events, settings=FULL_SETTINGS))
+    if allowed:
+        case.build()
+        assert [fields[2:] for _, fields in case.ops if fields[0] == "AFTER_RESET"] == [
+            ("WE", "0x1101", "0x0001")]
+    else:
+        with pytest.raises(generate.CaseError, match="overlaps"):
+            case.build()
+
+
+def test_write_after_a_reset_must_be_refused(tmp_path):
+    bus_reset = {"after": 500, "type": "bus_reset", "ns": 1000, "access": ["W", "0x1101", "0x0001"]}
+    with pytest.raises(generate.CaseError, match="only R, RE, RX and WE"):
+        run(tmp_path, readout_case(events=[bus_reset]))
+    run(tmp_path, readout_case(events=[dict(bus_reset, access=["WE", "0x1101", "0x0001"])]))
 
 
 def test_pause_with_a_receive_error_has_its_own_command(tmp_path):

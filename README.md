@@ -64,7 +64,7 @@ Every unit of the requirements' table is built at full size. The RTL has no grad
 | Muon sort, preparation, 16 compound generators, 80 conditions, 32-channel matrix, prescalers, decision word | built, unit and top-level tested |
 | Rate counters (112) with the window snapshot | built, unit and top-level tested |
 | Decision output lanes, with the forwarded clock held low while the crossing PLL is unlocked | built, unit and top-level tested |
-| Register bus, shadow registers, commit, reload after a core reset under the commit freeze | built, unit and top-level tested |
+| Register bus, staging and committed images of the decision settings, loader, sixteen shadow chains with their enable tree, commit handshake, reload after a core reset from the committed image | built, unit and top-level tested (commit `88e1efe`) |
 | Crossing ring, accept queue and owed count, frame builder, derandomizer (128 frames) | built, unit and top-level tested |
 | SDRAM controller (32-bit SDR, CAS latency 3, 2^20-frame ring), throttle with its four causes | built, unit and top-level tested |
 | Packet FIFO, Ethernet MAC over RGMII, MDIO link-status poll, PAUSE decoding | built, unit and top-level tested |
@@ -77,19 +77,20 @@ Top-level testbench on the RTL (Verilator), CI run by `bash .ci/run` in a clean 
 |---|---|---|---|---|
 | smoke | 5,420 | 0 | 246,666 ps for a calorimeter 3,333 ps late, so 250,000 ps at nominal phase | not compared |
 | errors | 4,173 | 0 | 249,999 ps | not compared |
-| commit_midrun | 8,444 | 0 | 249,999 ps | not compared |
-| core_reset | 3,791 | 0 | 249,999 ps before and after the reset | not compared |
+| commit_midrun | 8,203 (`88e1efe`) | 0 | 249,999 ps | not compared |
+| core_reset | 3,550 (`88e1efe`) | 0 | 249,999 ps before and after the reset | not compared |
 | relock (two crossing-clock stops, PLL reset by the monitor) | 4,798 | 0 | 249,999 ps before and after each relock | not compared |
 | phase_edges (sources 0.75 to 0.95 ticks early or late) | 4,120 | 0 | 257,499 ps for a calorimeter 0.9 ticks early | not compared |
 | window_drift (muon 1 drifting late and muon 2 early across their window edges) | 3,145 | 0 | 257,499 ps for a calorimeter 0.9 ticks early | not compared |
 | memories (injection loads and readback, injection on two sources, spy capture, every refusal), from its adopting crossing on commit `0c88695` | 15,044 | 0 | 249,999 ps | not compared |
 | rate_windows (windows of 1 and 2 orbits, always-true condition read as 3,564 and 7,128) | 21,792 | 0 | 249,999 ps | not compared |
-| reload_freeze (shadow writes during a core reset and a clock stop refused) | 10,294 | 0 | 249,999 ps | not compared |
+| reload_freeze (setting writes during a core reset and a clock stop refused) | 13,689 (`88e1efe`) | 0 | 249,999 ps | not compared |
 | readout_burst (bursts of 16 back-to-back accepts, 1 MHz on average, and since commit `25deca5` a PAUSE frame with a receive error that must be dropped) | 7,120 | 0 | 246,666 ps | 160 of 160 matched |
 | readout_pause (PAUSE of 200 quanta, one ended by quanta 0, a frame of another type) | 8,120 | 0 | 246,666 ps | 192 of 192 matched |
 | readout_resets (memory, Ethernet transmit, Ethernet receive, bus, source and core resets in mid-traffic, each with a read in the first bus cycle after it) | 4,869 | 0 | 246,666 ps | 96 of 96 matched |
 | clock_stop_burst (16 accepts, then a crossing-clock stop) | 3,235 | 0 | 246,666 ps | 16 of 16 matched, every word compared on commit `0c88695` |
-| settings_readback (timeout, throttle levels and non-zero alignment delays written, identity, orbit and level registers read, a bunch-counter reset after a re-arm) | 7,588 | 0 | 249,999 ps | not compared |
+| settings_readback (timeout, throttle levels and non-zero alignment delays written, identity, orbit and level registers read, a bunch-counter reset after a re-arm) | 7,347 (`88e1efe`) | 0 | 249,999 ps | not compared |
+| settings_chains (an uncommitted threshold write kept out of the reload after a clock stop, a bus reset and a core reset each during a commit's load with a refused write in the first bus cycle after it) | 23,556 (`88e1efe`) | 0 | 246,666 ps | not compared |
 | eth_commit_wire (`ETH_DEST_IP` and port committed while a packet is on the wire, then three more settings) | 7,720 | 0 | 246,666 ps | 256 of 256 matched, each packet checked against the settings in force at its preamble |
 | eth_commit_resets (commits landing inside a transmit PLL unlock and an `rgmii_rxc` stop, then a PAUSE to the new source address) | 8,020 | 0 | 246,666 ps | 256 of 256 matched |
 | frames_empty_reset (20 empty frames, then `FRAMES_EMPTY` read across two core resets and a clear) | 11,354 | 0 | 246,666 ps | 260 of 260 matched |
@@ -107,6 +108,8 @@ Top-level testbench on the RTL (Verilator), CI run by `bash .ci/run` in a clean 
 | netlist_smoke, on the synthesized netlist | 720 | 0 | 246,666 ps | not compared |
 
 The 1 ps below 250,000 ps is the rounding of the testbench's 120 MHz grid. Every case also checks the CRC of every word, its first-bit time within 500 ps and the register reads listed in the case. The readout cases decode every packet on the RGMII pins, check its frame check sequence, headers and gap, and compare each frame word by word with the model in stream order. The SDRAM model checks every command timing of the I/O timing budget and fails on a read of a location never written. A four-state Icarus run of `netlist_smoke` on the RTL shows no unknown level on any output after reset. The fault table holds seven planted faults, drawn by `scripts/plant_faults.py`: three in the control and decision RTL, two in the Ethernet receiver and two in the constraints. `make mutation-test` caught six on commit `25deca5`, and the seventh is listed as equivalent with its reason (`doc/faults.rst`). A check in CI runs `readout_burst` with the testbench PHY at an address that the case never names, and passes only if the case then fails with no packet sent. The CI run in a clean clone of commit `cb1b0c3` passed 77 checks with none failed in 11 minutes 20 seconds, with four place-and-route runs and `make tb-all-g7` sharing the machine.
+
+The counts marked `88e1efe` come from a run of every CI case and `settings_chains` on that commit, in which all 30 passed, as they did again on commit `10cbefa`; the cases there give `BCR_PRESET` 3,300 instead of 3,400, so that the prescaler-reset commit of the bring-up still finds 181 crossings before its orbit start, which moved their compared stretches. `settings_chains` is not in the CI list. The 1 ps below 250,000 ps is the rounding of the testbench's 120 MHz grid. Every case also checks the CRC of every word, its first-bit time within 500 ps and the register reads listed in the case. The readout cases decode every packet on the RGMII pins, check its frame check sequence, headers and gap, and compare each frame word by word with the model in stream order. The SDRAM model checks every command timing of the I/O timing budget and fails on a read of a location never written. A four-state Icarus run of `netlist_smoke` on the RTL shows no unknown level on any output after reset. Two planted faults (one in the control RTL, one in the constraints) are each caught, and the row of the third left the fault table with the shadow registers (known issue 23). A check in CI runs `readout_burst` with the testbench PHY at an address that the case never names, and passes only if the case then fails with no packet sent. The CI run in a clean clone of commit `cb1b0c3` passed 77 checks with none failed in 11 minutes 20 seconds, with four place-and-route runs and `make tb-all-g7` sharing the machine.
 
 The block RAM and fault-table work was checked piece by piece outside `.ci/run`, with at most three simulations at a time. On commit `25deca5` the 28 top-level cases of CI and `netlist_smoke` passed on the RTL, as did the four grade-7 runs of CI, `make mutation-test` and the flow and model tests. On commit `8e319af` the four-state Icarus run of `netlist_smoke`, `make unit-test`, `make tb-selftest` and the PHY address check passed, and four readout cases were run again. `make synth`, `make pack` and `make netlist-smoke` (720 decisions, 0 mismatches) ran on commit `333f7fe`, and `make lint` and `make prim-test` on the files of `aff278c`. A whole CI run was not made.
 
@@ -126,6 +129,8 @@ Full-length runs (`make full-length`, outside CI) on commit `28897d9`, with the 
 The `memory_full` case (`make tb-verilator CASE=memory_full`, outside CI), which loads and reads back every word of every injection memory, ran on the RTL of commit `363b656`: 3,544,592 crossings, 196,655 bus operations with no bus error, 3,540,528 decisions compared at 249,999 ps, 10,818,243 checks with 0 failures, 70 minutes.
 
 The decision path unit testbench (`make unit-test-decision`, outside CI) passed 2,994 crossings in each of its three variants (three slices, two slices, 88 conditions with 35 channels) on commit `d774001`. The Murphi models of the readout buffers (`make model`) found no error in 520,056 and 26,880 states, and each property was seen to fail on a planted fault (`doc/readout.rst`, Protocol check).
+
+Synthesis of commit `10cbefa`, `make synth` as in CI: 41,588 LUT4 equivalents (36,340 LUT4 and 2,624 CCU2C), 44,442 flip-flops, 93 of 208 block RAMs (85 DP16KD and 8 PDPW16KD) and 3 of 4 PLLs, against 41,653 LUT4 equivalents, 44,798 flip-flops and 93 block RAMs for commit `56f2e0d`, the 17-stage RTL with the bus-side shadow registers. `make synth GRADE=7` of commit `0888acf`, with the same RTL as `61ddb5a`, gives 48,962 LUT4 equivalents (43,606 LUT4 and 2,678 CCU2C), 40,578 flip-flops, 93 block RAMs and 3 PLLs; about 3,000 of its LUT4 equivalents come from the four-input selector cover, and the crossbar copies of grade 7 save 4,448 flip-flops against the grade-8 copies. Per unit of the grade-8 image of commit `86fe804`, from `scripts/unit_resources.py`, beside the estimates of the requirements:
 
 Synthesis of commit `333f7fe`, where every block RAM port is 18 bits wide: 41,667 LUT4 equivalents (36,473 LUT4 and 2,597 CCU2C), 43,499 flip-flops and 105 of 208 block RAMs, against 41,646, 43,499 and 93 on commit `6387c13` before it, and the netlist packs with `make pack`. The figures below are older. Synthesis of commit `61ddb5a`, `make synth` as in CI: 41,646 LUT4 equivalents (36,440 LUT4 and 2,603 CCU2C), 43,499 flip-flops, 93 of 208 block RAMs and 3 of 4 PLLs. `make synth GRADE=7` of commit `0888acf`, with the same RTL as `61ddb5a`, gives 48,962 LUT4 equivalents (43,606 LUT4 and 2,678 CCU2C), 40,578 flip-flops, 93 block RAMs and 3 PLLs; about 3,000 of its LUT4 equivalents come from the four-input selector cover, and the crossbar copies of grade 7 save 4,448 flip-flops against the grade-8 copies. Per unit of the grade-8 image of commit `86fe804`, from `scripts/unit_resources.py`, beside the estimates of the requirements:
 
@@ -165,7 +170,7 @@ Synthesis of commit `333f7fe`, where every block RAM port is 18 bits wide: 41,66
 | Not in the table: clocking, I/O cells | 202 | 0 | 0 | 0 |
 | Total | 41,695 | 49,700 | 93 | 114 |
 
-The registered I/O cells of the SDRAM and RGMII pins take 25 IOLOGIC and 68 SIOLOGIC sites. The shadow registers and their readback hold 10,251 of the flip-flops, which the estimates do not list.
+The registered I/O cells of the SDRAM and RGMII pins take 25 IOLOGIC and 68 SIOLOGIC sites. The shadow chains hold 8,416 of the flip-flops and their enable tree and data delay 334, counted in the netlist of commit `10cbefa`, and the other settings with their committed copies take 812 by the RTL, which the estimates do not list.
 
 Implementation at grade 8:
 
@@ -207,10 +212,11 @@ Each item gives its reason. Nothing here is waived.
 13. **The decision path unit testbench runs outside CI** (`make unit-test-decision`), because Icarus takes about seven minutes to elaborate each of its three variants.
 14. **Lane termination** has no on-die support in this nextpnr, so the board needs external 100 ohm termination on every LVDS input.
 15. **The capture window is off centre by about 0.38 ticks towards late.** Moving the model's edge in runs outside CI put the RTL's late edge between 1.875 and 1.876 ticks and its early edge between 1.124 and 1.125 ticks on the RTL of `bfbf27b`. Both lie beyond the tick that the specification guarantees, but the early side keeps only 0.12 ticks (about 1 ns) beyond it. The exact edges are not checked in CI.
-16. **Commits must be more than five crossings apart,** because the decision path switches each stage when the commit crossing reaches it. One commit per orbit, as the specification allows, meets this.
-17. **`COMMIT.pending` falls at a point that the bus cannot see exactly,** between 9.5 and 11 crossings after a commit's apply and 10.5 to 12 crossings after a core reset ends. The case generator keeps bus accesses clear of both intervals, so an access inside them is never compared.
+16. **A commit waits for the load and an orbit start.** It applies at the first orbit start 181 crossings or more after its request, so a request in the last 180 crossings of an orbit waits one orbit more, and `COMMIT.pending` stays at 1 for 4.71 to 93.9 µs. The hardware refuses every request while one is pending and until 25 ticks after its apply, so software needs no spacing rule (control unit testbench and model tests on commit `88e1efe`).
+17. **`COMMIT.pending` falls at a point that the bus cannot see exactly,** between 9.5 and 12.3 crossings after a commit's apply, and 4.59 to 4.73 µs after `STATUS` shows the core out of reset (8.99 to 9.13 µs when the reload completes an owed commit). The case generator keeps bus accesses clear of both intervals, so an access inside them is never compared, and K0 of a case waits for `pending` to read 0 after the configuration's reload (commit `88e1efe`).
 18. **The deserializer bands depend on the pin plan.** `flow/receive_regions.py` confines each source's deserializer to a band 16 columns deep beside its pins and fails if a source is not on a side bank.
 19. **Our own timing listing is checked only against nextpnr's worst path.** `scripts/timing_paths.py` reproduces nextpnr's worst slack of each routed run, but its other endpoints have not been compared with another timer.
 20. **A transmit reset in mid-packet ends the packet with an error symbol.** The pins reset asynchronously, so a packet cut by a transmit PLL unlock ends on TX_ER and is dropped by its frame check sequence. The testbench PHY accepts a TX_ER only inside the window of the reset and 1 µs after it. `eth_commit_wire` also depends on where its accept bursts fall: if the readout latency moves by more than about 150 ns, its first commit no longer lands in a packet and the case fails.
 21. **CI takes 11 to 24 minutes** with other runs on the machine (11 minutes 20 seconds for commit `cb1b0c3` with four place-and-route runs and `make tb-all-g7` beside it, 19 minutes 32 seconds for commit `61ddb5a` on an earlier, slower machine). Synthesis followed by the netlist smoke test and the four-state Icarus run are the longest groups.
 22. **Repeated code.** The port lists of the readout modules recur in their unit testbenches, in the out-of-context harnesses of `flow/ooc_readout` and in the stand-in tops of the testbench, the two Murphi models share their type and rule declarations, the unit testbenches of the memories and of the receive path share their source drivers, the DP16KD and PDPW16KD simulation models share about 70 lines, the DP16KD instances of the derandomizer, the accept queue and the alignment memory repeat one port list, the plain 18-bit RAM of the netlist check repeats the DP16KD port list, the model's field code and the independent oracle of its unit tests have the same shape by design, the condition-row and channel write ports of the shadow registers differ only in width, and the three PLL instances repeat the port list of the primitive with different tie-offs. The grade-7 crossing harness of `flow/ooc` repeats the shape of its stand-in modules and the port lists of the image, its tests repeat the setup of their handwritten inputs, and the deserializer repeats the CRC-8 step and parity columns of `frame_crc.v` as functions of its own. The initial blocks of the testbench top, the testbench PHY, the bus host and the rate counter unit testbench that zero their counters have the same shape, the pin-stop counters of the testbench top among them.
+23. **Settings-chain covers not yet built.** The top-level cases of review rows R69, R70 and R75 to R81 (shadow writes, a clock stop and a core reset; commit requests in the last 200 crossings of an orbit and right after an apply; a lock drop at each tick of an apply; a bunch-counter reset before the reload with accepts; a bus reset at each cycle of a ratio or `COMMIT` write), an assertion on the copy edge of each stage, a post-placement check of the longest chain link and the timing of the enable tree and copy enables are not built or not run. The generator can express them (`rewrite`, `during_load`, `AFTER_RESET ... WE`, `commit` events placed by `bunch`), and the unit testbench of the control block sweeps the core reset over the apply and the bus reset over a ratio write. The grade-7 pull of the shadow mask registers no longer applies, and no placement step yet puts each chain position beside its active bit.
