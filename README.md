@@ -71,49 +71,48 @@ Every unit of the requirements' table is built at full size. The RTL has no grad
 | Clock-loss monitor on the oscillator with the crossing PLL reset, PHY reset timer | built, unit and top-level tested |
 | Grade-7 image | the grade-8 netlist at `--speed 7` since commit `dcda0a7`; the 80 MHz decision clock, its tick recovery and their checks are removed |
 
-Top-level testbench on the RTL (Verilator), CI run by `bash .ci/run` in a clean clone of commit `cb1b0c3`:
+Top-level testbench on the RTL (Verilator), every case run with `make tb-run` on commit `9bf33b4`, whose RTL, model and cases are those of `d453dcf`:
 
 | Case | Decisions compared | Mismatches | Latency | Frames by Ethernet |
 |---|---|---|---|---|
-| smoke | 5,420 | 0 | 246,666 ps for a calorimeter 3,333 ps late, so 250,000 ps at nominal phase | not compared |
-| errors | 4,173 | 0 | 249,999 ps | not compared |
-| commit_midrun | 8,203 (`88e1efe`) | 0 | 249,999 ps | not compared |
-| core_reset | 3,550 (`88e1efe`) | 0 | 249,999 ps before and after the reset | not compared |
-| relock (two crossing-clock stops, PLL reset by the monitor) | 4,798 | 0 | 249,999 ps before and after each relock | not compared |
-| phase_edges (sources 0.75 to 0.95 ticks early or late) | 4,120 | 0 | 257,499 ps for a calorimeter 0.9 ticks early | not compared |
-| window_drift (muon 1 drifting late and muon 2 early across their window edges) | 3,145 | 0 | 257,499 ps for a calorimeter 0.9 ticks early | not compared |
-| memories (injection loads and readback, injection on two sources, spy capture, every refusal), from its adopting crossing on commit `0c88695` | 15,044 | 0 | 249,999 ps | not compared |
-| rate_windows (windows of 1 and 2 orbits, always-true condition read as 3,564 and 7,128) | 21,792 | 0 | 249,999 ps | not compared |
-| reload_freeze (setting writes during a core reset and a clock stop refused) | 13,689 (`88e1efe`) | 0 | 249,999 ps | not compared |
-| readout_burst (bursts of 16 back-to-back accepts, 1 MHz on average, and since commit `25deca5` a PAUSE frame with a receive error that must be dropped) | 7,120 | 0 | 246,666 ps | 160 of 160 matched |
-| readout_pause (PAUSE of 200 quanta, one ended by quanta 0, a frame of another type) | 8,120 | 0 | 246,666 ps | 192 of 192 matched |
-| readout_resets (memory, Ethernet transmit, Ethernet receive, bus, source and core resets in mid-traffic, each with a read in the first bus cycle after it) | 4,869 | 0 | 246,666 ps | 96 of 96 matched |
-| clock_stop_burst (16 accepts, then a crossing-clock stop) | 3,235 | 0 | 246,666 ps | 16 of 16 matched, every word compared on commit `0c88695` |
-| settings_readback (timeout, throttle levels and non-zero alignment delays written, identity, orbit and level registers read, a bunch-counter reset after a re-arm) | 7,347 (`88e1efe`) | 0 | 249,999 ps | not compared |
-| settings_chains (an uncommitted threshold write kept out of the reload after a clock stop, a bus reset and a core reset each during a commit's load with a refused write in the first bus cycle after it) | 23,556 (`88e1efe`) | 0 | 246,666 ps | not compared |
-| eth_commit_wire (`ETH_DEST_IP` and port committed while a packet is on the wire, then three more settings) | 7,720 | 0 | 246,666 ps | 256 of 256 matched, each packet checked against the settings in force at its preamble |
-| eth_commit_resets (commits landing inside a transmit PLL unlock and an `rgmii_rxc` stop, then a PAUSE to the new source address) | 8,020 | 0 | 246,666 ps | 256 of 256 matched |
-| frames_empty_reset (20 empty frames, then `FRAMES_EMPTY` read across two core resets and a clear) | 11,354 | 0 | 246,666 ps | 260 of 260 matched |
-| owed_overflow (450 accepts while a memory reset holds the derandomizer: 128 full frames, 322 empty ones) | 6,420 | 0 | 246,666 ps | 482 of 482 matched |
-| owed_relock (crossing-clock stop with 172 accepts owed) | 4,131 | 0 | 246,666 ps | 396 of 396 matched |
-| eth_phy_address (PHY at address 9 while `ETH_CONTROL` names 12, then a commit to 9) | 9,120 | 0 | 246,666 ps | 96 of 96 matched, none sent before the commit |
-| pause_resets (a receive reset and a transmit reset each inside a PAUSE) | 13,120 | 0 | 246,666 ps | 320 of 320 matched, no packet inside either pause, the first after them 103 ns and 2,107 ns after their ends |
-| unlocked_accepts (400 accepts while the crossing PLL is unlocked, then the relock) | 6,915 | 0 | 246,666 ps | 176 of 176 matched, none for the unlocked accepts and no sequence number taken, every word of the 160 before the stop compared on commit `0c88695` |
-| eth_apply_start (packets starting 6 to 210 ns after an apply of new Ethernet settings) | 19,520 | 0 | 246,666 ps | 480 of 480 matched, each packet with the old or the new settings whole |
-| eth_disable (`ETH_CONTROL.enable` cleared by a commit with frames waiting, then set again) | 11,692 | 0 | 246,666 ps | 272 of 272 matched, the packet on the wire ended and none started while disabled |
-| lock_drops_core (crossing PLL lock dropped 2 edges before to 2 after a derandomizer write step, the step held at -2 and -1 and taken from 0 on) | 2,355 | 0 | 246,666 ps | 80 of 80 matched word for word, once each and in order, on commit `0c88695` |
-| reset_crossings (three adopting crossings, one of them a re-arm that renumbers the count while source 5 injects, and accepts in the three crossings before a pin stop resets the core), on commit `0c88695` | 12,792 | 0 | 246,666 ps | 206 of 206 matched, the accept in the crossing before the reset empty |
-| lock_drops_memory (memory PLL lock dropped 2 edges before to 2 after a derandomizer release) | 11,000 | 0 | 246,666 ps | 57 matched, the other 23 only among those the SDRAM held whole when its clock enable fell |
-| pin_stop (the crossing-clock pin held low for 12 and then 8 crossings while the crossing PLL keeps its reference and LOCK, a STATUS read inside each stop) | 7,370 | 0 | 249,999 ps before and after each stop | not compared |
+| smoke | 5,179 | 0 | 246,666 ps for a calorimeter 3,333 ps late, so 250,000 ps at nominal phase | not compared |
+| errors | 3,932 | 0 | 249,999 ps | not compared |
+| commit_midrun | 8,203 | 0 | 249,999 ps | not compared |
+| core_reset | 3,550 | 0 | 249,999 ps before and after the reset | not compared |
+| relock (two crossing-clock stops, PLL reset by the monitor) | 4,557 | 0 | 249,999 ps before and after each relock | not compared |
+| phase_edges (sources 0.75 to 0.95 ticks early or late) | 3,879 | 0 | 257,499 ps for a calorimeter 0.9 ticks early | not compared |
+| window_drift (muon 1 drifting late and muon 2 early across their window edges) | 2,904 | 0 | 257,499 ps for a calorimeter 0.9 ticks early | not compared |
+| memories (injection loads and readback, injection on two sources, spy capture, every refusal), from its adopting crossing on commit `0c88695` | 18,503 | 0 | 249,999 ps | not compared |
+| rate_windows (windows of 1 and 2 orbits, always-true condition read as 3,564 and 7,128) | 25,151 | 0 | 249,999 ps | not compared |
+| reload_freeze (setting writes during a core reset and a clock stop refused) | 13,689 | 0 | 249,999 ps | not compared |
+| readout_burst (bursts of 16 back-to-back accepts, 1 MHz on average, and since commit `25deca5` a PAUSE frame with a receive error that must be dropped) | 6,879 | 0 | 246,666 ps | 160 of 160 matched |
+| readout_pause (PAUSE of 200 quanta, one ended by quanta 0, a frame of another type) | 7,879 | 0 | 246,666 ps | 176 of 176 matched |
+| readout_resets (memory, Ethernet transmit, Ethernet receive, bus, source and core resets in mid-traffic, each with a read in the first bus cycle after it) | 4,628 | 0 | 246,666 ps | 96 of 96 matched |
+| clock_stop_burst (16 accepts, then a crossing-clock stop) | 2,994 | 0 | 246,666 ps | 16 of 16 matched, every word compared on commit `0c88695` |
+| settings_readback (timeout, throttle levels and non-zero alignment delays written, identity, orbit and level registers read, a bunch-counter reset after a re-arm) | 7,347 | 0 | 249,999 ps | not compared |
+| settings_chains (an uncommitted threshold write kept out of the reload after a clock stop, a bus reset and a core reset each during a commit's load with a refused write in the first bus cycle after it) | 24,084 | 0 | 246,666 ps | not compared |
+| eth_commit_wire (`ETH_DEST_IP` and port committed while a packet is on the wire, then three more settings) | 7,479 | 0 | 246,666 ps | 256 of 256 matched, each packet checked against the settings in force at its preamble |
+| eth_commit_resets (commits landing inside a transmit PLL unlock and an `rgmii_rxc` stop, then a PAUSE to the new source address) | 7,779 | 0 | 246,666 ps | 256 of 256 matched |
+| frames_empty_reset (20 empty frames, then `FRAMES_EMPTY` read across two core resets and a clear) | 11,113 | 0 | 246,666 ps | 248 of 248 matched |
+| owed_overflow (450 accepts while a memory reset holds the derandomizer: 128 full frames, 322 empty ones) | 9,779 | 0 | 246,666 ps | 482 of 482 matched |
+| owed_relock (crossing-clock stop with 172 accepts owed) | 3,890 | 0 | 246,666 ps | 380 of 380 matched |
+| eth_phy_address (PHY at address 9 while `ETH_CONTROL` names 12, then a commit to 9) | 8,879 | 0 | 246,666 ps | 96 of 96 matched, none sent before the commit |
+| pause_resets (a receive reset and a transmit reset each inside a PAUSE) | 12,879 | 0 | 246,666 ps | 304 of 304 matched, no packet inside either pause, the first after them 103 ns and 2,107 ns after their ends |
+| unlocked_accepts (400 accepts while the crossing PLL is unlocked, then the relock) | 6,674 | 0 | 246,666 ps | 176 of 176 matched, none for the unlocked accepts and no sequence number taken, every word of the 160 before the stop compared on commit `0c88695` |
+| eth_apply_start (packets starting 6 to 210 ns after an apply of new Ethernet settings) | 19,279 | 0 | 246,666 ps | 464 of 464 matched, each packet with the old or the new settings whole |
+| eth_disable (`ETH_CONTROL.enable` cleared by a commit with frames waiting, then set again) | 11,451 | 0 | 246,666 ps | 272 of 272 matched, the packet on the wire ended and none started while disabled |
+| lock_drops_core (crossing PLL lock dropped 2 edges before to 2 after a derandomizer write step, the step held at -2 and -1 and taken from 0 on) | 2,114 | 0 | 246,666 ps | 80 of 80 matched word for word, once each and in order, on commit `0c88695` |
+| reset_crossings (three adopting crossings, one of them a re-arm that renumbers the count while source 5 injects, and accepts in the three crossings before a pin stop resets the core), on commit `0c88695` | 12,651 | 0 | 246,666 ps | 206 of 206 matched, the accept in the crossing before the reset empty |
+| lock_drops_memory (memory PLL lock dropped 2 edges before to 2 after a derandomizer release) | 10,759 | 0 | 246,666 ps | 57 matched, the other 23 only among those the SDRAM held whole when its clock enable fell |
+| runt_relock (a runt on the crossing clock at the relock after a clock stop and one in steady running, LOCK held high; each runt resets the core) | 5,993 | 0 | 249,999 ps | not compared |
+| pin_stop (the crossing-clock pin held low for 12 and then 8 crossings while the crossing PLL keeps its reference and LOCK, a STATUS read inside each stop) | 7,129 | 0 | 249,999 ps before and after each stop | not compared |
 | netlist_smoke, on the synthesized netlist | 720 | 0 | 246,666 ps | not compared |
 
-The 1 ps below 250,000 ps is the rounding of the testbench's 120 MHz grid. Every case also checks the CRC of every word, its first-bit time within 500 ps and the register reads listed in the case. The readout cases decode every packet on the RGMII pins, check its frame check sequence, headers and gap, and compare each frame word by word with the model in stream order. The SDRAM model checks every command timing of the I/O timing budget and fails on a read of a location never written. A four-state Icarus run of `netlist_smoke` on the RTL shows no unknown level on any output after reset. The fault table holds seven planted faults, drawn by `scripts/plant_faults.py`: three in the control and decision RTL, two in the Ethernet receiver and two in the constraints. `make mutation-test` caught six on commit `25deca5`, and the seventh is listed as equivalent with its reason (`doc/faults.rst`). A check in CI runs `readout_burst` with the testbench PHY at an address that the case never names, and passes only if the case then fails with no packet sent. The CI run in a clean clone of commit `cb1b0c3` passed 77 checks with none failed in 11 minutes 20 seconds, with four place-and-route runs and `make tb-all-g7` sharing the machine.
+The 1 ps below 250,000 ps is the rounding of the testbench's 120 MHz grid. Every case also checks the CRC of every word, its first-bit time within 500 ps and the register reads listed in the case. The readout cases decode every packet on the RGMII pins, check its frame check sequence, headers and gap, and compare each frame word by word with the model in stream order. The SDRAM model checks every command timing of the I/O timing budget and fails on a read of a location never written. The testbench compares each of the local tick counters of the RTL with the crossing block's tick phase in every tick out of core reset (70 copies before the settings chains), and stops at the first difference. A four-state Icarus run of `netlist_smoke` on the RTL shows no unknown level on any output after reset. A check in CI runs `readout_burst` with the testbench PHY at an address that the case never names, and passes only if the case then fails with no packet sent.
 
-The counts marked `88e1efe` come from a run of every CI case and `settings_chains` on that commit, in which all 30 passed, as they did again on commit `10cbefa`; the cases there give `BCR_PRESET` 3,300 instead of 3,400, so that the prescaler-reset commit of the bring-up still finds 181 crossings before its orbit start, which moved their compared stretches. `settings_chains` is not in the CI list. The 1 ps below 250,000 ps is the rounding of the testbench's 120 MHz grid. Every case also checks the CRC of every word, its first-bit time within 500 ps and the register reads listed in the case. The readout cases decode every packet on the RGMII pins, check its frame check sequence, headers and gap, and compare each frame word by word with the model in stream order. The SDRAM model checks every command timing of the I/O timing budget and fails on a read of a location never written. A four-state Icarus run of `netlist_smoke` on the RTL shows no unknown level on any output after reset. Two planted faults (one in the control RTL, one in the constraints) are each caught, and the row of the third left the fault table with the shadow registers (known issue 23). A check in CI runs `readout_burst` with the testbench PHY at an address that the case never names, and passes only if the case then fails with no packet sent. The CI run in a clean clone of commit `cb1b0c3` passed 77 checks with none failed in 11 minutes 20 seconds, with four place-and-route runs and `make tb-all-g7` sharing the machine.
+Since commit `dcda0a7` the cases give the same latencies as before. The cases give `BCR_PRESET` 3,300 instead of 3,400 since the settings chains, so that the prescaler-reset commit of the bring-up still finds 181 crossings before its orbit start, which moved their compared stretches and their decision counts. `runt_relock` runs on the one image: its runt puts the crossing marker one tick off phase 0, the core resets, and the model counts the runt as a core reset. The grade-7 runs of `make tb-all-g7` at each decision-clock offset (45 of 45 on commit `cb1b0c3`) tested the removed 80 MHz decision clock and no longer exist.
 
-The block RAM and fault-table work was checked piece by piece outside `.ci/run`, with at most three simulations at a time. On commit `25deca5` the 28 top-level cases of CI and `netlist_smoke` passed on the RTL, as did the four grade-7 runs of CI, `make mutation-test` and the flow and model tests. On commit `8e319af` the four-state Icarus run of `netlist_smoke`, `make unit-test`, `make tb-selftest` and the PHY address check passed, and four readout cases were run again. `make synth`, `make pack` and `make netlist-smoke` (720 decisions, 0 mismatches) ran on commit `333f7fe`, and `make lint` and `make prim-test` on the files of `aff278c`. A whole CI run was not made.
-
-The 17-stage decision path of commit `dcda0a7` passed every CI case of the table and `runt_relock`, with the same latencies and decision counts as before (each case run with `make tb-run` on that commit). `runt_relock` now runs on the one image: its runt puts the crossing marker one tick off phase 0, the core resets, and the model counts the runt as a core reset. The grade-7 runs of `make tb-all-g7` at each decision-clock offset (45 of 45 on commit `cb1b0c3`) tested the removed 80 MHz decision clock and no longer exist.
+The fault table holds seven planted faults drawn by `scripts/plant_faults.py` (`doc/faults.rst`). The line of row 1 went with the bus-side shadow registers and the row is marked gone. Row 4 is listed as equivalent with its reason. Rows 2 and 5 (control and decision RTL), 7 (Ethernet receiver) and 3 and 6 (constraints) must each be caught by `make mutation-test`, which CI runs.
 
 Line coverage (`make coverage`, outside CI) of the grade-8 image on commit `9dddfbc`: 2,401 of 2,414 lines (99.5%) against the 90% of the requirements, from the 28 top-level cases of CI and the rate counter and memory domain unit testbenches. Only `memory_domain.v` (90.0%), `serializer_aligner.v`, `pause_receiver.v`, `register_bus.v`, `commit_controller.v` and `shadow_registers.v` are below 100% (`doc/coverage.rst`). The grade-7 image gives 2,467 of 2,482 lines (99.4%) on commit `725bf63` with `make coverage GRADE=7`, which adds `runt_relock` and `pin_stop`; `crossing_clock.v` is at 100% there, and `decision_path.v` and `channel_matrix.v` keep one uncovered line each.
 
