@@ -180,6 +180,8 @@ Implementation at grade 8:
 | Whole image with every unit after the readout pipelining | seed 3 of commit `bdb5c71` routed after 12,309 s of router1: core clock 72.80 MHz against 120 (fails, slack -5.40 ns), memory clock 134.52 against 120, transmit clock 128.49 against 125, `rgmii_rxc` 196.7, source clocks 307.1 MHz and up against 240, bus clock 92.6, no hold violation, 44,031 TRELLIS_COMB (52%); five more seeds of `bdb5c71` and `cfbfa8e` placed and stopped unrouted | `runs/full-grade8-pipelined` |
 | Whole image with every unit after the frame builder's phase copy, placed | 43,790 TRELLIS_COMB (52%), 43,304 TRELLIS_FF (51%), 93 DP16KD on four seeds of commit `af6cbf6`; placer's core-clock estimate 72.6 to 78.7 MHz; none finished routing, the best with 46,899 of about 238,300 arcs left after 11,327 s | `runs/full-grade8-phase-copy` |
 | Whole image with every unit, shadow masks pulled to the matrix (`PULL_SHADOW_MASKS=1`), routed | seeds 1, 2 and 3 of the RTL of `61ddb5a`, with the fixes of `86fe804` and `af6cbf6`, routed after 3,694, 6,378 and 6,212 s of router1: core clock 98.30, 118.32 and 114.03 MHz against 120 (slack -1.84, -0.12 and -0.44 ns, 200, 1 and 3 failing endpoints), transmit clock 120.76, 110.63 and 117.69 against 125 (fails), memory clock 129.25 to 135.30 against 120, source clocks 293.7 MHz and up, `rgmii_rxc` 174.0 and up, no hold violation, 43,659 TRELLIS_COMB (52%), 43,499 TRELLIS_FF (52%) | `runs/full-grade8-pulled` |
+| Release runs of commit `357e705`, 17-stage path, local tick counters, readout fixes | all eight seeds (grade 8 and 7, seeds 1 to 4) failed the static placer's strict legalisation; the word clock probe region of that commit is now opt-in | `runs/release-357e705` |
+| Release runs of commit `6646c44`, which adds the 18-bit block RAM ports, the agreed adopting crossing and the per-copy phase of the frame builder, without the probe region | 42,313 LUT4 equivalents, 46,127 flip-flops and 105 block RAMs in synthesis; every seed of both grades placed, placer's core-clock estimate 70.7 to 76.2 MHz at grade 8 and 59.3 to 63.8 MHz at grade 7; still routing when this work was landed | `runs/release-6646c44` |
 | Whole image before the readout, routed | every clock met with no hold violation on all four seeds of commit `0de9351`: core clock 123.24 to 132.12 MHz against 120 (slack +0.22 to +0.76 ns), source clocks 263.2 MHz and up against 240 | `runs/full-grade8-link-activity` |
 | Decision path out of context | crossbar 207.2 and 202.1 MHz, whole path 152.1 and 146.5 MHz against 160, commit `8707f12` | `runs/ooc-decision` |
 | Receive path out of context | grade 8: core 172.2 to 185.8 MHz against 160, sources 265.3 MHz and up against 240, four seeds, commit `53806b2`; grade 7 (`--speed 7`) after the alignment memory and deserializer pipelining: core 167.0 to 177.1 MHz against 160, calorimeter 287.0 to 314.4, other sources 248.4 MHz and up, four seeds, commit `43f6afe`, which at grade 8 misses the pile-up clock on seed 1 (192.4 MHz) on a harness placement | `runs/ooc-receive` |
@@ -196,15 +198,15 @@ The run records in `runs/` go from the first placement that did not route (`full
 
 Each item gives its reason. Nothing here is waived.
 
-1. **The image with every unit misses the core and transmit clocks.** Three seeds of the present RTL, with the shadow mask registers pulled to the matrix after placement, routed in 3,694 to 6,378 s of router1 with no hold violation and the memory, source, `rgmii_rxc` and bus clocks met (`runs/full-grade8-pulled`). The core clock reaches 98.30, 118.32 and 114.03 MHz against 120: on seed 1, 191 of its 200 failing endpoints start at the crossing block's tick phase register and end in the rate counters' slot strobes and the memory window registers, and on seeds 2 and 3 the 1 and 3 failing endpoints are receive paths from a source's link state through the payload capture into its alignment block RAM (-0.12 to -0.44 ns). The transmit clock reaches 110.63 to 120.76 MHz against 125 on one path, from `packet_open` through two LUTs back into its own set/reset input, with 3.2 to 3.7 ns of routing each way. The frame builder's overflow count, the worst path of seed 3 of commit `bdb5c71` at 72.80 MHz (`runs/full-grade8-pipelined`), no longer fails after the fixes of commits `86fe804` and `af6cbf6`. Neither remaining path has been changed, so the release criterion of two seeds out of four is not met. The image before the readout met every clock on all four seeds of commit `0de9351` (`runs/full-grade8-link-activity`).
-2. **The decision path does not meet 160 MHz out of context.** The crossbar, the compound generators and the channel matrix each meet 160 MHz alone on two seeds of commit `3462982` (189.6 to 215.7 MHz), and the whole decision path reaches 152.1 and 146.5 MHz on commit `8707f12`, with both worst paths leaving the field preparation (`runs/ooc-decision`). The readout units are timed in registered harnesses on their real pins, because nextpnr's `--out-of-context` mode refuses the I/O cells that the SDRAM and RGMII pins need. Every readout clock meets its target there, the Ethernet transmit clock at 179.6 to 187.7 MHz against 167 after commit `2b90a98` (`runs/ooc-readout`). That commit sends every byte one cycle later after a start and cuts the wait before a start from 9 to 8 cycles to keep the 12-byte gap, and the quasi-static settings copies now take 6 destination edges instead of 4. The receive harness at grade 8 missed the pile-up clock on seed 1 of the pipelined receive path (192.4 MHz against 240), because the placer put the first shift register of a lane 97 columns from its pin, and the receive path before the pipelining misses seed 2 the same way (235.3 MHz). The whole image keeps the deserializers in bands beside their pins, which the harness does not.
-3. **The grade-7 image is not closed.** The earlier grade-7 image, with its decision path on an 80 MHz clock, routed on one seed of fourteen after 19,729 s of router1 at 64.12 MHz on the core clock and 64.92 MHz on the decision clock, with the memory and transmit clocks missed as well (`runs/full-grade7-pulled`). Its limit was the wire of a 320-bit crossbar bus. Since commit `dcda0a7` the grade-7 image is the grade-8 netlist with the 17-stage decision path on the core clock, and it must meet 120 MHz with the whole core at `--speed 7`. The earlier figures of the two-slice path alone (`runs/ooc-decision-grade7`) and of the grade-7 crossing harness no longer describe the design. The crossing check that found the grade-7 crossing marker at 3.00 ns against 2 ns (`runs/crossing-check-grade8`) ran on that earlier image.
-4. **The release is not complete.** No release place and route has been run with every unit. Line coverage is 99.5% of the grade-8 image's lines (commit `9dddfbc`) and 99.4% of the grade-7 image's lines (2,467 of 2,482 on commit `725bf63`, `make coverage GRADE=7`), where the `pin_stop` case runs the three lines that clear `decision_tick_known` after three crossings without a parity flip.
+1. **The image with every unit is not closed on grade 8.** The last routed seeds are those of `runs/full-grade8-pulled` (RTL of `61ddb5a`): core clock 98.30, 118.32 and 114.03 MHz against 120 and transmit clock 110.63 to 120.76 MHz against 125, no hold violation. Their failing paths were the single tick phase register feeding the rate counters and memory windows, the receive capture into the alignment block RAM, and the transmit `packet_open` loop, and each has been changed since: local tick counters (`d395428`), a registered ring write (`b364e69`), a registered next state for the open flag (`5008038`), and the derandomizer level copied into the memory domain (`075ccc7`). The release runs of commit `357e705` failed placement on every seed (`runs/release-357e705`). The release runs of commit `6646c44` (four seeds per grade, without the settings chains) placed every seed and were still routing when this work was landed, with about 170,000 to 225,000 of 244,000 arcs left after 2,000 s of router1 on a machine shared by all eight runs (`runs/release-6646c44`). No routed figure exists for the present RTL, so the release criterion is not met. The settings chains (`d453dcf`) have been neither placed nor routed. The floorplan regions for the condition array and the readout that the closure plan names were not added, and the comparison of a placement routed with and without `PULL_SHADOW_MASKS` was not made; the pull now finds no registers and is off.
+2. **The decision path meets 160 MHz out of context on one seed of two.** The 17-stage path of commit `dcda0a7` reaches 156.03 and 161.00 MHz at grade 8, its worst paths inside a compound generator, and 140.79 and 126.49 MHz at `--speed 7`, its worst paths from a base-field copy into a compound generator (`runs/ooc-decision`, `runs/ooc-decision-grade7`). With eight base-field copies the grade-7 harness reaches 131.84 and 114.13 MHz with its worst path from the prescalers into the harness's own output register, because the decision bits now reach the lane registers without a register of their own, so that harness no longer measures the path. The readout units are timed in registered harnesses on their real pins (`runs/ooc-readout`), where every readout clock met its target after the changes of `5008038` and `075ccc7`, and the receive harness at grade 8 misses the pile-up clock on seeds 2 and 4 (187.0 and 186.5 MHz against 240) through a harness placement 4.85 ns from its pin, which the image's deserializer bands avoid (`runs/ooc-receive`).
+3. **The grade-7 image is not closed.** The earlier grade-7 image, with its decision path on an 80 MHz clock, routed on one seed of fourteen after 19,729 s of router1 at 64.12 MHz on the core clock and 64.92 MHz on the decision clock (`runs/full-grade7-pulled`). Its limit was the wire of a 320-bit crossbar bus. Since commit `dcda0a7` the grade-7 image is the grade-8 netlist with the 17-stage decision path on the core clock. Its four release seeds of `6646c44` were still routing when this work was landed, with placer estimates of 59.3 to 63.8 MHz on the core clock against 70.7 to 76.2 MHz on the four grade-8 seeds (`runs/release-6646c44`). No grade-7 seed of the present design has been routed, and none of the three attempts that the closure plan allows has been completed. The crossing check that found the grade-7 crossing marker at 3.00 ns against 2 ns (`runs/crossing-check-grade8`) ran on the earlier image.
+4. **The release is not complete.** No release place and route of the present RTL has finished on either grade, so release 1.0 is not stated. Line coverage, the full-length runs and `make netlist-smoke` were last run before the 17-stage path and the settings chains: coverage 99.5% of the grade-8 lines on commit `9dddfbc`, full-length runs on `28897d9`. The pin and bank plan, the clock and reset plan and the floorplan are written (`doc/pins.rst`, `doc/clocks.rst`, `doc/floorplan.rst`).
 5. **Some checks are weaker than they look.** `smoke` and `errors` commit their settings only before the first compared decision, so a drawn fault in the timing of a commit (fault row 5) passed them, and no case sent a frame with a receive error, so a fault that ignores one (row 7) passed `readout_burst`. The RTL fault check now also runs `commit_midrun`, and `readout_burst` sends a PAUSE frame with RX_ER (`doc/faults.rst`). `lock_drops_core` passes with the derandomizer write side or the frame commit taken outside the core run enable, because the other one still gates every pointer step, so both stay recorded as harmless probes in the note on planted faults (`doc/faults.rst`), not as drawn rows. Planted together they fail it at offset -1 with the pointer stepping during the drop (RTL of commit `aa5970d`). The case requires the step at offset 0 since commit `8bafa02`, and the frame builder of `6387c13` fails that check. The Ethernet unit testbench also passes with a packet FIFO read latency of three cycles instead of two, which is still correct because each address is held for four cycles. In the receive path, 36 of the registered parts of the CRC residue still come out three LUTs deep in the whole-path synthesis, and the enable registers of the deserializer lanes take `reset_request` on their asynchronous clears, 44 more paths that nextpnr lists between clocks without timing them.
-6. **The model and the RTL differ in one case that the generator keeps out of the compared crossings.** The RTL lets `COMMIT.pending` fall 10.5 to 12 crossings after a core reset ends and the model 11 crossings after its reload, one crossing earlier. The adopting crossing and an accept cut off by a core reset now give one outcome in the specification, the model and the RTL (commits `774d554` and `0c88695`), and `reset_crossings` compares both. One part of the adopting crossing stays open. The injection memory is read at tick phase 0, before the line is sampled, so an injecting source takes the row of the count before the reset. After a core reset that count runs free, so the specification leaves that payload undefined and the generator does not compare it.
+6. **The model and the RTL are not compared in one interval.** `COMMIT.pending` after a core reset was not brought to one outcome: the settings chains changed when it falls (item 17), and the generator still keeps bus accesses out of the interval in which it can fall, so the model and the RTL are not compared there. The adopting crossing and an accept cut off by a core reset now give one outcome in the specification, the model and the RTL (commits `774d554` and `0c88695`), and `reset_crossings` compares both. One part of the adopting crossing stays open. The injection memory is read at tick phase 0, before the line is sampled, so an injecting source takes the row of the count before the reset. After a core reset that count runs free, so the specification leaves that payload undefined and the generator does not compare it.
 7. **Short simulations shorten three waits.** The testbench builds with an SDRAM power-up wait of 2,400 cycles instead of 24,000, a PLL reset of 25 oscillator cycles instead of 25,000 and a PHY reset of 500 cycles instead of 250,000, through parameters of `l0du_top`. The netlist smoke test keeps the image values and so checks no frames. The full-length runs use the image's power-up wait, and the full-length relock also the image's PLL reset.
 8. **The PLL is assumed to stop its outputs without runt pulses** when it loses lock or is reset, because the registers of the frame builder and the derandomizer write side are kept outside every reset. This was not found in the material we had. The testbench drops a PLL's lock with its clock running only by forcing the model's LOCK.
-9. **The output word phase rests on an unchecked lag.** The lane cells take each group half a tick after the core edge that loads it, and the aligner finds that phase with a toggle on the word clock, so the divided output clock must trail the core clock by less than 4.17 ns less 0.58 ns less the toggle's own delay. The crossing check bounds the toggle at 2 ns, which leaves 1.59 ns beyond the SDF's figure, but nextpnr gives both global networks and CLKDIVF no delay, so the lag itself is not checked. On grade-8 seeds 1 and 2 of the RTL of commit `61ddb5a` the toggle reaches its falling-edge sampler in 2.22 and 2.67 ns, over its bound, which leaves only 1.37 and 0.92 ns (`runs/crossing-check-grade8`).
+9. **The output word phase rests on an unchecked lag.** The lane cells take each group half a tick after the core edge that loads it, and the aligner finds that phase with a toggle on the word clock, so the divided output clock must trail the core clock by less than 4.17 ns less 0.58 ns less the toggle's own delay. The crossing check bounds the toggle at 2 ns, which leaves 1.59 ns beyond the SDF's figure, but nextpnr gives both global networks and CLKDIVF no delay, so the lag itself is not checked. On grade-8 seeds 1 and 2 of the RTL of commit `61ddb5a` the toggle reaches its falling-edge sampler in 2.22 and 2.67 ns, over its bound (`runs/crossing-check-grade8`). Placing the three flops in two tiles beside the decision clock pin (`WORD_PROBE_REGION=1`) came with a failed strict legalisation on every release seed of `357e705`, so it is off, and the row still fails on the last routed runs. The specification also says that the output gearing is aligned before the core reset is released, while the RTL holds the aligner in the core reset and aligns after the release, sending zero words until it has; the document `doc/clocks.rst` follows the RTL, and the specification was not corrected.
 10. **No block RAM port is wider than 18 bits, because the 36-bit read order is not known.** yosys and nextpnr disagree on it. yosys 0.69 maps a 36-bit memory straight to a DP16KD with the low half of the read word on DOA0 to DOA17 and the high half on DOB0 to DOB17 (`lattice/brams_map_16kd.v` of the installed yosys, lines 451 to 486, for the shape of `lattice/brams_16kd.txt`, line 32). nextpnr turns a PDPW16KD into the same cell the other way round, with `rename_bus(ci, "DO", "DOA", 18, 18, 0)` and `rename_bus(ci, "DO", "DOB", 18, 0, 0)` in `pack_ebr()` of `ecp5/pack.cc`. Both put DI0 to DI17 on DIA, DI18 to DI35 on DIB and the byte enables on ADA0 to ADA3 (lines 378 to 410 of the same yosys file). The Trellis database has no setting that could reorder the outputs: `DP16KD.DATA_WIDTH_A` and `_B` offer 1 to 18, and 36 exists only as `PDPW16KD.DATA_WIDTH_R` (`tiledata/MIB_EBR0/bits.db`, lines 50 to 93). A probe through the installed yosys and nextpnr-0.11.1 gave an inferred 36-bit memory and an explicit PDPW16KD the same configuration, `MODE PDPW16KD` with `DATA_WIDTH_R 36`, with word bit 0 routed from DOA0 in the first and from DOB0 in the second. One of the two tools therefore reads swapped halves on silicon, and none of these sources says which. Since commit `333f7fe` the derandomizer (eleven blocks), the accept queue (two) and the alignment memories (fourteen) are DP16KD blocks with 18-bit ports, where both tools agree, with the same registers, enables and latency as before. `make synth` now fails on any block RAM port wider than 18 bits (15 in the netlist of commit `6387c13`). The DP16KD model stops on a 36-bit read port, and `make prim-test` synthesizes the three memory users with the image's script and compares their netlist on the project's model with their RTL on a plain 18-bit RAM, equal over 10,849 trace lines on commit `aff278c`. With the halves of the model's 18-bit read swapped, the comparison failed at line 31. Nothing was checked on hardware. A 36-bit write with a narrower read, which the design does not use, rests on the yosys mapping alone. In a small probe nextpnr-0.11.1 also wrote a garbled `PDPW16KD.DATA_WIDTH_R` for an explicit PDPW16KD, which ecppack then refused.
 11. **Data-sheet figures are partly second-hand.** The IDDRX1F rating of 500 Mb/s, the PLL lock time of 15 ms, and the SDRAM command timings in the input and output timing budget were read in notes and data sheets of similar parts, and are marked there as assumed.
 12. **The crossing-clock phase recovery window rests on two unconfirmed figures.** The crossing check measures the sample of the crossing clock against its pin on both sides, through the PLL with its routed feedback: 0.33 and 0.43 ns against ±1.5 ns on grade-8 seeds 1 and 2 of the RTL of commit `61ddb5a`, and -0.07 ns on grade-7 seed 12 (`runs/crossing-check-grade8`). The clock side takes nextpnr's fixed 0.25 ns from the pin to the PLL input and a PLL that aligns its feedback with its reference without static phase offset. Neither is confirmed.
@@ -216,6 +218,9 @@ Each item gives its reason. Nothing here is waived.
 18. **The deserializer bands depend on the pin plan.** `flow/receive_regions.py` confines each source's deserializer to a band 16 columns deep beside its pins and fails if a source is not on a side bank.
 19. **Our own timing listing is checked only against nextpnr's worst path.** `scripts/timing_paths.py` reproduces nextpnr's worst slack of each routed run, but its other endpoints have not been compared with another timer.
 20. **A transmit reset in mid-packet ends the packet with an error symbol.** The pins reset asynchronously, so a packet cut by a transmit PLL unlock ends on TX_ER and is dropped by its frame check sequence. The testbench PHY accepts a TX_ER only inside the window of the reset and 1 µs after it. `eth_commit_wire` also depends on where its accept bursts fall: if the readout latency moves by more than about 150 ns, its first commit no longer lands in a packet and the case fails.
-21. **CI takes 11 to 24 minutes** with other runs on the machine (11 minutes 20 seconds for commit `cb1b0c3` with four place-and-route runs and `make tb-all-g7` beside it, 19 minutes 32 seconds for commit `61ddb5a` on an earlier, slower machine). Synthesis followed by the netlist smoke test and the four-state Icarus run are the longest groups.
+21. **CI takes 13 minutes or more.** A clean clone of commit `f6024e6` passed 75 checks in 785 s with eight place-and-route runs on the machine. Since the settings chains, the control block unit testbench alone runs about 20 minutes in Icarus for each of its two variants (30 and 88 conditions), which sets the length of the unit-test group; the figure for the present commit is given above.
 22. **Repeated code.** The port lists of the readout modules recur in their unit testbenches, in the out-of-context harnesses of `flow/ooc_readout` and in the stand-in tops of the testbench, the two Murphi models share their type and rule declarations, the unit testbenches of the memories and of the receive path share their source drivers, the DP16KD and PDPW16KD simulation models share about 70 lines, the DP16KD instances of the derandomizer, the accept queue and the alignment memory repeat one port list, the plain 18-bit RAM of the netlist check repeats the DP16KD port list, the model's field code and the independent oracle of its unit tests have the same shape by design, the condition-row and channel write ports of the shadow registers differ only in width, and the three PLL instances repeat the port list of the primitive with different tie-offs. The grade-7 crossing harness of `flow/ooc` repeats the shape of its stand-in modules and the port lists of the image, its tests repeat the setup of their handwritten inputs, and the deserializer repeats the CRC-8 step and parity columns of `frame_crc.v` as functions of its own. The initial blocks of the testbench top, the testbench PHY, the bus host and the rate counter unit testbench that zero their counters have the same shape, the pin-stop counters of the testbench top among them.
 23. **Settings-chain covers not yet built.** The top-level cases of review rows R69, R70 and R75 to R81 (shadow writes, a clock stop and a core reset; commit requests in the last 200 crossings of an orbit and right after an apply; a lock drop at each tick of an apply; a bunch-counter reset before the reload with accepts; a bus reset at each cycle of a ratio or `COMMIT` write), an assertion on the copy edge of each stage, a post-placement check of the longest chain link and the timing of the enable tree and copy enables are not built or not run. The generator can express them (`rewrite`, `during_load`, `AFTER_RESET ... WE`, `commit` events placed by `bunch`), and the unit testbench of the control block sweeps the core reset over the apply and the bus reset over a ratio write. The grade-7 pull of the shadow mask registers no longer applies, and no placement step yet puts each chain position beside its active bit.
+24. **The tick counter check leaves out one tick.** The testbench compares every local tick counter with the crossing block in each tick out of core reset except the tick that flags a crossing marker off phase 0: after such a marker the counters lag the crossing block by two ticks until the core reset, which rises at the end of that tick, restarts them. `runt_relock` reaches that tick.
+25. **The decision bits reach the lane registers without a register.** The 17-stage path forms them from the prescaler outputs in the tick before the lane and record registers, with the CRC of the word's upper bits registered a tick earlier (review row R64). That path runs from the decision region to the lanes beside bank 7, and no routed run of it exists yet.
+26. **Settings-chain timing is not measured.** The shift enable tree, the per-stage copy enables and the longest chain link have not been placed and routed, and no placement step puts a chain position beside its active bit.
