@@ -386,7 +386,7 @@ The plan was reviewed before design work started, by reading it against the requ
      - A core reset 10 ticks into an apply found ``served`` already toggled, so the reload did not complete the commit, and ``LABEL_OFFSET`` and the other settings sampled after A kept their old active values while ``COMMIT.pending`` fell.
      - serious
      - ``served`` toggles and ``COMMIT_ORBIT`` loads on edge A + 20, after the last stage copy and the last sample, so a reset before it leaves the commit owed. The reload samples the other settings of an owed commit from their registers.
-     - Model tests with a reset 1, 6, 7 and 20 crossings after an apply. Control unit testbench, a core reset 6 ticks after an apply and the owed commit applied 354 crossings after the release, on commit ``88e1efe``. Lock-drop sweep from A - 1 to A + 25 in a top-level case: *not built*.
+     - Model tests with a reset 1, 6, 7 and 20 crossings after an apply. Control unit testbench on commit ``557257b``: a core reset at each of the first 25 ticks of an apply, owed and reloaded at crossing 354 up to the tick before edge A + 20 and served from there on, with ``LABEL_OFFSET`` of the commit sampled by the reload; it fails with ``served`` moved to A + 2. Lock-drop sweep from A - 1 to A + 25 in a top-level case: *not built*.
    * - R76
      - On grade 7 the active settings would have crossed from the core clock to the 80 MHz decision clock with no row and could tear a sliced comparison.
      - serious
@@ -411,7 +411,7 @@ The plan was reviewed before design work started, by reading it against the requ
      - A bus reset between the two words of a ``CHAN_RATIO`` low-half write left half a ratio in the staging image, and the next commit loaded it.
      - minor
      - The staging write sequence and port A's address, data and write-enable registers take no reset, so a decided write finishes both words, and a transfer after the reset waits for it.
-     - Control unit testbench, a bus reset during the cut ratio write, readback and commit of both halves, on commit ``88e1efe``. Murphi model (row R84). A bus reset at each bus cycle of the write in a top-level case: *not built*.
+     - Control unit testbench on commit ``557257b``: a bus reset at each of 14 bus cycles of a ``CHAN_RATIO`` low-half write, both halves read back together and committed; it fails when a cut write drops its second word. Murphi model (row R84). The same sweep in a top-level case: *not built*.
    * - R81
      - ``COMMIT_ORBIT`` reads 0 before and after every reload, and after a ``bcr_rearm`` two commits can show the same orbit, so a host that lost a ``COMMIT`` response cannot tell whether its commit was taken.
      - minor
