@@ -181,7 +181,7 @@ Implementation at grade 8:
 | Whole image with every unit after the frame builder's phase copy, placed | 43,790 TRELLIS_COMB (52%), 43,304 TRELLIS_FF (51%), 93 DP16KD on four seeds of commit `af6cbf6`; placer's core-clock estimate 72.6 to 78.7 MHz; none finished routing, the best with 46,899 of about 238,300 arcs left after 11,327 s | `runs/full-grade8-phase-copy` |
 | Whole image with every unit, shadow masks pulled to the matrix (`PULL_SHADOW_MASKS=1`), routed | seeds 1, 2 and 3 of the RTL of `61ddb5a`, with the fixes of `86fe804` and `af6cbf6`, routed after 3,694, 6,378 and 6,212 s of router1: core clock 98.30, 118.32 and 114.03 MHz against 120 (slack -1.84, -0.12 and -0.44 ns, 200, 1 and 3 failing endpoints), transmit clock 120.76, 110.63 and 117.69 against 125 (fails), memory clock 129.25 to 135.30 against 120, source clocks 293.7 MHz and up, `rgmii_rxc` 174.0 and up, no hold violation, 43,659 TRELLIS_COMB (52%), 43,499 TRELLIS_FF (52%) | `runs/full-grade8-pulled` |
 | Release runs of commit `357e705`, 17-stage path, local tick counters, readout fixes | all eight seeds (grade 8 and 7, seeds 1 to 4) failed the static placer's strict legalisation; the word clock probe region of that commit is now opt-in | `runs/release-357e705` |
-| Release runs of commit `6646c44`, which adds the 18-bit block RAM ports, the agreed adopting crossing and the per-copy phase of the frame builder, without the probe region | 42,313 LUT4 equivalents, 46,127 flip-flops and 105 block RAMs in synthesis; every seed of both grades placed, placer's core-clock estimate 70.7 to 76.2 MHz at grade 8 and 59.3 to 63.8 MHz at grade 7; grade 7 stopped after 3,800 s of routing, grade 8 still routing when this work was landed | `runs/release-6646c44` |
+| Release runs of commit `6646c44`, which adds the 18-bit block RAM ports, the agreed adopting crossing and the per-copy phase of the frame builder, without the probe region | 42,313 LUT4 equivalents, 46,127 flip-flops and 105 block RAMs in synthesis; every seed of both grades placed, placer's core-clock estimate 70.7 to 76.2 MHz at grade 8 and 59.3 to 63.8 MHz at grade 7; grade 7 stopped after 3,800 s and grade 8 after 4,100 s of routing, none finished | `runs/release-6646c44` |
 | Whole image before the readout, routed | every clock met with no hold violation on all four seeds of commit `0de9351`: core clock 123.24 to 132.12 MHz against 120 (slack +0.22 to +0.76 ns), source clocks 263.2 MHz and up against 240 | `runs/full-grade8-link-activity` |
 | Decision path out of context | crossbar 207.2 and 202.1 MHz, whole path 152.1 and 146.5 MHz against 160, commit `8707f12` | `runs/ooc-decision` |
 | Receive path out of context | grade 8: core 172.2 to 185.8 MHz against 160, sources 265.3 MHz and up against 240, four seeds, commit `53806b2`; grade 7 (`--speed 7`) after the alignment memory and deserializer pipelining: core 167.0 to 177.1 MHz against 160, calorimeter 287.0 to 314.4, other sources 248.4 MHz and up, four seeds, commit `43f6afe`, which at grade 8 misses the pile-up clock on seed 1 (192.4 MHz) on a harness placement | `runs/ooc-receive` |
@@ -198,7 +198,7 @@ The run records in `runs/` go from the first placement that did not route (`full
 
 Each item gives its reason. Nothing here is waived.
 
-1. **The image with every unit is not closed on grade 8.** The last routed seeds are those of `runs/full-grade8-pulled` (RTL of `61ddb5a`): core clock 98.30, 118.32 and 114.03 MHz against 120 and transmit clock 110.63 to 120.76 MHz against 125, no hold violation. Their failing paths were the single tick phase register feeding the rate counters and memory windows, the receive capture into the alignment block RAM, and the transmit `packet_open` loop, and each has been changed since: local tick counters (`d395428`), a registered ring write (`b364e69`), a registered next state for the open flag (`5008038`), and the derandomizer level copied into the memory domain (`075ccc7`). The release runs of commit `357e705` failed placement on every seed (`runs/release-357e705`). The release runs of commit `6646c44` (four seeds per grade, without the settings chains) placed every seed. Router1 ran about four times slower than on earlier runs with eight runs and a CI run on the machine, and after 3,800 s 155,682 to 213,235 of 244,000 arcs were still to route on the grade-8 seeds, which were still routing when this work was landed (`runs/release-6646c44`). No routed figure exists for the present RTL, so the release criterion is not met. The settings chains (`d453dcf`) have been neither placed nor routed. The floorplan regions for the condition array and the readout that the closure plan names were not added, and the comparison of a placement routed with and without `PULL_SHADOW_MASKS` was not made; the pull now finds no registers and is off.
+1. **The image with every unit is not closed on grade 8.** The last routed seeds are those of `runs/full-grade8-pulled` (RTL of `61ddb5a`): core clock 98.30, 118.32 and 114.03 MHz against 120 and transmit clock 110.63 to 120.76 MHz against 125, no hold violation. Their failing paths were the single tick phase register feeding the rate counters and memory windows, the receive capture into the alignment block RAM, and the transmit `packet_open` loop, and each has been changed since: local tick counters (`d395428`), a registered ring write (`b364e69`), a registered next state for the open flag (`5008038`), and the derandomizer level copied into the memory domain (`075ccc7`). The release runs of commit `357e705` failed placement on every seed (`runs/release-357e705`). The release runs of commit `6646c44` (four seeds per grade, without the settings chains) placed every seed. Router1 ran about four times slower than on earlier runs with eight runs and a CI run on the machine, and the grade-8 seeds were stopped after about 4,100 s with 154,058 to 212,252 of 244,000 arcs still to route, when each thousand arc routes took 18 to 160 s, so this netlist is harder to route than that of `61ddb5a` for reasons not yet isolated (`runs/release-6646c44`). No routed figure exists for the present RTL, so the release criterion is not met. The settings chains (`d453dcf`) have been neither placed nor routed. The floorplan regions for the condition array and the readout that the closure plan names were not added, and the comparison of a placement routed with and without `PULL_SHADOW_MASKS` was not made; the pull now finds no registers and is off.
 2. **The decision path meets 160 MHz out of context on one seed of two.** The 17-stage path of commit `dcda0a7` reaches 156.03 and 161.00 MHz at grade 8, its worst paths inside a compound generator, and 140.79 and 126.49 MHz at `--speed 7`, its worst paths from a base-field copy into a compound generator (`runs/ooc-decision`, `runs/ooc-decision-grade7`). With eight base-field copies the grade-7 harness reaches 131.84 and 114.13 MHz with its worst path from the prescalers into the harness's own output register, because the decision bits now reach the lane registers without a register of their own, so that harness no longer measures the path. The readout units are timed in registered harnesses on their real pins (`runs/ooc-readout`), where every readout clock met its target after the changes of `5008038` and `075ccc7`, and the receive harness at grade 8 misses the pile-up clock on seeds 2 and 4 (187.0 and 186.5 MHz against 240) through a harness placement 4.85 ns from its pin, which the image's deserializer bands avoid (`runs/ooc-receive`).
 3. **The grade-7 image is not closed.** The earlier grade-7 image, with its decision path on an 80 MHz clock, routed on one seed of fourteen after 19,729 s of router1 at 64.12 MHz on the core clock and 64.92 MHz on the decision clock (`runs/full-grade7-pulled`). Its limit was the wire of a 320-bit crossbar bus. Since commit `dcda0a7` the grade-7 image is the grade-8 netlist with the 17-stage decision path on the core clock. Its four release seeds of `6646c44` were placed and then stopped after 3,800 s of routing, with 184,586 to 221,765 arcs still to route, to free the machine for the grade-8 seeds. Their placer estimates were of 59.3 to 63.8 MHz on the core clock against 70.7 to 76.2 MHz on the four grade-8 seeds (`runs/release-6646c44`). No grade-7 seed of the present design has been routed, and none of the three attempts that the closure plan allows has been completed. The crossing check that found the grade-7 crossing marker at 3.00 ns against 2 ns (`runs/crossing-check-grade8`) ran on the earlier image.
 4. **The release is not complete.** No release place and route of the present RTL has finished on either grade, so release 1.0 is not stated. Line coverage, the full-length runs and `make netlist-smoke` were last run before the 17-stage path and the settings chains: coverage 99.5% of the grade-8 lines on commit `9dddfbc`, full-length runs on `28897d9`. The pin and bank plan, the clock and reset plan and the floorplan are written (`doc/pins.rst`, `doc/clocks.rst`, `doc/floorplan.rst`).
