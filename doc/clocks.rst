@@ -59,7 +59,7 @@ No global reset pin is used. Every register starts from its initial value at con
 - **Register bus reset** (``bus_reset_n``). Taken through the same two input stages as the other bus pins, the falling and then the rising edge of ``bus_clk``, so both edges of the reset are synchronous. It ends a transfer and clears the write holding register and read latch. The shadow registers and a pending commit keep their state.
 - **PHY reset** (``phy_reset_n``). Low for 250,000 oscillator cycles (10 ms) after configuration, then high until the next configuration.
 
-Note that the output word clock is aligned after the core reset has fallen, not before it. The aligner takes 16 equal samples of its probe, and when an ``ALIGNWD`` pulse is needed it waits 40 ticks and measures again, so the first words after every core reset are zero words. The specification, section Phase of the divided clocks, places the alignment before the release.
+Note that the output word clock is aligned after the core reset has fallen, not before it. The aligner takes 16 equal samples of its probe, and when an ``ALIGNWD`` pulse is needed it waits 40 ticks and measures again, so the first words after every core reset are zero words.
 
 Clock crossings
 ---------------

@@ -955,7 +955,7 @@ A divider can start in more than one phase after a lock. Every phase that a port
      - PLL phase setting.
    * - Output CLKDIVF, 120 MHz
      - Starts on either of two edge-clock edges
-     - ALIGNWD is pulsed at each lock until the divided clock rises with the core clock, before the core reset is released. The first bit of every word then leaves at T(n) + 2 ticks.
+     - After each release of the core reset, ALIGNWD is pulsed until the divided clock rises with the core clock, and the lane reset holds the lanes at zero words until then. The first bit of every word then leaves at T(n) + 2 ticks. One pulse takes about 75 ticks (16 equal samples, a 40-tick settle and 16 samples again), far less than the 178 crossings before the reload applies, so no valid decision is lost.
    * - ``sdram_clk``, 120 MHz
      - Half a memory cycle after the commands
      - ODDRX1F with D0 = 0 and D1 = 1 on the memory clock.
