@@ -109,8 +109,10 @@ PNR_SETTINGS ?=
 PNR_JSON = $(if $(strip $(PNR_SETTINGS)),$(PNR_DIR)/input.json,$(SYNTH_DIR)/$(TOP).json)
 
 # Every run saves its placement before routing. PNR_PLACEMENT routes from a saved one.
+# DECISION_BAND=0 leaves the channel matrix and prescalers to the placer.
+export DECISION_BAND ?= 1
 PNR_PLACEMENT ?=
-PRE_PLACE = $(if $(PNR_PLACEMENT),flow/load_placement.py,flow/receive_regions.py)
+PRE_PLACE = $(if $(PNR_PLACEMENT),flow/load_placement.py,flow/receive_regions.py flow/decision_regions.py)
 # 1 moved each bus-side shadow mask register of the matrix next to its active bit before
 # routing. The shadow chains replaced those registers, and the script finds none of them, so
 # it is off. Both grades place the same netlist with the same settings, and TIMING_DRIVEN=0
@@ -130,7 +132,7 @@ pnr: $(SYNTH_DIR)/$(TOP).json constraints-check
 	PLACEMENT_DUMP=$(PNR_DIR)/placement.txt PLACEMENT_LOAD=$(PNR_PLACEMENT) \
 	nextpnr-ecp5 --85k --package CABGA756 --speed $(GRADE) --json $(PNR_JSON) --lpf $(LPF) --seed $(SEED) \
 	    --placer $(PLACER) --router $(ROUTER) --threads $(PNR_THREADS) $(PNR_ALLOW) \
-	    --pre-place $(PRE_PLACE) $(foreach script,$(PRE_ROUTE),--pre-route $(script)) \
+	    $(foreach script,$(PRE_PLACE),--pre-place $(script)) $(foreach script,$(PRE_ROUTE),--pre-route $(script)) \
 	    --textcfg $(PNR_DIR)/$(TOP).config --report $(PNR_DIR)/report.json \
 	    --write $(PNR_DIR)/routed.json --sdf $(PNR_DIR)/$(TOP).sdf -l $(PNR_DIR)/nextpnr.log \
 	    $(if $(filter 0,$(TIMING_DRIVEN)),--no-tmdriv) $(PNR_EXTRA)
