@@ -113,13 +113,10 @@ PNR_JSON = $(if $(strip $(PNR_SETTINGS)),$(PNR_DIR)/input.json,$(SYNTH_DIR)/$(TO
 export DECISION_BAND ?= 1
 PNR_PLACEMENT ?=
 PRE_PLACE = $(if $(PNR_PLACEMENT),flow/load_placement.py,flow/receive_regions.py flow/decision_regions.py)
-# 1 moved each bus-side shadow mask register of the matrix next to its active bit before
-# routing. The shadow chains replaced those registers, and the script finds none of them, so
-# it is off. Both grades place the same netlist with the same settings, and TIMING_DRIVEN=0
-# places and routes without timing weights.
-export PULL_SHADOW_MASKS ?= 0
+# Both grades place the same netlist with the same settings, and TIMING_DRIVEN=0 places and
+# routes without timing weights.
 TIMING_DRIVEN ?= 1
-PRE_ROUTE = $(if $(filter 1,$(PULL_SHADOW_MASKS)),flow/pull_shadow_masks.py) flow/dump_placement.py
+PRE_ROUTE = flow/dump_placement.py
 
 # The report fails on a missed clock. The crossing check runs in either case, and the target
 # fails if either of them failed.

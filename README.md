@@ -11,7 +11,7 @@ Level-0 trigger decision unit for an LFE5U-85F in CABGA756. The unit receives th
 | `doc/io_budget.rst` | link, output, SDRAM (with its command timings), RGMII and register bus timing budgets, relock budget |
 | `doc/pins.rst` | pin and bank plan: every port with its pins, bank, I/O standard and function, bank VCCIO, clock pins, LVDS pairs and their termination, free pins (written by `scripts/pin_doc.py`, compared with the LPF in `make flow-test`) |
 | `doc/clocks.rst` | clock and reset plan: clocks, PLL settings and networks, resets, crossings by kind, relock |
-| `doc/floorplan.rst` | floorplan: deserializer bands, word clock probe, memory bands, shadow mask pull, what the placer decides, and the placement of the last routed grade-8 run |
+| `doc/floorplan.rst` | floorplan: deserializer bands, decision band, word clock probe, memory bands, what the placer decides, and the placement of the last routed grade-8 run |
 | `doc/readout.rst` | readout design: crossing ring, accept queue, derandomizer, SDRAM frame mover, packet FIFO, MAC, PAUSE, throttle, clock-loss monitor, run enables, SDRAM access schedule and the Murphi check of the buffer protocol |
 | `doc/grade7.rst` | grade-7 image: one netlist for both grades, why, and what the 80 MHz decision clock took with it |
 | `doc/coverage.rst` | how line coverage is measured, what it leaves out, and what reaches the lines still uncovered |
@@ -46,7 +46,7 @@ bash .ci/run
 | `make full-length` | full-length readout runs, the full-length relock and the SDRAM watermark (outside CI) |
 | `make model` | Murphi models of the readout buffer protocol with rumur (outside CI) |
 | `make pnr SEED=n` | full place and route at grade 8 (`GRADE=7` for grade 7), report, failing core-clock paths, placement picture and bitstream, then the crossing check |
-| `make pnr SEED=n ROUTER=router2 PNR_THREADS=4 PNR_SETTINGS="router2/currCongWeightMult=8"` | the same with router2 on four threads and router settings written into a copy of the netlist. Every run saves its placement in `placement.txt`, and `PNR_PLACEMENT=path` routes again from a saved placement of the same netlist. `PULL_SHADOW_MASKS=1` moves each shadow mask register of the channel matrix to the nearest legal free site by the active bit that it loads, between placement and routing, and `TIMING_DRIVEN=0` places and routes without timing weights. Both grades run with the pull and with timing weights by default |
+| `make pnr SEED=n ROUTER=router2 PNR_THREADS=4 PNR_SETTINGS="router2/currCongWeightMult=8"` | the same with router2 on four threads and router settings written into a copy of the netlist. Every run saves its placement in `placement.txt`, and `PNR_PLACEMENT=path` routes again from a saved placement of the same netlist. `DECISION_BAND=0` leaves the channel matrix, the prescalers and their chain positions out of the top band of `flow/decision_regions.py`, and `TIMING_DRIVEN=0` places and routes without timing weights. Both grades run with the band and with timing weights by default |
 | `make crossing-check SEED=n` | every clock crossing of a routed seed against the bound of its row in the specification's clock crossings table (also run last by `make pnr`) |
 | `make release` | place and route on four seeds side by side without `--timing-allow-fail`, with a summary |
 | `make ooc` | out-of-context timing of the decision, receive and readout units |
