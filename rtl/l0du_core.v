@@ -331,8 +331,13 @@ module l0du_core #(
     reg        reloaded = 1'b0;
     reg [1:0]  crossings_since_reset = 2'd0;
     reg [15:0] tag = 16'd0;
+    reg [3:0]  tag_flags = 4'd0;
+    reg [11:0] tag_count = 12'd0;
+    reg [11:0] tag_offset = 12'd0;
 
-    wire [12:0] label_difference = {1'b0, bunch_count} - {1'b0, label_offset};
+    // The tag delay takes the tag at the end of crossing d + 1, so the label is formed in
+    // the tick after the count is taken, away from the bunch counter's adoption logic.
+    wire [12:0] label_difference = {1'b0, tag_count} - {1'b0, tag_offset};
     wire [11:0] label = label_difference[12] ? label_difference[11:0] + ORBIT_LENGTH[11:0]
                                              : label_difference[11:0];
 
@@ -344,6 +349,9 @@ module l0du_core #(
             reloaded              <= 1'b0;
             crossings_since_reset <= 2'd0;
             tag                   <= 16'd0;
+            tag_flags             <= 4'd0;
+            tag_count             <= 12'd0;
+            tag_offset            <= 12'd0;
         end else begin
             commit_delay    <= {commit_delay[1:0], commit_apply};
             prescaler_delay <= {prescaler_delay[1:0], commit_prescaler_reset};
@@ -353,18 +361,23 @@ module l0du_core #(
                 reloaded     <= 1'b1;
             end
 
-            // Last tick of crossing d: the tag holds for the whole of crossing d + 1. Bits 15:13
-            // carry the counter state of crossing d to the rate counters.
+            // Last tick of crossing d: the count and flags are taken, and the tag holds from
+            // the next tick to the end of crossing d + 1. Bits 15:13 carry the counter state
+            // of crossing d to the rate counters.
             if (tick_phase == 2'd2) begin
-                tag <= {bunch_count_adopted || crossing_adoption,
-                        crossing_adoption,
-                        crossing_boundary,
-                        bunch_count_adopted && all_sources_ready && reloaded
-                            && crossings_since_reset == 2'd3,
-                        label};
+                tag_flags <= {bunch_count_adopted || crossing_adoption,
+                              crossing_adoption,
+                              crossing_boundary,
+                              bunch_count_adopted && all_sources_ready && reloaded
+                                  && crossings_since_reset == 2'd3};
+                tag_count <= bunch_count;
+                tag_offset <= label_offset;
                 if (crossings_since_reset != 2'd3)
                     crossings_since_reset <= crossings_since_reset + 2'd1;
             end
+
+            if (tick_phase == 2'd0)
+                tag <= {tag_flags, label};
         end
     end
 

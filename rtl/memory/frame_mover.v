@@ -90,10 +90,16 @@ module frame_mover (
         end
 
     // REQUESTS
+    // The packet FIFO sits by the Ethernet pins, so its space is taken through a register here.
+    // A commit reaches it within the settle time all the same, and a late read only frees room.
+    reg fifo_room = 1'b0;
+
+    always @(posedge clk)
+        fifo_room <= packet_fifo_space > {6'd0, read_in_flight};
+
     assign write_request = settle == 2'd0 && derandomizer_level != 8'd0 && !ring_level[20];
     assign write_frame   = write_pointer[19:0];
-    assign read_request  = settle == 2'd0 && unread_any &&
-                           packet_fifo_space > {6'd0, read_in_flight};
+    assign read_request  = settle == 2'd0 && unread_any && fifo_room;
     assign read_frame    = read_issue[19:0];
 
     // WRITE BEATS

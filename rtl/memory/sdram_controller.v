@@ -96,7 +96,10 @@ module sdram_controller #(
     reg [4:0]           slot_cycle = 5'd0;
     reg [19:0]          slot_frame = 20'd0;
 
-    wire slot_free  = !slot_busy || slot_cycle == (slot_refresh ? REFRESH_LAST : FRAME_LAST);
+    // The slot is free when idle or in its last cycle. The flag is registered from the next
+    // state of the slot, so the choice of the next access starts from a register.
+    reg  slot_free = 1'b1;
+    wire slot_ending = slot_cycle == (slot_refresh ? REFRESH_LAST - 5'd1 : FRAME_LAST - 5'd1);
     wire next_cycle_column = !slot_refresh && (slot_cycle == FIRST_COLUMN - 5'd1 ||
                                                slot_cycle == SECOND_COLUMN - 5'd1);
     wire second_column = slot_cycle == SECOND_COLUMN - 5'd1;
@@ -123,6 +126,7 @@ module sdram_controller #(
             slot_write <= 1'b0;
             slot_cycle <= 5'd0;
             slot_frame <= 20'd0;
+            slot_free <= 1'b1;
             read_start <= 1'b0;
         end else if (run) begin
             cke <= 1'b1;
@@ -179,6 +183,8 @@ module sdram_controller #(
                     end
 
                     // next access, refresh first
+                    slot_free <= slot_free ? !(refresh_pending || write_request || read_request)
+                                           : slot_ending;
                     if (slot_free) begin
                         slot_cycle <= 5'd0;
                         slot_busy <= 1'b1;
@@ -317,5 +323,14 @@ module sdram_controller #(
             assign sdram_dq[i] = output_enable ? data_pad : 1'bz;
         end
     endgenerate
+
+    // The RTL testbench build defines TICK_CHECK_SCOPE and checks the registered flag.
+`ifdef TICK_CHECK_SCOPE
+    always @(posedge clk)
+        if (slot_free != (!slot_busy || slot_cycle == (slot_refresh ? REFRESH_LAST : FRAME_LAST))) begin
+            $display("[%0t] FAIL: %m registered slot_free differs from the slot state", $time);
+            $fatal(1);
+        end
+`endif
 
 endmodule

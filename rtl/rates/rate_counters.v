@@ -92,9 +92,26 @@ module rate_counters #(
     wire        open_before = window_open && !crossing_adoption;
     wire        orbit_edge  = crossing_adopted && crossing_boundary;
     wire [16:0] orbits_next = {1'b0, window_orbits} + 17'd1;
-    wire        closing     = orbit_edge && open_before && (orbits_next >= {1'b0, rate_window});
     wire        counting    = crossing_adopted && (open_before || crossing_boundary);
     wire        phase_zero  = (tick_phase == 2'd0);
+
+    // The orbit count and the window length load only at the end of a phase 0 tick or in
+    // reset, and the close is only used in phase 0, so their compare is registered in every
+    // tick and takes the value of the reset state in reset.
+    reg  window_full = 1'b1;
+    wire closing     = orbit_edge && open_before && window_full;
+
+    always @(posedge clk)
+        window_full <= reset || orbits_next >= {1'b0, rate_window};
+
+    // The RTL testbench build defines TICK_CHECK_SCOPE and checks the registered compare.
+`ifdef TICK_CHECK_SCOPE
+    always @(posedge clk)
+        if (!reset && phase_zero && window_full != (orbits_next >= {1'b0, rate_window})) begin
+            $display("[%0t] FAIL: %m registered window compare is stale in phase 0", $time);
+            $fatal(1);
+        end
+`endif
 
     always @(posedge clk) begin
         if (reset) begin

@@ -207,6 +207,15 @@ module frame_builder #(
         if (core_run)
             own_phase <= (copy_phase == 2'd2) ? 2'd0 : copy_phase + 2'd1;
 
+    // The queue and the stale counts take their phase 2 from a second copy of the copy state,
+    // because the first copy sits by the derandomizer row outputs that it drives. Both copies
+    // load the same terms, and keep stops synthesis from merging them.
+    reg        copying_queue = 1'b0;
+    reg        finishing_queue = 1'b0;
+    reg  [1:0] own_phase_queue = 2'd0;
+    wire       queue_phase_two = (copying_queue || finishing_queue) ? own_phase_queue == 2'd2
+                                                                   : tick_phase == 2'd2;
+
     wire        push = accept_pulse && !blocked;
     wire        spill = accept_pulse && blocked && overflow != 32'hFFFFFFFF;
 
@@ -215,10 +224,28 @@ module frame_builder #(
     // frame only frees room, so the earlier value never overstates it.
     wire [7:0]  outstanding = event_sequence[7:0] - derandomizer_read_frame;
     reg         room = 1'b0;
-    wire        take = copy_phase == 2'd2 && room && (level != 9'd0 || owed);
+    wire        take = queue_phase_two && room && (level != 9'd0 || owed);
     wire        pop = take && level != 9'd0;
     wire        drain = take && level == 9'd0;
     wire [8:0]  level_next = level + {8'd0, push} - {8'd0, pop};
+
+    (* keep *) always @(posedge clk_core)
+        if (core_run) begin
+            own_phase_queue <= (copy_phase == 2'd2) ? 2'd0 : copy_phase + 2'd1;
+            if (copy_phase == 2'd2) begin
+                copying_queue <= take;
+                finishing_queue <= copying;
+            end
+        end
+
+    // The RTL testbench build defines TICK_CHECK_SCOPE and checks the copy in every tick.
+`ifdef TICK_CHECK_SCOPE
+    always @(posedge clk_core)
+        if (queue_phase_two != (copy_phase == 2'd2)) begin
+            $display("[%0t] FAIL: %m queue copy of the copy phase differs from the first copy", $time);
+            $fatal(1);
+        end
+`endif
 
     // The head entry is read in every tick and copied once more into the fabric. Head and
     // entry change only at the end of phase 2, so both copies hold it in phase 2.

@@ -108,12 +108,13 @@ module link_checker #(
     wire                  frame_good = frame_present && crc_good;
 
     // EXPECTED BUNCH ID
-    // Only the low four bits are compared, and 3564 is 12 modulo 16.
-    reg         [3:0]  bunch_expected = 4'd0;
-    wire signed [12:0] bunch_difference = {1'b0, bunch_count} - {9'd0, arrival_offset};
+    // Only the low four bits are compared, and 3564 is 12 modulo 16. The count is below the
+    // offset only when its upper bits are zero, which keeps a 13-bit carry off this path.
+    reg  [3:0] bunch_expected = 4'd0;
+    wire       bunch_below = bunch_count[11:4] == 8'd0 && bunch_count[3:0] < arrival_offset;
 
     always @(posedge clk_core)
-        bunch_expected <= bunch_difference[3:0] + (bunch_difference < 0 ? 4'd12 : 4'd0);
+        bunch_expected <= bunch_count[3:0] - arrival_offset + (bunch_below ? 4'd12 : 4'd0);
 
     wire bunch_good = frame[11:8] == bunch_expected;
 
