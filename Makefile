@@ -109,8 +109,10 @@ PNR_SETTINGS ?=
 PNR_JSON = $(if $(strip $(PNR_SETTINGS)),$(PNR_DIR)/input.json,$(SYNTH_DIR)/$(TOP).json)
 
 # Every run saves its placement before routing. PNR_PLACEMENT routes from a saved one.
-# DECISION_BAND=0 leaves the channel matrix and prescalers to the placer.
-export DECISION_BAND ?= 1
+# DECISION_BAND=1 keeps the channel matrix and prescalers in a top band (flow/decision_regions.py).
+# With it the static placer's strict legalisation did not end within 40 minutes on two seeds of
+# 281bd87, so it is off.
+export DECISION_BAND ?= 0
 PNR_PLACEMENT ?=
 PRE_PLACE = $(if $(PNR_PLACEMENT),flow/load_placement.py,flow/receive_regions.py flow/decision_regions.py)
 # Both grades place the same netlist with the same settings, and TIMING_DRIVEN=0 places and

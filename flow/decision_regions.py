@@ -12,7 +12,7 @@ UNITS = ("core.decision.matrix.", "core.decision.prescalers.")
 CHAINS = "core.control.chains.link["
 LOGIC = ("TRELLIS_COMB", "TRELLIS_FF")
 
-if os.environ.get("DECISION_BAND", "1") == "1":
+if os.environ.get("DECISION_BAND", "0") == "1":
     members = []
     for name, cell in ctx.cells:
         if cell.type in LOGIC and name.startswith(UNITS):
