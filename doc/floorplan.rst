@@ -1,12 +1,12 @@
 Floorplan
 =========
 
-We leave most of the floorplan to nextpnr. The pins are fixed by the LPF (see the pin and bank plan), a pre-place script confines the six deserializers and the word clock probe, and a post-placement step moves the shadow mask registers of the channel matrix next to the bits they load. Every other cell is placed by the static placer with timing weights (``make pnr`` with its default ``TIMING_DRIVEN=1``). Coordinates below are tiles of the LFE5U-85F grid, X from 0 at the left edge to 126 at the right and Y from 0 at the top edge to 95 at the bottom, so the top banks 0 and 1 are at Y 0.
+We leave most of the floorplan to nextpnr. The pins are fixed by the LPF (see the pin and bank plan), and a pre-place script confines the six deserializers. Every other cell is placed by the static placer with timing weights (``make pnr`` with its default ``TIMING_DRIVEN=1``). Coordinates below are tiles of the LFE5U-85F grid, X from 0 at the left edge to 126 at the right and Y from 0 at the top edge to 95 at the bottom, so the top banks 0 and 1 are at Y 0.
 
 Before placement
 ----------------
 
-``make pnr`` passes ``flow/receive_regions.py`` to nextpnr as its pre-place script. When ``PNR_PLACEMENT`` names a saved placement, ``flow/load_placement.py`` runs instead, binds every cell to its saved site and creates no region.
+``make pnr`` passes ``flow/receive_regions.py`` and ``flow/decision_regions.py`` to nextpnr as pre-place scripts. When ``PNR_PLACEMENT`` names a saved placement, ``flow/load_placement.py`` runs instead, binds every cell to its saved site and creates no region.
 
 Deserializer bands
 ~~~~~~~~~~~~~~~~~~
@@ -29,19 +29,24 @@ Index   Source           Side           X           Y
 Word clock probe
 ~~~~~~~~~~~~~~~~
 
-The toggle on the divided output clock and its two samplers in the core (``sclk_toggle``, ``fall_sample`` and ``rise_sample`` of the aligner) are confined to the two neighbouring logic tiles nearest the ``dec_clk_p`` pin. Left to the placer, the toggle reached its falling-edge sampler 2.22 and 2.67 ns after its clock edge against a bound of 2 ns, on grade-8 seeds 1 and 2 of ``runs/crossing-check-grade8`` (RTL of commit ``61ddb5a``). The region came in with commit ``11ed6f5``, and no run record has used it yet.
+The toggle on the divided output clock and its two samplers in the core (``sclk_toggle``, ``fall_sample`` and ``rise_sample`` of the aligner) are confined to the two neighbouring logic tiles nearest the ``dec_clk_p`` pin. Left to the placer, the toggle reached its falling-edge sampler 2.22 and 2.67 ns after its clock edge against a bound of 2 ns, on grade-8 seeds 1 and 2 of ``runs/crossing-check-grade8`` (RTL of commit ``61ddb5a``). The region is made only with ``WORD_PROBE_REGION=1``, because every release seed of commit ``357e705``, the first runs with it, failed the static placer's strict legalisation (``runs/release-357e705``). Without it the toggle reached its sampler in 2.01 ns or less on the four grade-8 seeds of ``runs/release-281bd87``.
 
 Memory bands
 ~~~~~~~~~~~~
 
 With ``SOURCE_MEMORY_BANDS=1`` the block RAMs of each source's injection and spy memories are kept on the side of its pins, in X 1 to 45 or X 80 to 125 and Y 40 to 88, which leaves the middle of those block RAM rows to the crossbar. The default is 0. On commit ``ef5f172`` the placer's core-clock estimate was 46.5, 68.1 and 49.5 MHz with the bands against 66.4, 60.9 and 67.2 MHz without them on seeds 1 to 3 (``runs/full-grade8-pipelined``). Those runs were stopped after placement, so the effect on routing is not known.
 
+Decision band
+~~~~~~~~~~~~~
+
+With ``DECISION_BAND=1``, ``flow/decision_regions.py`` keeps the channel matrix, the prescalers and the 6,240 chain positions that load them in X 1 to 98 and Y 1 to 33, between the condition array and the decision lanes, frame records and readout. A chain position belongs to the band when its output loads a register of the matrix or the prescalers. The band is off by default. On seeds 1 and 2 of commit ``281bd87`` the static placer's strict legalisation had not ended after 40 minutes with it, while the same seeds without it placed in about 12 minutes (``runs/release-281bd87``).
+
+The band was drawn from the free placement of that commit, in which channels 0 to 15 of the matrix went to the lower right among the field preparation, the compound generators and the receive paths, 60 rows from channels 16 to 31 and the prescalers, and the router2 heat map peaked there. Router1 still routed all four seeds of that commit in 30 to 37 minutes, and none of their failing paths was in the matrix.
+
 After placement
 ---------------
 
-With ``PULL_SHADOW_MASKS=1``, the Makefile default for both grades, nextpnr runs ``flow/pull_shadow_masks.py`` between placement and routing. It moves each of the 5,120 shadow mask registers to the free flip-flop site nearest the active mask bit that it loads, within 12 tiles of it. A move is kept only when nextpnr finds the slice legal and the new site is nearer, and otherwise the register stays where the placer put it. ``flow/dump_placement.py`` then saves the placement in ``placement.txt`` of the run folder.
-
-On grade-7 seeds 4 and 12 of ``runs/full-grade7-pulled`` the pulled placements had 27% fewer arcs left after 2,400 s of router1 than the same placements routed without the pull. On grade-8 seed 2 of ``runs/full-grade8-pulled`` the step moved 3,165 registers, and their summed distance to the active bits fell from 174,810 to 85,702 tiles. Whether the pull changes the grade-8 timing has not been measured.
+``flow/dump_placement.py`` saves the placement in ``placement.txt`` of the run folder before routing. The earlier step that moved the bus-side shadow mask registers next to their active bits went with those registers, since the settings chains replaced them.
 
 Other placement
 ---------------

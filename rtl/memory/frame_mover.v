@@ -50,7 +50,7 @@ module frame_mover (
     reg [1:0]  flight = 2'd0;
     reg [20:0] unread = 21'd0;
     reg        unread_any = 1'b0;
-    reg [1:0]  settle = 2'd0;
+    reg [2:0]  settle = 3'd0;
 
     wire read_in_flight = flight != 2'd0;
     wire last_beat = read_valid && read_beat == 4'd15;
@@ -66,7 +66,7 @@ module frame_mover (
             unread <= 21'd0;
             unread_any <= 1'b0;
             packet_fifo_commit <= 1'b0;
-            settle <= 2'd0;
+            settle <= 3'd0;
         end else if (run) begin
             if (write_done)
                 write_pointer <= write_pointer + 1'b1;
@@ -81,25 +81,28 @@ module frame_mover (
                 unread_any <= unread != 21'd1;
             packet_fifo_commit <= last_beat;
 
-            // The derandomizer level and the packet FIFO space take up to three cycles to show
-            // a release or a commit, so no access is chosen on them before then.
-            if (write_done || last_beat)
-                settle <= 2'd3;
-            else if (settle != 2'd0)
+            // The derandomizer level takes up to three cycles to show a release, and the packet
+            // FIFO space with its register here up to four to show a commit, so no access is
+            // chosen on them before then.
+            if (last_beat)
+                settle <= 3'd4;
+            else if (write_done)
+                settle <= 3'd3;
+            else if (settle != 3'd0)
                 settle <= settle - 1'b1;
         end
 
     // REQUESTS
     // The packet FIFO sits by the Ethernet pins, so its space is taken through a register here.
-    // A commit reaches it within the settle time all the same, and a late read only frees room.
+    // A late view of a read by the transmitter only understates the room.
     reg fifo_room = 1'b0;
 
     always @(posedge clk)
         fifo_room <= packet_fifo_space > {6'd0, read_in_flight};
 
-    assign write_request = settle == 2'd0 && derandomizer_level != 8'd0 && !ring_level[20];
+    assign write_request = settle == 3'd0 && derandomizer_level != 8'd0 && !ring_level[20];
     assign write_frame   = write_pointer[19:0];
-    assign read_request  = settle == 2'd0 && unread_any && fifo_room;
+    assign read_request  = settle == 3'd0 && unread_any && fifo_room;
     assign read_frame    = read_issue[19:0];
 
     // WRITE BEATS
