@@ -7,7 +7,7 @@ COVERAGE_CASES := smoke errors commit_midrun core_reset relock phase_edges windo
                   rate_windows reload_freeze readout_burst readout_pause readout_resets clock_stop_burst \
                   settings_readback eth_commit_wire eth_commit_resets frames_empty_reset owed_overflow \
                   owed_relock eth_phy_address pause_resets unlocked_accepts eth_apply_start eth_disable \
-                  lock_drops_core lock_drops_memory pin_stop
+                  lock_drops_core lock_drops_memory pin_stop runt_relock reset_crossings settings_chains
 COVERAGE_UNITS := rates memory
 COVERAGE_JOBS ?= 4
 COVERAGE_TARGET ?= 90
