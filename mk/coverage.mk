@@ -16,8 +16,9 @@ COVERAGE_UNIT_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --
 
 # These hold only instances and continuous assignments, which get no line coverage points.
 # The CRC functions of frame_crc.v run only at elaboration and have coverage turned off.
-COVERAGE_NO_POINTS := rtl/clocking/oscillator_clocks.v rtl/decision/compound_fields.v \
-                      rtl/decision/slice_layout.v rtl/ethernet/ethernet_port.v rtl/receive/frame_crc.v
+COVERAGE_NO_POINTS := rtl/clocking/oscillator_clocks.v rtl/control/control_block.v rtl/decision/compound_fields.v \
+                      rtl/decision/decision_logic.v rtl/decision/slice_layout.v rtl/ethernet/ethernet_port.v \
+                      rtl/receive/frame_crc.v
 
 .PHONY: coverage coverage-build coverage-runs coverage-report
 
