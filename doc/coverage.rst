@@ -14,7 +14,7 @@ Sources of the data
 
    * - Testbench
      - Files it adds to
-   * - Top-level testbench, the 14 CI cases and ``settings_readback``
+   * - Top-level testbench, the 31 top-level cases of CI
      - Every file of ``rtl/files.f``
    * - Rate counter unit testbench
      - ``rtl/rates/rate_counters.v``
@@ -35,7 +35,7 @@ Verilator places a coverage point on each of these constructs, and the point cou
 
 A point carries its own line and the lines of the statements directly inside it. Statements inside a nested branch belong to the point of that branch. The line of a lone ``if`` therefore counts whenever its condition was evaluated, but the line of an ``if`` that starts an ``else if`` chain counts only when its own branch ran. Continuous assignments without ``?:``, instances, declarations without a value and ``generate`` structure get no point, and a block that holds ``$stop`` gets none either.
 
-The report counts a line of an RTL file as coverable when at least one point carries it, and as covered when at least one of those points has a count above zero in any instance of the module. This is what ``verilator_coverage --write-info`` gives as the lcov line count, and the report matches it. ``verilator_coverage --annotate`` is stricter: it flags a line when any one point on it, in any instance, stays under ``--annotate-min`` (10 unless given). Under the stricter rule with a threshold of 1, the result below drops from 99.4 % to 98.1 %.
+The report counts a line of an RTL file as coverable when at least one point carries it, and as covered when at least one of those points has a count above zero in any instance of the module. This is what ``verilator_coverage --write-info`` gives as the lcov line count, and the report matches it. ``verilator_coverage --annotate`` is stricter: it flags a line when any one point on it, in any instance, stays under ``--annotate-min`` (10 unless given). Under the stricter rule with a threshold of 1, the result of commit ``725bf63`` dropped from 99.4 % to 98.1 %. It was not measured again.
 
 The total is the sum of covered lines over the sum of coverable lines of every file in ``rtl/files.f``. Files of ``tb/``, ``sim/primitives/`` and the unit testbenches are not counted.
 
@@ -43,7 +43,7 @@ Exclusions
 ----------
 
 - The two CRC functions of ``rtl/receive/frame_crc.v`` sit between ``verilator coverage_off`` and ``coverage_on``. They compute the parity masks of local parameters at elaboration and never run in simulation, so their 15 lines could never count.
-- ``oscillator_clocks.v``, ``compound_fields.v``, ``slice_layout.v``, ``ethernet_port.v`` and ``frame_crc.v`` hold no point at all. They are named in ``COVERAGE_NO_POINTS`` of ``mk/coverage.mk``, and the report fails if one of them gains points or if any other file has none.
+- ``oscillator_clocks.v``, ``control_block.v``, ``compound_fields.v``, ``decision_logic.v``, ``slice_layout.v``, ``ethernet_port.v`` and ``frame_crc.v`` hold no point at all. They are named in ``COVERAGE_NO_POINTS`` of ``mk/coverage.mk``, and the report fails if one of them gains points or if any other file has none.
 
 The RTL has no simulation-only code. Its ``initial`` blocks fill block RAMs with their power-up contents, which synthesis keeps, so they are counted and are always covered. Nothing else is excluded.
 
@@ -55,11 +55,9 @@ The report exits with 1 when the total is under the target, when a file of ``rtl
 Result
 ------
 
-On commit ``9dddfbc`` the grade-8 image gives 2,401 of 2,414 lines (99.5 %), from the 28 top-level cases of CI and the two unit testbenches. The ``pin_stop`` case added the one line of ``crossing_clock.v`` that was uncovered on commit ``3e08bec`` (2,400 of 2,414 lines), where the uncovered lines were the same 14 as on commit ``86fe804`` (2,343 of 2,357 lines with 21 cases). On an earlier commit, with 14 cases, the unit testbenches added 2 lines of the memory domain and ``settings_readback`` 15. That case writes ``DEAD_TIMEOUT``, ``THROTTLE_HIGH``, ``THROTTLE_LOW`` and non-zero ``SRC_DELAY`` values at bring-up, reads back ``VERSION``, ``ORBIT``, ``DERANDOMIZER_LEVEL`` and both halves of a ``CHAN_RATIO``, and rearms the bunch counter before a correct bunch-counter reset, after which ``RATE_WINDOW_NUMBER`` must read 0. Every decision and frame is compared with the model. The empty frames of ``frames_empty_reset`` and ``owed_overflow`` now reach the ``FRAMES_EMPTY`` count of the frame builder.
+On commit ``dc53dc0``, whose RTL is that of ``777f2d6``, the image gives 2,589 of 2,603 lines (99.5 %) from the 31 top-level cases of CI and the two unit testbenches. One netlist serves both grades since commit ``dcda0a7``, so this count holds for both. The earlier counts, 2,401 of 2,414 lines on ``9dddfbc`` for grade 8 and 2,467 of 2,482 on ``725bf63`` for grade 7, were of the RTL with the bus-side shadow registers and the 80 MHz decision clock.
 
-The image is built with ``GRADE`` at 8, so the lines that only grade 7 elaborates (its decision clock, tick recovery and crossing registers) are not in that count. ``make coverage GRADE=7`` counts them, with ``runt_relock`` added to the cases: on commit ``725bf63`` it gives 2,467 of 2,482 lines (99.4 %), with ``crossing_clock.v`` at 100 % and one line each uncovered in ``decision_path.v`` and ``channel_matrix.v`` besides the 13 below. Those two are bodies of ``for`` loops that run no iteration with the grade-7 parameters: the delay line of the base fields in ``decision_path.v`` (``COMPOUND_STAGES`` is 1 with two slices) and the load delay of the channel matrix (``INPUT`` and ``PARTIAL`` are 0).
-
-The 13 lines still uncovered on grade 8 need these behaviours.
+The 14 lines still uncovered need these behaviours.
 
 .. list-table::
    :header-rows: 1
@@ -69,13 +67,13 @@ The 13 lines still uncovered on grade 8 need these behaviours.
      - What reaches them
    * - ``register_bus.v`` 324-325
      - A core register access that gets no answer within 48 bus cycles. Every unit of the image answers, so only a core clock that stops in mid-access would reach it, and the generator starts the accesses of a clock stop 40 crossings after it, when the bus side already refuses them.
-   * - ``register_bus.v`` 335-336, ``shadow_registers.v`` 170 and 354
-     - Defaults of a state machine and of two write decoders. The bus writes only mapped addresses, so no access reaches them.
-   * - ``memory_domain.v`` 160-161
+   * - ``register_bus.v`` 335-336, ``settings_registers.v`` 248, 273 and 419-420
+     - Defaults of a state machine, of two write decoders and of the loader's step sequence. The bus writes only mapped addresses, so no access reaches them.
+   * - ``memory_domain.v`` 170-171
      - The SDRAM level reaching the throttle watermark of 1,047,552 frames. Only the full-ring run of ``make unit-test-memory-full`` fills the SDRAM that far.
    * - ``serializer_aligner.v`` 54-55
      - The sampled output divider phase changing while the aligner counts agreeing samples. The testbench's CLKDIVF model holds its phase between locks.
-   * - ``commit_controller.v`` 107
-     - A core reset within 25 ticks of a commit apply, which cuts the loads short. The generator keeps a core reset 12 crossings clear of an apply.
-   * - ``pause_receiver.v`` 114 and 122
-     - A received frame with a byte other than 0x55 before its SFD, and a receive error inside a frame. The PHY model sends only clean PAUSE and other frames.
+   * - ``tick_counter.v`` 27
+     - The second and later marker stages of a tick counter. Every copy in the image has one stage or none, so the loop body runs no iteration.
+   * - ``pause_receiver.v`` 114
+     - A received frame with a byte other than 0x55 before its SFD. The PHY model sends only clean preambles.
