@@ -18,7 +18,7 @@ MEMORY_SPY = 0x0010
 MEM_CONTROL_ARM = 0x0001
 COMMIT_LEAD = 181                    # crossings from the request to the first orbit start it can take
 COMMIT_SETTLE = 11                   # crossings after an apply until pending has fallen on the bus
-COMMIT_SERVED = 7                    # crossings after an apply until the core has served it
+SERVED_TICKS = 20                    # ticks from the apply to the edge at which served toggles
 RELOAD_CROSSING = 178                # reload apply after a core reset, counted from the release
 OWED_RELOAD_CROSSING = 354           # the same when an owed commit is copied first
 
@@ -247,7 +247,7 @@ class DecisionUnit:
         self.in_reset = False
         self.last_valid = False
         self.pending = None
-        self.served_at = 0
+        self.served_tick = 0
         self.request_toggle = 0
         self.committed = Settings()
         self._reset_core()
@@ -273,11 +273,11 @@ class DecisionUnit:
 
     # RESET
 
-    def _reset_core(self):
+    def _reset_core(self, phase=0):
         # A core reset returns every active setting to its reset value until the reload, which
         # applies the committed image with a prescaler reset. A commit that the core had not
         # served before the reset is owed and completed by the reload.
-        self.reload_owed = (self.pending is not None or self.crossing < self.served_at
+        self.reload_owed = (self.pending is not None or 3 * self.crossing + phase < self.served_tick
                             or (getattr(self, "reload_owed", False) and not self.reloaded))
         self.active = Settings()
         self.pending = None
@@ -347,7 +347,7 @@ class DecisionUnit:
                 prescaler.reset()
         self.pending = None
         self.settle = COMMIT_SETTLE
-        self.served_at = self.crossing + COMMIT_SERVED
+        self.served_tick = 3 * self.crossing + SERVED_TICKS
         self.commit_orbit = self.orbit
 
     def _apply_reload(self):
@@ -363,7 +363,7 @@ class DecisionUnit:
         self.reloaded = True
         self.settle = COMMIT_SETTLE
         if self.reload_owed:
-            self.served_at = self.crossing + COMMIT_SERVED
+            self.served_tick = 3 * self.crossing + SERVED_TICKS
         self.reload_owed = False
         self.commit_orbit = self.orbit
 
@@ -410,11 +410,13 @@ class DecisionUnit:
     # CROSSING
 
     def evaluate(self, frames=None, bcr=False, accept=False, clock_present=None, reset=False,
-                 accept_empty=False):
+                 accept_empty=False, reset_phase=0):
         """One local crossing: frames captured (None = missing), bcr and accept sampled, reset held.
 
         accept_empty marks an accept that waits in the accept queue until its record has left
-        the crossing ring, which only the case knows, so its frame is empty.
+        the crossing ring, which only the case knows, so its frame is empty. reset_phase is the
+        tick of the crossing in which a reset begins, which decides whether a commit applied
+        just before it was served.
         """
         n = self.crossing
         result = CrossingResult(n)
@@ -429,7 +431,7 @@ class DecisionUnit:
                     self._empty_frame(untaken)
                 if self.spy_state == SPY_RUNNING:
                     self.spy_captures[-1]["end"] = n
-                self._reset_core()
+                self._reset_core(reset_phase)
                 self.in_reset = True
             result.in_reset = True
             if accept:

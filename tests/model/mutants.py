@@ -450,7 +450,13 @@ def reload_takes_the_staging_image():
 
 @mutant("test_reload.py")
 def served_at_the_apply():
-    model.l0du.COMMIT_SERVED = 0
+    model.l0du.SERVED_TICKS = 0
+
+
+@mutant("test_reload.py")
+def reset_phase_ignored():
+    original = model.DecisionUnit._reset_core
+    model.DecisionUnit._reset_core = lambda self, phase=0: original(self)
 
 
 # adoption and resets at the crossing edges

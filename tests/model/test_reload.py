@@ -112,6 +112,23 @@ def test_reset_before_the_core_served_the_apply_leaves_it_owed(after, owed):
     assert reload == (OWED_RELOAD if owed else RELOAD)
 
 
+@pytest.mark.parametrize("tick, owed", [(-1, True), (0, True), (17, True), (19, True), (20, False),
+                                        (21, False), (25, False)])
+def test_reset_in_a_tick_of_the_apply_is_owed_before_edge_20(tick, owed):
+    stream = rig.Stream(rig.unit(**SETTINGS))
+    stream.run_to(1000, calo=CALO)
+    dut = stream.dut
+    rig.write_ok(dut, 0x000B, 5)
+    rig.write_ok(dut, COMMIT, 1)
+    stream.run_to(ORBIT + tick // 3, calo=CALO)
+    dut.evaluate(frames=None, reset=True, reset_phase=tick % 3)
+    for _ in range(OWED_RELOAD + 1):
+        dut.evaluate(frames=None)
+    assert dut.active.label_offset == 5
+    reload = dut.applies[-1][0] - (ORBIT + tick // 3 + 1)
+    assert reload == (OWED_RELOAD if owed else RELOAD)
+
+
 def test_bunch_counter_reset_before_the_reload_is_not_adopted():
     dut = running_unit()
     dut.evaluate(frames=None, reset=True)

@@ -37,7 +37,7 @@ The specification leaves a few points open. The model takes these readings.
 - A spy crossing holds the payload that the decision path read, with frame bits 11:0 set to `SPY_FRAME_LOW` (0), because the bunch ID and CRC stay behind at the checks. Word 7 holds the valid flag in bit 0 and the injected flag in bit 1. A missing or uncaptured frame is stored as zeros.
 - An injected source is valid when it is enabled. Its link keeps checking the real frames, so its lock state and CRC counter still follow them, and its bunch-ID counter and `SRC_LAST_BCID` do not move.
 - `spy_arm` clears `spy_done`. The capture runs over decision crossings 0 to 2,047 of the orbit after the arm.
-- A core reset returns every active setting to its reset value. The reload applies the committed settings with a prescaler reset in crossing 178 after the release, whose count is 0 when the reset began, or in crossing 354 when a commit is owed. A commit is owed when it was requested and had not applied before the reset, or applied less than 7 crossings before it, and the reload then applies the staged settings. A bunch-counter reset before the reload is ignored. `COMMIT.pending` reads 1 from the `CONTROL` write that requests a reset, or from the first crossing of any other reset, until 11 crossings after the reload, and setting and `COMMIT` writes are refused meanwhile. `COMMIT` bit 1 reads the request toggle. The model starts after the reload of the configuration reset.
+- A core reset returns every active setting to its reset value. The reload applies the committed settings with a prescaler reset in crossing 178 after the release, whose count is 0 when the reset began, or in crossing 354 when a commit is owed. A commit is owed when it was requested and had not applied before the reset, or applied less than 20 ticks before the tick in which the reset begins (tick phase 0 unless the case places the reset at a tick of an apply), and the reload then applies the staged settings. A bunch-counter reset before the reload is ignored. `COMMIT.pending` reads 1 from the `CONTROL` write that requests a reset, or from the first crossing of any other reset, until 11 crossings after the reload, and setting and `COMMIT` writes are refused meanwhile. `COMMIT` bit 1 reads the request toggle. The model starts after the reload of the configuration reset.
 - The window that is open when a commit changes `RATE_WINDOW` closes at the first boundary where it holds the new number of orbits, counting the apply boundary with the new value.
 - `FRAMES_EMPTY` and the event sequence number survive a core reset. An accept sampled while the core is in reset yields an empty frame, and so does an accept sampled in the last crossing before a reset, because the frame builder takes it only in the next crossing.
 - A packet header is 0x4C30, version (1 byte), frame count (1 byte), packet sequence, first event sequence and 4 zero bytes. The IPv4 identification is 0.
