@@ -18,8 +18,9 @@ from .settings import (Settings, SOURCES, CONTROL, COMMIT, STATUS, BCR_ERRORS, C
                        CONTROL_CLEAR_STATUS, COMMIT_REQUEST, COMMIT_PRESCALER_RESET, ETH_BASE,
                        DERANDOMIZER_LEVEL,
                        RATE_BASE, RATE_COUNTERS, RATE_WINDOW_NUMBER, MEM_CONTROL, MEM_SELECT,
-                       MEM_ADDRESS, MEM_DATA, shadow_addresses, is_high_half, is_low_half)
-from .l0du import DecisionUnit, base_fields, compound_fields, MEMORY_DEPTH, MEMORY_WORDS, MEMORY_SPY
+                       MEM_ADDRESS, MEM_DATA, shadow_addresses, is_high_half, is_low_half, pairs)
+from .l0du import (DecisionUnit, base_fields, compound_fields, MEMORY_DEPTH, MEMORY_WORDS, MEMORY_SPY,
+                   RELOAD_CROSSING, SERVED_TICKS)
 
 COMMIT_SEEN = 40                     # crossings from the end of the bus write to the core
 LOAD_EITHER = 179                    # an orbit start this many crossings after bus_rdy may be taken
@@ -77,6 +78,29 @@ READOUT_EVENTS = {"pause": "PAUSE", "rx_frame": "RX_FRAME", "memory_reset": "MEM
 AFTER_RESET_DOMAIN = {"memory_reset": "memory", "transmit_reset": "transmit", "receive_stop": "receive",
                       "bus_reset": "bus", "source_stop": "source"}
 FULL_RATIO = 0xFFFFFFFF
+
+# COMMIT REFUSALS AND CUT WRITES
+# The bus side decides a write a few bus cycles after its address cycle, so a write started up
+# to one crossing after an apply is decided long before COMMIT.pending can fall, 9.5 crossings
+# after it, and is certain to be refused.
+REFUSED_AFTER_APPLY = 1
+# A CONTROL core reset is released about 14 crossings after its write, and certainly by 24
+RELEASE_BOUND = 24
+# Frames whose bunch count is not known, because the release of the reset is not: every word but
+# the labelled bunch ID and the fields, and the flags of the decision word
+UNLABELLED_MASK = FULL_MASK & ~(1 << 1) & ~(0x3FF << 22)
+DECISION_FLAGS = 0x000F
+# A write cut by a bus reset in cycle 0 to 2 of its transfer comes before any decision
+CUT_DECIDED_FROM = 3
+CUT_RATIO_SLOT = 160                 # four writes, the cut and two reads
+CUT_COMMIT_SLOT = 48                 # two reads around the cut write
+# A lock drop at a tick of an apply. COMMIT.pending falls within these nanoseconds of STATUS
+# first showing the core out of reset, after a plain reload and after one that completes an
+# owed commit, and the core leaves reset within 1 us of the return of LOCK.
+DROP_TICKS = range(-1, 26)
+PENDING_FALL_RELOAD = (4590, 4730)
+PENDING_FALL_OWED = (8990, 9130)
+DROP_RELEASE = 40
 
 # ARRIVAL
 # Arrivals are counted in thirds of a picosecond so that a tick is whole. The testbench leads
@@ -277,6 +301,12 @@ class Case:
         self.accept_unseen = bytearray(self.length)  # accepts sent while the crossing PLL is unlocked
         self.quiet_before = []                     # (first, last) without accepts before a hold
         self.first_adoptions = set()               # adopting crossings after a core reset
+        self.last_apply = None
+        self.reset_phase = {}                      # crossing -> tick in which a reset begins
+        self.accept_unlabelled = bytearray(self.length)  # accepts whose bunch count is open
+        self.possible_applies = []                 # applies of cut COMMIT writes that may be taken
+        self.commit_orbit_open = False
+        self.toggle_open = False
 
     # scheduling
 
@@ -323,6 +353,8 @@ class Case:
         self.settings = target.copy()
         self.committed = target.copy()
         self.last_event = max(self.last_event, applied)
+        self.last_apply = applied
+        self.commit_orbit_open = False
         return applied + COMMIT_QUIET
 
     def access(self, k, kind, address, value=None, expect=None):
@@ -338,7 +370,11 @@ class Case:
                 self.shadow = Settings.from_registers(registers)
                 self.settings = self.shadow.copy()
         else:
-            self.op(k, "READ", address, 0xFFFF if value is None else _number(value), expect)
+            mask = 0xFFFF if value is None else _number(value)
+            if address == COMMIT and self.toggle_open and mask & 0x2:
+                raise CaseError("read of COMMIT at %d compares bit 1, which a cut COMMIT write may "
+                                "have toggled" % k)
+            self.op(k, "READ", address, mask, expect)
         return k + (self.core_slot if address >= RATE_BASE or kind == "READ" else self.slot)
 
     def sequence(self, k, steps):
@@ -363,6 +399,14 @@ class Case:
                 k = self.access(k, "WRITE", MEM_CONTROL, 1, expect)
             elif "wait" in step:
                 k += _number(step["wait"])
+            elif "after_apply" in step:
+                if self.last_apply is None:
+                    raise CaseError("step at %d counts from an apply, but no commit came before it" % k)
+                k = self.last_apply + _number(step["after_apply"])
+            elif "cut_ratio" in step:
+                k = self._cut_ratio(k, step)
+            elif "cut_commit" in step:
+                k = self._cut_commit(k, step)
             elif "bunch" in step:
                 k = self.next_bunch(k, _number(step["bunch"]))
             elif "spy_done" in step:
@@ -407,6 +451,50 @@ class Case:
                     word, row = 0, (row + 1) % MEMORY_DEPTH
         if step.get("check_address", True):
             k = self.access(k, "READ", MEM_ADDRESS)
+        return k
+
+    @staticmethod
+    def _cycles(value):
+        cycles = value if isinstance(value, list) else [value]
+        return [_number(c) for c in cycles]
+
+    def _cut_ratio(self, k, step):
+        """Writes of a 32-bit low half cut by a bus reset, each followed by its readback."""
+        low = _number(step["cut_ratio"])
+        if dict(pairs()).get(low) != low + 1:
+            raise CaseError("cut ratio write at %d: %04x is not a low half with its high half above it"
+                            % (k, low))
+        old, new = _number(step["old"]) & 0xFFFFFFFF, _number(step["new"]) & 0xFFFFFFFF
+        for cycle in self._cycles(step["cycle"]):
+            self.op(k, "CUT_RATIO", cycle, low, old, new)
+            k += CUT_RATIO_SLOT
+        # The readback may leave either value, so the shadow's is written again
+        registers = self.shadow.registers()
+        self.op(k, "WRITE", low + 1, registers[low + 1])
+        self.op(k + self.slot, "WRITE", low, registers[low])
+        return k + 2 * self.slot
+
+    def _cut_commit(self, k, step):
+        """COMMIT writes cut by a bus reset, each between two reads of COMMIT.
+
+        Where the write may have been answered, the unit may take the request, so nothing is
+        staged that it could apply, and the next access waits for the orbit start it would take.
+        """
+        if self.shadow.registers() != self.committed.registers():
+            raise CaseError("cut COMMIT write at %d with settings written since the last commit" % k)
+        for cycle in self._cycles(step["cut_commit"]):
+            self.op(k, "CUT_COMMIT", cycle)
+            if cycle < CUT_DECIDED_FROM:
+                k += CUT_COMMIT_SLOT
+                continue
+            boundary = self.next_boundary(k + LOAD_EITHER)
+            if boundary < k + CUT_COMMIT_SLOT + LOAD_CERTAIN:
+                raise CaseError("cut COMMIT write at %d: the orbit start at %d may be taken or missed"
+                                % (k, boundary))
+            self.possible_applies.append(boundary)
+            self.commit_orbit_open = self.toggle_open = True
+            self.last_event = max(self.last_event, boundary)
+            k = boundary + COMMIT_QUIET
         return k
 
     def write_burst(self, k, writes):
@@ -540,6 +628,8 @@ class Case:
             if kind == "commit":
                 busy_until = self.commit_event(k, event.get("settings", {}),
                                                event.get("prescaler_reset", False))
+                if "drop" in event:
+                    busy_until = self._apply_drop(busy_until - COMMIT_QUIET, event["drop"])
                 if event.get("on_wire") == "start":
                     self.start_applies.add(busy_until - COMMIT_QUIET)
                 elif event.get("on_wire"):
@@ -625,6 +715,10 @@ class Case:
                         wait_at = self.sequence(k + 1, during)
                     if "empty_accepts" in event:
                         self._reset_accepts(k, event["empty_accepts"])
+                    if "ignored_bcr" in event:
+                        self._ignored_bcr(k, _number(event["ignored_bcr"]))
+                    if "reload_accepts" in event:
+                        self._reload_accepts(k, event["reload_accepts"])
                 elif kind in ("runt", "pin_stop"):
                     if during:
                         raise CaseError("%s at %d: no accesses during the reset it causes"
@@ -777,6 +871,74 @@ class Case:
                 self.accept[a] = 1
                 self.accept_allowed.add(a)
             self.empty_unsettled.append((first, ready))
+
+    def _apply_drop(self, applied, spec):
+        """Crossing PLL lock dropped at a tick of an apply, then the reload compared.
+
+        A reset before edge A + 20 leaves the commit owed, so the reload copies it first, and
+        COMMIT.pending falls about 4.4 us later than after a plain reload.
+        """
+        tick, ns = _number(spec["tick"]), _number(spec["ns"])
+        if tick not in DROP_TICKS:
+            raise CaseError("lock drop at tick %d of the apply at %d, outside %d to %d"
+                            % (tick, applied, DROP_TICKS[0], DROP_TICKS[-1]))
+        start = applied - 2
+        self.op(start, "APPLY_DROP", applied, tick, ns)
+        low, high = PENDING_FALL_OWED if tick < SERVED_TICKS else PENDING_FALL_RELOAD
+        self.op(start, "PENDING_FALL", low, high)
+        self.chained.add(start)
+        reset_at = applied + tick // 3
+        self.reset_phase[reset_at] = tick % 3
+        stopped = ns * 1000 // CROSSING_PS + DROP_RELEASE
+        self.stop[reset_at:reset_at + stopped] = b"\x01" * len(self.stop[reset_at:reset_at + stopped])
+        ready = reset_at + stopped + self.relock_wait
+        if ready < reset_at + stopped + (PENDING_FALL_OWED[1] + 1000) * 1000 // CROSSING_PS:
+            raise CaseError("lock drop at %d: the bring-up at %d comes before COMMIT.pending has "
+                            "certainly fallen" % (applied, ready))
+        cut = reset_at - OUTPUT_CROSSINGS - 2
+        self._end_compare(cut)
+        self.resets.append((reset_at, ready, (reset_at, reset_at)))
+        # The frame builder takes an accept in the crossing after it, and the reset begins in
+        # the middle of a crossing
+        self.accept_forbidden.append((reset_at - 2, ready))
+        self.unknown(cut, reset_at)
+        self.unknown(reset_at, ready, core=True)
+        self.last_event = max(self.last_event, ready)
+        return self.bring_up(ready, spec.get("bcr_at"), True, True, True) + COMMIT_QUIET
+
+    def _ignored_bcr(self, k, after):
+        """A bunch-counter reset between the release of a core reset and its reload.
+
+        It must be ignored. Placed where the sources' count differs in its low four bits from
+        either preset, a wrong adoption leaves every later bunch ID failing its check.
+        """
+        if not RELEASE_BOUND <= after < RELOAD_CROSSING:
+            raise CaseError("bunch-counter reset %d crossings after the core reset at %d is not "
+                            "between its release and its reload" % (after, k))
+        bcr_at = k + after
+        count = self.bunch_count(bcr_at)
+        for preset in (Settings().bcr_preset, self.committed.bcr_preset):
+            if (count - preset) % 16 == 0:
+                raise CaseError("bunch-counter reset at %d: the sources count %d there, so a wrong "
+                                "adoption with preset %d would pass unnoticed" % (bcr_at, count, preset))
+        self.bcr[bcr_at] = 1
+
+    def _reload_accepts(self, k, spec):
+        """Accepts that name crossings between the release of a core reset and its reload.
+
+        Their frames carry valid 0. The crossing of the release is not known, so the labelled
+        bunch ID is not compared, and neither are the fields, which a source that has not locked
+        does not fix.
+        """
+        first = k + _number(spec["from"])
+        last = first + _number(spec["count"]) - 1
+        latency = Settings().accept_latency
+        if first - latency < k + RELEASE_BOUND or last > k + RELOAD_CROSSING:
+            raise CaseError("core reset at %d: accepts %d to %d are not all sampled before the reload "
+                            "for crossings after the release" % (k, first, last))
+        for a in range(first, last + 1):
+            self.accept[a] = self.accept_unlabelled[a] = 1
+            self.accept_allowed.add(a)
 
     def _reset_accepts(self, k, spec):
         """Accepts after a core reset that name crossings before it, so every frame is empty."""
@@ -963,13 +1125,16 @@ def run_model(case, frames):
                 if expect is not None and reads[index][1] != expect:
                     raise CaseError("read %04x at %d %s by the model" % (
                         fields[1], k, "refused" if expect else "accepted"))
+            elif fields[0] in ("CUT_RATIO", "CUT_COMMIT") and unit.commit_pending:
+                raise CaseError("%s at %d while a commit is pending" % (fields[0], k))
         captured = []
         for s in range(SOURCES):
             j = case.captured[s][k]
             captured.append(frames[j][s] if j is not None else None)
         accept = bool(case.accept[k]) and not case.accept_unseen[k]
         result = unit.evaluate(captured, bcr=bool(case.bcr[k]), accept=accept,
-                               reset=bool(case.stop[k]), accept_empty=bool(case.accept_empty[k]))
+                               reset=bool(case.stop[k]), accept_empty=bool(case.accept_empty[k]),
+                               reset_phase=case.reset_phase.get(k, 0))
         decisions[k] = result.decision
         if result.decision is not None:
             injected[k] = result.decision.injected
@@ -1006,6 +1171,7 @@ def unloaded_injection(case, unit, decisions, injected):
 def check_timing(case, unit, reads, open_rows):
     """Refuse accesses whose outcome depends on where a core event falls in the bus transfer."""
     applies = [crossing for crossing, _, _ in unit.applies]
+    possible = applies + case.possible_applies
     inject_changes = [(crossing, {s for s in range(SOURCES)
                                   if old.sources[s].inject != new.sources[s].inject})
                       for crossing, old, new in unit.applies]
@@ -1029,6 +1195,11 @@ def check_timing(case, unit, reads, open_rows):
     order = sorted(range(len(case.ops)), key=lambda i: case.ops[i][0])
     for index in order:
         k, fields = case.ops[index]
+        if fields[0] in ("CUT_RATIO", "CUT_COMMIT"):
+            if near(possible, k):
+                raise CaseError("%s at %d within %d crossings of a commit or reload"
+                                % (fields[0], k, EVENT_SEEN))
+            continue
         if fields[0] not in ("WRITE", "READ"):
             continue
         target = fields[1]
@@ -1044,7 +1215,10 @@ def check_timing(case, unit, reads, open_rows):
                 if not first <= k < last:
                     raise CaseError("access %04x at %d while the core may be leaving reset" % (target, k))
                 certain = True
-        if sensitive and not certain and near(applies, k):
+        # A write started right after an apply is decided while pending still reads 1
+        refused_at_once = (fields[0] == "WRITE" and not reads[index][1]
+                           and any(0 <= k - e <= REFUSED_AFTER_APPLY for e in applies))
+        if sensitive and not certain and near(possible, k) and not refused_at_once:
             raise CaseError("access %04x at %d within %d crossings of a commit or reload"
                             % (target, k, EVENT_SEEN))
         if fields[0] == "READ" and (RATE_BASE <= target < RATE_BASE + 2 * RATE_COUNTERS
@@ -1108,7 +1282,9 @@ def schedule_reads(case):
         checks += [(base + SRC_CRC_ERRORS, 0xFFFF), (base + SRC_LOCK_LOSSES, 0xFFFF),
                    (base + SRC_CLOCK_LOSSES, 0xFFFF), (base + SRC_MISSING, 0xFFFF)]
         checks.append((base + SRC_BCID_ERRORS, 0xFFFF))
-    checks += [(COMMIT_ORBIT, 0xFFFF), (COMMIT_ORBIT + 1, 0xFFFF), (FRAMES_EMPTY, 0xFFFF)]
+    if not case.commit_orbit_open:
+        checks += [(COMMIT_ORBIT, 0xFFFF), (COMMIT_ORBIT + 1, 0xFFFF)]
+    checks.append((FRAMES_EMPTY, 0xFFFF))
     # A core read takes up to 20 crossings, so the reads get a slot of their own.
     read_slot = max(case.slot, READ_SLOT)
     start = case.length - (len(checks) + 2) * read_slot
@@ -1158,6 +1334,8 @@ def bus_line(fields, read):
         return "%s %d" % (name, fields[1] * CROSSING_PS // 1000)
     if name == "RX_FRAME":
         return "RX_FRAME %04x" % fields[1]
+    if name == "CUT_RATIO":
+        return "CUT_RATIO %d %04x %08x %08x" % tuple(fields[1:])
     if name == "AFTER_RESET":
         kind = fields[2]
         return " ".join([name, fields[1], kind] + ["%04x" % _number(f) for f in fields[3:]])
@@ -1261,7 +1439,7 @@ def write_outputs(case, outdir, frames, unit, decisions, reads):
                                                          decision.fired, decision.passed))
         out.writelines(lines)
 
-    full_frames = 0
+    full_frames = unlabelled_frames = 0
     with open(os.path.join(outdir, "frames.txt"), "w") as out:
         for frame in unit.frames:
             a = frame.accept_crossing
@@ -1272,8 +1450,13 @@ def write_outputs(case, outdir, frames, unit, decisions, reads):
             known = known or bool(case.accept_empty[a])
             mask = FULL_MASK if known else SEQUENCE_MASK
             full_frames += known
-            out.write("%d %d %08x %s\n" % (frame.sequence, a, mask,
-                                           " ".join("%04x" % w for w in frame.words)))
+            words = " ".join("%04x" % w for w in frame.words)
+            if case.accept_unlabelled[a]:
+                unlabelled_frames += 1
+                out.write("%d %d %08x %s %04x\n" % (frame.sequence, a, UNLABELLED_MASK, words,
+                                                    DECISION_FLAGS))
+            else:
+                out.write("%d %d %08x %s\n" % (frame.sequence, a, mask, words))
 
     full_windows = 0
     with open(os.path.join(outdir, "rates.txt"), "w") as out:
@@ -1285,7 +1468,7 @@ def write_outputs(case, outdir, frames, unit, decisions, reads):
                                       " ".join(str(c) for c in window["counts"])))
 
     return {"crossings": case.length, "compared": compared, "frames": len(unit.frames),
-            "frames_compared": full_frames, "windows": full_windows,
+            "frames_compared": full_frames, "frames_unlabelled": unlabelled_frames, "windows": full_windows,
             "reads": sum(1 for _, f in case.ops if f[0] == "READ")}
 
 
@@ -1309,6 +1492,7 @@ def generate(case_path, outdir):
 def _check_bus(case):
     previous = None
     held_until = 0
+    drop_ns = 0
     for k, fields in case.ops:
         # An access after a reset belongs to the reset operation before it
         if fields[0] == "AFTER_RESET":
@@ -1323,6 +1507,11 @@ def _check_bus(case):
             held_until = k + _number(fields[1]) * 1000 // CROSSING_PS + case.slot
         if fields[0] == "LOCK_DROP":
             held_until = k + _number(fields[3]) * 1000 // CROSSING_PS + DROP_SEARCH + case.slot
+        # The drop holds LOCK in the background, and the pending check after it waits for the fall
+        if fields[0] == "APPLY_DROP":
+            drop_ns = fields[3]
+        if fields[0] == "PENDING_FALL":
+            held_until = k + (drop_ns + fields[2]) * 1000 // CROSSING_PS + DROP_RELEASE + case.slot
 
 
 def main(argv):

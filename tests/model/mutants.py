@@ -459,6 +459,23 @@ def reset_phase_ignored():
     model.DecisionUnit._reset_core = lambda self, phase=0: original(self)
 
 
+# cases around an apply
+
+@mutant("test_generate_commit_edges.py")
+def drop_served_a_tick_late():
+    generate.SERVED_TICKS = 21
+
+
+@mutant("test_generate_commit_edges.py")
+def refused_request_may_meet_the_fall():
+    generate.REFUSED_AFTER_APPLY = 0
+
+
+@mutant("test_generate_commit_edges.py")
+def reload_accepts_compared_whole():
+    generate.UNLABELLED_MASK = generate.FULL_MASK
+
+
 # adoption and resets at the crossing edges
 
 @mutant("test_readout.py", "test_generate_pin_stop.py")
