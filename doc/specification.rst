@@ -453,7 +453,7 @@ where the core counts as in reset while ``STATUS`` bit 1 reads 0, and from the e
 
 ``freeze`` rises at least 555 ticks before ``served`` changes and falls 5 ticks after it, so the bus side never sees ``pending`` drop between the two. ``COMMIT`` bit 1 reads ``request``, which only configuration resets. The core takes a request on the level of its copy of ``request``, not on its change, because a toggle can reach the core while it is in reset or reloading and must still be taken when the freeze ends. Neither toggle is reset by either domain's reset. At the release of either reset the two sides compare the toggles instead of assuming a state, so a reset never creates or loses a commit. A ``COMMIT`` write has requested a commit exactly when the unit asserted ``bus_rdy`` without ``bus_err`` for it. A host that lost the response to a bus reset reads ``COMMIT`` bit 1 and compares it with the value that it read before the write. ``COMMIT_ORBIT`` cannot tell, because two commits can apply with the same ``ORBIT`` value after a ``bcr_rearm`` and every reload applies in orbit 0.
 
-The core ends the freeze at A + 25 ticks (208.3 ns), and the bus side sees it 1 to 3 bus cycles after it arrives, which is at most 8.3 ns later. The toggle of ``served`` at A + 20 (166.7 ns) is seen in the same way, 197.0 to 265.9 ns after the apply, so ``pending`` reads 0 from a bus cycle that starts 238.6 to 307.5 ns (9.5 to 12.3 crossings) after the apply. From E to that point a commit holds ``pending`` at 1 for 4.71 µs at the least and 93.9 µs at the most (one orbit plus 4.80 µs), unless an adoption of the bunch counter moves the orbit start. An access in the 9.5 to 12.3 crossings can find ``pending`` either way, so software waits for it to read 0. The testbench cases keep every bus access that depends on ``pending`` 13 crossings (325 ns) clear of an apply.
+The core ends the freeze at A + 25 ticks (208.3 ns), and the bus side sees it 1 to 3 bus cycles after it arrives, which is at most 8.3 ns later. The toggle of ``served`` at A + 20 (166.7 ns) is seen in the same way, 197.0 to 265.9 ns after the apply, so ``pending`` reads 0 from a bus cycle that starts 238.6 to 307.5 ns (9.5 to 12.3 crossings) after the apply. From E to that point a commit holds ``pending`` at 1 for 4.71 µs at the least and 93.9 µs at the most (one orbit plus 4.80 µs), unless an adoption of the bunch counter moves the orbit start. An access in the 9.5 to 12.3 crossings can find ``pending`` either way, so software waits for it to read 0. The testbench cases keep every bus access that depends on ``pending`` 13 crossings (325 ns) clear of an apply. The one exception is a write started in the crossing after an apply, which the bus side decides within a few bus cycles, long before ``pending`` can fall, and which must therefore end with ``bus_err``.
 
 Core reset and reload
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1258,6 +1258,11 @@ Crossing k of a case is local crossing K0 + k, where K0 is 16 crossings after th
    - ``k AFTER_RESET domain R aaaa dddd mmmm`` or ``k AFTER_RESET domain RE aaaa`` read with the address cycle in the first bus cycle after the reset of the domain (``core``, ``bus``, ``memory``, ``transmit``, ``receive`` or ``source``) ends, with the outcome of the reset table. It follows the operation that caused the reset and shares its crossing. The core's release is taken from the core reset itself, the others from the end of what the testbench held.
    - ``k AFTER_RESET domain RX aaaa dddd mmmm`` the same read where the specification leaves the outcome free: it must either end with ``bus_err`` and return ``dead``, or match ``dddd`` in the bits of ``mmmm``
    - ``k AFTER_RESET domain W aaaa dddd`` and ``k AFTER_RESET domain WE aaaa dddd`` a write with its address cycle in that bus cycle, which must end without or with ``bus_err``
+   - ``k APPLY_DROP A TICK NS`` hold the LOCK output of the crossing PLL low for NS nanoseconds with its clock running, from 1 ps after the core edge TICK ticks (-1 to 25) after T(K0 + A), so that the core reset begins in tick A + TICK of an apply at crossing A. The case fails unless the commit controller decides an apply in the tick before T(K0 + A) and, for TICK 0 and above, raises it at T(K0 + A). The hold ends in the background, so the next operation, which shares the crossing, starts while LOCK is still low.
+   - ``k PENDING_FALL LOW HIGH`` read ``STATUS`` back to back until bits 1:0 are set, which the first read must not show, then ``COMMIT`` until bit 0 reads 0. The fall must come LOW to HIGH nanoseconds after the first ``STATUS`` read that showed the core out of reset, widened on each side by the longest spacing of the reads, because each read can see its event up to one read late.
+   - ``k CUT_RATIO N aaaa OLD NEW`` write the 32-bit setting whose low half is at aaaa and high half at aaaa + 1 with OLD, then write the high half of NEW and the low half of NEW with ``bus_reset_n`` pulled low 2 ns after the rising edge of bus cycle N of that write (its address cycle is cycle 0) for 4 bus cycles. The host gives up the transfer with the reset. A read of the low half and of the high half must then return OLD or NEW whole, NEW if the unit asserted ``bus_rdy`` without ``bus_err`` for the cut write, and OLD if N is below 3, because the unit decides a transfer three bus cycles or more after its address cycle.
+   - ``k CUT_COMMIT N`` read ``COMMIT``, which must show ``pending`` clear, write 0001 to ``COMMIT`` cut as above and read ``COMMIT`` again. Bit 1 must be inverted and bit 0 set exactly when the unit asserted ``bus_rdy`` without ``bus_err`` for the write, and a write cut in cycles 0 to 2 must not be answered.
+   - In both cut operations the unit must not assert ``bus_rdy`` on any edge after ``bus_reset_n`` has fallen and before it rises again, as the interface states for a bus reset.
 
    A poll read that ends with ``bus_err`` counts as not ready. A poll still open at the end of the stimulus fails. ``ETH_CONTROL.enable`` and the other ``ETH_*`` settings change through ``W`` operations and a commit like any other setting.
 
@@ -1265,7 +1270,7 @@ Crossing k of a case is local crossing K0 + k, where K0 is 16 crossings after th
    ``k flag word fired passed`` gives the decision word and the channels fired and passed for the decision crossing that captures crossing k. With flag 1 the word must match exactly, its CRC must be good and its first bit must leave at T(K0 + k + 7) + 2 ticks, within 500 ps. The latency from the first bit of calorimeter frame k is then 250,000 ps minus the calorimeter's phase. With flag 0 the word is not compared.
 
 ``frames.txt``
-   ``sequence accept mask w0 ... w31`` gives one frame per accept in stream order, with the accept crossing and a mask of the words to compare (bit i for word i).
+   ``sequence accept mask w0 ... w31`` gives one frame per accept in stream order, with the accept crossing and a mask of the words to compare (bit i for word i). A frame whose bunch count the case does not know ends with a 36th field, the bits of word 4 (the decision word) that are compared when bit 4 of the mask is set.
 
 Readout checks
 ~~~~~~~~~~~~~~

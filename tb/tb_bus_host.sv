@@ -23,6 +23,7 @@ module tb_bus_host (
 
   localparam [15:0] ADDR_CONTROL = 16'h0002;
   localparam [15:0] ADDR_STATUS = 16'h0003;
+  localparam [15:0] ADDR_COMMIT = 16'h0004;
 
   reg [15:0] ad_out;
   reg ad_drive;
@@ -232,6 +233,13 @@ module tb_bus_host (
     logic [127:0] setting [0:6];
     integer digits;
     integer i;
+    longint apply_at;
+    longint tick;
+    longint low_ns;
+    longint high_ns;
+    longint cycle;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
 
     kind = tokens[1];
     good = 1;
@@ -307,6 +315,50 @@ module tb_bus_host (
       good = good && source >= -3 && source <= 3;
       if (good)
         parse_number(tokens[4], duration, good);
+    end else if (kind == "APPLY_DROP") begin
+      // k APPLY_DROP A TICK NS
+      good = token_count == 5;
+      if (good)
+        parse_number(tokens[2], apply_at, good);
+      if (good)
+        parse_signed(tokens[3], tick, good);
+      good = good && tick >= -1 && tick <= 25;
+      if (good)
+        parse_number(tokens[4], duration, good);
+    end else if (kind == "PENDING_FALL") begin
+      // k PENDING_FALL LOW HIGH, in nanoseconds
+      good = token_count == 4;
+      if (good)
+        parse_number(tokens[2], low_ns, good);
+      if (good)
+        parse_number(tokens[3], high_ns, good);
+      good = good && low_ns <= high_ns;
+    end else if (kind == "CUT_RATIO") begin
+      // k CUT_RATIO N aaaa OLD NEW
+      good = token_count == 6;
+      if (good)
+        parse_number(tokens[2], cycle, good);
+      good = good && cycle <= MAX_CYCLES;
+      if (good) begin
+        parse_field(tokens[3], 4, value, good);
+        address = value[15:0];
+      end
+      if (good) begin
+        parse_hex(tokens[4], value, digits, good);
+        good = good && digits == 8;
+        old_value = value[31:0];
+      end
+      if (good) begin
+        parse_hex(tokens[5], value, digits, good);
+        good = good && digits == 8;
+        new_value = value[31:0];
+      end
+    end else if (kind == "CUT_COMMIT") begin
+      // k CUT_COMMIT N
+      good = token_count == 3;
+      if (good)
+        parse_number(tokens[2], cycle, good);
+      good = good && cycle <= MAX_CYCLES;
     end else if (kind == "RX_FRAME") begin
       good = token_count == 3;
       if (good)
@@ -480,6 +532,14 @@ module tb_bus_host (
     end else if (kind == "MEMORY_RESET" || kind == "TRANSMIT_RESET") begin
       pll_reset(kind == "MEMORY_RESET", duration);
       last_release_ps = now_ps();
+    end else if (kind == "APPLY_DROP") begin
+      apply_drop(k, apply_at, tick, duration);
+    end else if (kind == "PENDING_FALL") begin
+      pending_fall(k, low_ns, high_ns);
+    end else if (kind == "CUT_RATIO") begin
+      cut_ratio(k, cycle, address, old_value, new_value);
+    end else if (kind == "CUT_COMMIT") begin
+      cut_commit(k, cycle);
     end else if (kind == "LOCK_DROP") begin
       if (tokens[2] == "core")
         unit_ready = 0;
@@ -761,6 +821,326 @@ module tb_bus_host (
     else if (!read_ok && (!error || read_data !== 16'hDEAD))
       fail($sformatf("k=%0d read %h in the first cycle after the %s reset: bus_err and dead expected, got %h%s", k,
                      address, domain, read_data, error ? " with bus_err" : ""));
+    else
+      pass();
+  endtask
+
+  // LOCK DROPS AT A TICK OF AN APPLY
+  // The commit controller decides an apply in the tick before it and raises its apply flag at
+  // edge A, the start of the apply crossing. LOCK is forced low 1 ps after edge A + TICK, which
+  // clears the lock synchronizer and so raises the core reset within tick A + TICK. The hold
+  // ends in the background, so that the next operation can watch STATUS through the outage.
+  task automatic apply_drop(input longint k, input longint apply_at, input longint tick, input longint duration);
+`ifdef TB_NO_PLL_FORCE
+    fail("apply lock drops need the RTL top, this build has TB_NO_PLL_FORCE");
+`else
+    longint deadline;
+    longint decided;
+    longint i;
+    bit due;
+    deadline = crossing_time(k0 + apply_at + 1);
+    due = 0;
+    while (!due && now_ps() < deadline) begin
+      @(posedge tb_l0du.dut.clk_core);
+      #1;
+      due = tb_l0du.dut.core.control.commit.apply_next === 1'b1;
+    end
+    if (!due) begin
+      fail($sformatf("k=%0d APPLY_DROP: no apply decided before crossing %0d", k, apply_at + 1));
+      return;
+    end
+    decided = crossing_at(now_ps()) - k0;
+    if (decided != apply_at - 1) begin
+      fail($sformatf("k=%0d APPLY_DROP: apply decided in crossing %0d, not in the crossing before %0d", k, decided,
+                     apply_at));
+      return;
+    end
+    if (tick >= 0) begin
+      @(posedge tb_l0du.dut.clk_core);
+      #1;
+      if (tb_l0du.dut.core.control.commit.commit_apply !== 1'b1) begin
+        fail($sformatf("k=%0d APPLY_DROP: the apply flag did not rise at the start of crossing %0d", k, apply_at));
+        return;
+      end
+      for (i = 0; i < tick; i = i + 1) begin
+        @(posedge tb_l0du.dut.clk_core);
+        #1;
+      end
+    end
+    force tb_l0du.dut.crossing.pll.LOCK = 1'b0;
+    unit_ready = 0;
+    #1;
+    if (tb_l0du.dut.reset_core !== 1'b1) begin
+      fail($sformatf("k=%0d APPLY_DROP: the core reset did not follow the loss of lock", k));
+      return;
+    end
+    $display("[%0t] crossing PLL lock dropped for %0d ns in tick A %0d of the apply at crossing %0d", $time,
+             duration, tick, apply_at);
+    fork
+      begin
+        wait_until(now_ps() + duration * 1000);
+        release tb_l0du.dut.crossing.pll.LOCK;
+        tb_l0du.dut.crossing.pll.LOCK = tb_l0du.dut.crossing.pll.locked;
+      end
+    join_none
+    pass();
+`endif
+  endtask
+
+  // COMMIT.pending AFTER A CORE RESET
+  // STATUS and then COMMIT are read back to back. Each read can see its event up to one read
+  // late, so the interval measured between them is widened by the longest spacing of the reads.
+  task automatic pending_fall(input longint k, input longint low_ns, input longint high_ns);
+    logic [15:0] data;
+    bit error;
+    bit timed_out;
+    longint deadline;
+    longint last;
+    longint spacing;
+    longint shown;
+    longint fallen;
+    longint elapsed;
+    deadline = crossing_time(k0 + crossings);
+    transfer(0, ADDR_STATUS, 16'h0000, data, error, timed_out);
+    last = now_ps();
+    if (error || timed_out || data[1:0] === 2'b11) begin
+      fail($sformatf("k=%0d PENDING_FALL: the first STATUS read gave %h%s, not the core in reset", k, data,
+                     error ? " with bus_err" : ""));
+      return;
+    end
+    spacing = 0;
+    shown = -1;
+    while (shown < 0 && now_ps() < deadline) begin
+      transfer(0, ADDR_STATUS, 16'h0000, data, error, timed_out);
+      if (now_ps() - last > spacing)
+        spacing = now_ps() - last;
+      last = now_ps();
+      if (!error && !timed_out && data[1:0] === 2'b11)
+        shown = now_ps();
+    end
+    if (shown < 0) begin
+      fail($sformatf("k=%0d PENDING_FALL: STATUS never showed the core out of reset", k));
+      return;
+    end
+    unit_ready = 1;
+    fallen = -1;
+    while (fallen < 0 && now_ps() < deadline) begin
+      transfer(0, ADDR_COMMIT, 16'h0000, data, error, timed_out);
+      if (now_ps() - last > spacing)
+        spacing = now_ps() - last;
+      last = now_ps();
+      if (error || timed_out) begin
+        fail($sformatf("k=%0d PENDING_FALL: COMMIT read failed", k));
+        return;
+      end
+      if (data[0] === 1'b0)
+        fallen = now_ps();
+    end
+    if (fallen < 0) begin
+      fail($sformatf("k=%0d PENDING_FALL: COMMIT.pending never fell", k));
+      return;
+    end
+    elapsed = fallen - shown;
+    $display("[%0t] k=%0d COMMIT.pending fell %0d ns after STATUS first showed the core out of reset, reads %0d ns apart, expected %0d to %0d ns",
+             $time, k, elapsed / 1000, spacing / 1000, low_ns, high_ns);
+    if (elapsed < low_ns * 1000 - spacing || elapsed > high_ns * 1000 + spacing)
+      fail($sformatf("k=%0d PENDING_FALL: COMMIT.pending fell %0d ns after the core left reset, outside %0d to %0d ns",
+                     k, elapsed / 1000, low_ns, high_ns));
+    else
+      pass();
+  endtask
+
+  // WRITES CUT BY A BUS RESET
+  // bus_reset_n falls 2 ns after the rising edge that starts cycle `cycle` of the transfer,
+  // counting its address cycle as 0, and the host gives up the bus with it. bus_rdy launched on
+  // that edge counts as given before the reset. The unit decides a transfer three bus cycles or
+  // more after its address cycle, so a reset in cycles 0 to 2 comes before any decision.
+  localparam integer CUT_HOLD_CYCLES = 4;
+  localparam integer DECIDED_FROM = 3;
+
+  task automatic cut_write(input logic [15:0] address, input logic [15:0] data, input longint cycle,
+                           output bit answered, output bit refused, output integer answered_in_reset);
+    longint c;
+    bit ended;
+    bit at_reset;
+    in_transfer = 1;
+    answered = 0;
+    refused = 0;
+    answered_in_reset = 0;
+    ended = 0;
+    for (c = 0; c <= cycle; c = c + 1) begin
+      @(posedge bus_clk);
+      #(DRIVE_PS);
+      if (c == 0) begin
+        bus_cs_n = 0;
+        bus_ale = 1;
+        bus_we_n = 1;
+        ad_out = address;
+        ad_drive = 1;
+      end else if (c == 1) begin
+        bus_ale = 0;
+        bus_we_n = 0;
+        ad_out = data;
+      end
+      if (ended) begin
+        bus_cs_n = 1;
+        bus_we_n = 1;
+        ad_drive = 0;
+      end
+      if (c < cycle) begin
+        @(negedge bus_clk);
+        if (bus_rdy === 1'b1 && !answered) begin
+          answered = 1;
+          refused = bus_err !== 1'b0;
+          ended = 1;
+        end
+      end
+    end
+    at_reset = bus_rdy === 1'b1;
+    if (at_reset && !answered) begin
+      answered = 1;
+      refused = bus_err !== 1'b0;
+    end
+    bus_reset_n = 0;
+    bus_cs_n = 1;
+    bus_ale = 0;
+    bus_we_n = 1;
+    ad_drive = 0;
+    for (c = 0; c < CUT_HOLD_CYCLES; c = c + 1) begin
+      @(negedge bus_clk);
+      if (bus_rdy === 1'b1 && !(c == 0 && at_reset)) begin
+        answered_in_reset = answered_in_reset + 1;
+        if (!answered) begin
+          answered = 1;
+          refused = bus_err !== 1'b0;
+        end
+      end
+    end
+    @(posedge bus_clk);
+    #(DRIVE_PS);
+    bus_reset_n = 1;
+    last_release_ps = now_ps();
+    in_transfer = 0;
+  endtask
+
+  function automatic string answer_text(input bit answered, input bit refused);
+    if (!answered)
+      return "no answer";
+    else if (refused)
+      return "answered with bus_err";
+    return "answered";
+  endfunction
+
+  task automatic write_checked(input longint k, input logic [15:0] address, input logic [15:0] data, inout bit ok);
+    logic [15:0] read_data;
+    bit error;
+    bit timed_out;
+    if (!ok)
+      return;
+    transfer(1, address, data, read_data, error, timed_out);
+    if (error || timed_out) begin
+      fail($sformatf("k=%0d write %h=%h before the cut write: %s", k, address, data,
+                     timed_out ? "no bus_rdy" : "unexpected bus_err"));
+      ok = 0;
+    end
+  endtask
+
+  task automatic read_checked(input longint k, input logic [15:0] address, output logic [15:0] data, inout bit ok);
+    bit error;
+    bit timed_out;
+    data = 16'hxxxx;
+    if (!ok)
+      return;
+    transfer(0, address, 16'h0000, data, error, timed_out);
+    if (error || timed_out) begin
+      fail($sformatf("k=%0d read %h after the cut write: %s", k, address, timed_out ? "no bus_rdy" : "unexpected bus_err"));
+      ok = 0;
+    end
+  endtask
+
+  // The 32-bit setting holds OLD, then the high half of NEW is written and the write of its low
+  // half is cut. The readback must give one of the two whole, NEW if the write was answered
+  // without bus_err and OLD if the reset came before any decision.
+  task automatic cut_ratio(input longint k, input longint cycle, input logic [15:0] address,
+                           input logic [31:0] old_value, input logic [31:0] new_value);
+    logic [15:0] low;
+    logic [15:0] high;
+    bit ok;
+    bit answered;
+    bit refused;
+    integer answered_in_reset;
+    string outcome;
+    ok = 1;
+    write_checked(k, address + 16'd1, old_value[31:16], ok);
+    write_checked(k, address, old_value[15:0], ok);
+    write_checked(k, address + 16'd1, new_value[31:16], ok);
+    if (!ok)
+      return;
+    cut_write(address, new_value[15:0], cycle, answered, refused, answered_in_reset);
+    read_checked(k, address, low, ok);
+    read_checked(k, address + 16'd1, high, ok);
+    if (!ok)
+      return;
+    if ({high, low} === new_value)
+      outcome = "new";
+    else if ({high, low} === old_value)
+      outcome = "old";
+    else
+      outcome = "neither";
+    $display("[%0t] k=%0d write of %h cut in cycle %0d: %s, readback %h%h (%s)", $time, k, address, cycle,
+             answer_text(answered, refused), high, low, outcome);
+    if (answered_in_reset > 0)
+      fail($sformatf("k=%0d write of %h cut in cycle %0d: bus_rdy in %0d cycles while bus_reset_n was low", k, address,
+                     cycle, answered_in_reset));
+    else if (outcome == "neither")
+      fail($sformatf("k=%0d write of %h cut in cycle %0d left %h%h, neither %h nor %h", k, address, cycle, high, low,
+                     old_value, new_value));
+    else if (answered && !refused && outcome != "new")
+      fail($sformatf("k=%0d write of %h cut in cycle %0d was answered, but the readback holds the old value", k,
+                     address, cycle));
+    else if (refused && outcome != "old")
+      fail($sformatf("k=%0d write of %h cut in cycle %0d was refused, but the readback holds the new value", k,
+                     address, cycle));
+    else if (cycle < DECIDED_FROM && outcome != "old")
+      fail($sformatf("k=%0d write of %h cut in cycle %0d before any decision, but the readback holds the new value", k,
+                     address, cycle));
+    else
+      pass();
+  endtask
+
+  // COMMIT bit 1 after the cut write must equal its value before, inverted exactly when the
+  // write was answered without bus_err, and a taken request leaves the commit pending.
+  task automatic cut_commit(input longint k, input longint cycle);
+    logic [15:0] earlier;
+    logic [15:0] later;
+    bit ok;
+    bit answered;
+    bit refused;
+    bit taken;
+    integer answered_in_reset;
+    ok = 1;
+    read_checked(k, ADDR_COMMIT, earlier, ok);
+    if (!ok)
+      return;
+    if (earlier[0] !== 1'b0) begin
+      fail($sformatf("k=%0d CUT_COMMIT: COMMIT read %h, pending before the cut write", k, earlier));
+      return;
+    end
+    cut_write(ADDR_COMMIT, 16'h0001, cycle, answered, refused, answered_in_reset);
+    read_checked(k, ADDR_COMMIT, later, ok);
+    if (!ok)
+      return;
+    taken = answered && !refused;
+    $display("[%0t] k=%0d COMMIT write cut in cycle %0d: %s, COMMIT read %h before and %h after", $time, k, cycle,
+             answer_text(answered, refused), earlier, later);
+    if (answered_in_reset > 0)
+      fail($sformatf("k=%0d COMMIT write cut in cycle %0d: bus_rdy in %0d cycles while bus_reset_n was low", k, cycle,
+                     answered_in_reset));
+    else if (taken && cycle < DECIDED_FROM)
+      fail($sformatf("k=%0d COMMIT write cut in cycle %0d was answered before it could be decided", k, cycle));
+    else if (later[1:0] !== {earlier[1] ^ taken, taken})
+      fail($sformatf("k=%0d COMMIT write cut in cycle %0d, %s: COMMIT read %h after %h", k, cycle,
+                     answer_text(answered, refused), later, earlier));
     else
       pass();
   endtask

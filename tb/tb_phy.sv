@@ -194,6 +194,7 @@ module tb_phy (
   longint      expected_first;
   longint      expected_accept [];
   logic [31:0] expected_mask [];
+  logic [15:0] expected_decision_mask [];
   logic [511:0] expected_words [];
   reg          expected_seen [];
   integer      next_index;
@@ -219,7 +220,7 @@ module tb_phy (
         may_be_lost = 1;
   endfunction
 
-  // frames.txt: sequence accept mask w0 ... w31, sequences consecutive
+  // frames.txt: sequence accept mask w0 ... w31 [decision mask], sequences consecutive
   task automatic load_frames(input string path, output bit ok);
     integer fd;
     bit found;
@@ -245,13 +246,14 @@ module tb_phy (
     $fclose(fd);
     expected_accept = new[count];
     expected_mask = new[count];
+    expected_decision_mask = new[count];
     expected_words = new[count];
     expected_seen = new[count];
     fd = $fopen(path, "r");
     ok = 1;
     for (expected_count = 0; expected_count < count && ok; expected_count = expected_count + 1) begin
       read_record(fd, found);
-      good = found && token_count == 35;
+      good = found && (token_count == 35 || token_count == 36);
       if (good)
         parse_number(tokens[0], value, good);
       if (good && expected_count == 0)
@@ -269,6 +271,12 @@ module tb_phy (
         parse_hex(tokens[3 + w], field, digits, good);
         good = good && digits == 4;
         words[511 - 16 * w -: 16] = field[15:0];
+      end
+      expected_decision_mask[expected_count] = 16'hffff;
+      if (good && token_count == 36) begin
+        parse_hex(tokens[35], field, digits, good);
+        good = good && digits == 4;
+        expected_decision_mask[expected_count] = field[15:0];
       end
       expected_words[expected_count] = words;
       expected_seen[expected_count] = 0;
@@ -296,6 +304,7 @@ module tb_phy (
     longint number;
     longint index;
     logic [31:0] mask;
+    logic [15:0] bits;
     logic [511:0] expected;
     integer w;
     integer bad;
@@ -324,13 +333,16 @@ module tb_phy (
     mask = expected_mask[index];
     expected = expected_words[index];
     bad = 0;
-    for (w = 0; w < 32; w = w + 1)
-      if (mask[w] && words[511 - 16 * w -: 16] !== expected[511 - 16 * w -: 16]) begin
+    for (w = 0; w < 32; w = w + 1) begin
+      // Word 4 is the decision word, whose bunch ID a case may leave open
+      bits = w == 4 ? expected_decision_mask[index] : 16'hffff;
+      if (mask[w] && (words[511 - 16 * w -: 16] & bits) !== (expected[511 - 16 * w -: 16] & bits)) begin
         if (bad == 0)
           fail($sformatf("frame %0d (accept %0d) word %0d: got %h, expected %h", number, expected_accept[index],
                          w, words[511 - 16 * w -: 16], expected[511 - 16 * w -: 16]));
         bad = bad + 1;
       end
+    end
     if (bad > 0)
       frames_mismatched = frames_mismatched + 1;
     else begin
