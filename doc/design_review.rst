@@ -356,12 +356,12 @@ The plan was reviewed before design work started, by reading it against the requ
      - Thresholds written during a machine transition, meant for a later commit, went live at the reload after the crossing clock returned, because the block RAM held the only bus-side copy, and the commit orbit still named the last real commit.
      - serious
      - Bus writes go only to the staging image. A commit copies it into the committed image, and a reload reads only the committed image. The other settings have committed copies in the bus domain for the same reason.
-     - Case ``settings_chains`` (an uncommitted threshold write, a crossing-clock stop, a bring-up that keeps the reloaded settings and compares every decision from the adoption with the old threshold), passing on commit ``88e1efe``. Control unit testbench, uncommitted write and core reset. Model test of the reload. A case with shadow writes, a clock stop and a core reset written from the specification: *not built*.
+     - Case ``settings_chains`` (an uncommitted threshold write, a crossing-clock stop, a bring-up that keeps the reloaded settings and compares every decision from the adoption with the old threshold), passing on commit ``88e1efe``. Control unit testbench, uncommitted write and core reset. Model test of the reload. Case ``reload_staging``, passing on commit ``facfee7``: six uncommitted writes (a threshold, a comparison, a channel enable, an invert word, a compound operation and ``LABEL_OFFSET``), read back during a crossing-clock stop, then that stop and a ``CONTROL`` core reset, each followed by a bring-up that writes nothing and compares every decision from the adoption with the committed settings, and last a commit that puts the staged writes live (14,243 decisions and 438 frames compared, no mismatch). With the reload copying the staging image in a copy of that RTL, 4,227 decisions mismatch.
    * - R70
      - The load takes 177 crossings. A request at crossing 3,450 applied at the next orbit start with chains shifted 342 of 525 places, and a load started a few ticks after an apply shifted chains that the matrix and prescalers had not yet copied.
      - serious
      - The commit applies at the first orbit start after the load completes, and the model takes the orbit from the register. The core takes no request until its freeze ends 25 ticks after the apply.
-     - Control unit testbench: 24 requests in the last four crossings of an orbit, each applied once within two orbits, and the freeze against the chain outputs from each apply to its end. Model tests of the apply orbit for requests 1 to 400 crossings before an orbit start. Top-level cases with requests in the last 200 crossings of an orbit and right after an apply: *not built*.
+     - Control unit testbench: 24 requests in the last four crossings of an orbit, each applied once within two orbits, and the freeze against the chain outputs from each apply to its end. Model tests of the apply orbit for requests 1 to 400 crossings before an orbit start. Case ``commit_orbit_end``, passing on commit ``facfee7``: requests at bunch counts 3,364, 3,371, 3,386, 3,450, 3,520, 3,561, 3,562 and 3,563, each with a threshold change and a prescaler reset and each applied at the orbit start the specification gives, with ``COMMIT_ORBIT`` read after it, a setting write and a request refused in the crossing after an apply, and a request taken 13 crossings after an apply and applied one orbit later (57,503 decisions compared, no mismatch). In copies of that RTL the case fails with the load held 48 ticks longer and with a commit applied again at the next orbit start. Requests at 3,372 to 3,385, where the orbit start may be taken or missed, are not placed.
    * - R71
      - Five places for grade-7 registers were named and only two ticks are free, so the latency would have become 33 ticks, and the plan promised five whole crossings for a 17-stage path.
      - serious
@@ -386,7 +386,7 @@ The plan was reviewed before design work started, by reading it against the requ
      - A core reset 10 ticks into an apply found ``served`` already toggled, so the reload did not complete the commit, and ``LABEL_OFFSET`` and the other settings sampled after A kept their old active values while ``COMMIT.pending`` fell.
      - serious
      - ``served`` toggles and ``COMMIT_ORBIT`` loads on edge A + 20, after the last stage copy and the last sample, so a reset before it leaves the commit owed. The reload samples the other settings of an owed commit from their registers.
-     - Model tests with a reset 1, 6, 7 and 20 crossings after an apply. Control unit testbench on commit ``557257b``: a core reset at each of the first 25 ticks of an apply, owed and reloaded at crossing 354 up to the tick before edge A + 20 and served from there on, with ``LABEL_OFFSET`` of the commit sampled by the reload; it fails with ``served`` moved to A + 2. Lock-drop sweep from A - 1 to A + 25 in a top-level case: *not built*.
+     - Model tests with a reset 1, 6, 7 and 20 crossings after an apply. Control unit testbench on commit ``557257b``: a core reset at each of the first 25 ticks of an apply, owed and reloaded at crossing 354 up to the tick before edge A + 20 and served from there on, with ``LABEL_OFFSET`` of the commit sampled by the reload; it fails with ``served`` moved to A + 2. Case ``apply_lock_drops``, passing on commit ``facfee7``: a crossing-PLL lock drop in each tick from A - 1 to A + 25 of 27 applies that change a threshold and ``LABEL_OFFSET``, ``COMMIT.pending`` falling 8,909 to 9,090 ns after ``STATUS`` shows the core out of reset for ticks A - 1 to A + 19 and 4,545 to 4,727 ns from A + 20 on, with reads 181 ns apart, and the decisions after each reload compared with the new settings (74,396 decisions, no mismatch). With ``served`` moved to A + 19 in a copy of that RTL, the case fails at tick A + 19 alone. Both sides of the edge end with the same settings, so only the fall of ``pending`` tells them apart.
    * - R76
      - On grade 7 the active settings would have crossed from the core clock to the 80 MHz decision clock with no row and could tear a sliced comparison.
      - serious
@@ -396,7 +396,7 @@ The plan was reviewed before design work started, by reading it against the requ
      - After a release the decision path runs on reset values until the reload applies at crossing 178 or 354. An adoption at crossing 100 opened a rate window that counted 78 crossings of the reset conditions, and frames for those crossings looked valid.
      - serious
      - The bunch counter ignores every bunch-counter reset until the reload has applied, so no crossing decided on reset values is adopted. No rate window holds one, and its frames carry valid 0 like those of any crossing before an adoption.
-     - Bunch counter unit testbench (a reset before the reload is neither adopted nor counted) and a model test, on commit ``88e1efe``. ``CLOCK_STOP`` case with a bunch-counter reset 100 crossings after the release and accepts from crossing 110 to 170: *not built*.
+     - Bunch counter unit testbench (a reset before the reload is neither adopted nor counted) and a model test, on commit ``88e1efe``. Case ``reload_staging``, passing on commit ``facfee7``, with a ``CONTROL`` core reset in place of a clock stop: a bunch-counter reset 110 crossings after the write (96 after the release in that run) where the sources count differs from both presets, ``STATUS`` read 24 crossings later with the counter not adopted and no error, and 55 accepts from 124 to 178 crossings after the write (110 to 164 after the release), whose frames carry valid 0 and match in every word but the bunch ID and the fields. With the adoption allowed before the reload in a copy of that RTL, the ``STATUS`` read and 6,898 decisions mismatch. The same with a ``CLOCK_STOP``: *not built*.
    * - R78
      - The five copy enables are as wide as the shift enable and land on one exact edge, but the text gave no tree and no launch tick for them.
      - minor
@@ -411,12 +411,12 @@ The plan was reviewed before design work started, by reading it against the requ
      - A bus reset between the two words of a ``CHAN_RATIO`` low-half write left half a ratio in the staging image, and the next commit loaded it.
      - minor
      - The staging write sequence and port A's address, data and write-enable registers take no reset, so a decided write finishes both words, and a transfer after the reset waits for it.
-     - Control unit testbench on commit ``557257b``: a bus reset at each of 14 bus cycles of a ``CHAN_RATIO`` low-half write, both halves read back together and committed; it fails when a cut write drops its second word. Murphi model (row R84). The same sweep in a top-level case: *not built*.
+     - Control unit testbench on commit ``557257b``: a bus reset at each of 14 bus cycles of a ``CHAN_RATIO`` low-half write, both halves read back together and committed; it fails when a cut write drops its second word. Murphi model (row R84). Case ``bus_reset_cuts`` on commit ``facfee7``: a bus reset in each of cycles 0 to 17 of a ``CHAN_RATIO`` low-half write, each followed by a readback of both halves, whole in every cycle, the old value up to cycle 2 and the new one from cycle 3. It fails a cut write that drops its second word in a copy of that RTL, and it fails on the RTL itself, because the write cut in cycle 13 is answered a cycle after ``bus_reset_n`` fell (a known issue of the README).
    * - R81
      - ``COMMIT_ORBIT`` reads 0 before and after every reload, and after a ``bcr_rearm`` two commits can show the same orbit, so a host that lost a ``COMMIT`` response cannot tell whether its commit was taken.
      - minor
      - ``COMMIT`` bit 1 reads the request toggle, which only configuration resets, and the host compares it with the value read before the write. The claim that ``COMMIT_ORBIT`` shows the reload is dropped.
-     - Model test of the toggle, and every ``COMMIT`` read of the control unit testbench checks bit 1, on commit ``88e1efe``. A bus reset at each cycle of a ``COMMIT`` write: *not built*.
+     - Model test of the toggle, and every ``COMMIT`` read of the control unit testbench checks bit 1, on commit ``88e1efe``. Case ``bus_reset_cuts`` on commit ``facfee7``: a bus reset in each of cycles 0 to 7 of a ``COMMIT`` write, each between two reads of ``COMMIT``, whose bit 1 changes exactly when the write was answered without ``bus_err``. It fails with a bus reset that clears the request toggle in a copy of that RTL, and it fails on the RTL itself, because the write cut in cycle 3 is answered a cycle after ``bus_reset_n`` fell and is taken (a known issue of the README).
    * - R82
      - The reload after the release holds ``pending`` until about 4.7 µs, after case crossing 0, so a case writing its settings at crossing 0 got ``bus_err``.
      - minor

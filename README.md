@@ -71,7 +71,7 @@ Every unit of the requirements' table is built at full size. The RTL has no grad
 | Clock-loss monitor on the oscillator with the crossing PLL reset, PHY reset timer | built, unit and top-level tested |
 | Grade-7 image | the grade-8 netlist at `--speed 7` since commit `dcda0a7`; the 80 MHz decision clock, its tick recovery and their checks are removed |
 
-Top-level testbench on the RTL (Verilator), every case run with `make tb-run` on commit `9bf33b4`, whose RTL, model and cases are those of `d453dcf`:
+Top-level testbench on the RTL (Verilator), every case run with `make tb-run` on commit `9bf33b4`, whose RTL, model and cases are those of `d453dcf`, except the three cases above `netlist_smoke`, which ran on commit `facfee7`:
 
 | Case | Decisions compared | Mismatches | Latency | Frames by Ethernet |
 |---|---|---|---|---|
@@ -106,9 +106,12 @@ Top-level testbench on the RTL (Verilator), every case run with `make tb-run` on
 | lock_drops_memory (memory PLL lock dropped 2 edges before to 2 after a derandomizer release) | 10,759 | 0 | 246,666 ps | 57 matched, the other 23 only among those the SDRAM held whole when its clock enable fell |
 | runt_relock (a runt on the crossing clock at the relock after a clock stop and one in steady running, LOCK held high; each runt resets the core) | 5,993 | 0 | 249,999 ps | not compared |
 | pin_stop (the crossing-clock pin held low for 12 and then 8 crossings while the crossing PLL keeps its reference and LOCK, a STATUS read inside each stop) | 7,129 | 0 | 249,999 ps before and after each stop | not compared |
+| reload_staging (six uncommitted writes, `LABEL_OFFSET` among them, kept out of the reloads after a crossing-clock stop and a `CONTROL` core reset, a bunch-counter reset ignored before the reload and 55 accepts naming crossings before it, then the staged writes committed), 29 s | 14,243 | 0 | 246,666 ps | 438 of 438 matched, the 55 before the reload with valid 0 in every word but the bunch ID and the fields |
+| commit_orbit_end (requests at bunch counts 3,364 to 3,563, each applied at the orbit start of the specification, a setting write and a request refused in the crossing after an apply and a request taken 13 crossings after it), 40 s | 57,503 | 0 | 249,999 ps | not compared |
+| apply_lock_drops (a crossing-PLL lock drop in each tick from A - 1 to A + 25 of an apply, and the fall of `COMMIT.pending` after each reset against an owed or a plain reload), 69 s | 74,396 | 0 | 249,999 ps | not compared |
 | netlist_smoke, on the synthesized netlist | 720 | 0 | 246,666 ps | not compared |
 
-The 1 ps below 250,000 ps is the rounding of the testbench's 120 MHz grid. Every case also checks the CRC of every word, its first-bit time within 500 ps and the register reads listed in the case. The readout cases decode every packet on the RGMII pins, check its frame check sequence, headers and gap, and compare each frame word by word with the model in stream order. The SDRAM model checks every command timing of the I/O timing budget and fails on a read of a location never written. The testbench compares each of the local tick counters of the RTL with the crossing block's tick phase in every tick out of core reset (70 copies before the settings chains), and stops at the first difference. A four-state Icarus run of `netlist_smoke` on the RTL shows no unknown level on any output after reset. A check in CI runs `readout_burst` with the testbench PHY at an address that the case never names, and passes only if the case then fails with no packet sent. `bash .ci/run` in a clean clone of commit `a8efb12`, whose RTL, model, cases and scripts are those of the present commit, passed all 77 checks in 2,860 s.
+The 1 ps below 250,000 ps is the rounding of the testbench's 120 MHz grid. Every case also checks the CRC of every word, its first-bit time within 500 ps and the register reads listed in the case. The readout cases decode every packet on the RGMII pins, check its frame check sequence, headers and gap, and compare each frame word by word with the model in stream order. The SDRAM model checks every command timing of the I/O timing budget and fails on a read of a location never written. The testbench compares each of the local tick counters of the RTL with the crossing block's tick phase in every tick out of core reset (70 copies before the settings chains), and stops at the first difference. A four-state Icarus run of `netlist_smoke` on the RTL shows no unknown level on any output after reset. A check in CI runs `readout_burst` with the testbench PHY at an address that the case never names, and passes only if the case then fails with no packet sent. `bash .ci/run` in a clean clone of commit `a8efb12`, whose RTL is that of the present commit, passed all 77 checks in 2,860 s. On commit `facfee7`, whose testbench adds the operations of the new cases, the 31 earlier cases of CI passed again with the decision counts of the table, run one by one with `make tb-run`, and the 36 earlier case files generate unchanged. `bash .ci/run` was not run on that commit.
 
 Since commit `dcda0a7` the cases give the same latencies as before. The cases give `BCR_PRESET` 3,300 instead of 3,400 since the settings chains, so that the prescaler-reset commit of the bring-up still finds 181 crossings before its orbit start, which moved their compared stretches and their decision counts. `runt_relock` runs on the one image: its runt puts the crossing marker one tick off phase 0, the core resets, and the model counts the runt as a core reset. The grade-7 runs of `make tb-all-g7` at each decision-clock offset (45 of 45 on commit `cb1b0c3`) tested the removed 80 MHz decision clock and no longer exist.
 
@@ -202,7 +205,7 @@ Each item gives its reason. Nothing here is waived.
 2. **The decision path meets 160 MHz out of context on one seed of two.** The 17-stage path of commit `dcda0a7` reaches 156.03 and 161.00 MHz at grade 8, its worst paths inside a compound generator, and 140.79 and 126.49 MHz at `--speed 7`, its worst paths from a base-field copy into a compound generator (`runs/ooc-decision`, `runs/ooc-decision-grade7`). With eight base-field copies the grade-7 harness reaches 131.84 and 114.13 MHz with its worst path from the prescalers into the harness's own output register, because the decision bits now reach the lane registers without a register of their own, so that harness no longer measures the path. The readout units are timed in registered harnesses on their real pins (`runs/ooc-readout`), where every readout clock met its target after the changes of `5008038` and `075ccc7`, and the receive harness at grade 8 misses the pile-up clock on seeds 2 and 4 (187.0 and 186.5 MHz against 240) through a harness placement 4.85 ns from its pin, which the image's deserializer bands avoid (`runs/ooc-receive`).
 3. **The grade-7 image is not closed.** The earlier grade-7 image, with its decision path on an 80 MHz clock, routed on one seed of fourteen after 19,729 s of router1 at 64.12 MHz on the core clock and 64.92 MHz on the decision clock (`runs/full-grade7-pulled`). Its limit was the wire of a 320-bit crossbar bus. Since commit `dcda0a7` the grade-7 image is the grade-8 netlist with the 17-stage decision path on the core clock. Its four release seeds of `6646c44` were placed and then stopped after 3,800 s of routing, with 184,586 to 221,765 arcs still to route, to free the machine for the grade-8 seeds. Their placer estimates were of 59.3 to 63.8 MHz on the core clock against 70.7 to 76.2 MHz on the four grade-8 seeds (`runs/release-6646c44`). No grade-7 seed of the present design has been routed, and none of the three attempts that the closure plan allows has been completed. The crossing check that found the grade-7 crossing marker at 3.00 ns against 2 ns (`runs/crossing-check-grade8`) ran on the earlier image.
 4. **The release is not complete.** No release place and route of the present RTL has finished on either grade, so release 1.0 is not stated. Line coverage and the full-length runs were last run before the 17-stage path and the settings chains (the netlist smoke test runs in CI and passed on `a8efb12`): coverage 99.5% of the grade-8 lines on commit `9dddfbc`, full-length runs on `28897d9`. The pin and bank plan, the clock and reset plan and the floorplan are written (`doc/pins.rst`, `doc/clocks.rst`, `doc/floorplan.rst`).
-5. **Some checks are weaker than they look.** `smoke` and `errors` commit their settings only before the first compared decision, so a drawn fault in the timing of a commit (fault row 5) passed them, and no case sent a frame with a receive error, so a fault that ignores one (row 7) passed `readout_burst`. The RTL fault check now also runs `commit_midrun`, and `readout_burst` sends a PAUSE frame with RX_ER (`doc/faults.rst`). `lock_drops_core` passes with the derandomizer write side or the frame commit taken outside the core run enable, because the other one still gates every pointer step, so both stay recorded as harmless probes in the note on planted faults (`doc/faults.rst`), not as drawn rows. Planted together they fail it at offset -1 with the pointer stepping during the drop (RTL of commit `aa5970d`). The case requires the step at offset 0 since commit `8bafa02`, and the frame builder of `6387c13` fails that check. The Ethernet unit testbench also passes with a packet FIFO read latency of three cycles instead of two, which is still correct because each address is held for four cycles. In the receive path, 36 of the registered parts of the CRC residue still come out three LUTs deep in the whole-path synthesis, and the enable registers of the deserializer lanes take `reset_request` on their asynchronous clears, 44 more paths that nextpnr lists between clocks without timing them.
+5. **Some checks are weaker than they look.** `smoke` and `errors` commit their settings only before the first compared decision, so a drawn fault in the timing of a commit (fault row 5) passed them, and no case sent a frame with a receive error, so a fault that ignores one (row 7) passed `readout_burst`. The RTL fault check now also runs `commit_midrun`, and `readout_burst` sends a PAUSE frame with RX_ER (`doc/faults.rst`). `lock_drops_core` passes with the derandomizer write side or the frame commit taken outside the core run enable, because the other one still gates every pointer step, so both stay recorded as harmless probes in the note on planted faults (`doc/faults.rst`), not as drawn rows. Planted together they fail it at offset -1 with the pointer stepping during the drop (RTL of commit `aa5970d`). The case requires the step at offset 0 since commit `8bafa02`, and the frame builder of `6387c13` fails that check. `apply_lock_drops` tells an owed reload from a plain one only by the fall of `COMMIT.pending`, because both end with the same settings, so with `served` moved to A + 19 every decision still matched and only the check at tick A + 19 failed (copy of the RTL of commit `facfee7`). The Ethernet unit testbench also passes with a packet FIFO read latency of three cycles instead of two, which is still correct because each address is held for four cycles. In the receive path, 36 of the registered parts of the CRC residue still come out three LUTs deep in the whole-path synthesis, and the enable registers of the deserializer lanes take `reset_request` on their asynchronous clears, 44 more paths that nextpnr lists between clocks without timing them.
 6. **The model and the RTL are not compared in one interval.** `COMMIT.pending` after a core reset was not brought to one outcome: the settings chains changed when it falls (item 17), and the generator still keeps bus accesses out of the interval in which it can fall, so the model and the RTL are not compared there. The adopting crossing and an accept cut off by a core reset now give one outcome in the specification, the model and the RTL (commits `774d554` and `0c88695`), and `reset_crossings` compares both. One part of the adopting crossing stays open. The injection memory is read at tick phase 0, before the line is sampled, so an injecting source takes the row of the count before the reset. After a core reset that count runs free, so the specification leaves that payload undefined and the generator does not compare it.
 7. **Short simulations shorten three waits.** The testbench builds with an SDRAM power-up wait of 2,400 cycles instead of 24,000, a PLL reset of 25 oscillator cycles instead of 25,000 and a PHY reset of 500 cycles instead of 250,000, through parameters of `l0du_top`. The netlist smoke test keeps the image values and so checks no frames. The full-length runs use the image's power-up wait, and the full-length relock also the image's PLL reset.
 8. **The PLL is assumed to stop its outputs without runt pulses** when it loses lock or is reset, because the registers of the frame builder and the derandomizer write side are kept outside every reset. This was not found in the material we had. The testbench drops a PLL's lock with its clock running only by forcing the model's LOCK.
@@ -213,14 +216,15 @@ Each item gives its reason. Nothing here is waived.
 13. **The decision path unit testbench runs outside CI** (`make unit-test-decision`), because Icarus takes about seven minutes to elaborate each of its three variants.
 14. **Lane termination** has no on-die support in this nextpnr, so the board needs external 100 ohm termination on every LVDS input.
 15. **The capture window is off centre by about 0.38 ticks towards late.** Moving the model's edge in runs outside CI put the RTL's late edge between 1.875 and 1.876 ticks and its early edge between 1.124 and 1.125 ticks on the RTL of `bfbf27b`. Both lie beyond the tick that the specification guarantees, but the early side keeps only 0.12 ticks (about 1 ns) beyond it. The exact edges are not checked in CI.
-16. **A commit waits for the load and an orbit start.** It applies at the first orbit start 181 crossings or more after its request, so a request in the last 180 crossings of an orbit waits one orbit more, and `COMMIT.pending` stays at 1 for 4.71 to 93.9 µs. The hardware refuses every request while one is pending and until 25 ticks after its apply, so software needs no spacing rule (control unit testbench and model tests on commit `88e1efe`).
-17. **`COMMIT.pending` falls at a point that the bus cannot see exactly,** between 9.5 and 12.3 crossings after a commit's apply, and 4.59 to 4.73 µs after `STATUS` shows the core out of reset (8.99 to 9.13 µs when the reload completes an owed commit). The case generator keeps bus accesses clear of both intervals, so an access inside them is never compared, and K0 of a case waits for `pending` to read 0 after the configuration's reload (commit `88e1efe`).
+16. **A commit waits for the load and an orbit start.** It applies at the first orbit start 181 crossings or more after its request, so a request in the last 180 crossings of an orbit waits one orbit more, and `COMMIT.pending` stays at 1 for 4.71 to 93.9 µs. The hardware refuses every request while one is pending and until 25 ticks after its apply, so software needs no spacing rule (control unit testbench and model tests on commit `88e1efe`). The top-level case `commit_orbit_end` places requests from 200 crossings to 1 crossing before an orbit start and in the crossing after an apply (commit `facfee7`). It leaves out requests 179 to 192 crossings before an orbit start, where the generator cannot tell whether the orbit start is taken, and a commit applied twice shows only where no later load starts before the next orbit start.
+17. **`COMMIT.pending` falls at a point that the bus cannot see exactly,** between 9.5 and 12.3 crossings after a commit's apply, and 4.59 to 4.73 µs after `STATUS` shows the core out of reset (8.99 to 9.13 µs when the reload completes an owed commit). The case generator keeps bus accesses that the model compares clear of both intervals, except a write started in the crossing after an apply, which is certain to be refused, and K0 of a case waits for `pending` to read 0 after the configuration's reload (commit `88e1efe`). `apply_lock_drops` times the fall after each of its 27 resets with back-to-back reads 181 ns apart: 8,909 to 9,090 ns when the reload completes an owed commit and 4,545 to 4,727 ns after a plain reload, each within one read of the specification's interval (commit `facfee7`). The fall after an apply is not timed.
 18. **The deserializer bands depend on the pin plan.** `flow/receive_regions.py` confines each source's deserializer to a band 16 columns deep beside its pins and fails if a source is not on a side bank.
 19. **Our own timing listing is checked only against nextpnr's worst path.** `scripts/timing_paths.py` reproduces nextpnr's worst slack of each routed run, but its other endpoints have not been compared with another timer.
 20. **A transmit reset in mid-packet ends the packet with an error symbol.** The pins reset asynchronously, so a packet cut by a transmit PLL unlock ends on TX_ER and is dropped by its frame check sequence. The testbench PHY accepts a TX_ER only inside the window of the reset and 1 µs after it. `eth_commit_wire` also depends on where its accept bursts fall: if the readout latency moves by more than about 150 ns, its first commit no longer lands in a packet and the case fails.
-21. **CI takes about 48 minutes, above the 20 minutes aimed at.** A clean clone of commit `a8efb12` passed 77 checks with none failed in 2,860 s, the unit-test group alone taking 2,305 s, with four place-and-route runs on the machine for its first half. A clean clone of commit `f6024e6`, before the settings chains, passed 75 checks in 785 s. Since the settings chains, the control block unit testbench alone runs about 31 minutes in Icarus (548,262 checks on commit `2bb8498`, which keeps the reset sweeps to the 80-condition variant), which sets the length of the unit-test group and of CI, above the 20 minutes aimed at.
+21. **CI takes about 48 minutes, above the 20 minutes aimed at.** A clean clone of commit `a8efb12` passed 77 checks with none failed in 2,860 s, the unit-test group alone taking 2,305 s, with four place-and-route runs on the machine for its first half. A clean clone of commit `f6024e6`, before the settings chains, passed 75 checks in 785 s. Since the settings chains, the control block unit testbench alone runs about 31 minutes in Icarus (548,262 checks on commit `2bb8498`, which keeps the reset sweeps to the 80-condition variant), which sets the length of the unit-test group and of CI, above the 20 minutes aimed at. The three cases added on commit `facfee7` bring six more checks, with 29, 40 and 69 s of simulation in the testbench group.
 22. **Repeated code.** The port lists of the readout modules recur in their unit testbenches, in the out-of-context harnesses of `flow/ooc_readout` and in the stand-in tops of the testbench, the two Murphi models share their type and rule declarations, the unit testbenches of the memories and of the receive path share their source drivers, the DP16KD and PDPW16KD simulation models share about 70 lines, the DP16KD instances of the derandomizer, the accept queue and the alignment memory repeat one port list, the plain 18-bit RAM of the netlist check repeats the DP16KD port list, the model's field code and the independent oracle of its unit tests have the same shape by design, the condition-row and channel write ports of the shadow registers differ only in width, and the three PLL instances repeat the port list of the primitive with different tie-offs. The grade-7 crossing harness of `flow/ooc` repeats the shape of its stand-in modules and the port lists of the image, its tests repeat the setup of their handwritten inputs, and the deserializer repeats the CRC-8 step and parity columns of `frame_crc.v` as functions of its own. The initial blocks of the testbench top, the testbench PHY, the bus host and the rate counter unit testbench that zero their counters have the same shape, the pin-stop counters of the testbench top among them. The DP16KD instances of the derandomizer, the frame builder's accept queue and the alignment memories repeat the same 18-bit port wiring, about 50 lines each, for which no shared wrapper was written, the settings registers repeat the settings port list of the control block, and the control block unit testbench repeats the shape of its two reset sweeps.
-23. **Settings-chain covers not yet built.** The top-level cases of review rows R69, R70 and R75 to R81 (shadow writes, a clock stop and a core reset; commit requests in the last 200 crossings of an orbit and right after an apply; a lock drop at each tick of an apply; a bunch-counter reset before the reload with accepts; a bus reset at each cycle of a ratio or `COMMIT` write), an assertion on the copy edge of each stage, a post-placement check of the longest chain link and the timing of the enable tree and copy enables are not built or not run. The generator can express them (`rewrite`, `during_load`, `AFTER_RESET ... WE`, `commit` events placed by `bunch`), and the unit testbench of the control block sweeps the core reset over the apply and the bus reset over a ratio write. The grade-7 pull of the shadow mask registers no longer applies, and no placement step yet puts each chain position beside its active bit.
+23. **Settings-chain covers not all built or passing.** The top-level cases of review rows R69, R70, R75 and R77 pass on commit `facfee7` (`reload_staging`, `commit_orbit_end`, `apply_lock_drops`), and CI runs them. `reload_staging` places its bunch-counter reset before the reload after a `CONTROL` core reset, and the same after a crossing-clock stop is not built. The case of rows R80 and R81, `bus_reset_cuts`, fails on the RTL (item 27) and stays out of CI. An assertion on the copy edge of each stage, a post-placement check of the longest chain link and the timing of the enable tree and copy enables are not built or not run. The grade-7 pull of the shadow mask registers no longer applies, and no placement step yet puts each chain position beside its active bit.
 24. **The tick counter check leaves out one tick.** The testbench compares every local tick counter with the crossing block in each tick out of core reset except the tick that flags a crossing marker off phase 0: after such a marker the counters lag the crossing block by two ticks until the core reset, which rises at the end of that tick, restarts them. `runt_relock` reaches that tick.
 25. **The decision bits reach the lane registers without a register.** The 17-stage path forms them from the prescaler outputs in the tick before the lane and record registers, with the CRC of the word's upper bits registered a tick earlier (review row R64). That path runs from the decision region to the lanes beside bank 7, and no routed run of it exists yet.
 26. **Settings-chain timing is not measured.** The shift enable tree, the per-stage copy enables and the longest chain link have not been placed and routed, and no placement step puts a chain position beside its active bit.
+27. **A bus reset is answered for a cycle after it falls.** The register bus takes `bus_reset_n` through the same two input registers as the other bus pins, so its state machine resets two edges after the pin falls. In `bus_reset_cuts` on commit `facfee7`, a `CHAN_RATIO` low-half write cut in cycle 13 and a `COMMIT` write cut in cycle 3 get `bus_rdy` in the next cycle, while `bus_reset_n` is low, and that `COMMIT` write is taken. The Level-0 decision unit interface rules out both (sections Register bus and Where requests meet), and the specification asserts every domain reset asynchronously (section Resets). The case fails with these two checks alone: every readback is whole and agrees with `bus_rdy`, so no ratio is torn and no commit is lost. In a copy of `register_bus.v` that clears both input registers of the reset asynchronously and gates `bus_rdy`, `bus_err` and the `bus_ad` enable with the second one, the case passed every check, the two writes then neither answered nor taken. That change keeps the release through the two registers, so a transfer whose address cycle is the first after the release is still served, but it was not reviewed, synthesized or timed, and the RTL is unchanged. The other way out is a specification and interface that state the delay of two bus edges.
