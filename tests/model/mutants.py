@@ -450,7 +450,30 @@ def reload_takes_the_staging_image():
 
 @mutant("test_reload.py")
 def served_at_the_apply():
-    model.l0du.COMMIT_SERVED = 0
+    model.l0du.SERVED_TICKS = 0
+
+
+@mutant("test_reload.py")
+def reset_phase_ignored():
+    original = model.DecisionUnit._reset_core
+    model.DecisionUnit._reset_core = lambda self, phase=0: original(self)
+
+
+# cases around an apply
+
+@mutant("test_generate_commit_edges.py")
+def drop_served_a_tick_late():
+    generate.SERVED_TICKS = 21
+
+
+@mutant("test_generate_commit_edges.py")
+def refused_request_may_meet_the_fall():
+    generate.REFUSED_AFTER_APPLY = 0
+
+
+@mutant("test_generate_commit_edges.py")
+def reload_accepts_compared_whole():
+    generate.UNLABELLED_MASK = generate.FULL_MASK
 
 
 # adoption and resets at the crossing edges
