@@ -11,7 +11,7 @@ ECP5_LIB := $(shell yosys-config --datdir)/ecp5
 
 export TMPDIR := /tmp
 
-.PHONY: crossing-check full-length full-relock all test lint constraints-check flow-test model-test unit-test unit-test-decision unit-test-memory-full synth synth-units pack pnr pnr-report \
+.PHONY: crossing-check full-length full-relock all test lint constraints-check flow-test model-test unit-test unit-test-control-icarus unit-test-decision unit-test-memory-full synth synth-units pack pnr pnr-report \
         release netlist-smoke mutation-test ooc model clean FORCE
 all: test
 
@@ -46,6 +46,11 @@ unit-test:
 	sh tests/unit/memory/run.sh --short
 	sh tests/unit/readout_tb/run.sh
 	sh tests/unit/memories/run.sh
+
+# The four-state runs of the control block and bunch counter testbenches take about 30 minutes,
+# so CI runs them in Verilator and these stay outside CI.
+unit-test-control-icarus:
+	sh tests/unit/control/run.sh --icarus
 
 # The full SDRAM ring takes about 50 million cycles, so this stays outside CI.
 unit-test-memory-full:

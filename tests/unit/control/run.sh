@@ -1,4 +1,5 @@
 #!/bin/sh
+# Usage: run.sh [--icarus]
 set -eu
 
 cd "$(dirname "$0")/../../.."
@@ -7,6 +8,13 @@ export TMPDIR=/tmp
 out=build/control/sim
 tests=tests/unit/control
 rtl="rtl/control/*.v rtl/clocking/tick_counter.v"
+simulator=verilator
+for option in "$@"; do
+    case "$option" in
+        --icarus) simulator=icarus ;;
+        *) echo "run.sh: unknown option $option"; exit 2 ;;
+    esac
+done
 mkdir -p "$out"
 rm -f "$out"/*.log
 
@@ -15,36 +23,58 @@ verilator --lint-only -Wall -Wno-PROCASSINIT --top-module control_block $rtl
 verilator --lint-only -Wall -Wno-PROCASSINIT --top-module control_block \
     -GCONDITIONS=88 -GCHANNELS=35 $rtl
 
-# ICARUS
-iverilog -g2012 -o "$out/bunch_counter_tb.vvp" -s bunch_counter_tb \
-    "$tests/bunch_counter_tb.sv" rtl/control/bunch_counter.v rtl/clocking/tick_counter.v
-vvp -n "$out/bunch_counter_tb.vvp" | tee "$out/icarus_bunch_counter.log"
+# SIMULATION
+# A build that fails or a run that stops with an error status counts as one failure of its own.
+errors=0
 
-iverilog -g2012 -o "$out/control_block_tb.vvp" -s control_block_tb \
-    "$tests/control_block_tb.sv" $rtl
-vvp -n "$out/control_block_tb.vvp" | tee "$out/icarus_control_block.log"
+simulate() {
+    name=$1 top=$2 conditions=$3 channels=$4
+    shift 4
+    log="$out/${simulator}_$name.log"
+    if [ "$simulator" = icarus ]; then
+        parameters=
+        [ -z "$conditions" ] || parameters="-P $top.CONDITIONS=$conditions -P $top.CHANNELS=$channels"
+        command="vvp -n $out/$name.vvp"
+        iverilog -g2012 $parameters -o "$out/$name.vvp" -s "$top" "$tests/$top.sv" "$@" \
+            > "$out/icarus_$name.build" 2>&1 || command=
+    else
+        parameters=
+        [ -z "$conditions" ] || parameters="-GCONDITIONS=$conditions -GCHANNELS=$channels"
+        command="$out/verilator_$name/V$top"
+        verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 $parameters \
+            --top-module "$top" -Mdir "$out/verilator_$name" "$tests/$top.sv" "$@" \
+            > "$out/verilator_$name.build" 2>&1 || command=
+    fi
+    if [ -z "$command" ]; then
+        tail -n 20 "$out/${simulator}_$name.build"
+        echo "$name: build failed"
+        errors=$((errors + 1))
+        return 0
+    fi
+    $command > "$log" 2>&1 || { echo "$name: exit status $?"; errors=$((errors + 1)); }
+    grep -E '^FAIL|passed, [0-9]+ failed' "$log" | head -n 20
+}
 
-iverilog -g2012 -P control_block_tb.CONDITIONS=88 -P control_block_tb.CHANNELS=35 \
-    -o "$out/control_block_88_tb.vvp" -s control_block_tb "$tests/control_block_tb.sv" $rtl
-vvp -n "$out/control_block_88_tb.vvp" | tee "$out/icarus_control_block_88.log"
-
-# VERILATOR
-if [ "${1:-}" = "--verilator" ]; then
-    for top in bunch_counter_tb control_block_tb; do
-        verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "$(nproc)" \
-            --top-module "$top" -Mdir "$out/verilator_$top" \
-            "$tests/$top.sv" $rtl > "$out/verilator_$top.build" 2>&1
-        "$out/verilator_$top/V$top" | tee "$out/verilator_$top.log"
-    done
-fi
+simulate bunch_counter bunch_counter_tb "" "" rtl/control/bunch_counter.v rtl/clocking/tick_counter.v
+simulate control_block control_block_tb "" "" $rtl
+simulate control_block_88 control_block_tb 88 35 $rtl
 
 # SUMMARY
-expected=$(ls "$out"/*.log | wc -l)
-summaries=$(cat "$out"/*.log | grep -c ' passed, [0-9]* failed' || true)
-passed=$(cat "$out"/*.log | sed -n 's/.*: \([0-9]*\) passed, [0-9]* failed.*/\1/p' | awk '{s += $1} END {print s + 0}')
-failed=$(cat "$out"/*.log | sed -n 's/.*: [0-9]* passed, \([0-9]*\) failed.*/\1/p' | awk '{s += $1} END {print s + 0}')
-if [ "$summaries" -ne "$expected" ]; then
-    failed=$((failed + expected - summaries))
-fi
+# Every run must leave exactly one summary line of its testbench.
+passed=0
+failed=$errors
+for run in bunch_counter:bunch_counter_tb control_block:control_block_tb control_block_88:control_block_tb; do
+    name=${run%%:*}
+    top=${run#*:}
+    log="$out/${simulator}_$name.log"
+    summary=$(sed -n "s/^$top: \([0-9]*\) passed, \([0-9]*\) failed$/\1 \2/p" "$log" 2>/dev/null || true)
+    if [ -z "$summary" ] || [ "$(echo "$summary" | wc -l)" -ne 1 ]; then
+        echo "$name: no single summary line in $log"
+        failed=$((failed + 1))
+        continue
+    fi
+    passed=$((passed + ${summary% *}))
+    failed=$((failed + ${summary#* }))
+done
 echo "control: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
