@@ -16,7 +16,7 @@ for option in "$@"; do
     esac
 done
 mkdir -p "$out"
-rm -f "$out"/*.log
+rm -rf "$out"/*.log "$out"/planted
 
 # LINT
 verilator --lint-only -Wall -Wno-PROCASSINIT --top-module control_block $rtl
@@ -78,3 +78,28 @@ for run in bunch_counter:bunch_counter_tb control_block:control_block_tb control
 done
 echo "control: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
+
+# PLANTED FAULT
+# The freeze ends four ticks early. The 80-condition run sees it only in the last step of its
+# core reset sweep, where settings move while a commit is pending. A freeze one tick short, or
+# one or two ticks long, passes every run.
+[ "$simulator" = verilator ] || exit 0
+planted="$out/planted"
+mkdir -p "$planted"
+cp $rtl "$planted/"
+sed -i "s/settling \&\& settle == SETTLE\[4:0\]/settling \&\& settle == SETTLE[4:0] - 5'd4/" \
+    "$planted/commit_controller.v"
+if cmp -s rtl/control/commit_controller.v "$planted/commit_controller.v"; then
+    echo "planted fault short_freeze: pattern not found"
+    exit 1
+fi
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module control_block_tb \
+    -Mdir "$planted/verilator" "$tests/control_block_tb.sv" "$planted"/*.v > "$planted/build.txt" 2>&1 ||
+    { tail -n 20 "$planted/build.txt"; echo "planted fault short_freeze: build failed"; exit 1; }
+"$planted/verilator/Vcontrol_block_tb" > "$planted/run.log" 2>&1 || true
+caught=$(sed -n 's/^control_block_tb: [0-9]* passed, \([0-9]*\) failed$/\1/p' "$planted/run.log")
+if [ -z "$caught" ] || [ "$caught" -eq 0 ]; then
+    echo "planted fault short_freeze: not caught"
+    exit 1
+fi
+echo "planted fault short_freeze: caught, $caught failed"
