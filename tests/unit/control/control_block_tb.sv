@@ -272,9 +272,11 @@ module control_block_tb;
     reg [31:0] orbit_at_apply = 32'd0;
     reg        prescaler_at_apply = 1'b0;
 
+    // The count changes after the edge, so a loop that waits for it on the same edge leaves one
+    // tick later in every simulator instead of racing this block.
     always @(posedge clk_core) begin
         if (commit_apply) begin
-            apply_count = apply_count + 1;
+            apply_count <= apply_count + 1;
             orbit_at_apply = orbit;
             prescaler_at_apply = commit_prescaler_reset;
             if (!orbit_start && !dut.commit.reloading)
