@@ -11,7 +11,7 @@ ECP5_LIB := $(shell yosys-config --datdir)/ecp5
 
 export TMPDIR := /tmp
 
-.PHONY: crossing-check full-length full-relock all test lint constraints-check flow-test model-test unit-test unit-test-control-icarus unit-test-decision unit-test-memory-full synth synth-units pack pnr pnr-report \
+.PHONY: crossing-check full-length full-relock all test lint constraints-check flow-test model-test unit-test unit-test-names unit-test-memory unit-test-control-icarus unit-test-decision unit-test-memory-full synth synth-units pack pnr pnr-report \
         release netlist-smoke mutation-test ooc model clean FORCE
 all: test
 
@@ -35,17 +35,20 @@ model-test:
 	$(PYTHON) -m pytest -q tests/model
 
 # UNIT TESTBENCHES
+# CI runs each of these as a check of its own, side by side in this order, so the longest come first.
+UNIT_TESTS := memories control readout_core readout_tb memory receive ethernet rates output monitor
+
 unit-test:
-	sh tests/unit/control/run.sh
-	sh tests/unit/receive/run.sh
-	sh tests/unit/output/run.sh
-	sh tests/unit/monitor/run.sh
-	sh tests/unit/ethernet/run.sh
-	sh tests/unit/readout_core/run.sh
-	sh tests/unit/rates/run.sh
+	set -e; for unit in $(UNIT_TESTS); do $(MAKE) --no-print-directory unit-test-$$unit; done
+
+unit-test-names:
+	@echo $(UNIT_TESTS)
+
+unit-test-memory:
 	sh tests/unit/memory/run.sh --short
-	sh tests/unit/readout_tb/run.sh
-	sh tests/unit/memories/run.sh
+
+unit-test-%:
+	sh tests/unit/$*/run.sh
 
 # The four-state runs of the control block and bunch counter testbenches take about 30 minutes,
 # so CI runs them in Verilator and these stay outside CI.

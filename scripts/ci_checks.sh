@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Runs every CI check in four parallel groups and prints one summary line.
+# Runs every CI check in parallel groups and prints one summary line.
 set -u
 cd "$(dirname "$0")/.."
 results=build/ci
@@ -56,7 +56,23 @@ model_group() {
     run flow-tests make flow-test
     run model-tests make model-test
     run primitive-models make -j4 prim-test
-    run unit-tests make unit-test
+}
+
+# Each unit script is a check of its own, two at a time in the order of the list.
+unit_group() {
+    local units
+    units=$(make -s --no-print-directory unit-test-names)
+    if [ -z "$units" ]; then
+        run unit-test-names false
+        return
+    fi
+    for unit in $units; do
+        run "unit-$unit" make unit-test-$unit &
+        while [ "$(jobs -rp | wc -l)" -ge 2 ]; do
+            wait -n
+        done
+    done
+    wait
 }
 
 fault_group() {
@@ -73,6 +89,7 @@ testbench_group &
 icarus_group &
 implementation_group &
 model_group &
+unit_group &
 fault_group &
 wait
 
