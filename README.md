@@ -34,7 +34,8 @@ bash .ci/run
 | `make flow-test` | constraint checker on its planted faults, pin plan against the device database, report parsers, fault table, crossing check on two handwritten routed excerpts, which it fails on a path over its bound, a pointer skew, a sample outside its window, an unmatched path, a row or block RAM row that matches nothing and a missing section |
 | `make model-test` | unit tests of the bit-exact model, with a mutation check |
 | `make prim-test` | primitive simulation models in Icarus and Verilator, the refusal of a 36-bit block RAM read, and the derandomizer, frame builder and alignment memory netlist against their RTL |
-| `make unit-test` | unit testbenches of the control, receive, output, memory window, rate counter, readout core, memory domain and Ethernet blocks, the clock-loss monitor, and the self-test of the SDRAM and PHY models |
+| `make unit-test` | unit testbenches of the control, receive, output, memory window, rate counter, readout core, memory domain and Ethernet blocks, the clock-loss monitor, and the self-test of the SDRAM and PHY models, one script after another. CI runs each script as a check of its own, two at a time |
+| `make unit-test-control-icarus` | control block testbench in both variants and bunch counter testbench, four-state in Icarus (outside CI) |
 | `make unit-test-decision` | unit testbench of the decision path (outside CI) |
 | `make tb-selftest` | top-level testbench against a loopback top, including planted faults |
 | `make tb-verilator CASE=name` | top-level testbench on the RTL for `tests/cases/name.json` |
@@ -50,6 +51,22 @@ bash .ci/run
 | `make crossing-check SEED=n` | every clock crossing of a routed seed against the bound of its row in the specification's clock crossings table (also run last by `make pnr`) |
 | `make release` | place and route on four seeds side by side without `--timing-allow-fail`, with a summary |
 | `make ooc` | out-of-context timing of the decision, receive and readout units |
+
+The unit testbench scripts run these simulations:
+
+| Script | In CI | Outside CI |
+|---|---|---|
+| `tests/unit/control/run.sh` | bunch counter and control block (80 conditions with 32 channels, 88 with 35) in Verilator, and the control block on a copy of the RTL whose freeze ends four ticks early, which must fail | the same three runs in Icarus (`--icarus`) |
+| `tests/unit/receive/run.sh` | four scenarios in Icarus | ten seeds of each in Verilator (`--verilator`) |
+| `tests/unit/output/run.sh` | four seeds in Icarus | ten seeds in Verilator (`--verilator`) |
+| `tests/unit/monitor/run.sh` | two minimum reset pulses with four seeds each in Icarus | |
+| `tests/unit/ethernet/run.sh` | four scenarios in Icarus | |
+| `tests/unit/readout_core/run.sh` | three memory clocks in Icarus and five planted faults | |
+| `tests/unit/rates/run.sh` | Verilator | six planted faults (`--planted`) |
+| `tests/unit/memory/run.sh` | quick steps in Icarus and a short run in Verilator | the whole SDRAM ring (`make unit-test-memory-full`) |
+| `tests/unit/readout_tb/run.sh` | SDRAM and PHY model self-test in Icarus, SDRAM model in Verilator | |
+| `tests/unit/memories/run.sh` | two seeds in Icarus and twelve planted faults | window testbench on the yosys netlist (`run.sh 2 --netlist`) |
+| `tests/unit/decision` | | three variants in Icarus (`make unit-test-decision`) |
 
 Place and route, the out-of-context runs, the full-length runs, the coverage run and the Murphi models are outside CI. `build/` may be a link to a cache folder, and every stage is redone when the content of its inputs changes.
 
@@ -127,6 +144,8 @@ Full-length runs (`make full-length`, outside CI) on commit `28897d9`, with the 
 
 The `memory_full` case (`make tb-verilator CASE=memory_full`, outside CI), which loads and reads back every word of every injection memory, ran on the RTL of commit `363b656`: 3,544,592 crossings, 196,655 bus operations with no bus error, 3,540,528 decisions compared at 249,999 ps, 10,818,243 checks with 0 failures, 70 minutes.
 
+CI runs the control block and bunch counter unit testbenches in Verilator, and `make unit-test-control-icarus` runs them in Icarus. On commit `09bbb90` both simulators passed 543,788 checks of the bunch counter, 2,207 of the control block with 80 conditions and 32 channels and 2,285 with 88 and 35, none failed, and the logs gave the same lines apart from each simulator's own report. The Icarus runs took 1,881 s beside up to eight place-and-route runs.
+
 The decision path unit testbench (`make unit-test-decision`, outside CI) passed 2,994 crossings in each of its three variants (three slices, two slices, 88 conditions with 35 channels) on commit `d774001`. The Murphi models of the readout buffers (`make model`) found no error in 520,056 and 26,880 states, and each property was seen to fail on a planted fault (`doc/readout.rst`, Protocol check).
 
 Synthesis of commit `10cbefa`, `make synth` as in CI: 41,588 LUT4 equivalents (36,340 LUT4 and 2,624 CCU2C), 44,442 flip-flops, 93 of 208 block RAMs (85 DP16KD and 8 PDPW16KD) and 3 of 4 PLLs, against 41,653 LUT4 equivalents, 44,798 flip-flops and 93 block RAMs for commit `56f2e0d`, the 17-stage RTL with the bus-side shadow registers. `make synth GRADE=7` of commit `0888acf`, with the same RTL as `61ddb5a`, gives 48,962 LUT4 equivalents (43,606 LUT4 and 2,678 CCU2C), 40,578 flip-flops, 93 block RAMs and 3 PLLs; about 3,000 of its LUT4 equivalents come from the four-input selector cover, and the crossbar copies of grade 7 save 4,448 flip-flops against the grade-8 copies. Per unit of the grade-8 image of commit `86fe804`, from `scripts/unit_resources.py`, beside the estimates of the requirements:
@@ -202,7 +221,7 @@ Each item gives its reason. Nothing here is waived.
 2. **The decision path meets 160 MHz out of context on one seed of two.** The 17-stage path of commit `dcda0a7` reaches 156.03 and 161.00 MHz at grade 8, its worst paths inside a compound generator, and 140.79 and 126.49 MHz at `--speed 7`, its worst paths from a base-field copy into a compound generator (`runs/ooc-decision`, `runs/ooc-decision-grade7`). With eight base-field copies the grade-7 harness reaches 131.84 and 114.13 MHz with its worst path from the prescalers into the harness's own output register, because the decision bits now reach the lane registers without a register of their own, so that harness no longer measures the path. The readout units are timed in registered harnesses on their real pins (`runs/ooc-readout`), where every readout clock met its target after the changes of `5008038` and `075ccc7`, and the receive harness at grade 8 misses the pile-up clock on seeds 2 and 4 (187.0 and 186.5 MHz against 240) through a harness placement 4.85 ns from its pin, which the image's deserializer bands avoid (`runs/ooc-receive`).
 3. **The grade-7 image is not closed.** The earlier grade-7 image, with its decision path on an 80 MHz clock, routed on one seed of fourteen after 19,729 s of router1 at 64.12 MHz on the core clock and 64.92 MHz on the decision clock (`runs/full-grade7-pulled`). Its limit was the wire of a 320-bit crossbar bus. Since commit `dcda0a7` the grade-7 image is the grade-8 netlist with the 17-stage decision path on the core clock. Its four release seeds of `6646c44` were placed and then stopped after 3,800 s of routing, with 184,586 to 221,765 arcs still to route, to free the machine for the grade-8 seeds. Their placer estimates were of 59.3 to 63.8 MHz on the core clock against 70.7 to 76.2 MHz on the four grade-8 seeds (`runs/release-6646c44`). No grade-7 seed of the present design has been routed, and none of the three attempts that the closure plan allows has been completed. The crossing check that found the grade-7 crossing marker at 3.00 ns against 2 ns (`runs/crossing-check-grade8`) ran on the earlier image.
 4. **The release is not complete.** No release place and route of the present RTL has finished on either grade, so release 1.0 is not stated. Line coverage and the full-length runs were last run before the 17-stage path and the settings chains (the netlist smoke test runs in CI and passed on `a8efb12`): coverage 99.5% of the grade-8 lines on commit `9dddfbc`, full-length runs on `28897d9`. The pin and bank plan, the clock and reset plan and the floorplan are written (`doc/pins.rst`, `doc/clocks.rst`, `doc/floorplan.rst`).
-5. **Some checks are weaker than they look.** `smoke` and `errors` commit their settings only before the first compared decision, so a drawn fault in the timing of a commit (fault row 5) passed them, and no case sent a frame with a receive error, so a fault that ignores one (row 7) passed `readout_burst`. The RTL fault check now also runs `commit_midrun`, and `readout_burst` sends a PAUSE frame with RX_ER (`doc/faults.rst`). `lock_drops_core` passes with the derandomizer write side or the frame commit taken outside the core run enable, because the other one still gates every pointer step, so both stay recorded as harmless probes in the note on planted faults (`doc/faults.rst`), not as drawn rows. Planted together they fail it at offset -1 with the pointer stepping during the drop (RTL of commit `aa5970d`). The case requires the step at offset 0 since commit `8bafa02`, and the frame builder of `6387c13` fails that check. The Ethernet unit testbench also passes with a packet FIFO read latency of three cycles instead of two, which is still correct because each address is held for four cycles. In the receive path, 36 of the registered parts of the CRC residue still come out three LUTs deep in the whole-path synthesis, and the enable registers of the deserializer lanes take `reset_request` on their asynchronous clears, 44 more paths that nextpnr lists between clocks without timing them.
+5. **Some checks are weaker than they look.** `smoke` and `errors` commit their settings only before the first compared decision, so a drawn fault in the timing of a commit (fault row 5) passed them, and no case sent a frame with a receive error, so a fault that ignores one (row 7) passed `readout_burst`. The RTL fault check now also runs `commit_midrun`, and `readout_burst` sends a PAUSE frame with RX_ER (`doc/faults.rst`). `lock_drops_core` passes with the derandomizer write side or the frame commit taken outside the core run enable, because the other one still gates every pointer step, so both stay recorded as harmless probes in the note on planted faults (`doc/faults.rst`), not as drawn rows. Planted together they fail it at offset -1 with the pointer stepping during the drop (RTL of commit `aa5970d`). The case requires the step at offset 0 since commit `8bafa02`, and the frame builder of `6387c13` fails that check. The Ethernet unit testbench also passes with a packet FIFO read latency of three cycles instead of two, which is still correct because each address is held for four cycles. In the receive path, 36 of the registered parts of the CRC residue still come out three LUTs deep in the whole-path synthesis, and the enable registers of the deserializer lanes take `reset_request` on their asynchronous clears, 44 more paths that nextpnr lists between clocks without timing them. The control block unit testbench sees a commit freeze that ends two to four ticks early only in the last step of its core reset sweep, which the 88-condition variant leaves out, and passes a freeze one tick short or one or two ticks long (RTL and testbench of commit `281bd87`). Its planted fault therefore shortens the freeze by four ticks.
 6. **The model and the RTL are not compared in one interval.** `COMMIT.pending` after a core reset was not brought to one outcome: the settings chains changed when it falls (item 17), and the generator still keeps bus accesses out of the interval in which it can fall, so the model and the RTL are not compared there. The adopting crossing and an accept cut off by a core reset now give one outcome in the specification, the model and the RTL (commits `774d554` and `0c88695`), and `reset_crossings` compares both. One part of the adopting crossing stays open. The injection memory is read at tick phase 0, before the line is sampled, so an injecting source takes the row of the count before the reset. After a core reset that count runs free, so the specification leaves that payload undefined and the generator does not compare it.
 7. **Short simulations shorten three waits.** The testbench builds with an SDRAM power-up wait of 2,400 cycles instead of 24,000, a PLL reset of 25 oscillator cycles instead of 25,000 and a PHY reset of 500 cycles instead of 250,000, through parameters of `l0du_top`. The netlist smoke test keeps the image values and so checks no frames. The full-length runs use the image's power-up wait, and the full-length relock also the image's PLL reset.
 8. **The PLL is assumed to stop its outputs without runt pulses** when it loses lock or is reset, because the registers of the frame builder and the derandomizer write side are kept outside every reset. This was not found in the material we had. The testbench drops a PLL's lock with its clock running only by forcing the model's LOCK.
@@ -218,7 +237,15 @@ Each item gives its reason. Nothing here is waived.
 18. **The deserializer bands depend on the pin plan.** `flow/receive_regions.py` confines each source's deserializer to a band 16 columns deep beside its pins and fails if a source is not on a side bank.
 19. **Our own timing listing is checked only against nextpnr's worst path.** `scripts/timing_paths.py` reproduces nextpnr's worst slack of each routed run, but its other endpoints have not been compared with another timer.
 20. **A transmit reset in mid-packet ends the packet with an error symbol.** The pins reset asynchronously, so a packet cut by a transmit PLL unlock ends on TX_ER and is dropped by its frame check sequence. The testbench PHY accepts a TX_ER only inside the window of the reset and 1 µs after it. `eth_commit_wire` also depends on where its accept bursts fall: if the readout latency moves by more than about 150 ns, its first commit no longer lands in a packet and the case fails.
-21. **CI takes about 48 minutes, above the 20 minutes aimed at.** A clean clone of commit `a8efb12` passed 77 checks with none failed in 2,860 s, the unit-test group alone taking 2,305 s, with four place-and-route runs on the machine for its first half. A clean clone of commit `f6024e6`, before the settings chains, passed 75 checks in 785 s. Since the settings chains, the control block unit testbench alone runs about 31 minutes in Icarus (548,262 checks on commit `2bb8498`, which keeps the reset sweeps to the 80-condition variant), which sets the length of the unit-test group and of CI, above the 20 minutes aimed at.
+21. **CI was last timed at about 48 minutes, above the 20 minutes aimed at.** A clean clone of commit `a8efb12` passed 77 checks with none failed in 2,860 s, the unit-test group alone taking 2,305 s, with four place-and-route runs on the machine for its first half. The control block unit testbench set that length, because it ran about 30 minutes in Icarus. Since commit `6ddf4f4` CI runs it and the bunch counter testbench in Verilator, and since `09bbb90` each of the ten unit scripts is a CI check of its own, two at a time beside the other groups, so CI has 86 checks instead of 77. We timed the unit testbenches alone, each time from unit build folders removed beforehand:
+
+   | Run | Commit | Time | Place-and-route runs on the machine |
+   |---|---|---|---|
+   | `make unit-test`, control block in Icarus | `281bd87` | 2,103 s, of which 1,754 s for the control script | seven at the start |
+   | `make unit-test`, control block in Verilator | `09bbb90` | 565 s | none at the start, eight at the end |
+   | unit checks as CI runs them, two at a time | `09bbb90` | 307 s, the longest checks `unit-memories` (222 s), `unit-control` (179 s) and `unit-readout_core` (97 s) | eight at the start and at the end |
+
+   These figures are noisy, because the place-and-route runs took most of the cores. The whole CI has not been run since these changes, so its length is not stated here.
 22. **Repeated code.** The port lists of the readout modules recur in their unit testbenches, in the out-of-context harnesses of `flow/ooc_readout` and in the stand-in tops of the testbench, the two Murphi models share their type and rule declarations, the unit testbenches of the memories and of the receive path share their source drivers, the DP16KD and PDPW16KD simulation models share about 70 lines, the DP16KD instances of the derandomizer, the accept queue and the alignment memory repeat one port list, the plain 18-bit RAM of the netlist check repeats the DP16KD port list, the model's field code and the independent oracle of its unit tests have the same shape by design, the condition-row and channel write ports of the shadow registers differ only in width, and the three PLL instances repeat the port list of the primitive with different tie-offs. The grade-7 crossing harness of `flow/ooc` repeats the shape of its stand-in modules and the port lists of the image, its tests repeat the setup of their handwritten inputs, and the deserializer repeats the CRC-8 step and parity columns of `frame_crc.v` as functions of its own. The initial blocks of the testbench top, the testbench PHY, the bus host and the rate counter unit testbench that zero their counters have the same shape, the pin-stop counters of the testbench top among them. The DP16KD instances of the derandomizer, the frame builder's accept queue and the alignment memories repeat the same 18-bit port wiring, about 50 lines each, for which no shared wrapper was written, the settings registers repeat the settings port list of the control block, and the control block unit testbench repeats the shape of its two reset sweeps.
 23. **Settings-chain covers not yet built.** The top-level cases of review rows R69, R70 and R75 to R81 (shadow writes, a clock stop and a core reset; commit requests in the last 200 crossings of an orbit and right after an apply; a lock drop at each tick of an apply; a bunch-counter reset before the reload with accepts; a bus reset at each cycle of a ratio or `COMMIT` write), an assertion on the copy edge of each stage, a post-placement check of the longest chain link and the timing of the enable tree and copy enables are not built or not run. The generator can express them (`rewrite`, `during_load`, `AFTER_RESET ... WE`, `commit` events placed by `bunch`), and the unit testbench of the control block sweeps the core reset over the apply and the bus reset over a ratio write. The grade-7 pull of the shadow mask registers no longer applies, and no placement step yet puts each chain position beside its active bit.
 24. **The tick counter check leaves out one tick.** The testbench compares every local tick counter with the crossing block in each tick out of core reset except the tick that flags a crossing marker off phase 0: after such a marker the counters lag the crossing block by two ticks until the core reset, which rises at the end of that tick, restarts them. `runt_relock` reaches that tick.
