@@ -57,6 +57,9 @@ module l0du_core #(
 
     // CONTROL
     wire [11:0]                    bunch_count;
+    wire [11:0]                    bunch_counted;
+    wire [11:0]                    bunch_preset;
+    wire                           bunch_adopt;
     wire [31:0]                    orbit;
     wire                           bunch_count_adopted;
     wire                           orbit_start;
@@ -159,6 +162,9 @@ module l0du_core #(
         .window_error                (window_error),
         .window_read_data            (window_read_data),
         .bunch_count                 (bunch_count),
+        .bunch_counted               (bunch_counted),
+        .bunch_preset                (bunch_preset),
+        .bunch_adopt                 (bunch_adopt),
         .orbit                       (orbit),
         .bunch_count_adopted         (bunch_count_adopted),
         .orbit_start                 (orbit_start),
@@ -247,7 +253,9 @@ module l0du_core #(
         .clk_core              (clk_core),
         .reset_core            (reset_core),
         .crossing_marker       (crossing_marker),
-        .bunch_count           (bunch_count),
+        .bunch_counted         (bunch_counted),
+        .bunch_preset          (bunch_preset),
+        .bunch_adopt           (bunch_adopt),
         .bunch_count_adopted   (bunch_count_adopted),
         .orbit_start           (orbit_start),
         .shadow_source_enable  (shadow_source_enable),
@@ -282,7 +290,7 @@ module l0du_core #(
         .clk_core          (clk_core),
         .reset_core        (reset_core),
         .crossing_marker   (crossing_marker),
-        .bunch_count       (bunch_count),
+        .bunch_count       (bunch_counted),     // read in phase 0 and compared in phase 2
         .window_strobe     (window_strobe && memory_hit),
         .window_write      (window_write),
         .window_register   (window_address[1:0]),

@@ -15,6 +15,9 @@ module bunch_counter (
     input  wire        clear_status,
 
     output wire [11:0] bunch_count,        // BCR_PRESET from phase 1 of an adopting crossing
+    output wire [11:0] bunch_counted,      // the count before an adoption, bunch_count in phases 0 and 2
+    output wire [11:0] bunch_preset,
+    output wire        bunch_adopt,        // phase 1: bunch_count is bunch_preset
     output reg  [31:0] orbit = 32'd0,
     output reg         bunch_count_adopted = 1'b0,
     output reg         orbit_start = 1'b0,
@@ -82,7 +85,10 @@ module bunch_counter (
     wire adopt = bcr_seen && reloaded && (!bunch_count_adopted || rearmed);
     wire bcr_wrong = bcr_seen && bunch_count_adopted && !adopt && (counted != bcr_preset);
 
-    assign bunch_count = adopt ? bcr_preset : counted;
+    assign bunch_count   = adopt ? bcr_preset : counted;
+    assign bunch_counted = counted;
+    assign bunch_preset  = bcr_preset;
+    assign bunch_adopt   = adopt;
 
     always @(posedge clk_core) begin
         if (reset_core) begin

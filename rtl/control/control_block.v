@@ -48,6 +48,9 @@ module control_block #(
 
     // CORE TIMING
     output wire [11:0]                    bunch_count,
+    output wire [11:0]                    bunch_counted,
+    output wire [11:0]                    bunch_preset,
+    output wire                           bunch_adopt,
     output wire [31:0]                    orbit,
     output wire                           bunch_count_adopted,
     output wire                           orbit_start,
@@ -344,6 +347,9 @@ module control_block #(
         .clear_counters      (clear_counters),
         .clear_status        (clear_status),
         .bunch_count         (bunch_count),
+        .bunch_counted       (bunch_counted),
+        .bunch_preset        (bunch_preset),
+        .bunch_adopt         (bunch_adopt),
         .orbit               (orbit),
         .bunch_count_adopted (bunch_count_adopted),
         .orbit_start         (orbit_start),

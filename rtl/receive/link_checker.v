@@ -5,7 +5,9 @@ module link_checker #(
     input  wire                  clk_core,
     input  wire                  reset_core,
     input  wire [1:0]            tick_phase,
-    input  wire [11:0]           bunch_count,
+    input  wire [11:0]           bunch_counted,     // bunch count before an adoption
+    input  wire [11:0]           bunch_preset,
+    input  wire                  bunch_adopt,       // the count of this tick is the preset
     input  wire                  bunch_count_adopted,
     input  wire                  orbit_start,
 
@@ -55,15 +57,20 @@ module link_checker #(
     // Holding-register crossing: the register named by the toggle was written two to four
     // ticks before this copy and is not written again for at least two ticks after it.
     reg [FRAME_BITS-1:8] arrival_frame = {(FRAME_BITS-8){1'b0}};
-    reg [7:0]            arrival_residue = 8'd0;
+    reg                  arrival_crc_good = 1'b0;
     reg [2:0]            event_history = 3'd0;
     reg [1:0]            arrival_phase = 2'd0;
     reg [2:0]            phases_seen = 3'd0;
 
     always @(posedge clk_core) begin
         toggle_seen <= toggle_sync;
-        if (frame_event)
-            {arrival_residue, arrival_frame} <= toggle_sync ? holding_one : holding_zero;
+        // The residue is compared with zero on its way in, which keeps the compare off the
+        // capture path of a boundary of 2.
+        if (frame_event) begin
+            arrival_frame <= toggle_sync ? holding_one[12*LANES-9:0] : holding_zero[12*LANES-9:0];
+            arrival_crc_good <= toggle_sync ? holding_one[12*LANES-1 -: 8] == 8'd0
+                                            : holding_zero[12*LANES-1 -: 8] == 8'd0;
+        end
 
         if (reset_core) begin
             event_history <= 3'd0;
@@ -87,13 +94,9 @@ module link_checker #(
     wire       capture_tick = tick_phase == capture_phase;
     wire       late_boundary = capture_phase == 2'd2;
 
-    // The residue is compared with zero before the boundary selection, so the boundary
-    // drives the last level of the check and not every level of its compare.
     reg [FRAME_BITS-1:8] held_frame = {(FRAME_BITS-8){1'b0}};
     reg                  held_crc_good = 1'b0;
     reg                  held_present = 1'b0;
-
-    wire arrival_crc_good = arrival_residue == 8'd0;
 
     always @(posedge clk_core)
         if (capture_tick) begin
@@ -108,13 +111,19 @@ module link_checker #(
     wire                  frame_good = frame_present && crc_good;
 
     // EXPECTED BUNCH ID
-    // Only the low four bits are compared, and 3564 is 12 modulo 16. The count is below the
-    // offset only when its upper bits are zero, which keeps a 13-bit carry off this path.
+    // Only the low four bits are compared, and 3564 is 12 modulo 16. A count is below the
+    // offset only when its upper bits are zero, which keeps a 13-bit carry off this path. Both
+    // the count and the preset are taken here and the adoption picks one, so the bunch
+    // counter's adoption logic drives a single multiplexer level in each source.
+    function [3:0] expected_id(input [11:0] count, input [3:0] offset);
+        expected_id = count[3:0] - offset + ((count[11:4] == 8'd0 && count[3:0] < offset) ? 4'd12 : 4'd0);
+    endfunction
+
     reg  [3:0] bunch_expected = 4'd0;
-    wire       bunch_below = bunch_count[11:4] == 8'd0 && bunch_count[3:0] < arrival_offset;
 
     always @(posedge clk_core)
-        bunch_expected <= bunch_count[3:0] - arrival_offset + (bunch_below ? 4'd12 : 4'd0);
+        bunch_expected <= bunch_adopt ? expected_id(bunch_preset, arrival_offset)
+                                      : expected_id(bunch_counted, arrival_offset);
 
     wire bunch_good = frame[11:8] == bunch_expected;
 
