@@ -381,7 +381,7 @@ The plan was reviewed before design work started, by reading it against the requ
      - The shift enable reaches about 8,400 flip-flops across the decision region, which one register cannot drive at 120 MHz on grade 7.
      - minor
      - A registered tree of 1, 5, 17 and 264 registers, kept apart in synthesis, with the loader's data delayed by three registers to match.
-     - Whole-image place and route on both grades: *not run*.
+     - Whole-image place and route on both grades, commit ``281bd87`` (``runs/release-281bd87``): no path into or through the tree fails on the four grade-8 seeds, with +1.90 ns from the core reset into the tree on seed 1, and on grade-7 seed 2 the core reset reaches the tree 1.01 ns late.
    * - R75
      - A core reset 10 ticks into an apply found ``served`` already toggled, so the reload did not complete the commit, and ``LABEL_OFFSET`` and the other settings sampled after A kept their old active values while ``COMMIT.pending`` fell.
      - serious
@@ -401,12 +401,12 @@ The plan was reviewed before design work started, by reading it against the requ
      - The five copy enables are as wide as the shift enable and land on one exact edge, but the text gave no tree and no launch tick for them.
      - minor
      - The apply flag reaches each stage through its own delay chain, and every unit registers its own copy, so no enable drives more than 160 flip-flops. The apply is decided in phase 2 of the crossing before, after the bunch-counter reset is sampled.
-     - Control unit testbench monitor: the chain outputs hold from each apply to the end of its freeze. Every CI case compares the decisions around each commit. An assertion on the first and last active flip-flop of each stage and the timing report of the enables: *not built* and *not run*.
+     - Control unit testbench monitor: the chain outputs hold from each apply to the end of its freeze. Every CI case compares the decisions around each commit. The timing of the copies on commit ``281bd87``: chain positions into the matrix's active settings +1.19 ns on grade-8 seed 1 and +0.29 ns on grade-7 seed 2, into the condition units' +3.54 and +1.67 ns (``runs/release-281bd87``). An assertion on the first and last active flip-flop of each stage: *not built*.
    * - R79
      - Chain 0 stepped from channel 31 back to channel 0 and then five channels at a time through the channel flags, and position 455 to 456 crossed the prescaler bank.
      - minor
      - Channel c's flags sit in word 520 + (c mod 7), so each chain steps one channel per position, and the prescaler bank is placed in the order the chains reach it.
-     - Control unit testbench, every ``CHAN_CONTROL`` written, committed and compared at the chain outputs, and every CI case with channel flags, on commit ``88e1efe``. Post-placement check of the longest chain link: *not built*.
+     - Control unit testbench, every ``CHAN_CONTROL`` written, committed and compared at the chain outputs, and every CI case with channel flags, on commit ``88e1efe``. Instead of a post-placement check of the longest chain link, the routed timing of every link: +3.31 ns on grade-8 seed 1 and +1.89 ns on grade-7 seed 2 of commit ``281bd87`` (``runs/release-281bd87``).
    * - R80
      - A bus reset between the two words of a ``CHAN_RATIO`` low-half write left half a ratio in the staging image, and the next commit loaded it.
      - minor

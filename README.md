@@ -88,7 +88,7 @@ Every unit of the requirements' table is built at full size. The RTL has no grad
 | Clock-loss monitor on the oscillator with the crossing PLL reset, PHY reset timer | built, unit and top-level tested |
 | Grade-7 image | the grade-8 netlist at `--speed 7` since commit `dcda0a7`; the 80 MHz decision clock, its tick recovery and their checks are removed |
 
-Top-level testbench on the RTL (Verilator), every case run with `make tb-run` on commit `9bf33b4`, whose RTL, model and cases are those of `d453dcf`, except the three cases above `netlist_smoke`, which ran on commit `facfee7`:
+Top-level testbench on the RTL (Verilator), every case run with `make tb-run` on commit `cb67679`, which gave the decision and frame counts of the table, first taken on commits `9bf33b4` and `facfee7`:
 
 | Case | Decisions compared | Mismatches | Latency | Frames by Ethernet |
 |---|---|---|---|---|
