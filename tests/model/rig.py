@@ -1,5 +1,8 @@
+import json
+
 import model
 import oracle
+from model import generate
 
 
 FULL_RATIO = 0xFFFFFFFF
@@ -77,3 +80,15 @@ def read32(dut, low_address, high_address=None):
     low = read_ok(dut, low_address)
     high = read_ok(dut, low_address + 1 if high_address is None else high_address)
     return (high << 16) | low
+
+
+def generate_case(tmp_path, case):
+    """Write a case file, run the generator on it and return compare_from, the bus lines and
+    the expected decision lines."""
+    tmp_path.mkdir(exist_ok=True)
+    path = tmp_path / "case.json"
+    path.write_text(json.dumps(case))
+    generate.generate(str(path), str(tmp_path / "out"))
+    read = lambda name: (tmp_path / "out" / name).read_text().splitlines()
+    compare_from = int(next(line for line in read("setup.txt") if line.startswith("compare_from")).split()[1])
+    return compare_from, read("bus.txt"), [line.split() for line in read("expected.txt")]

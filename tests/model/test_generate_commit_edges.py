@@ -3,6 +3,7 @@ import json
 import pytest
 
 from model import generate
+from rig import generate_case
 
 from test_generate_readout import SETTINGS as READOUT_SETTINGS, readout_case, run as run_readout
 
@@ -20,13 +21,7 @@ TRANSPARENT = dict(PRESCALED, bcr_preset=3400,
 def run_case(tmp_path, settings, events, crossings=20000, **extra):
     case = dict({"seed": 3, "crossings": crossings, "settings": settings, "events": events, "reads": False},
                 **extra)
-    tmp_path.mkdir(exist_ok=True)
-    path = tmp_path / "case.json"
-    path.write_text(json.dumps(case))
-    generate.generate(str(path), str(tmp_path / "out"))
-    read = lambda name: (tmp_path / "out" / name).read_text().splitlines()
-    compare_from = int(next(line for line in read("setup.txt") if line.startswith("compare_from")).split()[1])
-    return compare_from, read("bus.txt"), [line.split() for line in read("expected.txt")]
+    return generate_case(tmp_path, case)
 
 
 def run_prescaled(tmp_path, events, crossings=20000):

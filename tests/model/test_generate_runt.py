@@ -1,8 +1,7 @@
-import json
-
 import pytest
 
 from model import generate
+from rig import generate_case
 
 SETTINGS = {"bcr_preset": 3400, "source_enable": "0x3f", "accept_latency": 20,
             "conditions": {"0": {"field": "calo_electron_et", "comparison": "greater", "threshold": 150}},
@@ -12,13 +11,7 @@ SETTINGS = {"bcr_preset": 3400, "source_enable": "0x3f", "accept_latency": 20,
 def run(tmp_path, events, crossings=20000):
     case = {"seed": 3, "crossings": crossings, "settings": SETTINGS, "accepts": {"rate": 0.02},
             "events": events, "reads": False}
-    tmp_path.mkdir(exist_ok=True)
-    path = tmp_path / "case.json"
-    path.write_text(json.dumps(case))
-    generate.generate(str(path), str(tmp_path / "out"))
-    read = lambda name: (tmp_path / "out" / name).read_text().splitlines()
-    compare_from = int(next(line for line in read("setup.txt") if line.startswith("compare_from")).split()[1])
-    return compare_from, read("bus.txt"), [line.split() for line in read("expected.txt")]
+    return generate_case(tmp_path, case)
 
 
 def compared(expected):
