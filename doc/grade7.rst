@@ -27,4 +27,4 @@ The record registers of grade 7, which take the results at the end of tick phase
 Flow
 ----
 
-``make pnr GRADE=7`` and ``make release GRADE=7`` place and route the same netlist with ``--speed 7`` and the same settings as grade 8, with timing weights and with the shadow masks pulled after placement. The decision path alone is timed at ``--speed 7`` against 160 MHz with ``make -C flow/ooc GRADE=7``.
+``make pnr GRADE=7`` and ``make release GRADE=7`` place and route the same netlist with ``--speed 7`` and the same settings as grade 8, with timing weights. The shadow mask pull went with the bus-side shadow registers. The decision path alone is timed at ``--speed 7`` against 160 MHz with ``make -C flow/ooc GRADE=7``.
