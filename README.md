@@ -151,6 +151,8 @@ CI runs the control block and bunch counter unit testbenches in Verilator, and `
 
 The decision path unit testbench (`make unit-test-decision`, outside CI) passed 2,994 crossings in each of its three variants (three slices, two slices, 88 conditions with 35 channels) on commit `d774001`. The Murphi models of the readout buffers (`make model`) found no error in 520,056 and 26,880 states, and each property was seen to fail on a planted fault (`doc/readout.rst`, Protocol check).
 
+Synthesis of commit `cb67679`, the RTL of the last release runs, `make synth` as in CI: 42,232 LUT4 equivalents (37,068 LUT4 and 2,582 CCU2C), 45,761 flip-flops, 105 of 208 block RAMs and 3 of 4 PLLs, against 42,184, 45,771 and 105 on commit `281bd87`. The figures and tables below are older.
+
 Synthesis of commit `10cbefa`, `make synth` as in CI: 41,588 LUT4 equivalents (36,340 LUT4 and 2,624 CCU2C), 44,442 flip-flops, 93 of 208 block RAMs (85 DP16KD and 8 PDPW16KD) and 3 of 4 PLLs, against 41,653 LUT4 equivalents, 44,798 flip-flops and 93 block RAMs for commit `56f2e0d`, the 17-stage RTL with the bus-side shadow registers. `make synth GRADE=7` of commit `0888acf`, with the same RTL as `61ddb5a`, gives 48,962 LUT4 equivalents (43,606 LUT4 and 2,678 CCU2C), 40,578 flip-flops, 93 block RAMs and 3 PLLs; about 3,000 of its LUT4 equivalents come from the four-input selector cover, and the crossbar copies of grade 7 save 4,448 flip-flops against the grade-8 copies. Per unit of the grade-8 image of commit `86fe804`, from `scripts/unit_resources.py`, beside the estimates of the requirements:
 
 Synthesis of commit `333f7fe`, where every block RAM port is 18 bits wide: 41,667 LUT4 equivalents (36,473 LUT4 and 2,597 CCU2C), 43,499 flip-flops and 105 of 208 block RAMs, against 41,646, 43,499 and 93 on commit `6387c13` before it, and the netlist packs with `make pack`. The figures below are older. Synthesis of commit `61ddb5a`, `make synth` as in CI: 41,646 LUT4 equivalents (36,440 LUT4 and 2,603 CCU2C), 43,499 flip-flops, 93 of 208 block RAMs and 3 of 4 PLLs. `make synth GRADE=7` of commit `0888acf`, with the same RTL as `61ddb5a`, gives 48,962 LUT4 equivalents (43,606 LUT4 and 2,678 CCU2C), 40,578 flip-flops, 93 block RAMs and 3 PLLs; about 3,000 of its LUT4 equivalents come from the four-input selector cover, and the crossbar copies of grade 7 save 4,448 flip-flops against the grade-8 copies. Per unit of the grade-8 image of commit `86fe804`, from `scripts/unit_resources.py`, beside the estimates of the requirements:
