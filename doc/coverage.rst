@@ -14,7 +14,7 @@ Sources of the data
 
    * - Testbench
      - Files it adds to
-   * - Top-level testbench, the 31 top-level cases of CI
+   * - Top-level testbench, the 31 top-level cases of CI that ``COVERAGE_CASES`` names
      - Every file of ``rtl/files.f``
    * - Rate counter unit testbench
      - ``rtl/rates/rate_counters.v``
@@ -55,7 +55,7 @@ The report exits with 1 when the total is under the target, when a file of ``rtl
 Result
 ------
 
-On commit ``dc53dc0``, whose RTL is that of ``777f2d6``, the image gives 2,589 of 2,603 lines (99.5 %) from the 31 top-level cases of CI and the two unit testbenches. One netlist serves both grades since commit ``dcda0a7``, so this count holds for both. The earlier counts, 2,401 of 2,414 lines on ``9dddfbc`` for grade 8 and 2,467 of 2,482 on ``725bf63`` for grade 7, were of the RTL with the bus-side shadow registers and the 80 MHz decision clock.
+On commit ``cb67679`` the image gives 2,594 of 2,608 lines (99.5 %) from the 31 top-level cases of CI that the coverage list names and the two unit testbenches, and the RTL of ``777f2d6`` gave 2,589 of 2,603 with the same lines uncovered. One netlist serves both grades since commit ``dcda0a7``, so this count holds for both. The earlier counts, 2,401 of 2,414 lines on ``9dddfbc`` for grade 8 and 2,467 of 2,482 on ``725bf63`` for grade 7, were of the RTL with the bus-side shadow registers and the 80 MHz decision clock.
 
 The 14 lines still uncovered need these behaviours.
 

@@ -134,7 +134,7 @@ Since commit `dcda0a7` the cases give the same latencies as before. The cases gi
 
 The fault table holds seven planted faults drawn by `scripts/plant_faults.py` (`doc/faults.rst`). The line of row 1 went with the bus-side shadow registers and the row is marked gone. Row 4 is listed as equivalent with its reason. Rows 2 and 5 (control and decision RTL), 7 (Ethernet receiver) and 3 and 6 (constraints) must each be caught by `make mutation-test`, which CI runs.
 
-Line coverage (`make coverage`, outside CI) was last measured before the 17-stage path, the local tick counters and the settings chains, and not on the present RTL. On the grade-8 image of commit `9dddfbc`: 2,401 of 2,414 lines (99.5%) against the 90% of the requirements, from the 28 top-level cases of CI and the rate counter and memory domain unit testbenches. Only `memory_domain.v` (90.0%), `serializer_aligner.v`, `pause_receiver.v`, `register_bus.v`, `commit_controller.v` and `shadow_registers.v` are below 100% (`doc/coverage.rst`). The grade-7 image gives 2,467 of 2,482 lines (99.4%) on commit `725bf63` with `make coverage GRADE=7`, which adds `runt_relock` and `pin_stop`; `crossing_clock.v` is at 100% there, and `decision_path.v` and `channel_matrix.v` keep one uncovered line each.
+Line coverage (`make coverage`, outside CI) on commit `cb67679`: 2,594 of 2,608 lines (99.5%) against the 90% of the requirements, from 31 top-level cases of CI and the rate counter and memory domain unit testbenches. One netlist serves both grades, so the figure holds for both. The 14 uncovered lines are defaults of state machines and write decoders, the core register timeout, the SDRAM watermark that only the full-ring run reaches, an output divider phase change, an unused tick counter stage and a preamble error (`doc/coverage.rst`).
 
 Full-length runs (`make full-length`, outside CI) on commit `28897d9`, with the image's 200 µs SDRAM power-up wait:
 
