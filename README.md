@@ -136,14 +136,14 @@ The fault table holds seven planted faults drawn by `scripts/plant_faults.py` (`
 
 Line coverage (`make coverage`, outside CI) on commit `cb67679`: 2,594 of 2,608 lines (99.5%) against the 90% of the requirements, from 31 top-level cases of CI and the rate counter and memory domain unit testbenches. One netlist serves both grades, so the figure holds for both. The 14 uncovered lines are defaults of state machines and write decoders, the core register timeout, the SDRAM watermark that only the full-ring run reaches, an output divider phase change, an unused tick counter stage and a preamble error (`doc/coverage.rst`).
 
-Full-length runs (`make full-length`, outside CI) on commit `28897d9`, with the image's 200 µs SDRAM power-up wait:
+Full-length runs (`make full-length`, outside CI) on the RTL of commit `cb67679`, with the image's 200 µs SDRAM power-up wait, on a machine shared with eight place-and-route runs:
 
 | Run | Length | Result |
 |---|---|---|
-| full_rate: accepts at 1 MHz in bursts of 16 | 10 ms, 410,000 crossings | 10,112 frames in 632 packets of 16, every frame matched, none lost, wire use 558 Mb/s, 1,387,980 checks with 0 failures, 9.2 minutes |
-| full_pause: a PAUSE of 10,000 quanta (5.12 ms) ridden out in the SDRAM | 6.5 ms, 260,000 crossings | 6,368 frames in 398 full packets, every frame matched, none lost, wire use 1,000 Mb/s from the first to the last packet, 874,099 checks with 0 failures, 7.6 minutes |
-| SDRAM watermark, memory domain alone from the same RTL files, with stand-ins for the derandomizer and packet FIFO | 1,069,148 frames | the SDRAM level alone raised the throttle once at its watermark and the testbench checked its rise at 1,047,552 and fall at 983,040 frames, three memory resets lost exactly the 368 frames in the ring, 209,123,173 checks with 0 failures, 6.3 minutes |
-| full_relock: one crossing-clock stop of 10 µs with the image's 1 ms PLL reset and the budget's 15 ms lock time in the PLL model | 818,000 crossings, 35 ms | the forwarded decision clock ran again 15.99 ms after the clock returned, decisions were compared as valid from 20 ms after the stop, 6,291 decisions with 0 mismatches at 249,999 ps, 19,978 checks with 0 failures, 23 minutes |
+| full_rate: accepts at 1 MHz in bursts of 16 | 10 ms, 410,000 crossings | 10,112 frames in 632 packets of 16, every frame matched, none lost, wire use 557 Mb/s, 1,387,258 checks with 0 failures, 5.6 minutes |
+| full_pause: a PAUSE of 10,000 quanta (5.12 ms) ridden out in the SDRAM | 6.5 ms, 260,000 crossings | 6,352 frames in 397 full packets, every frame matched, none lost, wire use 1,000 Mb/s from the first to the last packet, 873,104 checks with 0 failures, 4.4 minutes |
+| SDRAM watermark, memory domain alone from the same RTL files, with stand-ins for the derandomizer and packet FIFO | 1,069,148 frames | the SDRAM level alone raised the throttle once at its watermark, with its rise at 1,047,552 and fall at 983,040 frames checked, three memory resets lost exactly the 368 frames in the ring, 209,085,369 checks with 0 failures, 2.8 minutes |
+| full_relock: one crossing-clock stop of 10 µs with the image's 1 ms PLL reset and the budget's 15 ms lock time in the PLL model | 818,000 crossings, 35 ms | the forwarded decision clock ran again 15.99 ms after the clock returned, decisions were compared as valid from 20 ms after the stop, 6,050 decisions with 0 mismatches at 249,999 ps, 19,256 checks with 0 failures, 14.8 minutes |
 
 The `memory_full` case (`make tb-verilator CASE=memory_full`, outside CI), which loads and reads back every word of every injection memory, ran on the RTL of commit `363b656`: 3,544,592 crossings, 196,655 bus operations with no bus error, 3,540,528 decisions compared at 249,999 ps, 10,818,243 checks with 0 failures, 70 minutes.
 
