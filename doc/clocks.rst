@@ -56,7 +56,7 @@ No global reset pin is used. Every register starts from its initial value at con
 - **Memory reset** (``reset_mem``). The memory run enable is the memory PLL lock through two flops without reset, and the domain is in reset exactly while it is low. The SDRAM pins and ``throttle_out`` take the raw loss of lock asynchronously. The core reset also reaches this domain through two flops and raises the throttle.
 - **Ethernet transmit reset** (``reset_tx``). As the memory reset, on the transmit PLL lock. The RGMII transmit pins take the raw loss of lock.
 - **Ethernet receive reset**. Requested by the monitor while ``phy_reset_n`` is low or ``rgmii_rxc`` is absent (13 oscillator cycles without a change of its divided copy, back after 64 changes), asserted asynchronously and released by two flops on ``rgmii_rxc``.
-- **Register bus reset** (``bus_reset_n``). Taken through the same two input stages as the other bus pins, the falling and then the rising edge of ``bus_clk``, so both edges of the reset are synchronous. It ends a transfer and clears the write holding register and read latch. The shadow registers and a pending commit keep their state.
+- **Register bus reset** (``bus_reset_n``). Taken through the same two input stages as the other bus pins, the falling and then the rising edge of ``bus_clk``, so both edges of the reset are synchronous. It ends a transfer that is not answered by the edge at which it reaches the bus side (Level-0 decision unit specification, section Register bus) and clears the write holding register and read latch. The shadow registers and a pending commit keep their state.
 - **PHY reset** (``phy_reset_n``). Low for 250,000 oscillator cycles (10 ms) after configuration, then high until the next configuration.
 
 Note that the output word clock is aligned after the core reset has fallen, not before it. The aligner takes 16 equal samples of its probe, and when an ``ALIGNWD`` pulse is needed it waits 40 ticks and measures again, so the first words after every core reset are zero words.

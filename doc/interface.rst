@@ -254,7 +254,7 @@ The reset state is what an output shows after configuration while the logic behi
      - in
      - LVCMOS33
      - 4
-     - Asserted asynchronously, released on ``bus_clk``
+     - Sampled on the falling edge of ``bus_clk``
      - Reset of the register bus domain
      - (input)
    * - ``bus_cs_n``, ``bus_ale``, ``bus_we_n``
@@ -364,7 +364,7 @@ The link runs at 1000 Mb/s only, full duplex, over RGMII. The PHY must come up i
 Register bus
 ------------
 
-The transfer protocol is that of the specification (Register bus). The host must wait for ``bus_rdy``, which comes within 64 cycles of the address cycle. The unit drives ``bus_ad`` only in the cycle in which it asserts ``bus_rdy`` for a read and releases it at the next rising edge. ``bus_err`` is valid only with ``bus_rdy``. While ``bus_reset_n`` is low the unit answers no transfer, and a transfer whose address cycle is the first cycle after ``bus_reset_n`` rises is served normally.
+The transfer protocol is that of the specification (Register bus). The host must wait for ``bus_rdy``, which comes within 64 cycles of the address cycle. The unit drives ``bus_ad`` only in the cycle in which it asserts ``bus_rdy`` for a read and releases it at the next rising edge. ``bus_err`` is valid only with ``bus_rdy``. A bus reset acts on ``bus_clk`` edges a little after ``bus_reset_n`` falls, and the specification gives the edge and what becomes of the transfer in progress (Register bus). A transfer whose address cycle is the first cycle after ``bus_reset_n`` rises is served normally.
 
 Registers
 ---------
@@ -484,9 +484,9 @@ Each case gives the outcome, or says that the order is free and what either orde
    * - A bunch-counter reset before the reload after a core reset has applied
      - Ignored, neither adopted nor checked, so no crossing decided on reset values is adopted. The first bunch-counter reset from the reload's apply crossing on is adopted.
    * - ``bus_reset_n`` during a ``COMMIT`` write
-     - The commit is taken if the unit asserted ``bus_rdy`` without ``bus_err`` before the reset, and not taken otherwise. A host that missed the response reads ``COMMIT`` bit 1 and compares it with the value that it read before the write.
+     - The commit is taken exactly when the unit asserts ``bus_rdy`` without ``bus_err`` for the write, which it still does for a write decided before the reset reaches the bus side (specification, Register bus). A host that missed the response reads ``COMMIT`` bit 1 and compares it with the value that it read before the write.
    * - ``bus_reset_n`` during a write of a setting
-     - The write is either complete or absent. A write that has been decided completes in the staging image, both halves of a 32-bit value included, and a readback tells which. A transfer decided in the first bus cycles after the reset waits until that write has ended.
+     - The write is either complete or absent. A write that the unit decided before the reset reached the bus side completes in the staging image, both halves of a 32-bit value included, whether or not it was answered (specification, Register bus), and a readback tells which. A transfer decided in the first bus cycles after the reset waits until that write has ended.
    * - A bunch-counter reset in the crossing where a commit applies
      - The settings are applied at tick phase 0 and the line is sampled at phase 1, so the commit is not moved. A checked reset is checked as usual. An adopting reset gives that crossing the count ``BCR_PRESET`` from then on. An adopting reset in the last crossing before the boundary re-numbers that crossing first, so the commit waits for the next crossing that the new count numbers 0.
    * - An accept while ``throttle_out`` is high
@@ -508,6 +508,6 @@ Each case gives the outcome, or says that the order is free and what either orde
    * - A 32-bit value accessed with another 32-bit access between its halves
      - The one holding register or latch now holds the other value's high half, so the host must not interleave them.
    * - ``bus_reset_n`` during a transfer
-     - The transfer gets no response. A core access already handed over is completed by the core, and the first transfer after the reset waits for it.
+     - A transfer answered before the reset reaches the bus side ends normally, and any other gets no response (specification, Register bus). A core access already handed over is completed by the core, and the first transfer after the reset waits for it.
    * - A PAUSE frame during a packet
      - The packet is sent whole and the pause starts after it.

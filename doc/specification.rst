@@ -478,7 +478,7 @@ A request that the bus side takes after a core reset has begun, before the bus s
 Bus reset
 ~~~~~~~~~
 
-A reset of the bus domain alone keeps the staging image, the other settings, ``request``, ``prescaler_reset`` and the synchronizers of the core's signals. The address, data and write-enable registers of port A of the staging image have no reset, so a write of a setting that has reached port A completes, both words of a 32-bit value included. A write cut by a bus reset is thus either complete or absent, and a readback tells which. ``freeze`` belongs to the core, so a bus reset cannot end it, and a load or a reload in progress runs on and applies as it would have. The bus side takes its inputs through two registers and decides a transfer at least three bus cycles after its address cycle, when the synchronizers show the core's state again even if ``bus_clk`` had stopped.
+A reset of the bus domain alone keeps the staging image, the other settings, ``request``, ``prescaler_reset`` and the synchronizers of the core's signals. The address, data and write-enable registers of port A of the staging image have no reset, so a write of a setting that has reached port A completes, both words of a 32-bit value included. A write cut by a bus reset is thus either complete or absent, and a readback tells which. ``freeze`` belongs to the core, so a bus reset cannot end it, and a load or a reload in progress runs on and applies as it would have. The bus side takes its inputs through two registers and decides a transfer at edge 4 of the transfer (see Register bus), when the synchronizers show the core's state again even if ``bus_clk`` had stopped.
 
 Other rules
 ~~~~~~~~~~~
@@ -767,6 +767,29 @@ The control computer reaches the unit over a 16-bit multiplexed bus on bank 4, c
 
 Every transfer ends within 64 bus cycles. A transfer to a register whose domain is in reset, a write to a setting while ``COMMIT.pending`` reads 1, a write to a read-only register and any access to an unmapped address end with ``bus_err`` and change nothing. A read that ends with an error returns 0xDEAD.
 
+The cycles of a transfer are counted from its address cycle, cycle 0, and edge n is the rising edge that starts cycle n. The unit decides a transfer at edge 4. ``ID``, ``VERSION``, ``CONTROL``, ``STATUS``, ``COMMIT`` and the high half of every 32-bit value are answered in cycle 4, as is every transfer that the bus side refuses. A setting is answered in cycle 10, and the low half of a 32-bit setting in cycle 14, once the staging image has taken its words (see Configuration). A setting meets a later answer only behind a write that a bus reset cut and that the staging image is still finishing. A core register is answered when the core has served it.
+
+``bus_reset_n`` passes the same two input registers as the other inputs, so it reaches the bus side at the second rising edge after the falling edge that first samples it low. A host that drives it low from edge N, as it drives its other signals, resets the bus side at edge N + 2, and edge N + 1 is still an ordinary edge. The transfer in progress then ends as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Transfer at the reset
+     - ``bus_rdy``
+     - Effect
+   * - Answered by edge N + 1
+     - In its cycle, which can be cycle N + 1, with ``bus_err`` where it applies
+     - As without the reset. A write is written, and a ``COMMIT`` write with bit 0 set is a commit request.
+   * - Decided by edge N + 1 (N of 3 or more), not answered
+     - None
+     - As without the reset. A write of a setting completes in the staging image (see Configuration, Bus reset), and a core access is completed by the core.
+   * - Not decided by edge N + 1 (N of 2 or less)
+     - None
+     - None
+
+From edge N + 2 until the release, ``bus_rdy`` and ``bus_err`` stay low and ``bus_ad`` is released. The host must therefore still sample ``bus_rdy`` at edge N + 2 to learn whether the transfer ended. A reset driven without regard to ``bus_clk`` ends a transfer in the same way, with edge N taken as the rising edge before the falling edge that first samples it low. The release passes the same registers, so a transfer whose address cycle is the first cycle after ``bus_reset_n`` rises is served normally.
+
 Register map
 ~~~~~~~~~~~~
 
@@ -883,7 +906,7 @@ The crossing PLL makes the core, sample and output clocks from the 40 MHz crossi
 Resets
 ~~~~~~
 
-Each domain has its own reset, asserted asynchronously and released through a two-flop synchronizer on the domain clock. No port accepts a transfer while the logic behind it is in reset. The table gives what a reset of one domain alone does, what its ports do meanwhile and what the first access after the release sees.
+Each domain has its own reset, asserted asynchronously and released through a two-flop synchronizer on the domain clock, except the register bus, whose reset is sampled like the other bus inputs (see Register bus). No port accepts a transfer while the logic behind it is in reset. The table gives what a reset of one domain alone does, what its ports do meanwhile and what the first access after the release sees.
 
 .. list-table::
    :header-rows: 1
@@ -926,8 +949,8 @@ Each domain has its own reset, asserted asynchronously and released through a tw
      - Received frames are ignored.
      - Decoding starts with the next frame that begins after the release.
    * - Register bus. Configuration, ``bus_reset_n`` low.
-     - Ends a transfer without a response and clears the 32-bit write holding register and read latch. The staging image, the quasi-static settings, a pending commit and the handshakes with the core keep their state, and a load in progress goes on.
-     - ``bus_rdy`` and ``bus_err`` are low, ``bus_ad`` is released, and no transfer is answered.
+     - Ends a transfer that is not answered by then without a response, and clears the 32-bit write holding register and read latch. The staging image, the quasi-static settings, a pending commit and the handshakes with the core keep their state, and a load in progress goes on.
+     - From the edge at which the reset reaches the bus side (see Register bus), ``bus_rdy`` and ``bus_err`` are low, ``bus_ad`` is released, and no transfer is answered.
      - A transfer whose address cycle is the first cycle after the release is served normally. A core access left in flight completes in the core first, within the 64-cycle bound.
 
 After any core reset, commanded or not, the decision settings are reloaded from the committed image as the Configuration section describes, so after a relock the decisions resume with the settings of the last commit and without reconfiguration.
