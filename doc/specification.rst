@@ -1283,9 +1283,9 @@ Crossing k of a case is local crossing K0 + k, where K0 is 16 crossings after th
    - ``k AFTER_RESET domain W aaaa dddd`` and ``k AFTER_RESET domain WE aaaa dddd`` a write with its address cycle in that bus cycle, which must end without or with ``bus_err``
    - ``k APPLY_DROP A TICK NS`` hold the LOCK output of the crossing PLL low for NS nanoseconds with its clock running, from 1 ps after the core edge TICK ticks (-1 to 25) after T(K0 + A), so that the core reset begins in tick A + TICK of an apply at crossing A. The case fails unless the commit controller decides an apply in the tick before T(K0 + A) and, for TICK 0 and above, raises it at T(K0 + A). The hold ends in the background, so the next operation, which shares the crossing, starts while LOCK is still low.
    - ``k PENDING_FALL LOW HIGH`` read ``STATUS`` back to back until bits 1:0 are set, which the first read must not show, then ``COMMIT`` until bit 0 reads 0. The fall must come LOW to HIGH nanoseconds after the first ``STATUS`` read that showed the core out of reset, widened on each side by the longest spacing of the reads, because each read can see its event up to one read late.
-   - ``k CUT_RATIO N aaaa OLD NEW`` write the 32-bit setting whose low half is at aaaa and high half at aaaa + 1 with OLD, then write the high half of NEW and the low half of NEW with ``bus_reset_n`` pulled low 2 ns after the rising edge of bus cycle N of that write (its address cycle is cycle 0) for 4 bus cycles. The host gives up the transfer with the reset. A read of the low half and of the high half must then return OLD or NEW whole, NEW if the unit asserted ``bus_rdy`` without ``bus_err`` for the cut write, and OLD if N is below 3, because the unit decides a transfer three bus cycles or more after its address cycle.
-   - ``k CUT_COMMIT N`` read ``COMMIT``, which must show ``pending`` clear, write 0001 to ``COMMIT`` cut as above and read ``COMMIT`` again. Bit 1 must be inverted and bit 0 set exactly when the unit asserted ``bus_rdy`` without ``bus_err`` for the write, and a write cut in cycles 0 to 2 must not be answered.
-   - In both cut operations the unit must not assert ``bus_rdy`` on any edge after ``bus_reset_n`` has fallen and before it rises again, as the interface states for a bus reset.
+   - ``k CUT_RATIO N aaaa OLD NEW OUTCOME`` write the 32-bit setting whose low half is at aaaa and high half at aaaa + 1 with OLD, then write the high half of NEW and the low half of NEW with ``bus_reset_n`` pulled low 2 ns after edge N of that write (its address cycle is cycle 0) for 4 bus cycles. The host gives up the transfer with the reset. OUTCOME is the cycle in which the unit must assert ``bus_rdy`` without ``bus_err``, ``written`` for a write that must get no answer and still be written, or ``none`` for one that must get no answer and change nothing, as the Register bus section gives for a reset from edge N. A read of the low half and of the high half must then return NEW whole, or OLD whole after ``none``.
+   - ``k CUT_COMMIT N OUTCOME`` read ``COMMIT``, which must show ``pending`` clear, write 0001 to ``COMMIT`` cut as above and read ``COMMIT`` again. OUTCOME is the cycle in which the unit must answer the write without ``bus_err``, or ``none`` for no answer. Bit 1 must be inverted and bit 0 set exactly when an answer is expected.
+   - In both cut operations the unit must not assert ``bus_rdy`` from edge N + 2 until ``bus_reset_n`` rises again.
 
    A poll read that ends with ``bus_err`` counts as not ready. A poll still open at the end of the stimulus fails. ``ETH_CONTROL.enable`` and the other ``ETH_*`` settings change through ``W`` operations and a commit like any other setting.
 

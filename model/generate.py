@@ -90,8 +90,14 @@ RELEASE_BOUND = 24
 # the labelled bunch ID and the fields, and the flags of the decision word
 UNLABELLED_MASK = FULL_MASK & ~(1 << 1) & ~(0x3FF << 22)
 DECISION_FLAGS = 0x000F
-# A write cut by a bus reset in cycle 0 to 2 of its transfer comes before any decision
-CUT_DECIDED_FROM = 3
+# A bus reset launched at edge N of a transfer (its address cycle is cycle 0) reaches the bus
+# side at edge N + 2, so edge N + 1 still decides and answers as usual. Every transfer is decided
+# at edge 4, where a bus register such as COMMIT also answers, and the low half of a 32-bit
+# setting answers ten cycles later, once both of its words are in the staging image.
+CUT_REACH = 2
+CUT_DECISION = 4
+CUT_RATIO_ANSWER = 14
+WRITTEN = "written"                  # decided, so it takes effect, but not answered
 CUT_RATIO_SLOT = 160                 # four writes, the cut and two reads
 CUT_COMMIT_SLOT = 48                 # two reads around the cut write
 # A lock drop at a tick of an apply. COMMIT.pending falls within these nanoseconds of STATUS
@@ -127,6 +133,17 @@ def _whole(value):
     if isinstance(value, float) and not value.is_integer():
         raise CaseError("%r is not a whole number" % value)
     return _number(value)
+
+
+def cut_outcome(cycle, answer):
+    """Cycle of the answer to a transfer whose bus reset falls after edge `cycle` and which would
+    be answered in cycle `answer`, WRITTEN where it is decided without an answer, or None."""
+    last = cycle + CUT_REACH - 1
+    if answer <= last:
+        return answer
+    if CUT_DECISION <= last:
+        return WRITTEN
+    return None
 
 
 # SOURCE ARRIVAL
@@ -304,9 +321,6 @@ class Case:
         self.last_apply = None
         self.reset_phase = {}                      # crossing -> tick in which a reset begins
         self.accept_unlabelled = bytearray(self.length)  # accepts whose bunch count is open
-        self.possible_applies = []                 # applies of cut COMMIT writes that may be taken
-        self.commit_orbit_open = False
-        self.toggle_open = False
 
     # scheduling
 
@@ -354,7 +368,6 @@ class Case:
         self.committed = target.copy()
         self.last_event = max(self.last_event, applied)
         self.last_apply = applied
-        self.commit_orbit_open = False
         return applied + COMMIT_QUIET
 
     def access(self, k, kind, address, value=None, expect=None):
@@ -371,9 +384,6 @@ class Case:
                 self.settings = self.shadow.copy()
         else:
             mask = 0xFFFF if value is None else _number(value)
-            if address == COMMIT and self.toggle_open and mask & 0x2:
-                raise CaseError("read of COMMIT at %d compares bit 1, which a cut COMMIT write may "
-                                "have toggled" % k)
             self.op(k, "READ", address, mask, expect)
         return k + (self.core_slot if address >= RATE_BASE or kind == "READ" else self.slot)
 
@@ -466,9 +476,9 @@ class Case:
                             % (k, low))
         old, new = _number(step["old"]) & 0xFFFFFFFF, _number(step["new"]) & 0xFFFFFFFF
         for cycle in self._cycles(step["cycle"]):
-            self.op(k, "CUT_RATIO", cycle, low, old, new)
+            self.op(k, "CUT_RATIO", cycle, low, old, new, cut_outcome(cycle, CUT_RATIO_ANSWER))
             k += CUT_RATIO_SLOT
-        # The readback may leave either value, so the shadow's is written again
+        # The staging image is left with one of the two values, so the shadow's is written again
         registers = self.shadow.registers()
         self.op(k, "WRITE", low + 1, registers[low + 1])
         self.op(k + self.slot, "WRITE", low, registers[low])
@@ -477,23 +487,28 @@ class Case:
     def _cut_commit(self, k, step):
         """COMMIT writes cut by a bus reset, each between two reads of COMMIT.
 
-        Where the write may have been answered, the unit may take the request, so nothing is
-        staged that it could apply, and the next access waits for the orbit start it would take.
+        A write answered before the reset reaches the bus side is a commit request, which
+        applies the staged settings at the orbit start it waits for, and the next access waits
+        for that apply.
         """
-        if self.shadow.registers() != self.committed.registers():
-            raise CaseError("cut COMMIT write at %d with settings written since the last commit" % k)
         for cycle in self._cycles(step["cut_commit"]):
-            self.op(k, "CUT_COMMIT", cycle)
-            if cycle < CUT_DECIDED_FROM:
+            outcome = cut_outcome(cycle, CUT_DECISION)
+            self.op(k, "CUT_COMMIT", cycle, outcome)
+            if outcome is None:
                 k += CUT_COMMIT_SLOT
                 continue
             boundary = self.next_boundary(k + LOAD_EITHER)
             if boundary < k + CUT_COMMIT_SLOT + LOAD_CERTAIN:
                 raise CaseError("cut COMMIT write at %d: the orbit start at %d may be taken or missed"
                                 % (k, boundary))
-            self.possible_applies.append(boundary)
-            self.commit_orbit_open = self.toggle_open = True
+            self._check_prescalers(self.shadow)
+            if self._source_settings_changed(self.committed, self.shadow):
+                self.unknown(boundary - 2, boundary + SOURCE_CHANGE_GUARD + 256)
+            self.settings = self.shadow.copy()
+            self.committed = self.shadow.copy()
+            self.last_commit_write = k
             self.last_event = max(self.last_event, boundary)
+            self.last_apply = boundary
             k = boundary + COMMIT_QUIET
         return k
 
@@ -1099,6 +1114,17 @@ def source_frames(case, payloads):
     return frames
 
 
+def follow_cut(unit, fields):
+    """Give the model what a cut write leaves behind; returns False where it refuses a write."""
+    if fields[0] == "CUT_COMMIT":
+        return fields[2] is None or unit.write(COMMIT, COMMIT_REQUEST)
+    _, _, low, old, new, outcome = fields
+    writes = [(low + 1, old >> 16), (low, old & 0xFFFF), (low + 1, new >> 16)]
+    if outcome is not None:
+        writes.append((low, new & 0xFFFF))
+    return all([unit.write(address, data) for address, data in writes])
+
+
 def run_model(case, frames):
     unit = DecisionUnit()
     ops = {}
@@ -1125,8 +1151,11 @@ def run_model(case, frames):
                 if expect is not None and reads[index][1] != expect:
                     raise CaseError("read %04x at %d %s by the model" % (
                         fields[1], k, "refused" if expect else "accepted"))
-            elif fields[0] in ("CUT_RATIO", "CUT_COMMIT") and unit.commit_pending:
-                raise CaseError("%s at %d while a commit is pending" % (fields[0], k))
+            elif fields[0] in ("CUT_RATIO", "CUT_COMMIT"):
+                if unit.commit_pending:
+                    raise CaseError("%s at %d while a commit is pending" % (fields[0], k))
+                if not follow_cut(unit, fields):
+                    raise CaseError("%s at %d refused by the model" % (fields[0], k))
         captured = []
         for s in range(SOURCES):
             j = case.captured[s][k]
@@ -1171,7 +1200,6 @@ def unloaded_injection(case, unit, decisions, injected):
 def check_timing(case, unit, reads, open_rows):
     """Refuse accesses whose outcome depends on where a core event falls in the bus transfer."""
     applies = [crossing for crossing, _, _ in unit.applies]
-    possible = applies + case.possible_applies
     inject_changes = [(crossing, {s for s in range(SOURCES)
                                   if old.sources[s].inject != new.sources[s].inject})
                       for crossing, old, new in unit.applies]
@@ -1196,7 +1224,7 @@ def check_timing(case, unit, reads, open_rows):
     for index in order:
         k, fields = case.ops[index]
         if fields[0] in ("CUT_RATIO", "CUT_COMMIT"):
-            if near(possible, k):
+            if near(applies, k):
                 raise CaseError("%s at %d within %d crossings of a commit or reload"
                                 % (fields[0], k, EVENT_SEEN))
             continue
@@ -1218,7 +1246,7 @@ def check_timing(case, unit, reads, open_rows):
         # A write started right after an apply is decided while pending still reads 1
         refused_at_once = (fields[0] == "WRITE" and not reads[index][1]
                            and any(0 <= k - e <= REFUSED_AFTER_APPLY for e in applies))
-        if sensitive and not certain and near(possible, k) and not refused_at_once:
+        if sensitive and not certain and near(applies, k) and not refused_at_once:
             raise CaseError("access %04x at %d within %d crossings of a commit or reload"
                             % (target, k, EVENT_SEEN))
         if fields[0] == "READ" and (RATE_BASE <= target < RATE_BASE + 2 * RATE_COUNTERS
@@ -1282,8 +1310,7 @@ def schedule_reads(case):
         checks += [(base + SRC_CRC_ERRORS, 0xFFFF), (base + SRC_LOCK_LOSSES, 0xFFFF),
                    (base + SRC_CLOCK_LOSSES, 0xFFFF), (base + SRC_MISSING, 0xFFFF)]
         checks.append((base + SRC_BCID_ERRORS, 0xFFFF))
-    if not case.commit_orbit_open:
-        checks += [(COMMIT_ORBIT, 0xFFFF), (COMMIT_ORBIT + 1, 0xFFFF)]
+    checks += [(COMMIT_ORBIT, 0xFFFF), (COMMIT_ORBIT + 1, 0xFFFF)]
     checks.append((FRAMES_EMPTY, 0xFFFF))
     # A core read takes up to 20 crossings, so the reads get a slot of their own.
     read_slot = max(case.slot, READ_SLOT)
@@ -1335,11 +1362,17 @@ def bus_line(fields, read):
     if name == "RX_FRAME":
         return "RX_FRAME %04x" % fields[1]
     if name == "CUT_RATIO":
-        return "CUT_RATIO %d %04x %08x %08x" % tuple(fields[1:])
+        return "CUT_RATIO %d %04x %08x %08x %s" % (fields[1:5] + (cut_text(fields[5]),))
+    if name == "CUT_COMMIT":
+        return "CUT_COMMIT %d %s" % (fields[1], cut_text(fields[2]))
     if name == "AFTER_RESET":
         kind = fields[2]
         return " ".join([name, fields[1], kind] + ["%04x" % _number(f) for f in fields[3:]])
     return " ".join([name] + [str(f) for f in fields[1:]])
+
+
+def cut_text(outcome):
+    return "none" if outcome is None else str(outcome)
 
 
 def lost_sequences(case, frames):

@@ -240,6 +240,8 @@ module tb_bus_host (
     longint cycle;
     logic [31:0] old_value;
     logic [31:0] new_value;
+    longint answer;
+    bit written;
 
     kind = tokens[1];
     good = 1;
@@ -334,8 +336,8 @@ module tb_bus_host (
         parse_number(tokens[3], high_ns, good);
       good = good && low_ns <= high_ns;
     end else if (kind == "CUT_RATIO") begin
-      // k CUT_RATIO N aaaa OLD NEW
-      good = token_count == 6;
+      // k CUT_RATIO N aaaa OLD NEW OUTCOME
+      good = token_count == 7;
       if (good)
         parse_number(tokens[2], cycle, good);
       good = good && cycle <= MAX_CYCLES;
@@ -353,12 +355,16 @@ module tb_bus_host (
         good = good && digits == 8;
         new_value = value[31:0];
       end
+      if (good)
+        parse_cut_outcome(tokens[6], 1, answer, written, good);
     end else if (kind == "CUT_COMMIT") begin
-      // k CUT_COMMIT N
-      good = token_count == 3;
+      // k CUT_COMMIT N OUTCOME
+      good = token_count == 4;
       if (good)
         parse_number(tokens[2], cycle, good);
       good = good && cycle <= MAX_CYCLES;
+      if (good)
+        parse_cut_outcome(tokens[3], 0, answer, written, good);
     end else if (kind == "RX_FRAME") begin
       good = token_count == 3;
       if (good)
@@ -537,9 +543,9 @@ module tb_bus_host (
     end else if (kind == "PENDING_FALL") begin
       pending_fall(k, low_ns, high_ns);
     end else if (kind == "CUT_RATIO") begin
-      cut_ratio(k, cycle, address, old_value, new_value);
+      cut_ratio(k, cycle, address, old_value, new_value, answer, written);
     end else if (kind == "CUT_COMMIT") begin
-      cut_commit(k, cycle);
+      cut_commit(k, cycle, answer);
     end else if (kind == "LOCK_DROP") begin
       if (tokens[2] == "core")
         unit_ready = 0;
@@ -952,21 +958,38 @@ module tb_bus_host (
 
   // WRITES CUT BY A BUS RESET
   // bus_reset_n falls 2 ns after the rising edge that starts cycle `cycle` of the transfer,
-  // counting its address cycle as 0, and the host gives up the bus with it. bus_rdy launched on
-  // that edge counts as given before the reset. The unit decides a transfer three bus cycles or
-  // more after its address cycle, so a reset in cycles 0 to 2 comes before any decision.
+  // counting its address cycle as 0, and the host gives up the bus with it. The unit samples it
+  // on the next falling edge and resets its bus side at edge cycle + CUT_REACH, so bus_rdy may
+  // still be launched on edge cycle + 1. The answer is noted with the cycle of the edge that
+  // launched it, and an answer from edge cycle + CUT_REACH on is counted apart.
   localparam integer CUT_HOLD_CYCLES = 4;
-  localparam integer DECIDED_FROM = 3;
+  localparam integer CUT_REACH = 2;
+
+  // OUTCOME is the bus cycle of the answer, `written` for a write decided but not answered,
+  // or `none`
+  task automatic parse_cut_outcome(input string text, input bit may_be_written, output longint answer,
+                                   output bit written, output bit ok);
+    answer = -1;
+    written = 0;
+    ok = 1;
+    if (text == "written") begin
+      written = 1;
+      ok = may_be_written;
+    end else if (text != "none") begin
+      parse_number(text, answer, ok);
+      ok = ok && answer <= MAX_CYCLES;
+      written = 1;
+    end
+  endtask
 
   task automatic cut_write(input logic [15:0] address, input logic [15:0] data, input longint cycle,
-                           output bit answered, output bit refused, output integer answered_in_reset);
+                           output longint answer, output bit refused, output integer late_answers);
     longint c;
     bit ended;
-    bit at_reset;
     in_transfer = 1;
-    answered = 0;
+    answer = -1;
     refused = 0;
-    answered_in_reset = 0;
+    late_answers = 0;
     ended = 0;
     for (c = 0; c <= cycle; c = c + 1) begin
       @(posedge bus_clk);
@@ -989,16 +1012,15 @@ module tb_bus_host (
       end
       if (c < cycle) begin
         @(negedge bus_clk);
-        if (bus_rdy === 1'b1 && !answered) begin
-          answered = 1;
+        if (bus_rdy === 1'b1 && answer < 0) begin
+          answer = c;
           refused = bus_err !== 1'b0;
           ended = 1;
         end
       end
     end
-    at_reset = bus_rdy === 1'b1;
-    if (at_reset && !answered) begin
-      answered = 1;
+    if (bus_rdy === 1'b1 && answer < 0) begin
+      answer = cycle;
       refused = bus_err !== 1'b0;
     end
     bus_reset_n = 0;
@@ -1008,12 +1030,11 @@ module tb_bus_host (
     ad_drive = 0;
     for (c = 0; c < CUT_HOLD_CYCLES; c = c + 1) begin
       @(negedge bus_clk);
-      if (bus_rdy === 1'b1 && !(c == 0 && at_reset)) begin
-        answered_in_reset = answered_in_reset + 1;
-        if (!answered) begin
-          answered = 1;
-          refused = bus_err !== 1'b0;
-        end
+      if (bus_rdy === 1'b1 && c >= CUT_REACH)
+        late_answers = late_answers + 1;
+      if (bus_rdy === 1'b1 && answer < 0) begin
+        answer = cycle + c;
+        refused = bus_err !== 1'b0;
       end
     end
     @(posedge bus_clk);
@@ -1023,12 +1044,20 @@ module tb_bus_host (
     in_transfer = 0;
   endtask
 
-  function automatic string answer_text(input bit answered, input bit refused);
-    if (!answered)
+  function automatic string answer_text(input longint answer, input bit refused);
+    if (answer < 0)
       return "no answer";
     else if (refused)
-      return "answered with bus_err";
-    return "answered";
+      return $sformatf("answered in cycle %0d with bus_err", answer);
+    return $sformatf("answered in cycle %0d", answer);
+  endfunction
+
+  function automatic string expected_text(input longint answer, input bit written);
+    if (answer >= 0)
+      return $sformatf("an answer in cycle %0d", answer);
+    else if (written)
+      return "no answer with the write taken";
+    return "no answer";
   endfunction
 
   task automatic write_checked(input longint k, input logic [15:0] address, input logic [15:0] data, inout bit ok);
@@ -1059,16 +1088,18 @@ module tb_bus_host (
   endtask
 
   // The 32-bit setting holds OLD, then the high half of NEW is written and the write of its low
-  // half is cut. The readback must give one of the two whole, NEW if the write was answered
-  // without bus_err and OLD if the reset came before any decision.
+  // half is cut. The answer must come in the expected cycle or not at all, and the readback
+  // must give NEW whole where the write was decided and OLD whole where it was not.
   task automatic cut_ratio(input longint k, input longint cycle, input logic [15:0] address,
-                           input logic [31:0] old_value, input logic [31:0] new_value);
+                           input logic [31:0] old_value, input logic [31:0] new_value,
+                           input longint expected, input bit written);
     logic [15:0] low;
     logic [15:0] high;
+    logic [31:0] wanted;
     bit ok;
-    bit answered;
+    longint answer;
     bit refused;
-    integer answered_in_reset;
+    integer late_answers;
     string outcome;
     ok = 1;
     write_checked(k, address + 16'd1, old_value[31:16], ok);
@@ -1076,7 +1107,7 @@ module tb_bus_host (
     write_checked(k, address + 16'd1, new_value[31:16], ok);
     if (!ok)
       return;
-    cut_write(address, new_value[15:0], cycle, answered, refused, answered_in_reset);
+    cut_write(address, new_value[15:0], cycle, answer, refused, late_answers);
     read_checked(k, address, low, ok);
     read_checked(k, address + 16'd1, high, ok);
     if (!ok)
@@ -1087,37 +1118,35 @@ module tb_bus_host (
       outcome = "old";
     else
       outcome = "neither";
+    wanted = written ? new_value : old_value;
     $display("[%0t] k=%0d write of %h cut in cycle %0d: %s, readback %h%h (%s)", $time, k, address, cycle,
-             answer_text(answered, refused), high, low, outcome);
-    if (answered_in_reset > 0)
-      fail($sformatf("k=%0d write of %h cut in cycle %0d: bus_rdy in %0d cycles while bus_reset_n was low", k, address,
-                     cycle, answered_in_reset));
+             answer_text(answer, refused), high, low, outcome);
+    if (late_answers > 0)
+      fail($sformatf("k=%0d write of %h cut in cycle %0d: bus_rdy in %0d cycles after the reset reached the bus side",
+                     k, address, cycle, late_answers));
+    else if (answer != expected || refused)
+      fail($sformatf("k=%0d write of %h cut in cycle %0d: %s, expected %s", k, address, cycle,
+                     answer_text(answer, refused), expected_text(expected, written)));
     else if (outcome == "neither")
       fail($sformatf("k=%0d write of %h cut in cycle %0d left %h%h, neither %h nor %h", k, address, cycle, high, low,
                      old_value, new_value));
-    else if (answered && !refused && outcome != "new")
-      fail($sformatf("k=%0d write of %h cut in cycle %0d was answered, but the readback holds the old value", k,
-                     address, cycle));
-    else if (refused && outcome != "old")
-      fail($sformatf("k=%0d write of %h cut in cycle %0d was refused, but the readback holds the new value", k,
-                     address, cycle));
-    else if (cycle < DECIDED_FROM && outcome != "old")
-      fail($sformatf("k=%0d write of %h cut in cycle %0d before any decision, but the readback holds the new value", k,
-                     address, cycle));
+    else if ({high, low} !== wanted)
+      fail($sformatf("k=%0d write of %h cut in cycle %0d: readback %h%h, expected %h", k, address, cycle, high, low,
+                     wanted));
     else
       pass();
   endtask
 
   // COMMIT bit 1 after the cut write must equal its value before, inverted exactly when the
-  // write was answered without bus_err, and a taken request leaves the commit pending.
-  task automatic cut_commit(input longint k, input longint cycle);
+  // write was expected to be answered, and a taken request leaves the commit pending.
+  task automatic cut_commit(input longint k, input longint cycle, input longint expected);
     logic [15:0] earlier;
     logic [15:0] later;
     bit ok;
-    bit answered;
+    longint answer;
     bit refused;
     bit taken;
-    integer answered_in_reset;
+    integer late_answers;
     ok = 1;
     read_checked(k, ADDR_COMMIT, earlier, ok);
     if (!ok)
@@ -1126,21 +1155,22 @@ module tb_bus_host (
       fail($sformatf("k=%0d CUT_COMMIT: COMMIT read %h, pending before the cut write", k, earlier));
       return;
     end
-    cut_write(ADDR_COMMIT, 16'h0001, cycle, answered, refused, answered_in_reset);
+    cut_write(ADDR_COMMIT, 16'h0001, cycle, answer, refused, late_answers);
     read_checked(k, ADDR_COMMIT, later, ok);
     if (!ok)
       return;
-    taken = answered && !refused;
+    taken = expected >= 0;
     $display("[%0t] k=%0d COMMIT write cut in cycle %0d: %s, COMMIT read %h before and %h after", $time, k, cycle,
-             answer_text(answered, refused), earlier, later);
-    if (answered_in_reset > 0)
-      fail($sformatf("k=%0d COMMIT write cut in cycle %0d: bus_rdy in %0d cycles while bus_reset_n was low", k, cycle,
-                     answered_in_reset));
-    else if (taken && cycle < DECIDED_FROM)
-      fail($sformatf("k=%0d COMMIT write cut in cycle %0d was answered before it could be decided", k, cycle));
+             answer_text(answer, refused), earlier, later);
+    if (late_answers > 0)
+      fail($sformatf("k=%0d COMMIT write cut in cycle %0d: bus_rdy in %0d cycles after the reset reached the bus side",
+                     k, cycle, late_answers));
+    else if (answer != expected || refused)
+      fail($sformatf("k=%0d COMMIT write cut in cycle %0d: %s, expected %s", k, cycle, answer_text(answer, refused),
+                     expected_text(expected, taken)));
     else if (later[1:0] !== {earlier[1] ^ taken, taken})
       fail($sformatf("k=%0d COMMIT write cut in cycle %0d, %s: COMMIT read %h after %h", k, cycle,
-                     answer_text(answered, refused), later, earlier));
+                     answer_text(answer, refused), later, earlier));
     else
       pass();
   endtask

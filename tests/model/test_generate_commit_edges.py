@@ -100,13 +100,25 @@ def test_drop_needs_a_reload_without_prescalers(tmp_path):
 
 # WRITES CUT BY A BUS RESET
 
+@pytest.mark.parametrize("cycle, outcome", [(0, None), (2, None), (3, generate.WRITTEN), (12, generate.WRITTEN),
+                                            (13, 14), (17, 14)])
+def test_cut_ratio_outcome_follows_the_reach_of_the_reset(cycle, outcome):
+    assert generate.cut_outcome(cycle, generate.CUT_RATIO_ANSWER) == outcome
+
+
+@pytest.mark.parametrize("cycle, outcome", [(0, None), (2, None), (3, 4), (4, 4), (9, 4)])
+def test_cut_commit_is_answered_up_to_the_edge_after_the_reset(cycle, outcome):
+    assert generate.cut_outcome(cycle, generate.CUT_DECISION) == outcome
+
+
 def test_cut_ratio_writes_are_followed_by_the_shadow_value(tmp_path):
-    steps = [{"cut_ratio": "0x127c", "cycle": [0, 5], "old": "0x13579bdf", "new": "0x2468ace0"}]
+    steps = [{"cut_ratio": "0x127c", "cycle": [0, 5, 13], "old": "0x13579bdf", "new": "0x2468ace0"}]
     compare_from, bus = run_prescaled(tmp_path, [{"after": 100, "type": "sequence", "steps": steps}])
     k = compare_from + 100
-    assert "%d CUT_RATIO 0 127c 13579bdf 2468ace0" % k in bus
-    assert "%d CUT_RATIO 5 127c 13579bdf 2468ace0" % (k + generate.CUT_RATIO_SLOT) in bus
-    k += 2 * generate.CUT_RATIO_SLOT
+    assert "%d CUT_RATIO 0 127c 13579bdf 2468ace0 none" % k in bus
+    assert "%d CUT_RATIO 5 127c 13579bdf 2468ace0 written" % (k + generate.CUT_RATIO_SLOT) in bus
+    assert "%d CUT_RATIO 13 127c 13579bdf 2468ace0 14" % (k + 2 * generate.CUT_RATIO_SLOT) in bus
+    k += 3 * generate.CUT_RATIO_SLOT
     assert bus[bus.index("%d W 127d ffff" % k) + 1] == "%d W 127c ffff" % (k + 12)
 
 
@@ -116,39 +128,35 @@ def test_cut_ratio_needs_a_low_half_below_its_high_half(tmp_path):
         run_prescaled(tmp_path, [{"after": 100, "type": "sequence", "steps": steps}])
 
 
-def test_cut_commit_waits_for_the_orbit_start_it_could_take(tmp_path):
+def test_cut_commit_waits_for_the_orbit_start_it_takes(tmp_path):
     steps = [{"bunch": 3000}, {"cut_commit": [2, 3]}, {"read": "0x0003"}]
     compare_from, bus = run_prescaled(tmp_path, [{"after": 100, "type": "sequence", "steps": steps}])
     k = compare_from + 3000
-    assert "%d CUT_COMMIT 2" % k in bus
-    assert "%d CUT_COMMIT 3" % (k + generate.CUT_COMMIT_SLOT) in bus
-    assert bus[bus.index("%d CUT_COMMIT 3" % (k + generate.CUT_COMMIT_SLOT)) + 1].split()[:2] == \
+    assert "%d CUT_COMMIT 2 none" % k in bus
+    assert "%d CUT_COMMIT 3 4" % (k + generate.CUT_COMMIT_SLOT) in bus
+    assert bus[bus.index("%d CUT_COMMIT 3 4" % (k + generate.CUT_COMMIT_SLOT)) + 1].split()[:2] == \
         [str(compare_from + ORBIT + generate.COMMIT_QUIET), "R"]
 
 
-def test_cut_commit_leaves_commit_orbit_unread(tmp_path):
-    import json
-    case = {"seed": 3, "crossings": 14000, "settings": PRESCALED,
-            "events": [{"after": 100, "type": "sequence", "steps": [{"cut_commit": 4}]}]}
-    path = tmp_path / "case.json"
-    path.write_text(json.dumps(case))
-    generate.generate(str(path), str(tmp_path / "out"))
-    bus = (tmp_path / "out" / "bus.txt").read_text().splitlines()
-    assert not [line for line in bus if line.split()[1:3] == ["R", "0005"]]
+def test_cut_commit_that_is_answered_applies_the_staged_settings(tmp_path):
+    def decisions(path, cycles):
+        steps = [{"write": "0x1101", "data": 120}, {"cut_commit": cycles}]
+        compare_from, bus, expected = run_case(path, PRESCALED, [{"after": 100, "type": "sequence",
+                                                                  "steps": steps}], reads=True)
+        return compare_from, bus, {int(fields[0]): fields[2:] for fields in expected if fields[1] == "1"}
+
+    compare_from, bus, taken = decisions(tmp_path / "taken", [2, 3])
+    _, _, dropped = decisions(tmp_path / "dropped", [0, 2])
+    applied = compare_from + ORBIT
+    assert [line for line in bus if line.split()[1:3] == ["R", "0005"]]
+    assert all(taken[k] == dropped[k] for k in taken if k < applied)
+    assert any(taken[k] != dropped[k] for k in taken if k >= applied)
 
 
-def test_cut_commit_refuses_staged_settings(tmp_path):
-    steps = [{"write": "0x1101", "data": 99}, {"cut_commit": 3}]
-    with pytest.raises(generate.CaseError, match="settings written since the last commit"):
-        run_prescaled(tmp_path, [{"after": 100, "type": "sequence", "steps": steps}])
-
-
-def test_cut_commit_keeps_commit_bit_1_out_of_later_reads(tmp_path):
-    steps = [{"cut_commit": 3}, {"read": "0x0004"}]
-    with pytest.raises(generate.CaseError, match="compares bit 1"):
-        run_prescaled(tmp_path, [{"after": 100, "type": "sequence", "steps": steps}])
-    steps = [{"cut_commit": 3}, {"read": "0x0004", "mask": "0x0001"}]
-    run_prescaled(tmp_path / "masked", [{"after": 100, "type": "sequence", "steps": steps}])
+def test_cut_commit_toggle_is_known_to_later_reads(tmp_path):
+    steps = [{"cut_commit": [1, 3]}, {"read": "0x0004"}]
+    _, bus = run_prescaled(tmp_path, [{"after": 100, "type": "sequence", "steps": steps}])
+    assert [line for line in bus if line.split()[1:4] == ["R", "0004", "0002"]]
 
 
 def test_cut_write_must_not_meet_a_pending_commit(tmp_path):

@@ -89,8 +89,8 @@ An event with `bunch` moves to the first crossing from its `at` or `after` whose
 | `after_apply` | crossings | move to that many crossings after the apply of the last commit |
 | `commit` | settings, `prescaler_reset` | as the `commit` event |
 | `crc_error`, `bcid_slip` | source, `count` or `crossings` | as the events of the same name, at the step's crossing |
-| `cut_ratio` | low-half address, `cycle` (number or list), `old`, `new` | one `CUT_RATIO` per cycle, 160 crossings each, then the shadow's value written again |
-| `cut_commit` | cycle or list of cycles | one `CUT_COMMIT` per cycle, 48 crossings each, and for a cycle of 3 or more a wait until the orbit start that the request would take |
+| `cut_ratio` | low-half address, `cycle` (number or list), `old`, `new` | one `CUT_RATIO` per cycle, 160 crossings each, with its expected outcome, then the shadow's value written again |
+| `cut_commit` | cycle or list of cycles | one `CUT_COMMIT` per cycle with its expected outcome, 48 crossings each, and for a request that the unit takes a wait until its apply |
 
 `during` lists steps for the reset. After a `core_reset` a single access follows the `CONTROL` write at once, because only that one is certain to meet the freeze. `then` lists steps that start one slot after `WAITCORE` and must end before the settings are written again. `clear_counters` false leaves out the clear of the bring-up that follows, so that counters that survive the reset can be read later. `empty_accepts` (`from`, `count`) places accepts in consecutive crossings from `from` crossings after the reset. They must start 40 crossings or more after it and name crossings 40 or more before it, so every one of them gets an empty frame, which is compared whole. During a `clock_stop` the steps start 40 crossings (1 us) after the stop, once the unit has certainly seen the clock gone, and must end before the clock returns.
 
@@ -98,7 +98,7 @@ An event with `bunch` moves to the first crossing from its `at` or `after` whose
 
 `ignored_bcr` of a core reset sends a bunch-counter reset that many crossings after the `CONTROL` write, from 24 crossings on, when the core has certainly been released, to 177, before the reload can apply. It must fall where the sources' count differs in its low four bits from both the reset value and the committed value of `BCR_PRESET`, so that an adoption would leave every later bunch ID failing its check. `reload_accepts` (`from`, `count`) places accepts in consecutive crossings up to 178 crossings after the write, for crossings from 24 after it. Their frames carry valid 0. The crossing in which a `CONTROL` reset is released is not known, so their labelled bunch ID and their fields, which a source that has not locked does not fix, are not compared, and word 4 is compared only in its four flag bits.
 
-A write to a setting or to `COMMIT` is refused while a commit or reload settles, and the generator keeps it 12 crossings clear of the apply, except in the crossing right after it (`after_apply` 0 or 1), where it is certain to be refused and must carry `expect` `error`. A `drop` places the lock drop with `APPLY_DROP` two crossings before the apply and follows it at once with `PENDING_FALL`, which expects 8,990 to 9,130 ns for a tick before 20, where the commit is owed, and 4,590 to 4,730 ns from tick 20 on. The model starts the reset in the crossing and tick of the drop. The bring-up after it waits `relock_wait` crossings, at least 405, and writes nothing, as with `rewrite` false. A `cut_commit` needs the shadow equal to the committed settings, so that a request the unit takes applies nothing new. Where it may have been taken, `COMMIT_ORBIT` is no longer read at the end unless a later commit follows, and a later read of `COMMIT` must leave bit 1 out of its mask.
+A write to a setting or to `COMMIT` is refused while a commit or reload settles, and the generator keeps it 12 crossings clear of the apply, except in the crossing right after it (`after_apply` 0 or 1), where it is certain to be refused and must carry `expect` `error`. A `drop` places the lock drop with `APPLY_DROP` two crossings before the apply and follows it at once with `PENDING_FALL`, which expects 8,990 to 9,130 ns for a tick before 20, where the commit is owed, and 4,590 to 4,730 ns from tick 20 on. The model starts the reset in the crossing and tick of the drop. The bring-up after it waits `relock_wait` crossings, at least 405, and writes nothing, as with `rewrite` false. A write cut by a bus reset in cycle N is decided if edge 4 of its transfer comes by edge N + 1, the last edge before the reset reaches the bus side, and it is answered if its answer comes by then, in cycle 4 for `COMMIT` and in cycle 14 for the low half of a 32-bit setting. Each `CUT_RATIO` and `CUT_COMMIT` line carries that cycle, `written` for a write decided but not answered, or `none`. The model takes the writes of a `cut_ratio` that reach the staging image, and every `COMMIT` write that is answered as a commit request, which applies the settings staged before it at the orbit start it waits for.
 
 `accepts` of a `memory_reset` (`from`, `count`) places accepts in consecutive crossings inside the hold, with none in the 400 crossings before. The derandomizer then takes no frame out, so the first 128 accepts fill it with full frames and every later one waits in the accept queue or beyond it until long after its record has left the crossing ring, and gets an empty frame. `DERANDOMIZER_LEVEL` reads 128 from two crossings after the 128th accept until 100 crossings before the SDRAM is ready again, `STATUS.throttle` reads 1 from two crossings after the reset until then, and reads of it or of `FRAMES_EMPTY` are refused while the queue is still being served. No accept may follow until then.
 
