@@ -411,12 +411,12 @@ The plan was reviewed before design work started, by reading it against the requ
      - A bus reset between the two words of a ``CHAN_RATIO`` low-half write left half a ratio in the staging image, and the next commit loaded it.
      - minor
      - The staging write sequence and port A's address, data and write-enable registers take no reset, so a decided write finishes both words, and a transfer after the reset waits for it.
-     - Control unit testbench on commit ``557257b``: a bus reset at each of 14 bus cycles of a ``CHAN_RATIO`` low-half write, both halves read back together and committed; it fails when a cut write drops its second word. Murphi model (row R84). Case ``bus_reset_cuts`` on commit ``facfee7``: a bus reset in each of cycles 0 to 17 of a ``CHAN_RATIO`` low-half write, each followed by a readback of both halves, whole in every cycle, the old value up to cycle 2 and the new one from cycle 3. It fails a cut write that drops its second word in a copy of that RTL, and it fails on the RTL itself, because the write cut in cycle 13 is answered a cycle after ``bus_reset_n`` fell (a known issue of the README).
+     - Control unit testbench on commit ``557257b``: a bus reset at each of 14 bus cycles of a ``CHAN_RATIO`` low-half write, both halves read back together and committed; it fails when a cut write drops its second word. Murphi model (row R84). Case ``bus_reset_cuts``, passing on commit ``624dfc1``: a bus reset from each of cycles 0 to 17 of a ``CHAN_RATIO`` low-half write, each followed by a readback of both halves, whole in every cycle, with no answer and the old value up to cycle 2, no answer and the new value from cycle 3 to 12, and the answer in cycle 14 and the new value from cycle 13, as the specification's Register bus section gives. In copies of that RTL it fails a staging sequence that a bus reset stops (the old value from cycle 3 to 5 and half a ratio from 6 to 9) and a bus reset that acts one edge later (the new value at cycle 2 and an answer after the reset at cycle 12).
    * - R81
      - ``COMMIT_ORBIT`` reads 0 before and after every reload, and after a ``bcr_rearm`` two commits can show the same orbit, so a host that lost a ``COMMIT`` response cannot tell whether its commit was taken.
      - minor
      - ``COMMIT`` bit 1 reads the request toggle, which only configuration resets, and the host compares it with the value read before the write. The claim that ``COMMIT_ORBIT`` shows the reload is dropped.
-     - Model test of the toggle, and every ``COMMIT`` read of the control unit testbench checks bit 1, on commit ``88e1efe``. Case ``bus_reset_cuts`` on commit ``facfee7``: a bus reset in each of cycles 0 to 7 of a ``COMMIT`` write, each between two reads of ``COMMIT``, whose bit 1 changes exactly when the write was answered without ``bus_err``. It fails with a bus reset that clears the request toggle in a copy of that RTL, and it fails on the RTL itself, because the write cut in cycle 3 is answered a cycle after ``bus_reset_n`` fell and is taken (a known issue of the README).
+     - Model test of the toggle, and every ``COMMIT`` read of the control unit testbench checks bit 1, on commit ``88e1efe``. Case ``bus_reset_cuts``, passing on commit ``624dfc1``: a bus reset from each of cycles 0 to 7 of a ``COMMIT`` write with a threshold staged before them, each between two reads of ``COMMIT``, no answer and bit 1 unchanged up to cycle 2, the answer in cycle 4 and bit 1 inverted from cycle 3, and every decision compared with the staged threshold from the orbit start that the cycle-3 request takes. In copies of that RTL it fails a bus reset that clears the request toggle (bit 1 wrong at cycles 3, 4 and 6, and 167 decisions mismatched) and a bus reset that acts one edge later (an answer after the reset at cycle 2).
    * - R82
      - The reload after the release holds ``pending`` until about 4.7 µs, after case crossing 0, so a case writing its settings at crossing 0 got ``bus_err``.
      - minor

@@ -126,9 +126,10 @@ Top-level testbench on the RTL (Verilator), every case run with `make tb-run` on
 | reload_staging (six uncommitted writes, `LABEL_OFFSET` among them, kept out of the reloads after a crossing-clock stop and a `CONTROL` core reset, a bunch-counter reset ignored before the reload and 55 accepts naming crossings before it, then the staged writes committed), 29 s | 14,243 | 0 | 246,666 ps | 438 of 438 matched, the 55 before the reload with valid 0 in every word but the bunch ID and the fields |
 | commit_orbit_end (requests at bunch counts 3,364 to 3,563, each applied at the orbit start of the specification, a setting write and a request refused in the crossing after an apply and a request taken 13 crossings after it), 40 s | 57,503 | 0 | 249,999 ps | not compared |
 | apply_lock_drops (a crossing-PLL lock drop in each tick from A - 1 to A + 25 of an apply, and the fall of `COMMIT.pending` after each reset against an owed or a plain reload), 69 s | 74,396 | 0 | 249,999 ps | not compared |
+| bus_reset_cuts (a bus reset from each of bus cycles 0 to 17 of a `CHAN_RATIO` low-half write and from each of cycles 0 to 7 of a `COMMIT` write with a threshold staged before them, each followed by its readback: no answer and the old value from cycles 0 to 2, the new value without an answer from 3 to 12 and with the answer in cycle 14 from 13 on, the `COMMIT` write answered in cycle 4 and taken from cycle 3 on, and the decisions compared with the staged threshold from its apply), on commit `624dfc1`, 19 s | 25,551 | 0 | 249,999 ps | not compared |
 | netlist_smoke, on the synthesized netlist | 720 | 0 | 246,666 ps | not compared |
 
-The 1 ps below 250,000 ps is the rounding of the testbench's 120 MHz grid. Every case also checks the CRC of every word, its first-bit time within 500 ps and the register reads listed in the case. The readout cases decode every packet on the RGMII pins, check its frame check sequence, headers and gap, and compare each frame word by word with the model in stream order. The SDRAM model checks every command timing of the I/O timing budget and fails on a read of a location never written. The testbench compares each of the local tick counters of the RTL with the crossing block's tick phase in every tick out of core reset (70 copies before the settings chains), and stops at the first difference. A four-state Icarus run of `netlist_smoke` on the RTL shows no unknown level on any output after reset. A check in CI runs `readout_burst` with the testbench PHY at an address that the case never names, and passes only if the case then fails with no packet sent. `bash .ci/run` in a clean clone of commit `a8efb12`, whose RTL is that of the present commit, passed all 77 checks in 2,860 s. On commit `facfee7`, whose testbench adds the operations of the new cases, the 31 earlier cases of CI passed again with the decision counts of the table, run one by one with `make tb-run`, and the 36 earlier case files generate unchanged. `bash .ci/run` was not run on that commit.
+The 1 ps below 250,000 ps is the rounding of the testbench's 120 MHz grid. Every case also checks the CRC of every word, its first-bit time within 500 ps and the register reads listed in the case. The readout cases decode every packet on the RGMII pins, check its frame check sequence, headers and gap, and compare each frame word by word with the model in stream order. The SDRAM model checks every command timing of the I/O timing budget and fails on a read of a location never written. The testbench compares each of the local tick counters of the RTL with the crossing block's tick phase in every tick out of core reset (70 copies before the settings chains), and stops at the first difference. A four-state Icarus run of `netlist_smoke` on the RTL shows no unknown level on any output after reset. A check in CI runs `readout_burst` with the testbench PHY at an address that the case never names, and passes only if the case then fails with no packet sent. `bash .ci/run` in a clean clone of commit `a8efb12`, whose RTL is that of the present commit, passed all 77 checks in 2,860 s. On commit `facfee7`, whose testbench adds the operations of the new cases, the 31 earlier cases of CI passed again with the decision counts of the table, run one by one with `make tb-run`, and the 36 earlier case files generate unchanged. `bash .ci/run` was not run on that commit. On commit `624dfc1`, whose testbench and case generator change only the writes cut by a bus reset, all 35 cases of CI passed one by one with `make tb-run`, with the decision counts of the table, and the 39 other case files generate unchanged. `bash .ci/run` was not run on that commit either.
 
 Since commit `dcda0a7` the cases give the same latencies as before. The cases give `BCR_PRESET` 3,300 instead of 3,400 since the settings chains, so that the prescaler-reset commit of the bring-up still finds 181 crossings before its orbit start, which moved their compared stretches and their decision counts. `runt_relock` runs on the one image: its runt puts the crossing marker one tick off phase 0, the core resets, and the model counts the runt as a core reset. The grade-7 runs of `make tb-all-g7` at each decision-clock offset (45 of 45 on commit `cb1b0c3`) tested the removed 80 MHz decision clock and no longer exist.
 
@@ -250,10 +251,9 @@ Each item gives its reason. Nothing here is waived.
 
    These figures are noisy, because the place-and-route runs took most of the cores. The whole CI has not been run since these changes, so its length is not stated here.
 
-   The three cases added on commit `facfee7` bring six more checks, with 29, 40 and 69 s of simulation in the testbench group.
+   The three cases added on commit `facfee7` bring six more checks, with 29, 40 and 69 s of simulation in the testbench group, and `bus_reset_cuts` two more since commit `624dfc1`, with 19 s.
 22. **Repeated code.** The port lists of the readout modules recur in their unit testbenches, in the out-of-context harnesses of `flow/ooc_readout` and in the stand-in tops of the testbench, the two Murphi models share their type and rule declarations, the unit testbenches of the memories and of the receive path share their source drivers, the DP16KD and PDPW16KD simulation models share about 70 lines, the DP16KD instances of the derandomizer, the accept queue and the alignment memory repeat one port list, the plain 18-bit RAM of the netlist check repeats the DP16KD port list, the model's field code and the independent oracle of its unit tests have the same shape by design, the condition-row and channel write ports of the shadow registers differ only in width, and the three PLL instances repeat the port list of the primitive with different tie-offs. The grade-7 crossing harness of `flow/ooc` repeats the shape of its stand-in modules and the port lists of the image, its tests repeat the setup of their handwritten inputs, and the deserializer repeats the CRC-8 step and parity columns of `frame_crc.v` as functions of its own. The initial blocks of the testbench top, the testbench PHY, the bus host and the rate counter unit testbench that zero their counters have the same shape, the pin-stop counters of the testbench top among them. The DP16KD instances of the derandomizer, the frame builder's accept queue and the alignment memories repeat the same 18-bit port wiring, about 50 lines each, for which no shared wrapper was written, the settings registers repeat the settings port list of the control block, and the control block unit testbench repeats the shape of its two reset sweeps.
-23. **Settings-chain covers not all built or passing.** The top-level cases of review rows R69, R70, R75 and R77 pass on commit `facfee7` (`reload_staging`, `commit_orbit_end`, `apply_lock_drops`), and CI runs them. `reload_staging` places its bunch-counter reset before the reload after a `CONTROL` core reset, and the same after a crossing-clock stop is not built. The case of rows R80 and R81, `bus_reset_cuts`, fails on the RTL (item 27) and stays out of CI. An assertion on the copy edge of each stage is not built. The routed timing of the chain links, the enable tree and the copies stands in for a post-placement check of the longest link (item 26).
+23. **Settings-chain covers not all built.** The top-level cases of review rows R69, R70, R75 and R77 pass on commit `facfee7` (`reload_staging`, `commit_orbit_end`, `apply_lock_drops`), and CI runs them. `reload_staging` places its bunch-counter reset before the reload after a `CONTROL` core reset, and the same after a crossing-clock stop is not built. An assertion on the copy edge of each stage is not built. The routed timing of the chain links, the enable tree and the copies stands in for a post-placement check of the longest link (item 26).
 24. **The tick counter check leaves out one tick.** The testbench compares every local tick counter with the crossing block in each tick out of core reset except the tick that flags a crossing marker off phase 0: after such a marker the counters lag the crossing block by two ticks until the core reset, which rises at the end of that tick, restarts them. `runt_relock` reaches that tick.
 25. **The decision bits reach the lane registers without a register.** The 17-stage path forms them from the prescaler outputs in the tick before the lane and record registers, with the CRC of the word's upper bits registered a tick earlier (review row R64). That path runs from the decision region to the lanes beside bank 7. On commit `281bd87` it met with +1.35 ns on grade-8 seed 1 and 0.00 ns on grade-7 seed 2 (`runs/release-281bd87`).
 26. **Settings-chain timing misses on grade 7.** On commit `281bd87` every chain path met on the four grade-8 seeds, with +1.19 ns or more on seed 1, but on grade-7 seed 2 the core reset reaches the enable tree 1.01 ns late and the chain positions load the matrix's active settings with +0.29 ns (`runs/release-281bd87`). No placement step puts a chain position beside its active bit.
-27. **A bus reset is answered for a cycle after it falls.** The register bus takes `bus_reset_n` through the same two input registers as the other bus pins, so its state machine resets two edges after the pin falls. In `bus_reset_cuts` on commit `facfee7`, a `CHAN_RATIO` low-half write cut in cycle 13 and a `COMMIT` write cut in cycle 3 get `bus_rdy` in the next cycle, while `bus_reset_n` is low, and that `COMMIT` write is taken. The Level-0 decision unit interface rules out both (sections Register bus and Where requests meet), and the specification asserts every domain reset asynchronously (section Resets). The case fails with these two checks alone: every readback is whole and agrees with `bus_rdy`, so no ratio is torn and no commit is lost. In a copy of `register_bus.v` that clears both input registers of the reset asynchronously and gates `bus_rdy`, `bus_err` and the `bus_ad` enable with the second one, the case passed every check, the two writes then neither answered nor taken. That change keeps the release through the two registers, so a transfer whose address cycle is the first after the release is still served, but it was not reviewed, synthesized or timed, and the RTL is unchanged. The other way out is a specification and interface that state the delay of two bus edges.
