@@ -364,7 +364,7 @@ The link runs at 1000 Mb/s only, full duplex, over RGMII. The PHY must come up i
 Register bus
 ------------
 
-The transfer protocol is that of the specification (Register bus). The host must wait for ``bus_rdy``, which comes within 64 cycles of the address cycle. The unit drives ``bus_ad`` only in the cycle in which it asserts ``bus_rdy`` for a read and releases it at the next rising edge. ``bus_err`` is valid only with ``bus_rdy``. A bus reset acts on ``bus_clk`` edges a little after ``bus_reset_n`` falls, and the specification gives the edge and what becomes of the transfer in progress (Register bus). A transfer whose address cycle is the first cycle after ``bus_reset_n`` rises is served normally.
+The transfer protocol is that of the specification (Register bus). The host must wait for ``bus_rdy``, which comes within 64 cycles of the address cycle. The unit drives ``bus_ad`` only in the cycle in which it asserts ``bus_rdy`` for a read and releases it at the next rising edge. ``bus_err`` is valid only with ``bus_rdy``. A bus reset reaches the bus side on a later ``bus_clk`` edge than the one that samples ``bus_reset_n`` low, so the transfer in progress can still end normally. The specification gives that edge and every outcome (Register bus). A transfer whose address cycle is the first cycle after ``bus_reset_n`` rises is served normally.
 
 Registers
 ---------
