@@ -783,7 +783,7 @@ The cycles of a transfer are counted from its address cycle, cycle 0, and edge n
      - As without the reset. A write is written, and a ``COMMIT`` write with bit 0 set is a commit request.
    * - Decided by edge N + 1 (N of 3 or more), not answered
      - None
-     - As without the reset. A write of a setting completes in the staging image (see Configuration, Bus reset), and a core access is completed by the core.
+     - A write of a setting completes in the staging image (see Configuration, Bus reset). A core access is completed by the core if the bus side has handed it over by edge N + 1, which it does at edge 6 when no earlier access is in flight, and changes nothing otherwise.
    * - Not decided by edge N + 1 (N of 2 or less)
      - None
      - None
