@@ -478,7 +478,7 @@ A request that the bus side takes after a core reset has begun, before the bus s
 Bus reset
 ~~~~~~~~~
 
-A reset of the bus domain alone keeps the staging image, the other settings, ``request``, ``prescaler_reset`` and the synchronizers of the core's signals. The address, data and write-enable registers of port A of the staging image have no reset, so a write of a setting that has reached port A completes, both words of a 32-bit value included. A write cut by a bus reset is thus either complete or absent, and a readback tells which. ``freeze`` belongs to the core, so a bus reset cannot end it, and a load or a reload in progress runs on and applies as it would have. The bus side takes its inputs through two registers and decides a transfer at least three bus cycles after its address cycle, when the synchronizers show the core's state again even if ``bus_clk`` had stopped.
+A reset of the bus domain alone keeps the staging image, the other settings, ``request``, ``prescaler_reset`` and the synchronizers of the core's signals. The address, data and write-enable registers of port A of the staging image have no reset, so a write of a setting that has reached port A completes, both words of a 32-bit value included. A write cut by a bus reset is thus either complete or absent, and a readback tells which. ``freeze`` belongs to the core, so a bus reset cannot end it, and a load or a reload in progress runs on and applies as it would have. The bus side takes its inputs through two registers and decides a transfer at edge 4 of the transfer (see Register bus), when the synchronizers show the core's state again even if ``bus_clk`` had stopped.
 
 Other rules
 ~~~~~~~~~~~
@@ -767,6 +767,29 @@ The control computer reaches the unit over a 16-bit multiplexed bus on bank 4, c
 
 Every transfer ends within 64 bus cycles. A transfer to a register whose domain is in reset, a write to a setting while ``COMMIT.pending`` reads 1, a write to a read-only register and any access to an unmapped address end with ``bus_err`` and change nothing. A read that ends with an error returns 0xDEAD.
 
+The cycles of a transfer are counted from its address cycle, cycle 0, and edge n is the rising edge that starts cycle n. The unit decides a transfer at edge 4. ``ID``, ``VERSION``, ``CONTROL``, ``STATUS``, ``COMMIT`` and the high half of every 32-bit value are answered in cycle 4, as is every transfer that the bus side refuses. A setting is answered in cycle 10, and the low half of a 32-bit setting in cycle 14, once the staging image has taken its words (see Configuration). A setting meets a later answer only behind a write that a bus reset cut and that the staging image is still finishing. A core register is answered when the core has served it.
+
+``bus_reset_n`` passes the same two input registers as the other inputs, so it reaches the bus side at the second rising edge after the falling edge that first samples it low. A host that drives it low from edge N, as it drives its other signals, resets the bus side at edge N + 2, and edge N + 1 is still an ordinary edge. The transfer in progress then ends as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Transfer at the reset
+     - ``bus_rdy``
+     - Effect
+   * - Answered by edge N + 1
+     - In its cycle, which can be cycle N + 1, with ``bus_err`` where it applies
+     - As without the reset. A write is written, and a ``COMMIT`` write with bit 0 set is a commit request.
+   * - Decided by edge N + 1 (N of 3 or more), not answered
+     - None
+     - A write of a setting completes in the staging image (see Configuration, Bus reset). A core access is completed by the core if the bus side has handed it over by edge N + 1, which it does at edge 6 when no earlier access is in flight, and changes nothing otherwise.
+   * - Not decided by edge N + 1 (N of 2 or less)
+     - None
+     - None
+
+From edge N + 2 until the release, ``bus_rdy`` and ``bus_err`` stay low and ``bus_ad`` is released. The host must therefore still sample ``bus_rdy`` at edge N + 2 to learn whether the transfer ended. A reset driven without regard to ``bus_clk`` ends a transfer in the same way, with edge N taken as the rising edge before the falling edge that first samples it low. The release passes the same registers, so a transfer whose address cycle is the first cycle after ``bus_reset_n`` rises is served normally.
+
 Register map
 ~~~~~~~~~~~~
 
@@ -883,7 +906,7 @@ The crossing PLL makes the core, sample and output clocks from the 40 MHz crossi
 Resets
 ~~~~~~
 
-Each domain has its own reset, asserted asynchronously and released through a two-flop synchronizer on the domain clock. No port accepts a transfer while the logic behind it is in reset. The table gives what a reset of one domain alone does, what its ports do meanwhile and what the first access after the release sees.
+Each domain has its own reset, asserted asynchronously and released through a two-flop synchronizer on the domain clock, except the register bus, whose reset is sampled like the other bus inputs (see Register bus). No port accepts a transfer while the logic behind it is in reset. The table gives what a reset of one domain alone does, what its ports do meanwhile and what the first access after the release sees.
 
 .. list-table::
    :header-rows: 1
@@ -926,8 +949,8 @@ Each domain has its own reset, asserted asynchronously and released through a tw
      - Received frames are ignored.
      - Decoding starts with the next frame that begins after the release.
    * - Register bus. Configuration, ``bus_reset_n`` low.
-     - Ends a transfer without a response and clears the 32-bit write holding register and read latch. The staging image, the quasi-static settings, a pending commit and the handshakes with the core keep their state, and a load in progress goes on.
-     - ``bus_rdy`` and ``bus_err`` are low, ``bus_ad`` is released, and no transfer is answered.
+     - Ends a transfer that is not answered by then without a response, and clears the 32-bit write holding register and read latch. The staging image, the quasi-static settings, a pending commit and the handshakes with the core keep their state, and a load in progress goes on.
+     - From the edge at which the reset reaches the bus side (see Register bus), ``bus_rdy`` and ``bus_err`` are low, ``bus_ad`` is released, and no transfer is answered.
      - A transfer whose address cycle is the first cycle after the release is served normally. A core access left in flight completes in the core first, within the 64-cycle bound.
 
 After any core reset, commanded or not, the decision settings are reloaded from the committed image as the Configuration section describes, so after a relock the decisions resume with the settings of the last commit and without reconfiguration.
@@ -1260,9 +1283,9 @@ Crossing k of a case is local crossing K0 + k, where K0 is 16 crossings after th
    - ``k AFTER_RESET domain W aaaa dddd`` and ``k AFTER_RESET domain WE aaaa dddd`` a write with its address cycle in that bus cycle, which must end without or with ``bus_err``
    - ``k APPLY_DROP A TICK NS`` hold the LOCK output of the crossing PLL low for NS nanoseconds with its clock running, from 1 ps after the core edge TICK ticks (-1 to 25) after T(K0 + A), so that the core reset begins in tick A + TICK of an apply at crossing A. The case fails unless the commit controller decides an apply in the tick before T(K0 + A) and, for TICK 0 and above, raises it at T(K0 + A). The hold ends in the background, so the next operation, which shares the crossing, starts while LOCK is still low.
    - ``k PENDING_FALL LOW HIGH`` read ``STATUS`` back to back until bits 1:0 are set, which the first read must not show, then ``COMMIT`` until bit 0 reads 0. The fall must come LOW to HIGH nanoseconds after the first ``STATUS`` read that showed the core out of reset, widened on each side by the longest spacing of the reads, because each read can see its event up to one read late.
-   - ``k CUT_RATIO N aaaa OLD NEW`` write the 32-bit setting whose low half is at aaaa and high half at aaaa + 1 with OLD, then write the high half of NEW and the low half of NEW with ``bus_reset_n`` pulled low 2 ns after the rising edge of bus cycle N of that write (its address cycle is cycle 0) for 4 bus cycles. The host gives up the transfer with the reset. A read of the low half and of the high half must then return OLD or NEW whole, NEW if the unit asserted ``bus_rdy`` without ``bus_err`` for the cut write, and OLD if N is below 3, because the unit decides a transfer three bus cycles or more after its address cycle.
-   - ``k CUT_COMMIT N`` read ``COMMIT``, which must show ``pending`` clear, write 0001 to ``COMMIT`` cut as above and read ``COMMIT`` again. Bit 1 must be inverted and bit 0 set exactly when the unit asserted ``bus_rdy`` without ``bus_err`` for the write, and a write cut in cycles 0 to 2 must not be answered.
-   - In both cut operations the unit must not assert ``bus_rdy`` on any edge after ``bus_reset_n`` has fallen and before it rises again, as the interface states for a bus reset.
+   - ``k CUT_RATIO N aaaa OLD NEW OUTCOME`` write the 32-bit setting whose low half is at aaaa and high half at aaaa + 1 with OLD, then write the high half of NEW and the low half of NEW with ``bus_reset_n`` pulled low 2 ns after edge N of that write (its address cycle is cycle 0) for 4 bus cycles. The host gives up the transfer with the reset. OUTCOME is the cycle in which the unit must assert ``bus_rdy`` without ``bus_err``, ``written`` for a write that must get no answer and still be written, or ``none`` for one that must get no answer and change nothing, as the Register bus section gives for a reset from edge N. A read of the low half and of the high half must then return NEW whole, or OLD whole after ``none``.
+   - ``k CUT_COMMIT N OUTCOME`` read ``COMMIT``, which must show ``pending`` clear, write 0001 to ``COMMIT`` cut as above and read ``COMMIT`` again. OUTCOME is the cycle in which the unit must answer the write without ``bus_err``, or ``none`` for no answer. Bit 1 must be inverted and bit 0 set exactly when an answer is expected.
+   - In both cut operations the unit must not assert ``bus_rdy`` from edge N + 2 until ``bus_reset_n`` rises again.
 
    A poll read that ends with ``bus_err`` counts as not ready. A poll still open at the end of the stimulus fails. ``ETH_CONTROL.enable`` and the other ``ETH_*`` settings change through ``W`` operations and a commit like any other setting.
 
