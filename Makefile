@@ -126,7 +126,9 @@ PRE_PLACE = $(if $(PNR_PLACEMENT),flow/load_placement.py,flow/receive_regions.py
 # Both grades place the same netlist with the same settings, and TIMING_DRIVEN=0 places and
 # routes without timing weights.
 TIMING_DRIVEN ?= 1
-PRE_ROUTE = flow/dump_placement.py
+# The flops of the word clock probe and of the source reset requests go next to the far end of
+# their crossing before routing.
+PRE_ROUTE = flow/place_crossing_flops.py flow/dump_placement.py
 
 # The report fails on a missed clock. The crossing check runs in either case, and the target
 # fails if either of them failed.
