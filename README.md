@@ -200,6 +200,9 @@ Implementation at grade 8:
 
 | Figure | Value | Source |
 |---|---|---|
+| Release runs of commit `cb67679`, third closure attempt | seeds 1, 3 and 4 meet every clock with no hold violation: core clock 120.18, 121.98 and 122.17 MHz against 120, memory clock 130.21 to 160.75, transmit clock 149.59 to 153.75, `rgmii_rxc` 148.96 and up, source clocks 300.30 MHz and up; seed 2 misses the core clock by 0.003 ns (119.95 MHz) on one injection memory output; crossing check passed on seed 3 and failed one row each on seeds 1 (word clock probe 2.22 ns against 2.00) and 4 (source 1 reset request 4.26 ns against 4.20), so `make release` reports the release not met; 44,249 TRELLIS_COMB (52.9%), 45,761 TRELLIS_FF (54.7%), 105 DP16KD; router1 1,799 to 2,462 s | `runs/release-cb67679` |
+| Release runs of commit `777f2d6`, second closure attempt | seeds 1, 3 and 4 routed: core clock 113.48, 117.23 and 109.93 MHz against 120 (2, 7 and 72 failing endpoints, the shared count multiplexer and one receive check path), memory clock 136.15 to 152.79 and transmit clock 128.12 to 148.39, met; seed 2 stopped | `runs/release-777f2d6` |
+| Release runs of commit `281bd87`, first routed image with the settings chains | all four seeds routed in 1,798 to 2,213 s: core clock 104.82 to 111.83 MHz against 120 on a few control paths (crossing-tag label, expected bunch IDs, frame builder queue, rate window close), memory clock 113.37 to 135.48, transmit clock 143.95 to 154.32 | `runs/release-281bd87` |
 | Whole image with every unit, placed | 43,640 TRELLIS_COMB (52%), 42,442 TRELLIS_FF (50%), 93 DP16KD, 3 EHXPLLL; placer's estimate on seed 1 below target for the core clock (72.0 MHz), memory clock (108.3), transmit clock (99.8) and calorimeter clock (203.5), commit `eb17b48` | `runs/full-grade8-all-units` |
 | Whole image with every unit, routed | seeds 4 and 1 of commit `eb17b48` after 11,002 and 11,039 s of router1: core clock 91.12 and 88.64 MHz against 120 and transmit clock 105.01 and 104.78 against 125 (both fail), memory clock 119.32 (fails) and 136.13 against 120, source clocks 280.0 MHz and up against 240, `rgmii_rxc` 187.4 and up against 125, bus clock 83.8 and up against 33, no hold violation; seeds 2 and 3 stopped, router2 did not converge | `runs/full-grade8-all-units` |
 | Whole image with every unit after the readout pipelining | seed 3 of commit `bdb5c71` routed after 12,309 s of router1: core clock 72.80 MHz against 120 (fails, slack -5.40 ns), memory clock 134.52 against 120, transmit clock 128.49 against 125, `rgmii_rxc` 196.7, source clocks 307.1 MHz and up against 240, bus clock 92.6, no hold violation, 44,031 TRELLIS_COMB (52%); five more seeds of `bdb5c71` and `cfbfa8e` placed and stopped unrouted | `runs/full-grade8-pipelined` |
