@@ -46,35 +46,34 @@ The band was drawn from the free placement of that commit, in which channels 0 t
 After placement
 ---------------
 
-``flow/dump_placement.py`` saves the placement in ``placement.txt`` of the run folder before routing. The earlier step that moved the bus-side shadow mask registers next to their active bits went with those registers, since the settings chains replaced them.
+``flow/place_crossing_flops.py`` runs between placement and routing. nextpnr does not time paths between clocks, so the placer puts the flops of a crossing where their own clock's paths want them. The script moves the two core-clock samplers of the word clock probe to the free legal flip-flop sites nearest the toggle on the divided output clock, and each source's reset request, a core-clock flop, to the sites nearest the middle of the deserializer flops that it clears. A request flop is fed on its DI input by a LUT that must share its slice, so the two move together. A flop moves only when nextpnr finds the new slice legal and the site is nearer, within 12 tiles of the target. On seeds 1 and 4 of commit ``cb67679``, routed without the step, the probe took 2.22 ns against its 2 ns and source 1's request 4.26 ns against its 4.2 ns (``runs/release-cb67679``).
+
+``flow/dump_placement.py`` then saves the placement in ``placement.txt`` of the run folder. The earlier step that moved the bus-side shadow mask registers next to their active bits went with those registers, since the settings chains replaced them.
 
 Other placement
 ---------------
 
-Apart from the above the placer is free. It places the link checkers and alignment memories, the injection and spy memories, the whole decision path, the control and shadow registers, the rate counters, the readout and the Ethernet port, and it picks the sites of the PLLs and global buffers. On grade-8 seed 2 of ``runs/full-grade8-pulled`` the crossing PLL went to the upper-left site (X1/Y4) beside its reference pin, the transmit PLL to the upper-right site (X125/Y4) beside the oscillator pin, and the memory PLL, which takes the same oscillator, to the lower-right site (X124/Y94). The output gearing uses the bank 7 edge clock (ECLK0).
+Apart from the above the placer is free. It places the link checkers and alignment memories, the injection and spy memories, the whole decision path, the control block and the settings chains, the rate counters, the readout and the Ethernet port, and it picks the sites of the PLLs and global buffers. On grade-8 seed 3 of ``runs/release-cb67679`` the crossing PLL went to the upper-left site (X1/Y4) beside its reference pin, the transmit PLL to the upper-right site (X125/Y4) beside the oscillator pin, and the memory PLL, which takes the same oscillator, to the lower-right site (X124/Y94). The output gearing uses the bank 7 edge clock (ECLK0).
 
 Intended arrangement
 --------------------
 
 We want the receive paths beside their banks on the left and right sides, the readout near the SDRAM and RGMII pins of the top banks, and the condition array between the field preparation and the channel matrix, so that the 17-stage decision path runs across the die once. Only part of this is constrained.
 
-==============================================  ===================================  ==============================================================================================
-Part                                            Constrained                          Grade-8 seed 2 of ``runs/full-grade8-pulled``, median tile
-==============================================  ===================================  ==============================================================================================
-Pins of every interface                         yes, LPF                             as planned
-Deserializers beside their pins                 yes, bands                           inside the bands
-Link checkers and alignment memories            no                                   source 0 at X 21, sources 2 to 5 at X 108 to 117, source 1 at X 62
-Injection and spy memories by their source      only with ``SOURCE_MEMORY_BANDS=1``  off, each source's block RAMs spread over X 4 to 120 of the rows at Y 70 and 82
-Readout near the top banks                      no                                   SDRAM controller Y 4, Ethernet X 99 Y 12, frame and derandomizer block RAMs in the row at Y 22
-Condition array between preparation and matrix  no                                   preparation X 35 Y 81, conditions X 73 Y 54, matrix X 23 Y 21
-Word clock probe beside ``dec_clk_p``           yes, since ``11ed6f5``               not yet in that run
-Shadow mask registers by their active bits      yes, after placement, where legal    3,165 of 5,120 moved
-==============================================  ===================================  ==============================================================================================
+==============================================  ==========================================  ================================================================================
+Part                                            Constrained                                 Grade-8 seed 3 of ``runs/release-cb67679``, median tile
+==============================================  ==========================================  ================================================================================
+Pins of every interface                         yes, LPF                                    as planned
+Deserializers beside their pins                 yes, bands                                  inside the bands
+Link checkers                                   no                                          source 0 at X 79 Y 73, sources 1 to 5 at X 93 to 113, Y 64 to 86
+Readout near the top banks                      no                                          SDRAM controller X 47 Y 4, Ethernet X 104 Y 12, frame builder X 53 Y 21, rate counters X 75 Y 9
+Condition array between preparation and matrix  band with ``DECISION_BAND=1``, off          preparation X 54 Y 87, compound generators X 49 Y 81, conditions X 38 Y 47, matrix X 93 Y 40, prescalers X 33 Y 12
+Settings chains                                 no                                          X 83 Y 40, with the matrix
+Word clock probe and source reset requests      moved after placement since ``b2a15b7``     not in that run
+==============================================  ==========================================  ================================================================================
 
-The readout came to the top without a constraint. The decision path did not take the intended shape. The field preparation went to the lower left and the channel matrix to the upper left, with the condition array in the middle, so the path runs out to the centre and back. The crossing block's tick phase register also ended far from some of its loads, which gave the core clock's worst paths on seed 1 of that run.
+The readout came to the top without a constraint. The decision path runs from the field preparation at the bottom through the condition array in the middle to the matrix on the right and the prescalers at the top left, so it crosses the die about once and a half. This run met every clock (``runs/release-cb67679``).
 
-.. figure:: ../runs/full-grade8-pulled/placement.png
+.. figure:: ../runs/release-cb67679/placement-grade8-seed3.png
 
-   Grade-8 seed 2 of ``runs/full-grade8-pulled``, routed, RTL of commit ``61ddb5a`` and flow of commit ``27690be``. Red is the condition array, orange the rest of the decision path, blue the receive paths, green the control and shadow registers, teal the injection and spy memories, yellow the rate counters, light cyan the frame builder and derandomizer, brown the memory domain and pink the Ethernet port.
-
-The picture and the table above predate two changes, the 17-stage decision path of commit ``dcda0a7`` and the probe region of ``11ed6f5``. The whole image of the present RTL has not been placed and routed. The medians come from the saved placement of that seed, which is not committed.
+   Grade-8 seed 3 of ``runs/release-cb67679``, routed, commit ``cb67679``. Red is the condition array, orange the rest of the decision path, blue the receive paths, green the control block and settings chains, teal the injection and spy memories, yellow the rate counters, light cyan the frame builder and derandomizer, brown the memory domain and pink the Ethernet port.
