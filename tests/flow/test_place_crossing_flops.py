@@ -1,0 +1,141 @@
+from pathlib import Path
+
+import pytest
+
+REPO = Path(__file__).resolve().parents[2]
+SCRIPT = REPO / "flow" / "place_crossing_flops.py"
+
+TOGGLE = "core.output_lanes.aligner.sclk_toggle_TRELLIS_FF_Q"
+FALL = "core.output_lanes.aligner.fall_sample_TRELLIS_FF_Q"
+RISE = "core.output_lanes.aligner.rise_sample_TRELLIS_FF_Q"
+REQUEST = "core.receive.source[%d].link.source_reset_request_TRELLIS_FF_Q"
+
+
+class Loc:
+    def __init__(self, x, y):
+        self.x, self.y = x, y
+
+
+class Ref:
+    def __init__(self, cell, port):
+        self.cell, self.port = cell, port
+
+
+class Net:
+    def __init__(self, driver=None):
+        self.driver = driver or Ref(None, "")
+        self.users = []
+
+
+class Port:
+    def __init__(self, net):
+        self.net = net
+
+
+class Cell:
+    def __init__(self, name, kind):
+        self.name, self.type, self.bel = name, kind, None
+        self.ports = {}
+
+
+class Context:
+    """The part of nextpnr's Python context that the script uses: one slice of one flop and one
+    LUT per tile, every site legal."""
+
+    def __init__(self, size=40):
+        self.types = {}
+        for x in range(size):
+            for y in range(size):
+                self.types["X%d/Y%d/SLICEA.FF0" % (x, y)] = "TRELLIS_FF"
+                self.types["X%d/Y%d/SLICEA.K0" % (x, y)] = "TRELLIS_COMB"
+        self.bound = {}
+        self.cells = []
+
+    def add(self, name, kind, x, y):
+        cell = Cell(name, kind)
+        self.cells.append((name, cell))
+        self.bindBel("X%d/Y%d/SLICEA.%s" % (x, y, "FF0" if kind == "TRELLIS_FF" else "K0"), cell, None)
+        return cell
+
+    def getBels(self):
+        return list(self.types)
+
+    def getBelType(self, bel):
+        return self.types[bel]
+
+    def getBelLocation(self, bel):
+        x, y = bel.split("/")[:2]
+        return Loc(int(x[1:]), int(y[1:]))
+
+    def checkBelAvail(self, bel):
+        return bel not in self.bound
+
+    def bindBel(self, bel, cell, strength):
+        assert bel not in self.bound
+        self.bound[bel] = cell
+        cell.bel = bel
+
+    def unbindBel(self, bel):
+        del self.bound[bel].bel
+        self.bound[bel].bel = None
+        del self.bound[bel]
+
+    def isBelLocationValid(self, bel, explain):
+        return True
+
+
+def design(requests=6):
+    context = Context()
+    toggle = context.add(TOGGLE, "TRELLIS_FF", 2, 30)
+    for name, y in ((FALL, 5), (RISE, 29)):
+        cell = context.add(name, "TRELLIS_FF", 2, y)
+        cell.ports["Q"] = Port(Net())
+    toggle.ports["Q"] = Port(Net())
+    for s in range(requests):
+        lut = context.add("request_lut_%d" % s, "TRELLIS_COMB", 30, 10 + s)
+        request = context.add(REQUEST % s, "TRELLIS_FF", 30, 10 + s)
+        request.ports["DI"] = Port(Net(Ref(lut, "F")))
+        cleared = Net()
+        for k in range(3):
+            flop = context.add("hold_%d_%d" % (s, k), "TRELLIS_FF", 3 + k, 10 + s)
+            cleared.users.append(Ref(flop, "LSR"))
+        request.ports["Q"] = Port(cleared)
+    return context
+
+
+def run(context):
+    exec(compile(SCRIPT.read_text(), str(SCRIPT), "exec"), {"ctx": context, "STRENGTH_WEAK": None})
+
+
+def test_samplers_and_requests_move_next_to_their_targets(capsys):
+    context = design()
+    run(context)
+    cells = dict(context.cells)
+    fall = context.getBelLocation(cells[FALL].bel)
+    assert abs(fall.x - 2) + abs(fall.y - 30) == 1
+    for s in range(6):
+        request = cells[REQUEST % s]
+        lut = cells["request_lut_%d" % s]
+        place = context.getBelLocation(request.bel)
+        assert abs(place.x - 4) + abs(place.y - (10 + s)) <= 2
+        assert lut.bel == request.bel.replace(".FF", ".K")
+    assert "fall_sample_TRELLIS_FF_Q moved 24 tiles towards the toggle" in capsys.readouterr().out
+
+
+def test_missing_request_fails():
+    with pytest.raises(SystemExit, match="expected six source reset requests, found 5"):
+        run(design(requests=5))
+
+
+def test_missing_sampler_fails():
+    context = design()
+    context.cells = [(name, cell) for name, cell in context.cells if name != RISE]
+    with pytest.raises(SystemExit, match="expected the probe toggle and two samplers"):
+        run(context)
+
+
+def test_request_that_clears_nothing_fails():
+    context = design()
+    dict(context.cells)[REQUEST % 2].ports["Q"].net.users = []
+    with pytest.raises(SystemExit, match="clears no flop"):
+        run(context)
