@@ -234,10 +234,10 @@ Each item gives its reason. Nothing here is waived.
 6. **The model and the RTL are not compared in one interval.** `COMMIT.pending` after a core reset was not brought to one outcome: the settings chains changed when it falls (item 17), and the generator still keeps bus accesses out of the interval in which it can fall, so the model and the RTL are not compared there. The adopting crossing and an accept cut off by a core reset now give one outcome in the specification, the model and the RTL (commits `774d554` and `0c88695`), and `reset_crossings` compares both. One part of the adopting crossing stays open. The injection memory is read at tick phase 0, before the line is sampled, so an injecting source takes the row of the count before the reset. After a core reset that count runs free, so the specification leaves that payload undefined and the generator does not compare it.
 7. **Short simulations shorten three waits.** The testbench builds with an SDRAM power-up wait of 2,400 cycles instead of 24,000, a PLL reset of 25 oscillator cycles instead of 25,000 and a PHY reset of 500 cycles instead of 250,000, through parameters of `l0du_top`. The netlist smoke test keeps the image values and so checks no frames. The full-length runs use the image's power-up wait, and the full-length relock also the image's PLL reset.
 8. **The PLL is assumed to stop its outputs without runt pulses** when it loses lock or is reset, because the registers of the frame builder and the derandomizer write side are kept outside every reset. This was not found in the material we had. The testbench drops a PLL's lock with its clock running only by forcing the model's LOCK.
-9. **The output word phase rests on an unchecked lag.** The lane cells take each group half a tick after the core edge that loads it, and the aligner finds that phase with a toggle on the word clock, so the divided output clock must trail the core clock by less than 4.17 ns less 0.58 ns less the toggle's own delay. The crossing check bounds the toggle at 2 ns, which leaves 1.59 ns beyond the SDF's figure, but nextpnr gives both global networks and CLKDIVF no delay, so the lag itself is not checked. On grade-8 seeds 1 and 2 of the RTL of commit `61ddb5a` the toggle reaches its falling-edge sampler in 2.22 and 2.67 ns, over its bound (`runs/crossing-check-grade8`). Placing the three flops in two tiles beside the decision clock pin (`WORD_PROBE_REGION=1`) came with a failed strict legalisation on every release seed of `357e705`, so it is off, and the row still fails on the last routed runs.
+9. **The output word phase rests on an unchecked lag.** The lane cells take each group half a tick after the core edge that loads it, and the aligner finds that phase with a toggle on the word clock, so the divided output clock must trail the core clock by less than 4.17 ns less 0.58 ns less the toggle's own delay. The crossing check bounds the toggle at 2 ns, which leaves 1.59 ns beyond the SDF's figure, but nextpnr gives both global networks and CLKDIVF no delay, so the lag itself is not checked. The toggle's route is checked: 1.17 ns on grade-8 seed 3 of `cb67679` and 2.22 ns, over its bound, on seed 1, where the placer had put the falling-edge sampler 25 rows from the toggle (`runs/release-cb67679`). Since commit `b2a15b7` the samplers are moved next to the toggle after placement (`doc/floorplan.rst`). The region of `WORD_PROBE_REGION=1` stays off, because every release seed of `357e705` failed strict legalisation with it.
 10. **No block RAM port is wider than 18 bits, because the 36-bit read order is not known.** yosys and nextpnr disagree on it. yosys 0.69 maps a 36-bit memory straight to a DP16KD with the low half of the read word on DOA0 to DOA17 and the high half on DOB0 to DOB17 (`lattice/brams_map_16kd.v` of the installed yosys, lines 451 to 486, for the shape of `lattice/brams_16kd.txt`, line 32). nextpnr turns a PDPW16KD into the same cell the other way round, with `rename_bus(ci, "DO", "DOA", 18, 18, 0)` and `rename_bus(ci, "DO", "DOB", 18, 0, 0)` in `pack_ebr()` of `ecp5/pack.cc`. Both put DI0 to DI17 on DIA, DI18 to DI35 on DIB and the byte enables on ADA0 to ADA3 (lines 378 to 410 of the same yosys file). The Trellis database has no setting that could reorder the outputs: `DP16KD.DATA_WIDTH_A` and `_B` offer 1 to 18, and 36 exists only as `PDPW16KD.DATA_WIDTH_R` (`tiledata/MIB_EBR0/bits.db`, lines 50 to 93). A probe through the installed yosys and nextpnr-0.11.1 gave an inferred 36-bit memory and an explicit PDPW16KD the same configuration, `MODE PDPW16KD` with `DATA_WIDTH_R 36`, with word bit 0 routed from DOA0 in the first and from DOB0 in the second. One of the two tools therefore reads swapped halves on silicon, and none of these sources says which. Since commit `333f7fe` the derandomizer (eleven blocks), the accept queue (two) and the alignment memories (fourteen) are DP16KD blocks with 18-bit ports, where both tools agree, with the same registers, enables and latency as before. `make synth` now fails on any block RAM port wider than 18 bits (15 in the netlist of commit `6387c13`). The DP16KD model stops on a 36-bit read port, and `make prim-test` synthesizes the three memory users with the image's script and compares their netlist on the project's model with their RTL on a plain 18-bit RAM, equal over 10,849 trace lines on commit `aff278c`. With the halves of the model's 18-bit read swapped, the comparison failed at line 31. Nothing was checked on hardware. A 36-bit write with a narrower read, which the design does not use, rests on the yosys mapping alone. In a small probe nextpnr-0.11.1 also wrote a garbled `PDPW16KD.DATA_WIDTH_R` for an explicit PDPW16KD, which ecppack then refused.
 11. **Data-sheet figures are partly second-hand.** The IDDRX1F rating of 500 Mb/s, the PLL lock time of 15 ms, and the SDRAM command timings in the input and output timing budget were read in notes and data sheets of similar parts, and are marked there as assumed.
-12. **The crossing-clock phase recovery window rests on two unconfirmed figures.** The crossing check measures the sample of the crossing clock against its pin on both sides, through the PLL with its routed feedback: 0.33 and 0.43 ns against ±1.5 ns on grade-8 seeds 1 and 2 of the RTL of commit `61ddb5a`, and -0.07 ns on grade-7 seed 12 (`runs/crossing-check-grade8`). The clock side takes nextpnr's fixed 0.25 ns from the pin to the PLL input and a PLL that aligns its feedback with its reference without static phase offset. Neither is confirmed.
+12. **The crossing-clock phase recovery window rests on two unconfirmed figures.** The crossing check measures the sample of the crossing clock against its pin on both sides, through the PLL with its routed feedback: 0.43 ns against ±1.5 ns on grade-8 seed 3 of `cb67679` (`runs/release-cb67679`), and 0.33 and 0.43 ns on seeds 1 and 2 of the RTL of `61ddb5a` (`runs/crossing-check-grade8`). The clock side takes nextpnr's fixed 0.25 ns from the pin to the PLL input and a PLL that aligns its feedback with its reference without static phase offset. Neither is confirmed.
 13. **The decision path unit testbench runs outside CI** (`make unit-test-decision`), because Icarus takes about seven minutes to elaborate each of its three variants.
 14. **Lane termination** has no on-die support in this nextpnr, so the board needs external 100 ohm termination on every LVDS input.
 15. **The capture window is off centre by about 0.38 ticks towards late.** Moving the model's edge in runs outside CI put the RTL's late edge between 1.875 and 1.876 ticks and its early edge between 1.124 and 1.125 ticks on the RTL of `bfbf27b`. Both lie beyond the tick that the specification guarantees, but the early side keeps only 0.12 ticks (about 1 ns) beyond it. The exact edges are not checked in CI.
