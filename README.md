@@ -129,7 +129,7 @@ Top-level testbench on the RTL (Verilator), every case run with `make tb-run` on
 | bus_reset_cuts (a bus reset from each of bus cycles 0 to 17 of a `CHAN_RATIO` low-half write and from each of cycles 0 to 7 of a `COMMIT` write with a threshold staged before them, each followed by its readback: no answer and the old value from cycles 0 to 2, the new value without an answer from 3 to 12 and with the answer in cycle 14 from 13 on, the `COMMIT` write answered in cycle 4 and taken from cycle 3 on, and the decisions compared with the staged threshold from its apply), on commit `624dfc1`, 19 s | 25,551 | 0 | 249,999 ps | not compared |
 | netlist_smoke, on the synthesized netlist | 720 | 0 | 246,666 ps | not compared |
 
-The 1 ps below 250,000 ps is the rounding of the testbench's 120 MHz grid. Every case also checks the CRC of every word, its first-bit time within 500 ps and the register reads listed in the case. The readout cases decode every packet on the RGMII pins, check its frame check sequence, headers and gap, and compare each frame word by word with the model in stream order. The SDRAM model checks every command timing of the I/O timing budget and fails on a read of a location never written. The testbench compares each of the local tick counters of the RTL with the crossing block's tick phase in every tick out of core reset (70 copies before the settings chains), and stops at the first difference. A four-state Icarus run of `netlist_smoke` on the RTL shows no unknown level on any output after reset. A check in CI runs `readout_burst` with the testbench PHY at an address that the case never names, and passes only if the case then fails with no packet sent. `bash .ci/run` in a clean clone of commit `a8efb12`, whose RTL is that of the present commit, passed all 77 checks in 2,860 s. On commit `facfee7`, whose testbench adds the operations of the new cases, the 31 earlier cases of CI passed again with the decision counts of the table, run one by one with `make tb-run`, and the 36 earlier case files generate unchanged. `bash .ci/run` was not run on that commit. On commit `624dfc1`, whose testbench and case generator change only the writes cut by a bus reset, all 35 cases of CI passed one by one with `make tb-run`, with the decision counts of the table, and the 39 other case files generate unchanged. `bash .ci/run` was not run on that commit either.
+The 1 ps below 250,000 ps is the rounding of the testbench's 120 MHz grid. Every case also checks the CRC of every word, its first-bit time within 500 ps and the register reads listed in the case. The readout cases decode every packet on the RGMII pins, check its frame check sequence, headers and gap, and compare each frame word by word with the model in stream order. The SDRAM model checks every command timing of the I/O timing budget and fails on a read of a location never written. The testbench compares each of the local tick counters of the RTL with the crossing block's tick phase in every tick out of core reset (70 copies before the settings chains), and stops at the first difference. A four-state Icarus run of `netlist_smoke` on the RTL shows no unknown level on any output after reset. A check in CI runs `readout_burst` with the testbench PHY at an address that the case never names, and passes only if the case then fails with no packet sent. `bash .ci/run` in a clean clone of commit `4525033` passed all 94 checks in 947 s. On commit `facfee7`, whose testbench adds the operations of the new cases, the 31 earlier cases of CI passed again with the decision counts of the table, run one by one with `make tb-run`, and the 36 earlier case files generate unchanged. `bash .ci/run` was not run on that commit. On commit `624dfc1`, whose testbench and case generator change only the writes cut by a bus reset, all 35 cases of CI passed one by one with `make tb-run`, with the decision counts of the table, and the 39 other case files generate unchanged. `bash .ci/run` was not run on that commit either.
 
 Since commit `dcda0a7` the cases give the same latencies as before. The cases give `BCR_PRESET` 3,300 instead of 3,400 since the settings chains, so that the prescaler-reset commit of the bring-up still finds 181 crossings before its orbit start, which moved their compared stretches and their decision counts. `runt_relock` runs on the one image: its runt puts the crossing marker one tick off phase 0, the core resets, and the model counts the runt as a core reset. The grade-7 runs of `make tb-all-g7` at each decision-clock offset (45 of 45 on commit `cb1b0c3`) tested the removed 80 MHz decision clock and no longer exist.
 
