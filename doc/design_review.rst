@@ -366,12 +366,12 @@ The plan was reviewed before design work started, by reading it against the requ
      - Five places for grade-7 registers were named and only two ticks are free, so the latency would have become 33 ticks, and the plan promised five whole crossings for a 17-stage path.
      - serious
      - At most the two freed ticks become stages, the same on both grades, and the tick table states 17 stages.
-     - Latency of 30 ticks in every top-level case on the one netlist (the 29 CI cases on commit ``88e1efe``). The release runs: *not run*.
+     - Latency of 30 ticks in every top-level case on the one netlist (the 29 CI cases on commit ``88e1efe``, the 34 of CI on ``cb67679``). The release runs of both grades on commits ``281bd87``, ``777f2d6`` and ``cb67679`` (``runs/release-281bd87``, ``runs/release-777f2d6``, ``runs/release-cb67679``).
    * - R72
      - The grade-7 record shows the core clock as slow as the crossbar's clock, so congestion across the whole image set the limit, and a check of the decision path alone can pass while the image misses.
      - serious
      - The grade-7 check is the whole image on four seeds, and the grade-8 image is read against about 140 MHz as well as 120 MHz.
-     - ``make release GRADE=7`` and the grade-8 release summary: *not run*.
+     - ``make release GRADE=7`` on four seeds of commit ``cb67679``: core clock 99.73 to 107.37 MHz against 120, not met. The grade-8 release summary of the same commit reads the core clock at 119.95 to 122.17 MHz, below the 140 MHz reading on every seed (``runs/release-cb67679``, README known issue 3).
    * - R73
      - A bus reset 2 µs into a load cleared a bus-side freeze, and a write in the first bus cycle after it landed in a word not yet read. A request toggle reset to 0 after an odd number of commits made a commit that nobody asked for.
      - serious
