@@ -34,14 +34,14 @@ Closure attempts
 
 Three attempts ran the one netlist at ``--speed 7`` on four seeds with ``make release GRADE=7``. Each removed the paths that failed first on both grades.
 
-===========  ============================================================  ==================  ==================
-Commit       Change before the run                                         Best core clock     Memory clock
-===========  ============================================================  ==================  ==================
-``281bd87``  settings chains, local tick counters, readout fixes             98.97 MHz (seed 2)  104.68 MHz
-``777f2d6``  crossing-tag label, expected bunch ID, queue copy, window        98.71 MHz (seed 4)  114.53 MHz
-             compare, FIFO space and slot flag registered
-``cb67679``  count, preset and adoption given to each consumer, residue     107.37 MHz (seed 1)  118.29 MHz
-             compared on entry
-===========  ============================================================  ==================  ==================
+===========  ====================================================  ===================  ============
+Commit       Change before the run                                 Best core clock      Memory clock
+===========  ====================================================  ===================  ============
+``281bd87``  settings chains, local tick counters, readout fixes   98.97 MHz (seed 2)   104.68 MHz
+``777f2d6``  crossing-tag label, expected bunch ID, queue copy,    98.71 MHz (seed 4)   114.53 MHz
+             window compare, FIFO space and slot flag registered
+``cb67679``  count, preset and adoption given to each consumer,    107.37 MHz (seed 1)  118.29 MHz
+             residue compared on entry
+===========  ====================================================  ===================  ============
 
 The target is 120 MHz on both clocks, so the grade-7 image is not closed. On seed 1 of ``cb67679`` the worst paths are the link event history into the alignment memory payload, the crossing marker into the crossing block's tick phase, the unregistered decision bits into the lanes, and the condition units' field selection (``runs/release-cb67679``). The grade-8 core clock of the same structure peaks at 122.17 MHz, short of the 140 MHz that closure at grade 7 would need, so a further attempt needs register stages that the 30-tick latency does not leave.
