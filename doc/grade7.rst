@@ -35,7 +35,7 @@ Closure attempts
 Three attempts ran the one netlist at ``--speed 7`` on four seeds with ``make release GRADE=7``. Each removed the paths that failed first on both grades.
 
 ===========  ====================================================  ===================  ============
-Commit       Change before the run                                 Best core clock      Memory clock
+Commit       Change before the run                                 Best core clock      Its clk_mem
 ===========  ====================================================  ===================  ============
 ``281bd87``  settings chains, local tick counters, readout fixes   98.97 MHz (seed 2)   104.68 MHz
 ``777f2d6``  crossing-tag label, expected bunch ID, queue copy,    98.71 MHz (seed 4)   114.53 MHz
