@@ -72,6 +72,8 @@ Place and route, the out-of-context runs, the full-length runs, the coverage run
 
 ## State
 
+Release 1.0 is commit `b2a15b7`. On grade 8, `make release` from a clean clone meets every clock, hold included, on the committed seed 1 and on seed 2, and the crossing check passes on both (`runs/release-b2a15b7`). The full-length runs, line coverage (99.5%), the netlist smoke test, the four-state Icarus run and the Murphi models pass on its RTL, and the hand-off documents are written. The grade-7 image is not closed: three attempts reached 107.37 MHz at best against 120 MHz (known issue 3), so grade 7 is not met in this release. The closure of grade 8 has no margin (known issue 1).
+
 Every unit of the requirements' table is built at full size. The RTL has no grade parameter: the grade-7 image is the grade-8 netlist placed and routed with `--speed 7` (`doc/grade7.rst`). Both images run the decision path on the 120 MHz core clock in 17 stages since commit `dcda0a7`.
 
 | Unit | State |
@@ -200,6 +202,7 @@ Implementation at grade 8:
 
 | Figure | Value | Source |
 |---|---|---|
+| Release runs of commit `b2a15b7`, release 1.0 | seeds 1 and 2 meet every clock with no hold violation and pass the crossing check: core clock 120.24 and 120.11 MHz against 120 (slack +0.02 and +0.01 ns), memory clock 131.87 and 129.90, transmit clock 151.38 and 143.37, `rgmii_rxc` 185.67 and 181.39, source clocks 301.48 MHz and up; seed 3 meets every clock (121.04 MHz) and fails the lane group row by 0.05 ns; seed 4 misses the core clock at 118.15 MHz; 44,249 TRELLIS_COMB (52.9%), 45,761 TRELLIS_FF (54.7%), 105 DP16KD; router1 1,997 to 2,624 s | `runs/release-b2a15b7` |
 | Release runs of commit `cb67679`, third closure attempt | seeds 1, 3 and 4 meet every clock with no hold violation: core clock 120.18, 121.98 and 122.17 MHz against 120, memory clock 130.21 to 160.75, transmit clock 149.59 to 153.75, `rgmii_rxc` 148.96 and up, source clocks 300.30 MHz and up; seed 2 misses the core clock by 0.003 ns (119.95 MHz) on one injection memory output; crossing check passed on seed 3 and failed one row each on seeds 1 (word clock probe 2.22 ns against 2.00) and 4 (source 1 reset request 4.26 ns against 4.20), so `make release` reports the release not met; 44,249 TRELLIS_COMB (52.9%), 45,761 TRELLIS_FF (54.7%), 105 DP16KD; router1 1,799 to 2,462 s | `runs/release-cb67679` |
 | Release runs of commit `777f2d6`, second closure attempt | seeds 1, 3 and 4 routed: core clock 113.48, 117.23 and 109.93 MHz against 120 (2, 7 and 72 failing endpoints, the shared count multiplexer and one receive check path), memory clock 136.15 to 152.79 and transmit clock 128.12 to 148.39, met; seed 2 stopped | `runs/release-777f2d6` |
 | Release runs of commit `281bd87`, first routed image with the settings chains | all four seeds routed in 1,798 to 2,213 s: core clock 104.82 to 111.83 MHz against 120 on a few control paths (crossing-tag label, expected bunch IDs, frame builder queue, rate window close), memory clock 113.37 to 135.48, transmit clock 143.95 to 154.32 | `runs/release-281bd87` |
@@ -226,10 +229,10 @@ The run records in `runs/` go from the first placement that did not route (`full
 
 Each item gives its reason. Nothing here is waived.
 
-1. **The image with every unit is not closed on grade 8.** The last routed seeds are those of `runs/full-grade8-pulled` (RTL of `61ddb5a`): core clock 98.30, 118.32 and 114.03 MHz against 120 and transmit clock 110.63 to 120.76 MHz against 125, no hold violation. Their failing paths were the single tick phase register feeding the rate counters and memory windows, the receive capture into the alignment block RAM, and the transmit `packet_open` loop, and each has been changed since: local tick counters (`d395428`), a registered ring write (`b364e69`), a registered next state for the open flag (`5008038`), and the derandomizer level copied into the memory domain (`075ccc7`). The release runs of commit `357e705` failed placement on every seed (`runs/release-357e705`). The release runs of commit `6646c44` (four seeds per grade, without the settings chains) placed every seed. Router1 ran about four times slower than on earlier runs with eight runs and a CI run on the machine, and the grade-8 seeds were stopped after about 4,100 s with 154,058 to 212,252 of 244,000 arcs still to route, when each thousand arc routes took 18 to 160 s, so this netlist is harder to route than that of `61ddb5a` for reasons not yet isolated (`runs/release-6646c44`). No routed figure exists for the present RTL, so the release criterion is not met. The settings chains (`d453dcf`) have been neither placed nor routed. The floorplan regions for the condition array and the readout that the closure plan names were not added, and the comparison of a placement routed with and without `PULL_SHADOW_MASKS` was not made; the pull now finds no registers and is off.
+1. **The grade-8 closure has no margin.** On the release runs of `b2a15b7` the core clock meets with +0.02 and +0.01 ns on seeds 1 and 2, seed 3 meets every clock at 121.04 MHz but fails the lane group row of the crossing check by 0.05 ns, and seed 4 misses the core clock at 118.15 MHz on a source link reset and the registered rate window compare (`runs/release-b2a15b7`). The release criterion, the committed seed and one other meeting every clock and the crossing check, is met, but a change anywhere in the image can move the core clock below 120 MHz. The grade-8 core clock reaches 122.17 MHz at best (seed 4 of `cb67679`), short of the 140 MHz at which the same structure would close at grade 7. The placer's timing estimate (76 to 84 MHz on these seeds) bounds nothing. The decision band of `flow/decision_regions.py` is off, because strict legalisation did not end with it, and no other floorplan region constrains the decision path or the readout.
 2. **The decision path meets 160 MHz out of context on one seed of two.** The 17-stage path of commit `dcda0a7` reaches 156.03 and 161.00 MHz at grade 8, its worst paths inside a compound generator, and 140.79 and 126.49 MHz at `--speed 7`, its worst paths from a base-field copy into a compound generator (`runs/ooc-decision`, `runs/ooc-decision-grade7`). With eight base-field copies the grade-7 harness reaches 131.84 and 114.13 MHz with its worst path from the prescalers into the harness's own output register, because the decision bits now reach the lane registers without a register of their own, so that harness no longer measures the path. The readout units are timed in registered harnesses on their real pins (`runs/ooc-readout`), where every readout clock met its target after the changes of `5008038` and `075ccc7`, and the receive harness at grade 8 misses the pile-up clock on seeds 2 and 4 (187.0 and 186.5 MHz against 240) through a harness placement 4.85 ns from its pin, which the image's deserializer bands avoid (`runs/ooc-receive`).
 3. **The grade-7 image is not closed after three attempts.** The image is the grade-8 netlist at `--speed 7`. Its best core clock is 107.37 MHz against 120 (seed 1 of `cb67679`, `runs/release-cb67679`), after 98.97 MHz on `281bd87` and 98.71 MHz on `777f2d6` (`runs/release-281bd87`, `runs/release-777f2d6`); the earlier image with an 80 MHz decision clock reached 64.12 MHz (`runs/full-grade7-pulled`). The memory clock misses on three of the four seeds of `cb67679` (110.47 to 118.29 MHz against 120, met at 142.19 on seed 4), and the transmit and `rgmii_rxc` clocks meet. Each attempt removed the paths that failed first on both grades. What remains at grade 7 are paths that grade 8 meets with little margin: the link event history into the alignment memory payload (-0.98 ns), the crossing marker into the crossing block's tick phase (-0.57 ns), the unregistered decision bits into the lanes (-0.41 ns), the condition units' field selection and block RAM outputs into their holding registers. The grade-8 core clock of the same structure reaches 122.17 MHz at best, short of the about 140 MHz that it would need at grade 8 to close at grade 7, so the cause is the structure, not a placement. Each of these paths needs another register stage, which the 30-tick latency does not leave, or a placement next to its pins. `make release GRADE=7` ran on four seeds of `cb67679` with the flow of that commit and reports the release not met.
-4. **The release is not complete.** No release place and route of the present RTL has finished on either grade, so release 1.0 is not stated. Line coverage and the full-length runs were last run before the 17-stage path and the settings chains (the netlist smoke test runs in CI and passed on `a8efb12`): coverage 99.5% of the grade-8 lines on commit `9dddfbc`, full-length runs on `28897d9`. The pin and bank plan, the clock and reset plan and the floorplan are written (`doc/pins.rst`, `doc/clocks.rst`, `doc/floorplan.rst`).
+4. **Release 1.0 does not meet grade 7.** Grade 8 meets the release criterion on `b2a15b7` (item 1), and the other release items ran on the RTL of `cb67679`, which `b2a15b7` keeps: the full-length runs, line coverage of 2,594 of 2,608 lines, the netlist smoke test and four-state Icarus run in CI, and the Murphi models (`make model`: 520,056, 26,880 and 51,776 states, no error). The grade-7 image stays listed after three attempts with its best figure and cause (item 3). The grade-7 release runs used the flow of `cb67679`, without the move of the crossing flops. The pin and bank plan, the clock and reset plan and the floorplan are written (`doc/pins.rst`, `doc/clocks.rst`, `doc/floorplan.rst`).
 5. **Some checks are weaker than they look.** `smoke` and `errors` commit their settings only before the first compared decision, so a drawn fault in the timing of a commit (fault row 5) passed them, and no case sent a frame with a receive error, so a fault that ignores one (row 7) passed `readout_burst`. The RTL fault check now also runs `commit_midrun`, and `readout_burst` sends a PAUSE frame with RX_ER (`doc/faults.rst`). `lock_drops_core` passes with the derandomizer write side or the frame commit taken outside the core run enable, because the other one still gates every pointer step, so both stay recorded as harmless probes in the note on planted faults (`doc/faults.rst`), not as drawn rows. Planted together they fail it at offset -1 with the pointer stepping during the drop (RTL of commit `aa5970d`). The case requires the step at offset 0 since commit `8bafa02`, and the frame builder of `6387c13` fails that check. The Ethernet unit testbench also passes with a packet FIFO read latency of three cycles instead of two, which is still correct because each address is held for four cycles. In the receive path, 36 of the registered parts of the CRC residue still come out three LUTs deep in the whole-path synthesis, and the enable registers of the deserializer lanes take `reset_request` on their asynchronous clears, 44 more paths that nextpnr lists between clocks without timing them. The control block unit testbench sees a commit freeze that ends two to four ticks early only in the last step of its core reset sweep, which the 88-condition variant leaves out, and passes a freeze one tick short or one or two ticks long (RTL and testbench of commit `281bd87`). Its planted fault therefore shortens the freeze by four ticks. `apply_lock_drops` tells an owed reload from a plain one only by the fall of `COMMIT.pending`, because both end with the same settings, so with `served` moved to A + 19 every decision still matched and only the check at tick A + 19 failed (copy of the RTL of commit `facfee7`).
 6. **The model and the RTL are not compared in one interval.** `COMMIT.pending` after a core reset was not brought to one outcome: the settings chains changed when it falls (item 17), and the generator still keeps bus accesses out of the interval in which it can fall, so the model and the RTL are not compared there. The adopting crossing and an accept cut off by a core reset now give one outcome in the specification, the model and the RTL (commits `774d554` and `0c88695`), and `reset_crossings` compares both. One part of the adopting crossing stays open. The injection memory is read at tick phase 0, before the line is sampled, so an injecting source takes the row of the count before the reset. After a core reset that count runs free, so the specification leaves that payload undefined and the generator does not compare it.
 7. **Short simulations shorten three waits.** The testbench builds with an SDRAM power-up wait of 2,400 cycles instead of 24,000, a PLL reset of 25 oscillator cycles instead of 25,000 and a PHY reset of 500 cycles instead of 250,000, through parameters of `l0du_top`. The netlist smoke test keeps the image values and so checks no frames. The full-length runs use the image's power-up wait, and the full-length relock also the image's PLL reset.
