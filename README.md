@@ -234,7 +234,7 @@ Each item gives its reason. Nothing here is waived.
 3. **The grade-7 image is not closed after three attempts.** The image is the grade-8 netlist at `--speed 7`. Its best core clock is 107.37 MHz against 120 (seed 1 of `cb67679`, `runs/release-cb67679`), after 98.97 MHz on `281bd87` and 98.71 MHz on `777f2d6` (`runs/release-281bd87`, `runs/release-777f2d6`); the earlier image with an 80 MHz decision clock reached 64.12 MHz (`runs/full-grade7-pulled`). The memory clock misses on three of the four seeds of `cb67679` (110.47 to 118.29 MHz against 120, met at 142.19 on seed 4), and the transmit and `rgmii_rxc` clocks meet. Each attempt removed the paths that failed first on both grades. What remains at grade 7 are paths that grade 8 meets with little margin: the link event history into the alignment memory payload (-0.98 ns), the crossing marker into the crossing block's tick phase (-0.57 ns), the unregistered decision bits into the lanes (-0.41 ns), the condition units' field selection and block RAM outputs into their holding registers. The grade-8 core clock of the same structure reaches 122.17 MHz at best, short of the about 140 MHz that it would need at grade 8 to close at grade 7, so the cause is the structure, not a placement. Each of these paths needs another register stage, which the 30-tick latency does not leave, or a placement next to its pins. `make release GRADE=7` ran on four seeds of `cb67679` with the flow of that commit and reports the release not met.
 4. **Release 1.0 does not meet grade 7.** Grade 8 meets the release criterion on `b2a15b7` (item 1), and the other release items ran on the RTL of `cb67679`, which `b2a15b7` keeps: the full-length runs, line coverage of 2,594 of 2,608 lines, the netlist smoke test and four-state Icarus run in CI, and the Murphi models (`make model`: 520,056, 26,880 and 51,776 states, no error). The grade-7 image stays listed after three attempts with its best figure and cause (item 3). The grade-7 release runs used the flow of `cb67679`, without the move of the crossing flops. The pin and bank plan, the clock and reset plan and the floorplan are written (`doc/pins.rst`, `doc/clocks.rst`, `doc/floorplan.rst`).
 5. **Some checks are weaker than they look.** `smoke` and `errors` commit their settings only before the first compared decision, so a drawn fault in the timing of a commit (fault row 5) passed them, and no case sent a frame with a receive error, so a fault that ignores one (row 7) passed `readout_burst`. The RTL fault check now also runs `commit_midrun`, and `readout_burst` sends a PAUSE frame with RX_ER (`doc/faults.rst`). `lock_drops_core` passes with the derandomizer write side or the frame commit taken outside the core run enable, because the other one still gates every pointer step, so both stay recorded as harmless probes in the note on planted faults (`doc/faults.rst`), not as drawn rows. Planted together they fail it at offset -1 with the pointer stepping during the drop (RTL of commit `aa5970d`). The case requires the step at offset 0 since commit `8bafa02`, and the frame builder of `6387c13` fails that check. The Ethernet unit testbench also passes with a packet FIFO read latency of three cycles instead of two, which is still correct because each address is held for four cycles. In the receive path, 36 of the registered parts of the CRC residue still come out three LUTs deep in the whole-path synthesis, and the enable registers of the deserializer lanes take `reset_request` on their asynchronous clears, 44 more paths that nextpnr lists between clocks without timing them. The control block unit testbench sees a commit freeze that ends two to four ticks early only in the last step of its core reset sweep, which the 88-condition variant leaves out, and passes a freeze one tick short or one or two ticks long (RTL and testbench of commit `281bd87`). Its planted fault therefore shortens the freeze by four ticks. `apply_lock_drops` tells an owed reload from a plain one only by the fall of `COMMIT.pending`, because both end with the same settings, so with `served` moved to A + 19 every decision still matched and only the check at tick A + 19 failed (copy of the RTL of commit `facfee7`).
-6. **The model and the RTL are not compared in one interval.** `COMMIT.pending` after a core reset was not brought to one outcome: the settings chains changed when it falls (item 17), and the generator still keeps bus accesses out of the interval in which it can fall, so the model and the RTL are not compared there. The adopting crossing and an accept cut off by a core reset now give one outcome in the specification, the model and the RTL (commits `774d554` and `0c88695`), and `reset_crossings` compares both. One part of the adopting crossing stays open. The injection memory is read at tick phase 0, before the line is sampled, so an injecting source takes the row of the count before the reset. After a core reset that count runs free, so the specification leaves that payload undefined and the generator does not compare it.
+6. **The model and the RTL are not compared in two intervals.** Whether a core reset leaves a commit owed now has one outcome in the specification, the model and the RTL, decided by the tick in which the reset begins (edge A + 20 of an apply, model commit `486b75a`), and `apply_lock_drops` checks the fall of `COMMIT.pending` after each of its 27 resets against the specification's interval, widened by the 181 ns between its reads. Inside the interval in which `pending` can fall the bus may read either value, because the flag crosses from the core clock, so the generator keeps the accesses that the model compares out of it (item 17). The adopting crossing and an accept cut off by a core reset now give one outcome in the specification, the model and the RTL (commits `774d554` and `0c88695`), and `reset_crossings` compares both. One part of the adopting crossing stays open. The injection memory is read at tick phase 0, before the line is sampled, so an injecting source takes the row of the count before the reset. After a core reset that count runs free, so the specification leaves that payload undefined and the generator does not compare it.
 7. **Short simulations shorten three waits.** The testbench builds with an SDRAM power-up wait of 2,400 cycles instead of 24,000, a PLL reset of 25 oscillator cycles instead of 25,000 and a PHY reset of 500 cycles instead of 250,000, through parameters of `l0du_top`. The netlist smoke test keeps the image values and so checks no frames. The full-length runs use the image's power-up wait, and the full-length relock also the image's PLL reset.
 8. **The PLL is assumed to stop its outputs without runt pulses** when it loses lock or is reset, because the registers of the frame builder and the derandomizer write side are kept outside every reset. This was not found in the material we had. The testbench drops a PLL's lock with its clock running only by forcing the model's LOCK.
 9. **The output word phase rests on an unchecked lag.** The lane cells take each group half a tick after the core edge that loads it, and the aligner finds that phase with a toggle on the word clock, so the divided output clock must trail the core clock by less than 4.17 ns less 0.58 ns less the toggle's own delay. The crossing check bounds the toggle at 2 ns, which leaves 1.59 ns beyond the SDF's figure, but nextpnr gives both global networks and CLKDIVF no delay, so the lag itself is not checked. The toggle's route is checked: 1.17 ns on grade-8 seed 3 of `cb67679` and 2.22 ns, over its bound, on seed 1, where the placer had put the falling-edge sampler 25 rows from the toggle (`runs/release-cb67679`). Since commit `b2a15b7` the samplers are moved next to the toggle after placement (`doc/floorplan.rst`). The region of `WORD_PROBE_REGION=1` stays off, because every release seed of `357e705` failed strict legalisation with it.
