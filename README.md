@@ -46,7 +46,7 @@ bash .ci/run
 | `make mutation-test` | planted faults of `tests/faults/faults.csv`, each must be caught unless listed as equivalent (`doc/faults.rst`) |
 | `make full-length` | full-length readout runs, the full-length relock and the SDRAM watermark (outside CI) |
 | `make model` | Murphi models of the readout buffer protocol with rumur (outside CI) |
-| `make pnr SEED=n` | full place and route at grade 8 (`GRADE=7` for grade 7), report, failing core-clock paths, placement picture and bitstream, then the crossing check |
+| `make pnr SEED=n` | full place and route at grade 8 (`GRADE=7` for grade 7), with the deserializer bands before placement and the crossing flops moved after it (`doc/floorplan.rst`), report, failing core-clock paths, placement picture and bitstream, then the crossing check |
 | `make pnr SEED=n ROUTER=router2 PNR_THREADS=4 PNR_SETTINGS="router2/currCongWeightMult=8"` | the same with router2 on four threads and router settings written into a copy of the netlist. Every run saves its placement in `placement.txt`, and `PNR_PLACEMENT=path` routes again from a saved placement of the same netlist. `DECISION_BAND=1` keeps the channel matrix, the prescalers and their chain positions in a top band (`flow/decision_regions.py`, off because the static placer's strict legalisation did not end with it), and `TIMING_DRIVEN=0` places and routes without timing weights. Both grades run with timing weights by default |
 | `make crossing-check SEED=n` | every clock crossing of a routed seed against the bound of its row in the specification's clock crossings table (also run last by `make pnr`) |
 | `make release` | place and route on four seeds side by side without `--timing-allow-fail`, with a summary |
