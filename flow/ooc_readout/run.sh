@@ -1,12 +1,14 @@
 #!/bin/sh
 # Usage: run.sh [SEED ...]   (no seed: synthesis and the cell check only)
+# GRADE=7 run.sh 1 2 places and routes at --speed 7 in a folder of its own.
 # HARNESSES="memory ethernet" run.sh 1 2 runs some of the harnesses.
 set -eu
 
 cd "$(dirname "$0")/../.."
 export TMPDIR=/tmp
 
-out=build/ooc_readout
+grade=${GRADE:-8}
+out=build/ooc_readout$([ "$grade" = 8 ] || echo "_grade$grade")
 flow=flow/ooc_readout
 harnesses=${HARNESSES:-readout memory ethernet rates memories}
 mkdir -p "$out"
@@ -91,9 +93,9 @@ for harness in $harnesses; do
     for seed in "$@"; do
         rm -rf "$out/$harness/seed$seed"
         mkdir -p "$out/$harness/seed$seed"
-        echo "$harness $seed"
+        echo "$harness $seed $grade"
     done
-done | xargs -P 4 -L 1 sh -c 'nextpnr-ecp5 --85k --package CABGA756 --speed 8 --placer static \
+done | xargs -P 4 -L 1 sh -c 'nextpnr-ecp5 --85k --package CABGA756 --speed "$3" --placer static \
     --router router1 --timing-allow-fail --json "$0/$1.json" --lpf "$0/$1.lpf" --seed "$2" \
     --report "$0/$1/seed$2/report.json" -l "$0/$1/seed$2/nextpnr.log" > /dev/null 2>&1 || true' "$out"
 
