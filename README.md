@@ -230,7 +230,7 @@ The run records in `runs/` go from the first placement that did not route (`full
 Each item gives its reason. Nothing here is waived.
 
 1. **The grade-8 closure has no margin.** On the release runs of `b2a15b7` the core clock meets with +0.02 and +0.01 ns on seeds 1 and 2, seed 3 meets every clock at 121.04 MHz but fails the lane group row of the crossing check by 0.05 ns, and seed 4 misses the core clock at 118.15 MHz on a source link reset and the registered rate window compare (`runs/release-b2a15b7`). The release criterion, the committed seed and one other meeting every clock and the crossing check, is met, but a change anywhere in the image can move the core clock below 120 MHz. The grade-8 core clock reaches 122.17 MHz at best (seed 4 of `cb67679`), short of the 140 MHz at which the same structure would close at grade 7. The placer's core-clock estimate (77.81 to 83.97 MHz on these seeds) bounds nothing. The decision band of `flow/decision_regions.py` is off, because strict legalisation did not end with it, and no other floorplan region constrains the decision path or the readout.
-2. **The decision path meets 160 MHz out of context on one seed of two.** The 17-stage path of commit `dcda0a7` reaches 156.03 and 161.00 MHz at grade 8, its worst paths inside a compound generator, and 140.79 and 126.49 MHz at `--speed 7`, its worst paths from a base-field copy into a compound generator (`runs/ooc-decision`, `runs/ooc-decision-grade7`). With eight base-field copies the grade-7 harness reaches 131.84 and 114.13 MHz with its worst path from the prescalers into the harness's own output register, because the decision bits now reach the lane registers without a register of their own, so that harness no longer measures the path. The readout units are timed in registered harnesses on their real pins (`runs/ooc-readout`), where every readout clock met its target after the changes of `5008038` and `075ccc7`, and the receive harness at grade 8 misses the pile-up clock on seeds 2 and 4 (187.0 and 186.5 MHz against 240) through a harness placement 4.85 ns from its pin, which the image's deserializer bands avoid (`runs/ooc-receive`).
+2. **The decision path meets 160 MHz out of context on one seed of two.** The 17-stage path of commit `dcda0a7` reaches 156.03 and 161.00 MHz at grade 8, its worst paths inside a compound generator, and 140.79 and 126.49 MHz at `--speed 7`, its worst paths from a base-field copy into a compound generator (`runs/ooc-decision`, `runs/ooc-decision-grade7`). With eight base-field copies the grade-7 harness reaches 131.84 and 114.13 MHz with its worst path from the prescalers into the harness's own output register, because the decision bits now reach the lane registers without a register of their own, so that harness no longer measures the path. The readout units are timed in registered harnesses on their real pins (`runs/ooc-readout`), where every readout clock met its target after the changes of `5008038` and `075ccc7`, and the receive harness at grade 8 misses the pile-up clock on seeds 2 and 4 (187.0 and 186.5 MHz against 240) through a harness placement 4.85 ns from its pin, which the image's deserializer bands avoid (`runs/ooc-receive`). At `--speed 7` the readout harnesses of `cb67679` meet their own clocks but not the third of margin: frame builder core clock 129.17 and 135.08 MHz, transmit clock 147.49 and 150.63, rate counters 154.08 and 157.68, source memories 147.19 and 155.45 against 160 and 167 MHz, from block RAM outputs, the transmit timeout check, the MDIO poll and the rate slot selection (`runs/ooc-readout-grade7`).
 3. **The grade-7 image is not closed after three attempts.** The image is the grade-8 netlist at `--speed 7`. Its best core clock is 107.37 MHz against 120 (seed 1 of `cb67679`, `runs/release-cb67679`), after 98.97 MHz on `281bd87` and 98.71 MHz on `777f2d6` (`runs/release-281bd87`, `runs/release-777f2d6`); the earlier image with an 80 MHz decision clock reached 64.12 MHz (`runs/full-grade7-pulled`). The memory clock misses on three of the four seeds of `cb67679` (110.47 to 118.29 MHz against 120, met at 142.19 on seed 4), and the transmit and `rgmii_rxc` clocks meet. Each attempt removed the paths that failed first on both grades. What remains at grade 7 are paths that grade 8 meets with little margin: the link event history into the alignment memory payload (-0.98 ns), the crossing marker into the crossing block's tick phase (-0.57 ns), the unregistered decision bits into the lanes (-0.41 ns), the condition units' field selection and block RAM outputs into their holding registers. The grade-8 core clock of the same structure reaches 122.17 MHz at best, short of the about 140 MHz that it would need at grade 8 to close at grade 7, so the cause is the structure, not a placement. Each of these paths needs another register stage, which the 30-tick latency does not leave, or a placement next to its pins. `make release GRADE=7` ran on four seeds of `cb67679` with the flow of that commit and reports the release not met.
 4. **Release 1.0 does not meet grade 7.** Grade 8 meets the release criterion on `b2a15b7` (item 1), and the other release items ran on the RTL of `cb67679`, which `b2a15b7` keeps: the full-length runs, line coverage of 2,594 of 2,608 lines, the netlist smoke test and four-state Icarus run in CI, and the Murphi models (`make model`: 520,056, 26,880 and 51,776 states, no error). The grade-7 image stays listed after three attempts with its best figure and cause (item 3). The grade-7 release runs used the flow of `cb67679`, without the move of the crossing flops. The pin and bank plan, the clock and reset plan and the floorplan are written (`doc/pins.rst`, `doc/clocks.rst`, `doc/floorplan.rst`).
 5. **Some checks are weaker than they look.** `smoke` and `errors` commit their settings only before the first compared decision, so a drawn fault in the timing of a commit (fault row 5) passed them, and no case sent a frame with a receive error, so a fault that ignores one (row 7) passed `readout_burst`. The RTL fault check now also runs `commit_midrun`, and `readout_burst` sends a PAUSE frame with RX_ER (`doc/faults.rst`). `lock_drops_core` passes with the derandomizer write side or the frame commit taken outside the core run enable, because the other one still gates every pointer step, so both stay recorded as harmless probes in the note on planted faults (`doc/faults.rst`), not as drawn rows. Planted together they fail it at offset -1 with the pointer stepping during the drop (RTL of commit `aa5970d`). The case requires the step at offset 0 since commit `8bafa02`, and the frame builder of `6387c13` fails that check. The Ethernet unit testbench also passes with a packet FIFO read latency of three cycles instead of two, which is still correct because each address is held for four cycles. In the receive path, 36 of the registered parts of the CRC residue still come out three LUTs deep in the whole-path synthesis, and the enable registers of the deserializer lanes take `reset_request` on their asynchronous clears, 44 more paths that nextpnr lists between clocks without timing them. The control block unit testbench sees a commit freeze that ends two to four ticks early only in the last step of its core reset sweep, which the 88-condition variant leaves out, and passes a freeze one tick short or one or two ticks long (RTL and testbench of commit `281bd87`). Its planted fault therefore shortens the freeze by four ticks. `apply_lock_drops` tells an owed reload from a plain one only by the fall of `COMMIT.pending`, because both end with the same settings, so with `served` moved to A + 19 every decision still matched and only the check at tick A + 19 failed (copy of the RTL of commit `facfee7`).
