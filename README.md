@@ -131,7 +131,7 @@ Top-level testbench on the RTL (Verilator), every case run with `make tb-run` on
 | bus_reset_cuts (a bus reset from each of bus cycles 0 to 17 of a `CHAN_RATIO` low-half write and from each of cycles 0 to 7 of a `COMMIT` write with a threshold staged before them, each followed by its readback: no answer and the old value from cycles 0 to 2, the new value without an answer from 3 to 12 and with the answer in cycle 14 from 13 on, the `COMMIT` write answered in cycle 4 and taken from cycle 3 on, and the decisions compared with the staged threshold from its apply), on commit `624dfc1`, 19 s | 25,551 | 0 | 249,999 ps | not compared |
 | netlist_smoke, on the synthesized netlist | 720 | 0 | 246,666 ps | not compared |
 
-The 1 ps below 250,000 ps is the rounding of the testbench's 120 MHz grid. Every case also checks the CRC of every word, its first-bit time within 500 ps and the register reads listed in the case. The readout cases decode every packet on the RGMII pins, check its frame check sequence, headers and gap, and compare each frame word by word with the model in stream order. The SDRAM model checks every command timing of the I/O timing budget and fails on a read of a location never written. The testbench compares each of the local tick counters of the RTL with the crossing block's tick phase in every tick out of core reset (70 copies before the settings chains), and stops at the first difference. A four-state Icarus run of `netlist_smoke` on the RTL shows no unknown level on any output after reset. A check in CI runs `readout_burst` with the testbench PHY at an address that the case never names, and passes only if the case then fails with no packet sent. `bash .ci/run` in a clean clone of commit `4525033` passed all 94 checks in 947 s. On commit `facfee7`, whose testbench adds the operations of the new cases, the 31 earlier cases of CI passed again with the decision counts of the table, run one by one with `make tb-run`, and the 36 earlier case files generate unchanged. `bash .ci/run` was not run on that commit. On commit `624dfc1`, whose testbench and case generator change only the writes cut by a bus reset, all 35 cases of CI passed one by one with `make tb-run`, with the decision counts of the table, and the 39 other case files generate unchanged. `bash .ci/run` was not run on that commit either.
+The 1 ps below 250,000 ps is the rounding of the testbench's 120 MHz grid. Every case also checks the CRC of every word, its first-bit time within 500 ps and the register reads listed in the case. The readout cases decode every packet on the RGMII pins, check its frame check sequence, headers and gap, and compare each frame word by word with the model in stream order. The SDRAM model checks every command timing of the I/O timing budget and fails on a read of a location never written. The testbench compares each of the local tick counters of the RTL with the crossing block's tick phase in every tick out of core reset (70 copies before the settings chains), and stops at the first difference. A four-state Icarus run of `netlist_smoke` on the RTL shows no unknown level on any output after reset. A check in CI runs `readout_burst` with the testbench PHY at an address that the case never names, and passes only if the case then fails with no packet sent. `bash .ci/run` in a clean clone of commit `40029df` passed all 94 checks in 755 s. On commit `facfee7`, whose testbench adds the operations of the new cases, the 31 earlier cases of CI passed again with the decision counts of the table, run one by one with `make tb-run`, and the 36 earlier case files generate unchanged. `bash .ci/run` was not run on that commit. On commit `624dfc1`, whose testbench and case generator change only the writes cut by a bus reset, all 35 cases of CI passed one by one with `make tb-run`, with the decision counts of the table, and the 39 other case files generate unchanged. `bash .ci/run` was not run on that commit either.
 
 Since commit `dcda0a7` the cases give the same latencies as before. The cases give `BCR_PRESET` 3,300 instead of 3,400 since the settings chains, so that the prescaler-reset commit of the bring-up still finds 181 crossings before its orbit start, which moved their compared stretches and their decision counts. `runt_relock` runs on the one image: its runt puts the crossing marker one tick off phase 0, the core resets, and the model counts the runt as a core reset. The grade-7 runs of `make tb-all-g7` at each decision-clock offset (45 of 45 on commit `cb1b0c3`) tested the removed 80 MHz decision clock and no longer exist.
 
@@ -249,7 +249,7 @@ Each item gives its reason. Nothing here is waived.
 18. **The deserializer bands depend on the pin plan.** `flow/receive_regions.py` confines each source's deserializer to a band 16 columns deep beside its pins and fails if a source is not on a side bank.
 19. **Our own timing listing is checked only against nextpnr's worst path.** `scripts/timing_paths.py` reproduces nextpnr's worst slack of each routed run, but its other endpoints have not been compared with another timer.
 20. **A transmit reset in mid-packet ends the packet with an error symbol.** The pins reset asynchronously, so a packet cut by a transmit PLL unlock ends on TX_ER and is dropped by its frame check sequence. The testbench PHY accepts a TX_ER only inside the window of the reset and 1 µs after it. `eth_commit_wire` also depends on where its accept bursts fall: if the readout latency moves by more than about 150 ns, its first commit no longer lands in a packet and the case fails.
-21. **CI takes about 16 minutes, inside the 20 minutes aimed at, on a machine shared with place-and-route runs.** `bash .ci/run` in a clean clone of commit `4525033` with an empty home passed 94 checks with none failed in 947 s, with five place-and-route runs on the 15-core machine. The longest checks were the netlist smoke test (447 s), the Icarus four-state run (418 s) and the synthesis (387 s). A clean clone of `a8efb12` had taken 2,860 s, when the control block unit testbench ran about 30 minutes in Icarus. Since commit `6ddf4f4` CI runs it and the bunch counter testbench in Verilator, and since `09bbb90` each of the ten unit scripts is a CI check of its own, two at a time beside the other groups. The unit testbenches alone took 2,103 s on `281bd87` (`make unit-test`, control block in Icarus), 565 s on `09bbb90` with the control block in Verilator, and 307 s as CI runs them, all with place-and-route runs on the machine.
+21. **CI takes 13 to 16 minutes, inside the 20 minutes aimed at.** `bash .ci/run` in a clean clone of commit `40029df` with an empty home passed 94 checks with none failed in 755 s on the otherwise idle 15-core machine, and in a clean clone of `4525033` in 947 s with five place-and-route runs beside it. The longest checks were the netlist smoke test (447 s), the Icarus four-state run (418 s) and the synthesis (387 s). A clean clone of `a8efb12` had taken 2,860 s, when the control block unit testbench ran about 30 minutes in Icarus. Since commit `6ddf4f4` CI runs it and the bunch counter testbench in Verilator, and since `09bbb90` each of the ten unit scripts is a CI check of its own, two at a time beside the other groups. The unit testbenches alone took 2,103 s on `281bd87` (`make unit-test`, control block in Icarus), 565 s on `09bbb90` with the control block in Verilator, and 307 s as CI runs them, all with place-and-route runs on the machine.
 22. **Repeated code.** The port lists of the readout modules recur in their unit testbenches, in the out-of-context harnesses of `flow/ooc_readout` and in the stand-in tops of the testbench, the two Murphi models share their type and rule declarations, the unit testbenches of the memories and of the receive path share their source drivers, the DP16KD and PDPW16KD simulation models share about 70 lines, the DP16KD instances of the derandomizer, the accept queue and the alignment memory repeat one port list, the plain 18-bit RAM of the netlist check repeats the DP16KD port list, the model's field code and the independent oracle of its unit tests have the same shape by design, the condition-row and channel write ports of the shadow registers differ only in width, and the three PLL instances repeat the port list of the primitive with different tie-offs. The grade-7 crossing harness of `flow/ooc` repeats the shape of its stand-in modules and the port lists of the image, its tests repeat the setup of their handwritten inputs, and the deserializer repeats the CRC-8 step and parity columns of `frame_crc.v` as functions of its own. The initial blocks of the testbench top, the testbench PHY, the bus host and the rate counter unit testbench that zero their counters have the same shape, the pin-stop counters of the testbench top among them. The DP16KD instances of the derandomizer, the frame builder's accept queue and the alignment memories repeat the same 18-bit port wiring, about 50 lines each, for which no shared wrapper was written, the settings registers repeat the settings port list of the control block, and the control block unit testbench repeats the shape of its two reset sweeps. The declaration blocks of the cut-write and pending tasks of the testbench bus host have the shape of declaration and port lists elsewhere (the control block and its testbench, the core, the supervisor, the SDRAM model and two harnesses), which `duplicates` lists by shape alone. The case generation helper of the runt and commit-edge model tests is shared in `tests/model/rig.py`.
 23. **Settings-chain covers not all built.** The top-level cases of review rows R69, R70, R75 and R77 pass on commit `facfee7` (`reload_staging`, `commit_orbit_end`, `apply_lock_drops`), and CI runs them. `reload_staging` places its bunch-counter reset before the reload after a `CONTROL` core reset, and the same after a crossing-clock stop is not built. An assertion on the copy edge of each stage is not built. The routed timing of the chain links, the enable tree and the copies stands in for a post-placement check of the longest link (item 26). `bus_reset_cuts` (rows R80 and R81) checks the answer cycles of the specification's Register bus section only for `COMMIT` (cycle 4) and the low half of a 32-bit setting (cycle 14). Its decisions cannot tell a request taken in cycle 2 from one taken in cycle 3, because both would apply at the same orbit start, so only its reads of `COMMIT` tell them apart. No case cuts a core register access or a 16-bit setting write with a bus reset, or drives `bus_reset_n` off the bus clock edges, so those rows of the specification rest on the RTL as read.
 24. **The tick counter check leaves out one tick.** The testbench compares every local tick counter with the crossing block in each tick out of core reset except the tick that flags a crossing marker off phase 0: after such a marker the counters lag the crossing block by two ticks until the core reset, which rises at the end of that tick, restarts them. `runt_relock` reaches that tick.
