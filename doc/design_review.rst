@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work started, by reading it against the requirements and working concrete cases through it. Each row gives the failing case, its severity, the fix now in the design and the test or run that must show the fix. Rows R15 to R19 come from a second reading of the plan. Rows R62 to R68 come from a review of the change that runs the decision path of both images on the core clock in 17 stages, rows R69 to R74 from a review of the revised plan (settings chains, the 17-stage path on both grades, whole-image closure), rows R75 to R82 from a review of the settings-chain specification, and rows R83 and R84 from the Murphi model of the commit handshake, and rows R7, R20, R27, R36, R52 to R54, R56 to R59 were updated with it. Later rows review the changes that the specification made to the plan, rows R33 to R36 the change that removed the staged settings copy from the decision path, rows R37 to R48 the readout design (crossing ring, accept queue, derandomizer, SDRAM buffer, packet FIFO, MAC, throttle and clock-loss monitor), rows R49 to R51 what the Murphi models of the readout buffers found, rows R52 to R56 the grade-7 decision path design, rows R57 to R60 what building the grade-7 image found, and row R61 what the lock-drop sweep of the memory domain found. A covering test marked *not built* or *not run* does not exist yet and stands in the known issues of the README.
+The plan was reviewed before design work started, by reading it against the requirements and working concrete cases through it. Each row gives the failing case, its severity, the fix now in the design and the test or run that must show the fix. Rows R15 to R19 come from a second reading of the plan. Rows R62 to R68 come from a review of the change that runs the decision path of both images on the core clock in 17 stages, rows R69 to R74 from a review of the revised plan (settings chains, the 17-stage path on both grades, whole-image closure), rows R75 to R82 from a review of the settings-chain specification, rows R83 and R84 from the Murphi model of the commit handshake, rows R85 to R89 from a review of the fourth grade-7 approach (pipelining without a latency bound, control terms a tick ahead, a rebalanced decision path) and of the later change to 88 conditions and 35 channels, and rows R7, R20, R27, R36, R52 to R54, R56 to R59 were updated with it. Later rows review the changes that the specification made to the plan, rows R33 to R36 the change that removed the staged settings copy from the decision path, rows R37 to R48 the readout design (crossing ring, accept queue, derandomizer, SDRAM buffer, packet FIFO, MAC, throttle and clock-loss monitor), rows R49 to R51 what the Murphi models of the readout buffers found, rows R52 to R56 the grade-7 decision path design, rows R57 to R60 what building the grade-7 image found, and row R61 what the lock-drop sweep of the memory domain found. A covering test marked *not built* or *not run* does not exist yet and stands in the known issues of the README.
 
 .. list-table::
    :header-rows: 1
@@ -432,3 +432,28 @@ The plan was reviewed before design work started, by reading it against the requ
      - minor
      - As R80.
      - ``make model`` on the handshake model on commit ``8ba0972``, and the tests of R80.
+   * - R85
+     - A commit takes channel 3 from passing every firing to 1 in 2 with a prescaler reset, and channel 3 fires on bunch 0 of the apply orbit. A fire term formed a tick ahead from the old ratio passes it, so the decision bit, the passed count and the prescale sequence differ from the model by one. A select decoded a stage ahead reads slice 1 of the commit crossing from the old field (0x0400 against 0x03FF, greater) where the model reads the new one (0x0000). The reload after every core reset and relock meets the same fault.
+     - serious
+     - A term formed ahead from settings takes them one look-ahead depth ahead, from the shadow chain, and the reload does the same, so the commit crossing and the first crossing after a reload use the new settings throughout.
+     - *not built*: case ``lookahead_commits`` (commits and reloads on crossings where the old and new settings differ, for a prescaled channel with a prescaler reset and for a moved select), against the model.
+   * - R86
+     - A source memory read is given the block RAM output register and a flip-flop. A delay of one crossing then addresses the slot in the edge that writes it, the block RAM returns old or undefined data, and the delay gives a crossing one ring length old with no error flagged.
+     - serious
+     - The alignment delay line, the injection read and the spy write stay on the crossing grid. A stage added there keeps a delay of one exact, with the slot being written served from the write register.
+     - *not built*: case ``alignment_delays`` (delays of 0, 1, 2 and 255 with injection and spy on the same sources), against the model.
+   * - R87
+     - A source at the late edge of its arrival window puts its event into the link event history in the tick the payload register loads from. A capture selection formed a tick ahead, or a receive tick given to the decision path, misses it, so the bunch-ID check fails every crossing and the source's conditions go false on grade 7 while grade 8 passes.
+     - serious
+     - Only the boundary-dependent part of the selection is formed ahead, and the newest event bit chooses in the last tick. A receive tick moves only if the specification first shows it spare at the late edge on both grades.
+     - *not built*: case ``arrival_edges`` (sources at both edges of the arrival window on the pipelined RTL), against the model.
+   * - R88
+     - The matrix alone grows by 1,040 bits at 88 conditions and 35 channels, where the plan grew all the chains by 900. The chains then hold about 9,700 bits and load in about 610 ticks, so a commit 205 crossings before an orbit start applies an orbit later than a rule derived from 590 ticks predicts.
+     - minor
+     - The chain length, its load time and the commit orbit rule (about 209 crossings) are derived from the register map of the 88-condition image.
+     - *not built*: commit requests at the edge of the new orbit rule, on the 88-condition image.
+   * - R89
+     - Three seeds of one netlist at 116 MHz would count as three closure attempts, while the requirements ask for three different, well-founded attempts.
+     - minor
+     - An attempt is a release run of four seeds on both grades after a distinct set of fixes taken from the reports of the run before.
+     - Run records of each attempt under ``runs/``.
