@@ -79,6 +79,8 @@ The congestion map puts the slice bus copies and the inside of the condition uni
 | RTL of `90c2f7e` | 49,603 | 45,026 | 67,601 |
 | `0888acf` | 48,962 | 40,578 | 62,985 |
 
+`make synth GRADE=7` of commit `0888acf` gives 48,962 LUT4 equivalents (43,606 LUT4 and 2,678 CCU2C), 40,578 flip-flops, 93 block RAMs and 3 PLLs. About 3,000 of its LUT4 equivalents come from the four-input selector cover, and the crossbar copies of grade 7 save 4,448 flip-flops against the grade-8 copies.
+
 The placed wirelength with `--no-tmdriv` fell by 22% on the two seeds compared, and router1 cleared arcs about twice as fast:
 
 | Seed, `--no-tmdriv` | Wirelength, `90c2f7e` | Wirelength, `0888acf` | Arcs left at about 1,600 s, `90c2f7e` | Arcs left at about 1,600 s, `0888acf` |

@@ -87,6 +87,46 @@ Overuse per net at iteration 2, grouped by unit:
 
 By coordinate, 58% of the overuse lies in the middle of the die (X 32 to 95, Y 16 to 95), where the crossbar is placed. The readout units add little overuse of their own. They take area and block RAM sites around the crossbar, and the crossbar and the settings nets of the shadow registers have to route through what is left.
 
+## Resources by unit, commit `86fe804`
+
+Per unit of the grade-8 image of commit `86fe804`, from `scripts/unit_resources.py`, beside the estimates of the requirements:
+
+| Unit | LUT4 equivalents | Flip-flops | Block RAMs |
+|---|---|---|---|
+| 80 condition units and the crossbar bus copies | 16,563 | 8,992 | 0 |
+| 16 compound generators | 6,896 | 1,840 | 0 |
+| Channel matrix | 4,296 | 6,177 | 0 |
+| Prescalers | 1,152 | 2,209 | 0 |
+| Muon sort and field preparation | 806 | 1,378 | 0 |
+| Rest of the decision path | 135 | 1,328 | 0 |
+| Rate counters | 2,290 | 1,780 | 4 |
+| Receive path (six sources) | 3,853 | 3,508 | 8 |
+| Injection and spy memories, memory window | 541 | 817 | 59 |
+| Crossing ring, accept queue, frame builder | 739 | 1,131 | 12 |
+| Derandomizer | 193 | 279 | 6 |
+| Packet FIFO, Ethernet MAC, MDIO poll, PAUSE | 1,630 | 1,974 | 2 |
+| SDRAM controller, frame mover, throttle | 604 | 382 | 0 |
+| Shadow registers and readback | 1,031 | 10,251 | 2 |
+| Register bus, core port, commit, bunch counter | 588 | 610 | 0 |
+| Output lanes | 63 | 49 | 0 |
+| Clock-loss monitor | 113 | 80 | 0 |
+| Crossing clock, I/O cells and the rest | 202 | 399 | 0 |
+| Total | 41,695 | 43,184 | 93 |
+
+| Estimate row | LUT4 equivalents | Estimate | Block RAMs | Estimate |
+|---|---|---|---|---|
+| Link receivers with CRC, bunch-ID check and elastic buffer | 3,853 | 5,700 | 8 | 8 |
+| Alignment delay, injection and spy memory | 541 | 2,500 | 59 | 70 |
+| Muon sort, calorimeter and pile-up preparation | 806 | 2,000 | 0 | 0 |
+| Compound-field generators | 6,896 | 6,000 | 0 | 0 |
+| Elementary conditions | 16,563 | 17,600 | 0 | 0 |
+| Channel matrix and decision | 4,494 | 3,400 | 0 | 0 |
+| Prescalers and rate counters | 3,442 | 5,500 | 4 | 4 |
+| Frame builder, derandomizer, Ethernet MAC | 2,562 | 4,000 | 20 | 24 |
+| SDRAM controller, register bus, timing interface | 2,336 | 3,000 | 2 | 8 |
+| Not in the table: clocking, I/O cells | 202 | 0 | 0 | 0 |
+| Total | 41,695 | 49,700 | 93 | 114 |
+
 ## What is open
 
 - Only seed 3 of `bdb5c71` routed, and its core clock fails.

@@ -10,6 +10,8 @@ with the default flow otherwise: static placer, timing-driven placement and rout
 
 ## Placement
 
+Synthesis of the RTL of `61ddb5a`, `make synth` as in CI, gave 41,646 LUT4 equivalents (36,440 LUT4 and 2,603 CCU2C), 43,499 flip-flops, 93 of 208 block RAMs and 3 of 4 PLLs.
+
 | Seed | Placed wirelength | Registers moved | Distance to the active bit, tiles, before and after | Arcs to route |
 |---|---|---|---|---|
 | 1 | 731,182 | 2,954 | 161,002 to 91,059 | 238,099 |

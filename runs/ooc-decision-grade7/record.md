@@ -64,3 +64,7 @@ The 80 MHz decision clock is gone, and the grade-7 image runs the grade-8 decisi
 | 2 | eight base-field copies | 30,801 | 32,249 | 114.13 MHz | a prescaler's passed bit into the harness's output register |
 
 Both figures of `dcda0a7` are above the 120 MHz of the core clock and below the 160 MHz target. The worst paths left the field preparation, whose copies each fed four compound generators, so the copies were doubled. With eight copies the worst path moved to the decision bits, which the 17-stage path forms without a register from the prescaler outputs for the lane registers (specification, section Latency). In the harness they reach an output register placed anywhere on the die, 6.4 to 7.2 ns of routing away, so these two figures measure the harness more than the path. In the image the lane registers sit beside bank 7, and the release runs time that path.
+
+## Crossing harness, commit `ab454b2`
+
+While grade 7 had its 80 MHz decision clock, the routed crossing check also ran on `flow/ooc/ooc_crossing.v`: the real `crossing_clock` at grade 7 with small stand-ins for the registers on both sides of every transfer, named as in the image. `make -C flow/ooc crossing SEEDS="1 2 3"` placed and routed it at `--speed 7` with the parity placement on commit `ab454b2`. Every row was within its bound on all three seeds, with 199 crossing paths each and six pairs of clocks compared with nextpnr's report, and the crossing parity took 0.90 to 1.05 ns against 1.5 ns. The harness went with the decision clock in commit `dcda0a7`.
