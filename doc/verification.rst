@@ -1,247 +1,207 @@
 Verification
 ============
 
-The RTL is checked against the bit-exact model of ``model/`` at three levels. The model has unit tests of its own (``make model-test``). Each block has a unit testbench, and the top-level testbench runs the whole image on a case file of ``tests/cases/``, drives the six sources, the register bus and the Ethernet PHY, and compares every decision and every frame with the model. Longer runs, line coverage and the Murphi models of the readout buffers run outside CI. Every figure below names the commit it was taken on.
+The bit-exact model of ``model/`` has unit tests of its own (``make model-test``). Each block of the RTL has a unit testbench, and the top-level testbench runs the whole image on a case file of ``tests/cases/``, drives the six sources, the register bus and the Ethernet PHY, and compares every decision and every frame with the model. Longer runs, line coverage and the Murphi models of the readout buffers run outside CI. Every figure below names the commit it was taken on.
 
 Top-level testbench
 -------------------
 
-A case runs with ``make tb-run`` (or ``make tb-verilator CASE=name``) in Verilator, and ``make tb-icarus CASE=name`` runs it four-state in Icarus. Every case checks the CRC of every word, its first-bit time within 500 ps and the register reads listed in the case. The readout cases decode every packet on the RGMII pins, check its frame check sequence, headers and gap, and compare each frame word by word with the model in stream order. The SDRAM model checks every command timing of the I/O timing budget and fails on a read of a location never written. The testbench compares each of the local tick counters of the RTL with the crossing block's tick phase in every tick out of core reset (70 copies before the settings chains), and stops at the first difference. A four-state Icarus run of ``netlist_smoke`` on the RTL shows no unknown level on any output after reset. A check in CI runs ``readout_burst`` with the testbench PHY at an address that the case never names, and passes only if the case then fails with no packet sent.
-
-The latency column gives the time from a crossing's first input bit to its decision. The 1 ps below 250,000 ps is the rounding of the testbench's 120 MHz grid.
+A case runs with ``make tb-run`` (or ``make tb-verilator CASE=name``) in Verilator, and ``make tb-icarus CASE=name`` runs it four-state in Icarus. Every case checks the CRC of every word, its first-bit time within 500 ps and the register reads listed in the case. The readout cases decode every packet on the RGMII pins, check its frame check sequence, headers and gap, and compare each frame word by word with the model in stream order. The SDRAM model checks every command timing of the I/O timing budget and fails on a read of a location never written. The testbench compares each of the local tick counters of the RTL with the crossing block's tick phase in every tick out of core reset (70 copies before the settings chains), and stops at the first difference. A four-state Icarus run of ``netlist_smoke`` on the RTL shows no unknown level on any output after reset. A check in CI runs ``readout_burst`` with the testbench PHY at an address that the case never names, and passes only if the case then fails with no packet sent. The 1 ps below 250,000 ps is the rounding of the testbench's 120 MHz grid.
 
 Cases
 -----
 
-Every case was run one by one with ``make tb-run`` on commit ``cb67679``, which gave the decision and frame counts of the table, first taken on commits ``9bf33b4`` and ``facfee7``. ``bus_reset_cuts`` gives its figures on commit ``624dfc1``. No case had a decision mismatch. Release 1.0 (``b2a15b7``) keeps the RTL of ``cb67679``, and ``bash .ci/run`` in a clean clone of commit ``40029df`` passed all 94 checks in 755 s, the CI cases among them.
+Every case was run with ``make tb-run`` on commit ``cb67679``, which gave the decision and frame counts of the table, first taken on commits ``9bf33b4`` and ``facfee7``. ``bus_reset_cuts`` gives its figures on commit ``624dfc1``. The latency is the time from a crossing's first input bit to its decision. Release 1.0 (``b2a15b7``) keeps the RTL of ``cb67679``, and ``bash .ci/run`` in a clean clone of commit ``40029df`` passed all 94 checks in 755 s, the CI cases among them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 38 10 8 12 18
+   :widths: 14 40 10 26 10
 
    * - Case
      - What it covers
      - Decisions compared
-     - Latency
-     - Frames by Ethernet
+     - Result
      - Commit
    * - ``smoke``
      - Settings committed before the first compared decision, three sources off their nominal phase
      - 5,179
-     - 246,666 ps for a calorimeter 3,333 ps late, so 250,000 ps at nominal phase
-     - not compared
+     - 0 mismatches, latency 246,666 ps for a calorimeter 3,333 ps late, so 250,000 ps at nominal phase, Ethernet frames not compared
      - ``cb67679``
    * - ``errors``
      - CRC errors, bunch-ID slips and bunch-counter resets on the links, settings committed before the first compared decision
      - 3,932
-     - 249,999 ps
-     - not compared
+     - 0 mismatches, latency 249,999 ps, Ethernet frames not compared
      - ``cb67679``
    * - ``commit_midrun``
      - A commit with a prescaler reset in mid-run
      - 8,203
-     - 249,999 ps
-     - not compared
+     - 0 mismatches, latency 249,999 ps, Ethernet frames not compared
      - ``cb67679``
    * - ``core_reset``
      - A core reset in mid-run, with 16 accepts just before it
      - 3,550
-     - 249,999 ps before and after the reset
-     - not compared
+     - 0 mismatches, latency 249,999 ps before and after the reset, Ethernet frames not compared
      - ``cb67679``
    * - ``relock``
      - Two crossing-clock stops, PLL reset by the monitor
      - 4,557
-     - 249,999 ps before and after each relock
-     - not compared
+     - 0 mismatches, latency 249,999 ps before and after each relock, Ethernet frames not compared
      - ``cb67679``
    * - ``phase_edges``
      - Sources 0.75 to 0.95 ticks early or late
      - 3,879
-     - 257,499 ps for a calorimeter 0.9 ticks early
-     - not compared
+     - 0 mismatches, latency 257,499 ps for a calorimeter 0.9 ticks early, Ethernet frames not compared
      - ``cb67679``
    * - ``window_drift``
      - Muon 1 drifting late and muon 2 early across their window edges
      - 2,904
-     - 257,499 ps for a calorimeter 0.9 ticks early
-     - not compared
+     - 0 mismatches, latency 257,499 ps for a calorimeter 0.9 ticks early, Ethernet frames not compared
      - ``cb67679``
    * - ``memories``
      - Injection loads and readback, injection on two sources, spy capture, every refusal. From its adopting crossing on commit ``0c88695``
      - 18,503
-     - 249,999 ps
-     - not compared
+     - 0 mismatches, latency 249,999 ps, Ethernet frames not compared
      - ``cb67679``
    * - ``rate_windows``
      - Windows of 1 and 2 orbits, always-true condition read as 3,564 and 7,128
      - 25,151
-     - 249,999 ps
-     - not compared
+     - 0 mismatches, latency 249,999 ps, Ethernet frames not compared
      - ``cb67679``
    * - ``reload_freeze``
      - Setting writes during a core reset and a clock stop refused
      - 13,689
-     - 249,999 ps
-     - not compared
+     - 0 mismatches, latency 249,999 ps, Ethernet frames not compared
      - ``cb67679``
    * - ``readout_burst``
      - Bursts of 16 back-to-back accepts, 1 MHz on average, and since commit ``25deca5`` a PAUSE frame with a receive error that must be dropped
      - 6,879
-     - 246,666 ps
-     - 160 of 160 matched
+     - 0 mismatches, latency 246,666 ps, Ethernet frames 160 of 160 matched
      - ``cb67679``
    * - ``readout_pause``
      - PAUSE of 200 quanta, one ended by quanta 0, a frame of another type
      - 7,879
-     - 246,666 ps
-     - 176 of 176 matched
+     - 0 mismatches, latency 246,666 ps, Ethernet frames 176 of 176 matched
      - ``cb67679``
    * - ``readout_resets``
      - Memory, Ethernet transmit, Ethernet receive, bus, source and core resets in mid-traffic, each with a read in the first bus cycle after it
      - 4,628
-     - 246,666 ps
-     - 96 of 96 matched
+     - 0 mismatches, latency 246,666 ps, Ethernet frames 96 of 96 matched
      - ``cb67679``
    * - ``clock_stop_burst``
      - 16 accepts, then a crossing-clock stop
      - 2,994
-     - 246,666 ps
-     - 16 of 16 matched, every word compared on commit ``0c88695``
+     - 0 mismatches, latency 246,666 ps, Ethernet frames 16 of 16 matched, every word compared on commit ``0c88695``
      - ``cb67679``
    * - ``settings_readback``
      - Timeout, throttle levels and non-zero alignment delays written, identity, orbit and level registers read, a bunch-counter reset after a re-arm
      - 7,347
-     - 249,999 ps
-     - not compared
+     - 0 mismatches, latency 249,999 ps, Ethernet frames not compared
      - ``cb67679``
    * - ``settings_chains``
      - An uncommitted threshold write kept out of the reload after a clock stop, a bus reset and a core reset each during a commit's load with a refused write in the first bus cycle after it
      - 24,084
-     - 246,666 ps
-     - not compared
+     - 0 mismatches, latency 246,666 ps, Ethernet frames not compared
      - ``cb67679``
    * - ``eth_commit_wire``
      - ``ETH_DEST_IP`` and port committed while a packet is on the wire, then three more settings
      - 7,479
-     - 246,666 ps
-     - 256 of 256 matched, each packet checked against the settings in force at its preamble
+     - 0 mismatches, latency 246,666 ps, Ethernet frames 256 of 256 matched, each packet checked against the settings in force at its preamble
      - ``cb67679``
    * - ``eth_commit_resets``
      - Commits landing inside a transmit PLL unlock and an ``rgmii_rxc`` stop, then a PAUSE to the new source address
      - 7,779
-     - 246,666 ps
-     - 256 of 256 matched
+     - 0 mismatches, latency 246,666 ps, Ethernet frames 256 of 256 matched
      - ``cb67679``
    * - ``frames_empty_reset``
      - 20 empty frames, then ``FRAMES_EMPTY`` read across two core resets and a clear
      - 11,113
-     - 246,666 ps
-     - 248 of 248 matched
+     - 0 mismatches, latency 246,666 ps, Ethernet frames 248 of 248 matched
      - ``cb67679``
    * - ``owed_overflow``
      - 450 accepts while a memory reset holds the derandomizer: 128 full frames, 322 empty ones
      - 9,779
-     - 246,666 ps
-     - 482 of 482 matched
+     - 0 mismatches, latency 246,666 ps, Ethernet frames 482 of 482 matched
      - ``cb67679``
    * - ``owed_relock``
      - Crossing-clock stop with 172 accepts owed
      - 3,890
-     - 246,666 ps
-     - 380 of 380 matched
+     - 0 mismatches, latency 246,666 ps, Ethernet frames 380 of 380 matched
      - ``cb67679``
    * - ``eth_phy_address``
      - PHY at address 9 while ``ETH_CONTROL`` names 12, then a commit to 9
      - 8,879
-     - 246,666 ps
-     - 96 of 96 matched, none sent before the commit
+     - 0 mismatches, latency 246,666 ps, Ethernet frames 96 of 96 matched, none sent before the commit
      - ``cb67679``
    * - ``pause_resets``
      - A receive reset and a transmit reset each inside a PAUSE
      - 12,879
-     - 246,666 ps
-     - 304 of 304 matched, no packet inside either pause, the first after them 103 ns and 2,107 ns after their ends
+     - 0 mismatches, latency 246,666 ps, Ethernet frames 304 of 304 matched, no packet inside either pause, the first after them 103 ns and 2,107 ns after their ends
      - ``cb67679``
    * - ``unlocked_accepts``
      - 400 accepts while the crossing PLL is unlocked, then the relock
      - 6,674
-     - 246,666 ps
-     - 176 of 176 matched, none for the unlocked accepts and no sequence number taken, every word of the 160 before the stop compared on commit ``0c88695``
+     - 0 mismatches, latency 246,666 ps, Ethernet frames 176 of 176 matched, none for the unlocked accepts and no sequence number taken, every word of the 160 before the stop compared on commit ``0c88695``
      - ``cb67679``
    * - ``eth_apply_start``
      - Packets starting 6 to 210 ns after an apply of new Ethernet settings
      - 19,279
-     - 246,666 ps
-     - 464 of 464 matched, each packet with the old or the new settings whole
+     - 0 mismatches, latency 246,666 ps, Ethernet frames 464 of 464 matched, each packet with the old or the new settings whole
      - ``cb67679``
    * - ``eth_disable``
      - ``ETH_CONTROL.enable`` cleared by a commit with frames waiting, then set again
      - 11,451
-     - 246,666 ps
-     - 272 of 272 matched, the packet on the wire ended and none started while disabled
+     - 0 mismatches, latency 246,666 ps, Ethernet frames 272 of 272 matched, the packet on the wire ended and none started while disabled
      - ``cb67679``
    * - ``lock_drops_core``
      - Crossing PLL lock dropped 2 edges before to 2 after a derandomizer write step, the step held at -2 and -1 and taken from 0 on
      - 2,114
-     - 246,666 ps
-     - 80 of 80 matched word for word, once each and in order, on commit ``0c88695``
+     - 0 mismatches, latency 246,666 ps, Ethernet frames 80 of 80 matched word for word, once each and in order, on commit ``0c88695``
      - ``cb67679``
    * - ``reset_crossings``
      - Three adopting crossings, one of them a re-arm that renumbers the count while source 5 injects, and accepts in the three crossings before a pin stop resets the core. On commit ``0c88695``
      - 12,651
-     - 246,666 ps
-     - 206 of 206 matched, the accept in the crossing before the reset empty
+     - 0 mismatches, latency 246,666 ps, Ethernet frames 206 of 206 matched, the accept in the crossing before the reset empty
      - ``cb67679``
    * - ``lock_drops_memory``
      - Memory PLL lock dropped 2 edges before to 2 after a derandomizer release
      - 10,759
-     - 246,666 ps
-     - 57 matched, the other 23 only among those the SDRAM held whole when its clock enable fell
+     - 0 mismatches, latency 246,666 ps, Ethernet frames 57 matched, the other 23 only among those the SDRAM held whole when its clock enable fell
      - ``cb67679``
    * - ``runt_relock``
      - A runt on the crossing clock at the relock after a clock stop and one in steady running, LOCK held high; each runt resets the core
      - 5,993
-     - 249,999 ps
-     - not compared
+     - 0 mismatches, latency 249,999 ps, Ethernet frames not compared
      - ``cb67679``
    * - ``pin_stop``
      - The crossing-clock pin held low for 12 and then 8 crossings while the crossing PLL keeps its reference and LOCK, a STATUS read inside each stop
      - 7,129
-     - 249,999 ps before and after each stop
-     - not compared
+     - 0 mismatches, latency 249,999 ps before and after each stop, Ethernet frames not compared
      - ``cb67679``
    * - ``reload_staging``
      - Six uncommitted writes, ``LABEL_OFFSET`` among them, kept out of the reloads after a crossing-clock stop and a ``CONTROL`` core reset, a bunch-counter reset ignored before the reload and 55 accepts naming crossings before it, then the staged writes committed. 29 s
      - 14,243
-     - 246,666 ps
-     - 438 of 438 matched, the 55 before the reload with valid 0 in every word but the bunch ID and the fields
+     - 0 mismatches, latency 246,666 ps, Ethernet frames 438 of 438 matched, the 55 before the reload with valid 0 in every word but the bunch ID and the fields
      - ``cb67679``
    * - ``commit_orbit_end``
      - Requests at bunch counts 3,364 to 3,563, each applied at the orbit start of the specification, a setting write and a request refused in the crossing after an apply and a request taken 13 crossings after it. 40 s
      - 57,503
-     - 249,999 ps
-     - not compared
+     - 0 mismatches, latency 249,999 ps, Ethernet frames not compared
      - ``cb67679``
    * - ``apply_lock_drops``
      - A crossing-PLL lock drop in each tick from A - 1 to A + 25 of an apply, and the fall of ``COMMIT.pending`` after each reset against an owed or a plain reload. 69 s
      - 74,396
-     - 249,999 ps
-     - not compared
+     - 0 mismatches, latency 249,999 ps, Ethernet frames not compared
      - ``cb67679``
    * - ``bus_reset_cuts``
      - A bus reset from each of bus cycles 0 to 17 of a ``CHAN_RATIO`` low-half write and from each of cycles 0 to 7 of a ``COMMIT`` write with a threshold staged before them, each followed by its readback: no answer and the old value from cycles 0 to 2, the new value without an answer from 3 to 12 and with the answer in cycle 14 from 13 on, the ``COMMIT`` write answered in cycle 4 and taken from cycle 3 on, and the decisions compared with the staged threshold from its apply. 19 s
      - 25,551
-     - 249,999 ps
-     - not compared
+     - 0 mismatches, latency 249,999 ps, Ethernet frames not compared
      - ``624dfc1``
    * - ``netlist_smoke``
      - Short case on the synthesized netlist
      - 720
-     - 246,666 ps
-     - not compared
+     - 0 mismatches, latency 246,666 ps, Ethernet frames not compared
      - ``cb67679``
-
 
 On commit ``facfee7``, whose testbench adds the operations of the new cases, the 31 earlier cases of CI passed again with the decision counts of the table, run one by one with ``make tb-run``, and the 36 earlier case files generate unchanged. ``bash .ci/run`` was not run on that commit. On commit ``624dfc1``, whose testbench and case generator change only the writes cut by a bus reset, all 35 cases of CI passed one by one with ``make tb-run``, with the decision counts of the table, and the 39 other case files generate unchanged. ``bash .ci/run`` was not run on that commit either.
 
@@ -358,7 +318,7 @@ The model and the RTL are not compared in two intervals. Whether a core reset le
 Output word phase
 ~~~~~~~~~~~~~~~~~
 
-The output word phase rests on an unchecked lag. The lane cells take each group half a tick after the core edge that loads it, and the aligner finds that phase with a toggle on the word clock, so the divided output clock must trail the core clock by less than 4.17 ns less 0.58 ns less the toggle's own delay. The crossing check bounds the toggle at 2 ns, which leaves 1.59 ns beyond the SDF's figure, but nextpnr gives both global networks and CLKDIVF no delay, so the lag itself is not checked. The toggle's route is checked: 1.17 ns on grade-8 seed 3 of ``cb67679`` and 2.22 ns, over its bound, on seed 1, where the placer had put the falling-edge sampler 25 rows from the toggle (run record ```release-cb67679````). Since commit ``b2a15b7`` the samplers are moved next to the toggle after placement (Floorplan note). The region of ``WORD_PROBE_REGION=1`` stays off, because every release seed of ``357e705` failed strict legalisation with it.
+The output word phase rests on an unchecked lag. The lane cells take each group half a tick after the core edge that loads it, and the aligner finds that phase with a toggle on the word clock, so the divided output clock must trail the core clock by less than 4.17 ns less 0.58 ns less the toggle's own delay. The crossing check bounds the toggle at 2 ns, which leaves 1.59 ns beyond the SDF's figure, but nextpnr gives both global networks and CLKDIVF no delay, so the lag itself is not checked. The toggle's route is checked: 1.17 ns on grade-8 seed 3 of ``cb67679`` and 2.22 ns, over its bound, on seed 1, where the placer had put the falling-edge sampler 25 rows from the toggle (run record ``release-cb67679``). Since commit ``b2a15b7`` the samplers are moved next to the toggle after placement (Floorplan note). The region of ``WORD_PROBE_REGION=1`` stays off, because every release seed of ``357e705`` failed strict legalisation with it.
 
 Block RAM read order
 ~~~~~~~~~~~~~~~~~~~~
