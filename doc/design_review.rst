@@ -371,7 +371,7 @@ The plan was reviewed before design work started, by reading it against the requ
      - The grade-7 record shows the core clock as slow as the crossbar's clock, so congestion across the whole image set the limit, and a check of the decision path alone can pass while the image misses.
      - serious
      - The grade-7 check is the whole image on four seeds, and the grade-8 image is read against about 140 MHz as well as 120 MHz.
-     - ``make release GRADE=7`` on four seeds of commit ``cb67679``: core clock 99.73 to 107.37 MHz against 120, not met. The grade-8 release summary of the same commit reads the core clock at 119.95 to 122.17 MHz, below the 140 MHz reading on every seed (``runs/release-cb67679``, README known issue 3).
+     - ``make release GRADE=7`` on four seeds of commit ``cb67679``: core clock 99.73 to 107.37 MHz against 120, not met. The grade-8 release summary of the same commit reads the core clock at 119.95 to 122.17 MHz, below the 140 MHz reading on every seed (``runs/release-cb67679``, README known issue "Grade 7 is not met in release 1.0").
    * - R73
      - A bus reset 2 µs into a load cleared a bus-side freeze, and a write in the first bus cycle after it landed in a word not yet read. A request toggle reset to 0 after an odd number of commits made a commit that nobody asked for.
      - serious

@@ -83,7 +83,7 @@ Grade-7 seed 12 fails on the source clock presence (4.67 ns), the slip and sourc
 
 nextpnr's SDF gives every global network 0 ps from its DCC to each clock pin. A PLL output reaches its DCC in a fixed 150 ps, a clock pin its DCC or PLL input in a fixed 250 ps, and ECLKSYNCB reaches the edge clock buffer in 100 ps; ECLKSYNCB, CLKDIVF and the PLLs have no arcs. Only clocks on fabric routing get routed figures: the sample clock 0.77 and 0.86 ns, `bus_clk` from its pad to the DCC 2.02 and 1.93 ns, the oscillator 3.05 and 2.88 ns, and the crossing-clock pin to the monitor's divider up to 2.77 and 2.85 ns, on seeds 1 and 2. The feedback route from CLKOP to CLKFB of the crossing PLL is 0.70 ns at the slow corner on seed 1.
 
-So the word clock arrives 0.40 ns after CLKOS and the core clock 0.15 ns after CLKOP on both seeds. Those 0.25 ns are fixed figures, not a measurement, and the output word phase stays unchecked (README known issue 9). The crossing-clock sample is checked against its pin through the PLL, 0.33 and 0.43 ns against ±1.5 ns, on the fixed 250 ps to the PLL input and a PLL without static phase offset (known issue 12).
+So the word clock arrives 0.40 ns after CLKOS and the core clock 0.15 ns after CLKOP on both seeds. Those 0.25 ns are fixed figures, not a measurement, and the output word phase stays unchecked (README known issue "The output word phase rests on an unchecked lag"). The crossing-clock sample is checked against its pin through the PLL, 0.33 and 0.43 ns against ±1.5 ns, on the fixed 250 ps to the PLL input and a PLL without static phase offset (README known issue "The crossing-clock phase recovery window rests on two unconfirmed figures").
 
 ## Not checked
 
