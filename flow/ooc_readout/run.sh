@@ -87,7 +87,7 @@ done
 [ "$#" -gt 0 ] || exit 0
 
 # PLACE AND ROUTE
-# Every harness and seed side by side, at most four nextpnr runs at a time. A run that fails
+# Every harness and seed side by side, at most JOBS (default four) nextpnr runs at a time. A run that fails
 # leaves an unfinished log, which the summary reports.
 for harness in $harnesses; do
     for seed in "$@"; do
@@ -95,7 +95,7 @@ for harness in $harnesses; do
         mkdir -p "$out/$harness/seed$seed"
         echo "$harness $seed $grade"
     done
-done | xargs -P 4 -L 1 sh -c 'nextpnr-ecp5 --85k --package CABGA756 --speed "$3" --placer static \
+done | xargs -P "${JOBS:-4}" -L 1 sh -c 'nextpnr-ecp5 --85k --package CABGA756 --speed "$3" --placer static \
     --router router1 --timing-allow-fail --json "$0/$1.json" --lpf "$0/$1.lpf" --seed "$2" \
     --report "$0/$1/seed$2/report.json" -l "$0/$1/seed$2/nextpnr.log" > /dev/null 2>&1 || true' "$out"
 
