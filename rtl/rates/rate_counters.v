@@ -113,6 +113,22 @@ module rate_counters #(
         end
 `endif
 
+    // The count after a close is kept ready in a register, so the window compare only
+    // selects it. The count changes only at the end of phase 0, so its successor is final
+    // from phase 1 on.
+    reg [15:0] closed_following = 16'd1;
+
+    always @(posedge clk)
+        closed_following <= reset ? 16'd1 : closed_windows + 16'd1;
+
+`ifdef TICK_CHECK_SCOPE
+    always @(posedge clk)
+        if (!reset && phase_zero && closed_following != closed_windows + 16'd1) begin
+            $display("[%0t] FAIL: %m early closed window count is stale in phase 0", $time);
+            $fatal(1);
+        end
+`endif
+
     always @(posedge clk) begin
         if (reset) begin
             rate_window    <= 16'd1;
@@ -137,7 +153,7 @@ module rate_counters #(
                 if (crossing_adoption)
                     closed_windows <= 16'd0;
                 else if (closing)
-                    closed_windows <= closed_windows + 16'd1;
+                    closed_windows <= closed_following;
             end
         end
     end
@@ -202,7 +218,34 @@ module rate_counters #(
     // A visit changes only the flags of its own slot, so the next slot's flags are final.
     reg        rest_now = 1'b0;
     reg        stale_now = 1'b1;
+
+    // The selection by slot number is itself registered a tick earlier, for the slot after
+    // next. Between the two ticks only a close, an adoption or a reset can change that slot's
+    // flags, and each sets them to a known value, so the early copies take that value instead.
+    reg        rest_ahead = 1'b0;
+    reg        stale_ahead = 1'b1;
+    wire [5:0] slot_after_next = slot + 6'd2;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            rest_ahead  <= 1'b0;
+            stale_ahead <= 1'b1;
+        end else begin
+            rest_ahead  <= close_tick || residue_pending[slot_after_next];
+            stale_ahead <= close_tick || adoption_tick || stale[slot_after_next];
+        end
+    end
+
+`ifdef TICK_CHECK_SCOPE
     wire [5:0] slot_next = slot + 6'd1;
+
+    always @(posedge clk)
+        if (!reset && (rest_ahead != residue_pending[slot_next]
+                       || stale_ahead != stale[slot_next])) begin
+            $display("[%0t] FAIL: %m early slot flags differ from the flags of the next slot", $time);
+            $fatal(1);
+        end
+`endif
 
     always @(posedge clk) begin
         if (reset) begin
@@ -220,8 +263,8 @@ module rate_counters #(
         end else begin
             residue_pending <= residue_pending & ~visit_ring;
             stale           <= adoption_tick ? {SLOTS{1'b1}} : stale & ~take;
-            rest_now        <= residue_pending[slot_next];
-            stale_now       <= adoption_tick || stale[slot_next];
+            rest_now        <= rest_ahead;
+            stale_now       <= adoption_tick || stale_ahead;
         end
     end
 

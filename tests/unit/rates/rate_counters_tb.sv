@@ -35,6 +35,13 @@ module rate_counters_tb;
     wire [31:0]           access_read_data;
     wire [15:0]           window_number;
 
+    // CHECK SCOPE
+    // The runs define TICK_CHECK_SCOPE as this module, so the unit checks its early terms in
+    // every tick. The tick counters are not compared here.
+    integer    tick_copies = 0;
+    wire [1:0] tick_reference = 2'd0;
+    wire       tick_compare = 1'b0;
+
     rate_counters #(
         .CONDITIONS (CONDITIONS),
         .CHANNELS   (CHANNELS)

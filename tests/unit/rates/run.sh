@@ -18,7 +18,7 @@ verilator --lint-only -Wall -Wno-PROCASSINIT --top-module rate_counters $rtl $co
 
 # SIMULATION
 simulate() {
-    verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 \
+    verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 -DTICK_CHECK_SCOPE=rate_counters_tb \
         --top-module rate_counters_tb -Mdir "$2" "$tests/rate_counters_tb.sv" "$1" $counter > "$2.build" 2>&1
     "$2/Vrate_counters_tb" > "$3" 2>&1 || true
 }
@@ -66,6 +66,8 @@ lost_residue|rest <= live\[REST_BITS-1:0\];|rest <= {REST_BITS{1'b0}};
 narrow_residue|REST_BITS = 5;|REST_BITS = 4;
 visit_at_close|visit_valid <= !bus_slot \&\& !close_tick;|visit_valid <= !bus_slot;
 adoption_keeps_bank|adoption_tick ? {SLOTS{1'b1}} : stale \& ~take;|stale \& ~take;
+early_rest_at_close|rest_ahead  <= close_tick|rest_ahead  <= 1'b0 \&\& close_tick
+early_closed_count|closed_windows + 16'd1;$|closed_windows;
 close_on_equal|(orbits_next >= {1'b0, rate_window})|(orbits_next == {1'b0, rate_window})
 EOF
 echo "rates planted: $survivors undetected"
