@@ -41,6 +41,16 @@ module link_poll (
         else
             drive_value = next_bit == 7'd45;
 
+    // The bit count moves only at the end of an MDC period, so the next bit is registered a
+    // cycle before the pins take it. The PHY address is therefore read a cycle earlier.
+    reg drive_ahead = 1'b1;
+    reg enable_ahead = 1'b0;
+
+    always @(posedge clk_tx) begin
+        drive_ahead  <= drive_value;
+        enable_ahead <= next_bit < FIRST_RELEASE;
+    end
+
     // MDC AND MDIO PINS
     // The command changes with the falling edge of MDC, so the PHY samples it half a
     // period later on the rising edge.
@@ -56,8 +66,8 @@ module link_poll (
         end else begin
             phy_mdc <= divider >= 6'd31 && divider != 6'd63;
             if (divider == 6'd63) begin
-                mdio_enable <= next_bit < FIRST_RELEASE;
-                mdio_out    <= drive_value;
+                mdio_enable <= enable_ahead;
+                mdio_out    <= drive_ahead;
             end
         end
 
@@ -92,5 +102,20 @@ module link_poll (
             else if (receive_clock_absent)
                 link_up <= 1'b0;
         end
+
+    // The RTL testbench build defines TICK_CHECK_SCOPE and checks the early bit at every use.
+`ifdef TICK_CHECK_SCOPE
+    reg [4:0] address_before = 5'd0;
+
+    always @(posedge clk_tx) begin
+        address_before <= phy_address;
+        if (!reset_tx && divider == 6'd63
+                && (drive_ahead != drive_value || enable_ahead != (next_bit < FIRST_RELEASE))
+                && address_before == phy_address) begin
+            $display("[%0t] FAIL: %m early MDIO bit differs from the bit sent", $time);
+            $fatal(1);
+        end
+    end
+`endif
 
 endmodule

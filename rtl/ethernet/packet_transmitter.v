@@ -95,12 +95,18 @@ module packet_transmitter (
     // the stamp and the time are read in the first, the age is compared in the second. It is
     // registered with the frame it was made for and counts only while that is still the frame
     // checked, and a check begun before the frame was stamped never counts.
+    //
+    // The time is read less the timeout and one, so the second cycle only subtracts the stamp
+    // and tests bit 16. This holds while the age stays below 2**16 plus the timeout, which
+    // it does because the frame checked is never older than the timeout by more than the few
+    // cycles a check takes. The timeout is read with the time, a cycle before the compare.
     wire [6:0]  checked = release_pointer + expired;
     reg  [6:0]  read_frame = 7'd0;
     reg         read_stamped = 1'b0;
     reg  [16:0] read_arrival = 17'd0;
-    reg  [16:0] read_time = 17'd0;
-    wire [16:0] checked_age = read_time - read_arrival;
+    reg  [16:0] read_limit = 17'd0;         // microseconds - timeout - 1
+    reg         read_no_timeout = 1'b0;
+    wire [16:0] overdue = read_limit - read_arrival;
     reg  [6:0]  check_frame = 7'd0;
     reg         check_expired = 1'b0;
 
@@ -119,14 +125,34 @@ module packet_transmitter (
             read_frame    <= checked;
             read_stamped  <= expired != waiting;
             read_arrival  <= arrival[checked[5:0]];
-            read_time     <= microseconds;
+            read_limit    <= microseconds - {1'b0, timeout} - 17'd1;
+            read_no_timeout <= timeout == 16'd0;
             check_frame   <= read_frame;
-            check_expired <= read_stamped && (timeout == 16'd0 || checked_age > {1'b0, timeout});
+            check_expired <= read_stamped && (read_no_timeout || !overdue[16]);
             if (out_last)
                 expired <= expired > {2'b00, packet_frames} ? expired - {2'b00, packet_frames} : 7'd0;
             else if (expired != waiting && check_expired && check_frame == checked)
                 expired <= expired + 7'd1;
         end
+
+    // The RTL testbench build defines TICK_CHECK_SCOPE and checks the early compare against
+    // the age compare with the timeout read in the same cycle.
+`ifdef TICK_CHECK_SCOPE
+    reg  [16:0] read_time = 17'd0;
+    reg  [15:0] read_timeout = 16'd0;
+    wire [16:0] checked_age = read_time - read_arrival;
+
+    always @(posedge clk_tx)
+        if (tx_run) begin
+            read_time <= microseconds;
+            read_timeout <= timeout;
+            if ((read_no_timeout || !overdue[16])
+                    != (read_timeout == 16'd0 || checked_age > {1'b0, read_timeout})) begin
+                $display("[%0t] FAIL: %m early timeout compare differs from the age compare", $time);
+                $fatal(1);
+            end
+        end
+`endif
 
     // PACKET ON THE WIRE
     // The release follows the cycle in which the last byte of the frame check sequence

@@ -92,7 +92,30 @@ module pause_receiver (
             default: type_byte = 8'h01;
         endcase
 
-    wire frame_good = count >= 7'd64 && crc == CRC_RESIDUE && !bad;
+    // The residue compare is registered with the CRC, nibble by nibble, so the decision at
+    // the end of the frame reads eight flags instead of the 32-bit register.
+    reg  [7:0] residue_match = 8'd0;
+    wire       frame_good = count >= 7'd64 && &residue_match && !bad;
+
+    genvar nibble;
+    generate
+        for (nibble = 0; nibble < 8; nibble = nibble + 1) begin : residue_nibble
+            always @(posedge rgmii_rxc)
+                if (!reset_rx && state == HUNT && valid)
+                    residue_match[nibble] <= 1'b0;
+                else if (!reset_rx && state == FRAME && valid)
+                    residue_match[nibble] <= crc_next[4*nibble +: 4] == CRC_RESIDUE[4*nibble +: 4];
+        end
+    endgenerate
+
+    // The RTL testbench build defines TICK_CHECK_SCOPE and checks the flags in every cycle.
+`ifdef TICK_CHECK_SCOPE
+    always @(posedge rgmii_rxc)
+        if (&residue_match != (crc == CRC_RESIDUE)) begin
+            $display("[%0t] FAIL: %m early residue compare differs from the CRC register", $time);
+            $fatal(1);
+        end
+`endif
 
     always @(posedge rgmii_rxc)
         if (reset_rx) begin

@@ -23,7 +23,7 @@ for scenario in $scenarios; do
 done
 
 # ICARUS
-iverilog -g2012 -o "$out/ethernet_port_tb.vvp" -s ethernet_port_tb "$tests/ethernet_port_tb.sv" $rtl $models
+iverilog -g2012 -DTICK_CHECK_SCOPE=ethernet_port_tb -o "$out/ethernet_port_tb.vvp" -s ethernet_port_tb "$tests/ethernet_port_tb.sv" $rtl $models
 for scenario in $scenarios; do
     vvp -n "$out/ethernet_port_tb.vvp" +scenario="$scenario" +dir="$out/$scenario" | tee "$out/icarus_$scenario.log"
 done
