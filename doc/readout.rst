@@ -60,6 +60,8 @@ Accepts, owed count and frame builder
 
 The accept is sampled at tick phase 1 of local crossing a and names decision crossing t = a - ``ACCEPT_LATENCY``. Each accept takes the next event sequence number and enters the accept queue, a block-RAM FIFO of 256 entries holding t, the epoch, and an empty mark for an accept sampled during a core reset. While the queue is full, or while earlier accepts are already waiting outside it, further accepts only raise an overflow count. The owed count is the queue level plus the overflow count.
 
+The queue memory is read through its output register and a fabric register, so an entry leaves it three ticks after its address. The entry at the head is therefore kept in a register of its own. The memory is addressed one entry behind the head, counted after the pop of the same tick, and at a pop the head register takes the memory output, which then holds the new head because two takes are always at least three ticks apart. When the new head is the newest entry, which can be younger than the memory's latency, it comes from a copy of the last entry written, and an accept pushed into an empty queue reaches the head register one tick after its push, a tick before the ring address of its row 0 needs it.
+
 The builder takes one accept per crossing, queue first and then the overflow, whenever the derandomizer has room for a frame. An accept from the queue that was sampled in the current epoch, that is not stale, and whose ring entry carries its own t and the current epoch, gets a full frame copied from the record. Any other accept gets an empty frame and is counted in ``FRAMES_EMPTY``. An overflow accept is always empty: it waited behind 256 queued accepts, each of which took at least one crossing, so its record has left the ring by the time it is served.
 
 The 16-bit tag wraps after 65,536 crossings, so an accept that waits that long could match a later record with the same tag. Every 16,384 crossings the builder therefore marks as stale every entry that was already queued at the previous mark. It keeps the queue level taken at the last mark, less the entries served since, and at the next mark that count becomes the number of stale entries at the head of the queue. A stale entry is at least 16,384 crossings old, far beyond the 262 crossings a record lives after its accept, and an entry that is not stale is younger than 32,768 crossings, so its tag cannot have wrapped.
@@ -86,7 +88,7 @@ Neither pointer, nor any synchronizer flop that carries one, is touched by a cor
 Frame mover and SDRAM controller
 --------------------------------
 
-The memory domain moves frames from the derandomizer into the SDRAM ring and from the ring into the packet FIFO, one frame per access of 16 beats. Refresh goes first, then a write from the derandomizer, then a read into the packet FIFO, each decided once the previous access is done. The levels that decide an access are loaded from the next values of the pointers, so a decision in the cycle after a commit or release already counts it.
+The memory domain moves frames from the derandomizer into the SDRAM ring and from the ring into the packet FIFO, one frame per access of 16 beats. Refresh goes first, then a write from the derandomizer, then a read into the packet FIFO, each decided once the previous access is done. The levels that decide an access are loaded from the next values of the pointers, so a decision in the cycle after a commit or release already counts it. The write and read requests are themselves registers in the mover, formed from the next values of the wait after a fetch or commit, the ring level, the unread count, the packet FIFO room and the derandomizer level, so they equal the requests computed from the counts in every cycle, and the controller's choice of an access starts from registers.
 
 - The ring pointers count frames modulo 2\ :sup:`21`, and the level is their difference. A write happens while the derandomizer holds a committed frame and the level is below 2\ :sup:`20`. A read happens while the level is above 0 and the packet FIFO has room for a frame.
 - Frame f is in bank f[1:0], row f[19:7], columns 16 x f[6:2] to 16 x f[6:2] + 15, written and read as two bursts of 8, the second with auto-precharge.
@@ -151,7 +153,7 @@ The packet FIFO holds 64 frames as 1,024 words of 32 bits in two DP16KD blocks o
 
 A packet starts when ``ETH_CONTROL.enable`` is set, the PHY reports its link up, no pause is running, and either 16 frames are waiting or at least one frame has waited ``ETH_TIMEOUT`` microseconds, counted in the transmit domain from the cycle in which the first frame of the packet became visible there. The packet carries every frame waiting at its start, up to 16. The builder sends the preamble and start delimiter, the 42 bytes of Ethernet, IPv4 and UDP headers, the 16-byte packet header, the frames and the frame check sequence, then holds at least 12 idle bytes. The IPv4 header checksum is summed from the settings and the total length during the preamble.
 
-The timeout is kept per frame. The committed pointer seen in the transmit domain is followed one frame per cycle, and each frame is stamped with a 17-bit microsecond count as it becomes visible. The oldest frame not yet past the timeout is compared with the count on every cycle, so it reaches that comparison no older than the timeout and its age never wraps, however long the link was held. A frame is past the timeout once the count has advanced by more than ``ETH_TIMEOUT``, so its packet leaves between ``ETH_TIMEOUT`` and ``ETH_TIMEOUT`` + 1 microseconds after it became visible, and a value of 0 sends it at once. The frames behind it keep their own stamps, so frames left over after a packet of 16 leave on their own timeout and not on one restarted by that packet.
+The timeout is kept per frame. The committed pointer seen in the transmit domain is followed one frame per cycle, and each frame is stamped with a 17-bit microsecond count as it becomes visible. The oldest frame not yet past the timeout is compared with the count on every cycle, so it reaches that comparison no older than the timeout and its age never wraps, however long the link was held. The check reads the stamp and the count less ``ETH_TIMEOUT`` and one in its first cycle and tests the sign of their difference in the second, so the setting is taken a cycle before the compare. A frame is past the timeout once the count has advanced by more than ``ETH_TIMEOUT``, so its packet leaves between ``ETH_TIMEOUT`` and ``ETH_TIMEOUT`` + 1 microseconds after it became visible, and a value of 0 sends it at once. The frames behind it keep their own stamps, so frames left over after a packet of 16 leave on their own timeout and not on one restarted by that packet.
 
 ``packet_fifo_space`` is registered in the memory domain and counts a commit in the cycle it happens, so a writer that looks at the space in the cycle after its commit cannot overfill the FIFO.
 
@@ -164,12 +166,12 @@ The packet sequence number counts packets whose frame check sequence has left. A
 Link status
 -----------
 
-A link that is down drops every packet sent into it, so the transmit domain polls the link-status bit of the PHY's basic status register (register 1, bit 2) over ``phy_mdc`` and ``phy_mdio`` at about 1.95 MHz (the transmit clock divided by 64), one read every 34 µs. The PHY address is ``ETH_CONTROL`` bits 12:8. A read with the bit clear, an absent ``rgmii_rxc`` or a read that the PHY does not answer holds packet starts, and frames wait in the SDRAM buffer. A read is 64 MDC periods and two idle periods follow it, so reads start every 33.8 µs. The PHY has answered when it drives the second turnaround bit low, since the board pulls ``phy_mdio`` up. An absent ``rgmii_rxc`` holds starts at once, and the link counts as up again only after the next read. A transmit reset cuts the read in progress and clears the result, so after the release packet starts wait for the first read, 34 µs later. Packets started between the drop of the link and the next read are lost, at most 63 frames at the peak drain rate, and the receiver sees the gap in event sequence numbers.
+A link that is down drops every packet sent into it, so the transmit domain polls the link-status bit of the PHY's basic status register (register 1, bit 2) over ``phy_mdc`` and ``phy_mdio`` at about 1.95 MHz (the transmit clock divided by 64), one read every 34 µs. The PHY address is ``ETH_CONTROL`` bits 12:8. The next command bit is registered a transmit cycle before the falling edge of MDC at which it goes out, so the address is read a cycle earlier than the pins take it. A read with the bit clear, an absent ``rgmii_rxc`` or a read that the PHY does not answer holds packet starts, and frames wait in the SDRAM buffer. A read is 64 MDC periods and two idle periods follow it, so reads start every 33.8 µs. The PHY has answered when it drives the second turnaround bit low, since the board pulls ``phy_mdio`` up. An absent ``rgmii_rxc`` holds starts at once, and the link counts as up again only after the next read. A transmit reset cuts the read in progress and clears the result, so after the release packet starts wait for the first read, 34 µs later. Packets started between the drop of the link and the next read are lost, at most 63 frames at the peak drain rate, and the receiver sees the gap in event sequence numbers.
 
 PAUSE
 -----
 
-The receive domain assembles bytes from IDDRX1F on ``rgmii_rxc``, checks the frame check sequence and decodes a PAUSE frame as the interface specification gives it. Frames shorter than 64 bytes and frames with a receive error are ignored, and a receive reset drops the frame it cuts and waits for the line to go idle. Its quanta reach the transmit domain by a toggle handshake with the quanta held until the next PAUSE frame, which is at least 84 byte times later. The transmit domain reloads its pause timer with quanta x 64 cycles, and a timer above zero holds off the next packet but never cuts the current one. The toggle, the quanta register, the transmit side's copy of the toggle and the pause timer are reset only by configuration, so neither a receive nor a transmit reset ends, replays or invents a pause. A stopped clock only lengthens it.
+The receive domain assembles bytes from IDDRX1F on ``rgmii_rxc``, checks the frame check sequence and decodes a PAUSE frame as the interface specification gives it. Frames shorter than 64 bytes and frames with a receive error are ignored, and a receive reset drops the frame it cuts and waits for the line to go idle. The residue check of the frame check sequence is registered with the CRC, one flag per nibble, so the end of the frame reads eight flags. Its quanta reach the transmit domain by a toggle handshake with the quanta held until the next PAUSE frame, which is at least 84 byte times later. The transmit domain reloads its pause timer with quanta x 64 cycles, and a timer above zero holds off the next packet but never cuts the current one. The toggle, the quanta register, the transmit side's copy of the toggle and the pause timer are reset only by configuration, so neither a receive nor a transmit reset ends, replays or invents a pause. A stopped clock only lengthens it.
 
 Throttle
 --------
@@ -213,7 +215,7 @@ Packet FIFO                               2
 Total                                     26
 ========================================  ======
 
-The synthesis report fails on any block RAM port wider than 18 bits.
+The accept queue reads through the block's output register (``REGMODE_B`` ``OUTREG``). The synthesis report fails on any block RAM port wider than 18 bits.
 
 Protocol check
 --------------

@@ -5,7 +5,10 @@ module frame_mover (
     input  wire         reset,
 
     // DERANDOMIZER READ SIDE
-    input  wire [7:0]   derandomizer_level,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [7:0]   derandomizer_level,     // checks only
+    /* verilator lint_on UNUSEDSIGNAL */
+    input  wire         derandomizer_waiting,   // level != 0 in the next cycle
     output wire [1:0]   derandomizer_read_row,
     input  wire [191:0] derandomizer_read_data,
     output wire         derandomizer_fetched,   // frame read out, cycle 18 of its write
@@ -19,9 +22,9 @@ module frame_mover (
     output reg          packet_fifo_commit = 1'b0,
 
     // CONTROLLER
-    output wire         write_request,
+    output reg          write_request = 1'b0,
     output wire [19:0]  write_frame,
-    output wire         read_request,
+    output reg          read_request = 1'b0,
     output wire [19:0]  read_frame,
     input  wire         read_start,
     input  wire         fetch_valid,
@@ -57,6 +60,15 @@ module frame_mover (
 
     assign ring_level = level;
 
+    // The derandomizer level takes up to three cycles to show a release, and the packet FIFO
+    // space with its register here up to four to show a commit, so no access is chosen on them
+    // before then.
+    wire [20:0] level_after = level + {20'd0, write_done} - {20'd0, last_beat};
+    wire [2:0]  settle_after = last_beat ? 3'd4 : write_done ? 3'd3
+                             : settle != 3'd0 ? settle - 3'd1 : 3'd0;
+    wire        unread_any_after = (write_done && !read_start) ? 1'b1
+                                 : (read_start && !write_done) ? unread != 21'd1 : unread_any;
+
     always @(posedge clk)
         if (reset) begin
             write_pointer <= 21'd0;
@@ -72,37 +84,45 @@ module frame_mover (
                 write_pointer <= write_pointer + 1'b1;
             if (read_start)
                 read_issue <= read_issue + 1'b1;
-            level <= level + {20'd0, write_done} - {20'd0, last_beat};
+            level <= level_after;
             flight <= flight + {1'b0, read_start} - {1'b0, last_beat};
             unread <= unread + {20'd0, write_done} - {20'd0, read_start};
-            if (write_done && !read_start)
-                unread_any <= 1'b1;
-            else if (read_start && !write_done)
-                unread_any <= unread != 21'd1;
+            unread_any <= unread_any_after;
             packet_fifo_commit <= last_beat;
-
-            // The derandomizer level takes up to three cycles to show a release, and the packet
-            // FIFO space with its register here up to four to show a commit, so no access is
-            // chosen on them before then.
-            if (last_beat)
-                settle <= 3'd4;
-            else if (write_done)
-                settle <= 3'd3;
-            else if (settle != 3'd0)
-                settle <= settle - 1'b1;
+            settle <= settle_after;
         end
 
     // REQUESTS
     // The packet FIFO sits by the Ethernet pins, so its space is taken through a register here.
     // A late view of a read by the transmitter only understates the room.
-    reg fifo_room = 1'b0;
+    reg  fifo_room = 1'b0;
+    wire fifo_room_next = packet_fifo_space > {6'd0, read_in_flight};
 
     always @(posedge clk)
-        fifo_room <= packet_fifo_space > {6'd0, read_in_flight};
+        fifo_room <= fifo_room_next;
 
-    assign write_request = settle == 3'd0 && derandomizer_level != 8'd0 && !ring_level[20];
+    // Both requests are registers formed from the next state of their terms, so the choice of
+    // an access in the controller starts from them and not from the counts.
+    wire settle_next = reset ? 1'b1 : run ? settle_after == 3'd0 : settle == 3'd0;
+    wire full_next   = reset ? 1'b0 : run ? level_after[20] : level[20];
+    wire unread_next = reset ? 1'b0 : run ? unread_any_after : unread_any;
+
+    always @(posedge clk) begin
+        write_request <= settle_next && derandomizer_waiting && !full_next;
+        read_request  <= settle_next && unread_next && fifo_room_next;
+    end
+
+    // The RTL testbench build defines TICK_CHECK_SCOPE and checks both requests in every cycle.
+`ifdef TICK_CHECK_SCOPE
+    always @(posedge clk)
+        if (write_request != (settle == 3'd0 && derandomizer_level != 8'd0 && !ring_level[20])
+                || read_request != (settle == 3'd0 && unread_any && fifo_room)) begin
+            $display("[%0t] FAIL: %m registered request differs from the counts", $time);
+            $fatal(1);
+        end
+`endif
+
     assign write_frame   = write_pointer[19:0];
-    assign read_request  = settle == 3'd0 && unread_any && fifo_room;
     assign read_frame    = read_issue[19:0];
 
     // WRITE BEATS

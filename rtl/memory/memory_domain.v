@@ -97,10 +97,13 @@ module memory_domain #(
     // register sits beside the derandomizer. The copy shows a fetch two cycles after it, inside
     // the three cycles that the mover waits.
     reg [7:0] level_copy = 8'd0;
+    reg       level_any = 1'b0;              // level_copy != 0
 
     always @(posedge clk_mem)
-        if (mem_run)
+        if (mem_run) begin
             level_copy <= derandomizer_level;
+            level_any  <= derandomizer_level != 8'd0;
+        end
 
     // FRAME RING
     frame_mover mover (
@@ -108,6 +111,7 @@ module memory_domain #(
         .run                    (mem_run),
         .reset                  (reset_mem),
         .derandomizer_level     (level_copy),
+        .derandomizer_waiting   (mem_run ? derandomizer_level != 8'd0 : level_any),
         .derandomizer_read_row  (derandomizer_read_row),
         .derandomizer_read_data (derandomizer_read_data),
         .derandomizer_fetched   (derandomizer_fetched),

@@ -193,6 +193,7 @@ module frame_builder #(
 
     wire [15:0] target = crossing - {8'd0, accept_latency};
     wire        blocked = level[8] || owed;
+    wire [35:0] queue_entry = {3'b000, reset_core, epoch, target};
 
     // COPY PHASE
     // A copy counts its own phase from the take to the commit, because a loss of lock forces
@@ -247,13 +248,57 @@ module frame_builder #(
         end
 `endif
 
-    // The head entry is read in every tick and copied once more into the fabric. Head and
-    // entry change only at the end of phase 2, so both copies hold it in phase 2.
+    // HEAD ENTRY
+    // The queue memory answers three ticks after its address, through its output register and
+    // a fabric register, so the entry at the head is kept in a register of its own. The memory
+    // reads the entry behind the head, addressed from the head after this tick's pop. Takes
+    // are at least three ticks apart, because a take runs the copy phase through 0, 1 and 2,
+    // so at a pop the memory output holds the new head. When that entry is the newest one it
+    // can be younger than the memory's latency and comes from the last entry written instead,
+    // and an entry pushed into an empty queue is taken from there a tick after its push.
     reg  [32:0] head_entry = 33'd0;
+    reg  [32:0] last_entry = 33'd0;
+    reg         head_from_last = 1'b0;
+    reg  [7:0]  head_after = 8'd1;          // head + 1
+    reg  [7:0]  head_second = 8'd2;         // head + 2
 
     always @(posedge clk_core)
         if (core_run) begin
-            head_entry <= queue_head;
+            if (push)
+                last_entry <= queue_entry[32:0];
+            head_from_last <= push && (level == 9'd0 || (level == 9'd1 && pop));
+            if (head_from_last)
+                head_entry <= last_entry;
+            else if (pop)
+                head_entry <= level == 9'd2 ? last_entry : queue_head;
+            if (pop) begin
+                head_after <= head_second;
+                head_second <= head_second + 8'd1;
+            end
+        end
+
+    // The RTL testbench build defines TICK_CHECK_SCOPE and checks the head entry against a copy
+    // of the queue wherever it is used. The tick after a push into an empty queue is left out,
+    // since the entry is loaded at its end.
+`ifdef TICK_CHECK_SCOPE
+    reg [32:0] queue_copy [0:255];
+    reg        pushed_before = 1'b0;
+
+    always @(posedge clk_core)
+        if (core_run) begin
+            if (push)
+                queue_copy[tail] <= queue_entry[32:0];
+            pushed_before <= push;
+            if ((queue_phase_two || copy_phase == 2'd1) && level != 9'd0
+                    && !(pushed_before && level == 9'd1) && head_entry != queue_copy[head]) begin
+                $display("[%0t] FAIL: %m head entry differs from the queue entry at the head", $time);
+                $fatal(1);
+            end
+        end
+`endif
+
+    always @(posedge clk_core)
+        if (core_run) begin
             room <= outstanding < 8'd128;
             tail <= tail + {7'd0, push};
             head <= head + {7'd0, pop};
@@ -269,14 +314,20 @@ module frame_builder #(
     // Two DP16KD columns of 1,024 x 18, of which 256 rows are used, written on port A at the
     // tail and read on port B at the head in every cycle. Both ports stay 18 bits wide because
     // yosys and nextpnr put the halves of a 36-bit read on opposite output pins.
-    wire [35:0] queue_entry = {3'b000, reset_core, epoch, target};
     /* verilator lint_off UNUSEDSIGNAL */
     wire [35:0] queue_word;               // top three bits left open
     /* verilator lint_on UNUSEDSIGNAL */
     wire [13:0] write_pins = {2'b00, tail, 4'b0011};     // both byte enables set
-    wire [13:0] read_pins = {2'b00, head, 4'b0000};
+    wire [7:0]  read_slot = pop ? head_second : head_after;
+    wire [13:0] read_pins = {2'b00, read_slot, 4'b0000};
 
-    assign queue_head = queue_word[32:0];
+    reg [32:0] queue_out = 33'd0;
+
+    always @(posedge clk_core)
+        if (core_run)
+            queue_out <= queue_word[32:0];
+
+    assign queue_head = queue_out;
 
     genvar column;
     generate
@@ -293,7 +344,7 @@ module frame_builder #(
                 .DATA_WIDTH_A (18),
                 .DATA_WIDTH_B (18),
                 .REGMODE_A    ("NOREG"),
-                .REGMODE_B    ("NOREG"),
+                .REGMODE_B    ("OUTREG"),
                 .WRITEMODE_A  ("NORMAL"),
                 .WRITEMODE_B  ("NORMAL"),
                 .RESETMODE    ("SYNC"),
@@ -317,7 +368,7 @@ module frame_builder #(
                 .DOA5 (port_a_data[5]), .DOA4 (port_a_data[4]), .DOA3 (port_a_data[3]), .DOA2 (port_a_data[2]),
                 .DOA1 (port_a_data[1]), .DOA0 (port_a_data[0]),
 
-                .CLKB (clk_core), .CEB (core_run), .WEB (1'b0), .OCEB (1'b1), .RSTB (1'b0),
+                .CLKB (clk_core), .CEB (core_run), .WEB (1'b0), .OCEB (core_run), .RSTB (1'b0),
                 .CSB2 (1'b0), .CSB1 (1'b0), .CSB0 (1'b0),
                 .ADB13 (read_pins[13]), .ADB12 (read_pins[12]), .ADB11 (read_pins[11]), .ADB10 (read_pins[10]),
                 .ADB9 (read_pins[9]), .ADB8 (read_pins[8]), .ADB7 (read_pins[7]), .ADB6 (read_pins[6]),
@@ -402,7 +453,7 @@ module frame_builder #(
     // RING ADDRESS
     // The ring answers two ticks after its address, so rows 0, 1 and 2 are addressed in phase
     // 2 of the take and phases 0 and 1 after it. The address is registered a tick ahead, so
-    // rows 0 and 1 take their slot from the queue head, which holds the same entry in phases 1
+    // rows 0 and 1 take their slot from the head entry, which holds the same entry in phases 1
     // and 2, and row 2 from the entry taken.
     reg [9:0] ring_read = 10'd0;
 
@@ -410,7 +461,7 @@ module frame_builder #(
         if (core_run)
             case (copy_phase)
                 2'd0:    ring_read <= {entry_key[23:16], 2'd2};
-                2'd1:    ring_read <= {queue_head[7:0], 2'd0};
+                2'd1:    ring_read <= {head_entry[7:0], 2'd0};
                 default: ring_read <= {head_entry[7:0], 2'd1};
             endcase
 

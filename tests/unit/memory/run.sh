@@ -36,7 +36,8 @@ if [ -n "$plant" ]; then
         read_latency)  sed -i 's/READ_CAPTURE   = 8;/READ_CAPTURE   = 9;/' "$out/planted/sdram_controller.v" ;;
         early_release) sed -i "s/slot_cycle == LAST_BEAT - 5'd1;/slot_cycle == LAST_BEAT - 5'd4;/" "$out/planted/sdram_controller.v" ;;
         sdram_watermark) sed -i "s/21'd1047552/21'd1047553/" "$out/planted/memory_domain.v" ;;
-        no_settle) sed -i "s/settle <= 2'd3;/settle <= 2'd0;/" "$out/planted/frame_mover.v" ;;
+        no_settle) sed -i "s/write_done ? 3'd3/write_done ? 3'd0/" "$out/planted/frame_mover.v" ;;
+        stale_request) sed -i "s/wire settle_next = reset ? 1'b1 : run ? settle_after == 3'd0 : settle == 3'd0;/wire settle_next = settle == 3'd0;/" "$out/planted/frame_mover.v" ;;
         short_wait) sed -i "s/wait_count <= INIT_CYCLES\[WAIT_BITS-1:0\];/wait_count <= INIT_CYCLES[WAIT_BITS-1:0] - 1'b1;/" "$out/planted/sdram_controller.v" ;;
         refresh_period) sed -i "s/10'd936/10'd940/" "$out/planted/sdram_controller.v" ;;
         *) echo "run.sh: unknown fault $plant"; exit 2 ;;
@@ -60,12 +61,12 @@ fi
 
 # ICARUS
 # Four-state, with a short power-up wait and the quick steps only.
-iverilog -g2012 $define -P memory_domain_tb.INIT_CYCLES=100 -o "$out/memory_domain_tb.vvp" \
+iverilog -g2012 $define -DTICK_CHECK_SCOPE=memory_domain_tb -P memory_domain_tb.INIT_CYCLES=100 -o "$out/memory_domain_tb.vvp" \
     -s memory_domain_tb "$tests/memory_domain_tb.sv" "$model" $rtl $models
 vvp -n "$out/memory_domain_tb.vvp" +quick | tee "$out/icarus.log"
 
 # VERILATOR
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 $define \
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 $define -DTICK_CHECK_SCOPE=memory_domain_tb \
     --top-module memory_domain_tb -Mdir "$out/verilator" \
     "$tests/memory_domain_tb.sv" "$model" $rtl $models > "$out/verilator.build" 2>&1 ||
     { tail -20 "$out/verilator.build"; exit 1; }

@@ -9,11 +9,19 @@ module readout_core_tb;
     localparam integer MAX_TICKS     = 65536;
     localparam integer RECORD_LIFE   = 262;       // crossings from t to the last safe copy
     localparam integer STALE_BASE    = 4800;
+    localparam integer DRAIN_BASE    = 7000;
 
     integer mem_period = 10309;
     integer failures = 0;
     integer checks = 0;
     integer seed = 1;
+
+    // CHECK SCOPE
+    // The runs define TICK_CHECK_SCOPE as this module, so the units check their early terms in
+    // every tick. The tick counters are not compared here.
+    integer    tick_copies = 0;
+    wire [1:0] tick_reference = 2'd0;
+    wire       tick_compare = 1'b0;
 
     // CLOCKS
     reg clk_core = 1'b0;
@@ -519,6 +527,15 @@ module readout_core_tb;
             for (i = 0; i < 16; i = i + 1)
                 plan_accept(STALE_BASE + 700 + 100 * burst + i);
 
+        // QUEUE AT THE DRAIN RATE
+        // The derandomizer is filled with the mover held, then accepts come at about the rate
+        // at which it drains, so that new entries often arrive behind one or two waiting ones.
+        for (i = DRAIN_BASE + 10; i < DRAIN_BASE + 140; i = i + 1)
+            plan_accept(i);
+        for (i = DRAIN_BASE + 200; i < DRAIN_BASE + 2200; i = i + 1)
+            if ($urandom % 7 < 2)
+                plan_accept(i);
+
         // RUN
         wait_until(40);
         apply_latency(8'd12);
@@ -562,6 +579,17 @@ module readout_core_tb;
         wait_until(STALE_BASE + 1100);
         wait_drained;
 
+        if (tick > 3 * (DRAIN_BASE - 10))
+            fail("latency 240 accepts not drained before the drain rate test");
+        wait_until(DRAIN_BASE - 10);
+        apply_latency(8'd12);
+        wait_until(DRAIN_BASE);
+        mover_hold = 1'b1;
+        wait_until(DRAIN_BASE + 200);
+        mover_hold = 1'b0;
+        wait_until(DRAIN_BASE + 2250);
+        wait_drained;
+
         // FINAL CHECKS
         // The last release reaches both level counts within a few cycles of either clock.
         repeat (30) @(posedge clk_core);
@@ -579,7 +607,7 @@ module readout_core_tb;
     end
 
     initial begin
-        #(64'd3 * CORE_PERIOD * 7000);
+        #(64'd3 * CORE_PERIOD * 11500);
         fail("time-out");
         $display("readout_core: %0d passed, %0d failed", checks - failures, failures);
         $finish;
