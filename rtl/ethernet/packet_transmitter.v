@@ -77,7 +77,25 @@ module packet_transmitter (
     // are on the path into packet_kept. A start and the release never fall in the same cycle,
     // because the last bytes of the frame check sequence clear the idle count.
     wire        packet_open = packet_kept || start_taken;
-    wire [6:0]  waiting = available - release_pointer;
+
+    // The waiting count is a register formed from the next values of both pointers, so the
+    // start terms read it rather than a subtraction.
+    reg  [6:0]  waiting = 7'd0;              // available - release_pointer
+    wire [6:0]  available_next = (tx_run && available != visible) ? available + 7'd1 : available;
+    wire [6:0]  release_next = (tx_run && out_last) ? release_pointer + {2'b00, packet_frames}
+                                                    : release_pointer;
+
+    always @(posedge clk_tx)
+        waiting <= available_next - release_next;
+
+`ifdef TICK_CHECK_SCOPE
+    always @(posedge clk_tx)
+        if (waiting != available - release_pointer) begin
+            $display("[%0t] FAIL: %m registered waiting count differs from the pointers", $time);
+            $fatal(1);
+        end
+`endif
+
     wire [4:0]  take = waiting >= 7'd16 ? 5'd16 : waiting[4:0];
     wire [4:0]  frame_count = packet_open ? packet_frames : take;
     wire        full_packet = waiting >= 7'd16;

@@ -224,13 +224,15 @@ module rate_counters #(
     // flags, and each sets them to a known value, so the early copies take that value instead.
     reg        rest_ahead = 1'b0;
     reg        stale_ahead = 1'b1;
-    wire [5:0] slot_after_next = slot + 6'd2;
+    reg  [5:0] slot_after_next = 6'd2;       // slot + 2
 
     always @(posedge clk) begin
         if (reset) begin
-            rest_ahead  <= 1'b0;
-            stale_ahead <= 1'b1;
+            rest_ahead      <= 1'b0;
+            stale_ahead     <= 1'b1;
+            slot_after_next <= 6'd2;
         end else begin
+            slot_after_next <= slot_after_next + 6'd1;
             rest_ahead  <= close_tick || residue_pending[slot_after_next];
             stale_ahead <= close_tick || adoption_tick || stale[slot_after_next];
         end
@@ -240,7 +242,10 @@ module rate_counters #(
     wire [5:0] slot_next = slot + 6'd1;
 
     always @(posedge clk)
-        if (!reset && (rest_ahead != residue_pending[slot_next]
+        if (slot_after_next != slot + 6'd2) begin
+            $display("[%0t] FAIL: %m slot counter ahead differs from the slot", $time);
+            $fatal(1);
+        end else if (!reset && (rest_ahead != residue_pending[slot_next]
                        || stale_ahead != stale[slot_next])) begin
             $display("[%0t] FAIL: %m early slot flags differ from the flags of the next slot", $time);
             $fatal(1);

@@ -482,14 +482,35 @@ module frame_builder #(
             frames_empty <= frames_empty + 16'd1;
 
     // DERANDOMIZER ROWS
+    // Rows are written only while a copy counts its own phase, which then steps 0, 1, 2 in
+    // every tick with the run enable. The row select and the row index of the next tick are
+    // therefore registered from this tick's phase, so the block RAM inputs do not wait on the
+    // choice between the copy's phase and the tick phase.
     wire [191:0] record_row = full ? row_hold : 192'd0;
-    wire         row_zero_write = copy_phase == 2'd2;
+    reg          row_zero_write = 1'b0;         // copy_phase == 2
+    reg  [1:0]   row_index = 2'd1;              // copy_phase + 1 in phases 0 and 1
 
-    assign row_write    = core_run && (row_zero_write ? copying : finishing && copy_phase != 2'd3);
-    assign row_address  = row_zero_write ? {copy_frame, 2'd0} : {finish_frame, copy_phase + 2'd1};
+    always @(posedge clk_core)
+        if (core_run) begin
+            row_zero_write <= copy_phase == 2'd1;
+            row_index <= copy_phase == 2'd0 ? 2'd2 : 2'd1;
+        end
+
+    // The RTL testbench build defines TICK_CHECK_SCOPE and checks both in every tick of a copy.
+`ifdef TICK_CHECK_SCOPE
+    always @(posedge clk_core)
+        if ((copying || finishing) && (row_zero_write != (copy_phase == 2'd2)
+                || (!row_zero_write && row_index != copy_phase + 2'd1))) begin
+            $display("[%0t] FAIL: %m registered row select differs from the copy phase", $time);
+            $fatal(1);
+        end
+`endif
+
+    assign row_write    = core_run && (row_zero_write ? copying : finishing);
+    assign row_address  = row_zero_write ? {copy_frame, 2'd0} : {finish_frame, row_index};
     assign row_data     = row_zero_write ? {4'hA, !full, 11'd0, record_row[175:96], copy_sequence,
                                             record_row[63:0]}
                                          : record_row;
-    assign frame_commit = core_run && finishing && copy_phase == 2'd2;
+    assign frame_commit = core_run && finishing && row_zero_write;
 
 endmodule

@@ -79,4 +79,5 @@ plant room_off_by_one frame_builder.v 'outstanding < 8'"'"'d128;' 'outstanding <
 plant no_epoch_check frame_builder.v 'head_entry\[31:16\] == epoch' "1'b1"
 plant head_after_pop_from_memory frame_builder.v 'level == 9'"'"'d2 ? last_entry : queue_head' 'queue_head'
 plant read_slot_before_pop frame_builder.v 'pop ? head_second : head_after' 'head_after' 4 3100
-echo "readout core: 7 planted faults caught"
+plant row_select_late frame_builder.v 'row_zero_write <= copy_phase == 2'"'"'d1;' 'row_zero_write <= copy_phase == 2'"'"'d2;'
+echo "readout core: 8 planted faults caught"
