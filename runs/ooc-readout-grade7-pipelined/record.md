@@ -57,6 +57,7 @@ The rate counters, the memory domain and `rgmii_rxc` now keep the margin on both
 - `tests/unit/readout_core/run.sh`: 6,024 passed, 0 failed over four memory clocks, and 8 planted faults caught. The testbench gained a drain-rate case and a run with a 323 MHz memory clock, because the earlier cases never popped a queue of two entries behind a fresh push nor took from a long queue in consecutive crossings, and the two planted faults of the head register went undetected without them.
 - `tests/unit/memory/run.sh --short`: 6,408,125 passed, 0 failed. The planted fault `stale_request` trips the request check (`registered request differs from the counts`). The planted fault `no_settle` matched nothing since the settle count became three bits wide, and it now plants into the new settle expression.
 - `tests/unit/ethernet/run.sh`: 182 passed, 0 failed. A broken copy of each early term, outside the repository, tripped its check once: the timeout limit, the MDIO bit, the residue flags and the waiting count.
+- `tests/unit/readout_tb/run.sh`: 36 passed, 0 failed.
 - `tests/unit/rates/run.sh --planted`: 788,784 passed, 0 failed, 8 planted faults detected, two of them by the new checks.
 - Top-level cases on the testbench build of `98df318`: `readout_burst`, `readout_pause`, `readout_resets`, `rate_windows`, `eth_commit_wire`, `pause_resets`, `lock_drops_memory` and `owed_overflow` passed. The same eight passed on `c2a49ce`.
 - `memory_full` (3.5 million crossings) was started on the build of `c2a49ce` and had not finished when this record was written, and it was not run on `98df318`.
@@ -64,5 +65,4 @@ The rate counters, the memory domain and `rgmii_rxc` now keep the margin on both
 ## Not run
 
 - The whole grade-7 image was not placed and routed, so the memory clock of the image, 110 to 118 MHz on `cb67679`, is not measured after the request registers.
-- `tests/unit/readout_tb/run.sh` was not run.
 - The source memories harness was not run.
