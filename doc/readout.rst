@@ -215,7 +215,7 @@ Packet FIFO                               2
 Total                                     26
 ========================================  ======
 
-The accept queue reads through the block's output register (``REGMODE_B`` ``OUTREG``). The synthesis report fails on any block RAM port wider than 18 bits.
+The accept queue and the crossing ring read through the block's output register (``REGMODE_B`` ``OUTREG``). The synthesis report fails on any block RAM port wider than 18 bits.
 
 Protocol check
 --------------
