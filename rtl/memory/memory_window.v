@@ -27,6 +27,23 @@ module memory_window (
                      MEM_ADDRESS = 2'd2,
                      MEM_DATA    = 2'd3;
 
+    // ENTRY REGISTERS
+    // The window has no latency bound, so the strobe and the held address and data are
+    // taken into registers beside the memories before any decoding.
+    reg        strobe = 1'b0;
+    reg        write = 1'b0;
+    reg [1:0]  register_index = 2'd0;
+    reg [15:0] write_data = 16'd0;
+
+    always @(posedge clk_core) begin
+        strobe <= window_strobe && !reset_core;
+        if (window_strobe) begin
+            write <= window_write;
+            register_index <= window_register;
+            write_data <= window_write_data;
+        end
+    end
+
     // WINDOW REGISTERS
     reg        select_spy = 1'b0;
     reg [2:0]  select_source = 3'd0;
@@ -43,19 +60,19 @@ module memory_window (
     wire spy_busy = spy_armed || spy_running;
 
     // REFUSALS
-    // Decided in the strobe tick, from registers that only a window access changes, apart
+    // Decided in the tick after the strobe, from registers that only a window access changes, apart
     // from the end of a capture and a commit, whose order against the access is free.
     wire [7:0] inject_by_source = {2'b00, active_inject};
     wire       source_missing = select_source > 3'd5;
     wire       data_refused = source_missing
-                           || (select_spy && (window_write || spy_busy))
+                           || (select_spy && (write || spy_busy))
                            || (!select_spy && inject_by_source[select_source]);
-    wire       arm_refused = window_write && window_write_data[0] && spy_busy;
+    wire       arm_refused = write && write_data[0] && spy_busy;
 
     reg refused;
 
     always @* begin
-        case (window_register)
+        case (register_index)
             MEM_CONTROL: refused = arm_refused;
             MEM_DATA:    refused = data_refused;
             default:     refused = 1'b0;
@@ -63,27 +80,28 @@ module memory_window (
     end
 
     // ACCESS PIPELINE
-    // A memory read passes the block RAM, its output register, the word and the source
-    // selection, so every access is answered four ticks after its strobe. Bus writes reach
-    // the injection memory at the end of the tick after the strobe.
-    reg [2:0] access = 3'd0;
+    // A memory read passes the entry and address registers, the block RAM, its output
+    // register, a fabric register, the word and the source selection, so every access is
+    // answered seven ticks after its strobe. Bus writes reach the injection memory at the end
+    // of the third tick after the strobe.
+    reg [4:0] access = 5'd0;
     reg       access_refused = 1'b0;
     reg [5:0] injection_write = 6'd0;
 
     always @(posedge clk_core) begin
         if (reset_core) begin
-            access <= 3'd0;
+            access <= 5'd0;
             injection_write <= 6'd0;
         end else begin
-            access <= {access[1:0], window_strobe};
-            if (window_strobe)
+            access <= {access[3:0], strobe};
+            if (strobe)
                 access_refused <= refused;
-            injection_write <= (window_strobe && window_write && window_register == MEM_DATA
-                                && !data_refused) ? 6'd1 << select_source : 6'd0;
+            injection_write <= (strobe && write && register_index == MEM_DATA && !data_refused)
+                               ? 6'd1 << select_source : 6'd0;
         end
     end
 
-    wire served = access[2] && !access_refused;
+    wire served = access[4] && !access_refused;
 
     // SOURCES
     wire [127:0] source_read;
@@ -109,7 +127,7 @@ module memory_window (
                 .window_word       (word),
                 .window_spy        (select_spy),
                 .window_write      (injection_write[s]),
-                .window_write_data (window_write_data),
+                .window_write_data (write_data),
                 .window_read_data  (source_read[16*s +: 16])
             );
         end
@@ -129,32 +147,32 @@ module memory_window (
             crossing <= 11'd0;
             word <= 3'd0;
         end else begin
-            window_ack <= access[2];
-            window_error <= access[2] && access_refused;
+            window_ack <= access[4];
+            window_error <= access[4] && access_refused;
             window_read_data <= 16'd0;
 
-            if (served && !window_write)
-                case (window_register)
+            if (served && !write)
+                case (register_index)
                     MEM_CONTROL: window_read_data <= {14'd0, spy_done, spy_busy};
                     MEM_SELECT:  window_read_data <= {11'd0, select_spy, 1'b0, select_source};
                     MEM_ADDRESS: window_read_data <= {1'b0, word, 1'b0, crossing};
                     MEM_DATA:    window_read_data <= source_read[16*select_source +: 16];
                 endcase
 
-            if (served && window_write)
-                case (window_register)
+            if (served && write)
+                case (register_index)
                     MEM_SELECT: begin
-                        select_spy <= window_write_data[4];
-                        select_source <= window_write_data[2:0];
+                        select_spy <= write_data[4];
+                        select_source <= write_data[2:0];
                     end
                     MEM_ADDRESS: begin
-                        word <= window_write_data[14:12];
-                        crossing <= window_write_data[10:0];
+                        word <= write_data[14:12];
+                        crossing <= write_data[10:0];
                     end
                     default: ;
                 endcase
 
-            if (served && window_register == MEM_DATA) begin
+            if (served && register_index == MEM_DATA) begin
                 word <= word + 3'd1;
                 if (word == 3'd7)
                     crossing <= crossing + 11'd1;
@@ -174,7 +192,7 @@ module memory_window (
         .phase           (tick_phase)
     );
 
-    wire arm = served && window_write && window_register == MEM_CONTROL && window_write_data[0];
+    wire arm = served && write && register_index == MEM_CONTROL && write_data[0];
     wire spy_start = spy_armed && tick_phase == 2'd2 && bunch_count == 12'd0;
 
     always @(posedge clk_core) begin

@@ -15,7 +15,8 @@ mkdir -p "$out"
 rm -rf "$out"/*.log "$out"/fault_*
 
 # LINT
-verilator --lint-only -Wall -Wno-PROCASSINIT --top-module memory_window $memory_rtl
+verilator --lint-only -Wall -Wno-PROCASSINIT --top-module memory_window flow/lint.vlt $memory_rtl \
+    sim/primitives/DP16KD.v
 
 # ICARUS
 # memory_window_tb runs the window alone, injection_tb the receive path with the window.
@@ -79,12 +80,13 @@ PLANT
     fi
 done <<'FAULTS'
 memory_window_tb@rtl/memory/memory_window.v@if (word == 3'd7)@if (word == 3'd5)
-memory_window_tb@rtl/memory/memory_window.v@(select_spy && (window_write || spy_busy))@(select_spy && spy_busy)
+memory_window_tb@rtl/memory/memory_window.v@(select_spy && (write || spy_busy))@(select_spy && spy_busy)
 memory_window_tb@rtl/memory/memory_window.v@bunch_count == 12'd0;@bunch_count == 12'd1;
 memory_window_tb@rtl/memory/memory_window.v@select_source > 3'd5@select_source > 3'd6
-memory_window_tb@rtl/memory/memory_window.v@window_write && window_write_data[0] && spy_busy@1'b0
+memory_window_tb@rtl/memory/memory_window.v@write && write_data[0] && spy_busy@1'b0
 memory_window_tb@rtl/memory/memory_window.v@            crossing <= 11'd0;@            crossing <= crossing;
-memory_window_tb@rtl/memory/source_memories.v@if (tick_phase == 2'd1)@if (tick_phase == 2'd2)
+memory_window_tb@rtl/memory/source_memories.v@payload_load = tick_phase == 2'd1@payload_load = tick_phase == 2'd2
+memory_window_tb@rtl/memory/source_memories.v@window_write ? 8'd1 << window_word : 8'd0@window_write ? 8'hFF : 8'd0
 memory_window_tb@rtl/memory/source_memories.v@{(112-FRAME_BITS){1'b0}}, spy_held[PAYLOAD_BITS-1:0], 12'd0@{(124-FRAME_BITS){1'b0}}, spy_held[PAYLOAD_BITS-1:0]
 injection_tb@rtl/receive/link_checker.v@inject ? enable :@inject ? 1'b1 :
 injection_tb@rtl/receive/alignment_memory.v@injected <= selected[WIDTH+2] && written;@injected <= selected[WIDTH+1] && written;
