@@ -613,6 +613,31 @@ The window refuses an access that would meet the core's own use of a memory, rat
 
 A commit that changes ``SRC_CONFIG.inject`` and an injection-memory access can meet in one crossing. Their order is then free, and the access is either served whole or refused with ``bus_err``.
 
+Memory timing
+~~~~~~~~~~~~~
+
+Every source memory is a block RAM on the core clock. The table gives the tick in which each port is addressed and the edge at which it is read or written, for a frame of local crossing n and a window access whose strobe is in tick t. An edge is named by the tick that it ends. The core side of each memory keeps the crossing grid of Arrival alignment, so no decision, frame or spy crossing changes. Only the window side moved in commit ``7d755ba``, where it took registers because it has no latency bound.
+
+=============================  ==========================================  ==========================================
+Memory and port                Commit ``1208689``                          Commit ``7d755ba``
+=============================  ==========================================  ==========================================
+Alignment, write               end of phase 0 of n + 1, from the write     unchanged
+                               register loaded at the capture of n
+Alignment, read                addressed in phase 0 of n + D, read at its  unchanged
+                               end, output register at the end of phase 1
+Injection, core read           addressed in phase 0 of n with BC(n) mod    addressed and read as before, the block's
+                               2,048, read at its end, fabric register at  output register loads at the end of phase
+                               the end of phase 1, captured in phase 2     1 and is captured in phase 2
+Spy, core write                end of phase 0 of d + 1 for decision        address, data and enable registered at the
+                               crossing d                                  end of phase 0, written at the end of phase
+                                                                           1 of d + 1
+Injection, window write        end of t + 1                                end of t + 3
+Injection and spy, window      read at every edge, fabric register, answer address register beside the blocks, output
+read                           in tick t + 4                               register, fabric register, answer in t + 7
+=============================  ==========================================  ==========================================
+
+The injection read stays at phase 0, so an adopting crossing still takes the row of the count before the reset. The spy write moved one tick, but the decision path holds the frames of crossing d through crossing d + 1, so spy crossing k holds the same frames. A capture ends, and ``spy_done`` is set, at the end of phase 0 of its last crossing, one tick before the last write lands. A read is decided in tick t + 1 and takes the block read at the end of t + 2, so the first read that the end of a capture lets through comes one edge after the last write. No delay of one crossing passes through these memories, and the alignment memory, which serves it from its write register, is unchanged.
+
 Frames and readout
 ------------------
 
