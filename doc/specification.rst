@@ -632,8 +632,8 @@ Spy, core write                end of phase 0 of d + 1 for decision        addre
                                crossing d                                  end of phase 0, written at the end of phase
                                                                            1 of d + 1
 Injection, window write        end of t + 1                                end of t + 3
-Injection and spy, window      read at every edge, fabric register, answer address register beside the blocks, output
-read                           in tick t + 4                               register, fabric register, answer in t + 7
+Injection and spy, window      read at every edge, fabric register,        address register beside the blocks, output
+read                           answer in tick t + 4                        register, fabric register, answer in t + 7
 =============================  ==========================================  ==========================================
 
 The injection read stays at phase 0, so an adopting crossing still takes the row of the count before the reset. The spy write moved one tick, but the decision path holds the frames of crossing d through crossing d + 1, so spy crossing k holds the same frames. A capture ends, and ``spy_done`` is set, at the end of phase 0 of its last crossing, one tick before the last write lands. A read is decided in tick t + 1 and takes the block read at the end of t + 2, so the first read that the end of a capture lets through comes one edge after the last write. No delay of one crossing passes through these memories, and the alignment memory, which serves it from its write register, is unchanged.
