@@ -193,16 +193,40 @@ module link_checker #(
         .lock_loss  (lock_loss)
     );
 
+    // The slip clear is registered from the next values of the reset and the clock presence,
+    // so the source's reset copy drives no LUT into the count's set/reset input.
     reg [3:0] slip = 4'd0;
+    reg       slip_clear = 1'b1;
 
     always @(posedge clk_core) begin
+        slip_clear <= reset_next || !clock_present_next;
         if (slip_step)
             slip_request <= !slip_request;
-        if (reset_core || !clock_present)
+        if (slip_clear)
             slip <= 4'd0;
         else if (slip_step)
             slip <= (slip == 4'd11) ? 4'd0 : slip + 4'd1;
     end
+
+`ifdef TICK_CHECK_SCOPE
+    integer checked_ticks = 0;
+    integer cleared_ticks = 0;
+
+    always @(posedge clk_core) begin
+        if (slip_clear !== (reset_core || !clock_present)) begin
+            $display("[%0t] FAIL: %m slip_clear is %b, the reset and clock presence give %b", $time,
+                     slip_clear, reset_core || !clock_present);
+            $fatal(1);
+        end
+        checked_ticks <= checked_ticks + 1;
+        if (slip_clear)
+            cleared_ticks <= cleared_ticks + 1;
+    end
+
+    final
+        if ($test$plusargs("lookahead_counts"))
+            $display("%m: slip clear compared in %0d ticks, %0d of them clearing", checked_ticks, cleared_ticks);
+`endif
 
     // An injected frame replaces the payload and is valid whenever the source is enabled. The
     // lock keeps following the live link, and the bunch ID of the live frame is neither
