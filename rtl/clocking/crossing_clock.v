@@ -101,29 +101,88 @@ module crossing_clock (
     // TICK PHASE
     // The marker is high during phase 0, so the next tick is phase 1. A crossing clock that stops
     // while the PLL still reports lock is caught by the marker gap, which drops the phase.
+    // The marker flop sits by the PLL, far from this logic. Every term without the marker is
+    // registered a tick ahead beside its consumer, and the marker enters one LUT before each
+    // data input. The gap count runs a tick late from a restart register of its own.
     reg       phase_valid = 1'b0;
-    reg [2:0] marker_gap = 3'd0;
+    reg       gap_restart = 1'b1;   // reset or marker in the tick before
+    reg [2:0] quiet = 3'd0;         // marker gap of the tick before
+    reg       gap_end = 1'b0;       // seventh tick without a marker
+    reg       off_phase = 1'b0;     // phase valid and not phase 0
+
+    // The terms without the marker are kept as nets, so synthesis puts the marker in the last LUT
+    wire hold_phase = !reset_phase;
+    (* keep *) wire count_zero = hold_phase && tick_phase == 2'd0;
+    (* keep *) wire count_one  = hold_phase && tick_phase == 2'd1;
+    (* keep *) wire keep_valid = hold_phase && phase_valid && !gap_end;
+    (* keep *) wire steady     = keep_valid && tick_phase != 2'd2;
+    (* keep *) wire gap_near   = hold_phase && !gap_restart && quiet[2];
 
     (* keep *) always @(posedge clk_core) begin
-        if (reset_phase) begin
-            tick_phase  <= 2'd0;
-            phase_valid <= 1'b0;
-            phase_error <= 1'b0;
-            marker_gap  <= 3'd0;
-        end else if (marker) begin
-            tick_phase  <= 2'd1;
-            phase_valid <= 1'b1;
-            phase_error <= phase_valid && tick_phase != 2'd0;
-            marker_gap  <= 3'd0;
-        end else begin
-            tick_phase  <= (tick_phase == 2'd2) ? 2'd0 : tick_phase + 2'd1;
-            phase_error <= 1'b0;
-            if (marker_gap == 3'd6)
-                phase_valid <= 1'b0;
-            else
-                marker_gap <= marker_gap + 3'd1;
-        end
+        tick_phase[0] <= (hold_phase && marker) || count_zero;
+        tick_phase[1] <= !marker && count_one;
+        phase_valid   <= (hold_phase && marker) || keep_valid;
+        phase_error   <= hold_phase && marker && off_phase;
+        off_phase     <= (hold_phase && marker) || steady;
+        gap_end       <= !marker && gap_near;
+        gap_restart   <= reset_phase || marker;
+        if (gap_restart)
+            quiet <= 3'd0;
+        else if (quiet != 3'd6)
+            quiet <= quiet + 3'd1;
     end
+
+`ifdef TICK_CHECK_SCOPE
+    // Reference phase logic with the marker on every term
+    reg [1:0] check_phase = 2'd0;
+    reg       check_valid = 1'b0;
+    reg       check_error = 1'b0;
+    reg [2:0] check_gap = 3'd0;
+    integer   checked_ticks = 0;
+    integer   marker_ticks = 0;
+    integer   reset_ticks = 0;
+    integer   error_ticks = 0;
+    integer   gap_ticks = 0;
+
+    always @(posedge clk_core) begin
+        if (reset_phase) begin
+            check_phase <= 2'd0;
+            check_valid <= 1'b0;
+            check_error <= 1'b0;
+            check_gap   <= 3'd0;
+        end else if (marker) begin
+            check_phase <= 2'd1;
+            check_valid <= 1'b1;
+            check_error <= check_valid && check_phase != 2'd0;
+            check_gap   <= 3'd0;
+        end else begin
+            check_phase <= (check_phase == 2'd2) ? 2'd0 : check_phase + 2'd1;
+            check_error <= 1'b0;
+            if (check_gap == 3'd6)
+                check_valid <= 1'b0;
+            else
+                check_gap <= check_gap + 3'd1;
+        end
+
+        if (tick_phase !== check_phase || phase_valid !== check_valid || phase_error !== check_error
+                || gap_end !== (check_gap == 3'd6) || off_phase !== (check_valid && check_phase != 2'd0)) begin
+            $display("[%0t] FAIL: %m early phase terms differ: phase %0d/%0d valid %b/%b error %b/%b gap end %b, gap %0d",
+                     $time, tick_phase, check_phase, phase_valid, check_valid, phase_error, check_error,
+                     gap_end, check_gap);
+            $fatal(1);
+        end
+        checked_ticks <= checked_ticks + 1;
+        marker_ticks <= marker_ticks + marker;
+        reset_ticks <= reset_ticks + reset_phase;
+        error_ticks <= error_ticks + phase_error;
+        gap_ticks <= gap_ticks + gap_end;
+    end
+
+    final
+        if ($test$plusargs("lookahead_counts"))
+            $display("%m: phase terms compared in %0d ticks, %0d with the marker, %0d in lock reset, %0d phase errors, %0d gap ends",
+                     checked_ticks, marker_ticks, reset_ticks, error_ticks, gap_ticks);
+`endif
 
     // UNIT MARKER
     // The units count the tick phase themselves from this copy of the marker, one tick later.
