@@ -13,6 +13,10 @@ module alignment_memory #(
     input  wire             capture_valid,
     input  wire             capture_injected,
     input  wire             capture_ready,
+    input  wire [WIDTH-1:0] injection_payload,  // loads at the end of tick phase 1
+    input  wire [WIDTH-1:0] arrival_payload,
+    input  wire [WIDTH-1:0] capture_live_next,
+    input  wire             capture_newest_next,
 
     output reg  [WIDTH-1:0] payload = {WIDTH{1'b0}},
     output reg              valid = 1'b0,
@@ -137,6 +141,50 @@ module alignment_memory #(
     wire [WORD-1:0] selected = (delay == 8'd0) ? capture_word : forward ? write_hold : ring_word;
     wire            written = filled >= {1'b0, delay};
 
+    // PAYLOAD SELECTION A TICK AHEAD
+    // The ring output, the injection payload and the arrival frame load at the end of the tick
+    // before the capture, so only their selects are taken ahead. Every other choice is resolved
+    // into early_payload. The newest event bit of the link still picks the arrival frame in the
+    // capture tick, so a frame that arrives in the last tick of a late window is kept.
+    reg             take_ring = 1'b0;
+    reg             take_injection = 1'b0;
+    reg             take_arrival = 1'b0;
+    reg [WIDTH-1:0] early_payload = {WIDTH{1'b0}};
+
+    always @(posedge clk_core) begin
+        take_ring <= delay != 8'd0 && !forward;
+        take_injection <= delay == 8'd0 && capture_injected;
+        take_arrival <= delay == 8'd0 && capture_newest_next;
+        early_payload <= (delay != 8'd0) ? (forward ? write_hold[WIDTH-1:0] : {WIDTH{1'b0}})
+                                         : capture_live_next;
+    end
+
+    wire [WIDTH-1:0] selected_payload = take_arrival ? arrival_payload
+                                      : early_payload | ({WIDTH{take_ring}} & ring_word[WIDTH-1:0])
+                                        | ({WIDTH{take_injection}} & injection_payload);
+
+`ifdef TICK_CHECK_SCOPE
+    integer checked_captures = 0;
+    integer arrival_captures = 0;
+
+    always @(posedge clk_core)
+        if (!reset_core && capture) begin
+            if (selected_payload !== selected[WIDTH-1:0]) begin
+                $display("[%0t] FAIL: %m payload selected a tick ahead is %h, the capture selection gives %h",
+                         $time, selected_payload, selected[WIDTH-1:0]);
+                $fatal(1);
+            end
+            checked_captures <= checked_captures + 1;
+            if (take_arrival)
+                arrival_captures <= arrival_captures + 1;
+        end
+
+    final
+        if ($test$plusargs("lookahead_counts"))
+            $display("%m: payload look-ahead compared in %0d captures, %0d taken from a last-tick event",
+                     checked_captures, arrival_captures);
+`endif
+
     always @(posedge clk_core) begin
         if (reset_core) begin
             filled <= 9'd0;
@@ -147,7 +195,7 @@ module alignment_memory #(
         end else if (capture) begin
             if (!filled[8])
                 filled <= filled + 9'd1;
-            payload <= selected[WIDTH-1:0];
+            payload <= selected_payload;
             valid <= selected[WIDTH] && written;
             ready <= selected[WIDTH+1] && written;
             injected <= selected[WIDTH+2] && written;

@@ -36,6 +36,9 @@ module link_checker #(
     output wire                  capture_valid,
     output wire                  capture_injected,
     output wire                  capture_ready,     // not enabled, Locked or dead
+    output wire [12*LANES-13:0]  arrival_payload,
+    output wire [12*LANES-13:0]  capture_live_next, // next tick, no frame event in this one
+    output wire                  capture_newest_next, // next tick takes the arrival frame
     output wire [7*16-1:0]       status
 );
 
@@ -109,6 +112,23 @@ module link_checker #(
     wire                  frame_present = late_boundary ? |event_history : held_present;
     wire                  crc_good = late_boundary ? arrival_crc_good : held_crc_good;
     wire                  frame_good = frame_present && crc_good;
+
+    // CAPTURE LOOK-AHEAD
+    // The live payload of the next tick is prepared for the case that no frame event arrives
+    // in this tick. With a late boundary an event in this tick still replaces it, so the
+    // newest event bit goes out beside it and chooses in the capture tick itself.
+    wire                   next_held_present = capture_tick ? |event_history : held_present;
+    wire [FRAME_BITS-1:12] next_held_frame = capture_tick ? arrival_frame[FRAME_BITS-1:12]
+                                                          : held_frame[FRAME_BITS-1:12];
+    wire                   next_older_present = !reset_core && |event_history[1:0];
+
+    assign arrival_payload = arrival_frame[FRAME_BITS-1:12];
+    assign capture_newest_next = late_boundary && !inject && !reset_core && frame_event;
+    assign capture_live_next = inject        ? {(FRAME_BITS-12){1'b0}}
+                             : late_boundary ? (next_older_present ? arrival_frame[FRAME_BITS-1:12]
+                                                                   : {(FRAME_BITS-12){1'b0}})
+                             : next_held_present ? next_held_frame
+                             : {(FRAME_BITS-12){1'b0}};
 
     // EXPECTED BUNCH ID
     // Only the low four bits are compared, and 3564 is 12 modulo 16. A count is below the

@@ -109,6 +109,9 @@ module receive_path (
             wire                    capture_valid;
             wire                    capture_injected;
             wire                    capture_ready;
+            wire [PAYLOAD_BITS-1:0] arrival_payload;
+            wire [PAYLOAD_BITS-1:0] capture_live_next;
+            wire                    capture_newest_next;
 
             // LOCAL COPIES
             // Local copies of the core reset and the crossing index keep those nets off the
@@ -188,6 +191,9 @@ module receive_path (
                 .capture_valid        (capture_valid),
                 .capture_injected     (capture_injected),
                 .capture_ready        (capture_ready),
+                .arrival_payload      (arrival_payload),
+                .capture_live_next    (capture_live_next),
+                .capture_newest_next  (capture_newest_next),
                 .status               (source_status[7*16*s +: 7*16])
             );
 
@@ -202,6 +208,10 @@ module receive_path (
                 .capture_valid    (capture_valid),
                 .capture_injected (capture_injected),
                 .capture_ready    (capture_ready),
+                .injection_payload   (injection_payload[PAYLOAD_FIRST +: PAYLOAD_BITS]),
+                .arrival_payload     (arrival_payload),
+                .capture_live_next   (capture_live_next),
+                .capture_newest_next (capture_newest_next),
                 .payload          (payload_all[PAYLOAD_FIRST +: PAYLOAD_BITS]),
                 .valid            (source_valid[s]),
                 .injected         (source_injected[s]),
