@@ -151,12 +151,15 @@ module alignment_memory #(
     reg             take_arrival = 1'b0;
     reg [WIDTH-1:0] early_payload = {WIDTH{1'b0}};
 
+    (* keep *) wire early_hold = delay != 8'd0 && forward;
+    (* keep *) wire early_live = delay == 8'd0;
+
     always @(posedge clk_core) begin
         take_ring <= delay != 8'd0 && !forward;
         take_injection <= delay == 8'd0 && capture_injected;
         take_arrival <= delay == 8'd0 && capture_newest_next;
-        early_payload <= (delay != 8'd0) ? (forward ? write_hold[WIDTH-1:0] : {WIDTH{1'b0}})
-                                         : capture_live_next;
+        early_payload <= ({WIDTH{early_hold}} & write_hold[WIDTH-1:0])
+                       | ({WIDTH{early_live}} & capture_live_next);
     end
 
     wire [WIDTH-1:0] selected_payload = take_arrival ? arrival_payload

@@ -116,19 +116,17 @@ module link_checker #(
     // CAPTURE LOOK-AHEAD
     // The live payload of the next tick is prepared for the case that no frame event arrives
     // in this tick. With a late boundary an event in this tick still replaces it, so the
-    // newest event bit goes out beside it and chooses in the capture tick itself.
-    wire                   next_held_present = capture_tick ? |event_history : held_present;
-    wire [FRAME_BITS-1:12] next_held_frame = capture_tick ? arrival_frame[FRAME_BITS-1:12]
-                                                          : held_frame[FRAME_BITS-1:12];
+    // newest event bit goes out beside it and chooses in the capture tick itself. Both selects
+    // are kept as nets, so each payload bit is a single LUT behind them.
     wire                   next_older_present = !reset_core && |event_history[1:0];
+    (* keep *) wire        live_arrival = !inject && (late_boundary ? next_older_present
+                                                                    : capture_tick && |event_history);
+    (* keep *) wire        live_held = !inject && !late_boundary && !capture_tick && held_present;
 
     assign arrival_payload = arrival_frame[FRAME_BITS-1:12];
     assign capture_newest_next = late_boundary && !inject && !reset_core && frame_event;
-    assign capture_live_next = inject        ? {(FRAME_BITS-12){1'b0}}
-                             : late_boundary ? (next_older_present ? arrival_frame[FRAME_BITS-1:12]
-                                                                   : {(FRAME_BITS-12){1'b0}})
-                             : next_held_present ? next_held_frame
-                             : {(FRAME_BITS-12){1'b0}};
+    assign capture_live_next = ({(FRAME_BITS-12){live_arrival}} & arrival_frame[FRAME_BITS-1:12])
+                             | ({(FRAME_BITS-12){live_held}} & held_frame[FRAME_BITS-1:12]);
 
     // EXPECTED BUNCH ID
     // Only the low four bits are compared, and 3564 is 12 modulo 16. A count is below the
