@@ -17,40 +17,40 @@ Each early term is compared in the RTL testbench build (`TICK_CHECK_SCOPE`) with
 
 ## Harness at grade 7
 
-`GRADE=7 sh flow/ooc_receive/run.sh 1 2`. The harness clocks the core at 160 MHz and every source at 240 MHz. Before is `1208689`, after is `8294130`.
+`GRADE=7 sh flow/ooc_receive/run.sh 1 2`. The harness clocks the core at 160 MHz and every source at 240 MHz. Before is `1208689`. The first version of the payload look-ahead (`8294130`) chose the live payload through the capture tick and the held-frame multiplexer in front of `early_payload`, and `419e723` forms it from two kept selects instead, so each payload bit is one LUT behind them.
 
-| Clock | Target | Before seed 1 | Before seed 2 | After seed 1 | After seed 2 |
-|---|---|---|---|---|---|
-| core (xing_clk) | 160 MHz | 173.67 | 170.04 | 162.95 | 166.67 |
-| calo_clk | 240 MHz | 312.60 | 264.27 | 258.13 | 262.12 |
-| muon0 to muon3, lowest | 240 MHz | 278.78 | 260.21 | 285.39 | 271.44 |
-| pileup_clk | 240 MHz | 258.33 | 284.09 | 275.48 | 281.37 |
+| Clock | Target | `1208689` seed 1 | seed 2 | `8294130` seed 1 | seed 2 | `419e723` seed 1 | seed 2 |
+|---|---|---|---|---|---|---|---|
+| core (xing_clk) | 160 MHz | 173.67 | 170.04 | 162.95 | 166.67 | 173.76 | 170.91 |
+| calo_clk | 240 MHz | 312.60 | 264.27 | 258.13 | 262.12 | 298.78 | 258.67 |
+| muon0 to muon3, lowest | 240 MHz | 278.78 | 260.21 | 285.39 | 271.44 | 270.93 | 266.95 |
+| pileup_clk | 240 MHz | 258.33 | 284.09 | 275.48 | 281.37 | 256.21 | 175.19, fails |
 
-Every clock meets its target on both seeds, but the core clock keeps less margin than before. Synthesis of the receive path grows from 3,021 to 3,828 LUT4 and from 3,513 to 3,729 flip-flops (436 CCU2C and 14 DP16KD both), mostly the per-bit multiplexers in front of `early_payload`.
+On `419e723` the core clock keeps the margin it had before the change. The pile-up failure on seed 2 is the harness placement of the earlier records and no logic path. The first shift register of pile-up lane 1 was placed 95 columns from its pin:
+
+```
+clk-to-q  0.50  0.50 Source pileup_lane_p[1]$tr_io$IOL.RXDATA0
+routing   5.21  5.71 Net lane_rise[21] (126,32) -> (31,39)
+```
+
+Synthesis of the receive path gives 3,021 LUT4 before, 3,828 on `8294130` and 3,628 on `419e723`, with 3,513 flip-flops before and 3,729 after (436 CCU2C and 14 DP16KD throughout). Most of the growth is the per-bit selection in front of `early_payload`.
 
 Worst core path per seed (logic and routing in ns):
 
 | Run | From | To | Logic | Routing |
 |---|---|---|---|---|
-| before, seed 1 | `source[5].boundary_link` | `source[5].memory.valid` | 1.50 | 4.26 |
-| before, seed 2 | `source[4].link.enable` | `bunch_count_errors.count` (enable) | 1.29 | 4.59 |
-| after, seed 1 | `source[0].boundary_link` | `source[0].memory.early_payload` | 1.50 | 4.64 |
-| after, seed 2 | `source[5].boundary_link` | `source[5].memory.valid` | 1.50 | 4.50 |
+| `1208689` seed 1 | `source[5].boundary_link` | `source[5].memory.valid` | 1.50 | 4.26 |
+| `1208689` seed 2 | `source[4].link.enable` | `bunch_count_errors.count` (enable) | 1.29 | 4.59 |
+| `8294130` seed 1 | `source[0].boundary_link` | `source[0].memory.early_payload` (five LUTs) | 1.50 | 4.64 |
+| `8294130` seed 2 | `source[5].boundary_link` | `source[5].memory.valid` | 1.50 | 4.50 |
+| `419e723` seed 1 | `source[0].boundary_link` | `source[0].memory.early_payload` | 1.29 | 4.46 |
+| `419e723` seed 2 | `receive.delay` | `source[1].memory.ready` | 1.50 | 4.35 |
 
-The new worst path on seed 1 forms the early term itself, with five LUTs from the boundary copy through the capture tick and the held-frame choice:
-
-```
-clk-to-q  0.46  0.46 Source receive.source[0].boundary_link_TRELLIS_FF_Q.Q
-routing   2.01  2.46 Net receive.source[0].boundary_link[0] (16,66) -> (5,50)
-routing   1.69  4.60 Net receive.source[0].link.held_present_LUT4_B_Z[3] (5,50) -> (9,61)
-setup     0.00  6.14 Source receive.source[0].memory.early_payload_TRELLIS_FF_Q_69.DI
-```
-
-The harness does not show the paths of the whole image. There the event history path had 4 ns of route on its fan-out net, and the harness places the receive path on an empty device.
+No worst path runs from the event history into the payload register any longer. The harness places the receive path on an empty device, so it does not show the 4 ns fan-out route that the event history path had in the whole image.
 
 ## Checks
 
-Top-level cases with `make tb-run` on the RTL of `8294130` (Verilator, `TICK_CHECK_SCOPE` set), every decision compared with the model:
+Top-level cases with `make tb-run` on the RTL of `419e723` (Verilator, `TICK_CHECK_SCOPE` set), every decision compared with the model. The RTL of `8294130` gave the same figures in every column:
 
 | Case | Checks passed | Decisions | Mismatches | Phase terms compared (ticks) | Captures compared | Payloads from a last-tick event |
 |---|---|---|---|---|---|---|
@@ -71,7 +71,7 @@ Top-level cases with `make tb-run` on the RTL of `8294130` (Verilator, `TICK_CHE
 
 The captures are summed over the six sources. The phase check saw 3 phase errors in `runt_relock` and 21 and 54 gap ends in `reset_crossings` and `pin_stop`. The slip clear was compared in every tick of every source in each case.
 
-Each check fired once and stopped its run on a copy with a deliberate break, built beside the RTL:
+Each check fired once and stopped its run on a copy of `8294130` with a deliberate break, built beside the RTL. The three broken lines are the same in `419e723`, which was not run broken:
 
 | Break | Case | First report |
 |---|---|---|
@@ -79,12 +79,13 @@ Each check fired once and stopped its run on a copy with a deliberate break, bui
 | marker left out of `phase_valid` | smoke | `crossing early phase terms differ: phase 1/1 valid 0/1` at 1.67 µs |
 | clock presence left out of `slip_clear` | smoke | `source[0].link slip_clear is 0, the reset and clock presence give 1` at 1.82 µs |
 
-The receive unit testbench passes 4 of 4 and `tests/unit/memories/run.sh` passes with 12 of 12 planted faults caught. `make lint` passes. The block RAM users' netlist comparison of `make prim-test` failed on the new alignment memory inputs, which its harness left unconnected. Commit `94129cb` drives them from random bits, and the comparison then passes.
+On `419e723` the receive unit testbench passes 4 of 4 and `tests/unit/memories/run.sh` passes with 12 of 12 planted faults caught. `make lint` passes. The block RAM users' netlist comparison of `make prim-test` failed on the new alignment memory inputs, which its harness left unconnected. Commit `94129cb` drives them from random bits, and the comparison then passes, also on `419e723`.
 
 ## Not run
 
 - The whole image at either grade, so the -0.98, -0.57, -0.21 and -0.13 ns paths have not been timed again.
 - The harness at grade 8, seeds 3 and 4, and the other top-level cases.
+- The rest of `make prim-test`.
 - `make test`.
 
-The valid bit still goes through the boundary multiplexer, the bunch-ID compare and the capture valid term in the capture tick. It is the worst core path of the harness on seed 2 and had +0.07 ns on seed 1 of `cb67679` at grade 7.
+The valid bit still goes through the boundary multiplexer, the bunch-ID compare and the capture valid term in the capture tick. It was the worst core path of the harness on seed 2 of `8294130` and had +0.07 ns on seed 1 of `cb67679` at grade 7.
