@@ -36,6 +36,9 @@ module link_checker #(
     output wire                  capture_valid,
     output wire                  capture_injected,
     output wire                  capture_ready,     // not enabled, Locked or dead
+    output wire [12*LANES-13:0]  arrival_payload,
+    output wire [12*LANES-13:0]  capture_live_next, // next tick, no frame event in this one
+    output wire                  capture_newest_next, // next tick takes the arrival frame
     output wire [7*16-1:0]       status
 );
 
@@ -109,6 +112,21 @@ module link_checker #(
     wire                  frame_present = late_boundary ? |event_history : held_present;
     wire                  crc_good = late_boundary ? arrival_crc_good : held_crc_good;
     wire                  frame_good = frame_present && crc_good;
+
+    // CAPTURE LOOK-AHEAD
+    // The live payload of the next tick is prepared for the case that no frame event arrives
+    // in this tick. With a late boundary an event in this tick still replaces it, so the
+    // newest event bit goes out beside it and chooses in the capture tick itself. Both selects
+    // are kept as nets, so each payload bit is a single LUT behind them.
+    wire                   next_older_present = !reset_core && |event_history[1:0];
+    (* keep *) wire        live_arrival = !inject && (late_boundary ? next_older_present
+                                                                    : capture_tick && |event_history);
+    (* keep *) wire        live_held = !inject && !late_boundary && !capture_tick && held_present;
+
+    assign arrival_payload = arrival_frame[FRAME_BITS-1:12];
+    assign capture_newest_next = late_boundary && !inject && !reset_core && frame_event;
+    assign capture_live_next = ({(FRAME_BITS-12){live_arrival}} & arrival_frame[FRAME_BITS-1:12])
+                             | ({(FRAME_BITS-12){live_held}} & held_frame[FRAME_BITS-1:12]);
 
     // EXPECTED BUNCH ID
     // Only the low four bits are compared, and 3564 is 12 modulo 16. A count is below the
@@ -193,16 +211,40 @@ module link_checker #(
         .lock_loss  (lock_loss)
     );
 
+    // The slip clear is registered from the next values of the reset and the clock presence,
+    // so the source's reset copy drives no LUT into the count's set/reset input.
     reg [3:0] slip = 4'd0;
+    reg       slip_clear = 1'b1;
 
     always @(posedge clk_core) begin
+        slip_clear <= reset_next || !clock_present_next;
         if (slip_step)
             slip_request <= !slip_request;
-        if (reset_core || !clock_present)
+        if (slip_clear)
             slip <= 4'd0;
         else if (slip_step)
             slip <= (slip == 4'd11) ? 4'd0 : slip + 4'd1;
     end
+
+`ifdef TICK_CHECK_SCOPE
+    integer checked_ticks = 0;
+    integer cleared_ticks = 0;
+
+    always @(posedge clk_core) begin
+        if (slip_clear !== (reset_core || !clock_present)) begin
+            $display("[%0t] FAIL: %m slip_clear is %b, the reset and clock presence give %b", $time,
+                     slip_clear, reset_core || !clock_present);
+            $fatal(1);
+        end
+        checked_ticks <= checked_ticks + 1;
+        if (slip_clear)
+            cleared_ticks <= cleared_ticks + 1;
+    end
+
+    final
+        if ($test$plusargs("lookahead_counts"))
+            $display("%m: slip clear compared in %0d ticks, %0d of them clearing", checked_ticks, cleared_ticks);
+`endif
 
     // An injected frame replaces the payload and is valid whenever the source is enabled. The
     // lock keeps following the live link, and the bunch ID of the live frame is neither
