@@ -1,18 +1,20 @@
-# Moves the flops of two bounded crossings next to the far end of their crossing, after placement
+# Moves the flops of three bounded crossings next to the far end of their crossing, after placement
 # and before routing. nextpnr runs this before flow/dump_placement.py saves the placement.
 #
 # nextpnr does not time paths between clocks, so the placer left the word clock probe's samplers
-# up to 25 rows from the toggle (2.22 ns against the 2 ns of its row on seed 1 of cb67679) and
-# each source's reset request up to 65 columns from the deserializer flops it clears (4.26 to
-# 4.51 ns against 4.2 ns). Each flop goes to the free legal flip-flop site nearest its target
-# and stays where it was if no site within RADIUS tiles is nearer. A flop fed on its DI input
-# moves with that LUT, which must share its slice.
+# up to 25 rows from the toggle (2.22 ns against the 2 ns of its row on seed 1 of cb67679), each
+# source's reset request up to 65 columns from the deserializer flops it clears (4.26 to 4.51 ns
+# against 4.2 ns) and a lane register 3.55 ns from its ODDRX2F against 3.5 ns (seed 3 of b2a15b7).
+# Each flop goes to the free legal flip-flop site nearest its target and stays where it was if no
+# site within RADIUS tiles is nearer. A flop fed on its DI input moves with that LUT, which must
+# share its slice.
 import re
 
 RADIUS = 12
 TOGGLE = "core.output_lanes.aligner.sclk_toggle_TRELLIS_FF_Q"
 SAMPLERS = re.compile(r"^core\.output_lanes\.aligner\.(fall_sample|rise_sample)_TRELLIS_FF_Q$")
 REQUEST = re.compile(r"^core\.receive\.source\[(\d)\]\.link\.source_reset_request_TRELLIS_FF_Q$")
+LANE_PIN = re.compile(r"^dec_(lane_p\[\d+\]|clk_p)\$tr_io$")
 
 # Free flip-flop sites by tile
 sites = {}
@@ -107,3 +109,42 @@ for cell in requests:
     placed(cell)
     gained = move_near(cell, sorted(xs)[len(xs) // 2], sorted(ys)[len(ys) // 2])
     print("place_crossing_flops: %s moved %d tiles towards its %d cleared flops" % (cell.name, gained, len(xs)))
+
+
+# LANE REGISTERS
+# A lane register is a flop whose output drives an input of the gearing cell on a dec_lane or dec_clk
+# pin. The registers are found from the netlist, so that a stage added ahead of them changes nothing.
+pins = {}
+for name, cell in ctx.cells:
+    if cell.type == "TRELLIS_IO" and LANE_PIN.match(name):
+        location = placed(cell)
+        pins[(location.x, location.y)] = name
+if not any("clk" in name for name in pins.values()) or not any("lane" in name for name in pins.values()):
+    raise SystemExit("place_crossing_flops: expected the dec_lane and dec_clk pins, found %s" % sorted(pins.values()))
+
+gearing = []
+for name, cell in ctx.cells:
+    if "IOLOGIC" in cell.type and cell.bel:
+        location = ctx.getBelLocation(cell.bel)
+        if (location.x, location.y) in pins:
+            gearing.append((pins[(location.x, location.y)], cell))
+
+served = set()
+for pin, cell in gearing:
+    target = placed(cell)
+    registers = {}
+    for port_name, port in cell.ports:   # the bindings iterate only in a loop, not a comprehension
+        if port.net is None or port.net.driver.cell is None:
+            continue
+        driver = port.net.driver.cell
+        if driver.type == "TRELLIS_FF" and str(port.net.driver.port) == "Q":
+            registers[driver.name] = driver
+    for name in sorted(registers):
+        placed(registers[name])
+        gained = move_near(registers[name], target.x, target.y)
+        print("place_crossing_flops: %s moved %d tiles towards %s" % (name, gained, pin))
+    if registers:
+        served.add(pin)
+
+if served != set(pins.values()):
+    raise SystemExit("place_crossing_flops: no lane register found for %s" % sorted(set(pins.values()) - served))

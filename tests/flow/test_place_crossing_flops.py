@@ -32,10 +32,17 @@ class Port:
         self.net = net
 
 
+class Ports(dict):
+    """Iterates as nextpnr's port map does, in (name, port) pairs."""
+
+    def __iter__(self):
+        return iter(list(self.items()))
+
+
 class Cell:
     def __init__(self, name, kind):
         self.name, self.type, self.bel = name, kind, None
-        self.ports = {}
+        self.ports = Ports()
 
 
 class Context:
@@ -51,10 +58,11 @@ class Context:
         self.bound = {}
         self.cells = []
 
-    def add(self, name, kind, x, y):
+    def add(self, name, kind, x, y, site=None):
         cell = Cell(name, kind)
         self.cells.append((name, cell))
-        self.bindBel("X%d/Y%d/SLICEA.%s" % (x, y, "FF0" if kind == "TRELLIS_FF" else "K0"), cell, None)
+        site = site or "SLICEA." + ("FF0" if kind == "TRELLIS_FF" else "K0")
+        self.bindBel("X%d/Y%d/%s" % (x, y, site), cell, None)
         return cell
 
     def getBels(self):
@@ -100,7 +108,26 @@ def design(requests=6):
             flop = context.add("hold_%d_%d" % (s, k), "TRELLIS_FF", 3 + k, 10 + s)
             cleared.users.append(Ref(flop, "LSR"))
         request.ports["Q"] = Port(cleared)
+    lane_design(context)
     return context
+
+
+LANE_PINS = (("dec_lane_p[0]$tr_io", 20, 4), ("dec_lane_p[1]$tr_io", 25, 4), ("dec_clk_p$tr_io", 31, 1))
+
+
+def lane_design(context, registers=True):
+    """Each pin's gearing cell, its data inputs driven by lane registers placed 25 columns away."""
+    for pin, y, width in LANE_PINS:
+        context.add(pin, "TRELLIS_IO", 0, y, "PIOA")
+        gearing = context.add(pin.replace("$tr_io", "$tr_io$IOL"), "IOLOGIC", 0, y, "IOLOGICA")
+        gearing.ports["CLK"] = Port(Net())
+        for bit in range(width):
+            net = Net()
+            if registers:
+                flop = context.add("%s_register_%d" % (pin, bit), "TRELLIS_FF", 25, y + bit)
+                flop.ports["Q"] = Port(net)
+                net.driver = Ref(flop, "Q")
+            gearing.ports["TXDATA%d" % bit] = Port(net)
 
 
 def run(context):
@@ -138,4 +165,40 @@ def test_request_that_clears_nothing_fails():
     context = design()
     dict(context.cells)[REQUEST % 2].ports["Q"].net.users = []
     with pytest.raises(SystemExit, match="clears no flop"):
+        run(context)
+
+
+def test_lane_registers_move_next_to_their_gearing_cells(capsys):
+    context = design()
+    run(context)
+    cells = dict(context.cells)
+    for pin, y, width in LANE_PINS:
+        for bit in range(width):
+            place = context.getBelLocation(cells["%s_register_%d" % (pin, bit)].bel)
+            assert abs(place.x) + abs(place.y - y) <= 3
+    assert "dec_clk_p$tr_io_register_0 moved 25 tiles towards dec_clk_p$tr_io" in capsys.readouterr().out
+
+
+def test_gearing_cell_without_lane_register_fails():
+    context = design()
+    gearing = dict(context.cells)["dec_lane_p[1]$tr_io$IOL"]
+    for name in list(gearing.ports.keys()):
+        if name.startswith("TXDATA"):
+            gearing.ports[name] = Port(Net())
+    with pytest.raises(SystemExit, match=r"no lane register found for \['dec_lane_p\[1\]\$tr_io'\]"):
+        run(context)
+
+
+def test_missing_clock_pin_fails():
+    context = design()
+    context.cells = [(name, cell) for name, cell in context.cells if not name.startswith("dec_clk_p")]
+    with pytest.raises(SystemExit, match="expected the dec_lane and dec_clk pins"):
+        run(context)
+
+
+def test_lane_register_left_unplaced_fails():
+    context = design()
+    flop = dict(context.cells)["dec_lane_p[0]$tr_io_register_2"]
+    context.unbindBel(flop.bel)
+    with pytest.raises(SystemExit, match="dec_lane_p\\[0\\]\\$tr_io_register_2 is not placed"):
         run(context)
