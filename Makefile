@@ -117,17 +117,20 @@ PNR_SETTINGS ?=
 PNR_JSON = $(if $(strip $(PNR_SETTINGS)),$(PNR_DIR)/input.json,$(SYNTH_DIR)/$(TOP).json)
 
 # Every run saves its placement before routing. PNR_PLACEMENT routes from a saved one.
-# DECISION_BAND=1 keeps the channel matrix and prescalers in a top band (flow/decision_regions.py).
-# With it the static placer's strict legalisation did not end within 40 minutes on two seeds of
-# 281bd87, so it is off.
+# DECISION_REGIONS=1 confines the preparation, condition array, matrix, receive paths and readout
+# to the regions of flow/decision_regions.py. It is off until a routed trial shows it no worse.
+# DECISION_BAND=1 keeps the old top band of 281bd87, whose strict legalisation does not end.
+# DECISION_KEEP_OUT=0 leaves the receive paths and readout free under DECISION_REGIONS=1.
+export DECISION_REGIONS ?= 0
+export DECISION_KEEP_OUT ?= 1
 export DECISION_BAND ?= 0
 PNR_PLACEMENT ?=
 PRE_PLACE = $(if $(PNR_PLACEMENT),flow/load_placement.py,flow/receive_regions.py flow/decision_regions.py)
 # Both grades place the same netlist with the same settings, and TIMING_DRIVEN=0 places and
 # routes without timing weights.
 TIMING_DRIVEN ?= 1
-# The flops of the word clock probe and of the source reset requests go next to the far end of
-# their crossing before routing.
+# The flops of the word clock probe, the source reset requests and the lane registers go next to
+# the far end of their crossing before routing.
 PRE_ROUTE = flow/place_crossing_flops.py flow/dump_placement.py
 
 # The report fails on a missed clock. The crossing check runs in either case, and the target
