@@ -36,17 +36,47 @@ Memory bands
 
 With ``SOURCE_MEMORY_BANDS=1`` the block RAMs of each source's injection and spy memories are kept on the side of its pins, in X 1 to 45 or X 80 to 125 and Y 40 to 88, which leaves the middle of those block RAM rows to the crossbar. The default is 0. On commit ``ef5f172`` the placer's core-clock estimate was 46.5, 68.1 and 49.5 MHz with the bands against 66.4, 60.9 and 67.2 MHz without them on seeds 1 to 3 (``runs/full-grade8-pipelined``). Those runs were stopped after placement, so the effect on routing is not known.
 
-Decision band
-~~~~~~~~~~~~~
+Decision path regions
+~~~~~~~~~~~~~~~~~~~~~
 
-With ``DECISION_BAND=1``, ``flow/decision_regions.py`` keeps the channel matrix, the prescalers and the 6,240 chain positions that load them in X 1 to 98 and Y 1 to 33, between the condition array and the decision lanes, frame records and readout. A chain position belongs to the band when its output loads a register of the matrix or the prescalers. The band is off by default. On seeds 1 and 2 of commit ``281bd87`` the static placer's strict legalisation had not ended after 40 minutes with it, while the same seeds without it placed in about 12 minutes (``runs/release-281bd87``).
+With ``DECISION_REGIONS=1``, ``flow/decision_regions.py`` lays the decision path out from the bottom of the die to the top, so that the condition array lies between the field preparation and the channel matrix. The receive paths and the readout are confined as well, so that neither takes sites in the condition array's region. ``DECISION_KEEP_OUT=0`` leaves those two free. Only LUTs and flip-flops are confined. The default is 0, because the trial below did not legalise on every run and none of it was routed.
 
-The band was drawn from the free placement of that commit, in which channels 0 to 15 of the matrix went to the lower right among the field preparation, the compound generators and the receive paths, 60 rows from channels 16 to 31 and the prescalers, and the router2 heat map peaked there. Router1 still routed all four seeds of that commit in 30 to 37 minutes, and none of their failing paths was in the matrix.
+The script prints each region's capacity and the cells bound into it, and it stops before placement when a pattern matches no cell or a region is more than 70% full in LUTs or flip-flops. The figures below are those it printed on the netlist of commit ``1208689``.
+
+=============  ==============  ====================================================================  =========  ==============  ==================  ===========
+Region         X, Y            Cells                                                                 PLC tiles  Block RAM rows  LUTs, carry         Flip-flops
+=============  ==============  ====================================================================  =========  ==============  ==================  ===========
+preparation    17-109, 75-93   field preparation and compound generators                             1,674      82              7,700 (57%), 778    4,272 (32%)
+conditions     17-109, 35-74   condition array and its output register                               3,441      46, 70          16,606 (60%), 480   9,347 (34%)
+matrix         2-124, 14-33    channel matrix and prescalers                                         2,337      22              5,517 (30%), 1,088  8,866 (47%)
+receive_left   1-16, 23-93     link checkers and alignment memories, sources 0 and 1                 990        46, 70, 82      1,357 (17%), 288    832 (11%)
+receive_right  110-125, 23-93  link checkers and alignment memories, sources 2 to 5                  990        46, 70, 82      2,048 (26%), 576    1,136 (14%)
+readout        2-124, 2-21     records, frame builder, derandomizer, rates, memory domain, Ethernet  2,337      none            5,575 (30%), 1,646  6,212 (33%)
+=============  ==============  ====================================================================  =========  ==============  ==================  ===========
+
+The LUT column gives the LUTs bound into the region with the fill and then the LUTs of carry chains among them, the flip-flop column the flip-flops with the fill. Every PLC tile holds 8 LUTs and 8 flip-flops. Rows 0, 1, 10, 22, 34, 46, 58, 70, 82, 94 and 95 have no PLC tiles, and the block RAMs sit in rows 22, 46, 70 and 82. The settings chain positions are left free. They follow their loads, and on grade-7 seed 1 their median tile was X 51 Y 36, between the matrix and the condition array.
+
+Why the old decision band did not legalise
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``DECISION_BAND=1`` still makes the band of commit ``281bd87`` (X 1 to 98, Y 1 to 33) for comparison. On the netlist of ``1208689`` it holds 2,910 PLC tiles and 42 block RAMs of row 22, and it takes 5,517 LUTs (24%, 1,088 of them in the prescalers' carry chains) and 15,106 flip-flops (65%), of which 6,240 are chain positions. Capacity is therefore not what stops it.
+
+The cause lies in the static placer. Its analytical solver does not see regions, so it places the confined cells where their nets pull them. In the free placement of ``281bd87`` half the matrix lay about 60 rows below the band. The strict legaliser then searches for each confined cell by random tries around the solver's position, on rings that widen by one tile after ten tries per tile of radius, and tries outside the region are wasted. Once the radius exceeds the rip-up radius the cell also rips up whatever it lands on, other confined cells included, and every ripped-up cell goes back into the queue. nextpnr only gives up after eight legalisations per cell of the design, which takes far longer than the usual placement. On grade-8 seed 1 of ``1208689`` the band's run was still in ``Strict legalising 59249 cells...`` after 15 minutes and was stopped, while the free placement of the same seed and grade placed in 11 minutes, 389 s of them in the annealing that follows legalisation (``runs/floorplan-regions``).
+
+The regions above are drawn over the parts of the die where the free placement already puts each unit, and every region stays below 70% full. This shortens the legaliser's search but does not remove it. Grade-7 seed 1 legalised in under a minute and placed in 9 minutes, with no readout cell and 67 unconfined receive cells in the condition array's region, while grade-8 seed 1 of the same netlist, whose solver placed the cells differently, did not end its strict legalisation within 17 minutes, and grade-8 seed 1 with only the three decision path regions had not ended it after 7 minutes either.
 
 After placement
 ---------------
 
-``flow/place_crossing_flops.py`` runs between placement and routing. nextpnr does not time paths between clocks, so the placer puts the flops of a crossing where their own clock's paths want them. The script moves the two core-clock samplers of the word clock probe to the free legal flip-flop sites nearest the toggle on the divided output clock, and each source's reset request, a core-clock flop, to the sites nearest the middle of the deserializer flops that it clears. A request flop is fed on its DI input by a LUT that must share its slice, so the two move together. A flop moves only when nextpnr finds the new slice legal and the site is nearer, within 12 tiles of the target. On seeds 1 and 4 of commit ``cb67679``, routed without the step, the probe took 2.22 ns against its 2 ns and source 1's request 4.26 ns against its 4.2 ns (``runs/release-cb67679``).
+``flow/place_crossing_flops.py`` runs between placement and routing. nextpnr does not time paths between clocks, so the placer puts the flops of a crossing where their own clock's paths want them. The script moves three groups of flops:
+
+* the two core-clock samplers of the word clock probe, to the sites nearest the toggle on the divided output clock,
+* each source's reset request, a core-clock flop, to the sites nearest the middle of the deserializer flops that it clears,
+* the lane registers, to the sites nearest the ODDRX2F cell that they feed.
+
+A lane register is any flop whose output drives an input of the gearing cell on a ``dec_lane`` or ``dec_clk`` pin. The script finds them from the netlist, so a stage added ahead of them changes nothing, and it fails when a pin has no gearing cell fed by a flop. There are nine (four per lane and the clock enable of ``dec_clk``). A flop fed on its DI input by a LUT, such as a reset request, moves with that LUT, because the two must share a slice. A flop moves only when nextpnr finds the new slice legal and the site is nearer, within 12 tiles of the target.
+
+On seeds 1 and 4 of commit ``cb67679``, routed without the step, the probe took 2.22 ns against its 2 ns and source 1's request 4.26 ns against its 4.2 ns (``runs/release-cb67679``). On grade-8 seed 3 of ``b2a15b7`` a lane register reached its ODDRX2F in 3.55 ns against 3.5 ns (``runs/release-b2a15b7``). On grade-8 seed 1 of ``1208689`` the lane registers moved 9 to 35 tiles towards their pins. That run was not routed in time, so the lane row of the crossing check has not yet been measured with the move.
 
 ``flow/dump_placement.py`` then saves the placement in ``placement.txt`` of the run folder. The earlier step that moved the bus-side shadow mask registers next to their active bits went with those registers, since the settings chains replaced them.
 
@@ -65,11 +95,11 @@ Part                                            Constrained                     
 ==============================================  ==========================================  ================================================================================
 Pins of every interface                         yes, LPF                                    as planned
 Deserializers beside their pins                 yes, bands                                  inside the bands
-Link checkers                                   no                                          source 0 at X 79 Y 73, sources 1 to 5 at X 93 to 113, Y 64 to 86
-Readout near the top banks                      no                                          SDRAM controller X 47 Y 4, Ethernet X 104 Y 12, frame builder X 53 Y 21, rate counters X 75 Y 9
-Condition array between preparation and matrix  band with ``DECISION_BAND=1``, off          preparation X 54 Y 87, compound generators X 49 Y 81, conditions X 38 Y 47, matrix X 93 Y 40, prescalers X 33 Y 12
+Link checkers                                   with ``DECISION_REGIONS=1``, off            source 0 at X 79 Y 73, sources 1 to 5 at X 93 to 113, Y 64 to 86
+Readout near the top banks                      with ``DECISION_REGIONS=1``, off            SDRAM controller X 47 Y 4, Ethernet X 104 Y 12, frame builder X 53 Y 21, rate counters X 75 Y 9
+Condition array between preparation and matrix  regions with ``DECISION_REGIONS=1``, off    preparation X 54 Y 87, compound generators X 49 Y 81, conditions X 38 Y 47, matrix X 93 Y 40, prescalers X 33 Y 12
 Settings chains                                 no                                          X 83 Y 40, with the matrix
-Word clock probe and source reset requests      moved after placement since ``b2a15b7``     not in that run
+Crossing flops and lane registers               moved after placement                       not in that run
 ==============================================  ==========================================  ================================================================================
 
 The readout came to the top without a constraint. The decision path runs from the field preparation at the bottom through the condition array in the middle to the matrix on the right and the prescalers at the top left, so it crosses the die about once and a half. This run met every clock (``runs/release-cb67679``).
