@@ -63,7 +63,7 @@ Why the old decision band did not legalise
 
 The cause lies in the static placer. Its analytical solver does not see regions, so it places the confined cells where their nets pull them. In the free placement of ``281bd87`` half the matrix lay about 60 rows below the band. The strict legaliser then searches for each confined cell by random tries around the solver's position, on rings that widen by one tile after ten tries per tile of radius, and tries outside the region are wasted. Once the radius exceeds the rip-up radius the cell also rips up whatever it lands on, other confined cells included, and every ripped-up cell goes back into the queue. nextpnr only gives up after eight legalisations per cell of the design, which takes far longer than the usual placement. On grade-8 seed 1 of ``1208689`` the band's run was still in ``Strict legalising 59249 cells...`` after 15 minutes and was stopped, while the free placement of the same seed and grade placed in 11 minutes, 389 s of them in the annealing that follows legalisation (``runs/floorplan-regions``).
 
-The regions above are drawn over the parts of the die where the free placement already puts each unit, and every region stays below 70% full. This shortens the legaliser's search but does not remove it. Grade-7 seed 1 legalised in under a minute and placed in 9 minutes, with no readout cell and 67 unconfined receive cells in the condition array's region, while grade-8 seed 1 of the same netlist, whose solver placed the cells differently, did not end its strict legalisation within 17 minutes, and grade-8 seed 1 with only the three decision path regions had not ended it after 7 minutes either.
+The regions above are drawn over the parts of the die where the free placement already puts each unit, and every region stays below 70% full. This shortens the legaliser's search but does not remove it. Grade-7 seed 1 legalised in under a minute and placed in 9 minutes, with no readout cell and 67 unconfined receive cells in the condition array's region, and grade-8 seed 2 in 12 minutes, while grade-8 seed 1 of the same netlist did not end its strict legalisation within 17 minutes, and grade-8 seed 1 with only the three decision path regions had not ended it after 7 minutes either.
 
 After placement
 ---------------
@@ -76,7 +76,7 @@ After placement
 
 A lane register is any flop whose output drives an input of the gearing cell on a ``dec_lane`` or ``dec_clk`` pin. The script finds them from the netlist, so a stage added ahead of them changes nothing, and it fails when a pin has no gearing cell fed by a flop. There are nine (four per lane and the clock enable of ``dec_clk``). A flop fed on its DI input by a LUT, such as a reset request, moves with that LUT, because the two must share a slice. A flop moves only when nextpnr finds the new slice legal and the site is nearer, within 12 tiles of the target.
 
-On seeds 1 and 4 of commit ``cb67679``, routed without the step, the probe took 2.22 ns against its 2 ns and source 1's request 4.26 ns against its 4.2 ns (``runs/release-cb67679``). On grade-8 seed 3 of ``b2a15b7`` a lane register reached its ODDRX2F in 3.55 ns against 3.5 ns (``runs/release-b2a15b7``). On grade-8 seed 1 of ``1208689`` the lane registers moved 9 to 35 tiles towards their pins. That run was not routed in time, so the lane row of the crossing check has not yet been measured with the move.
+On seeds 1 and 4 of commit ``cb67679``, routed without the step, the probe took 2.22 ns against its 2 ns and source 1's request 4.26 ns against its 4.2 ns (``runs/release-cb67679``). On grade-8 seed 3 of ``b2a15b7`` a lane register reached its ODDRX2F in 3.55 ns against 3.5 ns (``runs/release-b2a15b7``). On commit ``1208689`` the lane registers moved 9 to 35 tiles towards their pins on free grade-8 seed 1 and 0 to 43 tiles on grade-8 seed 2 with the regions. Neither run was routed, so the lane row of the crossing check has not yet been measured with the move.
 
 ``flow/dump_placement.py`` then saves the placement in ``placement.txt`` of the run folder. The earlier step that moved the bus-side shadow mask registers next to their active bits went with those registers, since the settings chains replaced them.
 

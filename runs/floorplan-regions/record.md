@@ -26,8 +26,9 @@ decision_regions: conditions X17..109 Y35..74, 3441 PLC tiles, block RAM rows [4
 | Grade 8 seed 1, regions | not ended after 17 min, stopped | | | |
 | Grade 8 seed 1, decision path regions only | not ended after 7 min, stopped | | | |
 | Grade 7 seed 1, regions | ended in under a minute | 9 min, SA 289.56 s | 787,147 (+360,933) | 59.58 MHz |
+| Grade 8 seed 2, regions | ended | 12 min, SA 380.90 s | 787,786 (+365,438) | 67.96 MHz |
 
-The regions legalised on grade 7 and not on grade 8, whose solver placed the same netlist differently, so they are not yet a fix and `DECISION_REGIONS` stays off. The grade-7 run was stopped in routing, and no grade-7 free placement of this netlist was made, so its estimate has no baseline here.
+The regions legalised on grade-7 seed 1 and grade-8 seed 2 but not on grade-8 seed 1, so whether they legalise depends on where the solver leaves the cells, and `DECISION_REGIONS` stays off. Both placements that legalised end with an HPWL about 27% above the free grade-8 placement, and the grade-8 seed 2 estimate of 67.96 MHz is below the 79.92 MHz of the free seed 1, although the seeds differ. The grade-7 run was stopped in routing, and no grade-7 free placement of this netlist was made, so its estimate has no baseline here.
 
 The regions did what they were drawn for on the grade-7 placement. Counted from `placement.txt`, the condition array's box (X 17 to 109, Y 35 to 74) held no readout cell and 67 receive cells, all outside the confined link checkers, against 2,983 readout and 3,303 receive cells in the same box on the free grade-8 placement. The condition array's median tile was X 59 Y 54, the preparation's X 57 Y 85 and the matrix's X 54 Y 27.
 
@@ -43,8 +44,8 @@ place_crossing_flops: core.output_lanes.lane1_bits_TRELLIS_FF_Q_2 moved 29 tiles
 place_crossing_flops: core.output_lanes.serializer.clock_enable_TRELLIS_FF_Q moved 0 tiles towards dec_clk_p$tr_io
 ```
 
-The lane registers moved 9 to 35 tiles on grade 8 and 6 to 38 tiles on grade 7. The new tests in `tests/flow/test_place_crossing_flops.py` failed on the script before the change (4 failed, 4 passed) and pass after it, with `make flow-test` at 121 passed.
+The lane registers moved 9 to 35 tiles on free grade-8 seed 1, 0 to 43 tiles on grade-8 seed 2 with the regions and 6 to 38 tiles on grade-7 seed 1. The clock enable of `dec_clk` was already beside its pin in every run. The new tests in `tests/flow/test_place_crossing_flops.py` failed on the script before the change (4 failed, 4 passed) and pass after it, with `make flow-test` at 121 passed.
 
 ## Not checked
 
-No run was routed, so the lane-group row of the crossing check, the core-clock slack with the moved lane registers and the effect of the regions on routing are not measured. The grade-8 stall of the regions was seen on seed 1 only.
+No run was routed, so the lane-group row of the crossing check, the core-clock slack with the moved lane registers and the effect of the regions on routing are not measured. The free grade-8 seed 1 run was stopped in routing at 13:10 with 11,580 arcs left. The grade-8 stall of the regions was seen on seed 1 only, and no seed beyond 2 was tried.
