@@ -48,4 +48,4 @@ The lane registers moved 9 to 35 tiles on free grade-8 seed 1, 0 to 43 tiles on 
 
 ## Not checked
 
-No run was routed, so the lane-group row of the crossing check, the core-clock slack with the moved lane registers and the effect of the regions on routing are not measured. The free grade-8 seed 1 run was stopped in routing at 13:10 with 11,580 arcs left. The grade-8 stall of the regions was seen on seed 1 only, and no seed beyond 2 was tried.
+Only the free grade-8 seed 1 run was routed, so the core-clock slack with the moved lane registers and the effect of the regions on routing are not measured. The free grade-8 seed 1 run was routed at the end. Its crossing check passed, and the worst lane path was 2.39 ns against 3.50 ns, from `lane_reset` into the LSR of the dec_lane 0 cell, which the move leaves alone. The grade-8 stall of the regions was seen on seed 1 only, and no seed beyond 2 was tried.
