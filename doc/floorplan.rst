@@ -76,7 +76,7 @@ After placement
 
 A lane register is any flop whose output drives an input of the gearing cell on a ``dec_lane`` or ``dec_clk`` pin. The script finds them from the netlist, so a stage added ahead of them changes nothing, and it fails when a pin has no gearing cell fed by a flop. There are nine (four per lane and the clock enable of ``dec_clk``). A flop fed on its DI input by a LUT, such as a reset request, moves with that LUT, because the two must share a slice. A flop moves only when nextpnr finds the new slice legal and the site is nearer, within 12 tiles of the target.
 
-On seeds 1 and 4 of commit ``cb67679``, routed without the step, the probe took 2.22 ns against its 2 ns and source 1's request 4.26 ns against its 4.2 ns (``runs/release-cb67679``). On grade-8 seed 3 of ``b2a15b7`` a lane register reached its ODDRX2F in 3.55 ns against 3.5 ns (``runs/release-b2a15b7``). On commit ``1208689`` the lane registers moved 9 to 35 tiles towards their pins on free grade-8 seed 1 and 0 to 43 tiles on grade-8 seed 2 with the regions. Neither run was routed, so the lane row of the crossing check has not yet been measured with the move.
+On seeds 1 and 4 of commit ``cb67679``, routed without the step, the probe took 2.22 ns against its 2 ns and source 1's request 4.26 ns against its 4.2 ns (``runs/release-cb67679``). On grade-8 seed 3 of ``b2a15b7`` a lane register reached its ODDRX2F in 3.55 ns against 3.5 ns (``runs/release-b2a15b7``). On commit ``1208689`` the lane registers moved 9 to 35 tiles towards their pins on free grade-8 seed 1 and 0 to 43 tiles on grade-8 seed 2 with the regions. The free seed 1 run was routed, and its worst lane path took 2.39 ns against 3.50 ns, from ``lane_reset`` into the set/reset input of the ``dec_lane`` 0 cell, which the move leaves alone (``runs/floorplan-regions``).
 
 ``flow/dump_placement.py`` then saves the placement in ``placement.txt`` of the run folder. The earlier step that moved the bus-side shadow mask registers next to their active bits went with those registers, since the settings chains replaced them.
 

@@ -1,6 +1,6 @@
 # Decision path regions and lane registers on commit 1208689
 
-We synthesized commit `1208689` with `make synth` (42,232 LUT4 equivalents, 45,761 flip-flops, 105 block RAMs) and placed it with `make pnr`, one nextpnr thread per run and two runs at a time. No run was routed to the end, so every figure below is from placement.
+We synthesized commit `1208689` with `make synth` (42,232 LUT4 equivalents, 45,761 flip-flops, 105 block RAMs) and placed it with `make pnr`, one nextpnr thread per run and two runs at a time. Only the free grade-8 seed 1 run was routed to the end, so every other figure below is from placement.
 
 ## Cause
 
@@ -48,4 +48,4 @@ The lane registers moved 9 to 35 tiles on free grade-8 seed 1, 0 to 43 tiles on 
 
 ## Not checked
 
-Only the free grade-8 seed 1 run was routed, so the core-clock slack with the moved lane registers and the effect of the regions on routing are not measured. The free grade-8 seed 1 run was routed at the end. Its crossing check passed, and the worst lane path was 2.39 ns against 3.50 ns, from `lane_reset` into the LSR of the dec_lane 0 cell, which the move leaves alone. The grade-8 stall of the regions was seen on seed 1 only, and no seed beyond 2 was tried.
+Only the free grade-8 seed 1 run was routed, so the effect of the regions on routing is not measured. That run met the core clock at 120.18 MHz, its crossing check passed, and the worst lane path was 2.39 ns against 3.50 ns, from `lane_reset` into the LSR of the dec_lane 0 cell, which the move leaves alone. The grade-8 stall of the regions was seen on seed 1 only, and no seed beyond 2 was tried.
