@@ -229,7 +229,7 @@ Latency
 
 The latency runs from the first bit of a crossing's frame at the input pins to the first bit of its decision at the output pins, with alignment delays at zero. It is exactly 30 ticks (250 ns, ten crossings) for a source at its nominal arrival phase with the boundary at 2. A source earlier or later within its window sees the same output time, so its latency differs from 30 ticks by its own offset, which is under one tick. The output time depends only on the local crossing grid, so the latency is the same after every reset, relock and reload.
 
-Both images run the decision path on the core clock, from the same RTL, in 17 stages. Edge e of the path is the core edge e ticks after T(d + 1), where the payload registers load, so the path runs from edge 1 to edge 17, the end of tick phase 1 of crossing d + 6. At edge 17 the lane registers take the decision word and the record registers take the crossing record. The decision bits are formed from the prescaler outputs in the tick before edge 17, together with the word's CRC, so the CRC costs no tick. The first bit of the decision for decision crossing d leaves at T(d + 7) + 2 ticks. Times are in core ticks of 8.333 ns.
+Both images run the decision path on the core clock, from the same RTL, in 17 stages. Edge e of the path is the core edge e ticks after T(d + 1), where the payload registers load, so the path runs from edge 1 to edge 17, the end of tick phase 1 of crossing d + 6. At edge 17 the lane registers take the decision word and the record registers take the crossing record. Each prescaler forms its carry a tick before its update, from the accumulator and ratio that the update tick will hold, so the prescalers register the decision, forced and timing bits at edge 16 together with the passed bits. The tick before edge 17 carries only the CRC of the decision bits into the lanes, because the CRC part from the word's upper bits is registered a tick earlier, so the CRC costs no tick. The first bit of the decision for decision crossing d leaves at T(d + 7) + 2 ticks. Times are in core ticks of 8.333 ns.
 
 .. list-table::
    :header-rows: 1
@@ -262,10 +262,10 @@ Both images run the decision path on the core clock, from the same RTL, in 17 st
    * - Channel matrix, partial and final AND
      - 14, 15
      - 2
-   * - Prescalers
+   * - Prescalers and decision bits
      - 16
      - 1
-   * - Decision bits, word CRC, lane and record registers
+   * - Word CRC, lane and record registers
      - 17
      - 1
    * - Lane registers to T(d + 7)
@@ -278,7 +278,7 @@ Both images run the decision path on the core clock, from the same RTL, in 17 st
      -
      - 30
 
-The fourth preparation stage and the second register level in front of the matrix are the two ticks that the earlier images left between the held results and the lane registers. No other tick is free, so the eight conditions and three channels of a later release must fit in the same 17 stages. They do without a new stage: 88 conditions use the same 40-field crossbar, the matrix ANDs six groups of 16 instead of five, and the decision OR over 35 channels stays within the last tick.
+The fourth preparation stage and the second register level in front of the matrix are the two ticks that the earlier images left between the held results and the lane registers. No other tick is free, so the eight conditions and three channels of a later release must fit in the same 17 stages. They do without a new stage: 88 conditions use the same 40-field crossbar, the matrix ANDs six groups of 16 instead of five, and the decision OR over 35 channels stays within the prescaler tick.
 
 The core's tag and the source flags of the crossing record are delayed in the core. The record registers hold the record of decision crossing d through crossing d + 7, when the crossing ring and the rate counters take it.
 

@@ -41,7 +41,7 @@ module ooc_channel_unit (
         end
 
     // UNIT
-    wire [CHANNELS-1:0] fired, passed, passed_unforced, passed_timing;
+    wire [CHANNELS-1:0] fired, passed;
     wire [2:0]          decision_bits;
 
     channel_matrix #(
@@ -75,17 +75,7 @@ module ooc_channel_unit (
         .clear         (clear),
         .settings_early (in[INPUTS-3]),
         .passed        (passed),
-        .passed_unforced (passed_unforced),
-        .passed_timing (passed_timing)
-    );
-
-    decision_logic #(
-        .CHANNELS        (CHANNELS)
-    ) decision (
-        .passed          (passed),
-        .passed_unforced (passed_unforced),
-        .passed_timing   (passed_timing),
-        .decision_bits   (decision_bits)
+        .decision_bits (decision_bits)
     );
 
     // OUTPUTS

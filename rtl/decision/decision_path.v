@@ -40,9 +40,9 @@ module decision_path #(
 );
 
     // STAGE EDGES
-    // Edge e is the clock edge e ticks after the input crossing starts. The lane and record
-    // registers take the decision bits at RECORD_EDGE, the end of tick phase 1 of the last
-    // crossing, straight from the prescaler outputs.
+    // Edge e is the clock edge e ticks after the input crossing starts. The prescalers
+    // register the decision bits at PASSED_EDGE, and the lane and record registers take
+    // them at RECORD_EDGE, the end of tick phase 1 of the last crossing.
     localparam PREP_STAGES     = 4;
     localparam COMPOUND_STAGES = 2;
     localparam MATRIX_STAGES   = 4;
@@ -227,7 +227,7 @@ module decision_path #(
     );
 
     // CHANNELS
-    wire [CHANNELS-1:0] fired_now, passed_now, unforced_now, timing_now;
+    wire [CHANNELS-1:0] fired_now, passed_now;
     wire [2:0]          decision_now;
 
     channel_matrix #(
@@ -247,31 +247,21 @@ module decision_path #(
     );
 
     prescaler_bank #(
-        .CHANNELS      (CHANNELS),
-        .SLICES        (SLICES),
-        .FIRED_EDGE    (FIRED_EDGE)
+        .CHANNELS       (CHANNELS),
+        .SLICES         (SLICES),
+        .FIRED_EDGE     (FIRED_EDGE)
     ) prescalers (
-        .clk           (clk),
-        .reset         (reset),
-        .tick_ring     (tick_ring),
-        .fired         (fired_now),
-        .ratio         (channel_ratio),
-        .forced        (channel_forced),
-        .timing        (channel_timing),
-        .clear         (staged_clear),
+        .clk            (clk),
+        .reset          (reset),
+        .tick_ring      (tick_ring),
+        .fired          (fired_now),
+        .ratio          (channel_ratio),
+        .forced         (channel_forced),
+        .timing         (channel_timing),
+        .clear          (staged_clear),
         .settings_early (settings_early[3]),
-        .passed        (passed_now),
-        .passed_unforced (unforced_now),
-        .passed_timing (timing_now)
-    );
-
-    decision_logic #(
-        .CHANNELS        (CHANNELS)
-    ) decision (
-        .passed          (passed_now),
-        .passed_unforced (unforced_now),
-        .passed_timing   (timing_now),
-        .decision_bits   (decision_now)
+        .passed         (passed_now),
+        .decision_bits  (decision_now)
     );
 
     // OUTPUT ALIGNMENT

@@ -1,4 +1,4 @@
-// Fractional prescalers, one accumulator per channel.
+// Fractional prescalers, one accumulator per channel, and the registered decision bits.
 module prescaler_bank #(
     parameter CHANNELS    = 32,
     parameter SLICES      = 3,
@@ -14,11 +14,12 @@ module prescaler_bank #(
     input  wire                  clear,          // staged prescaler reset
     input  wire                  settings_early, // one tick ahead of the ratio load
     output reg  [CHANNELS-1:0]   passed,
-    output reg  [CHANNELS-1:0]   passed_unforced, // passed and not a forced-trigger channel
-    output reg  [CHANNELS-1:0]   passed_timing    // passed and a timing channel
+    output reg  [2:0]            decision_bits   // timing, forced, decision
 );
 
     genvar k;
+
+    wire [CHANNELS-1:0] pass_terms, unforced_terms, timing_terms;
 
     // ACCUMULATORS
     // A prescaler reset clears the accumulators in the tick before the commit
@@ -59,20 +60,76 @@ module prescaler_bank #(
                 else if (update && fired[k])
                     accumulator <= sum[32:1];
 
-            // The channel types are applied here, so the decision bits need only wide ORs.
-            wire pass_now = fired[k] & sum[33];
+            // EARLY FIRE TERM
+            // The carry is formed in the tick before the update from the values that the
+            // accumulator and the ratio take at its end. The commit crossing thus sees the
+            // cleared accumulator and the new ratio, forced and timing flags taken from the
+            // shadow inputs, and so does the first crossing after a reset. The tick before
+            // an update never updates, so only the restart and the loads need looking ahead.
+            wire [31:0] accumulator_next = restart ? 32'd0 : accumulator;
+            wire [31:0] ratio_next       = reset_local ? 32'd0
+                                         : load_ratio ? ratio[32*k +: 32] : active_ratio;
+            wire        forced_next      = ~reset_local & (load_ratio ? forced[k] : active_forced);
+            wire        timing_next      = ~reset_local & (load_ratio ? timing[k] : active_timing);
+            wire [33:0] sum_next = {1'b0, accumulator_next, 1'b1} + {1'b0, ratio_next, 1'b1};
+
+            reg early_pass, early_unforced, early_timing;
+
+            always @(posedge clk) begin
+                early_pass     <= sum_next[33];
+                early_unforced <= sum_next[33] & ~forced_next;
+                early_timing   <= sum_next[33] & timing_next;
+            end
+
+`ifdef TICK_CHECK_SCOPE
+            // The RTL testbench build checks the early terms in every update tick.
+            always @(posedge clk)
+                if (!reset_local && update
+                        && {early_pass, early_unforced, early_timing}
+                           !== {sum[33], sum[33] & ~active_forced, sum[33] & active_timing}) begin
+                    $display("[%0t] FAIL: %m early fire term %b, the update tick gives %b", $time,
+                             {early_pass, early_unforced, early_timing},
+                             {sum[33], sum[33] & ~active_forced, sum[33] & active_timing});
+                    $fatal(1);
+                end
+`endif
+
+            assign pass_terms[k]     = fired[k] & early_pass;
+            assign unforced_terms[k] = fired[k] & early_unforced;
+            assign timing_terms[k]   = fired[k] & early_timing;
 
             always @(posedge clk)
-                if (reset_local) begin
-                    passed[k]          <= 1'b0;
-                    passed_unforced[k] <= 1'b0;
-                    passed_timing[k]   <= 1'b0;
-                end else if (update) begin
-                    passed[k]          <= pass_now;
-                    passed_unforced[k] <= pass_now & ~active_forced;
-                    passed_timing[k]   <= pass_now & active_timing;
-                end
+                if (reset_local)
+                    passed[k] <= 1'b0;
+                else if (update)
+                    passed[k] <= pass_terms[k];
         end
     endgenerate
+
+    // DECISION BITS
+    // The bits load with the passed bits, so the lane and record registers take them
+    // from a register a tick later.
+    reg  reset_bits, update_bits;
+    wire [2:0] bits_next;
+
+    (* keep *) always @(posedge clk) begin
+        reset_bits  <= reset;
+        update_bits <= tick_ring[(FIRED_EDGE + SLICES - 1) % SLICES];
+    end
+
+    decision_logic #(
+        .CHANNELS        (CHANNELS)
+    ) decision (
+        .passed          (pass_terms),
+        .passed_unforced (unforced_terms),
+        .passed_timing   (timing_terms),
+        .decision_bits   (bits_next)
+    );
+
+    always @(posedge clk)
+        if (reset_bits)
+            decision_bits <= 3'd0;
+        else if (update_bits)
+            decision_bits <= bits_next;
 
 endmodule

@@ -35,10 +35,10 @@ module decision_output (
 
     // LANE WORDS
     // Lane 0 is the word's low twelve bits, lane 1 the CRC over the word and its top four bits.
-    // The decision bits arrive late in the tick in which the lanes take them, while the rest
-    // of the word is held from the crossing start. The CRC is affine, so the part from the
-    // upper thirteen bits is registered a tick ahead and only the decision bits' part is added
-    // in the last tick.
+    // The decision bits come from the prescaler registers a tick before the lanes take them,
+    // from the far side of the die, while the rest of the word is held from the crossing start.
+    // The CRC is affine, so the part from the upper thirteen bits is registered a tick ahead and
+    // only the decision bits' part is added in the last tick.
     wire [7:0]  upper_crc_now;
     wire [7:0]  bits_crc;
     reg  [7:0]  upper_crc = 8'd0;
