@@ -1,18 +1,16 @@
 ROOT      := $(abspath ../../..)
 OUT       := $(ROOT)/build/unit/decision
 CROSSINGS ?= 3000
-RTL       := $(wildcard $(ROOT)/rtl/decision/*.v)
+RTL       := $(wildcard $(ROOT)/rtl/decision/*.v) $(ROOT)/rtl/clocking/tick_counter.v
 TB        := $(ROOT)/tests/unit/decision/tb_decision_path.v
 MODEL     := $(ROOT)/tests/unit/decision/reference.py
 
-# grade 8, grade 7, and the later 88 conditions and 35 channels
-CASES := s3 s2 c88
+# Both grades run the same three-tick path, also with the later 88 conditions and 35 channels.
+CASES := s3 c88
 
 s3_ARGS  := --slices 3 --seed 3
-s2_ARGS  := --slices 2 --seed 2
 c88_ARGS := --slices 3 --seed 7 --conditions 88 --channels 35
 s3_PARAMS  := -P tb_decision_path.SLICES=3
-s2_PARAMS  := -P tb_decision_path.SLICES=2 -P tb_decision_path.OWN_CLOCK=1
 c88_PARAMS := -P tb_decision_path.SLICES=3 -P tb_decision_path.CONDITIONS=88 -P tb_decision_path.CHANNELS=35
 
 all: $(foreach c,$(CASES),$(OUT)/$(c)/result.txt)
@@ -23,7 +21,7 @@ $(OUT)/%/inputs.hex: $(MODEL)
 	python3 $(MODEL) --out $(@D) --crossings $(CROSSINGS) $($*_ARGS)
 
 $(OUT)/%/result.txt: $(OUT)/%/inputs.hex $(RTL) $(TB)
-	iverilog -g2005 -o $(@D)/sim $($*_PARAMS) -P tb_decision_path.COUNT=$(CROSSINGS) \
+	iverilog -g2012 -DTICK_CHECK_SCOPE=tb_decision_path -o $(@D)/sim $($*_PARAMS) -P tb_decision_path.COUNT=$(CROSSINGS) \
 		-P 'tb_decision_path.VECTORS="$(@D)"' $(TB) $(RTL)
 	vvp -n $(@D)/sim > $(@D)/sim.log
 	grep -E "crossings checked" $(@D)/sim.log > $@.part

@@ -5,7 +5,6 @@ module tb_decision_path;
     parameter CHANNELS   = 32;
     parameter SLICES     = 3;
     parameter CROSSINGS  = 5;
-    parameter OWN_CLOCK  = 0;
     parameter COUNT      = 3000;
     parameter VECTORS    = "build/unit/decision/s3";
 
@@ -49,13 +48,11 @@ module tb_decision_path;
         .CONDITIONS (CONDITIONS),
         .CHANNELS   (CHANNELS),
         .SLICES     (SLICES),
-        .CROSSINGS  (CROSSINGS),
-        .OWN_CLOCK       (OWN_CLOCK),
-        .CLOCK_OFFSET_PS (OWN_CLOCK ? 8333 : 0)
+        .CROSSINGS  (CROSSINGS)
     ) dut (
         .clk                 (clk),
         .reset               (reset),
-        .tick_phase          (tick_phase),
+        .crossing_marker     (tick_phase == 2'd1),
         .calo_payload        (calo_payload),
         .muon_payload        (muon_payload),
         .pileup_payload      (pileup_payload),
@@ -91,6 +88,13 @@ module tb_decision_path;
 
     always #4.1667 clk = ~clk;
 
+    // TICK PHASE COPIES
+    // The build defines TICK_CHECK_SCOPE as this module, so every tick counter of the path
+    // compares itself with tick_phase, and the prescalers check their early fire terms.
+    integer    tick_copies = 0;
+    wire [1:0] tick_reference = tick_phase;
+    reg        tick_compare = 1'b0;
+
     // STIMULUS
     integer tick, crossing, phase;
     integer passed_count, failed_count, error_lines;
@@ -114,6 +118,7 @@ module tb_decision_path;
             crossing = tick / SLICES;
             phase    = tick % SLICES;
             tick_phase <= phase;
+            tick_compare <= tick >= 2*SLICES;
             if (tick < TICKS) begin
                 now = inputs[crossing];
                 shadow_word <= settings[shadow[tick]];
@@ -137,16 +142,23 @@ module tb_decision_path;
 
         $display("decision_path SLICES=%0d CONDITIONS=%0d CHANNELS=%0d: %0d crossings checked",
                  SLICES, CONDITIONS, CHANNELS, passed_count + failed_count);
+        $display("tick phase copies %0d", tick_copies);
+        if (tick_copies == 0) begin
+            $display("no tick phase copy checked, TICK_CHECK_SCOPE not set");
+            failed_count = failed_count + 1;
+        end
         $display("%0d passed, %0d failed", passed_count, failed_count);
         $finish;
     end
 
     // CHECK
-    // Crossing n is checked in every tick of crossing n + CROSSINGS.
+    // Crossing n is checked in the tick that ends at the record edge, two ticks after the
+    // start of crossing n + CROSSINGS, where the core's lane and record registers take it.
+    localparam RECORD_TICK = CROSSINGS*SLICES + 1;
+
     integer out_tick, out_crossing;
     reg [EXPECT_BITS-1:0] want;
     reg [EXPECT_BITS-1:0] got;
-    reg                   crossing_bad;
 
     initial out_tick = -1;
 
@@ -156,18 +168,16 @@ module tb_decision_path;
             out_tick = 0;
         else if (out_tick >= 0)
             out_tick = out_tick + 1;
-        out_crossing = out_tick / SLICES - CROSSINGS;
-        if (out_tick >= 0 && out_crossing >= 0 && out_crossing < COUNT) begin
+        out_crossing = (out_tick - RECORD_TICK) / SLICES;
+        if (out_tick >= RECORD_TICK && (out_tick - RECORD_TICK) % SLICES == 0 && out_crossing < COUNT) begin
             want = expected[out_crossing];
             got  = {want[EXPECT_BITS-1], tag_out, base_fields, channel_passed, channel_fired,
                     condition_valid, condition_value, decision_bits};
-            if (out_tick % SLICES == 0)
-                crossing_bad = 1'b0;
             if (want[EXPECT_BITS-1] && got !== want) begin
-                crossing_bad = 1'b1;
+                failed_count = failed_count + 1;
                 if (error_lines < 20) begin
                     error_lines = error_lines + 1;
-                    $display("crossing %0d tick %0d mismatch", out_crossing, out_tick % SLICES);
+                    $display("crossing %0d mismatch", out_crossing);
                     $display("  decision %b/%b fired %h/%h passed %h/%h tag %h/%h",
                         got[2:0], want[2:0],
                         got[3+2*CONDITIONS +: CHANNELS], want[3+2*CONDITIONS +: CHANNELS],
@@ -179,12 +189,8 @@ module tb_decision_path;
                         $display("  base %h\n     / %h", got[3+2*CONDITIONS+2*CHANNELS +: 384],
                                  want[3+2*CONDITIONS+2*CHANNELS +: 384]);
                 end
-            end
-            if (want[EXPECT_BITS-1] && out_tick % SLICES == SLICES - 1) begin
-                if (crossing_bad)
-                    failed_count = failed_count + 1;
-                else
-                    passed_count = passed_count + 1;
+            end else if (want[EXPECT_BITS-1]) begin
+                passed_count = passed_count + 1;
             end
         end
     end
