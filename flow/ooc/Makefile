@@ -49,7 +49,7 @@ $(RUN)/ooc.lpf: $(ROOT)/flow/ooc/ooc.lpf
 $(RUN)/%.log: $(RUN)/$$(*D)/synth.json $(RUN)/ooc.lpf
 	nextpnr-ecp5 --85k --package CABGA756 --speed $(GRADE) --json $< --lpf $(RUN)/ooc.lpf \
 		--placer $(PLACER) --seed $(subst seed,,$(*F)) --timing-allow-fail \
-		--report $(RUN)/$*.json --log $(RUN)/$*.part > /dev/null 2>&1 && mv $(RUN)/$*.part $@
+		--report $(RUN)/$*.json --detailed-timing-report --log $(RUN)/$*.part > /dev/null 2>&1 && mv $(RUN)/$*.part $@
 
 .DELETE_ON_ERROR:
 .PRECIOUS: $(RUN)/%/synth.json

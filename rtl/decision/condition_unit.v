@@ -127,6 +127,7 @@ module condition_unit #(
     // RUNNING COMPARISON
     wire slice_higher = selected > threshold_slice;
     wire slice_equal  = selected == threshold_slice;
+    wire field_ok     = selected[FLAG_BIT] & select_ok;
 
     reg higher, equal, field_valid;
 
@@ -134,28 +135,32 @@ module condition_unit #(
         if (first) begin
             higher      <= slice_higher;
             equal       <= slice_equal;
-            field_valid <= selected[FLAG_BIT] & select_ok;
+            field_valid <= field_ok;
         end else if (equal) begin
             higher      <= slice_higher;
             equal       <= slice_equal;
         end
 
-    // FINAL COMPARE
-    wire final_higher = equal ? slice_higher : higher;
-    wire final_equal  = equal & slice_equal;
-    reg  verdict;
+    // OUTCOME VERDICTS
+    // The compare code and the field's validity are turned into the verdict for each
+    // outcome at the first slice, so the last slice only chooses among three registers.
+    // The code loads with select_ok, before the first slice of the commit crossing.
+    reg pass_higher, pass_lower, pass_equal;
 
-    always @(*)
-        case (active_compare)
-            2'd0:    verdict = final_higher;
-            2'd1:    verdict = ~final_higher & ~final_equal;
-            2'd2:    verdict = final_equal;
-            default: verdict = ~final_equal;
-        endcase
+    always @(posedge clk)
+        if (first) begin
+            pass_higher <= field_ok & (active_compare == 2'd0 || active_compare == 2'd3);
+            pass_lower  <= field_ok & (active_compare == 2'd1 || active_compare == 2'd3);
+            pass_equal  <= field_ok & (active_compare == 2'd2);
+        end
+
+    // FINAL COMPARE
+    wire verdict_open    = slice_higher ? pass_higher : slice_equal ? pass_equal : pass_lower;
+    wire verdict_decided = higher ? pass_higher : pass_lower;
 
     always @(posedge clk)
         if (last) begin
-            value <= field_valid & verdict;
+            value <= equal ? verdict_open : verdict_decided;
             valid <= field_valid;
         end
 

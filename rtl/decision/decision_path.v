@@ -153,17 +153,17 @@ module decision_path #(
 
     // PREPARATION
     // Eight copies of the base fields each feed two compound generators, and copy 0
-    // also feeds the crossbar and the frame record.
+    // feeds only the crossbar and the frame record, which keeps the others beside their generators.
     localparam BASE_COPIES = 8;
 
-    wire [BASE_COPIES*384-1:0] base_copies;
-    wire [BASE_COPIES*24-1:0]  valid_copies;
-    wire [383:0]               base_value = base_copies[383:0];
-    wire [23:0]                base_valid = valid_copies[23:0];
+    wire [(BASE_COPIES+1)*384-1:0] base_copies;
+    wire [(BASE_COPIES+1)*24-1:0]  valid_copies;
+    wire [383:0]                   base_value = base_copies[383:0];
+    wire [23:0]                    base_valid = valid_copies[23:0];
 
     field_preparation #(
         .STAGES         (PREP_STAGES),
-        .COPIES         (BASE_COPIES)
+        .COPIES         (BASE_COPIES + 1)
     ) preparation (
         .clk            (clk),
         .calo_payload   (calo_payload),
@@ -184,8 +184,8 @@ module decision_path #(
     ) compound (
         .clk            (clk),
         .reset          (reset),
-        .base_value     (base_copies),
-        .base_valid     (valid_copies),
+        .base_value     (base_copies[384 +: BASE_COPIES*384]),
+        .base_valid     (valid_copies[24 +: BASE_COPIES*24]),
         .settings       (compound_config),
         .settings_early (settings_early[0]),
         .compound_value (compound_value),
