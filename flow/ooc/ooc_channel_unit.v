@@ -41,7 +41,7 @@ module ooc_channel_unit (
         end
 
     // UNIT
-    wire [CHANNELS-1:0] fired, passed;
+    wire [CHANNELS-1:0] fired, decision_fired, passed;
     wire [2:0]          decision_bits;
 
     channel_matrix #(
@@ -57,7 +57,8 @@ module ooc_channel_unit (
         .condition_enable (enable),
         .condition_invert (invert),
         .settings_early (in[INPUTS-2]),
-        .fired            (fired)
+        .fired            (fired),
+        .decision_fired   (decision_fired)
     );
 
     prescaler_bank #(
@@ -69,6 +70,7 @@ module ooc_channel_unit (
         .reset         (reset),
         .tick_ring     (tick_ring),
         .fired         (fired),
+        .decision_fired (decision_fired),
         .ratio         (ratio),
         .forced        (forced),
         .timing        (timing),

@@ -14,7 +14,8 @@ module channel_matrix #(
     input  wire [CHANNELS*CONDITIONS-1:0]    condition_enable,
     input  wire [CHANNELS*CONDITIONS-1:0]    condition_invert,
     input  wire                              settings_early,   // one tick ahead of the load
-    output reg  [CHANNELS-1:0]               fired
+    output reg  [CHANNELS-1:0]               fired,
+    output reg  [CHANNELS-1:0]               decision_fired    // copy for the decision bits
 );
 
     localparam GROUPS  = (CONDITIONS + GROUP - 1) / GROUP;
@@ -159,10 +160,13 @@ module channel_matrix #(
         end
     endgenerate
 
+    // The decision bits gather all channels in one tick, so they get their own copy of fired.
     integer n;
 
-    always @(posedge clk)
-        for (n = 0; n < CHANNELS; n = n + 1)
-            fired[n] <= active_channel[n] & active_any[n] & (&partial[n*GROUPS +: GROUPS]);
+    (* keep *) always @(posedge clk)
+        for (n = 0; n < CHANNELS; n = n + 1) begin
+            fired[n]          <= active_channel[n] & active_any[n] & (&partial[n*GROUPS +: GROUPS]);
+            decision_fired[n] <= active_channel[n] & active_any[n] & (&partial[n*GROUPS +: GROUPS]);
+        end
 
 endmodule

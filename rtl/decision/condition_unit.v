@@ -126,7 +126,7 @@ module condition_unit #(
 
     // RUNNING COMPARISON
     wire slice_higher = selected > threshold_slice;
-    wire slice_equal  = selected == threshold_slice;
+    wire slice_equal  = ~|(selected ^ threshold_slice); // kept off the comparator's carry chain
     wire field_ok     = selected[FLAG_BIT] & select_ok;
 
     reg higher, equal, field_valid;

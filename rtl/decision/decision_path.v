@@ -79,7 +79,8 @@ module decision_path #(
 
     // COMMIT TIMING
     // A stage whose first register is at edge e gets commit_apply delayed to tick
-    // e-2 and loads on a local copy of it. Each stage has its own delay chain,
+    // e-2 and loads on a local copy of it. The prescalers load a tick early, so
+    // their fire terms can be formed from the active settings a tick ahead. Each stage has its own delay chain,
     // so no flag register has to reach stages on both sides of the die.
     wire [3:0] settings_early;           // compound, conditions, matrix, prescalers
     genvar u;
@@ -87,7 +88,7 @@ module decision_path #(
     generate
         for (u = 0; u < 4; u = u + 1) begin : commit_chain
             localparam EDGE = (u == 0) ? BASE_EDGE : (u == 1) ? SLICE_EDGE
-                            : (u == 2) ? CONDITION_EDGE : FIRED_EDGE;
+                            : (u == 2) ? CONDITION_EDGE : FIRED_EDGE - 1;
             localparam DEPTH = EDGE - 2;
 
             if (DEPTH == 0) begin : direct
@@ -227,7 +228,7 @@ module decision_path #(
     );
 
     // CHANNELS
-    wire [CHANNELS-1:0] fired_now, passed_now;
+    wire [CHANNELS-1:0] fired_now, decision_fired, passed_now;
     wire [2:0]          decision_now;
 
     channel_matrix #(
@@ -243,7 +244,8 @@ module decision_path #(
         .condition_enable (channel_enable),
         .condition_invert (channel_invert),
         .settings_early   (settings_early[2]),
-        .fired            (fired_now)
+        .fired            (fired_now),
+        .decision_fired   (decision_fired)
     );
 
     prescaler_bank #(
@@ -255,6 +257,7 @@ module decision_path #(
         .reset          (reset),
         .tick_ring      (tick_ring),
         .fired          (fired_now),
+        .decision_fired (decision_fired),
         .ratio          (channel_ratio),
         .forced         (channel_forced),
         .timing         (channel_timing),

@@ -8,6 +8,7 @@ module prescaler_bank #(
     input  wire                  reset,
     input  wire [SLICES-1:0]     tick_ring,
     input  wire [CHANNELS-1:0]   fired,          // held for the crossing
+    input  wire [CHANNELS-1:0]   decision_fired, // copy of fired beside the decision bits
     input  wire [CHANNELS*32-1:0] ratio,         // shadow settings
     input  wire [CHANNELS-1:0]   forced,
     input  wire [CHANNELS-1:0]   timing,
@@ -19,27 +20,30 @@ module prescaler_bank #(
 
     genvar k;
 
-    wire [CHANNELS-1:0] pass_terms, unforced_terms, timing_terms;
+    wire [CHANNELS-1:0] pass_terms, any_terms, unforced_terms, timing_terms;
 
     // ACCUMULATORS
-    // A prescaler reset clears the accumulators in the tick before the commit
-    // crossing updates them, which keeps the clear off the adder inputs.
+    // The ratio and the channel flags load, and a prescaler reset clears the
+    // accumulator, two ticks before the commit crossing updates it. The tick
+    // between never updates, so the fire term formed there sees the values of
+    // the update tick, and the clear stays off the adder inputs.
     generate
         for (k = 0; k < CHANNELS; k = k + 1) begin : channel
-            reg         reset_local, load_ratio, restart;
+            reg         reset_local, clear_local, load_ratio, restart;
             reg         update;          // first tick of the fired bits
             reg  [31:0] active_ratio;
             reg         active_forced, active_timing;
             reg  [31:0] accumulator;
             wire [33:0] sum = {1'b0, accumulator, 1'b1} + {1'b0, active_ratio, 1'b1};
 
-            // Accumulators move once per crossing. Each channel has its own strobe,
-            // and keep stops synthesis from merging it with a strobe of the same
+            // Accumulators move once per crossing. Each channel has its own strobes,
+            // and keep stops synthesis from merging them with strobes of the same
             // phase elsewhere in the decision path.
             (* keep *) always @(posedge clk) begin
                 reset_local <= reset;
+                clear_local <= clear;
                 load_ratio  <= settings_early;
-                restart     <= reset | (settings_early & clear);
+                restart     <= reset | (settings_early & clear_local);
                 update      <= tick_ring[(FIRED_EDGE + SLICES - 1) % SLICES];
             end
 
@@ -61,24 +65,14 @@ module prescaler_bank #(
                     accumulator <= sum[32:1];
 
             // EARLY FIRE TERM
-            // The carry is formed in the tick before the update from the values that the
-            // accumulator and the ratio take at its end. The commit crossing thus sees the
-            // cleared accumulator and the new ratio, forced and timing flags taken from the
-            // shadow inputs, and so does the first crossing after a reset. The tick before
-            // an update never updates, so only the restart and the loads need looking ahead.
-            wire [31:0] accumulator_next = restart ? 32'd0 : accumulator;
-            wire [31:0] ratio_next       = reset_local ? 32'd0
-                                         : load_ratio ? ratio[32*k +: 32] : active_ratio;
-            wire        forced_next      = ~reset_local & (load_ratio ? forced[k] : active_forced);
-            wire        timing_next      = ~reset_local & (load_ratio ? timing[k] : active_timing);
-            wire [33:0] sum_next = {1'b0, accumulator_next, 1'b1} + {1'b0, ratio_next, 1'b1};
-
+            // A reset in the tick before the update clears the ratio and the
+            // accumulator, which leaves no carry.
             reg early_pass, early_unforced, early_timing;
 
             always @(posedge clk) begin
-                early_pass     <= sum_next[33];
-                early_unforced <= sum_next[33] & ~forced_next;
-                early_timing   <= sum_next[33] & timing_next;
+                early_pass     <= sum[33] & ~reset_local;
+                early_unforced <= sum[33] & ~reset_local & ~active_forced;
+                early_timing   <= sum[33] & ~reset_local & active_timing;
             end
 
 `ifdef TICK_CHECK_SCOPE
@@ -95,8 +89,9 @@ module prescaler_bank #(
 `endif
 
             assign pass_terms[k]     = fired[k] & early_pass;
-            assign unforced_terms[k] = fired[k] & early_unforced;
-            assign timing_terms[k]   = fired[k] & early_timing;
+            assign unforced_terms[k] = decision_fired[k] & early_unforced;
+            assign timing_terms[k]   = decision_fired[k] & early_timing;
+            assign any_terms[k]      = decision_fired[k] & early_pass;
 
             always @(posedge clk)
                 if (reset_local)
@@ -120,7 +115,7 @@ module prescaler_bank #(
     decision_logic #(
         .CHANNELS        (CHANNELS)
     ) decision (
-        .passed          (pass_terms),
+        .passed          (any_terms),
         .passed_unforced (unforced_terms),
         .passed_timing   (timing_terms),
         .decision_bits   (bits_next)
