@@ -153,9 +153,10 @@ module decision_path #(
             staged_clear <= prescaler_reset;
 
     // PREPARATION
-    // Each compound generator has its own copy of the base fields, and copy 0 feeds
-    // only the crossbar and the frame record, which keeps the others beside their generators.
-    localparam BASE_COPIES = 16;
+    // Eight copies of the base fields each feed two compound generators, and copy 0
+    // feeds only the crossbar and the frame record, which keeps the others beside their
+    // generators. More copies load the muon sort's pair sum beyond its tick.
+    localparam BASE_COPIES = 8;
 
     wire [(BASE_COPIES+1)*384-1:0] base_copies;
     wire [(BASE_COPIES+1)*24-1:0]  valid_copies;
