@@ -40,9 +40,9 @@ module decision_path #(
 );
 
     // STAGE EDGES
-    // Edge e is the clock edge e ticks after the input crossing starts. The lane and record
-    // registers take the decision bits at RECORD_EDGE, the end of tick phase 1 of the last
-    // crossing, straight from the prescaler outputs.
+    // Edge e is the clock edge e ticks after the input crossing starts. The prescalers
+    // register the decision bits at PASSED_EDGE, and the lane and record registers take
+    // them at RECORD_EDGE, the end of tick phase 1 of the last crossing.
     localparam PREP_STAGES     = 4;
     localparam COMPOUND_STAGES = 2;
     localparam MATRIX_STAGES   = 4;
@@ -79,7 +79,8 @@ module decision_path #(
 
     // COMMIT TIMING
     // A stage whose first register is at edge e gets commit_apply delayed to tick
-    // e-2 and loads on a local copy of it. Each stage has its own delay chain,
+    // e-2 and loads on a local copy of it. The prescalers load a tick early, so
+    // their fire terms can be formed from the active settings a tick ahead. Each stage has its own delay chain,
     // so no flag register has to reach stages on both sides of the die.
     wire [3:0] settings_early;           // compound, conditions, matrix, prescalers
     genvar u;
@@ -87,7 +88,7 @@ module decision_path #(
     generate
         for (u = 0; u < 4; u = u + 1) begin : commit_chain
             localparam EDGE = (u == 0) ? BASE_EDGE : (u == 1) ? SLICE_EDGE
-                            : (u == 2) ? CONDITION_EDGE : FIRED_EDGE;
+                            : (u == 2) ? CONDITION_EDGE : FIRED_EDGE - 1;
             localparam DEPTH = EDGE - 2;
 
             if (DEPTH == 0) begin : direct
@@ -153,17 +154,18 @@ module decision_path #(
 
     // PREPARATION
     // Eight copies of the base fields each feed two compound generators, and copy 0
-    // also feeds the crossbar and the frame record.
+    // feeds only the crossbar and the frame record, which keeps the others beside their
+    // generators. More copies load the muon sort's pair sum beyond its tick.
     localparam BASE_COPIES = 8;
 
-    wire [BASE_COPIES*384-1:0] base_copies;
-    wire [BASE_COPIES*24-1:0]  valid_copies;
-    wire [383:0]               base_value = base_copies[383:0];
-    wire [23:0]                base_valid = valid_copies[23:0];
+    wire [(BASE_COPIES+1)*384-1:0] base_copies;
+    wire [(BASE_COPIES+1)*24-1:0]  valid_copies;
+    wire [383:0]                   base_value = base_copies[383:0];
+    wire [23:0]                    base_valid = valid_copies[23:0];
 
     field_preparation #(
         .STAGES         (PREP_STAGES),
-        .COPIES         (BASE_COPIES)
+        .COPIES         (BASE_COPIES + 1)
     ) preparation (
         .clk            (clk),
         .calo_payload   (calo_payload),
@@ -184,8 +186,8 @@ module decision_path #(
     ) compound (
         .clk            (clk),
         .reset          (reset),
-        .base_value     (base_copies),
-        .base_valid     (valid_copies),
+        .base_value     (base_copies[384 +: BASE_COPIES*384]),
+        .base_valid     (valid_copies[24 +: BASE_COPIES*24]),
         .settings       (compound_config),
         .settings_early (settings_early[0]),
         .compound_value (compound_value),
@@ -227,7 +229,7 @@ module decision_path #(
     );
 
     // CHANNELS
-    wire [CHANNELS-1:0] fired_now, passed_now, unforced_now, timing_now;
+    wire [CHANNELS-1:0] fired_now, decision_fired, passed_now;
     wire [2:0]          decision_now;
 
     channel_matrix #(
@@ -243,35 +245,27 @@ module decision_path #(
         .condition_enable (channel_enable),
         .condition_invert (channel_invert),
         .settings_early   (settings_early[2]),
-        .fired            (fired_now)
+        .fired            (fired_now),
+        .decision_fired   (decision_fired)
     );
 
     prescaler_bank #(
-        .CHANNELS      (CHANNELS),
-        .SLICES        (SLICES),
-        .FIRED_EDGE    (FIRED_EDGE)
+        .CHANNELS       (CHANNELS),
+        .SLICES         (SLICES),
+        .FIRED_EDGE     (FIRED_EDGE)
     ) prescalers (
-        .clk           (clk),
-        .reset         (reset),
-        .tick_ring     (tick_ring),
-        .fired         (fired_now),
-        .ratio         (channel_ratio),
-        .forced        (channel_forced),
-        .timing        (channel_timing),
-        .clear         (staged_clear),
+        .clk            (clk),
+        .reset          (reset),
+        .tick_ring      (tick_ring),
+        .fired          (fired_now),
+        .decision_fired (decision_fired),
+        .ratio          (channel_ratio),
+        .forced         (channel_forced),
+        .timing         (channel_timing),
+        .clear          (staged_clear),
         .settings_early (settings_early[3]),
-        .passed        (passed_now),
-        .passed_unforced (unforced_now),
-        .passed_timing (timing_now)
-    );
-
-    decision_logic #(
-        .CHANNELS        (CHANNELS)
-    ) decision (
-        .passed          (passed_now),
-        .passed_unforced (unforced_now),
-        .passed_timing   (timing_now),
-        .decision_bits   (decision_now)
+        .passed         (passed_now),
+        .decision_bits  (decision_now)
     );
 
     // OUTPUT ALIGNMENT
