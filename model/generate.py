@@ -1098,6 +1098,26 @@ class Case:
 
 # STIMULUS
 
+def pin_payloads(case, payloads, pins):
+    """Give a source a fixed payload in every crossing whose bunch count is listed.
+
+    The random payloads are drawn first, so a pin changes no other crossing of the case.
+    """
+    for pin in pins:
+        source = _number(pin["source"])
+        if not 0 <= source < SOURCES:
+            raise CaseError("pinned payload of source %d, which does not exist" % source)
+        payload = _number(pin["payload"])
+        if not 0 <= payload < 1 << 12 * (SOURCE_LANES[source] - 1):
+            raise CaseError("pinned payload %x is wider than the payload of source %d" % (payload, source))
+        bunches = {_number(b) for b in pin["bunches"]}
+        if any(not 0 <= b < ORBIT_LENGTH for b in bunches):
+            raise CaseError("pinned payload of source %d on a bunch outside the orbit" % source)
+        for k in range(case.length):
+            if case.bunch_count(k) in bunches:
+                payloads[k][source] = payload
+
+
 def source_frames(case, payloads):
     """Frames each source sends for its own crossings, with the case's errors applied."""
     frames = []
@@ -1515,7 +1535,9 @@ def generate(case_path, outdir):
     _check_bus(case)
 
     payloads = PayloadSource(case.rng, data.get("payload", {}))
-    frames = source_frames(case, [payloads.crossing() for _ in range(case.length)])
+    drawn = [payloads.crossing() for _ in range(case.length)]
+    pin_payloads(case, drawn, data.get("pinned", []))
+    frames = source_frames(case, drawn)
     unit, decisions, reads, injected = run_model(case, frames)
     open_rows = unloaded_injection(case, unit, decisions, injected)
     check_timing(case, unit, reads, open_rows)

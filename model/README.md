@@ -52,6 +52,7 @@ A case is a JSON object. Crossing numbers are the case crossings k of the genera
 | `settings` | settings dict (below), loaded during the bring-up |
 | `bcr_at` | crossing of the adopting bunch-counter reset, by default the first one after lock is certain |
 | `payload` | `et_max`, `sum_et_max`, `spd_max`, `muon_pt_max`, `muon_zero` (share of zero pT), `pileup_max` |
+| `pinned` | list of `source`, `bunches` and `payload` (F[12L-1:12]): the source sends that payload in every crossing whose bunch count is listed, after the random payloads are drawn |
 | `accepts` | `rate` per crossing, `bursts` of 16 per compared stretch, explicit `list` (absolute) and `after` (relative) |
 | `phases` | arrival offset of a source in ticks, at crossing 0 for a drifting source |
 | `drift` | slow drift of a source in whole ppm of the crossing period, positive later, counted from crossing 0 |
