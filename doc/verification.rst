@@ -11,7 +11,7 @@ A case runs with ``make tb-run`` (or ``make tb-verilator CASE=name``) in Verilat
 Cases
 -----
 
-Every case was run with ``make tb-run`` on commit ``cb67679``, which gave the decision and frame counts of the table, first taken on commits ``9bf33b4`` and ``facfee7``. ``bus_reset_cuts`` gives its figures on commit ``624dfc1``. The latency is the time from a crossing's first input bit to its decision. Release 1.0 (``b2a15b7``) keeps the RTL of ``cb67679``, and ``bash .ci/run`` in a clean clone of commit ``40029df`` passed all 94 checks in 755 s, the CI cases among them.
+Every case was run with ``make tb-run`` on commit ``cb67679``, which gave the decision and frame counts of the table, first taken on commits ``9bf33b4`` and ``facfee7``. ``bus_reset_cuts`` gives its figures on commit ``624dfc1``, and the three look-ahead cases theirs on commit ``f9edfc1``. The latency is the time from a crossing's first input bit to its decision. Release 1.0 (``b2a15b7``) keeps the RTL of ``cb67679``, and ``bash .ci/run`` in a clean clone of commit ``40029df`` passed all 94 checks in 755 s, the CI cases among them.
 
 .. list-table::
    :header-rows: 1
@@ -197,6 +197,21 @@ Every case was run with ``make tb-run`` on commit ``cb67679``, which gave the de
      - 25,551
      - 0 mismatches, latency 249,999 ps, Ethernet frames not compared
      - ``624dfc1``
+   * - ``lookahead_commits``
+     - Channel 3 taken between ratios 0xFFFFFFFF and 0x7FFFFFFF with prescaler resets and condition 0 moved between a field pinned at 0x0400 and one pinned at 0x0000 around threshold 0x03FF, at eleven compared applies, three after a core reset and three after a relock, with the rate counts of every apply window read and the frames of each apply crossing compared (review row R85). 61 s
+     - 68,153
+     - 0 mismatches, latency 249,999 ps, 817 frames matched
+     - ``f9edfc1``
+   * - ``alignment_delays``
+     - Alignment delays of 0, 1, 2 and 255 crossings, live and injected, with spy rows read back on the same sources (review row R86). 41 s
+     - 34,068
+     - 0 mismatches, latency 249,999 ps, Ethernet frames not compared
+     - ``f9edfc1``
+   * - ``arrival_edges``
+     - Every source drifted across its whole arrival window for 94,000 crossings, ending one tick early or late, the late edge included (review row R87). 86 s
+     - 89,011
+     - 0 mismatches, latency 241,800 to 257,376 ps with the sources off their nominal phase, Ethernet frames not compared
+     - ``f9edfc1``
    * - ``netlist_smoke``
      - Short case on the synthesized netlist
      - 720
