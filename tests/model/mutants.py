@@ -324,6 +324,14 @@ def runt_operations_dropped():
     generate.Case.op = op
 
 
+# pinned payloads
+
+@mutant("test_generate_pinned.py")
+def pinned_payloads_ignored():
+    original = generate.pin_payloads
+    replace_everywhere(original, lambda case, payloads, pins: None)
+
+
 # pin stops
 
 @mutant("test_generate_pin_stop.py")
