@@ -436,17 +436,17 @@ The plan was reviewed before design work started, by reading it against the requ
      - A commit takes channel 3 from passing every firing to 1 in 2 with a prescaler reset, and channel 3 fires on bunch 0 of the apply orbit. A fire term formed a tick ahead from the old ratio passes it, so the decision bit, the passed count and the prescale sequence differ from the model by one. A select decoded a stage ahead reads slice 1 of the commit crossing from the old field (0x0400 against 0x03FF, greater) where the model reads the new one (0x0000). The reload after every core reset and relock meets the same fault.
      - serious
      - A term formed ahead from settings takes them one look-ahead depth ahead, from the shadow chain, and the reload does the same, so the commit crossing and the first crossing after a reload use the new settings throughout.
-     - *not built*: case ``lookahead_commits`` (commits and reloads on crossings where the old and new settings differ, for a prescaled channel with a prescaler reset and for a moved select), against the model.
+     - Case ``lookahead_commits``, passing on commit ``f9edfc1`` with 68,153 decisions and 817 frames compared: channel 3 between ratios 0xFFFFFFFF and 0x7FFFFFFF with prescaler resets and condition 0 moved between fields reading 0x0400 and 0x0000 against threshold 0x03FF, at nine applies, three after a core reset and three after a relock. On a copy of the RTL whose prescalers load the ratio and reset one crossing late it fails at every 1-in-2 apply and after both reloads (43,203 decision mismatches). On a copy whose condition selects load one crossing late it fails at seven of the nine applies (2,816 mismatches), but not at the first commit after the core reset or the relock, for a reason not yet found. The apply crossing of the reload itself is not compared, because the generator leaves the crossings before the bring-up commit uncompared. The prescaler bank compares its early fire terms with those of the update tick in every update tick of the testbench build.
    * - R86
      - A source memory read is given the block RAM output register and a flip-flop. A delay of one crossing then addresses the slot in the edge that writes it, the block RAM returns old or undefined data, and the delay gives a crossing one ring length old with no error flagged.
      - serious
      - The alignment delay line, the injection read and the spy write stay on the crossing grid. A stage added there keeps a delay of one exact, with the slot being written served from the write register.
-     - *not built*: case ``alignment_delays`` (delays of 0, 1, 2 and 255 with injection and spy on the same sources), against the model.
+     - Case ``alignment_delays``, passing on commit ``f9edfc1`` with 34,068 decisions compared: delays of 1, 0, 2, 255, 1 and 255 crossings, sources 0 to 3 injecting while a spy capture runs, and 12 spy rows of every source read back. On a copy of the RTL without the write-register forward it fails with 4,765 decision mismatches and 20 wrong spy rows. With injection on, decisions are compared only where every injected row was loaded (bunch counts 255 to 286 and 2,303 to 2,334).
    * - R87
      - A source at the late edge of its arrival window puts its event into the link event history in the tick the payload register loads from. A capture selection formed a tick ahead, or a receive tick given to the decision path, misses it, so the bunch-ID check fails every crossing and the source's conditions go false on grade 7 while grade 8 passes.
      - serious
      - Only the boundary-dependent part of the selection is formed ahead, and the newest event bit chooses in the last tick. A receive tick moves only if the specification first shows it spare at the late edge on both grades.
-     - *not built*: case ``arrival_edges`` (sources at both edges of the arrival window on the pipelined RTL), against the model.
+     - Case ``arrival_edges``, passing on commit ``f9edfc1`` with 89,011 decisions compared: all six sources drift across their whole window, each held within 0.1 tick of its final edge for 1.3 orbits, the late edge for sources 0, 2 and 4. On a copy of the RTL whose capture ignores the newest tick of the event history it fails with 5,740 decision mismatches. The alignment memory compares its early payload with the old selection at every capture of the testbench build, and ``phase_edges`` and ``window_drift`` pass on the same commit.
    * - R88
      - The matrix alone grows by 1,040 bits at 88 conditions and 35 channels, where the plan grew all the chains by 900. The chains then hold about 9,700 bits and load in about 610 ticks, so a commit 205 crossings before an orbit start applies an orbit later than a rule derived from 590 ticks predicts.
      - minor
