@@ -44,4 +44,17 @@ Commit       Change before the run                                 Best core clo
              residue compared on entry
 ===========  ====================================================  ===================  ============
 
-The target is 120 MHz on both clocks, so the grade-7 image is not closed. On seed 1 of ``cb67679`` the worst paths are the link event history into the alignment memory payload, the crossing marker into the crossing block's tick phase, the unregistered decision bits into the lanes, and the condition units' field selection (``runs/release-cb67679``). The grade-8 core clock of the same structure peaks at 122.17 MHz, short of the 140 MHz that closure at grade 7 would need, so a further attempt needs register stages that the 30-tick latency does not leave.
+The target is 120 MHz on both clocks, so the grade-7 image is not closed by these three attempts. Their conclusion, that every remaining path needs a register stage that the 30-tick latency does not leave, does not hold in general. The memory clock, the readout and the rate counters have no latency bound, and a control term that a registered input can form one tick ahead costs no tick.
+
+Pipelined approach
+------------------
+
+The fourth approach takes the remaining paths by kind, with the same 17 stages and 30 ticks:
+
+- Paths without a latency bound take register stages, and block RAM reads go through the output register and a flip-flop before any logic. The source memories keep the crossing grid, with the slot being written still served from the write register.
+- Control terms are formed a tick ahead and registered beside their consumer: the crossing block's phase terms, the alignment payload selection (the newest event bit still chooses in the capture tick), each link's slip clear, the rate window compare and the prescaler fire term. Each is compared with the term it replaces in the testbench build. A term taken from settings uses them from the shadow inputs, so the commit crossing and the first crossing after a reload see the new settings.
+- The decision path is rebalanced inside its stages, and each unit is timed alone at ``--speed 7`` against a third above its clock.
+
+Out of context at ``--speed 7`` the memories, the memory domain, the rate counters and ``rgmii_rxc`` now keep the third of margin, the receive path meets 160 MHz, and the frame builder (151 MHz), the transmit clock (153 MHz) and the decision path (139.57 and 147.47 MHz) do not (run records ``ooc-readout-grade7-pipelined``, ``ooc-memories-grade7``, ``ooc-receive-lookahead``, ``ooc-decision-rebalanced``).
+
+The first release run of this approach, on ``f9edfc1``, gives no grade-7 figure. Only grade-8 seed 4 finished routing, at 118.62 MHz with the bit-wise condition comparison as its worst path, and the other seven seeds were still in router1 after about 4,000 s, because the compound generators grew by about 3,640 LUT4 (``runs/release-f9edfc1``). Two attempts of this approach remain. The next one goes back to the carry-chain comparison and shares the generators' result-part selectors again.
