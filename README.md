@@ -53,12 +53,13 @@ bash .ci/run
 
 ## State
 
-Release 1.0 is commit `b2a15b7`. It meets grade 8 with no margin and does not meet grade 7.
+Release 1.0 is commit `b2a15b7`. It meets grade 8 with no margin and does not meet grade 7. The RTL on main since `f9edfc1` holds the first attempt of a pipelined approach to grade 7, which is not yet closed on either grade (run record `release-f9edfc1`), so release 1.0 stays the release.
 
 | Item | Result | Commit or run |
 |---|---|---|
 | Grade 8, `make release` | seeds 1 (committed) and 2 meet every clock, hold included, and pass the crossing check, with the core clock at 120.24 and 120.11 MHz against 120 (+0.02 and +0.01 ns) | `b2a15b7`, run record `release-b2a15b7` |
 | Grade 7, `make release GRADE=7` | not met, best core clock 107.37 MHz against 120 after three attempts | `cb67679`, run record `release-cb67679` |
+| Pipelined approach, attempt 1 | grade-8 seed 4 at 118.62 MHz (fails by 0.10 ns on three condition compares), the other seven seeds of both grades stopped in router1 after about 4,000 s, so no grade-7 figure | `f9edfc1`, run record `release-f9edfc1` |
 | Utilization | 44,249 TRELLIS_COMB (52.9%), 45,761 TRELLIS_FF (54.7%), 105 of 208 DP16KD, 3 of 4 EHXPLLL | `b2a15b7`, run record `release-b2a15b7` |
 | Synthesis | 42,232 LUT4 equivalents (37,068 LUT4 and 2,582 CCU2C), 45,761 flip-flops, 105 block RAMs | `cb67679` |
 | CI, `bash .ci/run` | 94 checks passed, none failed, 755 s in a clean clone | `40029df` |
@@ -73,9 +74,9 @@ Release 1.0 is commit `b2a15b7`. It meets grade 8 with no margin and does not me
 
 Each item gives its reason. Nothing here is waived.
 
-1. **The grade-8 closure has no margin.** On the release runs of `b2a15b7` the core clock meets with +0.02 and +0.01 ns on seeds 1 and 2, seed 3 fails the lane group row of the crossing check by 0.05 ns, and seed 4 misses the core clock at 118.15 MHz (run record `release-b2a15b7`). The release criterion is met, but any change in the image can move the core clock below 120 MHz. The placer's core-clock estimate (77.81 to 83.97 MHz on these seeds) bounds nothing, and no floorplan region constrains the decision path or the readout, because strict legalisation did not end with the decision band.
-2. **The decision path meets 160 MHz out of context on one seed of two.** The 17-stage path of `dcda0a7` reaches 156.03 and 161.00 MHz at grade 8 and 140.79 and 126.49 MHz at `--speed 7` (run records `ooc-decision`, `ooc-decision-grade7`). With eight base-field copies the grade-7 harness no longer measures the path, because its worst path now ends in the harness's own output register. The receive harness misses the pile-up clock at grade 8 on seeds 2 and 4 (187.0 and 186.5 MHz against 240) through a harness placement that the image's deserializer bands avoid (`ooc-receive`). At `--speed 7` the readout harnesses of `cb67679` meet their own clocks but not the third of margin, from block RAM outputs, the transmit timeout check, the MDIO poll and the rate slot selection (`ooc-readout-grade7`).
-3. **Grade 7 is not met in release 1.0.** After three attempts the best core clock is 107.37 MHz against 120 (seed 1 of `cb67679`, `release-cb67679`), after 98.97 MHz on `281bd87` and 98.71 MHz on `777f2d6`, and the memory clock misses on three of four seeds (110.47 to 118.29 MHz). The failing paths are ones that grade 8 meets with little margin: the link event history into the alignment memory payload (-0.98 ns), the crossing marker into the tick phase (-0.57 ns), the unregistered decision bits into the lanes (-0.41 ns), and the condition units' field selection and block RAM outputs into their holding registers. The grade-8 core clock of this structure peaks at 122.17 MHz, short of the about 140 MHz it would need to close at grade 7, so the cause is the structure and not a placement. Each path needs a register stage, which the 30-tick latency does not leave, or a placement next to its pins. The grade-7 runs used the flow of `cb67679`, without the move of the crossing flops (Grade-7 image, section Closure attempts).
+1. **The grade-8 closure has no margin.** The RTL of `f9edfc1` missed the core clock by 0.10 ns on the one grade-8 seed that finished routing (`release-f9edfc1`), so main does not meet grade 8 at present. On the release runs of `b2a15b7` the core clock meets with +0.02 and +0.01 ns on seeds 1 and 2, seed 3 fails the lane group row of the crossing check by 0.05 ns, and seed 4 misses the core clock at 118.15 MHz (run record `release-b2a15b7`). The release criterion is met, but any change in the image can move the core clock below 120 MHz. The placer's core-clock estimate (77.81 to 83.97 MHz on these seeds) bounds nothing, and no floorplan region constrains the decision path or the readout. The band of `281bd87` and the regions of `DECISION_REGIONS=1` leave the static placer's strict legaliser to pull confined cells in by random tries, which ended on some seeds and not on others (`floorplan-regions`).
+2. **Some units miss a third of margin out of context.** At `--speed 7` the rebalanced decision path reaches 139.57 and 147.47 MHz against 160 on `03bbb72` (grade 8: 162.81 and 167.34 MHz on `00a99ce`, `ooc-decision-rebalanced`), from the compound generator's adder into its result choice, the last condition slice and the decision OR. The readout harness reaches 150.94 and 151.81 MHz on the core clock and 156.49 MHz on the memory clock of seed 2, and the transmit clock 153.56 and 153.42 MHz against 167, from the queue level into the stale count, the derandomizer read without an output register, the expired-frame count and the MDIO command bit (`ooc-readout-grade7-pipelined`). The receive harness misses the pile-up clock on some seeds through a harness placement that the image's deserializer bands avoid (`ooc-receive`, `ooc-receive-lookahead`).
+3. **Grade 7 is not met.** Three attempts of the first structure reached 107.37 MHz at best (seed 1 of `cb67679`, `release-cb67679`), after 98.97 MHz on `281bd87` and 98.71 MHz on `777f2d6`, with the memory clock missing on three of four seeds (110.47 to 118.29 MHz). The pipelined approach registers the paths without a latency bound and forms control terms a tick ahead (Grade-7 image, section Pipelined approach). Its first attempt, `f9edfc1`, gave no grade-7 figure, because every grade-7 seed was still in router1 after about 4,000 s. The compound generators grew by about 3,640 LUT4 and the bit-wise condition compare became the worst path of the one routed grade-8 seed (`release-f9edfc1`). Two attempts of this approach remain.
 4. **Some checks are weaker than they look.** `lock_drops_core` passes with either the derandomizer write side or the frame commit outside the core run enable, the Ethernet unit testbench passes with a packet FIFO read latency of three cycles instead of two, and the control block testbench passes a freeze one tick short or one or two ticks long. In the receive path nextpnr lists 44 paths into asynchronous clears without timing them (Verification, section Weak checks).
 5. **The model and the RTL are not compared in two intervals.** The bus may read either value of `COMMIT.pending` in the interval in which it falls, because the flag crosses from the core clock, so the case generator keeps compared accesses out of it. After a core reset an injecting source takes the row of a count that runs free, so the specification leaves that payload undefined (Verification, section Intervals the model does not compare).
 6. **Short simulations shorten three waits.** The testbench builds with an SDRAM power-up wait of 2,400 cycles instead of 24,000, a PLL reset of 25 oscillator cycles instead of 25,000 and a PHY reset of 500 cycles instead of 250,000. The netlist smoke test keeps the image values and so checks no frames. The full-length runs use the image's power-up wait, and the full-length relock also the image's PLL reset.
@@ -93,8 +94,8 @@ Each item gives its reason. Nothing here is waived.
 18. **Our own timing listing is checked only against nextpnr's worst path.** `scripts/timing_paths.py` reproduces nextpnr's worst slack of each routed run, but its other endpoints have not been compared with another timer.
 19. **A transmit reset in mid-packet ends the packet with an error symbol.** The pins reset asynchronously, so a packet cut by a transmit PLL unlock ends on TX_ER and is dropped by its frame check sequence. `eth_commit_wire` fails if the readout latency moves by more than about 150 ns (Verification, section Transmit reset in mid-packet).
 20. **CI takes 13 to 16 minutes, inside the 20 minutes aimed at.** A clean clone of `40029df` passed in 755 s on an idle machine and one of `4525033` in 947 s beside five place-and-route runs (Verification, section CI run time).
-21. **Repeated code.** Port lists recur between the readout modules, their testbenches and harnesses, among the DP16KD instances and among the three PLL instances. The DP16KD and PDPW16KD models share about 70 lines, and the deserializer repeats the CRC-8 step of `frame_crc.v` (Verification, section Repeated code).
+21. **Repeated code.** Port lists recur between the readout modules, their testbenches and harnesses, among the DP16KD instances (the source memories and the crossing ring since `f9edfc1`) and among the three PLL instances. The DP16KD and PDPW16KD models share about 70 lines, and the deserializer repeats the CRC-8 step of `frame_crc.v` (Verification, section Repeated code).
 22. **Settings-chain covers not all built.** No case places a bunch-counter reset before the reload after a crossing-clock stop, no assertion checks the copy edge of each stage, and no post-placement check bounds the longest chain link. No case cuts a core register access or a 16-bit setting write with a bus reset (Verification, section Settings-chain covers).
 23. **The tick counter check leaves out one tick.** After a crossing marker off phase 0 the local tick counters lag the crossing block by two ticks until the core reset restarts them, so the testbench does not compare them in that tick. `runt_relock` reaches it.
-24. **The decision bits reach the lane registers without a register.** The 17-stage path forms them from the prescaler outputs in the tick before the lane and record registers (review row R64). On `281bd87` that path met with +1.35 ns on grade-8 seed 1 and 0.00 ns on grade-7 seed 2 (`release-281bd87`).
+24. **Look-ahead checks leave gaps.** `lookahead_commits` misses a condition select loaded one crossing late at the first commit after a core reset and after a relock, for a reason not found, and the reload's own apply crossing is not compared. `alignment_delays` compares injected crossings only where all 32 loaded rows apply. The transmit timeout, the PHY address and the rate window are taken one cycle earlier than before, and their checks skip the cycle after a setting change. The accept queue's head register can hold stale data if a loss of lock misaligns the tick phase, as before. A memory window access is now answered 7 ticks after its strobe instead of 4, so a window write that meets a commit setting `SRC_CONFIG.inject` can land up to two ticks after the apply. The decision unit testbench lost its two-slice variant, which no longer exists in the RTL.
 25. **Settings-chain timing misses on grade 7.** On `281bd87` every chain path met on the four grade-8 seeds, but on grade-7 seed 2 the core reset reaches the enable tree 1.01 ns late and the chain positions load the active settings with +0.29 ns (`release-281bd87`). No placement step puts a chain position beside its active bit.
