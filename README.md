@@ -62,8 +62,8 @@ Release 1.0 is commit `b2a15b7`. It meets grade 8 with no margin and does not me
 | Pipelined approach, attempt 1 | grade-8 seed 4 at 118.62 MHz (fails by 0.10 ns on three condition compares), the other seven seeds of both grades stopped in router1 after about 4,000 s, so no grade-7 figure | `f9edfc1`, run record `release-f9edfc1` |
 | Utilization | 44,249 TRELLIS_COMB (52.9%), 45,761 TRELLIS_FF (54.7%), 105 of 208 DP16KD, 3 of 4 EHXPLLL | `b2a15b7`, run record `release-b2a15b7` |
 | Synthesis | 42,232 LUT4 equivalents (37,068 LUT4 and 2,582 CCU2C), 45,761 flip-flops, 105 block RAMs | `cb67679` |
-| CI, `bash .ci/run` | 94 checks passed, none failed, 755 s in a clean clone | `40029df` |
-| Top-level cases | every case with 0 decision mismatches (Verification, section Cases) | `cb67679`, `bus_reset_cuts` on `624dfc1` |
+| CI, `bash .ci/run` | 100 checks passed, none failed, in about 27 minutes in a clean clone beside eight place-and-route runs | `8e9abf3` |
+| Top-level cases | every case with 0 decision mismatches (Verification, section Cases), and `lookahead_commits`, `alignment_delays` and `arrival_edges` on `f9edfc1` | `cb67679`, `bus_reset_cuts` on `624dfc1` |
 | Line coverage | 2,594 of 2,608 lines (99.5%) against 90% | `cb67679` |
 | Full-length runs | 10 ms at 1 MHz of accepts, a 5.12 ms PAUSE, the SDRAM watermark and a relock with the 15 ms lock time, 0 failures | `cb67679` |
 | Murphi models | 520,056, 26,880 and 51,776 states, no error | `cb67679` |
@@ -93,7 +93,7 @@ Each item gives its reason. Nothing here is waived.
 17. **The deserializer bands depend on the pin plan.** `flow/receive_regions.py` confines each source's deserializer to a band 16 columns deep beside its pins and fails if a source is not on a side bank.
 18. **Our own timing listing is checked only against nextpnr's worst path.** `scripts/timing_paths.py` reproduces nextpnr's worst slack of each routed run, but its other endpoints have not been compared with another timer.
 19. **A transmit reset in mid-packet ends the packet with an error symbol.** The pins reset asynchronously, so a packet cut by a transmit PLL unlock ends on TX_ER and is dropped by its frame check sequence. `eth_commit_wire` fails if the readout latency moves by more than about 150 ns (Verification, section Transmit reset in mid-packet).
-20. **CI takes 13 to 16 minutes, inside the 20 minutes aimed at.** A clean clone of `40029df` passed in 755 s on an idle machine and one of `4525033` in 947 s beside five place-and-route runs (Verification, section CI run time).
+20. **CI can take longer than the 20 minutes aimed at.** A clean clone of `40029df` passed in 755 s on an idle machine. A clean clone of `8e9abf3` passed in about 27 minutes beside eight place-and-route runs, where the memories unit testbench alone took 1,580 s. It runs in Icarus, and its source memories became explicit DP16KD instances with thirteen planted faults in `f9edfc1`; which of these costs the time was not measured (Verification, section CI run time).
 21. **Repeated code.** Port lists recur between the readout modules, their testbenches and harnesses, among the DP16KD instances (the source memories and the crossing ring since `f9edfc1`) and among the three PLL instances. The DP16KD and PDPW16KD models share about 70 lines, and the deserializer repeats the CRC-8 step of `frame_crc.v` (Verification, section Repeated code).
 22. **Settings-chain covers not all built.** No case places a bunch-counter reset before the reload after a crossing-clock stop, no assertion checks the copy edge of each stage, and no post-placement check bounds the longest chain link. No case cuts a core register access or a 16-bit setting write with a bus reset (Verification, section Settings-chain covers).
 23. **The tick counter check leaves out one tick.** After a crossing marker off phase 0 the local tick counters lag the crossing block by two ticks until the core reset restarts them, so the testbench does not compare them in that tick. `runt_relock` reaches it.
