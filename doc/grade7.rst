@@ -57,4 +57,4 @@ The fourth approach takes the remaining paths by kind, with the same 17 stages a
 
 Out of context at ``--speed 7`` the memories, the memory domain, the rate counters and ``rgmii_rxc`` now keep the third of margin, the receive path meets 160 MHz, and the frame builder (151 MHz), the transmit clock (153 MHz) and the decision path (139.57 and 147.47 MHz) do not (run records ``ooc-readout-grade7-pipelined``, ``ooc-memories-grade7``, ``ooc-receive-lookahead``, ``ooc-decision-rebalanced``).
 
-The first release run of this approach, on ``f9edfc1``, gives no grade-7 figure. Only grade-8 seed 4 finished routing, at 118.62 MHz with the bit-wise condition comparison as its worst path, and the other seven seeds were still in router1 after about 4,000 s, because the compound generators grew by about 3,640 LUT4 (``runs/release-f9edfc1``). Two attempts of this approach remain. The next one goes back to the carry-chain comparison and shares the generators' result-part selectors again.
+The first release run of this approach, on ``f9edfc1``, routed two seeds: grade-8 seed 4 at 118.62 MHz and grade-7 seed 4 at 94.41 MHz with the memory clock met at 123.67 MHz, both with the bit-wise condition comparison as the worst path. The other six seeds were stopped in router1 after about 6,700 s, because the compound generators grew by about 3,640 LUT4 (``runs/release-f9edfc1``). Two attempts of this approach remain. The next one goes back to the carry-chain comparison and shares the generators' result-part selectors again.

@@ -59,7 +59,7 @@ Release 1.0 is commit `b2a15b7`. It meets grade 8 with no margin and does not me
 |---|---|---|
 | Grade 8, `make release` | seeds 1 (committed) and 2 meet every clock, hold included, and pass the crossing check, with the core clock at 120.24 and 120.11 MHz against 120 (+0.02 and +0.01 ns) | `b2a15b7`, run record `release-b2a15b7` |
 | Grade 7, `make release GRADE=7` | not met, best core clock 107.37 MHz against 120 after three attempts | `cb67679`, run record `release-cb67679` |
-| Pipelined approach, attempt 1 | grade-8 seed 4 at 118.62 MHz (fails by 0.10 ns on three condition compares), the other seven seeds of both grades stopped in router1 after about 4,000 s, so no grade-7 figure | `f9edfc1`, run record `release-f9edfc1` |
+| Pipelined approach, attempt 1 | grade-8 seed 4 at 118.62 MHz (fails by 0.10 ns on three condition compares), grade-7 seed 4 at 94.41 MHz with the memory clock met at 123.67 MHz, the other six seeds stopped in router1 after about 6,700 s | `f9edfc1`, run record `release-f9edfc1` |
 | Utilization | 44,249 TRELLIS_COMB (52.9%), 45,761 TRELLIS_FF (54.7%), 105 of 208 DP16KD, 3 of 4 EHXPLLL | `b2a15b7`, run record `release-b2a15b7` |
 | Synthesis | 42,232 LUT4 equivalents (37,068 LUT4 and 2,582 CCU2C), 45,761 flip-flops, 105 block RAMs | `cb67679` |
 | CI, `bash .ci/run` | 100 checks passed, none failed, in about 27 minutes in a clean clone beside eight place-and-route runs | `8e9abf3` |
@@ -76,7 +76,7 @@ Each item gives its reason. Nothing here is waived.
 
 1. **The grade-8 closure has no margin.** The RTL of `f9edfc1` missed the core clock by 0.10 ns on the one grade-8 seed that finished routing (`release-f9edfc1`), so main does not meet grade 8 at present. On the release runs of `b2a15b7` the core clock meets with +0.02 and +0.01 ns on seeds 1 and 2, seed 3 fails the lane group row of the crossing check by 0.05 ns, and seed 4 misses the core clock at 118.15 MHz (run record `release-b2a15b7`). The release criterion is met, but any change in the image can move the core clock below 120 MHz. The placer's core-clock estimate (77.81 to 83.97 MHz on these seeds) bounds nothing, and no floorplan region constrains the decision path or the readout. The band of `281bd87` and the regions of `DECISION_REGIONS=1` leave the static placer's strict legaliser to pull confined cells in by random tries, which ended on some seeds and not on others (`floorplan-regions`).
 2. **Some units miss a third of margin out of context.** At `--speed 7` the rebalanced decision path reaches 139.57 and 147.47 MHz against 160 on `03bbb72` (grade 8: 162.81 and 167.34 MHz on `00a99ce`, `ooc-decision-rebalanced`), from the compound generator's adder into its result choice, the last condition slice and the decision OR. The readout harness reaches 150.94 and 151.81 MHz on the core clock and 156.49 MHz on the memory clock of seed 2, and the transmit clock 153.56 and 153.42 MHz against 167, from the queue level into the stale count, the derandomizer read without an output register, the expired-frame count and the MDIO command bit (`ooc-readout-grade7-pipelined`). The receive harness misses the pile-up clock on some seeds through a harness placement that the image's deserializer bands avoid (`ooc-receive`, `ooc-receive-lookahead`).
-3. **Grade 7 is not met.** Three attempts of the first structure reached 107.37 MHz at best (seed 1 of `cb67679`, `release-cb67679`), after 98.97 MHz on `281bd87` and 98.71 MHz on `777f2d6`, with the memory clock missing on three of four seeds (110.47 to 118.29 MHz). The pipelined approach registers the paths without a latency bound and forms control terms a tick ahead (Grade-7 image, section Pipelined approach). Its first attempt, `f9edfc1`, gave no grade-7 figure, because every grade-7 seed was still in router1 after about 4,000 s. The compound generators grew by about 3,640 LUT4 and the bit-wise condition compare became the worst path of the one routed grade-8 seed (`release-f9edfc1`). Two attempts of this approach remain.
+3. **Grade 7 is not met.** Three attempts of the first structure reached 107.37 MHz at best (seed 1 of `cb67679`, `release-cb67679`), after 98.97 MHz on `281bd87` and 98.71 MHz on `777f2d6`, with the memory clock missing on three of four seeds (110.47 to 118.29 MHz). The pipelined approach registers the paths without a latency bound and forms control terms a tick ahead (Grade-7 image, section Pipelined approach). Its first attempt, `f9edfc1`, routed one grade-7 seed, at 94.41 MHz on the core clock with the memory clock met, and the other seeds were stopped in router1. The compound generators grew by about 3,640 LUT4 and the bit-wise condition compare became the worst path of the one routed grade-8 seed (`release-f9edfc1`). Two attempts of this approach remain.
 4. **Some checks are weaker than they look.** `lock_drops_core` passes with either the derandomizer write side or the frame commit outside the core run enable, the Ethernet unit testbench passes with a packet FIFO read latency of three cycles instead of two, and the control block testbench passes a freeze one tick short or one or two ticks long. In the receive path nextpnr lists 44 paths into asynchronous clears without timing them (Verification, section Weak checks).
 5. **The model and the RTL are not compared in two intervals.** The bus may read either value of `COMMIT.pending` in the interval in which it falls, because the flag crosses from the core clock, so the case generator keeps compared accesses out of it. After a core reset an injecting source takes the row of a count that runs free, so the specification leaves that payload undefined (Verification, section Intervals the model does not compare).
 6. **Short simulations shorten three waits.** The testbench builds with an SDRAM power-up wait of 2,400 cycles instead of 24,000, a PLL reset of 25 oscillator cycles instead of 25,000 and a PHY reset of 500 cycles instead of 250,000. The netlist smoke test keeps the image values and so checks no frames. The full-length runs use the image's power-up wait, and the full-length relock also the image's PLL reset.
