@@ -28,9 +28,9 @@ module compound_generator #(
     wire [2:0] op = setting[14:12];
 
     reg [5:0] select_a, select_b;
-    reg [5:0] select_low, select_high;   // result parts when x[16] ^ flip is set and clear, 63 for none
     reg       subtract;                  // x adder forms a - b, else a + b
-    reg       high_ones;
+    reg       low_a, low_b;              // result part when x[16] ^ flip is set
+    reg       high_a, high_b, high_ones; // and when it is clear
     reg       pass;
     reg       x_used, r_used, flip;
 
@@ -38,9 +38,11 @@ module compound_generator #(
         if (reset_local) begin
             select_a  <= 6'd0;
             select_b  <= 6'd0;
-            select_low  <= 6'd0;
-            select_high <= 6'd0;
             subtract  <= 1'b1;
+            low_a     <= 1'b1;
+            low_b     <= 1'b0;
+            high_a    <= 1'b1;
+            high_b    <= 1'b0;
             high_ones <= 1'b0;
             pass      <= 1'b1;
             x_used    <= 1'b0;
@@ -51,10 +53,10 @@ module compound_generator #(
                 select_a  <= setting[5:0];
                 select_b  <= setting[11:6];
                 subtract  <= op != 3'd1;
-                select_low  <= (op == 3'd0 || op == 3'd5) ? setting[5:0]
-                             : op == 3'd4 ? setting[11:6] : 6'd63;
-                select_high <= (op == 3'd0 || op == 3'd4) ? setting[5:0]
-                             : op == 3'd5 ? setting[11:6] : 6'd63;
+                low_a     <= op == 3'd0 || op == 3'd5;
+                low_b     <= op == 3'd4;
+                high_a    <= op == 3'd0 || op == 3'd4;
+                high_b    <= op == 3'd5;
                 high_ones <= op == 3'd1;
                 pass      <= op == 3'd0;
             end
@@ -68,13 +70,10 @@ module compound_generator #(
     // OPERAND SELECTION
     // Besides the operands, this stage prepares the parts of the result that
     // need no adder, so only a two-way choice is left after the carry chains.
-    // Each part has a selector of its own, so no part waits for both operands.
     wire [1023:0] value_padded = {640'd0, base_value};
     wire [63:0]   valid_padded = {40'd0, base_valid};
     wire [15:0]   a_next       = value_padded[16*select_a +: 16];
     wire [15:0]   b_next       = value_padded[16*select_b +: 16];
-    wire [15:0]   low_next     = value_padded[16*select_low +: 16];
-    wire [15:0]   high_next    = value_padded[16*select_high +: 16];
     wire          a_valid      = valid_padded[select_a];
     wire          b_valid      = valid_padded[select_b];
 
@@ -86,7 +85,7 @@ module compound_generator #(
         b         <= b_next;
         b_steered <= subtract ? ~b_next : b_next;
         carry_in  <= subtract;
-        low_part  <= low_next;
+        low_part  <= ({16{low_a}} & a_next) | ({16{low_b}} & b_next);
         valid_out <= pass ? a_valid : a_valid & b_valid;
     end
 
@@ -94,7 +93,7 @@ module compound_generator #(
         if (high_ones)
             high_part <= 16'hffff;
         else
-            high_part <= high_next;
+            high_part <= ({16{high_a}} & a_next) | ({16{high_b}} & b_next);
 
     // ARITHMETIC AND RESULT
     // x is a + b or a - b, r is b - a. x[16] is the carry of the sum or the

@@ -125,19 +125,8 @@ module condition_unit #(
         threshold_slice <= threshold_pick;
 
     // RUNNING COMPARISON
-    // The slice comparison is written out bit by bit, because the carry chain that synthesis
-    // builds for a comparator takes three LUT levels after it to reach the verdict.
-    reg slice_higher, slice_equal;
-
-    always @(*) begin : slice_compare
-        integer bit_index;
-        slice_higher = 1'b0;
-        slice_equal  = 1'b1;
-        for (bit_index = BUS - 1; bit_index >= 0; bit_index = bit_index - 1) begin
-            slice_higher = slice_higher | (slice_equal & selected[bit_index] & ~threshold_slice[bit_index]);
-            slice_equal  = slice_equal & ~(selected[bit_index] ^ threshold_slice[bit_index]);
-        end
-    end
+    wire slice_higher = selected > threshold_slice;
+    wire slice_equal  = ~|(selected ^ threshold_slice); // kept off the comparator's carry chain
     wire field_ok     = selected[FLAG_BIT] & select_ok;
 
     reg higher, equal, field_valid;
