@@ -77,9 +77,26 @@ module rate_counters #(
         .phase           (hits_phase)
     );
 
+    // CROSSING INPUTS
+    // The crossing flags and the commit are registered at the unit, so the window sequence
+    // runs one tick behind the decision crossing: its inputs are held from phase 0 to phase 2,
+    // and their registered copies from phase 1 to the next phase 0. The hits are sampled
+    // directly in phase 0 and are held until the count.
+    reg adopted_held = 1'b0;
+    reg adoption_held = 1'b0;
+    reg boundary_held = 1'b0;
+    reg apply_held = 1'b0;
+
+    always @(posedge clk) begin
+        adopted_held  <= crossing_adopted;
+        adoption_held <= crossing_adoption;
+        boundary_held <= crossing_boundary;
+        apply_held    <= commit_apply;
+    end
+
     // WINDOW SEQUENCE
-    // Decisions are taken in phase 0. A close or an adoption acts in phase 1 and the count in
-    // phase 2, so a live count only ever clears to 0.
+    // Decisions are taken in phase 1. A close or an adoption acts in phase 2 and the count in
+    // the next phase 0, so a live count only ever clears to 0.
     reg [15:0]         rate_window = 16'd1;
     reg                window_open = 1'b0;
     reg [15:0]         window_orbits = 16'd0;
@@ -89,14 +106,14 @@ module rate_counters #(
     reg                adoption_tick = 1'b0;
     reg [COUNTERS-1:0] hits = {COUNTERS{1'b0}};
 
-    wire        open_before = window_open && !crossing_adoption;
-    wire        orbit_edge  = crossing_adopted && crossing_boundary;
+    wire        open_before = window_open && !adoption_held;
+    wire        orbit_edge  = adopted_held && boundary_held;
     wire [16:0] orbits_next = {1'b0, window_orbits} + 17'd1;
-    wire        counting    = crossing_adopted && (open_before || crossing_boundary);
-    wire        phase_zero  = (tick_phase == 2'd0);
+    wire        counting    = adopted_held && (open_before || boundary_held);
+    wire        phase_decide = (tick_phase == 2'd1);
 
-    // The orbit count and the window length load only at the end of a phase 0 tick or in
-    // reset, and the close is only used in phase 0, so their compare is registered in every
+    // The orbit count and the window length load only at the end of a phase 1 tick or in
+    // reset, and the close is only used in phase 1, so their compare is registered in every
     // tick and takes the value of the reset state in reset.
     reg  window_full = 1'b1;
     wire closing     = orbit_edge && open_before && window_full;
@@ -107,15 +124,15 @@ module rate_counters #(
     // The RTL testbench build defines TICK_CHECK_SCOPE and checks the registered compare.
 `ifdef TICK_CHECK_SCOPE
     always @(posedge clk)
-        if (!reset && phase_zero && window_full != (orbits_next >= {1'b0, rate_window})) begin
-            $display("[%0t] FAIL: %m registered window compare is stale in phase 0", $time);
+        if (!reset && phase_decide && window_full != (orbits_next >= {1'b0, rate_window})) begin
+            $display("[%0t] FAIL: %m registered window compare is stale in phase 1", $time);
             $fatal(1);
         end
 `endif
 
     // The count after a close is kept ready in a register, so the window compare only
-    // selects it. The count changes only at the end of phase 0, so its successor is final
-    // from phase 1 on.
+    // selects it. The count changes only at the end of phase 1, so its successor is final
+    // from phase 2 on.
     reg [15:0] closed_following = 16'd1;
 
     always @(posedge clk)
@@ -123,8 +140,8 @@ module rate_counters #(
 
 `ifdef TICK_CHECK_SCOPE
     always @(posedge clk)
-        if (!reset && phase_zero && closed_following != closed_windows + 16'd1) begin
-            $display("[%0t] FAIL: %m early closed window count is stale in phase 0", $time);
+        if (!reset && phase_decide && closed_following != closed_windows + 16'd1) begin
+            $display("[%0t] FAIL: %m early closed window count is stale in phase 1", $time);
             $fatal(1);
         end
 `endif
@@ -139,18 +156,18 @@ module rate_counters #(
             close_tick     <= 1'b0;
             adoption_tick  <= 1'b0;
         end else begin
-            if (commit_apply)
+            if (apply_held)
                 rate_window <= shadow_rate_window;
 
-            count_tick    <= (tick_phase == 2'd1) && window_open;
-            close_tick    <= phase_zero && closing;
-            adoption_tick <= phase_zero && crossing_adoption;
+            count_tick    <= (tick_phase == 2'd2) && window_open;
+            close_tick    <= phase_decide && closing;
+            adoption_tick <= phase_decide && adoption_held;
 
-            if (phase_zero) begin
+            if (phase_decide) begin
                 window_open <= counting;
                 if (orbit_edge)
                     window_orbits <= (open_before && !closing) ? orbits_next[15:0] : 16'd0;
-                if (crossing_adoption)
+                if (adoption_held)
                     closed_windows <= 16'd0;
                 else if (closing)
                     closed_windows <= closed_following;
@@ -173,26 +190,43 @@ module rate_counters #(
     // Each slot has its own copy of the close and of the close-or-adoption strobe, loaded with
     // close_tick and adoption_tick from the same terms, so that neither strobe drives every
     // counter of the bank from one register. Single-bit copies in their own scope keep
-    // synthesis from folding them back into one. Every group of slots has its own tick counter.
+    // synthesis from folding them back into one. Every group of slots has its own tick counter
+    // and its own registered copy of the crossing flags, loaded with the unit's copy.
     wire [SLOTS-1:0]           close_copy;
     wire [SLOTS-1:0]           restart_copy;
     wire [2*(SLOTS/GROUP)-1:0] group_phase;
+    wire [SLOTS/GROUP-1:0]     group_closing;
+    wire [SLOTS/GROUP-1:0]     group_adoption;
 
     genvar g;
     generate
         for (g = 0; g < SLOTS / GROUP; g = g + 1) begin : strobe_group
+            reg adopted_copy = 1'b0;
+            reg adoption_copy = 1'b0;
+            reg boundary_copy = 1'b0;
+
             tick_counter group_tick (
                 .clk             (clk),
                 .crossing_marker (crossing_marker),
                 .phase           (group_phase[2*g +: 2])
             );
+
+            (* keep *) always @(posedge clk) begin
+                adopted_copy  <= crossing_adopted;
+                adoption_copy <= crossing_adoption;
+                boundary_copy <= crossing_boundary;
+            end
+
+            assign group_adoption[g] = adoption_copy;
+            assign group_closing[g]  = adopted_copy && boundary_copy && window_open
+                                       && !adoption_copy && window_full;
         end
     endgenerate
 
     genvar k;
     generate
         for (k = 0; k < SLOTS; k = k + 1) begin : slot_strobe
-            wire group_zero = group_phase[2*(k/GROUP) +: 2] == 2'd0;
+            wire group_decide = group_phase[2*(k/GROUP) +: 2] == 2'd1;
             reg  close_here = 1'b0;
             reg  restart_here = 1'b0;
 
@@ -201,8 +235,8 @@ module rate_counters #(
                     close_here   <= 1'b0;
                     restart_here <= 1'b0;
                 end else begin
-                    close_here   <= group_zero && closing;
-                    restart_here <= group_zero && (closing || crossing_adoption);
+                    close_here   <= group_decide && group_closing[k/GROUP];
+                    restart_here <= group_decide && (group_closing[k/GROUP] || group_adoption[k/GROUP]);
                 end
 
             assign close_copy[k]   = close_here;
@@ -325,7 +359,18 @@ module rate_counters #(
     reg       loaded = 1'b0;                     // a window has closed since reset
     reg       write_refused = 1'b0;
 
-    wire [5:0] access_group = access_index[6:1];
+    // The request is registered at the unit first, as the bus address comes from the port.
+    reg       request_strobe = 1'b0;
+    reg       request_write = 1'b0;
+    reg [6:0] request_index = 7'd0;
+
+    always @(posedge clk) begin
+        request_strobe <= access_strobe && !reset;
+        request_write  <= access_write;
+        request_index  <= access_index;
+    end
+
+    wire [5:0] access_group = request_index[6:1];
     wire [2:0] access_skip  = (access_group >= 6'd49) ? 3'd7 : (access_group >= 6'd42) ? 3'd6
                             : (access_group >= 6'd35) ? 3'd5 : (access_group >= 6'd28) ? 3'd4
                             : (access_group >= 6'd21) ? 3'd3 : (access_group >= 6'd14) ? 3'd2
@@ -454,11 +499,11 @@ module rate_counters #(
             access_error     <= 1'b0;
             access_read_data <= 32'd0;
         end else begin
-            write_refused <= access_strobe && access_write;
-            if (access_strobe && !access_write) begin
+            write_refused <= request_strobe && request_write;
+            if (request_strobe && !request_write) begin
                 read_waiting <= 1'b1;
                 read_slot    <= access_slot;
-                read_lane    <= access_index[0];
+                read_lane    <= request_index[0];
             end else if (reading) begin
                 read_waiting <= 1'b0;
             end

@@ -7,7 +7,8 @@ module rate_counters_tb;
     localparam CHANNELS   = 32;
     localparam COUNTERS   = CONDITIONS + CHANNELS;
     localparam ORBIT      = 3564;
-    localparam VISIBLE    = 68;      // ticks from the phase 0 of a closing crossing to its readout
+    localparam VISIBLE    = 69;      // ticks from the phase 0 of a closing crossing to its readout, one more than
+                                     // the publish delay because the unit registers its crossing inputs
     localparam ACK_LIMIT  = 32;
 
     // Counters 0 to 3 are true on every crossing, counter 4 is true but never valid, and
@@ -147,7 +148,7 @@ module rate_counters_tb;
                 number = 0;
                 for (index = 0; index < COUNTERS; index = index + 1)
                     counts[index] = 0;
-                clear_number_at = now + 2;
+                clear_number_at = now + 3;   // the unit acts on its registered copy of the crossing
             end
             if (adopted && bunch == 0) begin
                 if (window_open) begin
