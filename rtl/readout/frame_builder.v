@@ -187,8 +187,10 @@ module frame_builder #(
     reg  [7:0]  head = 8'd0;
     reg  [7:0]  tail = 8'd0;
     reg  [8:0]  level = 9'd0;
-    reg  [31:0] overflow = 32'd0;
-    reg         owed = 1'b0;             // overflow != 0
+    reg  [31:0] overflow = 32'd0;        // lags a tick: the spills and drains before this tick's
+    reg         spill_late = 1'b0;         // are added from these registers
+    reg         drain_late = 1'b0;
+    reg         owed = 1'b0;             // overflow_now != 0
     reg  [31:0] event_sequence = 32'd0;
 
     wire [15:0] target = crossing - {8'd0, accept_latency};
@@ -218,7 +220,9 @@ module frame_builder #(
                                                                    : tick_phase == 2'd2;
 
     wire        push = accept_pulse && !blocked;
-    wire        spill = accept_pulse && blocked && overflow != 32'hFFFFFFFF;
+    // The count is brought up to date from registers only, so the take does not reach its adder.
+    wire [31:0] overflow_now = overflow + {31'd0, spill_late} - {31'd0, drain_late};
+    wire        spill = accept_pulse && blocked && overflow_now != 32'hFFFFFFFF;
 
     // One accept per crossing, queue first, while the derandomizer has room for a frame
     // The room is taken a tick early. The sequence number moves only at a take and the read
@@ -303,11 +307,13 @@ module frame_builder #(
             tail <= tail + {7'd0, push};
             head <= head + {7'd0, pop};
             level <= level_next;
-            overflow <= overflow + {31'd0, spill} - {31'd0, drain};
+            spill_late <= spill;
+            drain_late <= drain;
+            overflow <= overflow_now;
             if (spill && !drain)
                 owed <= 1'b1;
             else if (drain && !spill)
-                owed <= overflow != 32'd1;
+                owed <= overflow_now != 32'd1;
         end
 
     // QUEUE MEMORY
@@ -389,8 +395,14 @@ module frame_builder #(
     // STALE ENTRIES
     // At each mark the entries still left from those queued at the previous mark become stale.
     // Both counts are prefixes of the queue, so a pop takes one from each.
+    // The counts are kept a tick late, from the registered pop and mark and the level, which
+    // then holds the level after them, so the take does not reach their adders. A take needs
+    // the count of its own tick. Takes are at least three ticks apart, so the tick before a
+    // take has no pop, and the count is the late one, or the late remaining count after a mark.
     reg  [8:0] stale = 9'd0;
     reg  [8:0] remaining = 9'd0;
+    reg        pop_late = 1'b0;
+    reg        mark_late = 1'b0;
 
     // The crossing number moves only in phase 2, so its compare is registered in phase 1.
     reg        mark_crossing = 1'b0;
@@ -400,20 +412,50 @@ module frame_builder #(
         if (core_run)
             mark_crossing <= tick_phase == 2'd1 && crossing[STALE_BITS-1:0] == {STALE_BITS{1'b0}};
 
-    wire       stale_head = stale != 9'd0;
-    wire [8:0] stale_after = stale - {8'd0, pop && stale_head};
-    wire [8:0] remaining_after = remaining - {8'd0, pop && remaining != 9'd0};
+    wire       stale_head = mark_late ? remaining != 9'd0 : stale != 9'd0;
+    wire [8:0] stale_after = stale - {8'd0, pop_late && stale != 9'd0};
+    wire [8:0] remaining_after = remaining - {8'd0, pop_late && remaining != 9'd0};
 
     always @(posedge clk_core)
         if (core_run) begin
-            if (mark) begin
+            pop_late <= pop;
+            mark_late <= mark;
+            if (mark_late) begin
                 stale <= remaining_after;
-                remaining <= level_next;
+                remaining <= level;
             end else begin
                 stale <= stale_after;
                 remaining <= remaining_after;
             end
         end
+
+    // The RTL testbench build defines TICK_CHECK_SCOPE and keeps the counts of the tick as
+    // well, and checks the late form at every take.
+`ifdef TICK_CHECK_SCOPE
+    reg  [8:0] stale_check = 9'd0;
+    reg  [8:0] remaining_check = 9'd0;
+    wire       stale_check_head = stale_check != 9'd0;
+    wire [8:0] remaining_check_after = remaining_check - {8'd0, pop && remaining_check != 9'd0};
+
+    always @(posedge clk_core)
+        if (core_run) begin
+            if (mark) begin
+                stale_check <= remaining_check_after;
+                remaining_check <= level_next;
+            end else begin
+                stale_check <= stale_check - {8'd0, pop && stale_check_head};
+                remaining_check <= remaining_check_after;
+            end
+            if (take && (pop_late || stale_head != stale_check_head)) begin
+                $display("[%0t] FAIL: %m late stale count differs from the count of the take's tick", $time);
+                $fatal(1);
+            end
+            if (overflow_now == 32'd0 ? owed : !owed) begin
+                $display("[%0t] FAIL: %m owed flag differs from the late overflow count", $time);
+                $fatal(1);
+            end
+        end
+`endif
 
     // COPY
     // A frame taken in the phase 2 tick that ends crossing c - 1 addresses ring rows 0 to 2
