@@ -96,8 +96,30 @@ module channel_matrix #(
                     load[d] <= load[d-1];
             end
 
+            // The OR is taken in two registered levels, eight bits at a time first, because the
+            // enables sit all along the settings chain. The shadow is frozen for hundreds of
+            // ticks before the commit apply, so both levels hold the final OR at the load.
+            localparam ANY_PARTS = (CONDITIONS + 7) / 8;
+            wire [ANY_PARTS*8-1:0] enable_padded = {{(ANY_PARTS*8-CONDITIONS){1'b0}},
+                                                    condition_enable[k*CONDITIONS +: CONDITIONS]};
+            reg  [ANY_PARTS-1:0]   any_part;
+            integer                part;
+
+            always @(posedge clk) begin
+                for (part = 0; part < ANY_PARTS; part = part + 1)
+                    any_part[part] <= |enable_padded[8*part +: 8];
+                staged_any <= |any_part;
+            end
+
+            // The RTL testbench build defines TICK_CHECK_SCOPE and checks the staged OR at each load.
+`ifdef TICK_CHECK_SCOPE
             always @(posedge clk)
-                staged_any <= |condition_enable[k*CONDITIONS +: CONDITIONS];
+                if (!reset_local && load_final
+                        && staged_any != |condition_enable[k*CONDITIONS +: CONDITIONS]) begin
+                    $display("[%0t] FAIL: %m staged any-condition flag differs from the shadow enables at the load", $time);
+                    $fatal(1);
+                end
+`endif
 
             always @(posedge clk)
                 if (reset_local) begin
