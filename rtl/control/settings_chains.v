@@ -49,9 +49,18 @@ module settings_chains #(
             (* keep *) always @(posedge clk_core)
                 enable2[i] <= enable1[i / 4] && !reset_core;
         end
+        // The last level takes the core reset from a register per level-2 branch, so a shift
+        // step that is already at level 2 when the reset begins still completes. The chain
+        // content is reloaded whole after every core reset, so the step changes nothing read.
+        for (i = 0; i < LEVEL2; i = i + 1) begin : level3_reset
+            reg reset_branch = 1'b1;
+
+            (* keep *) always @(posedge clk_core)
+                reset_branch <= reset_core;
+        end
         for (i = 0; i < LEVEL3; i = i + 1) begin : level3
             (* keep *) always @(posedge clk_core)
-                enable3[i] <= enable2[i / 16] && !reset_core;
+                enable3[i] <= enable2[i / 16] && !level3_reset[i / 16].reset_branch;
         end
     endgenerate
 
