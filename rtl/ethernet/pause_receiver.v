@@ -92,29 +92,35 @@ module pause_receiver (
             default: type_byte = 8'h01;
         endcase
 
-    // The residue compare is registered with the CRC, nibble by nibble, so the decision at
-    // the end of the frame reads eight flags instead of the 32-bit register.
+    // The residue compare is registered from the CRC register, nibble by nibble, so the CRC
+    // step and the compare take a cycle each, and the decision at the end of the frame is taken
+    // in the cycle after the first cycle without data, from eight flags.
     reg  [7:0] residue_match = 8'd0;
+    reg        frame_end = 1'b0;
     wire       frame_good = count >= 7'd64 && &residue_match && !bad;
 
     genvar nibble;
     generate
         for (nibble = 0; nibble < 8; nibble = nibble + 1) begin : residue_nibble
             always @(posedge rgmii_rxc)
-                if (!reset_rx && state == HUNT && valid)
-                    residue_match[nibble] <= 1'b0;
-                else if (!reset_rx && state == FRAME && valid)
-                    residue_match[nibble] <= crc_next[4*nibble +: 4] == CRC_RESIDUE[4*nibble +: 4];
+                residue_match[nibble] <= crc[4*nibble +: 4] == CRC_RESIDUE[4*nibble +: 4];
         end
     endgenerate
 
+    always @(posedge rgmii_rxc)
+        frame_end <= !reset_rx && state == FRAME && !valid;
+
     // The RTL testbench build defines TICK_CHECK_SCOPE and checks the flags in every cycle.
 `ifdef TICK_CHECK_SCOPE
-    always @(posedge rgmii_rxc)
-        if (&residue_match != (crc == CRC_RESIDUE)) begin
-            $display("[%0t] FAIL: %m early residue compare differs from the CRC register", $time);
+    reg [31:0] crc_before = 32'hFFFFFFFF;
+
+    always @(posedge rgmii_rxc) begin
+        crc_before <= crc;
+        if (&residue_match != (crc_before == CRC_RESIDUE)) begin
+            $display("[%0t] FAIL: %m registered residue compare differs from the CRC register", $time);
             $fatal(1);
         end
+    end
 `endif
 
     always @(posedge rgmii_rxc)
@@ -163,10 +169,12 @@ module pause_receiver (
             endcase
 
     // QUANTA TO THE TRANSMIT DOMAIN
+    // The flags and the count change only at the end of a data cycle in HUNT, so in the cycle
+    // after the end of a frame they still hold that frame's values.
     // The toggle and the quanta are outside the receive reset, so a reset neither replays
     // nor loses a PAUSE. The quanta stay still until the next PAUSE frame.
     always @(posedge rgmii_rxc)
-        if (!reset_rx && state == FRAME && !valid && frame_good && pause_type
+        if (!reset_rx && frame_end && frame_good && pause_type
                 && (to_pause_address || to_own_address)) begin
             pause_quanta <= quanta;
             pause_toggle <= !pause_toggle;
