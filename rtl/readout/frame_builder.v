@@ -72,13 +72,36 @@ module frame_builder #(
         end
 
     // ACTIVE ACCEPT LATENCY
+    // The apply comes in tick phase 0 and an accept in phase 2, so the latency loads from a
+    // registered copy of the apply in phase 1, away from the commit controller. The shadow
+    // stays frozen for 25 ticks after the apply.
     reg [7:0] accept_latency = LATENCY_RESET;
+    reg       apply_here = 1'b0;
 
-    always @(posedge clk_core)
+    always @(posedge clk_core) begin
+        apply_here <= core_run && commit_apply && !reset_core;
         if (reset_core)
             accept_latency <= LATENCY_RESET;
-        else if (core_run && commit_apply)
+        else if (apply_here)
             accept_latency <= shadow_accept_latency;
+    end
+
+    // The RTL testbench build defines TICK_CHECK_SCOPE and checks the latency at every accept
+    // against one loaded in the tick of the apply.
+`ifdef TICK_CHECK_SCOPE
+    reg [7:0] latency_check = LATENCY_RESET;
+
+    always @(posedge clk_core) begin
+        if (reset_core)
+            latency_check <= LATENCY_RESET;
+        else if (core_run && commit_apply)
+            latency_check <= shadow_accept_latency;
+        if (accept_pulse && accept_latency != latency_check) begin
+            $display("[%0t] FAIL: %m accept latency loaded a tick late differs at an accept", $time);
+            $fatal(1);
+        end
+    end
+`endif
 
     // DELAY LINES
     // The orbit is taken in the last tick of decision crossing d, with the tag, and the source
@@ -221,8 +244,18 @@ module frame_builder #(
 
     wire        push = accept_pulse && !blocked;
     // The count is brought up to date from registers only, so the take does not reach its adder.
+    // The compares with 1 and with the saturation value are formed from flags of the late
+    // count, registered from its next value, and the registered spill and drain.
     wire [31:0] overflow_now = overflow + {31'd0, spill_late} - {31'd0, drain_late};
-    wire        spill = accept_pulse && blocked && overflow_now != 32'hFFFFFFFF;
+    reg         late_zero = 1'b1, late_one = 1'b0, late_two = 1'b0;
+    reg         late_full = 1'b0, late_below_full = 1'b0;
+    wire        late_same = spill_late == drain_late;
+    wire        late_up = spill_late && !drain_late;
+    wire        late_down = drain_late && !spill_late;
+    wire        now_one = (late_one && late_same) || (late_zero && late_up) || (late_two && late_down);
+    wire        now_full = (late_full && late_same) || (late_below_full && late_up)
+                        || (late_zero && late_down);
+    wire        spill = accept_pulse && blocked && !now_full;
 
     // One accept per crossing, queue first, while the derandomizer has room for a frame
     // The room is taken a tick early. The sequence number moves only at a take and the read
@@ -310,10 +343,15 @@ module frame_builder #(
             spill_late <= spill;
             drain_late <= drain;
             overflow <= overflow_now;
+            late_zero <= overflow_now == 32'd0;
+            late_one <= overflow_now == 32'd1;
+            late_two <= overflow_now == 32'd2;
+            late_full <= overflow_now == 32'hFFFFFFFF;
+            late_below_full <= overflow_now == 32'hFFFFFFFE;
             if (spill && !drain)
                 owed <= 1'b1;
             else if (drain && !spill)
-                owed <= overflow_now != 32'd1;
+                owed <= !now_one;
         end
 
     // QUEUE MEMORY
@@ -452,6 +490,10 @@ module frame_builder #(
             end
             if (overflow_now == 32'd0 ? owed : !owed) begin
                 $display("[%0t] FAIL: %m owed flag differs from the late overflow count", $time);
+                $fatal(1);
+            end
+            if (now_one != (overflow_now == 32'd1) || now_full != (overflow_now == 32'hFFFFFFFF)) begin
+                $display("[%0t] FAIL: %m overflow count flags differ from the late overflow count", $time);
                 $fatal(1);
             end
         end
