@@ -111,7 +111,6 @@ module link_checker #(
     wire [FRAME_BITS-1:8] frame = late_boundary ? arrival_frame : held_frame;
     wire                  frame_present = late_boundary ? |event_history : held_present;
     wire                  crc_good = late_boundary ? arrival_crc_good : held_crc_good;
-    wire                  frame_good = frame_present && crc_good;
 
     // CAPTURE LOOK-AHEAD
     // The live payload of the next tick is prepared for the case that no frame event arrives
@@ -138,12 +137,49 @@ module link_checker #(
     endfunction
 
     reg  [3:0] bunch_expected = 4'd0;
+    wire [3:0] bunch_expected_next = bunch_adopt ? expected_id(bunch_preset, arrival_offset)
+                                                 : expected_id(bunch_counted, arrival_offset);
 
     always @(posedge clk_core)
-        bunch_expected <= bunch_adopt ? expected_id(bunch_preset, arrival_offset)
-                                      : expected_id(bunch_counted, arrival_offset);
+        bunch_expected <= bunch_expected_next;
 
     wire bunch_good = frame[11:8] == bunch_expected;
+
+    // FRAME CHECK LOOK-AHEAD
+    // The frame and bunch checks of the next tick are formed in this one from the next values
+    // of their registers. With a late boundary a frame event in this tick still replaces the
+    // frame, so the check of the event's own frame is registered beside the check without it,
+    // from the holding register that the event names, and the event bit chooses in the next
+    // tick. The event check loads only with an event, while that register is still.
+    wire [7:0]          holding_residue = toggle_sync ? holding_one[12*LANES-1 -: 8] : holding_zero[12*LANES-1 -: 8];
+    wire [3:0]          holding_bunch = toggle_sync ? holding_one[3:0] : holding_zero[3:0];   // frame bits 11:8
+    reg                 check_event = 1'b0;      // frame event in the tick before
+    reg                 check_event_good = 1'b0; // check of the frame of the last event
+    reg                 check_late_good = 1'b0;  // late boundary, no event in the tick before
+    reg                 check_held_good = 1'b0;  // early boundary
+
+    always @(posedge clk_core) begin
+        check_event <= frame_event && !reset_core;
+        if (frame_event)
+            check_event_good <= holding_residue == 8'd0 && holding_bunch == bunch_expected_next;
+        check_late_good <= !reset_core && |event_history[1:0] && arrival_crc_good
+                         && arrival_frame[11:8] == bunch_expected_next;
+        check_held_good <= capture_tick
+            ? |event_history && arrival_crc_good && arrival_frame[11:8] == bunch_expected_next
+            : held_present && held_crc_good && held_frame[11:8] == bunch_expected_next;
+    end
+
+    wire frame_checked = !late_boundary ? check_held_good
+                       : check_event ? check_event_good : check_late_good;
+
+`ifdef TICK_CHECK_SCOPE
+    always @(posedge clk_core)
+        if (capture && frame_checked !== (frame_present && crc_good && bunch_good)) begin
+            $display("[%0t] FAIL: %m frame check formed a tick ahead is %b, the capture gives %b", $time,
+                     frame_checked, frame_present && crc_good && bunch_good);
+            $fatal(1);
+        end
+`endif
 
     // CLOCK PRESENCE
     wire clock_present;
@@ -250,7 +286,7 @@ module link_checker #(
     // lock keeps following the live link, and the bunch ID of the live frame is neither
     // checked nor kept.
     assign capture = tick_phase == 2'd2 && !reset_core;
-    assign capture_valid = inject ? enable : active && locked && frame_good && bunch_good;
+    assign capture_valid = inject ? enable : active && locked && frame_checked;
     assign capture_injected = inject;
     assign capture_payload = inject        ? injection_payload
                            : frame_present ? frame[FRAME_BITS-1:12]
