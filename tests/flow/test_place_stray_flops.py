@@ -1,0 +1,80 @@
+from pathlib import Path
+
+import pytest
+
+from test_place_crossing_flops import Context, Net, Port, Ref
+
+REPO = Path(__file__).resolve().parents[2]
+SCRIPT = REPO / "flow" / "place_stray_flops.py"
+
+
+def flop(context, name, x, y, clock):
+    cell = context.add(name, "TRELLIS_FF", x, y)
+    cell.params = {}
+    cell.ports["CLK"] = Port(clock)
+    return cell
+
+
+def named(name, driver=None):
+    net = Net(driver)
+    net.name = name
+    return net
+
+
+def design(other_clock=False, carry=False):
+    """A flop at X35/Y35 whose three loads and the LUT feeding it are around X3/Y3."""
+    context = Context()
+    clock = named("clk_core")
+    slow = named("clk_tx")
+    lut = context.add("stray_lut", "TRELLIS_COMB", 35, 35)
+    lut.params = {"MODE": "CCU2" if carry else "LOGIC"}
+    source = flop(context, "source", 3, 4, clock)
+    source.ports["Q"] = Port(named("source_q", Ref(source, "Q")))
+    source.ports["Q"].net.users.append(Ref(lut, "A"))
+    lut.ports["A"] = source.ports["Q"]
+    stray = flop(context, "stray", 35, 35, clock)
+    stray.ports["DI"] = Port(named("stray_d", Ref(lut, "F")))
+    lut.ports["F"] = stray.ports["DI"]
+    out = named("stray_q", Ref(stray, "Q"))
+    stray.ports["Q"] = Port(out)
+    for k, (x, y) in enumerate(((2, 2), (3, 2), (2, 3))):
+        load = flop(context, "load_%d" % k, x, y, slow if other_clock and k == 0 else clock)
+        load.ports["M"] = Port(out)
+        out.users.append(Ref(load, "M"))
+    return context
+
+
+def run(context):
+    exec(compile(SCRIPT.read_text(), str(SCRIPT), "exec"), {"ctx": context, "STRENGTH_WEAK": None})
+
+
+def test_stray_flop_moves_with_its_lut_next_to_its_nets(capsys):
+    context = design()
+    run(context)
+    cells = dict(context.cells)
+    place = context.getBelLocation(cells["stray"].bel)
+    assert abs(place.x - 3) + abs(place.y - 3) <= 2
+    assert cells["stray_lut"].bel == cells["stray"].bel.replace(".FF", ".K")
+    out = capsys.readouterr().out
+    assert "2 flops beyond 24 tiles of their nets, 1 moved" in out
+    assert "source was" not in out   # its LUT moved away with the first move
+
+
+def test_flop_beside_another_clock_stays():
+    context = design(other_clock=True)
+    run(context)
+    assert dict(context.cells)["stray"].bel == "X35/Y35/SLICEA.FF0"
+
+
+def test_flop_fed_from_a_carry_chain_stays():
+    context = design(carry=True)
+    run(context)
+    assert dict(context.cells)["stray"].bel == "X35/Y35/SLICEA.FF0"
+
+
+def test_unplaced_flop_fails():
+    context = design()
+    cell = dict(context.cells)["stray"]
+    context.unbindBel(cell.bel)
+    with pytest.raises(SystemExit, match="stray is not placed"):
+        run(context)
