@@ -148,20 +148,21 @@ module link_checker #(
     // FRAME CHECK LOOK-AHEAD
     // The frame and bunch checks of the next tick are formed in this one from the next values
     // of their registers. With a late boundary a frame event in this tick still replaces the
-    // frame, so the check of the event's own frame is registered beside the check without it,
-    // from the holding register that the event names, and the event bit chooses in the next
-    // tick. The event check loads only with an event, while that register is still.
-    wire [7:0]          holding_residue = toggle_sync ? holding_one[12*LANES-1 -: 8] : holding_zero[12*LANES-1 -: 8];
-    wire [3:0]          holding_bunch = toggle_sync ? holding_one[3:0] : holding_zero[3:0];   // frame bits 11:8
-    reg                 check_event = 1'b0;      // frame event in the tick before
-    reg                 check_event_good = 1'b0; // check of the frame of the last event
-    reg                 check_late_good = 1'b0;  // late boundary, no event in the tick before
-    reg                 check_held_good = 1'b0;  // early boundary
+    // frame, so the bunch check of the event's own frame is registered beside the check without
+    // it, from the holding register that the event names, and the event bit chooses in the next
+    // tick, with the residue check that the event loads into arrival_crc_good. The event's
+    // bunch check loads only with an event, while that register is still, and its path from the
+    // holding register is no deeper than the residue check's.
+    wire [3:0] holding_bunch = toggle_sync ? holding_one[3:0] : holding_zero[3:0];   // frame bits 11:8
+    reg        check_event = 1'b0;        // frame event in the tick before
+    reg        check_event_bunch = 1'b0;  // bunch check of the frame of the last event
+    reg        check_late_good = 1'b0;    // late boundary, no event in the tick before
+    reg        check_held_good = 1'b0;    // early boundary
 
     always @(posedge clk_core) begin
         check_event <= frame_event && !reset_core;
         if (frame_event)
-            check_event_good <= holding_residue == 8'd0 && holding_bunch == bunch_expected_next;
+            check_event_bunch <= holding_bunch == bunch_expected_next;
         check_late_good <= !reset_core && |event_history[1:0] && arrival_crc_good
                          && arrival_frame[11:8] == bunch_expected_next;
         check_held_good <= capture_tick
@@ -170,7 +171,7 @@ module link_checker #(
     end
 
     wire frame_checked = !late_boundary ? check_held_good
-                       : check_event ? check_event_good : check_late_good;
+                       : check_event ? arrival_crc_good && check_event_bunch : check_late_good;
 
 `ifdef TICK_CHECK_SCOPE
     always @(posedge clk_core)
