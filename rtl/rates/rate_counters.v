@@ -114,12 +114,12 @@ module rate_counters #(
 
     // The orbit count and the window length load only at the end of a phase 1 tick or in
     // reset, and the close is only used in phase 1, so their compare is registered in every
-    // tick and takes the value of the reset state in reset.
+    // tick, and a reset of more than one tick leaves it at the value of the reset state.
     reg  window_full = 1'b1;
     wire closing     = orbit_edge && open_before && window_full;
 
     always @(posedge clk)
-        window_full <= reset || orbits_next >= {1'b0, rate_window};
+        window_full <= orbits_next >= {1'b0, rate_window};
 
     // The RTL testbench build defines TICK_CHECK_SCOPE and checks the registered compare.
 `ifdef TICK_CHECK_SCOPE
@@ -230,19 +230,32 @@ module rate_counters #(
             reg  close_here = 1'b0;
             reg  restart_here = 1'b0;
 
-            (* keep *) always @(posedge clk)
-                if (reset) begin
-                    close_here   <= 1'b0;
-                    restart_here <= 1'b0;
-                end else begin
-                    close_here   <= group_decide && group_closing[k/GROUP];
-                    restart_here <= group_decide && (group_closing[k/GROUP] || group_adoption[k/GROUP]);
-                end
+            // The strobes take no reset: from the second tick of a core reset the window is
+            // closed and no adoption is flagged, so they stay low, and the counts they act on
+            // are held in reset.
+            (* keep *) always @(posedge clk) begin
+                close_here   <= group_decide && group_closing[k/GROUP];
+                restart_here <= group_decide && (group_closing[k/GROUP] || group_adoption[k/GROUP]);
+            end
 
             assign close_copy[k]   = close_here;
             assign restart_copy[k] = restart_here;
         end
     endgenerate
+
+    // The RTL testbench build defines TICK_CHECK_SCOPE and checks that no strobe is set in the
+    // first tick after a reset.
+`ifdef TICK_CHECK_SCOPE
+    reg reset_before = 1'b1;
+
+    always @(posedge clk) begin
+        reset_before <= reset;
+        if (reset_before && !reset && (|close_copy || |restart_copy)) begin
+            $display("[%0t] FAIL: %m slot strobe set in the first tick after a reset", $time);
+            $fatal(1);
+        end
+    end
+`endif
 
     wire [SLOTS-1:0] take  = visit_ring & ~residue_pending;
     wire [SLOTS-1:0] clear = take | restart_copy;
