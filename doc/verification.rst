@@ -222,6 +222,41 @@ On commit ``facfee7``, whose testbench adds the operations of the new cases, the
 
 Since commit ``dcda0a7`` the cases give the same latencies as before. The cases give ``BCR_PRESET`` 3,300 instead of 3,400 since the settings chains, so that the prescaler-reset commit of the bring-up still finds 181 crossings before its orbit start, which moved their compared stretches and their decision counts. ``runt_relock`` runs on the one image: its runt puts the crossing marker one tick off phase 0, the core resets, and the model counts the runt as a core reset. The grade-7 runs of ``make tb-all-g7`` at each decision-clock offset (45 of 45 on commit ``cb1b0c3``) tested the removed 80 MHz decision clock and no longer exist.
 
+Early-term checks
+-----------------
+
+Each term that the pipelined approach forms a tick ahead, keeps a tick late or takes off a reset is compared in the testbench build (``TICK_CHECK_SCOPE``) with the term it replaces, and stops the run at the first difference. The checks of the second and third attempts, each seen to fail once on a copy of the RTL with the fault named:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Check
+     - Seen to fail
+   * - Rate counters
+     - the window compare and the closed window successor in the decision phase, now phase 1; no slot strobe in the first tick after a reset
+     - rate counter unit testbench, with a close strobe set in reset (commit ``9d736a6``)
+   * - Frame builder
+     - the late stale count at every take
+     - readout core unit testbench, with the late count missing its pops (``b659424``)
+   * - Frame builder
+     - the owed flag and the overflow flags against the late overflow count
+     - ``owed_overflow``, with the owed flag taken from a compare with 2 (``47ac25a`` and ``ca2548d``)
+   * - Frame builder
+     - the accept latency loaded a tick after the apply, at every accept
+     - ``commit_midrun``, with the latency never loaded (``9d736a6``)
+   * - Channel matrix
+     - the two-level any-condition OR at each load
+     - ``owed_overflow``, with the second level taking one part only; ``commit_midrun`` passed with that fault (``47ac25a``)
+   * - PAUSE receiver
+     - the residue flags against the CRC register of the cycle before
+     - Ethernet unit testbench, pause scenario, with the flags taken from the CRC step (``37a4174``)
+   * - Link checker
+     - the frame and bunch check formed a tick ahead, at every capture
+     - ``phase_edges``, with the residue check left out of a last-tick event's check (``9d736a6``)
+
+Two of these leave a gap. The readout core unit testbench passed with the branch of the late stale count that follows a mark removed, and with the remaining count loaded from the level after the pop, because no take there comes in the tick after a mark. The top-level cases were not run with those faults. A fault that takes the owed flag from the count of the tick before passed ``owed_overflow``, because no spill came in the tick before a drain.
+
 Unit testbenches
 ----------------
 
