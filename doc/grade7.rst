@@ -57,4 +57,10 @@ The fourth approach takes the remaining paths by kind, with the same 17 stages a
 
 Out of context at ``--speed 7`` the memories, the memory domain, the rate counters and ``rgmii_rxc`` now keep the third of margin, the receive path meets 160 MHz, and the frame builder (151 MHz), the transmit clock (153 MHz) and the decision path (139.57 and 147.47 MHz) do not (run records ``ooc-readout-grade7-pipelined``, ``ooc-memories-grade7``, ``ooc-receive-lookahead``, ``ooc-decision-rebalanced``).
 
-The first release run of this approach, on ``f9edfc1``, routed two seeds: grade-8 seed 4 at 118.62 MHz and grade-7 seed 4 at 94.41 MHz with the memory clock met at 123.67 MHz, both with the bit-wise condition comparison as the worst path. The other six seeds were stopped in router1 after about 6,700 s, because the compound generators grew by about 3,640 LUT4 (``runs/release-f9edfc1``). Two attempts of this approach remain. The next one goes back to the carry-chain comparison and shares the generators' result-part selectors again.
+The first release run of this approach, on ``f9edfc1``, routed two seeds: grade-8 seed 4 at 118.62 MHz and grade-7 seed 4 at 94.41 MHz with the memory clock met at 123.67 MHz, both with the bit-wise condition comparison as the worst path. The other six seeds were stopped in router1 after about 6,700 s, because the compound generators grew by about 3,640 LUT4 (``runs/release-f9edfc1``).
+
+The second attempt, on ``47ac25a``, went back to the carry-chain comparison and the shared result-part selectors, ran the rate window sequence a tick behind the crossing, kept the frame builder's stale and overflow counts a tick late, and registered the matrix's any-condition OR and the chain enables' reset. Synthesis came back to 43,488 LUT4 equivalents and every seed routed, in 1,434 to 3,759 s. Grade 8 met every clock on seed 3 only (121.82 MHz), and grade 7 reached 98.15 to 110.27 MHz with the memory clock met on all four seeds. The worst path of five of the eight seeds was the calorimeter source's capture valid bit, through the frame selection and the bunch compare into the alignment memory, and the other misses were a flop that the legaliser left across the die, the frame builder's overflow adder into the owed flag, the apply term into the accept latency, the PAUSE residue compare and the core reset into the rate counters' strobes (``runs/release-47ac25a``).
+
+The third and last attempt, on ``9d736a6``, formed each link's capture frame check a tick ahead, took the frame builder's overflow compares from flags of the late count and its accept latency from a registered apply, compared the PAUSE residue a cycle after the CRC step, took the core reset off the rate strobes, and added ``flow/place_stray_flops.py`` to the flow. The transmit clock met on every routed seed, but the core clock fell to 72.80 to 95.32 MHz at grade 8 and 63.30 to 83.58 MHz at grade 7. Two of its own changes cause the worst paths: the look-ahead compares with the next expected bunch ID, which is formed from the bunch counter's adoption term, so that term's route across the die and the compare fall in one tick, and the stray-flop step moves a flop and its LUT to the median of their nets but not the logic ahead of them, which pulls apart cones that the placer had kept together. The step had been tried on a saved placement only (``runs/release-9d736a6``).
+
+The approach therefore ends without grade 7. Its best figure is 110.27 MHz on grade-7 seed 2 of ``47ac25a``, with 12 failing core endpoints led by the calorimeter source's capture valid bit, and the memory clock met on all four seeds of that commit, where three of four missed on ``cb67679``. What the reports point to next is a bunch expectation taken from registers in the look-ahead and a stray-flop step limited to flops whose LUT inputs lie near the target, or none. Release 1.0 (``b2a15b7``) stays the release, and main meets neither grade.

@@ -11,7 +11,7 @@ A case runs with ``make tb-run`` (or ``make tb-verilator CASE=name``) in Verilat
 Cases
 -----
 
-Every case was run with ``make tb-run`` on commit ``cb67679``, which gave the decision and frame counts of the table, first taken on commits ``9bf33b4`` and ``facfee7``. ``bus_reset_cuts`` gives its figures on commit ``624dfc1``, and the three look-ahead cases theirs on commit ``f9edfc1``. The latency is the time from a crossing's first input bit to its decision. Release 1.0 (``b2a15b7``) keeps the RTL of ``cb67679``, and ``bash .ci/run`` in a clean clone of commit ``40029df`` passed all 94 checks in 755 s, the CI cases among them.
+Every case was run with ``make tb-run`` on commit ``cb67679``, which gave the decision and frame counts of the table, first taken on commits ``9bf33b4`` and ``facfee7``. ``bus_reset_cuts`` gives its figures on commit ``624dfc1``, and the three look-ahead cases theirs on commit ``f9edfc1``. On commits ``47ac25a`` and ``91a10c0`` all 38 cases of CI passed again one by one with ``make tb-run``, and on ``9d736a6`` in the CI run; their decision counts were not compared with the table. The latency is the time from a crossing's first input bit to its decision. Release 1.0 (``b2a15b7``) keeps the RTL of ``cb67679``, and ``bash .ci/run`` in a clean clone of commit ``40029df`` passed all 94 checks in 755 s, the CI cases among them.
 
 .. list-table::
    :header-rows: 1
@@ -306,12 +306,12 @@ Unit testbenches
 
 CI runs the control block and bunch counter unit testbenches in Verilator, and ``make unit-test-control-icarus`` runs them in Icarus. On commit ``09bbb90`` both simulators passed 543,788 checks of the bunch counter, 2,207 of the control block with 80 conditions and 32 channels and 2,285 with 88 and 35, none failed, and the logs gave the same lines apart from each simulator's own report. The Icarus runs took 1,881 s beside up to eight place-and-route runs.
 
-The decision path unit testbench (``make unit-test-decision``, outside CI) passed 2,994 crossings in each of its three variants (three slices, two slices, 88 conditions with 35 channels) on commit ``d774001``.
+The decision path unit testbench (``make unit-test-decision``, outside CI) passed 2,994 crossings in each of its three variants (three slices, two slices, 88 conditions with 35 channels) on commit ``d774001``, and in each of its two variants (three slices, 88 conditions with 35 channels) on commit ``47ac25a``, whose decision RTL ``9d736a6`` keeps.
 
 Longer runs
 -----------
 
-Full-length runs (``make full-length``, outside CI) on the RTL of commit ``cb67679``, with the image's 200 µs SDRAM power-up wait, on a machine shared with eight place-and-route runs:
+On the RTL of commits ``47ac25a`` and ``9d736a6`` the full-length runs passed again with 1,387,258, 873,104, 19,256 and 209,202,796 checks and 0 failures, every frame matched; their times were not recorded. Full-length runs (``make full-length``, outside CI) on the RTL of commit ``cb67679``, with the image's 200 µs SDRAM power-up wait, on a machine shared with eight place-and-route runs:
 
 .. list-table::
    :header-rows: 1
@@ -336,9 +336,9 @@ Full-length runs (``make full-length``, outside CI) on the RTL of commit ``cb676
 
 The ``memory_full`` case (``make tb-verilator CASE=memory_full``, outside CI), which loads and reads back every word of every injection memory, ran on the RTL of commit ``363b656``: 3,544,592 crossings, 196,655 bus operations with no bus error, 3,540,528 decisions compared at 249,999 ps, 10,818,243 checks with 0 failures, 70 minutes.
 
-Line coverage (``make coverage``, outside CI) on commit ``cb67679`` is 2,594 of 2,608 lines (99.5%) against the 90% of the requirements, from 31 top-level cases of CI and the rate counter and memory domain unit testbenches. One netlist serves both grades, so the figure holds for both. The 14 uncovered lines are defaults of state machines and write decoders, the core register timeout, the SDRAM watermark that only the full-ring run reaches, an output divider phase change, an unused tick counter stage and a preamble error (Line coverage note).
+Line coverage (``make coverage``, outside CI) on commit ``9d736a6`` is 2,854 of 2,873 lines (99.3%), and on ``47ac25a`` 2,816 of 2,835. The 19 lines left on ``9d736a6`` were not examined one by one. On commit ``cb67679`` it was 2,594 of 2,608 lines (99.5%) against the 90% of the requirements, from 31 top-level cases of CI and the rate counter and memory domain unit testbenches. One netlist serves both grades, so the figure holds for both. The 14 uncovered lines are defaults of state machines and write decoders, the core register timeout, the SDRAM watermark that only the full-ring run reaches, an output divider phase change, an unused tick counter stage and a preamble error (Line coverage note).
 
-The Murphi models of the readout buffers (``make model``) found no error in 520,056 and 26,880 states, and each property was seen to fail on a planted fault (Readout design, section Protocol check). On the RTL of ``cb67679``, ``make model`` with the commit handshake model as well found no error in 520,056, 26,880 and 51,776 states.
+The Murphi models of the readout buffers (``make model``) found no error in 520,056 and 26,880 states, and each property was seen to fail on a planted fault (Readout design, section Protocol check). On the RTL of ``cb67679``, ``make model`` with the commit handshake model as well found no error in 520,056, 26,880 and 51,776 states. It found the same on the RTL of ``47ac25a`` and ``9d736a6``.
 
 Planted faults
 --------------
@@ -350,7 +350,7 @@ CI run time
 
 ``bash .ci/run`` in a clean clone of commit ``40029df`` with an empty home passed 94 checks with none failed in 755 s on the otherwise idle 15-core machine, and in a clean clone of ``4525033`` in 947 s with five place-and-route runs beside it. The longest checks were the netlist smoke test (447 s), the Icarus four-state run (418 s) and the synthesis (387 s). A clean clone of ``a8efb12`` had taken 2,860 s, when the control block unit testbench ran about 30 minutes in Icarus. Since commit ``6ddf4f4`` CI runs it and the bunch counter testbench in Verilator, and since ``09bbb90`` each of the ten unit scripts is a CI check of its own, two at a time beside the other groups. The unit testbenches alone took 2,103 s on ``281bd87`` (``make unit-test``, control block in Icarus), 565 s on ``09bbb90`` with the control block in Verilator, and 307 s as CI runs them, all with place-and-route runs on the machine.
 
-A clean clone of ``8e9abf3`` passed 100 checks with none failed in about 27 minutes beside the eight place-and-route runs of ``runs/release-f9edfc1``. The memories unit testbench took 1,580 s of it, the Icarus four-state run 588 s and the netlist smoke test 514 s.
+A clean clone of ``8e9abf3`` passed 100 checks with none failed in about 27 minutes beside the eight place-and-route runs of ``runs/release-f9edfc1``. The memories unit testbench took 1,580 s of it, the Icarus four-state run 588 s and the netlist smoke test 514 s. A clean clone of ``9d736a6`` passed 100 checks with none failed in about 39 minutes beside the eight place-and-route runs of ``runs/release-9d736a6``, with the memories unit testbench at 2,143 s, the Icarus four-state run at 804 s, the planted faults at 659 s and the synthesis at 638 s.
 
 Open points in detail
 ---------------------

@@ -53,49 +53,50 @@ bash .ci/run
 
 ## State
 
-Release 1.0 is commit `b2a15b7`. It meets grade 8 with no margin and does not meet grade 7. The RTL on main since `f9edfc1` holds the first attempt of a pipelined approach to grade 7, which is not yet closed on either grade (run record `release-f9edfc1`), so release 1.0 stays the release.
+Release 1.0 is commit `b2a15b7`. It meets grade 8 with no margin and does not meet grade 7. Main holds the pipelined approach to grade 7 (Grade-7 image, section Pipelined approach), whose third and last attempt is `9d736a6`. Its three attempts did not meet grade 7, and the last one misses grade 8 as well, through two of its own changes (run record `release-9d736a6`), so main meets neither grade and release 1.0 stays the release.
 
 | Item | Result | Commit or run |
 |---|---|---|
-| Grade 8, `make release` | seeds 1 (committed) and 2 meet every clock, hold included, and pass the crossing check, with the core clock at 120.24 and 120.11 MHz against 120 (+0.02 and +0.01 ns) | `b2a15b7`, run record `release-b2a15b7` |
-| Grade 7, `make release GRADE=7` | not met, best core clock 107.37 MHz against 120 after three attempts | `cb67679`, run record `release-cb67679` |
-| Pipelined approach, attempt 1 | grade-8 seed 4 at 118.62 MHz (fails by 0.10 ns on three condition compares), grade-7 seed 4 at 94.41 MHz with the memory clock met at 123.67 MHz, the other six seeds stopped in router1 after about 6,700 s | `f9edfc1`, run record `release-f9edfc1` |
-| Utilization | 44,249 TRELLIS_COMB (52.9%), 45,761 TRELLIS_FF (54.7%), 105 of 208 DP16KD, 3 of 4 EHXPLLL | `b2a15b7`, run record `release-b2a15b7` |
-| Synthesis | 42,232 LUT4 equivalents (37,068 LUT4 and 2,582 CCU2C), 45,761 flip-flops, 105 block RAMs | `cb67679` |
-| CI, `bash .ci/run` | 100 checks passed, none failed, in about 27 minutes in a clean clone beside eight place-and-route runs | `8e9abf3` |
-| Top-level cases | every case with 0 decision mismatches (Verification, section Cases), and `lookahead_commits`, `alignment_delays` and `arrival_edges` on `f9edfc1` | `cb67679`, `bus_reset_cuts` on `624dfc1` |
-| Line coverage | 2,594 of 2,608 lines (99.5%) against 90% | `cb67679` |
-| Full-length runs | 10 ms at 1 MHz of accepts, a 5.12 ms PAUSE, the SDRAM watermark and a relock with the 15 ms lock time, 0 failures | `cb67679` |
-| Murphi models | 520,056, 26,880 and 51,776 states, no error | `cb67679` |
+| Grade 8, `make release` | seeds 1 (committed) and 2 meet every clock, hold included, and pass the crossing check, at 120.24 and 120.11 MHz (+0.02 and +0.01 ns) | `b2a15b7`, run record `release-b2a15b7` |
+| Grade 7, `make release GRADE=7` | not met, best core clock 107.37 MHz against 120 | `cb67679`, run record `release-cb67679` |
+| Pipelined approach, attempt 1 | grade-8 seed 4 at 118.62 MHz, grade-7 seed 4 at 94.41 MHz, six seeds stopped in router1 | `f9edfc1`, run record `release-f9edfc1` |
+| Attempt 2 | grade 8: seed 3 meets every clock at 121.82 MHz, seeds 1, 2 and 4 miss (119.57 MHz, clk_tx 124.77 MHz, 117.41 MHz); grade 7: 98.15 to 110.27 MHz | `47ac25a`, run record `release-47ac25a` |
+| Attempt 3 | no seed meets the core clock on either grade: grade 8 at 72.80 to 95.32 MHz, grade 7 at 63.30 to 83.58 MHz on the routed seeds, from the new bunch-ID look-ahead and the stray-flop step | `9d736a6`, run record `release-9d736a6` |
+| Synthesis | 43,565 LUT4 equivalents (38,389 LUT4 and 2,588 CCU2C), 46,964 flip-flops, 105 block RAMs | `9d736a6` |
+| CI, `bash .ci/run` | 100 checks passed, none failed, in about 39 minutes in a clean clone beside eight place-and-route runs | `9d736a6` |
+| Top-level cases | all 38 cases of CI with 0 decision mismatches | `91a10c0` one by one, `9d736a6` in CI |
+| Line coverage | 2,854 of 2,873 lines (99.3%) against 90% | `9d736a6` |
+| Full-length runs | 10 ms at 1 MHz of accepts (1,387,258 checks), a 5.12 ms PAUSE (873,104), the SDRAM watermark and a relock with the 15 ms lock time, 0 failures | `9d736a6` |
+| Murphi models | 520,056, 26,880 and 51,776 states, no error | `9d736a6` |
 
-`b2a15b7` keeps the RTL of `cb67679`, so the simulation results of `cb67679` hold for the release. Older figures stay in their run records, from the first placement (`full-grade8-seed1`) on.
+Older figures stay in their run records.
 
 ## Known issues
 
 Each item gives its reason. Nothing here is waived.
 
-1. **The grade-8 closure has no margin.** The RTL of `f9edfc1` missed the core clock by 0.10 ns on the one grade-8 seed that finished routing (`release-f9edfc1`), so main does not meet grade 8 at present. On the release runs of `b2a15b7` the core clock meets with +0.02 and +0.01 ns on seeds 1 and 2, seed 3 fails the lane group row of the crossing check by 0.05 ns, and seed 4 misses the core clock at 118.15 MHz (run record `release-b2a15b7`). The release criterion is met, but any change in the image can move the core clock below 120 MHz. The placer's core-clock estimate (77.81 to 83.97 MHz on these seeds) bounds nothing, and no floorplan region constrains the decision path or the readout. The band of `281bd87` and the regions of `DECISION_REGIONS=1` leave the static placer's strict legaliser to pull confined cells in by random tries, which ended on some seeds and not on others (`floorplan-regions`).
-2. **Some units miss a third of margin out of context.** At `--speed 7` the rebalanced decision path reaches 139.57 and 147.47 MHz against 160 on `03bbb72` (grade 8: 162.81 and 167.34 MHz on `00a99ce`, `ooc-decision-rebalanced`), from the compound generator's adder into its result choice, the last condition slice and the decision OR. The readout harness reaches 150.94 and 151.81 MHz on the core clock and 156.49 MHz on the memory clock of seed 2, and the transmit clock 153.56 and 153.42 MHz against 167, from the queue level into the stale count, the derandomizer read without an output register, the expired-frame count and the MDIO command bit (`ooc-readout-grade7-pipelined`). The receive harness misses the pile-up clock on some seeds through a harness placement that the image's deserializer bands avoid (`ooc-receive`, `ooc-receive-lookahead`).
-3. **Grade 7 is not met.** Three attempts of the first structure reached 107.37 MHz at best (seed 1 of `cb67679`, `release-cb67679`), after 98.97 MHz on `281bd87` and 98.71 MHz on `777f2d6`, with the memory clock missing on three of four seeds (110.47 to 118.29 MHz). The pipelined approach registers the paths without a latency bound and forms control terms a tick ahead (Grade-7 image, section Pipelined approach). Its first attempt, `f9edfc1`, routed one grade-7 seed, at 94.41 MHz on the core clock with the memory clock met, and the other seeds were stopped in router1. The compound generators grew by about 3,640 LUT4 and the bit-wise condition compare became the worst path of the one routed grade-8 seed (`release-f9edfc1`). Two attempts of this approach remain.
-4. **Some checks are weaker than they look.** `lock_drops_core` passes with either the derandomizer write side or the frame commit outside the core run enable, the Ethernet unit testbench passes with a packet FIFO read latency of three cycles instead of two, and the control block testbench passes a freeze one tick short or one or two ticks long. In the receive path nextpnr lists 44 paths into asynchronous clears without timing them (Verification, section Weak checks).
-5. **The model and the RTL are not compared in two intervals.** The bus may read either value of `COMMIT.pending` in the interval in which it falls, because the flag crosses from the core clock, so the case generator keeps compared accesses out of it. After a core reset an injecting source takes the row of a count that runs free, so the specification leaves that payload undefined (Verification, section Intervals the model does not compare).
-6. **Short simulations shorten three waits.** The testbench builds with an SDRAM power-up wait of 2,400 cycles instead of 24,000, a PLL reset of 25 oscillator cycles instead of 25,000 and a PHY reset of 500 cycles instead of 250,000. The netlist smoke test keeps the image values and so checks no frames. The full-length runs use the image's power-up wait, and the full-length relock also the image's PLL reset.
-7. **The PLL is assumed to stop its outputs without runt pulses** when it loses lock or is reset, because the frame builder and the derandomizer write side are kept outside every reset. This was not found in the material we had, and the testbench drops a PLL's lock with its clock running only by forcing the model's LOCK.
-8. **The output word phase rests on an unchecked lag.** The divided output clock must trail the core clock by less than 4.17 ns less 0.58 ns less the word clock toggle's own delay, but nextpnr gives both global networks and CLKDIVF no delay, so the lag is not checked. The crossing check bounds the toggle's route at 2 ns, met with 1.17 to 1.49 ns on `b2a15b7` (`release-b2a15b7`, Verification, section Output word phase).
-9. **No block RAM port is wider than 18 bits, because the 36-bit read order is not known.** yosys 0.69 and nextpnr-0.11.1 read the two halves of a 36-bit port from opposite output pins, so one of them is wrong on silicon. Since `333f7fe` the derandomizer, accept queue and alignment memories use 18-bit DP16KD ports, `make synth` fails on a wider port, and `make prim-test` compares the memory netlists with their RTL. Nothing was checked on hardware (Verification, section Block RAM read order).
-10. **Data-sheet figures are partly second-hand.** The IDDRX1F rating of 500 Mb/s, the PLL lock time of 15 ms and the SDRAM command timings of the I/O timing budget were read in notes and data sheets of similar parts, and are marked there as assumed.
-11. **The crossing-clock phase recovery window rests on two unconfirmed figures.** The crossing check measures the crossing-clock sample against its pin through the PLL, 0.43 ns against ±1.5 ns on grade-8 seed 3 of `cb67679` (`release-cb67679`), and 0.33 and 0.43 ns on seeds 1 and 2 of `61ddb5a` (`crossing-check-grade8`). It takes nextpnr's fixed 0.25 ns from the pin to the PLL input and a PLL without static phase offset, and neither is confirmed.
-12. **The decision path unit testbench runs outside CI** (`make unit-test-decision`), because Icarus takes about seven minutes to elaborate each of its three variants.
+1. **The grade-8 closure has no margin.** Release 1.0 meets grade 8 with +0.02 and +0.01 ns on seeds 1 and 2 of `b2a15b7` (`release-b2a15b7`). Main does not: the second attempt of the pipelined approach met every clock on grade-8 seed 3 only, missing seed 1 by 0.03 ns on the calorimeter source's capture valid bit (`release-47ac25a`), and the third attempt reached 95.32 MHz at best (`release-9d736a6`). Its two causes are a look-ahead that compares with the next expected bunch ID, formed from the bunch counter's adoption term across the die, and `flow/place_stray_flops.py`, which pulls apart logic cones that the placer had kept together. Neither is undone on main. No floorplan region constrains the decision path or the readout, since the band of `281bd87` and the regions of `DECISION_REGIONS=1` legalise on some seeds only (`floorplan-regions`).
+2. **Some units miss a third of margin out of context.** At `--speed 7` the decision path reaches 139.57 and 147.47 MHz against 160 (`ooc-decision-rebalanced`), the readout harness 150.94 and 151.81 MHz on the core clock and the transmit clock 153.56 and 153.42 MHz against 167 (`ooc-readout-grade7-pipelined`). The receive harness misses the pile-up clock on some seeds through a placement that the image's deserializer bands avoid (`ooc-receive-lookahead`).
+3. **Grade 7 is not met.** Three attempts of the first structure reached 107.37 MHz at best (seed 1 of `cb67679`), and three of the pipelined approach, which registers paths without a latency bound and forms control terms a tick ahead (Grade-7 image, section Pipelined approach), reached 94.41 MHz on `f9edfc1`, 110.27 MHz on `47ac25a` (memory clock met on all seeds) and 83.58 MHz on `9d736a6`. On `47ac25a` the remaining paths were the capture valid bit, flops the legaliser left across the die, the overflow adder into the owed flag, the apply term into the accept latency, the PAUSE residue and the core reset into the rate strobes (`release-47ac25a`). The bunch counter's wrap compare into a commit's prescaler reset (-0.13 ns) was not fixed. No attempt of this approach remains.
+4. **Some checks are weaker than they look.** `lock_drops_core` passes with either the derandomizer write side or the frame commit outside the core run enable, the Ethernet unit testbench passes a packet FIFO read latency of three cycles, the control block testbench passes a freeze one tick short or up to two long, and nextpnr lists 44 receive paths into asynchronous clears without timing them (Verification, section Weak checks).
+5. **The model and the RTL are not compared in two intervals:** where `COMMIT.pending` falls, because the flag crosses from the core clock, and the payload of an injecting source after a core reset, which the specification leaves undefined (Verification, section Intervals the model does not compare).
+6. **Short simulations shorten three waits:** the SDRAM power-up (2,400 cycles instead of 24,000), the PLL reset (25 oscillator cycles instead of 25,000) and the PHY reset (500 cycles instead of 250,000). The netlist smoke test keeps the image values and checks no frames.
+7. **The PLL is assumed to stop its outputs without runt pulses** on loss of lock or reset, because the frame builder and the derandomizer write side are outside every reset. We found no statement of it, and the testbench drops a lock with its clock running only by forcing the model's LOCK.
+8. **The output word phase rests on an unchecked lag.** The divided output clock must trail the core clock by less than 4.17 ns less 0.58 ns less the toggle's delay, and nextpnr gives the global networks and CLKDIVF no delay. The crossing check bounds the toggle's route at 2 ns, met with 1.17 to 1.49 ns on `b2a15b7` (Verification, section Output word phase).
+9. **No block RAM port is wider than 18 bits,** because yosys 0.69 and nextpnr-0.11.1 read the halves of a 36-bit port from opposite pins. `make synth` fails on a wider port and `make prim-test` compares the memory netlists with their RTL. Nothing was checked on hardware (Verification, section Block RAM read order).
+10. **Data-sheet figures are partly second-hand.** The IDDRX1F rating of 500 Mb/s, the PLL lock time of 15 ms and the SDRAM command timings were read in documents of similar parts and are marked as assumed in the I/O timing budget.
+11. **The crossing-clock phase recovery window rests on two unconfirmed figures,** nextpnr's fixed 0.25 ns from the pin to the PLL and a PLL without static phase offset. The measured sample sits 0.33 to 0.43 ns from its pin against ±1.5 ns (`release-cb67679`, `crossing-check-grade8`).
+12. **The decision path unit testbench runs outside CI** (`make unit-test-decision`), because Icarus takes about seven minutes to elaborate each of its variants.
 13. **Lane termination** has no on-die support in this nextpnr, so the board needs external 100 ohm termination on every LVDS input.
-14. **The capture window is off centre by about 0.38 ticks towards late.** On the RTL of `bfbf27b` the early edge keeps only 0.12 ticks (about 1 ns) beyond the tick that the specification guarantees, and the edges are not checked in CI (Verification, section Capture window).
-15. **A commit waits for the load and an orbit start.** It applies at the first orbit start 181 crossings or more after its request, so `COMMIT.pending` stays at 1 for 4.71 to 93.9 µs. `commit_orbit_end` leaves out requests 179 to 192 crossings before an orbit start, where the generator cannot tell whether the orbit start is taken (Verification, section Commit timing).
-16. **`COMMIT.pending` falls at a point that the bus cannot see exactly,** between 9.5 and 12.3 crossings after an apply. The case generator keeps compared accesses clear of it, and the fall after an apply is not timed (Verification, section Fall of COMMIT.pending).
-17. **The deserializer bands depend on the pin plan.** `flow/receive_regions.py` confines each source's deserializer to a band 16 columns deep beside its pins and fails if a source is not on a side bank.
-18. **Our own timing listing is checked only against nextpnr's worst path.** `scripts/timing_paths.py` reproduces nextpnr's worst slack of each routed run, but its other endpoints have not been compared with another timer.
-19. **A transmit reset in mid-packet ends the packet with an error symbol.** The pins reset asynchronously, so a packet cut by a transmit PLL unlock ends on TX_ER and is dropped by its frame check sequence. `eth_commit_wire` fails if the readout latency moves by more than about 150 ns (Verification, section Transmit reset in mid-packet).
-20. **CI can take longer than the 20 minutes aimed at.** A clean clone of `40029df` passed in 755 s on an idle machine. A clean clone of `8e9abf3` passed in about 27 minutes beside eight place-and-route runs, where the memories unit testbench alone took 1,580 s. It runs in Icarus, and its source memories became explicit DP16KD instances with thirteen planted faults in `f9edfc1`; which of these costs the time was not measured (Verification, section CI run time).
-21. **Repeated code.** Port lists recur between the readout modules, their testbenches and harnesses, among the DP16KD instances (the source memories and the crossing ring since `f9edfc1`) and among the three PLL instances. The DP16KD and PDPW16KD models share about 70 lines, and the deserializer repeats the CRC-8 step of `frame_crc.v` (Verification, section Repeated code).
-22. **Settings-chain covers not all built.** No case places a bunch-counter reset before the reload after a crossing-clock stop, no assertion checks the copy edge of each stage, and no post-placement check bounds the longest chain link. No case cuts a core register access or a 16-bit setting write with a bus reset (Verification, section Settings-chain covers).
-23. **The tick counter check leaves out one tick.** After a crossing marker off phase 0 the local tick counters lag the crossing block by two ticks until the core reset restarts them, so the testbench does not compare them in that tick. `runt_relock` reaches it.
-24. **Look-ahead checks leave gaps.** `lookahead_commits` misses a condition select loaded one crossing late at the first commit after a core reset and after a relock, for a reason not found, and the reload's own apply crossing is not compared. `alignment_delays` compares injected crossings only where all 32 loaded rows apply. The transmit timeout, the PHY address and the rate window are taken one cycle earlier than before, and their checks skip the cycle after a setting change. The accept queue's head register can hold stale data if a loss of lock misaligns the tick phase, as before. A memory window access is now answered 7 ticks after its strobe instead of 4, so a window write that meets a commit setting `SRC_CONFIG.inject` can land up to two ticks after the apply. The decision unit testbench lost its two-slice variant, which no longer exists in the RTL.
-25. **Settings-chain timing misses on grade 7.** On `281bd87` every chain path met on the four grade-8 seeds, but on grade-7 seed 2 the core reset reaches the enable tree 1.01 ns late and the chain positions load the active settings with +0.29 ns (`release-281bd87`). No placement step puts a chain position beside its active bit.
+14. **The capture window is off centre by about 0.38 ticks towards late.** The early edge keeps about 1 ns beyond the guaranteed tick on `bfbf27b`, and the edges are not checked in CI (Verification, section Capture window).
+15. **A commit waits for the load and an orbit start,** 181 crossings or more after its request, so `COMMIT.pending` stays at 1 for 4.71 to 93.9 µs. `commit_orbit_end` leaves out requests 179 to 192 crossings before an orbit start (Verification, section Commit timing).
+16. **`COMMIT.pending` falls at a point that the bus cannot see exactly,** 9.5 to 12.3 crossings after an apply, so compared accesses are kept clear of it and that fall is not timed (Verification, section Fall of COMMIT.pending).
+17. **The deserializer bands depend on the pin plan.** `flow/receive_regions.py` fails if a source is not on a side bank.
+18. **Our timing listing is checked only against nextpnr's worst path.** `scripts/timing_paths.py` reproduces the worst slack of each routed run, and its other endpoints were not compared with another timer.
+19. **A transmit reset in mid-packet ends the packet on TX_ER,** so the frame check sequence drops it. `eth_commit_wire` fails if the readout latency moves by more than about 150 ns (Verification, section Transmit reset in mid-packet).
+20. **CI can take longer than the 20 minutes aimed at.** A clean clone of `40029df` passed in 755 s on an idle machine, and one of `9d736a6` in about 39 minutes beside eight place-and-route runs, of which the memories unit testbench in Icarus took 2,143 s. Which part of that testbench costs the time was not measured (Verification, section CI run time).
+21. **Repeated code** between the readout modules, their testbenches and harnesses, among the DP16KD instances and the PLL instances, between the DP16KD and PDPW16KD models, in the deserializer's CRC-8 step, and in the site search that `flow/place_stray_flops.py` shares with `flow/place_crossing_flops.py`, left as run on the last release commit (Verification, section Repeated code).
+22. **Settings-chain covers not all built.** No case resets the bunch counter before the reload after a crossing-clock stop, no assertion checks each stage's copy edge, no post-placement check bounds the longest chain link, and no case cuts a core register access or a 16-bit setting write with a bus reset (Verification, section Settings-chain covers).
+23. **The tick counter check leaves out one tick,** after a crossing marker off phase 0, where the local counters lag the crossing block by two ticks until the core reset. `runt_relock` reaches it.
+24. **Look-ahead checks leave gaps.** `lookahead_commits` misses a condition select loaded one crossing late at the first commit after a core reset and after a relock, for a reason not found, and the reload's own apply crossing is not compared. `alignment_delays` compares injected crossings only where all 32 loaded rows apply. The transmit timeout, the PHY address and the rate window are taken a cycle earlier, and their checks skip the cycle after a change. The frame builder's late stale count after a mark and its owed flag after a spill are never exercised (Verification, section Early-term checks). A memory window access is answered 7 ticks after its strobe instead of 4, so a window write can land up to two ticks after an apply that sets `SRC_CONFIG.inject`, and a closed rate window is readable 69 ticks after its closing crossing instead of 68. The accept queue's head register can hold stale data if a loss of lock misaligns the tick phase, and the decision unit testbench lost its two-slice variant with the RTL that it tested.
+25. **Settings-chain timing misses on grade 7.** On grade-7 seed 2 of `281bd87` the core reset reached the enable tree 1.01 ns late. Since `47ac25a` the last level takes the reset from a register per branch, so a shift step already at level 2 when a reset begins still completes, which the whole reload after every reset overwrites. No placement step puts a chain position beside its active bit.
