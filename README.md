@@ -75,7 +75,7 @@ Older figures stay in their run records.
 
 Each item gives its reason. Nothing here is waived.
 
-1. **The grade-8 closure has no margin.** Release 1.0 meets grade 8 with +0.02 and +0.01 ns on seeds 1 and 2 of `b2a15b7` (`release-b2a15b7`). Main does not: the second attempt of the pipelined approach met every clock on grade-8 seed 3 only, missing seed 1 by 0.03 ns on the calorimeter source's capture valid bit (`release-47ac25a`), and the third attempt reached 95.32 MHz at best (`release-9d736a6`). Its two causes are a look-ahead that compares with the next expected bunch ID, formed from the bunch counter's adoption term across the die, and `flow/place_stray_flops.py`, which pulls apart logic cones that the placer had kept together. Neither is undone on main. No floorplan region constrains the decision path or the readout, since the band of `281bd87` and the regions of `DECISION_REGIONS=1` legalise on some seeds only (`floorplan-regions`).
+1. **Grade 8 is met by release 1.0 only, with no margin.** Release 1.0 meets grade 8 with +0.02 and +0.01 ns on seeds 1 and 2 of `b2a15b7` (`release-b2a15b7`). Main does not: the second attempt of the pipelined approach met every clock on grade-8 seed 3 only, missing seed 1 by 0.03 ns on the calorimeter source's capture valid bit (`release-47ac25a`), and the third attempt reached 95.32 MHz at best (`release-9d736a6`). Its two causes are a look-ahead that compares with the next expected bunch ID, formed from the bunch counter's adoption term across the die, and `flow/place_stray_flops.py`, which pulls apart logic cones that the placer had kept together. Neither is undone on main. No floorplan region constrains the decision path or the readout, since the band of `281bd87` and the regions of `DECISION_REGIONS=1` legalise on some seeds only (`floorplan-regions`).
 2. **Some units miss a third of margin out of context.** At `--speed 7` the decision path reaches 139.57 and 147.47 MHz against 160 (`ooc-decision-rebalanced`), the readout harness 150.94 and 151.81 MHz on the core clock and the transmit clock 153.56 and 153.42 MHz against 167 (`ooc-readout-grade7-pipelined`). The receive harness misses the pile-up clock on some seeds through a placement that the image's deserializer bands avoid (`ooc-receive-lookahead`).
 3. **Grade 7 is not met.** Three attempts of the first structure reached 107.37 MHz at best (seed 1 of `cb67679`), and three of the pipelined approach, which registers paths without a latency bound and forms control terms a tick ahead (Grade-7 image, section Pipelined approach), reached 94.41 MHz on `f9edfc1`, 110.27 MHz on `47ac25a` (memory clock met on all seeds) and 83.58 MHz on `9d736a6`. On `47ac25a` the remaining paths were the capture valid bit, flops the legaliser left across the die, the overflow adder into the owed flag, the apply term into the accept latency, the PAUSE residue and the core reset into the rate strobes (`release-47ac25a`). The bunch counter's wrap compare into a commit's prescaler reset (-0.13 ns) was not fixed. No attempt of this approach remains.
 4. **Some checks are weaker than they look.** `lock_drops_core` passes with either the derandomizer write side or the frame commit outside the core run enable, the Ethernet unit testbench passes a packet FIFO read latency of three cycles, the control block testbench passes a freeze one tick short or up to two long, and nextpnr lists 44 receive paths into asynchronous clears without timing them (Verification, section Weak checks).
