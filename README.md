@@ -61,7 +61,7 @@ Release 1.0 is commit `b2a15b7`. It meets grade 8 with no margin and does not me
 | Grade 7, `make release GRADE=7` | not met, best core clock 107.37 MHz against 120 | `cb67679`, run record `release-cb67679` |
 | Pipelined approach, attempt 1 | grade-8 seed 4 at 118.62 MHz, grade-7 seed 4 at 94.41 MHz, six seeds stopped in router1 | `f9edfc1`, run record `release-f9edfc1` |
 | Attempt 2 | grade 8: seed 3 meets every clock at 121.82 MHz, seeds 1, 2 and 4 miss (119.57 MHz, clk_tx 124.77 MHz, 117.41 MHz); grade 7: 98.15 to 110.27 MHz | `47ac25a`, run record `release-47ac25a` |
-| Attempt 3 | no seed meets the core clock on either grade: grade 8 at 72.80 to 95.32 MHz, grade 7 at 63.30 to 83.58 MHz on the routed seeds, from the new bunch-ID look-ahead and the stray-flop step | `9d736a6`, run record `release-9d736a6` |
+| Attempt 3 | no seed meets the core clock on either grade: grade 8 at 72.80 to 95.32 MHz, grade 7 at 63.30 to 83.58 MHz, from the new bunch-ID look-ahead and the stray-flop step | `9d736a6`, run record `release-9d736a6` |
 | Synthesis | 43,565 LUT4 equivalents (38,389 LUT4 and 2,588 CCU2C), 46,964 flip-flops, 105 block RAMs | `9d736a6` |
 | CI, `bash .ci/run` | 100 checks passed, none failed, in about 39 minutes in a clean clone beside eight place-and-route runs | `9d736a6` |
 | Top-level cases | all 38 cases of CI with 0 decision mismatches | `91a10c0` one by one, `9d736a6` in CI |
