@@ -350,7 +350,7 @@ CI run time
 
 ``bash .ci/run`` in a clean clone of commit ``40029df`` with an empty home passed 94 checks with none failed in 755 s on the otherwise idle 15-core machine, and in a clean clone of ``4525033`` in 947 s with five place-and-route runs beside it. The longest checks were the netlist smoke test (447 s), the Icarus four-state run (418 s) and the synthesis (387 s). A clean clone of ``a8efb12`` had taken 2,860 s, when the control block unit testbench ran about 30 minutes in Icarus. Since commit ``6ddf4f4`` CI runs it and the bunch counter testbench in Verilator, and since ``09bbb90`` each of the ten unit scripts is a CI check of its own, two at a time beside the other groups. The unit testbenches alone took 2,103 s on ``281bd87`` (``make unit-test``, control block in Icarus), 565 s on ``09bbb90`` with the control block in Verilator, and 307 s as CI runs them, all with place-and-route runs on the machine.
 
-A clean clone of ``8e9abf3`` passed 100 checks with none failed in about 27 minutes beside the eight place-and-route runs of ``runs/release-f9edfc1``. The memories unit testbench took 1,580 s of it, the Icarus four-state run 588 s and the netlist smoke test 514 s. A clean clone of ``9d736a6`` passed 100 checks with none failed in about 39 minutes beside the eight place-and-route runs of ``runs/release-9d736a6``, with the memories unit testbench at 2,143 s, the Icarus four-state run at 804 s, the planted faults at 659 s and the synthesis at 638 s.
+A clean clone of ``8e9abf3`` passed 100 checks with none failed in about 27 minutes beside the eight place-and-route runs of ``runs/release-f9edfc1``. The memories unit testbench took 1,580 s of it, the Icarus four-state run 588 s and the netlist smoke test 514 s. A clean clone of ``9d736a6`` passed 100 checks with none failed in about 39 minutes beside the eight place-and-route runs of ``runs/release-9d736a6``, with the memories unit testbench at 2,143 s, the Icarus four-state run at 804 s, the planted faults at 659 s and the synthesis at 638 s. A clean clone of ``d3f745a``, which changes only documents and run records after it, passed 100 checks in about 28 minutes beside two place-and-route runs, the memories unit testbench taking 1,514 s.
 
 Open points in detail
 ---------------------
