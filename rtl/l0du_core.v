@@ -255,6 +255,7 @@ module l0du_core #(
         .crossing_marker       (crossing_marker),
         .bunch_counted         (bunch_counted),
         .bunch_preset          (bunch_preset),
+        .shadow_bcr_preset     (shadow_bcr_preset),
         .bunch_adopt           (bunch_adopt),
         .bunch_count_adopted   (bunch_count_adopted),
         .orbit_start           (orbit_start),

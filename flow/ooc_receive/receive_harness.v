@@ -96,6 +96,7 @@ module receive_harness (
         .crossing_marker       (crossing_marker),
         .bunch_counted         (bunch_count),
         .bunch_preset          (bunch_count),
+        .shadow_bcr_preset     (bunch_count),
         .bunch_adopt           (1'b0),
         .bunch_count_adopted   (1'b1),
         .orbit_start           (orbit_start),

@@ -7,6 +7,7 @@ module link_checker #(
     input  wire [1:0]            tick_phase,
     input  wire [11:0]           bunch_counted,     // bunch count before an adoption
     input  wire [11:0]           bunch_preset,
+    input  wire [11:0]           bunch_preset_next, // bunch_preset after this tick
     input  wire                  bunch_adopt,       // the count of this tick is the preset
     input  wire                  bunch_count_adopted,
     input  wire                  orbit_start,
@@ -16,6 +17,7 @@ module link_checker #(
     input  wire                  reset_next,        // reset_core after this tick
     input  wire [1:0]            boundary,
     input  wire [3:0]            arrival_offset,
+    input  wire [3:0]            arrival_offset_next, // arrival_offset after this tick
     input  wire                  inject,
     input  wire [12*LANES-13:0]  injection_payload, // injection memory, stable in tick phase 2
     input  wire [15:0]           dead_timeout,
@@ -137,47 +139,79 @@ module link_checker #(
     endfunction
 
     reg  [3:0] bunch_expected = 4'd0;
-    wire [3:0] bunch_expected_next = bunch_adopt ? expected_id(bunch_preset, arrival_offset)
-                                                 : expected_id(bunch_counted, arrival_offset);
 
     always @(posedge clk_core)
-        bunch_expected <= bunch_expected_next;
+        bunch_expected <= bunch_adopt ? expected_id(bunch_preset, arrival_offset)
+                                      : expected_id(bunch_counted, arrival_offset);
 
     wire bunch_good = frame[11:8] == bunch_expected;
 
+    // EXPECTED BUNCH ID, TWO CANDIDATES
+    // The frame check look-ahead below is loaded in tick phase 1 for the capture in phase 2,
+    // and in phase 1 the expected ID of the capture is that of the preset with an adoption and
+    // that of the count without one. Both candidates are registers of this source, formed in
+    // the tick before from the next values of the count, the preset and the offset, so the
+    // bunch counter's adoption term reaches the check only as a registered flag that chooses
+    // in phase 2. The count changes only at the end of phase 2, at an adoption in phase 1 and
+    // in a core reset, so from phase 0 its next value is zero in reset and itself otherwise.
+    // reset_next is the core reset itself, one tick ahead of this checker's copy.
+    reg [3:0] expected_counted = 4'd0;   // in phase 1: expected_id(bunch_counted, arrival_offset)
+    reg [3:0] expected_preset = 4'd0;    // in every tick: expected_id(bunch_preset, arrival_offset)
+    reg       adopt_seen = 1'b0;         // bunch_adopt in the tick before
+
+    always @(posedge clk_core) begin
+        expected_counted <= expected_id(reset_next ? 12'd0 : bunch_counted, arrival_offset_next);
+        expected_preset <= expected_id(bunch_preset_next, arrival_offset_next);
+        adopt_seen <= bunch_adopt;
+    end
+
     // FRAME CHECK LOOK-AHEAD
-    // The frame and bunch checks of the next tick are formed in this one from the next values
-    // of their registers. With a late boundary a frame event in this tick still replaces the
-    // frame, so the bunch check of the event's own frame is registered beside the check without
-    // it, from the holding register that the event names, and the event bit chooses in the next
-    // tick, with the residue check that the event loads into arrival_crc_good. The event's
-    // bunch check loads only with an event, while that register is still, and its path from the
-    // holding register is no deeper than the residue check's.
+    // The frame and bunch checks of the capture are formed in phase 1, against both candidates,
+    // from the next values of their registers. With a late boundary a frame event in phase 1
+    // still replaces the frame, so the bunch check of the event's own frame is registered beside
+    // the check without it, from the holding register that the event names, and the event bit
+    // chooses in phase 2, with the residue check that the event loads into arrival_crc_good. The
+    // event's bunch checks load only with an event, while that register is still, and their path
+    // from the holding register is no deeper than the residue check's.
     wire [3:0] holding_bunch = toggle_sync ? holding_one[3:0] : holding_zero[3:0];   // frame bits 11:8
-    reg        check_event = 1'b0;        // frame event in the tick before
-    reg        check_event_bunch = 1'b0;  // bunch check of the frame of the last event
-    reg        check_late_good = 1'b0;    // late boundary, no event in the tick before
-    reg        check_held_good = 1'b0;    // early boundary
+    wire       late_present = !reset_core && |event_history[1:0] && arrival_crc_good;
+    wire       held_next_present = capture_tick ? |event_history && arrival_crc_good
+                                                : held_present && held_crc_good;
+    wire [3:0] held_next_bunch = capture_tick ? arrival_frame[11:8] : held_frame[11:8];
+    reg        check_event = 1'b0;          // frame event in the tick before
+    reg  [1:0] check_event_bunch = 2'd0;    // bunch checks of the frame of the last event
+    reg  [1:0] check_late_good = 2'd0;      // late boundary, no event in the tick before
+    reg  [1:0] check_held_good = 2'd0;      // early boundary
+    // bit 0 against the count, bit 1 against the preset
 
     always @(posedge clk_core) begin
         check_event <= frame_event && !reset_core;
         if (frame_event)
-            check_event_bunch <= holding_bunch == bunch_expected_next;
-        check_late_good <= !reset_core && |event_history[1:0] && arrival_crc_good
-                         && arrival_frame[11:8] == bunch_expected_next;
-        check_held_good <= capture_tick
-            ? |event_history && arrival_crc_good && arrival_frame[11:8] == bunch_expected_next
-            : held_present && held_crc_good && held_frame[11:8] == bunch_expected_next;
+            check_event_bunch <= {holding_bunch == expected_preset, holding_bunch == expected_counted};
+        check_late_good <= {late_present && arrival_frame[11:8] == expected_preset,
+                            late_present && arrival_frame[11:8] == expected_counted};
+        check_held_good <= {held_next_present && held_next_bunch == expected_preset,
+                            held_next_present && held_next_bunch == expected_counted};
     end
 
-    wire frame_checked = !late_boundary ? check_held_good
-                       : check_event ? arrival_crc_good && check_event_bunch : check_late_good;
+    wire frame_checked = !late_boundary ? check_held_good[adopt_seen]
+                       : check_event ? arrival_crc_good && check_event_bunch[adopt_seen]
+                                     : check_late_good[adopt_seen];
 
 `ifdef TICK_CHECK_SCOPE
     always @(posedge clk_core)
         if (capture && frame_checked !== (frame_present && crc_good && bunch_good)) begin
             $display("[%0t] FAIL: %m frame check formed a tick ahead is %b, the capture gives %b", $time,
                      frame_checked, frame_present && crc_good && bunch_good);
+            $fatal(1);
+        end
+
+    always @(posedge clk_core)
+        if (expected_preset !== expected_id(bunch_preset, arrival_offset)
+            || (tick_phase == 2'd1 && expected_counted !== expected_id(bunch_counted, arrival_offset))) begin
+            $display("[%0t] FAIL: %m bunch ID candidates %h and %h, the count and preset give %h and %h",
+                     $time, expected_counted, expected_preset,
+                     expected_id(bunch_counted, arrival_offset), expected_id(bunch_preset, arrival_offset));
             $fatal(1);
         end
 `endif

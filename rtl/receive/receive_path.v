@@ -11,6 +11,7 @@ module receive_path (
     input  wire                crossing_marker,
     input  wire [11:0]         bunch_counted,
     input  wire [11:0]         bunch_preset,
+    input  wire [11:0]         shadow_bcr_preset,
     input  wire                bunch_adopt,
     input  wire                bunch_count_adopted,
     input  wire                orbit_start,
@@ -67,6 +68,10 @@ module receive_path (
     end
 
     assign active_inject = inject;
+
+    // The bunch counter's preset after this tick, as it loads it, for the expected bunch ID
+    // candidates of the link checkers.
+    wire [11:0] bunch_preset_next = reset_core ? 12'd0 : commit_apply ? shadow_bcr_preset : bunch_preset;
 
     // LOCAL CROSSING NUMBER
     wire [1:0] tick_phase;
@@ -166,6 +171,7 @@ module receive_path (
                 .tick_phase           (phase_link),
                 .bunch_counted        (bunch_counted),
                 .bunch_preset         (bunch_preset),
+                .bunch_preset_next    (bunch_preset_next),
                 .bunch_adopt          (bunch_adopt),
                 .bunch_count_adopted  (bunch_count_adopted),
                 .orbit_start          (orbit_start),
@@ -175,6 +181,8 @@ module receive_path (
                 .reset_next           (reset_core),
                 .boundary             (boundary_link),
                 .arrival_offset       (arrival_offset[4*s +: 4]),
+                .arrival_offset_next  (reset_core ? 4'd0 : commit_apply ? shadow_arrival_offset[4*s +: 4]
+                                                         : arrival_offset[4*s +: 4]),
                 .inject               (inject_link),
                 .injection_payload    (injection_payload[PAYLOAD_FIRST +: PAYLOAD_BITS]),
                 .dead_timeout         (dead_timeout),
