@@ -404,11 +404,11 @@ The five copy enables are as wide as the shift enable and must land on one exact
 Apply
 ~~~~~
 
-A commit applies at tick A, the start of the first crossing n\ :sub:`a` with BC = 0 that starts at or after tick L0 + 535. The apply is decided in the last tick (phase 2) of the crossing before n\ :sub:`a`, after ``bcr_in`` was sampled at phase 1, so an adopting reset in that crossing renumbers it before the decision (see Where requests meet in the interface).
+A commit applies at tick A, the start of the first crossing n\ :sub:`a` with BC = 0 that starts at or after tick L0 + 535. The apply is decided in the last tick (phase 2) of the crossing before n\ :sub:`a`, after ``bcr_in`` was sampled at phase 1, so an adopting reset in that crossing renumbers it before the decision (see Where requests meet in the interface). An adopting reset sampled in n\ :sub:`a` itself comes after the apply. It therefore takes the new ``BCR_PRESET``, and a checked reset there is compared with the new preset, but it does not move the apply, and ``COMMIT_ORBIT`` keeps the ``ORBIT`` value that n\ :sub:`a` had at tick A, before the reset renumbered it to orbit 0. The reload's apply crossing behaves the same way.
 
 - Five stages hold decision settings: the compound generators, the conditions, the channel matrix, the prescalers and the decision logic. Each copies its chain positions into its active flip-flops, all in parallel, at the edge at which the first data of decision crossing n\ :sub:`a` enter the stage. Crossing n\ :sub:`a` and every later one then use the new settings, and every earlier one the old. The prescalers clear their accumulators at the same edge when the commit asks for a prescaler reset. The copies fall between A + 3 ticks, when the payload registers of crossing n\ :sub:`a` are loaded, and A + 20 ticks, when the lane and record registers take its word.
 - The core samples the other settings within 20 ticks of A, at the same apply as the decision settings. The source settings (``SOURCE_ENABLE``, ``SRC_CONFIG``, ``SRC_DELAY``) act from capture crossing n\ :sub:`a`, and the rest from decision crossing n\ :sub:`a`. ``RATE_WINDOW`` acts from the boundary of n\ :sub:`a` (see Rate counters), and the active ``THROTTLE_*`` and ``ETH_*`` settings change at A and reach the readout domains as the Packets and Throttle sections state.
-- ``served`` toggles at A + 20, on the edge of the last stage copy and the last sample of the other settings, and ``COMMIT_ORBIT`` takes the ``ORBIT`` value of crossing n\ :sub:`a` on the same edge. A core reset before that edge therefore leaves the commit owed, and the reload then completes it whole.
+- ``served`` toggles at A + 20, on the edge of the last stage copy and the last sample of the other settings, and ``COMMIT_ORBIT`` takes the ``ORBIT`` value of crossing n\ :sub:`a` at tick A on the same edge. A core reset before that edge therefore leaves the commit owed, and the reload then completes it whole.
 - The core ends its freeze at A + 25 ticks, five ticks after the last stage copied its chain.
 
 Let E be the edge of ``bus_clk`` at which the unit asserts ``bus_rdy`` without ``bus_err`` for the ``COMMIT`` write. The request toggle changes at E, and the core takes it 8.3 to 33.3 ns later, after up to 8.3 ns of routing and a two-flop synchronizer (one to three ticks). The commit applies at an orbit start O when O - E is at least 33.3 ns + 535 ticks = 4,491.7 ns, and never when O - E is below 8.3 ns + 535 ticks = 4,466.7 ns. With k the crossing in which E falls, the commit therefore applies at the first orbit start at or after crossing k + 181, except that an orbit start at crossing k + 179 or k + 180 can be taken or missed.

@@ -456,6 +456,17 @@ class DecisionUnit:
         # The injection memory is read before the line is sampled, so an adopting crossing
         # takes its injection row from the count it had before the reset.
         injection_row = self.bunch_count % MEMORY_DEPTH
+
+        # The apply is decided from the count before this crossing's own bunch-counter reset
+        # and lands at phase 0, ahead of the sample at phase 1, so an adoption here takes the
+        # new BCR_PRESET and COMMIT_ORBIT the orbit count before it.
+        if reload_now:
+            self._apply_reload()
+            result.commit_applied = True
+        elif self.bunch_count == 0 and self.pending is not None and self.commit_wait <= 0 and self.reloaded:
+            self._apply_commit()
+            result.commit_applied = True
+
         if bcr and self.reloaded:
             if not self.adopted or self.rearm:
                 self.adopting_rows[n] = injection_row
@@ -472,12 +483,6 @@ class DecisionUnit:
         bc = self.bunch_count
         boundary = bc == 0
         result.boundary = boundary
-        if reload_now:
-            self._apply_reload()
-            result.commit_applied = True
-        elif boundary and self.pending is not None and self.commit_wait <= 0 and self.reloaded:
-            self._apply_commit()
-            result.commit_applied = True
         if self.commit_wait > 0:
             self.commit_wait -= 1
         if self.settle > 0 and not result.commit_applied:

@@ -154,3 +154,29 @@ def test_reset_values_before_first_commit():
     for k in range(32):
         assert rig.read_ok(dut, 0x1200 + 16 * k) & 1 == 0
     assert rig.read_ok(dut, 0x0100) & 3 == 2
+
+
+def test_adoption_in_the_apply_crossing_takes_the_new_preset():
+    stream = rig.Stream(rig.unit(**OLD))
+    dut = stream.dut
+    stream.run_to(ORBIT - 400, calo=CALO)
+    load_shadow(dut, rig.settings(bcr_preset=100, **NEW))
+    rig.write_ok(dut, 0x0002, 0x0002)
+    rig.write_ok(dut, COMMIT, 1)
+    stream.run_to(ORBIT, calo=CALO)
+    result = dut.evaluate(bcr=True)
+    assert result.commit_applied
+    assert result.bunch_count == 100 and result.orbit == 0
+    assert rig.read32(dut, COMMIT_ORBIT_LOW) == 1
+
+
+def test_adoption_of_a_zero_preset_does_not_apply():
+    stream = rig.Stream(rig.unit(**OLD))
+    dut = stream.dut
+    stream.run_to(ORBIT - 600, calo=CALO)
+    load_shadow(dut, rig.settings(**NEW))
+    rig.write_ok(dut, 0x0002, 0x0002)
+    rig.write_ok(dut, COMMIT, 1)
+    stream.run_to(ORBIT - 300, calo=CALO)
+    result = dut.evaluate(bcr=True)
+    assert result.bunch_count == 0 and not result.commit_applied
