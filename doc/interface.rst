@@ -423,7 +423,7 @@ The addresses and bit layouts are those of the register map in the specification
      - core
      - R
      - Reset to 0 by a core reset, with the source in Hunt.
-   * - Decision settings (type S, 0x1000 to 0x12FF)
+   * - Decision settings (type S, 0x1000 to 0x13FF)
      - bus
      - RW
      - Held in the staging image, with the reset values of the register map. They are set at configuration only, and neither ``bus_reset_n`` nor a core reset changes them. A read returns the bits that the register map names as last written, not the active value, and the other bits read 0. A write while ``COMMIT.pending`` is 1 ends with ``bus_err`` and changes nothing. A read is served at any time, also during a load and a core reset.

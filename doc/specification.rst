@@ -818,7 +818,7 @@ From edge N + 2 until the release, ``bus_rdy`` and ``bus_err`` stay low and ``bu
 Register map
 ~~~~~~~~~~~~
 
-Addresses are word addresses. S marks settings, which take effect at a commit. Those from 0x1000 to 0x12FF are decision settings and pass through the staging image and the shadow chains, and the others are quasi-static registers (see Configuration). Counters are 16 bits, saturate, and clear on ``CONTROL.clear_counters``.
+Addresses are word addresses. S marks settings, which take effect at a commit. Those from 0x1000 to 0x13FF are decision settings and pass through the staging image and the shadow chains, and the others are quasi-static registers (see Configuration). Counters are 16 bits, saturate, and clear on ``CONTROL.clear_counters``.
 
 ==============  =======================  ====  ===================================================================
 Address         Name                     Type  Contents
