@@ -212,6 +212,11 @@ Every case was run with ``make tb-run`` on commit ``cb67679``, which gave the de
      - 89,011
      - 0 mismatches, latency 241,800 to 257,376 ps with the sources off their nominal phase, Ethernet frames not compared
      - ``f9edfc1``
+   * - ``arrival_offsets``
+     - Sources shifted by 0 to 10 crossings, five with matching arrival offsets (one of 10) and one without, two commits that move offsets into and out of a match, the first with a new ``BCR_PRESET`` and an adopting reset in its apply crossing, a core reset and reload, bunch-ID slips and every source's bunch-ID error count read back. 63 s
+     - 15,756
+     - 0 mismatches, latency 174,999 ps for a calorimeter shifted by 3 crossings, 361 frames matched
+     - ``6f889f3`` with the model of the next commit
    * - ``netlist_smoke``
      - Short case on the synthesized netlist
      - 720
@@ -254,8 +259,11 @@ Each term that the pipelined approach forms a tick ahead, keeps a tick late or t
    * - Link checker
      - the frame and bunch check formed a tick ahead, at every capture
      - ``phase_edges``, with the residue check left out of a last-tick event's check (``9d736a6``)
+   * - Link checker
+     - the two registered bunch ID candidates, the preset's in every tick and the count's in tick phase 1, against the expected ID of the preset and of the count
+     - ``phase_edges``, with the preset candidate taken from the preset before an apply, and ``arrival_offsets``, with it taken from the offset before an apply, which ``commit_midrun`` passed (``6f889f3``)
 
-Two of these leave a gap. The readout core unit testbench passed with the branch of the late stale count that follows a mark removed, and with the remaining count loaded from the level after the pop, because no take there comes in the tick after a mark. The top-level cases were not run with those faults. A fault that takes the owed flag from the count of the tick before passed ``owed_overflow``, because no spill came in the tick before a drain.
+Two of these leave a gap. The readout core unit testbench passed with the branch of the late stale count that follows a mark removed, and with the remaining count loaded from the level after the pop, because no take there comes in the tick after a mark. The top-level cases were not run with those faults. A fault that takes the owed flag from the count of the tick before passed ``owed_overflow``, because no spill came in the tick before a drain. Until ``arrival_offsets`` no top-level case set an arrival offset other than 0.
 
 Unit testbenches
 ----------------
