@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work started, by reading it against the requirements and working concrete cases through it. Each row gives the failing case, its severity, the fix now in the design and the test or run that must show the fix. Rows R15 to R19 come from a second reading of the plan. Rows R62 to R68 come from a review of the change that runs the decision path of both images on the core clock in 17 stages, rows R69 to R74 from a review of the revised plan (settings chains, the 17-stage path on both grades, whole-image closure), rows R75 to R82 from a review of the settings-chain specification, rows R83 and R84 from the Murphi model of the commit handshake, rows R85 to R89 from a review of the fourth grade-7 approach (pipelining without a latency bound, control terms a tick ahead, a rebalanced decision path) and of the later change to 88 conditions and 35 channels, and rows R7, R20, R27, R36, R52 to R54, R56 to R59 were updated with it. Later rows review the changes that the specification made to the plan, rows R33 to R36 the change that removed the staged settings copy from the decision path, rows R37 to R48 the readout design (crossing ring, accept queue, derandomizer, SDRAM buffer, packet FIFO, MAC, throttle and clock-loss monitor), rows R49 to R51 what the Murphi models of the readout buffers found, rows R52 to R56 the grade-7 decision path design, rows R57 to R60 what building the grade-7 image found, and row R61 what the lock-drop sweep of the memory domain found. A covering test marked *not built* or *not run* does not exist yet and stands in the known issues of the README.
+The plan was reviewed before design work started, by reading it against the requirements and working concrete cases through it. Each row gives the failing case, its severity, the fix now in the design and the test or run that must show the fix. Rows R15 to R19 come from a second reading of the plan. Rows R62 to R68 come from a review of the change that runs the decision path of both images on the core clock in 17 stages, rows R69 to R74 from a review of the revised plan (settings chains, the 17-stage path on both grades, whole-image closure), rows R75 to R82 from a review of the settings-chain specification, rows R83 and R84 from the Murphi model of the commit handshake, rows R85 to R89 from a review of the fourth grade-7 approach (pipelining without a latency bound, control terms a tick ahead, a rebalanced decision path) and of the later change to 88 conditions and 35 channels, rows R90 to R96 from a review of the change specification of that later change (Later change, 88 conditions and 35 channels), and rows R7, R20, R27, R36, R52 to R54, R56 to R59 were updated with it. Later rows review the changes that the specification made to the plan, rows R33 to R36 the change that removed the staged settings copy from the decision path, rows R37 to R48 the readout design (crossing ring, accept queue, derandomizer, SDRAM buffer, packet FIFO, MAC, throttle and clock-loss monitor), rows R49 to R51 what the Murphi models of the readout buffers found, rows R52 to R56 the grade-7 decision path design, rows R57 to R60 what building the grade-7 image found, and row R61 what the lock-drop sweep of the memory domain found. A covering test marked *not built* or *not run* does not exist yet and stands in the known issues of the README.
 
 .. list-table::
    :header-rows: 1
@@ -457,3 +457,38 @@ The plan was reviewed before design work started, by reading it against the requ
      - minor
      - An attempt is a release run of four seeds on both grades after a distinct set of fixes taken from the reports of the run before.
      - Run records of each attempt under ``runs/``.
+   * - R90
+     - The commit orbit rule starts the wait at the ``bus_rdy`` edge E of the ``COMMIT`` write, but the commit controller flips the request toggle on the next bus edge, 30.3 ns later (register bus and commit controller in Icarus: ``bus_rdy`` at 409,050 ps, toggle at 439,350 ps). The core takes the request 38.6 to 63.6 ns after E, not 8.3 to 33.3 ns, so with the 535-tick load a request 181 crossings before an orbit start can miss it, where the specification gave it as certain. The change specification's rule for the 618-tick load carries the same omission.
+     - serious
+     - The specification counts the take from the toggle: first certain orbit start k + 182, k + 180 and k + 181 open, ``COMMIT.pending`` 4.74 to 93.9 µs, and the model and case generator take 182 and 180. ``commit_orbit_end`` moves its second request one crossing earlier, out of the new open window. The change specification takes the same correction.
+     - Model tests of the orbit rule at leads of 183, 182, 181 and 180 crossings, the 43 case files generated again and every CI case passing against the model with the new constants. *Not built*: a case that places ``bus_rdy`` at a chosen point of a crossing 180 to 182 crossings before an orbit start.
+   * - R91
+     - The change specification kept one netlist for both grades at 120 MHz in 17 stages but named no base that meets grade 8 and no closure run, while release 1.0 meets grade 8 with +0.02 and +0.01 ns and the RTL it was written against met neither grade.
+     - serious
+     - The later change starts from a main that meets grade 8, and its closure runs (``make release`` on both grades, out-of-context decision path) are part of the change, with grade 7 listed as open until it is met.
+     - *not run*: ``make release`` on both grades and ``make ooc`` of the decision path at 88 conditions and 35 channels.
+   * - R92
+     - ``expected.txt`` gives fired and passed in 8 hex digits, so a decision with channel 34 fired (0x400000000) is rejected by the testbench's parser.
+     - minor
+     - Nine hex digits for fired and passed at 35 channels, written by the model and parsed by the testbench.
+     - *not built*: a case at 88 conditions in which channels 32 to 34 fire.
+   * - R93
+     - The frame mask of unlabelled frames leaves out words 22 to 31 as field words, which would hide conditions 80 to 87 and channels 32 to 34 if they moved there.
+     - minor
+     - The mask keeps comparing the words that carry the new bits.
+     - *not built*: ``core_reset`` with reload accepts at 88 conditions, failing on a copy that keeps condition 80 valid through the reload.
+   * - R94
+     - The change specification moved calorimeter fields 0 to 4 to make room for the new bits, so a release-1.0 decoder reads them wrong, and no frame says which layout it has, while words 22 to 26 already hold 40 zero bits above their 8-bit fields.
+     - minor
+     - The new bits go into the zero high bits of words 22 to 26, no field moves, and word 0 marks the layout.
+     - *not built*: model frame test decoding one frame in both layouts; readout cases at 88 conditions.
+   * - R95
+     - The readout design and the change specification count words 1 to 5 and 8 to 31 of the crossing record as 28 words (448 bits); they are 29 (464 bits).
+     - minor
+     - Corrected in the readout design and the change specification.
+     - Reading against the frame builder's three record rows.
+   * - R96
+     - The change specification's list of figures quoted elsewhere missed the model note's relock wait, its fall windows of ``pending`` and the reload-seen crossing, which would stay at the 80-condition values.
+     - minor
+     - Added to that list.
+     - Reading of the model note against the list.

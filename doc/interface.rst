@@ -474,7 +474,7 @@ Each case gives the outcome, or says that the order is free and what either orde
    * - A commit taken and not yet applied when the core is reset (during its load, while it waits for the orbit start, or in the first 20 ticks of its apply)
      - Completed, never dropped. After the release the loader copies the staging image into the committed image and reloads the chains from it, and the commit applies with a prescaler reset at crossing 354 after the release, together with its other settings. A commit whose apply had passed those 20 ticks before the reset is reloaded from the committed image and applies again at crossing 178 after the release, with its other settings from their committed copies.
    * - A commit requested near the end of an orbit
-     - With its ``bus_rdy`` in crossing k, the commit applies at the first orbit start at or after crossing k + 181. An orbit start at crossing k + 179 or k + 180 can be taken or missed, and ``COMMIT_ORBIT`` tells which.
+     - With its ``bus_rdy`` in crossing k, the commit applies at the first orbit start at or after crossing k + 182. An orbit start at crossing k + 180 or k + 181 can be taken or missed, and ``COMMIT_ORBIT`` tells which.
    * - ``bus_reset_n`` during a load
      - The load goes on and applies as it would have without the reset. ``COMMIT.pending`` keeps reading 1, because the freeze belongs to the core.
    * - A transfer in the first bus cycle after a bus reset, during a load

@@ -51,7 +51,7 @@ A PLL can lose lock while its outputs still run, and it runs unlocked while it a
 Crossing ring
 -------------
 
-The decision path hands over one record per decision crossing d, with the decision word, the labelled bunch ID, the orbit of d, the source valid and injected flags, the condition bits and their validity, the channels fired and passed, and the fields of frame words 22 to 31. A record is 28 frame words (words 1 to 5 and 8 to 31), 448 bits. It is stored in three rows that match the three rows of a derandomizer frame (see below), so the frame builder copies row for row. Each record also stores a tag of the crossing number d (16 bits) and the core epoch, a count of core resets that the ring tests to tell a record of this run from an older one. The crossing number and the epoch are kept outside the core reset, and the epoch steps at every core reset. The core reset stops the ring writes only. Its read port and output register are outside the reset, so a copy that a reset interrupts still reads whole rows, and the frame is whole.
+The decision path hands over one record per decision crossing d, with the decision word, the labelled bunch ID, the orbit of d, the source valid and injected flags, the condition bits and their validity, the channels fired and passed, and the fields of frame words 22 to 31. A record is 29 frame words (words 1 to 5 and 8 to 31), 464 bits. It is stored in three rows that match the three rows of a derandomizer frame (see below), so the frame builder copies row for row. Each record also stores a tag of the crossing number d (16 bits) and the core epoch, a count of core resets that the ring tests to tell a record of this run from an older one. The crossing number and the epoch are kept outside the core reset, and the epoch steps at every core reset. The core reset stops the ring writes only. Its read port and output register are outside the reset, so a copy that a reset interrupts still reads whole rows, and the frame is whole.
 
 A record is written about six crossings after its decision crossing and is kept for 256 crossings. ``ACCEPT_LATENCY`` is at least 12, so the record of an accepted crossing is always in the ring when its accept arrives.
 

@@ -411,9 +411,9 @@ A commit applies at tick A, the start of the first crossing n\ :sub:`a` with BC 
 - ``served`` toggles at A + 20, on the edge of the last stage copy and the last sample of the other settings, and ``COMMIT_ORBIT`` takes the ``ORBIT`` value of crossing n\ :sub:`a` at tick A on the same edge. A core reset before that edge therefore leaves the commit owed, and the reload then completes it whole.
 - The core ends its freeze at A + 25 ticks, five ticks after the last stage copied its chain.
 
-Let E be the edge of ``bus_clk`` at which the unit asserts ``bus_rdy`` without ``bus_err`` for the ``COMMIT`` write. The request toggle changes at E, and the core takes it 8.3 to 33.3 ns later, after up to 8.3 ns of routing and a two-flop synchronizer (one to three ticks). The commit applies at an orbit start O when O - E is at least 33.3 ns + 535 ticks = 4,491.7 ns, and never when O - E is below 8.3 ns + 535 ticks = 4,466.7 ns. With k the crossing in which E falls, the commit therefore applies at the first orbit start at or after crossing k + 181, except that an orbit start at crossing k + 179 or k + 180 can be taken or missed.
+Let E be the edge of ``bus_clk`` at which the unit asserts ``bus_rdy`` without ``bus_err`` for the ``COMMIT`` write. The request toggle changes one bus cycle later, at E + 30.3 ns, because the commit controller takes the register bus's request pulse on the edge after E. The core takes the toggle 8.3 to 33.3 ns after it changes, after up to 8.3 ns of routing and a two-flop synchronizer (one to three ticks), which is 38.6 to 63.6 ns after E. The commit applies at an orbit start O when O - E is at least 63.6 ns + 535 ticks = 4,521.9 ns, and never when O - E is below 38.6 ns + 535 ticks = 4,496.9 ns. With k the crossing in which E falls, the commit therefore applies at the first orbit start at or after crossing k + 182, except that an orbit start at crossing k + 180 or k + 181 can be taken or missed.
 
-The model applies each commit at the orbit start that ``COMMIT_ORBIT`` reports. It predicts the first orbit start at or after crossing k + 181. A case that places an orbit start at k + 179 or k + 180 reads ``COMMIT_ORBIT`` after the apply, and its decisions are compared with the model run for that orbit.
+The model applies each commit at the orbit start that ``COMMIT_ORBIT`` reports. It predicts the first orbit start at or after crossing k + 182. A case that places an orbit start at k + 180 or k + 181 reads ``COMMIT_ORBIT`` after the apply, and its decisions are compared with the model run for that orbit.
 
 Commit handshake
 ~~~~~~~~~~~~~~~~
@@ -453,7 +453,7 @@ where the core counts as in reset while ``STATUS`` bit 1 reads 0, and from the e
 
 ``freeze`` rises at least 555 ticks before ``served`` changes and falls 5 ticks after it, so the bus side never sees ``pending`` drop between the two. ``COMMIT`` bit 1 reads ``request``, which only configuration resets. The core takes a request on the level of its copy of ``request``, not on its change, because a toggle can reach the core while it is in reset or reloading and must still be taken when the freeze ends. Neither toggle is reset by either domain's reset. At the release of either reset the two sides compare the toggles instead of assuming a state, so a reset never creates or loses a commit. A ``COMMIT`` write has requested a commit exactly when the unit asserted ``bus_rdy`` without ``bus_err`` for it. A host that lost the response to a bus reset reads ``COMMIT`` bit 1 and compares it with the value that it read before the write. ``COMMIT_ORBIT`` cannot tell, because two commits can apply with the same ``ORBIT`` value after a ``bcr_rearm`` and every reload applies in orbit 0.
 
-The core ends the freeze at A + 25 ticks (208.3 ns), and the bus side sees it 1 to 3 bus cycles after it arrives, which is at most 8.3 ns later. The toggle of ``served`` at A + 20 (166.7 ns) is seen in the same way, 197.0 to 265.9 ns after the apply, so ``pending`` reads 0 from a bus cycle that starts 238.6 to 307.5 ns (9.5 to 12.3 crossings) after the apply. From E to that point a commit holds ``pending`` at 1 for 4.71 µs at the least and 93.9 µs at the most (one orbit plus 4.80 µs), unless an adoption of the bunch counter moves the orbit start. An access in the 9.5 to 12.3 crossings can find ``pending`` either way, so software waits for it to read 0. The testbench cases keep every bus access that depends on ``pending`` 13 crossings (325 ns) clear of an apply. The one exception is a write started in the crossing after an apply, which the bus side decides within a few bus cycles, long before ``pending`` can fall, and which must therefore end with ``bus_err``.
+The core ends the freeze at A + 25 ticks (208.3 ns), and the bus side sees it 1 to 3 bus cycles after it arrives, which is at most 8.3 ns later. The toggle of ``served`` at A + 20 (166.7 ns) is seen in the same way, 197.0 to 265.9 ns after the apply, so ``pending`` reads 0 from a bus cycle that starts 238.6 to 307.5 ns (9.5 to 12.3 crossings) after the apply. From E to that point a commit holds ``pending`` at 1 for 4.74 µs at the least and 93.9 µs at the most (one orbit plus 4.83 µs), unless an adoption of the bunch counter moves the orbit start. An access in the 9.5 to 12.3 crossings can find ``pending`` either way, so software waits for it to read 0. The testbench cases keep every bus access that depends on ``pending`` 13 crossings (325 ns) clear of an apply. The one exception is a write started in the crossing after an apply, which the bus side decides within a few bus cycles, long before ``pending`` can fall, and which must therefore end with ``bus_err``.
 
 Core reset and reload
 ~~~~~~~~~~~~~~~~~~~~~
@@ -564,7 +564,7 @@ These cases can become testbench cases: a core reset at each tick from A to A + 
 
 The model leaves out the following.
 
-- Timing. The orbit position, the 535-tick load, the window of crossings k + 179 and k + 180 and the time at which ``pending`` falls are not modelled, and a commit may apply after any wait.
+- Timing. The orbit position, the 535-tick load, the window of crossings k + 180 and k + 181 and the time at which ``pending`` falls are not modelled, and a commit may apply after any wait.
 - ``prescaler_reset``, ``COMMIT_ORBIT``, ``STATUS`` and the ``CONTROL`` write that orders a core reset. How a host learns the outcome of a ``COMMIT`` write whose response a bus reset cut is therefore not checked.
 - The bus cycles from an address to its decision. A transfer is decided in one step, so a bus reset before the decision is the same as no transfer.
 - The holding register and read latch of 32-bit values, and the read-modify-write of a shared word.

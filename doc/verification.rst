@@ -225,7 +225,7 @@ Every case was run with ``make tb-run`` on commit ``cb67679``, which gave the de
 
 On commit ``facfee7``, whose testbench adds the operations of the new cases, the 31 earlier cases of CI passed again with the decision counts of the table, run one by one with ``make tb-run``, and the 36 earlier case files generate unchanged. ``bash .ci/run`` was not run on that commit. On commit ``624dfc1``, whose testbench and case generator change only the writes cut by a bus reset, all 35 cases of CI passed one by one with ``make tb-run``, with the decision counts of the table, and the 39 other case files generate unchanged. ``bash .ci/run`` was not run on that commit either.
 
-Since commit ``dcda0a7`` the cases give the same latencies as before. The cases give ``BCR_PRESET`` 3,300 instead of 3,400 since the settings chains, so that the prescaler-reset commit of the bring-up still finds 181 crossings before its orbit start, which moved their compared stretches and their decision counts. ``runt_relock`` runs on the one image: its runt puts the crossing marker one tick off phase 0, the core resets, and the model counts the runt as a core reset. The grade-7 runs of ``make tb-all-g7`` at each decision-clock offset (45 of 45 on commit ``cb1b0c3``) tested the removed 80 MHz decision clock and no longer exist.
+Since commit ``dcda0a7`` the cases give the same latencies as before. The cases give ``BCR_PRESET`` 3,300 instead of 3,400 since the settings chains, so that the prescaler-reset commit of the bring-up still finds the commit's lead before its orbit start, which moved their compared stretches and their decision counts. ``runt_relock`` runs on the one image: its runt puts the crossing marker one tick off phase 0, the core resets, and the model counts the runt as a core reset. The grade-7 runs of ``make tb-all-g7`` at each decision-clock offset (45 of 45 on commit ``cb1b0c3``) tested the removed 80 MHz decision clock and no longer exist.
 
 Early-term checks
 -----------------
@@ -393,7 +393,7 @@ The capture window is off centre by about 0.38 ticks towards late. Moving the mo
 Commit timing
 ~~~~~~~~~~~~~
 
-A commit waits for the load and an orbit start. It applies at the first orbit start 181 crossings or more after its request, so a request in the last 180 crossings of an orbit waits one orbit more, and ``COMMIT.pending`` stays at 1 for 4.71 to 93.9 µs. The hardware refuses every request while one is pending and until 25 ticks after its apply, so software needs no spacing rule (control unit testbench and model tests on commit ``88e1efe``). The top-level case ``commit_orbit_end`` places requests from 200 crossings to 1 crossing before an orbit start and in the crossing after an apply (commit ``facfee7``). It leaves out requests 179 to 192 crossings before an orbit start, where the generator cannot tell whether the orbit start is taken, and a commit applied twice shows only where no later load starts before the next orbit start.
+A commit waits for the load and an orbit start. It applies at the first orbit start 182 crossings or more after its request, so a request in the last 181 crossings of an orbit waits one orbit more, and ``COMMIT.pending`` stays at 1 for 4.74 to 93.9 µs. The specification gave 181 crossings up to commit ``3256e32``, counting the wait from the ``bus_rdy`` edge instead of from the request toggle one bus cycle later. The hardware refuses every request while one is pending and until 25 ticks after its apply, so software needs no spacing rule (control unit testbench and model tests on commit ``88e1efe``). The top-level case ``commit_orbit_end`` places requests from 200 crossings to 1 crossing before an orbit start and in the crossing after an apply (commit ``facfee7``). It leaves out requests 180 to 193 crossings before an orbit start, where the generator cannot tell whether the orbit start is taken, and a commit applied twice shows only where no later load starts before the next orbit start.
 
 Fall of COMMIT.pending
 ~~~~~~~~~~~~~~~~~~~~~~

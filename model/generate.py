@@ -23,8 +23,8 @@ from .l0du import (DecisionUnit, base_fields, compound_fields, MEMORY_DEPTH, MEM
                    RELOAD_CROSSING, SERVED_TICKS)
 
 COMMIT_SEEN = 40                     # crossings from the end of the bus write to the core
-LOAD_EITHER = 179                    # an orbit start this many crossings after bus_rdy may be taken
-LOAD_CERTAIN = 181                   # and one this many crossings after it is taken
+LOAD_EITHER = 180                    # an orbit start this many crossings after bus_rdy may be taken
+LOAD_CERTAIN = 182                   # and one this many crossings after it is taken
 RELOAD_SEEN = 192                    # crossings from a CONTROL core reset until its reload has applied
 COMMIT_QUIET = 12                    # crossings after an apply before the next bus operation
 LOCK_BUDGET = 200                    # full hunt, verify and polling after the first commit

@@ -8,7 +8,7 @@ MUON_SOURCES = (1, 2, 3, 4)
 ORBIT = 3564
 FIELD_COUNT = 40
 BASE_FIELD_COUNT = 24
-COMMIT_LEAD = 181
+COMMIT_LEAD = 182
 
 
 def frame_bits(source):

@@ -39,7 +39,7 @@ def first_decision(stream):
 
 
 @pytest.mark.parametrize("lead, applied", [
-    (400, ORBIT), (182, ORBIT), (181, ORBIT), (180, 2 * ORBIT), (179, 2 * ORBIT), (1, 2 * ORBIT)])
+    (400, ORBIT), (183, ORBIT), (182, ORBIT), (181, 2 * ORBIT), (180, 2 * ORBIT), (1, 2 * ORBIT)])
 def test_apply_at_first_orbit_start_after_the_load(lead, applied):
     stream = request_at(ORBIT - lead, end=2 * ORBIT + 10)
     assert first_decision(stream) == applied

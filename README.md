@@ -89,7 +89,7 @@ Each item gives its reason. Nothing here is waived.
 12. **The decision path unit testbench runs outside CI** (`make unit-test-decision`), because Icarus takes about seven minutes to elaborate each of its variants.
 13. **Lane termination** has no on-die support in this nextpnr, so the board needs external 100 ohm termination on every LVDS input.
 14. **The capture window is off centre by about 0.38 ticks towards late.** The early edge keeps about 1 ns beyond the guaranteed tick on `bfbf27b`, and the edges are not checked in CI (Verification, section Capture window).
-15. **A commit waits for the load and an orbit start,** 181 crossings or more after its request, so `COMMIT.pending` stays at 1 for 4.71 to 93.9 µs. `commit_orbit_end` leaves out requests 179 to 192 crossings before an orbit start (Verification, section Commit timing).
+15. **A commit waits for the load and an orbit start,** 182 crossings or more after its request, so `COMMIT.pending` stays at 1 for 4.74 to 93.9 µs. `commit_orbit_end` leaves out requests 180 to 193 crossings before an orbit start (Verification, section Commit timing).
 16. **`COMMIT.pending` falls at a point that the bus cannot see exactly,** 9.5 to 12.3 crossings after an apply, so compared accesses are kept clear of it and that fall is not timed (Verification, section Fall of COMMIT.pending).
 17. **The deserializer bands depend on the pin plan.** `flow/receive_regions.py` fails if a source is not on a side bank.
 18. **Our timing listing is checked only against nextpnr's worst path.** `scripts/timing_paths.py` reproduces the worst slack of each routed run, and its other endpoints were not compared with another timer.

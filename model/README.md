@@ -109,7 +109,7 @@ Every apply that changes the active `ETH_*` settings gets an `ETHERNET` line in 
 
 A bring-up writes every register that differs from its reset value (after a core reset, also those that differ from the shadow before it) and requests a commit. The commit applies at an orbit boundary of the still unadopted counter, so the testbench waits for lock with `WAITLOCK`, and the case then gives the bunch-counter reset. Two slots later the counters and status are cleared, and a commit with prescaler reset follows. That commit applies at a known boundary, and every decision from that crossing on is compared. The prescaler reset is needed because channels can fire before adoption, whenever a free-running count happens to pass the bunch-ID check. When every enabled channel passes all its firings, those firings leave no trace, and the comparison starts at the adopting crossing itself.
 
-A commit in mid-run applies at the first BC 0 crossing 181 crossings or more after its request, once the loader has filled the shadow chains. The generator refuses a case in which the first orbit boundary 179 crossings or more after the request comes less than one bus slot plus 181 crossings after it, because the hardware may then take either boundary. A commit that changes source settings leaves the next 556 crossings uncompared.
+A commit in mid-run applies at the first BC 0 crossing 182 crossings or more after its request, once the loader has filled the shadow chains. The generator refuses a case in which the first orbit boundary 180 crossings or more after the request comes less than one bus slot plus 182 crossings after it, because the hardware may then take either boundary. A commit that changes source settings leaves the next 556 crossings uncompared.
 
 A source is captured in its own crossing while it arrives within one tick of its window centre, and in the neighbouring crossing once it is within one tick of that window's centre, three ticks further on. The generator follows a drifting source frame by frame with the testbench's own arithmetic and gives the model the frame that the unit captures. It puts the edge between two windows 1.5 ticks out. A late source then leaves one window without a frame, which counts as missing. An early source puts two frames into one window, and the later one is captured. Where the edge may lie anywhere from 1 to 2 ticks out, the captured frame is open, and those decisions are not compared. A steady source in that band is refused. So is a case in which a drifting source feeds a channel with a prescaler, because the open firings would shift the prescaler for the rest of the run, or crosses an edge while the counters are cleared or read. If a drifting source crosses an edge after the counters are cleared, its bunch-ID error count is not read.
 
