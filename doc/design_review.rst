@@ -461,7 +461,7 @@ The plan was reviewed before design work started, by reading it against the requ
      - The commit orbit rule starts the wait at the ``bus_rdy`` edge E of the ``COMMIT`` write, but the commit controller flips the request toggle on the next bus edge, 30.3 ns later (register bus and commit controller in Icarus: ``bus_rdy`` at 409,050 ps, toggle at 439,350 ps). The core takes the request 38.6 to 63.6 ns after E, not 8.3 to 33.3 ns, so with the 535-tick load a request 181 crossings before an orbit start can miss it, where the specification gave it as certain. The change specification's rule for the 618-tick load carries the same omission.
      - serious
      - The specification counts the take from the toggle: first certain orbit start k + 182, k + 180 and k + 181 open, ``COMMIT.pending`` 4.74 to 93.9 µs, and the model and case generator take 182 and 180. ``commit_orbit_end`` moves its second request one crossing earlier, out of the new open window. The change specification takes the same correction.
-     - Model tests of the orbit rule at leads of 183, 182, 181 and 180 crossings, the 43 case files generated again and every CI case passing against the model with the new constants. *Not built*: a case that places ``bus_rdy`` at a chosen point of a crossing 180 to 182 crossings before an orbit start.
+     - Model tests of the orbit rule at leads of 183, 182, 181 and 180 crossings, the 44 case files generated again and every CI case passing against the model with the new constants. *Not built*: a case that places ``bus_rdy`` at a chosen point of a crossing 180 to 182 crossings before an orbit start.
    * - R91
      - The change specification kept one netlist for both grades at 120 MHz in 17 stages but named no base that meets grade 8 and no closure run, while release 1.0 meets grade 8 with +0.02 and +0.01 ns and the RTL it was written against met neither grade.
      - serious

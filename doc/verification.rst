@@ -184,9 +184,9 @@ Every case was run with ``make tb-run`` on commit ``cb67679``, which gave the de
      - ``cb67679``
    * - ``commit_orbit_end``
      - Requests at bunch counts 3,364 to 3,563, each applied at the orbit start of the specification, a setting write and a request refused in the crossing after an apply and a request taken 13 crossings after it. 40 s
-     - 57,503
+     - 57,502
      - 0 mismatches, latency 249,999 ps, Ethernet frames not compared
-     - ``cb67679``
+     - ``6f889f3`` with the model and case of ``bea0930``
    * - ``apply_lock_drops``
      - A crossing-PLL lock drop in each tick from A - 1 to A + 25 of an apply, and the fall of ``COMMIT.pending`` after each reset against an owed or a plain reload. 69 s
      - 74,396
