@@ -394,7 +394,7 @@ The addresses and bit layouts are those of the register map in the specification
    * - ``COMMIT``
      - bus
      - RW
-     - A write with bit 0 set requests a commit, and bit 1 asks for a prescaler reset with it. A read returns ``pending`` in bit 0 and the request toggle in bit 1, which every taken request inverts and only configuration resets. A request while ``pending`` reads 1 ends with ``bus_err`` and is dropped, never held. A write with bit 0 clear does nothing. A request has been taken exactly when its write ends without ``bus_err``. ``pending`` reads 1 from the end of that write, through the load (535 ticks) and the wait for the next orbit start, until 9.5 to 12.3 crossings after the apply, 4.71 µs to 93.9 µs in all. It also reads 1 from the first bus cycle in which ``STATUS`` shows the core in reset until the reload after the reset has applied, and falls 4.59 to 4.73 µs after ``STATUS`` first shows the core out of reset, or 8.99 to 9.13 µs when the reload completes an owed commit (see the specification, Configuration). Any write while the core is in reset ends with ``bus_err``.
+     - A write with bit 0 set requests a commit, and bit 1 asks for a prescaler reset with it. A read returns ``pending`` in bit 0 and the request toggle in bit 1, which every taken request inverts and only configuration resets. A request while ``pending`` reads 1 ends with ``bus_err`` and is dropped, never held. A write with bit 0 clear does nothing. A request has been taken exactly when its write ends without ``bus_err``. ``pending`` reads 1 from the end of that write, through the load (535 ticks) and the wait for the next orbit start, until 9.5 to 12.3 crossings after the apply, 4.74 µs to 93.9 µs in all. It also reads 1 from the first bus cycle in which ``STATUS`` shows the core in reset until the reload after the reset has applied, and falls 4.59 to 4.73 µs after ``STATUS`` first shows the core out of reset, or 8.99 to 9.13 µs when the reload completes an owed commit (see the specification, Configuration). Any write while the core is in reset ends with ``bus_err``.
    * - ``COMMIT_ORBIT``
      - core
      - R, 32-bit
@@ -462,7 +462,7 @@ Each case gives the outcome, or says that the order is free and what either orde
    * - ``COMMIT.request`` during a load, during the apply or in the 25 ticks after it
      - Refused with ``bus_err`` and dropped, not held. The commit in progress goes on unchanged.
    * - ``COMMIT.request`` right after an apply
-     - Taken when its write is decided in a bus cycle in which ``COMMIT.pending`` reads 0, and refused with ``bus_err`` before. ``pending`` falls 9.5 to 12.3 crossings after the apply, so a request in that interval can get either outcome. A taken request starts its load in the core 8.3 to 33.3 ns after its ``bus_rdy``, never before 25 ticks after the apply.
+     - Taken when its write is decided in a bus cycle in which ``COMMIT.pending`` reads 0, and refused with ``bus_err`` before. ``pending`` falls 9.5 to 12.3 crossings after the apply, so a request in that interval can get either outcome. A taken request starts its load in the core 38.6 to 63.6 ns after its ``bus_rdy``, one bus cycle and the synchronizer later, never before 25 ticks after the apply.
    * - A setting or ``COMMIT.request`` written during a core reset or the reload after it
      - Refused with ``bus_err`` and no change, from the first bus cycle in which ``STATUS`` shows the core in reset until ``COMMIT.pending`` falls, 4.59 to 4.73 µs after ``STATUS`` first shows the core out of reset (8.99 to 9.13 µs when the reload completes an owed commit). ``COMMIT.pending`` reads 1 throughout. A write that ended before the bus side saw the reset stays in the staging image and is not part of the reload. It goes live only with a later commit.
    * - A bus access to a register whose domain is in reset
