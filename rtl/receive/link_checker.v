@@ -7,7 +7,7 @@ module link_checker #(
     input  wire [1:0]            tick_phase,
     input  wire [11:0]           bunch_counted,     // bunch count before an adoption
     input  wire [11:0]           bunch_preset,
-    input  wire [11:0]           bunch_preset_next, // bunch_preset after this tick
+    input  wire [11:0]           shadow_bcr_preset,
     input  wire                  bunch_adopt,       // the count of this tick is the preset
     input  wire                  bunch_count_adopted,
     input  wire                  orbit_start,
@@ -17,7 +17,8 @@ module link_checker #(
     input  wire                  reset_next,        // reset_core after this tick
     input  wire [1:0]            boundary,
     input  wire [3:0]            arrival_offset,
-    input  wire [3:0]            arrival_offset_next, // arrival_offset after this tick
+    input  wire [3:0]            shadow_arrival_offset,
+    input  wire                  commit_apply,
     input  wire                  inject,
     input  wire [12*LANES-13:0]  injection_payload, // injection memory, stable in tick phase 2
     input  wire [15:0]           dead_timeout,
@@ -149,19 +150,23 @@ module link_checker #(
     // EXPECTED BUNCH ID, TWO CANDIDATES
     // The frame check look-ahead below is loaded in tick phase 1 for the capture in phase 2,
     // and in phase 1 the expected ID of the capture is that of the preset with an adoption and
-    // that of the count without one. Both candidates are registers of this source, formed in
-    // the tick before from the next values of the count, the preset and the offset, so the
-    // bunch counter's adoption term reaches the check only as a registered flag that chooses
-    // in phase 2. The count changes only at the end of phase 2, at an adoption in phase 1 and
-    // in a core reset, so from phase 0 its next value is zero in reset and itself otherwise.
-    // reset_next is the core reset itself, one tick ahead of this checker's copy.
+    // that of the count without one. Both candidates are registers of this source, so the bunch
+    // counter's adoption term reaches the check only as a registered flag that chooses in
+    // phase 2. The preset and the offset change only at an apply, to their shadow values, and
+    // in a core reset, to 0, which gives an expected ID of 0. The count changes only at the end
+    // of phase 2, at an adoption in phase 1 and in a core reset. reset_next is the core reset
+    // itself, one tick ahead of this checker's copy, and it and the apply choose last.
+    reg [3:0] expected_shadow = 4'd0;    // expected_id(shadow_bcr_preset, shadow_arrival_offset)
     reg [3:0] expected_counted = 4'd0;   // in phase 1: expected_id(bunch_counted, arrival_offset)
     reg [3:0] expected_preset = 4'd0;    // in every tick: expected_id(bunch_preset, arrival_offset)
     reg       adopt_seen = 1'b0;         // bunch_adopt in the tick before
 
     always @(posedge clk_core) begin
-        expected_counted <= expected_id(reset_next ? 12'd0 : bunch_counted, arrival_offset_next);
-        expected_preset <= expected_id(bunch_preset_next, arrival_offset_next);
+        expected_shadow <= expected_id(shadow_bcr_preset, shadow_arrival_offset);
+        expected_counted <= reset_next ? 4'd0
+                          : commit_apply ? expected_id(bunch_counted, shadow_arrival_offset)
+                                         : expected_id(bunch_counted, arrival_offset);
+        expected_preset <= reset_next ? 4'd0 : commit_apply ? expected_shadow : expected_preset;
         adopt_seen <= bunch_adopt;
     end
 

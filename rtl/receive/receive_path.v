@@ -69,10 +69,6 @@ module receive_path (
 
     assign active_inject = inject;
 
-    // The bunch counter's preset after this tick, as it loads it, for the expected bunch ID
-    // candidates of the link checkers.
-    wire [11:0] bunch_preset_next = reset_core ? 12'd0 : commit_apply ? shadow_bcr_preset : bunch_preset;
-
     // LOCAL CROSSING NUMBER
     wire [1:0] tick_phase;
     reg  [7:0] crossing_index = 8'd0;
@@ -171,7 +167,7 @@ module receive_path (
                 .tick_phase           (phase_link),
                 .bunch_counted        (bunch_counted),
                 .bunch_preset         (bunch_preset),
-                .bunch_preset_next    (bunch_preset_next),
+                .shadow_bcr_preset    (shadow_bcr_preset),
                 .bunch_adopt          (bunch_adopt),
                 .bunch_count_adopted  (bunch_count_adopted),
                 .orbit_start          (orbit_start),
@@ -181,8 +177,8 @@ module receive_path (
                 .reset_next           (reset_core),
                 .boundary             (boundary_link),
                 .arrival_offset       (arrival_offset[4*s +: 4]),
-                .arrival_offset_next  (reset_core ? 4'd0 : commit_apply ? shadow_arrival_offset[4*s +: 4]
-                                                         : arrival_offset[4*s +: 4]),
+                .shadow_arrival_offset (shadow_arrival_offset[4*s +: 4]),
+                .commit_apply         (commit_apply),
                 .inject               (inject_link),
                 .injection_payload    (injection_payload[PAYLOAD_FIRST +: PAYLOAD_BITS]),
                 .dead_timeout         (dead_timeout),
