@@ -129,11 +129,13 @@ PRE_PLACE = $(if $(PNR_PLACEMENT),flow/load_placement.py,flow/receive_regions.py
 # Both grades place the same netlist with the same settings, and TIMING_DRIVEN=0 places and
 # routes without timing weights.
 TIMING_DRIVEN ?= 1
-# The flops of the word clock probe, the source reset requests and the lane registers go next to
-# the far end of their crossing before routing. STRAY_FLOPS=1 first moves flops that the
-# legaliser left far from their nets next to them, a step that lengthened the core-clock paths
-# of every seed of its one routed run (run record release-9d736a6), so it is off by default.
-STRAY_FLOPS ?= 0
+# Flops of the readout clocks that the legaliser left far from their nets move next to them,
+# then the flops of the word clock probe, the source reset requests and the lane registers go
+# next to the far end of their crossing, before routing. Core-clock flops stay where the placer
+# put them, since moving them lengthened the core paths of every seed of release-9d736a6.
+# STRAY_FLOPS=0 leaves the first step out, and an empty STRAY_CLOCKS lets every clock's flops move.
+STRAY_FLOPS ?= 1
+export STRAY_CLOCKS ?= clk_tx rgmii_rxc clk_mem
 PRE_ROUTE = $(if $(filter 1,$(STRAY_FLOPS)),flow/place_stray_flops.py) flow/place_crossing_flops.py flow/dump_placement.py
 
 # The report fails on a missed clock. The crossing check runs in either case, and the target

@@ -11,6 +11,11 @@
 # its DI input, to the free legal site nearest that median, and only if that gains at least
 # MIN_GAIN tiles. Nets with more than FANOUT users and clock nets are left out, and so are flops
 # beside I/O, fed by a block RAM, confined, or beside a flop of another clock.
+#
+# STRAY_CLOCKS names the clock nets whose flops may move, all of them when it is empty. Moving the
+# core-clock flops of multi-level cones without the LUTs ahead of them lengthened the core paths
+# of every seed of commit 9d736a6, so the flow gives only the readout clocks here.
+import os
 import re
 
 RADIUS = 24
@@ -19,6 +24,7 @@ MIN_GAIN = 12
 FANOUT = 40
 CONFINED = re.compile(r"^core\.receive\.source\[\d\]\.deserializer\.")
 FIXED_TYPES = ("TRELLIS_IO", "DCCA", "EHXPLLL", "CLKDIVF", "ECLKSYNCB")
+CLOCKS = os.environ.get("STRAY_CLOCKS", "").split()
 
 sites = {}
 for bel in ctx.getBels():
@@ -183,7 +189,9 @@ for cell in flops:
     if fixed_neighbour(cell):
         continue
     clock = clock_of(cell)
-    if clock is None or other_clock(cell, clock) or (lut is not None and other_clock(lut, clock)):
+    if clock is None or CLOCKS and not any(name in clock[0] for name in CLOCKS):
+        continue
+    if other_clock(cell, clock) or (lut is not None and other_clock(lut, clock)):
         continue
     aim = target(cell, lut)
     if aim is not None and aim[0] > MIN_SPAN:

@@ -78,3 +78,16 @@ def test_unplaced_flop_fails():
     context.unbindBel(cell.bel)
     with pytest.raises(SystemExit, match="stray is not placed"):
         run(context)
+
+
+def test_only_the_named_clocks_move(capsys, monkeypatch):
+    monkeypatch.setenv("STRAY_CLOCKS", "clk_tx rgmii_rxc")
+    context = design()
+    run(context)
+    cells = dict(context.cells)
+    place = context.getBelLocation(cells["stray"].bel)
+    assert (place.x, place.y) == (35, 35)
+    assert "0 flops beyond 24 tiles of their nets, 0 moved" in capsys.readouterr().out
+    monkeypatch.setenv("STRAY_CLOCKS", "clk_core")
+    run(design())
+    assert "2 flops beyond 24 tiles of their nets, 1 moved" in capsys.readouterr().out
