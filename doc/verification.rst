@@ -223,7 +223,7 @@ Every case was run with ``make tb-run`` on commit ``cb67679``, which gave the de
      - 0 mismatches, latency 246,666 ps, Ethernet frames not compared
      - ``cb67679``
 
-On commit ``facfee7``, whose testbench adds the operations of the new cases, the 31 earlier cases of CI passed again with the decision counts of the table, run one by one with ``make tb-run``, and the 36 earlier case files generate unchanged. ``bash .ci/run`` was not run on that commit. On commit ``624dfc1``, whose testbench and case generator change only the writes cut by a bus reset, all 35 cases of CI passed one by one with ``make tb-run``, with the decision counts of the table, and the 39 other case files generate unchanged. ``bash .ci/run`` was not run on that commit either.
+On commit ``facfee7``, whose testbench adds the operations of the new cases, the 31 earlier cases of CI passed again with the decision counts of the table, run one by one with ``make tb-run``, and the 36 earlier case files generate unchanged. ``bash .ci/run`` was not run on that commit. On commit ``624dfc1``, whose testbench and case generator change only the writes cut by a bus reset, all 35 cases of CI passed one by one with ``make tb-run``, with the decision counts of the table, and the 39 other case files generate unchanged. ``bash .ci/run`` was not run on that commit either. On the RTL of ``5dca260`` with the model of ``bea0930`` all 39 cases of CI passed one by one with ``make tb-run``, and the netlist smoke test passed on the netlist of ``8ece120`` with 478 decisions at 246,666 ps and 1,517 checks.
 
 Since commit ``dcda0a7`` the cases give the same latencies as before. The cases give ``BCR_PRESET`` 3,300 instead of 3,400 since the settings chains, so that the prescaler-reset commit of the bring-up still finds the commit's lead before its orbit start, which moved their compared stretches and their decision counts. ``runt_relock`` runs on the one image: its runt puts the crossing marker one tick off phase 0, the core resets, and the model counts the runt as a core reset. The grade-7 runs of ``make tb-all-g7`` at each decision-clock offset (45 of 45 on commit ``cb1b0c3``) tested the removed 80 MHz decision clock and no longer exist.
 
@@ -319,7 +319,7 @@ The decision path unit testbench (``make unit-test-decision``, outside CI) passe
 Longer runs
 -----------
 
-On the RTL of commits ``47ac25a`` and ``9d736a6`` the full-length runs passed again with 1,387,258, 873,104, 19,256 and 209,202,796 checks and 0 failures, every frame matched; their times were not recorded. Full-length runs (``make full-length``, outside CI) on the RTL of commit ``cb67679``, with the image's 200 µs SDRAM power-up wait, on a machine shared with eight place-and-route runs:
+On the RTL of commits ``47ac25a`` and ``9d736a6`` the full-length runs passed again with 1,387,258, 873,104, 19,256 and 209,202,796 checks and 0 failures, every frame matched; their times were not recorded. On the RTL of ``5dca260``, which ``8ece120`` keeps, ``full_rate``, ``full_pause`` and ``full_relock`` passed with 1,387,255, 873,101 and 19,253 checks and 0 failures, 10,112 and 6,352 frames matched, and the memory domain's full run passed with 209,202,796 checks on ``6f889f3``, whose memory domain RTL is the same. Full-length runs (``make full-length``, outside CI) on the RTL of commit ``cb67679``, with the image's 200 µs SDRAM power-up wait, on a machine shared with eight place-and-route runs:
 
 .. list-table::
    :header-rows: 1
@@ -344,9 +344,9 @@ On the RTL of commits ``47ac25a`` and ``9d736a6`` the full-length runs passed ag
 
 The ``memory_full`` case (``make tb-verilator CASE=memory_full``, outside CI), which loads and reads back every word of every injection memory, ran on the RTL of commit ``363b656``: 3,544,592 crossings, 196,655 bus operations with no bus error, 3,540,528 decisions compared at 249,999 ps, 10,818,243 checks with 0 failures, 70 minutes.
 
-Line coverage (``make coverage``, outside CI) on commit ``9d736a6`` is 2,854 of 2,873 lines (99.3%), and on ``47ac25a`` 2,816 of 2,835. The 19 lines left on ``9d736a6`` were not examined one by one. On commit ``cb67679`` it was 2,594 of 2,608 lines (99.5%) against the 90% of the requirements, from 31 top-level cases of CI and the rate counter and memory domain unit testbenches. One netlist serves both grades, so the figure holds for both. The 14 uncovered lines are defaults of state machines and write decoders, the core register timeout, the SDRAM watermark that only the full-ring run reaches, an output divider phase change, an unused tick counter stage and a preamble error (Line coverage note).
+Line coverage (``make coverage``, outside CI) on the RTL of commit ``5dca260`` is 2,869 of 2,888 lines (99.3%), on ``9d736a6`` 2,854 of 2,873 and on ``47ac25a`` 2,816 of 2,835. The 19 lines left on ``5dca260`` were not examined one by one. On commit ``cb67679`` it was 2,594 of 2,608 lines (99.5%) against the 90% of the requirements, from 31 top-level cases of CI and the rate counter and memory domain unit testbenches. One netlist serves both grades, so the figure holds for both. The 14 uncovered lines are defaults of state machines and write decoders, the core register timeout, the SDRAM watermark that only the full-ring run reaches, an output divider phase change, an unused tick counter stage and a preamble error (Line coverage note).
 
-The Murphi models of the readout buffers (``make model``) found no error in 520,056 and 26,880 states, and each property was seen to fail on a planted fault (Readout design, section Protocol check). On the RTL of ``cb67679``, ``make model`` with the commit handshake model as well found no error in 520,056, 26,880 and 51,776 states. It found the same on the RTL of ``47ac25a`` and ``9d736a6``.
+The Murphi models of the readout buffers (``make model``) found no error in 520,056 and 26,880 states, and each property was seen to fail on a planted fault (Readout design, section Protocol check). On the RTL of ``cb67679``, ``make model`` with the commit handshake model as well found no error in 520,056, 26,880 and 51,776 states. It found the same on ``47ac25a``, ``9d736a6`` and ``c68473e``.
 
 Planted faults
 --------------
