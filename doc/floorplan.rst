@@ -68,7 +68,7 @@ The regions above are drawn over the parts of the die where the free placement a
 After placement
 ---------------
 
-``flow/place_stray_flops.py`` can run first between placement and routing, with ``STRAY_FLOPS=1``. It ran by default from commit ``1ff8249`` and is off since ``48e4aad``. The static placer's legaliser leaves some flops in free sites of distant slices: on grade-8 seed 2 of ``47ac25a`` a transmitter flop sat 117 tiles from its three loads, in a slice of the condition selectors, and clk_tx missed by 0.01 ns (``runs/release-47ac25a``). The script moves each flop that lies more than 24 tiles from the median of the cells on its nets, with the LUT of its DI input, to the nearest free legal site around that median, if that gains at least 12 tiles. It leaves out nets of more than 40 users, clock nets, flops beside I/O or fed by a block RAM, the confined deserializer cells, and flops that share a net with a flop of another clock or of the other edge, so that every crossing stays where the placer and the next script put it. Run on the saved placement of that seed, it moved 1,312 of 1,654 such flops. ``tests/flow/test_place_stray_flops.py`` checks it on a small design. In the release runs of ``9d736a6``, its first routed runs, it moved 1,149 to 1,741 flops per seed and the transmit clock met on every routed seed, but it also pulled apart logic cones whose LUTs ahead of the moved pair stayed where they were: the worst core path of grade-8 seed 1 crosses the die three times (``runs/release-9d736a6``). The step is therefore off by default. Without it, no seed of ``6f889f3`` or ``39bdd07`` missed the transmit clock (``runs/grade8-6f889f3``), and a version limited to flops whose DI LUT has all its inputs near the target was not built.
+``flow/place_stray_flops.py`` runs first between placement and routing, for the flops of the transmit, receive and memory clocks (``STRAY_CLOCKS``) since commit ``c68473e``. It moved every clock's flops from ``1ff8249`` and was off from ``48e4aad`` to ``c68473e``. The static placer's legaliser leaves some flops in free sites of distant slices: on grade-8 seed 2 of ``47ac25a`` a transmitter flop sat 117 tiles from its three loads, in a slice of the condition selectors, and clk_tx missed by 0.01 ns (``runs/release-47ac25a``). The script moves each flop that lies more than 24 tiles from the median of the cells on its nets, with the LUT of its DI input, to the nearest free legal site around that median, if that gains at least 12 tiles. It leaves out nets of more than 40 users, clock nets, flops beside I/O or fed by a block RAM, the confined deserializer cells, and flops that share a net with a flop of another clock or of the other edge, so that every crossing stays where the placer and the next script put it. Run on the saved placement of that seed, it moved 1,312 of 1,654 such flops. ``tests/flow/test_place_stray_flops.py`` checks it on a small design. In the release runs of ``9d736a6``, its first routed runs, it moved 1,149 to 1,741 flops per seed and the transmit clock met on every routed seed, but it also pulled apart logic cones whose LUTs ahead of the moved pair stayed where they were: the worst core path of grade-8 seed 1 crosses the die three times (``runs/release-9d736a6``). Core-clock flops therefore stay where the placer put them. Without the step, seed 1 of ``6f889f3`` missed clk_tx on a transmitter flop 4.26 ns of route from its LUT (``runs/grade8-6f889f3``) and seed 1 of ``8ece120`` missed the memory clock on the SDRAM controller's ``read_start`` flop 135 tiles from the controller, which the limited step moves next to it on the same placement (``runs/grade8-8ece120``). A version for core-clock flops whose DI LUT has all its inputs near the target was not built.
 
 ``flow/place_crossing_flops.py`` runs between placement and routing. nextpnr does not time paths between clocks, so the placer puts the flops of a crossing where their own clock's paths want them. The script moves three groups of flops:
 
