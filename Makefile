@@ -135,7 +135,7 @@ TIMING_DRIVEN ?= 1
 # put them, since moving them lengthened the core paths of every seed of release-9d736a6.
 # STRAY_FLOPS=0 leaves the first step out, and an empty STRAY_CLOCKS lets every clock's flops move.
 STRAY_FLOPS ?= 1
-export STRAY_CLOCKS ?= clk_tx rgmii_rxc clk_mem
+STRAY_CLOCKS ?= clk_tx rgmii_rxc clk_mem
 PRE_ROUTE = $(if $(filter 1,$(STRAY_FLOPS)),flow/place_stray_flops.py) flow/place_crossing_flops.py flow/dump_placement.py
 
 # The report fails on a missed clock. The crossing check runs in either case, and the target
@@ -146,7 +146,7 @@ pnr: $(SYNTH_DIR)/$(TOP).json constraints-check
 	rm -rf $(PNR_DIR)
 	mkdir -p $(PNR_DIR)
 	$(if $(strip $(PNR_SETTINGS)),$(PYTHON) scripts/pnr_settings.py $< $(PNR_JSON) $(PNR_SETTINGS))
-	PLACEMENT_DUMP=$(PNR_DIR)/placement.txt PLACEMENT_LOAD=$(PNR_PLACEMENT) \
+	PLACEMENT_DUMP=$(PNR_DIR)/placement.txt PLACEMENT_LOAD=$(PNR_PLACEMENT) STRAY_CLOCKS="$(STRAY_CLOCKS)" \
 	nextpnr-ecp5 --85k --package CABGA756 --speed $(GRADE) --json $(PNR_JSON) --lpf $(LPF) --seed $(SEED) \
 	    --placer $(PLACER) --router $(ROUTER) --threads $(PNR_THREADS) $(PNR_ALLOW) \
 	    $(foreach script,$(PRE_PLACE),--pre-place $(script)) $(foreach script,$(PRE_ROUTE),--pre-route $(script)) \

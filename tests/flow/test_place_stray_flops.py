@@ -44,6 +44,11 @@ def design(other_clock=False, carry=False):
     return context
 
 
+@pytest.fixture(autouse=True)
+def every_clock(monkeypatch):
+    monkeypatch.delenv("STRAY_CLOCKS", raising=False)
+
+
 def run(context):
     exec(compile(SCRIPT.read_text(), str(SCRIPT), "exec"), {"ctx": context, "STRENGTH_WEAK": None})
 
