@@ -63,4 +63,4 @@ The second attempt, on ``47ac25a``, went back to the carry-chain comparison and 
 
 The third and last attempt, on ``9d736a6``, formed each link's capture frame check a tick ahead, took the frame builder's overflow compares from flags of the late count and its accept latency from a registered apply, compared the PAUSE residue a cycle after the CRC step, took the core reset off the rate strobes, and added ``flow/place_stray_flops.py`` to the flow. The transmit clock met on every routed seed, but the core clock fell to 72.80 to 95.32 MHz at grade 8 and 63.30 to 83.58 MHz at grade 7. Two of its own changes cause the worst paths: the look-ahead compares with the next expected bunch ID, which is formed from the bunch counter's adoption term, so that term's route across the die and the compare fall in one tick, and the stray-flop step moves a flop and its LUT to the median of their nets but not the logic ahead of them, which pulls apart cones that the placer had kept together. The step had been tried on a saved placement only (``runs/release-9d736a6``).
 
-The approach therefore ends without grade 7. Its best figure is 110.27 MHz on grade-7 seed 2 of ``47ac25a``, with 12 failing core endpoints led by the calorimeter source's capture valid bit, and the memory clock met on all four seeds of that commit, where three of four missed on ``cb67679``. What the reports point to next is a bunch expectation taken from registers in the look-ahead and a stray-flop step limited to flops whose LUT inputs lie near the target, or none. Release 1.0 (``b2a15b7``) stays the release, and main meets neither grade.
+The approach therefore ends without grade 7. Its best figure is 110.27 MHz on grade-7 seed 2 of ``47ac25a``, with 12 failing core endpoints led by the calorimeter source's capture valid bit, and the memory clock met on all four seeds of that commit, where three of four missed on ``cb67679``. What the reports point to next is a bunch expectation taken from registers in the look-ahead and a stray-flop step limited to flops whose LUT inputs lie near the target, or none. Release 1.0 (``b2a15b7``) stays the release. The grade-8 runs that followed took the bunch expectation from registers, as the reports pointed to, and moved only the readout clocks' stray flops: seed 3 of ``8ece120`` met every clock with +0.63 ns on the core clock and seed 1 reached 132.24 MHz on it, but no run has yet met the grade-8 bars on the committed seed (``runs/grade8-6f889f3``, ``runs/grade8-8ece120``). Those runs were at grade 8 only, so grade 7 was not measured on them.

@@ -53,21 +53,21 @@ bash .ci/run
 
 ## State
 
-Release 1.0 is commit `b2a15b7`. It meets grade 8 with no margin and does not meet grade 7. Main holds the pipelined approach to grade 7 (Grade-7 image, section Pipelined approach), whose third and last attempt is `9d736a6`. Its three attempts did not meet grade 7, and the last one misses grade 8 as well, through two of its own changes (run record `release-9d736a6`), so main meets neither grade and release 1.0 stays the release.
+Release 1.0 is commit `b2a15b7`. It meets grade 8 with no margin and does not meet grade 7. Main holds the pipelined approach to grade 7 (Grade-7 image, section Pipelined approach), whose three attempts ended at `9d736a6` without grade 7. The grade-8 runs since then take the capture bunch check from registered candidates and move only the readout clocks' stray flops (run records `grade8-6f889f3` and `grade8-8ece120`). Main does not yet meet the grade-8 bars. Seed 3 of `8ece120` meets every clock with +0.63 ns on the core clock, but the committed seed 1 missed the memory clock on a flop that the legaliser left across the die, and the runs of the current flow, which moves such flops, had not finished when this was written. Release 1.0 stays the release.
 
 | Item | Result | Commit or run |
 |---|---|---|
-| Grade 8, `make release` | seeds 1 (committed) and 2 meet every clock, hold included, and pass the crossing check, at 120.24 and 120.11 MHz (+0.02 and +0.01 ns) | `b2a15b7`, run record `release-b2a15b7` |
-| Grade 7, `make release GRADE=7` | not met, best core clock 107.37 MHz against 120 | `cb67679`, run record `release-cb67679` |
-| Pipelined approach, attempt 1 | grade-8 seed 4 at 118.62 MHz, grade-7 seed 4 at 94.41 MHz, six seeds stopped in router1 | `f9edfc1`, run record `release-f9edfc1` |
-| Attempt 2 | grade 8: seed 3 meets every clock at 121.82 MHz, seeds 1, 2 and 4 miss (119.57 MHz, clk_tx 124.77 MHz, 117.41 MHz); grade 7: 98.15 to 110.27 MHz | `47ac25a`, run record `release-47ac25a` |
-| Attempt 3 | no seed meets the core clock on either grade: grade 8 at 72.80 to 95.32 MHz, grade 7 at 63.30 to 83.58 MHz, from the new bunch-ID look-ahead and the stray-flop step | `9d736a6`, run record `release-9d736a6` |
-| Synthesis | 43,565 LUT4 equivalents (38,389 LUT4 and 2,588 CCU2C), 46,964 flip-flops, 105 block RAMs | `9d736a6` |
-| CI, `bash .ci/run` | 100 checks passed, none failed, in about 39 minutes in a clean clone beside eight place-and-route runs | `9d736a6` |
-| Top-level cases | all 38 cases of CI with 0 decision mismatches | `91a10c0` one by one, `9d736a6` in CI |
-| Line coverage | 2,854 of 2,873 lines (99.3%) against 90% | `9d736a6` |
-| Full-length runs | 10 ms at 1 MHz of accepts (1,387,258 checks), a 5.12 ms PAUSE (873,104), the SDRAM watermark and a relock with the 15 ms lock time, 0 failures | `9d736a6` |
-| Murphi models | 520,056, 26,880 and 51,776 states, no error | `9d736a6` |
+| Grade 8, `make release` | not met: seed 3 meets every clock at 129.89 MHz (+0.63 ns) and passes the crossing check, seed 1 meets the core clock at 132.24 MHz and misses clk_mem at 92.41 MHz, seed 2 reaches 111.52 MHz, seed 4 stopped | `8ece120`, `grade8-8ece120` |
+| Grade 8, release 1.0 | seeds 1 (committed) and 2 meet every clock at 120.24 and 120.11 MHz (+0.02 and +0.01 ns) | `b2a15b7`, `release-b2a15b7` |
+| Grade 7, `make release GRADE=7` | not met, best core clock 110.27 MHz on seed 2 of attempt 2 of the pipelined approach, 107.37 MHz before it | `47ac25a`, `release-47ac25a`; `cb67679` |
+| Synthesis | 43,867 LUT4 equivalents (38,689 LUT4 and 2,589 CCU2C), 47,031 flip-flops, 105 block RAMs | `5dca260` |
+| CI, `bash .ci/run` | 102 checks passed, none failed, in 65 minutes at the lowest priority beside eight place-and-route runs | `8ece120` |
+| Top-level cases | all 39 cases of CI with 0 decision mismatches | RTL of `5dca260` with the model of `bea0930`, one by one |
+| Netlist smoke test | 478 decisions compared, 0 mismatches | netlist of `8ece120` |
+| Line coverage | 2,869 of 2,888 lines (99.3%) against 90% | RTL of `5dca260` |
+| Full-length runs | 10 ms at 1 MHz of accepts (1,387,255 checks), a 5.12 ms PAUSE (873,101), a relock with the 15 ms lock time (19,253), 0 failures; the SDRAM watermark run (209,202,796) on the same memory domain RTL of `6f889f3` | RTL of `5dca260` |
+| Murphi models (`make model`) | 520,056, 26,880 and 51,776 states, no error | `c68473e` |
+| Later change (88 conditions, 35 channels) | specified and reviewed (Later change, 88 conditions and 35 channels; review rows R90 to R96), not built | `f5e2e07` |
 
 Older figures stay in their run records.
 
@@ -75,14 +75,14 @@ Older figures stay in their run records.
 
 Each item gives its reason. Nothing here is waived.
 
-1. **Grade 8 is met by release 1.0 only, with no margin.** Release 1.0 meets grade 8 with +0.02 and +0.01 ns on seeds 1 and 2 of `b2a15b7` (`release-b2a15b7`). Main does not: the second attempt of the pipelined approach met every clock on grade-8 seed 3 only, missing seed 1 by 0.03 ns on the calorimeter source's capture valid bit (`release-47ac25a`), and the third attempt reached 95.32 MHz at best (`release-9d736a6`). Its two causes are a look-ahead that compares with the next expected bunch ID, formed from the bunch counter's adoption term across the die, and `flow/place_stray_flops.py`, which pulls apart logic cones that the placer had kept together. Neither is undone on main. No floorplan region constrains the decision path or the readout, since the band of `281bd87` and the regions of `DECISION_REGIONS=1` legalise on some seeds only (`floorplan-regions`).
+1. **Grade 8 is not met on main.** Release 1.0 meets it with +0.02 and +0.01 ns on seeds 1 and 2 of `b2a15b7`. On main seed 3 of `8ece120` meets every clock with +0.63 ns, but the committed seed 1 misses clk_mem at 92.41 MHz on the SDRAM controller's `read_start` flop, which the legaliser put 135 tiles from the controller, and seed 2 misses the core clock on a condition select 6.25 ns of route from its slice bus copy (`grade8-8ece120`). Since `c68473e` the stray-flop step moves the readout clocks' far flops, `read_start` among them, on the same placements, and its runs were not finished.
 2. **Some units miss a third of margin out of context.** At `--speed 7` the decision path reaches 139.57 and 147.47 MHz against 160 (`ooc-decision-rebalanced`), the readout harness 150.94 and 151.81 MHz on the core clock and the transmit clock 153.56 and 153.42 MHz against 167 (`ooc-readout-grade7-pipelined`). The receive harness misses the pile-up clock on some seeds through a placement that the image's deserializer bands avoid (`ooc-receive-lookahead`).
-3. **Grade 7 is not met.** Three attempts of the first structure reached 107.37 MHz at best (seed 1 of `cb67679`), and three of the pipelined approach, which registers paths without a latency bound and forms control terms a tick ahead (Grade-7 image, section Pipelined approach), reached 94.41 MHz on `f9edfc1`, 110.27 MHz on `47ac25a` (memory clock met on all seeds) and 83.58 MHz on `9d736a6`. On `47ac25a` the remaining paths were the capture valid bit, flops the legaliser left across the die, the overflow adder into the owed flag, the apply term into the accept latency, the PAUSE residue and the core reset into the rate strobes (`release-47ac25a`). The bunch counter's wrap compare into a commit's prescaler reset (-0.13 ns) was not fixed. No attempt of this approach remains.
-4. **Some checks are weaker than they look.** `lock_drops_core` passes with either the derandomizer write side or the frame commit outside the core run enable, the Ethernet unit testbench passes a packet FIFO read latency of three cycles, the control block testbench passes a freeze one tick short or up to two long, and nextpnr lists 44 receive paths into asynchronous clears without timing them (Verification, section Weak checks).
+3. **Grade 7 is not met.** Three attempts of the first structure reached 107.37 MHz at best (seed 1 of `cb67679`), and three of the pipelined approach (Grade-7 image, section Pipelined approach) reached 94.41 MHz on `f9edfc1`, 110.27 MHz on `47ac25a` (memory clock met on all seeds) and 83.58 MHz on `9d736a6`, whose grade-8 runs reached 118.62, 121.82 and 95.32 MHz. On `47ac25a` the remaining paths were the capture valid bit, flops the legaliser left across the die, the overflow adder into the owed flag, the apply term into the accept latency, the PAUSE residue and the core reset into the rate strobes (`release-47ac25a`). The bunch counter's wrap compare into a commit's prescaler reset (-0.13 ns) was not fixed. No attempt of this approach remains.
+4. **Some checks are weaker than they look.** `lock_drops_core` passes with either the derandomizer write side or the frame commit outside the core run enable, the Ethernet unit testbench passes a packet FIFO read latency of three cycles, the control block testbench passes a freeze one tick short or up to two long, and nextpnr lists 44 receive paths into asynchronous clears without timing them (Verification, section Weak checks). The case generator accepts source shifts of 11 crossings or more, which the testbench cannot feed, and `COMMIT_ORBIT` after an adoption in an apply crossing is checked by model tests only.
 5. **The model and the RTL are not compared in two intervals:** where `COMMIT.pending` falls, because the flag crosses from the core clock, and the payload of an injecting source after a core reset, which the specification leaves undefined (Verification, section Intervals the model does not compare).
 6. **Short simulations shorten three waits:** the SDRAM power-up (2,400 cycles instead of 24,000), the PLL reset (25 oscillator cycles instead of 25,000) and the PHY reset (500 cycles instead of 250,000). The netlist smoke test keeps the image values and checks no frames.
 7. **The PLL is assumed to stop its outputs without runt pulses** on loss of lock or reset, because the frame builder and the derandomizer write side are outside every reset. We found no statement of it, and the testbench drops a lock with its clock running only by forcing the model's LOCK.
-8. **The output word phase rests on an unchecked lag.** The divided output clock must trail the core clock by less than 4.17 ns less 0.58 ns less the toggle's delay, and nextpnr gives the global networks and CLKDIVF no delay. The crossing check bounds the toggle's route at 2 ns, met with 1.17 to 1.49 ns on `b2a15b7` (Verification, section Output word phase).
+8. **The output word phase rests on an unchecked lag.** The divided output clock must trail the core clock by less than 4.17 ns less 0.58 ns less the toggle's delay, and nextpnr gives the global networks and CLKDIVF no delay (Verification, section Output word phase).
 9. **No block RAM port is wider than 18 bits,** because yosys 0.69 and nextpnr-0.11.1 read the halves of a 36-bit port from opposite pins. `make synth` fails on a wider port and `make prim-test` compares the memory netlists with their RTL. Nothing was checked on hardware (Verification, section Block RAM read order).
 10. **Data-sheet figures are partly second-hand.** The IDDRX1F rating of 500 Mb/s, the PLL lock time of 15 ms and the SDRAM command timings were read in documents of similar parts and are marked as assumed in the I/O timing budget.
 11. **The crossing-clock phase recovery window rests on two unconfirmed figures,** nextpnr's fixed 0.25 ns from the pin to the PLL and a PLL without static phase offset. The measured sample sits 0.33 to 0.43 ns from its pin against ±1.5 ns (`release-cb67679`, `crossing-check-grade8`).
@@ -94,9 +94,10 @@ Each item gives its reason. Nothing here is waived.
 17. **The deserializer bands depend on the pin plan.** `flow/receive_regions.py` fails if a source is not on a side bank.
 18. **Our timing listing is checked only against nextpnr's worst path.** `scripts/timing_paths.py` reproduces the worst slack of each routed run, and its other endpoints were not compared with another timer.
 19. **A transmit reset in mid-packet ends the packet on TX_ER,** so the frame check sequence drops it. `eth_commit_wire` fails if the readout latency moves by more than about 150 ns (Verification, section Transmit reset in mid-packet).
-20. **CI can take longer than the 20 minutes aimed at.** A clean clone of `40029df` passed in 755 s on an idle machine, and one of `9d736a6` in about 39 minutes beside eight place-and-route runs, of which the memories unit testbench in Icarus took 2,143 s. Which part of that testbench costs the time was not measured (Verification, section CI run time).
-21. **Repeated code** between the readout modules, their testbenches and harnesses, among the DP16KD instances and the PLL instances, between the DP16KD and PDPW16KD models, in the deserializer's CRC-8 step, and in the site search that `flow/place_stray_flops.py` shares with `flow/place_crossing_flops.py`, left as run on the last release commit (Verification, section Repeated code).
+20. **CI can take longer than the 20 minutes aimed at.** A clean clone of `40029df` passed in 755 s on an idle machine, and one of `8ece120` in 65 minutes at the lowest priority beside place-and-route runs, 3,598 s of it in the memories unit testbench, whose costly part was not measured (Verification, section CI run time).
+21. **Repeated code** between the readout modules, their testbenches and harnesses, among the DP16KD instances and the PLL instances, between the DP16KD and PDPW16KD models, in the deserializer's CRC-8 step, and in the site search that `flow/place_stray_flops.py` shares with `flow/place_crossing_flops.py` (Verification, section Repeated code).
 22. **Settings-chain covers not all built.** No case resets the bunch counter before the reload after a crossing-clock stop, no assertion checks each stage's copy edge, no post-placement check bounds the longest chain link, and no case cuts a core register access or a 16-bit setting write with a bus reset (Verification, section Settings-chain covers).
 23. **The tick counter check leaves out one tick,** after a crossing marker off phase 0, where the local counters lag the crossing block by two ticks until the core reset. `runt_relock` reaches it.
-24. **Look-ahead checks leave gaps.** `lookahead_commits` misses a condition select loaded one crossing late at the first commit after a core reset and after a relock, for a reason not found, and the reload's own apply crossing is not compared. `alignment_delays` compares injected crossings only where all 32 loaded rows apply. The transmit timeout, the PHY address and the rate window are taken a cycle earlier, and their checks skip the cycle after a change. The frame builder's late stale count after a mark and its owed flag after a spill are never exercised (Verification, section Early-term checks). A memory window access is answered 7 ticks after its strobe instead of 4, so a window write can land up to two ticks after an apply that sets `SRC_CONFIG.inject`, and a closed rate window is readable 69 ticks after its closing crossing instead of 68. The accept queue's head register can hold stale data if a loss of lock misaligns the tick phase, and the decision unit testbench lost its two-slice variant with the RTL that it tested.
+24. **Look-ahead checks leave gaps.** `lookahead_commits` misses a select loaded one crossing late at the first commit after a reset or relock, for a reason not found, and does not compare the reload's own apply crossing. `alignment_delays` compares injected crossings only where all 32 loaded rows apply. The transmit timeout, the PHY address and the rate window are taken a cycle earlier, and their checks skip the cycle after a change. The frame builder's late stale count after a mark and its owed flag after a spill are never exercised (Verification, section Early-term checks). A memory window write can land up to two ticks after an apply that sets `SRC_CONFIG.inject`, a closed rate window is readable one tick late, the accept queue's head register can hold stale data after a misaligned loss of lock, and the decision unit testbench lost its two-slice variant.
 25. **Settings-chain timing misses on grade 7.** On grade-7 seed 2 of `281bd87` the core reset reached the enable tree 1.01 ns late. Since `47ac25a` the last level takes the reset from a register per branch, so a shift step already at level 2 when a reset begins still completes, which the whole reload after every reset overwrites. No placement step puts a chain position beside its active bit.
+26. **The later change is specified, not built.** The change specification (Later change, 88 conditions and 35 channels) fixes the register map, the 610-word settings image, the commit rule of k + 210 crossings, the frame and decision word, and the 123 rate counters on three lanes, and its review rows R90 to R96 are carried into it. The RTL, model, testbench and cases at 88 conditions and 35 channels, their synthesis and their closure runs do not exist yet.
