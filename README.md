@@ -75,7 +75,7 @@ Older figures stay in their run records.
 
 Each item gives its reason. Nothing here is waived.
 
-1. **Grade 8 is not met on main.** Release 1.0 meets it with +0.02 and +0.01 ns on seeds 1 and 2 of `b2a15b7`. On main seed 3 of `8ece120` meets every clock with +0.63 ns, but the committed seed 1 misses clk_mem at 92.41 MHz on the SDRAM controller's `read_start` flop, which the legaliser put 135 tiles from the controller, and seed 2 misses the core clock on a condition select 6.25 ns of route from its slice bus copy (`grade8-8ece120`). Since `c68473e` the stray-flop step moves the readout clocks' far flops, `read_start` among them, and on the same placement seed 1 misses clk_mem at 105.83 MHz on the frame mover's request logic, spread across the top of the die, while seed 3 meets every clock with +0.78 ns but misses the crossing marker's row of the crossing check by 0.03 ns. Seeds 2 and 4 of `c68473e` did not finish routing.
+1. **Grade 8 is not met on main.** Release 1.0 meets it with +0.02 and +0.01 ns on seeds 1 and 2 of `b2a15b7`. On main seed 3 of `8ece120` meets every clock with +0.63 ns, but the committed seed 1 misses clk_mem at 92.41 MHz on the SDRAM controller's `read_start` flop, which the legaliser put 135 tiles from the controller, and seed 2 misses the core clock on a condition select 6.25 ns of route from its slice bus copy (`grade8-8ece120`). Since `c68473e` the stray-flop step moves the readout clocks' far flops, `read_start` among them, and on the same placement seed 1 misses clk_mem at 105.83 MHz on the frame mover's request logic, spread across the top of the die, while seed 3 meets every clock with +0.78 ns but misses the crossing marker's row of the crossing check by 0.03 ns. Seeds 2 and 4 of `c68473e` were stopped in router1.
 2. **Some units miss a third of margin out of context.** At `--speed 7` the decision path reaches 139.57 and 147.47 MHz against 160 (`ooc-decision-rebalanced`), the readout harness 150.94 and 151.81 MHz on the core clock and the transmit clock 153.56 and 153.42 MHz against 167 (`ooc-readout-grade7-pipelined`). The receive harness misses the pile-up clock on some seeds through a placement that the image's deserializer bands avoid (`ooc-receive-lookahead`).
 3. **Grade 7 is not met.** Three attempts of the first structure reached 107.37 MHz at best (seed 1 of `cb67679`), and three of the pipelined approach (Grade-7 image, section Pipelined approach) reached 94.41 MHz on `f9edfc1`, 110.27 MHz on `47ac25a` (memory clock met on all seeds) and 83.58 MHz on `9d736a6`, whose grade-8 runs reached 118.62, 121.82 and 95.32 MHz. On `47ac25a` the remaining paths were the capture valid bit, flops the legaliser left across the die, the overflow adder into the owed flag, the apply term into the accept latency, the PAUSE residue and the core reset into the rate strobes (`release-47ac25a`). The bunch counter's wrap compare into a commit's prescaler reset (-0.13 ns) was not fixed. No attempt of this approach remains.
 4. **Some checks are weaker than they look.** `lock_drops_core` passes with either the derandomizer write side or the frame commit outside the core run enable, the Ethernet unit testbench passes a packet FIFO read latency of three cycles, the control block testbench passes a freeze one tick short or up to two long, and nextpnr lists 44 receive paths into asynchronous clears without timing them (Verification, section Weak checks). The case generator accepts source shifts of 11 crossings or more, which the testbench cannot feed, and `COMMIT_ORBIT` after an adoption in an apply crossing is checked by model tests only.
