@@ -284,7 +284,7 @@ T(n) is the rising edge of the crossing clock at ``xing_clk_p`` that starts loca
 Trigger links
 -------------
 
-Each source sends 12 bits per lane per crossing on both edges of its centred 240 MHz forwarded clock, with the framing, CRC and bunch ID of the specification (Source links). The clock duty cycle must stay within 49 % to 51 % at the pins. The unit finds the word boundary itself and needs no training pattern. A source is locked within 92 crossings of a clean start and is captured in local crossing n when the first bit of its frame reaches the pins within 1.5 ticks of T(n) + (b - 9) ticks, where b is its ``SRC_CONFIG.boundary``.
+Each source sends 12 bits per lane per crossing on both edges of its centred 240 MHz forwarded clock, with the framing, CRC and bunch ID of the specification (Source links). The clock duty cycle must stay within 49 % to 51 % at the pins. The unit finds the word boundary itself and needs no training pattern. A source is locked within 92 crossings of a clean start and is captured in local crossing n when the first bit of its frame reaches the pins within 1 tick of T(n) + (b - 9) ticks, where b is its ``SRC_CONFIG.boundary``.
 
 A stopped forwarded clock is seen within 1 µs and resets only that source's receiver. The source is then invalid, so only the conditions built on it are disabled, and it locks again by itself when its clock returns.
 
@@ -359,7 +359,7 @@ The link runs at 1000 Mb/s only, full duplex, over RGMII. The PHY must come up i
 
 - ``phy_reset_n`` is held low for 10 ms after configuration (assumed, no PHY figure was available) and then stays high.
 - Packets carry 1 to 16 frames as in the specification (Packets), with the standard preamble and a gap of 12 bytes. They are sent only while ``ETH_CONTROL.enable`` is set. Clearing it ends transmission after the packet being sent, and frames then wait in the SDRAM buffer.
-- A PAUSE frame (EtherType 0x8808, opcode 0x0001, sent to 01-80-C2-00-00-01 or to ``ETH_SOURCE_MAC``, at least 64 bytes long, received without error and with a good frame check sequence) stops transmission after the packet being sent for its quanta of 512 ns. A later PAUSE frame restarts the time with its own quanta, and quanta 0 ends the pause. All other received frames are ignored.
+- A PAUSE frame (EtherType 0x8808, opcode 0x0001, sent to 01-80-C2-00-00-01 or to ``ETH_SOURCE_MAC``, at least 64 bytes long, received without error and with a good frame check sequence) stops transmission after the packet being sent for its quanta of 512 ns, counted from its reception. A later PAUSE frame restarts the time with its own quanta, and quanta 0 ends the pause. All other received frames are ignored.
 
 Register bus
 ------------
@@ -430,7 +430,7 @@ The addresses and bit layouts are those of the register map in the specification
    * - Other settings (type S)
      - bus
      - RW
-     - Quasi-static registers with the reset values of the register map, and ``THROTTLE_HIGH`` 32 and ``THROTTLE_LOW`` 16 frames. They are set at configuration only, and neither ``bus_reset_n`` nor a core reset changes them. A core reset returns their active values in the core to the reset values until the reload applies, which restores those of the last commit. A read returns the 16 bits last written, not the active value. Writes are refused as for the decision settings. No setting is range checked, and a value outside the range of the register map gives results that are not specified.
+     - Quasi-static registers with the reset values of the register map, and ``THROTTLE_HIGH`` 32 and ``THROTTLE_LOW`` 16 frames. They are set at configuration only, and neither ``bus_reset_n`` nor a core reset changes them. A core reset returns the active settings to their reset values, except ``THROTTLE_*`` and ``ETH_*``, which keep their active values. The reload restores those of the last commit. A read returns the 16 bits last written, not the active value. Writes are refused as for the decision settings. No setting is range checked, and a value outside the range of the register map gives results that are not specified.
    * - ``MEM_CONTROL``
      - core
      - RW
@@ -510,4 +510,4 @@ Each case gives the outcome, or says that the order is free and what either orde
    * - ``bus_reset_n`` during a transfer
      - A transfer answered before the reset reaches the bus side ends normally, and any other gets no response (specification, Register bus). A core access already handed over is completed by the core, and the first transfer after the reset waits for it.
    * - A PAUSE frame during a packet
-     - The packet is sent whole and the pause starts after it.
+     - The packet is sent whole. The quanta count from the end of the PAUSE frame, and no packet starts before they have passed.

@@ -75,7 +75,7 @@ Verify      Count consecutive good frames                                       
 Locked      Bad CRC marks the crossing invalid and is counted                      4 consecutive bad: Hunt (lock loss)
 ==========  =====================================================================  ====================================
 
-The good frame that ends Hunt is the first of the 32. CRC errors are counted only in Locked, and bunch-ID errors only for frames with a good CRC from a Locked source. A missing frame is taken as all zeros. The lock state that the valid rules test is the state before the frame is checked, and it travels with the frame.
+The good frame that ends Hunt is the first of the 32. CRC errors are counted only in Locked, and bunch-ID errors only for frames with a good CRC from a Locked source. A missing frame is taken as all zeros. It counts as a bad frame for the lock and is counted only in ``SRC_MISSING``. The lock state that the valid rules test is the state before the frame is checked, and it travels with the frame.
 
 Loss of the forwarded clock sends the source to Hunt at once and is counted. A source that is not enabled stays in Hunt and its counters do not move. A full hunt over the 12 slip values takes at most 60 crossings, and lock follows after 31 more good frames.
 
@@ -84,7 +84,7 @@ Arrival alignment
 
 The source domain writes each complete frame into one of two holding registers in turn and then toggles a flag. The core synchronizes the flag and sees a *frame event* in one tick. The phase of that tick is the source's *arrival phase*, which is readable with the set of phases seen since the last clear.
 
-Each source has a boundary phase b (register ``SRC_CONFIG.boundary``). At tick phase b of local crossing n the core captures the holding register of the last frame event seen in the three ticks before it, and that frame belongs to *capture crossing* n. A window with no frame event is a missing frame, which marks the source invalid for crossing n and is counted. We set b two phases after the measured arrival phase, so the arrival sits in the middle of its window and may drift one tick either way. The reset value of b is 2, and the value 3 acts as 2.
+Each source has a boundary phase b (register ``SRC_CONFIG.boundary``). At tick phase b of local crossing n the core captures the holding register of the last frame event seen in the three ticks before it, and that frame belongs to *capture crossing* n. A window with no frame event is a missing frame, which marks the source invalid for crossing n and is counted while the source's clock is present. We set b two phases after the measured arrival phase, so the arrival sits in the middle of its window and may drift one tick either way. The reset value of b is 2, and the value 3 acts as 2.
 
 A frame event is seen 7 ticks after the frame's first bit reaches the pins (3 ticks of serial arrival and 4 of input register, deserializer, holding register and synchronizer), to within a fraction of a tick. A source is at its *nominal arrival phase* when the first bit of the frame for crossing n reaches the pins at T(n) - 7 ticks, where T(n) is the start of local crossing n. Its events then fall at phase 0, in the middle of the window of the reset boundary. In general, with boundary b, frames whose first bit arrives within 1 tick of T(n) + (b - 9) ticks are captured in crossing n. Events are seen on whole ticks, so the margin is one tick either way and not one and a half. A source must arrive within one tick of its nominal phase, which is set at the source board, and b then stays at 2. Other values of b are a commissioning aid, and they change the latency to 32 - b ticks. A frame that drifts out of its window lands in the neighbouring crossing, where the bunch-ID check flags it. Nothing is realigned automatically.
 
@@ -458,7 +458,7 @@ The core ends the freeze at A + 25 ticks (208.3 ns), and the bus side sees it 1 
 Core reset and reload
 ~~~~~~~~~~~~~~~~~~~~~
 
-A core reset, commanded or not (a crossing-clock loss included), stops the loader and sets ``freeze``. It returns the active settings, decision and other alike, to their reset values, so no channel fires and no source is enabled until the reload. It keeps the committed image, the committed copies of the other settings and ``served``, and the chains are overwritten later. Let R be the first tick after the release, phase 0 of the first crossing.
+A core reset, commanded or not (a crossing-clock loss included), stops the loader and sets ``freeze``. It returns the active settings to their reset values, except ``THROTTLE_*`` and ``ETH_*``, which keep their active values. No channel fires and no source is enabled until the reload. It keeps the committed image, the committed copies of the other settings and ``served``, and the chains are overwritten later. Let R be the first tick after the release, phase 0 of the first crossing.
 
 - A commit is *owed* when the core's copy of ``request`` differs from ``served`` at the release, that is when the bus accepted it and its apply had not reached A + 20 before the reset. The loader then first copies the staging image into the committed image, reading word w at R + 526 - w and shifting nothing. The staging image is still the image of the request, because every write has been refused since.
 - The reload then reads the committed image in the order of a commit load and shifts it into the chains, starting at R with no owed commit and at R + 527 after a copy. The chains are never loaded from the staging image after a reset, so a write that nobody committed never goes live.
@@ -757,7 +757,7 @@ Capacity               2\ :sup:`20` frames, 1.05 s of accepts at 1 MHz
 Frame f                bank f[1:0], row f[19:7], first column 16 x f[6:2]
 =====================  ========================================================================
 
-The write and read pointers count frames modulo 2\ :sup:`21`, and the level is their difference. When the level reaches 2\ :sup:`20` the memory domain stops taking frames from the derandomizer. The SDRAM watermarks are fixed in the design. The throttle rises at 1,047,552 frames (2\ :sup:`20` - 1,024) and falls at 983,040 (2\ :sup:`20` - 65,536). The 1,024 frames above the watermark cover the 83 frames of the reaction time and the 128 that the derandomizer can still pass on.
+The write and read pointers count frames modulo 2\ :sup:`21`, and the level is their difference. Both start at 0 at configuration and after a memory reset, so the first frame written goes to frame address 0. When the level reaches 2\ :sup:`20` the memory domain stops taking frames from the derandomizer. The SDRAM watermarks are fixed in the design. The throttle rises at 1,047,552 frames (2\ :sup:`20` - 1,024) and falls at 983,040 (2\ :sup:`20` - 65,536). The 1,024 frames above the watermark cover the 83 frames of the reaction time and the 128 that the derandomizer can still pass on.
 
 Throttle
 ~~~~~~~~
@@ -778,7 +778,7 @@ It rises within 3 crossings of its cause. If ``THROTTLE_LOW`` is not below ``THR
 Pause
 ~~~~~
 
-A received PAUSE frame stops transmission at the end of the packet being sent, for its quanta of 512 ns each, while frames keep flowing into the SDRAM buffer. A PAUSE frame received during a pause restarts the time with its own quanta, and quanta 0 ends the pause. The longest pause, 65,535 quanta or 33.6 ms, fills 33,554 frames at 1 MHz, 3.2 % of the buffer, so a single PAUSE frame never raises the throttle. At 1 MHz the SDRAM watermark is reached only after about one second of repeated pauses, or of a link that is down or disabled (``ETH_CONTROL.enable`` clear).
+A received PAUSE frame stops transmission at the end of the packet being sent, for its quanta of 512 ns each counted from its reception. Frames keep flowing into the SDRAM buffer meanwhile. A PAUSE frame received during a pause restarts the time with its own quanta, and quanta 0 ends the pause. The longest pause, 65,535 quanta or 33.6 ms, fills 33,554 frames at 1 MHz, 3.2 % of the buffer, so a single PAUSE frame never raises the throttle. At 1 MHz the SDRAM watermark is reached only after about one second of repeated pauses, or of a link that is down or disabled (``ETH_CONTROL.enable`` clear).
 
 Register bus
 ------------
@@ -792,7 +792,7 @@ The control computer reaches the unit over a 16-bit multiplexed bus on bank 4, c
 
 Every transfer ends within 64 bus cycles. A transfer to a register whose domain is in reset, a write to a setting while ``COMMIT.pending`` reads 1, a write to a read-only register and any access to an unmapped address end with ``bus_err`` and change nothing. A read that ends with an error returns 0xDEAD.
 
-The cycles of a transfer are counted from its address cycle, cycle 0, and edge n is the rising edge that starts cycle n. The unit decides a transfer at edge 4. ``ID``, ``VERSION``, ``CONTROL``, ``STATUS``, ``COMMIT`` and the high half of every 32-bit value are answered in cycle 4, as is every transfer that the bus side refuses. A setting is answered in cycle 10, and the low half of a 32-bit setting in cycle 14, once the staging image has taken its words (see Configuration). A setting meets a later answer only behind a write that a bus reset cut and that the staging image is still finishing. A core register is answered when the core has served it.
+The cycles of a transfer are counted from its address cycle, cycle 0, and edge n is the rising edge that starts cycle n. The unit decides a transfer at edge 4. ``ID``, ``VERSION``, ``CONTROL``, ``STATUS``, ``COMMIT`` and the high half of every 32-bit value are answered in cycle 4, as is every transfer that the bus side refuses. A setting is answered in cycle 10, and the low half of a 32-bit setting in cycle 14, once the staging image has taken its words (see Configuration). A setting meets a later answer only behind a write that a bus reset cut and that the staging image is still finishing. A core register is answered when the core has served it. A write to a read-only register, core registers included, is refused by the bus side in cycle 4.
 
 ``bus_reset_n`` passes the same two input registers as the other inputs, so it reaches the bus side at the second rising edge after the falling edge that first samples it low. A host that drives it low from edge N, as it drives its other signals, resets the bus side at edge N + 2, and edge N + 1 is still an ordinary edge. The transfer in progress then ends as below.
 
@@ -942,7 +942,7 @@ Each domain has its own reset, asserted asynchronously and released through a tw
      - Ports while in reset
      - After the release
    * - Core. Configuration, crossing PLL out of lock (the monitor's PLL reset included), ``CONTROL.core_reset``, and a crossing-clock edge seen off tick phase 0.
-     - Clears the bunch counter (not adopted), the orbit count, the lock states (Hunt) and slips, the arrival phases, the fill of the alignment memories, the prescaler accumulators, rate counters, core counters and sticky flags, the crossing ring, the spy capture state, ``COMMIT_ORBIT``, ``MEM_SELECT``, ``MEM_ADDRESS`` and the active decision settings, and stops the settings loader. Holds every source domain in reset. Keeps the injection and spy memory contents, the accept sampler, the event sequence number, the count of owed accepts, the derandomizer write side, the committed image, the commit handshake and the active values of the other settings, ``THROTTLE_*`` and ``ETH_*`` included, which the readout domains copy.
+     - Clears the bunch counter (not adopted), the orbit count, the lock states (Hunt) and slips, the arrival phases, the fill of the alignment memories, the prescaler accumulators, rate counters, core counters and sticky flags, the crossing ring, the spy capture state, ``COMMIT_ORBIT``, ``MEM_SELECT`` and ``MEM_ADDRESS``, and stops the settings loader. Returns the active settings to their reset values, except ``THROTTLE_*`` and ``ETH_*``, which keep their active values for the readout domains to copy. Holds every source domain in reset. Keeps the injection and spy memory contents, the accept sampler, the event sequence number, the count of owed accepts, the derandomizer write side, the committed image and the commit handshake.
      - Core registers end with ``bus_err``. The decision lanes send zero words while the PLL is locked. No frame is captured and ``bcr_in`` is ignored. Accepts are counted as owed while the PLL is locked. ``throttle_out`` is high.
      - The reset ends after tick phase 2, so the first crossing starts at phase 0 with count 0, not adopted. The first bunch-counter reset is adopted. Owed accepts and accepts for crossings before the reset give empty frames. A bus access is served once the bus side has seen the release, at most 3 bus cycles later, and one whose address cycle the bus side takes before that ends with ``bus_err``. An access started in the first bus cycle after the release can get either outcome, depending on the phase of the two clocks, and a served read returns the value after the reset.
    * - Output. Configuration, crossing PLL out of lock.
@@ -955,7 +955,7 @@ Each domain has its own reset, asserted asynchronously and released through a tw
      - The core stays in reset until the phase is known.
    * - Source s. Configuration, loss of its forwarded clock, core reset.
      - Clears the deserializer and its word counter. The core ignores the source while its clock is absent.
-     - No frame reaches the core. The source is invalid and its loss and missing frames are counted.
+     - No frame reaches the core. The source is invalid, its loss is counted, and missing frames are not counted while its clock is absent.
      - The first whole word gives the first frame event. The source hunts and locks within 92 crossings.
    * - Monitor. Configuration only.
      - Starts with every monitored clock absent. The crossing PLL has not run yet, so its reset stays released and the PLL locks by itself, and only a loss after the crossing clock was qualified resets it.
