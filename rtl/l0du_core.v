@@ -377,16 +377,17 @@ module l0du_core #(
                 tag_flags <= {bunch_count_adopted || crossing_adoption,
                               crossing_adoption,
                               crossing_boundary,
-                              bunch_count_adopted && all_sources_ready && reloaded
-                                  && crossings_since_reset == 2'd3};
+                              bunch_count_adopted && reloaded && crossings_since_reset == 2'd3};
                 tag_count <= bunch_count;
                 tag_offset <= label_offset;
                 if (crossings_since_reset != 2'd3)
                     crossings_since_reset <= crossings_since_reset + 2'd1;
             end
 
+            // The alignment memories load the frames of crossing d at the end of phase 2,
+            // so their readiness is taken with the label, a tick after the other flags.
             if (tick_phase == 2'd0)
-                tag <= {tag_flags, label};
+                tag <= {tag_flags[3:1], tag_flags[0] && all_sources_ready, label};
         end
     end
 
