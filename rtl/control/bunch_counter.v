@@ -41,11 +41,11 @@ module bunch_counter (
 
     // TIMING LINE INPUT REGISTERS
     // Both lines change with the crossing clock, which is phase locked to
-    // clk_core, so they need no synchronizer. These flops take the pin every
-    // tick and only the value taken at the start of phase 1 is used, a third
-    // of a crossing away from either edge of the line.
-    reg bcr_sample = 1'b0;
-    reg accept_sample = 1'b0;
+    // clk_core, so they need no synchronizer. These flops sit in the I/O cells,
+    // take the pin every tick, and only the value taken at the start of phase 1
+    // is used, a third of a crossing away from either edge of the line.
+    (* syn_useioff *) reg bcr_sample = 1'b0;
+    (* syn_useioff *) reg accept_sample = 1'b0;
 
     always @(posedge clk_core) begin
         bcr_sample <= bcr_in;
@@ -109,7 +109,7 @@ module bunch_counter (
 
     // ADVANCE AT PHASE 0
     // A preset above the last bunch wraps like the last bunch.
-    wire wrap = (counted >= LAST_BUNCH) || !running;
+    wire wrap = counted >= LAST_BUNCH;
     wire advance = (tick_phase == 2'd2);
 
     assign orbit_start_next = advance && wrap;

@@ -206,20 +206,19 @@ module bunch_counter_tb;
         end
     endtask
 
-    // Leaves reset so that the next edge enters phase 0
+    // Leaves reset after a phase 2, as the crossing block does, so the first crossing
+    // starts at phase 0 with count 0 and is not flagged as an orbit start.
     task automatic leave_reset;
         begin
             @(posedge clk_core);
-            while (tick_phase != 2'd1)
+            while (tick_phase != 2'd2)
                 @(posedge clk_core);
             #0.5 reset_core = 1'b0;
-            @(posedge clk_core);
-            #0.5;
             model_count = 0;
             model_orbit = 0;
             model_adopted = 1'b0;
             model_rearmed = 1'b0;
-            model_orbit_start = 1'b1;
+            model_orbit_start = 1'b0;
             model_errors = 0;
             model_error = 1'b0;
             model_preset = 0;
