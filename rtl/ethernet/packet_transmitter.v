@@ -154,7 +154,8 @@ module packet_transmitter (
         end
 
     // The RTL testbench build defines TICK_CHECK_SCOPE and checks the early compare against
-    // the age compare with the timeout read in the same cycle.
+    // the age compare with the timeout read in the same cycle. Only a stamped frame is
+    // checked, because an unused slot can hold a stamp older than the compare's range.
 `ifdef TICK_CHECK_SCOPE
     reg  [16:0] read_time = 17'd0;
     reg  [15:0] read_timeout = 16'd0;
@@ -164,7 +165,7 @@ module packet_transmitter (
         if (tx_run) begin
             read_time <= microseconds;
             read_timeout <= timeout;
-            if ((read_no_timeout || !overdue[16])
+            if (read_stamped && (read_no_timeout || !overdue[16])
                     != (read_timeout == 16'd0 || checked_age > {1'b0, read_timeout})) begin
                 $display("[%0t] FAIL: %m early timeout compare differs from the age compare", $time);
                 $fatal(1);
