@@ -2,7 +2,7 @@
 module crossing_ring (
     input  wire         clk_core,
     input  wire         core_run,
-    input  wire         reset_core,
+    input  wire         reset_kept,       // core reset synchronized on assertion
     input  wire         crossing_marker,
 
     // RECORD OF THE CURRENT CROSSING
@@ -34,7 +34,7 @@ module crossing_ring (
 
     always @(posedge clk_core)
         if (core_run) begin
-            write_pending <= record_live && !reset_core && tick_phase != 2'd3;
+            write_pending <= record_live && !reset_kept && tick_phase != 2'd3;
             write_address <= {record_slot, tick_phase};
         end
 
@@ -78,7 +78,7 @@ module crossing_ring (
     /* verilator lint_on UNUSEDSIGNAL */
     wire [13:0]           write_pins = {write_address, 4'b0011};    // both byte enables set
     wire [13:0]           read_pins = {read_address, 4'b0000};
-    wire                  write_enable = write_pending && !reset_core;
+    wire                  write_enable = write_pending && !reset_kept;
 
     assign read_data = read_word[191:0];
 

@@ -56,6 +56,16 @@ module frame_builder #(
         .phase           (tick_phase)
     );
 
+    // KEPT-STATE RESET
+    // The core reset is asserted asynchronously. The epoch, the queue's empty marks and the
+    // ring write are kept through it and read it as data, so they take a copy that is
+    // synchronized on assertion too. The copy asserts and releases two ticks after the reset.
+    reg [1:0] kept_sync = 2'b11;
+    wire      reset_kept = kept_sync[1];
+
+    always @(posedge clk_core)
+        kept_sync <= {kept_sync[0], reset_core};
+
     // CROSSING NUMBER AND EPOCH
     // Both run outside the core reset. The epoch steps in the first tick of every core reset.
     reg [15:0] crossing = 16'd0;
@@ -66,8 +76,8 @@ module frame_builder #(
         if (core_run) begin
             if (tick_phase == 2'd2)
                 crossing <= crossing + 16'd1;
-            reset_seen <= reset_core;
-            if (reset_core && !reset_seen)
+            reset_seen <= reset_kept;
+            if (reset_kept && !reset_seen)
                 epoch <= epoch + 16'd1;
         end
 
@@ -195,7 +205,7 @@ module frame_builder #(
     crossing_ring ring (
         .clk_core        (clk_core),
         .core_run        (core_run),
-        .reset_core      (reset_core),
+        .reset_kept      (reset_kept),
         .crossing_marker (crossing_marker),
         .record_live     (record_live),
         .record_slot     (record_crossing[7:0]),
@@ -218,7 +228,7 @@ module frame_builder #(
 
     wire [15:0] target = crossing - {8'd0, accept_latency};
     wire        blocked = level[8] || owed;
-    wire [35:0] queue_entry = {3'b000, reset_core, epoch, target};
+    wire [35:0] queue_entry = {3'b000, reset_kept, epoch, target};
 
     // COPY PHASE
     // A copy counts its own phase from the take to the commit, because a loss of lock forces

@@ -286,6 +286,13 @@ module readout_core_tb;
         end
     endfunction
 
+    // The kept state of the frame builder sees the core reset through two flops.
+    reg  [1:0] kept_sync = 2'b11;
+    wire       reset_kept = kept_sync[1];
+
+    always @(posedge clk_core)
+        kept_sync <= {kept_sync[0], reset_core};
+
     always @(posedge clk_core) begin
         if (reset_core)
             latency <= 8'd20;
@@ -296,7 +303,7 @@ module readout_core_tb;
             accept_crossing[accepts] = n;
             accept_target[accepts] = n - latency;
             accept_tick[accepts] = tick;
-            accept_in_reset[accepts] = reset_core;
+            accept_in_reset[accepts] = reset_kept;
             accepts = accepts + 1;
         end
 
@@ -334,7 +341,7 @@ module readout_core_tb;
 
     // RESET TICK COUNT
     always @(posedge clk_core)
-        reset_before[tick + 1] <= reset_before[tick] + (reset_core ? 1 : 0);
+        reset_before[tick + 1] <= reset_before[tick] + (reset_kept ? 1 : 0);
 
     // FRAME MOVER STAND-IN
     // Reads rows 0 to 2 of the frame at the read pointer, collects them two cycles later and
