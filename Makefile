@@ -89,9 +89,11 @@ synth-units:
 	yosys -q -l $(BUILD)/synth_units/yosys.log -s $(BUILD)/synth_units/run.ys
 
 # PACKING
+# The packed netlist must hold the input delays and I/O registers that the I/O budget rates.
 pack: $(SYNTH_DIR)/$(TOP).json constraints-check
 	nextpnr-ecp5 --85k --package CABGA756 --speed $(GRADE) --json $< --lpf $(LPF) --pack-only \
-	    -l $(SYNTH_DIR)/pack.log
+	    -l $(SYNTH_DIR)/pack.log --write $(SYNTH_DIR)/packed.json
+	$(PYTHON) scripts/check_io_cells.py $(SYNTH_DIR)/packed.json
 
 # NETLIST SMOKE TEST
 netlist-smoke: $(SYNTH_DIR)/$(TOP).json
@@ -159,6 +161,8 @@ pnr: $(SYNTH_DIR)/$(TOP).json constraints-check
 	    --period 8.333 > $(PNR_DIR)/core_paths.txt
 	ecppack --compress $(PNR_DIR)/$(TOP).config $(PNR_DIR)/$(TOP).bit
 	status=0; $(PYTHON) scripts/pnr_report.py $(PNR_DIR) || status=1; \
+	$(PYTHON) scripts/check_io_cells.py $(PNR_DIR)/routed.json > $(PNR_DIR)/io_cells.txt \
+	    || { cat $(PNR_DIR)/io_cells.txt; status=1; }; \
 	$(PYTHON) scripts/crossing_check.py $(PNR_DIR) $(CROSSING_ROWS:%=--rows %) > $(PNR_DIR)/crossing_check.txt \
 	    || { cat $(PNR_DIR)/crossing_check.txt; status=1; }; exit $$status
 

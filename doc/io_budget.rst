@@ -1,7 +1,7 @@
 I/O timing budget
 =================
 
-The LFE5U-85F takes the 22 source lanes as LVDS at 480 Mb/s on banks 2, 3 and 6. Each source's 240 MHz forwarded clock enters on a PCLK pin of its bank and drives a primary clock, and every lane of that source passes through a DELAYF into an IDDRX1F on that clock. The decision leaves on bank 7 through ODDRX2F. The SDRAM, the RGMII PHY and the timing lines use LVCMOS33 on banks 0 and 1, and the register bus uses LVCMOS33 on bank 4. This note derives the timing margin of each interface for speed grade 8 and speed grade 7 at the same rates, and the time to resume decisions after a crossing-clock loss.
+The LFE5U-85F takes the 22 source lanes as LVDS at 480 Mb/s on banks 2, 3 and 6. Each source's 240 MHz forwarded clock enters on a PCLK pin of its bank and drives a primary clock, and every lane of that source passes through a DELAYG in SCLK_CENTERED mode into an IDDRX1F on that clock. The decision leaves on bank 7 through ODDRX2F. The SDRAM, the RGMII PHY and the timing lines use LVCMOS33 on banks 0 and 1, and the register bus uses LVCMOS33 on bank 4. This note derives the timing margin of each interface for speed grade 8 and speed grade 7 at the same rates, and the time to resume decisions after a crossing-clock loss.
 
 Every figure taken from another document is marked *assumed* and names its source, which is listed under Sources by title and section. Figures marked † were read in published notes that quote the data sheet, not in the data sheet itself, and must be checked against its current revision. Figures from the Project Trellis timing and bit databases are the vendor timing model as extracted by that project, and are marked assumed in the same way. Board figures are our own until the layout exists.
 
@@ -45,14 +45,18 @@ The data sheet rates the generic DDR X1 input with the clock centred in the data
      - 0.44 ns
      - 0.47 ns
      - assumed, Trellis timing database
-   * - DELAYF setting range
+   * - Input delay setting range
      - 0 to 127
      - 0 to 127
      - assumed, Trellis bit database (7-bit DEL_VALUE)
-   * - DELAYF step, nominal
+   * - Input delay step, nominal
      - 25 ps
      - 25 ps
      - assumed, DELAYF simulation model
+   * - DELAYG in SCLK_CENTERED mode
+     - 39 taps
+     - 39 taps
+     - DEL_VALUE that nextpnr-ecp5 0.11.1 writes into the IOLOGIC
    * - LVDS receiver threshold
      - ±100 mV
      - ±100 mV
@@ -66,7 +70,9 @@ The data sheet rates the generic DDR X1 input with the clock centred in the data
      - 100 Ω
      - assumed, Trellis bit database (DIFFRESISTOR on the A and C pads of left and right banks)
 
-The ECP5 LVDS receiver figures and a data-sheet DELAYF step were not found in the material we had. We use the receiver limits of TIA/EIA-644, which any LVDS25 input should meet, and the 25 ps step of the vendor's behavioural model, which gives a range of 3.2 ns (1.5 UI). Nothing in the budget below depends on the step size.
+The ECP5 LVDS receiver figures and a data-sheet step of the input delay were not found in the material we had. We use the receiver limits of TIA/EIA-644, which any LVDS25 input should meet, and the 25 ps step of the vendor's behavioural model, which gives a range of 3.2 ns (1.5 UI) and puts the 39 taps of SCLK_CENTERED at about 0.98 ns. Nothing in the budget below depends on the step size.
+
+The lanes use DELAYG rather than DELAYF. When a DELAYF carries a DEL_VALUE, nextpnr-ecp5 0.11.1 ignores its DEL_MODE and writes that value into the IOLOGIC, so a DELAYF with DEL_VALUE 0 gets no delay at all.
 
 480 Mb/s and 240 MHz lie inside the 500 Mb/s and 250 MHz rating on grade 8 and on grade 7. The GDDRX1 figures are the same for every grade, so the move to grade 7 changes nothing on the input side and the IDDRX2F fallback does not apply. The rating margin is only 4 %, which sets two rules.
 
@@ -102,7 +108,7 @@ Eye budget per lane
      - 0.293
      - ±0.15 ns about the centre
 
-The margin is the same for both grades. Each DELAYF keeps the SCLK_CENTERED setting for which the window is rated. Its dynamic controls let us trim a lane in 25 ps steps on the bench, but any trim leaves the rated setting and must be checked with the CRC error counters.
+The margin is the same for both grades. Each lane has the fixed SCLK_CENTERED delay for which the window is rated. No register reaches a delay control, so a lane cannot be trimmed.
 
 If the board cannot hold the skew above, the fallback is IDDRX2F capture on one PLL edge clock per side, with per-lane delay training and the forwarded clocks kept as loss monitors. That mode is rated at 800 Mb/s on grade 8 and 700 Mb/s on grade 7 (assumed †, ECP5 DS), with a centred window of 0.32 ns + 0.32 ns at 400 MHz (assumed, High-Speed I/O note).
 
@@ -348,7 +354,7 @@ Without the refresh term the same arithmetic gives 2.69 Gb/s. Either way the dra
 RGMII
 -----
 
-Transmit data and ``rgmii_txc`` leave banks 0 and 1 through ODDRX1F on the 125 MHz clock of the second PLL. ``rgmii_rxc`` enters on a PCLK pin (C17), and the receive data are captured by IDDRX1F in the same GDDRX1 centred mode as the source lanes.
+Transmit data and ``rgmii_txc`` leave banks 0 and 1 through ODDRX1F on the 125 MHz clock of the second PLL. ``rgmii_rxc`` enters on a PCLK pin (C17). ``rgmii_rxd[3:0]`` and ``rgmii_rx_ctl`` each pass a DELAYG in SCLK_CENTERED mode (39 taps) into an IDDRX1F, so they are captured in the same GDDRX1 centred mode as the source lanes.
 
 .. list-table::
    :header-rows: 1
@@ -398,6 +404,101 @@ The PLL phase error and the board skew are each taken as ±0.10 ns (assumed).
 
 We shift ``rgmii_txc`` in the PLL and leave the PHY transmit delay off, because that placement keeps 0.30 ns on each side against 0.10 ns with the PHY delay. On receive the PHY delay is on. The FPGA receive path is the same on both grades, and the 3.24 ns shortest half period of ``rgmii_rxc`` is well above the 2.00 ns minimum of the IDDRX1F.
 
+Timing lines
+------------
+
+``bcr_in`` and ``accept_in`` are LVCMOS33 inputs on bank 1 (A30 and A31). The input register of each I/O cell (``bcr_sample``, ``accept_sample``, ``syn_useioff``) takes its line at every core clock edge, and only the value taken at the edge that starts tick phase 1, 8.33 ns after T(n), is used. T(n) is the rising edge at ``xing_clk_p`` that starts crossing n. A line may change only within 4 ns of a rising edge of ``xing_clk_p`` at our pins (Level-0 decision unit interface, section Timing lines), which leaves at least 4.33 ns of setup and 12.67 ns of hold at the pins.
+
+The core clock is CLKOP of the crossing PLL, which also drives CLKFB. nextpnr-ecp5 routes that feedback from the PLL output through general routing ahead of the DCC, so the PLL aligns the routed feedback with its reference input and does not compensate the DCC or the global tree. The core clock therefore reaches the I/O cell at the delay of the reference path, less the feedback route, plus CLKOP to the DCC and the global tree. We read the nextpnr figures from a test design with the crossing PLL's settings, ``xing_clk_p`` on C5 and the lines on A30 and A31, placed and routed with nextpnr-ecp5 0.11.1 for each grade. Its PLL went to the upper-left site (X1/Y4), as in the full design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 15 15 25
+
+   * - Part of the clock path
+     - Grade 8
+     - Grade 7
+     - Basis
+   * - LVDS input buffer of ``xing_clk_p``
+     - 0.44 ns
+     - 0.47 ns
+     - assumed, Trellis timing database
+   * - Pad to the PLL reference input
+     - 0.25 ns
+     - 0.25 ns
+     - nextpnr fixed figure
+   * - Feedback route from CLKOP to CLKFB, subtracted
+     - 0.59 to 0.70 ns
+     - 0.64 to 0.79 ns
+     - nextpnr route estimate
+   * - CLKOP to the DCC
+     - 0.15 ns
+     - 0.15 ns
+     - nextpnr fixed figure
+   * - Global tree from the DCC to the I/O cell
+     - 0.5 to 1.5 ns
+     - 0.5 to 1.5 ns
+     - assumed, no figure found
+   * - PLL static phase error
+     - ±0.10 ns
+     - ±0.10 ns
+     - assumed
+   * - Core clock at the I/O cell after the ``xing_clk_p`` edge
+     - 0.54 to 1.85 ns
+     - 0.48 to 1.83 ns
+     -
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 15 15 25
+
+   * - Item
+     - Grade 8, ns
+     - Grade 7, ns
+     - Basis
+   * - Setup at the pins
+     - 4.33
+     - 4.33
+     -
+   * - Earliest core clock at the I/O cell
+     - +0.54
+     - +0.48
+     -
+   * - Slowest LVCMOS33 input buffer
+     - -0.97
+     - -1.06
+     - assumed, Trellis timing database
+   * - Input register setup (IREG)
+     - -0.32
+     - -0.38
+     - assumed, same
+   * - Setup margin
+     - 3.58
+     - 3.37
+     -
+   * - Hold at the pins
+     - 12.67
+     - 12.67
+     -
+   * - Fastest LVCMOS33 input buffer
+     - +0.92
+     - +0.96
+     - assumed, same
+   * - Latest core clock at the I/O cell
+     - -1.85
+     - -1.83
+     -
+   * - Input register hold (IREG)
+     - -0.26
+     - -0.29
+     - assumed, same
+   * - Hold margin
+     - 11.48
+     - 11.51
+     -
+
+Both margins stay above 3 ns on either grade, so the lines need no input delay and the uncompensated global tree costs little. The pad-to-PLL and CLKOP-to-DCC figures are fixed entries of nextpnr and are not confirmed, and the budget assumes a PLL without static phase offset beyond ±0.10 ns. PLL output jitter is not included, because no figure was found.
+
 Register bus
 ------------
 
@@ -428,7 +529,7 @@ Bank 4 has no clock-capable input, so ``bus_clk`` (ball AM28) reaches its DCC an
      - 2.70 to 4.33 ns
      -
 
-On the far balls of bank 4 (AJ30) the routing grows to 2.9 ns on grade 8 and 3.2 ns on grade 7, so ``bus_clk`` must stay on AM28. The budget uses 2.5 ns to 4.4 ns for both grades. The input data path is the LVCMOS33 buffer and 0.7 ns to 1.0 ns of routing to a register beside the pad.
+On the far balls of bank 4 (AJ30) the routing grows to 2.9 ns on grade 8 and 3.2 ns on grade 7, so ``bus_clk`` must stay on AM28. The budget uses 2.5 ns to 4.4 ns for both grades. The input data path is the LVCMOS33 buffer straight into the input register of the I/O cell, with no fabric routing.
 
 No host data sheet is available. We assume the figures of a typical 33 MHz host bus below, and a clock-to-data board skew of ±0.5 ns.
 
@@ -453,24 +554,34 @@ No host data sheet is available. We assume the figures of a typical 33 MHz host 
    :header-rows: 1
    :widths: 50 25 25
 
-   * - Capture of ``bus_ad``, ``bus_ale``, ``bus_cs_n``, ``bus_we_n``
+   * - Capture of ``bus_ad``, ``bus_ale``, ``bus_cs_n``, ``bus_we_n``, ``bus_reset_n``
      - Setup slack
      - Hold slack
-   * - Rising edge, register beside the pad
-     - +19.2 ns
-     - -1.6 ns (fails)
+   * - Rising edge, I/O cell input register
+     - +19.9 ns
+     - -2.3 ns (fails)
    * - Rising edge with a DELAYF on each input
-     - +19.2 ns less the delay
-     - needs about 2.5 ns of delay
-   * - Falling edge, register beside the pad
-     - +1.0 ns at 40 % duty, +4.1 ns at 50 %
-     - +10.6 ns at 60 % duty
+     - +19.9 ns less the delay
+     - needs about 3.3 ns of delay
+   * - Falling edge, I/O cell input register
+     - +1.7 ns at 40 % duty, +4.7 ns at 50 %
+     - +9.9 ns at 60 % duty
 
-We capture on the falling edge. On the rising edge the clock arrives after the host's earliest data change. A DELAYF would have to cover the 1.6 ns deficit plus the 1 ns spread of the unmodelled global tree, about 100 steps of a step size we know only nominally and whose spread over voltage and temperature we have no figure for. The falling-edge register is a fabric register with its clock inverted in the slice, placed beside the pad. A clock inverter in front of an I/O cell register is built as a LUT driving a second global, which nextpnr then reports as a hold violation, so the I/O cell register is not used for this. The word captured on the falling edge is the one the host launched at the preceding rising edge, which is the word the bus protocol assigns to that cycle, so the protocol is unchanged.
+The slacks take the 30.30 ns period, the host's valid time with the board skew (1.5 ns to 11.5 ns), the input buffer of either grade (0.92 ns to 1.06 ns) and the insertion delay of 2.5 ns to 4.4 ns. The data reach the register 2.42 ns to 12.56 ns after the host's rising edge. The setup and hold of the I/O cell input register are the Trellis IREG figures of the slower grade, 0.38 ns and 0.29 ns (assumed, Trellis timing database).
+
+- Falling-edge setup at 40 % duty: 12.12 + 2.5 - 12.56 - 0.38 = 1.68 ns.
+- Falling-edge hold at 60 % duty: (30.30 + 2.42) - (18.18 + 4.4) - 0.29 = 9.85 ns.
+- Rising-edge hold: 2.42 - 4.4 - 0.29 = -2.27 ns.
+
+Against a fabric register beside the pad, which has 0.7 ns to 1.0 ns of routing ahead of it, no setup time and 0.27 ns of hold (assumed, Trellis timing database), the I/O cell register gains up to 1.0 ns of setup, less its own 0.38 ns setup time, and loses up to 0.7 ns of hold. At the falling edge this moves setup from 1.06 ns to 1.68 ns and hold from 10.57 ns to 9.85 ns.
+
+We capture on the falling edge. On the rising edge the clock arrives after the host's earliest data change. A DELAYF would have to cover the 2.3 ns deficit plus the 1 ns spread of the unmodelled global tree. That is about 130 steps at the nominal step, more than the 127 of its range, and we have no figure for the spread of the step over voltage and temperature. The falling-edge registers are the input registers of the I/O cells (``syn_useioff``). nextpnr-ecp5 packs them into the IOLOGIC with the clock inverted inside the cell (CLKIMUX = INV), so the inversion needs no LUT and no second global. The word captured on the falling edge is the one the host launched at the preceding rising edge, which is the word the bus protocol assigns to that cycle, so the protocol is unchanged.
 
 The host must keep its output valid time at or below 11 ns and its clock high time at or above 12 ns. The falling-edge setup slack is the smallest margin of the bus.
 
-Outputs (``bus_ad``, ``bus_rdy``, ``bus_err``) change on the rising edge from the output registers in the I/O cells. Their clock-to-pad time from the ``bus_clk`` pin is 5.3 ns to 7.9 ns, which leaves 14.9 ns of setup and 4.8 ns of hold at the host.
+Outputs (``bus_ad``, ``bus_rdy``, ``bus_err``) change on the rising edge from the output registers of the I/O cells (OREG). Their clock-to-pad time from the ``bus_clk`` pin is 5.3 ns to 7.9 ns, which is the insertion delay plus the output register's clock to LVCMOS33 pad time of 2.84 ns to 3.54 ns over both grades (SDRAM table, unloaded pad). With the ±0.5 ns board skew this leaves 14.9 ns of setup and 4.8 ns of hold at the host.
+
+The output enable of ``bus_ad`` is a fabric register, because nextpnr-ecp5 did not pack an enable register into the I/O cell. From the ``bus_clk`` pin the enable reaches the pad 4.9 ns to 7.6 ns later plus its fabric routing, from the insertion delay, the slice clock to output of 0.33 ns to 0.46 ns and the LVCMOS33 tristate control to pad of 2.11 ns to 2.78 ns (assumed, Trellis timing database). No routed figure for it is in this budget. Any part of it above 0.3 ns holds back the first read word beyond its data path and comes off the 14.9 ns of setup. The release at the next rising edge takes the same path, so a host that drives ``bus_ad`` in the cycle after ``bus_rdy`` can overlap the unit by up to 6.1 ns plus that routing. We have not checked this against a host.
 
 Relock after a crossing-clock loss
 ----------------------------------

@@ -1,7 +1,7 @@
 # PRIMITIVE MODELS
 PRIM_DIR     := $(BUILD)/prim
 PRIM_MODELS  := $(wildcard sim/primitives/*.v)
-PRIM_TESTS   := ehxplll clkdivf eclksyncb delayf iddrx1f oddrx1f oddrx2f dp16kd ram_netlist
+PRIM_TESTS   := ehxplll clkdivf eclksyncb delayf delayg iddrx1f oddrx1f oddrx2f dp16kd ram_netlist
 PRIM_SEEDS   := 1 2
 YOSYS_ECP5   := $(shell yosys-config --datdir 2>/dev/null)/ecp5
 PRIM_VFLAGS  := --binary --timing -j 0 -Wno-WIDTH -Wno-ZERODLY -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \

@@ -83,16 +83,11 @@ module l0du_top #(
                                 lane < 17 ? 3 : lane < 20 ? 4 : 5;
             wire delayed;
 
-            DELAYF #(
-                .DEL_MODE  ("USER_DEFINED"),
-                .DEL_VALUE (0)
+            DELAYG #(
+                .DEL_MODE ("SCLK_CENTERED")
             ) input_delay (
-                .A         (lane_pin[lane]),
-                .LOADN     (1'b1),
-                .MOVE      (1'b0),
-                .DIRECTION (1'b0),
-                .Z         (delayed),
-                .CFLAG     ()
+                .A (lane_pin[lane]),
+                .Z (delayed)
             );
 
             IDDRX1F input_register (

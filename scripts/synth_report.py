@@ -9,7 +9,7 @@ import sys
 # Cells that the ECP5 flow may leave in the netlist. Anything else is an unmapped cell.
 # The design budgets no multiplier, so a DSP block is an error too.
 KNOWN = {"LUT4", "CCU2C", "TRELLIS_FF", "DP16KD", "PDPW16KD", "TRELLIS_DPR16X4", "PFUMX", "L6MUX21",
-         "EHXPLLL", "CLKDIVF", "ECLKSYNCB", "DELAYF", "IDDRX1F", "ODDRX1F", "ODDRX2F",
+         "EHXPLLL", "CLKDIVF", "ECLKSYNCB", "DELAYF", "DELAYG", "IDDRX1F", "ODDRX1F", "ODDRX2F",
          "$_TBUF_", "$scopeinfo", "TRELLIS_IO", "DCCA"}
 
 

@@ -643,6 +643,37 @@ module tb_l0du #(
     xing_clk_p = 0;
   endtask
 
+  // INPUT DELAY SETTINGS
+  // The I/O budget rates every source lane and RGMII receive input at the SCLK_CENTERED delay.
+`ifndef TB_NETLIST
+`ifndef TB_NO_PLL_FORCE
+  for (genvar lane = 0; lane < 22; lane++) begin : lane_delay_check
+    initial #1
+      if (dut.lanes[lane].input_delay.taps !== 8'd39) begin
+        $display("FAIL: source lane %0d input delay is %0d taps, not the SCLK_CENTERED 39", lane,
+                 dut.lanes[lane].input_delay.taps);
+        $fatal(1);
+      end
+  end
+
+  for (genvar lane = 0; lane < 4; lane++) begin : rgmii_delay_check
+    initial #1
+      if (dut.ethernet.pause.data_lanes[lane].input_delay.taps !== 8'd39) begin
+        $display("FAIL: rgmii_rxd[%0d] input delay is %0d taps, not the SCLK_CENTERED 39", lane,
+                 dut.ethernet.pause.data_lanes[lane].input_delay.taps);
+        $fatal(1);
+      end
+  end
+
+  initial #1
+    if (dut.ethernet.pause.control_delay.taps !== 8'd39) begin
+      $display("FAIL: rgmii_rx_ctl input delay is %0d taps, not the SCLK_CENTERED 39",
+               dut.ethernet.pause.control_delay.taps);
+      $fatal(1);
+    end
+`endif
+`endif
+
   // OTHER CLOCKS
   initial begin : other_clocks
     integer state;

@@ -13,10 +13,10 @@ module register_bus #(
     input  wire        bus_ale,
     input  wire        bus_we_n,
     input  wire [15:0] bus_ad_in,
-    output reg  [15:0] bus_ad_out = 16'd0,
+    (* syn_useioff *) output reg [15:0] bus_ad_out = 16'd0,
     output reg         bus_ad_oe = 1'b0,
-    output reg         bus_rdy = 1'b0,
-    output reg         bus_err = 1'b0,
+    (* syn_useioff *) output reg bus_rdy = 1'b0,
+    (* syn_useioff *) output reg bus_err = 1'b0,
     output wire        bus_reset,
 
     // STATUS, ALREADY IN THE BUS DOMAIN
@@ -74,19 +74,19 @@ module register_bus #(
     // All bus inputs, reset included, pass the same two stages, so a transfer
     // that starts in the first cycle after bus_reset_n rises is still seen.
     // The two stages also synchronize bus_reset_n.
-    (* async_reg = "true" *) reg pin_reset_n = 1'b0;
+    (* async_reg = "true", syn_useioff *) reg pin_reset_n = 1'b0;
     (* async_reg = "true" *) reg sampled_reset_n = 1'b0;
-    reg        pin_cs_n = 1'b1;
-    reg        pin_ale = 1'b0;
-    reg        pin_we_n = 1'b1;
-    reg [15:0] pin_ad = 16'd0;
+    (* syn_useioff *) reg pin_cs_n = 1'b1;
+    (* syn_useioff *) reg pin_ale = 1'b0;
+    (* syn_useioff *) reg pin_we_n = 1'b1;
+    (* syn_useioff *) reg [15:0] pin_ad = 16'd0;
     reg        sampled_cs_n = 1'b1;
     reg        sampled_ale = 1'b0;
     reg        sampled_we_n = 1'b1;
     reg [15:0] sampled_ad = 16'd0;
 
-    // The pins are taken on the falling edge because bus_clk reaches its global buffer
-    // through fabric routing, and a rising-edge capture would miss hold at the host.
+    // The pins are taken in the I/O cells on the falling edge because bus_clk reaches its
+    // global buffer through fabric routing, and a rising-edge capture would miss hold at the host.
     always @(negedge bus_clk) begin
         pin_reset_n <= bus_reset_n;
         pin_cs_n <= bus_cs_n;
@@ -203,7 +203,7 @@ module register_bus #(
                                source_locked & {6{core_available}},
                                1'b0,
                                commit_pending,
-                               throttle && core_available,
+                               throttle,
                                bcr_error && core_available,
                                decision_valid && core_available,
                                counter_adopted && core_available,

@@ -17,11 +17,22 @@ module pause_receiver (
     wire       rise_control;
     wire       fall_control;
 
+    // Every input passes a fixed delay in the centred-clock setting, as the source lanes do.
+    wire [3:0] delayed_data;
+    wire       delayed_control;
+
     genvar lane;
     generate
         for (lane = 0; lane < 4; lane = lane + 1) begin : data_lanes
+            DELAYG #(
+                .DEL_MODE ("SCLK_CENTERED")
+            ) input_delay (
+                .A (rgmii_rxd[lane]),
+                .Z (delayed_data[lane])
+            );
+
             IDDRX1F data_register (
-                .D    (rgmii_rxd[lane]),
+                .D    (delayed_data[lane]),
                 .SCLK (rgmii_rxc),
                 .RST  (1'b0),
                 .Q0   (rise_data[lane]),
@@ -30,8 +41,15 @@ module pause_receiver (
         end
     endgenerate
 
+    DELAYG #(
+        .DEL_MODE ("SCLK_CENTERED")
+    ) control_delay (
+        .A (rgmii_rx_ctl),
+        .Z (delayed_control)
+    );
+
     IDDRX1F control_register (
-        .D    (rgmii_rx_ctl),
+        .D    (delayed_control),
         .SCLK (rgmii_rxc),
         .RST  (1'b0),
         .Q0   (rise_control),

@@ -8,7 +8,7 @@ export TMPDIR=/tmp
 out=build/ethernet
 tests=tests/unit/ethernet
 rtl="rtl/ethernet/*.v rtl/control/synchronizer.v rtl/control/quasi_static_crossing.v rtl/receive/reset_synchronizer.v"
-models="sim/primitives/IDDRX1F.v sim/primitives/ODDRX1F.v"
+models="sim/primitives/IDDRX1F.v sim/primitives/ODDRX1F.v sim/primitives/DELAYG.v"
 scenarios=${*:-stream pause link reset}
 mkdir -p "$out"
 rm -f "$out"/*.log
