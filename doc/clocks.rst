@@ -53,8 +53,8 @@ No global reset pin is used. Every register starts from its initial value at con
 - **Core reset** (``reset_core``, crossing block). Asserted asynchronously by a loss of crossing PLL lock and by ``CONTROL.core_reset``, and at the next core edge when the crossing marker comes off tick phase 0 or stays away for seven ticks. Released when both causes have gone (the lock through two flops) and passed a three-flop synchronizer, the tick phase is known and at least 16 more ticks have passed, at the end of a tick phase 2. It holds the core domain, and through their reset requests every source domain. What it clears and keeps is listed in the specification's reset table.
 - **Source reset** (``reset_request`` of each deserializer). Requested by the core while the core is in reset or the source clock is seen absent, asserted asynchronously in the source domain and released by two flops on the source clock. It clears the deserializer and its word counter.
 - **Output lane reset** (``lane_reset``). Clears the ODDRX2F data cells while the core is in reset and until the word clock aligner has found its phase, so the lanes send zero words. It is released on a core rising edge. ``dec_clk_p`` is never reset. It is held low whenever the crossing PLL reports no lock, through two flops on ``sclk``.
-- **Memory reset** (``reset_mem``). The memory run enable is the memory PLL lock through two flops without reset, and the domain is in reset exactly while it is low. The SDRAM pins and ``throttle_out`` take the raw loss of lock asynchronously. The core reset also reaches this domain through two flops and raises the throttle.
-- **Ethernet transmit reset** (``reset_tx``). As the memory reset, on the transmit PLL lock. The RGMII transmit pins take the raw loss of lock.
+- **Memory reset** (``reset_mem``). The memory run enable is the memory PLL lock through two flops without reset, and the domain is in reset exactly while it is low. The output cells of ``sdram_clk``, ``sdram_cke``, ``sdram_ba`` and ``sdram_a``, the output enable of the data pins and ``throttle_out`` take the raw loss of lock asynchronously. The core reset also reaches this domain through two flops and raises the throttle.
+- **Ethernet transmit reset** (``reset_tx``). As the memory reset, on the transmit PLL lock. The output cells of ``rgmii_txc``, ``rgmii_tx_ctl`` and ``rgmii_txd`` and the ``phy_mdc`` and MDIO flops of the link poll take the raw loss of lock.
 - **Ethernet receive reset**. Requested by the monitor while ``phy_reset_n`` is low or ``rgmii_rxc`` is absent (13 oscillator cycles without a change of its divided copy, back after 64 changes), asserted asynchronously and released by two flops on ``rgmii_rxc``.
 - **Register bus reset** (``bus_reset_n``). Taken through the same two input stages as the other bus pins, the falling and then the rising edge of ``bus_clk``, so both edges of the reset are synchronous. It ends a transfer that is not answered by the edge at which it reaches the bus side (Level-0 decision unit specification, section Register bus) and clears the write holding register and read latch. The shadow registers and a pending commit keep their state.
 - **PHY reset** (``phy_reset_n``). Low for 250,000 oscillator cycles (10 ms) after configuration, then high until the next configuration.
@@ -64,7 +64,7 @@ Note that the output word clock is aligned after the core reset has fallen, not 
 Clock crossings
 ---------------
 
-No timed path joins two clocks, and every crossing has a row in the clock crossings table of the Level-0 decision unit specification, section Clock crossings, with its bound on the routed delay. ``make crossing-check`` checks every row on a routed seed. By kind, the crossings are these.
+No timed path joins two clocks, and every crossing has a row in the clock crossings table of the Level-0 decision unit specification, section Clock crossings, with its bound on the routed delay. ``make crossing-check`` checks every row on a routed seed. The exceptions for a PLL lock name each synchronizer flop and asynchronous clear that the lock reaches, so any other use of a lock fails the check. By kind, the crossings are these.
 
 =============================  ========================================================================================================================================================================================================
 Kind                           Used for

@@ -2,12 +2,16 @@ import json
 import shutil
 import subprocess
 import sys
+import tomllib
 from pathlib import Path
+
+import pytest
 
 REPO = Path(__file__).resolve().parents[2]
 SCRIPT = REPO / "scripts" / "crossing_check.py"
 CASE = REPO / "tests" / "cases" / "crossing_check"
 READOUT = REPO / "tests" / "cases" / "crossing_check_readout"
+LOCKS = REPO / "tests" / "cases" / "crossing_check_locks"
 
 PAYLOAD_ROUTE = "payload_TRELLIS_FF_Q/Q lut/A (2500:2800:3000)"
 DECISION_ROUTE = "decision_bits_TRELLIS_FF_Q/Q core.output_lanes.lane0_rest_TRELLIS_FF_Q/M (1000:1100:1200)"
@@ -277,3 +281,75 @@ def test_pll_without_routed_feedback_fails(tmp_path):
         "        (INTERCONNECT crossing.pll/CLKOP crossing.pll/CLKFB (500:550:600) (500:550:600))\n", ""))
     assert result.returncode == 1
     assert "crossing.pll has no routed reference or feedback in the SDF" in result.stderr
+
+
+# OSCILLATOR PLL LOCKS
+MEMORY_LOCK_ENDS = (["memory_lock.stage1_TRELLIS_FF_Q", "memory.throttle_TRELLIS_FF_Q",
+                     "memory.controller.output_enable_TRELLIS_FF_Q", "sdram_clk$tr_io$IOL", "sdram_cke$tr_io$IOL",
+                     "sdram_ba[0]$tr_io$IOL", "sdram_ba[1]$tr_io$IOL"]
+                    + [f"sdram_a[{bit}]$tr_io$IOL" for bit in range(13)])
+TRANSMIT_LOCK_ENDS = (["transmit_lock.stage1_TRELLIS_FF_Q", "phy_mdc_TRELLIS_FF_Q",
+                       "ethernet.poll.mdio_enable_TRELLIS_FF_Q", "ethernet.poll.mdio_out_TRELLIS_FF_Q",
+                       "rgmii_txc$tr_io$IOL", "rgmii_tx_ctl$tr_io$IOL"]
+                      + [f"rgmii_txd[{bit}]$tr_io$IOL" for bit in range(4)])
+ORDINARY = ["memory.mover.flight_TRELLIS_FF_Q", "memory_lock.stage2_TRELLIS_FF_Q",
+            "memory.controller.command_TRELLIS_FF_Q", "sdram_cs_n$tr_io$IOL", "sdram_dq[0]$tr_io$IOL",
+            "sdram_a[13]$tr_io$IOL", "ethernet.transmitter.sending_TRELLIS_FF_Q", "transmit_lock.stage2_TRELLIS_FF_Q",
+            "ethernet.poll.mdio_sync.stage1_TRELLIS_FF_Q", "rgmii_txd[4]$tr_io$IOL", "phy_mdc_TRELLIS_FF_Q_DI_LUT4_Z"]
+
+
+def lock_exceptions():
+    """The image's own entries for the two oscillator PLL locks, as text to add to a case's rows."""
+    with open(REPO / "flow" / "crossing_rows.toml", "rb") as handle:
+        entries = [entry for entry in tomllib.load(handle)["exception"]
+                   if entry["name"] in ("Memory PLL lock", "Transmit PLL lock")]
+    assert len(entries) == 2
+    keys = ("name", "launch", "capture", "from", "to", "reason")
+    return "".join("\n[[exception]]\n" + "".join(f"{key} = {json.dumps(entry[key])}\n" for key in keys)
+                   for entry in entries)
+
+
+def lock_into(pll, endpoint):
+    route = f"        (INTERCONNECT oscillator.{pll}/LOCK {endpoint} (3000:3200:3400) (3000:3200:3400))\n"
+    return lambda text: text.replace("      )\n    )\n  )\n", route + "      )\n    )\n  )\n", 1)
+
+
+def test_lock_case_fails_without_exceptions(tmp_path):
+    result = run(tmp_path, case=LOCKS)
+    assert result.returncode == 1
+    assert ("FAIL memory_lock -> memory oscillator -> memory_lock: 1 paths match no row, "
+            "worst oscillator.memory_pll/LOCK -> memory_lock.stage1_TRELLIS_FF_Q/M 6.40 ns") in result.stdout
+
+
+def test_lock_exceptions_accept_the_synchronizers_and_clears(tmp_path):
+    result = run(tmp_path, case=LOCKS, rows=lambda text: text + lock_exceptions())
+    assert result.returncode == 0, result.stdout + result.stderr
+    # 6700 to the inverter, 236 through it, 2300 to the I/O cell and 100 of setup on LSR
+    assert "Memory PLL lock                                       3    9.34" in result.stdout
+    assert "Transmit PLL lock                                     3    8.04" in result.stdout
+
+
+@pytest.mark.parametrize("pll, endpoint, failure", [
+    ("memory_pll", "memory.mover.flight_TRELLIS_FF_Q",
+     "FAIL memory_lock -> memory oscillator -> memory.mover: 1 paths match no row, "
+     "worst oscillator.memory_pll/LOCK -> memory.mover.flight_TRELLIS_FF_Q/M 3.40 ns"),
+    ("transmit_pll", "ethernet.transmitter.sending_TRELLIS_FF_Q",
+     "FAIL transmit_lock -> transmit oscillator -> ethernet.transmitter: 1 paths match no row, "
+     "worst oscillator.transmit_pll/LOCK -> ethernet.transmitter.sending_TRELLIS_FF_Q/M 3.40 ns"),
+])
+def test_lock_used_as_data_fails(tmp_path, pll, endpoint, failure):
+    result = run(tmp_path, case=LOCKS, sdf=lock_into(pll, endpoint + "/M"),
+                 rows=lambda text: text + lock_exceptions())
+    assert result.returncode == 1
+    assert failure in result.stdout
+
+
+def test_lock_exceptions_name_their_endpoints():
+    sys.path.insert(0, str(REPO / "scripts"))
+    import crossing_check
+    _, _, _, entries = crossing_check.load_rows([REPO / "flow" / "crossing_rows.toml"])
+    pattern = {entry["name"]: entry["match_to"] for entry in entries if entry["kind"] == "exception"}
+    for name, ends, others in (("Memory PLL lock", MEMORY_LOCK_ENDS, TRANSMIT_LOCK_ENDS),
+                               ("Transmit PLL lock", TRANSMIT_LOCK_ENDS, MEMORY_LOCK_ENDS)):
+        assert [end for end in ends if not pattern[name].search(end)] == []
+        assert [cell for cell in ORDINARY + others if pattern[name].search(cell)] == []
