@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work started, by reading it against the requirements and working concrete cases through it. Each row gives the failing case, its severity, the fix now in the design and the test or run that must show the fix. Rows R15 to R19 come from a second reading of the plan. Rows R62 to R68 come from a review of the change that runs the decision path of both images on the core clock in 17 stages, rows R69 to R74 from a review of the revised plan (settings chains, the 17-stage path on both grades, whole-image closure), rows R75 to R82 from a review of the settings-chain specification, rows R83 and R84 from the Murphi model of the commit handshake, rows R85 to R89 from a review of the fourth grade-7 approach (pipelining without a latency bound, control terms a tick ahead, a rebalanced decision path) and of the later change to 88 conditions and 35 channels, rows R90 to R96 from a review of the change specification of that later change (Later change, 88 conditions and 35 channels), and rows R7, R20, R27, R36, R52 to R54, R56 to R59 were updated with it. Later rows review the changes that the specification made to the plan, rows R33 to R36 the change that removed the staged settings copy from the decision path, rows R37 to R48 the readout design (crossing ring, accept queue, derandomizer, SDRAM buffer, packet FIFO, MAC, throttle and clock-loss monitor), rows R49 to R51 what the Murphi models of the readout buffers found, rows R52 to R56 the grade-7 decision path design, rows R57 to R60 what building the grade-7 image found, and row R61 what the lock-drop sweep of the memory domain found. A covering test marked *not built* or *not run* does not exist yet and stands in the known issues of the README.
+The plan was reviewed before design work started, by reading it against the requirements and working concrete cases through it. Each row gives the failing case, its severity, the fix now in the design and the test or run that must show the fix. Rows R15 to R19 come from a second reading of the plan. Rows R62 to R68 come from a review of the change that runs the decision path of both images on the core clock in 17 stages, rows R69 to R74 from a review of the revised plan (settings chains, the 17-stage path on both grades, whole-image closure), rows R75 to R82 from a review of the settings-chain specification, rows R83 and R84 from the Murphi model of the commit handshake, rows R85 to R89 from a review of the fourth grade-7 approach (pipelining without a latency bound, control terms a tick ahead, a rebalanced decision path) and of the later change to 88 conditions and 35 channels, rows R90 to R96 from a review of the change specification of that later change (Later change, 88 conditions and 35 channels), rows R97 to R99 from a review of the change that moved the valid bit's readiness, the count after a core reset, the kept-state reset, the input delays, the I/O-cell registers and the lock exceptions, and rows R7, R20, R27, R36, R52 to R54, R56 to R59 were updated with it. Later rows review the changes that the specification made to the plan, rows R33 to R36 the change that removed the staged settings copy from the decision path, rows R37 to R48 the readout design (crossing ring, accept queue, derandomizer, SDRAM buffer, packet FIFO, MAC, throttle and clock-loss monitor), rows R49 to R51 what the Murphi models of the readout buffers found, rows R52 to R56 the grade-7 decision path design, rows R57 to R60 what building the grade-7 image found, and row R61 what the lock-drop sweep of the memory domain found. A covering test marked *not built* or *not run* does not exist yet and stands in the known issues of the README.
 
 .. list-table::
    :header-rows: 1
@@ -492,3 +492,18 @@ The plan was reviewed before design work started, by reading it against the requ
      - minor
      - Added to that list.
      - Reading of the model note against the list.
+   * - R97
+     - The frame builder's kept state took the core reset through two flops, and the take still compared the entry's epoch, which steps only when that copy rises. A pin stop raises the core reset at phase 0 of crossing k + 3, so an accept sampled in k + 2, the last crossing before the reset, was taken at the end of phase 2 of k + 3 against the old epoch and gave a full frame where the specification (Frames and readout) gives an empty one.
+     - serious
+     - The take is empty while the kept copy of the reset is high, so every take from phase 2 of the crossing in which the copy rises is empty, and the epoch, the empty marks and the ring write keep the same copy.
+     - Testbench case ``pin_stop_take``, which fails on the first change with ``frame 2 (accept 6084) word 0: got a000, expected a800``.
+   * - R98
+     - The ``bus_ad`` output enable is a fabric register that reaches each pad through a LUT that nextpnr-ecp5 inserts to invert it for the tristate control. The I/O timing budget gave the enable path without that LUT, and no run bounds it.
+     - minor
+     - None in the design. The budget names the LUT and says that no run bounds it, and the README lists it.
+     - *not built*: a routed bound of the enable path per seed.
+   * - R99
+     - ``scripts/check_io_cells.py`` passed a packed netlist whose bus input registers were set to the rising edge of their clock, which the I/O timing budget shows fails hold by 2.3 ns, and never looked at the clock of an I/O cell.
+     - minor
+     - The check also requires the clock polarity of each I/O register and its clock net, ``clk_core`` for the timing lines and ``bus_clk`` for the bus.
+     - Flow tests ``test_rising_edge_bus_capture_fails`` and ``test_timing_line_on_the_bus_clock_fails``.

@@ -57,9 +57,10 @@ module frame_builder #(
     );
 
     // KEPT-STATE RESET
-    // The core reset is asserted asynchronously. The epoch, the queue's empty marks and the
-    // ring write are kept through it and read it as data, so they take a copy that is
-    // synchronized on assertion too. The copy asserts and releases two ticks after the reset.
+    // The core reset is asserted asynchronously. The epoch, the queue's empty marks, the take
+    // and the ring write are kept through it and read it as data, so they take a copy that is
+    // synchronized on assertion too. The copy asserts and releases two ticks after the reset,
+    // and a take in or after the tick in which it asserts gives an empty frame.
     reg [1:0] kept_sync = 2'b11;
     wire      reset_kept = kept_sync[1];
 
@@ -67,7 +68,8 @@ module frame_builder #(
         kept_sync <= {kept_sync[0], reset_core};
 
     // CROSSING NUMBER AND EPOCH
-    // Both run outside the core reset. The epoch steps in the first tick of every core reset.
+    // Both run outside the core reset. The epoch steps in the first tick of the kept copy of
+    // every core reset.
     reg [15:0] crossing = 16'd0;
     reg [15:0] epoch = 16'd0;
     reg        reset_seen = 1'b0;
@@ -531,7 +533,8 @@ module frame_builder #(
             end
 
             if (take) begin
-                entry_good <= pop && !head_entry[32] && head_entry[31:16] == epoch && !stale_head;
+                entry_good <= pop && !head_entry[32] && head_entry[31:16] == epoch && !stale_head
+                              && !reset_kept;
                 entry_key <= {head_entry[15:0], head_entry[31:16]};
                 copy_frame <= event_sequence[6:0];
                 copy_sequence <= event_sequence;

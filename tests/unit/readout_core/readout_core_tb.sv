@@ -286,7 +286,8 @@ module readout_core_tb;
         end
     endfunction
 
-    // The kept state of the frame builder sees the core reset through two flops.
+    // The kept state of the frame builder sees the core reset through two flops, so the
+    // window of reset ticks that empties a frame ends at the take, phase 2 of c - 1.
     reg  [1:0] kept_sync = 2'b11;
     wire       reset_kept = kept_sync[1];
 
@@ -320,7 +321,7 @@ module readout_core_tb;
             expect_stale[copies] = marks_between(accept_crossing[copies], c - 2) >= 2;
             full = t >= 0 && !accept_in_reset[copies] && !expect_stale[copies]
                    && c <= t + RECORD_LIFE
-                   && reset_before[last_tick + 1] == reset_before[first_tick];
+                   && reset_before[last_tick + 2] == reset_before[first_tick + 2];
             expect_full[copies] = full;
             full_frames = full_frames + full;
             stale_frames = stale_frames + (expect_stale[copies] && c <= t + RECORD_LIFE);

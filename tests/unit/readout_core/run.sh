@@ -70,8 +70,8 @@ plant() {
     echo "planted fault $name: caught, $caught failed"
 }
 
-plant no_stale_rule frame_builder.v '\&\& !stale_head;' ';'
-plant ring_read_in_reset crossing_ring.v '.RSTB (1'"'"'b0)' '.RSTB (reset_core)'
+plant no_stale_rule frame_builder.v '\&\& !stale_head$' ''
+plant ring_read_in_reset crossing_ring.v '.RSTB (1'"'"'b0)' '.RSTB (reset_kept)'
 plant accepts_lost_in_reset frame_builder.v 'accept_pulse \&\& !blocked;' \
     'accept_pulse \&\& !blocked \&\& !reset_core;'
 plant room_off_by_one frame_builder.v 'outstanding < 8'"'"'d128;' 'outstanding <= 8'"'"'d128;'
