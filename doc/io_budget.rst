@@ -581,7 +581,7 @@ The host must keep its output valid time at or below 11 ns and its clock high ti
 
 Outputs (``bus_ad``, ``bus_rdy``, ``bus_err``) change on the rising edge from the output registers of the I/O cells (OREG). Their clock-to-pad time from the ``bus_clk`` pin is 5.3 ns to 7.9 ns, which is the insertion delay plus the output register's clock to LVCMOS33 pad time of 2.84 ns to 3.54 ns over both grades (SDRAM table, unloaded pad). With the ±0.5 ns board skew this leaves 14.9 ns of setup and 4.8 ns of hold at the host.
 
-The output enable of ``bus_ad`` is a fabric register, because nextpnr-ecp5 did not pack an enable register into the I/O cell. From the ``bus_clk`` pin the enable reaches the pad 4.9 ns to 7.6 ns later plus its fabric routing, from the insertion delay, the slice clock to output of 0.33 ns to 0.46 ns and the LVCMOS33 tristate control to pad of 2.11 ns to 2.78 ns (assumed, Trellis timing database). No routed figure for it is in this budget. Any part of it above 0.3 ns holds back the first read word beyond its data path and comes off the 14.9 ns of setup. The release at the next rising edge takes the same path, so a host that drives ``bus_ad`` in the cycle after ``bus_rdy`` can overlap the unit by up to 6.1 ns plus that routing. We have not checked this against a host.
+The output enable of ``bus_ad`` is a fabric register, because nextpnr-ecp5 did not pack an enable register into the I/O cell. It reaches each pad through a LUT that nextpnr-ecp5 inserts to invert it for the tristate control, and from the ``bus_clk`` pin it reaches the pad 4.9 ns to 7.6 ns later plus that LUT and its fabric routing, from the insertion delay, the slice clock to output of 0.33 ns to 0.46 ns and the LVCMOS33 tristate control to pad of 2.11 ns to 2.78 ns (assumed, Trellis timing database). No routed figure for the LUT and the routing is in this budget, and no run bounds them. Any part of them above 0.3 ns holds back the first read word beyond its data path and comes off the 14.9 ns of setup. The release at the next rising edge takes the same path, so a host that drives ``bus_ad`` in the cycle after ``bus_rdy`` can overlap the unit by up to 6.1 ns plus that routing. We have not checked this against a host.
 
 Relock after a crossing-clock loss
 ----------------------------------

@@ -32,6 +32,10 @@ INPUT_REGISTER.update({pad: "register bus" for pad in
 
 OUTPUT_REGISTER = {pad: "register bus" for pad in bits("bus_ad", 16) + ["bus_rdy", "bus_err"]}
 
+# The timing lines are taken on the rising core clock edge, the bus inputs on the falling edge
+# of bus_clk and the bus outputs on its rising edge.
+CLOCK = {"timing line": ("clk_core", "CLK", None), "register bus": ("bus_clk", "INV", "CLK")}
+
 
 def check(netlist_path):
     try:
@@ -51,6 +55,22 @@ def check(netlist_path):
         if cell is None or cell.get("type") != "TRELLIS_IO":
             return None
         return cell.get("parameters", {})
+
+    net_of_bit = {}
+    for name, net in netlist["modules"][TOP].get("netnames", {}).items():
+        for bit in net.get("bits", []):
+            net_of_bit.setdefault(bit, name)
+
+    def clock_errors(pad, interface, parameters, mux, polarity):
+        clock, _, _ = CLOCK[interface]
+        found = []
+        if parameters.get(mux) != polarity:
+            found.append(f"{interface} {pad}: {mux} {parameters.get(mux)}, expected {polarity}")
+        bits_of_clock = cells[f"{pad}$tr_io$IOL"].get("connections", {}).get("CLK") or [None]
+        net = net_of_bit.get(bits_of_clock[0], "")
+        if clock not in net.split("$"):
+            found.append(f"{interface} {pad}: I/O cell clocked by {net or 'no net'}, expected {clock}")
+        return found
 
     errors = []
     for pad, interface in sorted(CENTRED_DELAY.items()):
@@ -75,6 +95,8 @@ def check(netlist_path):
         elif parameters.get("FF.INREGMODE") != "FF":
             errors.append(f"{interface} {pad}: IOLOGIC input register not used "
                           f"(FF.INREGMODE {parameters.get('FF.INREGMODE')})")
+        else:
+            errors += clock_errors(pad, interface, parameters, "CLKIMUX", CLOCK[interface][1])
 
     for pad, interface in sorted(OUTPUT_REGISTER.items()):
         parameters = io_logic(pad)
@@ -85,6 +107,8 @@ def check(netlist_path):
             errors.append(f"{interface} {pad}: IOLOGIC output register not used "
                           f"(OUTREG.OUTREGMODE {parameters.get('OUTREG.OUTREGMODE')}, "
                           f"DATAMUX_OREG {buffer.get('DATAMUX_OREG')})")
+        else:
+            errors += clock_errors(pad, interface, parameters, "CLKOMUX", CLOCK[interface][2])
     return errors
 
 

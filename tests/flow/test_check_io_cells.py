@@ -11,6 +11,7 @@ import check_io_cells  # noqa: E402
 
 def good_netlist():
     cells = {}
+    netnames = {"$glbnet$clk_core": {"bits": [2]}, "$glbnet$bus_clk$TRELLIS_IO_IN": {"bits": [3]}}
 
     def io_logic(pad, **parameters):
         cell = cells.setdefault(f"{pad}$tr_io$IOL", {"type": "IOLOGIC", "parameters": {}})
@@ -18,13 +19,16 @@ def good_netlist():
 
     for pad in check_io_cells.CENTRED_DELAY:
         io_logic(pad, **{"DELAY.DEL_VALUE": format(39, "032b")})
-    for pad in check_io_cells.INPUT_REGISTER:
-        io_logic(pad, **{"FF.INREGMODE": "FF"})
+    for pad, interface in check_io_cells.INPUT_REGISTER.items():
+        bus = interface == "register bus"
+        io_logic(pad, **{"FF.INREGMODE": "FF", "CLKIMUX": "INV" if bus else "CLK"})
         cells[f"{pad}$tr_io$IOL"]["type"] = "SIOLOGIC"
+        cells[f"{pad}$tr_io$IOL"]["connections"] = {"CLK": [3 if bus else 2]}
     for pad in check_io_cells.OUTPUT_REGISTER:
-        io_logic(pad, **{"OUTREG.OUTREGMODE": "FF"})
+        io_logic(pad, **{"OUTREG.OUTREGMODE": "FF", "CLKOMUX": "CLK"})
+        cells[f"{pad}$tr_io$IOL"]["connections"] = {"CLK": [3]}
         cells[f"{pad}$tr_io"] = {"type": "TRELLIS_IO", "parameters": {"DATAMUX_OREG": "IOLDO"}}
-    return {"modules": {"top": {"cells": cells}}}
+    return {"modules": {"top": {"cells": cells, "netnames": netnames}}}
 
 
 def run(tmp_path, netlist):
@@ -92,3 +96,20 @@ def test_other_cell_type_fails(tmp_path):
     result = run(tmp_path, netlist)
     assert result.returncode == 1
     assert "FAIL timing line bcr_in: no IOLOGIC cell" in result.stdout
+
+
+def test_rising_edge_bus_capture_fails(tmp_path):
+    netlist = good_netlist()
+    netlist["modules"]["top"]["cells"]["bus_ale$tr_io$IOL"]["parameters"]["CLKIMUX"] = "CLK"
+    result = run(tmp_path, netlist)
+    assert result.returncode == 1
+    assert "FAIL register bus bus_ale: CLKIMUX CLK, expected INV" in result.stdout
+
+
+def test_timing_line_on_the_bus_clock_fails(tmp_path):
+    netlist = good_netlist()
+    netlist["modules"]["top"]["cells"]["bcr_in$tr_io$IOL"]["connections"]["CLK"] = [3]
+    result = run(tmp_path, netlist)
+    assert result.returncode == 1
+    assert "FAIL timing line bcr_in: I/O cell clocked by $glbnet$bus_clk$TRELLIS_IO_IN, expected clk_core" \
+        in result.stdout
