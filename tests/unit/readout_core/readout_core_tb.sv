@@ -529,6 +529,9 @@ module readout_core_tb;
             plan_accept(STALE_BASE + 160 + i);
         for (i = 0; i < 16; i = i + 1)
             plan_accept(STALE_BASE + 290 + i);
+        // A short reset behind a full derandomizer, so entries from before it are taken after
+        // the release, before they are stale and while their records are still in the ring
+        plan_reset(3 * (STALE_BASE + 292), 2);
 
         // LATENCY 240
         for (burst = 0; burst < 3; burst = burst + 1)
