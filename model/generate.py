@@ -11,7 +11,7 @@ import random
 import sys
 import time
 
-from .link import ORBIT_LENGTH, SOURCE_LANES, make_frame, corrupt_crc
+from .link import ORBIT_LENGTH, SOURCE_LANES, LOCK_LOSS_FRAMES, VERIFY_FRAMES, make_frame, corrupt_crc
 from .settings import (Settings, SOURCES, CONTROL, COMMIT, STATUS, BCR_ERRORS, COMMIT_ORBIT,
                        FRAMES_EMPTY, SRC_BASE, SRC_CRC_ERRORS, SRC_BCID_ERRORS, SRC_LOCK_LOSSES,
                        SRC_CLOCK_LOSSES, SRC_MISSING, CONTROL_CORE_RESET, CONTROL_CLEAR_COUNTERS,
@@ -290,6 +290,7 @@ class Case:
         self.core_known = bytearray(b"\x01") * self.length
         self.stop = bytearray(self.length)
         self.corrupt = [set() for _ in range(SOURCES)]
+        self.exact_relock = [set() for _ in range(SOURCES)]  # first frames of runs compared whole
         self.slipped = [set() for _ in range(SOURCES)]
         self.compare_regions = []
         self.bcr_reference = None
@@ -352,7 +353,7 @@ class Case:
             raise CaseError("bunch %d asked for at %d, before the bunch count is known" % (bunch, k))
         return k + (bunch - self.bunch_count(k)) % ORBIT_LENGTH
 
-    def commit_event(self, k, settings, prescaler_reset):
+    def commit_event(self, k, settings, prescaler_reset, compare_enable=False):
         """Write the changed settings and a commit from k; returns when the bus is free again."""
         if not self.core_known[k]:
             raise CaseError("commit at %d before the bunch count is known" % k)
@@ -361,7 +362,12 @@ class Case:
         writes = target.register_writes(base=self.shadow)
         commit = self.write_burst(k, writes)
         applied = self.commit_at(commit, bool(prescaler_reset))
-        if self._source_settings_changed(self.shadow, target):
+        if compare_enable:
+            self._check_enable_only(k, self.shadow, target)
+            # A newly enabled source is in Hunt at capture crossing n_a and needs 32 good
+            # frames, so the valid bit is certain up to the 32nd decision from the apply.
+            self.unknown(applied + VERIFY_FRAMES, applied + SOURCE_CHANGE_GUARD + 256)
+        elif self._source_settings_changed(self.shadow, target):
             self.unknown(applied - 2, applied + SOURCE_CHANGE_GUARD + 256)
         self.shadow = target
         self.settings = target.copy()
@@ -642,7 +648,8 @@ class Case:
 
             if kind == "commit":
                 busy_until = self.commit_event(k, event.get("settings", {}),
-                                               event.get("prescaler_reset", False))
+                                               event.get("prescaler_reset", False),
+                                               event.get("compare_enable", False))
                 if "drop" in event:
                     busy_until = self._apply_drop(busy_until - COMMIT_QUIET, event["drop"])
                 if event.get("on_wire") == "start":
@@ -659,7 +666,10 @@ class Case:
 
             elif kind == "crc_error":
                 s = _number(event["source"])
-                for j in range(k, k + _number(event.get("count", 1))):
+                count = _number(event.get("count", 1))
+                if event.get("exact_relock"):
+                    self._check_exact_relock(s, k, count)
+                for j in range(k, k + count):
                     self.corrupt[s].add(j)
                     self.last_source_error[s] = max(self.last_source_error[s], j)
 
@@ -1007,6 +1017,26 @@ class Case:
         if self.compare_regions:
             self.compare_regions[-1][1] = min(self.compare_regions[-1][1], k)
 
+    def _check_exact_relock(self, s, k, count):
+        """A run whose lock loss and relock are compared must start on a source long locked."""
+        if count != LOCK_LOSS_FRAMES:
+            raise CaseError("exact relock at %d: %d bad frames, not %d" % (k, count, LOCK_LOSS_FRAMES))
+        if not self.core_known[k] or self.last_source_error[s] >= k - RELOCK_BOUND - 50:
+            raise CaseError("exact relock at %d: source %d may not be locked before the run" % (k, s))
+        self.exact_relock[s].add(k)
+
+    def _check_enable_only(self, k, old, new):
+        """A commit compared through its apply may only enable more sources."""
+        configs = [(c.boundary, c.arrival_offset, c.delay, c.inject) for c in old.sources]
+        if configs != [(c.boundary, c.arrival_offset, c.delay, c.inject) for c in new.sources]:
+            raise CaseError("commit at %d compared through its apply changes SRC_CONFIG or SRC_DELAY" % k)
+        if old.source_enable & ~new.source_enable or old.source_enable == new.source_enable:
+            raise CaseError("commit at %d compared through its apply does not only enable sources" % k)
+        # A source counted dead at the apply boundary itself would hold nothing invalid
+        if new.dead_timeout < 2:
+            raise CaseError("commit at %d compared through its apply with DEAD_TIMEOUT %d"
+                            % (k, new.dead_timeout))
+
     @staticmethod
     def _source_settings_changed(old, new):
         if old.source_enable != new.source_enable:
@@ -1047,6 +1077,14 @@ class Case:
             while j + 1 < len(bad) and bad[j + 1] - bad[j] < RELOCK_BOUND + 50:
                 j += 1
             cluster = bad[i:j + 1]
+            # A lone run of exactly four bad frames leaves the slip alone. The next good frame
+            # starts Verify and the 32nd good frame locks again, as the model has it.
+            if self.exact_relock[s] & set(cluster):
+                if cluster != list(range(cluster[0], cluster[0] + LOCK_LOSS_FRAMES)):
+                    raise CaseError("exact relock at %d: source %d has other bad frames within %d "
+                                    "crossings" % (cluster[0], s, RELOCK_BOUND + 50))
+                i = j + 1
+                continue
             run = 1
             for a, b in zip(cluster, cluster[1:]):
                 run = run + 1 if b == a + 1 else 1

@@ -295,6 +295,142 @@ module tb_l0du #(
     end
 `endif
 
+  // BUNCH COUNT AFTER A CORE RESET
+  // Crossing j after the release counts j. Until the reload applies, in crossing 178 or in 354
+  // after a copy, LABEL_OFFSET is at its reset value and every decision is invalid, so the word
+  // of crossing j is j << 4. A new LABEL_OFFSET then shows as the first break in the count.
+  localparam integer RELOAD_CROSSING = 178;
+  localparam integer OWED_RELOAD_CROSSING = 354;
+  localparam integer ORBIT_CROSSINGS = 3564;
+  integer core_resets;
+  integer releases;
+  integer releases_checked;
+  integer releases_failed;
+  integer releases_cut;
+  longint release_words;
+  longint release_zero_words;
+  longint release_zero_most;
+
+  initial begin
+    core_resets = 0;
+    releases = 0;
+    releases_checked = 0;
+    releases_failed = 0;
+    releases_cut = 0;
+    release_words = 0;
+    release_zero_words = 0;
+    release_zero_most = 0;
+  end
+
+`ifndef TB_NETLIST
+`ifndef TB_NO_PLL_FORCE
+  always @(posedge dut.reset_core)
+    core_resets = core_resets + 1;
+
+  always @(negedge dut.reset_core)
+    if (k0_valid === 1'b1 && !finishing)
+      fork
+        check_release(core_resets);
+      join_none
+`endif
+`endif
+
+  task automatic release_error(input longint first, input longint j, input string message);
+    releases_failed = releases_failed + 1;
+    fail($sformatf("crossing %0d after the core release at k=%0d: %s", j, first - k0, message));
+  endtask
+
+  task automatic check_release(input integer reset_number);
+    longint first;
+    longint j;
+    longint start;
+    longint sample;
+    longint edge_time;
+    longint count;
+    longint zero_words;
+    bit found;
+    bit complete;
+    logic [15:0] word;
+    logic [7:0] crc;
+
+    releases = releases + 1;
+    first = crossing_at(now_ps() + CROSSING_PS / 6);
+`ifndef TB_NETLIST
+`ifndef TB_NO_PLL_FORCE
+    #1;
+    if (dut.tick_phase !== 2'd0) begin
+      release_error(first, 0, $sformatf("the first tick is phase %0d", dut.tick_phase));
+      return;
+    end
+`endif
+`endif
+
+    zero_words = 0;
+    count = 0;
+    for (j = 0; j <= OWED_RELOAD_CROSSING; j = j + 1) begin
+      start = crossing_time(first + j + 7) + OUTPUT_LAG_PS;
+      wait_until(start + 2 * CROSSING_PS);
+      if (core_resets != reset_number || finishing || first + j >= k0 + crossings) begin
+        releases_cut = releases_cut + 1;
+        return;
+      end
+
+      receiver.find_word(start, found, sample, edge_time);
+      complete = 0;
+      if (found)
+        receiver.decode_at(sample, complete, word, crc);
+      if (!complete) begin
+        release_error(first, j, "no complete word");
+        return;
+      end
+
+      // The lanes stay at zero words until ALIGNWD has placed the word clock
+      if (zero_words == j && j < RELOAD_CROSSING && word === 16'h0000 && crc === 8'h00) begin
+        zero_words = zero_words + 1;
+        release_zero_words = release_zero_words + 1;
+        if (zero_words > release_zero_most)
+          release_zero_most = zero_words;
+        continue;
+      end
+      if (crc !== receiver.crc8(word)) begin
+        release_error(first, j, $sformatf("word %h with CRC %h, expected CRC %h", word, crc, receiver.crc8(word)));
+        return;
+      end
+      release_words = release_words + 1;
+
+      if (j < RELOAD_CROSSING) begin
+        if (word !== {j[11:0], 4'h0}) begin
+          release_error(first, j, $sformatf("word %h, expected %h", word, {j[11:0], 4'h0}));
+          return;
+        end
+      end else if (zero_words == RELOAD_CROSSING) begin
+        release_error(first, j, "zero words up to the reload");
+        return;
+      end else if (word[15:4] != (count + 1) % ORBIT_CROSSINGS) begin
+        // The cases adopt long after the reload, so a break can only be its new label
+        if (j != RELOAD_CROSSING && j != OWED_RELOAD_CROSSING) begin
+          release_error(first, j, $sformatf("bunch ID %0d after %0d, off the reload crossings", word[15:4], count));
+          return;
+        end
+        break;
+      end
+      count = word[15:4];
+    end
+    releases_checked = releases_checked + 1;
+  endtask
+
+  task automatic report_releases();
+    if (releases == 0)
+      return;
+    $display("core releases             %0d, %0d checked over %0d words, %0d failed, %0d cut by a reset or the end",
+             releases, releases_checked, release_words, releases_failed, releases_cut);
+    $display("  zero words after them   %0d, at most %0d in a row", release_zero_words, release_zero_most);
+    if (releases_checked == 0 && releases_failed == 0)
+      fail("no crossing after a core release checked");
+    else if (releases_failed == 0)
+      passed = passed + 1;
+  endtask
+
   // TICK PHASE COPIES
   // The RTL builds set TICK_CHECK_SCOPE to this module, so every tick counter of the design
   // compares itself with the crossing block's tick_phase in each tick out of core reset and
@@ -756,6 +892,7 @@ module tb_l0du #(
     sdram.report();
     report_runts();
     report_pin_stops();
+    report_releases();
     report_tick_copies();
     phy.finish_frames();
     phy.report();

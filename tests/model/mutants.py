@@ -505,3 +505,21 @@ def injection_row_after_adoption():
 @mutant("test_generate_pin_stop.py")
 def comparison_waits_for_prescaler_reset():
     generate.Case._prescalers_transparent = lambda self: False
+
+
+# lock edges compared through a relock and an enable
+
+@mutant("test_generate_lock_edges.py")
+def valid_bit_takes_the_lock_state_a_frame_late():
+    original = model.SourceLink.receive
+
+    def receive(self, *args):
+        before = original(self, *args)
+        late, self.mutant_before = getattr(self, "mutant_before", before), before
+        return late
+    model.SourceLink.receive = receive
+
+
+@mutant("test_generate_lock_edges.py")
+def enabled_source_compared_past_its_earliest_lock():
+    generate.VERIFY_FRAMES = 33

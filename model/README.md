@@ -66,8 +66,8 @@ The settings dict uses the register names in lower case: `bcr_preset`, `label_of
 
 | Event `type` | Parameters | Effect |
 |---|---|---|
-| `commit` | `settings`, `prescaler_reset`, `on_wire`, `drop` | writes the changed registers from k, then the commit request; with `on_wire` a packet must be on the wire at the apply; `drop` (`tick`, `ns`, `bcr_at`) drops the crossing PLL's lock at tick A + `tick` of the apply, then checks when `COMMIT.pending` falls and brings the unit up on the reloaded settings |
-| `crc_error` | `source`, `count` | CRC of that many consecutive frames inverted in bit 0 |
+| `commit` | `settings`, `prescaler_reset`, `on_wire`, `drop`, `compare_enable` | writes the changed registers from k, then the commit request; with `on_wire` a packet must be on the wire at the apply; with `compare_enable` the apply of a commit that only enables sources is compared (below); `drop` (`tick`, `ns`, `bcr_at`) drops the crossing PLL's lock at tick A + `tick` of the apply, then checks when `COMMIT.pending` falls and brings the unit up on the reloaded settings |
+| `crc_error` | `source`, `count`, `exact_relock` | CRC of that many consecutive frames inverted in bit 0; with `exact_relock` a run of four is compared through the relock (below) |
 | `bcid_slip` | `source`, `crossings` | bunch ID one higher from k on |
 | `bcr` | | extra bunch-counter reset at k |
 | `core_reset` | `bcr_at`, `during`, `then`, `empty_accepts`, `clear_counters`, `access`, `rewrite`, `during_load`, `ignored_bcr`, `reload_accepts` | `CORE_RESET` at k, then a new bring-up |
@@ -109,13 +109,13 @@ Every apply that changes the active `ETH_*` settings gets an `ETHERNET` line in 
 
 A bring-up writes every register that differs from its reset value (after a core reset, also those that differ from the shadow before it) and requests a commit. The commit applies at an orbit boundary of the still unadopted counter, so the testbench waits for lock with `WAITLOCK`, and the case then gives the bunch-counter reset. Two slots later the counters and status are cleared, and a commit with prescaler reset follows. That commit applies at a known boundary, and every decision from that crossing on is compared. The prescaler reset is needed because channels can fire before adoption, whenever a free-running count happens to pass the bunch-ID check. When every enabled channel passes all its firings, those firings leave no trace, and the comparison starts at the adopting crossing itself.
 
-A commit in mid-run applies at the first BC 0 crossing 182 crossings or more after its request, once the loader has filled the shadow chains. The generator refuses a case in which the first orbit boundary 180 crossings or more after the request comes less than one bus slot plus 182 crossings after it, because the hardware may then take either boundary. A commit that changes source settings leaves the next 556 crossings uncompared.
+A commit in mid-run applies at the first BC 0 crossing 182 crossings or more after its request, once the loader has filled the shadow chains. The generator refuses a case in which the first orbit boundary 180 crossings or more after the request comes less than one bus slot plus 182 crossings after it, because the hardware may then take either boundary. A commit that changes source settings leaves the next 556 crossings uncompared. With `compare_enable` a commit that only sets more bits of `SOURCE_ENABLE` is compared from two crossings before its apply to 31 after it, because a newly enabled source is in Hunt at the apply and locks on its 32nd good frame at the earliest. The generator refuses it with any other source change or with a `DEAD_TIMEOUT` below 2.
 
 A source is captured in its own crossing while it arrives within one tick of its window centre, and in the neighbouring crossing once it is within one tick of that window's centre, three ticks further on. The generator follows a drifting source frame by frame with the testbench's own arithmetic and gives the model the frame that the unit captures. It puts the edge between two windows 1.5 ticks out. A late source then leaves one window without a frame, which counts as missing. An early source puts two frames into one window, and the later one is captured. Where the edge may lie anywhere from 1 to 2 ticks out, the captured frame is open, and those decisions are not compared. A steady source in that band is refused. So is a case in which a drifting source feeds a channel with a prescaler, because the open firings would shift the prescaler for the rest of the run, or crosses an edge while the counters are cleared or read. If a drifting source crosses an edge after the counters are cleared, its bunch-ID error count is not read.
 
 A core reset or clock stop ends the comparison at its crossing. The unit reloads the committed settings in crossing 178 after the release, and the bring-up writes only once that reload has certainly settled. With `rewrite` false on a `core_reset` or `clock_stop`, the bring-up writes nothing and sends no commit: it waits for lock, gives the bunch-counter reset and compares from the adoption on the reloaded settings, which needs channels without a prescaler. With `during_load` true, a `core_reset` or `clock_stop` may fall during the load of the commit before it, at least one bus slot after its `COMMIT` write and 40 crossings before its apply, and the reload then completes that commit. The testbench waits with `WAITCORE`, and the bring-up is repeated. The new bunch-counter reset must fall where the sources count `BCR_PRESET`, because the sources keep their orbit through the reset. Accepts are refused from the event until settings are written again, and from the crossing before a `CONTROL` reset or a runt, because the moment at which those reset the core is not known. A pin stop resets the core three crossings after the pin stops, so accepts before that are allowed, and the one in the crossing before the reset gets an empty frame. The model starts the reset of a clock stop or lock drop one crossing after the event, because the unit loses lock no earlier.
 
-A run of four or more bad frames on a source loses its lock. The decisions around the fourth bad frame (one crossing before to three after) and from 30 crossings after it until 100 crossings after the last bad frame of the run are not compared. In between, the source is certainly still in Verify or Hunt and the valid bit is compared as 0.
+A run of four or more bad frames on a source loses its lock. The decisions around the fourth bad frame (one crossing before to three after) and from 30 crossings after it until 100 crossings after the last bad frame of the run are not compared. In between, the source is certainly still in Verify or Hunt and the valid bit is compared as 0. A run of exactly four with `exact_relock` is compared whole. It must start more than 150 crossings after any earlier error of the source, and no other bad frame of the source may follow closer than 150 crossings. The lock is then lost after the fourth frame without a slip step, the next good frame starts Verify and the 32nd good frame locks again, so the decision of the first good frame is invalid and the decision 32 crossings later is valid again.
 
 ## Generated files
 
