@@ -220,6 +220,8 @@ include mk/primitives.mk mk/tb.mk mk/coverage.mk
 # full_rate sends 10 ms of accepts at 1 MHz in bursts of 16 and full_pause rides out a PAUSE
 # of 5.1 ms. The SDRAM watermark needs 2^20 frames, which the whole image cannot reach in
 # reasonable time, so it runs on the memory domain alone, built from the same RTL files.
+# eth_timeout_uptime stops the crossing clock for 66 ms, so the transmitter's microsecond count
+# passes 2^16 before a commit sets ETH_TIMEOUT, which takes about an hour.
 FULL_LENGTH_CASES := full_rate full_pause
 
 full-length:
@@ -227,6 +229,7 @@ full-length:
 	    $(MAKE) tb-verilator CASE=$$case TB_DIR=build/tb_full SDRAM_INIT_CYCLES=24000 || exit 1; \
 	done
 	$(MAKE) full-relock
+	$(MAKE) tb-verilator CASE=eth_timeout_uptime TB_DIR=build/tb_uptime
 	$(MAKE) unit-test-memory-full
 
 # A crossing-clock stop with the monitor's 1 ms PLL reset and the budget's 15 ms lock time in

@@ -1295,9 +1295,11 @@ def check_timing(case, unit, reads, open_rows):
                      or (fields[0] == "READ" and (target == COMMIT
                                                   or (target == STATUS and fields[2] & 0x40))))
         core = target >= RATE_BASE or target == RATE_WINDOW_NUMBER
+        # STATUS.throttle follows the core reset, whose edges the model does not time
+        throttle = fields[0] == "READ" and target == STATUS and fields[2] & 0x20
         certain = False
         for reset, ready, (first, last) in case.resets:
-            if reset < k < ready and (sensitive or core):
+            if reset < k < ready and (sensitive or core or throttle):
                 if not first <= k < last:
                     raise CaseError("access %04x at %d while the core may be leaving reset" % (target, k))
                 certain = True

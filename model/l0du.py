@@ -734,8 +734,10 @@ class DecisionUnit:
             return reg.VERSION_VALUE
         if address == reg.STATUS:
             locked = sum(1 << s for s in range(SOURCES) if self.links[s].locked)
+            # A core reset raises throttle_out, and bit 5 shows it unmasked
+            throttle = self.throttle or self.in_reset
             return (1 | int(not self.in_reset) << 1 | int(self.adopted) << 2
-                    | int(self.last_valid) << 3 | int(self.bcr_error) << 4 | int(self.throttle) << 5
+                    | int(self.last_valid) << 3 | int(self.bcr_error) << 4 | int(throttle) << 5
                     | int(self.commit_pending) << 6 | locked << 8)
         if address == reg.COMMIT:
             return int(self.commit_pending) | self.request_toggle << 1

@@ -22,7 +22,8 @@ testbench_cases="smoke errors commit_midrun core_reset relock phase_edges window
     eth_commit_wire eth_commit_resets frames_empty_reset owed_overflow owed_relock eth_phy_address
     pause_resets unlocked_accepts eth_apply_start eth_disable lock_drops_core lock_drops_memory pin_stop
     runt_relock reset_crossings settings_chains reload_staging commit_orbit_end apply_lock_drops bus_reset_cuts
-    lookahead_commits alignment_delays arrival_edges arrival_offsets pin_stop_take valid_readiness reset_count"
+    lookahead_commits alignment_delays arrival_edges arrival_offsets pin_stop_take valid_readiness reset_count
+    status_throttle eth_timeout_commit"
 
 # The cases share one Verilator build and then run four at a time.
 testbench_group() {

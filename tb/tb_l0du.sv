@@ -463,6 +463,46 @@ module tb_l0du #(
       tick_ticks_skipped = tick_ticks_skipped + 1;
 `endif
 
+  // KEPT-STATE RESET
+  // The frame builder's epoch, queue marks and ring write sit outside every reset and take
+  // their copy of the core reset as data. That copy must change only at a core clock edge.
+  // Changes at time 0 are the initial values settling.
+  longint core_edge_ps = -1;
+  integer kept_reset_changes = 0;
+
+`ifdef TB_NETLIST
+  localparam bit KEPT_RESET_CHECK = 0;
+`elsif TB_NO_PLL_FORCE
+  localparam bit KEPT_RESET_CHECK = 0;
+`else
+  localparam bit KEPT_RESET_CHECK = 1;
+
+  always @(posedge dut.core.frames.clk_core)
+    core_edge_ps = $time;
+
+  always @(dut.core.frames.reset_kept)
+    if ($time > 0) begin
+      kept_reset_changes = kept_reset_changes + 1;
+      if ($time != core_edge_ps) begin
+        $display("[%0t] FAIL: frame builder's kept-state reset changed to %b off a core clock edge, last edge at %0d ps",
+                 $time, dut.core.frames.reset_kept, core_edge_ps);
+        $fatal(1);
+      end
+    end
+`endif
+
+  task automatic report_kept_reset();
+    if (!KEPT_RESET_CHECK) begin
+      $display("kept-state reset          not checked on this build");
+      return;
+    end
+    $display("kept-state reset          %0d changes, each at a core clock edge", kept_reset_changes);
+    if (kept_reset_changes == 0)
+      fail("kept-state reset never changed, so its timing was not checked");
+    else
+      passed = passed + 1;
+  endtask
+
   task automatic report_tick_copies();
     if (!TICK_CHECKS) begin
       $display("tick phase copies         not checked on this build");
@@ -894,6 +934,7 @@ module tb_l0du #(
     report_pin_stops();
     report_releases();
     report_tick_copies();
+    report_kept_reset();
     phy.finish_frames();
     phy.report();
 

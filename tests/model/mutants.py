@@ -523,3 +523,17 @@ def valid_bit_takes_the_lock_state_a_frame_late():
 @mutant("test_generate_lock_edges.py")
 def enabled_source_compared_past_its_earliest_lock():
     generate.VERIFY_FRAMES = 33
+
+
+# throttle in STATUS
+
+@mutant("test_status_throttle.py")
+def throttle_masked_in_reset():
+    original = model.DecisionUnit._read
+
+    def read(self, address):
+        value = original(self, address)
+        if address == generate.STATUS and self.in_reset and not self.throttle:
+            value &= ~0x0020
+        return value
+    model.DecisionUnit._read = read
