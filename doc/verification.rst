@@ -265,6 +265,48 @@ Each term that the pipelined approach forms a tick ahead, keeps a tick late or t
 
 Two of these leave a gap. The readout core unit testbench passed with the branch of the late stale count that follows a mark removed, and with the remaining count loaded from the level after the pop, because no take there comes in the tick after a mark. The top-level cases were not run with those faults. A fault that takes the owed flag from the count of the tick before passed ``owed_overflow``, because no spill came in the tick before a drain. Until ``arrival_offsets`` no top-level case set an arrival offset other than 0.
 
+Covers of the readiness, reset and I/O-cell changes
+--------------------------------------------------
+
+Each change of commits ``78ad8bc`` to ``178e551`` has a case or check that fails on the RTL before it and passes after it. The "after" results are on the RTL of ``178e551`` with the testbench and model of ``bc58635``, run one by one with ``make tb-run``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Case or check
+     - What it covers
+     - Before, and after
+   * - ``valid_readiness`` (CI)
+     - Four bad frames on one source, compared through the relock, and a commit that enables a hunting source
+     - Decision words at x + 1, x + 33 and n_a mismatch on the RTL of ``7a993cb``. 14,879 checks, 0 failures after.
+   * - Release count check of the testbench, ``reset_count`` (CI)
+     - Crossing j after every core release counts j up to the reload's crossing 178, or 354 after a copy
+     - Fails at crossing 1 after the release on the RTL of ``7a993cb`` in ``reset_count``, ``core_reset``, ``reload_freeze``, ``reload_staging``, ``reset_crossings`` and ``relock``. Two releases checked over 534 words, 0 failures after.
+   * - ``eth_timeout_commit`` (CI), ``eth_timeout_uptime`` (``make full-length``)
+     - ``ETH_TIMEOUT`` committed above 0 while traffic runs, in CI with a short uptime and outside CI after the transmit microsecond count has passed 2\ :sup:`16`
+     - Only the long case fails before, on the timeout check 66 ns after the apply (RTL of ``7a993cb``). The short case cannot reach the compare's range and passes on both. After: 43,277 and 57,589 checks, 0 failures.
+   * - ``status_throttle`` (CI)
+     - ``STATUS`` bit 5 read during a core reset and a crossing-clock stop
+     - 0x0041 and 0x0040 against 0x0061 on the RTL of ``7a993cb``. 46,492 checks, 0 failures after.
+   * - Kept-state reset check of the testbench
+     - The frame builder's kept-state reset changes only at a core clock edge
+     - Stops ``core_reset`` and ``frames_empty_reset`` on the RTL of ``7a993cb`` (with a plain copy of the reset under the checked name), passes every case after.
+   * - ``pin_stop_take`` (CI)
+     - An accept in the last crossing before a pin stop's core reset gives an empty frame
+     - Frame 2 word 0 a000 against a800 on ``02f790f``, whose kept-state reset delayed the take. 17,523 checks, 0 failures after.
+   * - ``scripts/check_io_cells.py`` in ``make pack`` (CI) and ``make pnr``
+     - Every source lane and RGMII receive input has the SCLK_CENTERED delay, and the timing-line and bus registers are in their I/O cells with the rated clock edge
+     - All 67 pads fail on the packed netlist of ``7a993cb``. All pass on the packed netlist of ``40cea15`` and on every routed seed of ``a6e29fb``.
+   * - Input delay check of the testbench
+     - The setting of each of the 27 input delays is SCLK_CENTERED
+     - The testbench does not build against the RTL of ``7a993cb``, whose lanes use DELAYF and whose RGMII inputs have no delay cell. Passes after.
+   * - Lock exception tests of ``make flow-test``
+     - A memory or transmit PLL lock used as data fails the crossing check
+     - Pass the crossing check with the rows of ``7a993cb``, fail it with the rows of ``bf974c7``.
+
+The simulation models of DELAYG pass the data without delay, because the models of the clock paths leave out the clock tree that the delay balances, so no simulation shows the timing of the delay itself.
+
 Unit testbenches
 ----------------
 
@@ -408,7 +450,7 @@ A transmit reset in mid-packet ends the packet with an error symbol. The pins re
 Repeated code
 ~~~~~~~~~~~~~
 
-Repeated code. The port lists of the readout modules recur in their unit testbenches, in the out-of-context harnesses of ``flow/ooc_readout`` and in the stand-in tops of the testbench, the two Murphi models share their type and rule declarations, the unit testbenches of the memories and of the receive path share their source drivers, the DP16KD and PDPW16KD simulation models share about 70 lines, the DP16KD instances of the derandomizer, the accept queue and the alignment memory repeat one port list, the plain 18-bit RAM of the netlist check repeats the DP16KD port list, the model's field code and the independent oracle of its unit tests have the same shape by design, the condition-row and channel write ports of the shadow registers differ only in width, and the three PLL instances repeat the port list of the primitive with different tie-offs. The grade-7 crossing harness of ``flow/ooc`` repeats the shape of its stand-in modules and the port lists of the image, its tests repeat the setup of their handwritten inputs, and the deserializer repeats the CRC-8 step and parity columns of ``frame_crc.v`` as functions of its own. The initial blocks of the testbench top, the testbench PHY, the bus host and the rate counter unit testbench that zero their counters have the same shape, the pin-stop counters of the testbench top among them. The DP16KD instances of the derandomizer, the frame builder's accept queue and the alignment memories repeat the same 18-bit port wiring, about 50 lines each, for which no shared wrapper was written, the settings registers repeat the settings port list of the control block, and the control block unit testbench repeats the shape of its two reset sweeps. The declaration blocks of the cut-write and pending tasks of the testbench bus host have the shape of declaration and port lists elsewhere (the control block and its testbench, the core, the supervisor, the SDRAM model and two harnesses), which ``duplicates`` lists by shape alone. The case generation helper of the runt and commit-edge model tests is shared in ``tests/model/rig.py``.
+Repeated code. The port lists of the readout modules recur in their unit testbenches, in the out-of-context harnesses of ``flow/ooc_readout`` and in the stand-in tops of the testbench, the two Murphi models share their type and rule declarations, the unit testbenches of the memories and of the receive path share their source drivers, the DP16KD and PDPW16KD simulation models share about 70 lines, the DP16KD instances of the derandomizer, the accept queue and the alignment memory repeat one port list, the plain 18-bit RAM of the netlist check repeats the DP16KD port list, the model's field code and the independent oracle of its unit tests have the same shape by design, the condition-row and channel write ports of the shadow registers differ only in width, and the three PLL instances repeat the port list of the primitive with different tie-offs. The grade-7 crossing harness of ``flow/ooc`` repeats the shape of its stand-in modules and the port lists of the image, its tests repeat the setup of their handwritten inputs, and the deserializer repeats the CRC-8 step and parity columns of ``frame_crc.v`` as functions of its own. The initial blocks of the testbench top, the testbench PHY, the bus host and the rate counter unit testbench that zero their counters have the same shape, the pin-stop counters of the testbench top among them. The DP16KD instances of the derandomizer, the frame builder's accept queue and the alignment memories repeat the same 18-bit port wiring, about 50 lines each, for which no shared wrapper was written, the settings registers repeat the settings port list of the control block, and the control block unit testbench repeats the shape of its two reset sweeps. The declaration blocks of the cut-write and pending tasks of the testbench bus host have the shape of declaration and port lists elsewhere (the control block and its testbench, the core, the supervisor, the SDRAM model and two harnesses), which ``duplicates`` lists by shape alone. The case generation helper of the runt and commit-edge model tests is shared in ``tests/model/rig.py``. The failure tests of the I/O-cell check edit one handwritten netlist each and share their shape.
 
 Settings-chain covers
 ~~~~~~~~~~~~~~~~~~~~~

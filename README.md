@@ -40,7 +40,7 @@ bash .ci/run
 | `make unit-test` | unit testbenches, one script per block |
 | `make tb-selftest` | top-level testbench against a loopback top |
 | `make tb-verilator CASE=name` | top-level testbench on `tests/cases/name.json` (`tb-icarus` for four-state Icarus) |
-| `make synth`, `make pack` | yosys synthesis and nextpnr packing, one netlist for both grades |
+| `make synth`, `make pack` | yosys synthesis and nextpnr packing, one netlist for both grades, with a check of the input delays and I/O-cell registers |
 | `make netlist-smoke` | short case on the synthesized netlist |
 | `make mutation-test` | planted faults of `tests/faults/faults.csv` |
 | `make coverage`, `make full-length`, `make model`, `make unit-test-decision`, `make unit-test-control-icarus` | line coverage, full-length runs, Murphi models and the slow unit testbenches (outside CI) |
@@ -53,17 +53,17 @@ bash .ci/run
 
 ## State
 
-Release 1.0 is commit `b2a15b7`. It meets grade 8 with no margin and does not meet grade 7. Main holds the pipelined approach to grade 7 (Grade-7 image, section Pipelined approach), whose three attempts ended at `9d736a6` without grade 7. The grade-8 runs since then take the capture bunch check from registered candidates and move only the readout clocks' stray flops (run records `grade8-6f889f3` and `grade8-8ece120`). Main does not yet meet the grade-8 bars. Seed 3 of `8ece120` meets every clock with +0.63 ns on the core clock, but the committed seed 1 misses the memory clock there and on `c68473e`, whose flow moves the readout clocks' stray flops. Release 1.0 stays the release.
+Release 1.0 is commit `b2a15b7`. It meets grade 8 with no margin and does not meet grade 7. Main holds the pipelined approach to grade 7 (Grade-7 image, section Pipelined approach), whose three attempts ended at `9d736a6` without grade 7. Since `7a993cb` main also takes the decision valid bit's readiness with its frame, counts crossing k after a core reset as k, shows `STATUS.throttle` at all times, builds the source lanes and RGMII receive inputs with the SCLK_CENTERED input delay, gives the frame builder's kept state a core reset synchronized on assertion, puts the timing-line and register-bus registers into their I/O cells and names the endpoints of the PLL lock exceptions. Their layout (run record `release-a6e29fb`) does not meet the grade-8 bars: seed 2 meets every clock with +0.34 ns on the core clock and passes the crossing check and the I/O-cell check, but the committed seed 1 misses the core clock. Release 1.0 stays the release.
 
 | Item | Result | Commit or run |
 |---|---|---|
-| Grade 8, `make release` | not met: seed 3 meets every clock at 129.89 MHz (+0.63 ns) and passes the crossing check, seed 1 meets the core clock at 132.24 MHz and misses clk_mem at 92.41 MHz, seed 2 reaches 111.52 MHz, seed 4 stopped | `8ece120`, `grade8-8ece120` |
+| Grade 8, `make release` | not met: seed 2 meets every clock at 125.06 MHz (+0.34 ns), 0 hold violations, crossing check and I/O-cell check passed; seed 1 reaches 110.44 MHz on the core clock, seed 3 meets the core clock at 127.58 MHz and misses clk_mem at 100.82 MHz, seed 4 meets the core clock at 120.34 MHz and misses clk_mem at 116.40 MHz | `a6e29fb`, `release-a6e29fb` |
 | Grade 8, release 1.0 | seeds 1 (committed) and 2 meet every clock at 120.24 and 120.11 MHz (+0.02 and +0.01 ns) | `b2a15b7`, `release-b2a15b7` |
-| Grade 7, `make release GRADE=7` | not met, best core clock 110.27 MHz on seed 2 of attempt 2 of the pipelined approach, 107.37 MHz before it | `47ac25a`, `release-47ac25a`; `cb67679` |
-| Synthesis | 43,867 LUT4 equivalents (38,689 LUT4 and 2,589 CCU2C), 47,031 flip-flops, 105 block RAMs | `5dca260` |
-| CI, `bash .ci/run` | 102 checks passed, none failed, in 65 minutes at the lowest priority beside eight place-and-route runs | `8ece120` |
-| Top-level cases | all 39 cases of CI with 0 decision mismatches | RTL of `5dca260` with the model of `bea0930`, one by one |
-| Netlist smoke test | 478 decisions compared, 0 mismatches | netlist of `8ece120` |
+| Grade 7, `make release GRADE=7` | not met, best core clock 110.27 MHz on seed 2 of attempt 2 of the pipelined approach, 107.37 MHz before it; 107.15 MHz on seed 1 of `a6e29fb` and 100.61 MHz on seed 2 | `47ac25a`, `release-47ac25a`; `cb67679`; `release-a6e29fb` |
+| Synthesis | 43,840 LUT4 equivalents (38,668 LUT4 and 2,586 CCU2C), 47,056 flip-flops, 105 block RAMs | `a6e29fb` |
+| CI, `bash .ci/run` | 112 checks passed, none failed, in 66 minutes at the lowest priority beside place-and-route runs | `bc58635` |
+| Top-level cases | all 44 cases of CI with 0 decision mismatches in the CI run | `bc58635` |
+| Netlist smoke test | 478 decisions compared, 0 mismatches | netlist of `bc58635` |
 | Line coverage | 2,869 of 2,888 lines (99.3%) against 90% | RTL of `5dca260` |
 | Full-length runs | 10 ms at 1 MHz of accepts (1,387,255 checks), a 5.12 ms PAUSE (873,101), a relock with the 15 ms lock time (19,253), 0 failures; the SDRAM watermark run (209,202,796) on the same memory domain RTL of `6f889f3` | RTL of `5dca260` |
 | Murphi models (`make model`) | 520,056, 26,880 and 51,776 states, no error | `c68473e` |
@@ -75,10 +75,10 @@ Older figures stay in their run records.
 
 Each item gives its reason. Nothing here is waived.
 
-1. **Grade 8 is not met on main.** Release 1.0 meets it with +0.02 and +0.01 ns on seeds 1 and 2 of `b2a15b7`. On main seed 3 of `8ece120` meets every clock with +0.63 ns, but the committed seed 1 misses clk_mem at 92.41 MHz on the SDRAM controller's `read_start` flop, which the legaliser put 135 tiles from the controller, and seed 2 misses the core clock on a condition select 6.25 ns of route from its slice bus copy (`grade8-8ece120`). Since `c68473e` the stray-flop step moves the readout clocks' far flops, `read_start` among them, and on the same placement seed 1 misses clk_mem at 105.83 MHz on the frame mover's request logic, spread across the top of the die, while seed 3 meets every clock with +0.78 ns but misses the crossing marker's row of the crossing check by 0.03 ns. Seeds 2 and 4 of `c68473e` were stopped in router1.
+1. **Grade 8 is not met on main.** Release 1.0 meets it with +0.02 and +0.01 ns on seeds 1 and 2 of `b2a15b7`. On `a6e29fb` seed 2 meets every clock with +0.34 ns on the core clock and passes the crossing and I/O-cell checks, but the committed seed 1 misses the core clock at 110.44 MHz on a condition select 6.62 ns of route from its slice bus copy, and seed 3 meets the core clock with +0.50 ns but misses clk_mem at 100.82 MHz on the frame mover's request logic, spread across the top of the die as on seed 1 of `c68473e`, and seed 4, at 120.34 MHz on the core clock, misses clk_mem at 116.40 MHz on the same logic (`release-a6e29fb`). A placement region for the memory domain next to the SDRAM pins is not built. Since `40cea15` the `bcr_in` register sits in its I/O cell on the top edge, 3.64 to 4.12 ns of route from the bunch counter on seeds 2 and 3, and the fabric copy that would cut that path is not built. Rows of the crossing check missed on seeds 3 and 4 where the placer put a sampler far from its source (crossing marker 2.55 ns, word-clock probe 2.66 ns, against 2.00 ns).
 2. **Some units miss a third of margin out of context.** At `--speed 7` the decision path reaches 139.57 and 147.47 MHz against 160 (`ooc-decision-rebalanced`), the readout harness 150.94 and 151.81 MHz on the core clock and the transmit clock 153.56 and 153.42 MHz against 167 (`ooc-readout-grade7-pipelined`). The receive harness misses the pile-up clock on some seeds through a placement that the image's deserializer bands avoid (`ooc-receive-lookahead`).
-3. **Grade 7 is not met.** Three attempts of the first structure reached 107.37 MHz at best (seed 1 of `cb67679`), and three of the pipelined approach (Grade-7 image, section Pipelined approach) reached 94.41 MHz on `f9edfc1`, 110.27 MHz on `47ac25a` (memory clock met on all seeds) and 83.58 MHz on `9d736a6`, whose grade-8 runs reached 118.62, 121.82 and 95.32 MHz. On `47ac25a` the remaining paths were the capture valid bit, flops the legaliser left across the die, the overflow adder into the owed flag, the apply term into the accept latency, the PAUSE residue and the core reset into the rate strobes (`release-47ac25a`). The bunch counter's wrap compare into a commit's prescaler reset (-0.13 ns) was not fixed. No attempt of this approach remains.
-4. **Some checks are weaker than they look.** `lock_drops_core` passes with either the derandomizer write side or the frame commit outside the core run enable, the Ethernet unit testbench passes a packet FIFO read latency of three cycles, the control block testbench passes a freeze one tick short or up to two long, and nextpnr lists 44 receive paths into asynchronous clears without timing them (Verification, section Weak checks). The case generator accepts source shifts of 11 crossings or more, which the testbench cannot feed, and `COMMIT_ORBIT` after an adoption in an apply crossing is checked by model tests only.
+3. **Grade 7 is not met.** Three attempts of the first structure reached 107.37 MHz at best (seed 1 of `cb67679`), and three of the pipelined approach (Grade-7 image, section Pipelined approach) reached 94.41 MHz on `f9edfc1`, 110.27 MHz on `47ac25a` (memory clock met on all seeds) and 83.58 MHz on `9d736a6`, whose grade-8 runs reached 118.62, 121.82 and 95.32 MHz. On `47ac25a` the remaining paths were the capture valid bit, flops the legaliser left across the die, the overflow adder into the owed flag, the apply term into the accept latency, the PAUSE residue and the core reset into the rate strobes (`release-47ac25a`). The bunch counter's wrap compare into a commit's prescaler reset (-0.13 ns) was not fixed. No attempt of this approach remains. On `a6e29fb` grade-7 seed 1 reached 107.15 MHz on the core clock and 104.20 MHz on clk_mem, and seed 2 100.61 MHz with clk_mem and clk_tx missed as well (`release-a6e29fb`).
+4. **Some checks are weaker than they look.** `lock_drops_core` passes with either the derandomizer write side or the frame commit outside the core run enable, the Ethernet unit testbench passes a packet FIFO read latency of three cycles, the control block testbench passes a freeze one tick short or up to two long, and nextpnr lists 44 receive paths into asynchronous clears without timing them (Verification, section Weak checks). The case generator accepts source shifts of 11 crossings or more, which the testbench cannot feed, and `COMMIT_ORBIT` after an adoption in an apply crossing is checked by model tests only. The crossing check matches a PLL lock exception by the endpoint cell, not its pin, so a lock wired into the data input of a waived cell would pass. The transmit timeout commit fails before its mend only in `eth_timeout_uptime`, which runs for about an hour with `make full-length`, because the compare disagrees only past 2^16 microseconds of uptime. Several early-term checks of the testbench build compare in cycles whose result is not used (in `crossing_clock.v`, `frame_builder.v`, `link_checker.v`, `sdram_controller.v`, `frame_mover.v`, `pause_receiver.v` and `packet_transmitter.v`); none has fired. The testbench checks the setting of each input delay, but the DELAYG model passes data without delay, so no simulation shows the delay itself.
 5. **The model and the RTL are not compared in two intervals:** where `COMMIT.pending` falls, because the flag crosses from the core clock, and the payload of an injecting source after a core reset, which the specification leaves undefined (Verification, section Intervals the model does not compare).
 6. **Short simulations shorten three waits:** the SDRAM power-up (2,400 cycles instead of 24,000), the PLL reset (25 oscillator cycles instead of 25,000) and the PHY reset (500 cycles instead of 250,000). The netlist smoke test keeps the image values and checks no frames.
 7. **The PLL is assumed to stop its outputs without runt pulses** on loss of lock or reset, because the frame builder and the derandomizer write side are outside every reset. We found no statement of it, and the testbench drops a lock with its clock running only by forcing the model's LOCK.
@@ -94,10 +94,12 @@ Each item gives its reason. Nothing here is waived.
 17. **The deserializer bands depend on the pin plan.** `flow/receive_regions.py` fails if a source is not on a side bank.
 18. **Our timing listing is checked only against nextpnr's worst path.** `scripts/timing_paths.py` reproduces the worst slack of each routed run, and its other endpoints were not compared with another timer.
 19. **A transmit reset in mid-packet ends the packet on TX_ER,** so the frame check sequence drops it. `eth_commit_wire` fails if the readout latency moves by more than about 150 ns (Verification, section Transmit reset in mid-packet).
-20. **CI can take longer than the 20 minutes aimed at.** A clean clone of `40029df` passed in 755 s on an idle machine, and one of `8ece120` in 65 minutes at the lowest priority beside place-and-route runs, 3,598 s of it in the memories unit testbench, whose costly part was not measured (Verification, section CI run time).
+20. **CI can take longer than the 20 minutes aimed at.** A clean clone of `40029df` passed in 755 s on an idle machine, one of `8ece120` in 65 minutes and one of `bc58635` in 66 minutes at the lowest priority beside place-and-route runs, 3,598 s and 3,621 s of it in the memories unit testbench, whose costly part was not measured (Verification, section CI run time).
 21. **Repeated code** between the readout modules, their testbenches and harnesses, among the DP16KD instances and the PLL instances, between the DP16KD and PDPW16KD models, in the deserializer's CRC-8 step, and in the site search that `flow/place_stray_flops.py` shares with `flow/place_crossing_flops.py` (Verification, section Repeated code).
 22. **Settings-chain covers not all built.** No case resets the bunch counter before the reload after a crossing-clock stop, no assertion checks each stage's copy edge, no post-placement check bounds the longest chain link, and no case cuts a core register access or a 16-bit setting write with a bus reset (Verification, section Settings-chain covers).
 23. **The tick counter check leaves out one tick,** after a crossing marker off phase 0, where the local counters lag the crossing block by two ticks until the core reset. `runt_relock` reaches it.
 24. **Look-ahead checks leave gaps.** `lookahead_commits` misses a select loaded one crossing late at the first commit after a reset or relock, for a reason not found, and does not compare the reload's own apply crossing. `alignment_delays` compares injected crossings only where all 32 loaded rows apply. The transmit timeout, the PHY address and the rate window are taken a cycle earlier, and their checks skip the cycle after a change. The frame builder's late stale count after a mark and its owed flag after a spill are never exercised (Verification, section Early-term checks). A memory window write can land up to two ticks after an apply that sets `SRC_CONFIG.inject`, a closed rate window is readable one tick late, the accept queue's head register can hold stale data after a misaligned loss of lock, and the decision unit testbench lost its two-slice variant.
 25. **Settings-chain timing misses on grade 7.** On grade-7 seed 2 of `281bd87` the core reset reached the enable tree 1.01 ns late. Since `47ac25a` the last level takes the reset from a register per branch, so a shift step already at level 2 when a reset begins still completes, which the whole reload after every reset overwrites. No placement step puts a chain position beside its active bit.
 26. **The later change is specified, not built.** The change specification (Later change, 88 conditions and 35 channels) fixes the register map, the 610-word settings image, the commit rule of k + 210 crossings, the frame and decision word, and the 123 rate counters on three lanes, and its review rows R90 to R96 are carried into it. The RTL, model, testbench and cases at 88 conditions and 35 channels, their synthesis and their closure runs do not exist yet.
+27. **The `bus_ad` output enable is a fabric register,** because nextpnr-ecp5 did not pack it into the I/O cells, and it reaches each pad through a LUT that nextpnr inserts. The I/O timing budget gives its path without that LUT and its routing, and no run bounds them (review row R98).
+28. **The slower verification runs are from earlier RTL.** Line coverage, the full-length runs and the Murphi models were not run again on the RTL of `a6e29fb`; their figures name the commits they were taken on.
