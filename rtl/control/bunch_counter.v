@@ -79,10 +79,30 @@ module bunch_counter (
     always @(posedge clk_core)
         phase_one <= tick_phase == 2'd0;
 
+    // The I/O register of the line sits at the pad, far from this logic, so every term of the
+    // adoption except the line and the reload is registered in phase 0 from the next state of
+    // running, bunch_count_adopted and rearmed. The line then enters a single LUT.
+    reg  adopt_armed = 1'b0;      // phase 1: running && (!bunch_count_adopted || rearmed)
+    wire adopt;
+
+    always @(posedge clk_core)
+        adopt_armed <= (tick_phase == 2'd0) && !reset_core && running && !adopt
+                       && (!bunch_count_adopted || rearmed || bcr_rearm);
+
     // A reset before the reload has applied is ignored, so no decision crossing decided on
     // the reset values of the settings is adopted.
     wire bcr_seen = running && phase_one && bcr_sample;
-    wire adopt = bcr_seen && reloaded && (!bunch_count_adopted || rearmed);
+    assign adopt = adopt_armed && bcr_sample && reloaded;
+
+    // The RTL testbench build defines TICK_CHECK_SCOPE and checks the armed term in every tick.
+`ifdef TICK_CHECK_SCOPE
+    always @(posedge clk_core)
+        if (adopt_armed != (running && phase_one && (!bunch_count_adopted || rearmed))) begin
+            $display("[%0t] FAIL: %m adoption term differs from the counter state", $time);
+            $fatal(1);
+        end
+`endif
+
     wire bcr_wrong = bcr_seen && bunch_count_adopted && !adopt && (counted != bcr_preset);
 
     assign bunch_count   = adopt ? bcr_preset : counted;

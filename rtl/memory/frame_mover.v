@@ -94,9 +94,13 @@ module frame_mover (
 
     // REQUESTS
     // The packet FIFO sits by the Ethernet pins, so its space is taken through a register here.
-    // A late view of a read by the transmitter only understates the room.
+    // A late view of a read by the transmitter only understates the room. The two compares take
+    // the space alone, so that they can sit by the FIFO and the reads in flight enter only the
+    // last LUT before the read request, beside the controller. Both are kept as nets for that.
     reg  fifo_room = 1'b0;
-    wire fifo_room_next = packet_fifo_space > {6'd0, read_in_flight};
+    (* keep *) wire room_idle = packet_fifo_space != 7'd0;
+    (* keep *) wire room_busy = packet_fifo_space[6:1] != 6'd0;
+    wire fifo_room_next = read_in_flight ? room_busy : room_idle;
 
     always @(posedge clk)
         fifo_room <= fifo_room_next;
