@@ -132,12 +132,16 @@ PRE_PLACE = $(if $(PNR_PLACEMENT),flow/load_placement.py,flow/receive_regions.py
 # routes without timing weights.
 TIMING_DRIVEN ?= 1
 # Flops of the readout clocks that the legaliser left far from their nets move next to them,
-# then the flops of the word clock probe, the source reset requests and the lane registers go
-# next to the far end of their crossing, before routing. Core-clock flops stay where the placer
-# put them, since moving them lengthened the core paths of every seed of release-9d736a6.
-# STRAY_FLOPS=0 leaves the first step out, and an empty STRAY_CLOCKS lets every clock's flops move.
+# then the flops of the word clock probe, the crossing marker, the source reset requests and the
+# lane registers go next to the far end of their crossing, before routing. Core-clock flops stay
+# where the placer put them, since moving them lengthened the core paths of every seed of
+# release-9d736a6, except register copies fed straight from a flop, which move when they are over
+# 40 tiles from their nets.
+# STRAY_FLOPS=0 leaves the first step out, an empty STRAY_CLOCKS lets every clock's flops move, and
+# STRAY_COPIES=0 keeps the register copies of the other clocks where the placer put them.
 STRAY_FLOPS ?= 1
 STRAY_CLOCKS ?= clk_tx rgmii_rxc clk_mem
+export STRAY_COPIES ?= 1
 PRE_ROUTE = $(if $(filter 1,$(STRAY_FLOPS)),flow/place_stray_flops.py) flow/place_crossing_flops.py flow/dump_placement.py
 
 # The report fails on a missed clock. The crossing check runs in either case, and the target

@@ -1,17 +1,22 @@
-# Moves the flops of three bounded crossings next to the far end of their crossing, after placement
+# Moves the flops of four bounded crossings next to the far end of their crossing, after placement
 # and before routing. nextpnr runs this before flow/dump_placement.py saves the placement.
 #
 # nextpnr does not time paths between clocks, so the placer left the word clock probe's samplers
 # up to 25 rows from the toggle (2.22 ns against the 2 ns of its row on seed 1 of cb67679), each
 # source's reset request up to 65 columns from the deserializer flops it clears (4.26 to 4.51 ns
-# against 4.2 ns) and a lane register 3.55 ns from its ODDRX2F against 3.5 ns (seed 3 of b2a15b7).
+# against 4.2 ns), a lane register 3.55 ns from its ODDRX2F against 3.5 ns (seed 3 of b2a15b7) and
+# the crossing marker's falling-edge flop 22 columns from the sample flop that feeds it (2.55 ns
+# against 2 ns on seed 3 of a6e29fb).
 # Each flop goes to the free legal flip-flop site nearest its target and stays where it was if no
 # site within RADIUS tiles is nearer. A flop fed on its DI input moves with that LUT, which must
-# share its slice.
+# share its slice. With a radius of 12 the probe sampler of seed 4 of a6e29fb found no free site
+# beside the toggle, in the crowded side of the die by the deserializers, and stayed 34 tiles away.
 import re
 
-RADIUS = 12
+RADIUS = 32
 TOGGLE = "core.output_lanes.aligner.sclk_toggle_TRELLIS_FF_Q"
+MARKER_SOURCE = "crossing.sample_rise_TRELLIS_FF_Q"
+MARKER_FALL = "crossing.marker_fall_TRELLIS_FF_Q"
 SAMPLERS = re.compile(r"^core\.output_lanes\.aligner\.(fall_sample|rise_sample)_TRELLIS_FF_Q$")
 REQUEST = re.compile(r"^core\.receive\.source\[(\d)\]\.link\.source_reset_request_TRELLIS_FF_Q$")
 LANE_PIN = re.compile(r"^dec_(lane_p\[\d+\]|clk_p)\$tr_io$")
@@ -76,9 +81,12 @@ def move_near(cell, x, y):
 toggle = None
 samplers = []
 requests = []
+marker = {}
 for name, cell in ctx.cells:
     if name == TOGGLE:
         toggle = cell
+    elif name in (MARKER_SOURCE, MARKER_FALL):
+        marker[name] = cell
     elif SAMPLERS.match(name):
         samplers.append(cell)
     elif REQUEST.match(name):
@@ -92,6 +100,16 @@ for cell in samplers:
     placed(cell)
     gained = move_near(cell, target.x, target.y)
     print("place_crossing_flops: %s moved %d tiles towards the toggle" % (cell.name, gained))
+
+# CROSSING MARKER
+# The falling-edge flop goes beside the sample-clock flop that feeds it. Its path on to the marker
+# flop has half a core period.
+if sorted(marker) != sorted((MARKER_SOURCE, MARKER_FALL)):
+    raise SystemExit("place_crossing_flops: expected the marker flops, found %s" % sorted(marker))
+target = placed(marker[MARKER_SOURCE])
+placed(marker[MARKER_FALL])
+gained = move_near(marker[MARKER_FALL], target.x, target.y)
+print("place_crossing_flops: %s moved %d tiles towards %s" % (MARKER_FALL, gained, MARKER_SOURCE))
 
 # SOURCE RESET REQUESTS
 # The target is the middle of the flops that the request clears.

@@ -15,12 +15,20 @@
 # STRAY_CLOCKS names the clock nets whose flops may move, all of them when it is empty. Moving the
 # core-clock flops of multi-level cones without the LUTs ahead of them lengthened the core paths
 # of every seed of commit 9d736a6, so the flow gives only the readout clocks here.
+#
+# A register copy, a flop fed straight from another flop of its clock, has no cone ahead of it, so
+# on any clock it moves when it is more than COPY_SPAN tiles from the median of its nets. On seed 1
+# of commit a6e29fb the legaliser left a slice bus copy at X120/Y2, 116 tiles from the flop that
+# feeds it and 6.62 ns of route from the condition select that it drives (110.44 MHz against 120).
+# STRAY_COPIES=0 leaves these out.
 import os
 import re
 
 RADIUS = 24
 MIN_SPAN = 24
 MIN_GAIN = 12
+COPY_SPAN = 40
+COPIES = os.environ.get("STRAY_COPIES", "1") == "1"
 FANOUT = 40
 CONFINED = re.compile(r"^core\.receive\.source\[\d\]\.deserializer\.")
 FIXED_TYPES = ("TRELLIS_IO", "DCCA", "EHXPLLL", "CLKDIVF", "ECLKSYNCB")
@@ -98,6 +106,18 @@ def move_near(cell, lut, x, y):
                 ctx.unbindBel(lut_bel)
                 ctx.bindBel(old_lut_bel, lut, STRENGTH_WEAK)
     return 0
+
+
+def register_copy(cell, clock):
+    """True if the flop's data input, DI or M, comes straight from a flop of the same clock."""
+    for name in ("DI", "M"):
+        port = cell.ports[name] if name in cell.ports else None
+        if port is None or port.net is None:
+            continue
+        driver = port.net.driver.cell
+        return (driver is not None and driver.type == "TRELLIS_FF" and str(port.net.driver.port) == "Q"
+                and clock_of(driver) == clock)
+    return False
 
 
 def clock_of(cell):
@@ -189,22 +209,27 @@ for cell in flops:
     if fixed_neighbour(cell):
         continue
     clock = clock_of(cell)
-    if clock is None or CLOCKS and not any(name in clock[0] for name in CLOCKS):
+    if clock is None:
         continue
+    span_limit = MIN_SPAN
+    if CLOCKS and not any(name in clock[0] for name in CLOCKS):
+        if not (COPIES and lut is None and register_copy(cell, clock)):
+            continue
+        span_limit = COPY_SPAN
     if other_clock(cell, clock) or (lut is not None and other_clock(lut, clock)):
         continue
     aim = target(cell, lut)
-    if aim is not None and aim[0] > MIN_SPAN:
-        candidates.append((aim[0], cell.name, cell, lut))
+    if aim is not None and aim[0] > span_limit:
+        candidates.append((aim[0], cell.name, cell, lut, span_limit))
 
 # The farthest go first, and each target is taken again from the sites of the moves before it.
 candidates.sort(key=lambda item: (-item[0], item[1]))
 moved = 0
 gained_total = 0
 report = []
-for span, name, cell, lut in candidates:
+for span, name, cell, lut, span_limit in candidates:
     span, x, y = target(cell, lut)
-    if span <= MIN_SPAN:
+    if span <= span_limit:
         continue
     gained = move_near(cell, lut, x, y)
     if gained:
@@ -213,5 +238,7 @@ for span, name, cell, lut in candidates:
     report.append((name, span, x, y, span - gained))
 print("place_stray_flops: %d flops beyond %d tiles of their nets, %d moved, %d tiles gained"
       % (len(candidates), MIN_SPAN, moved, gained_total))
+print("place_stray_flops: %d of them register copies of other clocks beyond %d tiles"
+      % (sum(1 for item in candidates if item[4] == COPY_SPAN), COPY_SPAN))
 for name, span, x, y, left in report[:20]:
     print("place_stray_flops: %s was %d tiles from X%d/Y%d, now %d" % (name, span, x, y, left))

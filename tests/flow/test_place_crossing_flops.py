@@ -9,6 +9,8 @@ TOGGLE = "core.output_lanes.aligner.sclk_toggle_TRELLIS_FF_Q"
 FALL = "core.output_lanes.aligner.fall_sample_TRELLIS_FF_Q"
 RISE = "core.output_lanes.aligner.rise_sample_TRELLIS_FF_Q"
 REQUEST = "core.receive.source[%d].link.source_reset_request_TRELLIS_FF_Q"
+MARKER_SOURCE = "crossing.sample_rise_TRELLIS_FF_Q"
+MARKER_FALL = "crossing.marker_fall_TRELLIS_FF_Q"
 
 
 class Loc:
@@ -99,6 +101,8 @@ def design(requests=6):
         cell = context.add(name, "TRELLIS_FF", 2, y)
         cell.ports["Q"] = Port(Net())
     toggle.ports["Q"] = Port(Net())
+    context.add(MARKER_SOURCE, "TRELLIS_FF", 3, 20)
+    context.add(MARKER_FALL, "TRELLIS_FF", 36, 20)
     for s in range(requests):
         lut = context.add("request_lut_%d" % s, "TRELLIS_COMB", 30, 10 + s)
         request = context.add(REQUEST % s, "TRELLIS_FF", 30, 10 + s)
@@ -202,3 +206,35 @@ def test_lane_register_left_unplaced_fails():
     context.unbindBel(flop.bel)
     with pytest.raises(SystemExit, match="dec_lane_p\\[0\\]\\$tr_io_register_2 is not placed"):
         run(context)
+
+
+def test_marker_fall_flop_moves_next_to_the_sample_flop(capsys):
+    context = design()
+    run(context)
+    cells = dict(context.cells)
+    place = context.getBelLocation(cells[MARKER_FALL].bel)
+    assert abs(place.x - 3) + abs(place.y - 20) == 1
+    assert "marker_fall_TRELLIS_FF_Q moved 32 tiles towards crossing.sample_rise" in capsys.readouterr().out
+
+
+def test_missing_marker_flop_fails():
+    context = design()
+    context.cells = [(name, cell) for name, cell in context.cells if name != MARKER_FALL]
+    with pytest.raises(SystemExit, match="expected the marker flops"):
+        run(context)
+
+
+def test_sampler_moves_beyond_twelve_tiles_when_the_near_sites_are_taken(capsys):
+    """Every site within 20 tiles of the toggle is taken, so the sampler goes to the first free
+    site beyond, nearer than where it was."""
+    context = design()
+    cells = dict(context.cells)
+    context.unbindBel(cells[FALL].bel)
+    context.bindBel("X30/Y39/SLICEA.FF0", cells[FALL], None)
+    for bel in list(context.types):
+        place = context.getBelLocation(bel)
+        if abs(place.x - 2) + abs(place.y - 30) <= 20 and bel not in context.bound:
+            context.bound[bel] = "blocked"
+    run(context)
+    place = context.getBelLocation(cells[FALL].bel)
+    assert abs(place.x - 2) + abs(place.y - 30) == 21

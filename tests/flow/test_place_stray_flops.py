@@ -96,3 +96,56 @@ def test_only_the_named_clocks_move(capsys, monkeypatch):
     monkeypatch.setenv("STRAY_CLOCKS", "clk_core")
     run(design())
     assert "2 flops beyond 24 tiles of their nets, 1 moved" in capsys.readouterr().out
+
+
+def copy_design(x, y):
+    """A core-clock flop at (x, y) fed straight from a core flop at X3/Y4, its three loads around
+    X3/Y3."""
+    context = Context()
+    clock = named("clk_core")
+    source = flop(context, "source", 3, 4, clock)
+    copy = flop(context, "copy", x, y, clock)
+    source.ports["Q"] = Port(named("source_q", Ref(source, "Q")))
+    source.ports["Q"].net.users.append(Ref(copy, "M"))
+    copy.ports["M"] = source.ports["Q"]
+    out = named("copy_q", Ref(copy, "Q"))
+    copy.ports["Q"] = Port(out)
+    for k, (lx, ly) in enumerate(((2, 2), (3, 2), (2, 3))):
+        lut = context.add("load_%d" % k, "TRELLIS_COMB", lx, ly)
+        lut.params = {"MODE": "LOGIC"}
+        lut.ports["A"] = Port(out)
+        out.users.append(Ref(lut, "A"))
+    return context
+
+
+def test_far_register_copy_of_another_clock_moves(capsys, monkeypatch):
+    monkeypatch.setenv("STRAY_CLOCKS", "clk_tx rgmii_rxc")
+    context = copy_design(35, 35)
+    run(context)
+    place = context.getBelLocation(dict(context.cells)["copy"].bel)
+    assert abs(place.x - 3) + abs(place.y - 3) <= 2
+    out = capsys.readouterr().out
+    assert "1 flops beyond 24 tiles of their nets, 1 moved" in out
+    assert "1 of them register copies of other clocks beyond 40 tiles" in out
+
+
+def test_register_copy_of_another_clock_within_forty_tiles_stays(monkeypatch):
+    monkeypatch.setenv("STRAY_CLOCKS", "clk_tx rgmii_rxc")
+    context = copy_design(20, 20)
+    run(context)
+    assert dict(context.cells)["copy"].bel == "X20/Y20/SLICEA.FF0"
+
+
+def test_register_copies_stay_without_stray_copies(monkeypatch):
+    monkeypatch.setenv("STRAY_CLOCKS", "clk_tx rgmii_rxc")
+    monkeypatch.setenv("STRAY_COPIES", "0")
+    context = copy_design(35, 35)
+    run(context)
+    assert dict(context.cells)["copy"].bel == "X35/Y35/SLICEA.FF0"
+
+
+def test_flop_behind_a_lut_of_another_clock_stays_beyond_forty_tiles(monkeypatch):
+    monkeypatch.setenv("STRAY_CLOCKS", "clk_tx rgmii_rxc")
+    context = design()
+    run(context)
+    assert dict(context.cells)["stray"].bel == "X35/Y35/SLICEA.FF0"
