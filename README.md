@@ -79,7 +79,7 @@ Each item gives its reason. Nothing here is waived.
 2. **Some units miss a third of margin out of context.** At `--speed 7` the decision path reaches 139.57 and 147.47 MHz against 160 (`ooc-decision-rebalanced`), the readout harness 150.94 and 151.81 MHz on the core clock and the transmit clock 153.56 and 153.42 MHz against 167 (`ooc-readout-grade7-pipelined`). The receive harness misses the pile-up clock on some seeds through a placement that the image's deserializer bands avoid (`ooc-receive-lookahead`).
 3. **Grade 7 is not met.** Three attempts of the first structure reached 107.37 MHz at best (seed 1 of `cb67679`), and three of the pipelined approach (Grade-7 image, section Pipelined approach) reached 94.41 MHz on `f9edfc1`, 110.27 MHz on `47ac25a` (memory clock met on all seeds) and 83.58 MHz on `9d736a6`, whose grade-8 runs reached 118.62, 121.82 and 95.32 MHz. On `47ac25a` the remaining paths were the capture valid bit, flops the legaliser left across the die, the overflow adder into the owed flag, the apply term into the accept latency, the PAUSE residue and the core reset into the rate strobes (`release-47ac25a`). The bunch counter's wrap compare into a commit's prescaler reset (-0.13 ns) was not fixed. No attempt of this approach remains. On `a6e29fb` grade-7 seed 1 reached 107.15 MHz on the core clock and 104.20 MHz on clk_mem, and seed 2 100.61 MHz with clk_mem and clk_tx missed as well (`release-a6e29fb`).
 4. **Some checks are weaker than they look.** `lock_drops_core` passes with either the derandomizer write side or the frame commit outside the core run enable, the Ethernet unit testbench passes a packet FIFO read latency of three cycles, the control block testbench passes a freeze one tick short or up to two long, and nextpnr lists 44 receive paths into asynchronous clears without timing them (Verification, section Weak checks). The case generator accepts source shifts of 11 crossings or more, which the testbench cannot feed, and `COMMIT_ORBIT` after an adoption in an apply crossing is checked by model tests only. The crossing check matches a PLL lock exception by the endpoint cell, not its pin, so a lock wired into the data input of a waived cell would pass. The transmit timeout commit fails before its mend only in `eth_timeout_uptime`, which runs for about an hour with `make full-length`, because the compare disagrees only past 2^16 microseconds of uptime. Several early-term checks of the testbench build compare in cycles whose result is not used (in `crossing_clock.v`, `frame_builder.v`, `link_checker.v`, `sdram_controller.v`, `frame_mover.v`, `pause_receiver.v` and `packet_transmitter.v`); none has fired. The testbench checks the setting of each input delay, but the DELAYG model passes data without delay, so no simulation shows the delay itself.
-5. **The model and the RTL are not compared in two intervals:** where `COMMIT.pending` falls, because the flag crosses from the core clock, and the payload of an injecting source after a core reset, which the specification leaves undefined (Verification, section Intervals the model does not compare).
+5. **The model and the RTL are not compared in three intervals:** where `COMMIT.pending` falls, because the flag crosses from the core clock, the payload of an injecting source after a core reset, which the specification leaves undefined (Verification, section Intervals the model does not compare), and `STATUS` bit 0 during a crossing-clock stop, where the model keeps the PLL locked and reads 1 while the RTL reads 0. Case `reload_freeze` reads `STATUS` during a stop with that bit masked.
 6. **Short simulations shorten three waits:** the SDRAM power-up (2,400 cycles instead of 24,000), the PLL reset (25 oscillator cycles instead of 25,000) and the PHY reset (500 cycles instead of 250,000). The netlist smoke test keeps the image values and checks no frames.
 7. **The PLL is assumed to stop its outputs without runt pulses** on loss of lock or reset, because the frame builder and the derandomizer write side are outside every reset. We found no statement of it, and the testbench drops a lock with its clock running only by forcing the model's LOCK.
 8. **The output word phase rests on an unchecked lag.** The divided output clock must trail the core clock by less than 4.17 ns less 0.58 ns less the toggle's delay, and nextpnr gives the global networks and CLKDIVF no delay (Verification, section Output word phase).
