@@ -11,7 +11,7 @@ ECP5_LIB := $(shell yosys-config --datdir)/ecp5
 
 export TMPDIR := /tmp
 
-.PHONY: crossing-check full-length full-relock all test lint constraints-check flow-test model-test unit-test unit-test-names unit-test-memory unit-test-control-icarus unit-test-decision unit-test-memory-full synth synth-units pack pnr pnr-report \
+.PHONY: crossing-check equivalence full-length full-relock all test lint constraints-check flow-test model-test unit-test unit-test-names unit-test-memory unit-test-control-icarus unit-test-decision unit-test-memory-full synth synth-units pack pnr pnr-report \
         release netlist-smoke mutation-test ooc model clean FORCE
 all: test
 
@@ -184,6 +184,12 @@ release: $(SYNTH_DIR)/$(TOP).json
 
 release-seed-%:
 	-$(MAKE) pnr SEED=$* PNR_ROOT=$(BUILD)/release PNR_ALLOW=
+
+# EQUIVALENCE
+# The timing rewrites of 663e891 against their previous form, outside CI since they need the history.
+equivalence:
+	sh scripts/equivalence.sh 62c01e9 bunch_counter rtl/control/bunch_counter.v rtl/clocking/tick_counter.v
+	sh scripts/equivalence.sh 62c01e9 frame_mover rtl/memory/frame_mover.v
 
 # PLANTED FAULTS
 mutation-test:

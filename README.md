@@ -43,6 +43,7 @@ bash .ci/run
 | `make synth`, `make pack` | yosys synthesis and nextpnr packing, one netlist for both grades, with a check of the input delays and I/O-cell registers |
 | `make netlist-smoke` | short case on the synthesized netlist |
 | `make mutation-test` | planted faults of `tests/faults/faults.csv` |
+| `make equivalence` | yosys proof that the bunch counter and frame mover of `663e891` match their previous form in every cycle (outside CI) |
 | `make coverage`, `make full-length`, `make model`, `make unit-test-decision`, `make unit-test-control-icarus` | line coverage, full-length runs, Murphi models and the slow unit testbenches (outside CI) |
 | `make pnr SEED=n` | place and route at grade 8 (`GRADE=7` for grade 7), report, bitstream and crossing check |
 | `make crossing-check SEED=n` | every clock crossing of a routed seed against its bound |
