@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work started, by reading it against the requirements and working concrete cases through it. Each row gives the failing case, its severity, the fix now in the design and the test or run that must show the fix. Rows R15 to R19 come from a second reading of the plan. Rows R62 to R68 come from a review of the change that runs the decision path of both images on the core clock in 17 stages, rows R69 to R74 from a review of the revised plan (settings chains, the 17-stage path on both grades, whole-image closure), rows R75 to R82 from a review of the settings-chain specification, rows R83 and R84 from the Murphi model of the commit handshake, rows R85 to R89 from a review of the fourth grade-7 approach (pipelining without a latency bound, control terms a tick ahead, a rebalanced decision path) and of the later change to 88 conditions and 35 channels, rows R90 to R96 from a review of the change specification of that later change (Later change, 88 conditions and 35 channels), rows R97 to R99 from a review of the change that moved the valid bit's readiness, the count after a core reset, the kept-state reset, the input delays, the I/O-cell registers and the lock exceptions, and rows R7, R20, R27, R36, R52 to R54, R56 to R59 were updated with it. Later rows review the changes that the specification made to the plan, rows R33 to R36 the change that removed the staged settings copy from the decision path, rows R37 to R48 the readout design (crossing ring, accept queue, derandomizer, SDRAM buffer, packet FIFO, MAC, throttle and clock-loss monitor), rows R49 to R51 what the Murphi models of the readout buffers found, rows R52 to R56 the grade-7 decision path design, rows R57 to R60 what building the grade-7 image found, and row R61 what the lock-drop sweep of the memory domain found. A covering test marked *not built* or *not run* does not exist yet and stands in the known issues of the README.
+The plan was reviewed before design work started, by reading it against the requirements and working concrete cases through it. Each row gives the failing case, its severity, the fix now in the design and the test or run that must show the fix. Rows R15 to R19 come from a second reading of the plan. Rows R62 to R68 come from a review of the change that runs the decision path of both images on the core clock in 17 stages, rows R69 to R74 from a review of the revised plan (settings chains, the 17-stage path on both grades, whole-image closure), rows R75 to R82 from a review of the settings-chain specification, rows R83 and R84 from the Murphi model of the commit handshake, rows R85 to R89 from a review of the fourth grade-7 approach (pipelining without a latency bound, control terms a tick ahead, a rebalanced decision path) and of the later change to 88 conditions and 35 channels, rows R90 to R96 from a review of the change specification of that later change (Later change, 88 conditions and 35 channels), rows R97 to R99 from a review of the change that moved the valid bit's readiness, the count after a core reset, the kept-state reset, the input delays, the I/O-cell registers and the lock exceptions, rows R100 to R102 from a review of the timing rewrite of the bunch counter's adoption term and the frame mover's room compares, which also proved both equal to their previous form (``make equivalence``), and rows R7, R20, R27, R36, R52 to R54, R56 to R59 were updated with it. Later rows review the changes that the specification made to the plan, rows R33 to R36 the change that removed the staged settings copy from the decision path, rows R37 to R48 the readout design (crossing ring, accept queue, derandomizer, SDRAM buffer, packet FIFO, MAC, throttle and clock-loss monitor), rows R49 to R51 what the Murphi models of the readout buffers found, rows R52 to R56 the grade-7 decision path design, rows R57 to R60 what building the grade-7 image found, and row R61 what the lock-drop sweep of the memory domain found. A covering test marked *not built* or *not run* does not exist yet and stands in the known issues of the README.
 
 .. list-table::
    :header-rows: 1
@@ -507,3 +507,18 @@ The plan was reviewed before design work started, by reading it against the requ
      - minor
      - The check also requires the clock polarity of each I/O register and its clock net, ``clk_core`` for the timing lines and ``bus_clk`` for the bus.
      - Flow tests ``test_rising_edge_bus_capture_fails`` and ``test_timing_line_on_the_bus_clock_fails``.
+   * - R100
+     - The registered adoption term of the bunch counter includes ``!adopt``, so ``bcr_sample`` still reaches the D input of ``adopt_armed``, through four LUT levels in a synthesis of the module alone, one more than any path from ``bcr_sample`` before the change. With 3.6 to 3.9 ns of route from the I/O register, that path can become the core clock's worst.
+     - minor
+     - None yet. Keeping the next-state terms as one net and taking ``adopt`` last (``adopt_armed <= armed_next && !(adopt_armed && bcr_sample && reloaded)``) gives two levels and is proved equivalent as well.
+     - The routed timing of the release runs of ``5f7bb8a`` decides.
+   * - R101
+     - The core reset is asserted asynchronously and sampled synchronously here. When it rises just before the edge that ends phase 0, ``running`` can take the reset while ``adopt_armed`` does not, and ``bunch_adopt`` shows 1 for that one phase-1 tick. The previous form had the same split between ``running``, ``bunch_count_adopted``, ``rearmed`` and ``reloaded``.
+     - minor
+     - None. Every state of the counter is cleared at the next edge, and no kept state reads ``bunch_adopt``.
+     - *not built*: a check of the counter's outputs in the tick in which the core reset rises.
+   * - R102
+     - The testbench check of the armed term compares with ``!=``, so an X on ``adopt_armed`` passes. An X on ``bcr_rearm`` in a phase-0 tick after an adoption gives X at ``bunch_adopt`` where the previous form gave 0.
+     - minor
+     - None. ``bcr_rearm`` and the core reset have declared initial values in the design, so no X reaches the term.
+     - *not built*: a four-state check of the armed term (``!==``) in the Icarus build of the testbench.
