@@ -24,12 +24,18 @@ build() {
     iverilog -g2012 -o "$1/$2.vvp" -s "$2" "$tests/$2.sv" $3 $models
 }
 
+# Every simulation goes into one list and runs side by side, MEMORIES_JOBS at a time, the long
+# injection runs first. Run one after the other, they took most of an hour of CI.
 build "$out" memory_window_tb "$memory_rtl"
 build "$out" injection_tb "$memory_rtl $receive_rtl"
+long="$out/long_runs.txt"
+short="$out/short_runs.txt"
+: > "$long"
+: > "$short"
 seed=1
 while [ "$seed" -le "$seeds" ]; do
-    vvp -n "$out/memory_window_tb.vvp" +seed=$seed | tee "$out/memory_window_$seed.log"
-    vvp -n "$out/injection_tb.vvp" +seed=$seed | tee "$out/injection_$seed.log"
+    echo "vvp -n $out/injection_tb.vvp +seed=$seed < /dev/null > $out/injection_$seed.log 2>&1" >> "$long"
+    echo "vvp -n $out/memory_window_tb.vvp +seed=$seed < /dev/null > $out/memory_window_$seed.log 2>&1" >> "$short"
     seed=$((seed + 1))
 done
 
@@ -53,6 +59,7 @@ fi
 # Each line plants one fault in a copy of the RTL, and the testbench named must report it.
 planted=0
 caught=0
+: > "$out/faults.txt"
 while IFS='@' read -r testbench file original faulty; do
     planted=$((planted + 1))
     fault="$out/fault_$planted"
@@ -71,12 +78,12 @@ PLANT
         continue
     fi
     build "$fault" "$testbench" "$fault/*.v"
-    vvp -n "$fault/$testbench.vvp" +seed=1 < /dev/null > "$fault/result.txt"
-    if grep -q ': [0-9]* passed, [1-9][0-9]* failed' "$fault/result.txt"; then
-        caught=$((caught + 1))
-        echo "fault $planted ($file: $faulty): caught by $testbench"
+    echo "$planted@$file@$faulty@$testbench" >> "$out/faults.txt"
+    command="vvp -n $fault/$testbench.vvp +seed=1 < /dev/null > $fault/result.txt 2>&1"
+    if [ "$testbench" = injection_tb ]; then
+        echo "$command" >> "$long"
     else
-        echo "fault $planted ($file: $faulty): missed by $testbench"
+        echo "$command" >> "$short"
     fi
 done <<'FAULTS'
 memory_window_tb@rtl/memory/memory_window.v@if (word == 3'd7)@if (word == 3'd5)
@@ -94,8 +101,26 @@ injection_tb@rtl/receive/receive_path.v@commit_apply ? shadow_inject[s]@commit_a
 injection_tb@rtl/receive/receive_path.v@inject <= shadow_inject;@inject <= 6'd0;
 FAULTS
 
+# SIMULATIONS
+# A run that crashes leaves no summary line, which the counts below take as a failure. Its exit
+# status is dropped, because xargs stops launching runs after a status of 255.
+jobs=${MEMORIES_JOBS:-8}
+cat "$long" "$short" | xargs -P "$jobs" -I COMMAND sh -c "COMMAND || true"
+for log in "$out"/*.log; do
+    cat "$log"
+done
+while IFS='@' read -r number file faulty testbench; do
+    if grep -q ': [0-9]* passed, [1-9][0-9]* failed' "$out/fault_$number/result.txt"; then
+        caught=$((caught + 1))
+        echo "fault $number ($file: $faulty): caught by $testbench"
+    else
+        echo "fault $number ($file: $faulty): missed by $testbench"
+    fi
+done < "$out/faults.txt"
+
 # SUMMARY
-expected=$(ls "$out"/*.log | wc -l)
+expected=$((2 * seeds))
+[ "${2:-}" != "--netlist" ] || expected=$((expected + 1))
 summaries=$(cat "$out"/*.log | grep -c ' passed, [0-9]* failed' || true)
 passed=$(cat "$out"/*.log | sed -n 's/.*: \([0-9]*\) passed, [0-9]* failed.*/\1/p' | awk '{s += $1} END {print s + 0}')
 failed=$(cat "$out"/*.log | sed -n 's/.*: [0-9]* passed, \([0-9]*\) failed.*/\1/p' | awk '{s += $1} END {print s + 0}')
