@@ -15,6 +15,7 @@ import re
 
 RADIUS = 32
 TOGGLE = "core.output_lanes.aligner.sclk_toggle_TRELLIS_FF_Q"
+FAR_PROBE = 6                # tiles, about 0.6 ns of route
 MARKER_SOURCE = "crossing.sample_rise_TRELLIS_FF_Q"
 MARKER_FALL = "crossing.marker_fall_TRELLIS_FF_Q"
 SAMPLERS = re.compile(r"^core\.output_lanes\.aligner\.(fall_sample|rise_sample)_TRELLIS_FF_Q$")
@@ -100,6 +101,20 @@ for cell in samplers:
     placed(cell)
     gained = move_near(cell, target.x, target.y)
     print("place_crossing_flops: %s moved %d tiles towards the toggle" % (cell.name, gained))
+
+# A falling-edge sampler that finds no legal site beside the toggle takes the toggle, with its LUT,
+# to itself, and the rising-edge sampler follows. On seed 2 of 5f7bb8a none of the 421 free sites
+# within 10 tiles of the toggle took the falling-edge sampler, which stayed 31 tiles away.
+fall = [cell for cell in samplers if "fall_sample" in cell.name][0]
+here, target = placed(fall), placed(toggle)
+if abs(here.x - target.x) + abs(here.y - target.y) > FAR_PROBE:
+    gained = move_near(toggle, here.x, here.y)
+    print("place_crossing_flops: %s moved %d tiles towards %s" % (TOGGLE, gained, fall.name))
+    target = placed(toggle)
+    for cell in samplers:
+        if cell is not fall:
+            gained = move_near(cell, target.x, target.y)
+            print("place_crossing_flops: %s moved %d tiles towards the toggle" % (cell.name, gained))
 
 # CROSSING MARKER
 # The falling-edge flop goes beside the sample-clock flop that feeds it. Its path on to the marker

@@ -20,7 +20,12 @@
 # on any clock it moves when it is more than COPY_SPAN tiles from the median of its nets. On seed 1
 # of commit a6e29fb the legaliser left a slice bus copy at X120/Y2, 116 tiles from the flop that
 # feeds it and 6.62 ns of route from the condition select that it drives (110.44 MHz against 120).
-# STRAY_COPIES=0 leaves these out.
+# A flop with no LUT in its own slice that lies more than COPY_SPAN tiles from every cell on its
+# nets moves as well. On seed 4 of commit 5f7bb8a a rate counter flop fed from a wide multiplexer
+# sat at X17/Y2, 101 tiles from that multiplexer and 5.61 ns of route (113.38 MHz). Such a flop
+# moves even beside I/O: on seed 1 the RGMII receive data register sat at X3/Y50, 88 columns from
+# its IDDRX1F and 5.86 ns of route (rgmii_rxc 109.82 MHz against 125).
+# STRAY_COPIES=0 leaves both out.
 import os
 import re
 
@@ -120,6 +125,21 @@ def register_copy(cell, clock):
     return False
 
 
+def isolated(cell):
+    """True if the flop has a driven data input and every other cell on its narrow nets lies more
+    than COPY_SPAN tiles away."""
+    driven = False
+    for name in ("DI", "M"):
+        port = cell.ports[name] if name in cell.ports else None
+        if port is not None and port.net is not None and port.net.driver.cell is not None:
+            driven = True
+    if not driven:
+        return False
+    points = neighbours(cell, set())
+    here = location_of(cell)
+    return bool(points) and min(abs(here.x - x) + abs(here.y - y) for x, y in points) > COPY_SPAN
+
+
 def clock_of(cell):
     """Clock net and edge; a flop on the other edge counts as another clock."""
     port = cell.ports["CLK"] if "CLK" in cell.ports else None
@@ -206,14 +226,15 @@ for cell in flops:
     movable, lut = lut_of(cell)
     if not movable or (lut is not None and CONFINED.match(lut.name)):
         continue
-    if fixed_neighbour(cell):
+    alone = COPIES and lut is None and isolated(cell)
+    if fixed_neighbour(cell) and not alone:
         continue
     clock = clock_of(cell)
     if clock is None:
         continue
     span_limit = MIN_SPAN
     if CLOCKS and not any(name in clock[0] for name in CLOCKS):
-        if not (COPIES and lut is None and register_copy(cell, clock)):
+        if not (COPIES and lut is None and (register_copy(cell, clock) or alone)):
             continue
         span_limit = COPY_SPAN
     if other_clock(cell, clock) or (lut is not None and other_clock(lut, clock)):
@@ -238,7 +259,7 @@ for span, name, cell, lut, span_limit in candidates:
     report.append((name, span, x, y, span - gained))
 print("place_stray_flops: %d flops beyond %d tiles of their nets, %d moved, %d tiles gained"
       % (len(candidates), MIN_SPAN, moved, gained_total))
-print("place_stray_flops: %d of them register copies of other clocks beyond %d tiles"
+print("place_stray_flops: %d of them register copies or isolated flops of other clocks beyond %d tiles"
       % (sum(1 for item in candidates if item[4] == COPY_SPAN), COPY_SPAN))
 for name, span, x, y, left in report[:20]:
     print("place_stray_flops: %s was %d tiles from X%d/Y%d, now %d" % (name, span, x, y, left))

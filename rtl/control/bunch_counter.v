@@ -81,13 +81,15 @@ module bunch_counter (
 
     // The I/O register of the line sits at the pad, far from this logic, so every term of the
     // adoption except the line and the reload is registered in phase 0 from the next state of
-    // running, bunch_count_adopted and rearmed. The line then enters a single LUT.
+    // running, bunch_count_adopted and rearmed. The line then enters a single LUT, and the
+    // armed register itself takes the adoption in the last LUT before its input.
     reg  adopt_armed = 1'b0;      // phase 1: running && (!bunch_count_adopted || rearmed)
     wire adopt;
+    (* keep *) wire armed_next = (tick_phase == 2'd0) && !reset_core && running
+                                 && (!bunch_count_adopted || rearmed || bcr_rearm);
 
     always @(posedge clk_core)
-        adopt_armed <= (tick_phase == 2'd0) && !reset_core && running && !adopt
-                       && (!bunch_count_adopted || rearmed || bcr_rearm);
+        adopt_armed <= armed_next && !adopt;
 
     // A reset before the reload has applied is ignored, so no decision crossing decided on
     // the reset values of the settings is adopted.

@@ -238,3 +238,22 @@ def test_sampler_moves_beyond_twelve_tiles_when_the_near_sites_are_taken(capsys)
     run(context)
     place = context.getBelLocation(cells[FALL].bel)
     assert abs(place.x - 2) + abs(place.y - 30) == 21
+
+
+def test_toggle_moves_to_a_falling_edge_sampler_that_cannot_reach_it(capsys):
+    """Every free site nearer the toggle than the falling-edge sampler is taken, so the sampler
+    stays and the toggle, then the rising-edge sampler, go to it."""
+    context = design()
+    cells = dict(context.cells)
+    context.unbindBel(cells[FALL].bel)
+    context.bindBel("X30/Y39/SLICEA.FF0", cells[FALL], None)
+    for bel in list(context.types):
+        place = context.getBelLocation(bel)
+        if abs(place.x - 2) + abs(place.y - 30) <= 36 and bel not in context.bound:
+            context.bound[bel] = "blocked"
+    run(context)
+    toggle = context.getBelLocation(cells[TOGGLE].bel)
+    rise = context.getBelLocation(cells[RISE].bel)
+    assert abs(toggle.x - 30) + abs(toggle.y - 39) <= 2
+    assert abs(rise.x - toggle.x) + abs(rise.y - toggle.y) <= 2
+    assert "sclk_toggle_TRELLIS_FF_Q moved" in capsys.readouterr().out

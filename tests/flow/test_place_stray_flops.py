@@ -126,7 +126,7 @@ def test_far_register_copy_of_another_clock_moves(capsys, monkeypatch):
     assert abs(place.x - 3) + abs(place.y - 3) <= 2
     out = capsys.readouterr().out
     assert "1 flops beyond 24 tiles of their nets, 1 moved" in out
-    assert "1 of them register copies of other clocks beyond 40 tiles" in out
+    assert "1 of them register copies or isolated flops of other clocks beyond 40 tiles" in out
 
 
 def test_register_copy_of_another_clock_within_forty_tiles_stays(monkeypatch):
@@ -149,3 +149,58 @@ def test_flop_behind_a_lut_of_another_clock_stays_beyond_forty_tiles(monkeypatch
     context = design()
     run(context)
     assert dict(context.cells)["stray"].bel == "X35/Y35/SLICEA.FF0"
+
+
+def isolated_design(x, y):
+    """A core-clock flop at (x, y) fed on M from a LUT at X3/Y4, its one load at X4/Y3."""
+    context = Context()
+    clock = named("clk_core")
+    lut = context.add("mux", "TRELLIS_COMB", 3, 4)
+    lut.params = {"MODE": "LOGIC"}
+    stray = flop(context, "stray", x, y, clock)
+    stray.ports["M"] = Port(named("mux_out", Ref(lut, "OFX")))
+    stray.ports["M"].net.users.append(Ref(stray, "M"))
+    out = named("stray_q", Ref(stray, "Q"))
+    stray.ports["Q"] = Port(out)
+    load = context.add("load", "TRELLIS_COMB", 4, 3)
+    load.params = {"MODE": "LOGIC"}
+    load.ports["A"] = Port(out)
+    out.users.append(Ref(load, "A"))
+    return context
+
+
+def test_isolated_flop_of_another_clock_moves(monkeypatch):
+    monkeypatch.setenv("STRAY_CLOCKS", "clk_tx rgmii_rxc")
+    context = isolated_design(35, 35)
+    run(context)
+    place = context.getBelLocation(dict(context.cells)["stray"].bel)
+    assert abs(place.x - 3) + abs(place.y - 3) <= 2
+
+
+def test_flop_of_another_clock_near_one_of_its_cells_stays(monkeypatch):
+    monkeypatch.setenv("STRAY_CLOCKS", "clk_tx rgmii_rxc")
+    context = isolated_design(35, 35)
+    cells = dict(context.cells)
+    context.unbindBel(cells["load"].bel)
+    context.bindBel("X34/Y34/SLICEA.K0", cells["load"], None)
+    run(context)
+    assert dict(context.cells)["stray"].bel == "X35/Y35/SLICEA.FF0"
+
+
+def test_isolated_flop_fed_from_an_io_cell_moves(monkeypatch):
+    monkeypatch.setenv("STRAY_CLOCKS", "clk_tx rgmii_rxc")
+    context = isolated_design(35, 35)
+    cells = dict(context.cells)
+    cells["mux"].type = "IOLOGIC"
+    run(context)
+    place = context.getBelLocation(cells["stray"].bel)
+    assert abs(place.x - 3) + abs(place.y - 3) <= 2
+
+
+def test_flop_fed_from_an_io_cell_within_forty_tiles_stays():
+    """Every clock may move here, and the flop is 28 tiles from its nets."""
+    context = isolated_design(30, 5)
+    cells = dict(context.cells)
+    cells["mux"].type = "IOLOGIC"
+    run(context)
+    assert cells["stray"].bel == "X30/Y5/SLICEA.FF0"
