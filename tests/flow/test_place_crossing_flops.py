@@ -224,17 +224,24 @@ def test_missing_marker_flop_fails():
         run(context)
 
 
-def test_sampler_moves_beyond_twelve_tiles_when_the_near_sites_are_taken(capsys):
-    """Every site within 20 tiles of the toggle is taken, so the sampler goes to the first free
-    site beyond, nearer than where it was."""
+def crowded_toggle(radius):
+    """The falling-edge sampler at X30/Y39 and every free site within radius tiles of the toggle
+    at X2/Y30 taken."""
     context = design()
     cells = dict(context.cells)
     context.unbindBel(cells[FALL].bel)
     context.bindBel("X30/Y39/SLICEA.FF0", cells[FALL], None)
     for bel in list(context.types):
         place = context.getBelLocation(bel)
-        if abs(place.x - 2) + abs(place.y - 30) <= 20 and bel not in context.bound:
+        if abs(place.x - 2) + abs(place.y - 30) <= radius and bel not in context.bound:
             context.bound[bel] = "blocked"
+    return context, cells
+
+
+def test_sampler_moves_beyond_twelve_tiles_when_the_near_sites_are_taken(capsys):
+    """Every site within 20 tiles of the toggle is taken, so the sampler goes to the first free
+    site beyond, nearer than where it was."""
+    context, cells = crowded_toggle(20)
     run(context)
     place = context.getBelLocation(cells[FALL].bel)
     assert abs(place.x - 2) + abs(place.y - 30) == 21
@@ -243,14 +250,7 @@ def test_sampler_moves_beyond_twelve_tiles_when_the_near_sites_are_taken(capsys)
 def test_toggle_moves_to_a_falling_edge_sampler_that_cannot_reach_it(capsys):
     """Every free site nearer the toggle than the falling-edge sampler is taken, so the sampler
     stays and the toggle, then the rising-edge sampler, go to it."""
-    context = design()
-    cells = dict(context.cells)
-    context.unbindBel(cells[FALL].bel)
-    context.bindBel("X30/Y39/SLICEA.FF0", cells[FALL], None)
-    for bel in list(context.types):
-        place = context.getBelLocation(bel)
-        if abs(place.x - 2) + abs(place.y - 30) <= 36 and bel not in context.bound:
-            context.bound[bel] = "blocked"
+    context, cells = crowded_toggle(36)
     run(context)
     toggle = context.getBelLocation(cells[TOGGLE].bel)
     rise = context.getBelLocation(cells[RISE].bel)

@@ -129,19 +129,13 @@ def test_far_register_copy_of_another_clock_moves(capsys, monkeypatch):
     assert "1 of them register copies or isolated flops of other clocks beyond 40 tiles" in out
 
 
-def test_register_copy_of_another_clock_within_forty_tiles_stays(monkeypatch):
+@pytest.mark.parametrize("x, y, copies", [(20, 20, "1"), (35, 35, "0")])
+def test_register_copy_stays_within_forty_tiles_or_without_stray_copies(monkeypatch, x, y, copies):
     monkeypatch.setenv("STRAY_CLOCKS", "clk_tx rgmii_rxc")
-    context = copy_design(20, 20)
+    monkeypatch.setenv("STRAY_COPIES", copies)
+    context = copy_design(x, y)
     run(context)
-    assert dict(context.cells)["copy"].bel == "X20/Y20/SLICEA.FF0"
-
-
-def test_register_copies_stay_without_stray_copies(monkeypatch):
-    monkeypatch.setenv("STRAY_CLOCKS", "clk_tx rgmii_rxc")
-    monkeypatch.setenv("STRAY_COPIES", "0")
-    context = copy_design(35, 35)
-    run(context)
-    assert dict(context.cells)["copy"].bel == "X35/Y35/SLICEA.FF0"
+    assert dict(context.cells)["copy"].bel == "X%d/Y%d/SLICEA.FF0" % (x, y)
 
 
 def test_flop_behind_a_lut_of_another_clock_stays_beyond_forty_tiles(monkeypatch):
