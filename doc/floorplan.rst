@@ -70,7 +70,7 @@ After placement
 
 ``flow/place_stray_flops.py`` runs first between placement and routing, for the flops of the transmit, receive and memory clocks (``STRAY_CLOCKS``) since commit ``c68473e``. It moved every clock's flops from ``1ff8249`` and was off from ``48e4aad`` to ``c68473e``. The static placer's legaliser leaves some flops in free sites of distant slices: on grade-8 seed 2 of ``47ac25a`` a transmitter flop sat 117 tiles from its three loads, in a slice of the condition selectors, and clk_tx missed by 0.01 ns (``runs/release-47ac25a``). The script moves each flop that lies more than 24 tiles from the median of the cells on its nets, with the LUT of its DI input, to the nearest free legal site around that median, if that gains at least 12 tiles. It leaves out nets of more than 40 users, clock nets, flops beside I/O or fed by a block RAM, the confined deserializer cells, and flops that share a net with a flop of another clock or of the other edge, so that every crossing stays where the placer and the next script put it. Run on the saved placement of that seed, it moved 1,312 of 1,654 such flops. ``tests/flow/test_place_stray_flops.py`` checks it on a small design. In the release runs of ``9d736a6``, its first routed runs, it moved 1,149 to 1,741 flops per seed and the transmit clock met on every routed seed, but it also pulled apart logic cones whose LUTs ahead of the moved pair stayed where they were: the worst core path of grade-8 seed 1 crosses the die three times (``runs/release-9d736a6``). Core-clock flops therefore stay where the placer put them, except register copies (below). Without the step, seed 1 of ``6f889f3`` missed clk_tx on a transmitter flop 4.26 ns of route from its LUT (``runs/grade8-6f889f3``) and seed 1 of ``8ece120`` missed the memory clock on the SDRAM controller's ``read_start`` flop 135 tiles from the controller, which the limited step moves next to it on the same placement (``runs/grade8-8ece120``). A version for core-clock flops whose DI LUT has all its inputs near the target was not built.
 
-Since ``5f7bb8a`` the step also moves register copies of the other clocks, flops fed straight from a flop of their own clock, when they lie more than 40 tiles from the median of their nets (``STRAY_COPIES=0`` leaves them). A copy has no cone ahead of it, so the move only takes the long route from the logic behind it onto the flop's own input. On grade-8 seed 1 of ``a6e29fb`` the legaliser had left a slice bus copy at X120/Y2, 127 tiles from the median of its nets, and the condition select that it feeds missed the core clock with 6.62 ns of route (110.44 MHz, ``runs/release-a6e29fb``). Run on the saved placement of that seed, the step moved 476 of the 517 copies, that one to 4 tiles from its median. The effect on a routed image is in the run record of ``5f7bb8a``.
+Since ``5f7bb8a`` the step also moves register copies of the other clocks, flops fed straight from a flop of their own clock, when they lie more than 40 tiles from the median of their nets (``STRAY_COPIES=0`` leaves them). A copy has no cone ahead of it, so the move only takes the long route from the logic behind it onto the flop's own input. On grade-8 seed 1 of ``a6e29fb`` the legaliser had left a slice bus copy at X120/Y2, 127 tiles from the median of its nets, and the condition select that it feeds missed the core clock with 6.62 ns of route (110.44 MHz, ``runs/release-a6e29fb``). Run on the saved placement of that seed, the step moved 476 of the 517 copies, that one to 4 tiles from its median. In the release runs of ``5f7bb8a`` it moved 248 to 656 flops per seed, and seeds 1 and 4 then missed on two flops that were not copies but lay far from every cell on their nets, a rate counter flop fed from a wide multiplexer 101 tiles away (core clock 113.38 MHz) and the RGMII receive data register 88 columns from its IDDRX1F (rgmii_rxc 109.82 MHz, ``runs/release-5f7bb8a``). Since ``eadd289`` a flop with no LUT in its slice also moves when every cell on its nets lies more than 40 tiles away, beside I/O as well.
 
 ``flow/place_crossing_flops.py`` runs between placement and routing. nextpnr does not time paths between clocks, so the placer puts the flops of a crossing where their own clock's paths want them. The script moves four groups of flops:
 
@@ -79,7 +79,7 @@ Since ``5f7bb8a`` the step also moves register copies of the other clocks, flops
 * each source's reset request, a core-clock flop, to the sites nearest the middle of the deserializer flops that it clears,
 * the lane registers, to the sites nearest the ODDRX2F cell that they feed.
 
-A lane register is any flop whose output drives an input of the gearing cell on a ``dec_lane`` or ``dec_clk`` pin. The script finds them from the netlist, so a stage added ahead of them changes nothing, and it fails when a pin has no gearing cell fed by a flop. There are nine (four per lane and the clock enable of ``dec_clk``). A flop fed on its DI input by a LUT, such as a reset request, moves with that LUT, because the two must share a slice. A flop moves only when nextpnr finds the new slice legal and the site is nearer, within 32 tiles of the target. With 12 tiles, the limit before ``5f7bb8a``, a probe sampler on grade-8 seed 4 of ``a6e29fb`` found no free site beside the toggle, among the deserializer bands, and stayed 34 tiles away (2.66 ns against 2 ns), and on seed 3 the marker flop lay 22 tiles from its sample flop (2.55 ns against 2 ns).
+A lane register is any flop whose output drives an input of the gearing cell on a ``dec_lane`` or ``dec_clk`` pin. The script finds them from the netlist, so a stage added ahead of them changes nothing, and it fails when a pin has no gearing cell fed by a flop. There are nine (four per lane and the clock enable of ``dec_clk``). A flop fed on its DI input by a LUT, such as a reset request, moves with that LUT, because the two must share a slice. A flop moves only when nextpnr finds the new slice legal and the site is nearer, within 32 tiles of the target. With 12 tiles, the limit before ``5f7bb8a``, a probe sampler on grade-8 seed 4 of ``a6e29fb`` found no free site beside the toggle, among the deserializer bands, and stayed 34 tiles away (2.66 ns against 2 ns), and on seed 3 the marker flop lay 22 tiles from its sample flop (2.55 ns against 2 ns). The wider search did not help the falling-edge sampler on seed 2 of ``5f7bb8a``, where none of the 421 free sites within 10 tiles of the toggle was legal for it and it stayed 31 tiles away (2.69 ns). Since ``eadd289`` the toggle, with its LUT, then goes to a falling-edge sampler more than 6 tiles away, and the rising-edge sampler follows it. The toggle runs on the divided output clock, whose global network reaches every site, and on the saved placement of that seed it moved 27 tiles, to 4 tiles from the sampler.
 
 On seeds 1 and 4 of commit ``cb67679``, routed without the step, the probe took 2.22 ns against its 2 ns and source 1's request 4.26 ns against its 4.2 ns (``runs/release-cb67679``). On grade-8 seed 3 of ``b2a15b7`` a lane register reached its ODDRX2F in 3.55 ns against 3.5 ns (``runs/release-b2a15b7``). On commit ``1208689`` the lane registers moved 9 to 35 tiles towards their pins on free grade-8 seed 1 and 0 to 43 tiles on grade-8 seed 2 with the regions. The free seed 1 run was routed, and its worst lane path took 2.39 ns against 3.50 ns, from ``lane_reset`` into the set/reset input of the ``dec_lane`` 0 cell, which the move leaves alone (``runs/floorplan-regions``).
 
