@@ -402,6 +402,8 @@ CI run time
 
 A clean clone of ``8e9abf3`` passed 100 checks with none failed in about 27 minutes beside the eight place-and-route runs of ``runs/release-f9edfc1``. The memories unit testbench took 1,580 s of it, the Icarus four-state run 588 s and the netlist smoke test 514 s. A clean clone of ``9d736a6`` passed 100 checks with none failed in about 39 minutes beside the eight place-and-route runs of ``runs/release-9d736a6``, with the memories unit testbench at 2,143 s, the Icarus four-state run at 804 s, the planted faults at 659 s and the synthesis at 638 s. A clean clone of ``d3f745a``, which changes only documents and run records after it, passed 100 checks in about 28 minutes beside two place-and-route runs, the memories unit testbench taking 1,514 s.
 
+The memories unit testbench runs two seeds of its window and injection testbenches and 13 planted faults, 17 Icarus runs, which it ran one after the other until ``021ab69`` (3,554 s in the CI of ``5f7bb8a``, most of its 64 minutes). It now runs them eight at a time, the injection runs first. A clean clone of ``89e79fe`` passed 112 checks in 40 minutes beside six place-and-route runs, with the memories unit testbench at 1,495 s, the readout core testbench at 1,036 s and the control block testbench at 804 s.
+
 Open points in detail
 ---------------------
 

@@ -61,13 +61,15 @@ Release 1.0 is commit `b2a15b7`. It meets grade 8 with no margin and does not me
 | Grade 8, `make release` | not met: seed 2 meets every clock at 125.06 MHz (+0.34 ns), 0 hold violations, crossing check and I/O-cell check passed; seed 1 reaches 110.44 MHz on the core clock, seed 3 meets the core clock at 127.58 MHz and misses clk_mem at 100.82 MHz, seed 4 meets the core clock at 120.34 MHz and misses clk_mem at 116.40 MHz | `a6e29fb`, `release-a6e29fb` |
 | Grade 8, release 1.0 | seeds 1 (committed) and 2 meet every clock at 120.24 and 120.11 MHz (+0.02 and +0.01 ns) | `b2a15b7`, `release-b2a15b7` |
 | Grade 7, `make release GRADE=7` | not met, best core clock 110.27 MHz on seed 2 of attempt 2 of the pipelined approach, 107.37 MHz before it; 107.15 MHz on seed 1 of `a6e29fb` and 100.61 MHz on seed 2 | `47ac25a`, `release-47ac25a`; `cb67679`; `release-a6e29fb` |
-| Synthesis | 43,840 LUT4 equivalents (38,668 LUT4 and 2,586 CCU2C), 47,056 flip-flops, 105 block RAMs | `a6e29fb` |
-| CI, `bash .ci/run` | 112 checks passed, none failed, in 66 minutes at the lowest priority beside place-and-route runs | `bc58635` |
-| Top-level cases | all 44 cases of CI with 0 decision mismatches in the CI run | `bc58635` |
-| Netlist smoke test | 478 decisions compared, 0 mismatches | netlist of `bc58635` |
-| Line coverage | 2,869 of 2,888 lines (99.3%) against 90% | RTL of `5dca260` |
-| Full-length runs | 10 ms at 1 MHz of accepts (1,387,255 checks), a 5.12 ms PAUSE (873,101), a relock with the 15 ms lock time (19,253), 0 failures; the SDRAM watermark run (209,202,796) on the same memory domain RTL of `6f889f3` | RTL of `5dca260` |
-| Murphi models (`make model`) | 520,056, 26,880 and 51,776 states, no error | `c68473e` |
+| Synthesis | 43,828 LUT4 equivalents (38,656 LUT4 and 2,586 CCU2C), 47,057 flip-flops, 105 block RAMs | `eadd289` |
+| CI, `bash .ci/run` | 112 checks passed, none failed, in 40 minutes at the lowest priority beside six place-and-route runs | `89e79fe` |
+| Top-level cases | all 44 cases of CI with 0 decision mismatches in the CI run | `89e79fe` |
+| Netlist smoke test | 478 decisions compared, 0 mismatches | netlist of `89e79fe` |
+| Line coverage | 2,880 of 2,899 lines (99.3%) against 90% | RTL of `021ab69` |
+| Full-length runs | 10 ms at 1 MHz of accepts (1,387,256 checks), a 5.12 ms PAUSE (873,102), a relock with the 15 ms lock time (19,255), 0 failures | RTL of `021ab69` |
+| SDRAM watermark run | 209,202,796 checks, 0 failures | memory domain RTL of `6f889f3`, run on `5dca260` |
+| Murphi models (`make model`) | 520,056, 26,880 and 51,776 states, no error | `876f137` |
+| Equivalence of the timing rewrites (`make equivalence`) | bunch counter and frame mover of `eadd289` proved equal to `62c01e9` in every cycle | `eadd289` |
 | Later change (88 conditions, 35 channels) | specified and reviewed (Later change, 88 conditions and 35 channels; review rows R90 to R96), not built | `f5e2e07` |
 
 Older figures stay in their run records.
@@ -95,7 +97,7 @@ Each item gives its reason. Nothing here is waived.
 17. **The deserializer bands depend on the pin plan.** `flow/receive_regions.py` fails if a source is not on a side bank.
 18. **Our timing listing is checked only against nextpnr's worst path.** `scripts/timing_paths.py` reproduces the worst slack of each routed run, and its other endpoints were not compared with another timer.
 19. **A transmit reset in mid-packet ends the packet on TX_ER,** so the frame check sequence drops it. `eth_commit_wire` fails if the readout latency moves by more than about 150 ns (Verification, section Transmit reset in mid-packet).
-20. **CI can take longer than the 20 minutes aimed at.** A clean clone of `40029df` passed in 755 s on an idle machine, one of `8ece120` in 65 minutes and one of `bc58635` in 66 minutes at the lowest priority beside place-and-route runs, 3,598 s and 3,621 s of it in the memories unit testbench, whose costly part was not measured (Verification, section CI run time).
+20. **CI can take longer than the 20 minutes aimed at.** A clean clone of `40029df` passed in 755 s on an idle machine, and one of `89e79fe` in 40 minutes at the lowest priority beside six place-and-route runs. Since `021ab69` the memories unit testbench runs its simulations side by side (1,495 s there, against 3,554 s one after the other on `5f7bb8a`), and the longest check is now the readout core testbench (1,036 s) (Verification, section CI run time).
 21. **Repeated code** between the readout modules, their testbenches and harnesses, among the DP16KD instances and the PLL instances, between the DP16KD and PDPW16KD models, in the deserializer's CRC-8 step, and in the site search that `flow/place_stray_flops.py` shares with `flow/place_crossing_flops.py` (Verification, section Repeated code).
 22. **Settings-chain covers not all built.** No case resets the bunch counter before the reload after a crossing-clock stop, no assertion checks each stage's copy edge, no post-placement check bounds the longest chain link, and no case cuts a core register access or a 16-bit setting write with a bus reset (Verification, section Settings-chain covers).
 23. **The tick counter check leaves out one tick,** after a crossing marker off phase 0, where the local counters lag the crossing block by two ticks until the core reset. `runt_relock` reaches it.
@@ -103,4 +105,4 @@ Each item gives its reason. Nothing here is waived.
 25. **Settings-chain timing misses on grade 7.** On grade-7 seed 2 of `281bd87` the core reset reached the enable tree 1.01 ns late. Since `47ac25a` the last level takes the reset from a register per branch, so a shift step already at level 2 when a reset begins still completes, which the whole reload after every reset overwrites. No placement step puts a chain position beside its active bit.
 26. **The later change is specified, not built.** The change specification (Later change, 88 conditions and 35 channels) fixes the register map, the 610-word settings image, the commit rule of k + 210 crossings, the frame and decision word, and the 123 rate counters on three lanes, and its review rows R90 to R96 are carried into it. The RTL, model, testbench and cases at 88 conditions and 35 channels, their synthesis and their closure runs do not exist yet.
 27. **The `bus_ad` output enable is a fabric register,** because nextpnr-ecp5 did not pack it into the I/O cells, and it reaches each pad through a LUT that nextpnr inserts. The I/O timing budget gives its path without that LUT and its routing, and no run bounds them (review row R98).
-28. **The slower verification runs are from earlier RTL.** Line coverage, the full-length runs and the Murphi models were not run again on the RTL of `a6e29fb`; their figures name the commits they were taken on.
+28. **The transmit uptime case and the SDRAM watermark run are from earlier RTL.** Line coverage, the full-length runs of `full_rate`, `full_pause` and `full_relock`, and the Murphi models were run again on `021ab69` and `876f137`. The SDRAM watermark run is from the memory domain RTL of `6f889f3`, which `663e891` changed only in the frame mover's room compares, proved equal to their previous form.
