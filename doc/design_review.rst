@@ -510,8 +510,8 @@ The plan was reviewed before design work started, by reading it against the requ
    * - R100
      - The registered adoption term of the bunch counter includes ``!adopt``, so ``bcr_sample`` still reaches the D input of ``adopt_armed``, through four LUT levels in a synthesis of the module alone, one more than any path from ``bcr_sample`` before the change. With 3.6 to 3.9 ns of route from the I/O register, that path can become the core clock's worst.
      - minor
-     - None yet. Keeping the next-state terms as one net and taking ``adopt`` last (``adopt_armed <= armed_next && !(adopt_armed && bcr_sample && reloaded)``) gives two levels and is proved equivalent as well.
-     - The routed timing of the release runs of ``5f7bb8a`` decides.
+     - The next-state terms are kept as one net and ``adopt`` enters last (``adopt_armed <= armed_next && !adopt``), two levels in the same synthesis.
+     - ``make equivalence`` proves the result equal to the form before the rewrite. On the release runs of ``5f7bb8a``, before this fix, the worst core path of seed 2 ran from ``bcr_sample`` into the error count's enable, not into the armed register.
    * - R101
      - The core reset is asserted asynchronously and sampled synchronously here. When it rises just before the edge that ends phase 0, ``running`` can take the reset while ``adopt_armed`` does not, and ``bunch_adopt`` shows 1 for that one phase-1 tick. The previous form had the same split between ``running``, ``bunch_count_adopted``, ``rearmed`` and ``reloaded``.
      - minor
