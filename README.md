@@ -66,8 +66,7 @@ Release 1.0 is commit `b2a15b7`. It meets grade 8 with no margin and does not me
 | Top-level cases | all 44 cases of CI with 0 decision mismatches in the CI run | `89e79fe` |
 | Netlist smoke test | 478 decisions compared, 0 mismatches | netlist of `89e79fe` |
 | Line coverage | 2,880 of 2,899 lines (99.3%) against 90% | RTL of `021ab69` |
-| Full-length runs | 10 ms at 1 MHz of accepts (1,387,256 checks), a 5.12 ms PAUSE (873,102), a relock with the 15 ms lock time (19,255), 0 failures | RTL of `021ab69` |
-| SDRAM watermark run | 209,202,796 checks, 0 failures | memory domain RTL of `6f889f3`, run on `5dca260` |
+| Full-length runs (`make full-length`) | 10 ms at 1 MHz of accepts (1,387,256 checks), a 5.12 ms PAUSE (873,102), a relock with the 15 ms lock time (19,255), a transmit timeout set after 66 ms of uptime (57,590), the SDRAM watermark run (209,202,796), 0 failures | RTL of `021ab69` |
 | Murphi models (`make model`) | 520,056, 26,880 and 51,776 states, no error | `876f137` |
 | Equivalence of the timing rewrites (`make equivalence`) | bunch counter and frame mover of `eadd289` proved equal to `62c01e9` in every cycle | `eadd289` |
 | Later change (88 conditions, 35 channels) | specified and reviewed (Later change, 88 conditions and 35 channels; review rows R90 to R96), not built | `f5e2e07` |
@@ -105,4 +104,3 @@ Each item gives its reason. Nothing here is waived.
 25. **Settings-chain timing misses on grade 7.** On grade-7 seed 2 of `281bd87` the core reset reached the enable tree 1.01 ns late. Since `47ac25a` the last level takes the reset from a register per branch, so a shift step already at level 2 when a reset begins still completes, which the whole reload after every reset overwrites. No placement step puts a chain position beside its active bit.
 26. **The later change is specified, not built.** The change specification (Later change, 88 conditions and 35 channels) fixes the register map, the 610-word settings image, the commit rule of k + 210 crossings, the frame and decision word, and the 123 rate counters on three lanes, and its review rows R90 to R96 are carried into it. The RTL, model, testbench and cases at 88 conditions and 35 channels, their synthesis and their closure runs do not exist yet.
 27. **The `bus_ad` output enable is a fabric register,** because nextpnr-ecp5 did not pack it into the I/O cells, and it reaches each pad through a LUT that nextpnr inserts. The I/O timing budget gives its path without that LUT and its routing, and no run bounds them (review row R98).
-28. **The transmit uptime case and the SDRAM watermark run are from earlier RTL.** Line coverage, the full-length runs of `full_rate`, `full_pause` and `full_relock`, and the Murphi models were run again on `021ab69` and `876f137`. The SDRAM watermark run is from the memory domain RTL of `6f889f3`, which `663e891` changed only in the frame mover's room compares, proved equal to their previous form.
