@@ -62,7 +62,7 @@ Release 1.0 is commit `b2a15b7`. It meets grade 8 with no margin and does not me
 | Grade 8, release 1.0 | seeds 1 (committed) and 2 meet every clock at 120.24 and 120.11 MHz (+0.02 and +0.01 ns) | `b2a15b7`, `release-b2a15b7` |
 | Grade 7, `make release GRADE=7` | not met, best core clock 110.27 MHz on seed 2 of attempt 2 of the pipelined approach, 107.37 MHz before it; 107.15 MHz on seed 1 of `a6e29fb` and 100.61 MHz on seed 2; 105.64 MHz on seed 1 of `eadd289` | `47ac25a`, `release-47ac25a`; `cb67679`; `release-a6e29fb`; `release-eadd289` |
 | Synthesis | 43,828 LUT4 equivalents (38,656 LUT4 and 2,586 CCU2C), 47,057 flip-flops, 105 block RAMs | `eadd289` |
-| CI, `bash .ci/run` | 112 checks passed, none failed, in 40 minutes at the lowest priority beside six place-and-route runs | `89e79fe` |
+| CI, `bash .ci/run` | 112 checks passed, none failed, in 25 minutes at the lowest priority beside three place-and-route runs | `e742dea` |
 | Top-level cases | all 44 cases of CI with 0 decision mismatches in the CI run | `89e79fe` |
 | Netlist smoke test | 478 decisions compared, 0 mismatches | netlist of `89e79fe` |
 | Line coverage | 2,880 of 2,899 lines (99.3%) against 90% | RTL of `021ab69` |
@@ -96,7 +96,7 @@ Each item gives its reason. Nothing here is waived.
 17. **The deserializer bands depend on the pin plan.** `flow/receive_regions.py` fails if a source is not on a side bank.
 18. **Our timing listing is checked only against nextpnr's worst path.** `scripts/timing_paths.py` reproduces the worst slack of each routed run, and its other endpoints were not compared with another timer.
 19. **A transmit reset in mid-packet ends the packet on TX_ER,** so the frame check sequence drops it. `eth_commit_wire` fails if the readout latency moves by more than about 150 ns (Verification, section Transmit reset in mid-packet).
-20. **CI can take longer than the 20 minutes aimed at.** A clean clone of `40029df` passed in 755 s on an idle machine, and one of `89e79fe` in 40 minutes at the lowest priority beside six place-and-route runs. Since `021ab69` the memories unit testbench runs its simulations side by side (1,495 s there, against 3,554 s one after the other on `5f7bb8a`), and the longest check is now the readout core testbench (1,036 s) (Verification, section CI run time).
+20. **CI can take longer than the 20 minutes aimed at.** A clean clone of `40029df` passed in 755 s on an idle machine, one of `89e79fe` in 40 minutes at the lowest priority beside six place-and-route runs, and one of `e742dea` in 25 minutes beside three, with the memories unit testbench at 663 s and the readout core testbench at 574 s. Since `021ab69` the memories unit testbench runs its simulations side by side (1,495 s in the run of `89e79fe`, against 3,554 s one after the other on `5f7bb8a`) (Verification, section CI run time).
 21. **Repeated code** between the readout modules, their testbenches and harnesses, among the DP16KD instances and the PLL instances, between the DP16KD and PDPW16KD models, in the deserializer's CRC-8 step, and in the site search that `flow/place_stray_flops.py` shares with `flow/place_crossing_flops.py` (Verification, section Repeated code).
 22. **Settings-chain covers not all built.** No case resets the bunch counter before the reload after a crossing-clock stop, no assertion checks each stage's copy edge, no post-placement check bounds the longest chain link, and no case cuts a core register access or a 16-bit setting write with a bus reset (Verification, section Settings-chain covers).
 23. **The tick counter check leaves out one tick,** after a crossing marker off phase 0, where the local counters lag the crossing block by two ticks until the core reset. `runt_relock` reaches it.
