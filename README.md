@@ -54,11 +54,11 @@ bash .ci/run
 
 ## State
 
-Release 1.0 is commit `b2a15b7`. It meets grade 8 with no margin and does not meet grade 7. Main holds the pipelined approach to grade 7 (Grade-7 image, section Pipelined approach), whose three attempts ended at `9d736a6` without grade 7. Since `7a993cb` main also takes the decision valid bit's readiness with its frame, counts crossing k after a core reset as k, shows `STATUS.throttle` at all times, builds the source lanes and RGMII receive inputs with the SCLK_CENTERED input delay, gives the frame builder's kept state a core reset synchronized on assertion, puts the timing-line and register-bus registers into their I/O cells and names the endpoints of the PLL lock exceptions. Since `663e891` the bunch counter's adoption and the frame mover's read request are rewritten for timing, in forms proved equal to the earlier ones, and since `5f7bb8a` and `eadd289` the flow moves far register copies, isolated flops and the crossing samplers before routing. The layout of `eadd289` (run record `release-eadd289`) meets grade 8 on the committed seed 1 and on seed 4, every clock, hold, the crossing check and the I/O-cell check, while seeds 2 and 3 had not finished routing. Grade 7 is not met. The coverage and full-length figures come from `021ab69`, whose RTL differs from main only in the bunch counter's armed register, proved equal.
+Release 1.0 is commit `b2a15b7`. It meets grade 8 with no margin and does not meet grade 7. Main holds the pipelined approach to grade 7 (Grade-7 image, section Pipelined approach), whose three attempts ended at `9d736a6` without grade 7. Since `7a993cb` main also takes the decision valid bit's readiness with its frame, counts crossing k after a core reset as k, shows `STATUS.throttle` at all times, builds the source lanes and RGMII receive inputs with the SCLK_CENTERED input delay, gives the frame builder's kept state a core reset synchronized on assertion, puts the timing-line and register-bus registers into their I/O cells and names the endpoints of the PLL lock exceptions. Since `663e891` the bunch counter's adoption and the frame mover's read request are rewritten for timing, in forms proved equal to the earlier ones, and since `5f7bb8a` and `eadd289` the flow moves far register copies, isolated flops and the crossing samplers before routing. The layout of `eadd289` (run record `release-eadd289`) meets grade 8 on the committed seed 1 and on seeds 3 and 4, every clock, hold, the crossing check and the I/O-cell check, while seed 2 had not finished routing. Grade 7 is not met. The coverage and full-length figures come from `021ab69`, whose RTL differs from main only in the bunch counter's armed register, proved equal.
 
 | Item | Result | Commit or run |
 |---|---|---|
-| Grade 8, `make release` | met on seeds 1 (committed) and 4: every clock, core clock at 132.10 and 126.61 MHz (+0.76 and +0.44 ns), 0 hold violations, crossing check and I/O-cell check passed; seeds 2 and 3 still routing after 4,100 s, not reported | `eadd289`, `release-eadd289` |
+| Grade 8, `make release` | met on seeds 1 (committed), 3 and 4: every clock, core clock at 132.10, 122.71 and 126.61 MHz (+0.76, +0.18 and +0.44 ns), 0 hold violations, crossing check and I/O-cell check passed; seed 2 still routing after 7,000 s, not reported | `eadd289`, `release-eadd289` |
 | Grade 8, release 1.0 | seeds 1 (committed) and 2 meet every clock at 120.24 and 120.11 MHz (+0.02 and +0.01 ns) | `b2a15b7`, `release-b2a15b7` |
 | Grade 7, `make release GRADE=7` | not met, best core clock 110.27 MHz on seed 2 of attempt 2 of the pipelined approach, 107.37 MHz before it; 107.15 MHz on seed 1 of `a6e29fb` and 100.61 MHz on seed 2; 105.64 MHz on seed 1 of `eadd289` | `47ac25a`, `release-47ac25a`; `cb67679`; `release-a6e29fb`; `release-eadd289` |
 | Synthesis | 43,828 LUT4 equivalents (38,656 LUT4 and 2,586 CCU2C), 47,057 flip-flops, 105 block RAMs | `eadd289` |
@@ -77,7 +77,7 @@ Older figures stay in their run records.
 
 Each item gives its reason. Nothing here is waived.
 
-1. **Two grade-8 seeds of main are not reported, and the margins are small.** On `eadd289` the committed seed 1 and seed 4 meet every clock with +0.76 and +0.44 ns on the core clock, but seeds 2 and 3 were still in the router when the figures were taken, seed 2 with about 145,000 overused arcs after 4,100 s, so `make release` wrote no summary of its own and we ran `scripts/release_summary.py` on seeds 1 and 4 by hand (`release-eadd289`). On `5f7bb8a` seeds 3 and 4 missed the core clock at 117.11 and 113.38 MHz, and seed 2 met every clock but missed the word-probe row of the crossing check by 0.69 ns (`release-5f7bb8a`). The frame builder's overflow adder into the compare of `late_full` is the worst core path of seed 1 and missed by 0.21 ns on seed 3 of `5f7bb8a`. The `bcr_in` register sits in its I/O cell on the top edge, about 4 ns of route from the bunch counter, and its error compare is not registered ahead. A placement region for the memory domain next to the SDRAM pins is not built.
+1. **One grade-8 seed of main is not reported, and the margins are small.** On `eadd289` the committed seed 1 and seeds 3 and 4 meet every clock with +0.76, +0.18 and +0.44 ns on the core clock, but seed 2 was still in the router when the figures were taken, with about 119,000 overused arcs after 7,000 s, so `make release` wrote no summary of its own and we ran `scripts/release_summary.py` on seeds 1, 3 and 4 by hand (`release-eadd289`). On `5f7bb8a` seeds 3 and 4 missed the core clock at 117.11 and 113.38 MHz, and seed 2 met every clock but missed the word-probe row of the crossing check by 0.69 ns (`release-5f7bb8a`). The frame builder's overflow adder into the compare of `late_full` is the worst core path of seed 1 and missed by 0.21 ns on seed 3 of `5f7bb8a`. The `bcr_in` register sits in its I/O cell on the top edge, about 4 ns of route from the bunch counter, and its error compare is not registered ahead. A placement region for the memory domain next to the SDRAM pins is not built.
 2. **Some units miss a third of margin out of context.** At `--speed 7` the decision path reaches 139.57 and 147.47 MHz against 160 (`ooc-decision-rebalanced`), the readout harness 150.94 and 151.81 MHz on the core clock and the transmit clock 153.56 and 153.42 MHz against 167 (`ooc-readout-grade7-pipelined`). The receive harness misses the pile-up clock on some seeds through a placement that the image's deserializer bands avoid (`ooc-receive-lookahead`).
 3. **Grade 7 is not met.** Three attempts of the first structure reached 107.37 MHz at best (seed 1 of `cb67679`), and three of the pipelined approach (Grade-7 image, section Pipelined approach) reached 94.41 MHz on `f9edfc1`, 110.27 MHz on `47ac25a` (memory clock met on all seeds) and 83.58 MHz on `9d736a6`, whose grade-8 runs reached 118.62, 121.82 and 95.32 MHz. On `47ac25a` the remaining paths were the capture valid bit, flops the legaliser left across the die, the overflow adder into the owed flag, the apply term into the accept latency, the PAUSE residue and the core reset into the rate strobes (`release-47ac25a`). The bunch counter's wrap compare into a commit's prescaler reset (-0.13 ns) was not fixed. No attempt of this approach remains. On `a6e29fb` grade-7 seed 1 reached 107.15 MHz on the core clock and 104.20 MHz on clk_mem, and seed 2 100.61 MHz with clk_mem and clk_tx missed as well (`release-a6e29fb`). On `eadd289` grade-7 seed 1 reached 105.64 MHz on a core path that crosses the die twice between the injection setting and source 0's link, and seed 2 had not finished routing (`release-eadd289`).
 4. **Some checks are weaker than they look.** `lock_drops_core` passes with either the derandomizer write side or the frame commit outside the core run enable, the Ethernet unit testbench passes a packet FIFO read latency of three cycles, the control block testbench passes a freeze one tick short or up to two long, and nextpnr lists 44 receive paths into asynchronous clears without timing them (Verification, section Weak checks). The case generator accepts source shifts of 11 crossings or more, which the testbench cannot feed, and `COMMIT_ORBIT` after an adoption in an apply crossing is checked by model tests only. The crossing check matches a PLL lock exception by the endpoint cell, not its pin, so a lock wired into the data input of a waived cell would pass. The transmit timeout commit fails before its mend only in `eth_timeout_uptime`, which runs for about an hour with `make full-length`, because the compare disagrees only past 2^16 microseconds of uptime. Several early-term checks of the testbench build compare in cycles whose result is not used (in `crossing_clock.v`, `frame_builder.v`, `link_checker.v`, `sdram_controller.v`, `frame_mover.v`, `pause_receiver.v` and `packet_transmitter.v`); none has fired. The testbench checks the setting of each input delay, but the DELAYG model passes data without delay, so no simulation shows the delay itself.
